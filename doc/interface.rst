@@ -1,0 +1,432 @@
+Vaxjo-TMRX interface
+====================
+
+This note gives what is seen at the pins and in the registers of ``tmrx_chip``.
+The chip takes 10-bit I and Q samples on two forwarded lane clocks, configuration
+packets on a 4-bit host port, and returns detected bits, status, register values
+and I/Q snapshots as frames on an 8-bit output port. Everything here can be
+checked from the pins.
+
+Ports
+-----
+
+All signal pins go through the pad ring. Inputs use ``sg13g2_IOPadIn``, the
+output port uses ``sg13g2_IOPadOut16mA`` and the AGC word uses
+``sg13g2_IOPadOut4mA``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - clock
+     - function
+   * - ``core_clk``
+     - in
+     - own
+     - 115 MHz core clock
+   * - ``rst_n``
+     - in
+     - async
+     - chip reset, active low, asserted asynchronously
+   * - ``adc_i_clk``, ``adc_q_clk``
+     - in
+     - own
+     - 80 MHz lane clocks, forwarded by the dual ADC
+   * - ``adc_i_data[9:0]``, ``adc_q_data[9:0]``
+     - in
+     - lane clock
+     - samples in two's complement, taken on the rising edge of the lane clock
+   * - ``host_clk``
+     - in
+     - own
+     - 25 MHz host clock
+   * - ``host_frame``
+     - in
+     - ``host_clk``
+     - high for every nibble of a packet
+   * - ``host_data[3:0]``
+     - in
+     - ``host_clk``
+     - packet nibbles, most significant nibble first
+   * - ``agc_gain[5:0]``
+     - out
+     - ``core_clk``
+     - IF amplifier gain code, 1 dB a step, 0 is the lowest gain
+   * - ``out_clk``
+     - out
+     - ``core_clk`` / 2
+     - 57.5 MHz forwarded clock of the output port
+   * - ``out_data[7:0]``, ``out_frame``
+     - out
+     - ``out_clk``
+     - output byte and frame flag; they change where ``out_clk`` falls and
+       are taken by the receiver where it rises
+   * - ``test_mode``
+     - in
+     - static
+     - 1 in scan test: reset synchronizers bypassed
+   * - ``scan_en``
+     - in
+     - static in function
+     - 1 during scan shift: clock gates open
+   * - ``scan_in[1:0]``, ``scan_out[1:0]``
+     - in, out
+     - all clocks in shift
+     - the two scan chains
+
+In functional mode ``test_mode`` and ``scan_en`` are held at 0.
+
+Lane ports
+----------
+
+Each lane takes one sample on every rising edge of its own clock. Both lanes
+run at the same frequency with an unknown phase between them, and the board may
+delay one lane by up to 3 samples against the other. The chip pairs the lanes by
+itself (see *Pairing* below). A sample is written into the lane's FIFO unless
+the lane is in reset or the FIFO is full. A full FIFO drops the sample and counts
+an overflow in ``OVERFLOW_I`` or ``OVERFLOW_Q``. With both lane clocks at 80 MHz
+and the core at 115 MHz no overflow can occur.
+
+AGC output
+----------
+
+``agc_gain`` is the gain code of the IF amplifier. The integration assumes
+1 dB of gain for each code step. The word changes at most once every 8 core
+cycles in every case, rst_n and every soft reset included. It is reset to 32
+by ``rst_n`` only. In normal operation it changes at the end of a 256-sample
+window and moves by at most 6 codes at a time.
+
+Host port
+---------
+
+A packet is a run of nibbles taken on the rising edges of ``host_clk`` while
+``host_frame`` is high. The most significant nibble of each field comes first.
+``host_frame`` must be low for at least one ``host_clk`` cycle between packets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - packet
+     - nibbles
+     - fields in order
+   * - write
+     - 11
+     - command ``0x1``, address (2 nibbles), data (4 nibbles), CRC (4 nibbles)
+   * - read
+     - 7
+     - command ``0x2``, address (2 nibbles), CRC (4 nibbles)
+
+The CRC is CRC-16/CCITT with polynomial ``0x1021``, initial value ``0xFFFF``,
+no reflection and no final inversion, over the bits of all nibbles ahead of the
+CRC, most significant bit first. For example the write of ``0x1234`` to address
+``0x01`` is the nibble string ``1 0 1 1 2 3 4`` followed by its CRC.
+
+A packet is accepted when its command is known, its length is exactly that of
+its command and its CRC matches. Any other packet is dropped and counted in
+``PACKET_ERRORS``. Accepted packets are counted in ``PACKETS_OK``.
+
+An accepted packet is passed to the core by a request and acknowledge handshake.
+It is carried out in the order of arrival. The handshake completes within
+4 ``host_clk`` cycles, well before the shortest next packet can end, so no
+packet is ever refused for being too close to the previous one. A write takes
+effect in the core before the write of any later packet.
+
+A read is answered with a register frame on the output port. Reads and writes
+are carried out in packet order, so a read that follows a write to the same
+address returns the written value.
+
+Registers
+---------
+
+Registers are 16 bits wide at 8-bit addresses. A write to a read-only or
+unused address is ignored. A read of an unused address, or of a write-only
+register, returns 0. Fields not listed read as 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - ``0x00``
+     - ``ID``
+     - RO
+     - ``0x7431``
+     - chip identifier
+   * - ``0x01``
+     - ``SCRATCH``
+     - RW
+     - ``0x0000``
+     - free for the host
+   * - ``0x02``
+     - ``SOFT_RESET``
+     - WO
+     - 
+     - [0] lane I, [1] lane Q, [2] host receiver, [3] datapath, [4] output port
+   * - ``0x03``
+     - ``COMMAND``
+     - WO
+     - 
+     - [0] send a status frame, [1] take a snapshot, [2] restart the pairing search
+   * - ``0x04``
+     - ``ALIGN_CTRL``
+     - RW
+     - ``0x0000``
+     - [0] force the offset, [3:1] forced offset, two's complement, -3 to +3
+   * - ``0x05``
+     - ``AGC_CTRL``
+     - RW
+     - ``0x0020``
+     - [5:0] manual gain code, [6] manual (drive [5:0] in place of the loop)
+   * - ``0x06``
+     - ``AGC_TARGET``
+     - RW
+     - ``0x15F9``
+     - target of the window mean of (I\ :sup:`2` + Q\ :sup:`2`) / 16
+   * - ``0x07``
+     - ``EQ_CTRL``
+     - RW
+     - ``0x0029``
+     - [0] adapt, [1] bypass, [5:2] step shift
+   * - ``0x08``
+     - ``BITSYNC_CTRL``
+     - RW
+     - ``0x00A5``
+     - [3:0] proportional shift, [7:4] integral shift
+   * - ``0x09``
+     - ``SNAP_CTRL``
+     - RW
+     - ``0x0000``
+     - [0] source: 0 raw I/Q, 1 post-detection
+   * - ``0x10`` to ``0x1A``
+     - ``FIR_COEF0`` to ``FIR_COEF10``
+     - RW
+     - see below
+     - [11:0] coefficient, two's complement, read back sign-extended
+   * - ``0x20`` to ``0x27``
+     - ``LEVEL0`` to ``LEVEL7``
+     - RW
+     - see below
+     - trellis reference level, two's complement, in FIR output units
+   * - ``0x40``
+     - ``STATUS``
+     - RO
+     - 
+     - [0] pairing locked, [3:1] pairing offset, [4] snapshot busy,
+       [5] lane I in reset, [6] lane Q in reset, [7] datapath in reset
+   * - ``0x41``
+     - ``AGC_GAIN``
+     - RO
+     - ``0x0020``
+     - [5:0] the code on ``agc_gain``
+   * - ``0x42``
+     - ``OVERFLOW_I``
+     - RO
+     - ``0x0000``
+     - lane I FIFO overflows, saturating
+   * - ``0x43``
+     - ``OVERFLOW_Q``
+     - RO
+     - ``0x0000``
+     - lane Q FIFO overflows, saturating
+   * - ``0x44``
+     - ``HIGH_WATER``
+     - RO
+     - ``0x0000``
+     - [4:0] highest lane I FIFO occupancy seen, [12:8] the same for lane Q
+   * - ``0x45``
+     - ``PACKET_ERRORS``
+     - RO
+     - ``0x0000``
+     - dropped packets, saturating
+   * - ``0x46``
+     - ``PACKETS_OK``
+     - RO
+     - ``0x0000``
+     - accepted packets, wrapping
+   * - ``0x47``
+     - ``BIT_FRAMES``
+     - RO
+     - ``0x0000``
+     - bit frames sent, wrapping
+
+Status registers ``0x41`` to ``0x47`` are cleared by ``rst_n`` only. The
+forced pairing offset ``-4`` acts as -3.
+
+The reset values of the FIR coefficients and trellis levels suit the
+customer's signal: PCM/FM at 20 Mb/s, h = 0.7, a 4-pole Bessel premodulation
+filter at 0.7 times the bit rate, 4 samples a bit. They are generated by the
+reference model (``model/pcmfm.py``), which also writes ``rtl/tmrx_defaults.vh``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - reset
+   * - ``FIR_COEF0`` to ``FIR_COEF10``
+     - -5, -3, 8, 25, 13, -50, -106, -28, 241, 569, 720
+   * - ``LEVEL0`` to ``LEVEL7``
+     - -5725, -5269, 5047, 5356, -5072, -5091, 5044, 5924
+
+``FIR_COEF10`` is the centre tap, and ``FIR_COEF``\ *k* is also tap 20 - *k*.
+``LEVEL``\ *n* is the level for the bits b[k-1], b[k], b[k+1] with n =
+4 b[k-1] + 2 b[k] + b[k+1].
+
+Soft resets
+-----------
+
+A write of 1 to a bit of ``SOFT_RESET`` resets one domain alone. Bits may be
+combined in one write. The reset is a self-timed pulse of 16 cycles of the
+target domain's clock. It starts after the write's handshake has completed, so
+a reset of the host receiver cannot hold the host port off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - what is reset
+     - what is seen
+   * - lane I, lane Q
+     - the lane's capture and FIFO write side (16 lane clock cycles), and the
+       FIFO read side in the core until the lane's reset has ended
+     - the lane writes no sample. When the first new sample of the lane reaches
+       the core, the backlog of the other lane is discarded and the pairing
+       search starts again, unless the offset is forced. Bits are wrong or
+       missing until the pairing locks again
+   * - host receiver
+     - the packet receiver (16 ``host_clk`` cycles)
+     - ``host_frame`` is ignored. A packet cut by the reset is lost. If
+       ``host_frame`` is still high when the reset ends, the rest of the cut
+       packet is taken as a packet and dropped as an error. A packet that starts
+       in the first cycle after the reset is accepted
+   * - datapath
+     - every core unit but the registers, the host handshake, the lane read
+       sides, the pairing unit and the ``agc_gain`` output register
+       (16 core cycles)
+     - pairs are discarded. Filters, equalizer taps, the bit synchronizer and
+       the trellis start again. ``agc_gain`` holds its word, and the AGC loop
+       starts again from it. A bit or snapshot frame being sent ends early
+   * - output port
+     - the framer and the output launch registers (16 core cycles)
+     - ``out_data`` is 0 and ``out_frame`` low. ``out_clk`` keeps running.
+       The frame being sent is abandoned, and ``out_frame`` stays low until a
+       new frame starts
+   * - rst_n
+     - every domain
+     - as all of the above together, and every register to its reset value
+
+Pairing
+-------
+
+I and Q are paired in the core. After ``rst_n``, after a lane reset and on
+``COMMAND[2]``, the pairing unit searches the offset of Q against I from -3 to
++3 samples. At each offset it measures the normalised envelope ripple, the
+variance of I\ :sup:`2` + Q\ :sup:`2` over its squared mean, across 256 pairs.
+A pass measures all seven offsets. The unit locks when the same offset is the
+lowest, by a factor of at least 4 below the next, and below a ripple of 1/16, in
+two passes in a row. Otherwise it keeps searching. Locked, it keeps measuring
+at its offset and starts a new search when the ripple stays above 1/16 for four
+windows in a row. With no signal no offset is clearly lowest, so the unit
+does not lock on noise. ``ALIGN_CTRL`` can force the offset, which then holds
+regardless of the search. ``STATUS`` shows the lock and the offset in use.
+
+A positive offset means that Q is delayed against I by that many samples
+(the board delivers Q early).
+
+Output port
+-----------
+
+The output port sends one byte per ``out_clk`` cycle. ``out_clk`` is
+``core_clk`` divided by 2. It runs from the first core cycle after ``rst_n``
+is released, and only ``rst_n`` stops it. ``out_data`` and ``out_frame``
+change only where ``out_clk`` falls, so they are stable around its rising
+edge. Between frames the port sends idle bytes: ``out_data`` = 0 with
+``out_frame`` low. ``out_frame`` is high for every byte of a frame, and at
+least one idle byte separates two frames.
+
+The first byte of a frame gives its type.
+
+.. list-table::
+   :header-rows: 1
+
+   * - frame
+     - type
+     - bytes
+     - contents after the type byte
+   * - bit
+     - ``0xB1``
+     - 34
+     - sequence number (wrapping), then 32 bytes holding 256 detected bits in
+       the order of transmission, the first in bit 7 of the first byte
+   * - register
+     - ``0xA2``
+     - 4
+     - address, data high byte, data low byte
+   * - status
+     - ``0x5A``
+     - 17
+     - registers ``0x40`` to ``0x47``, each high byte first
+   * - snapshot
+     - ``0xC3``
+     - 258
+     - frame index 0 to 15, then 64 samples of 4 bytes
+
+A snapshot is sent as 16 frames of 64 samples in the order of capture. Each
+sample is 4 bytes, most significant first: for raw I/Q, I and then Q, each
+sign-extended to 16 bits; for post-detection, the discriminator output and
+then the FIR output, each 16 bits.
+
+Frames wait for one another only at frame boundaries. At each boundary the
+framer sends, in order of priority, a waiting bit frame, a register frame, a
+status frame, then the next snapshot frame. A bit frame therefore waits at most
+one snapshot frame and its idle byte, 259 byte slots or 518 core cycles.
+
+A frame that a datapath reset cuts short is shorter than its type's length,
+and the receiver must drop it. The sequence number of bit frames shows any bit
+frame that was lost.
+
+Snapshot
+--------
+
+``COMMAND[1]`` starts a snapshot. The source in ``SNAP_CTRL`` is taken at that
+moment. The unit captures 1,024 consecutive samples of the source, then sends
+them as 16 snapshot frames. ``STATUS[4]`` is high from the command until the
+last frame has been handed to the framer. A snapshot command while
+``STATUS[4]`` is high is ignored. A write of ``SNAP_CTRL`` during a snapshot
+takes effect at the next one.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - write during snapshot capture or readout
+     - the write takes effect at once, except ``SNAP_CTRL`` (next snapshot)
+   * - snapshot command during a snapshot
+     - ignored
+   * - status request or read while a frame is being sent
+     - queued, one of each kind, and sent at a frame boundary by priority.
+       A second status request before the first is sent is merged with it.
+       Reads are not merged: each is answered in order, and the next read packet
+       is not acknowledged until its predecessor's frame has started
+   * - soft reset of the host receiver by a packet
+     - the reset starts after that packet's handshake, so the packet itself is
+       carried out; later packets wait for the reset to end
+   * - soft reset of a lane during pairing search
+     - the search starts again once the lane's first new sample arrives
+   * - datapath reset during a bit frame
+     - the frame ends early and its bits are lost
+   * - output port reset during any frame
+     - the frame is abandoned; a queued register or status frame stays queued
+   * - equalizer bank swap
+     - a block of 512 samples is filtered in 512 cycles and arrives in 736,
+       so a pass always ends before the next bank fills
+   * - trellis bank swap
+     - a bank fills in about 5,900 core cycles; its traceback, bit read-out and
+       the longest wait at the output port take under 1,200
