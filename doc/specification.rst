@@ -277,6 +277,30 @@ word, into words already read (64 writes), then read forward in order of
 transmission for the framer (64 reads). That takes under 600 core cycles
 against about 5,900 cycles to fill a bank.
 
+A bank fills in 1,024 symbols / 20 Mb/s = 51.2 us, 5,888 core cycles, and is
+written again only when the other bank is full. The worst case, counted from
+the swap, is below. The forward reads are paced by the output port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - core cycles
+   * - 32 symbols for the merged start, 32 x 5.75
+     - 184
+   * - traceback and write-back, 256 + 64
+     - 320
+   * - wait for a snapshot frame already on the port
+     - 518
+   * - four bit frames of 35 byte slots at 2 cycles a slot
+     - 280
+   * - total
+     - 1,302
+
+The bank is free after about 1,300 cycles, under a quarter of its fill time.
+From the start of traceback the same sum is 1,118 cycles, the "under 1,200"
+of the interface note.
+
 Output
 ------
 
@@ -324,6 +348,17 @@ Gray pointers and read their storage under a synchronized pointer. The host
 port passes a request and acknowledge pair and holds the packet while the
 request is up.
 
+The host handshake is four-phase, with a two-flop synchronizer each way. One
+exchange takes at most 6 ``host_clk`` cycles: the request is raised at edge 0
+and seen by the core within 3 core cycles (26 ns), the acknowledge is seen by
+the receiver after edge 2, the request falls at edge 3, and the falling
+acknowledge is seen after edge 5. The receiver holds one more good packet
+while an exchange is running, so packets sent with the one idle cycle that
+the interface note requires (8 cycles for the shortest packet) are never
+refused, as long as the core acknowledges at once. A read whose predecessor's
+register frame has not started is not acknowledged, and a packet that starts
+while another one waits is dropped and counted in ``PACKET_ERRORS``.
+
 Resets and modes
 ----------------
 
@@ -331,7 +366,9 @@ Resets and modes
 ``tmrx_reset_sync`` per domain. Each soft reset pulse is made in its target
 domain and joins ``rst_n`` ahead of that domain's synchronizer, so every
 release is synchronous. In test mode the synchronizers pass ``rst_n``
-directly and the clock gates are open.
+directly and the clock gates are open. The soft reset terms are gated off in
+test mode, so shifting data through the soft reset registers cannot reset a
+domain.
 
 .. list-table::
    :header-rows: 1
@@ -376,3 +413,544 @@ Each is reached through a wrapper with ``A_DLY`` tied high and the BIST
 ports tied off. The read data leaves the macro 6.25 to 6.5 ns after the clock
 at the slow corner, so the wrapper registers it with no logic between, and a
 read returns its data two cycles after the address.
+
+The six macros cover 2 x 236.8 x 191.34 + 2 x 236.8 x 118.78 + 2 x 416.64 x
+191.34 = 306,315 um\ :sup:`2`. Their signal pins are on Metal2 along the
+bottom edge, and their supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) run
+upright on Metal4 over the full height. They block Metal1 to Metal4. The kit
+has no -40 C view of them, so the fast corner reads their fast_1p32V_m55C
+Liberty.
+
+Pads
+----
+
+The ring holds 64 pads of 80 x 180 um, 16 a side, with ``sg13g2_Corner``
+cells in the corners and pad fillers between the pads. Each lane and the
+output port have their clock pad in the middle of their data pads. South and
+north are listed left to right, west and east bottom to top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slot
+     - south
+     - west
+     - north
+     - east
+   * - 1
+     - ``core_clk``
+     - ``test_mode``
+     - ``scan_in[1]``
+     - ``u_pad_iovdd_e0`` (IOVDD)
+   * - 2
+     - ``u_pad_vdd_s`` (VDD)
+     - ``scan_en``
+     - ``u_pad_vdd_n`` (VDD)
+     - ``u_pad_iovss_e0`` (IOVSS)
+   * - 3
+     - ``u_pad_vss_s`` (VSS)
+     - ``scan_in[0]``
+     - ``u_pad_vss_n`` (VSS)
+     - ``u_pad_vdd_e`` (VDD)
+   * - 4
+     - ``host_clk``
+     - ``u_pad_vdd_w`` (VDD)
+     - ``adc_i_data[0]``
+     - ``u_pad_vss_e`` (VSS)
+   * - 5
+     - ``host_frame``
+     - ``u_pad_vss_w`` (VSS)
+     - ``adc_i_data[1]``
+     - ``out_data[0]``
+   * - 6
+     - ``host_data[0]``
+     - ``adc_q_data[0]``
+     - ``adc_i_data[2]``
+     - ``out_data[1]``
+   * - 7
+     - ``host_data[1]``
+     - ``adc_q_data[1]``
+     - ``adc_i_data[3]``
+     - ``out_data[2]``
+   * - 8
+     - ``host_data[2]``
+     - ``adc_q_data[2]``
+     - ``adc_i_data[4]``
+     - ``out_data[3]``
+   * - 9
+     - ``host_data[3]``
+     - ``adc_q_data[3]``
+     - ``adc_i_clk``
+     - ``out_clk``
+   * - 10
+     - ``agc_gain[0]``
+     - ``adc_q_data[4]``
+     - ``adc_i_data[5]``
+     - ``out_data[4]``
+   * - 11
+     - ``agc_gain[1]``
+     - ``adc_q_clk``
+     - ``adc_i_data[6]``
+     - ``out_data[5]``
+   * - 12
+     - ``agc_gain[2]``
+     - ``adc_q_data[5]``
+     - ``adc_i_data[7]``
+     - ``out_data[6]``
+   * - 13
+     - ``agc_gain[3]``
+     - ``adc_q_data[6]``
+     - ``adc_i_data[8]``
+     - ``out_data[7]``
+   * - 14
+     - ``agc_gain[4]``
+     - ``adc_q_data[7]``
+     - ``adc_i_data[9]``
+     - ``out_frame``
+   * - 15
+     - ``agc_gain[5]``
+     - ``adc_q_data[8]``
+     - ``scan_out[0]``
+     - ``u_pad_iovss_e1`` (IOVSS)
+   * - 16
+     - ``rst_n``
+     - ``adc_q_data[9]``
+     - ``scan_out[1]``
+     - ``u_pad_iovdd_e1`` (IOVDD)
+
+A signal pad is named ``u_pad_`` followed by its port name, with the bit of a
+bus appended without brackets (``u_pad_adc_i_data3``, ``u_pad_out_clk``).
+Supply pads are named in the table. The 52 signal pads and 12 supply pads use
+these cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pads
+     - cell
+   * - every input, the clocks included (34)
+     - ``sg13g2_IOPadIn``
+   * - ``out_data``, ``out_frame``, ``out_clk``, ``scan_out`` (12)
+     - ``sg13g2_IOPadOut16mA``
+   * - ``agc_gain`` (6)
+     - ``sg13g2_IOPadOut4mA``
+   * - VDD, VSS (4 pairs, one a side)
+     - ``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``
+   * - IOVDD, IOVSS (2 pairs, east)
+     - ``sg13g2_IOPadIOVdd``, ``sg13g2_IOPadIOVss``
+
+The core runs at 1.2 V (1.08 to 1.32 V over the corners) and the pads at
+3.3 V (3.0 to 3.6 V). Both IO supply pairs are on the east side, beside the
+output port that draws nearly all of the IO current.
+
+Every output port is loaded with 8 pF in the constraints. That is above the
+pads' own Liberty capacitance limit at slow (2.1 pF for
+``sg13g2_IOPadOut16mA``, 0.66 pF for ``sg13g2_IOPadOut4mA``) but inside
+their delay tables (15 pF and 10 pF). The outside pin of every output pad,
+``agc_gain`` and ``scan_out`` included, is therefore listed in the sign-off
+configuration as a macro pin held to its tables' range. At 8 pF and slow the
+16 mA pad takes about 3.7 to 4.0 ns and the 4 mA pad about 7.3 ns.
+
+Floorplan
+---------
+
+The core is square, and its side *S* follows from a starting utilization of
+52% with standard cells and macros over the core area:
+
+  *S* = sqrt((*A*\ :sub:`cells` + 306,315 um\ :sup:`2`) / 0.52)
+
+*A*\ :sub:`cells` counts every flop at the area of its scan twin
+(``sg13g2_sdfrbp_1`` is 68.9 um\ :sup:`2` against 52.6 um\ :sup:`2` for
+``sg13g2_dfrbp_1``), because the flops are swapped before placement. The
+width is rounded up to whole sites (0.48 um) and the height to whole rows
+(3.78 um).
+
+Each side of the die holds, from the edge in, 70 um of seal ring offset,
+70 um of bond pad, 180 um of pad and about 20 um for the core ring, 340 um in
+all, so the die side is *S* + 680 um.
+
+The pad row between the corners must hold 16 pads. 16 x 80 + 2 x 180 +
+2 x 140 = 1,920 um, plus the pad fillers. Every supply pad keeps at least
+5 um of filler on each side, which is 40 um on the east side with its six
+supply pads, so the pads need a die of 1,960 um. The die is core-limited
+while *S* is above about 1,280 um. Should a synthesis give a smaller core,
+the pads set the die and the core keeps its 52% size, centred, with the
+ring joined to the pads across the wider gap. The pads are spread evenly: the
+row of *D* - 640 um is cut into 16 equal slots with a pad centred in each.
+
+The outline is fixed from the first synthesis of the full design and held
+from RTL freeze on. The floorplan stage prints the cell area, *S*, the die and
+the starting utilization, and the run record of that synthesis in ``runs/``
+keeps them. The last column below is taken from that record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - plan estimate
+     - first synthesis
+   * - standard cell area, flops at scan area
+     - 620,000 um\ :sup:`2`
+     - from the run record
+   * - macro area
+     - 306,315 um\ :sup:`2`
+     - 306,315 um\ :sup:`2`
+   * - core side *S*
+     - 1,335 um
+     - from the run record
+   * - die side
+     - 2,015 um
+     - from the run record
+   * - pad slot, (die - 640) / 16
+     - 85.9 um
+     - from the run record
+
+With the estimate, sqrt(926,315 / 0.52) = 1,334.7 um, so the die is
+core-limited with 55 um to spare, and each pad has 5.9 um of filler beside
+it.
+
+A 60 um IO band along every core edge holds no macro. It carries the lane
+capture clusters, the host receiver's capture flops, the ``agc_gain`` output
+register, the output port cluster and the routes from the pads.
+
+The macros form three rows, right-aligned against the east IO band, so that
+their right edge is at *S* - 60. Banks in a row are 20 um apart, and every
+macro has a 20 um halo free of standard cells. Coordinates are from the
+core's lower-left corner, with the plan estimate's values for *S* = 1,335 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - instances
+     - orientation
+     - place
+     - pins face
+   * - snapshot
+     - ``u_snap_bank0``, ``u_snap_bank1``
+     - R0
+     - top edge against the north IO band, y from 1,083.7 to 1,275,
+       x from 421.7
+     - down, into the snapshot channel
+   * - equalizer
+     - ``u_eq_bank0``, ``u_eq_bank1``
+     - R0
+     - 80 um below the snapshot row, y from 812.3 to 1,003.7, x from 781.4
+     - down, into the equalizer logic
+   * - survivor
+     - ``u_surv_bank0``, ``u_surv_bank1``
+     - MX
+     - bottom edge against the south IO band, y from 60 to 178.8,
+       x from 781.4
+     - up, into the trellis logic
+
+The snapshot channel is the 80 um between the snapshot and equalizer rows. It
+holds the snapshot control and the ``core_clk`` trunk to the snapshot banks,
+and its placement density is held to 50% so that the routes out of the macro
+pins are not crowded out. Between the equalizer row and the survivor row
+there are 1,335 - 522.7 - 178.8 = 633.5 um, 593.5 um without the halos.
+
+Logic regions follow the data:
+
+- front end (pairing, AGC, CORDIC, discriminator, FIR) in the left half,
+  upper two thirds
+- bit synchronizer in the centre
+- equalizer under its banks
+- trellis above the survivor row
+- output framer beside the output port cluster on the east edge
+- host receiver and registers along the bottom, left of centre
+
+The regions are guides for placement, and they hold their units. The front
+end (about 15,400 cells, 240,000 um\ :sup:`2` of cells) needs about
+400,000 um\ :sup:`2` at 60% density and has about 500,000 um\ :sup:`2`. The
+right-hand column between the equalizer and survivor rows, about 608 x 593 =
+360,000 um\ :sup:`2`, takes the equalizer, trellis and framer (about
+325,000 um\ :sup:`2` at 60%), so the bit synchronizer sits left of it in the
+centre.
+
+Clock tree
+----------
+
+``core_clk`` enters at the bottom-left corner, opposite the equalizer, the
+snapshot memory and the output port. The root buffer sits at the pad. The
+trunk reaches the snapshot row through its channel from the left, about
+2,100 um of route from the pad, and the output port cluster about 2,000 um
+away on the east edge. The kit's fanout limit of 8 holds on clocks too.
+
+The insertion delay from the pad pin, pad included, is at most 3.5 ns, and
+the skew over registers and SRAM clock pins at most 0.6 ns. The estimate
+below is taken from the kit's Liberty at slow. The tree report of the clock
+tree stage replaces it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - delay at slow (estimate)
+   * - ``sg13g2_IOPadIn``, rising, 0.5 ns input transition
+     - 1
+     - 0.27 ns
+   * - root buffer and trunk, ``sg13g2_buf_8`` about every 700 um
+     - 4
+     - 1.1 ns
+   * - distribution to the clock gates
+     - 2
+     - 0.5 ns
+   * - clock gate ``sg13g2_slgcp_1``
+     - 1
+     - 0.35 ns
+   * - leaf levels, at most 8 sinks each
+     - 2
+     - 0.45 ns
+   * - total
+     -
+     - about 2.7 ns
+
+That leaves about 0.8 ns of the 3.5 ns. Sinks near the pad are balanced up to
+the far ones within the 0.6 ns skew.
+
+Each lane clock drives one small tree inside its capture cluster, with an
+insertion of at most 3.5 ns and a skew of at most 0.5 ns. The clusters are
+about 860 um long with the clock pad in the middle, and they hold about 150
+registers, so a root buffer and two leaf levels reach them in about 1.0 ns.
+``host_clk`` drives its receiver the same way.
+
+The lane capture flops sit beside their data pads. Data and clock come through
+identical ``sg13g2_IOPadIn`` pads, but the pad falls 0.55 to 0.73 ns slower
+than it rises at slow (0.25 to 0.49 ns at fast) over the input transitions of
+its tables (0.12 to 0.6 ns), and the clock uses only the rising arc. Let *b*
+be how much earlier the rising data reaches the flop than the clock, and *d*
+the pad's fall-rise difference. Rising data lands at -*b* and falling data at
+*d* - *b*, and both must be within 0.5 ns of the clock:
+
+  *d* - 0.5 <= *b* <= 0.5
+
+At slow this gives 0.23 <= *b* <= 0.5, and at fast -0.01 <= *b* <= 0.5. The
+data paths are therefore biased about 0.3 ns earlier than the clock rather
+than matched. With *b* = 0.3 at slow, rising data lands at -0.3 ns and falling
+data at +0.25 to +0.43 ns. At fast the bias shrinks with the cells that make
+it, to roughly 0.15 ns, and the edges land at -0.15 and +0.10 to +0.34 ns.
+The board's edge at the lane pins is held to the SDC's input transition of
+0.5 ns, inside the range of the pad's tables.
+
+The output port cluster sits in the east IO band beside its pads. One parent
+buffer feeds two matched leaf buffers of five sinks each, which clock the
+``out_clk`` register and the 9 launch registers. The ``out_clk`` register
+drives only its pad, and a copy of the phase register drives the load
+enables, so data and clock leave through the same flop type with equal loads,
+matched routes and identical pads. The skew at the pins must stay within
+1.2 ns. A ``sg13g2_sdfrbp_1`` into a ``sg13g2_IOPadOut16mA`` at 8 pF, timed
+alone from the kit's Liberty, leaves a falling edge 0.34 ns (slow) and 0.36 ns
+(fast) ahead of a rising one. ``out_clk`` is taken on its rising edge and the
+data may fall, so that asymmetry uses about 0.36 ns of the 1.2 ns. The
+matched leaves and routes are allowed the rest.
+
+The sign-off command also holds the registers on port paths near the mean
+clock arrival of their clock, which the clusters above meet by construction.
+The per-lane skew report and the output skew report, in func at slow and
+fast, are the project's own scripts and give the figures for the targets of
+this section.
+
+Timing budgets
+--------------
+
+Setup uncertainty is 0.26 ns and hold uncertainty 50 ps in every mode, with a
+5% derate on cells and nets, early and late.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - budget at the pins
+     - constraint
+     - derivation
+   * - ``adc_i_data``, ``adc_q_data``
+     - valid 1.8 ns before to 1.8 ns after the lane clock's rising edge
+     - input -max 10.7, -min 1.8 on the lane clock
+     - with at most 0.5 ns of data-to-clock skew at the flops, setup keeps
+       1.8 - 0.5 - 0.26 - 0.2 (flop setup) = 0.84 ns and hold
+       1.8 - 0.5 - 0.05 - 0.1 (flop hold) = 1.15 ns. The 5% derate on the
+       clock and data paths (about 1.0 and 0.7 ns) takes about 0.09 ns of
+       each
+   * - ``host_data``, ``host_frame``
+     - 5 ns setup, 5 ns hold
+     - input -max 35.0, -min 5.0 on ``host_clk``
+     - capture flops beside the pads, so setup and hold each keep over 4 ns
+   * - ``out_data``, ``out_frame``
+     - valid 4.0 ns before and after the rising edge of ``out_clk`` at the
+       receiver, 8 pF
+     - output -max 4.0, -min -4.0 on ``out_clk``. Multicycle -hold 1 -start
+       from ``core_clk``
+     - data launched at the core edge where ``out_clk`` falls arrives half an
+       ``out_clk`` period, 8.695 ns, from each rising edge, less the 1.2 ns
+       skew: 7.5 ns against 4.0 ns on each side
+   * - ``agc_gain``
+     - changes at most once per 8 core cycles
+     - output -max 12.0, -min 0.0 on ``core_clk``. Multicycle 4, hold 3
+     - 4 x 8.695 - 12.0 = 22.8 ns for insertion, clock to output and the 4 mA
+       pad at 8 pF (about 2.7 + 0.45 + 7.3 = 10.5 ns at slow)
+   * - every port in shift
+     - tester strobe at mid-cycle, 25 MHz
+     - input -max 20, -min 4. Output -max 20, -min 0
+     - 40 ns period
+
+The output port needs its hold multicycle because its launch registers run on
+``core_clk`` with the phase as their enable. The timer sees a possible launch
+at every core edge, so it checks a launch on the edge where ``out_clk`` rises
+against that same edge with -min -4.0, and fails by about 4.6 ns. The
+multicycle moves the hold launch one core cycle later, to the edge where
+``out_clk`` falls, which is the only edge that can change the data. A bench
+assertion in every run proves that the launch registers change only there.
+In the same way the ``agc_gain`` multicycle rests on a bench assertion that
+the word changes at most once per 8 core cycles through every reset.
+
+A register-to-register path at slow has 8.695 - 0.26 (uncertainty) - 0.2
+(setup) = 8.235 ns. The 5% late derate leaves 8.235 / 1.05 = 7.84 ns, and a
+clock to output of about 0.4 ns leaves about 7.5 ns of logic. One stage holds
+one 12x12 multiply or one 24-bit add, not both.
+
+SRAM read data leaves the macro 6.25 to 6.5 ns after its clock at slow, which
+is 6.8 ns with the derate. 8.235 - 6.8 = 1.4 ns remain for the route to the
+register beside the macro and the skew between the macro's clock pin and that
+register, so no logic goes in between.
+
+The lane and host clocks are asynchronous to ``core_clk``. Every crossing in
+either direction is bounded by set_max_delay 8.0 with
+-ignore_clock_latency, and its hold check is replaced by a hold false path.
+8.0 ns is below the shortest period on either side (8.695 ns), so the bits of
+a Gray pointer reach the synchronizer within one receiving cycle of each other
+and the FIFO storage, written at least two cycles before its pointer is seen,
+is stable when it is read. ``rst_n`` and the scan inputs are bounded the same
+way. No clock groups are used, because they would remove the bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``, ``scan_en``
+     - clocks
+     - corners
+   * - func
+     - 0, 0 (case analysis)
+     - as in *Clocks*, ``out_clk`` generated on its port
+     - slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C
+   * - shift
+     - 1, 1 (case analysis)
+     - every clock pin at 40 ns, in phase
+     - the same
+
+Setup and hold are checked at every corner in both modes with 5% OCV and
+parasitics extracted from the routed layout.
+
+Power grid and IR drop
+----------------------
+
+The grid uses Metal1 rails along the rows, TopMetal1 vertical straps and
+TopMetal2 horizontal straps. A core ring on TopMetal1 and TopMetal2 is fed by
+the four VDD/VSS pad pairs, one a side. The SRAM supply pins on Metal4 are
+reached by Metal5 stripes over each macro (2 um wide every 20 um), joined to
+them by Via4 and to the TopMetal1 straps above by stacked vias. Signals keep
+Metal1 to Metal5.
+
+Static IR drop is at most 3% of the supply on each rail, 36 mV at the 1.2 V
+typical corner where it is checked. The design is one flat level, so the whole
+3% belongs to this level. In a hierarchy the limit would be shared out between
+the levels, since their drops add, and flat timing across a hierarchy does not
+apply here either.
+
+The current comes from a rough activity-based estimate at the typical corner.
+It is an estimate only, and the sign-off power run on the workload replaces
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - basis
+     - power (estimate)
+   * - flop clock pins and clock net
+     - about 4,000 flops, clocked in 75% of cycles, about 33 fJ a flop and
+       cycle (Liberty clock pin energy plus about 7 fF of net)
+     - 11.5 mW
+   * - logic
+     - about 28,000 cells, 0.2 output transitions a cell and cycle, about
+       8 fJ each
+     - 5 mW
+   * - equalizer banks
+     - one write and one read a sample at 80 MS/s, 23.5 and 19.6 pJ
+     - 3.5 mW
+   * - survivor banks
+     - about 12.5 million accesses a second at about 16 pJ
+     - 0.2 mW
+   * - snapshot banks, during a capture
+     - one write a sample at 80 MS/s, 42.3 pJ
+     - 3.4 mW
+   * - leakage at 25 C
+     -
+     - under 0.1 mW
+   * - total
+     -
+     - about 24 mW, 20 mA a rail
+
+The straps are sized for 80 mW (67 mA), about three times the estimate, to
+cover its uncertainty. The drop is split between the straps and the rest
+(ring, pads, vias and rails), half each.
+
+- Straps: TopMetal1 and TopMetal2 straps of each net every 75.6 um (20 rows).
+  A square mesh fed all round drops 0.0737 *I* / sigma at its centre, with
+  sigma = width / (pitch x ohms per square). For 18 mV at 67 mA, sigma must be
+  at least 0.27 S, so a TopMetal1 strap needs 0.27 x 75.6 x 0.021 = 0.43 um.
+  We use 2.2 um on both layers, a little over the layers' own minimum
+  widths, which gives sigma of 1.39 S
+  (TopMetal1) and 2.01 S (TopMetal2) and a mesh drop of
+  0.0737 x 67 mA / 1.67 S = 2.9 mV.
+- Core ring: 6 um wide on each layer, VDD and VSS 5 um apart (TopMetal2 needs
+  5 um between wires over 5 um wide that run side by side for 50 um), 1.5 um
+  from the core, 18.5 um of the 20 um allowed. The longest stretch between two
+  pads of one net is about 2,370 um, from the east pad up the east side and
+  across the top to the north pad. Taken as a line fed at both ends and
+  loaded evenly with *I* / 5,360 um, it drops
+  (67 mA / 5,360 um) x (0.021 / 6 ohm/um) x 2,370\ :sup:`2` / 8 = 31 mV.
+  That overstates the drop, because the straps also carry current from the
+  pads straight into the core. At the 24 mW estimate it is 9 mV.
+- Rails and vias: a Metal1 rail (0.44 um, 0.31 ohm/um) between straps
+  75.6 um apart, loaded at four times the average current density, drops
+  0.1 mV. A via stack from Metal1 to TopMetal1 under a 2.2 um strap has about
+  four cuts a layer at 20 ohm a cut, 21 ohm in all, and carries about 43 uA,
+  0.9 mV.
+
+At 80 mW the sum stays under the 36 mV budget with the pessimistic ring figure,
+and at the 24 mW estimate it is about 10 mV, under 1% of the supply. The power grid
+stage prints this estimate from the core size and pad positions of the run,
+and the sign-off IR figure of the routed design replaces it.
+
+TopMetal1 and TopMetal2 need at least 25% metal in every 200 um window. The
+straps cover about 6%, so the metal fill brings both layers up, and the GDS
+carries that fill and the seal ring.
+
+Scan
+----
+
+Every flop is a scan flop on one of two chains (``scan_in[1:0]``,
+``scan_out[1:0]``), balanced within 5%. The chains are stitched by location
+after the first global placement. Each chain holds about 2,000 flops, and
+the exact figure follows from the netlist. A load at 25 MHz takes about
+80 us.
+
+- A chain changes clock domain only through a lockup latch
+  (``sg13g2_dllrq_1``). In shift every clock pin is driven in phase, but the
+  core tree arrives about 1.7 ns later than the lane and host trees (the
+  estimates in *Clock tree*), which would break hold between domains without
+  the latch.
+- No chain ends on a synchronizer's first stage.
+- ``scan_en`` is buffered to every scan enable and clock gate test enable,
+  at most 8 loads a buffer, and is timed in shift at 40 ns.
+- In test mode the clock gates are open (their test enable is on
+  ``scan_en``), the reset synchronizers pass ``rst_n`` directly and the soft
+  resets are gated off.
+- The scan ports stand in the RTL with the outputs tied low until the chains
+  are stitched.
+
+A scan shift simulation runs a pattern through every chain of the final
+netlist.
