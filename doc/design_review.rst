@@ -1,0 +1,249 @@
+Vaxjo-TMRX design review
+========================
+
+The plan was reviewed before any design work, against the requirements alone.
+Each finding below comes with a failing case worked step by step through the
+plan. The plan, now the specification, was fixed as shown. A second review of the fixed plan gave
+R1 to R5, and R6 to R10 came up while the budgets of the specification were
+derived.
+
+The last column names the bench run (selected by name in the top-level
+testbench) or the sign-off check that covers each case. The results stand in
+the run table in ``runs/``. This table records what covers a case, not that it
+passes.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or why none
+     - covered by
+   * - DR1
+     - Each lane takes a restart on its own clock. With the Q edge 5 ns after
+       the I edge, a restart that lands between the two edges pairs I(k+1)
+       with Q(k), in about 40% of restarts. One sample of offset at 7 MHz
+       deviation is a 31.5 degree quadrature error that no later stage
+       removes.
+     - serious
+     - Lanes and FIFO read sides run through a datapath reset. After
+       ``rst_n`` or a lane reset the pairing searches offsets -3 to +3 for
+       the least envelope ripple, reports lock and accepts a forced offset.
+     - bench run align_restart
+   * - DR2
+     - 8-deep lane FIFOs overflow. A slip of 3 samples, with registered flags
+       and a late-resolving synchronizer stage each way, needs up to 10
+       entries, so a sample is dropped and the pairing moves.
+     - serious
+     - FIFOs are 16 deep, and the offset is applied in the core-side
+       alignment buffer.
+     - bench run fifo_skew (3 samples of board skew, overflow count 0, high
+       water under 16)
+   * - DR3
+     - Output port hold fails by about 4.6 ns at every corner. The launch
+       registers run on ``core_clk`` with a phase enable, so the timer checks
+       a launch on the edge where ``out_clk`` rises against that same edge
+       with -min -4.0.
+     - serious
+     - Multicycle -hold 1 -start from ``core_clk`` to ``out_data`` and
+       ``out_frame``, with its reason, resting on an assertion that the
+       launch registers change only where ``out_clk`` falls.
+     - the ``out_clk`` edge assertion in every bench run, sign-off
+       output_hold in func at all three corners
+   * - DR4
+     - A datapath reset 1 to 7 cycles after a window update drops
+       ``agc_gain`` to its reset value inside the 4-cycle multicycle window,
+       so the amplifier can take a mixed code.
+     - serious
+     - The ``agc_gain`` register is reset by ``rst_n`` only and holds its
+       word through a datapath reset. Any two changes are at least 8 cycles
+       apart.
+     - the ``agc_gain`` assertion in every bench run, bench run agc_reset
+       (datapath reset 0 to 8 cycles after an update)
+   * - DR5
+     - ``sg13g2_IOPadIn`` falls 0.55 to 0.73 ns slower than it rises at slow,
+       and the clock uses only its rising arc. With matched paths, falling
+       data misses the 0.5 ns lane skew budget.
+     - serious
+     - Data paths are biased about 0.3 ns earlier than the capture clock, and
+       the SDC bounds the board edge at 0.5 ns.
+     - the per-lane skew report, rising and falling data apart, func, slow
+       and fast
+   * - DR6
+     - A host receiver reset held as a register level ignores the packet that
+       would clear it, so the host port locks up.
+     - serious
+     - Every soft reset is a self-timed pulse of 16 cycles of its domain,
+       started after the requesting write's handshake.
+     - bench run host_reset (reset in mid-packet, then a packet in the first
+       cycle after it)
+   * - DR7
+     - With 70 um of seal ring offset, 70 um of bond pad and 180 um of pad a
+       side, a 1,840 um die holds neither 16 pads a side (1,920 um) nor a
+       1,260 um core.
+     - serious
+     - Die = core + 680 um. The die is core-limited only while the core side
+       is above about 1,260 to 1,280 um, with the fillers beside supply pads
+       counted (specification, *Floorplan*).
+     - the floorplan check in CI, sign-off placement
+   * - DR8
+     - The output port clock buffer drove 10 clock pins, over the fanout
+       limit of 8, and the phase register would drive the pad and 9 enables,
+       so ``out_clk`` would not leave through a flop loaded like the data
+       flops.
+     - serious
+     - One parent buffer and two matched leaf buffers of five sinks. The
+       ``out_clk`` register drives only its pad, and a copy drives the
+       enables.
+     - sign-off electrical check, the output skew report at slow and fast
+   * - DR9
+     - The single-port SRAMs have no ``B_DLY`` pin, so a wrapper that ties it
+       does not elaborate.
+     - minor
+     - Tie ``A_DLY`` only.
+     - sign-off design check
+   * - DR10
+     - Cell estimates were low. The kit has no adder cell, so a 12x15 product
+       costs about 460 cells, the FIR about 9,000 and each equalizer tap
+       about 1,200, about 36,600 in all at six taps.
+     - minor
+     - Estimates corrected. ``EQ_TAPS`` and the outline are fixed from a trial
+       synthesis of each unit.
+     - first synthesis, cell counts per unit recorded in ``runs/``
+   * - DR11
+     - SRAM read data leaves the macro 6.25 to 6.5 ns after the clock at
+       slow, about 1.3 ns short of a full stage.
+     - minor
+     - Every read is registered beside the macro with no logic between.
+     - placed timing at slow
+
+Second review and later cases
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or why none
+     - covered by
+   * - R1
+     - With ``rst_n`` released before the transmitter is on, the pairing
+       locked onto noise. An unnormalised variance could also prefer a
+       window measured while the AGC was still raising the gain, because the
+       signal was weaker then.
+     - serious
+     - Ripple is normalised (variance over squared mean). Lock needs one
+       offset lowest by a factor of 4 and below 1/16 in two passes in a row,
+       else the search goes on. A locked unit restarts when the ripple at
+       its offset stays above 1/16 for four windows.
+     - bench run noise_first
+   * - R2
+     - The equalizer's block LMS had no training target. It sits before the
+       bit synchronizer, and slicing to +-1 at 4 samples a bit is wrong and
+       trains out the symbol memory that the trellis relies on.
+     - serious
+     - At symbol centres the bit synchronizer returns tentative three-bit
+       decisions, which select the programmed trellis level, and the error.
+       The gradient is accumulated only there, from a delay line of input
+       samples, within the 736-cycle block.
+     - bench run workload (bits correct with adaptation on). No bench run
+       yet trains the equalizer on a distorted channel, so adaptation itself
+       is unchecked and listed as a miss
+   * - R3
+     - One long snapshot frame could hold the output port until a survivor
+       bank is overwritten.
+     - serious
+     - Snapshots go as 16 frames of 256 payload bytes, and a bit frame has
+       priority at every frame boundary, so it waits at most 259 byte slots
+       (518 core cycles). The survivor budget counts that wait (specification,
+       *Trellis detector*).
+     - bench run snapshot_load
+   * - R4
+     - A lane reset left stale FIFO words that paired samples 7 apart,
+       outside the +-3 search.
+     - serious
+     - The lane's read side is held in reset with the lane. When the lane's
+       first new sample reaches the core, the other lane's backlog is
+       discarded and the search restarts.
+     - bench run lane_reset
+   * - R5
+     - After an output port reset the rest of a cut frame could appear as a
+       new frame.
+     - serious
+     - The framer abandons the cut frame and keeps ``out_frame`` low until a
+       new frame starts. ``out_clk`` and the phase register are reset by
+       ``rst_n`` only, and the launch registers change only where
+       ``out_clk`` falls.
+     - bench run out_reset
+   * - R6
+     - AGC steps restart a locked pairing. The signal drops by 30 dB while
+       locked, so the AGC window mean stays below 1/4 of the target for four
+       windows and the gain rises by 6 dB in each. A 6 dB step inside a
+       256-pair window makes P two-level with ratio 4, and its ripple
+       9f(1-f) / (1+3f)\ :sup:`2` (f the part of the window after the step)
+       is 0.36 at mid-window and above 1/16 unless the step falls within a
+       few tens of pairs of the window's edges. Aligning the windows does
+       not help, because the amplifier and ADC latency puts the step inside.
+       Four windows in a row above 1/16 restart the search at the right
+       offset, and bits are lost for at least two passes (14 windows,
+       45 us, about 900 bits).
+     - serious
+     - Proposed: a window in which ``agc_gain`` changed, with a hold-off for
+       the amplifier and ADC latency, neither counts toward the restart nor
+       enters a pass. Open, because the rule is the interface note's
+       (*Pairing*) and must change there first.
+     - bench run agc_step makes a 28 dB drop while locked, but does not yet
+       check that the pairing stays locked
+   * - R7
+     - A held read makes the host receiver drop a later packet. While a
+       snapshot frame (518 core cycles) and a bit frame (70) are ahead on the
+       port, the host sends R1, R2, W3 and W4 with one idle cycle between.
+       R1 is acknowledged and its frame queued. R2 is not acknowledged until
+       R1's frame starts, up to about 590 core cycles (128 host cycles). W3
+       waits in the receiver's one spare slot, and W4 starts while W3 waits,
+       so it is dropped and counted in ``PACKET_ERRORS``. The interface note
+       says that no packet is ever refused for being too close to the
+       previous one.
+     - serious
+     - Open. Either the core queues read answers, or the interface note
+       states a host rule. Until then the integration notes ask the host to
+       keep at most one read outstanding.
+     - no bench run yet (R, R, W, W during a snapshot frame)
+   * - R8
+     - The interface note gives 4 ``host_clk`` cycles for the handshake. A
+       four-phase handshake with two-flop synchronizers each way takes 6
+       (specification, *Clocks*).
+     - minor
+     - None needed in the design: 6 cycles is under the 8 of the shortest
+       packet and its idle cycle, and the receiver holds one spare packet.
+       The interface note's figure is to be corrected.
+     - bench runs registers (packets one idle cycle apart) and host_reset
+   * - R9
+     - The sign-off limits load every port with 8 pF, not only the output
+       port. ``sg13g2_IOPadOut4mA`` allows 0.66 pF at slow and
+       ``sg13g2_IOPadOut16mA`` 2.1 pF, so ``agc_gain`` and ``scan_out`` fail
+       the electrical check as well, and the plan named no pad for
+       ``scan_out``.
+     - minor
+     - ``scan_out`` uses ``sg13g2_IOPadOut16mA``, and every output pad's
+       outside pin is listed as a macro pin held to its tables' range. At
+       8 pF the 4 mA pad takes about 7.3 ns, inside the 22.8 ns of the
+       ``agc_gain`` budget.
+     - sign-off electrical check
+   * - R10
+     - The 20 um ring depth holds two rings. TopMetal2 wires over 5 um wide
+       that run side by side for 50 um need 5 um between them, so two rings
+       that fill the depth at the usual 2 um spacing (7 um wide each) break
+       the rule along both horizontal sides.
+     - minor
+     - Rings 6 um wide, 5 um apart and 1.5 um from the core, 18.5 um in all.
+       The pessimistic ring drop at 80 mW is then 31 mV, within 36 mV.
+     - sign-off DRC and routing checks
