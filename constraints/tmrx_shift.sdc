@@ -13,8 +13,15 @@ set_case_analysis 1 [get_ports scan_en]
 source [file join [file dirname [info script]] tmrx_common.sdc]
 
 # TESTER STROBES
-set tester_inputs [get_ports {rst_n scan_in* adc_i_data* adc_q_data* host_data* host_frame}]
-set_input_delay -clock core_clk -max 20.0 $tester_inputs
-set_input_delay -clock core_clk -min 4.0 $tester_inputs
+# Each input is timed on the clock of the domain that takes it, and the scan ports, the reset
+# and the outputs on core_clk.
+set_input_delay -clock adc_i_clk -max 20.0 [get_ports adc_i_data*]
+set_input_delay -clock adc_i_clk -min 4.0 [get_ports adc_i_data*]
+set_input_delay -clock adc_q_clk -max 20.0 [get_ports adc_q_data*]
+set_input_delay -clock adc_q_clk -min 4.0 [get_ports adc_q_data*]
+set_input_delay -clock host_clk -max 20.0 [get_ports {host_data* host_frame}]
+set_input_delay -clock host_clk -min 4.0 [get_ports {host_data* host_frame}]
+set_input_delay -clock core_clk -max 20.0 [get_ports {rst_n scan_in*}]
+set_input_delay -clock core_clk -min 4.0 [get_ports {rst_n scan_in*}]
 set_output_delay -clock core_clk -max 20.0 [all_outputs]
 set_output_delay -clock core_clk -min 0.0 [all_outputs]
