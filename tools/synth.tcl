@@ -43,6 +43,13 @@ if {[llength $units]} { set_keep_hierarchy {*}$units }
 # CONSTRAINTS
 read_sdc $::env(SYNTH_SDC)
 
+# Ideal clocks give the forwarded clock no delay, though it leaves through a register and a
+# 16 mA pad into 8 pF like its data (about 0.35 and 4.1 ns at the slow corner). Without this
+# latency the output port misses by the pad's delay, and the whole build aims at that miss.
+if {[llength [get_clocks -quiet out_clk]]} {
+    set_clock_latency -source 4.5 [get_clocks out_clk]
+}
+
 # Supply pads have no logic pins, and a clock gate whose enable is constant would be
 # dropped, so both are held by instance.
 set held [get_cells -hierarchical -filter {ref_name =~ sg13g2_IOPad* || ref_name == sg13g2_slgcp_1}]
