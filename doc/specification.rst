@@ -567,10 +567,11 @@ width is rounded up to whole sites (0.48 um) and the height to whole rows
 
 Each side of the die holds, from the edge in, 70 um of seal ring offset,
 70 um of bond pad, 180 um of pad and about 20 um for the core ring, 340 um in
-all, so the die side is *S* + 680 um.
+all, so the die side *D* is *S* + 680 um.
 
-The pad row between the corners must hold 16 pads. 16 x 80 + 2 x 180 +
-2 x 140 = 1,920 um, plus the pad fillers. Every supply pad keeps at least
+Each side of the die must also hold 16 pads, two corner cells and, at both
+ends, the seal ring offset and bond pad depth: 16 x 80 + 2 x 180 + 2 x 140 =
+1,920 um, plus the pad fillers. Every supply pad keeps at least
 5 um of filler on each side, which is 40 um on the east side with its six
 supply pads, so the pads need a die of 1,960 um. The die is core-limited
 while *S* is above about 1,280 um. Should a synthesis give a smaller core,
@@ -615,8 +616,10 @@ register, the output port cluster and the routes from the pads.
 
 The macros form three rows, right-aligned against the east IO band, so that
 their right edge is at *S* - 60. Banks in a row are 20 um apart, and every
-macro has a 20 um halo free of standard cells. Coordinates are from the
-core's lower-left corner, with the plan estimate's values for *S* = 1,335 um.
+macro has a 20 um halo free of standard cells. Where a row touches an IO
+band the halo takes 20 um of it, leaving 40 um for cells there. Coordinates
+are from the core's lower-left corner, with the plan estimate's values for
+*S* = 1,335 um.
 
 .. list-table::
    :header-rows: 1
@@ -747,10 +750,9 @@ data may fall, so that asymmetry uses about 0.36 ns of the 1.2 ns. The
 matched leaves and routes are allowed the rest.
 
 The sign-off command also holds the registers on port paths near the mean
-clock arrival of their clock, which the clusters above meet by construction.
-The per-lane skew report and the output skew report, in func at slow and
-fast, are the project's own scripts and give the figures for the targets of
-this section.
+clock arrival of their clock, which the small clusters above are built to
+meet. The per-lane and output skew reports, in func at slow and fast, measure
+the targets of this section that the sign-off command does not.
 
 Timing budgets
 --------------
@@ -893,18 +895,16 @@ it.
      -
      - about 24 mW, 20 mA a rail
 
-The straps are sized for 80 mW (67 mA), about three times the estimate, to
-cover its uncertainty. The drop is split between the straps and the rest
-(ring, pads, vias and rails), half each.
+The grid is sized for 80 mW (67 mA), about three times the estimate, to
+cover its uncertainty. The straps are given half of the 36 mV budget.
 
 - Straps: TopMetal1 and TopMetal2 straps of each net every 75.6 um (20 rows).
   A square mesh fed all round drops 0.0737 *I* / sigma at its centre, with
   sigma = width / (pitch x ohms per square). For 18 mV at 67 mA, sigma must be
   at least 0.27 S, so a TopMetal1 strap needs 0.27 x 75.6 x 0.021 = 0.43 um.
-  We use 2.2 um on both layers, a little over the layers' own minimum
-  widths, which gives sigma of 1.39 S
-  (TopMetal1) and 2.01 S (TopMetal2) and a mesh drop of
-  0.0737 x 67 mA / 1.67 S = 2.9 mV.
+  We use 2.2 um on both layers, a little over their minimum widths, which
+  gives sigma of 1.39 S (TopMetal1) and 2.01 S (TopMetal2) and a mesh drop
+  of 0.0737 x 67 mA / 1.67 S = 2.9 mV.
 - Core ring: 6 um wide on each layer, VDD and VSS 5 um apart (TopMetal2 needs
   5 um between wires over 5 um wide that run side by side for 50 um), 1.5 um
   from the core, 18.5 um of the 20 um allowed. The longest stretch between two
@@ -920,10 +920,11 @@ cover its uncertainty. The drop is split between the straps and the rest
   four cuts a layer at 20 ohm a cut, 21 ohm in all, and carries about 43 uA,
   0.9 mV.
 
-At 80 mW the sum stays under the 36 mV budget with the pessimistic ring figure,
-and at the 24 mW estimate it is about 10 mV, under 1% of the supply. The power grid
-stage prints this estimate from the core size and pad positions of the run,
-and the sign-off IR figure of the routed design replaces it.
+At 80 mW the sum is 2.9 + 31 + 0.1 + 0.9 = 35 mV with the pessimistic ring
+figure, under the 36 mV budget, and at the 24 mW estimate it is about 10 mV,
+under 1% of the supply. The power grid stage prints this estimate from the
+core size and pad positions of its run, and the sign-off IR figure of the
+routed design replaces it.
 
 TopMetal1 and TopMetal2 need at least 25% metal in every 200 um window. The
 straps cover about 6%, so the metal fill brings both layers up, and the GDS
