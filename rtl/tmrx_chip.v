@@ -37,6 +37,34 @@ module tmrx_chip (
     wire       out_frame_core;
     wire [1:0] scan_out_core;
 
+    // INPUT PAD NETS
+    // each input port reaches its pad through a net of its own, since Verilator refuses an input port on an inout pin
+    wire       core_clk_pad;
+    wire       rst_n_pad;
+    wire       adc_i_clk_pad;
+    wire [9:0] adc_i_data_pad;
+    wire       adc_q_clk_pad;
+    wire [9:0] adc_q_data_pad;
+    wire       host_clk_pad;
+    wire       host_frame_pad;
+    wire [3:0] host_data_pad;
+    wire       test_mode_pad;
+    wire       scan_en_pad;
+    wire [1:0] scan_in_pad;
+
+    assign core_clk_pad = core_clk;
+    assign rst_n_pad = rst_n;
+    assign adc_i_clk_pad = adc_i_clk;
+    assign adc_i_data_pad = adc_i_data;
+    assign adc_q_clk_pad = adc_q_clk;
+    assign adc_q_data_pad = adc_q_data;
+    assign host_clk_pad = host_clk;
+    assign host_frame_pad = host_frame;
+    assign host_data_pad = host_data;
+    assign test_mode_pad = test_mode;
+    assign scan_en_pad = scan_en;
+    assign scan_in_pad = scan_in;
+
     // CORE
     tmrx_core u_core (
         .core_clk   (core_clk_core),
@@ -60,7 +88,7 @@ module tmrx_chip (
 
     // SOUTH PADS, LEFT TO RIGHT
     sg13g2_IOPadIn u_pad_core_clk (
-        .pad (core_clk),
+        .pad (core_clk_pad),
         .p2c (core_clk_core)
     );
 
@@ -71,32 +99,32 @@ module tmrx_chip (
     sg13g2_IOPadVss u_pad_vss_s ();
 
     sg13g2_IOPadIn u_pad_host_clk (
-        .pad (host_clk),
+        .pad (host_clk_pad),
         .p2c (host_clk_core)
     );
 
     sg13g2_IOPadIn u_pad_host_frame (
-        .pad (host_frame),
+        .pad (host_frame_pad),
         .p2c (host_frame_core)
     );
 
     sg13g2_IOPadIn u_pad_host_data0 (
-        .pad (host_data[0]),
+        .pad (host_data_pad[0]),
         .p2c (host_data_core[0])
     );
 
     sg13g2_IOPadIn u_pad_host_data1 (
-        .pad (host_data[1]),
+        .pad (host_data_pad[1]),
         .p2c (host_data_core[1])
     );
 
     sg13g2_IOPadIn u_pad_host_data2 (
-        .pad (host_data[2]),
+        .pad (host_data_pad[2]),
         .p2c (host_data_core[2])
     );
 
     sg13g2_IOPadIn u_pad_host_data3 (
-        .pad (host_data[3]),
+        .pad (host_data_pad[3]),
         .p2c (host_data_core[3])
     );
 
@@ -131,23 +159,23 @@ module tmrx_chip (
     );
 
     sg13g2_IOPadIn u_pad_rst_n (
-        .pad (rst_n),
+        .pad (rst_n_pad),
         .p2c (rst_n_core)
     );
 
     // WEST PADS, BOTTOM TO TOP
     sg13g2_IOPadIn u_pad_test_mode (
-        .pad (test_mode),
+        .pad (test_mode_pad),
         .p2c (test_mode_core)
     );
 
     sg13g2_IOPadIn u_pad_scan_en (
-        .pad (scan_en),
+        .pad (scan_en_pad),
         .p2c (scan_en_core)
     );
 
     sg13g2_IOPadIn u_pad_scan_in0 (
-        .pad (scan_in[0]),
+        .pad (scan_in_pad[0]),
         .p2c (scan_in_core[0])
     );
 
@@ -158,63 +186,63 @@ module tmrx_chip (
     sg13g2_IOPadVss u_pad_vss_w ();
 
     sg13g2_IOPadIn u_pad_adc_q_data0 (
-        .pad (adc_q_data[0]),
+        .pad (adc_q_data_pad[0]),
         .p2c (adc_q_data_core[0])
     );
 
     sg13g2_IOPadIn u_pad_adc_q_data1 (
-        .pad (adc_q_data[1]),
+        .pad (adc_q_data_pad[1]),
         .p2c (adc_q_data_core[1])
     );
 
     sg13g2_IOPadIn u_pad_adc_q_data2 (
-        .pad (adc_q_data[2]),
+        .pad (adc_q_data_pad[2]),
         .p2c (adc_q_data_core[2])
     );
 
     sg13g2_IOPadIn u_pad_adc_q_data3 (
-        .pad (adc_q_data[3]),
+        .pad (adc_q_data_pad[3]),
         .p2c (adc_q_data_core[3])
     );
 
     sg13g2_IOPadIn u_pad_adc_q_data4 (
-        .pad (adc_q_data[4]),
+        .pad (adc_q_data_pad[4]),
         .p2c (adc_q_data_core[4])
     );
 
     sg13g2_IOPadIn u_pad_adc_q_clk (
-        .pad (adc_q_clk),
+        .pad (adc_q_clk_pad),
         .p2c (adc_q_clk_core)
     );
 
     sg13g2_IOPadIn u_pad_adc_q_data5 (
-        .pad (adc_q_data[5]),
+        .pad (adc_q_data_pad[5]),
         .p2c (adc_q_data_core[5])
     );
 
     sg13g2_IOPadIn u_pad_adc_q_data6 (
-        .pad (adc_q_data[6]),
+        .pad (adc_q_data_pad[6]),
         .p2c (adc_q_data_core[6])
     );
 
     sg13g2_IOPadIn u_pad_adc_q_data7 (
-        .pad (adc_q_data[7]),
+        .pad (adc_q_data_pad[7]),
         .p2c (adc_q_data_core[7])
     );
 
     sg13g2_IOPadIn u_pad_adc_q_data8 (
-        .pad (adc_q_data[8]),
+        .pad (adc_q_data_pad[8]),
         .p2c (adc_q_data_core[8])
     );
 
     sg13g2_IOPadIn u_pad_adc_q_data9 (
-        .pad (adc_q_data[9]),
+        .pad (adc_q_data_pad[9]),
         .p2c (adc_q_data_core[9])
     );
 
     // NORTH PADS, LEFT TO RIGHT
     sg13g2_IOPadIn u_pad_scan_in1 (
-        .pad (scan_in[1]),
+        .pad (scan_in_pad[1]),
         .p2c (scan_in_core[1])
     );
 
@@ -225,57 +253,57 @@ module tmrx_chip (
     sg13g2_IOPadVss u_pad_vss_n ();
 
     sg13g2_IOPadIn u_pad_adc_i_data0 (
-        .pad (adc_i_data[0]),
+        .pad (adc_i_data_pad[0]),
         .p2c (adc_i_data_core[0])
     );
 
     sg13g2_IOPadIn u_pad_adc_i_data1 (
-        .pad (adc_i_data[1]),
+        .pad (adc_i_data_pad[1]),
         .p2c (adc_i_data_core[1])
     );
 
     sg13g2_IOPadIn u_pad_adc_i_data2 (
-        .pad (adc_i_data[2]),
+        .pad (adc_i_data_pad[2]),
         .p2c (adc_i_data_core[2])
     );
 
     sg13g2_IOPadIn u_pad_adc_i_data3 (
-        .pad (adc_i_data[3]),
+        .pad (adc_i_data_pad[3]),
         .p2c (adc_i_data_core[3])
     );
 
     sg13g2_IOPadIn u_pad_adc_i_data4 (
-        .pad (adc_i_data[4]),
+        .pad (adc_i_data_pad[4]),
         .p2c (adc_i_data_core[4])
     );
 
     sg13g2_IOPadIn u_pad_adc_i_clk (
-        .pad (adc_i_clk),
+        .pad (adc_i_clk_pad),
         .p2c (adc_i_clk_core)
     );
 
     sg13g2_IOPadIn u_pad_adc_i_data5 (
-        .pad (adc_i_data[5]),
+        .pad (adc_i_data_pad[5]),
         .p2c (adc_i_data_core[5])
     );
 
     sg13g2_IOPadIn u_pad_adc_i_data6 (
-        .pad (adc_i_data[6]),
+        .pad (adc_i_data_pad[6]),
         .p2c (adc_i_data_core[6])
     );
 
     sg13g2_IOPadIn u_pad_adc_i_data7 (
-        .pad (adc_i_data[7]),
+        .pad (adc_i_data_pad[7]),
         .p2c (adc_i_data_core[7])
     );
 
     sg13g2_IOPadIn u_pad_adc_i_data8 (
-        .pad (adc_i_data[8]),
+        .pad (adc_i_data_pad[8]),
         .p2c (adc_i_data_core[8])
     );
 
     sg13g2_IOPadIn u_pad_adc_i_data9 (
-        .pad (adc_i_data[9]),
+        .pad (adc_i_data_pad[9]),
         .p2c (adc_i_data_core[9])
     );
 

@@ -342,7 +342,7 @@ module tmrx_core #(
     wire [15:0] sym_data;
     wire        train_valid;
     wire [4:0]  train_index;
-    wire [15:0] train_error;
+    wire [9:0]  train_error;
 
     tmrx_equalizer #(
         .EQ_TAPS (EQ_TAPS)
@@ -412,7 +412,6 @@ module tmrx_core #(
         .pair_valid (pair_valid),
         .pair_i     (pair_i),
         .pair_q     (pair_q),
-        .disc_valid (disc_valid),
         .disc_data  (disc_data),
         .fir_valid  (fir_valid),
         .fir_data   (fir_data),

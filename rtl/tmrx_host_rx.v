@@ -27,6 +27,7 @@ module tmrx_host_rx (
     reg  [23:0] fields;                  // address and data
     reg         waiting;                 // a good packet waits for the request register
     reg         discard;                 // this packet started while one was waiting
+    wire [15:0] crc_next;
     wire        packet_end;
     wire        good;
     wire        load;
@@ -71,6 +72,8 @@ module tmrx_host_rx (
         end
     endfunction
 
+    assign crc_next = crc_step(crc, nibble);
+
     // PACKET
     // a good packet leaves the CRC register at zero once its own CRC has passed through
     always @(posedge host_clk or negedge host_rst_n) begin
@@ -79,7 +82,7 @@ module tmrx_host_rx (
             crc   <= 16'hFFFF;
         end else if (frame) begin
             count <= count + {3'd0, count != 4'd15};
-            crc   <= crc_step(crc, nibble);
+            crc   <= crc_next;
         end else begin
             count <= 4'd0;
             crc   <= 16'hFFFF;

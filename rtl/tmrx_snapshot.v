@@ -7,8 +7,7 @@ module tmrx_snapshot (
     input  wire        pair_valid,
     input  wire [9:0]  pair_i,
     input  wire [9:0]  pair_q,
-    input  wire        disc_valid,
-    input  wire [15:0] disc_data,
+    input  wire [15:0] disc_data,      // held by the discriminator between samples
     input  wire        fir_valid,
     input  wire [15:0] fir_data,
     input  wire        rewind,         // output port in reset
@@ -24,7 +23,6 @@ module tmrx_snapshot (
     reg         reading;
     reg         post_detection;
     reg  [9:0]  address;               // next sample to write, then the word at the head
-    reg  [15:0] disc_latest;
     reg         fetching;
     wire        store;
     wire        fetch;
@@ -39,14 +37,6 @@ module tmrx_snapshot (
     // CAPTURE
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            disc_latest <= 16'h0000;
-        end else if (disc_valid) begin
-            disc_latest <= disc_data;
-        end
-    end
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
             post_detection <= 1'b0;
         end else if (start && !busy) begin
             post_detection <= source;
@@ -54,11 +44,11 @@ module tmrx_snapshot (
     end
 
     assign store = capturing && (post_detection ? fir_valid : pair_valid);
-    assign word = post_detection ? {disc_latest, fir_data} : {{6{pair_i[9]}}, pair_i, {6{pair_q[9]}}, pair_q};
+    assign word = post_detection ? {disc_data, fir_data} : {{6{pair_i[9]}}, pair_i, {6{pair_q[9]}}, pair_q};
 
     // READ-OUT
     // the SRAM wrapper returns a word two cycles after its address and holds it until the next read
-    assign fetch = reading && !snap_valid && !fetching && !rewind;
+    assign fetch = reading && !snap_valid && !fetching;
     assign take = snap_valid && snap_ready;
 
     always @(posedge clk or negedge rst_n) begin
@@ -69,7 +59,7 @@ module tmrx_snapshot (
         end
     end
 
-    // a rewind lasts longer than a fetch, so no word of the old head survives it
+    // a rewind lasts longer than a fetch, so only words of the new head survive it
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             snap_valid <= 1'b0;
