@@ -11,8 +11,8 @@ Ports
 -----
 
 All signal pins go through the pad ring. Inputs use ``sg13g2_IOPadIn``, the
-output port uses ``sg13g2_IOPadOut16mA`` and the AGC word uses
-``sg13g2_IOPadOut4mA``.
+output port and ``scan_out`` use ``sg13g2_IOPadOut16mA`` and the AGC word uses
+``sg13g2_IOPadOut4mA``. Every output is specified into 8 pF.
 
 .. list-table::
    :header-rows: 1
@@ -126,15 +126,22 @@ A packet is accepted when its command is known, its length is exactly that of
 its command and its CRC matches. Any other packet is dropped and counted in
 ``PACKET_ERRORS``. Accepted packets are counted in ``PACKETS_OK``.
 
-An accepted packet is passed to the core by a request and acknowledge handshake.
-It is carried out in the order of arrival. The handshake completes within
-4 ``host_clk`` cycles, well before the shortest next packet can end, so no
-packet is ever refused for being too close to the previous one. A write takes
-effect in the core before the write of any later packet.
+An accepted packet is passed to the core by a four-phase request and
+acknowledge handshake with two-flop synchronizers each way, which takes 6
+``host_clk`` cycles. That is less than the shortest packet and its gap (8
+cycles), so back-to-back writes are never refused. The receiver holds one
+further packet while a handshake is in progress. Packets are carried out in
+the order of arrival, and a write takes effect in the core before any later
+packet.
 
-A read is answered with a register frame on the output port. Reads and writes
-are carried out in packet order, so a read that follows a write to the same
-address returns the written value.
+A read is answered with a register frame on the output port. The value is
+taken when the read is acknowledged, so a read that follows a write to the
+same address returns the written value. A read is not acknowledged until the
+frame of the previous read has started, which can take up to 518 core cycles
+while a snapshot frame is on the port. The host must therefore keep at most one
+read outstanding, and wait for its register frame before the next read. A
+packet that completes while one packet waits in the receiver and another is in
+its handshake is dropped and counted in ``PACKET_ERRORS``.
 
 Registers
 ---------
@@ -329,7 +336,8 @@ A pass measures all seven offsets. The unit locks when the same offset is the
 lowest, by a factor of at least 4 below the next, and below a ripple of 1/16, in
 two passes in a row. Otherwise it keeps searching. Locked, it keeps measuring
 at its offset and starts a new search when the ripple stays above 1/16 for four
-windows in a row. With no signal no offset is clearly lowest, so the unit
+windows in a row. A window in which ``agc_gain`` changed is not counted, in the
+search or when locked, because a gain step alone makes ripple. With no signal no offset is clearly lowest, so the unit
 does not lock on noise. ``ALIGN_CTRL`` can force the offset, which then holds
 regardless of the search. ``STATUS`` shows the lock and the offset in use.
 
@@ -417,7 +425,8 @@ Where requests meet
        is not acknowledged until its predecessor's frame has started
    * - soft reset of the host receiver by a packet
      - the reset starts after that packet's handshake, so the packet itself is
-       carried out; later packets wait for the reset to end
+       carried out. Packets sent during the reset are ignored. The host waits
+       24 ``host_clk`` cycles after the end of the packet before the next one
    * - soft reset of a lane during pairing search
      - the search starts again once the lane's first new sample arrives
    * - datapath reset during a bit frame
@@ -428,5 +437,6 @@ Where requests meet
      - a block of 512 samples is filtered in 512 cycles and arrives in 736,
        so a pass always ends before the next bank fills
    * - trellis bank swap
-     - a bank fills in about 5,900 core cycles; its traceback, bit read-out and
-       the longest wait at the output port take under 1,200
+     - a bank fills in about 5,900 core cycles. From the swap, the 32 symbols
+       that start the traceback, the traceback, the bit read-out and the
+       longest wait at the output port take about 1,300
