@@ -1,0 +1,124 @@
+proc read_views {} {
+    global tech_lef cell_lefs sram_dir sram_cells
+    read_lef $tech_lef
+    foreach lef $cell_lefs {
+        read_lef $lef
+    }
+    foreach cell $sram_cells {
+        read_lef $sram_dir/lef/$cell.lef
+    }
+}
+
+proc read_libraries {} {
+    global sram_dir sram_cells platform_dir corners
+    global corner_name sram_corner pad_corner
+
+    read_views
+
+    define_corners {*}$corners
+    foreach corner $corners {
+        read_liberty -corner $corner $platform_dir/lib/sg13g2_stdcell_$corner_name($corner).lib
+        read_liberty -corner $corner $platform_dir/lib/sg13g2_io_$pad_corner($corner).lib
+        foreach cell $sram_cells {
+            read_liberty -corner $corner $sram_dir/lib/${cell}_$sram_corner($corner).lib
+        }
+    }
+}
+
+# The wire estimates overwrite the layer resistances of the technology, in
+# the saved database too, so the floorplan and the grid are made without them.
+proc load_stage {stage {wire_estimates 1}} {
+    global build_dir sdc_file platform_dir dont_use_cells signal_layer_min signal_layer_max
+    read_libraries
+    read_db $build_dir/$stage.odb
+    read_sdc $sdc_file
+    if {$wire_estimates} {
+        source $platform_dir/setRC.tcl
+    }
+    set_routing_layers -signal $signal_layer_min-$signal_layer_max
+    set_dont_use $dont_use_cells
+}
+
+# Cells made by the stage get their supply pins joined before the save.
+proc save_stage {stage} {
+    global build_dir
+    global_connect
+    write_db $build_dir/$stage.odb
+    write_def $build_dir/$stage.def
+    puts "saved $build_dir/$stage.odb and .def"
+}
+
+proc report_file {name} {
+    global build_dir
+    file mkdir $build_dir/reports
+    return $build_dir/reports/$name
+}
+
+proc microns {dbu} {
+    return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc to_dbu {um} {
+    return [expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc snap_down {value origin pitch} {
+    return [expr {$origin + floor(($value - $origin) / $pitch + 1e-6) * $pitch}]
+}
+
+proc snap_up {value origin pitch} {
+    return [expr {$origin + ceil(($value - $origin) / $pitch - 1e-6) * $pitch}]
+}
+
+proc master_area {master} {
+    return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+# instances of a master, sorted by name
+proc instances_of {cell} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $cell} {
+            lappend found $inst
+        }
+    }
+    return [lsort -command compare_names $found]
+}
+
+proc compare_names {a b} {
+    return [string compare [$a getName] [$b getName]]
+}
+
+proc clock_gate_instances {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match {sg13g2_*lgcp_*} [[$inst getMaster] getName]]} {
+            lappend found [$inst getName]
+        }
+    }
+    return $found
+}
+
+proc pad_of_port {port} {
+    set bterm [[ord::get_db_block] findBTerm $port]
+    if {$bterm eq "NULL"} {
+        error "pad ring: no port $port"
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isPad]} {
+            return [$iterm getInst]
+        }
+    }
+    error "pad ring: port $port reaches no pad"
+}
+
+# net on the core side of a pad, made if the netlist left the pin open
+proc core_net_of_pad {pad pin} {
+    set iterm [$pad findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] [$pad getName]_$pin]
+        $iterm connect $net
+    }
+    return $net
+}

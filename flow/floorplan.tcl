@@ -1,0 +1,241 @@
+source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/common.tcl
+
+read_libraries
+read_verilog $netlist
+link_design $top_module
+read_sdc $sdc_file
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# AREA FROM THE NETLIST
+# Flops count at the area of their scan twin, since they are swapped below.
+set cell_area 0.0
+set macro_area 0.0
+set flop_count 0
+set cell_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + [master_area $master]}]
+    } elseif {[$master isPad] || [$master isCover]} {
+        continue
+    } elseif {[info exists scan_twin($name)]} {
+        set cell_area [expr {$cell_area + [master_area [$db findMaster $scan_twin($name)]]}]
+        incr flop_count
+        incr cell_count
+    } else {
+        set cell_area [expr {$cell_area + [master_area $master]}]
+        incr cell_count
+    }
+}
+
+set core_side [expr {sqrt(($cell_area + $macro_area) / $start_utilization)}]
+set core_sites [expr {int(ceil($core_side / $site_width))}]
+set core_rows [expr {int(ceil($core_side / $row_height))}]
+
+# CORE AND DIE
+# The core corner sits on the site and track grids, so rows and tracks line up.
+set margin [expr {$seal_ring_offset + $bond_pad_size + $pad_length + $core_ring_space}]
+set core_x0 [snap_up $margin 0 $site_width]
+set core_y0 [snap_up $margin 0 $track_pitch_y]
+set die_for_core [expr {ceil(max($core_x0 + $core_sites * $site_width, \
+                                  $core_y0 + $core_rows * $row_height) + $margin)}]
+
+# pad-limited size: pads, corners, bond pads and seal ring, with a filler
+# on each side of every supply pad
+set pads_per_side 0
+set supply_gaps 0
+foreach side {south west north east} {
+    set order $pad_order($side)
+    set pads_per_side [expr {max($pads_per_side, [llength $order])}]
+    set gaps 0
+    for {set k 0} {$k <= [llength $order]} {incr k} {
+        set before [lindex $order [expr {$k - 1}]]
+        set after [lindex $order $k]
+        if {[string match u_pad_* $before] || [string match u_pad_* $after]} {
+            incr gaps
+        }
+    }
+    set supply_gaps [expr {max($supply_gaps, $gaps)}]
+}
+set pad_row_length [expr {$pads_per_side * $pad_width + $supply_gaps * $pad_min_gap}]
+set die_for_pads [expr {ceil($pad_row_length + 2 * ($pad_length + $bond_pad_size + $seal_ring_offset))}]
+
+if {$die_for_core >= $die_for_pads} {
+    set limited_by core
+    set die_side $die_for_core
+} else {
+    set limited_by pads
+    set die_side $die_for_pads
+    set core_sites [expr {int(floor(($die_side - $margin - $core_x0) / $site_width))}]
+    set core_rows [expr {int(floor(($die_side - $margin - $core_y0) / $row_height))}]
+}
+set core_x1 [expr {$core_x0 + $core_sites * $site_width}]
+set core_y1 [expr {$core_y0 + $core_rows * $row_height}]
+set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+set utilization [expr {($cell_area + $macro_area) / $core_area}]
+
+initialize_floorplan -die_area [list 0 0 $die_side $die_side] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site $site_name
+
+set report [open [report_file floorplan.txt] w]
+foreach {label value} [list \
+    "standard cells" $cell_count \
+    "flops (at scan area)" $flop_count \
+    "standard cell area um2" [format %.0f $cell_area] \
+    "macro area um2" [format %.0f $macro_area] \
+    "start utilization target" $start_utilization \
+    "core side at target um" [format %.1f $core_side] \
+    "core um" [format "%.2f x %.2f" [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]] \
+    "core origin um" [format "%.2f %.2f" $core_x0 $core_y0] \
+    "start utilization" [format %.3f $utilization] \
+    "die for the core um" $die_for_core \
+    "die for the pads um" $die_for_pads \
+    "die um" [format "%.0f x %.0f" $die_side $die_side] \
+    "die limited by" $limited_by] {
+    puts [format "floorplan: %-26s %s" $label $value]
+    puts $report [format "%-26s %s" $label $value]
+}
+close $report
+
+# TRACKS
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_pitch $track_pitch_x -y_pitch $track_pitch_y \
+        -x_offset [expr {fmod($core_x0, $track_pitch_x)}] \
+        -y_offset [expr {fmod($core_y0, $track_pitch_y)}]
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+set_routing_layers -signal $signal_layer_min-$signal_layer_max
+
+# SUPPLY NETS
+# The pads' own supply pins go on the core nets before the ring is joined by
+# abutment, which would name nets of its own otherwise.
+foreach {net pattern use} {
+    VDD {^VDD$} -power
+    VSS {^VSS$} -ground
+    VDD {^VDD!$} -power
+    VDD {^VDDARRAY!$} -power
+    VSS {^VSS!$} -ground
+    VDD {^vdd$} -power
+    VSS {^vss$} -ground
+    IOVDD {^iovdd$} -power
+    IOVSS {^iovss$} -ground
+} {
+    add_global_connection -net $net -pin_pattern $pattern $use
+}
+
+global_connect
+
+# PAD RING
+make_fake_io_site -name pad_site -width 1 -height $pad_length
+make_fake_io_site -name pad_corner_site -width $pad_length -height $pad_length
+make_io_sites -horizontal_site pad_site -vertical_site pad_site -corner_site pad_corner_site \
+    -offset [expr {$seal_ring_offset + $bond_pad_size}]
+
+set ring_start [expr {$seal_ring_offset + $bond_pad_size + $pad_length}]
+set ring_length [expr {$die_side - 2 * $ring_start}]
+set signal_pads {}
+set row_of(south) IO_SOUTH
+set row_of(west) IO_WEST
+set row_of(north) IO_NORTH
+set row_of(east) IO_EAST
+foreach side {south west north east} {
+    set slot [expr {$ring_length / [llength $pad_order($side)]}]
+    set position [expr {$ring_start + ($slot - $pad_width) / 2}]
+    foreach entry $pad_order($side) {
+        if {[string match u_pad_* $entry]} {
+            set inst [$block findInst $entry]
+            if {$inst eq "NULL"} {
+                error "pad ring: no supply pad $entry"
+            }
+        } else {
+            set inst [pad_of_port $entry]
+            set expected u_pad_[string map {[ "" ] ""} $entry]
+            if {[$inst getName] ne $expected} {
+                error "pad ring: port $entry has pad [$inst getName], not $expected"
+            }
+            lappend signal_pads [$inst getName]
+        }
+        place_pad -row $row_of($side) -location [format %.3f $position] [$inst getName]
+        set position [expr {$position + $slot}]
+    }
+}
+
+place_corners $pad_corner_cell
+foreach side {south west north east} {
+    place_io_fill -row $row_of($side) {*}$pad_filler_cells
+}
+connect_by_abutment
+
+set pad_instances {}
+foreach side {south west north east} {
+    foreach entry $pad_order($side) {
+        if {[string match u_pad_* $entry]} {
+            lappend pad_instances $entry
+        } else {
+            lappend pad_instances [[pad_of_port $entry] getName]
+        }
+    }
+}
+place_bondpad -bond $bond_pad_cell $pad_instances -offset [list [expr {($pad_width - $bond_pad_size) / 2}] [expr {-$bond_pad_size}]]
+
+set terminals {}
+foreach name $signal_pads {
+    lappend terminals $name/pad
+}
+place_io_terminals $terminals
+remove_io_rows
+
+# MACROS
+# Rows are right-aligned against the IO band: snapshot banks at the top,
+# equalizer banks under the snapshot channel, survivor banks at the bottom.
+set macro_right [snap_down [expr {$core_x1 - $io_band}] $core_x0 $site_width]
+set row_top [expr {$core_y1 - $io_band}]
+foreach row $macro_rows {
+    lassign $row cell orientation position
+    set banks [instances_of $cell]
+    if {[llength $banks] == 0} {
+        error "macros: no instance of $cell"
+    }
+    set master [$db findMaster $cell]
+    set width [microns [$master getWidth]]
+    set height [microns [$master getHeight]]
+    set row_width [expr {[llength $banks] * $width + ([llength $banks] - 1) * $macro_spacing}]
+    set x [snap_down [expr {$macro_right - $row_width}] $core_x0 $site_width]
+    switch $position {
+        top {
+            set y [snap_down [expr {$row_top - $height}] $core_y0 $row_height]
+            set snapshot_bottom $y
+        }
+        below_channel {
+            set y [snap_down [expr {$snapshot_bottom - $snapshot_channel - $height}] $core_y0 $row_height]
+        }
+        bottom {
+            set y [snap_up [expr {$core_y0 + $io_band}] $core_y0 $row_height]
+        }
+    }
+    foreach bank $banks {
+        place_macro -macro_name [$bank getName] -location [list $x $y] -orientation $orientation -exact
+        $bank setPlacementStatus FIRM
+        set box [$bank getBBox]
+        puts [format "macro: %-22s %-34s %s at %.2f %.2f" [$bank getName] $cell \
+            [$bank getOrient] [microns [$box xMin]] [microns [$box yMin]]]
+        set x [expr {$x + $width + $macro_spacing}]
+    }
+}
+
+# halos
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# CLOCK GATES
+set_dont_touch [clock_gate_instances]
+
+# SCAN FLOPS
+source $flow_dir/scan_replace.tcl
+
+save_stage floorplan

@@ -1,0 +1,167 @@
+# INPUTS
+set top_module tmrx_chip
+set netlist build/synth/tmrx_chip.v
+set sdc_file flow/flow.sdc
+set build_dir build/layout
+foreach {variable name} {netlist LAYOUT_NETLIST sdc_file LAYOUT_SDC build_dir LAYOUT_BUILD} {
+    if {[info exists ::env($name)]} {
+        set $variable $::env($name)
+    }
+}
+set flow_dir [file dirname [file normalize [info script]]]
+
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lefs [list \
+    $platform_dir/lef/sg13g2_stdcell.lef \
+    $platform_dir/lef/sg13g2_io.lef \
+    $platform_dir/lef/bondpad_70x70.lef]
+
+set sram_cells {
+    RM_IHPSG13_1P_512x32_c2_bm_bist
+    RM_IHPSG13_1P_512x16_c2_bm_bist
+    RM_IHPSG13_1P_256x16_c2_bm_bist
+}
+
+# CORNERS
+# The first corner is the one the placement stages repair and report.
+set corners {slow fast}
+set corner_name(slow) slow_1p08V_125C
+set corner_name(fast) fast_1p32V_m40C
+set sram_corner(slow) slow_1p08V_125C
+set sram_corner(fast) fast_1p32V_m55C
+set pad_corner(slow) slow_1p08V_3p0V_125C
+set pad_corner(fast) fast_1p32V_3p6V_m40C
+
+set dont_use_cells {
+    sg13g2_IOPad*
+    sg13g2_lgcp_1
+    sg13g2_slgcp_1
+    sg13g2_sighold
+    sg13g2_dfrbp_2
+}
+
+# FLOORPLAN
+set start_utilization 0.52
+set site_name CoreSite
+set site_width 0.48
+set row_height 3.78
+
+# per side, from the die edge inwards
+set seal_ring_offset 70.0
+set bond_pad_size 70.0
+set pad_length 180.0
+set pad_width 80.0
+set core_ring_space 20.0
+
+set pad_corner_cell sg13g2_Corner
+set bond_pad_cell bondpad_70x70
+set pad_filler_cells {
+    sg13g2_Filler10000
+    sg13g2_Filler4000
+    sg13g2_Filler2000
+    sg13g2_Filler1000
+    sg13g2_Filler400
+    sg13g2_Filler200
+}
+# The kit's supply pads break its rules where they touch another pad, so
+# every pad keeps at least one Filler1000 on each side.
+set pad_min_gap 5.0
+
+# Pads by port name (bit in brackets) or, for supply pads, by instance.
+# South and north run left to right, west and east bottom to top.
+set pad_order(south) {
+    core_clk u_pad_vdd_s u_pad_vss_s host_clk host_frame
+    host_data[0] host_data[1] host_data[2] host_data[3]
+    agc_gain[0] agc_gain[1] agc_gain[2] agc_gain[3] agc_gain[4] agc_gain[5]
+    rst_n
+}
+set pad_order(west) {
+    test_mode scan_en scan_in[0] u_pad_vdd_w u_pad_vss_w
+    adc_q_data[0] adc_q_data[1] adc_q_data[2] adc_q_data[3] adc_q_data[4]
+    adc_q_clk
+    adc_q_data[5] adc_q_data[6] adc_q_data[7] adc_q_data[8] adc_q_data[9]
+}
+set pad_order(north) {
+    scan_in[1] u_pad_vdd_n u_pad_vss_n
+    adc_i_data[0] adc_i_data[1] adc_i_data[2] adc_i_data[3] adc_i_data[4]
+    adc_i_clk
+    adc_i_data[5] adc_i_data[6] adc_i_data[7] adc_i_data[8] adc_i_data[9]
+    scan_out[0] scan_out[1]
+}
+set pad_order(east) {
+    u_pad_iovdd_e0 u_pad_iovss_e0 u_pad_vdd_e u_pad_vss_e
+    out_data[0] out_data[1] out_data[2] out_data[3]
+    out_clk
+    out_data[4] out_data[5] out_data[6] out_data[7]
+    out_frame u_pad_iovss_e1 u_pad_iovdd_e1
+}
+
+# MACROS
+set io_band 60.0
+set snapshot_channel 80.0
+set macro_spacing 20.0
+set macro_halo 20.0
+
+# cell, orientation, and the row it sits in, top to bottom
+set macro_rows {
+    {RM_IHPSG13_1P_512x32_c2_bm_bist R0 top}
+    {RM_IHPSG13_1P_512x16_c2_bm_bist R0 below_channel}
+    {RM_IHPSG13_1P_256x16_c2_bm_bist MX bottom}
+}
+
+# POWER GRID
+set supply_volts 1.2
+set ir_budget_pct 3.0
+# share of the budget for the core straps; pads, ring and vias take the rest
+set strap_budget_share 0.5
+# core power estimate in mW, taken on the high side, and the peak local
+# power density over the average
+set core_power_mw 150.0
+set hotspot_factor 4.0
+
+set ring_width 7.0
+set ring_spacing 2.0
+set ring_core_offset 1.5
+
+set rail_width 0.44
+set strap_pitch 75.6
+set strap_offset 13.6
+set strap_min_width 2.2
+
+set macro_stripe_layer Metal5
+set macro_stripe_width 2.0
+set macro_stripe_pitch 20.0
+
+# ROUTING
+set signal_layer_min Metal1
+set signal_layer_max Metal5
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+# share of global routing capacity held back on each layer
+set route_layer_adjustments {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# PLACEMENT
+set place_density 0.60
+set random_seed 1
+# overflow at which the first, rough placement stops for the scan order
+set scan_place_overflow 0.3
+set slew_margin 10
+set cap_margin 10
+
+# SCAN
+set scan_chain_count 2
+set scan_balance_pct 5.0
+set scan_lockup_cell sg13g2_dllrq_1
+set scan_tie_cell sg13g2_tiehi
+set scan_band_height 40.0
+# a chain may never end on the first stage of a synchronizer
+set scan_no_end_pattern {*.stage1*}
+array set scan_twin {
+    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
