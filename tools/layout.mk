@@ -1,0 +1,77 @@
+# LAYOUT
+# Each stage is a laypnr session that reads the database of the stage before
+# and saves its own, with a DEF beside it, in LAYOUT_DIR.
+LAYPNR ?= laypnr
+OPENROAD ?= openroad
+LAYOUT_DIR ?= build/layout
+LAYOUT_THREADS ?= 6
+LAYOUT_NETLIST ?= $(or $(SYNTH_NETLIST),build/synth/tmrx_chip.v)
+LAYOUT_SDC ?= flow/flow.sdc
+LAYOUT_STAGES := floorplan pdn global_place repair detail_place
+LAYOUT_COMMON := flow/settings.tcl flow/common.tcl
+
+layout_env = LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_BUILD=$(LAYOUT_DIR)
+
+# A stage that fails leaves no database behind, so make starts it again.
+define layout_stage
+	@mkdir -p $(LAYOUT_DIR)
+	@rm -f $(LAYOUT_DIR)/$(1).odb $(LAYOUT_DIR)/$(1).def
+	$(layout_env) $(LAYPNR) -threads $(LAYOUT_THREADS) -no_splash -exit \
+	    -log $(LAYOUT_DIR)/$(1).log flow/$(1).tcl > /dev/null 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/$(1).log; rm -f $(LAYOUT_DIR)/$(1).odb $(LAYOUT_DIR)/$(1).def; exit 1; }
+	@grep -h -E '^(floorplan|power grid|scan|macro):|^worst slack|^tns|^Design area' $(LAYOUT_DIR)/$(1).log || true
+endef
+
+.PHONY: layout layout-report layout-picture layout-check layout-check-bad layout-early layout-clean
+
+layout: $(LAYOUT_DIR)/detail_place.odb
+
+$(LAYOUT_DIR)/floorplan.odb: $(LAYOUT_NETLIST) $(LAYOUT_SDC) flow/floorplan.tcl flow/scan_replace.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,floorplan)
+
+$(LAYOUT_DIR)/pdn.odb: $(LAYOUT_DIR)/floorplan.odb flow/pdn.tcl
+	$(call layout_stage,pdn)
+
+$(LAYOUT_DIR)/global_place.odb: $(LAYOUT_DIR)/pdn.odb flow/global_place.tcl flow/scan_stitch.tcl
+	$(call layout_stage,global_place)
+
+$(LAYOUT_DIR)/repair.odb: $(LAYOUT_DIR)/global_place.odb flow/repair.tcl
+	$(call layout_stage,repair)
+
+$(LAYOUT_DIR)/detail_place.odb: $(LAYOUT_DIR)/repair.odb flow/detail_place.tcl
+	$(call layout_stage,detail_place)
+
+# timing, congestion and IR drop of the placed design
+layout-report: $(LAYOUT_DIR)/detail_place.odb flow/report_place.tcl flow/report_ir.tcl
+	$(layout_env) $(LAYPNR) -threads $(LAYOUT_THREADS) -no_splash -exit \
+	    -log $(LAYOUT_DIR)/report_place.log flow/report_place.tcl > /dev/null
+	$(layout_env) $(LAYPNR) -threads $(LAYOUT_THREADS) -no_splash -exit \
+	    -log $(LAYOUT_DIR)/report_ir.log flow/report_ir.tcl > /dev/null
+	@grep -h -E '^worst slack|^tns|^Design area|GRT-9011|Percentage drop|^Net  ' \
+	    $(LAYOUT_DIR)/report_place.log $(LAYOUT_DIR)/report_ir.log
+
+# pictures of the placed die, plain and with the estimated congestion
+layout-picture: $(LAYOUT_DIR)/detail_place.odb scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/detail_place.def PICTURE_PNG=$(LAYOUT_DIR)/layout.png \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/detail_place.def PICTURE_PNG=$(LAYOUT_DIR)/congestion.png \
+	    PICTURE_CONGESTION=1 $(OPENROAD) -no_init -no_splash -exit scripts/layout_picture.tcl >> $(LAYOUT_DIR)/picture.log 2>&1
+	@echo "pictures: $(LAYOUT_DIR)/layout.png $(LAYOUT_DIR)/congestion.png"
+
+# floorplan and scan targets of the placed design and the flow's settings
+layout-check: $(LAYOUT_DIR)/detail_place.odb scripts/check_floorplan.tcl
+	LAYOUT_BUILD=$(LAYOUT_DIR) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# the same check must fail on settings that break the targets
+layout-check-bad: $(LAYOUT_DIR)/detail_place.odb scripts/check_floorplan.tcl
+	@if LAYOUT_BUILD=$(LAYOUT_DIR) CHECK_SETTINGS=tests/cases/floorplan_bad_settings.tcl \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl; then \
+	    echo "floorplan check passed bad settings"; exit 1; \
+	else echo "floorplan check failed bad settings, as it must"; fi
+
+# early sign-off on the DEF that the placement stage wrote beside its database
+layout-early: $(LAYOUT_DIR)/detail_place.odb
+	signoff run signoff/tmrx.toml --early $(LAYOUT_DIR)/detail_place.def
+
+layout-clean:
+	rm -rf $(LAYOUT_DIR)
