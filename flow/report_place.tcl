@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/common.tcl
 
+set sdc_file $report_sdc_file
 load_stage detail_place
 set block [ord::get_db_block]
 set report_corner [lindex $corners 0]

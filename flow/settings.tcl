@@ -2,6 +2,8 @@
 set top_module tmrx_chip
 set netlist build/synth/tmrx_chip.v
 set sdc_file flow/flow.sdc
+# placement is judged in function mode, with the test controls held
+set report_sdc_file constraints/tmrx_func.sdc
 set build_dir build/layout
 foreach {variable name} {netlist LAYOUT_NETLIST sdc_file LAYOUT_SDC build_dir LAYOUT_BUILD} {
     if {[info exists ::env($name)]} {
