@@ -122,3 +122,49 @@ proc core_net_of_pad {pad pin} {
     }
     return $net
 }
+
+# Rebuilds an instance on a master with more pins, under the same name and
+# on the same nets, since a new master must have exactly the old pins.
+proc rebuild_instance {inst master} {
+    set block [ord::get_db_block]
+    set name [$inst getName]
+    set copy [odb::dbInst_create $block $master ${name}_rebuilt]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+            [$copy findITerm [[$iterm getMTerm] getName]] connect $net
+        }
+    }
+    odb::dbInst_destroy $inst
+    $copy rename $name
+    return $copy
+}
+
+# whether the output pin reaches an output pad through buffers and inverters
+proc drives_pad {inst pin} {
+    set nets [list [[$inst findITerm $pin] getNet]]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            set cell [[$load getMaster] getName]
+            if {[[$load getMaster] isPad]} {
+                return 1
+            } elseif {[string match sg13g2_buf_* $cell] || [string match sg13g2_inv_* $cell]} {
+                foreach output [$load getITerms] {
+                    if {[$output isOutputSignal]} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return 0
+}

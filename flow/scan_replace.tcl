@@ -11,22 +11,20 @@ foreach inst [$block getInsts] {
 }
 
 # SWAP
-# The scan twin has two more pins than the flop, so the instance is rebuilt
-# under the same name rather than given a new master.
+# Registers that drive an output pad get a twin with Q_N, which carries the
+# chain, so that their pads stay the only load on Q.
 set swapped 0
+set port_registers 0
 foreach flop $flops {
-    set name [$flop getName]
-    set twin [$db findMaster $scan_twin([[$flop getMaster] getName])]
-    set scan_flop [odb::dbInst_create $block $twin scan_swap_$swapped]
-    foreach iterm [$flop getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL"} {
-            [$scan_flop findITerm [[$iterm getMTerm] getName]] connect $net
-        }
+    set cell [[$flop getMaster] getName]
+    if {[drives_pad $flop Q]} {
+        set twin [$db findMaster $port_scan_twin($cell)]
+        incr port_registers
+    } else {
+        set twin [$db findMaster $scan_twin($cell)]
     }
+    set scan_flop [rebuild_instance $flop $twin]
     [$scan_flop findITerm SCE] connect $scan_enable
-    odb::dbInst_destroy $flop
-    $scan_flop rename $name
     incr swapped
 }
-puts "scan: $swapped flops swapped to scan flops, enable on [$scan_enable getName]"
+puts "scan: $swapped flops swapped to scan flops, $port_registers of them port registers, enable on [$scan_enable getName]"

@@ -185,7 +185,7 @@ set tie_master [$db findMaster $scan_tie_cell]
 set lockups 0
 # names as in the netlist, without the escapes of the database
 set chain_file [open $build_dir/scan_chains.txt w]
-puts $chain_file "# chain position kind instance clock"
+puts $chain_file "# chain position kind instance clock output"
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set net [core_net_of_pad $scan_in_pad($chain) p2c]
     set previous ""
@@ -204,14 +204,16 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
             [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
             [$latch findITerm RESET_B] connect [output_net $tie L_HI]
             set net [output_net $latch Q]
-            puts $chain_file "$chain $position lockup [string map {\\ {}} [$latch getName]] $previous_domain"
+            puts $chain_file "$chain $position lockup [string map {\\ {}} [$latch getName]] $previous_domain Q"
             incr position
             incr lockups
         }
         [$flop findITerm SCD] connect $net
-        puts $chain_file "$chain $position flop [string map {\\ {}} [$flop getName]] $domain"
+        # a port register shifts out of Q_N, so the chain inverts there
+        set output [expr {[$flop findITerm Q_N] ne "NULL" && [drives_pad $flop Q] ? "Q_N" : "Q"}]
+        puts $chain_file "$chain $position flop [string map {\\ {}} [$flop getName]] $domain $output"
         incr position
-        set net [output_net $flop Q]
+        set net [output_net $flop $output]
         set previous $flop
         set previous_domain $domain
     }

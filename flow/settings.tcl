@@ -167,3 +167,10 @@ array set scan_twin {
     sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
     sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
 }
+# twins with Q_N for registers that drive an output pad
+array set port_scan_twin {
+    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbpq_2  sg13g2_sdfrbp_2
+}

@@ -312,8 +312,8 @@ foreach line [split [read [open $chain_file]] \n] {
     if {$line eq "" || [string index $line 0] eq "#"} {
         continue
     }
-    lassign [regexp -all -inline {\S+} $line] chain position kind name clock
-    lappend elements($chain) [list $kind [odb_name $name] $clock]
+    lassign [regexp -all -inline {\S+} $line] chain position kind name clock output
+    lappend elements($chain) [list $kind [odb_name $name] $clock $output]
     if {$chain ni $chains} {
         lappend chains $chain
     }
@@ -338,7 +338,7 @@ foreach chain $chains {
     set previous_clock ""
     set previous_kind ""
     foreach element $elements($chain) {
-        lassign $element kind name clock
+        lassign $element kind name clock output
         set inst [$block findInst $name]
         if {$inst eq "NULL"} {
             fail "chain $chain: no instance $name"
@@ -357,7 +357,7 @@ foreach chain $chains {
             incr flops
         }
         set previous_kind $kind
-        set expected [list $name Q 0]
+        set expected [list $name $output 0]
     }
     set end [source_of [[pad_of_port scan_out\[$chain\]] findITerm c2p]]
     if {$end ne $expected} {
@@ -369,6 +369,23 @@ foreach chain $chains {
     lappend lengths $flops
     incr chained $flops
 }
+# port registers keep the chain off the pins that drive their pads
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isPad] || [$inst findITerm c2p] eq "NULL"} {
+        continue
+    }
+    set source [source_of [$inst findITerm c2p]]
+    set register [$block findInst [lindex $source 0]]
+    if {$register eq "NULL" || ![string match sg13g2_sdf* [[$register getMaster] getName]]} {
+        continue
+    }
+    foreach load [[[$register findITerm [lindex $source 1]] getNet] getITerms] {
+        if {[[$load getMTerm] getName] eq "SCD"} {
+            fail "scan chain loads [lindex $source 0]/[lindex $source 1], which drives [$inst getName]"
+        }
+    }
+}
+
 if {[llength $lengths] > 0} {
     set longest [tcl::mathfunc::max {*}$lengths]
     set imbalance [expr {100.0 * ($longest - [tcl::mathfunc::min {*}$lengths]) / max($longest, 1)}]
