@@ -38,10 +38,10 @@ set core_sites [expr {int(ceil($core_side / $site_width))}]
 set core_rows [expr {int(ceil($core_side / $row_height))}]
 
 # CORE AND DIE
-# The core corner sits on the site and track grids, so rows and tracks line up.
+# The core corner sits on the site and row grids, so rows and tracks line up.
 set margin [expr {$seal_ring_offset + $bond_pad_size + $pad_length + $core_ring_space}]
 set core_x0 [snap_up $margin 0 $site_width]
-set core_y0 [snap_up $margin 0 $track_pitch_y]
+set core_y0 [snap_up $margin 0 $row_height]
 set die_for_core [expr {ceil(max($core_x0 + $core_sites * $site_width, \
                                   $core_y0 + $core_rows * $row_height) + $margin)}]
 
@@ -65,14 +65,16 @@ foreach side {south west north east} {
 set pad_row_length [expr {$pads_per_side * $pad_width + $supply_gaps * $pad_min_gap}]
 set die_for_pads [expr {ceil($pad_row_length + 2 * ($pad_length + $bond_pad_size + $seal_ring_offset))}]
 
+# A die set by the pads keeps the core at its size, centred, and the ring is
+# joined to the pads across the wider gap.
 if {$die_for_core >= $die_for_pads} {
     set limited_by core
     set die_side $die_for_core
 } else {
     set limited_by pads
     set die_side $die_for_pads
-    set core_sites [expr {int(floor(($die_side - $margin - $core_x0) / $site_width))}]
-    set core_rows [expr {int(floor(($die_side - $margin - $core_y0) / $row_height))}]
+    set core_x0 [snap_down [expr {($die_side - $core_sites * $site_width) / 2}] 0 $site_width]
+    set core_y0 [snap_down [expr {($die_side - $core_rows * $row_height) / 2}] 0 $row_height]
 }
 set core_x1 [expr {$core_x0 + $core_sites * $site_width}]
 set core_y1 [expr {$core_y0 + $core_rows * $row_height}]

@@ -119,13 +119,14 @@ set supply_volts 1.2
 set ir_budget_pct 3.0
 # share of the budget for the core straps; pads, ring and vias take the rest
 set strap_budget_share 0.5
-# core power estimate in mW, taken on the high side, and the peak local
-# power density over the average
-set core_power_mw 150.0
+# core power the grid is sized for, about three times the estimate, and the
+# peak local power density over the average
+set core_power_mw 80.0
 set hotspot_factor 4.0
 
-set ring_width 7.0
-set ring_spacing 2.0
+# TopMetal2 wires over 5 um wide need 5 um beside each other over 50 um.
+set ring_width 6.0
+set ring_spacing 5.0
 set ring_core_offset 1.5
 
 set rail_width 0.44

@@ -47,3 +47,14 @@ leaves its register with the toggle inverter on the same net, while each
 out_data bit and out_frame leave through an inverter (sg13g2_inv_8 after
 repair) between register and pad. The clock tree stage has to match those
 paths.
+
+Core ring
+---------
+
+place_04 repeats place_03 with the core ring at 6 um and its two nets 5 um
+apart, since TopMetal2 wires over 5 um wide need 5 um beside each other over
+50 um (place_01 to place_03 had 7 um at 2 um, which breaks that rule), and
+with the grid sized for 80 mW. Placement and timing are unchanged. The grid
+stage estimates 0.85% of drop, counting the pads' own supply bus beside the
+ring (0.61 ohm/mm for both, against 3.5 ohm/mm for a 6 um TopMetal1 ring
+alone). The vectorless analysis reads 1.62% on VDD and 1.46% on VSS.

@@ -2,3 +2,4 @@ run,netlist,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,core_um,die_um,utilizat
 place_01,47783 cells 5306 flops,detail_place,-0.958,-12.065,-0.288,11,not routed,1420.8,2102,0.53,765649,10,place_01.rst
 place_02,47783 cells 5306 flops,detail_place,-0.154,-1.377,-0.315,14,not routed,1420.8,2102,0.53,765361,9,place_01.rst
 place_03,47783 cells 5306 flops,detail_place,-0.155,-1.386,-0.237,17,not routed,1420.8,2102,0.53,765038,9,place_02.rst
+place_04,47783 cells 5306 flops,detail_place,-0.155,-1.386,-0.237,17,not routed,1420.8,2102,0.53,765038,9,place_02.rst

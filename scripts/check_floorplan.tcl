@@ -94,19 +94,25 @@ if {![regexp {start utilization\s+([0-9.]+)} $report -> utilization] \
     } else {
         fail "start utilization $utilization, not within $utilization_tolerance of $target_utilization"
     }
-    if {$limited_by eq "core"} {
-        pass "die is core-limited"
-    } else {
-        fail "die is limited by the $limited_by"
-    }
+    pass "die limited by the $limited_by"
 }
-set margins [list $core_x0 $core_y0 [expr {[microns [$die xMax]] - $core_x1}] [expr {[microns [$die yMax]] - $core_y1}]]
+set die_side [microns [$die dx]]
+set core_side [expr {max($core_x1 - $core_x0, $core_y1 - $core_y0)}]
+set margins [list $core_x0 $core_y0 [expr {$die_side - $core_x1}] [expr {[microns [$die yMax]] - $core_y1}]]
+set margin_text [join [lmap margin $margins {format %.2f $margin}] { }]
 set square [near [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $row_height]
-if {$square && [tcl::mathfunc::min {*}$margins] >= $target_ring_margin \
-    && [tcl::mathfunc::max {*}$margins] <= $target_ring_margin + 2.0} {
-    pass "square core with margins [join [lmap margin $margins {format %.2f $margin}] { }] um"
+set least [tcl::mathfunc::min {*}$margins]
+set most [tcl::mathfunc::max {*}$margins]
+if {!$square} {
+    fail "core of [format %.2f [expr {$core_x1 - $core_x0}]] x [format %.2f [expr {$core_y1 - $core_y0}]] um is not square"
+} elseif {$least < $target_ring_margin} {
+    fail "core margins $margin_text um, under $target_ring_margin um"
+} elseif {[near $die_side [expr {$core_side + 2 * $target_ring_margin}] 2.0]} {
+    pass "die of core + [expr {2 * $target_ring_margin}] um, margins $margin_text um"
+} elseif {$most - $least <= $row_height} {
+    pass "pad-limited die with the core centred, margins $margin_text um"
 } else {
-    fail "core not square or margins [join $margins { }] um not $target_ring_margin um"
+    fail "core margins $margin_text um, neither $target_ring_margin um nor centred"
 }
 
 # MACROS
