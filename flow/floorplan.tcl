@@ -193,6 +193,22 @@ foreach name $signal_pads {
 place_io_terminals $terminals
 remove_io_rows
 
+# The terminals come on the pads' top metal. They move down to the top signal
+# layer, where the pad pin has the same shape, since signals stay under it.
+set pin_layer [[$db getTech] findLayer $signal_layer_max]
+foreach name $signal_pads {
+    foreach bterm [[[[$block findInst $name] findITerm pad] getNet] getBTerms] {
+        foreach pin [$bterm getBPins] {
+            set box [$pin getBBox]
+            set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            odb::dbBPin_destroy $pin
+            set pin [odb::dbBPin_create $bterm]
+            odb::dbBox_create $pin $pin_layer {*}$rect
+            $pin setPlacementStatus FIRM
+        }
+    }
+}
+
 # MACROS
 # Rows are right-aligned against the IO band: snapshot banks at the top,
 # equalizer banks under the snapshot channel, survivor banks at the bottom.
