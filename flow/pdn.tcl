@@ -6,23 +6,21 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 
 # SUPPLY NETS
-# Supply pads get their bond pads on the supply net and a block pin on each,
-# the points where the package feeds the chip.
 set supply_pads {
-    sg13g2_IOPadVdd VDD
-    sg13g2_IOPadVss VSS
-    sg13g2_IOPadIOVdd IOVDD
-    sg13g2_IOPadIOVss IOVSS
+    sg13g2_IOPadVdd VDD vdd
+    sg13g2_IOPadVss VSS vss
+    sg13g2_IOPadIOVdd IOVDD iovdd
+    sg13g2_IOPadIOVss IOVSS iovss
 }
-foreach {cell net} $supply_pads {
+foreach {cell net pin} $supply_pads {
     foreach pad [instances_of $cell] {
         add_global_connection -net $net -inst_pattern "^IO_BOND_[$pad getName]\$" -pin_pattern {^pad$}
     }
 }
 global_connect
 
-# Supply nets get a block pin on the inner TopMetal2 shape of each supply
-# pad, where the ring joins the pad.
+# Each supply pad carries a block pin of its net on its inner TopMetal2
+# shape, where the ring joins it: the points where the package feeds the chip.
 proc inner_pad_shape {pad pin layer_name} {
     set core [[ord::get_db_block] getCoreArea]
     set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
@@ -51,12 +49,7 @@ proc inner_pad_shape {pad pin layer_name} {
 }
 
 set pin_layer [$tech findLayer TopMetal2]
-foreach {cell net_name pin_name} {
-    sg13g2_IOPadVdd VDD vdd
-    sg13g2_IOPadVss VSS vss
-    sg13g2_IOPadIOVdd IOVDD iovdd
-    sg13g2_IOPadIOVss IOVSS iovss
-} {
+foreach {cell net_name pin_name} $supply_pads {
     set net [$block findNet $net_name]
     $net setSpecial
     set bterm [$block findBTerm $net_name]
