@@ -58,3 +58,14 @@ with the grid sized for 80 mW. Placement and timing are unchanged. The grid
 stage estimates 0.85% of drop, counting the pads' own supply bus beside the
 ring (0.61 ohm/mm for both, against 3.5 ohm/mm for a 6 um TopMetal1 ring
 alone). The vectorless analysis reads 1.62% on VDD and 1.46% on VSS.
+
+Sign-off layout checks
+----------------------
+
+On the place_04 DEF, copied as the final DEF into a scratch copy of the
+project, signoff's placement (3 of 3), grid (11 of 11) and macros (15 of 15)
+checks pass: every cell placed and legal, every supply pin on its net and
+every SRAM supply pin reaching the grid, the macros on the manufacturing grid
+and clear of each other. The early run on the same DEF ends SIGNOFF FAIL on
+the constraints alone, as in place_01.rst: scan_out[0] and scan_out[1] have no
+function-mode output delay now that the chains drive them.
