@@ -10,7 +10,6 @@ module tmrx_sram_512x32 (
 );
 
     wire [31:0] macro_dout;
-    reg         read_pending;
 
     RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
         .A_CLK       (clk),
@@ -33,16 +32,11 @@ module tmrx_sram_512x32 (
     );
 
     // the macro's output arrives late in the cycle, so it goes straight into a register
+    // with no enable in front; the macro holds its output between reads
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_pending <= 1'b0;
+            read_data <= 0;
         end else begin
-            read_pending <= enable & ~write;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (read_pending) begin
             read_data <= macro_dout;
         end
     end
