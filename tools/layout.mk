@@ -4,11 +4,18 @@
 LAYPNR ?= laypnr
 OPENROAD ?= openroad
 LAYOUT_DIR ?= build/layout
-LAYOUT_THREADS ?= 6
+LAYOUT_THREADS ?= 8
 LAYOUT_NETLIST ?= $(or $(SYNTH_NETLIST),build/synth/tmrx_chip.v)
 LAYOUT_SDC ?= flow/flow.sdc
 LAYOUT_STAGES := floorplan pdn global_place repair detail_place
 LAYOUT_COMMON := flow/settings.tcl flow/common.tcl
+LAYOUT_CONSTRAINTS := $(LAYOUT_SDC) constraints/tmrx_func.sdc constraints/tmrx_common.sdc
+LAYOUT_MODE_SDCS ?= constraints/tmrx_func.sdc constraints/tmrx_shift.sdc
+
+# Committed inputs count by content through the top Makefile's stamps. Its
+# content function is defined after this file is read, so those prerequisites
+# are expanded a second time.
+.SECONDEXPANSION:
 
 layout_env = LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_BUILD=$(LAYOUT_DIR)
 
@@ -22,24 +29,53 @@ define layout_stage
 	@grep -h -E '^(floorplan|power grid|scan|macro):|^worst slack|^tns|^Design area' $(LAYOUT_DIR)/$(1).log || true
 endef
 
-.PHONY: layout layout-report layout-picture layout-check layout-check-bad layout-early layout-clean
+.PHONY: layout layout-audit layout-audit-bad layout-report layout-picture layout-check layout-check-bad layout-early layout-clean
 
 layout: $(LAYOUT_DIR)/detail_place.odb
 
-$(LAYOUT_DIR)/floorplan.odb: $(LAYOUT_NETLIST) $(LAYOUT_SDC) flow/floorplan.tcl flow/scan_replace.tcl $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/floorplan.odb: $(LAYOUT_NETLIST) $$(call content,$(LAYOUT_CONSTRAINTS) flow/floorplan.tcl flow/scan_replace.tcl $(LAYOUT_COMMON))
 	$(call layout_stage,floorplan)
 
-$(LAYOUT_DIR)/pdn.odb: $(LAYOUT_DIR)/floorplan.odb flow/pdn.tcl
+$(LAYOUT_DIR)/pdn.odb: $(LAYOUT_DIR)/floorplan.odb $$(call content,flow/pdn.tcl)
 	$(call layout_stage,pdn)
 
-$(LAYOUT_DIR)/global_place.odb: $(LAYOUT_DIR)/pdn.odb flow/global_place.tcl flow/scan_stitch.tcl
+$(LAYOUT_DIR)/global_place.odb: $(LAYOUT_DIR)/pdn.odb $$(call content,flow/global_place.tcl flow/scan_stitch.tcl)
 	$(call layout_stage,global_place)
 
-$(LAYOUT_DIR)/repair.odb: $(LAYOUT_DIR)/global_place.odb flow/repair.tcl
+$(LAYOUT_DIR)/repair.odb: $(LAYOUT_DIR)/global_place.odb $$(call content,flow/repair.tcl)
 	$(call layout_stage,repair)
 
-$(LAYOUT_DIR)/detail_place.odb: $(LAYOUT_DIR)/repair.odb flow/detail_place.tcl
+# The placed netlist, without physical-only cells, is the one that the
+# equivalence check proves.
+$(LAYOUT_DIR)/detail_place.odb $(LAYOUT_DIR)/detail_place.v &: $(LAYOUT_DIR)/repair.odb $$(call content,flow/detail_place.tcl)
 	$(call layout_stage,detail_place)
+
+# CI AUDIT
+# Supply pins, macros and legal placement on the placed database, then each
+# mode's constraints: names that match nothing and unconstrained endpoints.
+layout-audit: $(LAYOUT_DIR)/detail_place.odb $(LAYOUT_DIR)/detail_place.v scripts/audit_placement.tcl
+	@status=0; \
+	for sdc in "" $(LAYOUT_MODE_SDCS); do \
+	    AUDIT_SDC=$$sdc AUDIT_DB=$(LAYOUT_DIR)/detail_place.odb $(layout_env) $(LAYPNR) -threads $(LAYOUT_THREADS) \
+	        -no_splash -exit scripts/audit_placement.tcl > $(LAYOUT_DIR)/audit$${sdc:+_$$(basename $$sdc .sdc)}.log 2>&1 || status=1; \
+	    grep -h -E '^(pass|FAIL|Error)' $(LAYOUT_DIR)/audit$${sdc:+_$$(basename $$sdc .sdc)}.log \
+	        || { echo "FAIL audit printed no result"; status=1; }; \
+	done; exit $$status
+
+# The audit must fail on a moved macro, an open supply pin, a name that
+# matches nothing and an output without delay.
+layout-audit-bad: $(LAYOUT_DIR)/detail_place.odb scripts/audit_placement.tcl
+	@mkdir -p $(LAYOUT_DIR)/audit_bad
+	AUDIT_GOOD_DB=$(LAYOUT_DIR)/detail_place.odb AUDIT_BAD_DB=$(LAYOUT_DIR)/audit_bad/bad.odb $(layout_env) \
+	    $(LAYPNR) -no_splash -exit tests/cases/audit_bad_placement.tcl > $(LAYOUT_DIR)/audit_bad/make.log 2>&1
+	@status=0; \
+	for case in "AUDIT_DB=$(LAYOUT_DIR)/audit_bad/bad.odb" \
+	            "AUDIT_DB=$(LAYOUT_DIR)/detail_place.odb AUDIT_SDC=tests/cases/audit_bad_constraints.sdc"; do \
+	    if env $$case $(layout_env) $(LAYPNR) -no_splash -exit scripts/audit_placement.tcl \
+	        > $(LAYOUT_DIR)/audit_bad/audit.log 2>&1; then \
+	        echo "audit passed a bad input: $$case"; status=1; \
+	    else grep -h '^FAIL' $(LAYOUT_DIR)/audit_bad/audit.log; fi; \
+	done; exit $$status
 
 # timing, congestion and IR drop of the placed design
 layout-report: $(LAYOUT_DIR)/detail_place.odb flow/report_place.tcl flow/report_ir.tcl
