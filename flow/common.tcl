@@ -48,6 +48,19 @@ proc save_stage {stage} {
     puts "saved $build_dir/$stage.odb and .def"
 }
 
+# Cells with no timing view (bond pads, pad corners and fillers, fill) are
+# physical only and stay out of the netlist.
+proc write_netlist {path} {
+    set physical {}
+    foreach master [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {[$inst getMaster] getName}]] {
+        if {[llength [get_lib_cells -quiet */$master]] == 0} {
+            lappend physical $master
+        }
+    }
+    write_verilog -remove_cells $physical $path
+    puts "netlist: $path without [join $physical {, }]"
+}
+
 proc report_file {name} {
     global build_dir
     file mkdir $build_dir/reports

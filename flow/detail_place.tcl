@@ -8,3 +8,4 @@ improve_placement -random_seed $random_seed
 check_placement -verbose
 
 save_stage detail_place
+write_netlist $build_dir/detail_place.v
