@@ -18,12 +18,6 @@ module tmrx_bitsync (
     // NCO step of half a symbol in 24 fractional bits
     localparam [23:0] HALF_SYMBOL = 24'h800000;
 
-    // correction limit of 1/8 keeps symbol centres at least 3 samples apart
-    localparam signed [31:0] STEP_LIMIT = 32'sh0020_0000;
-
-    // integrator limit of 1/16, far beyond any clock offset
-    localparam signed [31:0] INTEGRAL_LIMIT = 32'sh0010_0000;
-
     // 1/6 in 16 fractional bits
     localparam signed [15:0] ONE_SIXTH = 16'sd10923;
 
@@ -109,7 +103,7 @@ module tmrx_bitsync (
     reg signed [17:0] coef3;
     reg signed [15:0] coef0;
     reg         [4:0] sample_count;
-    reg         [9:0] mu;
+    reg         [7:0] mu;
     reg         [4:0] strobe_index;
 
     wire signed [17:0] branch2_full = window3 - 2 * window2 + window1;
@@ -132,7 +126,7 @@ module tmrx_bitsync (
             coef3          <= 18'sd0;
             sample_count   <= 5'd0;
             nco_phase      <= 24'd0;
-            mu             <= 10'd0;
+            mu             <= 8'd0;
             strobe_index   <= 5'd0;
         end else begin
             window0 <= eq_data;
@@ -155,7 +149,7 @@ module tmrx_bitsync (
 
             // the interpolant lies between the samples 4 and 3 before this one
             nco_phase    <= nco_next[23:0];
-            mu           <= nco_phase[23] ? 10'h3FF : nco_phase[22:13];
+            mu           <= nco_phase[23] ? 8'hFF : nco_phase[22:15];
             strobe_index <= sample_count - 5'd4 + {4'd0, nco_phase[23] | nco_phase[22]};
         end
     end
@@ -166,27 +160,27 @@ module tmrx_bitsync (
 
     reg signed [18:0] f1_term1;
     reg signed [17:0] f1_coef3_mu;
-    reg         [9:0] f1_mu_square;
+    reg         [7:0] f1_mu_square;
     reg signed [16:0] f1_coef2;
     reg signed [15:0] f1_coef0;
     reg         [4:0] f1_index;
 
-    wire signed [29:0] term1_full     = coef1 * $signed({1'b0, mu});
-    wire signed [28:0] coef3_mu_full  = coef3 * $signed({1'b0, mu});
-    wire        [19:0] mu_square_full = mu * mu;
+    wire signed [27:0] term1_full     = coef1 * $signed({1'b0, mu});
+    wire signed [26:0] coef3_mu_full  = coef3 * $signed({1'b0, mu});
+    wire        [15:0] mu_square_full = mu * mu;
 
     always @(posedge f1_clk or negedge rst_n) begin
         if (!rst_n) begin
             f1_term1     <= 19'sd0;
             f1_coef3_mu  <= 18'sd0;
-            f1_mu_square <= 10'd0;
+            f1_mu_square <= 8'd0;
             f1_coef2     <= 17'sd0;
             f1_coef0     <= 16'sd0;
             f1_index     <= 5'd0;
         end else begin
-            f1_term1     <= term1_full[28:10];
-            f1_coef3_mu  <= coef3_mu_full[27:10];
-            f1_mu_square <= mu_square_full[19:10];
+            f1_term1     <= term1_full[26:8];
+            f1_coef3_mu  <= coef3_mu_full[25:8];
+            f1_mu_square <= mu_square_full[15:8];
             f1_coef2     <= coef2;
             f1_coef0     <= coef0;
             f1_index     <= strobe_index;
@@ -198,8 +192,8 @@ module tmrx_bitsync (
     reg signed [17:0] f2_term3;
     reg         [4:0] f2_index;
 
-    wire signed [27:0] term2_full = f1_coef2 * $signed({1'b0, f1_mu_square});
-    wire signed [28:0] term3_full = f1_coef3_mu * $signed({1'b0, f1_mu_square});
+    wire signed [25:0] term2_full = f1_coef2 * $signed({1'b0, f1_mu_square});
+    wire signed [26:0] term3_full = f1_coef3_mu * $signed({1'b0, f1_mu_square});
 
     always @(posedge f2_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -209,8 +203,8 @@ module tmrx_bitsync (
             f2_index   <= 5'd0;
         end else begin
             f2_partial <= f1_coef0 + f1_term1;
-            f2_term2   <= term2_full[26:10];
-            f2_term3   <= term3_full[27:10];
+            f2_term2   <= term2_full[24:8];
+            f2_term3   <= term3_full[25:8];
             f2_index   <= f1_index;
         end
     end
@@ -318,34 +312,41 @@ module tmrx_bitsync (
     // gardner_difference, timing_error, proportional and integral, nco_step,
     // nco_phase, then mu and strobe_valid. The multiply and the filter sum
     // therefore stay one register each.
-    reg signed [31:0] proportional;
-    reg signed [31:0] integral;
+    reg signed [22:0] proportional;        // saturated at 1/4
+    reg signed [20:0] integral;            // saturated at 1/16, far beyond any clock offset
 
-    wire signed [31:0] error_scaled     = {timing_error[23], timing_error, 7'd0};
-    wire signed [31:0] integral_sum     = integral + (error_scaled >>> ki_shift);
-    wire               integral_over    = integral_sum > INTEGRAL_LIMIT;
-    wire               integral_under   = integral_sum < -INTEGRAL_LIMIT;
+    wire signed [31:0] error_scaled   = {timing_error[23], timing_error, 7'd0};
+    wire signed [31:0] error_prop     = error_scaled >>> kp_shift;
+    wire signed [31:0] integral_sum   = integral + (error_scaled >>> ki_shift);
+    wire               prop_high      = ~error_prop[31] & (|error_prop[30:22]);
+    wire               prop_low       = error_prop[31] & ~(&error_prop[30:22]);
+    wire               integral_high  = ~integral_sum[31] & (|integral_sum[30:20]);
+    wire               integral_low   = integral_sum[31] & ~(&integral_sum[30:20]);
 
     always @(posedge terms_clk or negedge rst_n) begin
         if (!rst_n) begin
-            proportional <= 32'sd0;
-            integral     <= 32'sd0;
+            proportional <= 23'sd0;
+            integral     <= 21'sd0;
         end else begin
-            proportional <= error_scaled >>> kp_shift;
-            integral     <= integral_over ? INTEGRAL_LIMIT : (integral_under ? -INTEGRAL_LIMIT : integral_sum);
+            proportional <= prop_high ? 23'sh3FFFFF : (prop_low ? 23'sh400000 : error_prop[22:0]);
+            integral     <= integral_high ? 21'shFFFFF : (integral_low ? 21'sh100000 : integral_sum[20:0]);
         end
     end
 
-    wire signed [31:0] correction = proportional + integral;
-    wire               step_over  = correction > STEP_LIMIT;
-    wire               step_under = correction < -STEP_LIMIT;
-    wire signed [31:0] correction_limited = step_over ? STEP_LIMIT : (step_under ? -STEP_LIMIT : correction);
+    // a correction limit of 1/8 keeps symbol centres at least 3 samples apart
+    wire signed [23:0] correction = proportional + integral;
+    wire               step_high  = ~correction[23] & (|correction[22:21]);
+    wire               step_low   = correction[23] & ~(&correction[22:21]);
 
     always @(posedge step_clk or negedge rst_n) begin
         if (!rst_n) begin
             nco_step <= HALF_SYMBOL;
+        end else if (step_high) begin
+            nco_step <= HALF_SYMBOL + 24'h1FFFFF;
+        end else if (step_low) begin
+            nco_step <= HALF_SYMBOL - 24'h200000;
         end else begin
-            nco_step <= HALF_SYMBOL + correction_limited[23:0];
+            nco_step <= HALF_SYMBOL + correction;
         end
     end
 

@@ -17,11 +17,10 @@ module tmrx_equalizer #(
     output reg  [15:0] eq_data
 );
 
-    localparam CENTRE       = EQ_TAPS / 2;
-    localparam LOW_TAPS     = EQ_TAPS / 2;
+    localparam CENTRE      = EQ_TAPS / 2;
     // a training error is applied when its sample is this many samples old
-    localparam TRAIN_DELAY  = 20;
-    localparam LINE_LENGTH  = TRAIN_DELAY + EQ_TAPS;
+    localparam TRAIN_DELAY = 20;
+    localparam LINE_LENGTH = TRAIN_DELAY + EQ_TAPS;
     localparam signed [15:0] UNITY = 16'sd16384;
 
     // ------------------------------------------------------------------
@@ -37,34 +36,26 @@ module tmrx_equalizer #(
     reg  line_valid;
     reg  line_last;
     reg  product_valid;
-    reg  group_valid;
     reg  gradient_fire;
     reg  gradient_valid;
     reg  update_wait;
-    reg  block_update;
+    reg  update_active;
 
     wire train_match;
-    wire tap_load = block_update & adapt & ~bypass;
 
     wire line_clk;
     wire product_clk;
-    wire group_clk;
     wire output_clk;
     wire queue_clk;
     wire fire_clk;
     wire gradient_clk;
-    wire accumulate_clk;
-    wire tap_clk;
 
-    tmrx_clock_gate u_gate_line       (.clk(clk), .enable(read_valid2),   .scan_en(scan_en), .gclk(line_clk));
-    tmrx_clock_gate u_gate_product    (.clk(clk), .enable(line_valid),    .scan_en(scan_en), .gclk(product_clk));
-    tmrx_clock_gate u_gate_group      (.clk(clk), .enable(product_valid), .scan_en(scan_en), .gclk(group_clk));
-    tmrx_clock_gate u_gate_output     (.clk(clk), .enable(group_valid),   .scan_en(scan_en), .gclk(output_clk));
-    tmrx_clock_gate u_gate_queue      (.clk(clk), .enable(train_valid),   .scan_en(scan_en), .gclk(queue_clk));
-    tmrx_clock_gate u_gate_fire       (.clk(clk), .enable(train_match),   .scan_en(scan_en), .gclk(fire_clk));
-    tmrx_clock_gate u_gate_gradient   (.clk(clk), .enable(gradient_fire), .scan_en(scan_en), .gclk(gradient_clk));
-    tmrx_clock_gate u_gate_accumulate (.clk(clk), .enable(gradient_valid | block_update), .scan_en(scan_en), .gclk(accumulate_clk));
-    tmrx_clock_gate u_gate_tap        (.clk(clk), .enable(tap_load),      .scan_en(scan_en), .gclk(tap_clk));
+    tmrx_clock_gate u_gate_line     (.clk(clk), .enable(read_valid2),   .scan_en(scan_en), .gclk(line_clk));
+    tmrx_clock_gate u_gate_product  (.clk(clk), .enable(line_valid),    .scan_en(scan_en), .gclk(product_clk));
+    tmrx_clock_gate u_gate_output   (.clk(clk), .enable(product_valid), .scan_en(scan_en), .gclk(output_clk));
+    tmrx_clock_gate u_gate_queue    (.clk(clk), .enable(train_valid),   .scan_en(scan_en), .gclk(queue_clk));
+    tmrx_clock_gate u_gate_fire     (.clk(clk), .enable(train_match),   .scan_en(scan_en), .gclk(fire_clk));
+    tmrx_clock_gate u_gate_gradient (.clk(clk), .enable(gradient_fire), .scan_en(scan_en), .gclk(gradient_clk));
 
     // ------------------------------------------------------------------
     // BANK FILL AND READ PASS
@@ -104,12 +95,10 @@ module tmrx_equalizer #(
         end
     end
 
-    wire        bank0_write = ~write_bank;
-    wire        bank1_write = write_bank;
-    wire        bank0_enable = (fir_valid & bank0_write) | (pass_active & ~read_bank);
-    wire        bank1_enable = (fir_valid & bank1_write) | (pass_active & read_bank);
-    wire [8:0]  bank0_address = bank0_write ? write_address : read_address;
-    wire [8:0]  bank1_address = bank1_write ? write_address : read_address;
+    wire        bank0_enable  = (fir_valid & ~write_bank) | (pass_active & ~read_bank);
+    wire        bank1_enable  = (fir_valid & write_bank) | (pass_active & read_bank);
+    wire [8:0]  bank0_address = write_bank ? read_address : write_address;
+    wire [8:0]  bank1_address = write_bank ? write_address : read_address;
     wire [15:0] bank0_data;
     wire [15:0] bank1_data;
 
@@ -117,7 +106,7 @@ module tmrx_equalizer #(
         .clk        (clk),
         .rst_n      (rst_n),
         .enable     (bank0_enable),
-        .write      (bank0_write),
+        .write      (~write_bank),
         .address    (bank0_address),
         .write_data (fir_data),
         .read_data  (bank0_data)
@@ -127,7 +116,7 @@ module tmrx_equalizer #(
         .clk        (clk),
         .rst_n      (rst_n),
         .enable     (bank1_enable),
-        .write      (bank1_write),
+        .write      (write_bank),
         .address    (bank1_address),
         .write_data (fir_data),
         .read_data  (bank1_data)
@@ -136,6 +125,10 @@ module tmrx_equalizer #(
     // ------------------------------------------------------------------
     // VALID PIPELINE
     // ------------------------------------------------------------------
+
+    reg [3:0] update_tap;
+
+    wire update_end = update_active & (update_tap == EQ_TAPS - 1);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -148,12 +141,10 @@ module tmrx_equalizer #(
             line_valid     <= 1'b0;
             line_last      <= 1'b0;
             product_valid  <= 1'b0;
-            group_valid    <= 1'b0;
             eq_valid       <= 1'b0;
             gradient_fire  <= 1'b0;
             gradient_valid <= 1'b0;
             update_wait    <= 1'b0;
-            block_update   <= 1'b0;
         end else begin
             read_valid1    <= pass_active;
             read_valid2    <= read_valid1;
@@ -164,12 +155,24 @@ module tmrx_equalizer #(
             line_valid     <= read_valid2;
             line_last      <= read_last2;
             product_valid  <= line_valid;
-            group_valid    <= product_valid;
-            eq_valid       <= group_valid;
+            eq_valid       <= product_valid;
             gradient_fire  <= train_match;
             gradient_valid <= gradient_fire;
             update_wait    <= line_last;
-            block_update   <= update_wait;
+        end
+    end
+
+    // taps are updated one a cycle once the last error of the block is summed
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            update_active <= 1'b0;
+            update_tap    <= 4'd0;
+        end else if (update_wait) begin
+            update_active <= 1'b1;
+            update_tap    <= 4'd0;
+        end else if (update_active) begin
+            update_active <= ~update_end;
+            update_tap    <= update_tap + 4'd1;
         end
     end
 
@@ -204,51 +207,6 @@ module tmrx_equalizer #(
                 line_coarse[k] <= line_coarse[k-1];
             end
             line_index <= line_index + 5'd1;
-        end
-    end
-
-    // ------------------------------------------------------------------
-    // FILTER
-    // ------------------------------------------------------------------
-
-    wire [32*EQ_TAPS-1:0] product_flat;
-    reg  signed [34:0]    group_low;
-    reg  signed [34:0]    group_high;
-    reg  signed [34:0]    sum_low;
-    reg  signed [34:0]    sum_high;
-
-    always @(*) begin : group_sum
-        integer k;
-        sum_low  = 35'sd0;
-        sum_high = 35'sd0;
-        for (k = 0; k < LOW_TAPS; k = k + 1) begin
-            sum_low = sum_low + $signed(product_flat[32*k +: 32]);
-        end
-        for (k = LOW_TAPS; k < EQ_TAPS; k = k + 1) begin
-            sum_high = sum_high + $signed(product_flat[32*k +: 32]);
-        end
-    end
-
-    always @(posedge group_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            group_low  <= 35'sd0;
-            group_high <= 35'sd0;
-        end else begin
-            group_low  <= sum_low;
-            group_high <= sum_high;
-        end
-    end
-
-    // round at bit 13, then saturate the Q2.14 sum to 16 bits
-    wire signed [35:0] filter_sum = group_low + group_high + 36'sd8192;
-    wire               filter_high = ~filter_sum[35] & (|filter_sum[34:29]);
-    wire               filter_low  = filter_sum[35] & ~(&filter_sum[34:29]);
-
-    always @(posedge output_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            eq_data <= 16'd0;
-        end else begin
-            eq_data <= filter_high ? 16'h7FFF : (filter_low ? 16'h8000 : filter_sum[29:14]);
         end
     end
 
@@ -297,10 +255,6 @@ module tmrx_equalizer #(
         end
     end
 
-    // ------------------------------------------------------------------
-    // GRADIENT AND TAPS
-    // ------------------------------------------------------------------
-
     reg signed [7:0] gradient_error;
 
     always @(posedge fire_clk or negedge rst_n) begin
@@ -311,6 +265,15 @@ module tmrx_equalizer #(
         end
     end
 
+    // ------------------------------------------------------------------
+    // TAPS, PRODUCTS AND GRADIENTS
+    // ------------------------------------------------------------------
+
+    wire [32*EQ_TAPS-1:0] product_flat;
+    wire [16*EQ_TAPS-1:0] tap_flat;
+    wire [28*EQ_TAPS-1:0] gradient_flat;
+    wire signed [15:0]    tap_update;
+
     genvar t;
     generate
         for (t = 0; t < EQ_TAPS; t = t + 1) begin : g_tap
@@ -320,7 +283,25 @@ module tmrx_equalizer #(
             reg  signed [27:0] gradient;
 
             wire signed [15:0] tap_identity = (t == CENTRE) ? UNITY : 16'sd0;
-            wire signed [15:0] tap_used   = bypass ? tap_identity : tap;
+            wire signed [15:0] tap_used     = bypass ? tap_identity : tap;
+            wire               update_this  = update_active & (update_tap == t);
+
+            wire tap_clk;
+            wire accumulate_clk;
+
+            tmrx_clock_gate u_gate_tap (
+                .clk     (clk),
+                .enable  (update_this & adapt & ~bypass),
+                .scan_en (scan_en),
+                .gclk    (tap_clk)
+            );
+
+            tmrx_clock_gate u_gate_accumulate (
+                .clk     (clk),
+                .enable  (gradient_valid | update_this),
+                .scan_en (scan_en),
+                .gclk    (accumulate_clk)
+            );
 
             always @(posedge product_clk or negedge rst_n) begin
                 if (!rst_n) begin
@@ -330,8 +311,6 @@ module tmrx_equalizer #(
                 end
             end
 
-            assign product_flat[32*t +: 32] = product;
-
             always @(posedge gradient_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     gradient_product <= 20'sd0;
@@ -340,8 +319,8 @@ module tmrx_equalizer #(
                 end
             end
 
-            // the sum restarts at the update; an error applied in the same cycle opens the next block
-            wire signed [27:0] gradient_base = block_update ? 28'sd0 : gradient;
+            // an error applied during the update opens the next block's sum
+            wire signed [27:0] gradient_base = update_this ? 28'sd0 : gradient;
             wire signed [19:0] gradient_step = gradient_valid ? gradient_product : 20'sd0;
 
             always @(posedge accumulate_clk or negedge rst_n) begin
@@ -352,18 +331,56 @@ module tmrx_equalizer #(
                 end
             end
 
-            wire signed [28:0] tap_next = tap - (gradient >>> ({1'b0, step_shift} + 5'd3));
-            wire               tap_high = ~tap_next[28] & (|tap_next[27:15]);
-            wire               tap_low  = tap_next[28] & ~(&tap_next[27:15]);
-
             always @(posedge tap_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     tap <= tap_identity;
                 end else begin
-                    tap <= tap_high ? 16'sh7FFF : (tap_low ? 16'sh8000 : tap_next[15:0]);
+                    tap <= tap_update;
                 end
             end
+
+            assign product_flat[32*t +: 32]  = product;
+            assign tap_flat[16*t +: 16]      = tap;
+            assign gradient_flat[28*t +: 28] = gradient;
         end
     endgenerate
+
+    // ------------------------------------------------------------------
+    // FILTER OUTPUT
+    // ------------------------------------------------------------------
+
+    // sum of products, rounded at bit 13, then the Q2.14 result saturated to 16 bits
+    reg signed [35:0] filter_sum;
+
+    always @(*) begin : filter_add
+        integer k;
+        filter_sum = 36'sd8192;
+        for (k = 0; k < EQ_TAPS; k = k + 1) begin
+            filter_sum = filter_sum + $signed(product_flat[32*k +: 32]);
+        end
+    end
+
+    wire filter_high = ~filter_sum[35] & (|filter_sum[34:29]);
+    wire filter_low  = filter_sum[35] & ~(&filter_sum[34:29]);
+
+    always @(posedge output_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            eq_data <= 16'd0;
+        end else begin
+            eq_data <= filter_high ? 16'h7FFF : (filter_low ? 16'h8000 : filter_sum[29:14]);
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // TAP UPDATE
+    // ------------------------------------------------------------------
+
+    wire signed [15:0] tap_selected      = tap_flat[16*update_tap +: 16];
+    wire signed [27:0] gradient_selected = gradient_flat[28*update_tap +: 28];
+    wire signed [28:0] tap_next          = tap_selected - (gradient_selected >>> ({1'b0, step_shift} + 5'd3));
+    wire               tap_high          = ~tap_next[28] & (|tap_next[27:15]);
+    wire               tap_low           = tap_next[28] & ~(&tap_next[27:15]);
+
+    assign tap_update = tap_high ? 16'sh7FFF : (tap_low ? 16'sh8000 : tap_next[15:0]);
 
 endmodule

@@ -16,10 +16,9 @@ module tmrx_trellis (
     // CLOCK GATES
     // ------------------------------------------------------------------
 
-    reg  difference_valid;
     reg  metric_valid;
-    reg  sum_valid;
     reg  relative_valid;
+    reg  floor_valid;
     reg  [1:0] symbol_slot;
     reg  store_pending;
     reg  trace_due;
@@ -40,51 +39,38 @@ module tmrx_trellis (
     wire output_issue = (|words_left) & ~bits_valid & ~output_read1 & ~output_read2;
     wire output_load  = output_read2 & (|words_left) & ~bank_swap;
 
-    wire difference_clk;
     wire metric_clk;
-    wire sum_clk;
     wire relative_clk;
     wire select_clk;
+    wire floor_clk;
     wire window_clk;
     wire trace_clk;
     wire word_clk;
 
-    tmrx_clock_gate u_gate_difference (.clk(clk), .enable(sym_valid),        .scan_en(scan_en), .gclk(difference_clk));
-    tmrx_clock_gate u_gate_metric     (.clk(clk), .enable(difference_valid), .scan_en(scan_en), .gclk(metric_clk));
-    tmrx_clock_gate u_gate_sum        (.clk(clk), .enable(metric_valid),     .scan_en(scan_en), .gclk(sum_clk));
-    tmrx_clock_gate u_gate_relative   (.clk(clk), .enable(sum_valid),        .scan_en(scan_en), .gclk(relative_clk));
-    tmrx_clock_gate u_gate_select     (.clk(clk), .enable(relative_valid),   .scan_en(scan_en), .gclk(select_clk));
-    tmrx_clock_gate u_gate_window     (.clk(clk), .enable(word_done),        .scan_en(scan_en), .gclk(window_clk));
-    tmrx_clock_gate u_gate_trace      (.clk(clk), .enable(trace_start | trace_step), .scan_en(scan_en), .gclk(trace_clk));
-    tmrx_clock_gate u_gate_word       (.clk(clk), .enable(output_load),      .scan_en(scan_en), .gclk(word_clk));
+    tmrx_clock_gate u_gate_metric   (.clk(clk), .enable(sym_valid),      .scan_en(scan_en), .gclk(metric_clk));
+    tmrx_clock_gate u_gate_relative (.clk(clk), .enable(metric_valid),   .scan_en(scan_en), .gclk(relative_clk));
+    tmrx_clock_gate u_gate_select   (.clk(clk), .enable(relative_valid), .scan_en(scan_en), .gclk(select_clk));
+    tmrx_clock_gate u_gate_floor    (.clk(clk), .enable(floor_valid),    .scan_en(scan_en), .gclk(floor_clk));
+    tmrx_clock_gate u_gate_window   (.clk(clk), .enable(word_done),      .scan_en(scan_en), .gclk(window_clk));
+    tmrx_clock_gate u_gate_trace    (.clk(clk), .enable(trace_start | trace_step), .scan_en(scan_en), .gclk(trace_clk));
+    tmrx_clock_gate u_gate_word     (.clk(clk), .enable(output_load),    .scan_en(scan_en), .gclk(word_clk));
 
     // ------------------------------------------------------------------
     // BRANCH METRICS
     // ------------------------------------------------------------------
 
-    reg signed [16:0] difference [0:7];
-    reg        [13:0] metric [0:7];
-
-    always @(posedge difference_clk or negedge rst_n) begin : branch_difference
-        integer n;
-        if (!rst_n) begin
-            for (n = 0; n < 8; n = n + 1) begin
-                difference[n] <= 17'sd0;
-            end
-        end else begin
-            for (n = 0; n < 8; n = n + 1) begin
-                difference[n] <= $signed(sym_data) - $signed(levels[16*n +: 16]);
-            end
-        end
-    end
-
     // absolute difference, quartered so that 16-bit path metrics cannot overflow
+    reg [13:0] metric [0:7];
     reg [16:0] magnitude [0:7];
 
     always @(*) begin : branch_magnitude
         integer n;
+        reg signed [16:0] above;
+        reg signed [16:0] below;
         for (n = 0; n < 8; n = n + 1) begin
-            magnitude[n] = difference[n][16] ? -difference[n] : difference[n];
+            above        = $signed(sym_data) - $signed(levels[16*n +: 16]);
+            below        = $signed(levels[16*n +: 16]) - $signed(sym_data);
+            magnitude[n] = above[16] ? below : above;
         end
     end
 
@@ -102,13 +88,12 @@ module tmrx_trellis (
     end
 
     // ------------------------------------------------------------------
-    // ADD, NORMALISE, COMPARE AND SELECT
+    // ADD AND NORMALISE, COMPARE AND SELECT
     // ------------------------------------------------------------------
 
-    // Symbols arrive at least 3 cycles apart, so the three stages below
-    // finish one symbol before the next reads path_metric.
+    // Symbols arrive at least 3 cycles apart, so path_floor is taken from
+    // the new path metrics before the next symbol adds its branches.
     reg [15:0] path_metric [0:3];
-    reg [15:0] path_sum [0:7];
     reg [15:0] path_floor;
     reg [15:0] path_relative [0:7];
     reg [3:0]  decision_next;
@@ -121,22 +106,15 @@ module tmrx_trellis (
     wire [15:0] best_metric     = best_high ? high_pair_min : low_pair_min;
     wire [1:0]  best_state      = best_high ? {1'b1, high_pair_upper} : {1'b0, low_pair_upper};
 
-    always @(posedge sum_clk or negedge rst_n) begin : add_branch
-        integer n;
+    always @(posedge floor_clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (n = 0; n < 8; n = n + 1) begin
-                path_sum[n] <= 16'd0;
-            end
             path_floor <= 16'd0;
         end else begin
-            for (n = 0; n < 8; n = n + 1) begin
-                path_sum[n] <= path_metric[n >> 1] + metric[n];
-            end
             path_floor <= best_metric;
         end
     end
 
-    always @(posedge relative_clk or negedge rst_n) begin : normalise
+    always @(posedge relative_clk or negedge rst_n) begin : add_normalise
         integer n;
         if (!rst_n) begin
             for (n = 0; n < 8; n = n + 1) begin
@@ -144,7 +122,7 @@ module tmrx_trellis (
             end
         end else begin
             for (n = 0; n < 8; n = n + 1) begin
-                path_relative[n] <= path_sum[n] - path_floor;
+                path_relative[n] <= path_metric[n >> 1] + metric[n] - path_floor;
             end
         end
     end
@@ -219,10 +197,9 @@ module tmrx_trellis (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            difference_valid <= 1'b0;
             metric_valid     <= 1'b0;
-            sum_valid        <= 1'b0;
             relative_valid   <= 1'b0;
+            floor_valid      <= 1'b0;
             store_pending    <= 1'b0;
             store_address    <= 8'd0;
             active_bank      <= 1'b0;
@@ -238,10 +215,9 @@ module tmrx_trellis (
             decoded_write    <= 1'b0;
             decoded_address  <= 8'd0;
         end else begin
-            difference_valid <= sym_valid;
-            metric_valid     <= difference_valid;
-            sum_valid        <= metric_valid;
-            relative_valid   <= sum_valid;
+            metric_valid     <= sym_valid;
+            relative_valid   <= metric_valid;
+            floor_valid      <= relative_valid;
             store_pending    <= word_done;
 
             if (store_pending) begin
