@@ -7,7 +7,7 @@ LAYOUT_DIR ?= build/layout
 LAYOUT_THREADS ?= 8
 LAYOUT_NETLIST ?= $(or $(SYNTH_NETLIST),build/synth/tmrx_chip.v)
 LAYOUT_SDC ?= flow/flow.sdc
-LAYOUT_STAGES := floorplan pdn global_place repair detail_place
+LAYOUT_STAGES := floorplan pdn global_place repair detail_place cts
 LAYOUT_COMMON := flow/settings.tcl flow/common.tcl
 LAYOUT_CONSTRAINTS := $(LAYOUT_SDC) constraints/tmrx_func.sdc constraints/tmrx_common.sdc
 LAYOUT_MODE_SDCS ?= constraints/tmrx_func.sdc constraints/tmrx_shift.sdc
@@ -26,14 +26,14 @@ define layout_stage
 	$(layout_env) $(LAYPNR) -threads $(LAYOUT_THREADS) -no_splash -exit \
 	    -log $(LAYOUT_DIR)/$(1).log flow/$(1).tcl > /dev/null 2>&1 \
 	    || { tail -20 $(LAYOUT_DIR)/$(1).log; rm -f $(LAYOUT_DIR)/$(1).odb $(LAYOUT_DIR)/$(1).def; exit 1; }
-	@grep -h -E '^(floorplan|power grid|scan|macro):|^worst slack|^tns|^Design area' $(LAYOUT_DIR)/$(1).log || true
+	@grep -h -E '^(floorplan|power grid|scan|macro|lane bias):|^worst slack|^tns|^Design area' $(LAYOUT_DIR)/$(1).log || true
 endef
 
-.PHONY: layout layout-audit layout-audit-bad layout-report layout-picture layout-check layout-check-bad layout-early layout-clean
+.PHONY: layout layout-audit layout-audit-bad layout-clocks layout-clocks-bad layout-report layout-picture layout-check layout-check-bad layout-early layout-clean
 
-layout: $(LAYOUT_DIR)/detail_place.odb
+layout: $(LAYOUT_DIR)/cts.odb
 
-$(LAYOUT_DIR)/floorplan.odb: $(LAYOUT_NETLIST) $$(call content,$(LAYOUT_CONSTRAINTS) flow/floorplan.tcl flow/scan_replace.tcl $(LAYOUT_COMMON))
+$(LAYOUT_DIR)/floorplan.odb: $(LAYOUT_NETLIST) $$(call content,$(LAYOUT_CONSTRAINTS) flow/floorplan.tcl flow/scan_replace.tcl flow/port_registers.tcl $(LAYOUT_COMMON))
 	$(call layout_stage,floorplan)
 
 $(LAYOUT_DIR)/pdn.odb: $(LAYOUT_DIR)/floorplan.odb $$(call content,flow/pdn.tcl)
@@ -49,6 +49,9 @@ $(LAYOUT_DIR)/repair.odb: $(LAYOUT_DIR)/global_place.odb $$(call content,flow/re
 # equivalence check proves.
 $(LAYOUT_DIR)/detail_place.odb $(LAYOUT_DIR)/detail_place.v &: $(LAYOUT_DIR)/repair.odb $$(call content,flow/detail_place.tcl)
 	$(call layout_stage,detail_place)
+
+$(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/detail_place.odb $$(call content,flow/cts.tcl)
+	$(call layout_stage,cts)
 
 # CI AUDIT
 # Supply pins, macros and legal placement on the placed database, then each
@@ -108,6 +111,40 @@ layout-check-bad: $(LAYOUT_DIR)/detail_place.odb scripts/check_floorplan.tcl
 # early sign-off on the DEF that the placement stage wrote beside its database
 layout-early: $(LAYOUT_DIR)/detail_place.odb
 	signoff run signoff/tmrx.toml --early $(LAYOUT_DIR)/detail_place.def
+
+# CLOCK AND PORT REPORTS
+# Insertion and skew per clock, and the data-to-clock skew of the lanes and
+# the out port, in function mode at slow and fast. REPORT_STAGE picks the
+# database, and a routed one is extracted.
+REPORT_STAGE ?= cts
+REPORT_PARASITICS ?= $(if $(filter cts detail_place,$(REPORT_STAGE)),placement,extract)
+REPORT_CORNERS ?= slow fast
+
+layout-clocks: $(LAYOUT_DIR)/$(REPORT_STAGE).odb scripts/report_clocks.tcl scripts/report_port_skew.tcl
+	@mkdir -p $(LAYOUT_DIR)/reports
+	@status=0; \
+	for corner in $(REPORT_CORNERS); do \
+	    for report in clocks port_skew; do \
+	        REPORT_STAGE=$(REPORT_STAGE) REPORT_CORNER=$$corner REPORT_PARASITICS=$(REPORT_PARASITICS) \
+	        REPORT_OUT=$(LAYOUT_DIR)/reports/$${report}_$(REPORT_STAGE)_$$corner.txt $(layout_env) \
+	        $(LAYPNR) -threads $(LAYOUT_THREADS) -no_splash -exit scripts/report_$$report.tcl \
+	            > $(LAYOUT_DIR)/$${report}_$$corner.log 2>&1 || status=1; \
+	        cat $(LAYOUT_DIR)/reports/$${report}_$(REPORT_STAGE)_$$corner.txt 2>/dev/null \
+	            || { tail -5 $(LAYOUT_DIR)/$${report}_$$corner.log; status=1; }; \
+	    done; \
+	done; exit $$status
+
+# The reports must fail on a tree with delay cells in front of a few clock
+# pins, a lane data pin and an out port pad.
+layout-clocks-bad: $(LAYOUT_DIR)/cts.odb scripts/report_clocks.tcl scripts/report_port_skew.tcl
+	$(layout_env) $(LAYPNR) -no_splash -exit tests/cases/clock_bad_tree.tcl > $(LAYOUT_DIR)/cts_bad.log 2>&1
+	@status=0; \
+	for report in clocks port_skew; do \
+	    if REPORT_STAGE=cts_bad REPORT_CORNER=slow REPORT_PARASITICS=placement $(layout_env) \
+	        $(LAYPNR) -no_splash -exit scripts/report_$$report.tcl > $(LAYOUT_DIR)/$${report}_bad.log 2>&1; then \
+	        echo "$$report report passed a bad tree"; status=1; \
+	    else grep -h -E 'FAIL' $(LAYOUT_DIR)/$${report}_bad.log; fi; \
+	done; exit $$status
 
 layout-clean:
 	rm -rf $(LAYOUT_DIR)
