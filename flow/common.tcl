@@ -181,3 +181,70 @@ proc drives_pad {inst pin} {
     }
     return 0
 }
+
+# registers that drive the out port pads, by pad name
+proc out_port_registers {} {
+    set block [ord::get_db_block]
+    set registers {}
+    foreach pad_name [lsort [lmap inst [$block getInsts] {$inst getName}]] {
+        if {![string match u_pad_out_* $pad_name]} {
+            continue
+        }
+        set register ""
+        foreach iterm [[[[$block findInst $pad_name] findITerm c2p] getNet] getITerms] {
+            if {[$iterm isOutputSignal] && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+                set register [$iterm getInst]
+            }
+        }
+        if {$register eq ""} {
+            error "out port: $pad_name is not driven by a register"
+        }
+        lappend registers $register
+    }
+    return $registers
+}
+
+proc drives_pad_instance {register} {
+    foreach iterm [[[$register findITerm Q] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isPad]} {
+            return [$iterm getInst]
+        }
+    }
+    error "out port: [$register getName] drives no pad from Q"
+}
+
+# A report session holds one corner alone, as sign-off does, and reads the
+# function-mode constraints behind the tree. Parasitics are estimated from
+# the placement, extracted from the routed wires or read from a SPEF file.
+proc load_report {stage corner parasitics} {
+    global corners build_dir report_sdc_file platform_dir signal_layer_min signal_layer_max
+    set corners [list $corner]
+    read_libraries
+    read_db $build_dir/$stage.odb
+    set ::clock_tree_built 1
+    read_sdc $report_sdc_file
+    source $platform_dir/setRC.tcl
+    set_routing_layers -signal $signal_layer_min-$signal_layer_max
+    switch -glob $parasitics {
+        placement {
+            estimate_parasitics -placement
+        }
+        extract {
+            extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+        }
+        *.spef {
+            read_spef $parasitics
+        }
+        default {
+            error "report: parasitics $parasitics, not placement, extract or a SPEF file"
+        }
+    }
+}
+
+# Skews are read on nominal delays, without the derates of the constraints.
+proc nominal_delays {} {
+    foreach type {-cell_delay -net_delay} {
+        set_timing_derate -early 1.0 $type
+        set_timing_derate -late 1.0 $type
+    }
+}

@@ -256,4 +256,7 @@ set_dont_touch [clock_gate_instances]
 # SCAN FLOPS
 source $flow_dir/scan_replace.tcl
 
+# PORT REGISTERS
+source $flow_dir/port_registers.tcl
+
 save_stage floorplan

@@ -10,6 +10,13 @@ global_placement -density $place_density -overflow $scan_place_overflow -random_
 # SCAN CHAINS
 source $flow_dir/scan_stitch.tcl
 
+# OUT PORT HOLD
+# Repairs keep off the out port registers and their pad nets, so that data
+# and out_clk leave on equal loads: the pad and one feedback inverter.
+foreach register [out_port_registers] {
+    set_dont_touch [list [$register getName] [[[$register findITerm Q] getNet] getName]]
+}
+
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -skip_initial_place -density $place_density -random_seed $random_seed
 

@@ -36,6 +36,10 @@ set sram_corner(slow) slow_1p08V_125C
 set sram_corner(fast) fast_1p32V_m55C
 set pad_corner(slow) slow_1p08V_3p0V_125C
 set pad_corner(fast) fast_1p32V_3p6V_m40C
+# reports and views take the typical corner one at a time
+set corner_name(typ) typ_1p20V_25C
+set sram_corner(typ) typ_1p20V_25C
+set pad_corner(typ) typ_1p2V_3p3V_25C
 
 set dont_use_cells {
     sg13g2_IOPad*
@@ -114,6 +118,9 @@ set macro_rows {
     {RM_IHPSG13_1P_256x16_c2_bm_bist MX bottom}
 }
 
+# PORT REGISTERS
+set out_port_register_cell sg13g2_sdfrbp_2
+
 # POWER GRID
 set supply_volts 1.2
 set ir_budget_pct 3.0
@@ -137,6 +144,21 @@ set strap_min_width 2.2
 set macro_stripe_layer Metal5
 set macro_stripe_width 2.0
 set macro_stripe_pitch 20.0
+
+# CLOCK TREE
+set clock_root_cell sg13g2_buf_16
+set clock_buffer_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# the kit's fanout limit of 8 holds on clock nets too
+set clock_cluster_size 8
+set clock_max_skew 0.3
+set out_port_parent_cell sg13g2_buf_8
+set out_port_leaf_cell sg13g2_buf_4
+# lane data bias: mean of the rising and falling data-to-clock skews at slow
+set lane_skew_centre 0.0
+set lane_skew_tolerance 0.02
+set lane_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_1}
+set setup_margin 0.05
+set hold_margin 0.1
 
 # ROUTING
 set signal_layer_min Metal1
