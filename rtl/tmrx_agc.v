@@ -38,12 +38,13 @@ module tmrx_agc (
     wire signed [9:0]  q_signed = pair_q;
     wire signed [19:0] i_product = i_signed * i_signed;
     wire signed [19:0] q_product = q_signed * q_signed;
-    reg         [18:0] square_i;  // (-512)^2 needs 19 bits
-    reg         [18:0] square_q;
+    // bit 1 of a square is always 0, so it is not stored
+    reg         [17:0] square_i;  // (-512)^2 needs 19 bits
+    reg         [17:0] square_q;
 
     always @(posedge stage_clk[0]) begin
-        square_i <= i_product[18:0];
-        square_q <= q_product[18:0];
+        square_i <= {i_product[18:2], i_product[0]};
+        square_q <= {q_product[18:2], q_product[0]};
     end
 
     // WINDOW SUM OF 256 PAIRS
@@ -52,7 +53,7 @@ module tmrx_agc (
     wire [27:0] sum_base = (count == 8'd0) ? 28'd0 : sum;
 
     always @(posedge stage_clk[1]) begin
-        sum <= sum_base + square_i + square_q;
+        sum <= sum_base + {square_i[17:1], 1'b0, square_i[0]} + {square_q[17:1], 1'b0, square_q[0]};
     end
 
     always @(posedge stage_clk[1] or negedge dp_rst_n) begin

@@ -7,12 +7,14 @@ module tmrx_cordic (
     input  wire [9:0]  in_i,
     input  wire [9:0]  in_q,
     output wire        phase_valid,
-    output reg  [13:0] phase
+    output wire [13:0] phase
 );
 
     // The datapath follows the 14-bit arithmetic exactly. An exhaustive run
     // over all inputs bounds x to 0..1194 and y to the widths below, so the
-    // sign bits above them are never stored.
+    // sign bits above them are never stored. Every angle is a sum of +-atan
+    // terms, so its bit 0 is fixed at each stage (0, 1, 1, 1, 0) and only
+    // bits 13:1 are stored. The angle out is always even.
 
     reg  [5:0]  valid;        // one bit a stage
     wire [5:0]  stage_enable = {valid[4:0], in_valid};
@@ -76,12 +78,12 @@ module tmrx_cordic (
 
     reg  [10:0] x3;
     reg  [8:0]  y3;
-    reg  [13:0] z3;
+    reg  [12:0] z3;           // angle bits 13:1, bit 0 is 0
 
     always @(posedge stage_clk[1]) begin
         x3 <= x3_next;
         y3 <= y3_next;
-        z3 <= z3_next;
+        z3 <= z3_next[13:1];
     end
 
     // ITERATIONS 3 AND 4
@@ -93,16 +95,16 @@ module tmrx_cordic (
     wire [10:0] y4_shift = {{7{y4[7]}}, y4[7:4]};
     wire [10:0] x5_next = d4 ? x4 + y4_shift : x4 - y4_shift;
     wire [7:0]  y5_next = d4 ? y4 - {1'b0, x4[10:4]} : y4 + {1'b0, x4[10:4]};
-    wire [13:0] z5_next = z3 + (d3 ? 14'd324 : -14'd324) + (d4 ? 14'd163 : -14'd163);
+    wire [13:0] z5_next = {z3, 1'b0} + (d3 ? 14'd324 : -14'd324) + (d4 ? 14'd163 : -14'd163);
 
     reg  [10:0] x5;
     reg  [7:0]  y5;
-    reg  [13:0] z5;
+    reg  [12:0] z5;           // bit 0 is 1
 
     always @(posedge stage_clk[2]) begin
         x5 <= x5_next;
         y5 <= y5_next;
-        z5 <= z5_next;
+        z5 <= z5_next[13:1];
     end
 
     // ITERATIONS 5 AND 6
@@ -114,16 +116,16 @@ module tmrx_cordic (
     wire [10:0] y6_shift = {{10{y6[6]}}, y6[6]};
     wire [10:0] x7_next = d6 ? x6 + y6_shift : x6 - y6_shift;
     wire [5:0]  y7_next = d6 ? y6[5:0] - {1'b0, x6[10:6]} : y6[5:0] + {1'b0, x6[10:6]};
-    wire [13:0] z7_next = z5 + (d5 ? 14'd81 : -14'd81) + (d6 ? 14'd41 : -14'd41);
+    wire [13:0] z7_next = {z5, 1'b1} + (d5 ? 14'd81 : -14'd81) + (d6 ? 14'd41 : -14'd41);
 
     reg  [10:0] x7;
     reg  [5:0]  y7;
-    reg  [13:0] z7;
+    reg  [12:0] z7;           // bit 0 is 1
 
     always @(posedge stage_clk[3]) begin
         x7 <= x7_next;
         y7 <= y7_next;
-        z7 <= z7_next;
+        z7 <= z7_next[13:1];
     end
 
     // ITERATIONS 7 AND 8
@@ -135,16 +137,16 @@ module tmrx_cordic (
     wire [10:0] y8_shift = {11{y8[4]}};
     wire [10:0] x9_next = d8 ? x8 + y8_shift : x8 - y8_shift;
     wire [3:0]  y9_next = d8 ? y8[3:0] - {1'b0, x8[10:8]} : y8[3:0] + {1'b0, x8[10:8]};
-    wire [13:0] z9_next = z7 + (d7 ? 14'd20 : -14'd20) + (d8 ? 14'd10 : -14'd10);
+    wire [13:0] z9_next = {z7, 1'b1} + (d7 ? 14'd20 : -14'd20) + (d8 ? 14'd10 : -14'd10);
 
     reg  [10:0] x9;
     reg  [3:0]  y9;
-    reg  [13:0] z9;
+    reg  [12:0] z9;           // bit 0 is 1
 
     always @(posedge stage_clk[4]) begin
         x9 <= x9_next;
         y9 <= y9_next;
-        z9 <= z9_next;
+        z9 <= z9_next[13:1];
     end
 
     // ITERATIONS 9 TO 11
@@ -157,10 +159,14 @@ module tmrx_cordic (
     wire        d10 = ~y10[3];
     wire [3:0]  y11 = d10 ? y10 - {3'b000, x10[10]} : y10 + {3'b000, x10[10]};
     wire        d11 = ~y11[3];
-    wire [13:0] phase_next = z9 + (d9 ? 14'd5 : -14'd5) + (d10 ? 14'd3 : -14'd3) + (d11 ? 14'd1 : -14'd1);
+    wire [13:0] phase_next = {z9, 1'b1} + (d9 ? 14'd5 : -14'd5) + (d10 ? 14'd3 : -14'd3) + (d11 ? 14'd1 : -14'd1);
+
+    reg  [12:0] angle;
 
     always @(posedge stage_clk[5]) begin
-        phase <= phase_next;
+        angle <= phase_next[13:1];
     end
+
+    assign phase = {angle, 1'b0};
 
 endmodule

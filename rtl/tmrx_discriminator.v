@@ -9,9 +9,10 @@ module tmrx_discriminator (
     output wire [15:0] disc_data
 );
 
+    // the CORDIC angle is always even, so bit 0 is neither stored nor read
     wire        sample_clk;
-    reg  [13:0] previous;
-    reg  [13:0] step;
+    reg  [12:0] previous;
+    reg  [12:0] step;
 
     tmrx_clock_gate u_gate (
         .clk     (clk),
@@ -29,19 +30,19 @@ module tmrx_discriminator (
     end
 
     // PHASE DIFFERENCE
-    // the 14-bit subtraction wraps modulo a turn by itself
+    // the subtraction wraps modulo a turn by itself
     always @(posedge sample_clk or negedge rst_n) begin
         if (!rst_n) begin
-            previous <= 14'd0;
+            previous <= 13'd0;
         end else begin
-            previous <= phase;
+            previous <= phase[13:1];
         end
     end
 
     always @(posedge sample_clk) begin
-        step <= phase - previous;
+        step <= phase[13:1] - previous;
     end
 
-    assign disc_data = {{2{step[13]}}, step};
+    assign disc_data = {{2{step[12]}}, step, 1'b0};
 
 endmodule

@@ -164,7 +164,8 @@ module tmrx_iq_align (
     reg         [12:0] square_i;
     reg         [12:0] square_q;
     reg         [13:0] power;
-    reg         [26:0] power_square;
+    wire        [26:0] power_product = power * power;
+    reg         [25:0] power_square;  // bit 1 of a square is always 0 and is not stored
 
     genvar k;
     generate
@@ -188,7 +189,7 @@ module tmrx_iq_align (
     end
 
     always @(posedge measure_clk[2]) begin
-        power_square <= power * power;
+        power_square <= {power_product[26:2], power_product[0]};
     end
 
     // SUMS OF P AND P^2
@@ -230,7 +231,7 @@ module tmrx_iq_align (
         end else if (scaling) begin
             sum_square <= {2'b00, sum_square[34:2]};
         end else begin
-            sum_square <= sum_square + power_square;
+            sum_square <= sum_square + {power_square[25:1], 1'b0, power_square[0]};
         end
     end
 
@@ -429,7 +430,8 @@ module tmrx_iq_align (
                 previous_qualified <= 1'b0;
             end
 
-            if (force_enable) begin
+            // a restart unlocks at once, the search restarts at the window end
+            if (search_restart | i_restart | q_restart | force_enable) begin
                 locked <= 1'b0;
             end
         end

@@ -10,8 +10,9 @@ module tmrx_pd_fir (
     output reg  [15:0]  fir_data
 );
 
-    // disc_data carries a 14-bit phase step sign-extended, so bits 15:14
-    // repeat bit 13 and are not stored
+    // disc_data is a 14-bit phase step, sign-extended, and always even
+    // because every CORDIC angle is even. The filter keeps bits 13:1 and
+    // shifts by 8 instead of 9, which gives the same rounded result.
 
     reg  [2:0] valid;         // pre-add, product and partial sum stages
     wire [3:0] stage_enable = {valid, disc_valid};
@@ -42,17 +43,17 @@ module tmrx_pd_fir (
 
     // DELAY LINE
     // tap[0] is the incoming sample, tap[n] the sample n steps back
-    wire signed [13:0] tap [0:20];
+    wire signed [12:0] tap [0:20];
 
-    assign tap[0] = disc_data[13:0];
+    assign tap[0] = disc_data[13:1];
 
     generate
         for (k = 1; k <= 20; k = k + 1) begin : g_line
-            reg signed [13:0] sample;
+            reg signed [12:0] sample;
 
             always @(posedge stage_clk[0] or negedge rst_n) begin
                 if (!rst_n) begin
-                    sample <= 14'sd0;
+                    sample <= 13'sd0;
                 end else begin
                     sample <= tap[k-1];
                 end
@@ -63,12 +64,12 @@ module tmrx_pd_fir (
     endgenerate
 
     // PRE-ADD AND PRODUCTS
-    wire signed [26:0] product [0:10];
+    wire signed [25:0] product [0:10];
 
     generate
         for (k = 0; k < 10; k = k + 1) begin : g_pair
-            reg signed [14:0] pair_sum;
-            reg signed [26:0] pair_product;
+            reg signed [13:0] pair_sum;
+            reg signed [25:0] pair_product;
             wire signed [11:0] coefficient = coefs[12*k +: 12];
 
             always @(posedge stage_clk[0]) begin
@@ -83,8 +84,8 @@ module tmrx_pd_fir (
         end
     endgenerate
 
-    reg signed [13:0] centre;
-    reg signed [25:0] centre_product;
+    reg signed [12:0] centre;
+    reg signed [24:0] centre_product;
     wire signed [11:0] centre_coefficient = coefs[131:120];
 
     always @(posedge stage_clk[0]) begin
@@ -99,17 +100,17 @@ module tmrx_pd_fir (
 
     // PARTIAL SUMS
     // the half LSB for rounding rides in the first group
-    reg signed [28:0] sum_low;
-    reg signed [28:0] sum_high;
+    reg signed [27:0] sum_low;
+    reg signed [27:0] sum_high;
 
     always @(posedge stage_clk[2]) begin
-        sum_low <= product[0] + product[1] + product[2] + product[3] + product[4] + product[5] + 29'sd256;
+        sum_low <= product[0] + product[1] + product[2] + product[3] + product[4] + product[5] + 28'sd128;
         sum_high <= product[6] + product[7] + product[8] + product[9] + product[10];
     end
 
     // ROUNDING AND SATURATION
-    wire signed [29:0] total = sum_low + sum_high;
-    wire        [20:0] scaled = total[29:9];
+    wire signed [28:0] total = sum_low + sum_high;
+    wire        [20:0] scaled = total[28:8];
     wire               in_range = (scaled[20:15] == {6{scaled[15]}});
 
     always @(posedge stage_clk[3]) begin
