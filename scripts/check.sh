@@ -1,0 +1,50 @@
+#!/bin/bash
+# Landing checks: sign-off function checks, the flow through placement,
+# equivalence of the placed netlist, early sign-off and the floorplan check.
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: pass ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name: FAIL ($((SECONDS - start)) s)"
+    fi
+}
+
+verdict() {
+    # the sign-off verdict is the last line of its output
+    local log=$1
+    shift
+    "$@" 2>&1 | tee "$log"
+    tail -1 "$log" | grep -q -E '^SIGNOFF (PASS|OPEN|PARTIAL)'
+}
+
+mkdir -p build/check
+
+step function verdict build/check/function.log \
+    signoff run signoff/tmrx.toml --only lock,design,bench,mutants
+step synthesis make synth
+step placement make layout
+step placed-design make layout-audit
+step equivalence make eqcheck EQ_NETLIST=build/layout/detail_place.v EQ_NAME=placed
+step early verdict build/check/early.log \
+    signoff run signoff/tmrx.toml --early build/layout/detail_place.def
+step floorplan make layout-check
+step floorplan-bad-input make layout-check-bad
+
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
