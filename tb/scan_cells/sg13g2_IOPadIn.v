@@ -1,0 +1,9 @@
+// Input pad, function only.
+module sg13g2_IOPadIn (
+    input  wire pad,
+    output wire p2c
+);
+
+    assign p2c = pad;
+
+endmodule

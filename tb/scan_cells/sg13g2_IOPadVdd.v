@@ -1,0 +1,3 @@
+// Supply pad, with nothing to simulate.
+module sg13g2_IOPadVdd;
+endmodule
