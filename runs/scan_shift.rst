@@ -2,9 +2,8 @@ Scan shift through both chains
 ==============================
 
 The scan shift simulation (target ``scan-shift`` of tools/sim.mk, which runs
-scripts/scan_shift.py) takes
-the placed netlist that the detailed placement stage writes, and the chain
-order that the stitch stage writes beside it. Every clock pin gets the same
+scripts/scan_shift.py) takes the placed netlist that the detailed placement
+stage writes, and the chain order that the stitch stage writes beside it. Every clock pin gets the same
 25 MHz clock, with ``test_mode`` and ``scan_en`` high and ``rst_n`` held
 inactive. Cells are simulated without delay from models made of the kit's
 typical Liberty, with models of our own for the clock gate, the lockup latch
