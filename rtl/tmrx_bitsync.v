@@ -12,7 +12,7 @@ module tmrx_bitsync (
     output wire [15:0]  sym_data,
     output reg          train_valid,
     output reg  [4:0]   train_index,
-    output reg  [9:0]   train_error    // symbol value minus level, in 64 LSB units
+    output reg  [5:0]   train_error    // symbol value minus level, in 64 LSB units
 );
 
     // NCO step of half a symbol in 24 fractional bits
@@ -73,7 +73,6 @@ module tmrx_bitsync (
             error_valid   <= 1'b0;
             product_valid <= 1'b0;
             terms_valid   <= 1'b0;
-            train_valid   <= 1'b0;
         end else begin
             strobe_valid  <= eq_valid & nco_next[24];
             f1_valid      <= strobe_valid;
@@ -82,7 +81,6 @@ module tmrx_bitsync (
             error_valid   <= centre_event;
             product_valid <= error_valid;
             terms_valid   <= product_valid;
-            train_valid   <= centre_event;
         end
     end
 
@@ -280,16 +278,27 @@ module tmrx_bitsync (
     wire signed [15:0] level   = levels[{pattern, 4'd0} +: 16];
     wire signed [15:0] level_error = centre_last - level;
 
+    // an error of 2,048 or more is not used for training: no signal, or no lock yet
+    wire               error_trusted = (&level_error[15:11]) | ~(|level_error[15:11]);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            train_valid <= 1'b0;
+        end else begin
+            train_valid <= centre_event & error_trusted;
+        end
+    end
+
     always @(posedge centre_clk or negedge rst_n) begin
         if (!rst_n) begin
             gardner_difference <= 12'sd0;
             gardner_midpoint   <= 12'sd0;
-            train_error        <= 10'd0;
+            train_error        <= 6'd0;
             train_index        <= 5'd0;
         end else begin
             gardner_difference <= centre_difference[16:5];
             gardner_midpoint   <= midpoint_last;
-            train_error        <= level_error[15:6];
+            train_error        <= level_error[11:6];
             train_index        <= centre_index;
         end
     end

@@ -12,7 +12,7 @@ module tmrx_equalizer #(
     input  wire [3:0]  step_shift,
     input  wire        train_valid,
     input  wire [4:0]  train_index,
-    input  wire [9:0]  train_error,
+    input  wire [5:0]  train_error,
     output reg         eq_valid,
     output reg  [15:0] eq_data
 );
@@ -216,16 +216,12 @@ module tmrx_equalizer #(
 
     // errors wait here until their sample is TRAIN_DELAY samples down the line
     reg [4:0] queue_index [0:7];
-    reg [7:0] queue_error [0:7];
+    reg [5:0] queue_error [0:7];
     reg [3:0] queue_write;
     reg [3:0] queue_read;
 
-    wire       error_over   = ~train_error[9] & (|train_error[8:7]);
-    wire       error_under  = train_error[9] & ~(&train_error[8:7]);
-    wire [7:0] error_coarse = error_over ? 8'h7F : (error_under ? 8'h80 : train_error[7:0]);
-
     wire [4:0] head_index = queue_index[queue_read[2:0]];
-    wire [7:0] head_error = queue_error[queue_read[2:0]];
+    wire [5:0] head_error = queue_error[queue_read[2:0]];
     wire [4:0] head_age   = line_index - head_index;
 
     // an error that is already overdue (only the first after a reset) is dropped
@@ -237,11 +233,11 @@ module tmrx_equalizer #(
         if (!rst_n) begin
             for (k = 0; k < 8; k = k + 1) begin
                 queue_index[k] <= 5'd0;
-                queue_error[k] <= 8'd0;
+                queue_error[k] <= 6'd0;
             end
         end else begin
             queue_index[queue_write[2:0]] <= train_index;
-            queue_error[queue_write[2:0]] <= error_coarse;
+            queue_error[queue_write[2:0]] <= train_error;
         end
     end
 
@@ -255,11 +251,11 @@ module tmrx_equalizer #(
         end
     end
 
-    reg signed [7:0] gradient_error;
+    reg signed [5:0] gradient_error;
 
     always @(posedge fire_clk or negedge rst_n) begin
         if (!rst_n) begin
-            gradient_error <= 8'sd0;
+            gradient_error <= 6'sd0;
         end else begin
             gradient_error <= head_error;
         end
@@ -271,7 +267,7 @@ module tmrx_equalizer #(
 
     wire [32*EQ_TAPS-1:0] product_flat;
     wire [16*EQ_TAPS-1:0] tap_flat;
-    wire [28*EQ_TAPS-1:0] gradient_flat;
+    wire [26*EQ_TAPS-1:0] gradient_flat;
     wire signed [15:0]    tap_update;
 
     genvar t;
@@ -279,8 +275,8 @@ module tmrx_equalizer #(
         for (t = 0; t < EQ_TAPS; t = t + 1) begin : g_tap
             reg  signed [15:0] tap;
             reg  signed [31:0] product;
-            reg  signed [19:0] gradient_product;
-            reg  signed [27:0] gradient;
+            reg  signed [17:0] gradient_product;
+            reg  signed [25:0] gradient;
 
             wire signed [15:0] tap_identity = (t == CENTRE) ? UNITY : 16'sd0;
             wire signed [15:0] tap_used     = bypass ? tap_identity : tap;
@@ -313,19 +309,19 @@ module tmrx_equalizer #(
 
             always @(posedge gradient_clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    gradient_product <= 20'sd0;
+                    gradient_product <= 18'sd0;
                 end else begin
                     gradient_product <= gradient_error * line_coarse[TRAIN_DELAY + t];
                 end
             end
 
             // an error applied during the update opens the next block's sum
-            wire signed [27:0] gradient_base = update_this ? 28'sd0 : gradient;
-            wire signed [19:0] gradient_step = gradient_valid ? gradient_product : 20'sd0;
+            wire signed [25:0] gradient_base = update_this ? 26'sd0 : gradient;
+            wire signed [17:0] gradient_step = gradient_valid ? gradient_product : 18'sd0;
 
             always @(posedge accumulate_clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    gradient <= 28'sd0;
+                    gradient <= 26'sd0;
                 end else begin
                     gradient <= gradient_base + gradient_step;
                 end
@@ -341,7 +337,7 @@ module tmrx_equalizer #(
 
             assign product_flat[32*t +: 32]  = product;
             assign tap_flat[16*t +: 16]      = tap;
-            assign gradient_flat[28*t +: 28] = gradient;
+            assign gradient_flat[26*t +: 26] = gradient;
         end
     endgenerate
 
@@ -376,10 +372,10 @@ module tmrx_equalizer #(
     // ------------------------------------------------------------------
 
     wire signed [15:0] tap_selected      = tap_flat[16*update_tap +: 16];
-    wire signed [27:0] gradient_selected = gradient_flat[28*update_tap +: 28];
-    wire signed [28:0] tap_next          = tap_selected - (gradient_selected >>> ({1'b0, step_shift} + 5'd3));
-    wire               tap_high          = ~tap_next[28] & (|tap_next[27:15]);
-    wire               tap_low           = tap_next[28] & ~(&tap_next[27:15]);
+    wire signed [25:0] gradient_selected = gradient_flat[26*update_tap +: 26];
+    wire signed [26:0] tap_next          = tap_selected - (gradient_selected >>> ({1'b0, step_shift} + 5'd3));
+    wire               tap_high          = ~tap_next[26] & (|tap_next[25:15]);
+    wire               tap_low           = tap_next[26] & ~(&tap_next[25:15]);
 
     assign tap_update = tap_high ? 16'sh7FFF : (tap_low ? 16'sh8000 : tap_next[15:0]);
 
