@@ -189,7 +189,7 @@ module tmrx_trellis (
     reg  [7:0] trace_address;
     reg  [7:0] trace_address1;
     reg  [7:0] trace_address2;
-    reg  [7:0] decoded_address;
+    reg  [5:0] decoded_word;
     reg  [5:0] output_index;
 
     wire trace_issue = trace_bank & ~decoded_write;
@@ -213,7 +213,7 @@ module tmrx_trellis (
             trace_address1   <= 8'd0;
             trace_address2   <= 8'd0;
             decoded_write    <= 1'b0;
-            decoded_address  <= 8'd0;
+            decoded_word     <= 6'd0;
         end else begin
             metric_valid     <= sym_valid;
             relative_valid   <= metric_valid;
@@ -253,8 +253,8 @@ module tmrx_trellis (
             trace_address2 <= trace_address1;
 
             // each 16 decoded bits go back into the word read last
-            decoded_write   <= trace_read2 & (trace_address2[1:0] == 2'd0);
-            decoded_address <= trace_address2;
+            decoded_write <= trace_read2 & (trace_address2[1:0] == 2'd0);
+            decoded_word  <= trace_address2[7:2];
         end
     end
 
@@ -307,12 +307,12 @@ module tmrx_trellis (
         end else begin
             if (bank_swap) begin
                 words_left <= 7'd0;
-            end else if (decoded_write & (decoded_address == 8'd0)) begin
+            end else if (decoded_write & (decoded_word == 6'd0)) begin
                 words_left <= 7'd64;
             end else if (take) begin
                 words_left <= words_left - 7'd1;
             end
-            if (decoded_write & (decoded_address == 8'd0)) begin
+            if (decoded_write & (decoded_word == 6'd0)) begin
                 output_index <= 6'd0;
             end else if (take) begin
                 output_index <= output_index + 6'd1;
@@ -338,7 +338,7 @@ module tmrx_trellis (
     // ------------------------------------------------------------------
 
     wire        traced_enable  = trace_issue | decoded_write | output_issue;
-    wire [7:0]  traced_address = decoded_write ? decoded_address : (trace_bank ? trace_address : {output_index, 2'b00});
+    wire [7:0]  traced_address = decoded_write ? {decoded_word, 2'b00} : (trace_bank ? trace_address : {output_index, 2'b00});
     wire [15:0] bank0_data;
     wire [15:0] bank1_data;
 
