@@ -276,7 +276,7 @@ reference model (``model/pcmfm.py``), which also writes ``rtl/tmrx_defaults.vh``
    * - ``FIR_COEF0`` to ``FIR_COEF10``
      - -5, -3, 8, 25, 13, -50, -106, -28, 241, 569, 720
    * - ``LEVEL0`` to ``LEVEL7``
-     - -5725, -5269, 5047, 5356, -5072, -5091, 5044, 5924
+     - -5617, -5731, 5344, 5224, -5218, -5344, 5734, 5611
 
 ``FIR_COEF10`` is the centre tap, and ``FIR_COEF``\ *k* is also tap 20 - *k*.
 ``LEVEL``\ *n* is the level for the bits b[k-1], b[k], b[k+1] with n =

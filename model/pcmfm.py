@@ -77,8 +77,8 @@ def discriminate(iq):
 
 
 def fir_apply(x, coef):
-    full = np.concatenate([coef, coef[-2::-1]])
-    return np.convolve(x, full)[: len(x)] / (1 << FIR_SHIFT)
+    """The 21-tap FIR, coef holding every tap."""
+    return np.convolve(x, coef)[: len(x)] / (1 << FIR_SHIFT)
 
 
 def pattern_means(y, bits, centre):
