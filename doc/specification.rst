@@ -138,8 +138,10 @@ back-pressure unless a ready is listed. Signed values are two's complement.
      - value at the symbol centre, FIR units
    * - ``tmrx_bitsync``
      - ``tmrx_equalizer``
-     - ``train_valid``, ``train_index``, ``train_error[15:0]``
-     - training error at a symbol centre (see *Equalizer*)
+     - ``train_valid``, ``train_index[4:0]``, ``train_error[5:0]``
+     - training error at a symbol centre, (symbol value minus level) >> 6,
+       with the index modulo 32 of the nearest equalizer output (see
+       *Equalizer*)
    * - ``tmrx_trellis``
      - ``tmrx_out_framer``
      - ``bits_valid``, ``bits_word[15:0]``, ``bits_ready``, ``bits_frame``
@@ -210,33 +212,49 @@ Gardner detector. The NCO advances once per input sample by 1/4 of a symbol
 plus the loop filter's correction, and its overflow gives the strobe and the
 fractional interval mu for the interpolator.
 
-The loop is 7 core cycles long, from the interpolator output register to the
-NCO register that steers the interpolator:
+The bound of 7 core cycles holds from the interpolator output register to the
+mu and strobe register that steers the interpolator:
 
 .. list-table::
    :header-rows: 1
 
    * - cycle
-     - register stage
+     - register
+     - content
    * - 1
-     - interpolator output (centre and midpoint values)
+     - ``interp``
+     - interpolant (centre or midpoint), with the last centre and midpoint held
    * - 2
-     - Gardner error: difference of the two centres
+     - ``gardner_difference``, ``gardner_midpoint``
+     - current centre minus previous centre, and the midpoint, 12 bits each
    * - 3
-     - Gardner error: product with the midpoint
+     - ``timing_error``
+     - their 12 x 12 product
    * - 4
-     - loop filter: proportional and integral terms
+     - ``proportional``, ``integral``
+     - error x 128 >> kp, saturated at 1/4; integrator, saturated at 1/16
    * - 5
-     - loop filter: sum
+     - ``nco_step``
+     - 1/2 plus the sum, limited to +-1/8
    * - 6
-     - NCO accumulate
+     - ``nco_phase``
+     - decrementing 24-bit NCO, advanced once a sample
    * - 7
-     - mu and strobe register
+     - ``mu``, ``strobe_valid``
+     - fractional interval (8 bits) and strobe
 
-Samples arrive in bursts of up to one a cycle, so the correction reaches the
-NCO at most 7 samples after the point that caused it, under two symbols. The
-loop gains (``BITSYNC_CTRL``) are small enough for that delay to leave the
-loop stable.
+The Gardner error is the midpoint times (current centre minus previous
+centre). The cubic Farrow branch filters run on the incoming samples ahead of
+the NCO, and the two product registers that apply mu lie between ``mu`` and
+``interp``, so the whole loop is 9 registers around. The interpolant is 4
+samples behind the newest sample. The step limit of +-1/8 keeps symbol centres
+at least 3 samples apart, which the trellis relies on.
+
+Samples arrive in bursts of up to one a cycle, so a correction reaches the NCO
+at most 9 samples after the point that caused it, under three symbols. With
+the default gains (proportional shift 5, integral shift 10) the loop locks in
+about 18 symbols, and every pair from 3/7 to 8/14 decoded 5,020 bits without
+error from bit 100 in the unit simulation of the back end.
 
 Equalizer
 ---------
@@ -250,14 +268,21 @@ taps and sending the output to the bit synchronizer in one burst.
 The training target comes from the bit synchronizer. At each symbol centre it
 forms a tentative decision from the signs of three successive symbol values
 (b[k-1], b[k], b[k+1]), takes the trellis level that they select, and returns
-the error (symbol value minus level) with the index of the equalizer output
-sample nearest the centre. The equalizer keeps the last 32 input sample
-vectors of the burst in a delay line, so the gradient sum_k e_k x(n_k - j) is
-accumulated for each tap j over the block, only at symbol centres. The added
-latency is that of the bit synchronizer plus one symbol, under 32 cycles,
-so a block's training completes within 544 of its 736 cycles. At the block
-end the taps move by the gradient times 2\ :sup:`-shift` (``EQ_CTRL[5:2]``),
-when ``EQ_CTRL[0]`` is set. ``EQ_CTRL[1]`` bypasses the filter.
+the error (symbol value minus level) >> 6 with the index of the equalizer
+output sample nearest the centre. Errors of 2,048 FIR units or more are not
+returned, so noise ahead of the signal does not pull the taps. Each error
+waits in an 8-entry queue and is applied when its input sample is exactly 20
+samples down a delay line of 20 + ``EQ_TAPS`` input samples. Errors arrive 8
+to 17 samples after their sample (19 at most). The gradient sum_k e_k
+x(n_k - j) is accumulated for each tap j over the block, only at symbol
+centres, as 6-bit error times the sample >> 4 in 26-bit sums. At the block end
+the taps are updated one a cycle through one shared shifter, tap minus
+sum >> (shift + 3) with the shift in ``EQ_CTRL[5:2]``, when ``EQ_CTRL[0]`` is
+set. The taps change about 523 cycles after a pass starts (``EQ_TAPS`` = 6),
+well inside the 736 cycles of a block. ``EQ_CTRL[1]`` makes the taps act as
+the identity and leaves the tap registers unchanged. Shifts of 6 and more were
+stable in the unit simulation, 5 swung and 3 diverged, so the default of 10
+keeps a factor of 16 in hand.
 
 Trellis detector
 ----------------
@@ -265,16 +290,21 @@ Trellis detector
 The detector has 4 states, (b[k-1], b[k]), and each state has 2 branches,
 b[k+1] = 0 or 1, whose expected value is ``LEVEL``\ *n* with n = 4 b[k-1] +
 2 b[k] + b[k+1]. Branch metrics are absolute differences, path metrics are
-16 bits, kept in range by subtracting the smallest each symbol.
+16 bits, kept in range by subtracting the smallest each symbol. The branch
+metric is | y - level | >> 2, and the subtraction is folded into the add, so
+the recursion takes 3 cycles.
 
 Each symbol gives 4 decision bits, one a state. Every 4 symbols one 16-bit
 word goes into the active survivor bank (256 words, 1,024 symbols). The newest
 32 symbols of decisions are also held in flops. When a bank is full the banks
 swap. Once the next 32 symbols have arrived, traceback starts from the best
 state through those flops, so it enters the full bank on a merged path, and
-reads the bank backwards, 256 reads. Decoded bits are written back, 16 to a
-word, into words already read (64 writes), then read forward in order of
-transmission for the framer (64 reads). That takes under 600 core cycles
+reads the bank backwards, 256 reads, 4 symbols a cycle through the flops.
+Decoded bits are written back, 16 to a word, into words already read
+(decoded word j at address 4j, 64 writes), then read forward in order of
+transmission for the framer (64 reads). Traceback takes 330 cycles and starts
+about 430 cycles after the swap. Words still untaken when their bank fills
+again are dropped, which the framer's longest wait never causes. That takes under 600 core cycles
 against about 5,900 cycles to fill a bank.
 
 A bank fills in 1,024 symbols / 20 Mb/s = 51.2 us, 5,888 core cycles, and is
