@@ -251,10 +251,8 @@ samples behind the newest sample. The step limit of +-1/8 keeps symbol centres
 at least 3 samples apart, which the trellis relies on.
 
 Samples arrive in bursts of up to one a cycle, so a correction reaches the NCO
-at most 9 samples after the point that caused it, under three symbols. With
-the default gains (proportional shift 5, integral shift 10) the loop locks in
-about 18 symbols, and every pair from 3/7 to 8/14 decoded 5,020 bits without
-error from bit 100 in the unit simulation of the back end.
+at most 9 samples after the point that caused it, under three symbols. The
+default gains are a proportional shift of 5 and an integral shift of 10.
 
 Equalizer
 ---------
@@ -280,9 +278,8 @@ the taps are updated one a cycle through one shared shifter, tap minus
 sum >> (shift + 3) with the shift in ``EQ_CTRL[5:2]``, when ``EQ_CTRL[0]`` is
 set. The taps change about 523 cycles after a pass starts (``EQ_TAPS`` = 6),
 well inside the 736 cycles of a block. ``EQ_CTRL[1]`` makes the taps act as
-the identity and leaves the tap registers unchanged. Shifts of 6 and more were
-stable in the unit simulation, 5 swung and 3 diverged, so the default of 10
-keeps a factor of 16 in hand.
+the identity and leaves the tap registers unchanged.
+The default shift is 10.
 
 Trellis detector
 ----------------
