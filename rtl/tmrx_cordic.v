@@ -10,9 +10,9 @@ module tmrx_cordic (
     output wire [13:0] phase
 );
 
-    // The datapath follows the 14-bit arithmetic exactly. An exhaustive run
-    // over all inputs bounds x to 0..1194 and y to the widths below, so the
-    // sign bits above them are never stored. Every angle is a sum of +-atan
+    // The datapath follows the 14-bit arithmetic exactly. For every input x
+    // stays within 0..1194 and y within the widths below, so the sign bits
+    // above them are never stored. Every angle is a sum of +-atan
     // terms, so its bit 0 is fixed at each stage (0, 1, 1, 1, 0) and only
     // bits 13:1 are stored. The angle out is always even.
 
