@@ -94,8 +94,9 @@ AGC output
 ``agc_gain`` is the gain code of the IF amplifier. The integration assumes
 1 dB of gain for each code step. The word changes at most once every 8 core
 cycles in every case, rst_n and every soft reset included. It is reset to 32
-by ``rst_n`` only. In normal operation it changes at the end of a 256-sample
-window and moves by at most 6 codes at a time.
+by ``rst_n`` only. In normal operation it changes 4 cycles after the end of a
+256-pair window and moves by at most 6 codes at a time. The one exception to
+the 8-cycle rule is the assertion of ``rst_n``, which sets 32 at once.
 
 Host port
 ---------
@@ -182,7 +183,7 @@ register, returns 0. Fields not listed read as 0.
      - ``ALIGN_CTRL``
      - RW
      - ``0x0000``
-     - [0] force the offset, [3:1] forced offset, two's complement, -3 to +3
+     - [0] force the offset, [4:1] forced offset, two's complement, -4 to +4
    * - ``0x05``
      - ``AGC_CTRL``
      - RW
@@ -222,8 +223,8 @@ register, returns 0. Fields not listed read as 0.
      - ``STATUS``
      - RO
      - 
-     - [0] pairing locked, [3:1] pairing offset, [4] snapshot busy,
-       [5] lane I in reset, [6] lane Q in reset, [7] datapath in reset
+     - [0] pairing locked, [4:1] pairing offset, [5] snapshot busy,
+       [6] lane I in reset, [7] lane Q in reset, [8] datapath in reset
    * - ``0x41``
      - ``AGC_GAIN``
      - RO
@@ -261,7 +262,7 @@ register, returns 0. Fields not listed read as 0.
      - bit frames sent, wrapping
 
 Status registers ``0x41`` to ``0x47`` are cleared by ``rst_n`` only. The
-forced pairing offset ``-4`` acts as -3.
+forced pairing offsets -8 to -5 act as -4, and +5 to +7 as +4.
 
 The reset values of the FIR coefficients and trellis levels suit the
 customer's signal: PCM/FM at 20 Mb/s, h = 0.7, a 4-pole Bessel premodulation
@@ -299,9 +300,11 @@ a reset of the host receiver cannot hold the host port off.
    * - lane I, lane Q
      - the lane's capture and FIFO write side (16 lane clock cycles), and the
        FIFO read side in the core until the lane's reset has ended
-     - the lane writes no sample. When the first new sample of the lane reaches
-       the core, the backlog of the other lane is discarded and the pairing
-       search starts again, unless the offset is forced. Bits are wrong or
+     - the lane writes no sample. While the lane is in reset, the samples of
+       the other lane are read and discarded, so neither FIFO overflows. When
+       the first new sample of the lane reaches the core, the backlog of the
+       other lane is discarded and the pairing search starts again, unless the
+       offset is forced. Bits are wrong or
        missing until the pairing locks again
    * - host receiver
      - the packet receiver (16 ``host_clk`` cycles)
@@ -329,10 +332,12 @@ Pairing
 -------
 
 I and Q are paired in the core. After ``rst_n``, after a lane reset and on
-``COMMAND[2]``, the pairing unit searches the offset of Q against I from -3 to
-+3 samples. At each offset it measures the normalised envelope ripple, the
+``COMMAND[2]``, the pairing unit searches the offset of Q against I from -4 to
++4 samples. That covers a board skew of up to 3 samples between the lanes plus
+the one sample by which a restart can move the lanes' first samples, since each
+lane restarts on its own clock. At each offset it measures the normalised envelope ripple, the
 variance of I\ :sup:`2` + Q\ :sup:`2` over its squared mean, across 256 pairs.
-A pass measures all seven offsets. The unit locks when the same offset is the
+A pass measures all nine offsets. The unit locks when the same offset is the
 lowest, by a factor of at least 4 below the next, and below a ripple of 1/16, in
 two passes in a row. Otherwise it keeps searching. Locked, it keeps measuring
 at its offset and starts a new search when the ripple stays above 1/16 for four
@@ -342,7 +347,7 @@ does not lock on noise. ``ALIGN_CTRL`` can force the offset, which then holds
 regardless of the search. ``STATUS`` shows the lock and the offset in use.
 
 A positive offset means that Q is delayed against I by that many samples
-(the board delivers Q early).
+(the board delivers Q late).
 
 Output port
 -----------
@@ -401,9 +406,9 @@ Snapshot
 
 ``COMMAND[1]`` starts a snapshot. The source in ``SNAP_CTRL`` is taken at that
 moment. The unit captures 1,024 consecutive samples of the source, then sends
-them as 16 snapshot frames. ``STATUS[4]`` is high from the command until the
+them as 16 snapshot frames. ``STATUS[5]`` is high from the command until the
 last frame has been handed to the framer. A snapshot command while
-``STATUS[4]`` is high is ignored. A write of ``SNAP_CTRL`` during a snapshot
+``STATUS[5]`` is high is ignored. A write of ``SNAP_CTRL`` during a snapshot
 takes effect at the next one.
 
 Where requests meet

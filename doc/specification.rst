@@ -37,7 +37,7 @@ right.
    * - pairing
      - ``tmrx_iq_align``
      - ``core_clk``
-     - alignment buffer of 4 samples a lane, offset search and lock
+     - alignment buffer of 5 samples a lane, offset search and lock
    * - AGC
      - ``tmrx_agc``
      - ``core_clk``
@@ -174,7 +174,7 @@ Pairing
 
 The lane FIFO read sides present one sample each. ``tmrx_iq_align`` pops both
 lanes together whenever both have a sample, writes them into its alignment
-buffers (4 samples a lane) and issues a pair delayed by the offset: for offset
+buffers (5 samples a lane) and issues a pair delayed by the offset: for offset
 *k* > 0 the pair is I(n) with Q(n + k), taken by delaying I by *k*; for
 *k* < 0, Q is delayed by -*k*. The offset is applied in these buffers, so it
 adds nothing to FIFO occupancy.
@@ -186,10 +186,21 @@ Normalising makes the figure independent of the signal level, so a window
 measured while the AGC is still moving cannot beat the right offset measured
 later by being weaker.
 
-After a lane leaves reset (``restart``), the unit waits for the lane's first
-new sample, discards every sample waiting in the other lane's FIFO, and
-restarts the search. The lanes and their read sides keep running through a
-datapath reset.
+The offset range is -4 to +4. A board skew of up to 3 samples is expected, and
+each lane takes a restart on its own clock, so the first samples after a
+restart can be one sample further apart. With a range of +-3 a restart at a
+skew of 3 could need an offset of 4 and never lock. P in the ripple measure is
+(I\ :sup:`2` >> 6) + (Q\ :sup:`2` >> 6), the ripple is kept as two 12-bit
+numbers, and one 12 x 12 multiplier compares them after each window. About 15
+pairs between windows are not measured while the result is worked out.
+
+While a lane is in reset (``hold`` from its read side), the unit reads and
+discards the other lane's samples, so that FIFO does not fill. After the lane
+leaves reset (``restart``), the unit discards the other lane from the restart
+on, then both lanes until the other lane runs empty, and restarts the search.
+The restarted lane's first samples are lost too, because holding them while a
+full backlog drains (at about 0.3 samples a cycle) would overflow its FIFO.
+The lanes and their read sides keep running through a datapath reset.
 
 AGC
 ---
