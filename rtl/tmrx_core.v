@@ -172,7 +172,7 @@ module tmrx_core #(
     wire         search_restart;
     wire         snapshot_start;
     wire         align_force;
-    wire [2:0]   align_force_offset;
+    wire [3:0]   align_force_offset;
     wire         agc_manual;
     wire [5:0]   agc_manual_gain;
     wire [15:0]  agc_target;
@@ -185,7 +185,7 @@ module tmrx_core #(
     wire [131:0] fir_coefs;
     wire [127:0] levels;
     wire         pair_locked;
-    wire [2:0]   pair_offset;
+    wire [3:0]   pair_offset;
     wire         snap_busy;
     wire         reg_frame_pending;
     wire [7:0]   reg_frame_address;
@@ -342,7 +342,7 @@ module tmrx_core #(
     wire [15:0] sym_data;
     wire        train_valid;
     wire [4:0]  train_index;
-    wire [9:0]  train_error;
+    wire [5:0]  train_error;
 
     tmrx_equalizer #(
         .EQ_TAPS (EQ_TAPS)

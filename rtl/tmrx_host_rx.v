@@ -25,12 +25,13 @@ module tmrx_host_rx (
     reg         is_write;
     reg         is_read;
     reg  [23:0] fields;                  // address and data
-    reg         waiting;                 // a good packet waits for the request register
-    reg         discard;                 // this packet started while one was waiting
+    reg         held;                    // a good packet waits for the request register
+    reg         held_read;
+    reg  [23:0] held_fields;
     wire [15:0] crc_next;
     wire        packet_end;
     wire        good;
-    wire        load;
+    wire        free;
 
     // HOST RECEIVER RESET
     tmrx_soft_reset u_soft_reset (
@@ -89,41 +90,21 @@ module tmrx_host_rx (
         end
     end
 
-    // the fields of a waiting packet stay frozen
     always @(posedge host_clk) begin
-        if (frame && !waiting && count == 4'd0) begin
+        if (frame && count == 4'd0) begin
             is_write <= (nibble == 4'h1);
             is_read  <= (nibble == 4'h2);
         end
     end
 
     always @(posedge host_clk) begin
-        if (frame && !waiting && count != 4'd0 && count < 4'd7) begin
+        if (frame && count != 4'd0 && count < 4'd7) begin
             fields <= {fields[19:0], nibble};
         end
     end
 
     assign packet_end = !frame && count != 4'd0;
-    assign good = !discard && crc == 16'h0000 && ((is_write && count == 4'd11) || (is_read && count == 4'd7));
-
-    always @(posedge host_clk or negedge host_rst_n) begin
-        if (!host_rst_n) begin
-            discard <= 1'b0;
-        end else if (packet_end) begin
-            discard <= 1'b0;
-        end else if (frame && count == 4'd0) begin
-            discard <= waiting;
-        end
-    end
-
-    // the error toggle survives a soft reset, which would otherwise count a false error
-    always @(posedge host_clk or negedge base_rst_n) begin
-        if (!base_rst_n) begin
-            error_toggle <= 1'b0;
-        end else if (packet_end && !good) begin
-            error_toggle <= ~error_toggle;
-        end
-    end
+    assign good = crc == 16'h0000 && ((is_write && count == 4'd11) || (is_read && count == 4'd7));
 
     // HANDSHAKE
     tmrx_sync u_acknowledge_sync (
@@ -134,22 +115,12 @@ module tmrx_host_rx (
     );
 
     // nothing is loaded as a soft reset of this receiver starts, so no short request can escape it
-    assign load = !request && !acknowledge_sync && !launching && (waiting || (packet_end && good));
-
-    always @(posedge host_clk or negedge host_rst_n) begin
-        if (!host_rst_n) begin
-            waiting <= 1'b0;
-        end else if (load) begin
-            waiting <= 1'b0;
-        end else if (packet_end && good) begin
-            waiting <= 1'b1;
-        end
-    end
+    assign free = !request && !acknowledge_sync && !launching;
 
     always @(posedge host_clk or negedge host_rst_n) begin
         if (!host_rst_n) begin
             request <= 1'b0;
-        end else if (load) begin
+        end else if (free && (held || (packet_end && good))) begin
             request <= 1'b1;
         end else if (acknowledge_sync) begin
             request <= 1'b0;
@@ -157,10 +128,42 @@ module tmrx_host_rx (
     end
 
     always @(posedge host_clk) begin
-        if (load) begin
+        if (free && held) begin
+            packet_read    <= held_read;
+            packet_address <= held_fields[23:16];
+            packet_data    <= held_fields[15:0];
+        end else if (free && packet_end) begin
             packet_read    <= is_read;
             packet_address <= fields[23:16];
             packet_data    <= fields[15:0];
+        end
+    end
+
+    // ONE PACKET HELD
+    // a packet that ends while one is held and another is in its handshake is dropped
+    always @(posedge host_clk or negedge host_rst_n) begin
+        if (!host_rst_n) begin
+            held <= 1'b0;
+        end else if (packet_end && good && (held || !free)) begin
+            held <= 1'b1;
+        end else if (free) begin
+            held <= 1'b0;
+        end
+    end
+
+    always @(posedge host_clk) begin
+        if (packet_end && (held ? free : !free)) begin
+            held_read   <= is_read;
+            held_fields <= fields;
+        end
+    end
+
+    // the error toggle survives a soft reset, which would otherwise count a false error
+    always @(posedge host_clk or negedge base_rst_n) begin
+        if (!base_rst_n) begin
+            error_toggle <= 1'b0;
+        end else if (packet_end && !(good && (free || !held))) begin
+            error_toggle <= ~error_toggle;
         end
     end
 

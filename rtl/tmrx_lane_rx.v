@@ -12,12 +12,12 @@ module tmrx_lane_rx (
     output reg          overflow_toggle
 );
 
-    wire       lane_rst_n;
-    wire [4:0] read_pointer_sync;
-    reg  [9:0] capture;
-    wire [4:0] write_binary;
-    wire [4:0] write_next;
-    wire       full;
+    wire        lane_rst_n;
+    wire [4:0]  read_pointer_sync;
+    reg  [9:0]  capture;
+    wire [4:0]  write_binary;
+    wire [4:0]  write_next;
+    wire        full;
     wire [15:0] write_select;
 
     // LANE RESET

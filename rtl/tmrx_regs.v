@@ -26,7 +26,7 @@ module tmrx_regs (
     output reg          search_restart,
     output reg          snapshot_start,
     output wire         align_force,
-    output wire [2:0]   align_force_offset,
+    output wire [3:0]   align_force_offset,
     output wire         agc_manual,
     output wire [5:0]   agc_manual_gain,
     output reg  [15:0]  agc_target,
@@ -41,7 +41,7 @@ module tmrx_regs (
 
     // status
     input  wire         pair_locked,
-    input  wire [2:0]   pair_offset,
+    input  wire [3:0]   pair_offset,
     input  wire         snap_busy,
     input  wire [5:0]   agc_gain,
     input  wire         lane_i_overflow,
@@ -83,7 +83,7 @@ module tmrx_regs (
     reg  [15:0] read_value;
 
     reg  [15:0] scratch;
-    reg  [3:0]  align_ctrl;
+    reg  [4:0]  align_ctrl;
     reg  [6:0]  agc_ctrl;
     reg  [5:0]  eq_ctrl;
     reg  [7:0]  bitsync_ctrl;
@@ -130,7 +130,7 @@ module tmrx_regs (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             scratch      <= 16'h0000;
-            align_ctrl   <= 4'h0;
+            align_ctrl   <= 5'h00;
             agc_ctrl     <= 7'h20;
             agc_target   <= 16'h15F9;
             eq_ctrl      <= 6'h29;
@@ -139,7 +139,7 @@ module tmrx_regs (
         end else if (write) begin
             case (host_address)
                 8'h01: scratch      <= host_data;
-                8'h04: align_ctrl   <= host_data[3:0];
+                8'h04: align_ctrl   <= host_data[4:0];
                 8'h05: agc_ctrl     <= host_data[6:0];
                 8'h06: agc_target   <= host_data;
                 8'h07: eq_ctrl      <= host_data[5:0];
@@ -151,7 +151,7 @@ module tmrx_regs (
     end
 
     assign align_force        = align_ctrl[0];
-    assign align_force_offset = align_ctrl[3:1];
+    assign align_force_offset = align_ctrl[4:1];
     assign agc_manual_gain    = agc_ctrl[5:0];
     assign agc_manual         = agc_ctrl[6];
     assign eq_adapt           = eq_ctrl[0];
@@ -339,7 +339,7 @@ module tmrx_regs (
         input [2:0] index;
         begin
             case (index)
-                3'd0: status_word = {8'd0, datapath_reset, lane_q_hold, lane_i_hold, snap_busy, pair_offset, pair_locked};
+                3'd0: status_word = {7'd0, datapath_reset, lane_q_hold, lane_i_hold, snap_busy, pair_offset, pair_locked};
                 3'd1: status_word = {10'd0, agc_gain};
                 3'd2: status_word = overflow_i;
                 3'd3: status_word = overflow_q;
@@ -362,7 +362,7 @@ module tmrx_regs (
         case (host_address)
             8'h00: read_value = 16'h7431;
             8'h01: read_value = scratch;
-            8'h04: read_value = {12'd0, align_ctrl};
+            8'h04: read_value = {11'd0, align_ctrl};
             8'h05: read_value = {9'd0, agc_ctrl};
             8'h06: read_value = agc_target;
             8'h07: read_value = {10'd0, eq_ctrl};
