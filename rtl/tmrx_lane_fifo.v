@@ -11,7 +11,7 @@ module tmrx_lane_fifo (
     output wire [9:0]   data,
     input  wire         pop,
     output reg          restart,
-    output wire [4:0]   occupancy,
+    output reg  [4:0]   occupancy,
     input  wire         overflow_toggle,  // lane clock
     output wire         overflow
 );
@@ -58,13 +58,22 @@ module tmrx_lane_fifo (
     assign read_next = read_binary + 5'd1;
 
     assign avail = (read_pointer != write_pointer_sync);
-    assign occupancy = write_binary - read_binary;
 
     always @(posedge clk or negedge read_rst_n) begin
         if (!read_rst_n) begin
             read_pointer <= 5'd0;
         end else if (pop) begin
             read_pointer <= read_next ^ {1'b0, read_next[4:1]};
+        end
+    end
+
+    // OCCUPANCY
+    // registered, because the high-water compare sits in the registers far from here
+    always @(posedge clk or negedge read_rst_n) begin
+        if (!read_rst_n) begin
+            occupancy <= 5'd0;
+        end else begin
+            occupancy <= write_binary - read_binary;
         end
     end
 
