@@ -224,7 +224,8 @@ register, returns 0. Fields not listed read as 0.
      - RO
      - 
      - [0] pairing locked, [4:1] pairing offset, [5] snapshot busy,
-       [6] lane I in reset, [7] lane Q in reset, [8] datapath in reset
+       [6] lane I read side held, [7] lane Q read side held,
+       [8] datapath reset pulse
    * - ``0x41``
      - ``AGC_GAIN``
      - RO
@@ -288,8 +289,12 @@ Soft resets
 
 A write of 1 to a bit of ``SOFT_RESET`` resets one domain alone. Bits may be
 combined in one write. The reset is a self-timed pulse of 16 cycles of the
-target domain's clock. It starts after the write's handshake has completed, so
-a reset of the host receiver cannot hold the host port off.
+target domain's clock, and the domain's reset synchronizer adds 2 cycles at
+the release, so the domain is in reset for 18 cycles. It starts after the
+write's handshake has completed, so a reset of the host receiver cannot hold
+the host port off. A lane's FIFO read side is released about 8 core cycles
+after the lane itself. After ``rst_n`` every domain starts as after its own
+soft reset, and the pairing search starts as after a lane reset.
 
 .. list-table::
    :header-rows: 1
@@ -430,14 +435,17 @@ Where requests meet
        is not acknowledged until its predecessor's frame has started
    * - soft reset of the host receiver by a packet
      - the reset starts after that packet's handshake, so the packet itself is
-       carried out. Packets sent during the reset are ignored. The host waits
-       24 ``host_clk`` cycles after the end of the packet before the next one
+       carried out. The reset starts 8 ``host_clk`` cycles after the packet's
+       last nibble and lasts 18 cycles with the synchronizer's release.
+       Packets sent during the reset are ignored, so the host starts the next
+       packet at least 27 cycles after the last nibble
    * - soft reset of a lane during pairing search
      - the search starts again once the lane's first new sample arrives
    * - datapath reset during a bit frame
      - the frame ends early and its bits are lost
    * - output port reset during any frame
-     - the frame is abandoned; a queued register or status frame stays queued
+     - the frame is abandoned; a queued register or status frame stays
+       queued, and an abandoned snapshot frame is sent again in full
    * - equalizer bank swap
      - a block of 512 samples is filtered in 512 cycles and arrives in 736,
        so a pass always ends before the next bank fills
