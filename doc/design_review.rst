@@ -4,8 +4,8 @@ Vaxjo-TMRX design review
 The plan was reviewed before any design work, against the requirements alone.
 Each finding below comes with a failing case worked step by step through the
 plan. The plan, now the specification, was fixed as shown. A second review of the fixed plan gave
-R1 to R5, and R6 to R10 came up while the budgets of the specification were
-derived.
+R1 to R5, R6 to R10 came up while the budgets of the specification were
+derived, and R11 and R12 while the pairing unit was simulated.
 
 The last column names the bench run (selected by name in the top-level
 testbench) or the sign-off check that covers each case. The results stand in
@@ -196,10 +196,8 @@ Second review and later cases
        offset, and bits are lost for at least two passes (14 windows,
        45 us, about 900 bits).
      - serious
-     - Proposed: a window in which ``agc_gain`` changed, with a hold-off for
-       the amplifier and ADC latency, neither counts toward the restart nor
-       enters a pass. Open, because the rule is the interface note's
-       (*Pairing*) and must change there first.
+     - A window in which ``agc_gain`` changed is not counted, in the search
+       or when locked (interface note, *Pairing*).
      - bench run agc_step makes a 28 dB drop while locked, but does not yet
        check that the pairing stays locked
    * - R7
@@ -213,9 +211,10 @@ Second review and later cases
        says that no packet is ever refused for being too close to the
        previous one.
      - serious
-     - Open. Either the core queues read answers, or the interface note
-       states a host rule. Until then the integration notes ask the host to
-       keep at most one read outstanding.
+     - The interface note states the host rule: at most one read
+       outstanding, the next read after its register frame. A packet that
+       ends while one waits and another is in its handshake is dropped and
+       counted in ``PACKET_ERRORS``.
      - no bench run yet (R, R, W, W during a snapshot frame)
    * - R8
      - The interface note gives 4 ``host_clk`` cycles for the handshake. A
@@ -224,7 +223,7 @@ Second review and later cases
      - minor
      - None needed in the design: 6 cycles is under the 8 of the shortest
        packet and its idle cycle, and the receiver holds one spare packet.
-       The interface note's figure is to be corrected.
+       The interface note gives 6 cycles.
      - bench runs registers (packets one idle cycle apart) and host_reset
    * - R9
      - The sign-off limits load every port with 8 pF, not only the output
@@ -247,3 +246,24 @@ Second review and later cases
      - Rings 6 um wide, 5 um apart and 1.5 um from the core, 18.5 um in all.
        The pessimistic ring drop at 80 mW is then 31 mV, within 36 mV.
      - sign-off DRC and routing checks
+   * - R11
+     - A restart at a board skew of 3 cannot relock. Each lane takes
+       ``rst_n`` or its own reset on its own clock, so the first samples of
+       the two lanes can start one sample apart. With Q 3 samples late on the
+       board, the offset needed after such a restart is 4, outside the
+       search range of -3 to +3, and the unit never locks. In unit
+       simulation 3 of 6 restarts at a skew of 3 did not relock.
+     - serious
+     - The search range is -4 to +4 with alignment buffers of 5 samples a
+       lane. ``ALIGN_CTRL`` and ``STATUS`` carry a 4-bit offset.
+     - bench run align_restart (skews 0 to 3, restarts at many phases)
+   * - R12
+     - A lane reset overflows the other lane's FIFO. While lane I is in
+       reset (18 lane cycles and the read side's release), the pairing unit
+       pops nothing, because it pops both lanes together, so lane Q's FIFO
+       fills and drops 13 to 16 samples a reset (unit simulation).
+       ``OVERFLOW_Q`` then counts, although the backlog is discarded anyway.
+     - minor
+     - While a lane's read side is held, the pairing unit reads and
+       discards the other lane's samples.
+     - bench runs lane_reset and resets (overflow counters read 0)
