@@ -102,6 +102,7 @@ foreach cell [get_cells *] {
 }
 set table [open $out/units.txt w]
 puts $table [format "%-28s %8s %8s %8s %8s %12s" unit cells logic regs buffers area_um2]
+set standard_area 0.0
 foreach unit [lsort [dict keys $area]] {
     set row [list $unit]
     foreach kind {cells logic registers buffers} {
@@ -111,11 +112,13 @@ foreach unit [lsort [dict keys $area]] {
     puts $table [format "%-28s %8d %8d %8d %8d %12.1f" {*}$row]
     if {$unit ni {(pads) (macros)}} {
         foreach kind {cells logic registers buffers} value [lrange $row 1 end-1] { dict incr counts (standard),$kind $value }
+        set standard_area [expr {$standard_area + [dict get $area $unit]}]
     }
 }
 set row [list (standard)]
 foreach kind {cells logic registers buffers} { lappend row [dict get $counts (standard),$kind] }
-puts $table [format "%-28s %8d %8d %8d %8d" {*}$row]
+lappend row $standard_area
+puts $table [format "%-28s %8d %8d %8d %8d %12.1f" {*}$row]
 close $table
 
 # PATHS BY UNIT
