@@ -28,7 +28,7 @@ module tmrx_tb;
 
     // PINS
     logic       core_clk = 1'b0;
-    logic       rst_n = 1'b0;
+    logic       rst_n = 1'b1;
     logic       adc_i_clk = 1'b0;
     logic       adc_q_clk = 1'b0;
     logic [9:0] adc_i_data = '0;
@@ -496,7 +496,7 @@ module tmrx_tb;
     endfunction
 
     always @(posedge out_clk) begin
-        if (rst_n === 1'b1) out_byte(out_data, out_frame);
+        if (rst_n === 1'b1 && reset_applied) out_byte(out_data, out_frame);
     end
 
     task automatic out_byte(input logic [7:0] data, input logic frame);
@@ -578,6 +578,9 @@ module tmrx_tb;
     int  bits_previous_next = 0;
     int  bits_previous_sequence = 0;
     bit  bits_had_alignment = 1'b0;
+    int  bits_candidate = -1;           // where a frame must start to confirm the one before
+    int  bits_candidate_sequence = 0;
+    int  bits_candidate_start = 0;
     real bits_first_time = 0.0;         // when the first checked bit was sent
     real bits_last_time = 0.0;          // when the last checked bit was sent
     int  bits_counted = 0;
@@ -599,6 +602,7 @@ module tmrx_tb;
         bits_previous_sequence = bits_sequence;
         bits_whole_frames = whole_frames && bits_aligned;
         bits_aligned = 1'b0;
+        bits_candidate = -1;
         bits_good_frames = 0;
         bits_unmatched = 0;
     endtask
@@ -614,6 +618,7 @@ module tmrx_tb;
             start = find_alignment();
             if (start < 0) begin
                 bits_unmatched++;
+                bits_candidate = -1;
                 return;
             end
             if (bits_whole_frames) begin
@@ -624,13 +629,24 @@ module tmrx_tb;
                     fail($sformatf("sequence %0d after %0d with %0d frames lost", sequence_number, bits_previous_sequence,
                                    skipped / 256));
                 end
+                bits_whole_frames = 1'b0;
+            end
+            // the alignment needs two exact frames in a row, so that one frame of the acquisition cannot fix it
+            if (start != bits_candidate || sequence_number != 8'(bits_candidate_sequence + 1)) begin
+                bits_candidate = (start + 256) % PERIOD_BITS;
+                bits_candidate_sequence = sequence_number;
+                bits_candidate_start = start;
+                return;
             end
             bits_aligned = 1'b1;
-            bits_whole_frames = 1'b0;
-            bits_next = start;
-            if (!bits_had_alignment) bits_first_time = drive_time[(4 * start) % SIGNAL_LENGTH];
+            bits_candidate = -1;
+            if (!bits_had_alignment) bits_first_time = drive_time[(4 * bits_candidate_start) % SIGNAL_LENGTH];
             bits_had_alignment = 1'b1;
-            note($sformatf("bits aligned at bit %0d, sequence %0d", start, sequence_number));
+            bits_good_frames++;
+            bits_total_good++;
+            bits_counted += 256;
+            bits_next = start;
+            note($sformatf("bits aligned at bit %0d, sequence %0d", bits_candidate_start, bits_candidate_sequence));
         end else begin
             if (sequence_number != 8'(bits_sequence + 1) && bits_strict) begin
                 fail($sformatf("bit frame sequence %0d follows %0d", sequence_number, bits_sequence));
@@ -873,7 +889,7 @@ module tmrx_tb;
     always @(posedge core_clk) core_cycles++;
 
     always @(negedge core_clk) begin
-        if (rst_n !== 1'b1) begin
+        if (rst_n !== 1'b1 || !reset_applied) begin
             cycles_out_of_reset = 0;
         end else begin
             cycles_out_of_reset++;
@@ -885,7 +901,7 @@ module tmrx_tb;
         end
 
         // the launch registers change only where out_clk falls
-        if ({out_frame, out_data} !== out_previous && !(out_clk_previous === 1'b1 && out_clk === 1'b0)) begin
+        if ({out_frame, out_data} !== out_previous && !(out_clk_previous === 1'b1 && out_clk === 1'b0) && reset_applied) begin
             fail("out_data or out_frame changed where out_clk did not fall");
         end
         out_previous = {out_frame, out_data};
@@ -896,7 +912,7 @@ module tmrx_tb;
 
         // agc_gain changes at most once in 8 core cycles
         // the assertion of rst_n alone may set 32 at once
-        if (!$isunknown(agc_gain) && agc_gain !== agc_previous) begin
+        if (!$isunknown(agc_gain) && agc_gain !== agc_previous && reset_applied) begin
             if (core_cycles - agc_changed_cycle < 8 && rst_n === 1'b1 && !reset_fell) begin
                 fail($sformatf("agc_gain changed to %0d %0d core cycles after its last change", agc_gain,
                                core_cycles - agc_changed_cycle));
@@ -914,11 +930,20 @@ module tmrx_tb;
     end
 
     bit reset_fell = 1'b0;
+    bit reset_applied = 1'b0;
 
-    always @(negedge rst_n) reset_fell = 1'b1;
+    always @(negedge rst_n) begin
+        reset_fell = 1'b1;
+        reset_applied = 1'b1;
+    end
 
     // CHIP CONTROL
     task automatic chip_reset();
+        // At power-up rst_n stays high until every clock has run three edges, so that each
+        // reset synchronizer holds ones and falls with rst_n. A synchronizer that starts at 0
+        // would give no falling edge to the flops behind clock gates, which take their
+        // asynchronous reset only from that edge in simulation.
+        if (!reset_applied) #(3.5 * host_period);
         rst_n = 1'b0;
         allow_cut($realtime - 1.0, $realtime + 1.0, 1'b0);
         if (in_frame) begin

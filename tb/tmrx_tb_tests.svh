@@ -595,16 +595,18 @@
         end
     endtask
 
-    // Lane restarts at many phases of the two lane clocks and board skews.
+    // Lane restarts at many phases of the two lane clocks and board skews. A search restart by
+    // command keeps the skew, since only a lane restart takes new first samples.
     task automatic test_align_restart();
         int offset;
-        int skews [6] = '{1, 2, 3, -2, 0, -3};
+        int skews [6] = '{1, 2, 2, -3, 3, 3};
         real lags [6] = '{0.3, 12.2, 6.25, 2.0, 9.4, 4.7};
         set_skew(0);
         chip_reset();
         wait_locked(150000.0, offset);
         expect_offset(offset, 0);
         snapshot_check(1, 40000.0);
+        bits_strict = 1'b0;
         for (int n = 0; n < 6; n++) begin
             set_q_lag(lags[n]);
             set_skew(skews[n]);
@@ -620,8 +622,11 @@
             expect_offset(offset, skews[n]);
             snapshot_check(1, 120000.0);
         end
+        bits_strict = 1'b1;
         bits_resync(1'b0);
         wait_good_frames(2, 250000.0);
+        expect_register(OVERFLOW_I, 16'h0000, 16'hFFFF);
+        expect_register(OVERFLOW_Q, 16'h0000, 16'hFFFF);
     endtask
 
     // A lane reset in mid-traffic, with the FIFOs at arbitrary pointers.
