@@ -1,0 +1,240 @@
+First synthesis: cells per unit and the equalizer size
+=====================================================
+
+We synthesized the whole chip from the RTL of commit e08869f with ``make
+synth``: one flat netlist on the slow_1p08V_125C library, the technology LEF
+for the wire estimate, the function-mode constraints, registers kept with their
+names and polarity, and each unit kept as a module during synthesis so that its
+cells carry the unit's instance path. The netlist holds 43,320 standard cells
+(4,826 of them flops and 1,227 buffers and ties), 604,255 um2 of standard cell
+area, the six SRAMs and the 64 pads. A second run gave the same netlist byte for
+byte.
+
+Cells per unit
+--------------
+
+The plan's estimates assumed six equalizer taps. The count is 6,720 cells over
+that estimate and 11,320 over the planned 32,000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instances
+     - plan estimate
+     - cells
+     - flops
+   * - I and Q lane
+     - ``u_lane_i_rx``, ``u_lane_q_rx``
+     - 1,800
+     - 1,340
+     - 400
+   * - lane FIFO read side and pairing
+     - ``u_lane_i_fifo``, ``u_lane_q_fifo``, ``u_iq_align``
+     - 1,200
+     - 3,477
+     - 404
+   * - AGC
+     - ``u_agc``
+     - 1,500
+     - 1,403
+     - 105
+   * - limiter and discriminator
+     - ``u_cordic``, ``u_discriminator``
+     - 3,700
+     - 1,223
+     - 193
+   * - post-detection FIR
+     - ``u_pd_fir``
+     - 9,000
+     - 10,045
+     - 774
+   * - equalizer, 6 taps
+     - ``u_equalizer``
+     - 8,000
+     - 12,493
+     - 1,082
+   * - bit synchronizer
+     - ``u_bitsync``
+     - 3,500
+     - 6,579
+     - 581
+   * - trellis detector
+     - ``u_trellis``
+     - 3,000
+     - 3,387
+     - 596
+   * - snapshot
+     - ``u_snapshot``
+     - 800
+     - 320
+     - 79
+   * - host receiver
+     - ``u_host_rx``
+     - 800
+     - 310
+     - 94
+   * - registers
+     - ``u_regs``
+     - 1,500
+     - 2,140
+     - 457
+   * - output framer and port
+     - ``u_out_framer``, ``u_out_port``
+     - 1,500
+     - 387
+     - 55
+   * - reset synchronizers and glue outside the units
+     - 
+     - 300
+     - 216
+     - 6
+   * - total
+     - 
+     - 36,600
+     - 43,320
+     - 4,826
+
+Equalizer taps
+--------------
+
+``EQ_TAPS`` is a parameter of ``tmrx_core``, so we swept it by synthesizing the
+core alone with the parameter set and the same script. At six taps the core
+alone came to 43,306 cells, within 14 of the chip's count without its pads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``EQ_TAPS``
+     - equalizer cells
+     - core cells
+     - over 32,000
+   * - 4
+     - 8,407
+     - 39,255
+     - 7,255
+   * - 5
+     - 10,276
+     - 41,395
+     - 9,395
+   * - 6
+     - 12,144
+     - 43,306
+     - 11,306
+   * - 7
+     - 13,857
+     - 44,915
+     - 12,915
+   * - 10
+     - 19,286
+     - 50,095
+     - 18,095
+
+A tap costs 1,600 to 2,100 cells, 1,800 on average over the range, against the
+planned 1,200. Four taps, the low end of the range, comes nearest to 32,000 and
+still lies 23% above it. The plan's rule then applies: ``EQ_TAPS`` goes to 4 and
+the planned size is corrected to the count of that synthesis, with no unit cut
+or padded. The outline is sized from the cell area of the netlist that the
+layout reads, so it follows whichever value is set.
+
+Timing at synthesis
+-------------------
+
+The synthesis estimate (wires from the LEF, an estimated clock tree and port
+buffers) meets ``core_clk`` with 0.18 ns to spare. Its latest path runs from
+the ``adc_i_data`` pads to the lane capture flops, which are sized by the input
+budget rather than by logic.
+
+We also timed the netlist in OpenSTA at slow_1p08V_125C in function mode, with
+ideal clocks, the 5% derates and no wire parasitics, and recovery and removal
+left out since the reset nets are not buffered yet. No unit misses setup. The
+only setup misses are the ``out_data`` and ``out_frame`` ports (-0.25 ns, TNS
+-2.25 ns), because an ideal ``out_clk`` lacks the latency of its register and
+pad. The hold misses are all at SRAM inputs, which the layout repairs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - worst setup slack (ns)
+     - worst hold slack (ns)
+     - hold misses
+   * - ``u_lane_i_rx``, ``u_lane_q_rx``
+     - 0.41
+     - 0.23
+     - 0
+   * - ``u_snapshot`` (SRAM read register)
+     - 1.53
+     - -0.49
+     - 84
+   * - ``u_equalizer`` (SRAM read register)
+     - 1.67
+     - -0.44
+     - 50
+   * - ``u_bitsync``
+     - 1.97
+     - 0.23
+     - 0
+   * - ``u_iq_align``
+     - 2.19
+     - 0.24
+     - 0
+   * - ``u_pd_fir``
+     - 2.36
+     - 0.23
+     - 0
+   * - ``u_agc``
+     - 2.46
+     - 0.24
+     - 0
+   * - ``u_cordic``
+     - 2.62
+     - 0.23
+     - 0
+   * - ``u_trellis``
+     - 2.94
+     - -0.40
+     - 50
+   * - every other unit
+     - 3.61 or more
+     - 0.23 or more
+     - 0
+
+Synthesis's own path report, which loads every wire by its fanout and buffers
+nothing, is the pessimistic side of the same netlist. There six units miss:
+
+::
+
+   u_pd_fir      g_pair[1].pair_product[24]   -1.23 ns  from u_regs coefficient flops
+   u_iq_align    product[23]                  -1.15 ns  from state[2]
+   u_bitsync     coef1[16]                    -1.14 ns  from branch1_sum[1]
+   u_equalizer   g_tap[2].product[30]         -1.08 ns  from u_regs eq_ctrl[1]
+   u_agc         step[2]                      -1.03 ns  from mean[0]
+   u_cordic      x3[10]                       -0.65 ns  from y1[10]
+
+Each is one multiply stage or one add stage behind a high-fanout register. The
+placed timing decides which of them the RTL owners must split.
+
+Equivalence
+-----------
+
+The netlist was proved equal to the RTL in about 30 s, with ``scan_en`` held at
+0. A copy with one NOR gate turned into an OR gate was found not equal. The
+reference holds unknown values where ``tmrx_equalizer`` reads ``tap_flat`` and
+``gradient_flat`` at ``update_tap`` beyond the last tap, so the proof lets such
+values take any value.
+
+Left open
+---------
+
+- The synthesis self-check proved every step but 8 of 308 rewrites of shared
+  arithmetic, which it only simulated. The equivalence proof above covers them.
+- ``tmrx_regs`` reads 14 signals inside a function without passing them as
+  arguments, which the netlist follows at once and an event-driven simulation
+  does not.
+- The bypass of ``tmrx_reset_sync`` is built from gates with a term that keeps
+  it free of glitches, so ``rst_n`` reaches 2,284 flop resets in function mode
+  and the sign-off crossing check fails them. In a copy of the RTL whose bypass
+  is a kit multiplexer (``sg13g2_mux2_1``), the test-mode case analysis cut that
+  path, the reset entry passed, and the netlist grew by 237 cells.
+- The sweep ran on the core alone, not on the chip with its pads.
