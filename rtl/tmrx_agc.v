@@ -10,7 +10,8 @@ module tmrx_agc (
     input  wire        manual,
     input  wire [5:0]  manual_gain,
     input  wire [15:0] target,
-    output reg  [5:0]  agc_gain
+    output reg  [5:0]  agc_gain,
+    output wire        gain_changed    // agc_gain takes a new value at this edge
 );
 
     reg         square_valid;
@@ -127,6 +128,8 @@ module tmrx_agc (
     wire [5:0] loop_gain = stepped[7] ? 6'd0 : (stepped[6] ? 6'd63 : stepped[5:0]);
     wire       load_loop = apply_valid & ~manual & settled;
     wire       load_manual = manual & (manual_gain != agc_gain) & settled;
+
+    assign gain_changed = load_manual | (load_loop & (loop_gain != agc_gain));
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -255,6 +255,7 @@ module tmrx_core #(
     wire       pair_valid;
     wire [9:0] pair_i;
     wire [9:0] pair_q;
+    wire       gain_changed;
 
     tmrx_iq_align u_iq_align (
         .clk            (core_clk),
@@ -264,10 +265,13 @@ module tmrx_core #(
         .i_data         (i_data),
         .i_pop          (i_pop),
         .i_restart      (i_restart),
+        .i_hold         (lane_i_hold),
         .q_avail        (q_avail),
         .q_data         (q_data),
         .q_pop          (q_pop),
         .q_restart      (q_restart),
+        .q_hold         (lane_q_hold),
+        .gain_changed   (gain_changed),
         .search_restart (search_restart),
         .force_enable   (align_force),
         .force_offset   (align_force_offset),
@@ -280,17 +284,18 @@ module tmrx_core #(
 
     // AGC
     tmrx_agc u_agc (
-        .clk         (core_clk),
-        .rst_n       (core_rst_n),
-        .dp_rst_n    (datapath_rst_n),
-        .scan_en     (scan_en),
-        .pair_valid  (pair_valid),
-        .pair_i      (pair_i),
-        .pair_q      (pair_q),
-        .manual      (agc_manual),
-        .manual_gain (agc_manual_gain),
-        .target      (agc_target),
-        .agc_gain    (agc_gain)
+        .clk          (core_clk),
+        .rst_n        (core_rst_n),
+        .dp_rst_n     (datapath_rst_n),
+        .scan_en      (scan_en),
+        .pair_valid   (pair_valid),
+        .pair_i       (pair_i),
+        .pair_q       (pair_q),
+        .manual       (agc_manual),
+        .manual_gain  (agc_manual_gain),
+        .target       (agc_target),
+        .agc_gain     (agc_gain),
+        .gain_changed (gain_changed)
     );
 
     // LIMITER AND DISCRIMINATOR

@@ -7,18 +7,21 @@ module tmrx_iq_align (
     input  wire [9:0] i_data,
     output wire       i_pop,
     input  wire       i_restart,
+    input  wire       i_hold,          // lane I read side in reset
     input  wire       q_avail,
     input  wire [9:0] q_data,
     output wire       q_pop,
     input  wire       q_restart,
+    input  wire       q_hold,
+    input  wire       gain_changed,    // agc_gain took a new value
     input  wire       search_restart,
     input  wire       force_enable,
-    input  wire [2:0] force_offset,
+    input  wire [3:0] force_offset,
     output reg        pair_valid,
     output reg  [9:0] pair_i,
     output reg  [9:0] pair_q,
     output reg        locked,
-    output wire [2:0] offset
+    output wire [3:0] offset
 );
 
     localparam [3:0] COLLECT  = 4'd0;  // window open, pairs measured
@@ -36,20 +39,23 @@ module tmrx_iq_align (
     localparam [1:0] NEW_SECOND = 2'd1;  // against the second best
     localparam [1:0] PASS       = 2'd2;  // best by a factor of 4 below the second
 
-    localparam [2:0] OFFSET_FIRST = 3'b101;  // -3
-    localparam [2:0] OFFSET_LAST  = 3'b011;  // +3
+    localparam [3:0] OFFSET_FIRST = 4'b1100;  // -4
+    localparam [3:0] OFFSET_LAST  = 4'b0100;  // +4
 
     // RESTART AND FLUSH
-    // A restarted lane's first samples are discarded along with the other
-    // lane's backlog, and the flush ends once the other lane runs empty.
-    // Holding the restarted lane instead would let it fill while a full
-    // backlog drains at 0.3 samples a cycle.
+    // While a lane is held in reset the other lane is read and discarded,
+    // or its FIFO would fill. After a restart both lanes are discarded until
+    // the restarted lane has shown its first sample and each lane has run
+    // empty. The restarted lane comes out of reset with a backlog of a few
+    // samples, and pairing from it would move the offset by that backlog.
+    // From two empty FIFOs a restart moves it by one sample at most.
     reg  pending_i;           // lane restarted, no new sample yet
     reg  pending_q;
     reg  drain_i;             // lane holds a backlog to discard
     reg  drain_q;
+    wire restart = i_restart | q_restart;
     wire waiting = pending_i | pending_q;
-    wire flushing = waiting | drain_i | drain_q | i_restart | q_restart;
+    wire flushing = waiting | drain_i | drain_q | restart | i_hold | q_hold;
     wire pop_pair = ~flushing & i_avail & q_avail;
 
     assign i_pop = i_avail & (flushing | q_avail);
@@ -64,14 +70,16 @@ module tmrx_iq_align (
         end else begin
             pending_i <= i_restart | (pending_i & ~i_avail);
             pending_q <= q_restart | (pending_q & ~q_avail);
-            drain_i <= (q_restart & ~i_restart) | (drain_i & ~i_restart & (waiting | i_avail));
-            drain_q <= (i_restart & ~q_restart) | (drain_q & ~q_restart & (waiting | q_avail));
+            drain_i <= restart | (drain_i & (waiting | i_avail));
+            drain_q <= restart | (drain_q & (waiting | q_avail));
         end
     end
 
     // OFFSET IN USE
-    reg  [2:0] search_offset;
-    wire [2:0] forced_offset = (force_offset == 3'b100) ? OFFSET_FIRST : force_offset;
+    // forced offsets from -8 to -5 act as -4, and from +5 to +7 as +4
+    reg  [3:0] search_offset;
+    wire       force_beyond = force_offset[3] ^ force_offset[2];
+    wire [3:0] forced_offset = force_beyond ? {force_offset[3], 3'b100} : force_offset;
 
     assign offset = force_enable ? forced_offset : search_offset;
 
@@ -80,9 +88,11 @@ module tmrx_iq_align (
     reg  [9:0] i_delay1;
     reg  [9:0] i_delay2;
     reg  [9:0] i_delay3;
+    reg  [9:0] i_delay4;
     reg  [9:0] q_delay1;
     reg  [9:0] q_delay2;
     reg  [9:0] q_delay3;
+    reg  [9:0] q_delay4;
 
     tmrx_clock_gate u_pop_gate (
         .clk     (clk),
@@ -96,31 +106,37 @@ module tmrx_iq_align (
             i_delay1 <= 10'd0;
             i_delay2 <= 10'd0;
             i_delay3 <= 10'd0;
+            i_delay4 <= 10'd0;
             q_delay1 <= 10'd0;
             q_delay2 <= 10'd0;
             q_delay3 <= 10'd0;
+            q_delay4 <= 10'd0;
         end else begin
             i_delay1 <= i_data;
             i_delay2 <= i_delay1;
             i_delay3 <= i_delay2;
+            i_delay4 <= i_delay3;
             q_delay1 <= q_data;
             q_delay2 <= q_delay1;
             q_delay3 <= q_delay2;
+            q_delay4 <= q_delay3;
         end
     end
 
     // a positive offset delays I, a negative one delays Q
     always @(posedge pop_clk) begin
         case (offset)
-            3'd1:    pair_i <= i_delay1;
-            3'd2:    pair_i <= i_delay2;
-            3'd3:    pair_i <= i_delay3;
+            4'd1:    pair_i <= i_delay1;
+            4'd2:    pair_i <= i_delay2;
+            4'd3:    pair_i <= i_delay3;
+            4'd4:    pair_i <= i_delay4;
             default: pair_i <= i_data;
         endcase
         case (offset)
-            3'b111:  pair_q <= q_delay1;
-            3'b110:  pair_q <= q_delay2;
-            3'b101:  pair_q <= q_delay3;
+            4'b1111: pair_q <= q_delay1;
+            4'b1110: pair_q <= q_delay2;
+            4'b1101: pair_q <= q_delay3;
+            4'b1100: pair_q <= q_delay4;
             default: pair_q <= q_data;
         endcase
     end
@@ -244,7 +260,7 @@ module tmrx_iq_align (
     reg  [11:0] ripple_d;
     reg  [11:0] best_v;
     reg  [11:0] best_d;
-    reg  [2:0]  best_offset;
+    reg  [3:0]  best_offset;
     reg  [11:0] second_v;
     reg  [11:0] second_d;
     reg  [23:0] product;
@@ -300,12 +316,13 @@ module tmrx_iq_align (
     wire        best_good = {best_v, 4'd0} < {4'd0, best_d};
     wire        qualified = lower & best_good;
     reg         previous_qualified;
-    reg  [2:0]  previous_offset;
+    reg  [3:0]  previous_offset;
     reg  [1:0]  bad_windows;
     reg         restart_request;
+    reg         gain_stepped;  // agc_gain changed since the last decision
     wire        new_pass;
 
-    assign new_pass = ((state == DECIDE) & (restart_request | (locked & ~window_good & (bad_windows == 2'd3))))
+    assign new_pass = ((state == DECIDE) & (restart_request | (locked & ~gain_stepped & ~window_good & (bad_windows == 2'd3))))
                     | ((state == COMPARE) & (operation == PASS) & ~(qualified & previous_qualified & (previous_offset == best_offset)));
 
     always @(posedge clk or negedge rst_n) begin
@@ -323,8 +340,10 @@ module tmrx_iq_align (
             previous_offset <= OFFSET_FIRST;
             bad_windows <= 2'd0;
             restart_request <= 1'b0;
+            gain_stepped <= 1'b0;
         end else begin
-            restart_request <= search_restart | i_restart | q_restart | force_enable | (restart_request & (state != DECIDE));
+            restart_request <= search_restart | restart | force_enable | (restart_request & (state != DECIDE));
+            gain_stepped <= gain_changed | (gain_stepped & (state != DECIDE));
 
             case (state)
                 COLLECT: begin
@@ -348,9 +367,10 @@ module tmrx_iq_align (
                 SUBTRACT: begin
                     state <= DECIDE;
                 end
+                // a window with a gain step is measured again at the same offset
                 DECIDE: begin
                     operation <= NEW_BEST;
-                    if (restart_request | locked) begin
+                    if (restart_request | locked | gain_stepped) begin
                         state <= OPEN;
                     end else begin
                         state <= FIRST;
@@ -394,7 +414,7 @@ module tmrx_iq_align (
 
             // next offset to measure
             if ((state == COMPARE) & (operation != PASS) & (search_offset != OFFSET_LAST) & ((operation == NEW_SECOND) | lower)) begin
-                search_offset <= search_offset + 3'd1;
+                search_offset <= search_offset + 4'd1;
             end
 
             // lock after two qualified passes on one offset
@@ -409,7 +429,7 @@ module tmrx_iq_align (
             end
 
             // tracking while locked
-            if ((state == DECIDE) & locked & ~restart_request) begin
+            if ((state == DECIDE) & locked & ~restart_request & ~gain_stepped) begin
                 if (window_good) begin
                     bad_windows <= 2'd0;
                 end else begin
@@ -431,7 +451,7 @@ module tmrx_iq_align (
             end
 
             // a restart unlocks at once, the search restarts at the window end
-            if (search_restart | i_restart | q_restart | force_enable) begin
+            if (search_restart | restart | force_enable) begin
                 locked <= 1'b0;
             end
         end
