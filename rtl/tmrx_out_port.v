@@ -11,13 +11,15 @@ module tmrx_out_port (
 );
 
     // CLOCK AND PHASE
-    // out_clk drives only its pad and phase drives the enables, so both must stay separate registers
+    // out_clk and phase hold the same value at every edge, and synthesis must keep both.
+    // out_clk takes its next value from phase, so its output drives only the pad and it
+    // leaves through a flop loaded like the launch registers.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             out_clk <= 1'b0;
             phase   <= 1'b0;
         end else begin
-            out_clk <= ~out_clk;
+            out_clk <= ~phase;
             phase   <= ~phase;
         end
     end
