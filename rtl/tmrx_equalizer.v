@@ -279,8 +279,12 @@ module tmrx_equalizer #(
             reg  signed [25:0] gradient;
 
             wire signed [15:0] tap_identity = (t == CENTRE) ? UNITY : 16'sd0;
-            wire signed [15:0] tap_used     = bypass ? tap_identity : tap;
             wire               update_this  = update_active & (update_tap == t);
+
+            // Bypass picks the identity's product after the multiplier, so the select and
+            // its fanout stay off the multiply path.
+            wire signed [31:0] tap_product      = tap * line_sample[t];
+            wire signed [31:0] identity_product = (t == CENTRE) ? {{2{line_sample[t][15]}}, line_sample[t], 14'd0} : 32'sd0;
 
             wire tap_clk;
             wire accumulate_clk;
@@ -303,7 +307,7 @@ module tmrx_equalizer #(
                 if (!rst_n) begin
                     product <= 32'sd0;
                 end else begin
-                    product <= tap_used * line_sample[t];
+                    product <= bypass ? identity_product : tap_product;
                 end
             end
 
