@@ -1,6 +1,6 @@
 // Core of the demodulator: lanes, host port, datapath, snapshot and output port.
 module tmrx_core #(
-    parameter EQ_TAPS = 6
+    parameter EQ_TAPS = 4
 ) (
     input  wire       core_clk,
     input  wire       rst_n,
