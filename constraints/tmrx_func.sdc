@@ -85,5 +85,7 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports scan_in*]
 # The bound above replaces the hold check of this static input.
 set_false_path -hold -from [get_ports scan_in*]
-# The scan outputs carry nothing in function mode and are timed in shift mode.
-set_false_path -to [get_ports scan_out*]
+# The scan outputs carry nothing in function mode. They are only held to settle within a core
+# cycle, so that every output stays constrained without an exception.
+set_output_delay -clock core_clk -max 0.0 [get_ports scan_out*]
+set_output_delay -clock core_clk -min 0.0 [get_ports scan_out*]

@@ -102,6 +102,14 @@ from = ["rst_n", "scan_in"]
 modes = ["shift"]
 reason = "the tester holds rst_n high through shift, the reset synchronizers are bypassed, and the scan inputs meet each chain's first flop on a clock pin driven in phase with core_clk"
 
+# PORTS
+# The scan outputs have no budget in function mode, where they carry nothing; the constraints
+# hold them to settle within one core cycle so that every output stays constrained.
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.0]
+
 # PADS
 [[timing.macro_pin]]
 name = ["u_pad_out_*/pad", "u_pad_agc_gain*/pad", "u_pad_scan_out*/pad"]
