@@ -13,8 +13,11 @@ byte.
 Cells per unit
 --------------
 
-The plan's estimates assumed six equalizer taps. The count is 6,720 cells over
-that estimate and 11,320 over the planned 32,000.
+The plan's estimates assumed six equalizer taps. The first synthesis came to
+6,720 cells over them and 11,320 over the planned 32,000. The last column is a
+second synthesis at commit 739e5d1, after ``EQ_TAPS`` was set to 4 (see below)
+and later RTL changes: 39,946 cells (4,685 flops, 1,128 buffers and
+ties) and 565,043 um2.
 
 .. list-table::
    :header-rows: 1
@@ -22,78 +25,78 @@ that estimate and 11,320 over the planned 32,000.
    * - unit
      - instances
      - plan estimate
-     - cells
-     - flops
+     - e08869f, 6 taps: cells (flops)
+     - 739e5d1, 4 taps: cells (flops)
    * - I and Q lane
      - ``u_lane_i_rx``, ``u_lane_q_rx``
      - 1,800
-     - 1,340
-     - 400
+     - 1,340 (400)
+     - 1,328 (400)
    * - lane FIFO read side and pairing
      - ``u_lane_i_fifo``, ``u_lane_q_fifo``, ``u_iq_align``
      - 1,200
-     - 3,477
-     - 404
+     - 3,477 (404)
+     - 3,562 (438)
    * - AGC
      - ``u_agc``
      - 1,500
-     - 1,403
-     - 105
+     - 1,403 (105)
+     - 1,405 (105)
    * - limiter and discriminator
      - ``u_cordic``, ``u_discriminator``
      - 3,700
-     - 1,223
-     - 193
+     - 1,223 (193)
+     - 1,475 (209)
    * - post-detection FIR
      - ``u_pd_fir``
      - 9,000
-     - 10,045
-     - 774
-   * - equalizer, 6 taps
+     - 10,045 (774)
+     - 10,020 (774)
+   * - equalizer
      - ``u_equalizer``
      - 8,000
-     - 12,493
-     - 1,082
+     - 12,493 (1,082)
+     - 8,708 (866)
    * - bit synchronizer
      - ``u_bitsync``
      - 3,500
-     - 6,579
-     - 581
+     - 6,579 (581)
+     - 6,546 (581)
    * - trellis detector
      - ``u_trellis``
      - 3,000
-     - 3,387
-     - 596
+     - 3,387 (596)
+     - 3,416 (596)
    * - snapshot
      - ``u_snapshot``
      - 800
-     - 320
-     - 79
+     - 320 (79)
+     - 321 (79)
    * - host receiver
      - ``u_host_rx``
      - 800
-     - 310
-     - 94
+     - 310 (94)
+     - 425 (118)
    * - registers
      - ``u_regs``
      - 1,500
-     - 2,140
-     - 457
+     - 2,140 (457)
+     - 2,145 (458)
    * - output framer and port
      - ``u_out_framer``, ``u_out_port``
      - 1,500
-     - 387
-     - 55
+     - 387 (55)
+     - 376 (55)
    * - reset synchronizers and glue outside the units
      - 
      - 300
-     - 216
-     - 6
+     - 216 (6)
+     - 219 (6)
    * - total
      - 
      - 36,600
-     - 43,320
-     - 4,826
+     - 43,320 (4,826)
+     - 39,946 (4,685)
 
 Equalizer taps
 --------------
@@ -140,16 +143,16 @@ layout reads, so it follows whichever value is set.
 Timing at synthesis
 -------------------
 
-The synthesis estimate (wires from the LEF, an estimated clock tree and port
-buffers) meets ``core_clk`` with 0.18 ns to spare. Its latest path runs from
-the ``adc_i_data`` pads to the lane capture flops, which are sized by the input
-budget rather than by logic.
+The figures below are for the netlist of 739e5d1. The synthesis estimate
+(wires from the LEF, an estimated clock tree and port buffers) meets
+``core_clk`` with 0.06 ns to spare, on a path from an equalizer tap to its
+product register. At e08869f it had 0.18 ns, on the lane inputs.
 
 We also timed the netlist in OpenSTA at slow_1p08V_125C in function mode, with
 ideal clocks, the 5% derates and no wire parasitics, and recovery and removal
 left out since the reset nets are not buffered yet. No unit misses setup. The
 only setup misses are the ``out_data`` and ``out_frame`` ports (-0.25 ns, TNS
--2.25 ns), because an ideal ``out_clk`` lacks the latency of its register and
+-2.24 ns), because an ideal ``out_clk`` lacks the latency of its register and
 pad. The hold misses are all at SRAM inputs, which the layout repairs.
 
 .. list-table::
@@ -165,61 +168,63 @@ pad. The hold misses are all at SRAM inputs, which the layout repairs.
      - 0
    * - ``u_snapshot`` (SRAM read register)
      - 1.53
-     - -0.49
-     - 84
+     - -0.48
+     - 83
    * - ``u_equalizer`` (SRAM read register)
      - 1.67
      - -0.44
      - 50
    * - ``u_bitsync``
-     - 1.97
+     - 1.82
      - 0.23
      - 0
    * - ``u_iq_align``
-     - 2.19
+     - 1.91
      - 0.24
      - 0
    * - ``u_pd_fir``
-     - 2.36
+     - 1.94
+     - 0.23
+     - 0
+   * - ``u_cordic``
+     - 2.13
      - 0.23
      - 0
    * - ``u_agc``
-     - 2.46
+     - 2.49
      - 0.24
      - 0
-   * - ``u_cordic``
-     - 2.62
-     - 0.23
-     - 0
    * - ``u_trellis``
-     - 2.94
-     - -0.40
-     - 50
+     - 2.88
+     - -0.43
+     - 48
    * - every other unit
      - 3.61 or more
      - 0.23 or more
      - 0
 
 Synthesis's own path report, which loads every wire by its fanout and buffers
-nothing, is the pessimistic side of the same netlist. There six units miss:
+nothing, is the pessimistic side of the same netlist. There seven units miss:
 
 ::
 
-   u_pd_fir      g_pair[1].pair_product[24]   -1.23 ns  from u_regs coefficient flops
-   u_iq_align    product[23]                  -1.15 ns  from state[2]
-   u_bitsync     coef1[16]                    -1.14 ns  from branch1_sum[1]
-   u_equalizer   g_tap[2].product[30]         -1.08 ns  from u_regs eq_ctrl[1]
-   u_agc         step[2]                      -1.03 ns  from mean[0]
-   u_cordic      x3[10]                       -0.65 ns  from y1[10]
+   u_cordic      x3[11]                       -1.68 ns  from y1[10]
+   u_equalizer   g_tap[0].gradient[24]        -1.63 ns  from gradient_valid
+   u_bitsync     coef3[14]                    -1.57 ns  from branch3_sum[3]
+   u_iq_align    sum_square[31]               -1.48 ns  from power_square[0]
+   u_pd_fir      g_pair[5].pair_product[24]   -1.42 ns  from u_regs coefficient flops
+   u_agc         step[3]                      -0.81 ns  from u_regs agc_target[2]
+   u_trellis     path_floor[4]                -0.07 ns  from path_metric[1][1]
 
-Each is one multiply stage or one add stage behind a high-fanout register. The
-placed timing decides which of them the RTL owners must split.
+Each is one multiply or add stage, several behind a register with a high
+fanout. The placed timing decides which of them must be split in the RTL.
 
 Equivalence
 -----------
 
-The netlist was proved equal to the RTL in about 30 s, with ``scan_en`` held at
-0. A copy with one NOR gate turned into an OR gate was found not equal. The
+Both netlists were proved equal to their RTL with ``scan_en`` held at 0, in
+about 30 s and 17 s. A copy of the first with one NOR gate turned into an OR gate
+was found not equal. The
 reference holds unknown values where ``tmrx_equalizer`` reads ``tap_flat`` and
 ``gradient_flat`` at ``update_tap`` beyond the last tap, so the proof lets such
 values take any value.
@@ -233,8 +238,10 @@ Left open
   arguments, which the netlist follows at once and an event-driven simulation
   does not.
 - The bypass of ``tmrx_reset_sync`` is built from gates with a term that keeps
-  it free of glitches, so ``rst_n`` reaches 2,284 flop resets in function mode
+  it free of glitches, so ``rst_n`` reaches 2,284 flop resets of the e08869f netlist in function mode
   and the sign-off crossing check fails them. In a copy of the RTL whose bypass
   is a kit multiplexer (``sg13g2_mux2_1``), the test-mode case analysis cut that
   path, the reset entry passed, and the netlist grew by 237 cells.
 - The sweep ran on the core alone, not on the chip with its pads.
+- The static timing above has no wires and no clock tree. Placed and routed
+  timing is in the layout's records.
