@@ -1,5 +1,5 @@
 First synthesis: cells per unit and the equalizer size
-=====================================================
+======================================================
 
 We synthesized the whole chip from the RTL of commit e08869f with ``make
 synth``: one flat netlist on the slow_1p08V_125C library, the technology LEF
