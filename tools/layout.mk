@@ -7,7 +7,7 @@ LAYOUT_DIR ?= build/layout
 LAYOUT_THREADS ?= 8
 LAYOUT_NETLIST ?= $(or $(SYNTH_NETLIST),build/synth/tmrx_chip.v)
 LAYOUT_SDC ?= flow/flow.sdc
-LAYOUT_STAGES := floorplan pdn global_place repair detail_place cts
+LAYOUT_STAGES := floorplan pdn global_place repair detail_place cts global_route detail_route eco
 LAYOUT_COMMON := flow/settings.tcl flow/common.tcl
 LAYOUT_CONSTRAINTS := $(LAYOUT_SDC) constraints/tmrx_func.sdc constraints/tmrx_common.sdc
 LAYOUT_MODE_SDCS ?= constraints/tmrx_func.sdc constraints/tmrx_shift.sdc
@@ -29,9 +29,11 @@ define layout_stage
 	@grep -h -E '^(floorplan|power grid|scan|macro|lane bias):|^worst slack|^tns|^Design area' $(LAYOUT_DIR)/$(1).log || true
 endef
 
-.PHONY: layout layout-audit layout-audit-bad layout-clocks layout-clocks-bad layout-report layout-picture layout-check layout-check-bad layout-early layout-clean
+.PHONY: layout layout-route layout-gds layout-views layout-audit layout-audit-bad layout-clocks layout-clocks-bad layout-utilization layout-signoff layout-report layout-picture layout-check layout-check-bad layout-early layout-clean
 
-layout: $(LAYOUT_DIR)/cts.odb
+layout: $(LAYOUT_DIR)/detail_place.odb
+
+layout-route: $(LAYOUT_DIR)/eco.odb
 
 $(LAYOUT_DIR)/floorplan.odb: $(LAYOUT_NETLIST) $$(call content,$(LAYOUT_CONSTRAINTS) flow/floorplan.tcl flow/scan_replace.tcl flow/port_registers.tcl $(LAYOUT_COMMON))
 	$(call layout_stage,floorplan)
@@ -52,6 +54,69 @@ $(LAYOUT_DIR)/detail_place.odb $(LAYOUT_DIR)/detail_place.v &: $(LAYOUT_DIR)/rep
 
 $(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/detail_place.odb $$(call content,flow/cts.tcl)
 	$(call layout_stage,cts)
+
+$(LAYOUT_DIR)/global_route.odb: $(LAYOUT_DIR)/cts.odb $$(call content,flow/global_route.tcl)
+	$(call layout_stage,global_route)
+
+$(LAYOUT_DIR)/detail_route.odb: $(LAYOUT_DIR)/global_route.odb $$(call content,flow/detail_route.tcl)
+	$(call layout_stage,detail_route)
+
+$(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/detail_route.odb $$(call content,flow/eco.tcl)
+	$(call layout_stage,eco)
+
+# FINAL DATABASE AND GDS
+# The sign-off reads final.def and the GDS. The stream merges the kit's cell
+# layouts and its seal ring, and an own tiled fill adds the density fill.
+KLAYOUT ?= klayout
+PYTHON_EXE ?= python3
+KLAYOUT_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+LAYOUT_SRAMS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+LAYOUT_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef) \
+               $(foreach sram,$(LAYOUT_SRAMS),$(SRAM_VIEWS)/lef/$(sram).lef)
+LAYOUT_GDS := $(addprefix $(PLATFORM_DIR)/gds/,sg13g2_stdcell.gds sg13g2_io.gds bondpad_70x70.gds) \
+              $(foreach sram,$(LAYOUT_SRAMS),$(SRAM_VIEWS)/gds/$(sram).gds)
+klayout_kit = KLAYOUT_PATH=$(KLAYOUT_KIT) PDK=ihp-sg13g2 $(KLAYOUT) -n sg13g2 -zz
+
+$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final_nominal.spef &: $(LAYOUT_DIR)/eco.odb $$(call content,flow/final.tcl)
+	$(call layout_stage,final)
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def $$(call content,scripts/stream_gds.py scripts/fill_gds.py)
+	@mkdir -p $(LAYOUT_DIR)/gds
+	die=$$(awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^DIEAREA/ {print $$7 / unit, $$8 / unit; exit}' $(LAYOUT_DIR)/final.def); \
+	$(klayout_kit) -r $(KLAYOUT_KIT)/tech/scripts/sealring.py -rd width=$${die% *} -rd height=$${die#* } \
+	    -rd output=$(abspath $(LAYOUT_DIR)/gds/sealring.gds) > $(LAYOUT_DIR)/gds/sealring.log 2>&1
+	$(PYTHON_EXE) scripts/stream_gds.py --def $(LAYOUT_DIR)/final.def --top $(SYNTH_TOP) --tech $(PLATFORM_DIR)/sg13g2.lyt \
+	    $(addprefix --lef ,$(LAYOUT_LEFS)) $(addprefix --gds ,$(LAYOUT_GDS)) --seal $(LAYOUT_DIR)/gds/sealring.gds \
+	    --output $(LAYOUT_DIR)/gds/merged.gds
+	$(PYTHON_EXE) scripts/fill_gds.py --processes $(LAYOUT_THREADS) $(LAYOUT_DIR)/gds/merged.gds $(LAYOUT_DIR)/gds/filled.gds \
+	    > $(LAYOUT_DIR)/gds/fill.log 2>&1 || { tail -5 $(LAYOUT_DIR)/gds/fill.log; exit 1; }
+	@grep -h 'covers' $(LAYOUT_DIR)/gds/fill.log
+	mv $(LAYOUT_DIR)/gds/filled.gds $@
+
+layout-gds: $(LAYOUT_DIR)/final.gds
+
+# HAND-OFF VIEWS
+# A Liberty view and a SPEF file per corner, each corner in a session of its
+# own, the abstract, the final netlist and the constraints of each mode.
+VIEW_CORNERS := slow typ fast
+VIEW_MODES := func shift
+
+layout-views: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final_nominal.spef flow/views.tcl flow/write_sdc.tcl scripts/scale_spef.py
+	@mkdir -p $(LAYOUT_DIR)/views
+	@for corner in $(VIEW_CORNERS); do \
+	    VIEW_CORNER=$$corner $(layout_env) $(LAYPNR) -threads $(LAYOUT_THREADS) -no_splash -exit \
+	        -log $(LAYOUT_DIR)/views_$$corner.log flow/views.tcl > /dev/null 2>&1 \
+	        || { tail -5 $(LAYOUT_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	@for mode in $(VIEW_MODES); do \
+	    VIEW_MODE=$$mode $(layout_env) $(LAYPNR) -no_splash -exit -log $(LAYOUT_DIR)/sdc_$$mode.log \
+	        flow/write_sdc.tcl > /dev/null 2>&1 || { tail -5 $(LAYOUT_DIR)/sdc_$$mode.log; exit 1; }; \
+	done
+	cp $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/views/$(SYNTH_TOP).v
+	cp $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/views/$(SYNTH_TOP).gds
+	@ls $(LAYOUT_DIR)/views
 
 # CI AUDIT
 # Supply pins, macros and legal placement on the placed database, then each
@@ -144,6 +209,27 @@ layout-clocks-bad: $(LAYOUT_DIR)/cts.odb scripts/report_clocks.tcl scripts/repor
 	        $(LAYPNR) -no_splash -exit scripts/report_$$report.tcl > $(LAYOUT_DIR)/$${report}_bad.log 2>&1; then \
 	        echo "$$report report passed a bad tree"; status=1; \
 	    else grep -h -E 'FAIL' $(LAYOUT_DIR)/$${report}_bad.log; fi; \
+	done; exit $$status
+
+layout-utilization: $(LAYOUT_DIR)/$(REPORT_STAGE).odb scripts/report_utilization.tcl
+	@mkdir -p $(LAYOUT_DIR)/reports
+	REPORT_STAGE=$(REPORT_STAGE) REPORT_OUT=$(LAYOUT_DIR)/reports/utilization_$(REPORT_STAGE).txt $(layout_env) \
+	    $(LAYPNR) -no_splash -exit scripts/report_utilization.tcl > $(LAYOUT_DIR)/utilization.log 2>&1; \
+	status=$$?; cat $(LAYOUT_DIR)/reports/utilization_$(REPORT_STAGE).txt 2>/dev/null || tail -5 $(LAYOUT_DIR)/utilization.log; exit $$status
+
+# SIGN-OFF
+# The sign-off command reads final.def and final.gds, so the top Makefile's
+# signoff target builds them first. layout-signoff runs the command and the
+# layout's own checks on the routed chip, and fails if any of them fails.
+signoff: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v
+
+layout-signoff: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v
+	@mkdir -p $(LAYOUT_DIR)/reports
+	@status=0; \
+	signoff run signoff/tmrx.toml 2>&1 | tee $(LAYOUT_DIR)/reports/signoff.txt; \
+	tail -1 $(LAYOUT_DIR)/reports/signoff.txt | grep -q -E '^SIGNOFF (PASS|OPEN)' || status=1; \
+	for target in layout-audit layout-clocks layout-utilization; do \
+	    $(MAKE) --no-print-directory $$target REPORT_STAGE=final || status=1; \
 	done; exit $$status
 
 layout-clean:
