@@ -28,9 +28,10 @@ proc read_libraries {} {
 # The wire estimates overwrite the layer resistances of the technology, in
 # the saved database too, so the floorplan and the grid are made without them.
 proc load_stage {stage {wire_estimates 1}} {
-    global build_dir sdc_file platform_dir dont_use_cells signal_layer_min signal_layer_max
+    global build_dir sdc_file platform_dir dont_use_cells signal_layer_min signal_layer_max stages
     read_libraries
     read_db $build_dir/$stage.odb
+    set ::clock_tree_built [expr {[lsearch -exact $stages $stage] >= [lsearch -exact $stages cts]}]
     read_sdc $sdc_file
     if {$wire_estimates} {
         source $platform_dir/setRC.tcl

@@ -11,6 +11,8 @@ foreach {variable name} {netlist LAYOUT_NETLIST sdc_file LAYOUT_SDC build_dir LA
     }
 }
 set flow_dir [file dirname [file normalize [info script]]]
+# stages in order; from the clock tree on, clocks are propagated
+set stages {floorplan pdn global_place repair detail_place cts global_route detail_route eco}
 
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -160,6 +162,17 @@ set lane_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4s
 set setup_margin 0.05
 set hold_margin 0.1
 
+# HAND-OFF VIEWS
+# RC of each corner against the nominal extraction
+set spef_scale(slow) 1.11
+set spef_scale(typ) 1.0
+set spef_scale(fast) 0.89
+
+# ECO
+set eco_rounds 3
+set eco_setup_margin 0.02
+set eco_hold_margin 0.05
+
 # ROUTING
 set signal_layer_min Metal1
 set signal_layer_max Metal5
@@ -167,6 +180,11 @@ set track_pitch_x 0.48
 set track_pitch_y 0.42
 # share of global routing capacity held back on each layer
 set route_layer_adjustments {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# seconds of detailed routing before a run that does not close is stopped
+set route_time_limit 2400
+set antenna_diode_cell sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # PLACEMENT
 set place_density 0.60

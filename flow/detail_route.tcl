@@ -1,0 +1,37 @@
+source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/common.tcl
+
+load_stage global_route
+
+# DETAILED ROUTE
+# A route that does not close within the time limit ends with its
+# violations written out, and the stage fails on them below.
+detailed_route -output_drc [report_file route_drc.rpt] \
+    -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max \
+    -droute_time_limit $route_time_limit -verbose 1
+
+# ANTENNAS
+set antennas [check_antennas -report_file [report_file route_antennas.rpt]]
+if {$antennas > 0} {
+    repair_antennas $antenna_diode_cell -ratio_margin $antenna_margin
+    detailed_route -output_drc [report_file route_drc.rpt] \
+        -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max \
+        -droute_time_limit $route_time_limit -verbose 1
+    set antennas [check_antennas -report_file [report_file route_antennas.rpt]]
+}
+
+# rings of wire opened and the last markers mended
+set violations [finish_route]
+set wiring [check_wiring]
+puts "route: $violations violations, $antennas antenna violations, $wiring wiring faults"
+
+# TIMING
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+
+save_stage detail_route
+if {$violations > 0 || $antennas > 0 || $wiring > 0} {
+    error "route: not clean"
+}

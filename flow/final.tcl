@@ -1,0 +1,16 @@
+source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/common.tcl
+
+# FINAL DATABASE
+# The sign-off reads the DEF; the netlist leaves out the physical-only cells.
+read_libraries
+read_db $build_dir/eco.odb
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_netlist $build_dir/final.v
+
+# NOMINAL PARASITICS
+# The pad nets join the port pins by overlap, with no wire, which the
+# extraction counts as open.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
+write_spef $build_dir/final_nominal.spef

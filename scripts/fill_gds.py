@@ -1,0 +1,222 @@
+import argparse
+import multiprocessing
+import sys
+import time
+
+import klayout.db as db
+
+parser = argparse.ArgumentParser()
+parser.add_argument("input")
+parser.add_argument("output")
+parser.add_argument("--tile", type=float, default=200.0, help="tile side in um")
+parser.add_argument("--processes", type=int, default=8)
+arguments = parser.parse_args()
+
+layout = db.Layout()
+layout.read(arguments.input)
+top = layout.top_cell()
+dbu = layout.dbu
+
+
+def um(value):
+    return int(round(value / dbu))
+
+
+def layer(number, datatype=0):
+    return layout.layer(number, datatype)
+
+
+ACTIV, GATPOLY, CONT, NSD_BLOCK, PSD, TRANS, SALBLOCK = 1, 5, 6, 7, 14, 26, 28
+NWELL, PWELL_BLOCK, EDGESEAL, NO_METAL_FILL = 31, 46, 39, 160
+# fill spacing by layer, set for 45 to 55% of metal in all
+METALS = {8: 1.5, 10: 1.0, 30: 2.0, 50: 2.0, 67: 2.5}
+TOP_METALS = (126, 134)
+
+# The fill stays inside the seal ring.
+inside = db.Region(top.begin_shapes_rec(layer(EDGESEAL))).holes()
+if inside.is_empty():
+    sys.exit("fill: no seal ring in the top cell")
+inside_box = inside.bbox()
+clear_box = inside_box.enlarged(-um(60), -um(60))
+
+
+def fill_cell(name, number, box):
+    cell = layout.create_cell(name)
+    cell.shapes(layer(number, 22)).insert(box)
+    return cell.cell_index()
+
+
+def shapes_near(number, datatypes, box):
+    region = db.Region()
+    for datatype in datatypes:
+        index = layout.find_layer(number, datatype)
+        if index is not None:
+            region.insert(top.begin_shapes_rec_touching(index, box))
+    return region & db.Region(box)
+
+
+def sized(region, distance):
+    return region.sized(um(distance), um(distance), 2)
+
+
+def ring(region, distance):
+    return sized(region, distance) - sized(region, -distance)
+
+
+# Device layers stay off every cell, since nothing may be drawn over a cell
+# but its own layout.
+def outlines_near(box):
+    region = db.Region()
+    for instance in top.each_overlapping_inst(box):
+        region.insert(instance.bbox())
+    return region
+
+
+def inside_of(tile):
+    if clear_box.contains(tile.p1) and clear_box.contains(tile.p2):
+        return db.Region(tile)
+    return inside & db.Region(tile)
+
+
+# Fill boxes go on a lattice of their size plus the spacing, with an origin
+# of their own in each polygon of the free region, so that narrow gaps
+# between wires are filled too. The free region keeps half the spacing from
+# the tile's edges, so that the lattices of two tiles keep it too.
+def place(scratch, free, cell, box, spacing, tile):
+    free = free & db.Region(tile.enlarged(-um(spacing / 2), -um(spacing / 2)))
+    remaining = db.Region()
+    if free.is_empty():
+        return remaining
+    scratch.fill_region(free, cell, box, db.Vector(box.width() + um(spacing), 0),
+                        db.Vector(0, box.height() + um(spacing)), None, remaining,
+                        db.Vector(um(spacing), um(spacing)), None)
+    return remaining
+
+
+def placed_shapes(scratch, cell, number):
+    region = db.Region()
+    for instance in scratch.each_inst():
+        if instance.cell_index == cell:
+            region.insert(scratch.begin_shapes_rec_touching(layout.layer(number, 22), instance.bbox()))
+    return region
+
+
+# PATTERNS
+# GatPoly bars of 5 x 1.4 um, 1 um apart, and Activ squares of 3.4 um,
+# 0.6 um apart and 1.1 um from the bars; on Metal1 to Metal5 squares of 3 um
+# and then 1 um; on the top metals bars of 5 x 10 um, 6 um apart. Each width
+# and spacing is within the kit's filler rules.
+activ_cell = fill_cell("tmrx_fill_activ", ACTIV, db.Box(0, 0, um(3.4), um(3.4)))
+gatpoly_cell = fill_cell("tmrx_fill_gatpoly", GATPOLY, db.Box(0, 0, um(5.0), um(1.4)))
+metal_cells = {}
+for number in METALS:
+    metal_cells[number] = (fill_cell(f"tmrx_fill_{number}_large", number, db.Box(0, 0, um(3.0), um(3.0))),
+                           fill_cell(f"tmrx_fill_{number}_small", number, db.Box(0, 0, um(1.0), um(1.0))))
+top_cells = {number: fill_cell(f"tmrx_fill_{number}", number, db.Box(0, 0, um(5.0), um(10.0)))
+             for number in TOP_METALS}
+
+
+# GatPoly and Activ fill may not meet, and the free area outside the cells
+# is too small for both at full density, so every fourth tile fills Activ
+# first and the others GatPoly first.
+def fill_devices(scratch, tile, near, activ_first):
+    free = inside_of(tile) - outlines_near(near)
+    if free.is_empty():
+        return
+    activ = shapes_near(ACTIV, (0, 2), near)
+    gatpoly = shapes_near(GATPOLY, (0, 2), near)
+    cont = shapes_near(CONT, (0,), near)
+    trans = shapes_near(TRANS, (0,), near)
+    nwell = shapes_near(NWELL, (0, 2), near)
+    free_activ = free - (sized(gatpoly, 1.1) + sized(cont, 1.1) + sized(activ, 0.42) + sized(trans, 1.0)
+                         + ring(nwell, 1.0) + ring(shapes_near(PWELL_BLOCK, (21,), near), 1.5)
+                         + shapes_near(ACTIV, (23,), near))
+    free_gatpoly = free - (sized(shapes_near(GATPOLY, (22,), near), 0.8)
+                           + sized(activ + gatpoly + cont + shapes_near(PSD, (0,), near)
+                                   + shapes_near(NSD_BLOCK, (21,), near) + shapes_near(SALBLOCK, (0,), near), 1.1)
+                           + sized(trans, 1.1) + ring(nwell, 1.1) + shapes_near(GATPOLY, (23,), near))
+    # The second layer keeps 1.1 um from the first and from the tile's edge.
+    inner = tile.enlarged(-um(0.8), -um(0.8))
+    if activ_first:
+        place(scratch, free_activ, activ_cell, db.Box(0, 0, um(3.4), um(3.4)), 0.6, tile)
+        free_gatpoly -= sized(placed_shapes(scratch, activ_cell, ACTIV), 1.1)
+        place(scratch, free_gatpoly, gatpoly_cell, db.Box(0, 0, um(5.0), um(1.4)), 1.0, inner)
+    else:
+        place(scratch, free_gatpoly, gatpoly_cell, db.Box(0, 0, um(5.0), um(1.4)), 1.0, tile)
+        free_activ -= sized(placed_shapes(scratch, gatpoly_cell, GATPOLY), 1.1)
+        place(scratch, free_activ, activ_cell, db.Box(0, 0, um(3.4), um(3.4)), 0.6, inner)
+
+
+def fill_metal(scratch, tile, near, number):
+    large_cell, small_cell = metal_cells[number]
+    free = inside_of(tile) - (sized(shapes_near(number, (0, 2, 22), near), 0.42)
+                              + sized(shapes_near(TRANS, (0,), near), 1.0)
+                              + shapes_near(number, (23, 24), near) + shapes_near(NO_METAL_FILL, (0,), near))
+    if free.is_empty():
+        return
+    left = place(scratch, free, large_cell, db.Box(0, 0, um(3.0), um(3.0)), METALS[number], tile)
+    place(scratch, left, small_cell, db.Box(0, 0, um(1.0), um(1.0)), METALS[number], tile)
+
+
+def fill_top_metal(scratch, tile, near, number):
+    free = inside_of(tile) - (sized(shapes_near(number, (0, 2, 22), near), 3.0)
+                              + sized(shapes_near(TRANS, (0,), near), 4.9)
+                              + shapes_near(number, (23, 24), near) + shapes_near(NO_METAL_FILL, (0,), near))
+    place(scratch, free, top_cells[number], db.Box(0, 0, um(5.0), um(10.0)), 6.0, tile)
+
+
+# Each tile is filled in a scratch cell of a forked copy of the layout, and
+# the places of its fill cells come back to the parent.
+def fill_tile(job):
+    kind, number, x, y = job
+    step = um(arguments.tile)
+    tile = db.Box(x, y, min(x + step, inside_box.right), min(y + step, inside_box.top))
+    scratch = layout.create_cell("tmrx_fill_scratch")
+    if kind == "devices":
+        column, row = (x - inside_box.left) // step, (y - inside_box.bottom) // step
+        fill_devices(scratch, tile, tile.enlarged(um(5.0), um(5.0)), (column + row) % 4 == 0)
+    elif kind == "metal":
+        fill_metal(scratch, tile, tile.enlarged(um(5.0), um(5.0)), number)
+    else:
+        fill_top_metal(scratch, tile, tile.enlarged(um(10.0), um(10.0)), number)
+    placed = []
+    for instance in scratch.each_inst():
+        array = instance.cell_inst
+        placed.append((array.cell_index, array.trans.disp.x, array.trans.disp.y,
+                       array.a.x, array.a.y, array.b.x, array.b.y, array.na, array.nb))
+    layout.delete_cell(scratch.cell_index())
+    return placed
+
+
+def jobs(kind, number):
+    step = um(arguments.tile)
+    return [(kind, number, x, y) for x in range(inside_box.left, inside_box.right, step)
+            for y in range(inside_box.bottom, inside_box.top, step)]
+
+
+start = time.time()
+context = multiprocessing.get_context("fork")
+stages = [("devices", None)] + [("metal", number) for number in METALS] + [("top", number) for number in TOP_METALS]
+for kind, number in stages:
+    count = 0
+    with context.Pool(arguments.processes) as pool:
+        for placed in pool.imap_unordered(fill_tile, jobs(kind, number), chunksize=4):
+            for cell_index, x, y, ax, ay, bx, by, na, nb in placed:
+                top.insert(db.CellInstArray(cell_index, db.Trans(db.Vector(x, y)),
+                                            db.Vector(ax, ay), db.Vector(bx, by), max(na, 1), max(nb, 1)))
+                count += max(na, 1) * max(nb, 1)
+    print(f"fill: {kind} {number or ''} {count} cells, {time.time() - start:.0f} s")
+
+# DENSITY
+area = inside.area()
+for number in (ACTIV, GATPOLY) + tuple(METALS) + TOP_METALS:
+    region = db.Region()
+    for datatype in (0, 22):
+        index = layout.find_layer(number, datatype)
+        if index is not None:
+            region.insert(top.begin_shapes_rec(index))
+    region.merge()
+    print(f"fill: layer {number} covers {100.0 * region.area() / area:.1f}% inside the seal ring")
+
+layout.write(arguments.output)
+print(f"fill: {arguments.output} in {time.time() - start:.0f} s")
