@@ -4,6 +4,7 @@ design = "design.json"
 [files]
 synth = "build/synth/tmrx_chip.v"
 def = "build/layout/final.def"
+gds = "build/layout/final.gds"
 
 # MODES
 [[mode]]
@@ -84,12 +85,6 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "chip reset, asserted asynchronously and released through one reset synchronizer per domain"
-
-[[crossing]]
-scheme = "static"
-from = ["scan_in"]
-modes = ["func"]
-reason = "scan inputs stand still in function mode, where scan_en keeps every scan flop on its functional input"
 
 [[crossing]]
 scheme = "static"
