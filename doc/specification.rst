@@ -156,7 +156,7 @@ Number formats
 --------------
 
 - ADC samples: 10-bit two's complement, full scale +-511.
-- CORDIC: I and Q sign-extended to 14 bits, pre-rotated into the right half
+- CORDIC: I and Q scaled by 4 (14 bits), pre-rotated into the right half
   plane, then 12 micro-rotations. The angle has 14 bits to a turn. The
   magnitude is not used, so the unit is also the limiter.
 - Discriminator: the difference of successive angles, modulo 2\ :sup:`14`. At
@@ -195,11 +195,15 @@ numbers, and one 12 x 12 multiplier compares them after each window. About 15
 pairs between windows are not measured while the result is worked out.
 
 While a lane is in reset (``hold`` from its read side), the unit reads and
-discards the other lane's samples, so that FIFO does not fill. After the lane
-leaves reset (``restart``), the unit discards the other lane from the restart
-on, then both lanes until the other lane runs empty, and restarts the search.
-The restarted lane's first samples are lost too, because holding them while a
-full backlog drains (at about 0.3 samples a cycle) would overflow its FIFO.
+discards the other lane's samples, so that FIFO does not fill. After any
+restart (``restart``, also after ``rst_n``) the unit drains both lanes until
+each has run empty, and then restarts the search. The restarted lane leaves
+reset with about 3 samples queued, so pairing from that backlog would move the
+offset by up to 3 samples; draining both keeps the offset within one sample
+of the board skew. A window in which ``agc_gain`` changed (``gain_changed``
+from the AGC) is measured again at the same offset while searching, and is
+skipped while locked. A pass of 9 windows and the two passes needed to lock
+take about 62 to 71 us after a restart.
 The lanes and their read sides keep running through a datapath reset.
 
 AGC
