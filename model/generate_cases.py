@@ -12,9 +12,10 @@ import pcmfm
 import reference_receiver as receiver
 
 PERIOD_BITS = 4096
+FAST_SAMPLES = 16382        # the same bits in 2 samples less: the transmitter 122 ppm fast against the ADC
 FILE_AMPLITUDE = 8192       # unit amplitude in the signal file
 BENCH_AMPLITUDE = 300       # ADC amplitude at gain code 32, where the AGC target is met
-BENCH_NOISE_SIGMA = 30      # per component, the strongest noise that a bench run adds to the signal
+BENCH_NOISE_SIGMA = 30      # per component, twice the strongest noise that a bench run adds
 SEED = 20
 
 
@@ -38,6 +39,24 @@ def periodic_signal(bits):
     return iq[samples: 2 * samples]
 
 
+def resampled_signal(bits, samples):
+    """One period of the signal taken at samples points, by interpolating the carrier phase."""
+    steps = PERIOD_BITS * pcmfm.OVERSAMPLE
+    nrz = np.repeat(2.0 * np.tile(bits, 3) - 1.0, pcmfm.OVERSAMPLE)
+    shaped = pcmfm.premod_filter(nrz, pcmfm.BIT_RATE * pcmfm.OVERSAMPLE)
+    phase = np.cumsum(np.pi * pcmfm.MOD_INDEX / pcmfm.OVERSAMPLE * shaped)
+    times = steps + np.arange(samples) * steps / samples
+    return np.exp(1j * np.interp(times, np.arange(len(phase)), phase))
+
+
+def check_periodic(iq):
+    """The carrier phase must run on smoothly across the wrap."""
+    steps = np.angle(iq[1:] / iq[:-1])
+    wrap = np.angle(iq[0] / iq[-1])
+    if abs(wrap) > np.abs(steps).max() + 1e-6:
+        raise SystemExit("signal is not periodic")
+
+
 def check_unique_windows(bits, width=64):
     words = set()
     doubled = np.concatenate([bits, bits])
@@ -49,13 +68,14 @@ def check_unique_windows(bits, width=64):
 
 
 def check_decodable(iq, bits):
-    """The ideal receiver must detect every bit of two periods, clean and at the bench's worst noise."""
+    """The ideal receiver must detect every bit of two periods, clean and at twice the bench's worst noise."""
     twice = np.concatenate([iq, iq])
     sent = np.concatenate([bits, bits, bits])
+    spacing = len(iq) / PERIOD_BITS
     rng = np.random.default_rng(SEED)
     for sigma in (0.0, BENCH_NOISE_SIGMA):
         i, q = receiver.adc_samples(twice, BENCH_AMPLITUDE, sigma, rng)
-        detected = receiver.detect(i, q)
+        detected = receiver.detect(i, q, spacing=spacing)
         errors, shift = receiver.bit_errors(detected, sent)
         print(f"noise sigma {sigma}: {errors} errors in {len(detected)} bits")
         if errors:
@@ -74,18 +94,16 @@ def main():
     bits = balanced_bits(rng)
     iq = periodic_signal(bits)
 
-    # the carrier phase must run on smoothly across the wrap
-    steps = np.angle(iq[1:] / iq[:-1])
-    wrap = np.angle(iq[0] / iq[-1])
-    if abs(wrap) > np.abs(steps).max() + 1e-6:
-        raise SystemExit("signal is not periodic")
-
+    fast = resampled_signal(bits, FAST_SAMPLES)
     check_unique_windows(bits)
-    check_decodable(iq, bits)
+    for signal in (iq, fast):
+        check_periodic(signal)
+        check_decodable(signal, bits)
 
-    i = np.round(iq.real * FILE_AMPLITUDE).astype(int)
-    q = np.round(iq.imag * FILE_AMPLITUDE).astype(int)
-    write_hex(os.path.join(directory, "pcmfm_signal.hex"), (i & 0xFFFF) << 16 | (q & 0xFFFF), 8)
+    for name, signal in (("pcmfm_signal.hex", iq), ("pcmfm_fast.hex", fast)):
+        i = np.round(signal.real * FILE_AMPLITUDE).astype(int)
+        q = np.round(signal.imag * FILE_AMPLITUDE).astype(int)
+        write_hex(os.path.join(directory, name), (i & 0xFFFF) << 16 | (q & 0xFFFF), 8)
     write_hex(os.path.join(directory, "pcmfm_bits.hex"), bits, 1)
 
     # host packets with their CRCs, to check the testbench's own CRC

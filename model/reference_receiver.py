@@ -3,7 +3,8 @@
 The receiver takes the 10-bit I/Q samples that the testbench drives into the
 ADC lanes and returns the detected bits. It is a floating-point ideal of the
 chip's chain: discriminator, the default post-detection FIR, symbol timing at
-the sampling phase that the reset trellis levels were made for, and a 4-state
+the sampling phase that the reset trellis levels were made for (and at a known
+symbol spacing for a signal off the nominal rate), and a 4-state
 Viterbi detector with those levels. It models no pairing search, AGC,
 equalizer adaptation or Gardner loop, and no fixed-point effects beyond the
 ADC and the FIR's rounding. It is used to show that a stimulus is decodable
@@ -51,10 +52,10 @@ def fir_output(i, q, coef=None):
     return np.round(acc / (1 << pcmfm.FIR_SHIFT))
 
 
-def symbol_values(y, centre, count):
+def symbol_values(y, centre, count, spacing=pcmfm.SAMPLES_PER_BIT):
     values = np.zeros(count)
     for k in range(count):
-        pos = k * pcmfm.SAMPLES_PER_BIT + centre
+        pos = k * spacing + centre
         n = int(np.floor(pos))
         frac = pos - n
         values[k] = (1 - frac) * y[n] + frac * y[n + 1]
@@ -88,12 +89,12 @@ def viterbi(values, levels=DEFAULT_LEVELS):
     return decided[1:]
 
 
-def detect(i, q, levels=DEFAULT_LEVELS):
-    """Detected bits b[1] .. b[n] for symbol centres k = 0 .. n-1 of the trellis phase."""
+def detect(i, q, levels=DEFAULT_LEVELS, spacing=pcmfm.SAMPLES_PER_BIT):
+    """Detected bits b[1] .. b[n] for symbol centres k = 0 .. n-1 of the trellis phase, spacing samples apart."""
     _, centre = pcmfm.trellis_levels()
     y = fir_output(i, q)
-    count = (len(y) - int(np.ceil(centre)) - 2) // pcmfm.SAMPLES_PER_BIT
-    return viterbi(symbol_values(y, centre, count), levels)
+    count = int((len(y) - np.ceil(centre) - 2) / spacing)
+    return viterbi(symbol_values(y, centre, count, spacing), levels)
 
 
 def bit_errors(detected, sent, guard=8):
