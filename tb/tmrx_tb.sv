@@ -3,7 +3,7 @@
 module tmrx_tb;
 
     // STIMULUS FILES
-    localparam int SIGNAL_LENGTH = 16384;         // one period of the signal file, 4 samples a bit
+    localparam int SIGNAL_LENGTH = 16384;         // one period of the nominal signal, 4 samples a bit
     localparam int PERIOD_BITS = 4096;
     localparam real FILE_AMPLITUDE = 8192.0;
     localparam real TARGET_AMPLITUDE = 300.0;     // meets the reset AGC_TARGET at gain code 32
@@ -132,6 +132,9 @@ module tmrx_tb;
 
     // SIGNAL
     logic [31:0] signal_table [0:SIGNAL_LENGTH-1];
+    logic [31:0] fast_table [0:SIGNAL_LENGTH-1];   // the same bits 122 ppm fast, in 16,382 samples
+    int          signal_length = SIGNAL_LENGTH;
+    bit          signal_fast = 1'b0;
     logic        bit_table [0:PERIOD_BITS-1];
     logic [43:0] packet_table [0:5];
 
@@ -148,7 +151,7 @@ module tmrx_tb;
     function automatic int adc_value(input int lane, input int index);
         logic [31:0] word;
         real value;
-        word = signal_table[wrap(index, SIGNAL_LENGTH)];
+        word = signal_fast ? fast_table[wrap(index, signal_length)] : signal_table[wrap(index, signal_length)];
         value = 0.0;
         if (signal_on) begin
             value = $itor($signed(lane == 0 ? word[31:16] : word[15:0])) * input_amplitude / FILE_AMPLITUDE;
@@ -190,11 +193,11 @@ module tmrx_tb;
         forever begin
             index = lane_edges[lane] - lane_delay[lane];
             value = adc_value(lane, index);
-            history[lane][wrap(index, SIGNAL_LENGTH)] = value;
+            history[lane][wrap(index, signal_length)] = value;
             set_lane(lane, 1'b0, value[9:0], 1'b1);
             #(LANE_WINDOW_NS);
             while (lane_stopped[lane]) #(lane_period);
-            if (lane == 0) drive_time[wrap(index, SIGNAL_LENGTH)] = $realtime;
+            if (lane == 0) drive_time[wrap(index, signal_length)] = $realtime;
             set_lane(lane, 1'b1, '0, 1'b0);
             lane_edges[lane]++;
             #(LANE_WINDOW_NS);
@@ -587,6 +590,11 @@ module tmrx_tb;
     real latency [$];                   // frame start after its last bit was sent
     logic frame_bits [256];
 
+    // the sample at which a bit starts, in either signal file
+    function automatic int bit_sample(input int index);
+        return int'((longint'(index) * signal_length / PERIOD_BITS) % signal_length);
+    endfunction
+
     function automatic int find_alignment();
         for (int start = 0; start < PERIOD_BITS; start++) begin
             int k;
@@ -640,7 +648,7 @@ module tmrx_tb;
             end
             bits_aligned = 1'b1;
             bits_candidate = -1;
-            if (!bits_had_alignment) bits_first_time = drive_time[(4 * bits_candidate_start) % SIGNAL_LENGTH];
+            if (!bits_had_alignment) bits_first_time = drive_time[bit_sample(bits_candidate_start)];
             bits_had_alignment = 1'b1;
             bits_good_frames++;
             bits_total_good++;
@@ -665,7 +673,7 @@ module tmrx_tb;
         bits_good_frames++;
         bits_total_good++;
         bits_counted += 256;
-        bits_last_time = drive_time[(4 * bits_next) % SIGNAL_LENGTH];
+        bits_last_time = drive_time[bit_sample(bits_next)];
         latency.push_back(frame_start_time - bits_last_time);
     endtask
 
@@ -691,11 +699,14 @@ module tmrx_tb;
         return int'($signed({frame_bytes[offset], frame_bytes[offset + 1]}));
     endfunction
 
-    function automatic int find_in_history(input int lane, input int values [64]);
-        for (int start = 0; start < SIGNAL_LENGTH; start++) begin
+    // Where the lanes drove these values; lane 2 asks for both lanes at one index. A lane alone
+    // can match twice, because I is the same for a phase path and its mirror image.
+    function automatic int find_in_history(input int lane, input int first [64], input int second [64]);
+        for (int start = 0; start < signal_length; start++) begin
             int k;
             k = 0;
-            while (k < frame_samples && history[lane][(start + k) % SIGNAL_LENGTH] == values[k]) k++;
+            while (k < frame_samples && (lane == 1 || history[0][(start + k) % signal_length] == first[k])
+                                     && (lane == 0 || history[1][(start + k) % signal_length] == second[k])) k++;
             if (k == frame_samples) return start;
         end
         return -1;
@@ -705,8 +716,8 @@ module tmrx_tb;
         real angle;
         int i;
         int q;
-        i = history[0][wrap(index, SIGNAL_LENGTH)];
-        q = history[1][wrap(index, SIGNAL_LENGTH)];
+        i = history[0][wrap(index, signal_length)];
+        q = history[1][wrap(index, signal_length)];
         angle = $atan2($itor(q), $itor(i)) / 6.283185307179586 * 16384.0;
         return round_real(angle);
     endfunction
@@ -754,18 +765,22 @@ module tmrx_tb;
                     return;
                 end
             end
-            base_i = find_in_history(0, first);
-            base_q = find_in_history(1, second);
+            base_i = find_in_history(2, first, second);
+            base_q = base_i;
+            if (base_i < 0) begin
+                base_i = find_in_history(0, first, second);
+                base_q = find_in_history(1, first, second);
+            end
             if (base_i < 0 || base_q < 0) begin
                 fail($sformatf("raw snapshot frame %0d holds samples that the lanes did not drive (I %0d, Q %0d)",
                                index, base_i, base_q));
             end else if (base_i != base_q) begin
                 fail($sformatf("raw snapshot frame %0d pairs I of sample %0d with Q of sample %0d", index, base_i, base_q));
             end else begin
-                if (snap_base >= 0 && wrap(snap_base + 64 * index, SIGNAL_LENGTH) != base_i) begin
+                if (snap_base >= 0 && wrap(snap_base + 64 * index, signal_length) != base_i) begin
                     fail($sformatf("raw snapshot frame %0d is not consecutive with frame 0", index));
                 end
-                if (snap_base < 0) snap_base = wrap(base_i - 64 * index, SIGNAL_LENGTH);
+                if (snap_base < 0) snap_base = wrap(base_i - 64 * index, signal_length);
                 snap_checked_pairs += 64;
             end
         end else begin
@@ -800,9 +815,9 @@ module tmrx_tb;
         first = frame_samples * index;
         found = -1;
         if (snap_base >= 0) begin
-            found = wrap(snap_base + first, SIGNAL_LENGTH);
+            found = wrap(snap_base + first, signal_length);
         end else begin
-            for (int start = 0; start < SIGNAL_LENGTH && found < 0; start++) begin
+            for (int start = 0; start < signal_length && found < 0; start++) begin
                 int k;
                 k = 0;
                 while (k < frame_samples && (ideal_disc(start + k) - snap_disc[first + k] <= disc_tolerance)
@@ -814,7 +829,7 @@ module tmrx_tb;
                 int best_error;
                 best = 0;
                 best_error = 1 << 30;
-                for (int start = 0; start < SIGNAL_LENGTH; start++) begin
+                for (int start = 0; start < signal_length; start++) begin
                     int error;
                     error = 0;
                     for (int k = 0; k < frame_samples; k++) begin
@@ -834,7 +849,7 @@ module tmrx_tb;
                 fail($sformatf("post-detection snapshot frame %0d: discriminator column matches no driven samples", index));
                 return;
             end
-            snap_base = wrap(found - first, SIGNAL_LENGTH);
+            snap_base = wrap(found - first, signal_length);
         end
         for (int k = 0; k < frame_samples; k++) begin
             if (ideal_disc(found + k) - snap_disc[first + k] > disc_tolerance || snap_disc[first + k] - ideal_disc(found + k) > disc_tolerance) begin
@@ -901,7 +916,9 @@ module tmrx_tb;
         end
 
         // the launch registers change only where out_clk falls
-        if ({out_frame, out_data} !== out_previous && !(out_clk_previous === 1'b1 && out_clk === 1'b0) && reset_applied) begin
+        // the assertion of rst_n clears them at once
+        if ({out_frame, out_data} !== out_previous && !(out_clk_previous === 1'b1 && out_clk === 1'b0) && reset_applied
+            && rst_n === 1'b1 && !reset_fell) begin
             fail("out_data or out_frame changed where out_clk did not fall");
         end
         out_previous = {out_frame, out_data};
@@ -984,7 +1001,7 @@ module tmrx_tb;
                 return;
             end
             if ($realtime > deadline) begin
-                fail($sformatf("pairing not locked after %0.1f us", timeout / 1000.0));
+                fail($sformatf("pairing not locked after %0.1f us, STATUS 0x%04x", timeout / 1000.0, status));
                 return;
             end
             wait_time(4000.0);
@@ -1103,6 +1120,7 @@ module tmrx_tb;
         if ($value$plusargs("period_ns=%f", period)) core_period = period;
         void'($value$plusargs("test=%s", test_name));
         $readmemh("tests/cases/pcmfm_signal.hex", signal_table);
+        $readmemh("tests/cases/pcmfm_fast.hex", fast_table, 0, 16381);
         $readmemh("tests/cases/pcmfm_bits.hex", bit_table);
         $readmemh("tests/cases/host_packets.hex", packet_table);
         fork
@@ -1127,7 +1145,7 @@ module tmrx_tb;
             "fifo_skew":     test_fifo_skew();
             "noise_first":   test_noise_first();
             "agc_reset":     test_agc_reset();
-            "agc_step":      test_agc_step();
+            "tracking":      test_tracking();
             default:         fail({"unknown test ", test_name});
         endcase
         finish_run();

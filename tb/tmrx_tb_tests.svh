@@ -14,13 +14,13 @@
         int index;
         sum = 0.0;
         count = 0;
-        index = wrap(lane_edges[0] - lane_delay[0] - 1, SIGNAL_LENGTH);
+        index = wrap(lane_edges[0] - lane_delay[0] - 1, signal_length);
         for (int k = 0; k < 2000 && count < 256; k++) begin
             if (drive_time[index] < ending) begin
                 sum += $itor(history[0][index] * history[0][index] + history[1][index] * history[1][index]);
                 count++;
             end
-            index = wrap(index - 1, SIGNAL_LENGTH);
+            index = wrap(index - 1, signal_length);
         end
         return sum / 256.0 / 16.0 / 5625.0;
     endfunction
@@ -52,7 +52,10 @@
             agc_seen = agc_change_times.size();
             if (agc_check_steps) begin
                 ratio = window_ratio(now - 150.0);
-                if (!near_threshold(ratio) && step != rule_step(ratio)) begin
+                // at the ends of the range a step stops at the end
+                if (!near_threshold(ratio) && step != rule_step(ratio)
+                    && !(agc_gain == 6'd63 && step > 0 && step < rule_step(ratio))
+                    && !(agc_gain == 6'd0 && step < 0 && step > rule_step(ratio))) begin
                     fail($sformatf("gain step %0d at a window power of %0.3f of the target, the rule gives %0d", step, ratio,
                                    rule_step(ratio)));
                 end
@@ -313,6 +316,26 @@
             fail($sformatf("%0d snapshot frames for one snapshot", snapshot_frames_seen - snapshots_before));
         end
         if (snap_checked_pairs != 1024) fail($sformatf("%0d raw snapshot pairs checked", snap_checked_pairs));
+
+        // A read waits for the frame of the read before it. Behind it one packet is held, and the
+        // next one to end is dropped and counted.
+        write_register(SCRATCH, 16'h0A0A);
+        read_register(PACKET_ERRORS, errors_before);
+        write_register(COMMAND, COMMAND_SNAPSHOT);
+        wait_frame_type(FRAME_SNAPSHOT, 8, 40000.0);
+        queue_read(SCRATCH);
+        queue_read(AGC_TARGET);
+        queue_write(SCRATCH, 16'h0B0B);
+        queue_write(SCRATCH, 16'h0C0C);
+        good_packets--;
+        bad_packets++;
+        read_register_answer(SCRATCH, value);
+        if (value !== 16'h0A0A) fail($sformatf("first of two reads returns 0x%04x, not 0x0a0a", value));
+        read_register_answer(AGC_TARGET, value);
+        if (value !== 16'h15F9) fail($sformatf("second of two reads returns 0x%04x, not 0x15f9", value));
+        expect_register(SCRATCH, 16'h0B0B, 16'hFFFF);
+        expect_register(PACKET_ERRORS, errors_before + 16'd1, 16'hFFFF);
+        wait_snapshot_idle(200000.0);
 
         // a lane that stops fills the other lane's FIFO
         lane_stopped[1] = 1'b1;
@@ -629,6 +652,22 @@
         expect_register(OVERFLOW_Q, 16'h0000, 16'hFFFF);
     endtask
 
+    task automatic wait_relocked(input int offset, input real timeout);
+        logic [15:0] status;
+        real deadline;
+        deadline = $realtime + timeout;
+        forever begin
+            read_register(STATUS, status);
+            if (status[0] === 1'b1 && int'($signed(status[4:1])) == offset) return;
+            if ($realtime > deadline) begin
+                fail($sformatf("pairing not locked at offset %0d %0.1f us after the skew moved, STATUS 0x%04x", offset,
+                               timeout / 1000.0, status));
+                return;
+            end
+            wait_time(4000.0);
+        end
+    endtask
+
     // A lane reset in mid-traffic, with the FIFOs at arbitrary pointers.
     task automatic test_lane_reset();
         int offset;
@@ -645,6 +684,13 @@
             snapshot_check(1, 120000.0);
             wait_good_frames(2, 250000.0);
         end
+
+        // a skew that moves without a restart: the ripple stays high and the unit searches again
+        bits_resync(1'b0);
+        set_skew(0);
+        wait_relocked(offset - 2, 150000.0);
+        snapshot_check(1, 120000.0);
+        wait_good_frames(2, 250000.0);
         expect_register(OVERFLOW_I, 16'h0000, 16'hFFFF);
         expect_register(OVERFLOW_Q, 16'h0000, 16'hFFFF);
     endtask
@@ -758,10 +804,13 @@
         if (agc_large_steps > 0) fail("the AGC loop moved the gain by more than 6 codes");
     endtask
 
-    // AGC acquisition after steps in the input level.
-    task automatic test_agc_step();
+    // The signal 122 ppm fast against the lane clocks, so the bit synchronizer must track a drift
+    // of a whole symbol, with steps in the input level that take the AGC to both ends of its range.
+    task automatic test_tracking();
         int offset;
         int first;
+        signal_fast = 1'b1;
+        signal_length = 16382;
         set_skew(0);
         chip_reset();
         wait_locked(150000.0, offset);
@@ -771,24 +820,37 @@
         input_amplitude = TARGET_AMPLITUDE * $pow(10.0, -28.0 / 20.0);
         wait_agc_settled(120000.0);
         if (agc_gain < 6'd59 || agc_gain > 6'd61) fail($sformatf("AGC settles at %0d after a 28 dB drop", agc_gain));
-        input_amplitude = input_amplitude * $pow(10.0, 26.0 / 20.0);
+        input_amplitude = TARGET_AMPLITUDE * $pow(10.0, -2.0 / 20.0);
         wait_agc_settled(120000.0);
         if (agc_gain < 6'd33 || agc_gain > 6'd35) fail($sformatf("AGC settles at %0d after a 26 dB rise", agc_gain));
+        expect_register(AGC_GAIN, 16'(agc_gain), 16'hFFFF);
+        input_amplitude = TARGET_AMPLITUDE * $pow(10.0, -40.0 / 20.0);
+        wait_agc_settled(150000.0);
+        if (agc_gain !== 6'd63) fail($sformatf("AGC stops at %0d, not 63, with the input 40 dB low", agc_gain));
+        input_amplitude = TARGET_AMPLITUDE * $pow(10.0, 40.0 / 20.0);
+        wait_agc_settled(150000.0);
+        if (agc_gain !== 6'd0) fail($sformatf("AGC stops at %0d, not 0, with the input 40 dB high", agc_gain));
+        input_amplitude = TARGET_AMPLITUDE;
+        wait_agc_settled(120000.0);
+        if (agc_gain < 6'd31 || agc_gain > 6'd33) fail($sformatf("AGC settles at %0d with the input at its target", agc_gain));
         agc_check_steps = 1'b0;
-        if (agc_change_times.size() - first < 10) fail("too few gain updates");
+        if (agc_change_times.size() - first < 30) fail("too few gain updates");
         bits_strict = 1'b1;
         bits_resync(1'b0);
-        wait_good_frames(2, 250000.0);
+        wait_good_frames(6, 300000.0);
         if (agc_large_steps > 0) fail("the AGC loop moved the gain by more than 6 codes");
     endtask
 
+    // settled: no gain change for 4.5 windows since the input level changed
     task automatic wait_agc_settled(input real timeout);
         real deadline;
+        real since;
         deadline = $realtime + timeout;
-        wait_time(4000.0);
+        since = $realtime;
         while ($realtime < deadline) begin
-            if ($realtime - agc_change_times[agc_change_times.size() - 1] > 4.5 * 3200.0) return;
             wait_time(1000.0);
+            if (agc_change_times[agc_change_times.size() - 1] > since) since = agc_change_times[agc_change_times.size() - 1];
+            if ($realtime - since > 4.5 * 256.0 * lane_period) return;
         end
         fail("AGC does not settle");
     endtask
