@@ -1057,13 +1057,21 @@ module tmrx_tb;
         end
     endtask
 
-    // Move the Q lane edges to lag the I lane edges by the given time, stretching one low phase.
+    // Move the Q lane edges to lag the I lane edges by the given time, 0.1 ns a cycle on one
+    // lane, so that no period leaves the lane clock's 1% tolerance.
     real q_lag = 5.1;
 
     task automatic set_q_lag(input real lag);
-        if (lag > q_lag) lane_stretch[1] = lag - q_lag;
-        else lane_stretch[0] = q_lag - lag;
-        q_lag = lag;
+        int lane;
+        real step;
+        lane = lag > q_lag ? 1 : 0;
+        while (lag - q_lag > 0.001 || q_lag - lag > 0.001) begin
+            step = lag > q_lag ? lag - q_lag : q_lag - lag;
+            if (step > 0.1) step = 0.1;
+            lane_stretch[lane] = step;
+            q_lag = lag > q_lag ? q_lag + step : q_lag - step;
+            wait_time(lane_period);
+        end
         wait_time(2.0 * lane_period);
     endtask
 
