@@ -31,6 +31,10 @@ module tmrx_snapshot (
     wire [31:0] word;
     wire [31:0] bank0_data;
     wire [31:0] bank1_data;
+    reg  [15:0] disc_delay0;
+    reg  [15:0] disc_delay1;
+    reg  [15:0] disc_delay2;
+    reg  [15:0] disc_delay3;           // the FIR output's newest input
 
     assign busy = capturing || reading;
 
@@ -43,8 +47,25 @@ module tmrx_snapshot (
         end
     end
 
+    // DISCRIMINATOR ALIGNMENT
+    // The FIR's output follows its newest input by exactly 4 cycles, whatever
+    // the gaps, so the discriminator output of 4 cycles ago belongs with it.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            disc_delay0 <= 16'd0;
+            disc_delay1 <= 16'd0;
+            disc_delay2 <= 16'd0;
+            disc_delay3 <= 16'd0;
+        end else begin
+            disc_delay0 <= disc_data;
+            disc_delay1 <= disc_delay0;
+            disc_delay2 <= disc_delay1;
+            disc_delay3 <= disc_delay2;
+        end
+    end
+
     assign store = capturing && (post_detection ? fir_valid : pair_valid);
-    assign word = post_detection ? {disc_data, fir_data} : {{6{pair_i[9]}}, pair_i, {6{pair_q[9]}}, pair_q};
+    assign word = post_detection ? {disc_delay3, fir_data} : {{6{pair_i[9]}}, pair_i, {6{pair_q[9]}}, pair_q};
 
     // READ-OUT
     // the SRAM wrapper returns a word two cycles after its address and holds it until the next read
