@@ -66,12 +66,24 @@
   ],
   "data": [
    "tests/cases/pcmfm_signal.hex",
+   "tests/cases/pcmfm_fast.hex",
    "tests/cases/pcmfm_bits.hex",
    "tests/cases/host_packets.hex"
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=registers",
+   "+test=resets",
+   "+test=host_reset",
+   "+test=out_reset",
+   "+test=snapshot_load",
+   "+test=align_restart",
+   "+test=lane_reset",
+   "+test=fifo_skew",
+   "+test=noise_first",
+   "+test=agc_reset",
+   "+test=tracking"
   ]
  },
  "spec": "doc/specification.rst",
