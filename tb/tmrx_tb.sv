@@ -480,8 +480,10 @@ module tmrx_tb;
     real        last_cut_time = -1.0e9;
     // a frame may be cut only if it was being sent inside a window given by the test
     real        cut_from = 1.0e18;
-    real        cut_until = -1.0e18;
+    real        cut_ending = -1.0e18;
     int         cut_budget = 0;
+    bit         expect_queued = 1'b0;      // a frame waits to go out when the output port reset ends
+    bit         restart_pending = 1'b0;
     bit         cut_by_output_reset = 1'b0;
     logic [7:0] reads_pending [$];
     logic [23:0] register_frames [$];
@@ -513,6 +515,15 @@ module tmrx_tb;
                 if (cut_by_output_reset && $realtime - last_cut_time < 15.5 * core_period) begin
                     fail("a frame starts within the 16 cycles of the output port reset");
                 end
+                if (restart_pending) begin
+                    restart_pending = 1'b0;
+                    note($sformatf("first frame %0.0f core cycles after the cut", ($realtime - last_cut_time) / core_period));
+                    // 18 cycles of reset, one byte slot to the next launch edge, and the slot in which the cut was seen
+                    if ($realtime - last_cut_time > 24.0 * core_period) begin
+                        fail($sformatf("a queued frame starts %0.0f core cycles after the output port reset began",
+                                       ($realtime - last_cut_time) / core_period));
+                    end
+                end
             end
             if (frame_length < 300) frame_bytes[frame_length] = data;
             frame_length++;
@@ -538,10 +549,11 @@ module tmrx_tb;
         frame_ends.push_back($realtime);
         if (frame_length > expected) return;
         if (frame_length < expected) begin
-            if (frame_start_time <= cut_until && $realtime >= cut_from && cut_budget > 0) begin
+            if (frame_start_time <= cut_ending && $realtime >= cut_from && cut_budget > 0) begin
                 cut_budget--;
                 cuts_seen++;
                 last_cut_time = $realtime;
+                restart_pending = cut_by_output_reset && expect_queued;
                 if (frame_bytes[0] == FRAME_BITS) bit_frames_seen++;
                 if (frame_bytes[0] == FRAME_SNAPSHOT) snapshot_frames_seen++;
             end else begin
@@ -1084,7 +1096,7 @@ module tmrx_tb;
     // Let a reset window cut the frame in progress.
     task automatic allow_cut(input real from, input real ending, input bit output_reset);
         cut_from = from;
-        cut_until = ending;
+        cut_ending = ending;
         cut_budget = 1;
         cut_by_output_reset = output_reset;
     endtask

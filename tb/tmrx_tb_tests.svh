@@ -450,10 +450,12 @@
         cuts = cuts_seen;
         bits_resync(1'b1);
         allow_cut($realtime, $realtime + 26 * host_period + 4 * core_period, 1'b1);
+        expect_queued = 1'b1;
         queue_read(SCRATCH);
         queue_write(SOFT_RESET, RESET_OUTPUT);
         wait_host_drained();
         read_register_answer(SCRATCH, value);
+        expect_queued = 1'b0;
         if (value !== 16'h1234) fail($sformatf("read across an output port reset returns 0x%04x", value));
         if (cuts_seen != cuts + 1) fail("output port reset in a snapshot frame cut no frame");
 
@@ -558,11 +560,13 @@
         cuts = cuts_seen;
         bits_resync(1'b1);
         allow_cut($realtime, $realtime + 38 * host_period + 4 * core_period, 1'b1);
+        expect_queued = 1'b1;
         queue_read(SCRATCH);
         queue_write(COMMAND, COMMAND_STATUS);
         queue_write(SOFT_RESET, RESET_OUTPUT);
         wait_host_drained();
         read_register_answer(SCRATCH, value);
+        expect_queued = 1'b0;
         if (value !== 16'h5EED) fail($sformatf("read across an output port reset returns 0x%04x", value));
         check_status_frame(0);
         if (cuts_seen != cuts + 1) fail("output port reset in a snapshot frame cut no frame");
