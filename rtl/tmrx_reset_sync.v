@@ -19,7 +19,14 @@ module tmrx_reset_sync (
         end
     end
 
-    // scan test drives the reset straight from the pin
-    assign rst_sync_n = test_mode ? rst_n : stage2;
+    // Scan test drives the reset straight from the pin. The bypass is a kit
+    // mux so that synthesis cannot build it from gates that pass rst_n to the
+    // flops in function mode as well.
+    sg13g2_mux2_1 u_bypass (
+        .A0 (stage2),
+        .A1 (rst_n),
+        .S  (test_mode),
+        .X  (rst_sync_n)
+    );
 
 endmodule
