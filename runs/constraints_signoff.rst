@@ -86,15 +86,17 @@ timing item passes in both modes at all three corners:
 
 The worst setup path is the lane input into its capture flop, and the output
 port keeps 3.91 ns of hold at slow with its hold multicycle. The only failing
-item is the reset crossing, which stays in the pending list::
+item was the reset crossing::
 
    fail reset/rst_n: rst_n to u_core.u_agc.agc_gain[0]: stage 1 of 2 (u_core.u_agc.agc_gain[0])
         must feed one flip-flop of its own clock and nothing else ... and 2110 more
 
-The reset synchronizer's test-mode bypass is built from gates whose glitch-free
-term passes ``rst_n`` on to every flop in function mode. In a copy of the RTL
-with ``sg13g2_mux2_1`` as the bypass, the case analysis cut that path and the
-entry passed.
+The reset synchronizer's test-mode bypass was built from gates whose
+glitch-free term passes ``rst_n`` on to every flop in function mode. In a copy
+of the RTL with ``sg13g2_mux2_1`` as the bypass, the case analysis cut that path
+and the entry passed. The RTL then took that multiplexer (commit 9800252), and
+on a netlist synthesized from it the reset entry passes. The routed layout
+passes it once it is rebuilt from that netlist, which was not run here.
 
 These runs used a copy of the configuration under another name, so that they
 did not overwrite the project's sign-off folder. The first routed layout that we

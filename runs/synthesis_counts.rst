@@ -237,11 +237,12 @@ Left open
 - ``tmrx_regs`` reads 14 signals inside a function without passing them as
   arguments, which the netlist follows at once and an event-driven simulation
   does not.
-- The bypass of ``tmrx_reset_sync`` is built from gates with a term that keeps
+- The bypass of ``tmrx_reset_sync`` was built from gates with a term that keeps
   it free of glitches, so ``rst_n`` reaches 2,284 flop resets of the e08869f netlist in function mode
   and the sign-off crossing check fails them. In a copy of the RTL whose bypass
   is a kit multiplexer (``sg13g2_mux2_1``), the test-mode case analysis cut that
-  path, the reset entry passed, and the netlist grew by 237 cells.
+  path, the reset entry passed, and the netlist grew by 237 cells. The RTL took
+  that multiplexer in commit 9800252.
 - The sweep ran on the core alone, not on the chip with its pads.
 - The static timing above has no wires and no clock tree. Placed and routed
   timing is in the layout's records.
