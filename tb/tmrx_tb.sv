@@ -68,6 +68,7 @@ module tmrx_tb;
     // RUN CONTROL
     string test_name = "workload";
     real   core_period = 8.695;
+    bit    core_stopped = 1'b0;      // core_clk held low
     int    errors = 0;
     int    reported = 0;
     int    finished = 0;
@@ -1146,7 +1147,7 @@ module tmrx_tb;
         fork
             forever begin
                 #(core_period / 2.0);
-                core_clk = ~core_clk;
+                if (!core_stopped || core_clk) core_clk = ~core_clk;
             end
             run_lane(0);
             run_lane(1);

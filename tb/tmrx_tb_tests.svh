@@ -372,9 +372,15 @@
         expect_offset(offset, 2);
         wait_good_frames(1, 200000.0);
 
-        // rst_n, released just after a host edge; a packet from the third edge on is taken
+        // rst_n with the core and lane clocks stopped, after a lane reset has left its handshake
+        // toggles at 1, released just after a host edge: a packet from the third edge on is taken
         note("rst_n");
+        soft_reset(RESET_LANE_I);
         wait_time(choose(100, 3000));
+        lane_stopped[0] = 1'b1;
+        lane_stopped[1] = 1'b1;
+        core_stopped = 1'b1;
+        wait_time(2.0 * lane_period);
         rst_n = 1'b0;
         allow_cut($realtime - 1.0, $realtime + 1.0, 1'b0);
         if (in_frame) begin
@@ -383,12 +389,17 @@
         end
         idle_bytes = 1;
         wait_time(1.0);
-        if (agc_gain !== 6'd32) fail($sformatf("agc_gain %0d in reset, not 32", agc_gain));
-        if (out_frame !== 1'b0 || out_data !== 8'h00) fail("output port not idle in reset");
-        wait_time(300.0);
+        if (agc_gain !== 6'd32) fail($sformatf("agc_gain %0d in reset with the clocks stopped, not 32", agc_gain));
+        if (out_frame !== 1'b0 || out_data !== 8'h00) fail("output port not idle in reset with the clocks stopped");
+        wait_time(100.0);
+        core_stopped = 1'b0;
+        wait_time(200.0);
         @(posedge host_clk);
         wait_time(1.0);
         rst_n = 1'b1;
+        wait_time(3.0 * lane_period);
+        lane_stopped[0] = 1'b0;
+        lane_stopped[1] = 1'b0;
         good_packets = 0;
         bad_packets = 0;
         reads_pending.delete();
