@@ -69,6 +69,8 @@ module tmrx_tb;
     string test_name = "workload";
     real   core_period = 8.695;
     bit    core_stopped = 1'b0;      // core_clk held low
+    bit    reset_applied = 1'b0;     // rst_n has been asserted once; outputs are judged from then on
+    bit    reset_fell = 1'b0;        // rst_n fell since the last core cycle
     int    errors = 0;
     int    reported = 0;
     int    finished = 0;
@@ -296,6 +298,9 @@ module tmrx_tb;
         body[6] = data[3:0];
     endfunction
 
+    logic [7:0]  reads_pending [$];       // addresses of reads whose frames are awaited
+    logic [23:0] register_frames [$];     // address and data of register frames received
+
     task automatic do_queue_write(input logic [7:0] address, input logic [15:0] data);
         logic [3:0] body [16];
         write_body(body, 4'h1, address, data);
@@ -452,7 +457,6 @@ module tmrx_tb;
     logic [15:0] agc_ctrl_written = 16'h0020;
     bit          agc_manual = 1'b0;
     real         manual_changed_at = -1.0e9;
-    real         snapshot_command_at = -1.0e9;
     bit          snapshot_post_detection = 1'b0;
 
     task automatic track_write(input logic [7:0] address, input logic [15:0] data);
@@ -462,7 +466,6 @@ module tmrx_tb;
             agc_ctrl_written = data;
         end
         if (address == COMMAND && data[1]) begin
-            snapshot_command_at = $realtime;
             snapshot_post_detection = snap_ctrl_written[0];
         end
     endtask
@@ -486,10 +489,7 @@ module tmrx_tb;
     bit         expect_queued = 1'b0;      // a frame waits to go out when the output port reset ends
     bit         restart_pending = 1'b0;
     bit         cut_by_output_reset = 1'b0;
-    logic [7:0] reads_pending [$];
-    logic [23:0] register_frames [$];
     logic [15:0] status_frame_words [$];
-    real        frame_ends [$];
 
     function automatic int frame_type_length(input logic [7:0] kind);
         case (kind)
@@ -547,7 +547,6 @@ module tmrx_tb;
         int expected;
         expected = frame_type_length(frame_bytes[0]);
         frames_seen++;
-        frame_ends.push_back($realtime);
         if (frame_length > expected) return;
         if (frame_length < expected) begin
             if (frame_start_time <= cut_ending && $realtime >= cut_from && cut_budget > 0) begin
@@ -587,7 +586,6 @@ module tmrx_tb;
     int  bits_next = 0;                 // bit index of the next frame's first bit
     int  bits_sequence = 0;
     int  bits_good_frames = 0;          // exact frames since the last alignment
-    int  bits_total_good = 0;
     int  bits_unmatched = 0;            // frames seen while searching
     bit  bits_whole_frames = 1'b0;      // a realignment must skip whole frames only
     bit  bits_strict = 1'b1;            // 0 while a test disturbs the signal on purpose
@@ -664,7 +662,6 @@ module tmrx_tb;
             if (!bits_had_alignment) bits_first_time = drive_time[bit_sample(bits_candidate_start)];
             bits_had_alignment = 1'b1;
             bits_good_frames++;
-            bits_total_good++;
             bits_counted += 256;
             bits_next = start;
             note($sformatf("bits aligned at bit %0d, sequence %0d", bits_candidate_start, bits_candidate_sequence));
@@ -684,7 +681,6 @@ module tmrx_tb;
         bits_sequence = sequence_number;
         bits_next = (bits_next + 256) % PERIOD_BITS;
         bits_good_frames++;
-        bits_total_good++;
         bits_counted += 256;
         bits_last_time = drive_time[bit_sample(bits_next)];
         latency.push_back(frame_start_time - bits_last_time);
@@ -695,7 +691,6 @@ module tmrx_tb;
     // Post-detection frames are checked against an ideal discriminator of the
     // driven pairs and against the FIR of their own discriminator column.
     int  snap_base = -1;                // signal index of sample 0 of the snapshot
-    int  snap_frames = 0;
     int  snap_next_index = 0;
     int  snap_disc [1024];
     int  snap_fir [1024];
@@ -741,7 +736,6 @@ module tmrx_tb;
 
     task automatic snapshot_start();
         snap_base = -1;
-        snap_frames = 0;
         snap_next_index = 0;
         snap_fir_lag = -99;
         for (int n = 0; n < 1024; n++) snap_have[n] = 1'b0;
@@ -763,7 +757,6 @@ module tmrx_tb;
             fail($sformatf("snapshot frame %0d follows frame %0d", index, snap_next_index - 1));
         end
         snap_next_index = index + 1;
-        snap_frames++;
         for (int k = 0; k < frame_samples; k++) begin
             first[k] = word16(2 + 4 * k);
             second[k] = word16(4 + 4 * k);
@@ -912,7 +905,6 @@ module tmrx_tb;
     logic       out_clk_previous = 1'b0;
     logic [8:0] out_previous = '0;
     int         cycles_out_of_reset = 0;
-    bit         check_out_clk = 1'b1;
 
     always @(posedge core_clk) core_cycles++;
 
@@ -937,7 +929,7 @@ module tmrx_tb;
         out_previous = {out_frame, out_data};
 
         // the core reset synchronizer releases out_clk two cycles after rst_n
-        if (check_out_clk && cycles_out_of_reset > 4 && out_clk === out_clk_previous) fail("out_clk stopped");
+        if (cycles_out_of_reset > 4 && out_clk === out_clk_previous) fail("out_clk stopped");
         out_clk_previous = out_clk;
 
         // agc_gain changes at most once in 8 core cycles
@@ -959,8 +951,6 @@ module tmrx_tb;
         reset_fell = 1'b0;
     end
 
-    bit reset_fell = 1'b0;
-    bit reset_applied = 1'b0;
 
     always @(negedge rst_n) begin
         reset_fell = 1'b1;
