@@ -119,12 +119,15 @@ layout-views: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/fina
 	@ls $(LAYOUT_DIR)/views
 
 # CI AUDIT
-# Supply pins, macros and legal placement on the placed database, then each
-# mode's constraints: names that match nothing and unconstrained endpoints.
-layout-audit: $(LAYOUT_DIR)/detail_place.odb $(LAYOUT_DIR)/detail_place.v scripts/audit_placement.tcl
+# Supply pins, macros, names and legal placement on the placed database (or
+# AUDIT_STAGE), then each mode's constraints: names that match nothing and
+# unconstrained endpoints.
+AUDIT_STAGE ?= detail_place
+
+layout-audit: $(LAYOUT_DIR)/$(AUDIT_STAGE).odb $(LAYOUT_DIR)/detail_place.v scripts/audit_placement.tcl
 	@status=0; \
 	for sdc in "" $(LAYOUT_MODE_SDCS); do \
-	    AUDIT_SDC=$$sdc AUDIT_DB=$(LAYOUT_DIR)/detail_place.odb $(layout_env) $(LAYPNR) -threads $(LAYOUT_THREADS) \
+	    AUDIT_SDC=$$sdc AUDIT_DB=$(LAYOUT_DIR)/$(AUDIT_STAGE).odb $(layout_env) $(LAYPNR) -threads $(LAYOUT_THREADS) \
 	        -no_splash -exit scripts/audit_placement.tcl > $(LAYOUT_DIR)/audit$${sdc:+_$$(basename $$sdc .sdc)}.log 2>&1 || status=1; \
 	    grep -h -E '^(pass|FAIL|Error)' $(LAYOUT_DIR)/audit$${sdc:+_$$(basename $$sdc .sdc)}.log \
 	        || { echo "FAIL audit printed no result"; status=1; }; \
@@ -229,7 +232,7 @@ layout-signoff: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/fi
 	signoff run signoff/tmrx.toml 2>&1 | tee $(LAYOUT_DIR)/reports/signoff.txt; \
 	tail -1 $(LAYOUT_DIR)/reports/signoff.txt | grep -q -E '^SIGNOFF (PASS|OPEN)' || status=1; \
 	for target in layout-audit layout-clocks layout-utilization; do \
-	    $(MAKE) --no-print-directory $$target REPORT_STAGE=final || status=1; \
+	    $(MAKE) --no-print-directory $$target REPORT_STAGE=final AUDIT_STAGE=final || status=1; \
 	done; exit $$status
 
 layout-clean:
