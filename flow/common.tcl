@@ -249,3 +249,158 @@ proc nominal_delays {} {
         set_timing_derate -late 1.0 $type
     }
 }
+
+# wiring faults as {kind net}, from the wiring check's list
+proc wiring_faults {} {
+    sta::redirect_string_begin
+    check_wiring -verbose
+    set faults {}
+    foreach line [split [sta::redirect_string_end] \n] {
+        if {[regexp {^(\w+) (\S+) } $line -> kind net]} {
+            lappend faults [list $kind $net]
+        }
+    }
+    return $faults
+}
+
+# A loop is a second path on one net, neither open nor short: it is listed
+# and does not count.
+proc without_loops {faults} {
+    foreach fault $faults {
+        puts "route: wiring fault [join $fault]"
+    }
+    return [lsearch -all -inline -not -index 0 $faults Loop]
+}
+
+# markers of the router's checker, counted in its report
+proc route_violations {report} {
+    global signal_layer_min signal_layer_max
+    detailed_route -check_only -output_drc $report \
+        -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max
+    if {![file exists $report]} {
+        error "route: no report $report"
+    }
+    return [llength [regexp -all -inline -line {^violation type} [read [open $report]]]]
+}
+
+# LANE DATA BIAS
+# The input pad falls 0.55 to 0.73 ns slower than it rises at slow, and the
+# lane clock takes only its rising arc, so the data are not matched to the
+# clock. Delay cells before each capture flop put the mean of the rising and
+# falling data-to-clock skews at lane_skew_centre, on nominal delays.
+proc lane_data_pads {} {
+    set pads {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match u_pad_adc_?_data* [$inst getName]]} {
+            lappend pads $inst
+        }
+    }
+    return $pads
+}
+
+# the capture flop behind a lane data pad, through the delay cells
+proc lane_capture_flop {pad} {
+    set net [[$pad findITerm p2c] getNet]
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "D" && [string match sg13g2_sdf* [[$load getMaster] getName]]} {
+                return $load
+            }
+            if {[string match lane_delay* [$load getName]]} {
+                set next [[$load findITerm X] getNet]
+            }
+        }
+        if {$next eq ""} {
+            break
+        }
+        set net $next
+    }
+    error "lane bias: [$pad getName] reaches no capture flop"
+}
+
+proc lane_skew_centre {pad flop} {
+    set port [get_ports [[lindex [[[$pad findITerm pad] getNet] getBTerms] 0] getName]]
+    set data [get_pins [$flop getName]/D]
+    set clock [get_property [get_pins [$flop getName]/CLK] arrival_max_rise]
+    set rise [expr {[get_property $data arrival_max_rise] - [get_property $port arrival_max_rise] - $clock}]
+    set fall [expr {[get_property $data arrival_max_fall] - [get_property $port arrival_max_fall] - $clock}]
+    return [expr {($rise + $fall) / 2}]
+}
+
+proc insert_lane_delay {flop cell location} {
+    set delay [insert_buffer -buffer_cell $cell -load_pins [list [get_pins [$flop getName]/D]] \
+        -location $location -buffer_name lane_delay -net_name lane_data]
+    return [get_full_name $delay]
+}
+
+proc driver_of {iterm} {
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+            return [$other getInst]
+        }
+    }
+    error "no cell drives [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# takes out the delay cell that drives the flop
+proc remove_lane_delay {flop} {
+    set net [[$flop findITerm D] getNet]
+    set delay [driver_of [$flop findITerm D]]
+    if {![string match lane_delay* [$delay getName]]} {
+        error "lane bias: [$flop getName] has no delay cell in front of it"
+    }
+    unset_dont_touch [list [$delay getName]]
+    set before [[$delay findITerm A] getNet]
+    [$flop findITerm D] disconnect
+    [$flop findITerm D] connect $before
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $net
+}
+
+# A delay cell that legalization took away from its flop would bias the
+# lane by its wire, so the stage stops.
+proc check_lane_delays {flop} {
+    global lane_delay_reach
+    set flop_box [$flop getBBox]
+    set delay [driver_of [$flop findITerm D]]
+    while {[string match lane_delay* [$delay getName]]} {
+        set box [$delay getBBox]
+        set distance [microns [expr {abs([$box xMin] - [$flop_box xMin]) + abs([$box yMin] - [$flop_box yMin])}]]
+        if {$distance > $lane_delay_reach} {
+            error "lane bias: [$delay getName] lies [format %.0f $distance] um from [$flop getName]"
+        }
+        set delay [driver_of [$delay findITerm A]]
+    }
+}
+
+# Puts in one or two delay cells, whichever choice lands nearest the centre,
+# and returns their names.
+proc bias_lane {pad flop} {
+    global lane_delay_cells lane_skew_centre
+    set box [$flop getBBox]
+    set location [list [microns [$box xMin]] [microns [$box yMin]]]
+    set best {}
+    set best_centre [lane_skew_centre $pad $flop]
+    foreach first $lane_delay_cells {
+        foreach second [concat [list {}] $lane_delay_cells] {
+            set cells [concat [list $first] $second]
+            foreach cell $cells {
+                insert_lane_delay $flop $cell $location
+            }
+            set trial [lane_skew_centre $pad $flop]
+            foreach cell $cells {
+                remove_lane_delay $flop
+            }
+            if {abs($lane_skew_centre - $trial) < abs($lane_skew_centre - $best_centre) - 0.005} {
+                set best $cells
+                set best_centre $trial
+            }
+        }
+    }
+    return [lmap cell $best {insert_lane_delay $flop $cell $location}]
+}

@@ -13,7 +13,7 @@ set db [ord::get_db]
 set registers [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} [out_port_registers]]
 unset_dont_touch [lmap register $registers {$register getName}]
 set root_net [[[lindex $registers 0] findITerm CLK] getNet]
-set parent [odb::dbInst_create $block [$db findMaster $out_port_parent_cell] out_port_clock_parent]
+set parent [odb::dbInst_create $block [$db findMaster $out_port_parent_cell] out_port_parent]
 set parent_net [odb::dbNet_create $block out_port_clock]
 $parent_net setSigType CLOCK
 [$parent findITerm A] connect $root_net
@@ -21,7 +21,7 @@ $parent_net setSigType CLOCK
 set leaf_x [expr {[[[lindex $registers 0] getBBox] xMin] - [to_dbu 8.64]}]
 set sum_y 0
 foreach half {lower upper} group [list [lrange $registers 0 4] [lrange $registers 5 9]] {
-    set leaf [odb::dbInst_create $block [$db findMaster $out_port_leaf_cell] out_port_clock_$half]
+    set leaf [odb::dbInst_create $block [$db findMaster $out_port_leaf_cell] out_port_leaf_$half]
     set leaf_net [odb::dbNet_create $block out_port_clock_$half]
     $leaf_net setSigType CLOCK
     [$leaf findITerm A] connect $parent_net
@@ -52,77 +52,16 @@ clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_buffer_cells \
 set_dont_touch [lmap register $registers {$register getName}]
 
 # LANE DATA BIAS
-# The input pad falls 0.55 to 0.73 ns slower than it rises at slow, and the
-# lane clock takes only its rising arc, so the data are not matched to the
-# clock. Delay cells before each capture flop put the mean of the rising and
-# falling data-to-clock skews at lane_skew_centre, on nominal delays at slow.
-set_timing_derate -early 1.0 -cell_delay
-set_timing_derate -late 1.0 -cell_delay
-set_timing_derate -early 1.0 -net_delay
-set_timing_derate -late 1.0 -net_delay
+# on nominal delays; the constraints' derates come back with them below
+nominal_delays
 estimate_parasitics -placement
 
-proc lane_skew_centre {pad flop} {
-    set port [get_ports [[lindex [[[$pad findITerm pad] getNet] getBTerms] 0] getName]]
-    set data [get_pins [$flop getName]/D]
-    set clock [get_property [get_pins [$flop getName]/CLK] arrival_max_rise]
-    set rise [expr {[get_property $data arrival_max_rise] - [get_property $port arrival_max_rise] - $clock}]
-    set fall [expr {[get_property $data arrival_max_fall] - [get_property $port arrival_max_fall] - $clock}]
-    return [expr {($rise + $fall) / 2}]
-}
-
-proc insert_lane_delay {flop cell location} {
-    set delay [insert_buffer -buffer_cell $cell -load_pins [list [get_pins [$flop getName]/D]] \
-        -location $location -buffer_name lane_delay -net_name lane_delay]
-    return [get_full_name $delay]
-}
-
-proc remove_lane_delay {flop name} {
-    set delay [[ord::get_db_block] findInst $name]
-    set before [[$delay findITerm A] getNet]
-    set after [[$delay findITerm X] getNet]
-    [$flop findITerm D] disconnect
-    [$flop findITerm D] connect $before
-    odb::dbInst_destroy $delay
-    odb::dbNet_destroy $after
-}
-
 set lane_delays {}
-foreach pad [$block getInsts] {
-    if {![string match u_pad_adc_?_data* [$pad getName]]} {
-        continue
-    }
-    set flop ""
-    foreach iterm [[[$pad findITerm p2c] getNet] getITerms] {
-        if {[[$iterm getMTerm] getName] eq "D"} {
-            set flop [$iterm getInst]
-        }
-    }
-    if {$flop eq ""} {
-        error "lane bias: [$pad getName] reaches no capture flop directly"
-    }
-    set box [$flop getBBox]
-    set location [list [microns [$box xMin]] [microns [$box yMin]]]
-    set centre [lane_skew_centre $pad $flop]
-    set start $centre
-    while {abs($lane_skew_centre - $centre) > $lane_skew_tolerance} {
-        set best ""
-        foreach cell $lane_delay_cells {
-            set delay [insert_lane_delay $flop $cell $location]
-            set trial [lane_skew_centre $pad $flop]
-            remove_lane_delay $flop $delay
-            if {abs($lane_skew_centre - $trial) < abs($lane_skew_centre - $centre) - 0.005} {
-                set best $cell
-                set centre $trial
-            }
-        }
-        if {$best eq ""} {
-            break
-        }
-        lappend lane_delays [insert_lane_delay $flop $best $location]
-        set centre [lane_skew_centre $pad $flop]
-    }
-    puts [format "lane bias: %-20s skew centre %+.3f ns, %+.3f before" [$pad getName] $centre $start]
+foreach pad [lane_data_pads] {
+    set flop [lane_capture_flop $pad]
+    set start [lane_skew_centre $pad $flop]
+    lappend lane_delays {*}[bias_lane $pad $flop]
+    puts [format "lane bias: %-20s skew centre %+.3f ns, %+.3f before" [$pad getName] [lane_skew_centre $pad $flop] $start]
 }
 set_dont_touch $lane_delays
 
@@ -142,6 +81,9 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
+foreach pad [lane_data_pads] {
+    check_lane_delays [lane_capture_flop $pad]
+}
 
 estimate_parasitics -placement
 report_clock_skew

@@ -21,8 +21,10 @@ if {$antennas > 0} {
 }
 
 # rings of wire opened and the last markers mended
-set violations [finish_route]
-set wiring [check_wiring]
+finish_route
+
+set wiring [llength [without_loops [wiring_faults]]]
+set violations [route_violations [report_file route_drc.rpt]]
 puts "route: $violations violations, $antennas antenna violations, $wiring wiring faults"
 
 # TIMING

@@ -3,10 +3,75 @@ source $flow_dir/common.tcl
 
 load_stage detail_route
 
+# LANE DATA BIAS
+# The bias chosen on placement estimates moves with the routed wires. A bit
+# whose skew centre is off by more than the tolerance gets its delay cells
+# chosen again on extracted wires, and only the new cells and the nets they
+# touch are placed and routed again.
+set extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+nominal_delays
+extract_parasitics {*}$extract_args -for_timing
+set block [ord::get_db_block]
+set moved {}
+foreach pad [lane_data_pads] {
+    set flop [lane_capture_flop $pad]
+    set centre [lane_skew_centre $pad $flop]
+    if {abs($centre - $lane_skew_centre) <= $lane_skew_tolerance} {
+        continue
+    }
+    while {[string match lane_delay* [[driver_of [$flop findITerm D]] getName]]} {
+        remove_lane_delay $flop
+    }
+    set_dont_touch [bias_lane $pad $flop]
+    lappend moved [list $pad $flop]
+    puts [format "eco lane bias: %-20s skew centre %+.3f ns, %+.3f before" [$pad getName] [lane_skew_centre $pad $flop] $centre]
+}
+if {[llength $moved] > 0} {
+    remove_fillers
+    global_route -start_incremental
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![string match lane_delay* [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    filler_placement $fill_cells
+    global_connect
+    foreach item $moved {
+        lassign $item pad flop
+        check_lane_delays $flop
+    }
+    foreach item $moved {
+        lassign $item pad flop
+        set net [[$pad findITerm p2c] getNet]
+        while {$net ne "NULL"} {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            set next "NULL"
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal] && [string match lane_delay* [[$iterm getInst] getName]]} {
+                    set next [[[$iterm getInst] findITerm X] getNet]
+                }
+            }
+            set net $next
+        }
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max \
+        -droute_time_limit $route_time_limit -verbose 1
+    global_connect
+}
+read_sdc $sdc_file
+
 # LAST VIOLATIONS
 # Setup, hold and limits are repaired on extracted wires, and each round is
 # routed, extracted again and undone if it loses.
-set extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
 extract_parasitics {*}$extract_args -for_timing
 report_worst_slack -max
 report_worst_slack -min
@@ -15,8 +80,9 @@ repair_routed_timing -rounds $eco_rounds -setup_margin $eco_setup_margin -hold_m
     -route_args [list -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max \
                      -droute_time_limit $route_time_limit]
 
-set violations [finish_route]
-set wiring [check_wiring]
+finish_route
+set wiring [llength [without_loops [wiring_faults]]]
+set violations [route_violations [report_file eco_drc.rpt]]
 set antennas [check_antennas -report_file [report_file eco_antennas.rpt]]
 check_placement -verbose
 puts "eco: $violations violations, $antennas antenna violations, $wiring wiring faults"

@@ -158,6 +158,8 @@ set out_port_leaf_cell sg13g2_buf_4
 # lane data bias: mean of the rising and falling data-to-clock skews at slow
 set lane_skew_centre 0.0
 set lane_skew_tolerance 0.02
+# farthest a delay cell may lie from its capture flop, in um
+set lane_delay_reach 20.0
 set lane_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_1}
 set setup_margin 0.05
 set hold_margin 0.1

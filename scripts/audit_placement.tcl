@@ -251,6 +251,25 @@ if {$open == 0 && $checked > 0} {
     fail "no supply pin found"
 }
 
+# NAMES
+# A net named like an instance stops the netlist readers of the sign-off.
+set names [dict create]
+foreach inst [$block getInsts] {
+    dict set names [$inst getName] 1
+}
+set clashes 0
+foreach net [$block getNets] {
+    if {[dict exists $names [$net getName]]} {
+        incr clashes
+        if {$clashes <= 5} {
+            fail "net [$net getName] has the name of an instance"
+        }
+    }
+}
+if {$clashes == 0} {
+    pass "no net named like an instance"
+}
+
 # LEGAL PLACEMENT
 if {[catch {check_placement} message]} {
     fail "check_placement: $message"

@@ -8,7 +8,7 @@ import klayout.db as db
 parser = argparse.ArgumentParser()
 parser.add_argument("input")
 parser.add_argument("output")
-parser.add_argument("--tile", type=float, default=200.0, help="tile side in um")
+parser.add_argument("--tile", type=float, default=300.0, help="tile side in um")
 parser.add_argument("--processes", type=int, default=8)
 arguments = parser.parse_args()
 
@@ -28,8 +28,10 @@ def layer(number, datatype=0):
 
 ACTIV, GATPOLY, CONT, NSD_BLOCK, PSD, TRANS, SALBLOCK = 1, 5, 6, 7, 14, 26, 28
 NWELL, PWELL_BLOCK, EDGESEAL, NO_METAL_FILL = 31, 46, 39, 160
-# fill spacing by layer, set for 45 to 55% of metal in all
-METALS = {8: 1.5, 10: 1.0, 30: 2.0, 50: 2.0, 67: 2.5}
+# spacing of the large squares by layer, set for 45 to 55% of metal in all,
+# and the direction of the layer's wires
+METALS = {8: (1.5, "x"), 10: (1.0, "y"), 30: (2.0, "x"), 50: (2.0, "y"), 67: (2.5, "x")}
+NARROW_SPACING = 0.6
 TOP_METALS = (126, 134)
 
 # The fill stays inside the seal ring.
@@ -102,15 +104,18 @@ def placed_shapes(scratch, cell, number):
 
 
 # PATTERNS
-# GatPoly bars of 5 x 1.4 um, 1 um apart, and Activ squares of 3.4 um,
-# 0.6 um apart and 1.1 um from the bars; on Metal1 to Metal5 squares of 3 um
-# and then 1 um; on the top metals bars of 5 x 10 um, 6 um apart. Each width
-# and spacing is within the kit's filler rules.
+# GatPoly bars of 5 x 1.4 um, 0.85 um apart, and Activ squares of 3.4 um,
+# 0.45 um apart and 1.1 um from the bars; on Metal1 to Metal5 squares of
+# 3 um, then bars of 5 x 1 um along the wires and squares of 1 um, 0.6 um
+# apart, for the channels between wires; on the top metals bars of 5 x 10 um,
+# 6 um apart. Each width and spacing is within the kit's filler rules.
 activ_cell = fill_cell("tmrx_fill_activ", ACTIV, db.Box(0, 0, um(3.4), um(3.4)))
 gatpoly_cell = fill_cell("tmrx_fill_gatpoly", GATPOLY, db.Box(0, 0, um(5.0), um(1.4)))
 metal_cells = {}
-for number in METALS:
+for number, (spacing, direction) in METALS.items():
+    bar = db.Box(0, 0, um(5.0), um(1.0)) if direction == "x" else db.Box(0, 0, um(1.0), um(5.0))
     metal_cells[number] = (fill_cell(f"tmrx_fill_{number}_large", number, db.Box(0, 0, um(3.0), um(3.0))),
+                           fill_cell(f"tmrx_fill_{number}_bar", number, bar),
                            fill_cell(f"tmrx_fill_{number}_small", number, db.Box(0, 0, um(1.0), um(1.0))))
 top_cells = {number: fill_cell(f"tmrx_fill_{number}", number, db.Box(0, 0, um(5.0), um(10.0)))
              for number in TOP_METALS}
@@ -138,24 +143,26 @@ def fill_devices(scratch, tile, near, activ_first):
     # The second layer keeps 1.1 um from the first and from the tile's edge.
     inner = tile.enlarged(-um(0.8), -um(0.8))
     if activ_first:
-        place(scratch, free_activ, activ_cell, db.Box(0, 0, um(3.4), um(3.4)), 0.6, tile)
+        place(scratch, free_activ, activ_cell, db.Box(0, 0, um(3.4), um(3.4)), 0.45, tile)
         free_gatpoly -= sized(placed_shapes(scratch, activ_cell, ACTIV), 1.1)
-        place(scratch, free_gatpoly, gatpoly_cell, db.Box(0, 0, um(5.0), um(1.4)), 1.0, inner)
+        place(scratch, free_gatpoly, gatpoly_cell, db.Box(0, 0, um(5.0), um(1.4)), 0.85, inner)
     else:
-        place(scratch, free_gatpoly, gatpoly_cell, db.Box(0, 0, um(5.0), um(1.4)), 1.0, tile)
+        place(scratch, free_gatpoly, gatpoly_cell, db.Box(0, 0, um(5.0), um(1.4)), 0.85, tile)
         free_activ -= sized(placed_shapes(scratch, gatpoly_cell, GATPOLY), 1.1)
-        place(scratch, free_activ, activ_cell, db.Box(0, 0, um(3.4), um(3.4)), 0.6, inner)
+        place(scratch, free_activ, activ_cell, db.Box(0, 0, um(3.4), um(3.4)), 0.45, inner)
 
 
 def fill_metal(scratch, tile, near, number):
-    large_cell, small_cell = metal_cells[number]
+    large_cell, bar_cell, small_cell = metal_cells[number]
+    spacing, direction = METALS[number]
     free = inside_of(tile) - (sized(shapes_near(number, (0, 2, 22), near), 0.42)
                               + sized(shapes_near(TRANS, (0,), near), 1.0)
                               + shapes_near(number, (23, 24), near) + shapes_near(NO_METAL_FILL, (0,), near))
     if free.is_empty():
         return
-    left = place(scratch, free, large_cell, db.Box(0, 0, um(3.0), um(3.0)), METALS[number], tile)
-    place(scratch, left, small_cell, db.Box(0, 0, um(1.0), um(1.0)), METALS[number], tile)
+    left = place(scratch, free, large_cell, db.Box(0, 0, um(3.0), um(3.0)), spacing, tile)
+    left = place(scratch, left, bar_cell, layout.cell(bar_cell).bbox(), NARROW_SPACING, tile)
+    place(scratch, left, small_cell, db.Box(0, 0, um(1.0), um(1.0)), NARROW_SPACING, tile)
 
 
 def fill_top_metal(scratch, tile, near, number):
@@ -208,7 +215,8 @@ for kind, number in stages:
     print(f"fill: {kind} {number or ''} {count} cells, {time.time() - start:.0f} s")
 
 # DENSITY
-area = inside.area()
+# against the whole die, as the kit's density rules read it
+area = top.bbox().area()
 for number in (ACTIV, GATPOLY) + tuple(METALS) + TOP_METALS:
     region = db.Region()
     for datatype in (0, 22):
@@ -216,7 +224,7 @@ for number in (ACTIV, GATPOLY) + tuple(METALS) + TOP_METALS:
         if index is not None:
             region.insert(top.begin_shapes_rec(index))
     region.merge()
-    print(f"fill: layer {number} covers {100.0 * region.area() / area:.1f}% inside the seal ring")
+    print(f"fill: layer {number} covers {100.0 * region.area() / area:.1f}% of the die")
 
 layout.write(arguments.output)
 print(f"fill: {arguments.output} in {time.time() - start:.0f} s")

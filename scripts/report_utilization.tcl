@@ -37,7 +37,7 @@ foreach inst [$block getInsts] {
         set kind macro
     } elseif {[string match sg13g2_fill_* $cell]} {
         set kind fill
-    } elseif {[string match clkbuf* [$inst getName]] || [string match out_port_clock* [$inst getName]]} {
+    } elseif {[regexp {^(clkbuf|out_port_parent|out_port_leaf_)} [$inst getName]]} {
         set kind clock
     } else {
         set kind logic
