@@ -33,7 +33,7 @@ verdict() {
 mkdir -p build/check
 
 step function verdict build/check/function.log \
-    signoff run signoff/tmrx.toml --only lock,design,bench,mutants
+    signoff run signoff/tmrx.toml --only lock,design,bench,coverage,mutants
 step synthesis make synth
 step placement make layout
 step placed-design make layout-audit
