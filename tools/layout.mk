@@ -157,11 +157,14 @@ layout-report: $(LAYOUT_DIR)/detail_place.odb flow/report_place.tcl flow/report_
 	@grep -h -E '^worst slack|^tns|^Design area|GRT-9011|Percentage drop|^Net  ' \
 	    $(LAYOUT_DIR)/report_place.log $(LAYOUT_DIR)/report_ir.log
 
-# pictures of the placed die, plain and with the estimated congestion
-layout-picture: $(LAYOUT_DIR)/detail_place.odb scripts/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/detail_place.def PICTURE_PNG=$(LAYOUT_DIR)/layout.png \
+# pictures of the die at PICTURE_STAGE, plain and with the estimated
+# congestion; doc/layout.png is the plain picture of the final stage
+PICTURE_STAGE ?= final
+
+layout-picture: $(LAYOUT_DIR)/$(PICTURE_STAGE).def scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/$(PICTURE_STAGE).def PICTURE_PNG=$(LAYOUT_DIR)/layout.png \
 	    $(OPENROAD) -no_init -no_splash -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/detail_place.def PICTURE_PNG=$(LAYOUT_DIR)/congestion.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/$(PICTURE_STAGE).def PICTURE_PNG=$(LAYOUT_DIR)/congestion.png \
 	    PICTURE_CONGESTION=1 $(OPENROAD) -no_init -no_splash -exit scripts/layout_picture.tcl >> $(LAYOUT_DIR)/picture.log 2>&1
 	@echo "pictures: $(LAYOUT_DIR)/layout.png $(LAYOUT_DIR)/congestion.png"
 
