@@ -165,10 +165,11 @@ set setup_margin 0.05
 set hold_margin 0.1
 
 # HAND-OFF VIEWS
-# RC of each corner against the nominal extraction
-set spef_scale(slow) 1.11
+# capacitance of each corner against the nominal extraction, as the sign-off
+# takes its maximum and minimum
+set spef_scale(slow) 1.12
 set spef_scale(typ) 1.0
-set spef_scale(fast) 0.89
+set spef_scale(fast) 0.88
 
 # ECO
 set eco_rounds 3

@@ -13,7 +13,7 @@ set ::clock_tree_built 1
 read_sdc $report_sdc_file
 
 # The platform's extraction rules have one model, so each corner's SPEF is
-# the nominal extraction scaled by its RC factor.
+# the nominal extraction with its capacitance scaled.
 set spef $views/${top_module}_$corner_name($corner).spef
 exec python3 $flow_dir/../scripts/scale_spef.py $build_dir/final_nominal.spef $spef $spef_scale($corner)
 read_spef $spef

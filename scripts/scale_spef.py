@@ -3,8 +3,8 @@ import sys
 
 source, target, factor = sys.argv[1], sys.argv[2], float(sys.argv[3])
 
-# Resistances and capacitances are scaled alike, in the net totals, the
-# CAP and the RES sections; names and connections stay as they are.
+# Capacitances are scaled, in the net totals and the CAP sections;
+# resistances, names and connections stay as they are.
 section = None
 number = re.compile(r"^(.*\s)([-+]?[0-9]*\.?[0-9]+(?:[eE][-+]?[0-9]+)?)(\s*)$")
 scaled = 0
@@ -14,7 +14,7 @@ with open(source) as lines, open(target, "w") as out:
             name, total = line.split()[1:3]
             line = f"*D_NET {name} {float(total) * factor:.6g}\n"
             scaled += 1
-        elif line.startswith("*CAP") or line.startswith("*RES"):
+        elif line.startswith("*CAP"):
             section = line[:4]
         elif line.startswith("*") :
             section = None

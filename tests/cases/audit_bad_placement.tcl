@@ -19,4 +19,7 @@ foreach inst [$block getInsts] {
     }
 }
 
+# a net named like an instance, as the out port buffers once were
+odb::dbNet_create $block [$bank getName]
+
 write_db $::env(AUDIT_BAD_DB)
