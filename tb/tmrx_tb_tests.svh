@@ -357,6 +357,24 @@
         soft_reset(RESET_LANE_I);
         wait_locked(150000.0, offset);
         expect_offset(offset, 0);
+
+        // the status registers survive every soft reset and are cleared by rst_n
+        read_register(PACKET_ERRORS, errors_before);
+        read_register(OVERFLOW_I, value);
+        soft_reset(RESET_DATAPATH | RESET_OUTPUT | RESET_HOST);
+        wait_time(2000.0);
+        expect_register(PACKET_ERRORS, errors_before, 16'hFFFF);
+        expect_register(OVERFLOW_I, value, 16'hFFFF);
+        expect_register(HIGH_WATER, 16'h1010, 16'h1F1F);
+        chip_reset();
+        wait_time(20000.0);
+        expect_register(OVERFLOW_I, 16'h0000, 16'hFFFF);
+        expect_register(OVERFLOW_Q, 16'h0000, 16'hFFFF);
+        expect_register(PACKET_ERRORS, 16'h0000, 16'hFFFF);
+        read_register(HIGH_WATER, value);
+        if (value[4:0] >= 5'd16 || value[12:8] >= 5'd16) fail($sformatf("HIGH_WATER 0x%04x after rst_n", value));
+        read_register(BIT_FRAMES, value);
+        if (int'(value) > bit_frames_seen) fail($sformatf("BIT_FRAMES %0d after rst_n", value));
     endtask
 
     // Each reset alone in mid-traffic, then an access in the first cycle after it ends.
@@ -828,6 +846,8 @@
         signal_length = 16382;
         set_skew(0);
         chip_reset();
+        // a faster equalizer step, so that adaptation in the wrong direction shows in the bits
+        write_register(EQ_CTRL, 16'h0011);
         wait_locked(150000.0, offset);
         bits_strict = 1'b0;
         agc_check_steps = 1'b1;
@@ -849,11 +869,43 @@
         wait_agc_settled(120000.0);
         if (agc_gain < 6'd31 || agc_gain > 6'd33) fail($sformatf("AGC settles at %0d with the input at its target", agc_gain));
         agc_check_steps = 1'b0;
+        probe_agc_thresholds();
         if (agc_change_times.size() - first < 30) fail("too few gain updates");
         bits_strict = 1'b1;
         bits_resync(1'b0);
         wait_good_frames(6, 300000.0);
         if (agc_large_steps > 0) fail("the AGC loop moved the gain by more than 6 codes");
+    endtask
+
+    // Each threshold of the gain rule, probed 1% below and above by moving AGC_TARGET against the
+    // measured window power.
+    task automatic probe_agc_thresholds();
+        real thresholds [6] = '{0.25, 0.5, 0.84, 1.19, 2.0, 4.0};
+        real window;
+        real ratio;
+        real mean;
+        int changes;
+        int step;
+        logic [5:0] gain_before;
+        window = 256.0 * lane_period;
+        foreach (thresholds[k]) begin
+            for (int side = 0; side < 2; side++) begin
+                wait_agc_settled(120000.0);
+                mean = window_ratio($realtime) * 5625.0;
+                ratio = thresholds[k] * (side == 1 ? 1.01 : 0.99);
+                changes = agc_changes;
+                gain_before = agc_gain;
+                write_register(AGC_TARGET, 16'(round_real(mean / ratio)));
+                wait_time(2.0 * window);
+                step = agc_changes > changes ? agc_change_codes[changes] - int'(gain_before) : 0;
+                if (step != rule_step(ratio)) begin
+                    fail($sformatf("window power %0.3f of the target moves the gain by %0d, the rule gives %0d", ratio, step,
+                                   rule_step(ratio)));
+                end
+                write_register(AGC_TARGET, 16'h15F9);
+            end
+        end
+        wait_agc_settled(120000.0);
     endtask
 
     // settled: no gain change for 4.5 windows since the input level changed
