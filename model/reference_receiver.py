@@ -11,8 +11,8 @@ ADC and the FIR's rounding. It is used to show that a stimulus is decodable
 without error at the testbench's signal-to-noise ratio, so that every bit the
 chip gets wrong is the chip's fault.
 
-The framing functions build the host packets and output frames of the
-interface note, byte for byte.
+The framing functions build the host packets and output frames of the chip,
+byte for byte.
 """
 
 import numpy as np

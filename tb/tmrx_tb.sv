@@ -581,7 +581,7 @@ module tmrx_tb;
 
     // BIT CHECKER
     // The first frame that matches the sent bits exactly fixes the alignment; from then on
-    // every frame must continue it exactly, ending a test calls bits_resync after a disruption.
+    // every frame must continue it exactly, until a test calls bits_resync after a disruption.
     bit  bits_aligned = 1'b0;
     int  bits_next = 0;                 // bit index of the next frame's first bit
     int  bits_sequence = 0;
@@ -991,7 +991,7 @@ module tmrx_tb;
         #(nanoseconds);
     endtask
 
-    // Poll STATUS ending the pairing is locked; returns the offset in use.
+    // Poll STATUS until the pairing is locked; returns the offset in use.
     task automatic wait_locked(input real timeout, output int offset);
         logic [15:0] status;
         real deadline;

@@ -1,7 +1,7 @@
     // AGC STEP RULES
-    // Each loop update is checked against the rule of the specification, using the mean power
-    // of the pairs that the lanes drove in the window before it, where that mean is clear of a
-    // threshold. agc_follow moves the input level after each update so that the loop keeps moving.
+    // Each loop update is checked against the gain rule, using the mean power of the pairs that
+    // the lanes drove in the window before it, where that mean is clear of a threshold.
+    // agc_follow moves the input level after each update so that the loop keeps moving.
     bit  agc_check_steps = 1'b0;
     bit  agc_follow = 1'b0;
     bit  agc_rising = 1'b1;
@@ -754,7 +754,7 @@
         end
     endtask
 
-    // Noise alone from reset on: no lock ending the signal arrives.
+    // Noise alone from reset on: no lock until the signal arrives.
     task automatic test_noise_first();
         int offset;
         logic [15:0] status;
