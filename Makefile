@@ -5,6 +5,7 @@ SHELL := /bin/bash
 include tools/synth.mk
 include tools/layout.mk
 include tools/sim.mk
+include tools/bench.mk
 
 # CONTENT STAMPS
 # A stage depends on the stamps of its inputs, and a stamp is rewritten only

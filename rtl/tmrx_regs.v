@@ -101,7 +101,8 @@ module tmrx_regs (
     reg  [15:0] packet_errors;
     reg  [15:0] packets_ok;
     reg  [15:0] bit_frames;
-    reg  [15:0] status_read;
+    wire [15:0] status_read;
+    wire [15:0] status_words [0:7];
 
     // HOST HANDSHAKE
     // a read waits for the frame of the read before it to start
@@ -335,27 +336,19 @@ module tmrx_regs (
     end
 
     // STATUS WORDS
-    function [15:0] status_word;
-        input [2:0] index;
-        begin
-            case (index)
-                3'd0: status_word = {7'd0, datapath_reset, lane_q_hold, lane_i_hold, snap_busy, pair_offset, pair_locked};
-                3'd1: status_word = {10'd0, agc_gain};
-                3'd2: status_word = overflow_i;
-                3'd3: status_word = overflow_q;
-                3'd4: status_word = {3'd0, high_water_q, 3'd0, high_water_i};
-                3'd5: status_word = packet_errors;
-                3'd6: status_word = packets_ok;
-                default: status_word = bit_frames;
-            endcase
-        end
-    endfunction
+    // The status registers form a table read by address, with every source a
+    // visible net, so event-driven simulation sees each change.
+    assign status_words[0] = {7'd0, datapath_reset, lane_q_hold, lane_i_hold, snap_busy, pair_offset, pair_locked};
+    assign status_words[1] = {10'd0, agc_gain};
+    assign status_words[2] = overflow_i;
+    assign status_words[3] = overflow_q;
+    assign status_words[4] = {3'd0, high_water_q, 3'd0, high_water_i};
+    assign status_words[5] = packet_errors;
+    assign status_words[6] = packets_ok;
+    assign status_words[7] = bit_frames;
 
-    assign status_value = status_word(status_index);
-
-    always @(*) begin
-        status_read = status_word(host_address[2:0]);
-    end
+    assign status_value = status_words[status_index];
+    assign status_read = status_words[host_address[2:0]];
 
     // REGISTER READ
     always @(*) begin
