@@ -49,11 +49,14 @@ module tmrx_scan_tb;
     bit pattern [CHAINS][MAX_BITS];
     bit observed [CHAINS][2 * MAX_BITS];
 
-    function automatic int unsigned next_random(inout int unsigned state);
-        state ^= state << 13;
-        state ^= state >> 17;
-        state ^= state << 5;
-        return state;
+    // The state is passed by value: Verilator does not write back an inout
+    // argument of a call inside an expression.
+    function automatic int unsigned next_random(input int unsigned state);
+        int unsigned next;
+        next = state ^ (state << 13);
+        next = next ^ (next >> 17);
+        next = next ^ (next << 5);
+        return next;
     endfunction
 
     // An alternating run, a run of pairs, then random bits.
@@ -63,7 +66,10 @@ module tmrx_scan_tb;
         for (int k = 0; k < pattern_bits; k++) begin
             if (k < 64) pattern[chain][k] = k[0];
             else if (k < 128) pattern[chain][k] = k[1];
-            else pattern[chain][k] = next_random(state) >> 31;
+            else begin
+                state = next_random(state);
+                pattern[chain][k] = state[31];
+            end
         end
     endtask
 
