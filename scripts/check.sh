@@ -34,12 +34,15 @@ mkdir -p build/check
 
 step function verdict build/check/function.log \
     signoff run signoff/tmrx.toml --only lock,design,bench,coverage,mutants
+step four-state-bench make bench-fourstate
+step four-state-outputs make xcheck
 step synthesis make synth
 step placement make layout
 step placed-design make layout-audit
 step equivalence make eqcheck EQ_NETLIST=build/layout/detail_place.v EQ_NAME=placed
 step early verdict build/check/early.log \
     signoff run signoff/tmrx.toml --early build/layout/detail_place.def
+step scan-shift make scan-shift
 step floorplan make layout-check
 step floorplan-bad-input make layout-check-bad
 
