@@ -38,8 +38,16 @@ bench:
 check:
 	scripts/check.sh
 
+# The sign-off command and the layout's own reports run on the routed chip,
+# then the checks that the command does not make: scan shift through the
+# final netlist, outputs known after reset, and the bench in four states.
 signoff:
-	signoff run signoff/tmrx.toml
+	@status=0; \
+	$(MAKE) --no-print-directory layout-signoff || status=1; \
+	python3 scripts/scan_shift.py --build build/scan_final --netlist build/layout/final.v || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory bench-fourstate || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/synth build/layout build/stamps build/signoff
