@@ -375,8 +375,22 @@ module tmrx_equalizer #(
     // TAP UPDATE
     // ------------------------------------------------------------------
 
-    wire signed [15:0] tap_selected      = tap_flat[16*update_tap +: 16];
-    wire signed [25:0] gradient_selected = gradient_flat[26*update_tap +: 26];
+    // a select bounded by EQ_TAPS, so no index runs past the last tap
+    reg  signed [15:0] tap_selected;
+    reg  signed [25:0] gradient_selected;
+    integer            select_index;
+
+    always @(*) begin
+        tap_selected = 16'sd0;
+        gradient_selected = 26'sd0;
+        for (select_index = 0; select_index < EQ_TAPS; select_index = select_index + 1) begin
+            if (update_tap == select_index) begin
+                tap_selected = tap_flat[16*select_index +: 16];
+                gradient_selected = gradient_flat[26*select_index +: 26];
+            end
+        end
+    end
+
     wire signed [26:0] tap_next          = tap_selected - (gradient_selected >>> ({1'b0, step_shift} + 5'd3));
     wire               tap_high          = ~tap_next[26] & (|tap_next[25:15]);
     wire               tap_low           = tap_next[26] & ~(&tap_next[25:15]);
