@@ -5,7 +5,8 @@ The plan was reviewed before any design work, against the requirements alone.
 Each finding below comes with a failing case worked step by step through the
 plan. The plan, now the specification, was fixed as shown. A second review of the fixed plan gave
 R1 to R5, R6 to R10 came up while the budgets of the specification were
-derived, and R11 and R12 while the pairing unit was simulated.
+derived, R11 and R12 while the pairing unit was simulated, and R13 and R14 are
+weaknesses that the testbench's probes found and that stay open.
 
 The last column names the bench run (selected by name in the top-level
 testbench) or the sign-off check that covers each case. The results stand in
@@ -267,3 +268,25 @@ Second review and later cases
      - While a lane's read side is held, the pairing unit reads and
        discards the other lane's samples.
      - bench runs lane_reset and resets (overflow counters read 0)
+   * - R13
+     - The pairing unit needs about 20 dB of signal-to-noise in the ADC
+       bandwidth to lock. Its rule asks for the best offset to be 4 times
+       lower in ripple than the next. In the reference model at 17 dB, the
+       offsets one sample either side of the right one are only about 3.6
+       times worse, so the unit never locks and keeps searching.
+     - open
+     - None yet. A lower factor trades lock on noise (R1) against lock at low
+       signal-to-noise; the telemetry link budget should set it. The
+       ``noise_first`` run uses 23 dB.
+     - bench run noise_first at 23 dB only
+   * - R14
+     - One lane clock cycle far outside tolerance (24 ns in place of 12.5)
+       two cycles before a lane Q restart left the pairing 2 samples off the
+       board skew (offset 4 at a skew of 2). At a skew of 3 that would need
+       an offset of 5, outside the search range, and the unit would not lock.
+       With lane clock phases that move within tolerance, every restart in
+       the bench lands within one sample of the skew.
+     - open
+     - None. The ADC's clock is specified within tolerance; a clock fault
+       needs ``rst_n`` or a lane reset after the clock is good.
+     - probe outside the bench; no run
