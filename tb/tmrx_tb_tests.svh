@@ -384,6 +384,7 @@
         logic [15:0] value;
         int changes;
         int cuts;
+        int edge_gap;
         set_skew(2);
         chip_reset();
         wait_locked(150000.0, offset);
@@ -391,10 +392,15 @@
         wait_good_frames(1, 200000.0);
 
         // rst_n with the core and lane clocks stopped, after a lane reset has left its handshake
-        // toggles at 1, released just after a host edge: a packet from the third edge on is taken
+        // toggles at 1, released just after a host edge: a packet from the third edge on is taken.
+        // Lane I's clock starts only after the first accesses, so the lane I handshake is still
+        // as the lane reset left it when the core leaves reset.
         note("rst_n");
         soft_reset(RESET_LANE_I);
         wait_time(choose(100, 3000));
+        @(posedge adc_q_clk);
+        wait_time(1.0);
+        edge_gap = lane_edges[1] - lane_edges[0];
         lane_stopped[0] = 1'b1;
         lane_stopped[1] = 1'b1;
         core_stopped = 1'b1;
@@ -416,7 +422,6 @@
         wait_time(1.0);
         rst_n = 1'b1;
         wait_time(3.0 * lane_period);
-        lane_stopped[0] = 1'b0;
         lane_stopped[1] = 1'b0;
         good_packets = 0;
         bad_packets = 0;
@@ -431,6 +436,16 @@
         expect_register(SCRATCH, 16'h600D, 16'hFFFF);
         expect_register(ALIGN_CTRL, 16'h0000, 16'hFFFF);
         expect_register(PACKET_ERRORS, 16'h0000, 16'hFFFF);
+
+        // lane I still without a clock: no lane reset is pending, and lane Q is read and discarded
+        expect_register(STATUS, 16'h0000, 16'h00C1);
+        expect_register(OVERFLOW_Q, 16'h0000, 16'hFFFF);
+
+        // lane I resumes at the index that lane Q has reached, after one stale sample
+        @(posedge adc_q_clk);
+        wait_time(1.0);
+        lane_edges[0] = lane_edges[1] - edge_gap;
+        lane_stopped[0] = 1'b0;
         wait_locked(150000.0, offset);
         expect_offset(offset, 2);
         bits_strict = 1'b0;
