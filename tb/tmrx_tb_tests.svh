@@ -632,7 +632,7 @@
         wait_good_frames(2, 200000.0);
     endtask
 
-    // Raw and post-detection snapshots while bits flow.
+    // Raw and post-detection snapshots while bits flow, then bits with trellis levels of +-2.
     task automatic test_snapshot_load();
         int offset;
         real baseline;
@@ -664,6 +664,17 @@
                 fail($sformatf("bit frame %0d waited %0.0f ns more than without snapshots", k, latency[k] - baseline));
             end
         end
+
+        // trellis levels of +-2 by the middle bit
+        // Each wrong bit then costs exactly one step of |y - level| >> 2, so the detector must
+        // still return the sent bits exactly, with no margin to spare.
+        // The survivor bank that was filling during the writes is sent within two bank fills.
+        bits_strict = 1'b0;
+        for (int k = 0; k < 8; k++) write_register(8'h20 + 8'(k), k & 2 ? 16'h0002 : 16'hFFFE);
+        wait_time(2.0 * 4096.0 * lane_period);
+        bits_resync(1'b0);
+        bits_strict = 1'b1;
+        wait_good_frames(4, 250000.0);
     endtask
 
     // Lane restarts at many phases of the two lane clocks and board skews. A search restart by
