@@ -128,6 +128,8 @@
         int frames_before;
         int bad_before;
         int snapshots_before;
+        logic [15:0] overflows;
+        int stopped;
         set_skew(0);
         chip_reset();
 
@@ -347,14 +349,34 @@
         expect_register(OVERFLOW_Q, 16'h0000, 16'hFFFF);
         expect_register(HIGH_WATER, 16'h0010, 16'h001F);
         soft_reset(RESET_LANE_Q);
+
+        // Lane Q stops again, a period longer each time, until lane I has an odd number of overflows,
+        // so that the lane I overflow toggle is at 1 when lane I is reset below. Lane I then stops
+        // as long as lane Q did in all, which keeps the sample indices of the two lanes together.
+        stopped = 40;
+        read_register(OVERFLOW_I, overflows);
+        for (int trial = 0; trial < 6 && overflows[0] === 1'b0; trial++) begin
+            lane_stopped[1] = 1'b1;
+            wait_time((17 + trial) * lane_period);
+            lane_stopped[1] = 1'b0;
+            stopped += 17 + trial;
+            wait_time(2000.0);
+            soft_reset(RESET_LANE_Q);
+            read_register(OVERFLOW_I, overflows);
+        end
+        if (overflows[0] !== 1'b1) fail($sformatf("OVERFLOW_I stays even, at %0d", overflows));
         lane_stopped[0] = 1'b1;
-        wait_time(40 * lane_period);
+        wait_time(stopped * lane_period);
         lane_stopped[0] = 1'b0;
         wait_time(2000.0);
         read_register(OVERFLOW_Q, value);
         if (value == 16'h0000) fail("OVERFLOW_Q stays 0 while lane I stops");
         expect_register(HIGH_WATER, 16'h1010, 16'h1F1F);
+
+        // a lane reset counts no overflow
+        expect_register(OVERFLOW_I, overflows, 16'hFFFF);
         soft_reset(RESET_LANE_I);
+        expect_register(OVERFLOW_I, overflows, 16'hFFFF);
         wait_locked(150000.0, offset);
         expect_offset(offset, 0);
 
