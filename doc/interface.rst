@@ -294,7 +294,9 @@ the release, so the domain is in reset for 18 cycles. It starts after the
 write's handshake has completed, so a reset of the host receiver cannot hold
 the host port off. A lane's FIFO read side is released about 8 core cycles
 after the lane itself. After ``rst_n`` every domain starts as after its own
-soft reset, and the pairing search starts as after a lane reset.
+soft reset has ended, so no read side is held (``STATUS[6]`` and ``[7]`` read
+0, even while a lane clock has not yet run), and the pairing search starts as
+after a lane reset.
 
 .. list-table::
    :header-rows: 1
