@@ -7,7 +7,7 @@ LAYOUT_DIR ?= build/layout
 LAYOUT_THREADS ?= 8
 LAYOUT_NETLIST ?= $(or $(SYNTH_NETLIST),build/synth/tmrx_chip.v)
 LAYOUT_SDC ?= flow/flow.sdc
-LAYOUT_STAGES := floorplan pdn global_place repair detail_place cts global_route detail_route eco
+LAYOUT_STAGES := floorplan pdn global_place repair detail_place cts global_route detail_route eco patch
 LAYOUT_COMMON := flow/settings.tcl flow/common.tcl
 LAYOUT_CONSTRAINTS := $(LAYOUT_SDC) constraints/tmrx_func.sdc constraints/tmrx_common.sdc
 LAYOUT_MODE_SDCS ?= constraints/tmrx_func.sdc constraints/tmrx_shift.sdc
@@ -26,14 +26,14 @@ define layout_stage
 	$(layout_env) $(LAYPNR) -threads $(LAYOUT_THREADS) -no_splash -exit \
 	    -log $(LAYOUT_DIR)/$(1).log flow/$(1).tcl > /dev/null 2>&1 \
 	    || { tail -20 $(LAYOUT_DIR)/$(1).log; rm -f $(LAYOUT_DIR)/$(1).odb $(LAYOUT_DIR)/$(1).def; exit 1; }
-	@grep -h -E '^(floorplan|power grid|scan|macro|lane bias):|^worst slack|^tns|^Design area' $(LAYOUT_DIR)/$(1).log || true
+	@grep -h -E '^(floorplan|power grid|scan|macro|lane bias|route|eco|patch):|^worst slack|^tns|^Design area' $(LAYOUT_DIR)/$(1).log || true
 endef
 
-.PHONY: layout layout-route layout-gds layout-views layout-audit layout-audit-bad layout-clocks layout-clocks-bad layout-utilization layout-signoff layout-report layout-picture layout-check layout-check-bad layout-early layout-clean
+.PHONY: layout layout-route layout-gds layout-views layout-audit layout-audit-bad layout-clocks layout-clocks-bad layout-utilization layout-route-check layout-signoff layout-report layout-picture layout-check layout-check-bad layout-early layout-clean
 
 layout: $(LAYOUT_DIR)/detail_place.odb
 
-layout-route: $(LAYOUT_DIR)/eco.odb
+layout-route: $(LAYOUT_DIR)/patch.odb
 
 $(LAYOUT_DIR)/floorplan.odb: $(LAYOUT_NETLIST) $$(call content,$(LAYOUT_CONSTRAINTS) flow/floorplan.tcl flow/scan_replace.tcl flow/port_registers.tcl $(LAYOUT_COMMON))
 	$(call layout_stage,floorplan)
@@ -64,6 +64,18 @@ $(LAYOUT_DIR)/detail_route.odb: $(LAYOUT_DIR)/global_route.odb $$(call content,f
 $(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/detail_route.odb $$(call content,flow/eco.tcl)
 	$(call layout_stage,eco)
 
+# The open router's checker reads the ECO's DEF, since the layout tool's own
+# checker misses a few notches at pins, and the patch stage closes them.
+route_check = CHECK_DEF=$(1) CHECK_MARKERS=$(2) $(OPENROAD) -no_init -no_splash -threads $(LAYOUT_THREADS) \
+	-exit scripts/check_route.tcl > $(2:.rpt=.log) 2>&1
+
+$(LAYOUT_DIR)/eco_markers.rpt: $(LAYOUT_DIR)/eco.odb $$(call content,scripts/check_route.tcl)
+	$(call route_check,$(LAYOUT_DIR)/eco.def,$@) || { tail -5 $(@:.rpt=.log); rm -f $@; exit 1; }
+	@grep -h '^route check' $(@:.rpt=.log)
+
+$(LAYOUT_DIR)/patch.odb: $(LAYOUT_DIR)/eco.odb $(LAYOUT_DIR)/eco_markers.rpt $$(call content,flow/patch.tcl)
+	$(call layout_stage,patch)
+
 # FINAL DATABASE AND GDS
 # The sign-off reads final.def and the GDS. The stream merges the kit's cell
 # layouts and its seal ring, and an own tiled fill adds the density fill.
@@ -79,7 +91,7 @@ LAYOUT_GDS := $(addprefix $(PLATFORM_DIR)/gds/,sg13g2_stdcell.gds sg13g2_io.gds 
               $(foreach sram,$(LAYOUT_SRAMS),$(SRAM_VIEWS)/gds/$(sram).gds)
 klayout_kit = KLAYOUT_PATH=$(KLAYOUT_KIT) PDK=ihp-sg13g2 $(KLAYOUT) -n sg13g2 -zz
 
-$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final_nominal.spef &: $(LAYOUT_DIR)/eco.odb $$(call content,flow/final.tcl)
+$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final_nominal.spef &: $(LAYOUT_DIR)/patch.odb $$(call content,flow/final.tcl)
 	$(call layout_stage,final)
 
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def $$(call content,scripts/stream_gds.py scripts/fill_gds.py)
@@ -217,6 +229,12 @@ layout-clocks-bad: $(LAYOUT_DIR)/cts.odb scripts/report_clocks.tcl scripts/repor
 	    else grep -h -E 'FAIL' $(LAYOUT_DIR)/$${report}_bad.log; fi; \
 	done; exit $$status
 
+# the open router's checker on the final DEF, which must find nothing
+layout-route-check: $(LAYOUT_DIR)/final.def scripts/check_route.tcl
+	@mkdir -p $(LAYOUT_DIR)/reports
+	CHECK_STRICT=1 $(call route_check,$(LAYOUT_DIR)/final.def,$(LAYOUT_DIR)/reports/final_markers.rpt); \
+	status=$$?; grep -h -E '^(route check|FAIL)' $(LAYOUT_DIR)/reports/final_markers.log; exit $$status
+
 layout-utilization: $(LAYOUT_DIR)/$(REPORT_STAGE).odb scripts/report_utilization.tcl
 	@mkdir -p $(LAYOUT_DIR)/reports
 	REPORT_STAGE=$(REPORT_STAGE) REPORT_OUT=$(LAYOUT_DIR)/reports/utilization_$(REPORT_STAGE).txt $(layout_env) \
@@ -234,7 +252,7 @@ layout-signoff: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/fi
 	@status=0; \
 	signoff run signoff/tmrx.toml 2>&1 | tee $(LAYOUT_DIR)/reports/signoff.txt; \
 	tail -1 $(LAYOUT_DIR)/reports/signoff.txt | grep -q -E '^SIGNOFF (PASS|OPEN)' || status=1; \
-	for target in layout-audit layout-clocks layout-utilization; do \
+	for target in layout-audit layout-clocks layout-utilization layout-route-check; do \
 	    $(MAKE) --no-print-directory $$target REPORT_STAGE=final AUDIT_STAGE=final || status=1; \
 	done; exit $$status
 
