@@ -4,7 +4,7 @@ source $flow_dir/common.tcl
 # FINAL DATABASE
 # The sign-off reads the DEF; the netlist leaves out the physical-only cells.
 read_libraries
-read_db $build_dir/eco.odb
+read_db $build_dir/patch.odb
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_netlist $build_dir/final.v

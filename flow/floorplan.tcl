@@ -193,19 +193,25 @@ foreach name $signal_pads {
 place_io_terminals $terminals
 remove_io_rows
 
-# The terminals come on the pads' top metal. They move down to the top signal
-# layer, where the pad pin has the same shape, since signals stay under it.
+# The terminals come on the pads' top metal, one on the pad pin and one on
+# the bond pad. Each port keeps the one on its bond pad alone, moved down to
+# the top signal layer, where the bond pad pin has the same shape, since
+# signals stay under it and the router's checker takes one pin a port.
 set pin_layer [[$db getTech] findLayer $signal_layer_max]
 foreach name $signal_pads {
     foreach bterm [[[[$block findInst $name] findITerm pad] getNet] getBTerms] {
+        set largest {}
         foreach pin [$bterm getBPins] {
             set box [$pin getBBox]
-            set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            set area [expr {double([$box dx]) * [$box dy]}]
+            if {$largest eq "" || $area > [lindex $largest 0]} {
+                set largest [list $area [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
             odb::dbBPin_destroy $pin
-            set pin [odb::dbBPin_create $bterm]
-            odb::dbBox_create $pin $pin_layer {*}$rect
-            $pin setPlacementStatus FIRM
         }
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin $pin_layer {*}[lrange $largest 1 end]
+        $pin setPlacementStatus FIRM
     }
 }
 

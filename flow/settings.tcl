@@ -12,7 +12,7 @@ foreach {variable name} {netlist LAYOUT_NETLIST sdc_file LAYOUT_SDC build_dir LA
 }
 set flow_dir [file dirname [file normalize [info script]]]
 # stages in order; from the clock tree on, clocks are propagated
-set stages {floorplan pdn global_place repair detail_place cts global_route detail_route eco}
+set stages {floorplan pdn global_place repair detail_place cts global_route detail_route eco patch}
 
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram

@@ -42,12 +42,6 @@ inside_box = inside.bbox()
 clear_box = inside_box.enlarged(-um(60), -um(60))
 
 
-def fill_cell(name, number, box):
-    cell = layout.create_cell(name)
-    cell.shapes(layer(number, 22)).insert(box)
-    return cell.cell_index()
-
-
 def shapes_near(number, datatypes, box):
     region = db.Region()
     for datatype in datatypes:
@@ -82,25 +76,48 @@ def inside_of(tile):
 
 # Fill boxes go on a lattice of their size plus the spacing, with an origin
 # of their own in each polygon of the free region, so that narrow gaps
-# between wires are filled too. The free region keeps half the spacing from
+# between wires are filled too. Each box is then moved onto the
+# manufacturing grid, and a box that comes nearer than the kit's spacing
+# rule to one of an earlier pass, or of another lattice where free polygons
+# meet at a corner, is dropped. The free region keeps half the spacing from
 # the tile's edges, so that the lattices of two tiles keep it too.
-def place(scratch, free, cell, box, spacing, tile):
-    free = free & db.Region(tile.enlarged(-um(spacing / 2), -um(spacing / 2)))
-    remaining = db.Region()
-    if free.is_empty():
-        return remaining
-    scratch.fill_region(free, cell, box, db.Vector(box.width() + um(spacing), 0),
-                        db.Vector(0, box.height() + um(spacing)), None, remaining,
-                        db.Vector(um(spacing), um(spacing)), None)
-    return remaining
+GRID = um(0.005)
+RULE_SPACING = {ACTIV: 0.42, GATPOLY: 0.8, 126: 3.0, 134: 3.0}
 
 
-def placed_shapes(scratch, cell, number):
-    region = db.Region()
-    for instance in scratch.each_inst():
-        if instance.cell_index == cell:
-            region.insert(scratch.begin_shapes_rec_touching(layout.layer(number, 22), instance.bbox()))
-    return region
+class TileFill:
+    def __init__(self, tile):
+        self.tile = tile
+        self.boxes = {}
+
+    def placed(self, number):
+        return self.boxes.get(number, db.Region())
+
+    def place(self, free, number, box, spacing, within=None):
+        within = within or self.tile
+        free = (free & db.Region(within.enlarged(-um(spacing / 2), -um(spacing / 2)))).sized(-GRID)
+        if free.is_empty():
+            return
+        pattern = layout.create_cell("tmrx_fill_pattern")
+        pattern.shapes(layer(number, 22)).insert(box)
+        scratch = layout.create_cell("tmrx_fill_scratch")
+        scratch.fill_region(free, pattern.cell_index(), box, db.Vector(box.width() + um(spacing), 0),
+                            db.Vector(0, box.height() + um(spacing)), None)
+        new = db.Region()
+        new.merged_semantics = False
+        for shape in scratch.begin_shapes_rec(layer(number, 22)).each():
+            placed = shape.shape().box.transformed(shape.trans())
+            new.insert(placed.moved(-(placed.left % GRID), -(placed.bottom % GRID)))
+        layout.delete_cell(scratch.cell_index())
+        layout.delete_cell(pattern.cell_index())
+        rule = um(RULE_SPACING.get(number, 0.42)) + GRID
+        old = self.placed(number)
+        if not old.is_empty():
+            new = new.not_interacting(old.sized(rule - 1))
+        new = new.not_interacting(new.space_check(rule).first_edges())
+        old.merged_semantics = False
+        old.insert(new)
+        self.boxes[number] = old
 
 
 # PATTERNS
@@ -109,23 +126,15 @@ def placed_shapes(scratch, cell, number):
 # 3 um, then bars of 5 x 1 um along the wires and squares of 1 um, 0.6 um
 # apart, for the channels between wires; on the top metals bars of 5 x 10 um,
 # 6 um apart. Each width and spacing is within the kit's filler rules.
-activ_cell = fill_cell("tmrx_fill_activ", ACTIV, db.Box(0, 0, um(3.4), um(3.4)))
-gatpoly_cell = fill_cell("tmrx_fill_gatpoly", GATPOLY, db.Box(0, 0, um(5.0), um(1.4)))
-metal_cells = {}
-for number, (spacing, direction) in METALS.items():
-    bar = db.Box(0, 0, um(5.0), um(1.0)) if direction == "x" else db.Box(0, 0, um(1.0), um(5.0))
-    metal_cells[number] = (fill_cell(f"tmrx_fill_{number}_large", number, db.Box(0, 0, um(3.0), um(3.0))),
-                           fill_cell(f"tmrx_fill_{number}_bar", number, bar),
-                           fill_cell(f"tmrx_fill_{number}_small", number, db.Box(0, 0, um(1.0), um(1.0))))
-top_cells = {number: fill_cell(f"tmrx_fill_{number}", number, db.Box(0, 0, um(5.0), um(10.0)))
-             for number in TOP_METALS}
+def bar(number):
+    return db.Box(0, 0, um(5.0), um(1.0)) if METALS[number][1] == "x" else db.Box(0, 0, um(1.0), um(5.0))
 
 
 # GatPoly and Activ fill may not meet, and the free area outside the cells
 # is too small for both at full density, so every fourth tile fills Activ
 # first and the others GatPoly first.
-def fill_devices(scratch, tile, near, activ_first):
-    free = inside_of(tile) - outlines_near(near)
+def fill_devices(fill, near, activ_first):
+    free = inside_of(fill.tile) - outlines_near(near)
     if free.is_empty():
         return
     activ = shapes_near(ACTIV, (0, 2), near)
@@ -141,58 +150,54 @@ def fill_devices(scratch, tile, near, activ_first):
                                    + shapes_near(NSD_BLOCK, (21,), near) + shapes_near(SALBLOCK, (0,), near), 1.1)
                            + sized(trans, 1.1) + ring(nwell, 1.1) + shapes_near(GATPOLY, (23,), near))
     # The second layer keeps 1.1 um from the first and from the tile's edge.
-    inner = tile.enlarged(-um(0.8), -um(0.8))
+    inner = fill.tile.enlarged(-um(0.8), -um(0.8))
+    square = db.Box(0, 0, um(3.4), um(3.4))
+    poly_bar = db.Box(0, 0, um(5.0), um(1.4))
     if activ_first:
-        place(scratch, free_activ, activ_cell, db.Box(0, 0, um(3.4), um(3.4)), 0.45, tile)
-        free_gatpoly -= sized(placed_shapes(scratch, activ_cell, ACTIV), 1.1)
-        place(scratch, free_gatpoly, gatpoly_cell, db.Box(0, 0, um(5.0), um(1.4)), 0.85, inner)
+        fill.place(free_activ, ACTIV, square, 0.45)
+        fill.place(free_gatpoly - sized(fill.placed(ACTIV), 1.1), GATPOLY, poly_bar, 0.85, inner)
     else:
-        place(scratch, free_gatpoly, gatpoly_cell, db.Box(0, 0, um(5.0), um(1.4)), 0.85, tile)
-        free_activ -= sized(placed_shapes(scratch, gatpoly_cell, GATPOLY), 1.1)
-        place(scratch, free_activ, activ_cell, db.Box(0, 0, um(3.4), um(3.4)), 0.45, inner)
+        fill.place(free_gatpoly, GATPOLY, poly_bar, 0.85)
+        fill.place(free_activ - sized(fill.placed(GATPOLY), 1.1), ACTIV, square, 0.45, inner)
 
 
-def fill_metal(scratch, tile, near, number):
-    large_cell, bar_cell, small_cell = metal_cells[number]
-    spacing, direction = METALS[number]
-    free = inside_of(tile) - (sized(shapes_near(number, (0, 2, 22), near), 0.42)
-                              + sized(shapes_near(TRANS, (0,), near), 1.0)
-                              + shapes_near(number, (23, 24), near) + shapes_near(NO_METAL_FILL, (0,), near))
+def fill_metal(fill, near, number):
+    spacing = METALS[number][0]
+    free = inside_of(fill.tile) - (sized(shapes_near(number, (0, 2, 22), near), 0.42)
+                                   + sized(shapes_near(TRANS, (0,), near), 1.0)
+                                   + shapes_near(number, (23, 24), near) + shapes_near(NO_METAL_FILL, (0,), near))
     if free.is_empty():
         return
-    left = place(scratch, free, large_cell, db.Box(0, 0, um(3.0), um(3.0)), spacing, tile)
-    left = place(scratch, left, bar_cell, layout.cell(bar_cell).bbox(), NARROW_SPACING, tile)
-    place(scratch, left, small_cell, db.Box(0, 0, um(1.0), um(1.0)), NARROW_SPACING, tile)
+    fill.place(free, number, db.Box(0, 0, um(3.0), um(3.0)), spacing)
+    free -= sized(fill.placed(number), spacing)
+    fill.place(free, number, bar(number), NARROW_SPACING)
+    free -= sized(fill.placed(number), NARROW_SPACING)
+    fill.place(free, number, db.Box(0, 0, um(1.0), um(1.0)), NARROW_SPACING)
 
 
-def fill_top_metal(scratch, tile, near, number):
-    free = inside_of(tile) - (sized(shapes_near(number, (0, 2, 22), near), 3.0)
-                              + sized(shapes_near(TRANS, (0,), near), 4.9)
-                              + shapes_near(number, (23, 24), near) + shapes_near(NO_METAL_FILL, (0,), near))
-    place(scratch, free, top_cells[number], db.Box(0, 0, um(5.0), um(10.0)), 6.0, tile)
+def fill_top_metal(fill, near, number):
+    # 3.1 um, since 3 um from a bevelled pad corner falls short of the rule
+    free = inside_of(fill.tile) - (sized(shapes_near(number, (0, 2, 22), near), 3.1)
+                                   + sized(shapes_near(TRANS, (0,), near), 4.9)
+                                   + shapes_near(number, (23, 24), near) + shapes_near(NO_METAL_FILL, (0,), near))
+    fill.place(free, number, db.Box(0, 0, um(5.0), um(10.0)), 6.0)
 
 
-# Each tile is filled in a scratch cell of a forked copy of the layout, and
-# the places of its fill cells come back to the parent.
+# Each tile is filled in a forked copy of the layout, and its boxes come back
+# to the parent.
 def fill_tile(job):
     kind, number, x, y = job
     step = um(arguments.tile)
-    tile = db.Box(x, y, min(x + step, inside_box.right), min(y + step, inside_box.top))
-    scratch = layout.create_cell("tmrx_fill_scratch")
+    fill = TileFill(db.Box(x, y, min(x + step, inside_box.right), min(y + step, inside_box.top)))
     if kind == "devices":
         column, row = (x - inside_box.left) // step, (y - inside_box.bottom) // step
-        fill_devices(scratch, tile, tile.enlarged(um(5.0), um(5.0)), (column + row) % 4 == 0)
+        fill_devices(fill, fill.tile.enlarged(um(5.0), um(5.0)), (column + row) % 4 == 0)
     elif kind == "metal":
-        fill_metal(scratch, tile, tile.enlarged(um(5.0), um(5.0)), number)
+        fill_metal(fill, fill.tile.enlarged(um(5.0), um(5.0)), number)
     else:
-        fill_top_metal(scratch, tile, tile.enlarged(um(10.0), um(10.0)), number)
-    placed = []
-    for instance in scratch.each_inst():
-        array = instance.cell_inst
-        placed.append((array.cell_index, array.trans.disp.x, array.trans.disp.y,
-                       array.a.x, array.a.y, array.b.x, array.b.y, array.na, array.nb))
-    layout.delete_cell(scratch.cell_index())
-    return placed
+        fill_top_metal(fill, fill.tile.enlarged(um(10.0), um(10.0)), number)
+    return [(layer_number, box.left, box.bottom, box.right, box.top)
+            for layer_number, region in fill.boxes.items() for box in (polygon.bbox() for polygon in region.each())]
 
 
 def jobs(kind, number):
@@ -208,11 +213,10 @@ for kind, number in stages:
     count = 0
     with context.Pool(arguments.processes) as pool:
         for placed in pool.imap_unordered(fill_tile, jobs(kind, number), chunksize=4):
-            for cell_index, x, y, ax, ay, bx, by, na, nb in placed:
-                top.insert(db.CellInstArray(cell_index, db.Trans(db.Vector(x, y)),
-                                            db.Vector(ax, ay), db.Vector(bx, by), max(na, 1), max(nb, 1)))
-                count += max(na, 1) * max(nb, 1)
-    print(f"fill: {kind} {number or ''} {count} cells, {time.time() - start:.0f} s")
+            for layer_number, left, bottom, right, top_edge in placed:
+                top.shapes(layer(layer_number, 22)).insert(db.Box(left, bottom, right, top_edge))
+            count += len(placed)
+    print(f"fill: {kind} {number or ''} {count} boxes, {time.time() - start:.0f} s")
 
 # DENSITY
 # against the whole die, as the kit's density rules read it
