@@ -90,6 +90,27 @@ proc serpentine {insts} {
     return $ordered
 }
 
+# A chain and a domain's part of it never end on the first stage of a
+# synchronizer, which may feed its second stage alone, and a lockup latch or
+# a scan output would be a second load: the nearest flop before it that is no
+# such stage moves to the end.
+proc end_off_first_stage {flops} {
+    global scan_no_end_pattern
+    set last [expr {[llength $flops] - 1}]
+    for {set k $last} {$k >= 0} {incr k -1} {
+        if {![string match $scan_no_end_pattern [[lindex $flops $k] getName]]} {
+            break
+        }
+    }
+    if {$k < 0} {
+        error "scan: a chain or domain holds only synchronizer first stages"
+    }
+    if {$k == $last} {
+        return $flops
+    }
+    return [concat [lreplace $flops $k $k] [list [lindex $flops $k]]]
+}
+
 set main_domain ""
 foreach domain [array names members] {
     if {$main_domain eq "" || [llength $members($domain)] > [llength $members($main_domain)]} {
@@ -133,7 +154,7 @@ foreach domain [array names members] {
 }
 foreach item [lsort -real -index 1 $placed_domains] {
     lassign $item chain distance domain
-    lappend order($chain) {*}[serpentine $members($domain)]
+    lappend order($chain) {*}[end_off_first_stage [serpentine $members($domain)]]
 }
 
 set main [serpentine $members($main_domain)]
@@ -151,22 +172,8 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set remaining [expr {$remaining - [llength $order($chain)]}]
 }
 
-# A chain never ends on the first stage of a synchronizer: the nearest flop
-# before it that is no such stage moves to the end.
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-    set last [expr {[llength $order($chain)] - 1}]
-    for {set k $last} {$k >= 0} {incr k -1} {
-        if {![string match $scan_no_end_pattern [[lindex $order($chain) $k] getName]]} {
-            break
-        }
-    }
-    if {$k < 0} {
-        error "scan: chain $chain holds only synchronizer first stages"
-    }
-    if {$k != $last} {
-        set flop [lindex $order($chain) $k]
-        set order($chain) [concat [lreplace $order($chain) $k $k] [list $flop]]
-    }
+    set order($chain) [end_off_first_stage $order($chain)]
 }
 
 # STITCH

@@ -355,6 +355,9 @@ foreach chain $chains {
             fail "chain $chain: $name/$pin is driven by [source_of [$inst findITerm $pin]], not $expected"
             break
         }
+        if {$kind eq "lockup" && [string match $scan_no_end_pattern [lindex $expected 0]]} {
+            fail "chain $chain: lockup $name follows a synchronizer's first stage, [lindex $expected 0]"
+        }
         if {$kind eq "flop"} {
             if {$previous_clock ne "" && $clock ne $previous_clock && $previous_kind ne "lockup"} {
                 fail "chain $chain: $name changes clock without a lockup latch"
