@@ -70,12 +70,14 @@ if {[llength $moved] > 0} {
 read_sdc $sdc_file
 
 # LAST VIOLATIONS
-# Setup, hold and limits are repaired on extracted wires, and each round is
-# routed, extracted again and undone if it loses.
+# Setup and hold are repaired on extracted wires, and each round is routed,
+# extracted again and undone if it loses. Limits are left out: the pins over
+# them are the output pads' board side at 8 pF, which no buffer mends, and
+# buffering for them stopped the tool with an internal error.
 extract_parasitics {*}$extract_args -for_timing
 report_worst_slack -max
 report_worst_slack -min
-repair_routed_timing -rounds $eco_rounds -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
+repair_routed_timing -rounds $eco_rounds -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -skip_design \
     -extract_args $extract_args \
     -route_args [list -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max \
                      -droute_time_limit $route_time_limit]
