@@ -14,3 +14,4 @@ tmrx,power_mw,44.315
 tmrx,setup_slack_ns,0.684254
 tmrx,synth_cells,40248
 tmrx,timed_endpoints,26069
+tmrx,wire_length_um,1.65411e+06
