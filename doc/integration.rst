@@ -209,8 +209,8 @@ Two host rules avoid lost packets (design review, R7 and R8).
   frame of the previous read has started on the output port. Otherwise a
   read can be held while the port is busy, and a later packet is dropped.
 - After a packet that resets the host receiver (``SOFT_RESET[2]``), start the
-  next packet at least 24 ``host_clk`` cycles after its last nibble: up to 6
-  for the handshake, 16 for the reset pulse and 2 for the release.
+  next packet at least 27 ``host_clk`` cycles after its last nibble: the
+  reset starts 8 cycles after the last nibble and lasts 18 with the release.
 
 Figures still to come from the runs
 -----------------------------------

@@ -621,32 +621,33 @@ the pads set the die and the core keeps its 52% size, centred, with the
 ring joined to the pads across the wider gap. The pads are spread evenly: the
 row of *D* - 640 um is cut into 16 equal slots with a pad centred in each.
 
-The outline is fixed from the first synthesis of the full design and held
-from RTL freeze on. The floorplan stage prints the cell area, *S*, the die and
-the starting utilization, and the run record of that synthesis in ``runs/``
-keeps them. The last column below is taken from that record.
+The outline follows from the synthesized netlist and is held from RTL freeze
+on. The floorplan stage prints the cell area, *S*, the die and the starting
+utilization into ``build/layout/reports/floorplan.txt``. The last column
+below is that report for the netlist at RTL freeze (40,196 cells, 4,749
+flops, ``EQ_TAPS`` = 4).
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - plan estimate
-     - first synthesis
+     - netlist at RTL freeze
    * - standard cell area, flops at scan area
      - 620,000 um\ :sup:`2`
-     - from the run record
+     - 638,950 um\ :sup:`2`
    * - macro area
      - 306,315 um\ :sup:`2`
-     - 306,315 um\ :sup:`2`
-   * - core side *S*
-     - 1,335 um
-     - from the run record
-   * - die side
-     - 2,015 um
-     - from the run record
+     - 306,313 um\ :sup:`2`
+   * - core
+     - 1,335 um square
+     - 1,348.32 x 1,349.46 um
+   * - die
+     - 2,015 um square
+     - 2,030 x 2,030 um, set by the core (the pads need 1,960)
    * - pad slot, (die - 640) / 16
      - 85.9 um
-     - from the run record
+     - 86.9 um
 
 With the estimate, sqrt(926,315 / 0.52) = 1,334.7 um, so the die is
 core-limited with 55 um to spare, and each pad has 5.9 um of filler beside
