@@ -194,8 +194,10 @@ set place_density 0.60
 set random_seed 1
 # overflow at which the first, rough placement stops for the scan order
 set scan_place_overflow 0.3
-set slew_margin 10
-set cap_margin 10
+# Routed wires at the maximum RC corner took SRAM data pins 18% over their
+# slew limit after a repair with 10% in hand.
+set slew_margin 30
+set cap_margin 20
 
 # SCAN
 set scan_chain_count 2

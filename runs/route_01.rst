@@ -2,7 +2,7 @@ Clock trees and routing
 =======================
 
 We took the chip from detailed placement to a routed, patched and filled
-layout in four runs. Each run repeats exactly at 8 threads. The first run used
+layout in five runs. Each run repeats exactly at 8 threads. The first run used
 the 47,783-cell netlist of the placement records, the later ones the
 40,016 to 40,244-cell netlists that synthesis gave after the RTL changes of
 the day. Stage timing below comes from the flow's own session at slow and fast
@@ -72,14 +72,18 @@ delay cell lies more than 20 um from its flop.
      - 0.458
      - 0.387
      - 0.294, 0.354
+   * - route_04
+     - 0.444
+     - 0.379
+     - 0.293, 0.354
 
 Routing
 -------
 
-Global routing ends with no overflow after three extra rounds (84% in the
-tightest gcell), and the detailed router closes in its first pass with no
-violation. One net keeps a loop of Metal1 that the router could not open; a
-loop is neither an open nor a short, so the stages list it and go on.
+Global routing ends with no overflow after three extra rounds (85% in the
+tightest gcell of route_04), and the detailed router closes in its first pass with no
+violation. One to four nets keep a loop of Metal1 that the router could not
+open; a loop is neither an open nor a short, so the stages list it and go on.
 
 The first sign-off run on route_01 stopped in its netlist reader, because the
 out port leaves were named like their nets (``out_port_clock_lower``). They
@@ -136,6 +140,11 @@ against 15%) have little margin, since device fill may not lie over a cell.
      - +0.64
      - +0.05
      - 0 after 11 patches
+     - 0
+   * - route_04
+     - +0.68
+     - +0.07
+     - 0 after 12 patches
      - see signoff_01.rst
 
 Not checked here: crosstalk, the stricter antenna deck for hardened blocks
