@@ -11,8 +11,7 @@ own forwarded clock. It is one flat level, ``tmrx``.
 The pins, registers and frames are specified in the interface note
 (*Vaxjo-TMRX interface*), and the floorplan, clocks and budgets in the
 specification (*Vaxjo-TMRX specification*). The figures here that do not come
-from those two are estimates, and the ones still to come from the runs are
-listed at the end.
+from those two are estimates; the measured ones are listed at the end.
 
 Deliverables
 ------------
@@ -212,19 +211,11 @@ Two host rules avoid lost packets (design review, R7 and R8).
   next packet at least 27 ``host_clk`` cycles after its last nibble: the
   reset starts 8 cycles after the last nibble and lasts 18 with the release.
 
-Figures still to come from the runs
------------------------------------
+Figures from the runs
+---------------------
 
-No routed design exists yet, so these figures are not available and will be
-entered from the run records in ``runs/``:
-
-- die and core size, starting utilization, cell and flop counts
-- scan chain lengths
-- insertion delay and skew of every clock tree
-- per-lane data-to-clock skew at the capture flops and skew at the output
-  pins, in func at slow and fast
-- setup and hold slack in each mode at each corner
-- power on the workload and static IR drop on each rail
-- DRC, LVS, antenna and density results
-- the bit rate of the workload run
-- the sign-off verdict. The chip is signed off only with SIGNOFF PASS.
+The measured figures (timing per mode and corner, clock insertion and skew,
+the lane and output skew reports, power, IR drop, DRC, LVS and the bit rate)
+stand in the README's table of targets, each with the run that made it, and
+the run records in ``runs/`` give the detail. The sign-off verdict is given
+there too: the chip is signed off only with SIGNOFF PASS.
