@@ -35,8 +35,8 @@ mkdir -p build/check
 step function verdict build/check/function.log \
     signoff run signoff/tmrx.toml --only lock,design,bench,coverage,mutants
 step four-state-bench make bench-fourstate
-step four-state-outputs make xcheck
 step synthesis make synth
+step four-state-outputs make xcheck
 step placement make layout
 step placed-design make layout-audit
 step equivalence make eqcheck EQ_NETLIST=build/layout/detail_place.v EQ_NAME=placed
