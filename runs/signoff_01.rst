@@ -1,0 +1,78 @@
+Whole sign-off runs of the routed chip
+======================================
+
+Two whole runs of the sign-off command, both modes at the three corners, were
+made on routed layouts of the netlist at RTL freeze (40,248 cells, 4,749
+flops, ``EQ_TAPS`` = 4). The second, on route_04, is the one the README's
+table quotes.
+
+First run: the scan chain and the reset crossing
+------------------------------------------------
+
+The first run (layout of 19:35) ended SIGNOFF FAIL with one item in
+``crossings``::
+
+    reset/rst_n: rst_n to u_core.u_host_rx.u_soft_reset.u_domain_rst_sync.stage1:
+    stage 1 of 2 ... must feed one flip-flop of its own clock and nothing else,
+    and feeds scan_lockup_0, u_core.u_host_rx.u_soft_reset.u_domain_rst_sync.stage2
+
+The chain of the host domain ended on a reset synchronizer's first stage,
+which then fed the lockup latch into the next domain. The stitching stage now
+keeps every domain's part of a chain from ending on a synchronizer's first
+stage, and the floorplan check fails on it. Everything else passed,
+DRC and LVS included, after the fill was put on the manufacturing grid and
+each port was given one pin on its bond pad (the router's checker refused a
+port with several pins).
+
+Second run: two SRAM data pins over their slew limit
+----------------------------------------------------
+
+The second run (route_04, recorded with ``--record`` into
+``runs/signoff.csv``) ended SIGNOFF FAIL with one check::
+
+    slew/func/slow_1p08V_125C: 2 pins over; worst
+    u_core.u_snapshot.u_snap_bank1.u_macro/A_DIN[25] 0.7016 ns (at most 0.5952),
+    u_core.u_snapshot.u_snap_bank0.u_macro/A_DIN[25] 0.7011 ns (at most 0.5952)
+
+The same two pins fail in shift mode. The layout's own limit repair met the
+slew at its wire estimates, but the extracted wires at the maximum RC corner
+are slower. The flow now repairs limits on the global routes with margins of
+30% on slew and 20% on load; that layout has not yet been routed and signed
+off, so the item stands in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first run
+     - second run (route_04)
+   * - setup slack, func, slow
+     - +0.684 ns
+     - +0.719 ns
+   * - hold slack, worst (fast)
+     - +0.040 ns
+     - +0.066 ns
+   * - setup slack, shift, slow
+     - +8.61 ns
+     - +8.71 ns
+   * - power on the workload
+     - 44.3 mW
+     - 43.7 mW
+   * - static IR drop, worst rail
+     - 0.39%
+     - 0.38%
+   * - DRC markers
+     - 0
+     - 0
+   * - LVS
+     - clean
+     - clean
+   * - utilization, placed
+     - 54.3%
+     - 54.2%
+   * - failing checks
+     - crossings (1 item)
+     - electrical (2 items)
+
+Not run: the release bars (``--release``), and a run on the layout with the
+new slew margins.
