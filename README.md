@@ -48,10 +48,12 @@ one, 1.32 V, -40 C).
   ended SIGNOFF FAIL on one check, electrical: two SRAM data pins over their
   slew limit at the slow corner. The item stands in `signoff/pending` with
   its figure, and the flow's fix (slew margins on the global routes) has not
-  yet been routed and signed off. Every other check of that run passed: bench, coverage, mutants,
-  netlist simulation, size, equivalence, RTL match, structure, placement,
-  macros, grid, routing, antenna, power, IR drop, DRC, LVS, corners,
-  parasitics, slack, clocks, SDC, constraints and exceptions.
+  yet been routed and signed off. Every other check of that run passed
+  (lock, design, bench, coverage, mutants, netlist simulation, size,
+  equivalence, RTL match, structure, crossings, placement, macros, grid,
+  routing, antenna, power, IR drop, DRC, LVS, corners, parasitics, slack,
+  clocks, SDC, constraints, exceptions, goals) or had nothing to judge, and
+  the run wrote its figures to `runs/signoff.csv`.
 - **RTL freeze** at commit `5c0be76`. From there on an RTL change needs a
   reason from a report, a review or a failing test.
 - **Outline**, held from RTL freeze: core 1,348.32 x 1,349.46 um
