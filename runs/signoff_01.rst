@@ -38,7 +38,16 @@ The same two pins fail in shift mode. The layout's own limit repair met the
 slew at its wire estimates, but the extracted wires at the maximum RC corner
 are slower. The flow now repairs limits on the global routes with margins of
 30% on slew and 20% on load; that layout has not yet been routed and signed
-off, so the item stands in ``signoff/pending``.
+off in a whole run.
+
+On that layout, route_05, a partial run (``--only electrical,slack``) passes
+both checks: no pin over a slew, load or fanout limit, setup +0.708 ns at slow
+and hold +0.063 ns. The electrical item is therefore not pending any more::
+
+    FAIL  electrical   19 of 20 items passed, 78 s
+          fail pending/slew/*/slow_1p08V_125C: nothing fails under the pending
+          row tmrx:electrical:slew/*/slow_1p08V_125C: remove the row
+    PASS  slack        42 of 42 items passed, 78 s
 
 .. list-table::
    :header-rows: 1
@@ -74,5 +83,5 @@ off, so the item stands in ``signoff/pending``.
      - crossings (1 item)
      - electrical (2 items)
 
-Not run: the release bars (``--release``), and a run on the layout with the
-new slew margins.
+Not run: the release bars (``--release``), and a whole run on route_05, whose
+GDS has not been streamed again.

@@ -32,7 +32,7 @@ one, 1.32 V, -40 C).
 | core_clk insertion from the pad, pad included | 3.5 ns | 1.67 / 0.73 ns (slow / fast) | clock report |
 | core_clk skew, registers and SRAM clock pins | 0.6 ns | 0.361 / 0.148 ns (slow / fast) | clock report |
 | lane clock insertion, skew | 3.5 ns, 0.5 ns | I 0.88, 0.056 ns; Q 0.75, 0.063 ns (slow) | clock report |
-| slew, capacitance, fanout | Liberty's limits | **2 SRAM data pins at 0.70 ns against 0.595 (open)** | sign-off electrical |
+| slew, capacitance, fanout | Liberty's limits | route_04: 2 SRAM data pins at 0.70 ns against 0.595; route_05: none over | sign-off electrical |
 | static IR drop per rail | 3% | 0.38% at 43.7 mW on the workload | sign-off ir, power |
 | signal layers, grid layers | Metal1-5, TopMetal1-2 | no signal wire above Metal5 | sign-off routing |
 | core outline | near-square, 52% start | 1,348.32 x 1,349.46 um at 52.0%, 54.2% placed; die 2,030 x 2,030 um | floorplan report, sign-off placement |
@@ -44,16 +44,19 @@ one, 1.32 V, -40 C).
 
 ## Status
 
-- **Not signed off.** The latest whole sign-off run (`runs/signoff_01.rst`)
-  ended SIGNOFF FAIL on one check, electrical: two SRAM data pins over their
-  slew limit at the slow corner. The item stands in `signoff/pending` with
-  its figure, and the flow's fix (slew margins on the global routes) has not
-  yet been routed and signed off. Every other check of that run passed
-  (lock, design, bench, coverage, mutants, netlist simulation, size,
-  equivalence, RTL match, structure, crossings, placement, macros, grid,
-  routing, antenna, power, IR drop, DRC, LVS, corners, parasitics, slack,
-  clocks, SDC, constraints, exceptions, goals) or had nothing to judge, and
-  the run wrote its figures to `runs/signoff.csv`.
+- **Not signed off.** The last whole sign-off run, on route_04
+  (`runs/signoff_01.rst`), ended SIGNOFF FAIL on one check, electrical: two
+  SRAM data pins over their slew limit at the slow corner. Every other check
+  of that run passed (lock, design, bench, coverage, mutants, netlist
+  simulation, size, equivalence, RTL match, structure, crossings, placement,
+  macros, grid, routing, antenna, power, IR drop, DRC, LVS, corners,
+  parasitics, slack, clocks, SDC, constraints, exceptions, goals) or had
+  nothing to judge, and the run wrote its figures to `runs/signoff.csv`.
+  The flow now repairs limits on the global routes with slew and load
+  margins. On its layout, route_05, a partial run of the electrical and slack
+  checks passes (setup +0.71 ns, hold +0.063 ns, no pin over a limit), so
+  `signoff/pending` is empty. No whole run has been made on route_05 yet: it
+  is the next run, and only its SIGNOFF PASS signs the chip off.
 - **RTL freeze** at commit `5c0be76`. From there on an RTL change needs a
   reason from a report, a review or a failing test.
 - **Outline**, held from RTL freeze: core 1,348.32 x 1,349.46 um
