@@ -100,3 +100,7 @@ eqcheck-netlist: $(SYNTH_NETLIST) $(EQ_NETLIST) | eqcheck-rtl
 	python3 tools/eqcheck/tie_ports.py $(EQ_NETLIST) $(EQ_DIR)/$(EQ_NAME)/in/netlist.v $(SYNTH_TOP) scan_out
 	cp tools/eqcheck/pads.v $(EQ_DIR)/$(EQ_NAME)/in/pads.v
 	$(call eqcheck_job,netlist,$(EQ_NAME),$(EQ_LIBERTY))
+
+# the flow's name for the proof, used outside this folder
+.PHONY: equivalence
+equivalence: eqcheck
