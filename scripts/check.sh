@@ -39,7 +39,7 @@ step synthesis make synth
 step four-state-outputs make xcheck
 step placement make layout
 step placed-design make layout-audit
-step equivalence make eqcheck EQ_NETLIST=build/layout/detail_place.v EQ_NAME=placed
+step equivalence make equivalence EQ_NETLIST=build/layout/detail_place.v EQ_NAME=placed
 step early verdict build/check/early.log \
     signoff run signoff/tmrx.toml --early build/layout/detail_place.def
 step scan-shift make scan-shift
