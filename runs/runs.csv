@@ -3,8 +3,10 @@ place_01,47783 cells 5306 flops,detail_place,-0.958,-12.065,-0.288,11,not routed
 place_02,47783 cells 5306 flops,detail_place,-0.154,-1.377,-0.315,14,not routed,1420.8,2102,0.53,765361,9,place_01.rst
 place_03,47783 cells 5306 flops,detail_place,-0.155,-1.386,-0.237,17,not routed,1420.8,2102,0.53,765038,9,place_02.rst
 place_04,47783 cells 5306 flops,detail_place,-0.155,-1.386,-0.237,17,not routed,1420.8,2102,0.53,765038,9,place_02.rst
-route_01,47783 cells 5306 flops,final,0.53,0,0.07,0,not checked,1420.8,2102,0.53,,,route_01.rst
+cts_01,47783 cells 5306 flops,cts,0.63,0,0.10,not routed,not routed,1420.8,2102,0.54,785912,17,route_01.rst
+route_01,40016 cells 4685 flops,final,0.53,0,0.07,0,not checked,,,,,,route_01.rst
 route_02,40296 cells 4749 flops,signoff,0.687,0,0.071,0,40517 fill markers,1349.3,2030,0.543,682340,,route_01.rst
 route_03,40248 cells 4749 flops,signoff,0.684,0,0.040,0,0,1348.3,2030,0.543,681770,,signoff_01.rst
 route_04,40248 cells 4749 flops,signoff,0.719,0,0.066,0,0,1348.3,2030,0.542,679669,,signoff_01.rst
 route_05,40248 cells 4749 flops,final (partial sign-off: electrical and slack),0.708,0,0.063,0,not run,1348.3,2030,,,,signoff_01.rst
+route_05,40248 cells 4749 flops,signoff,0.708,0,0.063,0,0,1348.3,2030,0.544,683250,373,signoff_01.rst

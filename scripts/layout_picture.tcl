@@ -10,5 +10,5 @@ if {[info exists ::env(PICTURE_CONGESTION)] && $::env(PICTURE_CONGESTION)} {
 
 read_views
 read_def $def_file
-save_image -width 1000 {*}$options $image_file
+save_image -width 640 {*}$options $image_file
 puts "picture: $image_file"
