@@ -147,6 +147,42 @@ against 15%) have little margin, since device fill may not lie over a cell.
      - 0 after 12 patches
      - see signoff_01.rst
 
+Checks on bad inputs
+--------------------
+
+Each of the layout's own checks was run once on an input made to break it,
+and failed on it:
+
+- ``make layout-audit-bad`` (a survivor bank moved 30 um, a flop's VSS pin
+  cut off, a net named like the bank, and constraints with an unknown port and
+  ``out_frame`` without an output delay)::
+
+      FAIL u_core.u_trellis.u_surv_bank0.u_macro at x 1104.72, not 1135.04 as in its bottom row
+      FAIL supply pin u_core.u_agc.agc_gain\[0\]$_DFFE_PN0P_/VSS (GROUND) is on no net
+      FAIL net u_core.u_trellis.u_surv_bank0.u_macro has the name of an instance
+      FAIL check_placement: DPL-0033
+      FAIL tests/cases/audit_bad_constraints.sdc: matches nothing: get_ports adc_i_strobe
+      FAIL tests/cases/audit_bad_constraints.sdc: unconstrained endpoint out_frame
+
+- ``make layout-clocks-bad`` (delay cells in front of clock pins, a lane
+  capture flop and an out port pad)::
+
+      core_clk   slow_1p08V_125C    4237     1.581     4.131     2.549   3.5 0.6  FAIL
+      adc_i_clk  slow_1p08V_125C     200     0.937     1.558     0.621   3.5 0.5  FAIL
+      adc_q_clk        worst |skew| 1.006 ns at the capture flops, limit 0.5 ns: FAIL
+      out_clk          worst |skew| 1.360 ns at the pins against out_clk rising at 6.311 ns, limit 1.2 ns: FAIL
+
+- the utilization report on ``tests/cases/floorplan_bad_report.txt``::
+
+      FAIL start utilization 0.610, not within 0.01 of 0.52
+
+- the route check with ``CHECK_STRICT=1`` on the ECO's DEF, before the
+  patches: ``route check: 11 markers in build/layout/eco.def``, exit 1.
+- the floorplan check on route_03, whose host chain ended on a synchronizer's
+  first stage ahead of a lockup latch::
+
+      FAIL chain 0: lockup scan_lockup_0 follows a synchronizer's first stage, u_core.u_host_rx.u_soft_reset.u_domain_rst_sync.stage1$_DFF_PN0_
+
 Not checked here: crosstalk, the stricter antenna deck for hardened blocks
 (the SRAM LEFs carry antenna data), and the density with the extra margin
 that a later netlist may need.

@@ -1,10 +1,9 @@
 Whole sign-off runs of the routed chip
 ======================================
 
-Two whole runs of the sign-off command, both modes at the three corners, were
+Whole runs of the sign-off command, both modes at the three corners, were
 made on routed layouts of the netlist at RTL freeze (40,248 cells, 4,749
-flops, ``EQ_TAPS`` = 4). The second, on route_04, is the one the README's
-table quotes.
+flops, ``EQ_TAPS`` = 4). The last, on route_05, ended SIGNOFF PASS.
 
 First run: the scan chain and the reset crossing
 ------------------------------------------------
@@ -83,5 +82,73 @@ and hold +0.063 ns. The electrical item is therefore not pending any more::
      - crossings (1 item)
      - electrical (2 items)
 
-Not run: the release bars (``--release``), and a whole run on route_05, whose
-GDS has not been streamed again.
+Whole run on route_05
+---------------------
+
+The GDS of route_05 was streamed and filled again, and a whole run with
+``--record`` wrote its figures to ``runs/signoff.csv``. Every check passed
+but electrical, whose one failing item is the pending row of the mended slew
+item, which was still in ``signoff/pending`` when the run started::
+
+    FAIL  electrical   19 of 20 items passed, 101 s
+          fail pending/slew/*/slow_1p08V_125C: nothing fails under the pending
+          row tmrx:electrical:slew/*/slow_1p08V_125C: remove the row
+    PASS  slack        42 of 42 items passed, 103 s
+    PASS  routing      6 of 6 items passed, 435 s
+    PASS  lvs          24 of 24 items passed, 779 s
+    PASS  drc          3 of 3 items passed, 1966 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup slack (ns)
+     - hold slack (ns)
+   * - func
+     - slow_1p08V_125C
+     - +0.708
+     - +0.219
+   * - func
+     - typ_1p20V_25C
+     - +0.885
+     - +0.133
+   * - func
+     - fast_1p32V_m40C
+     - +1.004
+     - +0.063
+   * - shift
+     - slow_1p08V_125C
+     - +8.638
+     - +0.219
+   * - shift
+     - typ_1p20V_25C
+     - +12.873
+     - +0.133
+   * - shift
+     - fast_1p32V_m40C
+     - +15.094
+     - +0.063
+
+TNS is 0 in every mode and corner. The run read 44.2 mW on the workload, a
+static drop of 0.39% on the worst rail, 54.4% utilization, 1,655 mm of signal
+wire and no DRC marker. Its ``clock_skew_ns`` of 0.81 ns is the clock skew
+report's figure, uncertainty and gating checks included; the arrivals at the
+registers and SRAM clock pins of ``core_clk`` spread over 0.33 ns at slow
+(``runs/skew_reports.rst``).
+
+A second whole run on the same layout, GDS and netlist, after the pending
+row was removed and with the recorded figures committed, ended with the
+verdict the chip is signed off on::
+
+    PASS  electrical   19 of 19 items passed, 113 s
+    PASS  slack        42 of 42 items passed, 114 s
+    PASS  routing      6 of 6 items passed, 452 s
+    PASS  lvs          24 of 24 items passed, 762 s
+    PASS  drc          3 of 3 items passed, 1843 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS tmrx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+It took 31 minutes. Its figures equal those above.
+
+Not run: the release bars (``--release``).
