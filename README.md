@@ -14,49 +14,45 @@ port. The core runs at 115 MHz, and the chip is one flat level of about
 
 ## Targets and results
 
-Figures from the second whole sign-off run on the routed chip of the
-RTL-freeze netlist, route_04 (`runs/signoff_01.rst`), and from the layout's
-own skew and clock reports on the same database (`runs/skew_reports.rst`).
-Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and the
-specification's uncertainty, and hold at every corner (worst at the fast
-one, 1.32 V, -40 C).
+Figures from the whole sign-off run on route_05, the routed chip of the
+RTL-freeze netlist, which ended **SIGNOFF PASS** (`runs/signoff_01.rst`), and
+from the layout's own skew and clock reports on the same database
+(`runs/skew_reports.rst`). Timing is at the slow corner (1.08 V, 125 C) with
+5% OCV and the specification's uncertainty, and hold at every corner (worst at
+the fast one, 1.32 V, -40 C).
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core_clk | 115 MHz (8.695 ns) | setup slack +0.72 ns at slow, func | sign-off slack |
-| hold, every corner and mode | >= 0 | +0.066 ns (fast) | sign-off slack |
-| shift mode | 25 MHz | setup +8.7 ns, hold +0.066 ns | sign-off slack |
+| core_clk | 115 MHz (8.695 ns) | setup slack +0.708 ns at slow, func | sign-off slack |
+| hold, every corner and mode | >= 0 | +0.063 ns (fast) | sign-off slack |
+| shift mode | 25 MHz | setup +8.64 ns, hold +0.063 ns | sign-off slack |
 | adc_i_clk, adc_q_clk, host_clk, out_clk | 80, 80, 25, 57.5 MHz | met with their port budgets, func, three corners | sign-off slack, sdc |
-| lane data-to-clock skew at the capture flops | 0.5 ns | I 0.444 / 0.379 ns, Q 0.430 / 0.375 ns (slow / fast) | skew report |
+| lane data-to-clock skew at the capture flops | 0.5 ns | I 0.441 / 0.384 ns, Q 0.448 / 0.381 ns (slow / fast) | skew report |
 | output data-to-clock skew at the pins | 1.2 ns | 0.293 / 0.354 ns (slow / fast) | skew report |
-| core_clk insertion from the pad, pad included | 3.5 ns | 1.67 / 0.73 ns (slow / fast) | clock report |
-| core_clk skew, registers and SRAM clock pins | 0.6 ns | 0.361 / 0.148 ns (slow / fast) | clock report |
-| lane clock insertion, skew | 3.5 ns, 0.5 ns | I 0.88, 0.056 ns; Q 0.75, 0.063 ns (slow) | clock report |
-| slew, capacitance, fanout | Liberty's limits | route_04: 2 SRAM data pins at 0.70 ns against 0.595; route_05: none over | sign-off electrical |
-| static IR drop per rail | 3% | 0.38% at 43.7 mW on the workload | sign-off ir, power |
+| core_clk insertion from the pad, pad included | 3.5 ns | 1.69 / 0.73 ns (slow / fast) | clock report |
+| core_clk skew, registers and SRAM clock pins | 0.6 ns | 0.326 / 0.138 ns (slow / fast) | clock report |
+| lane clock insertion, skew | 3.5 ns, 0.5 ns | I 0.70, 0.047 ns; Q 0.71, 0.046 ns (slow) | clock report |
+| slew, capacitance, fanout | Liberty's limits | none over | sign-off electrical |
+| static IR drop per rail | 3% | 0.39% at 44.2 mW on the workload | sign-off ir, power |
 | signal layers, grid layers | Metal1-5, TopMetal1-2 | no signal wire above Metal5 | sign-off routing |
-| core outline | near-square, 52% start | 1,348.32 x 1,349.46 um at 52.0%, 54.2% placed; die 2,030 x 2,030 um | floorplan report, sign-off placement |
+| core outline | near-square, 52% start | 1,348.32 x 1,349.46 um at 52.0%, 54.4% placed; die 2,030 x 2,030 um | floorplan report, sign-off placement |
 | throughput | 20 Mb/s | 20.0 Mb/s (bench_bit_rate_mbps, 2,048 bits exact) | bench run workload |
 | standard cells | about 32,000 planned | 40,248 synthesized (EQ_TAPS = 4) | sign-off size |
-| DRC, LVS | clean | 0 DRC markers, LVS clean | sign-off drc, lvs |
+| DRC, LVS, density | clean | 0 DRC markers, LVS clean, density met | sign-off drc, lvs |
 | coverage | 90% lines and branches | 100% lines, 99.6% branches | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | sign-off mutants |
 
 ## Status
 
-- **Not signed off.** The last whole sign-off run, on route_04
-  (`runs/signoff_01.rst`), ended SIGNOFF FAIL on one check, electrical: two
-  SRAM data pins over their slew limit at the slow corner. Every other check
-  of that run passed (lock, design, bench, coverage, mutants, netlist
-  simulation, size, equivalence, RTL match, structure, crossings, placement,
-  macros, grid, routing, antenna, power, IR drop, DRC, LVS, corners,
-  parasitics, slack, clocks, SDC, constraints, exceptions, goals) or had
-  nothing to judge, and the run wrote its figures to `runs/signoff.csv`.
-  The flow now repairs limits on the global routes with slew and load
-  margins. On its layout, route_05, a partial run of the electrical and slack
-  checks passes (setup +0.71 ns, hold +0.063 ns, no pin over a limit), so
-  `signoff/pending` is empty. No whole run has been made on route_05 yet: it
-  is the next run, and only its SIGNOFF PASS signs the chip off.
+- **Signed off by the command.** The whole sign-off run on route_05, both
+  modes at the three corners, ended SIGNOFF PASS with `signoff/pending`
+  empty. The run before it (route_04) failed only on two SRAM data pins over
+  their slew limit, which slew and load margins in the layout's limit repair
+  mended (`runs/signoff_01.rst`). The project's own checks (scan shift, outputs
+  known after reset, the bench in four states, the skew and clock reports,
+  the placement audit) pass on the same build. Fill density passes with
+  little margin (Activ 35.2% against 35%). The release bars (`--release`)
+  and crosstalk were not run.
 - **RTL freeze** at commit `5c0be76`. From there on an RTL change needs a
   reason from a report, a review or a failing test.
 - **Outline**, held from RTL freeze: core 1,348.32 x 1,349.46 um
