@@ -100,3 +100,10 @@ load_ff = 8000
 [[goal]]
 figure = "bench_bit_rate_mbps"
 min = 20.0
+
+# OUTLINE
+# Die of 2,030 x 2,030 um: the near-square core at 52% starting utilization
+# and the 64-pad ring around it, held from RTL freeze.
+[[goal]]
+figure = "die_area_um2"
+max = 4121000.0
