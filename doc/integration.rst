@@ -50,26 +50,13 @@ the repository.
 Pinout
 ------
 
-South and north run left to right, west and east bottom to top. ``core_clk``
-is at the bottom-left corner.
-
-.. list-table::
-   :header-rows: 1
-
-   * - side
-     - pads in order
-   * - south
-     - ``core_clk``, VDD, VSS, ``host_clk``, ``host_frame``,
-       ``host_data[0..3]``, ``agc_gain[0..5]``, ``rst_n``
-   * - west
-     - ``test_mode``, ``scan_en``, ``scan_in[0]``, VDD, VSS,
-       ``adc_q_data[0..4]``, ``adc_q_clk``, ``adc_q_data[5..9]``
-   * - north
-     - ``scan_in[1]``, VDD, VSS, ``adc_i_data[0..4]``, ``adc_i_clk``,
-       ``adc_i_data[5..9]``, ``scan_out[0]``, ``scan_out[1]``
-   * - east
-     - IOVDD, IOVSS, VDD, VSS, ``out_data[0..3]``, ``out_clk``,
-       ``out_data[4..7]``, ``out_frame``, IOVSS, IOVDD
+The pinout is generated from the layout database: the document
+*Vaxjo-TMRX pinout* gives every one of the 64 pads with its number, signal,
+direction, pad cell, side and the centre of its bond pad. Pads are numbered
+counterclockwise from the bottom-left corner, south left to right first, so
+``core_clk`` is pad 1. The landing checks write the table again from the
+placed database and fail if it differs, or if a side does not hold its pads
+in the order that the floorplan places.
 
 Supplies
 --------
