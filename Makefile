@@ -20,7 +20,7 @@ $(STAMP_DIR)/%.sum: FORCE
 
 FORCE:
 
-.PHONY: all check bench signoff cases defaults clean
+.PHONY: all check bench signoff cases defaults pinout pinout-doc pinout-bad clean
 
 all: synth layout
 
@@ -49,5 +49,44 @@ signoff:
 	$(MAKE) --no-print-directory bench-fourstate || status=1; \
 	exit $$status
 
+# PINOUT
+# The pinout table from a DEF, the routed one unless PINOUT_DEF names
+# another: pinout writes it in build/pinout and fails if the pads break the
+# floorplan's order or the table differs from doc/pinout.rst, and pinout-doc
+# writes doc/pinout.rst anew. They read the DEF as it stands and never start
+# the layout flow. pinout-bad swaps two pads in a copy of the DEF, on which
+# the generator must fail and name both.
+PINOUT_DEF ?= build/layout/final.def
+PINOUT_DIR := build/pinout
+PINOUT_SWAP := host_clk host_frame
+pinout_write = PINOUT_DEF=$(1) PINOUT_RST=$(PINOUT_DIR)/$(2).rst $(OPENROAD) -no_init -no_splash -exit \
+	scripts/write_pinout.tcl > $(PINOUT_DIR)/$(2).log 2>&1
+
+pinout:
+	@mkdir -p $(PINOUT_DIR)
+	@$(call pinout_write,$(PINOUT_DEF),pinout); status=$$?; \
+	grep -h -E '^(pinout|FAIL|Error|\[ERROR)' $(PINOUT_DIR)/pinout.log; [ $$status -eq 0 ]
+	@diff -u doc/pinout.rst $(PINOUT_DIR)/pinout.rst \
+	    || { echo "FAIL the pinout of $(PINOUT_DEF) differs from doc/pinout.rst"; exit 1; }
+	@echo "pinout: $(PINOUT_DEF) gives doc/pinout.rst"
+
+pinout-doc:
+	@mkdir -p $(PINOUT_DIR)
+	@$(call pinout_write,$(PINOUT_DEF),pinout); status=$$?; \
+	grep -h -E '^(pinout|FAIL|Error|\[ERROR)' $(PINOUT_DIR)/pinout.log; [ $$status -eq 0 ]
+	cp $(PINOUT_DIR)/pinout.rst doc/pinout.rst
+
+pinout-bad:
+	@mkdir -p $(PINOUT_DIR)
+	python3 tests/cases/pinout_bad_def.py $(PINOUT_DEF) $(PINOUT_DIR)/bad.def $(PINOUT_SWAP)
+	@if $(call pinout_write,$(PINOUT_DIR)/bad.def,bad); then \
+	    echo "pinout passed a DEF with $(PINOUT_SWAP) swapped"; exit 1; \
+	fi; \
+	grep -h '^FAIL' $(PINOUT_DIR)/bad.log; \
+	for port in $(PINOUT_SWAP); do \
+	    grep -q "^FAIL .*: $$port where" $(PINOUT_DIR)/bad.log \
+	        || { echo "pinout failed without naming $$port"; exit 1; }; \
+	done; echo "pinout failed on $(PINOUT_SWAP) swapped, as it must"
+
 clean:
-	rm -rf build/synth build/layout build/stamps build/signoff
+	rm -rf build/synth build/layout build/stamps build/signoff build/pinout

@@ -1,6 +1,7 @@
 #!/bin/bash
 # Landing checks: sign-off function checks, the flow through placement,
-# equivalence of the placed netlist, early sign-off and the floorplan check.
+# equivalence of the placed netlist, early sign-off, the floorplan check and
+# the pinout.
 cd "$(dirname "$0")/.."
 
 passed=0
@@ -45,6 +46,8 @@ step early verdict build/check/early.log \
 step scan-shift make scan-shift
 step floorplan make layout-check
 step floorplan-bad-input make layout-check-bad
+step pinout make pinout PINOUT_DEF=build/layout/detail_place.def
+step pinout-bad-input make pinout-bad PINOUT_DEF=build/layout/detail_place.def
 
 for name in "${failures[@]}"; do
     echo "failed: $name"
