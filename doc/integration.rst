@@ -10,8 +10,10 @@ own forwarded clock. It is one flat level, ``tmrx``.
 
 The pins, registers and frames are specified in the interface note
 (*Vaxjo-TMRX interface*), and the floorplan, clocks and budgets in the
-specification (*Vaxjo-TMRX specification*). The figures here that do not come
-from those two are estimates; the measured ones are listed at the end.
+specification (*Vaxjo-TMRX specification*). A figure here that does not come
+from those two is an estimate unless it names the run that measured it. The
+measured figures are those of route_05, the last layout signed off, and are
+listed at the end.
 
 Deliverables
 ------------
@@ -65,13 +67,16 @@ Supplies
   pairs, one on each side, which feed the core ring.
 - IOVDD and IOVSS, 3.3 V (3.0 to 3.6 V), come in on two pad pairs, both on
   the east side beside the output port, and reach the other sides through the
-  pad ring. Decoupling for the IO supply belongs near the east side.
-- Static IR drop is at most 3% on each rail, measured on the die from the
-  supply pads. The design is flat, so the whole 3% is this level's, and
-  package and board drops come on top of it.
-- The core draws about 24 mW at the typical corner (an estimate from activity
-  and the kit's Liberty, specification *Power grid and IR drop*). The output
-  port adds about 16 mW on IOVDD at 8 pF: ``out_clk`` takes 8 pF x
+  pad ring. Decoupling for the IO supply belongs near the east side
+  (*Simultaneous switching on the output port*).
+- Static IR drop may be at most 3% on each rail, on the die from the supply
+  pads to the cells. The design is flat, so the whole 3% is this level's, and
+  package and board drops come on top of it. The whole sign-off run on
+  route_05 read 0.39% on the worst rail.
+- The power check of the same run read 44.2 mW on the workload, against the
+  24 mW that the specification estimated (*Power grid and IR drop*) and the
+  80 mW that the grid is sized for. The output port's load on IOVDD is
+  estimated apart, at about 16 mW at 8 pF. ``out_clk`` takes 8 pF x
   (3.3 V)\ :sup:`2` x 57.5 MHz = 5 mW, and each data pin about a quarter of
   that with random data.
 
@@ -116,12 +121,141 @@ The output delays are checked at the die's pins against ``out_clk`` at its
 pin. The budget leaves about 3.5 ns on each side (8.695 ns less the 1.2 ns
 pin skew, against 4.0 ns), so mismatch between the ``out_clk`` and data traces
 on the board must stay within the margin that the output skew report shows.
+On route_05 that report puts the data pins within 0.293 ns (slow) and
+0.354 ns (fast) of ``out_clk`` (run record *Skew reports of route_05*).
 
 Inside the die every crossing between ``core_clk`` and the lane or host
 clocks is bounded by set_max_delay 8.0 with -ignore_clock_latency and a hold
 false path, and ``rst_n`` and the scan inputs are bounded the same way. A
 timing run that includes the die must keep these bounds and must not replace
 them with clock groups. They ask nothing of the board.
+
+Simultaneous switching on the output port
+-----------------------------------------
+
+``out_data[7:0]``, ``out_frame`` and ``out_clk`` leave through
+``sg13g2_IOPadOut16mA`` pads into 8 pF each, and their current returns
+through the two IOVDD/IOVSS pad pairs of the east side. We estimate the bounce
+on those pads below from the kit's pad Liberty and an assumed package
+inductance. It is an estimate, not a simulation. No decoupling of the IO
+supply was added on the die, and none was analysed.
+
+The launch registers change only at the core edge where ``out_clk`` falls
+(interface note, *Output port*), so every data edge leaves together with a
+falling ``out_clk`` edge. The skew report of route_05 puts every data pin
+within 0.354 ns of the ``out_clk`` edge launched at the same core edge (run
+record *Skew reports of route_05*), well inside one output edge. The rising
+``out_clk`` edge comes half an ``out_clk`` period (8.695 ns) after the data
+edges, at least 8.3 ns after them at the pins, which is more than the slowest
+edge (3.1 ns at slow), so it switches alone. The worst cases are these:
+
+- IOVSS, 10 pins: the last byte of a frame is ``0xFF`` and the idle byte after
+  it clears ``out_data`` and ``out_frame``, while ``out_clk`` falls.
+- IOVDD, 8 pins: ``0x00`` followed by ``0xFF`` inside a frame raises the eight
+  data pins, while ``out_clk`` falls and draws on IOVSS instead.
+
+The estimate rests on these assumptions:
+
+- The IO supply is 3.3 V (3.0 to 3.6 V). Each corner reads the pad Liberty at
+  its own IO voltage, 3.0 V at slow, 3.3 V at typical and 3.6 V at fast.
+- The edge time *t* is the pad's 10-90% output transition at 8 pF,
+  interpolated between the 7 pF and 9 pF columns of its tables, the faster of
+  rise and fall. It hardly depends on the input transition.
+- The current per pin is *I* = C dV/dt = 0.8 x 8 pF x V\ :sub:`IO` / *t*, the
+  mean over the edge. We take this figure rather than the pad's 16 mA rating.
+  It is the lower of the two at slow and typical. At fast it is 17.2 mA,
+  because the rating is a drive current at the output levels and does not
+  limit the current of an edge. The 16 mA rating would make the fast bounce
+  7% lower.
+- The current rises from zero to *I* within half an edge, so di/dt = 2 *I* /
+  *t* a pin. The true shape follows from the pad's pre-driver, which Liberty
+  does not give, and this is the least certain step.
+- Each supply pin has 1 to 5 nH of bond wire and package lead. This is an
+  assumption, to be replaced by the package's own figure. The two pads of a
+  supply share the current equally, and mutual inductance between bond wires
+  is ignored.
+- Crowbar and pre-driver current are left out. By the pad's Liberty internal
+  energy they add about a tenth of the load's charge (3.4 pC against 28.8 pC a
+  pin at fast).
+
+The bounce is then *V* = *N* (*L* / 2) di/dt, with *N* pins switching and two
+pads sharing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - typical
+     - fast
+   * - IO supply
+     - 3.0 V
+     - 3.3 V
+     - 3.6 V
+   * - edge at 8 pF, rise and fall (10-90%)
+     - 3.08, 2.92 ns
+     - 2.01, 1.87 ns
+     - 1.43, 1.34 ns
+   * - current a pin, *I*
+     - 6.6 mA
+     - 11.3 mA
+     - 17.2 mA
+   * - di/dt a pin
+     - 4.5 mA/ns
+     - 12.1 mA/ns
+     - 25.8 mA/ns
+   * - IOVSS bounce, 10 pins, 1 nH and 5 nH
+     - 0.022, 0.11 V
+     - 0.060, 0.30 V
+     - 0.13, 0.65 V
+   * - IOVDD bounce, 8 pins, 1 nH and 5 nH
+     - 0.018, 0.090 V
+     - 0.048, 0.24 V
+     - 0.10, 0.52 V
+   * - rising ``out_clk`` alone, 1 nH and 5 nH
+     - 0.002, 0.011 V
+     - 0.006, 0.030 V
+     - 0.013, 0.065 V
+   * - charge of one edge, 10 x 8 pF x V\ :sub:`IO`
+     - 240 pC
+     - 264 pC
+     - 288 pC
+   * - Q / dV for each pair, dV = 0.1 V
+     - 1.20 nF
+     - 1.32 nF
+     - 1.44 nF
+
+The fast corner is the worst. With 5 nH a supply pin its IOVSS bounce is
+0.65 V, 18% of the supply, and it passes the usual 0.4 V low-level noise
+margin of 3.3 V CMOS (0.8 V input low less 0.4 V output low) above about
+3.1 nH. At slow it stays at 0.11 V or less. The bounce moves the die's IO
+rails against the board, so it appears on quiet outputs (a low ``agc_gain``
+pin, which the amplifier may take at any time) and shifts the threshold of
+every input pad. It also rides on the falling ``out_clk`` edge, where ringing
+could cross the receiver's threshold and look like a rising edge. None of
+these effects was analysed.
+
+Only the east side has IO supply pads. The IO rails run through every pad,
+filler and corner cell of the ring, so pads on the other sides draw their IO
+current from the east pads through the ring and do not help to carry the
+output port's current. The resistance and inductance of the ring and the
+current of the other outputs (``agc_gain``, ``scan_out``) were not analysed.
+
+Decoupling must hold the droop of the board's IO supply to an allowed dV over
+one edge, C\ :sub:`dec` >> Q / dV. For 0.1 V that is 1.44 nF for each pair at
+fast, so we ask for at least ten times that, about 15 nF for each
+IOVDD/IOVSS pair, placed at the east side's supply pins with short and wide
+connections. The port's mean current of about 5 mA (16 mW) needs bulk
+capacitance on top of it. Board capacitors sit outside the package
+inductance. They hold the board's IO supply but do not lower the bounce in
+the table, which builds up across the bond wires and leads. Only less
+inductance per supply pin, more IO supply bond wires or pads, or slower edges
+lower it. If the package puts the fast bounce over the receiver's margin, a
+series resistor at each output near the package lowers di/dt and damps the
+trace. The outputs were timed into a lumped 8 pF at the die's pins, so a
+resistor and the trace must be checked against the output port's budget
+(*Board assumptions*). Slower edges on the die would need another pad cell or
+more supply pads, a change of the pad ring that was not analysed.
 
 Modes
 -----
@@ -143,9 +277,10 @@ Modes
      - every clock pin at 25 MHz, in phase, from the tester
 
 In test mode the clock gates are open, the reset synchronizers pass ``rst_n``
-directly and the soft resets are off. A load of the two chains (about 2,000
-flops each) takes about 80 us at 25 MHz. Only func and shift are timed, so
-the tester's capture cycles between loads are outside the sign-off.
+directly and the soft resets are off. The route_05 netlist has 4,749 flops,
+so each chain holds about 2,400 and a load takes about 95 us at 25 MHz. Only
+func and shift are timed, so the tester's capture cycles between loads are
+outside the sign-off.
 
 Reset sequence
 --------------
@@ -159,13 +294,16 @@ Reset sequence
    clock. ``out_clk`` starts on the first core cycle after the release, and
    the output port sends idle bytes.
 4. ``agc_gain`` starts at 32 and the AGC loop settles on the signal. The
-   pairing locks once the signal is present, after at least two passes of
-   seven windows (45 us), longer while the AGC is still moving. ``STATUS[0]``
-   shows the lock.
+   pairing locks once the signal is present with enough signal-to-noise
+   (*Known limits and what was not checked*), after at least two passes of
+   nine windows, about 62 to 71 us after the restart (specification,
+   *Pairing*), and longer while the AGC is still moving. ``STATUS[0]`` shows
+   the lock.
 5. The first bit frame leaves about 60 us after samples start to reach the
    trellis (a survivor bank of 1,024 symbols fills in 51 us, then its
-   traceback and read-out follow). Its bits are right once the pairing has
-   locked.
+   traceback and read-out follow, specification *Trellis detector*). Its bits
+   are right once the pairing has locked. Both times are estimates from the
+   specification.
 
 A packet that starts in the first ``host_clk`` cycle after the host receiver
 has left reset is accepted.
@@ -189,7 +327,8 @@ For another signal, ``FIR_COEF0`` to ``FIR_COEF10`` and ``LEVEL0`` to
 ``LEVEL7`` come from the reference model, and ``AGC_TARGET`` sets another
 ADC level.
 
-Two host rules avoid lost packets (design review, R7 and R8).
+Two host rules avoid lost packets (design review, R7, and interface note,
+*Where requests meet*).
 
 - Keep at most one read outstanding. Send a read only after the register
   frame of the previous read has started on the output port. Otherwise a
@@ -204,5 +343,61 @@ Figures from the runs
 The measured figures (timing per mode and corner, clock insertion and skew,
 the lane and output skew reports, power, IR drop, DRC, LVS and the bit rate)
 stand in the README's table of targets, each with the run that made it, and
-the run records in ``runs/`` give the detail. The sign-off verdict is given
-there too: the chip is signed off only with SIGNOFF PASS.
+the run records in ``runs/`` give the detail. They are those of route_05, the
+last layout signed off. Its whole sign-off run ended SIGNOFF PASS (run record
+*Whole sign-off runs of the routed chip*), and its skew and clock reports come
+from the same database (run record *Skew reports of route_05*). The chip is
+signed off only with SIGNOFF PASS.
+
+A release build follows route_05. Its figures will be entered here once it
+has been signed off, and until then every figure in these notes is that of
+route_05 or an estimate.
+
+Known limits and what was not checked
+-------------------------------------
+
+- The pairing unit locks only above about 20 dB of signal-to-noise in the ADC
+  bandwidth (design review, R13, open). Its lock rule asks for the best
+  offset to have 4 times less ripple than the next. In the reference model at
+  17 dB the offsets one sample either side of the right one are only about
+  3.6 times worse, so the unit never locks and keeps searching. The bench
+  checks lock at 23 dB only. The factor should be set from the telemetry link
+  budget.
+- A lane clock fault before a restart can leave the pairing outside its
+  search range (design review, R14, open). One lane clock cycle of 24 ns in
+  place of 12.5 ns, two cycles before a lane Q restart, left the pairing
+  2 samples off the board skew (offset 4 at a skew of 2). At a skew of 3 that
+  would need an offset of 5, outside -4 to +4, and the unit would not lock.
+  The case was found by a probe outside the bench and has no run. After a
+  lane clock fault the board or host must apply ``rst_n`` or a lane reset
+  once the clock is good again.
+- Crosstalk between routed wires (signal integrity) was not analysed.
+- Timing of scan capture is not signed off. Only func and shift are timed
+  (*Modes*).
+- The release bars of the sign-off command were not run on route_05.
+- Package and board parasitics were not modelled. The outputs were timed into
+  a lumped 8 pF at the die's pins and the inputs with 0.5 ns edges at the
+  pins (*Board assumptions*), without bond wires, package leads or traces.
+- IO supply noise is only the estimate of *Simultaneous switching on the
+  output port*. The layout places plain filler cells and no decoupling
+  cells, so neither supply has decoupling on the die beyond the own
+  capacitance of the cells and the grid, which was not estimated. Only the
+  static IR drop was checked, not the dynamic drop.
+- ESD protection is that of the kit's pad cells. No chip-level ESD check
+  (discharge paths between pads, and between the core and IO supplies) and
+  no latch-up check were run.
+- The sign-off power figure (44.2 mW) is not split by supply, so the IO
+  supply's share of it is not known. The 16 mW of the output port in
+  *Supplies* is an estimate.
+- Timing used the kit's three corners, each with its own pairing of core and
+  IO supply (1.08 V with 3.0 V at 125 C, 1.2 V with 3.3 V at 25 C, 1.32 V
+  with 3.6 V at -40 C). A slow core with a fast IO supply, or the reverse,
+  was not timed. The kit has no -40 C view of the SRAM macros, so the fast
+  corner reads their -55 C Liberty (specification, *Memories*).
+- The equalizer adapts from reset (*First register writes*), but no bench run
+  trains it on a distorted channel, so adaptation itself is unchecked
+  (design review, R2). The workload's bits are right with it on.
+- The first host rule of *First register writes* rests on the failing case
+  of design review R7, which no bench run repeats yet.
+- The bench run that drops the signal by 28 dB while the pairing is locked
+  does not check that the pairing stays locked (design review, R6).
