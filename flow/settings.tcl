@@ -165,11 +165,15 @@ set setup_margin 0.05
 set hold_margin 0.1
 
 # HAND-OFF VIEWS
-# capacitance of each corner against the nominal extraction, as the sign-off
-# takes its maximum and minimum
+# The kit's min, nom and max rule files put 1.6 to 2.0 times the capacitance
+# of the flow's rules on this layout, and the sign-off times with the flow's
+# rules. Each corner is therefore the flow's extraction with its capacitance
+# scaled, as the sign-off makes its maximum and minimum.
 set spef_scale(slow) 1.12
 set spef_scale(typ) 1.0
 set spef_scale(fast) 0.88
+# cut resistances of the technology LEF, in ohms
+set via_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 
 # ECO
 set eco_rounds 3

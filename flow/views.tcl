@@ -5,6 +5,7 @@ source $flow_dir/common.tcl
 # slow corner's clock to output.
 set corner $::env(VIEW_CORNER)
 set views $build_dir/views
+set view $views/${top_module}_$corner_name($corner)
 file mkdir $views
 set corners [list $corner]
 read_libraries
@@ -12,15 +13,24 @@ read_db $build_dir/final.odb
 set ::clock_tree_built 1
 read_sdc $report_sdc_file
 
-# The platform's extraction rules have one model, so each corner's SPEF is
-# the nominal extraction with its capacitance scaled.
-set spef $views/${top_module}_$corner_name($corner).spef
-exec python3 $flow_dir/../scripts/scale_spef.py $build_dir/final_nominal.spef $spef $spef_scale($corner)
-read_spef $spef
+# PARASITICS
+# The wire estimates of the placement stages leave a tenth of the cut
+# resistances in the database, so the technology's values are put back first.
+foreach {layer ohms} $via_resistance {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+# The pad nets join the port pins by overlap, with no wire, which the
+# extraction counts as open.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
+set nominal $build_dir/views_$corner.spef
+write_spef $nominal
+exec python3 $flow_dir/../scripts/scale_spef.py $nominal $view.spef $spef_scale($corner)
+file delete $nominal
+read_spef $view.spef
+puts "views: $corner_name($corner) worst slack setup [format %.3f [worst_slack -max]] hold [format %.3f [worst_slack -min]]"
 
-write_timing_model -library_name ${top_module}_$corner_name($corner) $views/${top_module}_$corner_name($corner).lib
-
-# The abstract comes with the typical corner.
+# TIMING MODEL AND ABSTRACT
+write_timing_model -library_name ${top_module}_$corner_name($corner) $view.lib
 if {$corner eq "typ"} {
     write_abstract_lef -bloat_occupied_layers $views/$top_module.lef
 }
