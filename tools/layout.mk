@@ -111,16 +111,20 @@ layout-gds: $(LAYOUT_DIR)/final.gds
 
 # HAND-OFF VIEWS
 # A Liberty view and a SPEF file per corner, each corner in a session of its
-# own, the abstract, the final netlist and the constraints of each mode.
+# own, the abstract, the final netlist, the GDS and the constraints of each
+# mode, all in LAYOUT_DIR/views.
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift
 
-layout-views: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final_nominal.spef flow/views.tcl flow/write_sdc.tcl scripts/scale_spef.py
+layout-views: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.v \
+              flow/views.tcl flow/write_sdc.tcl scripts/scale_spef.py $(LAYOUT_COMMON)
+	@rm -rf $(LAYOUT_DIR)/views
 	@mkdir -p $(LAYOUT_DIR)/views
 	@for corner in $(VIEW_CORNERS); do \
 	    VIEW_CORNER=$$corner $(layout_env) $(LAYPNR) -threads $(LAYOUT_THREADS) -no_splash -exit \
 	        -log $(LAYOUT_DIR)/views_$$corner.log flow/views.tcl > /dev/null 2>&1 \
 	        || { tail -5 $(LAYOUT_DIR)/views_$$corner.log; exit 1; }; \
+	    grep -h '^views:' $(LAYOUT_DIR)/views_$$corner.log; \
 	done
 	@for mode in $(VIEW_MODES); do \
 	    VIEW_MODE=$$mode $(layout_env) $(LAYPNR) -no_splash -exit -log $(LAYOUT_DIR)/sdc_$$mode.log \
@@ -128,7 +132,7 @@ layout-views: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/fina
 	done
 	cp $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/views/$(SYNTH_TOP).v
 	cp $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/views/$(SYNTH_TOP).gds
-	@ls $(LAYOUT_DIR)/views
+	@ls -l $(LAYOUT_DIR)/views
 
 # CI AUDIT
 # Supply pins, macros, names and legal placement on the placed database (or
