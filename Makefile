@@ -88,5 +88,11 @@ pinout-bad:
 	        || { echo "pinout failed without naming $$port"; exit 1; }; \
 	done; echo "pinout failed on $(PINOUT_SWAP) swapped, as it must"
 
+# HAND-OFF VIEWS
+# GDS, netlist, LEF, the Liberty and SPEF of each corner and the SDC of each
+# mode, built from a clean checkout into build/layout/views
+.PHONY: views
+views: layout-views
+
 clean:
 	rm -rf build/synth build/layout build/stamps build/signoff build/pinout
