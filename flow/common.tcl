@@ -231,7 +231,9 @@ proc load_report {stage corner parasitics} {
             estimate_parasitics -placement
         }
         extract {
+            restore_via_resistance
             extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+            board_edges
         }
         *.spef {
             read_spef $parasitics
@@ -240,6 +242,30 @@ proc load_report {stage corner parasitics} {
             error "report: parasitics $parasitics, not placement, extract or a SPEF file"
         }
     }
+}
+
+# The wire estimates of the placement stages leave a tenth of the cut
+# resistances in the database, so an extraction puts the technology's back.
+proc restore_via_resistance {} {
+    global via_resistance
+    foreach {layer ohms} $via_resistance {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+}
+
+# The extraction gives each bond pad's join to its pad cell about 1.6 pF and
+# the cut resistance of the overlap, which turns the board's 0.5 ns edge into
+# 0.9 ns at the pad's input. The edge at the pad is the board's, as the
+# constraints state and the sign-off reads it.
+proc board_edges {} {
+    global board_edge
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq "sg13g2_IOPadIn"} {
+            lappend pins [get_pins [$inst getName]/pad]
+        }
+    }
+    set_assigned_transition $board_edge $pins
 }
 
 # Skews are read on nominal delays, without the derates of the constraints.
@@ -284,10 +310,12 @@ proc route_violations {report} {
 }
 
 # LANE DATA BIAS
-# The input pad falls 0.55 to 0.73 ns slower than it rises at slow, and the
-# lane clock takes only its rising arc, so the data are not matched to the
-# clock. Delay cells before each capture flop put the mean of the rising and
-# falling data-to-clock skews at lane_skew_centre, on nominal delays.
+# The input pad falls about 0.8 ns slower than it rises at slow, and the lane
+# clock takes only its rising arc, so the data are not matched to the clock.
+# Cells before each capture flop centre the data on the clock with the
+# constraints' derates in the adverse direction. AND gates with their inputs
+# joined rise slower than they fall, so they also take back part of the
+# pad's asymmetry, where a delay cell of the kit adds to it.
 proc lane_data_pads {} {
     set pads {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -298,7 +326,26 @@ proc lane_data_pads {} {
     return $pads
 }
 
-# the capture flop behind a lane data pad, through the delay cells
+# the output and the first input of a bias cell
+proc output_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "[$inst getName] has no output"
+}
+
+proc input_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            return $iterm
+        }
+    }
+    error "[$inst getName] has no input"
+}
+
+# the capture flop behind a lane data pad, through the bias cells
 proc lane_capture_flop {pad} {
     set net [[$pad findITerm p2c] getNet]
     for {set depth 0} {$depth < 8} {incr depth} {
@@ -312,7 +359,7 @@ proc lane_capture_flop {pad} {
                 return $load
             }
             if {[string match lane_delay* [$load getName]]} {
-                set next [[$load findITerm X] getNet]
+                set next [[output_of $load] getNet]
             }
         }
         if {$next eq ""} {
@@ -323,19 +370,72 @@ proc lane_capture_flop {pad} {
     error "lane bias: [$pad getName] reaches no capture flop"
 }
 
-proc lane_skew_centre {pad flop} {
+# Rising and falling data-to-clock skews at the flop, as {rise fall}, and
+# with the derates in the adverse direction, as {rise+ rise- fall+ fall-}.
+# The late and early delays are the nominal ones scaled by the derates, read
+# on nominal delays at the slow corner.
+proc lane_skews {pad flop} {
+    global lane_derate
     set port [get_ports [[lindex [[[$pad findITerm pad] getNet] getBTerms] 0] getName]]
-    set data [get_pins [$flop getName]/D]
     set clock [get_property [get_pins [$flop getName]/CLK] arrival_max_rise]
-    set rise [expr {[get_property $data arrival_max_rise] - [get_property $port arrival_max_rise] - $clock}]
-    set fall [expr {[get_property $data arrival_max_fall] - [get_property $port arrival_max_fall] - $clock}]
-    return [expr {($rise + $fall) / 2}]
+    set data [get_pins [$flop getName]/D]
+    set nominal {}
+    set derated {}
+    foreach edge {rise fall} {
+        set delay [expr {[get_property $data arrival_max_$edge] - [get_property $port arrival_max_$edge]}]
+        lappend nominal [expr {$delay - $clock}]
+        lappend derated [expr {$delay * (1 + $lane_derate) - $clock * (1 - $lane_derate)}]
+        lappend derated [expr {$delay * (1 - $lane_derate) - $clock * (1 + $lane_derate)}]
+    }
+    return [list $nominal $derated]
 }
 
+proc lane_skew_centre {pad flop} {
+    lassign [lane_skews $pad $flop] nominal
+    return [expr {([lindex $nominal 0] + [lindex $nominal 1]) / 2}]
+}
+
+proc lane_skew_worst {pad flop} {
+    lassign [lane_skews $pad $flop] nominal derated
+    set worst 0.0
+    foreach skew $derated {
+        set worst [expr {max($worst, abs($skew))}]
+    }
+    return $worst
+}
+
+# A buffer goes in by insert_buffer. A gate is made by hand, with every
+# input on the data net.
 proc insert_lane_delay {flop cell location} {
-    set delay [insert_buffer -buffer_cell $cell -load_pins [list [get_pins [$flop getName]/D]] \
-        -location $location -buffer_name lane_delay -net_name lane_data]
-    return [get_full_name $delay]
+    set master [[ord::get_db] findMaster $cell]
+    set inputs {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+            lappend inputs [$mterm getName]
+        }
+    }
+    if {[llength $inputs] == 1} {
+        set delay [insert_buffer -buffer_cell $cell -load_pins [list [get_pins [$flop getName]/D]] \
+            -location $location -buffer_name lane_delay -net_name lane_data]
+        return [get_full_name $delay]
+    }
+    set block [ord::get_db_block]
+    set index 0
+    while {[$block findInst lane_delay_gate_$index] ne "NULL"} {
+        incr index
+    }
+    set inst [odb::dbInst_create $block $master lane_delay_gate_$index]
+    set before [[$flop findITerm D] getNet]
+    set after [odb::dbNet_create $block lane_data_gate_$index]
+    [$flop findITerm D] disconnect
+    [$flop findITerm D] connect $after
+    foreach input $inputs {
+        [$inst findITerm $input] connect $before
+    }
+    [output_of $inst] connect $after
+    $inst setLocation [to_dbu [lindex $location 0]] [to_dbu [lindex $location 1]]
+    $inst setPlacementStatus PLACED
+    return [$inst getName]
 }
 
 proc driver_of {iterm} {
@@ -347,7 +447,7 @@ proc driver_of {iterm} {
     error "no cell drives [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# takes out the delay cell that drives the flop
+# takes out the bias cell that drives the flop
 proc remove_lane_delay {flop} {
     set net [[$flop findITerm D] getNet]
     set delay [driver_of [$flop findITerm D]]
@@ -355,7 +455,7 @@ proc remove_lane_delay {flop} {
         error "lane bias: [$flop getName] has no delay cell in front of it"
     }
     unset_dont_touch [list [$delay getName]]
-    set before [[$delay findITerm A] getNet]
+    set before [[input_of $delay] getNet]
     [$flop findITerm D] disconnect
     [$flop findITerm D] connect $before
     odb::dbInst_destroy $delay
@@ -374,32 +474,50 @@ proc check_lane_delays {flop} {
         if {$distance > $lane_delay_reach} {
             error "lane bias: [$delay getName] lies [format %.0f $distance] um from [$flop getName]"
         }
-        set delay [driver_of [$delay findITerm A]]
+        set delay [driver_of [input_of $delay]]
     }
 }
 
-# Puts in one or two delay cells, whichever choice lands nearest the centre,
-# and returns their names.
+# Tries every choice of up to lane_delay_depth elements and puts in the one
+# with the least worst skew under the derates. An element is a cell or an
+# inverting pair, NAND then NOR, whose data rise through both slow stacks
+# and fall through both fast ones. A longer choice must gain more than 2 ps
+# to win.
+proc lane_delay_choices {cells depth} {
+    set choices [list {}]
+    set last [list {}]
+    for {set count 1} {$count <= $depth} {incr count} {
+        set next {}
+        foreach choice $last {
+            set start [expr {[llength $choice] ? [lsearch -exact $cells [lindex $choice end]] : 0}]
+            foreach cell [lrange $cells $start end] {
+                lappend next [concat $choice [list $cell]]
+            }
+        }
+        lappend choices {*}$next
+        set last $next
+    }
+    return $choices
+}
+
 proc bias_lane {pad flop} {
-    global lane_delay_cells lane_skew_centre
+    global lane_delay_cells lane_delay_depth
     set box [$flop getBBox]
     set location [list [microns [$box xMin]] [microns [$box yMin]]]
     set best {}
-    set best_centre [lane_skew_centre $pad $flop]
-    foreach first $lane_delay_cells {
-        foreach second [concat [list {}] $lane_delay_cells] {
-            set cells [concat [list $first] $second]
-            foreach cell $cells {
-                insert_lane_delay $flop $cell $location
-            }
-            set trial [lane_skew_centre $pad $flop]
-            foreach cell $cells {
-                remove_lane_delay $flop
-            }
-            if {abs($lane_skew_centre - $trial) < abs($lane_skew_centre - $best_centre) - 0.005} {
-                set best $cells
-                set best_centre $trial
-            }
+    set best_worst ""
+    foreach cells [lane_delay_choices $lane_delay_cells $lane_delay_depth] {
+        set cells [split [join $cells +] +]
+        foreach cell $cells {
+            insert_lane_delay $flop $cell $location
+        }
+        set trial [lane_skew_worst $pad $flop]
+        foreach cell $cells {
+            remove_lane_delay $flop
+        }
+        if {$best_worst eq "" || $trial < $best_worst - 0.002} {
+            set best $cells
+            set best_worst $trial
         }
     }
     return [lmap cell $best {insert_lane_delay $flop $cell $location}]

@@ -51,6 +51,28 @@ clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_buffer_cells \
 
 set_dont_touch [lmap register $registers {$register getName}]
 
+# LANE CLOCK DELAY
+# Buffers between each lane clock pad and its tree leave room in front of
+# the capture flops for NAND and NOR pairs, which take back most of the
+# pad's rise and fall asymmetry but are slower than the bare data path.
+set lane_clock_delays {}
+foreach port {adc_i_clk adc_q_clk} {
+    set pad [pad_of_port $port]
+    foreach cell $lane_clock_delay_cells {
+        set loads {}
+        foreach iterm [[[$pad findITerm p2c] getNet] getITerms] {
+            if {![$iterm isOutputSignal]} {
+                set root [$iterm getInst]
+                lappend loads [get_pins [get_full_name [get_cells [$root getName]]]/[[$iterm getMTerm] getName]]
+            }
+        }
+        set box [$root getBBox]
+        lappend lane_clock_delays [get_full_name [insert_buffer -buffer_cell $cell -load_pins $loads \
+            -location [list [microns [$box xMin]] [microns [$box yMin]]] -buffer_name lane_clock_delay -net_name lane_clock]]
+    }
+}
+set_dont_touch $lane_clock_delays
+
 # LANE DATA BIAS
 # on nominal delays; the constraints' derates come back with them below
 nominal_delays
@@ -59,9 +81,11 @@ estimate_parasitics -placement
 set lane_delays {}
 foreach pad [lane_data_pads] {
     set flop [lane_capture_flop $pad]
-    set start [lane_skew_centre $pad $flop]
-    lappend lane_delays {*}[bias_lane $pad $flop]
-    puts [format "lane bias: %-20s skew centre %+.3f ns, %+.3f before" [$pad getName] [lane_skew_centre $pad $flop] $start]
+    set start [lane_skew_worst $pad $flop]
+    set cells [bias_lane $pad $flop]
+    lappend lane_delays {*}$cells
+    puts [format "lane bias: %-20s worst skew with OCV %.3f ns, %.3f before, centre %+.3f ns, %s" [$pad getName] \
+        [lane_skew_worst $pad $flop] $start [lane_skew_centre $pad $flop] [lmap cell $cells {[[[ord::get_db_block] findInst $cell] getMaster] getName}]]
 }
 set_dont_touch $lane_delays
 

@@ -5,26 +5,30 @@ load_stage detail_route
 
 # LANE DATA BIAS
 # The bias chosen on placement estimates moves with the routed wires. A bit
-# whose skew centre is off by more than the tolerance gets its delay cells
-# chosen again on extracted wires, and only the new cells and the nets they
-# touch are placed and routed again.
+# whose worst skew under the derates is above the goal gets its cells chosen
+# again on extracted wires, and only the new cells and the nets they touch
+# are placed and routed again.
 set extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+restore_via_resistance
 nominal_delays
 extract_parasitics {*}$extract_args -for_timing
+board_edges
 set block [ord::get_db_block]
 set moved {}
 foreach pad [lane_data_pads] {
     set flop [lane_capture_flop $pad]
-    set centre [lane_skew_centre $pad $flop]
-    if {abs($centre - $lane_skew_centre) <= $lane_skew_tolerance} {
+    set worst [lane_skew_worst $pad $flop]
+    if {$worst <= $lane_skew_goal} {
         continue
     }
     while {[string match lane_delay* [[driver_of [$flop findITerm D]] getName]]} {
         remove_lane_delay $flop
     }
-    set_dont_touch [bias_lane $pad $flop]
+    set cells [bias_lane $pad $flop]
+    set_dont_touch $cells
     lappend moved [list $pad $flop]
-    puts [format "eco lane bias: %-20s skew centre %+.3f ns, %+.3f before" [$pad getName] [lane_skew_centre $pad $flop] $centre]
+    puts [format "eco lane bias: %-20s worst skew with OCV %.3f ns, %.3f before, centre %+.3f ns, %s" [$pad getName] \
+        [lane_skew_worst $pad $flop] $worst [lane_skew_centre $pad $flop] [lmap cell $cells {[[$block findInst $cell] getMaster] getName}]]
 }
 if {[llength $moved] > 0} {
     remove_fillers
@@ -56,7 +60,7 @@ if {[llength $moved] > 0} {
             set next "NULL"
             foreach iterm [$net getITerms] {
                 if {![$iterm isOutputSignal] && [string match lane_delay* [[$iterm getInst] getName]]} {
-                    set next [[[$iterm getInst] findITerm X] getNet]
+                    set next [[output_of [$iterm getInst]] getNet]
                 }
             }
             set net $next

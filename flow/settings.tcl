@@ -155,12 +155,23 @@ set clock_cluster_size 8
 set clock_max_skew 0.3
 set out_port_parent_cell sg13g2_buf_8
 set out_port_leaf_cell sg13g2_buf_4
-# lane data bias: mean of the rising and falling data-to-clock skews at slow
-set lane_skew_centre 0.0
-set lane_skew_tolerance 0.02
+# lane data bias: the constraints' OCV derate, and the worst skew with it
+# above which the ECO chooses a bit's cells again
+set lane_derate 0.05
+# the constraints' input transition, the board's edge at every input pad
+set board_edge 0.5
+set lane_skew_goal 0.44
 # farthest a delay cell may lie from its capture flop, in um
 set lane_delay_reach 20.0
-set lane_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_1}
+# Pairs joined by + go in together, the first nearer the pad.
+set lane_delay_cells {
+    sg13g2_and2_1 sg13g2_and2_2 sg13g2_and3_1 sg13g2_and3_2 sg13g2_and4_1 sg13g2_and4_2
+    sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1
+    sg13g2_nand2_1+sg13g2_nor2_1 sg13g2_nand3_1+sg13g2_nor3_1
+    sg13g2_nand4_1+sg13g2_nor4_1 sg13g2_nand4_1+sg13g2_nor4_2
+}
+set lane_delay_depth 3
+set lane_clock_delay_cells {sg13g2_buf_4 sg13g2_buf_4}
 set setup_margin 0.05
 set hold_margin 0.1
 
@@ -172,11 +183,11 @@ set hold_margin 0.1
 set spef_scale(slow) 1.12
 set spef_scale(typ) 1.0
 set spef_scale(fast) 0.88
-# cut resistances of the technology LEF, in ohms
-set via_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 
 # ECO
 set eco_rounds 3
+# cut resistances of the technology LEF, in ohms, for extraction
+set via_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 set eco_setup_margin 0.02
 set eco_hold_margin 0.05
 
