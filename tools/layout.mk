@@ -17,7 +17,7 @@ LAYOUT_MODE_SDCS ?= constraints/tmrx_func.sdc constraints/tmrx_shift.sdc
 # are expanded a second time.
 .SECONDEXPANSION:
 
-layout_env = LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_BUILD=$(LAYOUT_DIR)
+layout_env = LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_BUILD=$(LAYOUT_DIR) LAYOUT_HOOKS=tools/layout_hooks.tcl
 
 # A stage that fails leaves no database behind, so make starts it again.
 define layout_stage
@@ -35,7 +35,7 @@ layout: $(LAYOUT_DIR)/detail_place.odb
 
 layout-route: $(LAYOUT_DIR)/patch.odb
 
-$(LAYOUT_DIR)/floorplan.odb: $(LAYOUT_NETLIST) $$(call content,$(LAYOUT_CONSTRAINTS) flow/floorplan.tcl flow/scan_replace.tcl flow/port_registers.tcl $(LAYOUT_COMMON))
+$(LAYOUT_DIR)/floorplan.odb: $(LAYOUT_NETLIST) $$(call content,$(LAYOUT_CONSTRAINTS) flow/floorplan.tcl flow/scan_replace.tcl flow/port_registers.tcl $(LAYOUT_COMMON) tools/layout_hooks.tcl)
 	$(call layout_stage,floorplan)
 
 $(LAYOUT_DIR)/pdn.odb: $(LAYOUT_DIR)/floorplan.odb $$(call content,flow/pdn.tcl)
