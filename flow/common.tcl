@@ -1,3 +1,8 @@
+# The layout tool's own steps come from the file that its make include names.
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+}
+
 proc read_views {} {
     global tech_lef cell_lefs sram_dir sram_cells
     read_lef $tech_lef
@@ -232,7 +237,7 @@ proc load_report {stage corner parasitics} {
         }
         extract {
             restore_via_resistance
-            extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+            extract_wires -ext_model_file $platform_dir/rcx_patterns.rules
             board_edges
         }
         *.spef {
@@ -258,14 +263,16 @@ proc restore_via_resistance {} {
 # 0.9 ns at the pad's input. The edge at the pad is the board's, as the
 # constraints state and the sign-off reads it.
 proc board_edges {} {
-    global board_edge
+    global board_edge corners
     set pins {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getName] eq "sg13g2_IOPadIn"} {
             lappend pins [get_pins [$inst getName]/pad]
         }
     }
-    set_assigned_transition $board_edge $pins
+    foreach corner $corners {
+        set_assigned_transition -corner $corner $board_edge $pins
+    }
 }
 
 # Skews are read on nominal delays, without the derates of the constraints.
@@ -279,7 +286,7 @@ proc nominal_delays {} {
 # wiring faults as {kind net}, from the wiring check's list
 proc wiring_faults {} {
     sta::redirect_string_begin
-    check_wiring -verbose
+    route_wiring_report
     set faults {}
     foreach line [split [sta::redirect_string_end] \n] {
         if {[regexp {^(\w+) (\S+) } $line -> kind net]} {
@@ -301,8 +308,7 @@ proc without_loops {faults} {
 # markers of the router's checker, counted in its report
 proc route_violations {report} {
     global signal_layer_min signal_layer_max
-    detailed_route -check_only -output_drc $report \
-        -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max
+    route_markers $report -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max
     if {![file exists $report]} {
         error "route: no report $report"
     }
@@ -404,8 +410,9 @@ proc lane_skew_worst {pad flop} {
     return $worst
 }
 
-# A buffer goes in by insert_buffer. A gate is made by hand, with every
-# input on the data net.
+# A buffer goes in by insert_buffer. A gate is made by hand, with the data
+# on its first input and the others tied by a tie cell of its own, high for
+# a NAND or AND and low for a NOR, so that one timing arc describes it.
 proc insert_lane_delay {flop cell location} {
     set master [[ord::get_db] findMaster $cell]
     set inputs {}
@@ -424,18 +431,28 @@ proc insert_lane_delay {flop cell location} {
     while {[$block findInst lane_delay_gate_$index] ne "NULL"} {
         incr index
     }
+    set x [to_dbu [lindex $location 0]]
+    set y [to_dbu [lindex $location 1]]
     set inst [odb::dbInst_create $block $master lane_delay_gate_$index]
     set before [[$flop findITerm D] getNet]
     set after [odb::dbNet_create $block lane_data_gate_$index]
     [$flop findITerm D] disconnect
     [$flop findITerm D] connect $after
-    foreach input $inputs {
-        [$inst findITerm $input] connect $before
-    }
+    [$inst findITerm [lindex $inputs 0]] connect $before
     [output_of $inst] connect $after
-    $inst setLocation [to_dbu [lindex $location 0]] [to_dbu [lindex $location 1]]
+    $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    return [$inst getName]
+
+    set tie_cell [expr {[string match sg13g2_nor* $cell] ? "sg13g2_tielo" : "sg13g2_tiehi"}]
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster $tie_cell] lane_delay_tie_$index]
+    set tie_net [odb::dbNet_create $block lane_tie_$index]
+    [output_of $tie] connect $tie_net
+    foreach input [lrange $inputs 1 end] {
+        [$inst findITerm $input] connect $tie_net
+    }
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+    return [list [$inst getName] [$tie getName]]
 }
 
 proc driver_of {iterm} {
@@ -456,10 +473,25 @@ proc remove_lane_delay {flop} {
     }
     unset_dont_touch [list [$delay getName]]
     set before [[input_of $delay] getNet]
+    set ties {}
+    foreach iterm [$delay getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $before} {
+            set tie [driver_of $iterm]
+            if {[lsearch -exact $ties $tie] < 0} {
+                lappend ties $tie
+            }
+        }
+    }
     [$flop findITerm D] disconnect
     [$flop findITerm D] connect $before
     odb::dbInst_destroy $delay
     odb::dbNet_destroy $net
+    foreach tie $ties {
+        set tie_net [[output_of $tie] getNet]
+        unset_dont_touch [list [$tie getName]]
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $tie_net
+    }
 }
 
 # A delay cell that legalization took away from its flop would bias the
@@ -520,5 +552,9 @@ proc bias_lane {pad flop} {
             set best_worst $trial
         }
     }
-    return [lmap cell $best {insert_lane_delay $flop $cell $location}]
+    set names {}
+    foreach cell [split [join $best +] +] {
+        lappend names {*}[insert_lane_delay $flop $cell $location]
+    }
+    return $names
 }

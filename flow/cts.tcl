@@ -46,8 +46,8 @@ detailed_placement
 
 # TREES
 set_cts_config -skip_nets [list out_port_clock out_port_clock_lower out_port_clock_upper]
-clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_buffer_cells \
-    -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew -no_gate_clones
+build_clock_trees $clock_max_skew -root_buf $clock_root_cell -buf_list $clock_buffer_cells \
+    -sink_clustering_size $clock_cluster_size
 
 set_dont_touch [lmap register $registers {$register getName}]
 

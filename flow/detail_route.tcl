@@ -6,29 +6,27 @@ load_stage global_route
 # DETAILED ROUTE
 # A route that does not close within the time limit ends with its
 # violations written out, and the stage fails on them below.
-detailed_route -output_drc [report_file route_drc.rpt] \
-    -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max \
-    -droute_time_limit $route_time_limit -verbose 1
+route_details -output_drc [report_file route_drc.rpt] \
+    -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max -verbose 1
 
 # ANTENNAS
 set antennas [check_antennas -report_file [report_file route_antennas.rpt]]
 if {$antennas > 0} {
     repair_antennas $antenna_diode_cell -ratio_margin $antenna_margin
-    detailed_route -output_drc [report_file route_drc.rpt] \
-        -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max \
-        -droute_time_limit $route_time_limit -verbose 1
+    route_details -output_drc [report_file route_drc.rpt] \
+        -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max -verbose 1
     set antennas [check_antennas -report_file [report_file route_antennas.rpt]]
 }
 
 # rings of wire opened and the last markers mended
-finish_route
+route_finish
 
 set wiring [llength [without_loops [wiring_faults]]]
 set violations [route_violations [report_file route_drc.rpt]]
 puts "route: $violations violations, $antennas antenna violations, $wiring wiring faults"
 
 # TIMING
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_wires -ext_model_file $platform_dir/rcx_patterns.rules
 report_worst_slack -max
 report_tns
 report_worst_slack -min

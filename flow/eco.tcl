@@ -11,7 +11,7 @@ load_stage detail_route
 set extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
 restore_via_resistance
 nominal_delays
-extract_parasitics {*}$extract_args -for_timing
+extract_wires {*}$extract_args
 board_edges
 set block [ord::get_db_block]
 set moved {}
@@ -67,8 +67,7 @@ if {[llength $moved] > 0} {
         }
     }
     global_route -end_incremental
-    detailed_route -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max \
-        -droute_time_limit $route_time_limit -verbose 1
+    route_details -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max -verbose 1
     global_connect
 }
 read_sdc $sdc_file
@@ -78,22 +77,20 @@ read_sdc $sdc_file
 # extracted again and undone if it loses. Limits are left out: the pins over
 # them are the output pads' board side at 8 pF, which no buffer mends, and
 # buffering for them stopped the tool with an internal error.
-extract_parasitics {*}$extract_args -for_timing
+extract_wires {*}$extract_args
 report_worst_slack -max
 report_worst_slack -min
-repair_routed_timing -rounds $eco_rounds -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -skip_design \
-    -extract_args $extract_args \
-    -route_args [list -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max \
-                     -droute_time_limit $route_time_limit]
+repair_routed $eco_rounds $eco_setup_margin $eco_hold_margin $extract_args \
+    [list -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max]
 
-finish_route
+route_finish
 set wiring [llength [without_loops [wiring_faults]]]
 set violations [route_violations [report_file eco_drc.rpt]]
 set antennas [check_antennas -report_file [report_file eco_antennas.rpt]]
 check_placement -verbose
 puts "eco: $violations violations, $antennas antenna violations, $wiring wiring faults"
 
-extract_parasitics {*}$extract_args -for_timing
+extract_wires {*}$extract_args
 report_worst_slack -max
 report_tns
 report_worst_slack -min

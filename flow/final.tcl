@@ -10,7 +10,5 @@ write_def $build_dir/final.def
 write_netlist $build_dir/final.v
 
 # NOMINAL PARASITICS
-# The pad nets join the port pins by overlap, with no wire, which the
-# extraction counts as open.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
+extract_for_spef -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final_nominal.spef

@@ -5,7 +5,7 @@ load_stage pdn
 
 # FIRST PLACEMENT
 # A rough spread is enough to order the scan chains by place.
-global_placement -density $place_density -overflow $scan_place_overflow -random_seed $random_seed
+place_global $random_seed -density $place_density -overflow $scan_place_overflow
 
 # SCAN CHAINS
 source $flow_dir/scan_stitch.tcl
@@ -18,7 +18,7 @@ foreach register [out_port_registers] {
 }
 
 # TIMING-DRIVEN PLACEMENT
-global_placement -timing_driven -skip_initial_place -density $place_density -random_seed $random_seed
+place_global $random_seed -timing_driven -skip_initial_place -density $place_density
 
 estimate_parasitics -placement
 report_worst_slack -max

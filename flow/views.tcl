@@ -14,14 +14,8 @@ set ::clock_tree_built 1
 read_sdc $report_sdc_file
 
 # PARASITICS
-# The wire estimates of the placement stages leave a tenth of the cut
-# resistances in the database, so the technology's values are put back first.
-foreach {layer ohms} $via_resistance {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-# The pad nets join the port pins by overlap, with no wire, which the
-# extraction counts as open.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
+restore_via_resistance
+extract_for_spef -ext_model_file $platform_dir/rcx_patterns.rules
 set nominal $build_dir/views_$corner.spef
 write_spef $nominal
 exec python3 $flow_dir/../scripts/scale_spef.py $nominal $view.spef $spef_scale($corner)
