@@ -6,7 +6,8 @@ Each finding below comes with a failing case worked step by step through the
 plan. The plan, now the specification, was fixed as shown. A second review of the fixed plan gave
 R1 to R5, R6 to R10 came up while the budgets of the specification were
 derived, R11 and R12 while the pairing unit was simulated, and R13 and R14 are
-weaknesses that the testbench's probes found and that stay open.
+weaknesses that the testbench's probes found and that stay open. R15 to R19
+came from reading the signed-off layout of route_05 as a hand-off.
 
 The last column names the bench run (selected by name in the top-level
 testbench) or the sign-off check that covers each case. The results stand in
@@ -290,3 +291,64 @@ Second review and later cases
      - None. The ADC's clock is specified within tolerance; a clock fault
        needs ``rst_n`` or a lane reset after the clock is good.
      - probe outside the bench; no run
+
+Findings on the signed-off layout
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or why none
+     - covered by
+   * - R15
+     - The skew reports read nominal delays, while the targets hold with
+       OCV. Their extraction also kept a tenth of the cut resistances, and
+       the bond pad's join to the pad (1.6 pF behind 60 ohms) turned the
+       board's 0.5 ns edge into 0.9 ns at the pad. Read with the derates in
+       the adverse direction, the technology's cut resistances and the
+       board's edge at the pad, route_05's lanes are at 0.508 ns (I) and
+       0.514 ns (Q) at slow, over the 0.5 ns limit. The input pad falls
+       0.7 ns behind its rise, and the delay cells that centred the data
+       added to that.
+     - serious
+     - The reports give every skew and insertion with OCV beside the
+       nominal figure and fail on the OCV one. Each capture flop gets a NAND
+       and NOR pair (or AND gates) with tied inputs, which rise through
+       their series stacks and fall through the parallel ones, chosen for the
+       least worst skew with OCV. Two buffers between each lane clock pad
+       and its tree make room for the pair.
+     - skew and clock reports on the release build, slow and fast
+   * - R16
+     - Fill density had no margin (Activ 35.2% against a minimum of 35%), so
+       a rebuild or an ECO could turn it into a DRC failure.
+     - minor
+     - The fill aims at a stated target with margin on every layer with a
+       density rule, and fails when a layer lands outside its band.
+     - fill density record, sign-off drc
+   * - R17
+     - The release bars of the sign-off had never been run.
+     - minor
+     - The release run is part of the release procedure.
+     - release run record
+   * - R18
+     - The README's figures named no commit or run, only "the commit that
+       holds this README".
+     - minor
+     - The README names the commit that the signed-off build was made from
+       and the run that gave each figure.
+     - README
+   * - R19
+     - The per-corner SPEF views were the nominal extraction scaled by 1.12
+       and 0.88, and the integration notes did not say so.
+     - minor
+     - None in the method. The kit's minimum, nominal and maximum rule files
+       put 1.6 to 2.0 times the capacitance of the flow's rules on this
+       layout, and the sign-off times with the flow's rules scaled the same
+       way. The views now extract in each corner's own session with the
+       technology's cut resistances, and the integration notes state how
+       each file is made.
+     - ``make views``, integration notes (*Views*)
