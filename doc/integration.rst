@@ -15,39 +15,94 @@ from those two is an estimate unless it names the run that measured it. The
 measured figures are those of route_05, the last layout signed off, and are
 listed at the end.
 
-Deliverables
-------------
+Views
+-----
 
-The Makefile builds every view from a clean checkout. None of them is kept in
-the repository.
+``make views`` builds every view from a clean checkout into
+``build/layout/views/``, and none is kept in the repository. Each Liberty
+view and SPEF file comes from a layout session that holds one corner alone,
+because a session with several corners gives the fast view the slow corner's
+clock-to-output.
+
+We do not extract the SPEF files with a rule file per corner. The kit's
+minimum, nominal and maximum extraction rules put 1.6 to 2.0 times the
+capacitance of the flow's rules on this layout, and with the maximum rules
+the signed-off chip would read -3.19 ns of setup slack at slow. The sign-off
+times with the flow's rules and scales their capacitance by 1.12 at slow and
+0.88 at fast, so the views are made the same way. Before extraction the
+technology's cut resistances are put back, since the database holds a tenth
+of them after placement.
 
 .. list-table::
    :header-rows: 1
 
-   * - item
-     - content
-   * - GDS
-     - the routed chip with seal ring and metal fill
-   * - netlist
-     - the final Verilog netlist of ``tmrx_chip``, pads included, scan chains
-       stitched
-   * - constraints
-     - one SDC for each mode (func, shift) and the file of derates,
-       uncertainty and board loads that both read
-   * - LEF, Liberty
-     - abstract and timing views of ``tmrx_chip`` from the routed database,
-       at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C
-   * - SPEF
-     - parasitics of the routed layout
+   * - file
+     - made by
+     - use
+     - known limits
+   * - ``tmrx_chip.gds``
+     - the final DEF streamed with the kit's cell layouts and seal ring, then
+       the project's metal and active fill
+     - tape-out, package drawing
+     - fill density per layer against its rule is in the fill record in
+       ``runs/``
+   * - ``tmrx_chip.v``
+     - written from the final database without physical-only cells (bond
+       pads, pad corners, pad fillers)
+     - gate-level simulation, timing with the SPEF files
+     - 64 pad cells, 12 of them supply pads. Two scan chains run from
+       ``scan_in[0..1]`` to ``scan_out[0..1]`` through 2,375 and 2,374 scan
+       flops
+   * - ``tmrx_chip_func.sdc``, ``tmrx_chip_shift.sdc``
+     - the committed constraints of the mode, read on the final database and
+       written again, one session a mode
+     - timing of the die in func and in shift
+     - Plain SDC with clocks propagated. The shift file names the scan flop
+       data pins, so it fits this netlist only. The reasons for each
+       exception stand in the committed constraints, which give the same
+       worst slack on the final database
+   * - ``tmrx_chip.lef``
+     - the abstract of the routed database with its occupied layers
+       blocked, written in the typical session
+     - package and board floorplan
+     - outline 2,030 x 2,030 um, no detail inside the die
+   * - ``tmrx_chip_slow_1p08V_125C.lib``, ``_typ_1p20V_25C.lib``,
+       ``_fast_1p32V_m40C.lib``
+     - the timing model of the die in func with that corner's SPEF, one
+       session a corner
+     - board timing of func at each corner
+     - Function mode only. Exceptions to ports (the ``agc_gain`` multicycle,
+       the ``out_data`` hold multicycle) are left out, so the model is too
+       tight there and the SDC must be read with it. IOVDD is given the core
+       voltage in the voltage map. Input pins include about 1.6 pF of
+       extracted bond pad wiring. The SRAMs have slow, typical and fast
+       views, the fast one at -55 C
+   * - ``tmrx_chip_slow_1p08V_125C.spef``, ``_typ_1p20V_25C.spef``,
+       ``_fast_1p32V_m40C.spef``
+     - extraction with the flow's rules, capacitance scaled by 1.12, 1.0
+       and 0.88 and resistance kept
+     - slow with the slow view (maximum RC), typical, fast with the fast
+       view (minimum RC)
+     - Not an extraction per corner (see above). Against the sign-off's
+       extraction of the same rules, the resistance agrees within 1% and the
+       capacitance is a median 3.5% higher per net. The 52 pad nets carry
+       1.62 pF each, which the sign-off's extraction leaves out
+   * - skew and clock reports
+     - ``make layout-clocks REPORT_STAGE=final``, from the routed database
+       extracted with the technology's cut resistances, one session a corner
+     - data-to-clock skew per lane at the capture flops, rising and falling
+       data apart, and at the output pins, in func at slow and fast, each
+       with OCV and nominal; insertion and skew of each clock
+     - The board's edge is taken at each input pad, as the constraints set
+       it
    * - pinout
-     - the table below, with pad cells and instance names in the
-       specification (*Pads*)
-   * - skew reports
-     - per lane, data-to-clock skew at the capture flops, rising and falling
-       data apart, and data-to-clock skew at the output pins, in func at
-       slow and fast
+     - generated from the layout database (*Vaxjo-TMRX pinout*)
+     - package and board
+     -
    * - sign-off report
-     - the verdict and figures of the sign-off command on the routed design
+     - the sign-off command on the routed chip
+     - the verdict and figures of every check
+     -
 
 Pinout
 ------
