@@ -1,12 +1,3 @@
-# Pinout of tmrx_chip from a DEF: every pad with its number, signal,
-# direction, pad cell, instance, side and the centre of its bond pad, written
-# as a reStructuredText table. The pads on each side must stand in the order
-# that the floorplan places (pad_order in flow/settings.tcl); on any
-# difference the script prints a FAIL line for each, writes no table and
-# exits with 1.
-#
-#   PINOUT_DEF  the DEF to read (the routed or the placed database)
-#   PINOUT_RST  the table to write
 source [file join [file dirname [info script]] .. flow settings.tcl]
 source $flow_dir/common.tcl
 
