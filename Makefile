@@ -40,12 +40,14 @@ check:
 
 # The sign-off command and the layout's own reports run on the routed chip,
 # then the checks that the command does not make: scan shift through the
-# final netlist, outputs known after reset, and the bench in four states.
+# final netlist, outputs known after reset in the RTL, the synthesized and
+# the final netlist, and the bench in four states.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory layout-signoff || status=1; \
 	python3 scripts/scan_shift.py --build build/scan_final --netlist build/layout/final.v || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory xcheck-placed XCHECK_PLACED=build/layout/final.v || status=1; \
 	$(MAKE) --no-print-directory bench-fourstate || status=1; \
 	exit $$status
 
