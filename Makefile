@@ -90,6 +90,30 @@ pinout-bad:
 	        || { echo "pinout failed without naming $$port"; exit 1; }; \
 	done; echo "pinout failed on $(PINOUT_SWAP) swapped, as it must"
 
+# FILL
+# fill-bad runs the fill's density check on a filled GDS, which must pass,
+# then on a copy without its Activ fill and with a GatPoly band that the GDS
+# cannot reach, where the check must fail and name the layer.
+FILL_GDS ?= build/layout/final.gds
+FILL_BAD_DIR ?= build/fill_bad
+fill_check = $(PYTHON_EXE) scripts/fill_gds.py --check --processes 4 $(1) > $(FILL_BAD_DIR)/$(2).log 2>&1
+
+.PHONY: fill-bad
+fill-bad:
+	@mkdir -p $(FILL_BAD_DIR)
+	@$(call fill_check,$(FILL_GDS),good) \
+	    || { tail -n 20 $(FILL_BAD_DIR)/good.log; echo "fill-bad needs a GDS that passes: $(FILL_GDS)"; exit 1; }
+	$(PYTHON_EXE) tests/cases/fill_bad_strip.py $(FILL_GDS) $(FILL_BAD_DIR)/no_activ.gds 1
+	@status=0; \
+	for case in "no_activ Activ $(FILL_BAD_DIR)/no_activ.gds" "gatpoly_band GatPoly $(FILL_GDS) --target 5=30:"; do \
+	    set -- $$case; name=$$1; layer=$$2; shift 2; \
+	    if $(call fill_check,$$*,$$name); then echo "fill check passed a bad input: $$name"; status=1; \
+	    else grep -h '^fill: FAIL' $(FILL_BAD_DIR)/$$name.log; \
+	        grep -q "^fill: FAIL .*$$layer" $(FILL_BAD_DIR)/$$name.log \
+	            || { echo "fill check failed on $$name without naming $$layer"; status=1; }; fi; \
+	done; \
+	[ $$status -eq 0 ] && echo "fill check failed on both bad inputs, as it must"; exit $$status
+
 # HAND-OFF VIEWS
 # GDS, netlist, LEF, the Liberty and SPEF of each corner and the SDC of each
 # mode, built from a clean checkout into build/layout/views
