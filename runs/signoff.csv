@@ -1,17 +1,17 @@
 name,figure,value
 tmrx,bench_bit_latency_us,49.26
 tmrx,bench_bit_rate_mbps,20
-tmrx,cell_area_um2,683250
+tmrx,cell_area_um2,682826
 tmrx,core_area_um2,1.8195e+06
 tmrx,die_area_um2,4.1209e+06
-tmrx,excepted_endpoints,1418
+tmrx,excepted_endpoints,1422
 tmrx,exceptions,29
-tmrx,hold_slack_ns,0.062618
+tmrx,hold_slack_ns,0.066386
 tmrx,max_delays_ns,8
 tmrx,multicycles,8
 tmrx,period_ns,8.695
-tmrx,power_mw,44.2019
-tmrx,setup_slack_ns,0.708025
+tmrx,power_mw,44.1903
+tmrx,setup_slack_ns,0.835281
 tmrx,synth_cells,40248
-tmrx,timed_endpoints,26067
-tmrx,wire_length_um,1.65514e+06
+tmrx,timed_endpoints,26069
+tmrx,wire_length_um,1.65627e+06
