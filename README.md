@@ -89,8 +89,10 @@ Other targets:
 | `make synth` | synthesized netlist, cells per unit (`build/synth/`) |
 | `make layout` | floorplan, power grid, placement, scan stitching (`build/layout/`) |
 | `make layout-route` | clock trees, routing and the ECO stage |
-| `make layout-gds`, `make layout-views` | GDS with seal ring and fill; LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode |
-| `make layout-clocks` | insertion and skew per clock, data-to-clock skew per lane and at the output pins, at slow and fast |
+| `make layout-gds` | GDS with seal ring and fill, each layer's density against its rule |
+| `make views` | every hand-off view in `build/layout/views/`: GDS, final netlist, SDC per mode, LEF, Liberty and SPEF per corner |
+| `make pinout`, `make pinout-doc` | the pinout from the routed database, checked against the committed table or written to it |
+| `make layout-clocks REPORT_STAGE=final` | insertion and skew per clock, data-to-clock skew per lane and at the output pins, at slow and fast, with OCV and nominal |
 | `make signoff` | everything from a clean checkout to GDS, then the sign-off command and the project's own checks |
 | `make defaults`, `make cases` | regenerate the RTL's reset defaults and the bench's inputs from the signal model |
 
@@ -109,5 +111,6 @@ kit is read from `$PDK_ROOT`.
 - `doc/specification.rst`: units, pipeline, memories, clocks, resets, floorplan, clock tree, power grid and scan, with the budgets derived
 - `doc/interface.rst`: ports, host packets, registers, frames and what happens where requests meet
 - `doc/design_review.rst`: the review findings with their fixes and the runs that cover them
-- `doc/integration.rst`: notes for chip integration
+- `doc/integration.rst`: notes for chip integration: views, supplies, board assumptions, simultaneous switching, reset, modes, known limits
+- `doc/pinout.rst`: the 64 pads with their bond pad centres, generated from the layout database
 - `runs/`: the table of runs and a record of each run that decided something
