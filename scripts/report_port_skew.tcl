@@ -143,11 +143,23 @@ foreach lane {adc_i adc_q} {
 }
 
 # OUTPUT PORT
+# the register behind an output pad, through any buffers in between
 proc launch_register {port} {
-    foreach iterm [[[[pad_of_port $port] findITerm c2p] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
+    set net [[[pad_of_port $port] findITerm c2p] getNet]
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
         }
+        if {$driver eq ""} {
+            break
+        }
+        if {[$driver findITerm CLK] ne "NULL"} {
+            return $driver
+        }
+        set net [[input_of $driver] getNet]
     }
     error "no register drives the pad of $port"
 }
