@@ -165,16 +165,21 @@ the copy and failed on both bad inputs::
     fill: FAIL density outside its target band: Activ, Activ windows
     fill: FAIL density outside its target band: GatPoly
 
+Release build
+-------------
+
+The release 1.0 build (clean checkout at 5f7a701) filled its own routed GDS
+with the same script and reached every band (Activ 36.9%, GatPoly 16.2%,
+metals 41.2 to 52.4%, the lowest 800 um window 29.8% on Activ). Its whole
+sign-off run, with the kit's main and extra-rules decks, found no DRC
+violation, so the filler width and spacing rules (AFil.a, AFil.b, GFil.a to
+GFil.c, GFil.j, the MnFil.a1 and MnFil.b rules, TM1Fil.a, TM1Fil.b, TM2Fil.a,
+TM2Fil.b) hold on the new fill (run record *Release 1.0: closure and release
+runs*).
+
 Not run
 -------
 
-- The whole main deck, the extra-rules deck and the sign-off command were not
-  run on the new fill. Only the extra-rules deck checks filler width and
-  spacing on its own layer (AFil.a, AFil.b, GFil.a to GFil.c, GFil.j, the
-  MnFil.a1 and MnFil.b rules, TM1Fil.a, TM1Fil.b, TM2Fil.a, TM2Fil.b). The
-  patterns were drawn to those rules but no deck has checked them.
-- ``build/layout/final.gds`` was not rebuilt. It still holds the old fill, on
-  which ``make fill-bad`` stops at its first step.
 - Activ and GatPoly do not reach a 3 point margin. That needs more area for
   device fill than the keep-outs leave. The standard-cell fillers alone cover
   23.5% of the die.

@@ -10,3 +10,5 @@ route_03,40248 cells 4749 flops,signoff,0.684,0,0.040,0,0,1348.3,2030,0.543,6817
 route_04,40248 cells 4749 flops,signoff,0.719,0,0.066,0,0,1348.3,2030,0.542,679669,,signoff_01.rst
 route_05,40248 cells 4749 flops,final (partial sign-off: electrical and slack),0.708,0,0.063,0,not run,1348.3,2030,,,,signoff_01.rst
 route_05,40248 cells 4749 flops,signoff,0.708,0,0.063,0,0,1348.3,2030,0.544,683250,373,signoff_01.rst
+route_06,40248 cells 4749 flops,final (partial sign-off: electrical slack clocks sdc constrained),0.835,0,0.066,0,not run,1348.3,2030,,,,release_1_0.rst
+release_1_0,40248 cells 4749 flops,signoff (make signoff from a clean checkout at 5f7a701),0.835,0,0.066,0,0,1348.3,2030,0.544,682826,2776,release_1_0.rst
