@@ -12,8 +12,8 @@ The pins, registers and frames are specified in the interface note
 (*Vaxjo-TMRX interface*), and the floorplan, clocks and budgets in the
 specification (*Vaxjo-TMRX specification*). A figure here that does not come
 from those two is an estimate unless it names the run that measured it. The
-measured figures are those of route_05, the last layout signed off, and are
-listed at the end.
+measured figures are those of release 1.0 (commit 5f7a701), and are listed
+at the end.
 
 Views
 -----
@@ -126,8 +126,8 @@ Supplies
   (*Simultaneous switching on the output port*).
 - Static IR drop may be at most 3% on each rail, on the die from the supply
   pads to the cells. The design is flat, so the whole 3% is this level's, and
-  package and board drops come on top of it. The whole sign-off run on
-  route_05 read 0.39% on the worst rail.
+  package and board drops come on top of it. The whole sign-off run of
+  release 1.0 read 0.39% on the worst rail.
 - The power check of the same run read 44.2 mW on the workload, against the
   24 mW that the specification estimated (*Power grid and IR drop*) and the
   80 mW that the grid is sized for. The output port's load on IOVDD is
@@ -176,8 +176,9 @@ The output delays are checked at the die's pins against ``out_clk`` at its
 pin. The budget leaves about 3.5 ns on each side (8.695 ns less the 1.2 ns
 pin skew, against 4.0 ns), so mismatch between the ``out_clk`` and data traces
 on the board must stay within the margin that the output skew report shows.
-On route_05 that report puts the data pins within 0.293 ns (slow) and
-0.354 ns (fast) of ``out_clk`` (run record *Skew reports of route_05*).
+On release 1.0 that report puts the data pins within 0.307 ns (slow) and
+0.365 ns (fast) of ``out_clk`` on nominal delays, and within 0.771 ns and
+0.548 ns with OCV (run record *Skew reports of release 1.0*).
 
 Inside the die every crossing between ``core_clk`` and the lane or host
 clocks is bounded by set_max_delay 8.0 with -ignore_clock_latency and a hold
@@ -197,9 +198,10 @@ supply was added on the die, and none was analysed.
 
 The launch registers change only at the core edge where ``out_clk`` falls
 (interface note, *Output port*), so every data edge leaves together with a
-falling ``out_clk`` edge. The skew report of route_05 puts every data pin
-within 0.354 ns of the ``out_clk`` edge launched at the same core edge (run
-record *Skew reports of route_05*), well inside one output edge. The rising
+falling ``out_clk`` edge. The skew report of release 1.0 puts every data pin
+within 0.365 ns of the ``out_clk`` edge launched at the same core edge on
+nominal delays (run record *Skew reports of release 1.0*), well inside one
+output edge. The rising
 ``out_clk`` edge comes half an ``out_clk`` period (8.695 ns) after the data
 edges, at least 8.3 ns after them at the pins, which is more than the slowest
 edge (3.1 ns at slow), so it switches alone. The worst cases are these:
@@ -332,7 +334,7 @@ Modes
      - every clock pin at 25 MHz, in phase, from the tester
 
 In test mode the clock gates are open, the reset synchronizers pass ``rst_n``
-directly and the soft resets are off. The route_05 netlist has 4,749 flops,
+directly and the soft resets are off. The release 1.0 netlist has 4,749 flops,
 so each chain holds about 2,400 and a load takes about 95 us at 25 MHz. Only
 func and shift are timed, so the tester's capture cycles between loads are
 outside the sign-off.
@@ -398,15 +400,13 @@ Figures from the runs
 The measured figures (timing per mode and corner, clock insertion and skew,
 the lane and output skew reports, power, IR drop, DRC, LVS and the bit rate)
 stand in the README's table of targets, each with the run that made it, and
-the run records in ``runs/`` give the detail. They are those of route_05, the
-last layout signed off. Its whole sign-off run ended SIGNOFF PASS (run record
-*Whole sign-off runs of the routed chip*), and its skew and clock reports come
-from the same database (run record *Skew reports of route_05*). The chip is
-signed off only with SIGNOFF PASS.
-
-A release build follows route_05. Its figures will be entered here once it
-has been signed off, and until then every figure in these notes is that of
-route_05 or an estimate.
+the run records in ``runs/`` give the detail. They are those of release 1.0,
+built by ``make signoff`` from a clean checkout at commit 5f7a701. Its whole
+sign-off run ended SIGNOFF PASS, the release run of the same build ended
+SIGNOFF PASS (run record *Release 1.0: closure and release runs*),
+and its skew and clock reports come from the same database (run record
+*Skew reports of release 1.0*). The chip is signed off only with SIGNOFF
+PASS.
 
 Known limits and what was not checked
 -------------------------------------
@@ -429,7 +429,6 @@ Known limits and what was not checked
 - Crosstalk between routed wires (signal integrity) was not analysed.
 - Timing of scan capture is not signed off. Only func and shift are timed
   (*Modes*).
-- The release bars of the sign-off command were not run on route_05.
 - Package and board parasitics were not modelled. The outputs were timed into
   a lumped 8 pF at the die's pins and the inputs with 0.5 ns edges at the
   pins (*Board assumptions*), without bond wires, package leads or traces.
