@@ -780,6 +780,21 @@ it, to roughly 0.15 ns, and the edges land at -0.15 and +0.10 to +0.34 ns.
 The board's edge at the lane pins is held to the SDC's input transition of
 0.5 ns, inside the range of the pad's tables.
 
+The targets hold with OCV, which narrows this window. Late falling data is
+judged against an early clock and early rising data against a late clock, so
+the 5% derates take 10% of the clock's insertion and 5% of each data path
+from the 1.0 ns. With delay cells alone, which fall a little slower than they
+rise, the lanes of route_05 read 0.51 ns at slow (design review R15). Each
+capture flop therefore has logic in front of it that takes back part of the
+pad's difference: a NAND and NOR pair, whose data rise through both series
+stacks and fall through both parallel ones, or AND gates, with their unused
+inputs tied. The layout tries every choice of up to three such elements for
+each bit and keeps the one with the least worst skew with OCV at slow. The
+pairs are slower than the bare data path, so two buffers between each lane
+clock pad and its tree raise the lane clock's insertion to about 1.0 ns at
+slow, which leaves room for them. Release 1.0 reads 0.32 ns at slow and
+0.28 ns at fast with OCV (run record *Skew reports of release 1.0*).
+
 The output port cluster sits in the east IO band beside its pads. One parent
 buffer feeds two matched leaf buffers of five sinks each, which clock the
 ``out_clk`` register and the 9 launch registers. The ``out_clk`` register
