@@ -214,6 +214,18 @@ The clock skew with OCV takes the latest late arrival less the earliest early
 one, with no credit for the path that the pins share, so it overstates the
 skew that the timer sees.
 
+The reports take the board's 0.5 ns edge at each input pad, as the
+constraints state it and as the sign-off reads it: the sign-off's own
+extraction has no parasitics on the 52 nets between a bond pad and its pad
+cell. The flow's extraction gives each of those joins about 1.6 pF behind
+60 ohms of cuts where the bond pad abuts the pad's own metal. Taken at face
+value, that join stretches the edge to 0.9 ns at the pad and its fall by
+0.22 ns, and the lanes would read 0.539 ns (I) and 0.541 ns (Q) at slow and
+0.516 and 0.509 ns at fast with OCV, over the limit (the same reports on the
+release build with the board's edge left out). We take the join's
+resistance for an artifact of the extraction's overlap connection, not a
+property of the die, and list the dependence as a weakness of the measure.
+
 Fill density
 ------------
 
@@ -388,6 +400,9 @@ Not run or not checked
 ----------------------
 
 - Crosstalk was not analysed.
+- The lane skews rest on the board's edge at the pad (see *Skews and
+  clocks*). With the extraction's bond pad join at face value they would be
+  over the limit by up to 0.041 ns.
 - Timing of scan capture is not signed off; only func and shift are timed.
 - The extra-rules DRC deck ran in the whole run, not in the release run,
   which leaves it out at this size.

@@ -66,7 +66,11 @@ hold at every corner (worst at the fast one, 1.32 V, -40 C).
   to lock; a lane clock fault before a restart can leave the pairing outside
   its range; a second mutant draw (`--seed 2`) has five survivors that no
   test at the pins can catch and misses the overall bar at 25 of 30.
-  Crosstalk was not analysed, and scan capture is not timed. Activ and
+  Crosstalk was not analysed, and scan capture is not timed. The lane skews
+  take the board's 0.5 ns edge at each input pad, as the sign-off does; the
+  flow's extraction of the bond pad joins (60 ohms of cuts where the bond pad
+  abuts its pad) would stretch it to 0.9 ns and put the lanes at 0.54 ns
+  (`runs/release_1_0.rst`, *Skews and clocks*). Activ and
   GatPoly fill keep 1.9 and 1.2 points above their minimum, less than the 3
   points aimed at, because the cells leave no more room for device fill.
 
