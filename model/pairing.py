@@ -2,7 +2,7 @@
 
 Usage: python3 model/pairing.py SCENARIO [--rules 1.0,new,new_sum2] [--snr 7.9,23] [--skews -3..3]
                                 [--trials 4] [--processes 6] [--seed 1]
-SCENARIO is lock, settle, noise, fade or restart_fade.
+SCENARIO is lock, settle, noise, fade, restart_fade or check (integer ripple against the exact one).
 """
 
 import argparse
@@ -172,6 +172,7 @@ class Unit:
         self.legacy = rule.margins is None
         self.locked = False
         self.offset = OFFSETS[0]
+        self.lowest = np.inf     # lowest best ripple of any pass
         self.restart()
 
     def restart(self):
@@ -211,6 +212,8 @@ class Unit:
         numerator, shift = self.rule.guard
         guarded = best_v << shift < numerator * best_d
         qualified = lower and guarded
+        if best_d:
+            self.lowest = min(self.lowest, best_v / best_d)
         lock = qualified and self.previous_qualified and self.previous_offset == best_offset
         self.previous_qualified = qualified
         self.previous_offset = best_offset
@@ -288,6 +291,7 @@ def run(channel, rule, stop, restarts=()):
             unit.restart()
             events.append((restart, "restart", None))
             time = max(time, restart + FLUSH)
+    events.append((time, "lowest", unit.lowest))
     return events
 
 
@@ -342,7 +346,7 @@ def trial(task):
         events = run(channel, rule, limit)
         time, offset = first_lock(events)
         result.update(locked=time is not None, right=False, us=None if time is None else microseconds(time),
-                      code=channel.code)
+                      code=channel.code, lowest=events[-1][2])
         return result
 
     # fade: lock first, then drop the signal to 10 dB below threshold for 5 ms
@@ -377,6 +381,35 @@ def trial(task):
     return result
 
 
+# RIPPLE CHECK
+# The integer ripple must follow var(P) / mean(P)^2 of the same P within 2 LSB
+# of v and 0.5%, at every window length.
+
+def check_ripple(rules, seed):
+    rng = np.random.default_rng([seed, 5])
+    signal = baseband(seed)
+    worst = 0.0
+    for name in rules:
+        rule = RULES[name]
+        legacy = rule.margins is None
+        for snr_db in (THRESHOLD_DB, 23.0, 40.0):
+            channel = Channel(rng, signal, snr_db, 0)
+            for length in rule.lengths:
+                for offset in (0, 1, 3):
+                    start = int(rng.integers(64, 4096))
+                    sums = window_sums(channel, rule, start, length, offset)
+                    v, d = ripple(*sums, length, legacy)
+                    mean = sums[0] / length
+                    exact = sums[1] / length / mean ** 2 - 1
+                    error = abs(v / d - exact) / (2 / d + exact / 200)
+                    worst = max(worst, error)
+                    flag = "" if error <= 1 else "  FAIL"
+                    print(f"{name:9s} {snr_db:5.1f} dB length {length:5d} offset {offset}: "
+                          f"v/d {v:4d}/{d:4d} = {v / d:.5f}, exact {exact:.5f}{flag}")
+    print(f"largest error {worst:.3f} of the allowance (2 LSB of v plus 0.5%)")
+    return worst <= 1
+
+
 # REPORT
 
 def summary(rows):
@@ -392,7 +425,7 @@ def summary(rows):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("scenario", choices=("lock", "settle", "noise", "fade", "restart_fade"))
+    parser.add_argument("scenario", choices=("lock", "settle", "noise", "fade", "restart_fade", "check"))
     parser.add_argument("--rules", default="1.0,new,new_sum2")
     parser.add_argument("--snr", default=f"{THRESHOLD_DB},23")
     parser.add_argument("--skews", default="-3,-2,-1,0,1,2,3")
@@ -402,7 +435,11 @@ def main():
     args = parser.parse_args()
 
     rules = args.rules.split(",")
-    snrs = [float(s) for s in args.snr.split(",")]
+    if args.scenario == "check":
+        if not check_ripple(rules, args.seed):
+            raise SystemExit("integer ripple departs from the exact ripple")
+        return
+    snrs = [THRESHOLD_DB] if args.scenario == "noise" else [float(s) for s in args.snr.split(",")]
     skews = [int(s) for s in args.skews.split(",")]
     tasks = [(args.scenario, rule, snr, skew, n, args.seed)
              for rule in rules for snr in snrs for skew in skews for n in range(args.trials)]
@@ -421,11 +458,12 @@ def main():
                 if unlocks:
                     line += f", unlocked {min(unlocks):.0f} to {max(unlocks):.0f} us into the fade"
             if args.scenario == "restart_fade":
-                line += f" (time from the fade's end), locks in the fade {sum(r['locked_in_fade'] for r in rows)}"
+                line += f" (time from the fade's end), locks in the fade {sum(r.get('locked_in_fade', 0) for r in rows)}"
             if args.scenario in ("lock", "settle"):
                 line += f", windows measured again {sum(r['remeasured'] for r in rows)}"
             if args.scenario == "noise":
-                line += f", final gain codes {sorted(set(r['code'] for r in rows))}"
+                line += (f", final gain codes {sorted(set(r['code'] for r in rows))},"
+                         f" lowest best ripple of a pass {min(r['lowest'] for r in rows):.3f}")
             print(line)
             for skew in skews:
                 print(f"    skew {skew:+d}: {summary([r for r in rows if r['skew'] == skew])}")
