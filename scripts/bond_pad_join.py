@@ -46,22 +46,25 @@ def read_lef(path):
 # The first area and perimeter values of each metal are those of the
 # nominal variant, which the deck lists before the corner variants.
 def read_magic_caps(path):
-    area, perimeter = {}, {}
+    area, perimeter, overlap = {}, {}, {}
     for line in open(path):
         words = line.split()
         if len(words) == 4 and words[0] == "defaultareacap":
             area.setdefault(words[2], float(words[3]))
         elif len(words) == 4 and words[0] == "defaultperimeter":
             perimeter.setdefault(words[2], float(words[3]))
-    return area, perimeter
+        elif len(words) == 6 and words[0] == "defaultoverlap":
+            overlap.setdefault((words[2], words[4]), float(words[5]))
+    return area, perimeter, overlap
 
 
 # GEOMETRY
-def region(layout, cell, layer, box=None):
-    index = layout.find_layer(layer, 0)
-    if index is None:
-        return db.Region()
-    shapes = db.Region(cell.begin_shapes_rec_touching(index, box) if box else cell.begin_shapes_rec(index))
+def region(layout, cell, layer, box=None, datatypes=(0,)):
+    shapes = db.Region()
+    for datatype in datatypes:
+        index = layout.find_layer(layer, datatype)
+        if index is not None:
+            shapes += db.Region(cell.begin_shapes_rec_touching(index, box) if box else cell.begin_shapes_rec(index))
     return (shapes & db.Region(box)).merged() if box else shapes.merged()
 
 
@@ -92,7 +95,8 @@ def join_of(layout, top, bond, pad):
         pieces = (bond_metal + joined).merged().count()
         shared[name] = (edge, overlap * dbu * dbu, pieces)
     cuts = {name: region(layout, top, number, bond).count() for name, number in CUTS}
-    under = {name: region(layout, top, number, bond).area() * dbu * dbu for name, number in UNDER}
+    # drawn shapes and the density fill (datatype 22)
+    under = {name: region(layout, top, number, bond, (0, 22)).area() * dbu * dbu for name, number in UNDER}
     return shared, cuts, under
 
 
@@ -113,7 +117,7 @@ def main():
             fail(f"missing {path}")
     itf_sheet, itf_cut = read_itf(options.itf)
     lef_sheet, lef_cut = read_lef(options.tech_lef)
-    area_cap, perimeter_cap = read_magic_caps(options.magic_extract)
+    area_cap, perimeter_cap, overlap_cap = read_magic_caps(options.magic_extract)
     for name, _ in METALS[1:]:
         if name not in itf_sheet or name not in lef_sheet or MAGIC_NAMES[name] not in area_cap:
             fail(f"no sheet resistance or area capacitance of {name} in the kit's files")
@@ -189,15 +193,24 @@ def main():
     lowest = next(name for name, _ in METALS if name in shared)
     magic = MAGIC_NAMES[lowest]
     plate_area = where.width() * where.height()
-    plate = plate_area * area_cap[magic] + 2.0 * (where.width() + where.height()) * perimeter_cap[magic]
+    edge_cap = 2.0 * (where.width() + where.height()) * perimeter_cap[magic]
+    plate = plate_area * area_cap[magic] + edge_cap
     under = {name: max(result[3][name] for result in results) for name, _ in UNDER}
     lines.append("under any bond pad, at most: " + ", ".join(f"{name} {area:.1f} um2" for name, area in under.items()))
     lines.append(f"capacitance: {lowest} plate {plate_area:.0f} um2 x {area_cap[magic]} aF/um2 and "
                  f"{2.0 * (where.width() + where.height()):.0f} um x {perimeter_cap[magic]} aF/um = {plate / 1000.0:.1f} fF; "
                  f"the plates above it are the same net and shielded by it")
+    # Fill under the plate is floating; taking it for ground bounds the figure.
+    fill = under["Metal1"]
+    if fill > 0.0:
+        if (magic, "metal1") not in overlap_cap:
+            fail(f"no {lowest} to Metal1 overlap capacitance in the kit's files")
+        bound = fill * overlap_cap[(magic, "metal1")] + (plate_area - fill) * area_cap[magic] + edge_cap
+        lines.append(f"with {fill:.0f} um2 of Metal1 under the plate at {overlap_cap[(magic, 'metal1')]} aF/um2, "
+                     f"as if grounded: at most {bound / 1000.0:.1f} fF")
+    if under["Activ"] > 0.0 or under["GatPoly"] > 0.0:
+        lines.append("Activ or GatPoly under a bond pad is not counted in these figures")
     print("\n".join(lines))
-    if any(area > 0.0 for area in under.values()):
-        print("note: shapes lie under a bond pad, so its capacitance is more than the plate figure")
 
 
 if __name__ == "__main__":
