@@ -24,14 +24,44 @@ view and SPEF file comes from a layout session that holds one corner alone,
 because a session with several corners gives the fast view the slow corner's
 clock-to-output.
 
-We do not extract the SPEF files with a rule file per corner. The kit's
-minimum, nominal and maximum extraction rules put 1.6 to 2.0 times the
-capacitance of the flow's rules on this layout, and with the maximum rules
-the signed-off chip would read -3.19 ns of setup slack at slow. The sign-off
-times with the flow's rules and scales their capacitance by 1.12 at slow and
-0.88 at fast, so the views are made the same way. Before extraction the
+The sign-off extracts the routed chip once, with OpenRCX, the technology's
+cut resistances (20 ohm a cut on Via1 to Via4) and the kit's reference
+OpenRCX rule set (``IHP_rcx_patterns.rules`` in the kit's LibreLane folder,
+which the flow's platform ships unchanged as ``rcx_patterns.rules``). It
+makes its corners from that one SPEF by its capacitance unit, 1.12 pF at
+slow, 1 pF at typical and 0.88 pF at fast, with the resistance unchanged.
+The views are made the same way, by the layout tool's extraction of the same
+rules with the capacitance scaled by the same factors. Before extraction the
 technology's cut resistances are put back, since the database holds a tenth
 of them after placement.
+
+The kit also ships three rule sets derived from its Magic deck (minimum,
+nominal and maximum). They put 2.4 times (nominal) and 2.7 times (maximum)
+the reference set's wire capacitance on this layout, and the chip would then
+read -2.80 ns and -3.67 ns of setup slack at slow, against +0.835 ns in the
+sign-off. Their worst path is a FIFO pointer compare in ``core_clk``
+(``u_lane_i_fifo.read_pointer[3]`` to ``u_iq_align.pair_i[3]``), whose data
+path takes 3.29 ns without parasitics. The wire capacitance makes up 45% of
+its delay with the sign-off's SPEF, 69% with the nominal Magic-derived set
+and 72% with the maximum. The RC delay of the wires alone stays under 2 ps,
+so the cost comes from the cells that drive the wires. The lane input paths
+that set the sign-off's slack have only 3 to 8% of wire delay. We have no
+measurement that says which rule set is nearer to silicon, so the setup
+margin depends on the kit's reference set (run record *Hand-off findings on
+release 1.0*).
+
+The slow view reads +0.641 ns of setup slack, 0.19 ns below the sign-off.
+The pad nets give most of it. The view's SPEF carries the extraction's
+60 ohm and 1.81 pF on each pad net, and the sign-off's carries none. They
+lower the worst path, a lane input path, from +0.836 ns without them to
++0.669 ns in OpenROAD and +0.641 ns in the layout tool's timer. With the pad
+nets left out the view reads +0.757 ns. The rest of the difference is
+on a bit synchronizer path (+0.757 ns against +0.860 ns in the sign-off),
+because the layout tool's extraction puts a median 3.5% more capacitance on
+each net. The cut resistances, the scaling and the sessions are the same in
+both. Integration should take the sign-off's +0.835 ns, since the pad net
+figures are an artifact (*Known limits and what was not checked*). The views
+are 0.10 ns pessimistic on the core paths.
 
 .. list-table::
    :header-rows: 1
@@ -75,8 +105,9 @@ of them after placement.
        the ``out_data`` hold multicycle) are left out, so the model is too
        tight there and the SDC must be read with it. IOVDD is given the core
        voltage in the voltage map. Input pins include about 1.6 pF of
-       extracted bond pad wiring. The SRAMs have slow, typical and fast
-       views, the fast one at -55 C
+       extracted bond pad wiring, which the drawn join does not have
+       (*Known limits and what was not checked*). The SRAMs have slow,
+       typical and fast views, the fast one at -55 C
    * - ``tmrx_chip_slow_1p08V_125C.spef``, ``_typ_1p20V_25C.spef``,
        ``_fast_1p32V_m40C.spef``
      - extraction with the flow's rules, capacitance scaled by 1.12, 1.0
@@ -86,7 +117,8 @@ of them after placement.
      - Not an extraction per corner (see above). Against the sign-off's
        extraction of the same rules, the resistance agrees within 1% and the
        capacitance is a median 3.5% higher per net. The 52 pad nets carry
-       1.62 pF each, which the sign-off's extraction leaves out
+       60 ohm and 1.62 pF each, which the sign-off's extraction leaves out
+       and the drawn join does not have
    * - skew and clock reports
      - ``make layout-clocks REPORT_STAGE=final``, from the routed database
        extracted with the technology's cut resistances, one session a corner
@@ -94,7 +126,8 @@ of them after placement.
        data apart, and at the output pins, in func at slow and fast, each
        with OCV and nominal; insertion and skew of each clock
      - The board's edge is taken at each input pad, as the constraints set
-       it
+       it. The lanes stay within 0.5 ns for edges of 0.1 to 0.8 ns at the
+       pad
    * - pinout
      - generated from the layout database (*Vaxjo-TMRX pinout*)
      - package and board
@@ -429,10 +462,24 @@ Known limits and what was not checked
 - Crosstalk between routed wires (signal integrity) was not analysed.
 - The lane skew reports take the board's 0.5 ns edge at each input pad, as
   the constraints and the sign-off do. The flow's extraction joins each bond
-  pad to its pad through about 60 ohms of cuts, which would stretch the edge
-  to 0.9 ns and put the lanes at 0.54 ns at slow with OCV. We take that for
-  an artifact of the extraction; a board edge slower than 0.5 ns at the pad
-  uses up the lanes' margin in the same way.
+  pad to its pad through 60 ohm and 1.62 pF, which would stretch the edge to
+  0.9 ns. The drawn join has neither. The bond pad's six metal plates
+  (Metal2 to TopMetal2) abut the pad's pin on the same six layers along a
+  70 um edge, so the join is one piece of metal with no cut in its path,
+  at most 0.04 ohm by the kit's sheet and cut resistances. Its Metal2 plate
+  shields the five above it and holds 0.10 pF to the substrate, or at most
+  0.19 pF with the Metal1 fill under it taken as grounded. The extraction's
+  60 ohm are one cut each of Via4, Via3 and Via2, from the port's Metal5
+  shape down to the pad's Metal2 pin, where the bond pad draws about 3,500
+  cuts on each layer. Its 1.62 pF come from the bond pad's six plates, each
+  taken as a wire over the substrate, far outside the widths of the rule
+  file's tables. The edge at the pad is therefore the board's.
+- The lane skew with OCV depends on the board's edge at the pad pin. The
+  lanes stay within 0.5 ns for edges of 0.1 to 0.8 ns (0.469 ns for lane I
+  and 0.471 ns for lane Q at slow at 0.8 ns), and go over at 0.9 ns (0.525
+  and 0.527 ns at slow). The limit lies at about 0.85 ns by interpolation,
+  so the board's 0.5 ns edge (*Board assumptions*) leaves the lanes about
+  0.3 ns of edge margin. Edges below 0.1 ns were not run.
 - Timing of scan capture is not signed off. Only func and shift are timed
   (*Modes*).
 - Package and board parasitics were not modelled. The outputs were timed into
