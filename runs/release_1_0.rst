@@ -214,6 +214,22 @@ The clock skew with OCV takes the latest late arrival less the earliest early
 one, with no credit for the path that the pins share, so it overstates the
 skew that the timer sees.
 
+The sign-off's own ``clock_skew_ns`` of this build is 0.759 ns. It is not
+``core_clk``'s skew. It is the widest spread of nominal clock arrivals over
+the register and latch clock pins of one clock, without SRAM pins, and it
+falls on ``adc_i_clk``, from a lane FIFO entry at 0.910 ns to the scan lockup
+latch ``scan_lockup_2`` at 1.669 ns. That latch sits in the core beside the
+next domain's first scan flop and is reached by a long branch of the lane
+clock. Without the three lockup latches the sign-off's arrivals spread
+0.110 ns on ``core_clk`` and 0.047 ns on ``adc_i_clk``. The clocks check does
+not judge this figure against a bar. The 0.6 ns limit of the specification
+is held against the clock report's figure, which covers the edge-triggered
+register and SRAM clock pins with OCV (0.480 ns). The lockup latches count
+only on the shift paths through them, which the slack check times in shift
+mode. Taken into a lane clock's tree they would spread it 0.74 to 0.76 ns
+against the 0.5 ns limit, and the specification does not say whether they
+belong to it (run record *Hand-off findings on release 1.0*).
+
 The reports take the board's 0.5 ns edge at each input pad, as the
 constraints state it and as the sign-off reads it: the sign-off's own
 extraction has no parasitics on the 52 nets between a bond pad and its pad
