@@ -1123,6 +1123,7 @@ module tmrx_tb;
     endtask
 
     `include "tmrx_tb_tests.svh"
+    `include "tmrx_tb_pairing.svh"
 
     // MAIN
     initial begin
@@ -1157,6 +1158,11 @@ module tmrx_tb;
             "noise_first":   test_noise_first();
             "agc_reset":     test_agc_reset();
             "tracking":      test_tracking();
+            "pair_threshold":    test_pair_threshold();
+            "pair_strong":       test_pair_strong();
+            "pair_fade":         test_pair_fade();
+            "pair_fade_restart": test_pair_fade_restart();
+            "pair_agc":          test_pair_agc();
             default:         fail({"unknown test ", test_name});
         endcase
         finish_run();
