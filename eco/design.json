@@ -83,7 +83,12 @@
    "+test=fifo_skew",
    "+test=noise_first",
    "+test=agc_reset",
-   "+test=tracking"
+   "+test=tracking",
+   "+test=pair_threshold +limit_us=12000",
+   "+test=pair_strong +limit_us=6000",
+   "+test=pair_fade +limit_us=9000",
+   "+test=pair_fade_restart +limit_us=9000",
+   "+test=pair_agc +limit_us=4000"
   ]
  },
  "spec": "doc/specification.rst",
