@@ -6,6 +6,7 @@ include tools/synth.mk
 include tools/layout.mk
 include tools/sim.mk
 include tools/bench.mk
+include tools/eco.mk
 
 # CONTENT STAMPS
 # A stage depends on the stamps of its inputs, and a stamp is rewritten only

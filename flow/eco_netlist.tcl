@@ -1,0 +1,637 @@
+source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/common.tcl
+source $flow_dir/eco_common.tcl
+
+eco_load $eco_base
+set block [ord::get_db_block]
+set db [ord::get_db]
+load_netlist_names
+
+# NEW UNIT
+set new_cells {}
+set new_pins {}
+array set outside {}
+foreach record [read_records $build_dir/eco_unit.txt] {
+    switch [lindex $record 0] {
+        cell {
+            lappend new_cells [lrange $record 1 2]
+        }
+        pin {
+            lappend new_pins [lrange $record 1 4]
+        }
+        outside {
+            lappend outside([lindex $record 1]) [list pin {*}[lrange $record 2 end]]
+        }
+        port {
+            lappend outside([lindex $record 1]) [list port [lindex $record 2]]
+        }
+    }
+}
+
+# OLD UNIT
+# Its pins, places and the loads it put on each net are taken before it goes.
+set old_cells [unit_instances]
+if {[llength $old_cells] == 0} {
+    error "eco netlist: no cell named $eco_unit_prefix* in $eco_base"
+}
+array set old_net {}
+array set old_master {}
+set old_loads {}
+set old_file [open $build_dir/eco_old.txt w]
+foreach inst $old_cells {
+    set name [$inst getName]
+    set old_master($name) [[$inst getMaster] getName]
+    lassign [$inst getLocation] x y
+    puts $old_file "old $name $old_master($name) $x $y [$inst getOrient]"
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set old_net($name/[[$iterm getMTerm] getName]) [$net getName]
+        if {![$iterm isOutputSignal]} {
+            dict incr old_loads [$net getName]
+        }
+    }
+}
+close $old_file
+
+# CHAIN SLOTS
+# Each run of the old unit's flops in a chain is a slot. It is entered from
+# the last net of the link before it that no cell of the old unit drives,
+# and left by the first pin of the link after it behind which no cell of
+# the old unit lies, both on the link's own polarity.
+proc slot_entry {path} {
+    set entry ""
+    foreach item $path {
+        lassign $item iterm parity
+        if {$parity == 0} {
+            set entry [[$iterm getNet] getName]
+        }
+        if {[in_unit [$iterm getInst]]} {
+            break
+        }
+    }
+    return $entry
+}
+
+proc slot_exit {path} {
+    set exit ""
+    foreach item [lreverse $path] {
+        lassign $item iterm parity
+        if {[in_unit [$iterm getInst]] && $iterm ne [lindex $path end 0]} {
+            break
+        }
+        if {$parity == 0} {
+            set exit $iterm
+        }
+    }
+    return $exit
+}
+
+set chain_file [open $build_dir/eco_chains.txt w]
+set slot_count 0
+set slot_exits {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set elements [trace_chain $chain]
+    set run {}
+    for {set index 0} {$index < [llength $elements]} {incr index} {
+        lassign [lindex $elements $index] kind inst
+        if {$kind eq "flop" && [in_unit $inst]} {
+            lappend run $index
+            continue
+        }
+        if {[llength $run] == 0} {
+            continue
+        }
+        set entry [slot_entry [lindex $elements [lindex $run 0] 3]]
+        set exit [slot_exit [lindex $elements $index 3]]
+        if {$entry eq "" || $exit eq ""} {
+            error "scan: the slot of chain $chain at [lindex $run 0] has no entry or exit outside the unit"
+        }
+        puts $chain_file "slot $slot_count $chain [lindex $run 0] $entry [[$exit getInst] getName] [[$exit getMTerm] getName]"
+        lappend slot_exits [list [[$exit getInst] getName] [[$exit getMTerm] getName]]
+        foreach member $run {
+            puts $chain_file "member $slot_count [[lindex $elements $member 1] getName]"
+        }
+        incr slot_count
+        set run {}
+    }
+}
+close $chain_file
+
+# BOUNDARY TREES
+# Each net across the unit's boundary is found in the database from its
+# pins outside the unit, up through the tree cells that the layout put on
+# it to the tree's root. The new unit drives a root, or its loads take the
+# nets of the tree on which the old unit's loads sat.
+array set tree_root {}
+array set tree_leaves {}
+array set tree_even {}
+array set tree_links {}
+set cross_links {}
+
+# each net of a tree below its root with the cell that drove it
+proc add_links {key root} {
+    global tree_links
+    foreach item [tree_nets $root] {
+        lassign $item net parity parent driver
+        if {$parent ne ""} {
+            lappend tree_links($key) [list [$net getName] [$parent getName] [$driver getName] \
+                [[$driver getMaster] getName] {*}[$driver getLocation] [$driver getOrient]]
+        }
+    }
+}
+
+proc anchor_tree {key root} {
+    global tree_root tree_leaves tree_even old_loads
+    set tree_root($key) [$root getName]
+    set leaves {}
+    foreach item [tree_nets $root] {
+        lassign $item net parity
+        if {$parity == 0} {
+            set tree_even($key,[$net getName]) 1
+            if {[dict exists $old_loads [$net getName]]} {
+                lappend leaves [list [$net getName] [dict get $old_loads [$net getName]]]
+            }
+        }
+    }
+    set tree_leaves($key) [lmap leaf [lsort -integer -decreasing -index 1 $leaves] {lindex $leaf 0}]
+    add_links $key $root
+}
+
+# A constant has no single tree: the repairs gave its loads tie cells and
+# buffers of their own, and the loads of the new unit take the nets below
+# tie cells on which the old unit's loads sat.
+proc anchor_ties {key master} {
+    global tree_root tree_leaves tree_even old_loads
+    set tree_root($key) ""
+    set leaves {}
+    foreach name [dict keys $old_loads] {
+        lassign [tree_root [[ord::get_db_block] findNet $name]] root parity
+        set driver [net_driver $root]
+        if {$parity == 0 && $driver ne "" && [[[$driver getInst] getMaster] getName] eq $master} {
+            set tree_even($key,$name) 1
+            lappend leaves [list $name [dict get $old_loads $name]]
+        }
+    }
+    set tree_leaves($key) [lmap leaf [lsort -integer -decreasing -index 1 $leaves] {lindex $leaf 0}]
+    if {[llength $leaves] == 0} {
+        error "eco netlist: the old unit has no load on a $master, which $key needs"
+    }
+}
+
+# the root among the named nets whose tree holds all the others
+proc covering_root {names} {
+    foreach name $names {
+        set below [lmap item [tree_nets [[ord::get_db_block] findNet $name]] {[lindex $item 0] getName}]
+        set covers 1
+        foreach other $names {
+            if {$other ni $below} {
+                set covers 0
+            }
+        }
+        if {$covers} {
+            return $name
+        }
+    }
+    return ""
+}
+
+set unit_drives {}
+foreach pin $new_pins {
+    if {[lindex $pin 3] eq "out"} {
+        dict set unit_drives [lindex $pin 2] 1
+    }
+}
+
+# A pin is found in the database where its cell is there and the netlist's
+# buffers and inverters on the way to it are not: the layout's repairs took
+# those out, or they would be found in its place.
+set gone {}
+set ties 0
+set own_nets {}
+foreach key [lsort [array names outside]] {
+    set tie ""
+    foreach item $outside($key) {
+        lassign $item kind name pin
+        set inst [$block findInst $name]
+        if {$kind eq "pin" && $inst ne "NULL" && [string match sg13g2_tie* [[$inst getMaster] getName]]} {
+            set tie [[$inst getMaster] getName]
+        }
+    }
+    if {$tie ne ""} {
+        anchor_ties $key $tie
+        incr ties
+        continue
+    }
+
+    set roots {}
+    foreach item $outside($key) {
+        lassign $item kind name pin parity
+        set passed [lrange $item 4 end]
+        if {$kind eq "port"} {
+            set bterm [$block findBTerm $name]
+            if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+                error "eco netlist: port $name of net $key is not in the start database"
+            }
+            lappend roots [list [[$bterm getNet] getName] 0]
+            continue
+        }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            lappend gone $name/$pin
+            continue
+        }
+        set behind_cell 0
+        foreach cell $passed {
+            if {[$block findInst $cell] ne "NULL"} {
+                set behind_cell 1
+            }
+        }
+        if {$behind_cell} {
+            continue
+        }
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "eco netlist: pin $name/$pin of net $key is open in the start database"
+        }
+        if {[$iterm isOutputSignal]} {
+            lappend roots [list [[$iterm getNet] getName] $parity]
+        } else {
+            lassign [tree_root [$iterm getNet] $parity] net up
+            lappend roots [list [$net getName] [expr {($up + $parity) % 2}]]
+        }
+    }
+    if {[llength $roots] == 0} {
+        error "eco netlist: no pin outside the unit on $key is left in the start database, of [join $gone {, }]"
+    }
+
+    # The repairs also moved outside loads onto nets of the old unit that
+    # carry the same signal or its inverse. The root is the one whose tree
+    # holds every root of the same sense. A root of the other sense that it
+    # does not hold gets an inverter from it once the old unit is gone, and
+    # where there is none of the same sense, the new unit's driver gets a
+    # net of its own.
+    set same {}
+    set inverse {}
+    foreach item $roots {
+        lassign $item name mismatch
+        if {$mismatch} {
+            lappend inverse $name
+        } else {
+            lappend same $name
+        }
+    }
+    set same [lsort -unique $same]
+    set inverse [lsort -unique $inverse]
+    set root ""
+    if {[llength $same] > 0} {
+        set root [covering_root $same]
+        if {$root eq ""} {
+            error "eco netlist: the pins outside the unit on $key lie on the separate trees of [join $same {, }]"
+        }
+        anchor_tree $key [$block findNet $root]
+    } elseif {[dict exists $unit_drives $key]} {
+        dict set own_nets $key 1
+    } else {
+        error "eco netlist: $key reaches the pins outside the unit only inverted, and the new unit does not drive it"
+    }
+    set below [expr {$root eq "" ? {} : [lmap item [tree_nets [$block findNet $root]] {[lindex $item 0] getName}]}]
+    foreach name $inverse {
+        set driver [net_driver [$block findNet $name]]
+        if {$name in $below || $driver eq ""} {
+            continue
+        }
+        set inst [$driver getInst]
+        lappend cross_links [list $key $name [$inst getName] {*}[$inst getLocation] [$inst getOrient]]
+        add_links $key [$block findNet $name]
+    }
+}
+
+# GATED CLOCKS
+# A clock gate of the new unit that has the name of an old one takes the
+# old gate's tree: its output drives the old root and its flops take the
+# old leaves.
+array set new_master {}
+foreach item $new_cells {
+    set new_master([lindex $item 0]) [lindex $item 1]
+}
+set gated 0
+foreach pin $new_pins {
+    lassign $pin cell pin_name key direction
+    if {$pin_name eq "GCLK" && [string match {sg13g2_*lgcp_*} $new_master($cell)] && [info exists old_net($cell/GCLK)]} {
+        anchor_tree $key [$block findNet $old_net($cell/GCLK)]
+        incr gated
+    }
+}
+
+# REMOVAL
+# Cells that the flow holds, such as the clock gates, are freed first.
+set touched {}
+foreach inst $old_cells {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+            dict set touched [[$iterm getNet] getName] 1
+        }
+    }
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+}
+set emptied {}
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        $net setDoNotTouch 0
+        odb::dbNet_destroy $net
+        dict unset touched $name
+        dict set emptied $name 1
+    }
+}
+
+# The nets inside the unit keep the netlist's names where these are free.
+proc unit_net {key} {
+    global unit_net_of
+    if {![info exists unit_net_of($key)]} {
+        set block [ord::get_db_block]
+        set name $key
+        for {set index 1} {[$block findNet $name] ne "NULL"} {incr index} {
+            set name ${key}_eco$index
+        }
+        set unit_net_of($key) [odb::dbNet_create $block $name]
+    }
+    return $unit_net_of($key)
+}
+
+# CHAIN EXITS
+# Each slot's exit leaves its net now, so that the cells between it and the
+# old unit go with the dead cells below, and the clock stage joins it to the
+# new slot's last flop.
+foreach exit $slot_exits {
+    lassign $exit name pin_name
+    set iterm [[$block findInst $name] findITerm $pin_name]
+    dict set touched [[$iterm getNet] getName] 1
+    $iterm disconnect
+}
+
+# TREE LINKS
+# A net left without its driver of the old unit and still holding loads is
+# driven again: a root of the other sense by an inverter from the new root,
+# and a net inside a tree, where the old unit's inverter closed a pair with
+# a repair inverter, by the same inverter in the same place.
+set relinked 0
+proc relink {net source master x y orient reason} {
+    global relinked touched
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] eco_tree_$relinked]
+    [input_iterm $inst] connect $source
+    [output_iterm $inst] connect $net
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    dict set touched [$source getName] 1
+    dict set touched [$net getName] 1
+    puts "eco netlist: [$inst getName] $master drives [$net getName] from [$source getName], $reason"
+    incr relinked
+}
+
+# A net that went with the old unit is no orphan, though a new net may
+# take its name.
+proc orphan {name} {
+    global emptied
+    if {[dict exists $emptied $name]} {
+        return 0
+    }
+    set net [[ord::get_db_block] findNet $name]
+    return [expr {$net ne "NULL" && [net_driver $net] eq "" && [llength [net_loads $net]] > 0}]
+}
+
+foreach link $cross_links {
+    lassign $link key name driver x y orient
+    if {![orphan $name]} {
+        continue
+    }
+    set source [expr {[dict exists $own_nets $key] ? [unit_net $key] : [$block findNet $tree_root($key)]}]
+    relink [$block findNet $name] $source $eco_link_inverter $x $y $orient "the inverse of $key, for $driver"
+}
+foreach key [lsort [array names tree_links]] {
+    foreach link $tree_links($key) {
+        lassign $link name parent driver master x y orient
+        if {![orphan $name]} {
+            continue
+        }
+        if {[$block findNet $parent] eq "NULL"} {
+            error "eco netlist: $name of the tree of $key has lost its parent $parent"
+        }
+        relink [$block findNet $name] [$block findNet $parent] $master $x $y $orient "for $driver"
+    }
+}
+
+# NEW CELLS AND NETS
+foreach item $new_cells {
+    lassign $item name master_name
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "eco netlist: no cell $master_name for $name"
+    }
+    odb::dbInst_create $block $master $name
+}
+
+
+# A load goes on the net of its namesake's pin where that net is a leaf of
+# the same tree, else on the leaf that held most of the old loads, and the
+# clock stage hangs it by place.
+set deferred {}
+proc usable_leaf {name} {
+    set net [[ord::get_db_block] findNet $name]
+    return [expr {$net ne "NULL" && [net_driver $net] ne ""}]
+}
+
+proc tree_net_for {key cell pin_name} {
+    global tree_leaves tree_root old_net tree_even deferred
+    set block [ord::get_db_block]
+    if {[info exists old_net($cell/$pin_name)] && [info exists tree_even($key,$old_net($cell/$pin_name))]
+        && [usable_leaf $old_net($cell/$pin_name)]} {
+        return [$block findNet $old_net($cell/$pin_name)]
+    }
+    lappend deferred [list $key $cell $pin_name]
+    foreach leaf $tree_leaves($key) {
+        if {[usable_leaf $leaf]} {
+            return [$block findNet $leaf]
+        }
+    }
+    return [$block findNet $tree_root($key)]
+}
+
+# drivers first, so that a root has its driver before its loads are hung
+foreach pin [lsort -index 3 -decreasing $new_pins] {
+    lassign $pin cell pin_name key direction
+    set iterm [[$block findInst $cell] findITerm $pin_name]
+    if {[info exists tree_root($key)]} {
+        if {$direction eq "out"} {
+            if {$tree_root($key) eq ""} {
+                error "eco netlist: $cell/$pin_name would drive the constant $key"
+            }
+            set net [$block findNet $tree_root($key)]
+            set driver [net_driver $net]
+            if {$driver ne ""} {
+                error "eco netlist: $cell/$pin_name would drive $tree_root($key), which [pin_name $driver] drives"
+            }
+        } else {
+            set net [tree_net_for $key $cell $pin_name]
+        }
+    } else {
+        set net [unit_net $key]
+        if {$pin_name eq "GCLK"} {
+            $net setSigType CLOCK
+        }
+    }
+    $iterm connect $net
+    dict set touched [$net getName] 1
+}
+
+# SCAN FLOPS
+# The layout flow's swap; the enables then leave the pad's net for the
+# leaves of its tree.
+set flops_before [llength [lsearch -all -inline -regexp [lmap item $new_cells {lindex $item 1}] {^sg13g2_df}]]
+source $flow_dir/scan_replace.tcl
+if {$swapped != $flops_before} {
+    error "eco netlist: $swapped flops swapped, but the new unit has $flops_before"
+}
+set scan_key ""
+foreach key [array names tree_root] {
+    if {$tree_root($key) eq [$scan_enable getName]} {
+        set scan_key $key
+    }
+}
+if {$scan_key eq ""} {
+    set scan_key scan_en
+    anchor_tree $scan_key $scan_enable
+}
+foreach inst [unit_instances] {
+    set enable [$inst findITerm SCE]
+    if {$enable eq "NULL" || [$enable getNet] ne $scan_enable || ![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        continue
+    }
+    $enable disconnect
+    set net [tree_net_for $scan_key [$inst getName] SCE]
+    $enable connect $net
+    dict set touched [$net getName] 1
+}
+
+# OLD PLACES
+# Registers and clock gates that keep their names keep their place, and
+# their size where the old cell is a size of the same cell.
+set kept 0
+foreach inst [unit_instances] {
+    set name [$inst getName]
+    if {![[$inst getMaster] isSequential] || ![info exists old_master($name)]} {
+        continue
+    }
+    set master [[$inst getMaster] getName]
+    if {$old_master($name) ne $master && [regsub {_[0-9]+$} $old_master($name) {}] eq [regsub {_[0-9]+$} $master {}]} {
+        $inst swapMaster [$db findMaster $old_master($name)]
+    }
+    incr kept
+}
+foreach record [read_records $build_dir/eco_old.txt] {
+    lassign $record kind name master x y orient
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] isSequential]} {
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# DEAD TREE CELLS
+# Tree and repair cells that served only the old unit lose their loads and
+# go, up to the first cell that still has one.
+set removed_file [open $build_dir/eco_removed.txt w]
+set removed 0
+set queue [dict keys $touched]
+while {[llength $queue] > 0} {
+    set name [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [net_loads $net]] > 0 || [llength [$net getBTerms]] > 0} {
+        continue
+    }
+    set driver [net_driver $net]
+    if {$driver ne ""} {
+        set inst [$driver getInst]
+        if {[info exists netlist_cell([$inst getName])] || [in_unit $inst] || [[$inst getMaster] isSequential]
+            || [[$inst getMaster] isPad] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        puts $removed_file "removed [$inst getName] [[$inst getMaster] getName] $x $y"
+        incr removed
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND} && [$iterm getNet] ne $net} {
+                dict set touched [[$iterm getNet] getName] 1
+                lappend queue [[$iterm getNet] getName]
+            }
+        }
+        $inst setDoNotTouch 0
+        odb::dbInst_destroy $inst
+    }
+    if {[llength [$net getITerms]] == 0} {
+        dict unset touched $name
+        $net setDoNotTouch 0
+        odb::dbNet_destroy $net
+    }
+}
+close $removed_file
+
+# UNDRIVEN NETS
+set undriven {}
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [net_driver $net] ne "" || [llength [$net getBTerms]] > 0} {
+        continue
+    }
+    foreach iterm [net_loads $net] {
+        lappend undriven [pin_name $iterm]
+    }
+}
+
+# WIRES
+# Every net that lost or gained a pin is routed again.
+set unwired 0
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        continue
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr unwired
+    }
+    $net destroySWires
+    $net clearGuides
+}
+
+# RECORDS
+set tree_file [open $build_dir/eco_trees.txt w]
+foreach key [lsort [array names tree_root]] {
+    puts $tree_file "tree $key $tree_root($key)"
+    foreach leaf $tree_leaves($key) {
+        puts $tree_file "leaf $key $leaf"
+    }
+}
+foreach item $deferred {
+    puts $tree_file "hang [join $item]"
+}
+close $tree_file
+
+puts [format "eco netlist: %d old unit cells and %d tree or repair cells removed, %d cells added, %d kept their place, %d tree inverters put back" \
+    [llength $old_cells] $removed [llength $new_cells] $kept $relinked]
+puts "eco netlist: [llength $gone] pins outside the unit were taken out by the layout's repairs: [join $gone {, }]"
+puts [format "eco netlist: %d nets across the boundary, %d of them constants, %d gated clock trees kept, %d loads to hang by place, %d chain slots, %d nets to route again" \
+    [array size outside] $ties $gated [llength $deferred] $slot_count [dict size $touched]]
+
+save_stage eco_netlist
+if {[llength $undriven] > 0} {
+    error "eco netlist: [llength $undriven] loads have no driver, such as [join [lrange $undriven 0 9] {, }]"
+}
