@@ -97,6 +97,9 @@ cycles in every case, rst_n and every soft reset included. It is reset to 32
 by ``rst_n`` only. In normal operation it changes 4 cycles after the end of a
 256-pair window and moves by at most 6 codes at a time. The one exception to
 the 8-cycle rule is the assertion of ``rst_n``, which sets 32 at once.
+The new gain must reach the ADC samples within 64 sample periods (0.8 us) of
+the code's change, amplifier settling and ADC pipeline included, because the
+pairing search measures a window again only within that time of a change.
 
 Host port
 ---------
@@ -341,20 +344,40 @@ Pairing
 I and Q are paired in the core. After ``rst_n``, after a lane reset and on
 ``COMMAND[2]``, the pairing unit searches the offset of Q against I from -4 to
 +4 samples. That covers a board skew of up to 3 samples between the lanes plus
-the one sample by which a restart can move the lanes' first samples, since each
-lane restarts on its own clock. At each offset it measures the normalised envelope ripple, the
-variance of I\ :sup:`2` + Q\ :sup:`2` over its squared mean, across 256 pairs.
-A pass measures all nine offsets. The unit locks when the same offset is the
-lowest, by a factor of at least 4 below the next, and below a ripple of 1/16, in
-two passes in a row. Otherwise it keeps searching. Locked, it keeps measuring
-at its offset and starts a new search when the ripple stays above 1/16 for four
-windows in a row. A window in which ``agc_gain`` changed is not counted, in the
-search or when locked, because a gain step alone makes ripple. With no signal no offset is clearly lowest, so the unit
-does not lock on noise. ``ALIGN_CTRL`` can force the offset, which then holds
-regardless of the search. ``STATUS`` shows the lock and the offset in use.
+the one sample by which a restart can move the lanes' first samples, since
+each lane restarts on its own clock.
+
+At each offset the unit measures the envelope ripple, the variance of
+I\ :sup:`2` + Q\ :sup:`2` over its squared mean, after summing each lane over
+two adjacent samples. A pass measures all nine offsets with windows of 256
+pairs at first. A pass that does not decide is followed by one with windows
+four times longer, up to 16,384 pairs, so that a weak signal is measured long
+enough and a strong one locks as fast as in release 1.0. The unit locks when
+the same offset is best in two passes in a row, with the next offset worse by
+at least 1/2, 1/4, 1/8 or 1/16 of the best ripple for the four window
+lengths, the best ripple below 1/4 and the next at least 1/16. Noise alone
+reads a ripple near 1 and an unmodulated carrier near 0 at every offset, so
+the unit locks on neither. A window in which ``agc_gain`` changed, or that
+starts within 64 pairs of a change, is measured again.
+
+The unit locks within 1.5 ms at a signal-to-noise ratio of 7.9 dB in the ADC
+bandwidth (the detector's threshold for a bit error rate of 1e-4) and above,
+and within 71 us from 14 dB upward, as release 1.0 does.
+
+Once locked, the unit holds its offset until ``rst_n``, a lane reset,
+``COMMAND[2]`` or a forced offset, and does not unlock in a fade. A restart
+during a fade searches again and locks once the signal is back.
+``ALIGN_CTRL`` can force the offset, which then holds regardless of the
+search, and ``STATUS[0]`` reads 0 while it is forced. Clearing the force
+starts a new search. ``STATUS`` shows the lock and the offset in use, in the
+same fields as in release 1.0.
 
 A positive offset means that Q is delayed against I by that many samples
 (the board delivers Q late).
+
+Release 1.0 locked only above about 20 dB (a ratio of 4 between the two
+lowest ripples of 256-pair windows, the best below 1/16), and started a new
+search after four windows above 1/16.
 
 Output port
 -----------

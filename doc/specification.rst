@@ -37,7 +37,7 @@ right.
    * - pairing
      - ``tmrx_iq_align``
      - ``core_clk``
-     - alignment buffer of 5 samples a lane, offset search and lock
+     - alignment buffer of 6 samples a lane (5 in release 1.0), offset search and lock
    * - AGC
      - ``tmrx_agc``
      - ``core_clk``
@@ -174,37 +174,137 @@ Pairing
 
 The lane FIFO read sides present one sample each. ``tmrx_iq_align`` pops both
 lanes together whenever both have a sample, writes them into its alignment
-buffers (5 samples a lane) and issues a pair delayed by the offset: for offset
+buffers (6 samples a lane) and issues a pair delayed by the offset: for offset
 *k* > 0 the pair is I(n) with Q(n + k), taken by delaying I by *k*; for
 *k* < 0, Q is delayed by -*k*. The offset is applied in these buffers, so it
-adds nothing to FIFO occupancy.
+adds nothing to FIFO occupancy. The issued pairs are the raw samples.
 
-The search, lock and restart rules are those of the interface note. The ripple
-of one offset compares var(P) / mean(P)\ :sup:`2` with P = I\ :sup:`2` +
-Q\ :sup:`2`, evaluated by cross multiplication so that no division is needed.
-Normalising makes the figure independent of the signal level, so a window
-measured while the AGC is still moving cannot beat the right offset measured
-later by being weaker.
+This section describes the unit of release 1.1. Release 1.0 locked on a
+ratio of 4 between the two lowest ripples of 256-pair windows with the best
+below 1/16, and needed about 20 dB to lock (design review R13). The ECO chip
+of release 1.1 replaces that unit alone.
 
-The offset range is -4 to +4. A board skew of up to 3 samples is expected, and
-each lane takes a restart on its own clock, so the first samples after a
-restart can be one sample further apart. With a range of +-3 a restart at a
-skew of 3 could need an offset of 4 and never lock. P in the ripple measure is
-(I\ :sup:`2` >> 6) + (Q\ :sup:`2` >> 6), the ripple is kept as two 12-bit
-numbers, and one 12 x 12 multiplier compares them after each window. About 15
-pairs between windows are not measured while the result is worked out.
+Detector threshold
+~~~~~~~~~~~~~~~~~~
 
-While a lane is in reset (``hold`` from its read side), the unit reads and
-discards the other lane's samples, so that FIFO does not fill. After any
-restart (``restart``, also after ``rst_n``) the unit drains both lanes until
-each has run empty, and then restarts the search. The restarted lane leaves
-reset with about 3 samples queued, so pairing from that backlog would move the
-offset by up to 3 samples; draining both keeps the offset within one sample
-of the board skew. A window in which ``agc_gain`` changed (``gain_changed``
-from the AGC) is measured again at the same offset while searching, and is
-skipped while locked. A pass of 9 windows and the two passes needed to lock
-take about 62 to 71 us after a restart.
-The lanes and their read sides keep running through a datapath reset.
+The detector reaches a bit error rate of 1e-4 at 7.9 dB signal-to-noise ratio
+in the ADC bandwidth (amplitude\ :sup:`2` / 2 sigma\ :sup:`2`, 80 MS/s complex,
+300 LSB amplitude), with the pairing at the right offset. The figure comes
+from the reference receiver's ideal floating-point chain (``python3
+model/threshold.py --snr 6.5,7,7.5,8,8.5,9 --streams 256 --bits 16384``, seed
+1), which counted 4,189,184 bits a point and 379 errors at 8.0 dB. The 95%
+interval of the crossing is 7.89 to 8.00 dB. The chip's fixed-point datapath,
+AGC and Gardner loop are not in that model, so the chip's own threshold lies
+somewhat above it. The pairing unit must lock at 7.9 dB and at every higher
+ratio, at every board skew from -3 to +3 samples.
+
+Envelope ripple
+~~~~~~~~~~~~~~~
+
+Before the power is formed, I and Q are each summed over two adjacent samples
+(I'(n) = I(n) + I(n - 1), and the same for Q). The signal fills about a
+quarter of the ADC band, so this raises the signal-to-noise ratio of the
+envelope estimate by about 3 dB. The same filter on both lanes commutes with
+the offset and does not move the right offset. The ripple of one window is
+var(P) / mean(P)\ :sup:`2` with P = (I'\ :sup:`2` >> 8) + (Q'\ :sup:`2` >> 8),
+a 14-bit value (a lane can present -512).
+
+A window has N = 256, 1,024, 4,096 or 16,384 measured pairs (level 0 to 3).
+The sums are S1 = sum of P and S2 = sum of P\ :sup:`2`. At the window end S1
+is halved and S2 quartered until S1 < 2\ :sup:`12`, as in 1.0. The ripple is
+kept as v / d with two 12-bit mantissas: d is the top 12 bits of
+S1'\ :sup:`2`, and v the top 12 bits of N S2' - S1'\ :sup:`2`, where the
+factor N is a left shift of 8 + 2 x level. v saturates at 4,095, which
+changes no decision.
+
+Search and lock
+~~~~~~~~~~~~~~~
+
+A pass measures the nine offsets -4 to +4 at one level and ranks them by
+cross multiplication, as 1.0 does. About 15 pairs between windows are not
+measured while the result is worked out. A pass qualifies when all of these
+hold:
+
+- the second-best ripple exceeds the best by the level's margin, best x (1 +
+  2\ :sup:`-(level+1)`) < second, so by 1/2, 1/4, 1/8 and 1/16 for levels 0
+  to 3
+- the best ripple is below 1/4
+- the second-best ripple is at least 1/16
+
+The margin halves as the window grows four times, because the spread of a
+ripple estimate falls with the square root of the window. The unit locks when
+the same offset is best in two qualified passes in a row. The next pass uses
+level 0 when the best ripple was not below 1/4, or after a level-3 pass that
+did not qualify. It uses the next level after any other pass that did not
+qualify, and the same level after a qualified pass that did not lock.
+
+Noise alone reads a ripple near 1, so the 1/4 bound keeps the unit from
+locking on noise and holds its windows at 256 pairs while there is no signal.
+The bound on the second-best ripple keeps an unmodulated carrier, whose
+ripple is near 0 at every offset, from locking on whichever offset the noise
+favours. A modulated signal reads at least 0.1 one sample off the right
+offset. At 7.9 dB the right offset reads about 0.15 and its neighbours about
+0.24, so the unit usually decides at 1,024 pairs.
+
+While searching, a window is measured again at the same offset when
+``agc_gain`` changed during it or within the 64 pairs before its first
+measured pair, because a gain step alone makes ripple. The gain must reach
+the samples within 64 samples (0.8 us) of the code's change, amplifier
+settling and ADC pipeline included (Vaxjo-TMRX interface, *AGC output*).
+
+Lock, hold and restart
+~~~~~~~~~~~~~~~~~~~~~~
+
+Once locked, the unit holds its offset and stops measuring until a restart,
+so it does not unlock in a fade. The 1.0 rule of a new search after four
+windows above 1/16 is removed, because a fade set it off within about 35 us.
+After ``rst_n`` or a lane restart the unit drains both lanes until each has
+run empty, which keeps the offset within one sample of the board skew, and
+then starts a search at level 0. ``COMMAND[2]`` starts a search at level 0
+without draining. While ``ALIGN_CTRL[0]`` forces the offset, ``locked`` reads
+0, and clearing it starts a search at level 0. Every restart abandons the
+window in progress. While a lane is in reset (``hold`` from its read side),
+the unit reads and discards the other lane's samples, so that FIFO does not
+fill. The lanes and their read sides keep running through a datapath reset.
+
+Lock time
+~~~~~~~~~
+
+Lock times count from the restart, with the AGC settled before it, over the
+board skews -3 to +3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal-to-noise
+     - limit
+     - typical
+   * - 7.9 dB and above
+     - 1.5 ms
+     - 0.27 ms, one pass of 256 pairs and two of 1,024
+   * - 14 dB and above
+     - 71 us, as 1.0 in the same testbench
+     - 61 us, two passes of 256 pairs
+
+The 1.5 ms limit covers a level-1 pass that fails to confirm, after which the
+unit decides at 4,096 pairs (about 1.2 ms). The model's distribution of lock
+times and the share of searches that take longer than 0.5 ms stand in the
+pairing model record. A window measured again after a gain step adds its own
+length.
+
+A locked unit keeps its offset and ``STATUS[0]`` through a fade of any depth
+and length, and after it. A restart during a fade starts a search that does
+not lock while the signal is 10 dB below threshold (the best ripple is then
+above 1/4), and locks within the times above once the signal is back.
+
+Known limits
+~~~~~~~~~~~~
+
+- A lane clock fault before a restart (design review R14) can need offset 5.
+  The unit then may lock on +4, one sample off, where 1.0 did not lock.
+- A lock is not checked again until a restart, so a wrong lock lasts until
+  the host restarts the search. The host cannot tell a wrong lock from a
+  right one at the pins.
 
 AGC
 ---
