@@ -2,7 +2,7 @@
 
 Usage: python3 model/pairing.py SCENARIO [--rules 1.0,new,new_sum2] [--snr 7.9,23] [--skews -3..3]
                                 [--trials 4] [--processes 6] [--seed 1]
-SCENARIO is lock, settle, noise, fade, restart_fade or check (integer ripple against the exact one).
+SCENARIO is lock, settle, noise, carrier, fade, restart_fade or check (integer ripple against the exact one).
 """
 
 import argparse
@@ -20,6 +20,7 @@ import threshold  # noqa: E402
 SAMPLE_RATE = 80e6
 OFFSETS = range(-4, 5)
 GAP = 15                 # pairs not measured while a window's result is worked out
+SETTLE = 64              # pairs after a gain change in which a window may not start
 FLUSH = 4                # pairs drained after a restart
 THRESHOLD_DB = 7.9       # BER 1e-4 of the ideal detector, from threshold.py
 FADE_DEPTH_DB = 10
@@ -44,18 +45,24 @@ class Rule:
     margins: tuple           # second > best (1 + 2^-m) for each length; None keeps 1.0's factor of 4
     guard: tuple             # best ripple below numerator / 2^shift
     hold: bool               # locked offset held until a restart
+    floor: int = None        # second-best ripple at least 2^-floor
+    cycle: bool = False      # level 3 without a qualified pass goes back to level 0
+    settle: int = GAP        # pairs before a window in which a gain change has it measured again
 
 
+LENGTHS = (256, 1024, 4096, 16384)
 RULES = {
     "1.0": Rule("1.0", 1, (256,), None, (1, 4), False),
-    "new": Rule("new", 1, (256, 1024, 4096, 16384), (1, 2, 3, 4), (3, 3), True),
-    "new_sum2": Rule("new_sum2", 2, (256, 1024, 4096, 16384), (1, 2, 3, 4), (3, 3), True),
-    "new_sum4": Rule("new_sum4", 4, (256, 1024, 4096, 16384), (1, 2, 3, 4), (3, 3), True),
+    "new": Rule("new", 1, LENGTHS, (1, 2, 3, 4), (3, 3), True),
+    "new_sum2_draft": Rule("new_sum2_draft", 2, LENGTHS, (1, 2, 3, 4), (3, 3), True),
+    "new_sum4": Rule("new_sum4", 4, LENGTHS, (1, 2, 3, 4), (3, 3), True),
+    "new_sum2": Rule("new_sum2", 2, LENGTHS, (1, 2, 3, 4), (1, 2), True, 4, True, SETTLE),
+    "new_sum2_g5": Rule("new_sum2_g5", 2, LENGTHS, (1, 2, 3, 4), (5, 4), True, 4, True, SETTLE),
 }
 
 
 def power_shift(rule):
-    """Right shift of I^2 and Q^2 so that each keeps 12 bits."""
+    """Right shift of I^2 and Q^2: 12 bits for single samples, 13 (up to 4,096) for a sum of two."""
     return 6 + 2 * int(np.log2(rule.taps))
 
 
@@ -211,7 +218,10 @@ class Unit:
             lower = held + (held >> self.rule.margins[self.level]) < product
         numerator, shift = self.rule.guard
         guarded = best_v << shift < numerator * best_d
-        qualified = lower and guarded
+        # an unmodulated carrier reads a tiny ripple at every offset, and one
+        # step of v between them would pass any margin
+        floored = self.rule.floor is None or second_v << self.rule.floor >= second_d
+        qualified = lower and guarded and floored
         if best_d:
             self.lowest = min(self.lowest, best_v / best_d)
         lock = qualified and self.previous_qualified and self.previous_offset == best_offset
@@ -225,6 +235,8 @@ class Unit:
         if not self.legacy:
             if not guarded:
                 self.level = 0
+            elif not qualified and self.rule.cycle:
+                self.level = (self.level + 1) % len(self.rule.lengths)
             elif not qualified:
                 self.level = min(self.level + 1, len(self.rule.lengths) - 1)
         self.new_pass()
@@ -279,7 +291,7 @@ def run(channel, rule, stop, restarts=()):
             continue
         sums = window_sums(channel, rule, time, length, unit.offset)
         v, d = ripple(*sums, length, unit.legacy)
-        stepped = channel.gain_step_in(time - GAP, end + GAP)
+        stepped = channel.gain_step_in(time - rule.settle, end + GAP)
         if stepped and not unit.locked:
             events.append((end, "remeasure", unit.offset))
         outcome = unit.window(v, d, stepped)
@@ -339,6 +351,15 @@ def trial(task):
         result.update(locked=time is not None, right=offset == skew,
                       us=None if time is None else microseconds(time),
                       remeasured=sum(1 for e in events if e[1] == "remeasure"))
+        return result
+
+    if scenario == "carrier":
+        carrier = np.ones(len(signal), dtype=complex)
+        channel = Channel(rng, carrier, snr_db, skew)
+        events = run(channel, rule, limit)
+        time, offset = first_lock(events)
+        result.update(locked=time is not None, right=offset == skew, us=None if time is None else microseconds(time),
+                      code=channel.code, lowest=events[-1][2])
         return result
 
     if scenario == "noise":
@@ -412,7 +433,7 @@ def check_ripple(rules, seed):
 
 # REPORT
 
-def summary(rows):
+def summary(rows, tail=False):
     locked = [r for r in rows if r["locked"]]
     wrong = sum(1 for r in locked if not r["right"])
     times = sorted(r["us"] for r in locked if r["right"])
@@ -420,12 +441,17 @@ def summary(rows):
     if times:
         line += (f", lock time min {times[0]:8.1f} median {times[len(times) // 2]:8.1f}"
                  f" max {times[-1]:8.1f} us")
+    if times and tail:
+        # a search that did not lock on the right offset counts as late
+        late = sum(1 for r in rows if not (r["locked"] and r["right"]) or r["us"] > 500)
+        p99, p999 = np.percentile(times, (99, 99.9), method="higher")
+        line += f", 99% {p99:.1f} us, 99.9% {p999:.1f} us, later than 0.5 ms {late}/{len(rows)}"
     return line
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("scenario", choices=("lock", "settle", "noise", "fade", "restart_fade", "check"))
+    parser.add_argument("scenario", choices=("lock", "settle", "noise", "carrier", "fade", "restart_fade", "check"))
     parser.add_argument("--rules", default="1.0,new,new_sum2")
     parser.add_argument("--snr", default=f"{THRESHOLD_DB},23")
     parser.add_argument("--skews", default="-3,-2,-1,0,1,2,3")
@@ -451,7 +477,7 @@ def main():
         for snr in snrs:
             rows = [r for r in results if r["rule"] == rule and r["snr"] == snr]
             label = "noise" if args.scenario == "noise" else f"{snr:5.1f} dB"
-            line = f"{rule:9s} {label:>8s}: {summary(rows)}"
+            line = f"{rule:9s} {label:>8s}: {summary(rows, tail=True)}"
             if args.scenario == "fade":
                 line += f", held {sum(1 for r in rows if r['held'])}/{len(rows)}"
                 unlocks = [r["unlock_us"] for r in rows if r.get("unlock_us") is not None]
@@ -461,7 +487,7 @@ def main():
                 line += f" (time from the fade's end), locks in the fade {sum(r.get('locked_in_fade', 0) for r in rows)}"
             if args.scenario in ("lock", "settle"):
                 line += f", windows measured again {sum(r['remeasured'] for r in rows)}"
-            if args.scenario == "noise":
+            if args.scenario in ("noise", "carrier"):
                 line += (f", final gain codes {sorted(set(r['code'] for r in rows))},"
                          f" lowest best ripple of a pass {min(r['lowest'] for r in rows):.3f}")
             print(line)
