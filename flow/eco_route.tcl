@@ -47,9 +47,17 @@ extract_wires {*}$extract_args
 board_edges
 report_worst_slack -max
 report_worst_slack -min
+set movable {}
+foreach inst [$block getInsts] {
+    if {[eco_cell $inst] && ![[$inst getMaster] isSequential]} {
+        dict set movable [$inst getName] 1
+    }
+}
 set held [hold_others]
+set locked [lock_others $movable]
 repair_routed $eco_rounds $eco_setup_margin $eco_hold_margin $extract_args \
     [list -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max]
+unlock_others $locked
 release_others $held
 
 route_finish
