@@ -1,0 +1,356 @@
+"""Vectors for the pairing unit's bench, and the check of its log against the model's new_sum2 rule.
+
+Usage: python3 model/pairing_vectors.py write DIR [--scenarios NAME,...]
+       python3 model/pairing_vectors.py check DIR [--scenarios NAME,...] [--margins 1,2,3,4]
+"""
+
+import argparse
+import os
+import sys
+from dataclasses import replace
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import pairing  # noqa: E402
+
+CORE_MHZ = 115
+LANE_MHZ = 80
+LANE_START = 20          # cycle of the first lane sample
+LANE_HOLD = 12           # cycles of lane reset after rst_n and for a lane restart
+GAIN_LATENCY = 40        # lane I samples from gain_changed to the gain step in the samples
+SETTLE = 64              # pairs after gain_changed in which a window may not start
+
+
+def cycles_of(us):
+    return int(round(us * CORE_MHZ))
+
+
+# SCENARIOS
+# name: (SNR dB, skew, options)
+
+SCENARIOS = {
+    "lock_7.9_m3": (7.9, -3, {}),
+    "lock_7.9_0": (7.9, 0, {}),
+    "lock_7.9_p3": (7.9, 3, {}),
+    "lock_23_m3": (23.0, -3, {}),
+    "lock_23_0": (23.0, 0, {}),
+    "lock_23_p3": (23.0, 3, {}),
+    "noise": (pairing.THRESHOLD_DB, 0, {"profile": "off", "us": 4000, "locks": 0}),
+    "gain_steps": (23.0, 1, {"code": pairing.AGC_CODE - 12}),
+    "gain_steps_7.9": (7.9, -1, {"code": pairing.AGC_CODE - 12}),
+    "restart_mid": (7.9, 2, {"restarts": (250.0,), "lane_restarts": (("q", 100.0),)}),
+    "force": (23.0, -1, {"forces": ((30.0, 100.0, 2), (200.0, 230.0, -7)), "locks": 2}),
+    "fade_23": (23.0, 3, {"fade": (100.0, 1600.0), "restarts": (600.0,), "us": 2600, "locks": 2}),
+    "fade_7.9": (7.9, -2, {"fade": (800.0, 1800.0), "us": 2000, "locks": 0}),
+    "carrier_30": (30.0, 2, {"carrier": True, "us": 2000, "locks": 0}),
+    "overdrive": (30.0, 0, {"amplitude": 2000, "us": 800, "locks": 0}),
+    "silence_first": (23.0, -2, {"profile": "late", "us": 1200}),
+}
+
+
+class Scenario:
+    def __init__(self, name):
+        self.name = name
+        self.snr, self.skew, options = SCENARIOS[name]
+        self.options = options
+        self.us = options.get("us", 3000)
+        self.stop = LANE_START + cycles_of(self.us)
+        self.locks = options.get("locks", 1)
+        self.rng = np.random.default_rng([7, list(SCENARIOS).index(name)])
+        self.phase_i = int(self.rng.integers(0, CORE_MHZ))
+        self.phase_q = int(self.rng.integers(0, CORE_MHZ))
+
+    def produced(self, cycle, phase):
+        """Samples a lane has made by the end of a cycle, at 80 MS/s on a 115 MHz core."""
+        if cycle < LANE_START:
+            return 0
+        return (phase + LANE_MHZ * (cycle - LANE_START + 1)) // CORE_MHZ
+
+    def cycle_of_sample(self, index, phase):
+        """First cycle at whose end lane sample index exists."""
+        cycle = LANE_START + max(0, -(-((index + 1) * CORE_MHZ - phase) // LANE_MHZ) - 1)
+        while self.produced(cycle, phase) <= index:
+            cycle += 1
+        while cycle > LANE_START and self.produced(cycle - 1, phase) > index:
+            cycle -= 1
+        return cycle
+
+    def streams(self):
+        samples = self.produced(self.stop, max(self.phase_i, self.phase_q)) + 16
+        signal = pairing.baseband(1)
+        if self.options.get("carrier"):
+            signal = np.ones(len(signal), dtype=complex)
+        first_us = LANE_START / CORE_MHZ
+
+        def us_of(pair):
+            return first_us + pair / LANE_MHZ
+
+        profile = None
+        kind = self.options.get("profile")
+        if kind == "off":
+            def profile(n):
+                return 0.0
+        elif kind == "late":
+            def profile(n):
+                return 0.0 if us_of(n) < 400.0 else 1.0
+        elif "fade" in self.options:
+            start, end = self.options["fade"]
+            depth = 10 ** ((pairing.THRESHOLD_DB - pairing.FADE_DEPTH_DB - self.snr) / 20)
+
+            def profile(n):
+                return depth if start <= us_of(n) < end else 1.0
+        snr = 200.0 if kind == "late" else self.snr
+        channel = pairing.Channel(self.rng, signal, snr, 0, profile, code=self.options.get("code", pairing.AGC_CODE))
+        if "amplitude" in self.options:
+            # the gain held, as with a manual code set too high
+            channel.baseband = signal * self.options["amplitude"] / pairing.AMPLITUDE
+            channel.agc_step = lambda ratio: 0
+        channel.extend(pairing.PREROLL + samples + 8)
+        lane_i = channel.i[pairing.PREROLL: pairing.PREROLL + samples].copy()
+        index = np.arange(samples) + pairing.PREROLL - self.skew
+        lane_q = channel.q[index].copy()
+        if "amplitude" in self.options:
+            # clipped samples at -512, the one code that the model's clip to +-511 never gives
+            lane_i[lane_i == -511] = -512
+            lane_q[lane_q == -511] = -512
+        changes = [c - pairing.PREROLL for c in channel.changes]
+        return lane_i, lane_q, changes
+
+    def events(self, changes):
+        events = []
+        for change in changes:
+            sample = change - GAIN_LATENCY
+            if sample >= 0:
+                events.append((self.cycle_of_sample(sample, self.phase_i), "gain", 0))
+        for us in self.options.get("restarts", ()):
+            events.append((LANE_START + cycles_of(us), "restart", 0))
+        for lane, us in self.options.get("lane_restarts", ()):
+            events.append((LANE_START + cycles_of(us), "hold_" + lane, LANE_HOLD))
+        for start, end, offset in self.options.get("forces", ()):
+            events.append((LANE_START + cycles_of(start), "force", 16 + (offset & 15)))
+            events.append((LANE_START + cycles_of(end), "force", offset & 15))
+        return sorted(e for e in events if e[0] < self.stop)
+
+    def write(self, folder):
+        os.makedirs(folder, exist_ok=True)
+        lane_i, lane_q, changes = self.streams()
+        with open(os.path.join(folder, "lanes.hex"), "w") as out:
+            for i, q in zip(lane_i, lane_q):
+                out.write(f"{((int(i) & 1023) << 10) | (int(q) & 1023):05x}\n")
+        with open(os.path.join(folder, "setup.txt"), "w") as out:
+            out.write(f"{len(lane_i)} {self.stop} {self.locks} {cycles_of(20)} {self.phase_i} {self.phase_q} "
+                      f"{LANE_START} {LANE_HOLD}\n")
+        with open(os.path.join(folder, "events.txt"), "w") as out:
+            for cycle, kind, value in self.events(changes):
+                out.write(f"{cycle} {kind} {value}\n")
+        return len(lane_i)
+
+
+# CHECK
+
+class Recorded:
+    """The pairs that the unit took, as window_sums reads a Channel's lanes."""
+
+    def __init__(self, lane_i, lane_q, segments, pairs):
+        self.i = np.zeros(pairs, dtype=np.int64)
+        self.q = np.zeros(pairs, dtype=np.int64)
+        bounds = [s[0] for s in segments[1:]] + [pairs]
+        for (start, index_i, index_q), end in zip(segments, bounds):
+            self.i[start:end] = lane_i[index_i: index_i + end - start]
+            self.q[start:end] = lane_q[index_q: index_q + end - start]
+
+    def lanes(self, first, last, taps):
+        # the alignment buffers hold zeros from rst_n, before the first pair
+        index = np.arange(first - taps + 1, last)
+        valid = index >= 0
+        i = np.where(valid, self.i[np.maximum(index, 0)], 0)
+        q = np.where(valid, self.q[np.maximum(index, 0)], 0)
+        kernel = np.ones(taps, dtype=np.int64)
+        return np.convolve(i, kernel, "valid"), np.convolve(q, kernel, "valid")
+
+
+def read_lanes(folder):
+    words = np.array([int(line, 16) for line in open(os.path.join(folder, "lanes.hex"))], dtype=np.int64)
+    lane_i = (words >> 10) & 1023
+    lane_q = words & 1023
+    return np.where(lane_i >= 512, lane_i - 1024, lane_i), np.where(lane_q >= 512, lane_q - 1024, lane_q)
+
+
+def read_log(folder):
+    records = []
+    for line in open(os.path.join(folder, "unit.log")):
+        fields = line.split()
+        if not fields or len(fields[0]) != 1:
+            continue
+        # an unknown value reads as None, and fails wherever it is compared
+        records.append((fields[0], [int(f) if f.isdigit() else None for f in fields[1:]]))
+    return records
+
+
+def signed4(value):
+    return value - 16 if value >= 8 else value
+
+
+class Mismatch(Exception):
+    pass
+
+
+def right_offset(segments, pair, skew):
+    """Offset that pairs I and Q of one instant, from the lane positions of the pairs around a pair."""
+    start, index_i, index_q = [s for s in segments if s[0] <= pair][-1]
+    return index_i - index_q + skew
+
+
+def check(folder, rule, skew):
+    """Replays the unit's windows through the model; returns a summary or raises Mismatch."""
+    lane_i, lane_q = read_lanes(folder)
+    records = read_log(folder)
+    if not records or records[-1][0] != "E":
+        raise Mismatch("the log has no end record: the bench did not finish")
+    end = records[-1][1]
+    pairs = end[1]
+    segments = [r[1] for r in records if r[0] == "S"]
+    if not segments or segments[0][0] != 0:
+        raise Mismatch("no pair segment starts at pair 0")
+    recorded = Recorded(lane_i, lane_q, segments, pairs)
+    gains = [r[1] for r in records if r[0] == "G"]
+    restarts = [r[1][0] for r in records if r[0] == "R"]
+
+    unit = pairing.Unit(rule)
+    window = None
+    previous_decide = -1
+    compared = measured_again = aborted = passes = 0
+    levels = []
+    locks = []
+    pending_lock = None
+    for kind, fields in records:
+        if kind == "W":
+            cycle, pair, level, offset = fields
+            if unit.locked:
+                raise Mismatch(f"cycle {cycle}: window started while locked")
+            if window is not None:
+                raise Mismatch(f"cycle {cycle}: window started before the last one was decided")
+            if level != unit.level or signed4(offset) != unit.offset:
+                raise Mismatch(f"cycle {cycle}: window at level {level} offset {signed4(offset)}, "
+                               f"model at level {unit.level} offset {unit.offset}")
+            window = (cycle, pair)
+        elif kind == "D":
+            cycle, pair, request, stepped, v, d = fields
+            if request:
+                if not any(previous_decide < c <= cycle for c in restarts):
+                    raise Mismatch(f"cycle {cycle}: window abandoned with no restart")
+                unit.restart()
+                window = None
+                aborted += 1
+                previous_decide = cycle
+                continue
+            if window is None:
+                raise Mismatch(f"cycle {cycle}: decision without a window")
+            start_cycle, start = window
+            length = unit.length()
+            if pair - start < length:
+                raise Mismatch(f"cycle {cycle}: window of {pair - start} pairs, model length {length}")
+            sums = pairing.window_sums(recorded, rule, start, length, unit.offset)
+            model_v, model_d = pairing.ripple(*sums, length, False)
+            flagged = any(g_cycle < cycle and (g_cycle >= start_cycle or start - g_pairs < SETTLE)
+                          for g_cycle, g_pairs in gains)
+            if v is None or d is None or stepped is None:
+                raise Mismatch(f"cycle {cycle}: unknown ripple or gain flag in the log")
+            if (v, d) != (model_v, model_d):
+                raise Mismatch(f"cycle {cycle}: window at pair {start}, level {unit.level}, offset {unit.offset}: "
+                               f"unit v/d {v}/{d}, model {model_v}/{model_d}")
+            if bool(stepped) != flagged:
+                raise Mismatch(f"cycle {cycle}: window at pair {start} gain flag {stepped}, model {int(flagged)}")
+            compared += 1
+            measured_again += flagged
+            levels.append(unit.level)
+            pass_ending = unit.offset == pairing.OFFSETS[-1] and not flagged
+            outcome = unit.window(v, d, flagged)
+            if pass_ending:
+                passes += 1
+                pending_lock = (outcome == "lock", unit.previous_qualified, unit.previous_offset, start + length)
+            window = None
+            previous_decide = cycle
+        elif kind == "P":
+            cycle, qualified, lock, best_offset = fields[:4]
+            if pending_lock is None:
+                raise Mismatch(f"cycle {cycle}: pass end that the model did not reach")
+            model_lock, model_qualified, model_offset, window_end = pending_lock
+            if (bool(lock), bool(qualified), signed4(best_offset)) != (model_lock, model_qualified, model_offset):
+                raise Mismatch(f"cycle {cycle}: pass qualified {qualified} lock {lock} best {signed4(best_offset)}, "
+                               f"model {int(model_qualified)} {int(model_lock)} {model_offset}")
+            if model_lock:
+                locks.append([window_end, unit.offset, None])
+            pending_lock = None
+        elif kind == "L":
+            cycle, pair, offset = fields
+            if not locks or locks[-1][2] is not None or signed4(offset) != locks[-1][1]:
+                raise Mismatch(f"cycle {cycle}: locked rose on offset {signed4(offset)} with no model lock there")
+            locks[-1][2] = pair
+    if pending_lock is not None:
+        raise Mismatch("the model ended a pass that the unit did not")
+    locked, offset = end[2], signed4(end[3])
+    if bool(locked) != unit.locked or (locked and offset != unit.offset):
+        raise Mismatch(f"at the end the unit is locked {locked} on {offset}, the model {int(unit.locked)} "
+                       f"on {unit.offset}")
+    for window_end, model_offset, pair in locks:
+        if pair is None or not 0 <= pair - window_end <= 64:
+            raise Mismatch(f"locked rose at pair {pair}, the model's locking window ended at pair {window_end}")
+    for lock in locks:
+        lock.append(right_offset(segments, lock[0], skew))
+    return dict(windows=compared, again=measured_again, aborted=aborted, passes=passes,
+                levels="".join(str(level) for level in levels), locks=locks, pairs=pairs, gains=len(gains))
+
+
+def compress(levels):
+    runs = []
+    for level in levels:
+        if runs and runs[-1][0] == level:
+            runs[-1][1] += 1
+        else:
+            runs.append([level, 1])
+    return " ".join(f"{level}x{count}" for level, count in runs)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("action", choices=("write", "check", "list"))
+    parser.add_argument("folder", nargs="?")
+    parser.add_argument("--scenarios", default=",".join(SCENARIOS))
+    parser.add_argument("--margins", help="margin shifts of the check's rule, to see the check fail")
+    args = parser.parse_args()
+    names = args.scenarios.replace(",", " ").split()
+    if args.action == "list":
+        print(" ".join(names))
+        return
+    if args.action == "write":
+        for name in names:
+            samples = Scenario(name).write(os.path.join(args.folder, name))
+            print(f"{name}: {samples} samples a lane")
+        return
+    rule = pairing.RULES["new_sum2"]
+    if args.margins:
+        rule = replace(rule, margins=tuple(int(m) for m in args.margins.split(",")))
+    failed = 0
+    for name in names:
+        try:
+            result = check(os.path.join(args.folder, name), rule, SCENARIOS[name][1])
+        except (Mismatch, OSError) as error:
+            print(f"PAIRING FAIL {name}: {error}")
+            failed += 1
+            continue
+        locks = ", ".join(f"offset {offset:+d} ({'right' if offset == right else f'WRONG, right {right:+d}'})"
+                          f" at pair {pair}, window end {end}"
+                          for end, offset, pair, right in result["locks"]) or "none"
+        print(f"PAIRING PASS {name}: {result['windows']} windows and {result['passes']} passes equal, "
+              f"{result['again']} measured again, {result['aborted']} abandoned, {result['gains']} gain changes, "
+              f"{result['pairs']} pairs; locks {locks}; levels {compress(result['levels'])}")
+    print(f"PAIRING {'FAIL' if failed else 'PASS'}: {len(names) - failed} of {len(names)} scenarios equal to the model")
+    if failed:
+        raise SystemExit(1)
+
+
+if __name__ == "__main__":
+    main()
