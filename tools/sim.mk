@@ -95,3 +95,56 @@ xcheck-bad:
 	$(call xcheck_bad_run,rtl,+no_reset)
 	$(call xcheck_files,$(XCHECK_NETLIST),netlist)
 	$(call xcheck_bad_run,netlist,+no_reset)
+
+# PAIRING UNIT BENCH
+# The ECO chip's pairing unit against the model's rule: the script writes
+# each scenario's lane samples and events, the bench runs them and logs every
+# window, and the script replays the logs through the model. Poppy runs the
+# bench with the kit's clock gate cell, Verilator with the bench's own model
+# of it. pairing-bench-bad replays the Poppy logs through a model whose
+# margins are one step too narrow, which must fail.
+PAIRING_DIR ?= build/rtl_eco/pairing_bench
+PAIRING_SEED ?= 1
+PAIRING_SCENARIOS ?= $(shell python3 model/pairing_vectors.py list)
+PAIRING_RTL := tb/tmrx_iq_align_tb.sv eco/rtl/tmrx_iq_align.v rtl/tmrx_clock_gate.v
+PAIRING_CELLS := $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+
+# A scenario passes its run on exit 0 with the bench's done line, and the
+# check then compares every logged window with the model.
+define pairing_runs
+	@failed=0; \
+	for scenario in $(PAIRING_SCENARIOS); do \
+	    rm -f $(1)/$$scenario/unit.log; \
+	    start=$$(date +%s); \
+	    timeout $(SIM_TIMEOUT) $(2) +vectors=$(CURDIR)/$(1)/$$scenario > $(1)/$$scenario/sim.log 2>&1 < /dev/null; \
+	    status=$$?; \
+	    verdict=$$(grep -h '^UNIT DONE\|^UNIT FAIL' $(1)/$$scenario/sim.log | tail -1); \
+	    echo "$$scenario: exit $$status after $$(( $$(date +%s) - start )) s, $${verdict:-no verdict}"; \
+	    if [ $$status -ne 0 ] || ! echo "$$verdict" | grep -q '^UNIT DONE'; then failed=$$((failed + 1)); fi; \
+	done; \
+	python3 model/pairing_vectors.py check $(1) --scenarios "$(PAIRING_SCENARIOS)" || failed=$$((failed + 1)); \
+	[ $$failed -eq 0 ]
+endef
+
+.PHONY: pairing-bench pairing-bench-verilator pairing-bench-bad
+
+pairing-bench:
+	@mkdir -p $(PAIRING_DIR)/poppy
+	python3 model/pairing_vectors.py write $(PAIRING_DIR)/poppy --scenarios "$(PAIRING_SCENARIOS)"
+	@{ echo +define+FUNCTIONAL; for file in $(PAIRING_RTL); do echo $(CURDIR)/$$file; done; \
+	   for model in $(PAIRING_CELLS); do echo "-v $$model"; done; } > $(PAIRING_DIR)/poppy/files.f
+	$(call pairing_runs,$(PAIRING_DIR)/poppy,$(POPPY) sim -f $(PAIRING_DIR)/poppy/files.f --top tmrx_iq_align_tb \
+	    --seed $(PAIRING_SEED) -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS))
+
+pairing-bench-verilator:
+	@mkdir -p $(PAIRING_DIR)/verilator
+	python3 model/pairing_vectors.py write $(PAIRING_DIR)/verilator --scenarios "$(PAIRING_SCENARIOS)"
+	verilator --binary --timing -O2 -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style --Mdir $(PAIRING_DIR)/verilator/obj \
+	    --top-module tmrx_iq_align_tb $(PAIRING_RTL) tb/scan_cells/sg13g2_slgcp_1.v > $(PAIRING_DIR)/verilator/build.log 2>&1 \
+	    || { tail -20 $(PAIRING_DIR)/verilator/build.log; exit 1; }
+	$(call pairing_runs,$(PAIRING_DIR)/verilator,$(PAIRING_DIR)/verilator/obj/Vtmrx_iq_align_tb)
+
+pairing-bench-bad:
+	@python3 model/pairing_vectors.py check $(PAIRING_DIR)/poppy --scenarios "$(PAIRING_SCENARIOS)" --margins 2,3,4,5; \
+	status=$$?; if [ $$status -eq 1 ]; then echo "pairing-bench-bad: the check failed, as it must"; \
+	else echo "pairing-bench-bad: exit $$status, the check did not fail"; exit 1; fi
