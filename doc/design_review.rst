@@ -352,3 +352,137 @@ Findings on the signed-off layout
        technology's cut resistances, and the integration notes state how
        each file is made.
      - ``make views``, integration notes (*Views*)
+
+Review of the release 1.1 pairing rule
+--------------------------------------
+
+The new lock rule of ``tmrx_iq_align`` (specification, *Pairing*) was reviewed
+from its draft and the specification alone, before its RTL was written, by an
+engineer who had no part in it. The failing cases were worked on the signal
+model with 12-bit mantissas where noted. The rule in the specification is the
+one after the fixes below. P2 and P3 are declined and stay open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or why none
+     - covered by
+   * - P1
+     - An unmodulated carrier locks on a random offset. Its ripples are not
+       tied but small, so v is a small integer and a step of 1 beats every
+       margin. At 30 dB, 379 of 1,000 level-0 passes qualified, 338 of them
+       on a wrong offset. At 23 dB the search climbed to level 3, where 17
+       of 60 passes qualified on a wrong offset.
+     - serious
+     - A pass qualifies only if the second-best ripple is at least 1/16. One
+       sample off reads at least 0.10 with modulation, and a carrier about
+       0.005.
+     - carrier scenario of the pairing model and of the unit testbench
+   * - P2
+     - A lane clock fault of R14 that needs offset 5 now locks on +4, one
+       sample off, with ``STATUS[0]`` at 1 (983 of 1,000 level-1 passes at
+       23 dB qualified on +4). In 1.0 the same fault showed as no lock.
+     - serious
+     - Declined. Measuring -5 to +5 and locking only inside -4 to +4 needs a
+       seventh buffer sample a lane and lengthens every pass by 2/9, which
+       1.0's lock time at 23 dB does not allow. R14 stays open, and the
+       specification's *Known limits* of *Pairing* says what the host sees.
+     - none; open
+   * - P3
+     - A lock is never checked again, so a wrong lock (P1, P2, P10) lasts
+       until the host restarts the search, and ``STATUS`` reads locked.
+     - serious
+     - Declined for release 1.1. A re-check of the two neighbours while
+       locked needs a second measuring path beside the issued pairs. Listed
+       in *Known limits* of *Pairing* and in the README.
+     - none; open
+   * - P4
+     - A gain step can land in a window that is not flagged, because no
+       document bounds the latency from ``agc_gain`` to the samples. A 6 dB
+       step 15 pairs into a 256-pair window adds 0.36 of ripple, against
+       0.15 at the right offset at 7.9 dB.
+     - serious
+     - A window is measured again when the gain changed during it or within
+       the 64 pairs before it. The interface note (*AGC output*) requires
+       the gain to reach the samples within 64 sample periods.
+     - bench run pair_agc; gain-step scenario of the unit testbench
+   * - P5
+     - The draft's limit of 0.5 ms at 7.9 dB does not hold. A level-1 pass
+       that fails to confirm (about 0.2% of passes) sends the search to
+       4,096-pair windows, and the lock comes after 1.07 to 1.22 ms.
+     - serious
+     - The limit is 1.5 ms, which covers a decision at level 2. The share of
+       searches longer than 0.5 ms comes from 1,000 model restarts at
+       threshold.
+     - bench run pair_threshold; pairing model record
+   * - P6
+     - The level never fell while the best ripple stayed under the guard, so
+       a carrier, a slowly rising signal or the edge of a fade left the
+       search at 16,384-pair windows, and a strong signal then took up to
+       5.5 ms to lock.
+     - serious
+     - After a level-3 pass that does not qualify, the next pass is at
+       level 0.
+     - pairing model, carrier and fade scenarios; bench run
+       pair_fade_restart
+   * - P7
+     - A level-3 window may never complete when the channel's power moves
+       the AGC every 200 us or so.
+     - minor
+     - The level cycle of P6 returns to short windows. Not run.
+     - none
+   * - P8
+     - "Two passes of 256 from 11 dB" described 28 trials, not the rule. At
+       11 dB 1 to 2% of searches need 1,024-pair windows.
+     - minor
+     - The specification gives 14 dB, where every level-0 pass qualified.
+     - bench run pair_strong (23 dB)
+   * - P9
+     - The draft drained the lanes after every restart, which can move a
+       forced offset by one sample, and did not say what ``ALIGN_CTRL[0]``
+       and ``STATUS[0]`` do.
+     - minor
+     - Only ``rst_n`` and a lane restart drain, as in 1.0. ``STATUS[0]``
+       reads 0 while forced, and clearing the force starts a search.
+     - bench runs align_restart, registers; forced-offset scenario of the
+       unit testbench
+   * - P10
+     - With noise confined to +-10 MHz the lowest ripple of 400,000 windows
+       was 0.396, about 6e-7 a window below the draft's guard of 3/8.
+     - minor
+     - The guard is 1/4, more than 0.14 below that lowest reading.
+     - bench run noise_first; noise scenario of the pairing model
+   * - P11
+     - An input more than about 3 dB above full scale does not lock, as in
+       1.0.
+     - note
+     - None. The AGC takes the level down first.
+     - none
+   * - P12
+     - P needs 14 bits when a lane presents -512.
+     - note
+     - P is 14 bits.
+     - unit testbench
+   * - P13
+     - The margin sum wraps in 24 bits above a product of about 11.2 M, which
+       only the guard keeps away.
+     - note
+     - The RTL widens the sum or relies on the guard, as its comment says.
+     - unit testbench
+   * - P14
+     - The first window after a drain mixes up to 5 old pairs, about 0.005
+       of ripple.
+     - note
+     - None. It matters only at threshold with -4 as the right offset.
+     - none
+   * - P15
+     - Most of the rule (level, ripples, margins) cannot be seen at the pins,
+       and a wrong lock looks like a right one.
+     - note
+     - None in the registers. The rule is checked against the model at the
+       unit's ports.
+     - unit testbench against the pairing model
