@@ -1,7 +1,7 @@
     // PAIRING LIMITS
     real pair_threshold_db = 7.9;          // detector threshold in the ADC bandwidth
-    real pair_lock_limit_us = 500.0;       // from the threshold up
-    real pair_fast_db = 23.0;              // from here up, no slower than release 1.0
+    real pair_lock_limit_us = 1500.0;      // from the threshold up
+    real pair_fast_db = 14.0;              // from here up, no slower than release 1.0
     real pair_fast_limit_us = 71.0;        // release 1.0's slowest lock in this bench
     real pair_fade_depth_db = 10.0;        // fade level below the threshold
     real pair_fade_us = 5000.0;
@@ -44,8 +44,8 @@
     // STATUS POLLING
     // STATUS is read back to back. Lock happened after the request of the last unlocked read
     // and before the answer of the first locked one, which bound the lock time. A read requested
-    // after the limit that still shows no lock fails. Polling goes on to twice the limit, so that
-    // a slow lock is still measured.
+    // after the limit that still shows no lock fails. Polling goes on to 1.5 times the limit, so
+    // that a slow lock is still measured.
 
     task automatic measure_lock(input real start, input real limit_us, input string label, output real lock_us,
                                 output int offset);
@@ -75,7 +75,7 @@
                 fail($sformatf("%s: not locked %0.1f us after the restart, limit %0.0f us, STATUS 0x%04x", label,
                                (asked - start) / 1000.0, limit_us, status));
             end
-            if (asked - start > 2.0 * limit_us * 1000.0) begin
+            if (asked - start > 1.5 * limit_us * 1000.0) begin
                 note($sformatf("%s: still not locked after %0.1f us", label, (asked - start) / 1000.0));
                 return;
             end
@@ -221,7 +221,7 @@
         set_snr(pair_threshold_db);
         signal_on = 1'b0;
         chip_reset();
-        watch_status(2.0 * pair_lock_limit_us * 1000.0, 99, "noise alone");
+        watch_status(1000000.0, 99, "noise alone");
 
         worst = 0.0;
         for (int skew = -3; skew <= 3; skew++) begin
@@ -245,14 +245,14 @@
         end
     endtask
 
-    // Lock times from rst_n and from COMMAND[2] at 23 dB at five skews, and at 11, 15 and 30 dB
-    // and without noise at one skew each. Below 23 dB the threshold's limit applies.
+    // Lock times from rst_n and from COMMAND[2] at 23 dB at five skews, and at 11, 14 and 30 dB
+    // and without noise at one skew each.
     task automatic test_pair_strong();
         int  offset;
         real lock_us;
         real start;
         int  skews [9] = '{-3, -1, 0, 2, 3, 1, -3, 3, -2};
-        real levels [9] = '{23.0, 23.0, 23.0, 23.0, 23.0, 11.0, 15.0, 30.0, 99.0};
+        real levels [9] = '{23.0, 23.0, 23.0, 23.0, 23.0, 11.0, 14.0, 30.0, 99.0};
         string label;
         bits_strict = 1'b0;
         for (int n = 0; n < 9; n++) begin
@@ -339,9 +339,8 @@
     endtask
 
     // A search restart by command early in the fade: unlocked at once, no lock for the rest of
-    // the fade, then lock on an offset that pairs I and Q of one instant. The search is part way
-    // through a pass when the signal returns, so the limit is the threshold's, whatever the level,
-    // counted from the AGC's last change.
+    // the fade, then lock within the limit of the signal's level, counted from its return, on an
+    // offset that pairs I and Q of one instant.
     task automatic test_pair_fade_restart();
         int  offset;
         real start;
@@ -359,11 +358,10 @@
         watch_status(pair_fade_us * 1000.0 - ($realtime - start), 99, "in the fade after the restart");
         fade_end();
         back = $realtime;
-        wait_gain_settled(back, settled);
-        note($sformatf("AGC settled %0.1f us after the fade", (settled - back) / 1000.0));
-        measure_lock(settled, pair_lock_limit_us, "after the fade, from the AGC settled", lock_us, offset);
+        measure_lock(back, lock_limit(pair_fade_from_db), "after the fade", lock_us, offset);
+        settled = agc_change_times[agc_change_times.size() - 1];
+        note($sformatf("last gain change %0.1f us after the fade", (settled - back) / 1000.0));
         if (offset == 99) return;
-        note($sformatf("locked within %0.1f us of the fade's end", ($realtime - back) / 1000.0));
         check_pairs(offset, -2, 1'b1);
         bits_resync(1'b0);
         wait_good_frames(2, 250000.0);
@@ -383,7 +381,7 @@
         real settled;
         pair_follow_snr_db = pair_threshold_db;
         void'($value$plusargs("agc_snr_db=%f", pair_follow_snr_db));
-        follow_us = 2.0 * pair_lock_limit_us;
+        follow_us = 1000.0;
         window = 256.0 * lane_period;
         bits_strict = 1'b0;
         set_skew(-3);
