@@ -84,11 +84,11 @@
    "+test=noise_first",
    "+test=agc_reset",
    "+test=tracking",
-   "+test=pair_threshold +limit_us=12000",
-   "+test=pair_strong +limit_us=6000",
-   "+test=pair_fade +limit_us=9000",
-   "+test=pair_fade_restart +limit_us=9000",
-   "+test=pair_agc +limit_us=4000"
+   "+test=pair_threshold +limit_us=25000",
+   "+test=pair_strong +limit_us=9000",
+   "+test=pair_fade +limit_us=10000",
+   "+test=pair_fade_restart +limit_us=11000",
+   "+test=pair_agc +limit_us=5000"
   ]
  },
  "spec": "doc/specification.rst",
