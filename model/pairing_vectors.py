@@ -47,6 +47,9 @@ SCENARIOS = {
     "carrier_30": (30.0, 2, {"carrier": True, "us": 2000, "locks": 0}),
     "overdrive": (30.0, 0, {"amplitude": 2000, "us": 800, "locks": 0}),
     "silence_first": (23.0, -2, {"profile": "late", "us": 1200}),
+    "carrier_23": (23.0, -1, {"carrier": True, "us": 3000, "locks": 0}),
+    "weak_6": (6.0, 2, {"us": 3000}),
+    "weak_5": (5.0, -1, {"us": 6400, "locks": 0}),
 }
 
 
@@ -197,6 +200,19 @@ class Mismatch(Exception):
     pass
 
 
+class Unit(pairing.Unit):
+    """The model's unit, keeping the ranking and the margin compare of each pass end."""
+
+    def pass_end(self):
+        best_v, best_d, best_offset = self.best
+        second_v, second_d = self.second
+        held = best_v * second_d
+        margin = self.rule.margins[self.level]
+        self.ranking = (best_v, best_d, second_v, second_d, self.level,
+                        held + (held >> margin) < second_v * best_d)
+        return super().pass_end()
+
+
 def right_offset(segments, pair, skew):
     """Offset that pairs I and Q of one instant, from the lane positions of the pairs around a pair."""
     start, index_i, index_q = [s for s in segments if s[0] <= pair][-1]
@@ -218,7 +234,7 @@ def check(folder, rule, skew):
     gains = [r[1] for r in records if r[0] == "G"]
     restarts = [r[1][0] for r in records if r[0] == "R"]
 
-    unit = pairing.Unit(rule)
+    unit = Unit(rule)
     window = None
     previous_decide = -1
     compared = measured_again = aborted = passes = 0
@@ -270,14 +286,18 @@ def check(folder, rule, skew):
             outcome = unit.window(v, d, flagged)
             if pass_ending:
                 passes += 1
-                pending_lock = (outcome == "lock", unit.previous_qualified, unit.previous_offset, start + length)
+                pending_lock = (outcome == "lock", unit.previous_qualified, unit.previous_offset, start + length,
+                                unit.ranking)
             window = None
             previous_decide = cycle
         elif kind == "P":
             cycle, qualified, lock, best_offset = fields[:4]
             if pending_lock is None:
                 raise Mismatch(f"cycle {cycle}: pass end that the model did not reach")
-            model_lock, model_qualified, model_offset, window_end = pending_lock
+            model_lock, model_qualified, model_offset, window_end, ranking = pending_lock
+            if tuple(fields[4:9]) + (bool(fields[9]),) != ranking:
+                raise Mismatch(f"cycle {cycle}: best, second, level and margin compare {fields[4:10]}, "
+                               f"model {ranking}")
             if (bool(lock), bool(qualified), signed4(best_offset)) != (model_lock, model_qualified, model_offset):
                 raise Mismatch(f"cycle {cycle}: pass qualified {qualified} lock {lock} best {signed4(best_offset)}, "
                                f"model {int(model_qualified)} {int(model_lock)} {model_offset}")

@@ -281,8 +281,8 @@ module tmrx_iq_align_tb;
                           dut.ripple_v, dut.ripple_d);
             end
             if (dut.pass_end) begin
-                $fdisplay(log_file, "P %0d %0d %0d %0d %0d %0d %0d %0d %0d", cycle, dut.qualified, dut.lock_now,
-                          dut.best_offset, dut.best_v, dut.best_d, dut.second_v, dut.second_d, dut.level);
+                $fdisplay(log_file, "P %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", cycle, dut.qualified, dut.lock_now,
+                          dut.best_offset, dut.best_v, dut.best_d, dut.second_v, dut.second_d, dut.level, dut.lower);
             end
             if (locked && !was_locked) begin
                 $fdisplay(log_file, "L %0d %0d %0d", cycle, pairs, offset);
