@@ -221,8 +221,9 @@ Search and lock
 ~~~~~~~~~~~~~~~
 
 A pass measures the nine offsets -4 to +4 at one level and ranks them by
-cross multiplication, as 1.0 does. About 15 pairs between windows are not
-measured while the result is worked out. A pass qualifies when all of these
+cross multiplication, as 1.0 does. Between windows 9 to 22 pairs are not
+measured while the sums are scaled and the result is worked out (the scaling
+takes as many cycles as the larger of the S1 shift and 4 + level). A pass qualifies when all of these
 hold:
 
 - the second-best ripple exceeds the best by the level's margin, best x (1 +
