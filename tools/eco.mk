@@ -53,7 +53,17 @@ $(ECO_LAYOUT_DIR)/eco_unit.txt: $(ECO_NETLIST) $$(call content,flow/eco_unit.tcl
 	$(call eco_stage,eco_unit,eco_unit)
 	@test -f $@
 
-$(ECO_LAYOUT_DIR)/eco_netlist.odb: $(ECO_BASE_DIR)/final.odb $(ECO_LAYOUT_DIR)/eco_unit.txt \
+# the same record of release 1.0's netlist, with the functions that the
+# old unit's boundary nets carried
+$(ECO_LAYOUT_DIR)/eco_base_unit.txt: $(LAYOUT_NETLIST) $$(call content,flow/eco_unit.tcl $(ECO_COMMON))
+	@rm -f $@
+	@mkdir -p $(ECO_LAYOUT_DIR)
+	LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_BUILD=$(ECO_LAYOUT_DIR) LAYOUT_HOOKS=tools/layout_hooks.tcl ECO_UNIT_RECORD=$@ \
+	    $(LAYPNR) -threads $(LAYOUT_THREADS) -no_splash -exit -log $(ECO_LAYOUT_DIR)/eco_base_unit.log flow/eco_unit.tcl \
+	    > /dev/null 2>&1 || { tail -20 $(ECO_LAYOUT_DIR)/eco_base_unit.log; rm -f $@; exit 1; }
+	@grep -h '^eco unit:' $(ECO_LAYOUT_DIR)/eco_base_unit.log
+
+$(ECO_LAYOUT_DIR)/eco_netlist.odb: $(ECO_BASE_DIR)/final.odb $(ECO_LAYOUT_DIR)/eco_unit.txt $(ECO_LAYOUT_DIR)/eco_base_unit.txt \
                                    $$(call content,flow/eco_netlist.tcl flow/scan_replace.tcl)
 	$(call eco_stage,eco_netlist,eco_netlist)
 
