@@ -412,3 +412,94 @@ proc load_eco_cells {} {
         }
     }
 }
+
+# SIGNATURES
+# The repairs of release 1.0 rebuilt logic across the unit's edge, so an
+# outside load may sit on a net of the old unit that carries a boundary
+# signal inverted, or another of the same value. Each net's function is
+# simulated on 256 random patterns, from the outputs of registers, clock
+# gates, blocks and pads, which have the same names in the netlist and the
+# database, and nets are matched by the result.
+interp recursionlimit {} 20000
+set signature_mask [expr {(1 << 256) - 1}]
+
+proc source_word {name} {
+    global signature_mask
+    set word 0
+    foreach salt {1 2 3 4} {
+        set hash [expr {14695981039346656037 ^ $salt}]
+        foreach char [split $name ""] {
+            scan $char %c code
+            set hash [expr {(($hash ^ $code) * 1099511628211) & 0xFFFFFFFFFFFFFFFF}]
+        }
+        set hash [expr {(($hash ^ ($hash >> 29)) * 0xBF58476D1CE4E5B9) & 0xFFFFFFFFFFFFFFFF}]
+        set word [expr {($word << 64) | ($hash ^ ($hash >> 32))}]
+    }
+    return [expr {$word & $signature_mask}]
+}
+
+# a cell's output function as a Tcl expression over the array of its inputs
+proc output_function {master pin} {
+    global output_expression
+    set key $master/$pin
+    if {![info exists output_expression($key)]} {
+        set function ""
+        foreach cell [get_lib_cells -quiet */$master] {
+            foreach lib_pin [get_lib_pins -of_objects $cell] {
+                if {[get_property $lib_pin name] eq $pin} {
+                    set function [get_property $lib_pin function]
+                }
+            }
+            break
+        }
+        if {$function eq "" || [regexp {IQ} $function]} {
+            set output_expression($key) ""
+        } else {
+            set expression [string map {! ~ * & + |} $function]
+            regsub -all {[A-Za-z_][A-Za-z0-9_]*} $expression {$in(&)} expression
+            set output_expression($key) $expression
+        }
+    }
+    return $output_expression($key)
+}
+
+proc net_signature {net} {
+    global net_signature_of signature_mask
+    set name [$net getName]
+    if {[info exists net_signature_of($name)]} {
+        return $net_signature_of($name)
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+        set bterm [lindex [$net getBTerms] 0]
+        set word [source_word [expr {$bterm eq "" ? "net/$name" : "port/[$bterm getName]"}]]
+    } else {
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        set pin [[$driver getMTerm] getName]
+        set expression [output_function [$master getName] $pin]
+        if {[$master isSequential] || [$master isBlock] || [$master isPad] || $expression eq ""} {
+            if {$pin eq "Q_N"} {
+                set word [expr {~[source_word [$inst getName]/Q] & $signature_mask}]
+            } else {
+                set word [source_word [$inst getName]/$pin]
+            }
+        } else {
+            array set in {}
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set input [$iterm getNet]
+                    set in([[$iterm getMTerm] getName]) [expr {$input eq "NULL" ? 0 : [net_signature $input]}]
+                }
+            }
+            set word [expr "($expression) & \$signature_mask"]
+        }
+    }
+    set net_signature_of($name) $word
+    return $word
+}
+
+proc inverse_signature {word} {
+    global signature_mask
+    return [expr {~$word & $signature_mask}]
+}

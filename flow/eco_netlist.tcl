@@ -28,12 +28,66 @@ foreach record [read_records $build_dir/eco_unit.txt] {
     }
 }
 
+# RELEASE 1.0 UNIT
+# The same record of release 1.0's netlist gives each boundary net the
+# function that the old unit's neighbours saw on it.
+array set base_key_of {}
+array set base_signature {}
+foreach record [read_records $build_dir/eco_base_unit.txt] {
+    switch [lindex $record 0] {
+        outside {
+            set base_key_of([lindex $record 2]/[lindex $record 3]) [lindex $record 1]
+        }
+        signature {
+            set base_signature([lindex $record 1]) [expr {"0x[lindex $record 2]"}]
+        }
+    }
+}
+
 # OLD UNIT
 # Its pins, places and the loads it put on each net are taken before it goes.
+# The repairs rebuilt some of its logic in cells of their own, which count
+# as the old unit's where all they drive is the old unit.
 set old_cells [unit_instances]
 if {[llength $old_cells] == 0} {
     error "eco netlist: no cell named $eco_unit_prefix* in $eco_base"
 }
+set in_old {}
+foreach inst $old_cells {
+    dict set in_old [$inst getName] 1
+}
+set rebuilt {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![info exists netlist_cell([$inst getName])] && ![in_unit $inst] && ![is_buffer_like $master]
+        && ![$master isSequential] && ![$master isPad] && ![$master isBlock] && [output_iterm $inst] ne ""} {
+        lappend rebuilt $inst
+    }
+}
+for {set changed 1} {$changed} {} {
+    set changed 0
+    foreach inst $rebuilt {
+        if {[dict exists $in_old [$inst getName]]} {
+            continue
+        }
+        set net [[output_iterm $inst] getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+            continue
+        }
+        set inside 1
+        foreach load [net_loads $net] {
+            if {![dict exists $in_old [[$load getInst] getName]]} {
+                set inside 0
+            }
+        }
+        if {$inside} {
+            dict set in_old [$inst getName] 1
+            lappend old_cells $inst
+            set changed 1
+        }
+    }
+}
+set absorbed [expr {[llength $old_cells] - [llength [unit_instances]]}]
 array set old_net {}
 array set old_master {}
 set old_loads {}
@@ -55,6 +109,34 @@ foreach inst $old_cells {
     }
 }
 close $old_file
+set absorbed_names [lmap inst [lrange $old_cells end-[expr {$absorbed - 1}] end] {list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation]}]
+if {$absorbed == 0} {
+    set absorbed_names {}
+}
+set old_nets {}
+foreach inst $old_cells {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+            lappend old_nets [[$iterm getNet] getName]
+        }
+    }
+}
+set old_nets [lsort -unique $old_nets]
+
+# Each such net's function, and the place of the old cell that drove it, are
+# kept for the nets that the removal leaves without a driver.
+array set old_driver_place {}
+foreach name $old_nets {
+    set net [$block findNet $name]
+    if {[$net getSigType] eq "CLOCK"} {
+        continue
+    }
+    net_signature $net
+    set driver [net_driver $net]
+    if {$driver ne ""} {
+        set old_driver_place($name) [concat [[$driver getInst] getLocation] [[$driver getInst] getOrient]]
+    }
+}
 
 # CHAIN SLOTS
 # Each run of the old unit's flops in a chain is a slot. It is entered from
@@ -128,20 +210,6 @@ close $chain_file
 array set tree_root {}
 array set tree_leaves {}
 array set tree_even {}
-array set tree_links {}
-set cross_links {}
-
-# each net of a tree below its root with the cell that drove it
-proc add_links {key root} {
-    global tree_links
-    foreach item [tree_nets $root] {
-        lassign $item net parity parent driver
-        if {$parent ne ""} {
-            lappend tree_links($key) [list [$net getName] [$parent getName] [$driver getName] \
-                [[$driver getMaster] getName] {*}[$driver getLocation] [$driver getOrient]]
-        }
-    }
-}
 
 proc anchor_tree {key root} {
     global tree_root tree_leaves tree_even old_loads
@@ -157,7 +225,6 @@ proc anchor_tree {key root} {
         }
     }
     set tree_leaves($key) [lmap leaf [lsort -integer -decreasing -index 1 $leaves] {lindex $leaf 0}]
-    add_links $key $root
 }
 
 # A constant has no single tree: the repairs gave its loads tie cells and
@@ -192,6 +259,38 @@ proc covering_root {names} {
             }
         }
         if {$covers} {
+            return $name
+        }
+    }
+    return ""
+}
+
+# function of a key in release 1.0's netlist, found by a pin outside the unit
+proc key_signature {key} {
+    global outside base_key_of base_signature
+    if {![info exists outside($key)]} {
+        return ""
+    }
+    foreach item $outside($key) {
+        lassign $item kind name pin
+        if {[info exists base_key_of($name/$pin)] && [info exists base_signature($base_key_of($name/$pin))]} {
+            return $base_signature($base_key_of($name/$pin))
+        }
+    }
+    return ""
+}
+
+# A net of the old unit with the given function: one that the old unit
+# drives for a net that the new unit drives, else one that stays driven.
+proc net_of_signature {wanted driven_by_unit} {
+    global old_nets
+    foreach name $old_nets {
+        set net [[ord::get_db_block] findNet $name]
+        set driver [net_driver $net]
+        if {$driver eq "" || [net_signature $net] != $wanted} {
+            continue
+        }
+        if {[in_unit [$driver getInst]] == $driven_by_unit} {
             return $name
         }
     }
@@ -267,45 +366,23 @@ foreach key [lsort [array names outside]] {
         error "eco netlist: no pin outside the unit on $key is left in the start database, of [join $gone {, }]"
     }
 
-    # The repairs also moved outside loads onto nets of the old unit that
-    # carry the same signal or its inverse. The root is the one whose tree
-    # holds every root of the same sense. A root of the other sense that it
-    # does not hold gets an inverter from it once the old unit is gone, and
-    # where there is none of the same sense, the new unit's driver gets a
-    # net of its own.
-    set same {}
-    set inverse {}
-    foreach item $roots {
-        lassign $item name mismatch
-        if {$mismatch} {
-            lappend inverse $name
-        } else {
-            lappend same $name
-        }
-    }
-    set same [lsort -unique $same]
-    set inverse [lsort -unique $inverse]
-    set root ""
-    if {[llength $same] > 0} {
-        set root [covering_root $same]
-        if {$root eq ""} {
-            error "eco netlist: the pins outside the unit on $key lie on the separate trees of [join $same {, }]"
-        }
+    # The root is the one whose tree holds every root found from a pin, and
+    # it must carry the function that release 1.0's netlist gives the net.
+    # Where the repairs rebuilt the logic, the net of that function is
+    # looked for among the nets of the old unit; where there is none, the
+    # new unit's driver gets a net of its own.
+    set candidates [lsort -unique [lmap item $roots {lindex $item 0}]]
+    set root [covering_root $candidates]
+    set wanted [key_signature $key]
+    if {$root ne "" && ($wanted eq "" || [net_signature [$block findNet $root]] == $wanted)} {
         anchor_tree $key [$block findNet $root]
+    } elseif {$wanted ne "" && [set found [net_of_signature $wanted [dict exists $unit_drives $key]]] ne ""} {
+        anchor_tree $key [$block findNet $found]
+        puts "eco netlist: $key found on $found by its function, not on [expr {$root eq "" ? "the trees of [join $candidates {, }]" : $root}]"
     } elseif {[dict exists $unit_drives $key]} {
         dict set own_nets $key 1
     } else {
-        error "eco netlist: $key reaches the pins outside the unit only inverted, and the new unit does not drive it"
-    }
-    set below [expr {$root eq "" ? {} : [lmap item [tree_nets [$block findNet $root]] {[lindex $item 0] getName}]}]
-    foreach name $inverse {
-        set driver [net_driver [$block findNet $name]]
-        if {$name in $below || $driver eq ""} {
-            continue
-        }
-        set inst [$driver getInst]
-        lappend cross_links [list $key $name [$inst getName] {*}[$inst getLocation] [$inst getOrient]]
-        add_links $key [$block findNet $name]
+        error "eco netlist: no net of the start database carries $key, which the new unit reads"
     }
 }
 
@@ -374,12 +451,6 @@ foreach exit $slot_exits {
     $iterm disconnect
 }
 
-# TREE LINKS
-# A net left without its driver of the old unit and still holding loads is
-# driven again: a root of the other sense by an inverter from the new root,
-# and a net inside a tree, where the old unit's inverter closed a pair with
-# a repair inverter, by the same inverter in the same place.
-set relinked 0
 proc relink {net source master x y orient reason} {
     global relinked touched
     set block [ord::get_db_block]
@@ -395,36 +466,77 @@ proc relink {net source master x y orient reason} {
     incr relinked
 }
 
-# A net that went with the old unit is no orphan, though a new net may
-# take its name.
-proc orphan {name} {
-    global emptied
-    if {[dict exists $emptied $name]} {
-        return 0
+# NETS LEFT WITHOUT A DRIVER
+# A net that the old unit drove and that still has loads outside it gets a
+# driver again: the new unit's net of the same function, by a buffer, or of
+# the inverse function, by an inverter, in the old driver's place.
+set relinked 0
+set unmatched {}
+array set key_of_signature {}
+foreach key [array names tree_root] {
+    if {$tree_root($key) ne "" && [set wanted [key_signature $key]] ne ""} {
+        set key_of_signature($wanted) $key
     }
-    set net [[ord::get_db_block] findNet $name]
-    return [expr {$net ne "NULL" && [net_driver $net] eq "" && [llength [net_loads $net]] > 0}]
+}
+foreach key [dict keys $own_nets] {
+    set key_of_signature([key_signature $key]) $key
+}
+# A root that went with the old unit leaves the new unit's driver a net of
+# its own.
+proc key_net {key} {
+    global own_nets tree_root unit_drives
+    if {[dict exists $own_nets $key]} {
+        return [unit_net $key]
+    }
+    set net [[ord::get_db_block] findNet $tree_root($key)]
+    if {($net eq "NULL" && [dict exists $unit_drives $key])} {
+        dict set own_nets $key 1
+        return [unit_net $key]
+    }
+    if {$net eq "NULL"} {
+        error "eco netlist: the root $tree_root($key) of $key, which the new unit reads, went with the old unit"
+    }
+    return $net
+}
+# A load is live where it leads through tree cells to a cell that stays.
+proc live {net} {
+    global live_net netlist_cell
+    set name [$net getName]
+    if {![info exists live_net($name)]} {
+        set live_net($name) [expr {[llength [$net getBTerms]] > 0}]
+        foreach load [net_loads $net] {
+            set inst [$load getInst]
+            set output [output_iterm $inst]
+            if {[info exists netlist_cell([$inst getName])] || [[$inst getMaster] isSequential] || $output eq ""
+                || [$output getNet] eq "NULL" || [live [$output getNet]]} {
+                set live_net($name) 1
+            }
+        }
+    }
+    return $live_net($name)
 }
 
-foreach link $cross_links {
-    lassign $link key name driver x y orient
-    if {![orphan $name]} {
+foreach name $old_nets {
+    set net [$block findNet $name]
+    if {[dict exists $emptied $name] || $net eq "NULL" || [net_driver $net] ne "" || ![live $net]
+        || ![info exists old_driver_place($name)] || [lsearch -exact [lmap key [array names tree_root] {set tree_root($key)}] $name] >= 0} {
         continue
     }
-    set source [expr {[dict exists $own_nets $key] ? [unit_net $key] : [$block findNet $tree_root($key)]}]
-    relink [$block findNet $name] $source $eco_link_inverter $x $y $orient "the inverse of $key, for $driver"
-}
-foreach key [lsort [array names tree_links]] {
-    foreach link $tree_links($key) {
-        lassign $link name parent driver master x y orient
-        if {![orphan $name]} {
-            continue
-        }
-        if {[$block findNet $parent] eq "NULL"} {
-            error "eco netlist: $name of the tree of $key has lost its parent $parent"
-        }
-        relink [$block findNet $name] [$block findNet $parent] $master $x $y $orient "for $driver"
+    set word $net_signature_of($name)
+    if {[info exists key_of_signature($word)]} {
+        set master $eco_link_buffer
+        set key $key_of_signature($word)
+    } elseif {[info exists key_of_signature([inverse_signature $word])]} {
+        set master $eco_link_inverter
+        set key $key_of_signature([inverse_signature $word])
+    } else {
+        lappend unmatched $name
+        continue
     }
+    relink $net [key_net $key] $master {*}$old_driver_place($name) "for $key"
+}
+if {[llength $unmatched] > 0} {
+    error "eco netlist: [llength $unmatched] nets outside the new unit carried functions of the old unit that no boundary net carries, such as [join [lrange $unmatched 0 9] {, }]"
 }
 
 # NEW CELLS AND NETS
@@ -467,12 +579,12 @@ proc tree_net_for {key cell pin_name} {
 foreach pin [lsort -index 3 -decreasing $new_pins] {
     lassign $pin cell pin_name key direction
     set iterm [[$block findInst $cell] findITerm $pin_name]
-    if {[info exists tree_root($key)]} {
+    if {[info exists tree_root($key)] && ![dict exists $own_nets $key]} {
         if {$direction eq "out"} {
             if {$tree_root($key) eq ""} {
                 error "eco netlist: $cell/$pin_name would drive the constant $key"
             }
-            set net [$block findNet $tree_root($key)]
+            set net [key_net $key]
             set driver [net_driver $net]
             if {$driver ne ""} {
                 error "eco netlist: $cell/$pin_name would drive $tree_root($key), which [pin_name $driver] drives"
@@ -548,7 +660,10 @@ foreach record [read_records $build_dir/eco_old.txt] {
 # Tree and repair cells that served only the old unit lose their loads and
 # go, up to the first cell that still has one.
 set removed_file [open $build_dir/eco_removed.txt w]
-set removed 0
+foreach item $absorbed_names {
+    puts $removed_file "removed [join $item]"
+}
+set removed [llength $absorbed_names]
 set queue [dict keys $touched]
 while {[llength $queue] > 0} {
     set name [lindex $queue 0]
@@ -625,8 +740,8 @@ foreach item $deferred {
 }
 close $tree_file
 
-puts [format "eco netlist: %d old unit cells and %d tree or repair cells removed, %d cells added, %d kept their place, %d tree inverters put back" \
-    [llength $old_cells] $removed [llength $new_cells] $kept $relinked]
+puts [format "eco netlist: %d old unit cells, %d of them rebuilt by the repairs, and %d tree or repair cells removed, %d cells added, %d kept their place, %d tree inverters put back" \
+    [llength $old_cells] $absorbed [expr {$removed - $absorbed}] [llength $new_cells] $kept $relinked]
 puts "eco netlist: [llength $gone] pins outside the unit were taken out by the layout's repairs: [join $gone {, }]"
 puts [format "eco netlist: %d nets across the boundary, %d of them constants, %d gated clock trees kept, %d loads to hang by place, %d chain slots, %d nets to route again" \
     [array size outside] $ties $gated [llength $deferred] $slot_count [dict size $touched]]

@@ -21,8 +21,9 @@ set eco_tree_cells {sg13g2_buf_* sg13g2_inv_* sg13g2_dlygate*}
 set eco_leaf_fanout 8
 set eco_clock_leaf_name eco_clock_leaf
 set eco_leaf_name eco_leaf
-# drives a net that the repairs of release 1.0 hung on an inverse signal of
-# the old unit
+# drive a net that the repairs of release 1.0 hung on a signal of the old
+# unit or its inverse
+set eco_link_buffer sg13g2_buf_1
 set eco_link_inverter sg13g2_inv_1
 
 # PLACEMENT

@@ -11,7 +11,11 @@ set block [ord::get_db_block]
 # One record a line: every cell of the netlist, each cell of the unit with
 # its pins, and the pins and ports outside the unit on each net that
 # crosses its boundary.
-set out [open $build_dir/eco_unit.txt w]
+set record_file $build_dir/eco_unit.txt
+if {[info exists ::env(ECO_UNIT_RECORD)]} {
+    set record_file $::env(ECO_UNIT_RECORD)
+}
+set out [open $record_file w]
 set cells 0
 set registers 0
 set boundary {}
@@ -68,6 +72,7 @@ foreach name [lsort [dict keys $boundary]] {
         lappend outside "port $name [$bterm getName]"
     }
     if {[llength $outside] > 0} {
+        lappend outside "signature $name [format %llx [net_signature $net]]"
         puts $out [join $outside \n]
         incr crossing
     }
