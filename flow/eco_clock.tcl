@@ -92,8 +92,16 @@ foreach hang $hangs {
             set best [list $net [distance $here $place]]
         }
     }
+    # A tree without a leaf of the old unit is a net that the old unit did
+    # not read: its loads go on the root, which the repairs buffer.
     if {$nearest eq ""} {
-        error "eco clock: the tree of $key has no leaf left for $cell/$pin_name"
+        set root [$block findNet $tree_root($key)]
+        if {$root eq "NULL" || [net_driver $root] eq ""} {
+            error "eco clock: the tree of $key has no leaf or root left for $cell/$pin_name"
+        }
+        [$inst findITerm $pin_name] connect $root
+        dict set touched [$root getName] 1
+        continue
     }
     if {$best eq ""} {
         set net [new_leaf [lindex $nearest 0] $inst]

@@ -297,6 +297,18 @@ proc net_of_signature {wanted driven_by_unit} {
     return ""
 }
 
+# a net anywhere outside the old unit with the given function
+proc any_net_of_signature {wanted} {
+    foreach net [[ord::get_db_block] getNets] {
+        set driver [net_driver $net]
+        if {$driver ne "" && ![in_unit [$driver getInst]] && [$net getSigType] ni {POWER GROUND CLOCK}
+            && [net_signature $net] == $wanted} {
+            return [$net getName]
+        }
+    }
+    return ""
+}
+
 set unit_drives {}
 foreach pin $new_pins {
     if {[lindex $pin 3] eq "out"} {
@@ -307,20 +319,28 @@ foreach pin $new_pins {
 # A pin is found in the database where its cell is there and the netlist's
 # buffers and inverters on the way to it are not: the layout's repairs took
 # those out, or they would be found in its place.
+# A pin outside the unit is looked for in the database where its cell is
+# there and the netlist's buffers and inverters on the way to it are not:
+# the layout's repairs took those out, or they would be found in its place.
+# Another unit makes synthesis change the other units too, so a pin of the
+# ECO chip's netlist may name another cell in the database, or an open pin:
+# each root found from a pin must carry the net's function.
 set gone {}
+set astray 0
+set input_inverters 0
+set changed_outputs {}
 set ties 0
 set own_nets {}
-foreach key [lsort [array names outside]] {
-    set tie ""
-    foreach item $outside($key) {
-        lassign $item kind name pin
-        set inst [$block findInst $name]
-        if {$kind eq "pin" && $inst ne "NULL" && [string match sg13g2_tie* [[$inst getMaster] getName]]} {
-            set tie [[$inst getMaster] getName]
-        }
+array set eco_signature {}
+foreach record [read_records $build_dir/eco_unit.txt] {
+    if {[lindex $record 0] eq "signature"} {
+        set eco_signature([lindex $record 1]) [expr {"0x[lindex $record 2]"}]
     }
-    if {$tie ne ""} {
-        anchor_ties $key $tie
+}
+foreach key [lsort [array names outside]] {
+    set own [expr {[info exists eco_signature($key)] ? $eco_signature($key) : ""}]
+    if {$own ne "" && ($own == 0 || $own == $signature_mask)} {
+        anchor_ties $key [expr {$own == 0 ? "sg13g2_tielo" : "sg13g2_tiehi"}]
         incr ties
         continue
     }
@@ -353,7 +373,8 @@ foreach key [lsort [array names outside]] {
         }
         set iterm [$inst findITerm $pin]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            error "eco netlist: pin $name/$pin of net $key is open in the start database"
+            incr astray
+            continue
         }
         if {[$iterm isOutputSignal]} {
             lappend roots [list [[$iterm getNet] getName] $parity]
@@ -362,27 +383,57 @@ foreach key [lsort [array names outside]] {
             lappend roots [list [$net getName] [expr {($up + $parity) % 2}]]
         }
     }
-    if {[llength $roots] == 0} {
-        error "eco netlist: no pin outside the unit on $key is left in the start database, of [join $gone {, }]"
-    }
 
-    # The root is the one whose tree holds every root found from a pin, and
-    # it must carry the function that release 1.0's netlist gives the net.
-    # Where the repairs rebuilt the logic, the net of that function is
-    # looked for among the nets of the old unit; where there is none, the
-    # new unit's driver gets a net of its own.
+    # The root is the one whose tree holds every root found from a pin, if
+    # it carries the net's function in the ECO chip's netlist or, for a net
+    # that the new unit drives, in release 1.0's. Else the net of that
+    # function is looked for among the nets of the old unit, and where
+    # there is none, the new unit's driver gets a net of its own.
     set candidates [lsort -unique [lmap item $roots {lindex $item 0}]]
-    set root [covering_root $candidates]
-    set wanted [key_signature $key]
-    if {$root ne "" && ($wanted eq "" || [net_signature [$block findNet $root]] == $wanted)} {
-        anchor_tree $key [$block findNet $root]
-    } elseif {$wanted ne "" && [set found [net_of_signature $wanted [dict exists $unit_drives $key]]] ne ""} {
-        anchor_tree $key [$block findNet $found]
-        puts "eco netlist: $key found on $found by its function, not on [expr {$root eq "" ? "the trees of [join $candidates {, }]" : $root}]"
+    set root [expr {[llength $candidates] ? [covering_root $candidates] : ""}]
+    set chosen ""
+    if {$own ne "" && $root ne "" && [net_signature [$block findNet $root]] == $own} {
+        set chosen $root
+    } elseif {$own ne "" && [set chosen [net_of_signature $own [dict exists $unit_drives $key]]] ne ""} {
+        puts "eco netlist: $key found on $chosen by its function, not on [expr {$root eq "" ? "the trees of [join $candidates {, }]" : $root}]"
+    }
+    if {$chosen ne ""} {
+        anchor_tree $key [$block findNet $chosen]
     } elseif {[dict exists $unit_drives $key]} {
-        dict set own_nets $key 1
+        lappend changed_outputs $key
+    } elseif {[set found [any_net_of_signature $own]] ne ""} {
+        anchor_tree $key [$block findNet $found]
+        puts "eco netlist: $key, which the old unit did not read, found on $found by its function"
+    } elseif {[set found [net_of_signature [inverse_signature $own] 0]] ne ""
+              || [set found [any_net_of_signature [inverse_signature $own]]] ne ""} {
+        set source [$block findNet $found]
+        set inverter [odb::dbInst_create $block [$db findMaster $eco_link_inverter] eco_input_[incr input_inverters]]
+        set net [odb::dbNet_create $block eco_input_$input_inverters]
+        [input_iterm $inverter] connect $source
+        [output_iterm $inverter] connect $net
+        $inverter setLocation {*}[[[net_driver $source] getInst] getLocation]
+        $inverter setPlacementStatus PLACED
+        anchor_tree $key $net
+        puts "eco netlist: $key found as the inverse of $found, behind the inverter [$inverter getName]"
     } else {
         error "eco netlist: no net of the start database carries $key, which the new unit reads"
+    }
+}
+
+# An output whose function the new unit changed takes the net of the
+# function that release 1.0's netlist gave it, found by the names of its
+# pins outside the unit, unless another output holds that net already;
+# else its driver gets a net of its own.
+set taken [lmap key [array names tree_root] {set tree_root($key)}]
+foreach key $changed_outputs {
+    set word [key_signature $key]
+    set found [expr {$word eq "" ? "" : [net_of_signature $word 1]}]
+    if {$found ne "" && $found ni $taken} {
+        anchor_tree $key [$block findNet $found]
+        lappend taken $found
+        puts "eco netlist: $key, changed by the new unit, takes $found, which carried it in release 1.0"
+    } else {
+        dict set own_nets $key 1
     }
 }
 
@@ -473,13 +524,15 @@ proc relink {net source master x y orient reason} {
 set relinked 0
 set unmatched {}
 array set key_of_signature {}
-foreach key [array names tree_root] {
-    if {$tree_root($key) ne "" && [set wanted [key_signature $key]] ne ""} {
-        set key_of_signature($wanted) $key
+foreach key [concat [array names tree_root] [dict keys $own_nets]] {
+    if {[info exists tree_root($key)] && $tree_root($key) eq ""} {
+        continue
     }
-}
-foreach key [dict keys $own_nets] {
-    set key_of_signature([key_signature $key]) $key
+    foreach word [list [expr {[info exists eco_signature($key)] ? $eco_signature($key) : ""}] [key_signature $key]] {
+        if {$word ne "" && ![info exists key_of_signature($word)]} {
+            set key_of_signature($word) $key
+        }
+    }
 }
 # A root that went with the old unit leaves the new unit's driver a net of
 # its own.
@@ -743,6 +796,7 @@ close $tree_file
 puts [format "eco netlist: %d old unit cells, %d of them rebuilt by the repairs, and %d tree or repair cells removed, %d cells added, %d kept their place, %d tree inverters put back" \
     [llength $old_cells] $absorbed [expr {$removed - $absorbed}] [llength $new_cells] $kept $relinked]
 puts "eco netlist: [llength $gone] pins outside the unit were taken out by the layout's repairs: [join $gone {, }]"
+puts "eco netlist: $astray pins outside the unit named in the netlist are open in the database"
 puts [format "eco netlist: %d nets across the boundary, %d of them constants, %d gated clock trees kept, %d loads to hang by place, %d chain slots, %d nets to route again" \
     [array size outside] $ties $gated [llength $deferred] $slot_count [dict size $touched]]
 

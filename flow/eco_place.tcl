@@ -19,12 +19,14 @@ foreach record [read_records $build_dir/eco_old.txt] {
 
 # NEW CELLS
 # The new unit's registers and clock gates stand in their old places, and
-# the tree inverters in those of the cells they replace. The rest of the
+# the ECO's inverters and buffers in those of the cells they replace or
+# beside the drivers they follow. The rest of the
 # new unit is placed among them with every other cell locked, then
 # legalized, as the layout flow's ECO stage does.
 set movable {}
 foreach inst [$block getInsts] {
-    if {(![$inst isPlaced] && [in_unit $inst]) || [string match eco_tree_* [$inst getName]]} {
+    if {(![$inst isPlaced] && [in_unit $inst]) || [string match eco_tree_* [$inst getName]]
+        || [string match eco_input_* [$inst getName]]} {
         dict set movable [$inst getName] 1
     }
 }
