@@ -523,17 +523,35 @@ proc relink {net source master x y orient reason} {
 # the inverse function, by an inverter, in the old driver's place.
 set relinked 0
 set unmatched {}
+# The function in the ECO chip's netlist is looked up first, the inverse
+# next, and 1.0's function of an output that the new unit changed last.
 array set key_of_signature {}
+array set key_of_base {}
 foreach key [concat [array names tree_root] [dict keys $own_nets]] {
     if {[info exists tree_root($key)] && $tree_root($key) eq ""} {
         continue
     }
-    foreach word [list [expr {[info exists eco_signature($key)] ? $eco_signature($key) : ""}] [key_signature $key]] {
-        if {$word ne "" && ![info exists key_of_signature($word)]} {
-            set key_of_signature($word) $key
-        }
+    if {[info exists eco_signature($key)]} {
+        set key_of_signature($eco_signature($key)) $key
+    }
+    if {$key in $changed_outputs && [set word [key_signature $key]] ne ""} {
+        set key_of_base($word) $key
     }
 }
+proc key_for {word} {
+    global key_of_signature key_of_base eco_link_buffer eco_link_inverter
+    foreach table {key_of_signature key_of_base} {
+        upvar 0 $table keys
+        if {[info exists keys($word)]} {
+            return [list $keys($word) $eco_link_buffer]
+        }
+        if {[info exists keys([inverse_signature $word])]} {
+            return [list $keys([inverse_signature $word]) $eco_link_inverter]
+        }
+    }
+    return ""
+}
+
 # A root that went with the old unit leaves the new unit's driver a net of
 # its own.
 proc key_net {key} {
@@ -575,17 +593,12 @@ foreach name $old_nets {
         || ![info exists old_driver_place($name)] || [lsearch -exact [lmap key [array names tree_root] {set tree_root($key)}] $name] >= 0} {
         continue
     }
-    set word $net_signature_of($name)
-    if {[info exists key_of_signature($word)]} {
-        set master $eco_link_buffer
-        set key $key_of_signature($word)
-    } elseif {[info exists key_of_signature([inverse_signature $word])]} {
-        set master $eco_link_inverter
-        set key $key_of_signature([inverse_signature $word])
-    } else {
+    set match [key_for $net_signature_of($name)]
+    if {$match eq ""} {
         lappend unmatched $name
         continue
     }
+    lassign $match key master
     relink $net [key_net $key] $master {*}$old_driver_place($name) "for $key"
 }
 if {[llength $unmatched] > 0} {
