@@ -408,7 +408,7 @@ foreach key [lsort [array names outside]] {
               || [set found [any_net_of_signature [inverse_signature $own]]] ne ""} {
         set source [$block findNet $found]
         set inverter [odb::dbInst_create $block [$db findMaster $eco_link_inverter] eco_input_[incr input_inverters]]
-        set net [odb::dbNet_create $block eco_input_$input_inverters]
+        set net [odb::dbNet_create $block eco_input_net_$input_inverters]
         [input_iterm $inverter] connect $source
         [output_iterm $inverter] connect $net
         $inverter setLocation {*}[[[net_driver $source] getInst] getLocation]
