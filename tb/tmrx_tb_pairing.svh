@@ -334,7 +334,8 @@
         bits_resync(1'b0);
         watch_status(100000.0, offset, "after the fade");
         wait_good_frames(2, 900000.0);
-        note($sformatf("two exact bit frames in a row %0.1f us after the fade", ($realtime - back) / 1000.0));
+        if (bits_good_frames >= 2) note($sformatf("two exact bit frames in a row %0.1f us after the fade",
+                                                  ($realtime - back) / 1000.0));
         watch_status(20000.0, offset, "with bits back");
     endtask
 
