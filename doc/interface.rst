@@ -364,8 +364,11 @@ The unit locks within 1.5 ms at a signal-to-noise ratio of 7.9 dB in the ADC
 bandwidth (the detector's threshold for a bit error rate of 1e-4) and above,
 and within 71 us from 14 dB upward, as release 1.0 does.
 
-Once locked, the unit holds its offset until ``rst_n``, a lane reset,
-``COMMAND[2]`` or a forced offset, and does not unlock in a fade. A restart
+Once locked, the unit keeps checking its offset against the two neighbours
+by the same rule, and moves the lock by one sample when a neighbour wins two
+passes in a row, with ``STATUS[0]`` staying 1. A fade never moves or drops
+the lock. ``rst_n``, a lane reset, ``COMMAND[2]`` and a forced offset end
+the lock and start a new search. A restart
 during a fade searches again and locks once the signal is back.
 ``ALIGN_CTRL`` can force the offset, which then holds regardless of the
 search, and ``STATUS[0]`` reads 0 while it is forced. Clearing the force

@@ -256,17 +256,28 @@ settling and ADC pipeline included (Vaxjo-TMRX interface, *AGC output*).
 Lock, hold and restart
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Once locked, the unit holds its offset and stops measuring until a restart,
-so it does not unlock in a fade. The 1.0 rule of a new search after four
-windows above 1/16 is removed, because a fade set it off within about 35 us.
+Once locked, the unit keeps issuing pairs at its offset and checks the lock
+with the same pass rule over three offsets, the locked one and its two
+neighbours (two at the ends of the range), measured in turn through a
+measuring path of their own. When the same neighbour is best in two
+qualified passes in a row, the lock moves to it: ``STATUS[0]`` stays 1 and
+the offset changes by one sample. A skew that moves without a restart is
+followed one sample a move. A fade never moves the lock, because no pass
+qualifies while the best ripple is above 1/4, so the unit keeps its offset
+and ``STATUS[0]`` through a fade of any depth and length. The checking
+passes use the levels as the search does, and a window with a gain step is
+measured again. The 1.0 rule of a new search after four windows above 1/16
+is removed, because a fade set it off within about 35 us.
+
 After ``rst_n`` or a lane restart the unit drains both lanes until each has
 run empty, which keeps the offset within one sample of the board skew, and
 then starts a search at level 0. ``COMMAND[2]`` starts a search at level 0
 without draining. While ``ALIGN_CTRL[0]`` forces the offset, ``locked`` reads
-0, and clearing it starts a search at level 0. Every restart abandons the
-window in progress. While a lane is in reset (``hold`` from its read side),
-the unit reads and discards the other lane's samples, so that FIFO does not
-fill. The lanes and their read sides keep running through a datapath reset.
+0 and nothing is measured, and clearing it starts a search at level 0. Every
+restart abandons the window in progress. While a lane is in reset (``hold``
+from its read side), the unit reads and discards the other lane's samples, so
+that FIFO does not fill. The lanes and their read sides keep running through
+a datapath reset.
 
 Lock time
 ~~~~~~~~~
@@ -293,8 +304,7 @@ times and the share of searches that take longer than 0.5 ms stand in the
 pairing model record. A window measured again after a gain step adds its own
 length.
 
-A locked unit keeps its offset and ``STATUS[0]`` through a fade of any depth
-and length, and after it. A restart during a fade starts a search that does
+A restart during a fade starts a search that does
 not lock while the signal is 10 dB below threshold (the best ripple is then
 above 1/4), and locks within the times above once the signal is back.
 
@@ -303,9 +313,9 @@ Known limits
 
 - A lane clock fault before a restart (design review R14) can need offset 5.
   The unit then may lock on +4, one sample off, where 1.0 did not lock.
-- A lock is not checked again until a restart, so a wrong lock lasts until
-  the host restarts the search. The host cannot tell a wrong lock from a
-  right one at the pins.
+- The host cannot tell a wrong lock from a right one at the pins. A lock
+  one sample off is corrected by the checking passes, one further off only
+  through one-sample moves.
 
 AGC
 ---
