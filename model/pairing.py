@@ -2,7 +2,8 @@
 
 Usage: python3 model/pairing.py SCENARIO [--rules 1.0,new,new_sum2] [--snr 7.9,23] [--skews -3..3]
                                 [--trials 4] [--processes 6] [--seed 1]
-SCENARIO is lock, settle, noise, carrier, fade, restart_fade or check (integer ripple against the exact one).
+SCENARIO is lock, settle, noise, carrier, fade, restart_fade, move1, move2, hold, quiet
+or check (integer ripple against the exact one).
 """
 
 import argparse
@@ -48,6 +49,7 @@ class Rule:
     floor: int = None        # second-best ripple at least 2^-floor
     cycle: bool = False      # level 3 without a qualified pass goes back to level 0
     settle: int = GAP        # pairs before a window in which a gain change has it measured again
+    check: bool = False      # locked offset and its neighbours measured by the pass rule, lock moved by one
 
 
 LENGTHS = (256, 1024, 4096, 16384)
@@ -56,7 +58,7 @@ RULES = {
     "new": Rule("new", 1, LENGTHS, (1, 2, 3, 4), (3, 3), True),
     "new_sum2_draft": Rule("new_sum2_draft", 2, LENGTHS, (1, 2, 3, 4), (3, 3), True),
     "new_sum4": Rule("new_sum4", 4, LENGTHS, (1, 2, 3, 4), (3, 3), True),
-    "new_sum2": Rule("new_sum2", 2, LENGTHS, (1, 2, 3, 4), (1, 2), True, 4, True, SETTLE),
+    "new_sum2": Rule("new_sum2", 2, LENGTHS, (1, 2, 3, 4), (1, 2), True, 4, True, SETTLE, True),
     "new_sum2_g5": Rule("new_sum2_g5", 2, LENGTHS, (1, 2, 3, 4), (5, 4), True, 4, True, SETTLE),
 }
 
@@ -96,12 +98,13 @@ def ripple(sum_power, sum_square, length, legacy):
 class Channel:
     """Lane samples made on demand, 256 at a time, with the AGC closing its loop between windows."""
 
-    def __init__(self, rng, baseband, snr_db, skew, profile=None, code=AGC_CODE):
+    def __init__(self, rng, baseband, snr_db, skew, profile=None, code=AGC_CODE, moves=()):
         self.rng = rng
         self.baseband = baseband
         self.start = int(rng.integers(0, len(baseband) // 2))
         self.sigma = AMPLITUDE / np.sqrt(2 * 10 ** (snr_db / 10))
         self.skew = skew
+        self.moves = moves   # (pair, skew) from which Q is late by a new skew
         self.profile = profile or (lambda block_start: 1.0)
         self.code = code
         self.i = np.zeros(1 << 16, dtype=np.int64)
@@ -147,7 +150,10 @@ class Channel:
         self.extend(PREROLL + last + 8)
         index = PREROLL + np.arange(first - taps + 1, last)
         i = self.i[index]
-        q = self.q[index - self.skew]
+        skew = np.full(len(index), self.skew)
+        for pair, moved in self.moves:
+            skew[index >= PREROLL + pair] = moved
+        q = self.q[index - skew]
         if taps > 1:
             kernel = np.ones(taps, dtype=np.int64)
             i = np.convolve(i, kernel, "valid")
@@ -178,7 +184,8 @@ class Unit:
         self.rule = rule
         self.legacy = rule.margins is None
         self.locked = False
-        self.offset = OFFSETS[0]
+        self.locked_offset = OFFSETS[0]   # offset of the issued pairs while locked
+        self.offset = OFFSETS[0]          # offset of the measured pairs
         self.lowest = np.inf     # lowest best ripple of any pass
         self.restart()
 
@@ -190,8 +197,20 @@ class Unit:
         self.previous_offset = OFFSETS[0]
         self.bad_windows = 0
 
+    def checking(self):
+        return self.locked and self.rule.check
+
+    def first_offset(self):
+        return max(self.locked_offset - 1, OFFSETS[0]) if self.checking() else OFFSETS[0]
+
+    def last_offset(self):
+        return min(self.locked_offset + 1, OFFSETS[-1]) if self.checking() else OFFSETS[-1]
+
+    def issued(self):
+        return self.locked_offset if self.locked else self.offset
+
     def new_pass(self):
-        self.offset = OFFSETS[0]
+        self.offset = self.first_offset()
         self.best = EMPTY + (OFFSETS[0],)
         self.second = EMPTY
 
@@ -207,7 +226,7 @@ class Unit:
             self.second = (v, d)
 
     def pass_end(self):
-        """Returns True when the unit locks."""
+        """Returns 'lock' when the search locks, 'move' when a check moves the lock, else None."""
         best_v, best_d, best_offset = self.best
         second_v, second_d = self.second
         held = best_v * second_d
@@ -227,11 +246,18 @@ class Unit:
         lock = qualified and self.previous_qualified and self.previous_offset == best_offset
         self.previous_qualified = qualified
         self.previous_offset = best_offset
+        outcome = None
+        if lock and not self.locked:
+            outcome = "lock"
+        elif lock and best_offset != self.locked_offset:
+            outcome = "move"
         if lock:
             self.locked = True
-            self.offset = best_offset
+            self.locked_offset = best_offset
             self.bad_windows = 0
-            return True
+            if not self.rule.check:
+                self.offset = best_offset
+                return outcome
         if not self.legacy:
             if not guarded:
                 self.level = 0
@@ -240,11 +266,11 @@ class Unit:
             elif not qualified:
                 self.level = min(self.level + 1, len(self.rule.lengths) - 1)
         self.new_pass()
-        return False
+        return outcome
 
     def window(self, v, d, gain_stepped):
-        """One measured window; returns 'lock', 'unlock' or None."""
-        if self.locked:
+        """One measured window; returns 'lock', 'move', 'unlock' or None."""
+        if self.locked and not self.rule.check:
             if gain_stepped or self.rule.hold:
                 return None
             if v << 4 < d:
@@ -260,20 +286,23 @@ class Unit:
         if gain_stepped:
             return None
         self.rank(v, d)
-        if self.offset == OFFSETS[-1]:
-            return "lock" if self.pass_end() else None
+        if self.offset == self.last_offset():
+            return self.pass_end()
         self.offset += 1
         return None
 
 
-def run(channel, rule, stop, restarts=()):
-    """Runs the unit from pair 0 to stop; returns its events as (pair, kind, offset)."""
+def run(channel, rule, stop, restarts=(), follow=False):
+    """Runs the unit from pair 0 to stop; returns its events as (pair, kind, offset).
+
+    A unit that holds its lock stops at the lock unless follow is set and it checks the lock.
+    """
     unit = Unit(rule)
     events = [(0, "restart", None)]
     pending = sorted(restarts)
     time = FLUSH
     while time < stop:
-        if unit.locked and rule.hold:
+        if unit.locked and rule.hold and not (rule.check and follow):
             if not pending:
                 break
             time = pending.pop(0)
@@ -296,7 +325,7 @@ def run(channel, rule, stop, restarts=()):
             events.append((end, "remeasure", unit.offset))
         outcome = unit.window(v, d, stepped)
         if outcome:
-            events.append((end, outcome, unit.offset))
+            events.append((end, outcome, unit.issued()))
         time = end + GAP
         if pending and pending[0] <= time:
             restart = pending.pop(0)
@@ -370,12 +399,41 @@ def trial(task):
                       code=channel.code, lowest=events[-1][2])
         return result
 
-    # fade: lock first, then drop the signal to 10 dB below threshold for 5 ms
+    # the rest lock first, then change the signal or the skew 100 us after the lock
     probe = Channel(np.random.default_rng([seed, index, skew + 8, 7]), signal, snr_db, skew)
     lock_time, _ = first_lock(run(probe, rule, limit))
     if lock_time is None:
-        result.update(locked=False, right=False, us=None, held=False)
+        result.update(locked=False, right=False, us=None, held=False, moves=0, wrong_moves=0, move_us=None)
         return result
+
+    if scenario in ("move1", "move2", "hold", "quiet"):
+        change = lock_time + pairs_of(100)
+        step = {"move1": 1, "move2": 2}.get(scenario, 0)
+        target = skew - step if skew > 0 else skew + step
+        moves = ((change, target),) if step else ()
+        profile = (lambda n: 0.0 if n >= change else 1.0) if scenario == "quiet" else None
+        channel = Channel(np.random.default_rng([seed, index, skew + 8, 7]), signal, snr_db, skew, profile,
+                          moves=moves)
+        stop = change + pairs_of(FADE_US)
+        events = run(channel, rule, stop, follow=rule.check)
+        locks = [e for e in events if e[1] == "lock"]
+        moved = [e for e in events if e[1] == "move"]
+        # a move before the change, or away from the new skew after it, is wrong
+        wrong = 0
+        last = locks[0][2] if locks else None
+        for time, _, offset in moved:
+            if time < change or abs(offset - target) >= abs(last - target):
+                wrong += 1
+            last = offset
+        reached = [e for e in moved if e[0] >= change and e[2] == target]
+        held = len(locks) == 1 and locks[0][2] == skew and (not step or last == target)
+        result.update(locked=bool(locks), right=bool(locks) and locks[0][2] == skew,
+                      us=microseconds(locks[0][0]) if locks else None, held=held, moves=len(moved),
+                      wrong_moves=wrong, move_us=microseconds(reached[0][0] - change) if reached else None,
+                      final=last)
+        return result
+
+    # fade: the signal drops to 10 dB below threshold for 5 ms
     fade_start = lock_time + pairs_of(100)
     fade_end = fade_start + pairs_of(FADE_US)
     depth = 10 ** ((THRESHOLD_DB - FADE_DEPTH_DB - snr_db) / 20)
@@ -386,19 +444,22 @@ def trial(task):
     channel = Channel(np.random.default_rng([seed, index, skew + 8, 7]), signal, snr_db, skew, profile)
     stop = fade_end + pairs_of(2000 if scenario == "fade" else 20000)
     restarts = (fade_start + pairs_of(1000),) if scenario == "restart_fade" else ()
-    events = run(channel, rule, stop, restarts)
+    events = run(channel, rule, stop, restarts, follow=rule.check)
     locks = [e for e in events if e[1] == "lock"]
+    moved = [e for e in events if e[1] == "move"]
     wrong = sum(1 for e in locks if e[2] != skew)
     if scenario == "fade":
         unlocks = [e for e in events if e[1] in ("unlock", "restart") and e[0] > 0]
-        held = len(locks) == 1 and locks[0][2] == skew and not unlocks
+        held = len(locks) == 1 and locks[0][2] == skew and not unlocks and not moved
         result.update(locked=bool(locks), right=wrong == 0, us=microseconds(locks[0][0]) if locks else None,
-                      held=held, unlock_us=microseconds(unlocks[0][0] - fade_start) if unlocks else None)
+                      held=held, unlock_us=microseconds(unlocks[0][0] - fade_start) if unlocks else None,
+                      moves=len(moved), wrong_moves=len(moved))
     else:
         during = [e for e in locks if restarts[0] <= e[0] < fade_end]
         after = [e for e in locks if e[0] >= fade_end]
         result.update(locked=bool(after), right=wrong == 0, locked_in_fade=len(during),
-                      us=microseconds(after[0][0] - fade_end) if after else None)
+                      us=microseconds(after[0][0] - fade_end) if after else None, moves=len(moved),
+                      wrong_moves=sum(1 for e in moved if e[2] != skew))
     return result
 
 
@@ -451,7 +512,8 @@ def summary(rows, tail=False):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("scenario", choices=("lock", "settle", "noise", "carrier", "fade", "restart_fade", "check"))
+    parser.add_argument("scenario", choices=("lock", "settle", "noise", "carrier", "fade", "restart_fade",
+                                             "move1", "move2", "hold", "quiet", "check"))
     parser.add_argument("--rules", default="1.0,new,new_sum2")
     parser.add_argument("--snr", default=f"{THRESHOLD_DB},23")
     parser.add_argument("--skews", default="-3,-2,-1,0,1,2,3")
@@ -478,8 +540,14 @@ def main():
             rows = [r for r in results if r["rule"] == rule and r["snr"] == snr]
             label = "noise" if args.scenario == "noise" else f"{snr:5.1f} dB"
             line = f"{rule:9s} {label:>8s}: {summary(rows, tail=True)}"
-            if args.scenario == "fade":
+            if args.scenario in ("fade", "move1", "move2", "hold", "quiet"):
                 line += f", held {sum(1 for r in rows if r['held'])}/{len(rows)}"
+            if "moves" in rows[0]:
+                line += (f", moves {sum(r['moves'] for r in rows)}, wrong moves {sum(r['wrong_moves'] for r in rows)}")
+                times = sorted(r["move_us"] for r in rows if r.get("move_us") is not None)
+                if times:
+                    line += (f", new skew reached {len(times)}/{len(rows)} in {times[0]:.0f}, median "
+                             f"{times[len(times) // 2]:.0f}, max {times[-1]:.0f} us")
                 unlocks = [r["unlock_us"] for r in rows if r.get("unlock_us") is not None]
                 if unlocks:
                     line += f", unlocked {min(unlocks):.0f} to {max(unlocks):.0f} us into the fade"
