@@ -16,31 +16,36 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # release 1.0's repair and tree cells that served the old unit alone, which
 # the ECO's first stage removes and lists in build/eco/layout/eco_removed.txt:
 # logic that the repairs rebuilt inside the unit, and buffers and inverters
-# that drove only the unit's pins.
-# The sign-off fails a name that matches no change, so the ECO's own tree
-# inverters and fillers, which are added cells only, are not named, nor are
-# new leaves of the clock tree while the ECO makes none (eco_clock_leaf_*).
-except = ["u_core.u_iq_align.*",
-          "fanout4714", "fanout4738", "fanout4761", "fanout4872", "fanout4964", "fanout4965", "fanout12186", "fanout12223",
-          "fanout13097", "fanout13098", "fanout13112", "fanout13209", "fanout13260", "fanout13272", "rebuffer808", "rebuffer809",
-          "rebuffer810", "rebuffer811", "rebuffer812", "rebuffer813", "rebuffer1091", "rebuffer1547", "rebuffer1548", "rebuffer1549",
-          "rebuffer1550", "rebuffer1551", "rebuffer1552", "rebuffer1555", "rebuffer1556", "rebuffer1557", "rebuffer1558", "rebuffer1560",
-          "rebuffer1561", "rebuffer1562", "rebuffer1563", "rebuffer1564", "rebuffer1565", "rebuffer1566", "rebuffer1567", "rebuffer1569",
-          "rebuffer1570", "rebuffer1668", "rebuffer1669", "rebuffer1670", "rebuffer1671", "rebuffer1672", "rebuffer1673", "rebuffer1733",
-          "rebuffer1734", "rebuffer1735", "rebuffer1737", "rebuffer1738", "rebuffer1739", "rebuffer1740", "rebuffer1741", "rebuffer1742",
-          "rebuffer1743", "rebuffer1744", "rebuffer1810", "rebuffer1812", "rebuffer1814", "rebuffer1816", "rebuffer1860", "rebuffer1861",
-          "rebuffer1863", "rebuffer1864", "rebuffer1865", "rebuffer1866", "rebuffer1867", "rebuffer1922", "rebuffer1923", "rebuffer1924",
-          "rebuffer1925", "rebuffer1926", "rebuffer1927", "rebuffer1928", "rebuffer1929", "rebuffer2045", "rebuffer2145", "rebuffer2146",
-          "rebuffer2147", "rebuffer2149", "rebuffer3638", "rebuffer3676", "rebuffer3687", "rebuffer3698", "rebuffer3865", "rebuffer3867",
-          "rebuffer3869", "rebuffer3988", "rebuffer4039", "rebuffer4088", "rebuffer4095", "rebuffer4195", "rebuffer12287", "rebuffer12288",
-          "rebuffer12304", "rebuffer12321", "rebuffer12323", "rebuffer12346", "rebuffer12356", "rebuffer12357", "rebuffer12394", "rebuffer12649",
-          "rebuffer12749", "rebuffer12750", "rebuffer12821", "rebuffer12825", "rebuffer12826", "rebuffer12861", "remap12408", "remap12410",
-          "remap12411", "remap12412", "remap12429", "remap12430", "remap12456", "remap12469", "remap12507", "remap12508",
-          "remap12509", "remap12518", "remap12519", "remap12520", "remap12531", "remap12532", "remap12537", "remap12544",
-          "remap12545", "remap12569", "remap12585", "remap12586", "remap12710", "remap12711", "remap12712", "remap12714",
-          "remap12715", "remap12716", "remap12738", "remap12739", "remap12741", "remap12742",
+# that drove only the unit's pins. The clock tree counts the new leaves
+# (eco_clock_leaf_*) that the new unit's flops need where the old leaves
+# near them are at the fanout limit of 8, each driven from the parent of
+# the nearest old leaf. The sign-off fails a name that matches no change,
+# so the ECO's own tree inverters and fillers, which are added cells only,
+# are not named.
+except = ["u_core.u_iq_align.*", "eco_clock_leaf_*",
+          "clkbuf_leaf_0_u_core_u_iq_align__0040_", "clkbuf_leaf_2_u_core_u_iq_align__0040_", "clkbuf_leaf_3_u_core_u_iq_align__0040_", "clkbuf_leaf_4_u_core_u_iq_align__0040_", "fanout4714", "fanout4738", "fanout4761", "fanout4872",
+          "fanout4964", "fanout4965", "fanout12186", "fanout12223", "fanout13097", "fanout13098", "fanout13112", "fanout13209",
+          "fanout13260", "fanout13272", "rebuffer379", "rebuffer380", "rebuffer381", "rebuffer382", "rebuffer383", "rebuffer384",
+          "rebuffer385", "rebuffer386", "rebuffer390", "rebuffer391", "rebuffer808", "rebuffer809", "rebuffer810", "rebuffer811",
+          "rebuffer812", "rebuffer813", "rebuffer1091", "rebuffer1099", "rebuffer1107", "rebuffer1119", "rebuffer1547", "rebuffer1548",
+          "rebuffer1549", "rebuffer1550", "rebuffer1551", "rebuffer1552", "rebuffer1555", "rebuffer1556", "rebuffer1557", "rebuffer1558",
+          "rebuffer1560", "rebuffer1561", "rebuffer1562", "rebuffer1563", "rebuffer1564", "rebuffer1565", "rebuffer1566", "rebuffer1567",
+          "rebuffer1569", "rebuffer1570", "rebuffer1668", "rebuffer1669", "rebuffer1670", "rebuffer1671", "rebuffer1672", "rebuffer1673",
+          "rebuffer1733", "rebuffer1734", "rebuffer1735", "rebuffer1737", "rebuffer1738", "rebuffer1739", "rebuffer1740", "rebuffer1741",
+          "rebuffer1742", "rebuffer1743", "rebuffer1744", "rebuffer1810", "rebuffer1812", "rebuffer1814", "rebuffer1816", "rebuffer1860",
+          "rebuffer1861", "rebuffer1863", "rebuffer1864", "rebuffer1865", "rebuffer1866", "rebuffer1867", "rebuffer1922", "rebuffer1923",
+          "rebuffer1924", "rebuffer1925", "rebuffer1926", "rebuffer1927", "rebuffer1928", "rebuffer1929", "rebuffer2045", "rebuffer2145",
+          "rebuffer2146", "rebuffer2147", "rebuffer2149", "rebuffer3638", "rebuffer3658", "rebuffer3676", "rebuffer3687", "rebuffer3698",
+          "rebuffer3865", "rebuffer3867", "rebuffer3869", "rebuffer3988", "rebuffer4039", "rebuffer4088", "rebuffer4095", "rebuffer4147",
+          "rebuffer4195", "rebuffer12287", "rebuffer12288", "rebuffer12304", "rebuffer12321", "rebuffer12323", "rebuffer12346", "rebuffer12356",
+          "rebuffer12357", "rebuffer12394", "rebuffer12649", "rebuffer12749", "rebuffer12750", "rebuffer12821", "rebuffer12825", "rebuffer12826",
+          "rebuffer12861", "remap12408", "remap12410", "remap12411", "remap12412", "remap12429", "remap12430", "remap12456",
+          "remap12469", "remap12507", "remap12508", "remap12509", "remap12518", "remap12519", "remap12520", "remap12531",
+          "remap12532", "remap12537", "remap12544", "remap12545", "remap12569", "remap12585", "remap12586", "remap12710",
+          "remap12711", "remap12712", "remap12714", "remap12715", "remap12716", "remap12738", "remap12739", "remap12741",
+          "remap12742",
          ]
-reason = "functional ECO of the pairing unit alone: its cells and the repair cells that served only the old unit change; every other cell, place, port and clock tree branch is release 1.0's"
+reason = "functional ECO of the pairing unit alone: its cells, the repair cells that served only the old unit and new clock leaves for its flops change; every other cell, place, port and clock tree branch is release 1.0's"
 
 # MODES
 [[mode]]
