@@ -259,9 +259,10 @@ proc restore_via_resistance {} {
 }
 
 # The extraction gives each bond pad's join to its pad cell about 1.6 pF and
-# the cut resistance of the overlap, which turns the board's 0.5 ns edge into
-# 0.9 ns at the pad's input. The edge at the pad is the board's, as the
-# constraints state and the sign-off reads it.
+# three 20 ohm cuts, which would turn the board's 0.5 ns edge into 0.9 ns at
+# the pad's input. The drawn join is six abutting metal plates with no cut in
+# the path (a few milliohms and about 0.1 pF), so the edge at the pad is the
+# board's, as the constraints state and the sign-off reads it.
 proc board_edges {} {
     global board_edge corners
     set pins {}

@@ -176,10 +176,10 @@ set setup_margin 0.05
 set hold_margin 0.1
 
 # HAND-OFF VIEWS
-# The kit's min, nom and max rule files put 1.6 to 2.0 times the capacitance
-# of the flow's rules on this layout, and the sign-off times with the flow's
-# rules. Each corner is therefore the flow's extraction with its capacitance
-# scaled, as the sign-off makes its maximum and minimum.
+# The kit's nominal and maximum rule files put 2.4 and 2.7 times the
+# capacitance of its reference rule file on this layout, and the sign-off
+# times with the reference file. Each corner is therefore that extraction with its
+# capacitance scaled, as the sign-off makes its maximum and minimum.
 set spef_scale(slow) 1.12
 set spef_scale(typ) 1.0
 set spef_scale(fast) 0.88
