@@ -195,7 +195,9 @@ model/threshold.py --snr 6.5,7,7.5,8,8.5,9 --streams 256 --bits 16384``, seed
 1), which counted 4,189,184 bits a point and 379 errors at 8.0 dB. The 95%
 interval of the crossing is 7.89 to 8.00 dB. The chip's fixed-point datapath,
 AGC and Gardner loop are not in that model, so the chip's own threshold lies
-somewhat above it. The pairing unit must lock at 7.9 dB and at every higher
+somewhat above it. The chip bench counted 56 errors in 399,872 bits at
+7.9 dB with the pairing locked (1.4e-4), which puts the chip's threshold a
+fraction of a dB higher. The pairing unit must lock at 7.9 dB and at every higher
 ratio, at every board skew from -3 to +3 samples.
 
 Envelope ripple
