@@ -1,4 +1,4 @@
-// I/Q pairing: alignment buffers, offset search by envelope ripple over growing windows, lock and restart.
+// I/Q pairing: alignment buffers, offset search by envelope ripple over growing windows, lock check and restart.
 module tmrx_iq_align (
     input  wire       clk,
     input  wire       rst_n,           // chip reset only, pairing runs through a datapath reset
@@ -79,11 +79,12 @@ module tmrx_iq_align (
 
     // OFFSET IN USE
     // forced offsets from -8 to -5 act as -4, and from +5 to +7 as +4
-    reg  [3:0] search_offset;
+    reg  [3:0] search_offset;     // measured offset, also issued while searching
+    reg  [3:0] locked_offset;     // issued offset while locked
     wire       force_beyond = force_offset[3] ^ force_offset[2];
     wire [3:0] forced_offset = force_beyond ? {force_offset[3], 3'b100} : force_offset;
 
-    assign offset = force_enable ? forced_offset : search_offset;
+    assign offset = force_enable ? forced_offset : (locked ? locked_offset : search_offset);
 
     // ALIGNMENT BUFFERS
     wire       pop_clk;
@@ -132,20 +133,38 @@ module tmrx_iq_align (
     end
 
     // a positive offset delays I, a negative one delays Q
-    reg  [9:0] i_newer;
-    reg  [9:0] i_older;
+    // The issued pair follows the offset in use, the measured pair the
+    // search offset. They differ only while the lock is checked.
+    reg  [9:0] i_issued;
+    reg  [9:0] q_issued;
+    reg  [9:0] i_newer;       // measured pair
+    reg  [9:0] i_older;       // sample before it, for the sum of two
     reg  [9:0] q_newer;
     reg  [9:0] q_older;
 
     always @(*) begin
         case (offset)
+            4'd1:    i_issued = i_delay1;
+            4'd2:    i_issued = i_delay2;
+            4'd3:    i_issued = i_delay3;
+            4'd4:    i_issued = i_delay4;
+            default: i_issued = i_data;
+        endcase
+        case (offset)
+            4'b1111: q_issued = q_delay1;
+            4'b1110: q_issued = q_delay2;
+            4'b1101: q_issued = q_delay3;
+            4'b1100: q_issued = q_delay4;
+            default: q_issued = q_data;
+        endcase
+        case (search_offset)
             4'd1:    {i_newer, i_older} = {i_delay1, i_delay2};
             4'd2:    {i_newer, i_older} = {i_delay2, i_delay3};
             4'd3:    {i_newer, i_older} = {i_delay3, i_delay4};
             4'd4:    {i_newer, i_older} = {i_delay4, i_delay5};
             default: {i_newer, i_older} = {i_data, i_delay1};
         endcase
-        case (offset)
+        case (search_offset)
             4'b1111: {q_newer, q_older} = {q_delay1, q_delay2};
             4'b1110: {q_newer, q_older} = {q_delay2, q_delay3};
             4'b1101: {q_newer, q_older} = {q_delay3, q_delay4};
@@ -155,8 +174,8 @@ module tmrx_iq_align (
     end
 
     always @(posedge pop_clk) begin
-        pair_i <= i_newer;
-        pair_q <= q_newer;
+        pair_i <= i_issued;
+        pair_q <= q_issued;
     end
 
     always @(posedge clk or negedge rst_n) begin
@@ -174,7 +193,7 @@ module tmrx_iq_align (
     reg  [3:0]  measure;      // a measured pair in each pipeline stage
     reg         restart_request;
     wire        collecting = (state == COLLECT);
-    wire        measure_pop = pop_pair & collecting & ~locked & ~restart_request;
+    wire        measure_pop = pop_pair & collecting & ~restart_request;
     wire        window_last = (count[7:0] == 8'hFF)
                             & ((level == 2'd0) | ((count[9:8] == 2'b11)
                             & ((level == 2'd1) | ((count[11:10] == 2'b11)
@@ -373,6 +392,9 @@ module tmrx_iq_align (
     // the level's margin, the best is below 1/4 and the second is at least
     // 1/16. The last test keeps an unmodulated carrier unlocked, whose tiny
     // ripples differ by single steps of v.
+    // While locked a pass covers the locked offset and its neighbours inside
+    // -4 .. +4, and two qualified passes on one neighbour move the lock to
+    // it. Two on the locked offset rewrite it with its own value.
     wire        lower = held < {1'b0, product};
     wire        best_good = {best_v, 2'b00} < {2'b00, best_d};
     wire        second_good = {second_v, 4'd0} >= {4'd0, second_d};
@@ -383,7 +405,10 @@ module tmrx_iq_align (
     reg  [6:0]  settle;        // pairs left in which a gain change may still reach the samples
     wire        pass_end = (state == COMPARE) & (operation == PASS);
     wire        lock_now = qualified & previous_qualified & (previous_offset == best_offset);
-    wire        new_pass = ((state == DECIDE) & restart_request) | (pass_end & ~lock_now);
+    wire        new_pass = ((state == DECIDE) & restart_request) | pass_end;
+    wire        pass_last = (search_offset == OFFSET_LAST) | (locked & (search_offset == locked_offset + 4'd1));
+    wire [3:0]  best_first = (best_offset == OFFSET_FIRST) ? OFFSET_FIRST : best_offset - 4'd1;
+    wire [3:0]  locked_first = (locked_offset == OFFSET_FIRST) ? OFFSET_FIRST : locked_offset - 4'd1;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -392,6 +417,7 @@ module tmrx_iq_align (
             level <= 2'd0;
             credit <= 3'd0;
             search_offset <= OFFSET_FIRST;
+            locked_offset <= OFFSET_FIRST;
             locked <= 1'b0;
             best_v <= 12'hFFF;
             best_d <= 12'd0;
@@ -465,7 +491,7 @@ module tmrx_iq_align (
                     if ((operation == NEW_BEST) & ~lower) begin
                         operation <= NEW_SECOND;
                         state <= FIRST;
-                    end else if ((operation != PASS) & (search_offset == OFFSET_LAST)) begin
+                    end else if ((operation != PASS) & pass_last) begin
                         operation <= PASS;
                         state <= FIRST;
                     end else begin
@@ -492,17 +518,17 @@ module tmrx_iq_align (
             end
 
             // next offset to measure
-            if ((state == COMPARE) & (operation != PASS) & (search_offset != OFFSET_LAST) & ((operation == NEW_SECOND) | lower)) begin
+            if ((state == COMPARE) & (operation != PASS) & ~pass_last & ((operation == NEW_SECOND) | lower)) begin
                 search_offset <= search_offset + 4'd1;
             end
 
-            // lock after two qualified passes on one offset, else the next level
+            // lock or move after two qualified passes on one offset, else the next level
             if (pass_end) begin
                 previous_qualified <= qualified;
                 previous_offset <= best_offset;
                 if (lock_now) begin
                     locked <= 1'b1;
-                    search_offset <= best_offset;
+                    locked_offset <= best_offset;
                 end else if (!best_good) begin
                     level <= 2'd0;
                 end else if (!qualified) begin
@@ -510,8 +536,15 @@ module tmrx_iq_align (
                 end
             end
 
+            // a checking pass starts one below the locked offset
             if (new_pass) begin
-                search_offset <= OFFSET_FIRST;
+                if (pass_end & lock_now) begin
+                    search_offset <= best_first;
+                end else if (pass_end & locked) begin
+                    search_offset <= locked_first;
+                end else begin
+                    search_offset <= OFFSET_FIRST;
+                end
                 best_v <= 12'hFFF;
                 best_d <= 12'd0;
                 best_offset <= OFFSET_FIRST;
