@@ -1,7 +1,7 @@
 """Vectors for the pairing unit's bench, and the check of its log against the model's new_sum2 rule.
 
 Usage: python3 model/pairing_vectors.py write DIR [--scenarios NAME,...]
-       python3 model/pairing_vectors.py check DIR [--scenarios NAME,...] [--margins 1,2,3,4]
+       python3 model/pairing_vectors.py check DIR [--scenarios NAME,...] [--margins 1,2,3,4] [--hasty]
 """
 
 import argparse
@@ -29,6 +29,7 @@ def cycles_of(us):
 
 # SCENARIOS
 # name: (SNR dB, skew, options)
+# skew_move is (us, new skew) without a restart; a scenario with follows must end locked on the right offset
 
 SCENARIOS = {
     "lock_7.9_m3": (7.9, -3, {}),
@@ -50,6 +51,15 @@ SCENARIOS = {
     "carrier_23": (23.0, -1, {"carrier": True, "us": 3000, "locks": 0}),
     "weak_6": (6.0, 2, {"us": 3000}),
     "weak_5": (5.0, -1, {"us": 6400, "locks": 0}),
+    "move1_23": (23.0, 2, {"skew_move": (250.0, 1), "us": 700, "locks": 0, "follows": True}),
+    "move2_23": (23.0, 2, {"skew_move": (250.0, 0), "us": 700, "locks": 0, "follows": True}),
+    "move1_7.9": (7.9, -1, {"skew_move": (500.0, 0), "us": 1500, "locks": 0, "follows": True}),
+    "move2_7.9": (7.9, -2, {"skew_move": (500.0, 0), "us": 1800, "locks": 0, "follows": True}),
+    "edge_23": (23.0, -3, {"skew_move": (250.0, -4), "us": 1000, "locks": 0, "follows": True}),
+    # the drain leaves lane I one sample behind here, so the right offset is +4
+    "edge_hold_23": (23.0, 5, {"us": 1000, "locks": 0, "follows": True}),
+    "hold_fade_7.9": (7.9, 1, {"fade": (450.0, 1500.0), "us": 1800, "locks": 0, "follows": True}),
+    "hold_quiet_23": (23.0, -2, {"profile": "quiet", "us": 1500, "locks": 0, "follows": True}),
 }
 
 
@@ -64,6 +74,15 @@ class Scenario:
         self.rng = np.random.default_rng([7, list(SCENARIOS).index(name)])
         self.phase_i = int(self.rng.integers(0, CORE_MHZ))
         self.phase_q = int(self.rng.integers(0, CORE_MHZ))
+
+    def skews(self, samples):
+        """Board skew of each lane sample: Q is late by it."""
+        skew = np.full(samples, self.skew)
+        if "skew_move" in self.options:
+            us, moved = self.options["skew_move"]
+            first = int(round((us - LANE_START / CORE_MHZ) * LANE_MHZ))
+            skew[first:] = moved
+        return skew
 
     def produced(self, cycle, phase):
         """Samples a lane has made by the end of a cycle, at 80 MS/s on a 115 MHz core."""
@@ -98,6 +117,9 @@ class Scenario:
         elif kind == "late":
             def profile(n):
                 return 0.0 if us_of(n) < 400.0 else 1.0
+        elif kind == "quiet":
+            def profile(n):
+                return 0.0 if us_of(n) >= 200.0 else 1.0
         elif "fade" in self.options:
             start, end = self.options["fade"]
             depth = 10 ** ((pairing.THRESHOLD_DB - pairing.FADE_DEPTH_DB - self.snr) / 20)
@@ -112,7 +134,7 @@ class Scenario:
             channel.agc_step = lambda ratio: 0
         channel.extend(pairing.PREROLL + samples + 8)
         lane_i = channel.i[pairing.PREROLL: pairing.PREROLL + samples].copy()
-        index = np.arange(samples) + pairing.PREROLL - self.skew
+        index = np.arange(samples) + pairing.PREROLL - self.skews(samples)
         lane_q = channel.q[index].copy()
         if "amplitude" in self.options:
             # clipped samples at -512, the one code that the model's clip to +-511 never gives
@@ -203,25 +225,34 @@ class Mismatch(Exception):
 class Unit(pairing.Unit):
     """The model's unit, keeping the ranking and the margin compare of each pass end."""
 
+    hasty = False            # moves the lock after one qualified pass, to see the check fail
+
     def pass_end(self):
         best_v, best_d, best_offset = self.best
+        if self.hasty and self.locked:
+            self.previous_qualified, self.previous_offset = True, best_offset
         second_v, second_d = self.second
         held = best_v * second_d
         margin = self.rule.margins[self.level]
         self.ranking = (best_v, best_d, second_v, second_d, self.level,
-                        held + (held >> margin) < second_v * best_d)
-        return super().pass_end()
+                        held + (held >> margin) < second_v * best_d, self.locked)
+        previous = (self.previous_qualified, self.previous_offset)
+        outcome = super().pass_end()
+        self.confirmed = self.previous_qualified and previous == (True, best_offset)
+        return outcome
 
 
-def right_offset(segments, pair, skew):
+def right_offset(segments, pair, skews):
     """Offset that pairs I and Q of one instant, from the lane positions of the pairs around a pair."""
     start, index_i, index_q = [s for s in segments if s[0] <= pair][-1]
-    return index_i - index_q + skew
+    sample = min(index_q + pair - start, len(skews) - 1)
+    return index_i - index_q + int(skews[sample])
 
 
-def check(folder, rule, skew):
+def check(folder, rule, scenario):
     """Replays the unit's windows through the model; returns a summary or raises Mismatch."""
     lane_i, lane_q = read_lanes(folder)
+    skews = scenario.skews(len(lane_i))
     records = read_log(folder)
     if not records or records[-1][0] != "E":
         raise Mismatch("the log has no end record: the bench did not finish")
@@ -237,20 +268,21 @@ def check(folder, rule, skew):
     unit = Unit(rule)
     window = None
     previous_decide = -1
-    compared = measured_again = aborted = passes = 0
+    compared = measured_again = aborted = passes = checks = 0
     levels = []
-    locks = []
-    pending_lock = None
+    changes = {"L": [], "M": []}   # model locks and moves: window end, offset, pair of the unit's record
+    pending = None
     for kind, fields in records:
         if kind == "W":
-            cycle, pair, level, offset = fields
-            if unit.locked:
-                raise Mismatch(f"cycle {cycle}: window started while locked")
+            cycle, pair, level, offset, issued = fields
             if window is not None:
                 raise Mismatch(f"cycle {cycle}: window started before the last one was decided")
             if level != unit.level or signed4(offset) != unit.offset:
                 raise Mismatch(f"cycle {cycle}: window at level {level} offset {signed4(offset)}, "
                                f"model at level {unit.level} offset {unit.offset}")
+            if issued is None or signed4(issued) != unit.issued():
+                raise Mismatch(f"cycle {cycle}: pairs issued at offset {issued and signed4(issued)}, "
+                               f"model {unit.issued()}")
             window = (cycle, pair)
         elif kind == "D":
             cycle, pair, request, stepped, v, d = fields
@@ -282,46 +314,59 @@ def check(folder, rule, skew):
             compared += 1
             measured_again += flagged
             levels.append(unit.level)
-            pass_ending = unit.offset == pairing.OFFSETS[-1] and not flagged
+            pass_ending = unit.offset == unit.last_offset() and not flagged
+            checking = unit.locked
             outcome = unit.window(v, d, flagged)
             if pass_ending:
                 passes += 1
-                pending_lock = (outcome == "lock", unit.previous_qualified, unit.previous_offset, start + length,
-                                unit.ranking)
+                checks += checking
+                pending = (outcome, unit.previous_qualified, unit.previous_offset, unit.confirmed, start + length,
+                           unit.ranking)
             window = None
             previous_decide = cycle
         elif kind == "P":
             cycle, qualified, lock, best_offset = fields[:4]
-            if pending_lock is None:
+            if pending is None:
                 raise Mismatch(f"cycle {cycle}: pass end that the model did not reach")
-            model_lock, model_qualified, model_offset, window_end, ranking = pending_lock
-            if tuple(fields[4:9]) + (bool(fields[9]),) != ranking:
-                raise Mismatch(f"cycle {cycle}: best, second, level and margin compare {fields[4:10]}, "
+            outcome, model_qualified, model_offset, model_lock, window_end, ranking = pending
+            if None in fields[4:11] or tuple(fields[4:9]) + tuple(bool(f) for f in fields[9:11]) != ranking:
+                raise Mismatch(f"cycle {cycle}: best, second, level, margin compare and locked {fields[4:11]}, "
                                f"model {ranking}")
             if (bool(lock), bool(qualified), signed4(best_offset)) != (model_lock, model_qualified, model_offset):
                 raise Mismatch(f"cycle {cycle}: pass qualified {qualified} lock {lock} best {signed4(best_offset)}, "
                                f"model {int(model_qualified)} {int(model_lock)} {model_offset}")
-            if model_lock:
-                locks.append([window_end, unit.offset, None])
-            pending_lock = None
-        elif kind == "L":
+            if outcome == "lock":
+                changes["L"].append([window_end, unit.locked_offset, None])
+            elif outcome == "move":
+                changes["M"].append([window_end, unit.locked_offset, None])
+            pending = None
+        elif kind in "LM":
             cycle, pair, offset = fields
-            if not locks or locks[-1][2] is not None or signed4(offset) != locks[-1][1]:
-                raise Mismatch(f"cycle {cycle}: locked rose on offset {signed4(offset)} with no model lock there")
-            locks[-1][2] = pair
-    if pending_lock is not None:
+            made = changes[kind]
+            if not made or made[-1][2] is not None or offset is None or signed4(offset) != made[-1][1]:
+                raise Mismatch(f"cycle {cycle}: {'locked rose' if kind == 'L' else 'lock moved'} on offset "
+                               f"{offset and signed4(offset)} with no model {'lock' if kind == 'L' else 'move'} there")
+            made[-1][2] = pair
+    if pending is not None:
         raise Mismatch("the model ended a pass that the unit did not")
     locked, offset = end[2], signed4(end[3])
-    if bool(locked) != unit.locked or (locked and offset != unit.offset):
+    if bool(locked) != unit.locked or (locked and offset != unit.locked_offset):
         raise Mismatch(f"at the end the unit is locked {locked} on {offset}, the model {int(unit.locked)} "
-                       f"on {unit.offset}")
-    for window_end, model_offset, pair in locks:
-        if pair is None or not 0 <= pair - window_end <= 64:
-            raise Mismatch(f"locked rose at pair {pair}, the model's locking window ended at pair {window_end}")
-    for lock in locks:
-        lock.append(right_offset(segments, lock[0], skew))
-    return dict(windows=compared, again=measured_again, aborted=aborted, passes=passes,
-                levels="".join(str(level) for level in levels), locks=locks, pairs=pairs, gains=len(gains))
+                       f"on {unit.locked_offset}")
+    for kind, made in changes.items():
+        for window_end, model_offset, pair in made:
+            if pair is None or not 0 <= pair - window_end <= 64:
+                raise Mismatch(f"{'lock' if kind == 'L' else 'move'} at pair {pair}, the model's window ended at "
+                               f"pair {window_end}")
+    for made in changes.values():
+        for change in made:
+            change.append(right_offset(segments, change[0], skews))
+    right = right_offset(segments, pairs - 1, skews)
+    if scenario.options.get("follows") and not (locked and offset == right):
+        raise Mismatch(f"the unit and the model end locked {locked} on {offset}, the right offset is {right:+d}")
+    return dict(windows=compared, again=measured_again, aborted=aborted, passes=passes, checks=checks,
+                levels="".join(str(level) for level in levels), locks=changes["L"], moves=changes["M"],
+                pairs=pairs, gains=len(gains))
 
 
 def compress(levels):
@@ -340,6 +385,7 @@ def main():
     parser.add_argument("folder", nargs="?")
     parser.add_argument("--scenarios", default=",".join(SCENARIOS))
     parser.add_argument("--margins", help="margin shifts of the check's rule, to see the check fail")
+    parser.add_argument("--hasty", action="store_true", help="check against a model that moves after one pass")
     args = parser.parse_args()
     names = args.scenarios.replace(",", " ").split()
     if args.action == "list":
@@ -351,12 +397,13 @@ def main():
             print(f"{name}: {samples} samples a lane")
         return
     rule = pairing.RULES["new_sum2"]
+    Unit.hasty = args.hasty
     if args.margins:
         rule = replace(rule, margins=tuple(int(m) for m in args.margins.split(",")))
     failed = 0
     for name in names:
         try:
-            result = check(os.path.join(args.folder, name), rule, SCENARIOS[name][1])
+            result = check(os.path.join(args.folder, name), rule, Scenario(name))
         except (Mismatch, OSError) as error:
             print(f"PAIRING FAIL {name}: {error}")
             failed += 1
@@ -364,9 +411,13 @@ def main():
         locks = ", ".join(f"offset {offset:+d} ({'right' if offset == right else f'WRONG, right {right:+d}'})"
                           f" at pair {pair}, window end {end}"
                           for end, offset, pair, right in result["locks"]) or "none"
-        print(f"PAIRING PASS {name}: {result['windows']} windows and {result['passes']} passes equal, "
-              f"{result['again']} measured again, {result['aborted']} abandoned, {result['gains']} gain changes, "
-              f"{result['pairs']} pairs; locks {locks}; levels {compress(result['levels'])}")
+        # a move of a skew that moved by two passes the offset one sample off
+        moves = ", ".join(f"offset {offset:+d} (right {right:+d}) at pair {pair}, window end {end}"
+                          for end, offset, pair, right in result["moves"]) or "none"
+        print(f"PAIRING PASS {name}: {result['windows']} windows and {result['passes']} passes equal "
+              f"({result['checks']} checking), {result['again']} measured again, {result['aborted']} abandoned, "
+              f"{result['gains']} gain changes, {result['pairs']} pairs; locks {locks}; moves {moves}; "
+              f"levels {compress(result['levels'])}")
     print(f"PAIRING {'FAIL' if failed else 'PASS'}: {len(names) - failed} of {len(names)} scenarios equal to the model")
     if failed:
         raise SystemExit(1)

@@ -99,6 +99,7 @@ module tmrx_iq_align_tb;
     int   errors = 0;
     int   measured = 0;
     bit   was_locked = 1'b0;
+    logic [3:0] was_offset = '0;
     bit   was_forced = 1'b0;
     logic [9:0] history_i [0:5];
     logic [9:0] history_q [0:5];
@@ -216,8 +217,9 @@ module tmrx_iq_align_tb;
     end
 
     // LOG
-    // W window start, D decision, P pass end, L lock, G gain change, R restart
-    // or force, S pairs no longer consecutive in the lanes, E end
+    // W window start, D decision, P pass end, L lock, M lock moved, G gain
+    // change, R restart or force, S pairs no longer consecutive in the lanes,
+    // E end
 
     function automatic logic [3:0] clamp(logic [3:0] value);
         return (value[3] ^ value[2]) ? {value[3], 3'b100} : value;
@@ -273,7 +275,7 @@ module tmrx_iq_align_tb;
                 $fdisplay(log_file, "G %0d %0d", cycle, pairs + dut.pop_pair);
             end
             if (dut.measure_pop && dut.count == 0) begin
-                $fdisplay(log_file, "W %0d %0d %0d %0d", cycle, pairs, dut.level, dut.search_offset);
+                $fdisplay(log_file, "W %0d %0d %0d %0d %0d", cycle, pairs, dut.level, dut.search_offset, offset);
             end
             if (dut.measure_pop) measured = measured + 1;
             if (dut.state == DECIDE) begin
@@ -281,15 +283,20 @@ module tmrx_iq_align_tb;
                           dut.ripple_v, dut.ripple_d);
             end
             if (dut.pass_end) begin
-                $fdisplay(log_file, "P %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", cycle, dut.qualified, dut.lock_now,
-                          dut.best_offset, dut.best_v, dut.best_d, dut.second_v, dut.second_d, dut.level, dut.lower);
+                $fdisplay(log_file, "P %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", cycle, dut.qualified,
+                          dut.lock_now, dut.best_offset, dut.best_v, dut.best_d, dut.second_v, dut.second_d, dut.level,
+                          dut.lower, locked);
             end
             if (locked && !was_locked) begin
                 $fdisplay(log_file, "L %0d %0d %0d", cycle, pairs, offset);
                 locks = locks + 1;
                 lock_cycle = cycle;
             end
+            if (locked && was_locked && !force_enable && offset !== was_offset) begin
+                $fdisplay(log_file, "M %0d %0d %0d", cycle, pairs, offset);
+            end
             was_locked = locked;
+            was_offset = offset;
             if (dut.pop_pair) pairs = pairs + 1;
         end
 
