@@ -13,6 +13,7 @@ set added {}
 array set tree_root {}
 array set tree_leaves {}
 set hangs {}
+set gate_leaves {}
 foreach record [read_records $build_dir/eco_trees.txt] {
     switch [lindex $record 0] {
         tree {
@@ -24,6 +25,9 @@ foreach record [read_records $build_dir/eco_trees.txt] {
         }
         hang {
             lappend hangs [lrange $record 1 3]
+        }
+        gate_leaf {
+            dict set gate_leaves [lindex $record 1] 1
         }
     }
 }
@@ -63,25 +67,36 @@ proc new_leaf {near inst} {
     return $net
 }
 
-# LOADS BY PLACE
-# A load that its namesake could not place takes the nearest leaf of its
-# tree that has room, or a new leaf beside it.
-foreach hang $hangs {
-    lassign $hang key cell pin_name
-    set iterm [[$block findInst $cell] findITerm $pin_name]
-    dict set touched [[$iterm getNet] getName] 1
-    $iterm disconnect
+proc clock_gate {inst} {
+    return [string match {sg13g2_*lgcp_*} [[$inst getMaster] getName]]
 }
-set new_leaves 0
-foreach hang $hangs {
-    lassign $hang key cell pin_name
-    set inst [$block findInst $cell]
-    set here [centre_of $inst]
+
+proc gate_leaf {net} {
+    global gate_leaves
+    if {[dict exists $gate_leaves [$net getName]]} {
+        return 1
+    }
+    foreach iterm [net_loads $net] {
+        if {[clock_gate [$iterm getInst]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# the nearest leaf of a tree with room and the nearest of all, each as
+# {net distance}, with or without the clock gates' leaves
+proc nearest_leaves {key here with_gate_leaves} {
+    global tree_leaves
+    set block [ord::get_db_block]
     set best ""
     set nearest ""
     foreach name $tree_leaves($key) {
         set net [$block findNet $name]
         if {$net eq "NULL" || [net_driver $net] eq ""} {
+            continue
+        }
+        if {!$with_gate_leaves && [gate_leaf $net]} {
             continue
         }
         set place [centre_of [[net_driver $net] getInst]]
@@ -92,16 +107,15 @@ foreach hang $hangs {
             set best [list $net [distance $here $place]]
         }
     }
-    # A tree without a leaf of the old unit is a net that the old unit did
-    # not read: its loads go on the root, which the repairs buffer.
+    return [list $best $nearest]
+}
+
+# the leaf for a load, a new one where the nearest leaf is full
+proc hang_on_leaf {key inst pin_name with_gate_leaves} {
+    global tree_leaves new_leaves touched
+    lassign [nearest_leaves $key [centre_of $inst] $with_gate_leaves] best nearest
     if {$nearest eq ""} {
-        set root [$block findNet $tree_root($key)]
-        if {$root eq "NULL" || [net_driver $root] eq ""} {
-            error "eco clock: the tree of $key has no leaf or root left for $cell/$pin_name"
-        }
-        [$inst findITerm $pin_name] connect $root
-        dict set touched [$root getName] 1
-        continue
+        return ""
     }
     if {$best eq ""} {
         set net [new_leaf [lindex $nearest 0] $inst]
@@ -112,6 +126,45 @@ foreach hang $hangs {
     }
     [$inst findITerm $pin_name] connect $net
     dict set touched [$net getName] 1
+    return $net
+}
+
+# LOADS BY PLACE
+# A load that its namesake could not place takes the nearest leaf of its
+# tree that has room, or a new leaf beside it. A register keeps off the
+# leaves of clock gates while its tree has another leaf. Clock gates
+# without an old namesake are hung after their own leaves are built.
+foreach hang $hangs {
+    lassign $hang key cell pin_name
+    set iterm [[$block findInst $cell] findITerm $pin_name]
+    dict set touched [[$iterm getNet] getName] 1
+    $iterm disconnect
+}
+set new_leaves 0
+set on_gate_leaves 0
+set gate_hangs {}
+foreach hang $hangs {
+    lassign $hang key cell pin_name
+    set inst [$block findInst $cell]
+    if {[clock_gate $inst] && $pin_name eq "CLK"} {
+        lappend gate_hangs $hang
+        continue
+    }
+    if {[hang_on_leaf $key $inst $pin_name 0] ne ""} {
+        continue
+    }
+    if {[hang_on_leaf $key $inst $pin_name 1] ne ""} {
+        incr on_gate_leaves
+        continue
+    }
+    # A tree without a leaf of the old unit is a net that the old unit did
+    # not read: its loads go on the root, which the repairs buffer.
+    set root [$block findNet $tree_root($key)]
+    if {$root eq "NULL" || [net_driver $root] eq ""} {
+        error "eco clock: the tree of $key has no leaf or root left for $cell/$pin_name"
+    }
+    [$inst findITerm $pin_name] connect $root
+    dict set touched [$root getName] 1
 }
 
 # NEW GATED CLOCKS
@@ -149,6 +202,113 @@ foreach inst [unit_instances] {
         incr new_leaves
     }
     dict set touched [$net getName] 1
+}
+
+# NEW GATES ON THE TREE
+# A clock gate without an old namesake goes on the leaf of its tree that
+# puts its registers nearest the mean arrival of the tree's other
+# registers, and the nearest such leaf where several come within the
+# window. The old gates' leaves arrive earlier than the register leaves by
+# about the depth of a gate's own tree, so the nearest leaf alone clocks
+# the new gate's registers late and a branch above the leaves early.
+proc pin_arrival {iterm} {
+    set pin [get_pins -quiet [pin_name $iterm]]
+    if {[llength $pin] != 1} {
+        error "eco clock: no timing pin for [pin_name $iterm]"
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+        error "eco clock: no arrival at [pin_name $iterm]"
+    }
+    return $arrival
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc register_clock_pins {nets} {
+    set pins {}
+    foreach net $nets {
+        foreach iterm [net_loads $net] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isSequential] && ![clock_gate $inst]} {
+                lappend pins $iterm
+            }
+        }
+    }
+    return $pins
+}
+
+if {[llength $gate_hangs] > 0} {
+    # first on the nearest leaf, to time the gate's own tree
+    foreach hang $gate_hangs {
+        lassign $hang key cell pin_name
+        set gate [$block findInst $cell]
+        lassign [nearest_leaves $key [centre_of $gate] 1] best nearest
+        if {$nearest eq ""} {
+            error "eco clock: the tree of $key has no leaf for the new clock gate $cell"
+        }
+        set net [lindex [expr {$best ne "" ? $best : $nearest}] 0]
+        [$gate findITerm $pin_name] connect $net
+        dict set touched [$net getName] 1
+    }
+    estimate_parasitics -placement
+    set gate_report {}
+    foreach hang $gate_hangs {
+        lassign $hang key cell pin_name
+        set gate [$block findInst $cell]
+        set register_leaves {}
+        foreach name $tree_leaves($key) {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [net_driver $net] ne "" && ![gate_leaf $net]} {
+                lappend register_leaves $net
+            }
+        }
+        set tree_pins [register_clock_pins $register_leaves]
+        set own_pins [register_clock_pins [lmap item [tree_nets [[$gate findITerm GCLK] getNet]] {lindex $item 0}]]
+        if {[llength $tree_pins] == 0 || [llength $own_pins] == 0} {
+            error "eco clock: no registers to time the new clock gate $cell against"
+        }
+        set target [mean [lmap iterm $tree_pins {pin_arrival $iterm}]]
+        set current [[$gate findITerm $pin_name] getNet]
+        set own_delay [expr {[mean [lmap iterm $own_pins {pin_arrival $iterm}]] - [pin_arrival [net_driver $current]]}]
+
+        set choices {}
+        foreach name $tree_leaves($key) {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [net_driver $net] eq "" || [leaf_room $net] < 0 || ([leaf_room $net] == 0 && $net ne $current)} {
+                continue
+            }
+            set miss [expr {abs([pin_arrival [net_driver $net]] + $own_delay - $target)}]
+            lappend choices [list $net $miss [distance [centre_of $gate] [centre_of [[net_driver $net] getInst]]]]
+        }
+        if {[llength $choices] == 0} {
+            error "eco clock: no leaf of $key has room for the new clock gate $cell"
+        }
+        set least [lindex [lsort -real -index 1 $choices] 0 1]
+        set chosen ""
+        foreach choice [lsort -integer -index 2 $choices] {
+            if {[lindex $choice 1] <= $least + $eco_gate_arrival_window} {
+                set chosen [lindex $choice 0]
+                break
+            }
+        }
+        if {$chosen ne $current} {
+            [$gate findITerm $pin_name] disconnect
+            [$gate findITerm $pin_name] connect $chosen
+            dict set touched [$chosen getName] 1
+        }
+        lappend gate_report [list $cell $chosen $own_pins $target]
+    }
+    estimate_parasitics -placement
+    foreach item $gate_report {
+        lassign $item cell chosen own_pins target
+        set arrivals [lmap iterm $own_pins {pin_arrival $iterm}]
+        puts [format "eco clock: new gate %s on %s, its %d registers at %.3f ns (%.3f to %.3f) against %.3f for the registers of the tree's other leaves" \
+            $cell [$chosen getName] [llength $own_pins] [mean $arrivals] [tcl::mathfunc::min {*}$arrivals] \
+            [tcl::mathfunc::max {*}$arrivals] $target]
+    }
 }
 
 # SCAN SLOTS
@@ -290,7 +450,8 @@ foreach name [dict keys $touched] {
     }
 }
 
-puts [format "eco clock: %d loads hung by place, %d new leaves (%s)" [llength $hangs] $new_leaves [join $added {, }]]
+puts [format "eco clock: %d loads hung by place, %d of them on clock gates' leaves, %d new leaves (%s)" [llength $hangs] \
+    $on_gate_leaves $new_leaves [join $added {, }]]
 puts [format "eco clock: %d flops stitched into %d slots, %d of them without an old namesake; chains of %s elements, %.2f%% apart" \
     $stitched [llength $slots] [llength $loose] [join [dict values $lengths] " and "] $imbalance]
 

@@ -804,6 +804,13 @@ foreach key [lsort [array names tree_root]] {
 foreach item $deferred {
     puts $tree_file "hang [join $item]"
 }
+# The old clock gates' leaves arrive a gate's own tree earlier than the
+# register leaves, so the clock stage keeps new registers off them.
+foreach name [lsort [array names old_master]] {
+    if {[string match {sg13g2_*lgcp_*} $old_master($name)] && [info exists old_net($name/CLK)]} {
+        puts $tree_file "gate_leaf $old_net($name/CLK)"
+    }
+}
 close $tree_file
 
 puts [format "eco netlist: %d old unit cells, %d of them rebuilt by the repairs, and %d tree or repair cells removed, %d cells added, %d kept their place, %d tree inverters put back" \
