@@ -360,7 +360,7 @@ The new lock rule of ``tmrx_iq_align`` (specification, *Pairing*) was reviewed
 from its draft and the specification alone, before its RTL was written, by an
 engineer who had no part in it. The failing cases were worked on the signal
 model with 12-bit mantissas where noted. The rule in the specification is the
-one after the fixes below. P2 and P3 are declined and stay open.
+one after the fixes below. P2 is declined and stays open.
 
 .. list-table::
    :header-rows: 1
@@ -394,12 +394,16 @@ one after the fixes below. P2 and P3 are declined and stay open.
      - none; open
    * - P3
      - A lock is never checked again, so a wrong lock (P1, P2, P10) lasts
-       until the host restarts the search, and ``STATUS`` reads locked.
+       until the host restarts the search, and ``STATUS`` reads locked. The
+       1.0 bench run lane_reset, in which the board skew moves by two
+       samples without a restart, failed on the unit without a check.
      - serious
-     - Declined for release 1.1. A re-check of the two neighbours while
-       locked needs a second measuring path beside the issued pairs. Listed
-       in *Known limits* of *Pairing* and in the README.
-     - none; open
+     - While locked, the unit checks the locked offset and its neighbours
+       by the pass rule through a measuring path of its own, and moves the
+       lock by one sample after two qualified passes on one neighbour. A
+       fade moves nothing, because no pass qualifies above the 1/4 guard.
+     - bench run lane_reset; move, edge, hold and fade scenarios of the
+       pairing model and the unit testbench
    * - P4
      - A gain step can land in a window that is not flagged, because no
        document bounds the latency from ``agc_gain`` to the samples. A 6 dB

@@ -263,7 +263,8 @@ with the same pass rule over three offsets, the locked one and its two
 neighbours (two at the ends of the range), measured in turn through a
 measuring path of their own. When the same neighbour is best in two
 qualified passes in a row, the lock moves to it: ``STATUS[0]`` stays 1 and
-the offset changes by one sample. A skew that moves without a restart is
+the offset changes by one sample. Each move drops or repeats one sample of
+one lane, so the bits around a move can be wrong. A skew that moves without a restart is
 followed one sample a move. A fade never moves the lock, because no pass
 qualifies while the best ripple is above 1/4, so the unit keeps its offset
 and ``STATUS[0]`` through a fade of any depth and length. The checking
