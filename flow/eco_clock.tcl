@@ -290,10 +290,12 @@ if {[llength $gate_hangs] > 0} {
         set chosen ""
         foreach choice [lsort -integer -index 2 $choices] {
             if {[lindex $choice 1] <= $least + $eco_gate_arrival_window} {
-                set chosen [lindex $choice 0]
+                lassign $choice chosen miss
                 break
             }
         }
+        puts [format "eco clock: new gate %s, %d leaves with room, its registers %.3f ns behind the leaf, predicted %.3f ns off the mean on %s" \
+            $cell [llength $choices] $own_delay $miss [$chosen getName]]
         if {$chosen ne $current} {
             [$gate findITerm $pin_name] disconnect
             [$gate findITerm $pin_name] connect $chosen

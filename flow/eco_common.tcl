@@ -503,3 +503,87 @@ proc inverse_signature {word} {
     global signature_mask
     return [expr {~$word & $signature_mask}]
 }
+
+# OUTSIDE LOADS
+# An output whose function the new unit changed has no function to be found
+# by, and synthesis renames the cells outside the unit, so it is matched to
+# the net that carried it in release 1.0 by the registers, blocks and pads
+# that it reaches outside the unit, whose names stay. The net's fanout is
+# simulated with a probe word and its inverse on the net, and each end it
+# reaches is named with the polarity in which it follows the net: even,
+# odd or mixed.
+proc probe_word {} {
+    return [source_word eco/probe]
+}
+
+proc cone_value {values inst} {
+    global signature_mask
+    set output [output_iterm $inst]
+    set expression [output_function [[$inst getMaster] getName] [[$output getMTerm] getName]]
+    array set in {}
+    foreach input [$inst getITerms] {
+        if {![$input isInputSignal]} {
+            continue
+        }
+        set source [$input getNet]
+        if {$source eq "NULL"} {
+            set in([[$input getMTerm] getName]) 0
+        } elseif {[dict exists $values [$source getName]]} {
+            set in([[$input getMTerm] getName]) [dict get $values [$source getName]]
+        } else {
+            set in([[$input getMTerm] getName]) [net_signature $source]
+        }
+    }
+    return [expr "($expression) & \$signature_mask"]
+}
+
+proc cone_ends {net} {
+    set probe [probe_word]
+    set plus [dict create [$net getName] $probe]
+    set minus [dict create [$net getName] [inverse_signature $probe]]
+    set ends {}
+    set queue [list $net]
+    for {set count 0} {[llength $queue] > 0 && $count < 20000} {incr count} {
+        set current [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [net_loads $current] {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[in_unit $inst]} {
+                continue
+            }
+            set output [output_iterm $inst]
+            if {[$master isSequential] || [$master isBlock] || [$master isPad] || $output eq ""
+                || [output_function [$master getName] [[$output getMTerm] getName]] eq ""} {
+                dict set ends "[$inst getName]/[[$iterm getMTerm] getName]" [$current getName]
+                continue
+            }
+            set out [$output getNet]
+            if {$out eq "NULL"} {
+                continue
+            }
+            set high [cone_value $plus $inst]
+            set low [cone_value $minus $inst]
+            set name [$out getName]
+            if {[dict exists $plus $name] && [dict get $plus $name] == $high && [dict get $minus $name] == $low} {
+                continue
+            }
+            dict set plus $name $high
+            dict set minus $name $low
+            if {$high != $low} {
+                lappend queue $out
+            }
+        }
+    }
+    set words {}
+    dict for {end name} $ends {
+        set high [dict get $plus $name]
+        set differ [expr {$high ^ [dict get $minus $name]}]
+        if {$differ == 0} {
+            continue
+        }
+        set phase [expr {($high ^ $probe) & $differ}]
+        lappend words "$end/[expr {$phase == 0 ? "even" : ($phase == $differ ? "odd" : "mixed")}]"
+    }
+    return [lsort -unique $words]
+}

@@ -332,9 +332,15 @@ set changed_outputs {}
 set ties 0
 set own_nets {}
 array set eco_signature {}
+array set eco_load_words {}
 foreach record [read_records $build_dir/eco_unit.txt] {
-    if {[lindex $record 0] eq "signature"} {
-        set eco_signature([lindex $record 1]) [expr {"0x[lindex $record 2]"}]
+    switch [lindex $record 0] {
+        signature {
+            set eco_signature([lindex $record 1]) [expr {"0x[lindex $record 2]"}]
+        }
+        loads {
+            set eco_load_words([lindex $record 1]) [lrange $record 2 end]
+        }
     }
 }
 foreach key [lsort [array names outside]] {
@@ -587,6 +593,46 @@ proc live {net} {
     return $live_net($name)
 }
 
+# An output that the new unit changed and that no net of release 1.0
+# carried by function takes the nets that reach the most of the same
+# registers, blocks and pads outside the unit, either way up.
+proc key_by_loads {net} {
+    global own_nets eco_load_words eco_link_buffer eco_link_inverter
+    set ends [cone_ends $net]
+    set best ""
+    set tie 0
+    foreach key [dict keys $own_nets] {
+        if {![info exists eco_load_words($key)]} {
+            continue
+        }
+        foreach inverted {0 1} {
+            set shared 0
+            foreach word $ends {
+                if {$inverted} {
+                    set word [string map {/even /odd /odd /even} $word]
+                }
+                if {$word in $eco_load_words($key)} {
+                    incr shared
+                }
+            }
+            if {$shared == 0} {
+                continue
+            }
+            if {$best eq "" || $shared > [lindex $best 2]} {
+                set best [list $key [expr {$inverted ? $eco_link_inverter : $eco_link_buffer}] $shared]
+                set tie 0
+            } elseif {$shared == [lindex $best 2]} {
+                set tie 1
+            }
+        }
+    }
+    if {$best eq "" || $tie} {
+        return ""
+    }
+    return $best
+}
+
+set by_loads 0
 foreach name $old_nets {
     set net [$block findNet $name]
     if {[dict exists $emptied $name] || $net eq "NULL" || [net_driver $net] ne "" || ![live $net]
@@ -595,7 +641,14 @@ foreach name $old_nets {
     }
     set match [key_for $net_signature_of($name)]
     if {$match eq ""} {
-        lappend unmatched $name
+        set match [key_by_loads $net]
+        if {$match eq ""} {
+            lappend unmatched $name
+            continue
+        }
+        lassign $match key master shared
+        relink $net [key_net $key] $master {*}$old_driver_place($name) "for $key, changed by the new unit, by $shared registers, blocks or pads that both reach"
+        incr by_loads
         continue
     }
     lassign $match key master

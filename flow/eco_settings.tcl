@@ -27,7 +27,7 @@ set eco_link_buffer sg13g2_buf_1
 set eco_link_inverter sg13g2_inv_1
 # A new clock gate takes the nearest leaf whose predicted arrival at the
 # gate's registers is within this many ns of the best leaf's.
-set eco_gate_arrival_window 0.05
+set eco_gate_arrival_window 0.02
 
 # PLACEMENT
 # density of the placer for the new cells, over the room left by the old

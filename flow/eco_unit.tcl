@@ -73,6 +73,10 @@ foreach name [lsort [dict keys $boundary]] {
     }
     if {[llength $outside] > 0} {
         lappend outside "signature $name [format %llx [net_signature $net]]"
+        set driver [net_driver $net]
+        if {$driver ne "" && [in_unit [$driver getInst]]} {
+            lappend outside "loads $name [join [cone_ends $net]]"
+        }
         puts $out [join $outside \n]
         incr crossing
     }
