@@ -122,3 +122,51 @@ eco-scan-shift: $(ECO_LAYOUT_DIR)/final.v
 eco-equivalence: $(ECO_LAYOUT_DIR)/final.v $(ECO_NETLIST)
 	$(MAKE) --no-print-directory DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_SYNTH_DIR) \
 	    EQ_NETLIST=$(ECO_LAYOUT_DIR)/final.v EQ_NAME=eco eqcheck-netlist
+
+# BAD INPUTS
+# Each case feeds ECO stages a spoiled record of the good run in a folder of
+# its own, and passes only when a stage fails with a message that names the
+# fault: a boundary net whose function no net carries, a flop left without
+# a clock, a chain broken at a slot.
+ECO_BAD_DIR ?= build/eco_bad
+ECO_BAD_CASES := signature clock chain
+
+eco_bad_stage = LAYOUT_NETLIST=$(ECO_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_BUILD=$(1) LAYOUT_HOOKS=tools/layout_hooks.tcl \
+	ECO_BASE=$(ECO_BASE_DIR)/final.odb $(LAYPNR) -threads $(LAYOUT_THREADS) -no_splash -exit -log $(1)/$(2).log \
+	flow/$(2).tcl > /dev/null 2>&1
+
+.PHONY: eco-bad
+eco-bad:
+	@for record in eco_unit.txt eco_base_unit.txt eco_chains.txt eco_trees.txt eco_place.odb; do \
+	    test -f $(ECO_LAYOUT_DIR)/$$record || { echo "eco-bad: no $(ECO_LAYOUT_DIR)/$$record of a good run"; exit 1; }; \
+	done
+	@status=0; \
+	for kind in $(ECO_BAD_CASES); do \
+	    dir=$(ECO_BAD_DIR)/$$kind; rm -rf $$dir; mkdir -p $$dir; \
+	    cp $(ECO_LAYOUT_DIR)/eco_unit.txt $(ECO_LAYOUT_DIR)/eco_base_unit.txt $$dir/; \
+	    case $$kind in \
+	        signature) fault=$$(python3 tests/cases/eco_bad_records.py signature $(ECO_LAYOUT_DIR)/eco_unit.txt $$dir/eco_unit.txt) \
+	                   && expect="no net of the start database carries $$fault, which the new unit reads"; \
+	                   stages="eco_netlist eco_place eco_clock";; \
+	        clock) fault=$$(python3 tests/cases/eco_bad_records.py clock $(ECO_LAYOUT_DIR)/eco_unit.txt $$dir/eco_unit.txt) \
+	               && expect="$$fault is clocked from unclocked"; \
+	               stages="eco_netlist eco_place eco_clock";; \
+	        chain) fault=$$(python3 tests/cases/eco_bad_records.py chain $(ECO_LAYOUT_DIR)/eco_chains.txt $$dir/eco_chains.txt) \
+	               && expect="scan: chain $${fault##* } goes on to 0 elements"; \
+	               cp $(ECO_LAYOUT_DIR)/eco_trees.txt $$dir/; ln -s $(abspath $(ECO_LAYOUT_DIR))/eco_place.odb $$dir/eco_place.odb; \
+	               stages="eco_clock";; \
+	    esac; \
+	    [ -n "$$fault" ] || { echo "eco-bad: $$kind: no bad record written"; status=1; continue; }; \
+	    failed=""; \
+	    for stage in $$stages; do \
+	        $(call eco_bad_stage,$$dir,$$stage) || { failed=$$stage; break; }; \
+	    done; \
+	    if [ -z "$$failed" ]; then \
+	        echo "eco-bad: $$kind: the stages passed a record with $$fault spoiled"; status=1; \
+	    elif grep -q -F "$$expect" $$dir/$$failed.log; then \
+	        grep -h -F "$$expect" $$dir/$$failed.log | cut -c1-240; \
+	        echo "eco-bad: $$kind: $$failed failed on $$fault, as it must"; \
+	    else \
+	        tail -3 $$dir/$$failed.log; echo "eco-bad: $$kind: $$failed failed without naming $$fault"; status=1; \
+	    fi; \
+	done; exit $$status
