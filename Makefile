@@ -115,6 +115,72 @@ fill-bad:
 	done; \
 	[ $$status -eq 0 ] && echo "fill check failed on both bad inputs, as it must"; exit $$status
 
+# ECO CHIP
+# eco-except compares the ECO's removed cells and new clock leaves with the
+# except list of its sign-off configuration, and eco-except-bad drops one
+# removed cell from a copy of the list, on which the check must fail and
+# name it.
+ECO_UNIT := $(shell awk '$$1 == "set" && $$2 == "eco_unit_path" {print $$3}' flow/eco_settings.tcl)
+ECO_CLOCK_LEAF := $(shell awk '$$1 == "set" && $$2 == "eco_clock_leaf_name" {print $$3}' flow/eco_settings.tcl)_
+eco_except = python3 scripts/eco_except.py --config $(1) --removed $(ECO_LAYOUT_DIR)/eco_removed.txt \
+	--def $(ECO_LAYOUT_DIR)/final.def --unit $(ECO_UNIT) --clock-leaf $(ECO_CLOCK_LEAF)
+
+.PHONY: eco-except eco-except-bad eco-signoff-all
+
+eco-except:
+	@$(call eco_except,$(ECO_SIGNOFF))
+
+eco-except-bad:
+	@mkdir -p $(ECO_BAD_DIR)/except
+	@name=$$(awk '$$1 == "removed" {print $$2; exit}' $(ECO_LAYOUT_DIR)/eco_removed.txt); \
+	python3 tests/cases/eco_except_drop.py $(ECO_SIGNOFF) $(ECO_BAD_DIR)/except/tmrx_eco.toml $$name || exit 1; \
+	if $(call eco_except,$(ECO_BAD_DIR)/except/tmrx_eco.toml) > $(ECO_BAD_DIR)/except/check.log; then \
+	    cat $(ECO_BAD_DIR)/except/check.log; echo "eco-except-bad: the check passed a list without $$name"; exit 1; \
+	fi; \
+	cut -c1-240 $(ECO_BAD_DIR)/except/check.log; \
+	grep -q "^eco except: FAIL .* removed cells are not in the except list .*: $$name" $(ECO_BAD_DIR)/except/check.log \
+	    || { echo "eco-except-bad: the check failed without naming $$name"; exit 1; }; \
+	echo "eco-except-bad: the check failed on the list without $$name, as it must"
+
+# The ECO chip's own checks, as the signoff target runs them for release
+# 1.0: the except list, the sign-off command on the ECO build, scan shift
+# through the final netlist, outputs known after reset in the ECO chip's
+# RTL, synthesized and final netlists, the bench in four states, the clock
+# and skew reports, the router's checker, the pinout and the equivalence of
+# the final netlist. The layout include's targets run on the ECO folder with
+# its final files taken as they are, so that make does not look for the
+# layout flow's stages there.
+# Make passes no -o to the makes below, so each is told again to keep
+# release 1.0's database and netlist as they are.
+ECO_CHECK_DIR ?= build/eco
+ECO_KEEP ?= -o $(ECO_BASE_DIR)/final.odb -o $(LAYOUT_NETLIST)
+eco_make = $(MAKE) --no-print-directory $(ECO_KEEP)
+eco_on_build = $(eco_make) LAYOUT_DIR=$(ECO_LAYOUT_DIR) LAYOUT_NETLIST=$(ECO_NETLIST) \
+	$(addprefix -o $(ECO_LAYOUT_DIR)/,final.odb final.def final.v final.gds)
+ECO_CHECKS = \
+	"except|$(eco_make) eco-except" \
+	"sign-off|$(eco_make) eco-signoff" \
+	"scan shift|$(eco_make) eco-scan-shift" \
+	"known after reset, RTL|$(eco_make) xcheck-rtl DESIGN_JSON=$(ECO_DESIGN) XCHECK_DIR=$(ECO_CHECK_DIR)/xcheck" \
+	"known after reset, synthesized|$(eco_make) xcheck-netlist XCHECK_NETLIST=$(ECO_NETLIST) XCHECK_DIR=$(ECO_CHECK_DIR)/xcheck" \
+	"known after reset, final|$(eco_make) xcheck-placed XCHECK_PLACED=$(ECO_LAYOUT_DIR)/final.v XCHECK_DIR=$(ECO_CHECK_DIR)/xcheck" \
+	"bench in four states|$(eco_make) bench-fourstate BENCH_DESIGN=$(ECO_DESIGN) BENCH_DIR=$(ECO_CHECK_DIR)/bench4" \
+	"clock and skew reports|$(eco_on_build) layout-clocks REPORT_STAGE=final" \
+	"router's checker|$(eco_on_build) layout-route-check" \
+	"pinout|$(eco_make) pinout PINOUT_DEF=$(ECO_LAYOUT_DIR)/final.def PINOUT_DIR=$(ECO_CHECK_DIR)/pinout" \
+	"equivalence|$(eco_make) eco-equivalence"
+
+eco-signoff-all:
+	@status=0; verdicts=""; \
+	for check in $(ECO_CHECKS); do \
+	    name=$${check%%|*}; \
+	    echo "eco-signoff-all: $$name"; \
+	    if eval "$${check#*|}"; then verdict=pass; else verdict=FAIL; status=1; fi; \
+	    echo "eco-signoff-all: $$name: $$verdict"; \
+	    verdicts="$$verdicts$$name: $$verdict\n"; \
+	done; \
+	printf "eco-signoff-all: verdicts\n$$verdicts"; exit $$status
+
 # HAND-OFF VIEWS
 # GDS, netlist, LEF, the Liberty and SPEF of each corner and the SDC of each
 # mode, built from a clean checkout into build/layout/views
