@@ -66,11 +66,16 @@ module tmrx_tb;
     );
 
     // RUN CONTROL
+    // A run holds one test or several (+test=host_reset,out_reset), one after another.
     string test_name = "workload";
+    string test_names [$];
+    int    test_errors [$];          // errors of each test, -1 while it has not run
+    int    test_index = 0;
     real   core_period = 8.695;
     bit    core_stopped = 1'b0;      // core_clk held low
     bit    reset_applied = 1'b0;     // rst_n has been asserted once; outputs are judged from then on
     bit    reset_fell = 1'b0;        // rst_n fell since the last core cycle
+    bit    test_reset_done = 1'b0;   // the running test has called chip_reset
     int    errors = 0;
     int    reported = 0;
     int    finished = 0;
@@ -78,7 +83,8 @@ module tmrx_tb;
     task automatic fail(input string message);
         errors++;
         if (reported < 40) begin
-            $display("BENCH ERROR %0t: %s", $realtime, message);
+            if (test_names.size() > 1) $display("BENCH ERROR %0t: %s: %s", $realtime, test_name, message);
+            else $display("BENCH ERROR %0t: %s", $realtime, message);
             reported++;
         end
     endtask
@@ -188,12 +194,41 @@ module tmrx_tb;
         end
     endtask
 
+    // CLOCK RESTART
+    // Between the tests of a run every clock generator pauses at the top of its cycle, with its
+    // clock low, and starts again at clock_origin with the phases that it has at time 0.
+    int  clock_epoch = 0;
+    real clock_origin = 0.0;
+
+    task automatic clock_pause(inout int epoch, input real start);
+        if (epoch == clock_epoch) return;
+        epoch = clock_epoch;
+        if ($realtime > clock_origin) begin
+            fail("a clock generator reached its restart late");
+            return;
+        end
+        #(clock_origin + start - $realtime);
+    endtask
+
+    task automatic run_core();
+        int epoch;
+        epoch = 0;
+        forever begin
+            #(core_period / 2.0);
+            if (!core_stopped || core_clk) core_clk = ~core_clk;
+            if (!core_clk) clock_pause(epoch, 0.0);
+        end
+    endtask
+
     task automatic run_lane(input int lane);
         int  index;
         int  value;
         real half;
+        int  epoch;
+        epoch = 0;
         #(lane_start[lane]);
         forever begin
+            clock_pause(epoch, lane_start[lane]);
             index = lane_edges[lane] - lane_delay[lane];
             value = adc_value(lane, index);
             history[lane][wrap(index, signal_length)] = value;
@@ -227,8 +262,11 @@ module tmrx_tb;
     task automatic run_host();
         logic [4:0] entry;
         logic [31:0] noise;
+        int epoch;
+        epoch = 0;
         #(host_start);
         forever begin
+            clock_pause(epoch, host_start);
             host_clk = 1'b1;
             host_edges++;
             #(HOST_WINDOW_NS);
@@ -962,8 +1000,10 @@ module tmrx_tb;
         // At power-up rst_n stays high until every clock has run three edges, so that each
         // reset synchronizer holds ones and falls with rst_n. A synchronizer that starts at 0
         // would give no falling edge to the flops behind clock gates, which take their
-        // asynchronous reset only from that edge in simulation.
-        if (!reset_applied) #(3.5 * host_period);
+        // asynchronous reset only from that edge in simulation. Later tests of a run wait as
+        // long before their first reset, to keep the timing of a fresh run.
+        if (!test_reset_done) #(3.5 * host_period);
+        test_reset_done = 1'b1;
         rst_n = 1'b0;
         allow_cut($realtime - 1.0, $realtime + 1.0, 1'b0);
         if (in_frame) begin
@@ -1128,24 +1168,53 @@ module tmrx_tb;
     // MAIN
     initial begin
         real period;
+        string list;
         $timeformat(-9, 1, " ns", 12);
         if ($value$plusargs("period_ns=%f", period)) core_period = period;
-        void'($value$plusargs("test=%s", test_name));
+        list = test_name;
+        void'($value$plusargs("test=%s", list));
+        split_tests(list);
         $readmemh("tests/cases/pcmfm_signal.hex", signal_table);
         $readmemh("tests/cases/pcmfm_fast.hex", fast_table, 0, 16381);
         $readmemh("tests/cases/pcmfm_bits.hex", bit_table);
         $readmemh("tests/cases/host_packets.hex", packet_table);
+        watchdog_end = $realtime + test_limit_us(test_names[0]) * 1000.0;
         fork
-            forever begin
-                #(core_period / 2.0);
-                if (!core_stopped || core_clk) core_clk = ~core_clk;
-            end
+            run_core();
             run_lane(0);
             run_lane(1);
             run_host();
+            watchdog();
         join_none
         check_crc_table();
-        case (test_name)
+        foreach (test_names[k]) begin
+            test_index = k;
+            test_name = test_names[k];
+            if (k > 0) begin
+                restore_bench();
+                watchdog_end = $realtime + test_limit_us(test_name) * 1000.0;
+            end
+            if (test_names.size() > 1) note($sformatf("TEST %s begins", test_name));
+            run_test(test_name);
+            end_test();
+        end
+        finish_run();
+    end
+
+    task automatic split_tests(input string list);
+        int first;
+        first = 0;
+        for (int k = 0; k <= list.len(); k++) begin
+            if (k == list.len() || list[k] == ",") begin
+                test_names.push_back(list.substr(first, k - 1));
+                test_errors.push_back(-1);
+                first = k + 1;
+            end
+        end
+    endtask
+
+    task automatic run_test(input string name);
+        case (name)
             "workload":      test_workload();
             "registers":     test_registers();
             "resets":        test_resets();
@@ -1163,35 +1232,148 @@ module tmrx_tb;
             "pair_fade":         test_pair_fade();
             "pair_fade_restart": test_pair_fade_restart();
             "pair_agc":          test_pair_agc();
-            default:         fail({"unknown test ", test_name});
+            default:         fail({"unknown test ", name});
         endcase
-        finish_run();
-    end
+    endtask
 
-    task automatic finish_run();
-        if (finished) return;
-        finished = 1;
+    // Errors of the test just ended, and its frame counts.
+    task automatic end_test();
+        int earlier;
+        earlier = 0;
+        for (int k = 0; k < test_index; k++) earlier += test_errors[k];
+        test_errors[test_index] = errors - earlier;
         note($sformatf("%0d frames: %0d bit, %0d snapshot, %0d status, %0d cut; %0d bits checked, %0d gain changes",
                        frames_seen, bit_frames_seen, snapshot_frames_seen, status_frames_seen, cuts_seen, bits_counted,
                        agc_changes));
+    endtask
+
+    task automatic finish_run();
+        string failed;
+        string skipped;
+        if (finished) return;
+        finished = 1;
+        failed = "";
+        skipped = "";
+        if (test_errors[test_index] < 0) end_test();
+        foreach (test_names[k]) begin
+            if (test_names.size() > 1) begin
+                if (test_errors[k] < 0) $display("TEST %s: not run", test_names[k]);
+                else if (test_errors[k] == 0) $display("TEST %s: PASS", test_names[k]);
+                else $display("TEST %s: FAIL, %0d errors", test_names[k], test_errors[k]);
+            end
+            if (test_errors[k] > 0) failed = {failed, failed == "" ? "" : ", ", test_names[k]};
+            if (test_errors[k] < 0) skipped = {skipped, ", not run: ", test_names[k]};
+        end
         if (errors == 0) begin
             $display("BENCH PASS");
         end else begin
-            $display("BENCH FAIL: %0d errors", errors);
+            $display("BENCH FAIL: %0d errors (%s%s)", errors, failed, skipped);
             $error("%0d errors", errors);
         end
         $finish;
     endtask
 
-    // watchdog in simulated time
-    initial begin
+    // WATCHDOG
+    // In simulated time, restarted by each test. The default limits suit the tests; +limit_us
+    // sets one limit for every test of the run.
+    real watchdog_end = 0.0;
+
+    function automatic real test_limit_us(input string name);
         real limit;
-        limit = 3000.0;
-        void'($value$plusargs("limit_us=%f", limit));
-        #(limit * 1000.0);
+        if ($value$plusargs("limit_us=%f", limit)) return limit;
+        case (name)
+            "pair_threshold":    return 25000.0;
+            "pair_strong":       return 9000.0;
+            "pair_fade":         return 10000.0;
+            "pair_fade_restart": return 11000.0;
+            "pair_agc":          return 5000.0;
+            default:             return 3000.0;
+        endcase
+    endfunction
+
+    task automatic watchdog();
+        while (watchdog_end - $realtime > 0.01) #(watchdog_end - $realtime);
         fail("watchdog: the test did not end");
         finish_run();
-    end
+    endtask
+
+    // STATE BETWEEN TESTS
+    // Before each test after the first, every bench variable that a test may change is set back
+    // to what a fresh run starts with, and the clocks, lane sample indices and random generators
+    // start again as at time 0. The test's own chip_reset then resets the chip.
+    task automatic restore_bench();
+        core_stopped = 1'b0;
+        lane_stopped = '{1'b0, 1'b0};
+        lane_ppm = 0.0;
+        set_skew(0);
+        if (q_lag - 5.1 > 0.001 || 5.1 - q_lag > 0.001) set_q_lag(5.1);
+        host_stretch = 0.0;
+        wait_host_drained();
+
+        // The longest cycle, a host cycle with its largest stretch, is 75 ns.
+        clock_origin = $realtime + 200.0;
+        clock_epoch++;
+        wait_time(clock_origin - $realtime);
+        lane_edges = '{0, 0};
+        test_reset_done = 1'b0;
+
+        // signal and noise
+        signal_fast = 1'b0;
+        signal_length = SIGNAL_LENGTH;
+        input_amplitude = TARGET_AMPLITUDE;
+        noise_sigma = 0.0;
+        signal_on = 1'b1;
+        noise_state = 32'h1234_5678;
+        garbage_state = 32'h9E37_79B9;
+        choice_state = 32'h0BAD_5EED;
+
+        // register shadow, cut windows and output counts
+        agc_manual = 1'b0;
+        manual_changed_at = -1.0e9;
+        snapshot_post_detection = 1'b0;
+        cut_from = 1.0e18;
+        cut_ending = -1.0e18;
+        cut_budget = 0;
+        expect_queued = 1'b0;
+        restart_pending = 1'b0;
+        cut_by_output_reset = 1'b0;
+        last_cut_time = -1.0e9;
+        frames_seen = 0;
+        bit_frames_seen = 0;
+        snapshot_frames_seen = 0;
+        status_frames_seen = 0;
+        cuts_seen = 0;
+
+        // bit checker
+        bits_resync(1'b0);
+        bits_next = 0;
+        bits_sequence = 0;
+        bits_whole_frames = 1'b0;
+        bits_strict = 1'b1;
+        bits_previous_next = 0;
+        bits_previous_sequence = 0;
+        bits_had_alignment = 1'b0;
+        bits_candidate_sequence = 0;
+        bits_candidate_start = 0;
+        bits_first_time = 0.0;
+        bits_last_time = 0.0;
+        bits_counted = 0;
+        latency.delete();
+
+        // snapshot checker
+        snapshot_start();
+        snap_checked_pairs = 0;
+
+        // AGC records
+        agc_changes = 0;
+        agc_large_steps = 0;
+        agc_change_times.delete();
+        agc_change_codes.delete();
+
+        restore_tests();
+        restore_pairing();
+        reported = 0;
+    endtask
 
     task automatic check_crc_table();
         logic [3:0] body [16];

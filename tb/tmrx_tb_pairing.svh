@@ -414,3 +414,20 @@
                                                                        pair_follow_snr_db), lock_us, offset);
         if (offset != 99) check_pairs(offset, -3, 1'b1);
     endtask
+
+    // STATE BETWEEN TESTS
+    task automatic restore_pairing();
+        ber_counting = 1'b0;
+        ber_anchored = 1'b0;
+        ber_start = 0;
+        ber_sequence = 0;
+        ber_bits = 0;
+        ber_errors = 0;
+        ber_frames = 0;
+        ber_slips = 0;
+        ber_length = 0;
+        pair_follow = 1'b0;
+        pair_follow_rising = 1'b1;
+        pair_follow_snr_db = 0.0;
+        pair_fade_from_db = 0.0;
+    endtask

@@ -8,6 +8,14 @@
     int  agc_seen = 0;
     real agc_previous_update = 0.0;
 
+    task automatic restore_tests();
+        agc_check_steps = 1'b0;
+        agc_follow = 1'b0;
+        agc_rising = 1'b1;
+        agc_seen = 0;
+        agc_previous_update = 0.0;
+    endtask
+
     function automatic real window_ratio(input real ending);
         real sum;
         int count;
