@@ -118,9 +118,14 @@ eco-scan-shift: $(ECO_LAYOUT_DIR)/final.v
 	python3 scripts/scan_shift.py --build build/eco/scan --chains $(ECO_LAYOUT_DIR)/scan_chains.txt \
 	    --netlist $(ECO_LAYOUT_DIR)/final.v
 
-# the ECO's final netlist against the ECO chip's synthesized netlist
+# The ECO's final netlist against the ECO chip's synthesized netlist. The
+# make below takes the ECO chip's synthesis folder, which would make the
+# ECO's netlist the layout flow's and start that flow again in LAYOUT_DIR
+# on release 1.0's database, so it keeps the layout netlist and takes every
+# netlist and database as it stands (make passes no -o on).
 eco-equivalence: $(ECO_LAYOUT_DIR)/final.v $(ECO_NETLIST)
-	$(MAKE) --no-print-directory DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_SYNTH_DIR) \
+	$(MAKE) --no-print-directory DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_SYNTH_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) \
+	    -o $(ECO_LAYOUT_DIR)/final.v -o $(ECO_NETLIST) -o $(ECO_BASE_DIR)/final.odb \
 	    EQ_NETLIST=$(ECO_LAYOUT_DIR)/final.v EQ_NAME=eco eqcheck-netlist
 
 # BAD INPUTS
