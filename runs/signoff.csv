@@ -15,3 +15,19 @@ tmrx,setup_slack_ns,0.835281
 tmrx,synth_cells,40248
 tmrx,timed_endpoints,26069
 tmrx,wire_length_um,1.65627e+06
+tmrx_eco,bench_bit_latency_us,49.32
+tmrx_eco,bench_bit_rate_mbps,20
+tmrx_eco,cell_area_um2,696733
+tmrx_eco,core_area_um2,1.8195e+06
+tmrx_eco,die_area_um2,4.1209e+06
+tmrx_eco,excepted_endpoints,1488
+tmrx_eco,exceptions,29
+tmrx_eco,hold_slack_ns,0.065284
+tmrx_eco,max_delays_ns,8
+tmrx_eco,multicycles,8
+tmrx_eco,period_ns,8.695
+tmrx_eco,power_mw,44.7784
+tmrx_eco,setup_slack_ns,0.37948
+tmrx_eco,synth_cells,41383
+tmrx_eco,timed_endpoints,26451
+tmrx_eco,wire_length_um,1.70811e+06
