@@ -127,7 +127,7 @@ eco_except = python3 scripts/eco_except.py --config $(1) --removed $(ECO_LAYOUT_
 
 .PHONY: eco-except eco-except-bad eco-signoff-all
 
-eco-except:
+eco-except: $(ECO_LAYOUT_DIR)/final.def
 	@$(call eco_except,$(ECO_SIGNOFF))
 
 eco-except-bad:
@@ -170,7 +170,9 @@ ECO_CHECKS = \
 	"pinout|$(eco_make) pinout PINOUT_DEF=$(ECO_LAYOUT_DIR)/final.def PINOUT_DIR=$(ECO_CHECK_DIR)/pinout" \
 	"equivalence|$(eco_make) eco-equivalence"
 
-eco-signoff-all:
+# Release 1.0's database is made first, by its own rules, since the makes
+# below are told to keep it as it stands.
+eco-signoff-all: $(LAYOUT_DIR)/final.odb $(LAYOUT_NETLIST)
 	@status=0; verdicts=""; \
 	for check in $(ECO_CHECKS); do \
 	    name=$${check%%|*}; \
