@@ -191,3 +191,47 @@ views: layout-views
 
 clean:
 	rm -rf build/synth build/layout build/stamps build/signoff build/pinout
+
+# ECO CHIP'S FUNCTION ON THE PASSING RUNS
+# The sign-off measures coverage and mutants only on a bench whose runs all
+# pass. Three runs of the ECO chip fail for causes outside the pairing unit
+# (signoff/pending), so both are measured here on a copy of the ECO chip's
+# description without them, pair_fade_restart kept as a run of its own. The
+# copy and its configuration are written into build/ for each run.
+ECO_PASSING_DIR ?= build/eco/passing
+ECO_FAILING_RUNS := +test=lane_reset +test=tracking +test=pair_fade,pair_fade_restart
+
+define eco_passing_setup
+import json, re
+design = json.load(open("$(ECO_DESIGN)"))
+failing = "$(ECO_FAILING_RUNS)".split()
+runs = [run for run in design["bench"]["plusargs"] if run not in failing]
+runs.append("+test=pair_fade_restart")
+missing = [run for run in failing if run not in design["bench"]["plusargs"]]
+if missing:
+    raise SystemExit("eco-function-passing: not in the bench list: " + " ".join(missing))
+design["bench"]["plusargs"] = runs
+json.dump(design, open("$(ECO_PASSING_DIR)/design.json", "w"), indent=1)
+config = open("$(ECO_SIGNOFF)").read()
+config, count = re.subn(r'^design = .*$$', 'design = "$(ECO_PASSING_DIR)/design.json"', config, flags=re.M)
+if count != 1:
+    raise SystemExit("eco-function-passing: no design line in $(ECO_SIGNOFF)")
+open("$(ECO_PASSING_DIR)/tmrx_eco.toml", "w").write(config)
+print("eco-function-passing: %d runs" % len(runs))
+endef
+export eco_passing_setup
+
+.PHONY: eco-function-passing
+eco-function-passing:
+	@mkdir -p $(ECO_PASSING_DIR)
+	@python3 -c "$$eco_passing_setup"
+	@status=0; \
+	for draw in default 2; do \
+	    if [ $$draw = default ]; then options="--only design,bench,coverage,mutants"; \
+	    else options="--only mutants --seed $$draw"; fi; \
+	    signoff run $(ECO_PASSING_DIR)/tmrx_eco.toml $$options \
+	        --out $(ECO_PASSING_DIR)/signoff_$$draw > $(ECO_PASSING_DIR)/$$draw.log 2>&1; \
+	    grep -E '^(PASS|FAIL|ERROR|OPEN)  (design|bench|coverage|mutants)|^SIGNOFF' $(ECO_PASSING_DIR)/$$draw.log \
+	        | sed "s/^/eco-function-passing, draw $$draw: /"; \
+	    tail -1 $(ECO_PASSING_DIR)/$$draw.log | grep -q -E '^SIGNOFF (PASS|PARTIAL)' || status=1; \
+	done; exit $$status
