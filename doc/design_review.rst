@@ -490,3 +490,53 @@ one after the fixes below. P2 is declined and stays open.
      - None in the registers. The rule is checked against the model at the
        unit's ports.
      - unit testbench against the pairing model
+
+Findings from the release 1.1 bench
+-----------------------------------
+
+Three bench runs fail on the ECO chip of release 1.1. Probes with the
+offset forced showed that two of them fail on release 1.0 as well, at other
+timings, and that the 1.0 bench passed them by the timing of its lock. None
+lies in the pairing unit, so the ECO cannot fix them, and they stay open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or why none
+     - covered by
+   * - R20
+     - With ``EQ_CTRL`` at 0x0011 (a step 64 times the default) the
+       equalizer can settle on wrong taps (about -5,600, -6,400, 10,000,
+       -5,200) after the level steps of the tracking run and never recover.
+       With the offset forced to the right value from ``rst_n``, 1.0 and 1.1
+       give the same taps and both fail. Moving the level steps by 0 to 50 us
+       fails 1.0 at 4 of 12 timings and 1.1 at 5 of 12.
+     - serious
+     - None in release 1.1. The equalizer needs a bound on its step or a
+       leak toward the centre tap.
+     - bench run tracking (fails on 1.1; passes on 1.0 at its timing)
+   * - R21
+     - In a 5 ms fade to 10 dB below the threshold the bit synchronizer's
+       integrator wanders on noise and can end near its clamp (951,235 of
+       1,048,575), and no exact bit frame returns within 0.9 ms of the fade's
+       end, or within 6 ms. With the offset forced, 1.0 misses the 0.9 ms at
+       2 of 5 fade timings.
+     - serious
+     - None in release 1.1. The bit synchronizer needs to hold or bleed its
+       integrator without signal, or a clamp near the clock tolerance.
+     - bench run pair_fade
+   * - R22
+     - The lane_reset run checks every bit across a board skew that moves
+       by two samples without a restart, though the bits are paired wrong
+       until the unit has followed. 1.0 fails that check at 8 of 12 move
+       timings, and 1.1, whose lock follows in two one-sample moves, at 7 of
+       12. At one timing the second move came 161 us after the skew moved,
+       past the run's 150 us, and the specification gives no bound for
+       following a skew.
+     - minor
+     - None in release 1.1. The run stays as it is, as a listed miss.
+     - bench run lane_reset
