@@ -148,3 +148,26 @@ pairing-bench-bad:
 	@python3 model/pairing_vectors.py check $(PAIRING_DIR)/poppy --scenarios "$(PAIRING_SCENARIOS)" --margins 2,3,4,5; \
 	status=$$?; if [ $$status -eq 1 ]; then echo "pairing-bench-bad: the check failed, as it must"; \
 	else echo "pairing-bench-bad: exit $$status, the check did not fail"; exit 1; fi
+
+# Each changed copy of the unit in tests/cases/pairing_mutants must fail the
+# unit bench in Verilator; the sed script must change the file.
+PAIRING_MUTANTS := $(wildcard tests/cases/pairing_mutants/*.sed)
+
+.PHONY: pairing-bench-mutants
+pairing-bench-mutants:
+	@status=0; \
+	for script in $(PAIRING_MUTANTS); do \
+	    name=$$(basename $$script .sed); dir=$(PAIRING_DIR)/mutants/$$name; mkdir -p $$dir; \
+	    sed -f $$script eco/rtl/tmrx_iq_align.v > $$dir/tmrx_iq_align.v; \
+	    if cmp -s eco/rtl/tmrx_iq_align.v $$dir/tmrx_iq_align.v; then \
+	        echo "pairing-bench-mutants: $$name changes nothing in the unit"; status=1; continue; fi; \
+	    if $(MAKE) --no-print-directory pairing-bench-verilator PAIRING_DIR=$$dir/bench \
+	        PAIRING_RTL="tb/tmrx_iq_align_tb.sv $$dir/tmrx_iq_align.v rtl/tmrx_clock_gate.v" > $$dir/run.log 2>&1; then \
+	        echo "pairing-bench-mutants: $$name passed the unit bench"; status=1; \
+	    else \
+	        count=$$(grep -c '^PAIRING FAIL [a-z]' $$dir/run.log); \
+	        if [ $$count -eq 0 ]; then echo "pairing-bench-mutants: $$name failed with no scenario failing"; status=1; \
+	        else echo "pairing-bench-mutants: $$name caught, $$count scenarios fail"; fi; fi; \
+	done; \
+	[ -n "$(PAIRING_MUTANTS)" ] || { echo "pairing-bench-mutants: no mutants found"; status=1; }; \
+	exit $$status
