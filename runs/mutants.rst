@@ -56,3 +56,53 @@ The command's proof step timed out on these five, so they count as
 survivors. The second draw therefore misses the overall bar at 25 of 30. We
 list it as a weakness of the test set; no test at the pins can catch these
 mutants, and the design and the draw stay as they are.
+
+Release 1.1
+-----------
+
+Three runs of the ECO chip's bench fail (``signoff/pending``), and the
+sign-off measures coverage and draws mutants only on a bench whose runs all
+pass. ``make eco-function-passing`` therefore runs both on a copy of the
+ECO chip's description without those three runs, with ``pair_fade_restart``
+as a run of its own (ten runs). The failing rows of that run are only the
+pending rows, which find nothing to cover there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - bench
+     - overall
+     - control
+     - verdict
+   * - default
+     - ten passing runs of the ECO chip
+     - 28 of 30
+     - 19 of 20
+     - pass
+   * - seed 2
+     - ten passing runs of the ECO chip
+     - 21 of 30
+     - 19 of 20
+     - fail
+
+Coverage on the same ten runs was 99.8% of lines and 99.0% of branches.
+
+Survivors in the new pairing unit, each caught by the unit testbench
+against the model (``make pairing-bench-mutants``, with the changes in
+``tests/cases/pairing_mutants``):
+
+- default draw: the first offset of a checking pass after a lock at -4
+  (``best_first``), which measures one window at -5 and moves nothing at the
+  pins (``edge_23`` fails in the unit bench)
+- seed 2: ``count[10]`` stuck at 1, which ends level-2 and level-3 windows
+  after 3,072 pairs (5 scenarios fail); the margin added to every compare
+  (26 scenarios fail); ``pair_valid`` never reset, as in 1.0
+
+The chip bench does not catch them because its runs decide at level 0 or 1
+and cannot see the ranking inside a pass. The seed-2 draw misses the overall
+bar (26 of 30) by five, against one in release 1.0, and stays open. Its
+other survivors lie outside the pairing unit: an AGC margin bit, the
+snapshot fetch guard, a lane reset synchronizer stage never reset, an
+equalizer SRAM read register never reset, a clock gate's test pin, an
+equalizer gradient bit and the host receiver's soft reset launch.
