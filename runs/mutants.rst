@@ -62,10 +62,13 @@ Release 1.1
 
 Three runs of the ECO chip's bench fail (``signoff/pending``), and the
 sign-off measures coverage and draws mutants only on a bench whose runs all
-pass. ``make eco-function-passing`` therefore runs both on a copy of the
-ECO chip's description without those three runs, with ``pair_fade_restart``
-as a run of its own (ten runs). The failing rows of that run are only the
-pending rows, which find nothing to cover there.
+pass. ``make eco-function-passing`` therefore measures coverage and the
+default draw, and ``make eco-mutants-seed2`` the second draw, on a copy of
+the ECO chip's description without those three runs, with
+``pair_fade_restart`` as a run of its own (ten runs), under a name of its
+own so that the ECO chip's pending rows do not apply. The figures below
+come from the first runs of both, made under the ECO chip's name, whose
+only other failures were those pending rows finding nothing to cover.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 #!/bin/bash
-# Landing checks: sign-off function checks, the flow through placement,
-# equivalence of the placed netlist, early sign-off, the floorplan check and
-# the pinout.
+# Landing checks: sign-off function checks of both chips, the pairing model
+# and unit bench, the flow through placement, equivalence of the placed
+# netlist, early sign-off, the floorplan check and the pinout.
 cd "$(dirname "$0")/.."
 
 passed=0
@@ -36,6 +36,11 @@ mkdir -p build/check
 step function verdict build/check/function.log \
     signoff run signoff/tmrx.toml --only lock,design,bench,coverage,mutants
 step four-state-bench make bench-fourstate
+step eco-function verdict build/check/eco_function.log \
+    signoff run signoff/tmrx_eco.toml --only lock,design,bench
+step eco-function-passing make eco-function-passing
+step pairing-model bash -c "python3 model/threshold.py --check && python3 model/pairing.py check"
+step pairing-unit-bench make pairing-bench pairing-bench-verilator pairing-bench-bad pairing-bench-mutants
 step synthesis make synth
 step four-state-outputs make xcheck
 step placement make layout
