@@ -444,21 +444,31 @@ PASS.
 Known limits and what was not checked
 -------------------------------------
 
-- The pairing unit locks only above about 20 dB of signal-to-noise in the ADC
-  bandwidth (design review, R13, open). Its lock rule asks for the best
-  offset to have 4 times less ripple than the next. In the reference model at
-  17 dB the offsets one sample either side of the right one are only about
-  3.6 times worse, so the unit never locks and keeps searching. The bench
-  checks lock at 23 dB only. The factor should be set from the telemetry link
-  budget.
-- A lane clock fault before a restart can leave the pairing outside its
-  search range (design review, R14, open). One lane clock cycle of 24 ns in
-  place of 12.5 ns, two cycles before a lane Q restart, left the pairing
-  2 samples off the board skew (offset 4 at a skew of 2). At a skew of 3 that
-  would need an offset of 5, outside -4 to +4, and the unit would not lock.
-  The case was found by a probe outside the bench and has no run. After a
-  lane clock fault the board or host must apply ``rst_n`` or a lane reset
-  once the clock is good again.
+- Release 1.0's pairing unit locks only above about 20 dB of
+  signal-to-noise in the ADC bandwidth (design review, R13). Release 1.1
+  replaces it and locks from the detector's threshold of 7.9 dB up, within
+  1.5 ms, and from 14 dB up within 71 us (specification, *Pairing*).
+- A lane clock fault before a restart can leave the pairing one sample off
+  (design review, R14 and P2, open). One lane clock cycle of 24 ns in place
+  of 12.5 ns, two cycles before a lane Q restart, left the pairing 2 samples
+  off the board skew (offset 4 at a skew of 2). At a skew of 3 that would
+  need an offset of 5, outside -4 to +4: release 1.0 then does not lock, and
+  release 1.1 locks on +4, one sample off, with ``STATUS[0]`` at 1. The case
+  was found by a probe outside the bench and has no run. After a lane clock
+  fault the board or host must apply ``rst_n`` or a lane reset once the
+  clock is good again.
+- The pairing search of release 1.1 measures a window again when
+  ``agc_gain`` changed within 64 pairs before it or during it. The gain must
+  reach the samples within 0.8 us of the code's change (*AGC output* of the
+  interface note), amplifier settling and ADC pipeline included.
+- The equalizer at a fast step (``EQ_CTRL`` 0x0011) can settle on wrong
+  taps after large level steps, and the bit synchronizer's integrator can
+  wind up in a fade of several milliseconds, so that bits return late or
+  not at all (design review, R20 and R21, open, in both releases). After a
+  long fade the host should restart the datapath with a soft reset.
+- The hand-off views (``make views``) are those of release 1.0. No target
+  builds views of the ECO chip of release 1.1. Its layout differs from 1.0
+  only in the pairing unit's region (``runs/eco_1_1.rst``).
 - Crosstalk between routed wires (signal integrity) was not analysed.
 - The lane skew reports take the board's 0.5 ns edge at each input pad, as
   the constraints and the sign-off do. The flow's extraction joins each bond
