@@ -464,8 +464,9 @@ Known limits and what was not checked
 - The equalizer at a fast step (``EQ_CTRL`` 0x0011) can settle on wrong
   taps after large level steps, and the bit synchronizer's integrator can
   wind up in a fade of several milliseconds, so that bits return late or
-  not at all (design review, R20 and R21, open, in both releases). After a
-  long fade the host should restart the datapath with a soft reset.
+  not at all (design review, R20 and R21, open, in both releases). Whether a
+  datapath soft reset after a long fade brings the bits back at once was not
+  run.
 - The hand-off views (``make views``) are those of release 1.0. No target
   builds views of the ECO chip of release 1.1. Its layout differs from 1.0
   only in the pairing unit's region (``runs/eco_1_1.rst``).
