@@ -311,6 +311,16 @@ A restart during a fade starts a search that does
 not lock while the signal is 10 dB below threshold (the best ripple is then
 above 1/4), and locks within the times above once the signal is back.
 
+Size
+~~~~
+
+The unit synthesizes to 4,034 cells with 459 flops in the ECO chip, against
+3,079 cells and 384 flops in release 1.0. The extra cells are the sixth
+buffer sample a lane, the sums of two samples, the wider sums and window
+counter, the level and its margins, the guards, the gain guard counter and
+the lock check's offset and pass control. The shared 12 x 12 multiplier is
+still the only multiplier besides the squarers.
+
 Known limits
 ~~~~~~~~~~~~
 
