@@ -14,3 +14,4 @@ route_06,40248 cells 4749 flops,final (partial sign-off: electrical slack clocks
 release_1_0,40248 cells 4749 flops,signoff (make signoff from a clean checkout at 5f7a701),0.835,0,0.066,0,0,1348.3,2030,0.544,682826,2776,release_1_0.rst
 eco_01,unit of 86ce297 (3814 cells 455 flops),ECO final (partial sign-off: frozen placement routing slack clocks electrical),0.129,0,0.058,0,not run,1348.3,2030,,,352,eco_1_1.rst
 eco_02,41383 cells; unit of 5bf9992 (4034 cells 459 flops),ECO final (partial sign-off: frozen placement routing slack clocks electrical equiv structure crossings),0.379,0,0.065,0,not run,1348.3,2030,,696730,331,eco_1_1.rst
+release_1_1,41383 cells 4824 registers,signoff (make eco-signoff-all from a clean checkout at ecb75d4; OPEN: bench coverage mutants gatesim),0.379,0,0.065,0,0,1348.3,2030,0.551,696733,1686,release_1_1.rst

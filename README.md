@@ -126,7 +126,12 @@ of commit `5bf9992`:
 | restart in the fade | no lock in the fade, lock once the signal is back | no lock in the fade, lock 71.4 us after the signal's return (pair_fade_restart) |
 | skew that moves while locked | followed | two one-sample moves in 38 us (lane_reset) |
 
-Layout of the ECO chip, from the ECO runs on that unit (`runs/eco_1_1.rst`):
+![ECO chip of release 1.1](doc/layout_1_1.png)
+
+The picture is the ECO chip's final DEF from the clean checkout below, drawn
+by `scripts/layout_picture.tcl` as for release 1.0. Layout of the ECO chip,
+from the ECO runs on that unit (`runs/eco_1_1.rst`) and the whole run of
+`runs/release_1_1.rst`:
 
 | figure | release 1.0 | release 1.1 |
 |---|---|---|
@@ -144,8 +149,17 @@ Layout of the ECO chip, from the ECO runs on that unit (`runs/eco_1_1.rst`):
 | mutants, default draw (26 of 30, 14 of 20) | 29 of 30, 20 of 20 | 28 of 30, 19 of 20 on the ten passing runs |
 | mutants, second draw | 25 of 30, 20 of 20 | 21 of 30, 19 of 20 on the ten passing runs |
 
-The whole sign-off of the ECO chip from a clean checkout is recorded in
-`runs/release_1_1.rst`.
+From one clean checkout of commit `ecb75d4` (`runs/release_1_1.rst`),
+`make signoff` rebuilt release 1.0 to the same DEF, netlist and GDS and
+ended **SIGNOFF PASS** (30 passed), with every own check passing. `make
+eco-signoff-all` built the ECO chip on it and its whole run ended
+**SIGNOFF OPEN** (27 passed; open: bench, coverage, mutants, gatesim): DRC,
+LVS, frozen, equivalence, timing, clocks, IR and the rest passed, and the
+open items are the three bench runs below and the three checks that the
+sign-off makes only on a passing bench. The own checks passed but the
+four-state bench, which fails on the same three runs. The release run on the same
+build ended SIGNOFF FAIL on the same four checks, since nothing may stay
+open at a release, so release 1.1 is not signed off.
 
 Closed in this release:
 
