@@ -431,8 +431,8 @@ one after the fixes below. P2 is declined and stays open.
      - serious
      - After a level-3 pass that does not qualify, the next pass is at
        level 0.
-     - pairing model, carrier and fade scenarios; bench run
-       pair_fade_restart
+     - carrier scenarios of the pairing model and the unit testbench,
+       which run through level 3 and back to level 0
    * - P7
      - A level-3 window may never complete when the channel's power moves
        the AGC every 200 us or so.
@@ -475,7 +475,7 @@ one after the fixes below. P2 is declined and stays open.
      - The margin sum wraps in 24 bits above a product of about 11.2 M, which
        only the guard keeps away.
      - note
-     - The RTL widens the sum or relies on the guard, as its comment says.
+     - The sum is 25 bits wide (``held``).
      - unit testbench
    * - P14
      - The first window after a drain mixes up to 5 old pairs, about 0.005
