@@ -309,7 +309,10 @@ length.
 
 A restart during a fade starts a search that does
 not lock while the signal is 10 dB below threshold (the best ripple is then
-above 1/4), and locks within the times above once the signal is back.
+above 1/4), and locks once the signal is back, within the times above plus
+the AGC's settling on the returned signal. The bench measured 71.4 us after
+the signal's return at 7.9 dB (pair_fade_restart), and 70.2 to 71.2 us at
+23 dB in runs by hand, where 1.0 took 88.8 us.
 
 Size
 ~~~~
