@@ -156,9 +156,9 @@ eco-signoff-all` built the ECO chip on it and its whole run ended
 **SIGNOFF OPEN** (27 passed; open: bench, coverage, mutants, gatesim): DRC,
 LVS, frozen, equivalence, timing, clocks, IR and the rest passed, and the
 open items are the three bench runs below and the three checks that the
-sign-off makes only on a passing bench. The own checks passed but the
-four-state bench, which fails on the same three runs. The release run on the same
-build ended SIGNOFF FAIL on the same four checks, since nothing may stay
+sign-off makes only on a passing bench. Every own check passed except the
+four-state bench, which fails on the same three runs. The release run on the
+same build ended SIGNOFF FAIL on the same four checks, since nothing may stay
 open at a release, so release 1.1 is not signed off.
 
 Closed in this release:
@@ -182,7 +182,7 @@ Closed in this release:
 Open:
 
 - Three bench runs fail on the ECO chip, each for a cause outside the
-  pairing unit, and two of them fail on release 1.0 too at other timings
+  pairing unit, and each fails on release 1.0 too at other timings
   (design review R20 to R22): tracking (the equalizer at a fast step settles
   on wrong taps), pair_fade (the bit synchronizer's integrator winds up in a
   long fade, so bits return later than the bench's 0.9 ms) and lane_reset
