@@ -495,9 +495,10 @@ Findings from the release 1.1 bench
 -----------------------------------
 
 Three bench runs fail on the ECO chip of release 1.1. Probes with the
-offset forced showed that two of them fail on release 1.0 as well, at other
-timings, and that the 1.0 bench passed them by the timing of its lock. None
-lies in the pairing unit, so the ECO cannot fix them, and they stay open.
+offset forced, or with the events moved in time, showed that each fails on
+release 1.0 as well at other timings, and that the 1.0 bench passed them by
+the timing of its lock. None lies in the pairing unit, so the ECO cannot fix
+them, and they stay open.
 
 .. list-table::
    :header-rows: 1
