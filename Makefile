@@ -192,6 +192,13 @@ views: layout-views
 clean:
 	rm -rf build/synth build/layout build/stamps build/signoff build/pinout
 
+# ECO CHIP'S HAND-OFF VIEWS
+# The same views as make views gives for release 1.0, made from the ECO
+# chip's final files in ECO_LAYOUT_DIR/views.
+.PHONY: eco-views
+eco-views: $(LAYOUT_DIR)/final.odb $(LAYOUT_NETLIST) $(ECO_LAYOUT_DIR)/final.gds
+	$(eco_on_build) layout-views
+
 # ECO CHIP'S FUNCTION ON THE PASSING RUNS
 # The sign-off measures coverage and mutants only on a bench whose runs all
 # pass. Three runs of the ECO chip fail for causes outside the pairing unit

@@ -467,9 +467,12 @@ Known limits and what was not checked
   not at all (design review, R20 and R21, open, in both releases). Whether a
   datapath soft reset after a long fade brings the bits back at once was not
   run.
-- The hand-off views (``make views``) are those of release 1.0. No target
-  builds views of the ECO chip of release 1.1. Its layout differs from 1.0
-  only in the pairing unit's region (``runs/eco_1_1.rst``).
+- ``make views`` gives the views of release 1.0 and ``make eco-views`` those
+  of the ECO chip of release 1.1, made the same way into
+  ``build/eco/layout/views/``. The ECO chip's view sessions read setup
+  +0.271, +0.788 and +0.907 ns and hold +0.277, +0.148 and +0.068 ns at slow,
+  typical and fast, below the sign-off's +0.379 ns at slow for the reasons
+  given under *Views* for release 1.0.
 - Crosstalk between routed wires (signal integrity) was not analysed.
 - The lane skew reports take the board's 0.5 ns edge at each input pad, as
   the constraints and the sign-off do. The flow's extraction joins each bond

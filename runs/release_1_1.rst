@@ -207,4 +207,8 @@ Not run
 - The second mutant draw was not made by the sign-off on the ECO chip,
   which does not draw mutants while runs fail. ``make eco-mutants-seed2``
   measured it on the ten passing runs (21 of 30, bar 26).
-- No hand-off views were made of the ECO chip.
+- The ECO chip's views were not made in the clean checkout. ``make
+  eco-views``, added afterwards, made them in 14 s from the ECO build of the
+  working checkout, whose final DEF equals the clean checkout's byte for
+  byte: setup +0.271, +0.788 and +0.907 ns and hold +0.277, +0.148 and
+  +0.068 ns at slow, typical and fast.

@@ -257,6 +257,7 @@ Other targets:
 | `make defaults`, `make cases` | regenerate the RTL's reset defaults and the bench's inputs from the signal model |
 | `make eco-gds` | the ECO chip of release 1.1 from release 1.0's final database, to a filled GDS in `build/eco/layout/` |
 | `make eco-signoff-all` | the ECO chip's except list check, whole sign-off and own checks (scan shift, outputs known after reset, four-state bench, clock and skew reports, router's checker, pinout, equivalence) |
+| `make eco-views` | the ECO chip's hand-off views in `build/eco/layout/views/`, as `make views` gives them for release 1.0 |
 | `make eco-bad`, `make eco-except-bad` | the ECO stages and the except list check fed spoiled inputs, on which they must fail |
 | `make eco-function-passing`, `make eco-mutants-seed2` | coverage and both mutant draws of the ECO chip on its passing runs |
 | `make pairing-bench`, `make pairing-bench-verilator` | the release 1.1 pairing unit against the model, window by window, in both simulators |
