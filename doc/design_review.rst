@@ -391,7 +391,8 @@ one after the fixes below. P2 is declined and stays open.
        seventh buffer sample a lane and lengthens every pass by 2/9, which
        1.0's lock time at 23 dB does not allow. R14 stays open, and the
        specification's *Known limits* of *Pairing* says what the host sees.
-     - none; open
+     - scenario beyond_23 of the unit testbench, which shows the lock
+       staying on +4 when the skew moves the right offset to +5; open
    * - P3
      - A lock is never checked again, so a wrong lock (P1, P2, P10) lasts
        until the host restarts the search, and ``STATUS`` reads locked. The

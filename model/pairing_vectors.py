@@ -58,6 +58,8 @@ SCENARIOS = {
     "edge_23": (23.0, -3, {"skew_move": (250.0, -4), "us": 1000, "locks": 0, "follows": True}),
     # the drain leaves lane I one sample behind here, so the right offset is +4
     "edge_hold_23": (23.0, 5, {"us": 1000, "locks": 0, "follows": True}),
+    # design review P2: the skew moves the right offset to +5, outside the range, and the lock stays on +4
+    "beyond_23": (23.0, 4, {"skew_move": (250.0, 5), "us": 1000, "locks": 0, "one_off": True}),
     "hold_fade_7.9": (7.9, 1, {"fade": (450.0, 1500.0), "us": 1800, "locks": 0, "follows": True}),
     "hold_quiet_23": (23.0, -2, {"profile": "quiet", "us": 1500, "locks": 0, "follows": True}),
 }
@@ -364,6 +366,8 @@ def check(folder, rule, scenario):
     right = right_offset(segments, pairs - 1, skews)
     if scenario.options.get("follows") and not (locked and offset == right):
         raise Mismatch(f"the unit and the model end locked {locked} on {offset}, the right offset is {right:+d}")
+    if scenario.options.get("one_off") and not (locked and abs(offset - right) == 1):
+        raise Mismatch(f"the unit and the model end locked {locked} on {offset}, not one off {right:+d}")
     return dict(windows=compared, again=measured_again, aborted=aborted, passes=passes, checks=checks,
                 levels="".join(str(level) for level in levels), locks=changes["L"], moves=changes["M"],
                 pairs=pairs, gains=len(gains))
