@@ -8,10 +8,15 @@ Both chips were built and judged from one clean checkout of commit
     make eco-signoff-all LAYOUT_THREADS=8
     signoff run signoff/tmrx_eco.toml --release --out build/eco/signoff_release
 
+Release 1.1 is the ECO in place on release 1.0's routed database, not a
+rebuild from the floorplan: the unit's region took the new cells, and the
+tree took its flops with 14 new leaves.
+
 The commits after ``ecb75d4`` change documents, run records, the landing
-checks and make targets that measure or check (``eco-function-passing``,
-``eco-mutants-seed2``, ``pairing-bench-mutants``), and none of the design,
-the bench, the flow or the sign-off configurations.
+checks, the unit testbench's scenarios and make targets that measure or
+check (``eco-function-passing``, ``eco-mutants-seed2``,
+``pairing-bench-mutants``, ``eco-views``), and none of the design, the chip
+bench, the flow or the sign-off configurations.
 
 Release 1.0
 -----------
