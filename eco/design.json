@@ -2,13 +2,13 @@
  "top": "tmrx_chip",
  "files": [
   "rtl/tmrx_agc.v",
-  "rtl/tmrx_bitsync.v",
+  "release_1_0/rtl/tmrx_bitsync.v",
   "rtl/tmrx_chip.v",
   "rtl/tmrx_clock_gate.v",
   "rtl/tmrx_cordic.v",
-  "rtl/tmrx_core.v",
+  "release_1_0/rtl/tmrx_core.v",
   "rtl/tmrx_discriminator.v",
-  "rtl/tmrx_equalizer.v",
+  "release_1_0/rtl/tmrx_equalizer.v",
   "rtl/tmrx_host_rx.v",
   "eco/rtl/tmrx_iq_align.v",
   "rtl/tmrx_lane_fifo.v",
@@ -16,7 +16,7 @@
   "rtl/tmrx_out_framer.v",
   "rtl/tmrx_out_port.v",
   "rtl/tmrx_pd_fir.v",
-  "rtl/tmrx_regs.v",
+  "release_1_0/rtl/tmrx_regs.v",
   "rtl/tmrx_reset_sync.v",
   "rtl/tmrx_snapshot.v",
   "rtl/tmrx_soft_reset.v",
@@ -27,6 +27,7 @@
   "rtl/tmrx_trellis.v"
  ],
  "inc": [
+  "release_1_0/rtl",
   "rtl"
  ],
  "clocks": [
@@ -59,10 +60,10 @@
  "bench": {
   "top": "tmrx_tb",
   "files": [
-   "tb/tmrx_tb.sv"
+   "release_1_0/tb/tmrx_tb.sv"
   ],
   "inc": [
-   "tb"
+   "release_1_0/tb"
   ],
   "data": [
    "tests/cases/pcmfm_signal.hex",

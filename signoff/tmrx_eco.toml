@@ -8,7 +8,7 @@ gds = "build/eco/layout/final.gds"
 
 # FROZEN
 [frozen]
-start = "build/layout/final.def"
+start = "build/r1_0/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # Placement counts a start cell that moved or went: the pairing unit's
 # cells and flops, whose registers keep their old places and whose other

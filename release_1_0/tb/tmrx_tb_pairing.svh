@@ -1,0 +1,433 @@
+    // PAIRING LIMITS
+    real pair_threshold_db = 7.9;          // detector threshold in the ADC bandwidth
+    real pair_lock_limit_us = 1500.0;      // from the threshold up
+    real pair_fast_db = 14.0;              // from here up, no slower than release 1.0
+    real pair_fast_limit_us = 71.0;        // release 1.0's slowest lock in this bench
+    real pair_fade_depth_db = 10.0;        // fade level below the threshold
+    real pair_fade_us = 5000.0;
+
+    function automatic real lock_limit(input real snr_db);
+        return snr_db >= pair_fast_db ? pair_fast_limit_us : pair_lock_limit_us;
+    endfunction
+
+    // SIGNAL LEVELS
+    // SNR is amplitude^2 / (2 sigma^2) at the amplifier input, so the AGC leaves it unchanged.
+    function automatic real sigma_for(input real snr_db, input real amplitude);
+        return amplitude / $sqrt(2.0 * $pow(10.0, snr_db / 10.0));
+    endfunction
+
+    task automatic set_snr(input real snr_db);
+        signal_on = 1'b1;
+        input_amplitude = TARGET_AMPLITUDE;
+        noise_sigma = sigma_for(snr_db, TARGET_AMPLITUDE);
+    endtask
+
+    task automatic set_clean();
+        signal_on = 1'b1;
+        input_amplitude = TARGET_AMPLITUDE;
+        noise_sigma = 0.0;
+    endtask
+
+    // RESTART TIMES
+    real pair_reset_time = 0.0;
+
+    always @(posedge rst_n) pair_reset_time = $realtime;
+
+    // The search restarts after the write's last nibble, which left at most two host edges before
+    // the queue ran empty. Counting from that edge makes every lock time an upper bound.
+    task automatic command_restart(output real start);
+        queue_write(COMMAND, COMMAND_SEARCH);
+        wait_host_drained();
+        start = $realtime - 2.0 * host_period;
+    endtask
+
+    // STATUS POLLING
+    // STATUS is read back to back. Lock happened after the request of the last unlocked read
+    // and before the answer of the first locked one, which bound the lock time. A read requested
+    // after the limit that still shows no lock fails. Polling goes on to 1.5 times the limit, so
+    // that a slow lock is still measured.
+
+    task automatic measure_lock(input real start, input real limit_us, input string label, output real lock_us,
+                                output int offset);
+        logic [15:0] status;
+        real asked;
+        real last_unlocked;
+        real earliest;
+        bit  late;
+        last_unlocked = start;
+        late = 1'b0;
+        offset = 99;
+        lock_us = -1.0;
+        forever begin
+            asked = $realtime;
+            read_register(STATUS, status);
+            if (status[0] === 1'b1) begin
+                offset = int'($signed(status[4:1]));
+                lock_us = ($realtime - start) / 1000.0;
+                earliest = (last_unlocked - start) / 1000.0;
+                note($sformatf("%s: locked at offset %0d after %0.1f to %0.1f us (limit %0.0f us)", label, offset,
+                               earliest, lock_us, limit_us));
+                return;
+            end
+            last_unlocked = asked;
+            if (!late && asked - start > limit_us * 1000.0) begin
+                late = 1'b1;
+                fail($sformatf("%s: not locked %0.1f us after the restart, limit %0.0f us, STATUS 0x%04x", label,
+                               (asked - start) / 1000.0, limit_us, status));
+            end
+            if (asked - start > 1.5 * limit_us * 1000.0) begin
+                note($sformatf("%s: still not locked after %0.1f us", label, (asked - start) / 1000.0));
+                return;
+            end
+        end
+    endtask
+
+    // STATUS read back to back for a time. Lock must hold at the offset given, or stay off when the
+    // offset is 99.
+    task automatic watch_status(input real duration, input int offset, input string label);
+        logic [15:0] status;
+        real ending;
+        int  reads;
+        int  wrong;
+        ending = $realtime + duration;
+        reads = 0;
+        wrong = 0;
+        while ($realtime < ending) begin
+            read_register(STATUS, status);
+            reads++;
+            if (offset == 99 && status[0] !== 1'b0) begin
+                if (wrong == 0) fail($sformatf("%s: locked at offset %0d, STATUS 0x%04x", label, $signed(status[4:1]),
+                                               status));
+                wrong++;
+            end
+            if (offset != 99 && (status[0] !== 1'b1 || int'($signed(status[4:1])) != offset)) begin
+                if (wrong == 0) fail($sformatf("%s: STATUS 0x%04x, locked at offset %0d before", label, status, offset));
+                wrong++;
+            end
+        end
+        note($sformatf("%s: %0d STATUS reads over %0.1f us, %0d wrong", label, reads, duration / 1000.0, wrong));
+    endtask
+
+    // The pairs in use must be of one instant: a raw snapshot frame is compared with what the
+    // lanes drove, noise included.
+    task automatic check_pairs(input int offset, input int skew, input bit wait_idle);
+        int checked;
+        checked = snap_checked_pairs;
+        snapshot_check(1, 60000.0);
+        if (snap_checked_pairs > checked) note($sformatf("  offset %0d pairs I and Q of one instant at a skew of %0d",
+                                                         offset, skew));
+        expect_offset(offset, skew);
+        if (wait_idle) wait_snapshot_idle(200000.0);
+    endtask
+
+    // BIT ERROR COUNT
+    // Every bit frame is compared with the sent bits from the place that the bit checker found,
+    // so that a wrong bit costs no realignment. A frame with more than a quarter wrong is a slip,
+    // is left out, and the count starts again from the checker's next alignment.
+    bit     ber_counting = 1'b0;
+    bit     ber_anchored = 1'b0;
+    int     ber_start = 0;                 // first bit of the frame numbered ber_sequence
+    int     ber_sequence = 0;
+    longint ber_bits = 0;
+    longint ber_errors = 0;
+    int     ber_frames = 0;
+    int     ber_slips = 0;
+    logic [7:0] ber_bytes [34];
+    int     ber_length = 0;
+
+    always @(posedge out_clk) begin
+        if (ber_counting && rst_n === 1'b1 && out_frame === 1'b1) begin
+            if (ber_length < 34) ber_bytes[ber_length] = out_data;
+            ber_length++;
+        end else begin
+            if (ber_counting && ber_length == 34 && ber_bytes[0] == FRAME_BITS) ber_frame();
+            ber_length = 0;
+        end
+    end
+
+    task automatic ber_frame();
+        int first;
+        int wrong;
+        logic [7:0] distance;
+        if (!ber_anchored) begin
+            if (!bits_aligned) return;
+            ber_start = bits_next;
+            ber_sequence = bits_sequence + 1;
+            ber_anchored = 1'b1;
+        end
+        distance = ber_bytes[1] - 8'(ber_sequence);
+        first = (ber_start + 256 * int'(distance)) % PERIOD_BITS;
+        wrong = 0;
+        for (int k = 0; k < 256; k++) if (ber_bytes[2 + k / 8][7 - k % 8] != bit_table[(first + k) % PERIOD_BITS]) wrong++;
+        if (wrong > 64) begin
+            ber_slips++;
+            ber_anchored = 1'b0;
+            note($sformatf("bit frame %0d has %0d wrong bits against the last alignment: a slip", ber_bytes[1], wrong));
+            return;
+        end
+        ber_frames++;
+        ber_bits += 256;
+        ber_errors += wrong;
+    endtask
+
+    task automatic report_ber(input real snr_db);
+        real rate;
+        rate = ber_bits > 0 ? $itor(ber_errors) / $itor(ber_bits) : 0.0;
+        note($sformatf("bit errors at %0.2f dB: %0d wrong in %0d bits (%0d frames), BER %0.2e, %0d slips", snr_db,
+                       ber_errors, ber_bits, ber_frames, rate, ber_slips));
+        if (ber_bits == 0) fail("no bit frame was counted for the error rate");
+    endtask
+
+    // LEVEL FOLLOWING
+    // After every gain update the input level moves by the same step the other way, so the
+    // ADC sees a steady level while agc_gain changes at the end of every AGC window. The
+    // window power is held at 0.65 of the target (one code up) or 1.55 (one code down), clear
+    // of the rule's thresholds, and the direction turns near the ends of the range.
+    bit  pair_follow = 1'b0;
+    bit  pair_follow_rising = 1'b1;
+    real pair_follow_snr_db = 0.0;
+
+    task automatic follow_level(input real ratio);
+        real snr;
+        snr = $pow(10.0, pair_follow_snr_db / 10.0);
+        input_amplitude = TARGET_AMPLITUDE * $sqrt(ratio / (1.0 + 1.0 / snr)) / gain_linear(agc_gain);
+        noise_sigma = sigma_for(pair_follow_snr_db, input_amplitude);
+    endtask
+
+    always @(agc_gain) begin
+        if (pair_follow && !$isunknown(agc_gain)) begin
+            if (agc_gain > 6'd50) pair_follow_rising = 1'b0;
+            if (agc_gain < 6'd14) pair_follow_rising = 1'b1;
+            follow_level(pair_follow_rising ? 0.65 : 1.55);
+        end
+    end
+
+    // TESTS
+
+    // At the threshold: noise alone first, then a restart by rst_n at every board skew from -3 to
+    // +3, each locking within the limit on an offset that pairs I and Q of one instant, then the
+    // bit errors over the time that +ber_us gives.
+    task automatic test_pair_threshold();
+        int  offset;
+        real lock_us;
+        real worst;
+        real ber_us;
+        ber_us = 1500.0;
+        void'($value$plusargs("ber_us=%f", ber_us));
+        bits_strict = 1'b0;
+
+        // noise alone, at the threshold's noise level
+        set_skew(0);
+        set_snr(pair_threshold_db);
+        signal_on = 1'b0;
+        chip_reset();
+        watch_status(1000000.0, 99, "noise alone");
+
+        worst = 0.0;
+        for (int skew = -3; skew <= 3; skew++) begin
+            set_skew(skew);
+            set_snr(pair_threshold_db);
+            chip_reset();
+            measure_lock(pair_reset_time, pair_lock_limit_us, $sformatf("%0.1f dB, skew %0d", pair_threshold_db, skew),
+                         lock_us, offset);
+            if (lock_us > worst) worst = lock_us;
+            if (offset != 99) check_pairs(offset, skew, skew == 3);
+        end
+        note($sformatf("slowest lock at %0.1f dB: %0.1f us", pair_threshold_db, worst));
+
+        // bit errors at the last skew
+        if (offset != 99) begin
+            bits_resync(1'b0);
+            ber_counting = 1'b1;
+            wait_time(ber_us * 1000.0);
+            ber_counting = 1'b0;
+            report_ber(pair_threshold_db);
+        end
+    endtask
+
+    // Lock times from rst_n and from COMMAND[2] at 23 dB at five skews, and at 11, 14 and 30 dB
+    // and without noise at one skew each.
+    task automatic test_pair_strong();
+        int  offset;
+        real lock_us;
+        real start;
+        int  skews [9] = '{-3, -1, 0, 2, 3, 1, -3, 3, -2};
+        real levels [9] = '{23.0, 23.0, 23.0, 23.0, 23.0, 11.0, 14.0, 30.0, 99.0};
+        string label;
+        bits_strict = 1'b0;
+        for (int n = 0; n < 9; n++) begin
+            set_skew(skews[n]);
+            if (levels[n] > 90.0) set_clean();
+            else set_snr(levels[n]);
+            label = levels[n] > 90.0 ? $sformatf("no noise, skew %0d", skews[n])
+                                     : $sformatf("%0.0f dB, skew %0d", levels[n], skews[n]);
+            chip_reset();
+            measure_lock(pair_reset_time, lock_limit(levels[n]), {label, ", rst_n"}, lock_us, offset);
+            if (offset == 99) continue;
+            check_pairs(offset, skews[n], 1'b1);
+            command_restart(start);
+            measure_lock(start, lock_limit(levels[n]), {label, ", COMMAND[2]"}, lock_us, offset);
+            if (offset != 99) check_pairs(offset, skews[n], 1'b0);
+        end
+        set_clean();
+        bits_resync(1'b0);
+        bits_strict = 1'b1;
+        wait_good_frames(2, 250000.0);
+    endtask
+
+    // Locked at the level that +fade_from_db gives (the threshold unless set), the signal falls
+    // to the fade level below the threshold, the noise unchanged, and comes back after the fade.
+    real pair_fade_from_db = 0.0;
+
+    task automatic fade_setup(input int skew, output int offset);
+        real lock_us;
+        pair_fade_from_db = pair_threshold_db;
+        void'($value$plusargs("fade_from_db=%f", pair_fade_from_db));
+        bits_strict = 1'b0;
+        set_skew(skew);
+        set_snr(pair_fade_from_db);
+        chip_reset();
+        measure_lock(pair_reset_time, lock_limit(pair_fade_from_db), $sformatf("%0.1f dB, skew %0d", pair_fade_from_db,
+                                                                              skew), lock_us, offset);
+        if (offset == 99) return;
+        check_pairs(offset, skew, 1'b1);
+        wait_good_frames(2, 250000.0);
+    endtask
+
+    task automatic fade_start();
+        input_amplitude = TARGET_AMPLITUDE * $pow(10.0, (pair_threshold_db - pair_fade_depth_db - pair_fade_from_db) / 20.0);
+        note($sformatf("fade to %0.1f dB", pair_threshold_db - pair_fade_depth_db));
+    endtask
+
+    task automatic fade_end();
+        input_amplitude = TARGET_AMPLITUDE;
+        note($sformatf("signal back at %0.1f dB", pair_fade_from_db));
+    endtask
+
+    // The time of the last gain change once agc_gain has held for two windows.
+    task automatic wait_gain_settled(input real since, output real settled);
+        real window;
+        window = 256.0 * lane_period;
+        settled = since;
+        forever begin
+            if (agc_change_times.size() > 0 && agc_change_times[agc_change_times.size() - 1] > settled) begin
+                settled = agc_change_times[agc_change_times.size() - 1];
+            end
+            if ($realtime - settled > 2.0 * window) return;
+            wait_time(1000.0);
+        end
+    endtask
+
+    // Lock and offset hold through the fade and after it, and exact bit frames come back.
+    task automatic test_pair_fade();
+        int  offset;
+        int  gains;
+        real back;
+        fade_setup(2, offset);
+        if (offset == 99) return;
+        gains = agc_changes;
+        fade_start();
+        watch_status(pair_fade_us * 1000.0, offset, "in the fade");
+        note($sformatf("%0d gain changes in the fade, agc_gain %0d at its end", agc_changes - gains, agc_gain));
+        fade_end();
+        back = $realtime;
+        bits_resync(1'b0);
+        watch_status(100000.0, offset, "after the fade");
+        wait_good_frames(2, 900000.0);
+        if (bits_good_frames >= 2) note($sformatf("two exact bit frames in a row %0.1f us after the fade",
+                                                  ($realtime - back) / 1000.0));
+        watch_status(20000.0, offset, "with bits back");
+    endtask
+
+    // A search restart by command early in the fade: unlocked at once, no lock for the rest of
+    // the fade, then lock within the limit of the signal's level, counted from its return, on an
+    // offset that pairs I and Q of one instant.
+    task automatic test_pair_fade_restart();
+        int  offset;
+        real start;
+        real back;
+        real settled;
+        real lock_us;
+        logic [15:0] status;
+        fade_setup(-2, offset);
+        if (offset == 99) return;
+        fade_start();
+        wait_time(500000.0);
+        command_restart(start);
+        read_register(STATUS, status);
+        if (status[0] !== 1'b0) fail($sformatf("STATUS 0x%04x after a search restart in the fade", status));
+        watch_status(pair_fade_us * 1000.0 - ($realtime - start), 99, "in the fade after the restart");
+        fade_end();
+        back = $realtime;
+        measure_lock(back, lock_limit(pair_fade_from_db), "after the fade", lock_us, offset);
+        settled = agc_change_times[agc_change_times.size() - 1];
+        note($sformatf("last gain change %0.1f us after the fade", (settled - back) / 1000.0));
+        if (offset == 99) return;
+        check_pairs(offset, -2, 1'b1);
+        bits_resync(1'b0);
+        wait_good_frames(2, 250000.0);
+    endtask
+
+    // Gain changes in every AGC window while searching at the threshold: every pairing window
+    // holds a change, so no lock may be taken. The ADC level stays steady, so a unit that
+    // counted those windows would see no ripple from the steps. Then the level holds, and the
+    // unit must lock within the limit of the AGC's last change.
+    task automatic test_pair_agc();
+        int  offset;
+        int  first;
+        int  gaps;
+        real follow_us;
+        real lock_us;
+        real window;
+        real settled;
+        pair_follow_snr_db = pair_threshold_db;
+        void'($value$plusargs("agc_snr_db=%f", pair_follow_snr_db));
+        follow_us = 1000.0;
+        window = 256.0 * lane_period;
+        bits_strict = 1'b0;
+        set_skew(-3);
+        set_snr(pair_follow_snr_db);
+        chip_reset();
+        first = agc_change_times.size();
+        pair_follow_rising = 1'b1;
+        follow_level(0.65);
+        pair_follow = 1'b1;
+        watch_status(follow_us * 1000.0, 99, "agc_gain changing every window");
+        pair_follow = 1'b0;
+        follow_level(1.0);
+
+        // every window of the search held a change
+        gaps = 0;
+        for (int k = first + 1; k < agc_change_times.size(); k++) begin
+            if (agc_change_times[k] - agc_change_times[k - 1] > 1.05 * window) gaps++;
+        end
+        note($sformatf("%0d gain changes while following, %0d gaps over one window", agc_change_times.size() - first,
+                       gaps));
+        if (agc_change_times.size() - first < int'(0.9 * follow_us * 1000.0 / window)) begin
+            fail($sformatf("only %0d gain changes in %0.0f us", agc_change_times.size() - first, follow_us));
+        end
+        if (gaps > 0) fail($sformatf("%0d windows passed without a gain change while following", gaps));
+
+        // the level holds: lock from the last change
+        wait_gain_settled(agc_change_times[agc_change_times.size() - 1], settled);
+        measure_lock(settled, lock_limit(pair_follow_snr_db), $sformatf("%0.1f dB, from the AGC settled",
+                                                                       pair_follow_snr_db), lock_us, offset);
+        if (offset != 99) check_pairs(offset, -3, 1'b1);
+    endtask
+
+    // STATE BETWEEN TESTS
+    task automatic restore_pairing();
+        ber_counting = 1'b0;
+        ber_anchored = 1'b0;
+        ber_start = 0;
+        ber_sequence = 0;
+        ber_bits = 0;
+        ber_errors = 0;
+        ber_frames = 0;
+        ber_slips = 0;
+        ber_length = 0;
+        pair_follow = 1'b0;
+        pair_follow_rising = 1'b1;
+        pair_follow_snr_db = 0.0;
+        pair_fade_from_db = 0.0;
+    endtask

@@ -1,0 +1,979 @@
+    // AGC STEP RULES
+    // Each loop update is checked against the gain rule, using the mean power of the pairs that
+    // the lanes drove in the window before it, where that mean is clear of a threshold.
+    // agc_follow moves the input level after each update so that the loop keeps moving.
+    bit  agc_check_steps = 1'b0;
+    bit  agc_follow = 1'b0;
+    bit  agc_rising = 1'b1;
+    int  agc_seen = 0;
+    real agc_previous_update = 0.0;
+
+    task automatic restore_tests();
+        agc_check_steps = 1'b0;
+        agc_follow = 1'b0;
+        agc_rising = 1'b1;
+        agc_seen = 0;
+        agc_previous_update = 0.0;
+    endtask
+
+    function automatic real window_ratio(input real ending);
+        real sum;
+        int count;
+        int index;
+        sum = 0.0;
+        count = 0;
+        index = wrap(lane_edges[0] - lane_delay[0] - 1, signal_length);
+        for (int k = 0; k < 2000 && count < 256; k++) begin
+            if (drive_time[index] < ending) begin
+                sum += $itor(history[0][index] * history[0][index] + history[1][index] * history[1][index]);
+                count++;
+            end
+            index = wrap(index - 1, signal_length);
+        end
+        return sum / 256.0 / 16.0 / 5625.0;
+    endfunction
+
+    function automatic int rule_step(input real ratio);
+        if (ratio < 0.25) return 6;
+        if (ratio < 0.5) return 3;
+        if (ratio < 0.84) return 1;
+        if (ratio > 4.0) return -6;
+        if (ratio > 2.0) return -3;
+        if (ratio > 1.19) return -1;
+        return 0;
+    endfunction
+
+    function automatic bit near_threshold(input real ratio);
+        real thresholds [6] = '{0.25, 0.5, 0.84, 1.19, 2.0, 4.0};
+        foreach (thresholds[k]) if (ratio > thresholds[k] * 0.85 && ratio < thresholds[k] * 1.15) return 1'b1;
+        return 1'b0;
+    endfunction
+
+    always @(negedge core_clk) begin
+        if (agc_change_times.size() > agc_seen) begin
+            real now;
+            int step;
+            real ratio;
+            now = agc_change_times[agc_change_times.size() - 1];
+            step = agc_change_codes[agc_change_codes.size() - 1] - (agc_change_codes.size() > 1 ?
+                   agc_change_codes[agc_change_codes.size() - 2] : 32);
+            agc_seen = agc_change_times.size();
+            if (agc_check_steps) begin
+                ratio = window_ratio(now - 150.0);
+                // at the ends of the range a step stops at the end
+                if (!near_threshold(ratio) && step != rule_step(ratio)
+                    && !(agc_gain == 6'd63 && step > 0 && step < rule_step(ratio))
+                    && !(agc_gain == 6'd0 && step < 0 && step > rule_step(ratio))) begin
+                    fail($sformatf("gain step %0d at a window power of %0.3f of the target, the rule gives %0d", step, ratio,
+                                   rule_step(ratio)));
+                end
+                if (now - agc_previous_update < 256.0 * lane_period * 0.98) begin
+                    fail($sformatf("gain updates %0.0f ns apart, under one window", now - agc_previous_update));
+                end
+            end
+            agc_previous_update = now;
+            if (agc_follow) begin
+                if (agc_gain > 6'd52) agc_rising = 1'b0;
+                if (agc_gain < 6'd12) agc_rising = 1'b1;
+                // next window at 0.35 (+3) or 2.5 (-3) times the target
+                input_amplitude = TARGET_AMPLITUDE * $sqrt(agc_rising ? 0.35 : 2.5) / gain_linear(agc_gain);
+            end
+        end
+    end
+
+    // TESTS
+
+    // Sustained traffic at 80 MS/s, the throughput figure and the activity for power.
+    task automatic test_workload();
+        int offset;
+        set_skew(1);
+        chip_reset();
+        wait_locked(150000.0, offset);
+        expect_offset(offset, 1);
+        wait_good_frames(8, 400000.0);
+        report_figures();
+        expect_register(OVERFLOW_I, 16'h0000, 16'hFFFF);
+        expect_register(OVERFLOW_Q, 16'h0000, 16'hFFFF);
+        if (agc_large_steps > 0) fail("the AGC loop moved the gain by more than 6 codes");
+    endtask
+
+    task automatic check_status_frame(input int frames_before);
+        logic [15:0] words [8];
+        real deadline;
+        deadline = $realtime + 30000.0;
+        while (status_frame_words.size() < 8 && $realtime < deadline) @(posedge core_clk);
+        if (status_frame_words.size() < 8) begin
+            fail("no status frame");
+            return;
+        end
+        for (int k = 0; k < 8; k++) words[k] = status_frame_words.pop_front();
+        if (words[0][15:9] !== 7'h00) fail($sformatf("status frame STATUS 0x%04x has unlisted bits", words[0]));
+        if (words[1] !== {10'h000, agc_gain}) fail($sformatf("status frame AGC_GAIN 0x%04x, pins %0d", words[1], agc_gain));
+        if (words[2] !== 16'h0000 || words[3] !== 16'h0000) fail("status frame shows overflows");
+        if (words[4][7:5] !== 3'b000 || words[4][15:13] !== 3'b000 || words[4][4:0] > 5'd16 || words[4][12:8] > 5'd16) begin
+            fail($sformatf("status frame HIGH_WATER 0x%04x", words[4]));
+        end
+        if (words[5] != 16'(bad_packets)) fail($sformatf("status frame PACKET_ERRORS %0d, %0d sent", words[5], bad_packets));
+        if (words[6] != 16'(good_packets) && words[6] != 16'(good_packets - 1)) begin
+            fail($sformatf("status frame PACKETS_OK %0d, %0d sent", words[6], good_packets));
+        end
+        if (int'(words[7]) < frames_before || int'(words[7]) > bit_frames_seen + 1) begin
+            fail($sformatf("status frame BIT_FRAMES %0d, %0d to %0d seen", words[7], frames_before, bit_frames_seen));
+        end
+    endtask
+
+    // Every register: reset value, read and write, read-only and unused addresses, bad packets.
+    task automatic test_registers();
+        logic [15:0] value;
+        logic [15:0] errors_before;
+        logic [15:0] ok_before;
+        logic [15:0] levels [8] = '{16'hEA0F, 16'hE99D, 16'h14E0, 16'h1468, 16'hEB9E, 16'hEB20, 16'h1666, 16'h15EB};
+        logic [15:0] coefs [11] = '{16'hFFFB, 16'hFFFD, 16'h0008, 16'h0019, 16'h000D, 16'hFFCE, 16'hFF96, 16'hFFE4,
+                                    16'h00F1, 16'h0239, 16'h02D0};
+        logic [7:0] unused [10] = '{8'h0A, 8'h0F, 8'h1B, 8'h1F, 8'h28, 8'h30, 8'h3F, 8'h48, 8'h80, 8'hFF};
+        logic [15:0] manual_code;
+        int offset;
+        int frames_before;
+        int bad_before;
+        int snapshots_before;
+        logic [15:0] overflows;
+        int stopped;
+        set_skew(0);
+        chip_reset();
+
+        // reset values
+        expect_register(ID, 16'h7431, 16'hFFFF);
+        expect_register(SCRATCH, 16'h0000, 16'hFFFF);
+        expect_register(SOFT_RESET, 16'h0000, 16'hFFFF);
+        expect_register(COMMAND, 16'h0000, 16'hFFFF);
+        expect_register(ALIGN_CTRL, 16'h0000, 16'hFFFF);
+        expect_register(AGC_CTRL, 16'h0020, 16'hFFFF);
+        expect_register(AGC_TARGET, 16'h15F9, 16'hFFFF);
+        expect_register(EQ_CTRL, 16'h0029, 16'hFFFF);
+        expect_register(BITSYNC_CTRL, 16'h00A5, 16'hFFFF);
+        expect_register(SNAP_CTRL, 16'h0000, 16'hFFFF);
+        for (int k = 0; k < 11; k++) expect_register(8'h10 + 8'(k), coefs[k], 16'hFFFF);
+        for (int k = 0; k < 8; k++) expect_register(8'h20 + 8'(k), levels[k], 16'hFFFF);
+        expect_register(STATUS, 16'h0000, 16'hFE21);
+        expect_register(AGC_GAIN, 16'h0020, 16'hFFFF);
+        expect_register(OVERFLOW_I, 16'h0000, 16'hFFFF);
+        expect_register(OVERFLOW_Q, 16'h0000, 16'hFFFF);
+        expect_register(HIGH_WATER, 16'h0000, 16'hE0E0);
+        expect_register(PACKET_ERRORS, 16'h0000, 16'hFFFF);
+        read_register(PACKETS_OK, value);
+        if (value != 16'(good_packets) && value != 16'(good_packets - 1)) begin
+            fail($sformatf("PACKETS_OK %0d after %0d packets", value, good_packets));
+        end
+        read_register(BIT_FRAMES, value);
+        if (int'(value) > bit_frames_seen + 1) fail($sformatf("BIT_FRAMES %0d, %0d seen", value, bit_frames_seen));
+        foreach (unused[k]) expect_register(unused[k], 16'h0000, 16'hFFFF);
+
+        // distinct values everywhere, then all read back
+        write_register(SCRATCH, 16'hA55A);
+        write_register(ALIGN_CTRL, 16'h001E);
+        write_register(AGC_CTRL, 16'h002A);
+        write_register(AGC_TARGET, 16'h1600);
+        write_register(EQ_CTRL, 16'h0015);
+        write_register(BITSYNC_CTRL, 16'h0094);
+        write_register(SNAP_CTRL, 16'h0001);
+        for (int k = 0; k < 11; k++) write_register(8'h10 + 8'(k), 16'(k * 293 + 5));
+        for (int k = 0; k < 8; k++) write_register(8'h20 + 8'(k), 16'(16'h8421 + k * 16'h1357));
+        expect_register(SCRATCH, 16'hA55A, 16'hFFFF);
+        expect_register(ALIGN_CTRL, 16'h001E, 16'hFFFF);
+        expect_register(AGC_CTRL, 16'h002A, 16'hFFFF);
+        expect_register(AGC_TARGET, 16'h1600, 16'hFFFF);
+        expect_register(EQ_CTRL, 16'h0015, 16'hFFFF);
+        expect_register(BITSYNC_CTRL, 16'h0094, 16'hFFFF);
+        expect_register(SNAP_CTRL, 16'h0001, 16'hFFFF);
+        for (int k = 0; k < 11; k++) begin
+            value = 16'(k * 293 + 5);
+            expect_register(8'h10 + 8'(k), {{4{value[11]}}, value[11:0]}, 16'hFFFF);
+        end
+        for (int k = 0; k < 8; k++) expect_register(8'h20 + 8'(k), 16'(16'h8421 + k * 16'h1357), 16'hFFFF);
+
+        // all ones and all zeros, with the unlisted fields reading 0
+        write_register(SCRATCH, 16'hFFFF);
+        write_register(ALIGN_CTRL, 16'hFFE0);
+        manual_code = 16'(agc_gain);
+        write_register(AGC_CTRL, 16'hFF80 | manual_code);
+        write_register(AGC_TARGET, 16'hFFFF);
+        write_register(EQ_CTRL, 16'hFFFF);
+        write_register(BITSYNC_CTRL, 16'hFFFF);
+        write_register(SNAP_CTRL, 16'hFFFF);
+        for (int k = 0; k < 11; k++) write_register(8'h10 + 8'(k), k % 2 ? 16'hF7FF : 16'h0800);
+        for (int k = 0; k < 8; k++) write_register(8'h20 + 8'(k), 16'hFFFF);
+        expect_register(SCRATCH, 16'hFFFF, 16'hFFFF);
+        expect_register(ALIGN_CTRL, 16'h0000, 16'hFFFF);
+        expect_register(AGC_CTRL, manual_code, 16'hFFFF);
+        expect_register(AGC_TARGET, 16'hFFFF, 16'hFFFF);
+        expect_register(EQ_CTRL, 16'h003F, 16'hFFFF);
+        expect_register(BITSYNC_CTRL, 16'h00FF, 16'hFFFF);
+        expect_register(SNAP_CTRL, 16'h0001, 16'hFFFF);
+        for (int k = 0; k < 11; k++) expect_register(8'h10 + 8'(k), k % 2 ? 16'h07FF : 16'hF800, 16'hFFFF);
+        for (int k = 0; k < 8; k++) expect_register(8'h20 + 8'(k), 16'hFFFF, 16'hFFFF);
+        write_register(SCRATCH, 16'h0000);
+        expect_register(SCRATCH, 16'h0000, 16'hFFFF);
+        write_register(SNAP_CTRL, 16'h0000);
+        expect_register(SNAP_CTRL, 16'h0000, 16'hFFFF);
+
+        // back to the reset values
+        write_register(AGC_CTRL, 16'h0020);
+        write_register(AGC_TARGET, 16'h15F9);
+        write_register(EQ_CTRL, 16'h0029);
+        write_register(BITSYNC_CTRL, 16'h00A5);
+        for (int k = 0; k < 11; k++) write_register(8'h10 + 8'(k), coefs[k]);
+        for (int k = 0; k < 8; k++) write_register(8'h20 + 8'(k), levels[k]);
+
+        // read-only and unused addresses ignore writes and alias nothing
+        read_register(PACKET_ERRORS, errors_before);
+        for (int k = 8'h40; k <= 8'h47; k++) write_register(8'(k), 16'h5A5A);
+        write_register(ID, 16'h0000);
+        foreach (unused[k]) write_register(unused[k], 16'hFFFF);
+        expect_register(ID, 16'h7431, 16'hFFFF);
+        expect_register(OVERFLOW_I, 16'h0000, 16'hFFFF);
+        expect_register(OVERFLOW_Q, 16'h0000, 16'hFFFF);
+        expect_register(PACKET_ERRORS, errors_before, 16'hFFFF);
+        expect_register(AGC_GAIN, 16'(agc_gain), 16'hFFFF);
+        foreach (unused[k]) expect_register(unused[k], 16'h0000, 16'hFFFF);
+        expect_register(SCRATCH, 16'h0000, 16'hFFFF);
+        expect_register(SOFT_RESET, 16'h0000, 16'hFFFF);
+        expect_register(COMMAND, 16'h0000, 16'hFFFF);
+        expect_register(8'h10, coefs[0], 16'hFFFF);
+        expect_register(8'h1A, coefs[10], 16'hFFFF);
+        expect_register(8'h20, levels[0], 16'hFFFF);
+        expect_register(8'h27, levels[7], 16'hFFFF);
+        expect_register(AGC_TARGET, 16'h15F9, 16'hFFFF);
+
+        // bad packets are dropped and counted
+        write_register(SCRATCH, 16'h1111);
+        read_register(PACKETS_OK, ok_before);
+        read_register(PACKET_ERRORS, errors_before);
+        bad_before = bad_packets;
+        bad_packet(4'h1, SCRATCH, 16'h2222, 7, 16'h0001, 0);   // CRC error
+        bad_packet(4'h1, SCRATCH, 16'h2222, 7, 16'h8000, 0);   // CRC error in the first bit
+        bad_packet(4'h1, SCRATCH, 16'h2222, 7, 16'h0000, 1);   // one nibble too many
+        bad_packet(4'h1, SCRATCH, 16'h2222, 7, 16'h0000, -1);  // one nibble short
+        bad_packet(4'h1, SCRATCH, 16'h2222, 3, 16'h0000, 0);   // a write with the length of a read
+        bad_packet(4'h2, SCRATCH, 16'h0000, 3, 16'h0000, 1);   // read, one nibble too many
+        bad_packet(4'h2, SCRATCH, 16'h0000, 3, 16'h0000, -1);  // read, one nibble short
+        bad_packet(4'h2, SCRATCH, 16'h0000, 3, 16'h0100, 0);   // read, CRC error
+        bad_packet(4'h2, SCRATCH, 16'h0000, 7, 16'h0000, 0);   // a read with the length of a write
+        bad_packet(4'h3, SCRATCH, 16'h2222, 7, 16'h0000, 0);   // unknown command
+        bad_packet(4'h0, SCRATCH, 16'h2222, 3, 16'h0000, 0);   // unknown command
+        bad_packet(4'hF, SCRATCH, 16'h2222, 7, 16'h0000, 0);   // unknown command
+        host_queue.push_back(5'b1_0001);               // one nibble
+        host_queue.push_back(5'b0_0000);
+        bad_packets += 13;
+        wait_host_drained();
+        repeat (10) @(posedge host_clk);
+        wait_time(6000.0);
+        if (register_frames.size() != 0) fail("a bad read packet was answered");
+        register_frames.delete();
+        expect_register(SCRATCH, 16'h1111, 16'hFFFF);
+        expect_register(PACKET_ERRORS, errors_before + 16'(bad_packets - bad_before), 16'hFFFF);
+        expect_register(PACKETS_OK, ok_before + 16'd4, 16'hFFFF);
+
+        // a read after a write to the same address returns the written value
+        queue_write(SCRATCH, 16'h3C3C);
+        queue_read(SCRATCH);
+        read_register_answer(SCRATCH, value);
+        if (value !== 16'h3C3C) fail($sformatf("a read right behind a write returns 0x%04x", value));
+
+        // manual gain, then back to the loop
+        write_register(AGC_CTRL, 16'h0040 | 16'd45);
+        agc_manual = 1'b1;
+        wait_time(1000.0);
+        if (agc_gain !== 6'd45) fail($sformatf("manual gain 45 drives agc_gain %0d", agc_gain));
+        expect_register(AGC_GAIN, 16'd45, 16'hFFFF);
+        write_register(AGC_CTRL, 16'h0040 | 16'd10);
+        wait_time(1000.0);
+        if (agc_gain !== 6'd10) fail($sformatf("manual gain 10 drives agc_gain %0d", agc_gain));
+        write_register(AGC_CTRL, 16'h0020);
+        wait_time(2000.0);
+        agc_manual = 1'b0;
+        wait_time(40000.0);
+        if (agc_gain < 6'd31 || agc_gain > 6'd33) fail($sformatf("AGC loop settles at %0d, not near 32", agc_gain));
+        if (agc_large_steps > 0) fail("the AGC loop moved the gain by more than 6 codes");
+
+        // forced pairing offsets, -8 acting as -4 and +7 as +4
+        write_register(ALIGN_CTRL, 16'h0005);
+        expect_register(STATUS, 16'h0004, 16'h001E);
+        write_register(ALIGN_CTRL, 16'h001B);
+        expect_register(STATUS, 16'h001A, 16'h001E);
+        write_register(ALIGN_CTRL, 16'h0011);
+        expect_register(ALIGN_CTRL, 16'h0011, 16'hFFFF);
+        expect_register(STATUS, 16'h0018, 16'h001E);
+        write_register(ALIGN_CTRL, 16'h000F);
+        expect_register(STATUS, 16'h0008, 16'h001E);
+        write_register(ALIGN_CTRL, 16'h0000);
+        wait_locked(150000.0, offset);
+        expect_offset(offset, 0);
+
+        // status frame
+        frames_before = bit_frames_seen;
+        write_register(COMMAND, COMMAND_STATUS);
+        check_status_frame(frames_before);
+
+        // snapshot busy, and a second command while busy is ignored
+        write_register(SNAP_CTRL, 16'h0000);
+        snapshots_before = snapshot_frames_seen;
+        snapshot_check(1, 40000.0);
+        expect_register(STATUS, 16'h0020, 16'h0020);
+        write_register(COMMAND, COMMAND_SNAPSHOT);
+        wait_snapshot_idle(200000.0);
+        wait_time(6000.0);
+        if (snapshot_frames_seen - snapshots_before != 16) begin
+            fail($sformatf("%0d snapshot frames for one snapshot", snapshot_frames_seen - snapshots_before));
+        end
+        if (snap_checked_pairs != 1024) fail($sformatf("%0d raw snapshot pairs checked", snap_checked_pairs));
+
+        // A read waits for the frame of the read before it. Behind it one packet is held, and the
+        // next one to end is dropped and counted.
+        write_register(SCRATCH, 16'h0A0A);
+        read_register(PACKET_ERRORS, errors_before);
+        write_register(COMMAND, COMMAND_SNAPSHOT);
+        wait_frame_type(FRAME_SNAPSHOT, 8, 40000.0);
+        queue_read(SCRATCH);
+        queue_read(AGC_TARGET);
+        queue_write(SCRATCH, 16'h0B0B);
+        queue_write(SCRATCH, 16'h0C0C);
+        good_packets--;
+        bad_packets++;
+        read_register_answer(SCRATCH, value);
+        if (value !== 16'h0A0A) fail($sformatf("first of two reads returns 0x%04x, not 0x0a0a", value));
+        read_register_answer(AGC_TARGET, value);
+        if (value !== 16'h15F9) fail($sformatf("second of two reads returns 0x%04x, not 0x15f9", value));
+        expect_register(SCRATCH, 16'h0B0B, 16'hFFFF);
+        expect_register(PACKET_ERRORS, errors_before + 16'd1, 16'hFFFF);
+        wait_snapshot_idle(200000.0);
+
+        // a lane that stops fills the other lane's FIFO
+        lane_stopped[1] = 1'b1;
+        wait_time(40 * lane_period);
+        lane_stopped[1] = 1'b0;
+        wait_time(2000.0);
+        read_register(OVERFLOW_I, value);
+        if (value == 16'h0000) fail("OVERFLOW_I stays 0 while lane Q stops");
+        expect_register(OVERFLOW_Q, 16'h0000, 16'hFFFF);
+        expect_register(HIGH_WATER, 16'h0010, 16'h001F);
+        soft_reset(RESET_LANE_Q);
+
+        // Lane Q stops again, a period longer each time, until lane I has an odd number of overflows,
+        // so that the lane I overflow toggle is at 1 when lane I is reset below. Lane I then stops
+        // as long as lane Q did in all, which keeps the sample indices of the two lanes together.
+        stopped = 40;
+        read_register(OVERFLOW_I, overflows);
+        for (int trial = 0; trial < 6 && overflows[0] === 1'b0; trial++) begin
+            lane_stopped[1] = 1'b1;
+            wait_time((17 + trial) * lane_period);
+            lane_stopped[1] = 1'b0;
+            stopped += 17 + trial;
+            wait_time(2000.0);
+            soft_reset(RESET_LANE_Q);
+            read_register(OVERFLOW_I, overflows);
+        end
+        if (overflows[0] !== 1'b1) fail($sformatf("OVERFLOW_I stays even, at %0d", overflows));
+        lane_stopped[0] = 1'b1;
+        wait_time(stopped * lane_period);
+        lane_stopped[0] = 1'b0;
+        wait_time(2000.0);
+        read_register(OVERFLOW_Q, value);
+        if (value == 16'h0000) fail("OVERFLOW_Q stays 0 while lane I stops");
+        expect_register(HIGH_WATER, 16'h1010, 16'h1F1F);
+
+        // a lane reset counts no overflow
+        expect_register(OVERFLOW_I, overflows, 16'hFFFF);
+        soft_reset(RESET_LANE_I);
+        expect_register(OVERFLOW_I, overflows, 16'hFFFF);
+        wait_locked(150000.0, offset);
+        expect_offset(offset, 0);
+
+        // the status registers survive every soft reset and are cleared by rst_n
+        read_register(PACKET_ERRORS, errors_before);
+        read_register(OVERFLOW_I, value);
+        soft_reset(RESET_DATAPATH | RESET_OUTPUT | RESET_HOST);
+        wait_time(2000.0);
+        expect_register(PACKET_ERRORS, errors_before, 16'hFFFF);
+        expect_register(OVERFLOW_I, value, 16'hFFFF);
+        expect_register(HIGH_WATER, 16'h1010, 16'h1F1F);
+        chip_reset();
+        wait_time(20000.0);
+        expect_register(OVERFLOW_I, 16'h0000, 16'hFFFF);
+        expect_register(OVERFLOW_Q, 16'h0000, 16'hFFFF);
+        expect_register(PACKET_ERRORS, 16'h0000, 16'hFFFF);
+        read_register(HIGH_WATER, value);
+        if (value[4:0] >= 5'd16 || value[12:8] >= 5'd16) fail($sformatf("HIGH_WATER 0x%04x after rst_n", value));
+        read_register(BIT_FRAMES, value);
+        if (int'(value) > bit_frames_seen) fail($sformatf("BIT_FRAMES %0d after rst_n", value));
+    endtask
+
+    // Each reset alone in mid-traffic, then an access in the first cycle after it ends.
+    task automatic test_resets();
+        int offset;
+        logic [15:0] status;
+        logic [15:0] value;
+        int changes;
+        int cuts;
+        int edge_gap;
+        set_skew(2);
+        chip_reset();
+        wait_locked(150000.0, offset);
+        expect_offset(offset, 2);
+        wait_good_frames(1, 200000.0);
+
+        // rst_n with the core and lane clocks stopped, after a lane reset has left its handshake
+        // toggles at 1, released just after a host edge: a packet from the third edge on is taken.
+        // Lane I's clock starts only after the first accesses, so the lane I handshake is still
+        // as the lane reset left it when the core leaves reset.
+        note("rst_n");
+        soft_reset(RESET_LANE_I);
+        wait_time(choose(100, 3000));
+        @(posedge adc_q_clk);
+        wait_time(1.0);
+        edge_gap = lane_edges[1] - lane_edges[0];
+        lane_stopped[0] = 1'b1;
+        lane_stopped[1] = 1'b1;
+        core_stopped = 1'b1;
+        wait_time(2.0 * lane_period);
+        rst_n = 1'b0;
+        allow_cut($realtime - 1.0, $realtime + 1.0, 1'b0);
+        if (in_frame) begin
+            in_frame = 1'b0;
+            frame_done();
+        end
+        idle_bytes = 1;
+        wait_time(1.0);
+        if (agc_gain !== 6'd32) fail($sformatf("agc_gain %0d in reset with the clocks stopped, not 32", agc_gain));
+        if (out_frame !== 1'b0 || out_data !== 8'h00) fail("output port not idle in reset with the clocks stopped");
+        wait_time(100.0);
+        core_stopped = 1'b0;
+        wait_time(200.0);
+        @(posedge host_clk);
+        wait_time(1.0);
+        rst_n = 1'b1;
+        wait_time(3.0 * lane_period);
+        lane_stopped[1] = 1'b0;
+        good_packets = 0;
+        bad_packets = 0;
+        reads_pending.delete();
+        register_frames.delete();
+        bits_resync(1'b0);
+        @(posedge host_clk);
+        @(posedge host_clk);
+        wait_time(1.0);
+        queue_write(SCRATCH, 16'h600D);
+        wait_host_drained();
+        expect_register(SCRATCH, 16'h600D, 16'hFFFF);
+        expect_register(ALIGN_CTRL, 16'h0000, 16'hFFFF);
+        expect_register(PACKET_ERRORS, 16'h0000, 16'hFFFF);
+
+        // lane I still without a clock: no lane reset is pending, and lane Q is read and discarded
+        expect_register(STATUS, 16'h0000, 16'h00C1);
+        expect_register(OVERFLOW_Q, 16'h0000, 16'hFFFF);
+
+        // lane I resumes at the index that lane Q has reached, after one stale sample
+        @(posedge adc_q_clk);
+        wait_time(1.0);
+        lane_edges[0] = lane_edges[1] - edge_gap;
+        lane_stopped[0] = 1'b0;
+        wait_locked(150000.0, offset);
+        expect_offset(offset, 2);
+        bits_strict = 1'b0;
+
+        // lane I, then lane Q: the search starts again and locks
+        for (int lane = 0; lane < 2; lane++) begin
+            note(lane == 0 ? "lane I reset" : "lane Q reset");
+            wait_time(choose(100, 2000));
+            soft_reset(lane == 0 ? RESET_LANE_I : RESET_LANE_Q);
+            read_register(STATUS, status);
+            if (status[0] !== 1'b0) fail("pairing still locked just after a lane reset");
+            wait_locked(150000.0, offset);
+            expect_offset(offset, 2);
+        end
+
+        // host receiver: a packet cut by the reset is lost, one after it is taken
+        note("host receiver reset");
+        write_register(SCRATCH, 16'h1234);
+        queue_write(SOFT_RESET, RESET_HOST);
+        queue_write(SCRATCH, 16'hDEAD);
+        good_packets--;
+        wait_host_drained();
+        repeat (24) @(posedge host_clk);
+        write_register(AGC_TARGET, 16'h15F9);
+        expect_register(SCRATCH, 16'h1234, 16'hFFFF);
+        expect_register(PACKET_ERRORS, 16'(bad_packets), 16'hFFFF);
+
+        // datapath: pairing stays locked, agc_gain holds, a read right after is answered
+        note("datapath reset");
+        wait_time(choose(100, 2000));
+        changes = agc_changes;
+        bits_resync(1'b0);
+        allow_cut($realtime, $realtime + 18 * host_period + 4 * core_period, 1'b0);
+        queue_write(SOFT_RESET, RESET_DATAPATH);
+        queue_read(STATUS);
+        wait_host_drained();
+        read_register_answer(STATUS, status);
+        if (status[0] !== 1'b1) fail("datapath reset unlocked the pairing");
+        if (agc_changes != changes) fail("agc_gain changed through a datapath reset");
+
+        // output port: the cut frame is dropped, a queued read is still answered
+        note("output port reset");
+        wait_time(choose(100, 2000));
+        write_register(COMMAND, COMMAND_SNAPSHOT);
+        wait_frame_type(FRAME_SNAPSHOT, 8, 40000.0);
+        cuts = cuts_seen;
+        bits_resync(1'b1);
+        allow_cut($realtime, $realtime + 26 * host_period + 4 * core_period, 1'b1);
+        expect_queued = 1'b1;
+        queue_read(SCRATCH);
+        queue_write(SOFT_RESET, RESET_OUTPUT);
+        wait_host_drained();
+        read_register_answer(SCRATCH, value);
+        expect_queued = 1'b0;
+        if (value !== 16'h1234) fail($sformatf("read across an output port reset returns 0x%04x", value));
+        if (cuts_seen != cuts + 1) fail("output port reset in a snapshot frame cut no frame");
+
+        bits_strict = 1'b1;
+        wait_good_frames(2, 300000.0);
+    endtask
+
+    task automatic wait_frame_type(input logic [7:0] kind, input int bytes, input real timeout);
+        real deadline;
+        deadline = $realtime + timeout;
+        while (!(in_frame && frame_bytes[0] == kind && frame_length >= bytes) && $realtime < deadline) @(posedge core_clk);
+        if (!in_frame) fail($sformatf("no frame of type 0x%02x", kind));
+    endtask
+
+    task automatic wait_gain_change(input real timeout);
+        int changes;
+        real deadline;
+        changes = agc_changes;
+        deadline = $realtime + timeout;
+        while (agc_changes == changes && $realtime < deadline) @(posedge core_clk);
+        if (agc_changes == changes) fail("agc_gain does not change");
+    endtask
+
+    // Host receiver reset in mid-packet, then packets at each distance from the reset write.
+    task automatic test_host_reset();
+        logic [15:0] value;
+        logic [15:0] errors_before;
+        logic [15:0] errors_after;
+        bit accepted [40];
+        longint last;
+        set_skew(0);
+        chip_reset();
+        wait_time(2000.0);
+
+        // the reset cuts the packet that follows its request
+        write_register(SCRATCH, 16'h0001);
+        queue_write(SOFT_RESET, RESET_HOST);
+        queue_write(SCRATCH, 16'h0BAD);
+        good_packets--;
+        wait_host_drained();
+        repeat (30) @(posedge host_clk);
+        expect_register(SCRATCH, 16'h0001, 16'hFFFF);
+
+        // a long frame across the end of the reset: its rest is one bad packet
+        read_register(PACKET_ERRORS, errors_before);
+        queue_write(SOFT_RESET, RESET_HOST);
+        wait_host_drained();
+        for (int k = 0; k < 30; k++) host_queue.push_back({1'b1, 4'(k)});
+        host_queue.push_back(5'b0_0000);
+        bad_packets++;
+        wait_host_drained();
+        write_register(SCRATCH, 16'h0002);
+        expect_register(SCRATCH, 16'h0002, 16'hFFFF);
+        expect_register(PACKET_ERRORS, errors_before + 16'd1, 16'hFFFF);
+
+        // packets starting gap edges after the reset request's last nibble: the reset starts
+        // 8 edges after it and lasts 18, so a packet from edge 27 on is taken
+        for (int gap = 12; gap <= 30; gap++) begin
+            read_register(PACKET_ERRORS, errors_before);
+            queue_write(SOFT_RESET, RESET_HOST);
+            while (host_queue.size() > 0) @(posedge host_clk);
+            last = host_last_edge;
+            while (host_edges < last + gap - 1) @(posedge host_clk);
+            wait_time(1.0);
+            queue_write(SCRATCH, 16'(16'h4000 + gap));
+            wait_host_drained();
+            repeat (30) @(posedge host_clk);
+            read_register(SCRATCH, value);
+            accepted[gap] = (value == 16'(16'h4000 + gap));
+            if (!accepted[gap]) good_packets--;
+            read_register(PACKET_ERRORS, errors_after);
+            note($sformatf("host reset, packet %0d edges after the request: %s, %0d errors", gap,
+                           accepted[gap] ? "taken" : "dropped", errors_after - errors_before));
+            bad_packets += int'(errors_after - errors_before);
+            if (gap >= 27 && !accepted[gap]) fail($sformatf("packet %0d edges after a host receiver reset request is dropped", gap));
+            if (gap <= 25 && accepted[gap]) fail($sformatf("packet %0d edges after a host receiver reset request is taken", gap));
+            // the rest of a packet still running as the reset ends is one bad packet
+            if ((gap >= 27 || gap <= 15) && errors_after != errors_before) fail($sformatf("gap %0d: %0d packet errors", gap,
+                                                                                           errors_after - errors_before));
+            if (gap >= 18 && gap <= 25 && errors_after != errors_before + 16'd1) begin
+                fail($sformatf("gap %0d: %0d packet errors for the rest of a cut packet", gap, errors_after - errors_before));
+            end
+        end
+        write_register(COMMAND, COMMAND_STATUS);
+        check_status_frame(0);
+    endtask
+
+    // Output port reset in the middle of frames of each kind.
+    task automatic test_out_reset();
+        int offset;
+        int cuts;
+        logic [15:0] value;
+        set_skew(0);
+        chip_reset();
+        wait_locked(150000.0, offset);
+        wait_good_frames(1, 200000.0);
+
+        // in a snapshot frame, with a read and a status request queued behind it
+        write_register(SCRATCH, 16'h5EED);
+        write_register(COMMAND, COMMAND_SNAPSHOT);
+        wait_frame_type(FRAME_SNAPSHOT, 8, 40000.0);
+        cuts = cuts_seen;
+        bits_resync(1'b1);
+        allow_cut($realtime, $realtime + 38 * host_period + 4 * core_period, 1'b1);
+        expect_queued = 1'b1;
+        queue_read(SCRATCH);
+        queue_write(COMMAND, COMMAND_STATUS);
+        queue_write(SOFT_RESET, RESET_OUTPUT);
+        wait_host_drained();
+        read_register_answer(SCRATCH, value);
+        expect_queued = 1'b0;
+        if (value !== 16'h5EED) fail($sformatf("read across an output port reset returns 0x%04x", value));
+        check_status_frame(0);
+        if (cuts_seen != cuts + 1) fail("output port reset in a snapshot frame cut no frame");
+
+        // in bit frames: wait for a burst, reset in its first frames
+        for (int trial = 0; trial < 2; trial++) begin
+            wait_good_frames(1, 200000.0);
+            wait_frame_type(FRAME_BITS, 1, 200000.0);
+            cuts = cuts_seen;
+            wait_time(trial * 200.0);
+            bits_resync(1'b1);
+            allow_cut($realtime, $realtime + 18 * host_period + 4 * core_period, 1'b1);
+            queue_write(SOFT_RESET, RESET_OUTPUT);
+            wait_host_drained();
+            repeat (40) @(posedge core_clk);
+            note($sformatf("output port reset in a burst of bit frames: %0d frames cut", cuts_seen - cuts));
+        end
+        wait_snapshot_idle(200000.0);
+        wait_good_frames(2, 200000.0);
+    endtask
+
+    // Raw and post-detection snapshots while bits flow, then bits with trellis levels of +-2.
+    task automatic test_snapshot_load();
+        int offset;
+        real baseline;
+        int first_loaded;
+        set_skew(-1);
+        chip_reset();
+        wait_locked(150000.0, offset);
+        expect_offset(offset, -1);
+        wait_good_frames(4, 300000.0);
+        baseline = 0.0;
+        foreach (latency[k]) if (latency[k] > baseline) baseline = latency[k];
+        first_loaded = latency.size();
+
+        // raw, with SNAP_CTRL written during its readout for the next one
+        write_register(SNAP_CTRL, 16'h0000);
+        snapshot_check(2, 40000.0);
+        write_register(SNAP_CTRL, 16'h0001);
+        wait_snapshot_idle(200000.0);
+        if (snap_checked_pairs != 1024) fail($sformatf("%0d raw snapshot pairs checked of 1024", snap_checked_pairs));
+
+        // post-detection
+        snapshot_check(1, 40000.0);
+        wait_snapshot_idle(200000.0);
+        if (snap_checked_pairs != 2048) fail($sformatf("%0d snapshot samples checked of 2048", snap_checked_pairs));
+        wait_good_frames(12, 200000.0);
+
+        for (int k = first_loaded; k < latency.size(); k++) begin
+            if (latency[k] > baseline + 520.0 * core_period) begin
+                fail($sformatf("bit frame %0d waited %0.0f ns more than without snapshots", k, latency[k] - baseline));
+            end
+        end
+
+        // trellis levels of +-2 by the middle bit
+        // Each wrong bit then costs exactly one step of |y - level| >> 2, so the detector must
+        // still return the sent bits exactly, with no margin to spare.
+        // The survivor bank that was filling during the writes is sent within two bank fills.
+        bits_strict = 1'b0;
+        for (int k = 0; k < 8; k++) write_register(8'h20 + 8'(k), k & 2 ? 16'h0002 : 16'hFFFE);
+        wait_time(2.0 * 4096.0 * lane_period);
+        bits_resync(1'b0);
+        bits_strict = 1'b1;
+        wait_good_frames(4, 250000.0);
+    endtask
+
+    // Lane restarts at many phases of the two lane clocks and board skews. A search restart by
+    // command keeps the skew, since only a lane restart takes new first samples.
+    task automatic test_align_restart();
+        int offset;
+        int skews [6] = '{1, 2, 2, -3, 3, 3};
+        real lags [6] = '{0.3, 12.2, 6.25, 2.0, 9.4, 4.7};
+        set_skew(0);
+        chip_reset();
+        wait_locked(150000.0, offset);
+        expect_offset(offset, 0);
+        snapshot_check(1, 40000.0);
+        bits_strict = 1'b0;
+        for (int n = 0; n < 6; n++) begin
+            set_q_lag(lags[n]);
+            set_skew(skews[n]);
+            wait_time(choose(0, 12) * 3.1);
+            repeat (choose(0, 4)) @(posedge host_clk);
+            case (n % 3)
+                0: soft_reset(RESET_LANE_I);
+                1: soft_reset(RESET_LANE_Q);
+                default: write_register(COMMAND, COMMAND_SEARCH);
+            endcase
+            wait_locked(150000.0, offset);
+            note($sformatf("restart %0d: Q edges %0.2f ns after I, skew %0d, offset %0d", n, lags[n], skews[n], offset));
+            expect_offset(offset, skews[n]);
+            snapshot_check(1, 120000.0);
+        end
+        bits_strict = 1'b1;
+        bits_resync(1'b0);
+        wait_good_frames(2, 250000.0);
+        expect_register(OVERFLOW_I, 16'h0000, 16'hFFFF);
+        expect_register(OVERFLOW_Q, 16'h0000, 16'hFFFF);
+    endtask
+
+    task automatic wait_relocked(input int offset, input real timeout);
+        logic [15:0] status;
+        real deadline;
+        deadline = $realtime + timeout;
+        forever begin
+            read_register(STATUS, status);
+            if (status[0] === 1'b1 && int'($signed(status[4:1])) == offset) return;
+            if ($realtime > deadline) begin
+                fail($sformatf("pairing not locked at offset %0d %0.1f us after the skew moved, STATUS 0x%04x", offset,
+                               timeout / 1000.0, status));
+                return;
+            end
+            wait_time(4000.0);
+        end
+    endtask
+
+    // A lane reset in mid-traffic, with the FIFOs at arbitrary pointers.
+    task automatic test_lane_reset();
+        int offset;
+        set_skew(2);
+        chip_reset();
+        wait_locked(150000.0, offset);
+        wait_good_frames(2, 250000.0);
+        for (int lane = 1; lane >= 0; lane--) begin
+            wait_time(choose(100, 5000));
+            bits_resync(1'b0);
+            soft_reset(lane == 0 ? RESET_LANE_I : RESET_LANE_Q);
+            wait_locked(150000.0, offset);
+            expect_offset(offset, 2);
+            snapshot_check(1, 120000.0);
+            wait_good_frames(2, 250000.0);
+        end
+
+        // a skew that moves without a restart: the ripple stays high and the unit searches again
+        bits_resync(1'b0);
+        set_skew(0);
+        wait_relocked(offset - 2, 150000.0);
+        snapshot_check(1, 120000.0);
+        wait_good_frames(2, 250000.0);
+        expect_register(OVERFLOW_I, 16'h0000, 16'hFFFF);
+        expect_register(OVERFLOW_Q, 16'h0000, 16'hFFFF);
+    endtask
+
+    // Three samples of board skew at the worst lane clock phases.
+    task automatic test_fifo_skew();
+        int offset;
+        logic [15:0] water;
+        real lead [3] = '{0.1, 6.25, 12.3};
+        lane_ppm = 100.0;
+        for (int run = 0; run < 2; run++) begin
+            set_skew(run == 0 ? 3 : -3);
+            set_q_lag(lead[run]);
+            chip_reset();
+            wait_locked(150000.0, offset);
+            expect_offset(offset, run == 0 ? 3 : -3);
+            for (int n = 0; n < 3; n++) begin
+                set_q_lag(lead[(n + run) % 3]);
+                wait_time(15000.0);
+            end
+            snapshot_check(1, 40000.0);
+            read_register(HIGH_WATER, water);
+            note($sformatf("HIGH_WATER lane I %0d, lane Q %0d", water[4:0], water[12:8]));
+            if (water[4:0] >= 5'd16 || water[12:8] >= 5'd16) fail($sformatf("HIGH_WATER 0x%04x reaches 16", water));
+            expect_register(OVERFLOW_I, 16'h0000, 16'hFFFF);
+            expect_register(OVERFLOW_Q, 16'h0000, 16'hFFFF);
+            wait_snapshot_idle(200000.0);
+        end
+    endtask
+
+    // Noise alone from reset on: no lock until the signal arrives.
+    task automatic test_noise_first();
+        int offset;
+        logic [15:0] status;
+        set_skew(1);
+        signal_on = 1'b0;
+        // 23 dB in the ADC bandwidth: the lock rule needs about 20 dB
+        noise_sigma = 15.0;
+        chip_reset();
+        for (int n = 0; n < 8; n++) begin
+            wait_time(15000.0);
+            read_register(STATUS, status);
+            if (status[0] !== 1'b0) fail($sformatf("pairing locked on noise at offset %0d", $signed(status[4:1])));
+        end
+        note("signal on");
+        signal_on = 1'b1;
+        wait_locked(200000.0, offset);
+        expect_offset(offset, 1);
+        snapshot_check(1, 40000.0);
+        bits_resync(1'b0);
+        wait_good_frames(3, 250000.0);
+    endtask
+
+    // Datapath resets placed 0 to 8 core cycles after gain updates.
+    // The reset start cannot be seen at the pins. It is estimated from the update of the window
+    // that the reset restarted: the reset holds the datapath for 18 cycles, the window takes
+    // 256 pairs and the word changes 4 cycles after it. The delay from the write's last nibble to
+    // the reset is learnt from the trials before, and each trial aims at one offset.
+    task automatic test_agc_reset();
+        int offset;
+        real window;
+        real update;
+        real aim;
+        real written;
+        real start;
+        real delay;
+        real latency;
+        real before_start;
+        int estimate;
+        int hits [48];
+        int covered;
+        set_skew(0);
+        chip_reset();
+        wait_locked(150000.0, offset);
+        bits_strict = 1'b0;
+        agc_follow = 1'b1;
+        window = 256.0 * lane_period;
+        latency = 10.0 * host_period;
+        for (int k = 0; k < 48; k++) hits[k] = 0;
+        input_amplitude = TARGET_AMPLITUDE * $sqrt(0.35);
+        for (int trial = 0; trial < 45; trial++) begin
+            // move the host edges against the core edges, which a window of 80 host cycles would keep
+            host_stretch = (trial * 7 % 9) * 4.4;
+            wait_gain_change(20000.0);
+            update = agc_change_times[agc_change_times.size() - 1];
+            aim = update + window + (trial % 15 - 6) * core_period;
+            // the first nibble goes out at the next host edge and the last one 10 edges later
+            delay = aim - latency - 11.0 * host_period - $realtime;
+            if (delay > 0.0) wait_time(delay);
+            queue_write(SOFT_RESET, RESET_DATAPATH);
+            while (host_queue.size() > 0) @(posedge host_clk);
+            written = $realtime;
+            wait_time(window + 2000.0);
+            start = agc_change_times[agc_change_times.size() - 1] - window - 22.0 * core_period;
+            if (start < written) begin
+                fail("no gain update from the window that a datapath reset restarted");
+                continue;
+            end
+            latency = 0.75 * latency + 0.25 * (start - written);
+            before_start = -1.0e9;
+            foreach (agc_change_times[k]) if (agc_change_times[k] < start + 0.5 * core_period) before_start = agc_change_times[k];
+            estimate = round_real((start - before_start) / core_period);
+            if (estimate >= -8 && estimate < 40) hits[estimate + 8]++;
+            note($sformatf("aim %0d, estimate %0d, latency %0.1f", trial % 15 - 6, estimate, latency));
+        end
+        agc_follow = 1'b0;
+        covered = 0;
+        for (int k = 8; k <= 16; k++) if (hits[k] > 0) covered++;
+        for (int k = 0; k < 48; k++) if (hits[k] > 0) note($sformatf("  offset %0d: %0d resets", k - 8, hits[k]));
+        if (covered < 9) fail($sformatf("datapath resets reached %0d of the offsets 0 to 8 after an update", covered));
+        if (agc_large_steps > 0) fail("the AGC loop moved the gain by more than 6 codes");
+    endtask
+
+    // The signal 122 ppm fast against the lane clocks, so the bit synchronizer must track a drift
+    // of a whole symbol, with steps in the input level that take the AGC to both ends of its range.
+    task automatic test_tracking();
+        int offset;
+        int first;
+        signal_fast = 1'b1;
+        signal_length = 16382;
+        set_skew(0);
+        chip_reset();
+        // a faster equalizer step, so that adaptation in the wrong direction shows in the bits
+        write_register(EQ_CTRL, 16'h0011);
+        wait_locked(150000.0, offset);
+        bits_strict = 1'b0;
+        agc_check_steps = 1'b1;
+        first = agc_change_times.size();
+        input_amplitude = TARGET_AMPLITUDE * $pow(10.0, -28.0 / 20.0);
+        wait_agc_settled(120000.0);
+        if (agc_gain < 6'd59 || agc_gain > 6'd61) fail($sformatf("AGC settles at %0d after a 28 dB drop", agc_gain));
+        input_amplitude = TARGET_AMPLITUDE * $pow(10.0, -2.0 / 20.0);
+        wait_agc_settled(120000.0);
+        if (agc_gain < 6'd33 || agc_gain > 6'd35) fail($sformatf("AGC settles at %0d after a 26 dB rise", agc_gain));
+        expect_register(AGC_GAIN, 16'(agc_gain), 16'hFFFF);
+        input_amplitude = TARGET_AMPLITUDE * $pow(10.0, -40.0 / 20.0);
+        wait_agc_settled(150000.0);
+        if (agc_gain !== 6'd63) fail($sformatf("AGC stops at %0d, not 63, with the input 40 dB low", agc_gain));
+        input_amplitude = TARGET_AMPLITUDE * $pow(10.0, 40.0 / 20.0);
+        wait_agc_settled(150000.0);
+        if (agc_gain !== 6'd0) fail($sformatf("AGC stops at %0d, not 0, with the input 40 dB high", agc_gain));
+        input_amplitude = TARGET_AMPLITUDE;
+        wait_agc_settled(120000.0);
+        if (agc_gain < 6'd31 || agc_gain > 6'd33) fail($sformatf("AGC settles at %0d with the input at its target", agc_gain));
+        agc_check_steps = 1'b0;
+        probe_agc_thresholds();
+        if (agc_change_times.size() - first < 30) fail("too few gain updates");
+        bits_strict = 1'b1;
+        bits_resync(1'b0);
+        wait_good_frames(6, 300000.0);
+        if (agc_large_steps > 0) fail("the AGC loop moved the gain by more than 6 codes");
+    endtask
+
+    // Each threshold of the gain rule, probed 1% below and above by moving AGC_TARGET against the
+    // measured window power.
+    task automatic probe_agc_thresholds();
+        real thresholds [6] = '{0.25, 0.5, 0.84, 1.19, 2.0, 4.0};
+        real window;
+        real ratio;
+        real mean;
+        int changes;
+        int step;
+        logic [5:0] gain_before;
+        window = 256.0 * lane_period;
+        foreach (thresholds[k]) begin
+            for (int side = 0; side < 2; side++) begin
+                wait_agc_settled(120000.0);
+                mean = window_ratio($realtime) * 5625.0;
+                ratio = thresholds[k] * (side == 1 ? 1.01 : 0.99);
+                changes = agc_changes;
+                gain_before = agc_gain;
+                write_register(AGC_TARGET, 16'(round_real(mean / ratio)));
+                wait_time(2.0 * window);
+                step = agc_changes > changes ? agc_change_codes[changes] - int'(gain_before) : 0;
+                if (step != rule_step(ratio)) begin
+                    fail($sformatf("window power %0.3f of the target moves the gain by %0d, the rule gives %0d", ratio, step,
+                                   rule_step(ratio)));
+                end
+                write_register(AGC_TARGET, 16'h15F9);
+            end
+        end
+        wait_agc_settled(120000.0);
+    endtask
+
+    // settled: no gain change for 4.5 windows since the input level changed
+    task automatic wait_agc_settled(input real timeout);
+        real deadline;
+        real since;
+        deadline = $realtime + timeout;
+        since = $realtime;
+        while ($realtime < deadline) begin
+            wait_time(1000.0);
+            if (agc_change_times[agc_change_times.size() - 1] > since) since = agc_change_times[agc_change_times.size() - 1];
+            if ($realtime - since > 4.5 * 256.0 * lane_period) return;
+        end
+        fail("AGC does not settle");
+    endtask
