@@ -4,8 +4,8 @@
 # with BENCH PASS as the bench's last verdict, as in the sign-off bench check.
 POPPY ?= poppy
 PDK_ROOT ?= /opt/pdk
-BENCH_DESIGN ?= design.json
-BENCH_DIR ?= build/bench4
+BENCH_DESIGN ?= $(DESIGN_JSON)
+BENCH_DIR ?= $(BUILD_ROOT)/bench4
 BENCH_SEED ?= 1
 BENCH_THREADS ?= 2
 BENCH_TIMEOUT ?= 900

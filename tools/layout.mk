@@ -3,9 +3,10 @@
 # and saves its own, with a DEF beside it, in LAYOUT_DIR.
 LAYPNR ?= laypnr
 OPENROAD ?= openroad
-LAYOUT_DIR ?= build/layout
+LAYOUT_DIR ?= $(BUILD_ROOT)/layout
 LAYOUT_THREADS ?= 8
-LAYOUT_NETLIST ?= $(or $(SYNTH_NETLIST),build/synth/tmrx_chip.v)
+LAYOUT_NETLIST ?= $(or $(SYNTH_NETLIST),$(BUILD_ROOT)/synth/tmrx_chip.v)
+SIGNOFF_CONFIG ?= signoff/tmrx.toml
 LAYOUT_SDC ?= flow/flow.sdc
 LAYOUT_STAGES := floorplan pdn global_place repair detail_place cts global_route detail_route eco patch
 LAYOUT_COMMON := flow/settings.tcl flow/common.tcl
@@ -197,7 +198,7 @@ layout-check-bad: $(LAYOUT_DIR)/detail_place.odb scripts/check_floorplan.tcl
 
 # early sign-off on the DEF that the placement stage wrote beside its database
 layout-early: $(LAYOUT_DIR)/detail_place.odb
-	signoff run signoff/tmrx.toml --early $(LAYOUT_DIR)/detail_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/detail_place.def
 
 # CLOCK AND PORT REPORTS
 # Insertion and skew per clock, and the data-to-clock skew of the lanes and
@@ -254,7 +255,7 @@ signoff: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v
 layout-signoff: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v
 	@mkdir -p $(LAYOUT_DIR)/reports
 	@status=0; \
-	signoff run signoff/tmrx.toml 2>&1 | tee $(LAYOUT_DIR)/reports/signoff.txt; \
+	signoff run $(SIGNOFF_CONFIG) 2>&1 | tee $(LAYOUT_DIR)/reports/signoff.txt; \
 	tail -1 $(LAYOUT_DIR)/reports/signoff.txt | grep -q -E '^SIGNOFF (PASS|OPEN)' || status=1; \
 	for target in layout-audit layout-clocks layout-utilization layout-route-check; do \
 	    $(MAKE) --no-print-directory $$target REPORT_STAGE=final AUDIT_STAGE=final || status=1; \

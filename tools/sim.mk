@@ -8,24 +8,26 @@ PDK_ROOT ?= /opt/pdk
 SIM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 # SCAN SHIFT
-SCAN_DIR ?= build/scan
+SCAN_DIR ?= $(BUILD_ROOT)/scan
 SCAN_FAULTS ?= tests/cases/scan_shift_faults.txt
 
 .PHONY: scan-shift scan-shift-bad
 
 scan-shift:
-	python3 scripts/scan_shift.py --build $(SCAN_DIR)
+	python3 scripts/scan_shift.py --build $(SCAN_DIR) --chains $(LAYOUT_DIR)/scan_chains.txt --def $(LAYOUT_DIR)/detail_place.def
 
 # every fault of the list must fail the check
 scan-shift-bad:
-	python3 scripts/scan_shift.py --build $(SCAN_DIR) --bad $(SCAN_FAULTS)
+	python3 scripts/scan_shift.py --build $(SCAN_DIR) --chains $(LAYOUT_DIR)/scan_chains.txt --def $(LAYOUT_DIR)/detail_place.def \
+	    --bad $(SCAN_FAULTS)
 
 # UNKNOWN OUTPUTS AFTER RESET
-XCHECK_DIR ?= build/xcheck
+XCHECK_DIR ?= $(BUILD_ROOT)/xcheck
 XCHECK_SEED ?= 1
 XCHECK_RTL ?= $(or $(SYNTH_RTL),$(wildcard rtl/*.v))
-XCHECK_NETLIST ?= build/synth/tmrx_chip.v
-XCHECK_PLACED ?= build/layout/detail_place.v
+XCHECK_NETLIST ?= $(SYNTH_NETLIST)
+XCHECK_PLACED ?= $(LAYOUT_DIR)/detail_place.v
+XCHECK_INCLUDE ?= $(or $(SYNTH_INCLUDE),rtl)
 XCHECK_MODELS := $(SIM_KIT)/sg13g2_io/verilog/sg13g2_io.v \
                  $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                  $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -38,7 +40,7 @@ XCHECK_MODELS := $(SIM_KIT)/sg13g2_io/verilog/sg13g2_io.v \
 define xcheck_files
 	@mkdir -p $(XCHECK_DIR)
 	@for file in $(1); do test -f $$file || { echo "xcheck: no $$file"; exit 1; }; done
-	@{ echo +define+FUNCTIONAL; echo +incdir+$(CURDIR)/rtl; \
+	@{ echo +define+FUNCTIONAL; for folder in $(XCHECK_INCLUDE); do echo +incdir+$(CURDIR)/$$folder; done; \
 	   for file in $(1); do echo $(CURDIR)/$$file; done; \
 	   for model in $(XCHECK_MODELS); do echo "-v $$model"; done; \
 	   echo $(CURDIR)/tb/tmrx_xcheck_tb.sv; } > $(XCHECK_DIR)/$(2).f

@@ -1,5 +1,6 @@
 # SYNTHESIS
 DESIGN_JSON ?= design.json
+BUILD_ROOT ?= build
 comma := ,
 empty :=
 space := $(empty) $(empty)
@@ -15,7 +16,7 @@ SYNTH_INCLUDE ?= $(call design_field,["inc"])
 SYNTH_CLOCKS ?= $(shell python3 -c 'import json; print(" ".join(clock["port"] for clock in json.load(open("$(DESIGN_JSON)"))["clocks"]))')
 SYNTH_SDC ?= constraints/tmrx_func.sdc
 SYNTH_THREADS ?= 4
-SYNTH_DIR ?= build/synth
+SYNTH_DIR ?= $(BUILD_ROOT)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/$(SYNTH_TOP).v
 SYNTH_DONE = $(SYNTH_DIR)/synth.done
 SYNTH_PARAMETERS ?=
