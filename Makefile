@@ -2,6 +2,30 @@
 .DEFAULT_GOAL := all
 SHELL := /bin/bash
 
+# RELEASES
+# Release 1.2 is the design of design.json and rtl/, built in build/.
+# Release 1.0 keeps the units that 1.2 changed, and its bench, in
+# release_1_0/ and builds from its own description into build/r1_0 with
+# RELEASE=1.0. The release 1.1 ECO is made on release 1.0's database, so
+# the ECO targets take release 1.0's folders.
+RELEASE ?= 1.2
+ifneq ($(filter eco-%,$(MAKECMDGOALS)),)
+RELEASE := 1.0
+endif
+export RELEASE
+
+ifeq ($(RELEASE),1.0)
+DESIGN_JSON := release_1_0/design.json
+BUILD_ROOT := build/r1_0
+SIGNOFF_CONFIG := signoff/tmrx_1_0.toml
+else ifeq ($(RELEASE),1.2)
+DESIGN_JSON := design.json
+BUILD_ROOT := build
+SIGNOFF_CONFIG := signoff/tmrx.toml
+else
+$(error RELEASE is 1.0 or 1.2, not $(RELEASE))
+endif
+
 include tools/synth.mk
 include tools/layout.mk
 include tools/sim.mk
@@ -21,7 +45,7 @@ $(STAMP_DIR)/%.sum: FORCE
 
 FORCE:
 
-.PHONY: all check bench signoff cases defaults pinout pinout-doc pinout-bad clean
+.PHONY: all check bench signoff signoff-1.0 cases defaults pinout pinout-doc pinout-bad clean
 
 all: synth layout
 
@@ -34,7 +58,7 @@ cases:
 
 # CHECKS
 bench:
-	signoff run signoff/tmrx.toml --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
 check:
 	scripts/check.sh
@@ -46,21 +70,26 @@ check:
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory layout-signoff || status=1; \
-	python3 scripts/scan_shift.py --build build/scan_final --netlist build/layout/final.v || status=1; \
+	python3 scripts/scan_shift.py --build $(BUILD_ROOT)/scan_final --chains $(LAYOUT_DIR)/scan_chains.txt \
+	    --netlist $(LAYOUT_DIR)/final.v || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
-	$(MAKE) --no-print-directory xcheck-placed XCHECK_PLACED=build/layout/final.v || status=1; \
+	$(MAKE) --no-print-directory xcheck-placed XCHECK_PLACED=$(LAYOUT_DIR)/final.v || status=1; \
 	$(MAKE) --no-print-directory bench-fourstate || status=1; \
 	exit $$status
 
+# Release 1.0 from its own description, into build/r1_0
+signoff-1.0:
+	$(MAKE) --no-print-directory signoff RELEASE=1.0
+
 # PINOUT
 # The pinout table from a DEF, the routed one unless PINOUT_DEF names
-# another: pinout writes it in build/pinout and fails if the pads break the
+# another: pinout writes it in PINOUT_DIR and fails if the pads break the
 # floorplan's order or the table differs from doc/pinout.rst, and pinout-doc
 # writes doc/pinout.rst anew. They read the DEF as it stands and never start
 # the layout flow. pinout-bad swaps two pads in a copy of the DEF, on which
 # the generator must fail and name both.
-PINOUT_DEF ?= build/layout/final.def
-PINOUT_DIR := build/pinout
+PINOUT_DEF ?= $(LAYOUT_DIR)/final.def
+PINOUT_DIR ?= $(BUILD_ROOT)/pinout
 PINOUT_SWAP := host_clk host_frame
 pinout_write = PINOUT_DEF=$(1) PINOUT_RST=$(PINOUT_DIR)/$(2).rst $(OPENROAD) -no_init -no_splash -exit \
 	scripts/write_pinout.tcl > $(PINOUT_DIR)/$(2).log 2>&1
@@ -95,7 +124,7 @@ pinout-bad:
 # fill-bad runs the fill's density check on a filled GDS, which must pass,
 # then on a copy without its Activ fill and with a GatPoly band that the GDS
 # cannot reach, where the check must fail and name the layer.
-FILL_GDS ?= build/layout/final.gds
+FILL_GDS ?= $(LAYOUT_DIR)/final.gds
 FILL_BAD_DIR ?= build/fill_bad
 fill_check = $(PYTHON_EXE) scripts/fill_gds.py --check --processes 4 $(1) > $(FILL_BAD_DIR)/$(2).log 2>&1
 
@@ -185,12 +214,12 @@ eco-signoff-all: $(LAYOUT_DIR)/final.odb $(LAYOUT_NETLIST)
 
 # HAND-OFF VIEWS
 # GDS, netlist, LEF, the Liberty and SPEF of each corner and the SDC of each
-# mode, built from a clean checkout into build/layout/views
+# mode, built from a clean checkout into LAYOUT_DIR/views
 .PHONY: views
 views: layout-views
 
 clean:
-	rm -rf build/synth build/layout build/stamps build/signoff build/pinout
+	rm -rf build/synth build/layout build/stamps build/signoff build/pinout build/r1_0
 
 # ECO CHIP'S HAND-OFF VIEWS
 # The same views as make views gives for release 1.0, made from the ECO

@@ -36,6 +36,8 @@ mkdir -p build/check
 step function verdict build/check/function.log \
     signoff run signoff/tmrx.toml --only lock,design,bench,coverage,mutants
 step four-state-bench make bench-fourstate
+step release-1.0-function verdict build/check/function_1_0.log \
+    signoff run signoff/tmrx_1_0.toml --only lock,design,bench
 step eco-function verdict build/check/eco_function.log \
     signoff run signoff/tmrx_eco.toml --only lock,design,bench
 step eco-function-passing make eco-function-passing
