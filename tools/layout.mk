@@ -27,7 +27,7 @@ define layout_stage
 	$(layout_env) $(LAYPNR) -threads $(LAYOUT_THREADS) -no_splash -exit \
 	    -log $(LAYOUT_DIR)/$(1).log flow/$(1).tcl > /dev/null 2>&1 \
 	    || { tail -20 $(LAYOUT_DIR)/$(1).log; rm -f $(LAYOUT_DIR)/$(1).odb $(LAYOUT_DIR)/$(1).def; exit 1; }
-	@grep -h -E '^(floorplan|power grid|scan|macro|lane bias|route|eco|patch):|^worst slack|^tns|^Design area' $(LAYOUT_DIR)/$(1).log || true
+	@grep -h -E '^(floorplan|region|power grid|scan|macro|lane bias|route|eco|patch):|^worst slack|^tns|^Design area' $(LAYOUT_DIR)/$(1).log || true
 endef
 
 .PHONY: layout layout-route layout-gds layout-views layout-audit layout-audit-bad layout-clocks layout-clocks-bad layout-utilization layout-route-check layout-signoff layout-report layout-picture layout-check layout-check-bad layout-early layout-clean
