@@ -36,6 +36,9 @@ foreach inst [$block getInsts] {
 set core_side [expr {sqrt(($cell_area + $macro_area) / $start_utilization)}]
 set core_sites [expr {int(ceil($core_side / $site_width))}]
 set core_rows [expr {int(ceil($core_side / $row_height))}]
+set target_grid "$core_sites x $core_rows"
+set core_sites $outline_sites
+set core_rows $outline_rows
 
 # CORE AND DIE
 # The core corner sits on the site and row grids, so rows and tracks line up.
@@ -92,6 +95,8 @@ foreach {label value} [list \
     "macro area um2" [format %.0f $macro_area] \
     "start utilization target" $start_utilization \
     "core side at target um" [format %.1f $core_side] \
+    "core sites x rows at target" $target_grid \
+    "core sites x rows held" "$core_sites x $core_rows" \
     "core um" [format "%.2f x %.2f" [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]] \
     "core origin um" [format "%.2f %.2f" $core_x0 $core_y0] \
     "start utilization" [format %.3f $utilization] \
@@ -255,6 +260,75 @@ foreach row $macro_rows {
 
 # halos
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# LOGIC REGIONS
+# Edges named after a macro row follow its placed banks; the others are
+# fractions of the core.
+set equalizer_box [[lindex [instances_of RM_IHPSG13_1P_512x16_c2_bm_bist] 0] getBBox]
+set survivor_box [[lindex [instances_of RM_IHPSG13_1P_256x16_c2_bm_bist] 0] getBBox]
+set region_edge(equalizer_left) [expr {([microns [$equalizer_box xMin]] - $macro_halo - $core_x0) / ($core_x1 - $core_x0)}]
+set region_edge(equalizer_bottom) [expr {([microns [$equalizer_box yMin]] - $macro_halo - $core_y0) / ($core_y1 - $core_y0)}]
+set region_edge(survivor_top) [expr {([microns [$survivor_box yMax]] + $macro_halo - $core_y0) / ($core_y1 - $core_y0)}]
+
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [expr {[microns [$box xMin]] - $macro_halo}] [expr {[microns [$box yMin]] - $macro_halo}] \
+            [expr {[microns [$box xMax]] + $macro_halo}] [expr {[microns [$box yMax]] + $macro_halo}]]
+    }
+}
+
+set unit_area [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isPad] || [$master isCover]} {
+        continue
+    }
+    if {![regexp {^u_core[./\\]+(u_[a-z_]+)} [$inst getName] -> unit]} {
+        continue
+    }
+    if {![dict exists $unit_area $unit]} {
+        dict set unit_area $unit 0.0
+    }
+    dict set unit_area $unit [expr {[dict get $unit_area $unit] + [master_area $master]}]
+}
+
+set report [open [report_file regions.txt] w]
+puts $report [format "%-20s %12s %12s %12s %8s" region cells_um2 needs_um2 free_um2 density]
+foreach region $logic_regions {
+    lassign $region name edges units
+    set fractions {}
+    foreach edge $edges {
+        lappend fractions [expr {[info exists region_edge($edge)] ? $region_edge($edge) : $edge}]
+    }
+    lassign $fractions fx0 fx1 fy0 fy1
+    set x0 [expr {$core_x0 + $fx0 * ($core_x1 - $core_x0)}]
+    set x1 [expr {$core_x0 + $fx1 * ($core_x1 - $core_x0)}]
+    set y0 [expr {$core_y0 + $fy0 * ($core_y1 - $core_y0)}]
+    set y1 [expr {$core_y0 + $fy1 * ($core_y1 - $core_y0)}]
+    set free [expr {($x1 - $x0) * ($y1 - $y0)}]
+    foreach box $macro_boxes {
+        lassign $box mx0 my0 mx1 my1
+        set overlap_x [expr {min($x1, $mx1) - max($x0, $mx0)}]
+        set overlap_y [expr {min($y1, $my1) - max($y0, $my0)}]
+        if {$overlap_x > 0 && $overlap_y > 0} {
+            set free [expr {$free - $overlap_x * $overlap_y}]
+        }
+    }
+    set cells 0.0
+    foreach unit $units {
+        if {![dict exists $unit_area $unit]} {
+            error "regions: no cells of $unit in $name"
+        }
+        set cells [expr {$cells + [dict get $unit_area $unit]}]
+    }
+    set needs [expr {$cells / $region_density}]
+    set line [format "%-20s %12.0f %12.0f %12.0f %8.2f" $name $cells $needs $free [expr {$cells / $free}]]
+    puts $report $line
+    puts "region: $line"
+}
+close $report
 
 # CLOCK GATES
 set_dont_touch [clock_gate_instances]

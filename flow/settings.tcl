@@ -53,6 +53,11 @@ set dont_use_cells {
 
 # FLOORPLAN
 set start_utilization 0.52
+
+# The outline is held from RTL freeze: release 1.0's netlist at 52% gave a
+# core of 2,809 sites by 357 rows, and later netlists keep it.
+set outline_sites 2809
+set outline_rows 357
 set site_name CoreSite
 set site_width 0.48
 set row_height 3.78
@@ -118,6 +123,18 @@ set macro_rows {
     {RM_IHPSG13_1P_512x32_c2_bm_bist R0 top}
     {RM_IHPSG13_1P_512x16_c2_bm_bist R0 below_channel}
     {RM_IHPSG13_1P_256x16_c2_bm_bist MX bottom}
+}
+
+# LOGIC REGIONS
+# Each region is a box in fractions of the core, or bounded by a macro row,
+# with the units that it holds. The floorplan reports the cell area of each
+# against the area that the region leaves free of macros and halos.
+set region_density 0.6
+set logic_regions {
+    {front_end {0 0.5 0.333 1} {u_iq_align u_agc u_cordic u_discriminator u_pd_fir u_lane_i_fifo u_lane_q_fifo}}
+    {bit_synchronizer {0.333 equalizer_left 0.333 0.667} {u_bitsync}}
+    {right_column {equalizer_left 1 survivor_top equalizer_bottom} {u_equalizer u_trellis u_out_framer u_out_port}}
+    {host_and_registers {0 0.5 0 0.333} {u_host_rx u_regs}}
 }
 
 # PORT REGISTERS
