@@ -239,6 +239,58 @@ layout-route-check: $(LAYOUT_DIR)/final.def scripts/check_route.tcl
 	CHECK_STRICT=1 $(call route_check,$(LAYOUT_DIR)/final.def,$(LAYOUT_DIR)/reports/final_markers.rpt); \
 	status=$$?; grep -h -E '^(route check|FAIL)' $(LAYOUT_DIR)/reports/final_markers.log; exit $$status
 
+# SCAN CAPTURE TIMING
+# Setup and hold of scan capture on the final database, one corner a
+# session, then the three reports read back into one table. The locked
+# limits give the capture mode no clock periods or port budgets, so it is
+# timed here and not by the sign-off command.
+CAPTURE_DIR ?= $(LAYOUT_DIR)/capture
+CAPTURE_BAD_DIR ?= $(CAPTURE_DIR)/bad
+CAPTURE_SDC ?= constraints/tmrx_capture.sdc
+CAPTURE_CORNERS := slow typ fast
+capture_session = rm -f $(2).txt; REPORT_CORNER=$(1) REPORT_OUT=$(2).txt CAPTURE_SDC=$(3) \
+	$(layout_env) $(LAYPNR) -threads $(LAYOUT_THREADS) -no_splash -exit -log $(2).log \
+	scripts/report_capture.tcl > /dev/null 2>&1
+capture_summary = CAPTURE_REPORTS="$(1)" $(layout_env) $(LAYPNR) -no_splash -exit scripts/report_capture.tcl
+
+.PHONY: layout-capture layout-capture-bad
+
+layout-capture: $(LAYOUT_DIR)/final.odb $(CAPTURE_SDC) constraints/tmrx_common.sdc scripts/report_capture.tcl
+	@mkdir -p $(CAPTURE_DIR)
+	@status=0; \
+	for corner in $(CAPTURE_CORNERS); do \
+	    $(call capture_session,$$corner,$(CAPTURE_DIR)/capture_$$corner,$(CAPTURE_SDC)) || status=1; \
+	    grep -h -E '^(capture report|FAIL|Error)' $(CAPTURE_DIR)/capture_$$corner.log \
+	        || { echo "FAIL capture timing at $$corner printed no result"; status=1; }; \
+	done; \
+	$(call capture_summary,$(foreach corner,$(CAPTURE_CORNERS),$(CAPTURE_DIR)/capture_$(corner).txt)) || status=1; \
+	exit $$status
+
+# The capture timing must fail on constraints without adc_q_clk, and the
+# summary on a report without its section of worst hold paths. The bad
+# inputs are made from the capture constraints and the slow report of
+# layout-capture.
+layout-capture-bad: $(LAYOUT_DIR)/final.odb scripts/report_capture.tcl
+	@mkdir -p $(CAPTURE_BAD_DIR)
+	@[ -f $(CAPTURE_DIR)/capture_slow.txt ] \
+	    || { echo "layout-capture-bad needs the slow report of layout-capture: $(CAPTURE_DIR)/capture_slow.txt"; exit 1; }
+	@sed -e '/adc_q_clk/d' -e 's|\[file join \[file dirname \[info script\]\] tmrx_common.sdc\]|constraints/tmrx_common.sdc|' \
+	    $(CAPTURE_SDC) > $(CAPTURE_BAD_DIR)/no_adc_q_clk.sdc
+	@awk '/^== worst hold paths/ {skip = 1} /^capture report/ {skip = 0} !skip' $(CAPTURE_DIR)/capture_slow.txt \
+	    > $(CAPTURE_BAD_DIR)/no_hold_paths.txt
+	@status=0; \
+	if $(call capture_session,slow,$(CAPTURE_BAD_DIR)/no_adc_q_clk,$(CAPTURE_BAD_DIR)/no_adc_q_clk.sdc); then \
+	    echo "capture timing passed constraints without adc_q_clk"; status=1; \
+	else grep -h -E '^(FAIL|Error)' $(CAPTURE_BAD_DIR)/no_adc_q_clk.log | cut -c1-200; \
+	    grep -q '^FAIL capture constraints .*: no clock adc_q_clk' $(CAPTURE_BAD_DIR)/no_adc_q_clk.log \
+	        || { echo "capture timing failed without naming adc_q_clk"; status=1; }; fi; \
+	if $(call capture_summary,$(CAPTURE_BAD_DIR)/no_hold_paths.txt) > $(CAPTURE_BAD_DIR)/no_hold_paths.log 2>&1; then \
+	    echo "capture summary passed a report without its hold paths"; status=1; \
+	else grep -h '^FAIL' $(CAPTURE_BAD_DIR)/no_hold_paths.log; \
+	    grep -q "^FAIL capture report .*: no section 'worst hold paths'" $(CAPTURE_BAD_DIR)/no_hold_paths.log \
+	        || { echo "capture summary failed without naming the section"; status=1; }; fi; \
+	[ $$status -eq 0 ] && echo "capture timing failed on both bad inputs, as it must"; exit $$status
+
 layout-utilization: $(LAYOUT_DIR)/$(REPORT_STAGE).odb scripts/report_utilization.tcl
 	@mkdir -p $(LAYOUT_DIR)/reports
 	REPORT_STAGE=$(REPORT_STAGE) REPORT_OUT=$(LAYOUT_DIR)/reports/utilization_$(REPORT_STAGE).txt $(layout_env) \
