@@ -250,11 +250,12 @@ foreach launch $tester_clocks {
 }
 
 # WORST PATHS
+# every failing endpoint, and at least the worst 20
 set heading [format "%8s %-9s %-9s %7s %7s %7s  %s" slack from to launch capture data "start -> end"]
 foreach {kind name} {max setup min hold} {
     lappend lines "== worst $name paths"
     lappend lines $heading
-    foreach path [worst_paths $kind $path_count] {
+    foreach path [worst_paths $kind [expr {max($path_count, [lindex $result($name) 1])}]] {
         lappend lines [path_line $path $kind]
     }
 }
