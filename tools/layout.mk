@@ -53,8 +53,16 @@ $(LAYOUT_DIR)/repair.odb: $(LAYOUT_DIR)/global_place.odb $$(call content,flow/re
 $(LAYOUT_DIR)/detail_place.odb $(LAYOUT_DIR)/detail_place.v &: $(LAYOUT_DIR)/repair.odb $$(call content,flow/detail_place.tcl)
 	$(call layout_stage,detail_place)
 
-$(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/detail_place.odb $$(call content,flow/cts.tcl)
+# With LAYOUT_CAPTURE_SDC set, a second session repairs the hold of scan
+# capture on the tree stage's database before it is used.
+LAYOUT_CAPTURE_SDC ?=
+
+$(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/detail_place.odb $$(call content,flow/cts.tcl $(if $(LAYOUT_CAPTURE_SDC),flow/capture_hold.tcl $(LAYOUT_CAPTURE_SDC)))
 	$(call layout_stage,cts)
+	$(if $(LAYOUT_CAPTURE_SDC),LAYOUT_CAPTURE_SDC=$(LAYOUT_CAPTURE_SDC) $(layout_env) $(LAYPNR) -threads $(LAYOUT_THREADS) \
+	    -no_splash -exit -log $(LAYOUT_DIR)/capture_hold.log flow/capture_hold.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/capture_hold.log; rm -f $(LAYOUT_DIR)/cts.odb $(LAYOUT_DIR)/cts.def; exit 1; })
+	$(if $(LAYOUT_CAPTURE_SDC),@grep -h -E '^worst slack|^Design area' $(LAYOUT_DIR)/capture_hold.log || true)
 
 $(LAYOUT_DIR)/global_route.odb: $(LAYOUT_DIR)/cts.odb $$(call content,flow/global_route.tcl)
 	$(call layout_stage,global_route)
