@@ -22,6 +22,7 @@ else ifeq ($(RELEASE),1.2)
 DESIGN_JSON := design.json
 BUILD_ROOT := build
 SIGNOFF_CONFIG := signoff/tmrx.toml
+LAYOUT_CAPTURE_SDC := constraints/tmrx_capture.sdc
 else
 $(error RELEASE is 1.0 or 1.2, not $(RELEASE))
 endif
@@ -66,7 +67,8 @@ check:
 # The sign-off command and the layout's own reports run on the routed chip,
 # then the checks that the command does not make: scan shift through the
 # final netlist, outputs known after reset in the RTL, the synthesized and
-# the final netlist, and the bench in four states.
+# the final netlist, the bench in four states and, for release 1.2, the
+# timing of scan capture.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory layout-signoff || status=1; \
@@ -75,6 +77,7 @@ signoff:
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory xcheck-placed XCHECK_PLACED=$(LAYOUT_DIR)/final.v || status=1; \
 	$(MAKE) --no-print-directory bench-fourstate || status=1; \
+	$(if $(LAYOUT_CAPTURE_SDC),$(MAKE) --no-print-directory layout-capture || status=1;) \
 	exit $$status
 
 # Release 1.0 from its own description, into build/r1_0
