@@ -535,9 +535,10 @@ Resets and modes
 ``tmrx_reset_sync`` per domain. Each soft reset pulse is made in its target
 domain and joins ``rst_n`` ahead of that domain's synchronizer, so every
 release is synchronous. In test mode the synchronizers pass ``rst_n``
-directly and the clock gates are open. The soft reset terms are gated off in
-test mode, so shifting data through the soft reset registers cannot reset a
-domain.
+directly. The soft reset terms are gated off in test mode, so shifting data
+through the soft reset registers cannot reset a domain. The clock gates take
+their test enable from ``scan_en``, so they are open in shift and follow
+their own enables in capture.
 
 .. list-table::
    :header-rows: 1
@@ -553,6 +554,10 @@ domain.
    * - shift
      - 1
      - 1
+     - every clock pin at 25 MHz, in phase
+   * - capture
+     - 1
+     - 0
      - every clock pin at 25 MHz, in phase
 
 Memories
@@ -977,7 +982,7 @@ Setup uncertainty is 0.26 ns and hold uncertainty 50 ps in every mode, with a
      - output -max 12.0, -min 0.0 on ``core_clk``. Multicycle 4, hold 3
      - 4 x 8.695 - 12.0 = 22.8 ns for insertion, clock to output and the 4 mA
        pad at 8 pF (about 2.7 + 0.45 + 7.3 = 10.5 ns at slow)
-   * - every port in shift
+   * - every port in shift and capture
      - tester strobe at mid-cycle, 25 MHz
      - input -max 20, -min 4. Output -max 20, -min 0
      - 40 ns period
@@ -1026,9 +1031,26 @@ way. No clock groups are used, because they would remove the bound.
      - 1, 1 (case analysis)
      - every clock pin at 40 ns, in phase
      - the same
+   * - capture
+     - 1, 0 (case analysis)
+     - every clock pin at 40 ns, in phase, no ``out_clk`` clock
+     - the same, timed by ``make layout-capture``
 
-Setup and hold are checked at every corner in both modes with 5% OCV and
-parasitics extracted from the routed layout.
+Setup and hold are checked at every corner in every mode with 5% OCV and
+parasitics extracted from the routed layout. The sign-off times func and
+shift. Capture is timed by the project's own run with the clocks and port
+budgets of shift, because the limits give a capture mode no clock periods and
+no port budgets.
+
+In capture the tester's clocks share one edge, so every crossing between
+``core_clk`` and the lane and host clocks is a path of one cycle. It keeps its
+setup and hold checks with the trees propagated, and function mode's 8 ns
+bounds and hold false paths are not used. The lane and host trees reach their
+flops about 0.9 ns before the core tree at slow, so the crossings into
+``core_clk`` need hold delay that function mode never asks for. The layout
+repairs their hold against the capture constraints right after the clock
+tree. The added delay, under 0.6 ns, stays far inside the 8 ns bound of
+function mode.
 
 Power grid and IR drop
 ----------------------
@@ -1132,9 +1154,10 @@ the exact figure follows from the netlist. A load at 25 MHz takes about
 - No chain ends on a synchronizer's first stage.
 - ``scan_en`` is buffered to every scan enable and clock gate test enable,
   at most 8 loads a buffer, and is timed in shift at 40 ns.
-- In test mode the clock gates are open (their test enable is on
-  ``scan_en``), the reset synchronizers pass ``rst_n`` directly and the soft
-  resets are gated off.
+- In test mode the reset synchronizers pass ``rst_n`` directly and the soft
+  resets are gated off. The clock gates take their test enable from
+  ``scan_en``, so they are open in shift and follow their enables in
+  capture.
 - The scan ports stand in the RTL with the outputs tied low until the chains
   are stitched.
 
