@@ -67,8 +67,9 @@ check:
 # The sign-off command and the layout's own reports run on the routed chip,
 # then the checks that the command does not make: scan shift through the
 # final netlist, outputs known after reset in the RTL, the synthesized and
-# the final netlist, the bench in four states and, for release 1.2, the
-# timing of scan capture.
+# the final netlist, the bench in four states, for release 1.2 the timing of
+# scan capture, the pinout against doc/pinout.rst and the equivalence of the
+# final netlist with the synthesized one.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory layout-signoff || status=1; \
@@ -78,6 +79,8 @@ signoff:
 	$(MAKE) --no-print-directory xcheck-placed XCHECK_PLACED=$(LAYOUT_DIR)/final.v || status=1; \
 	$(MAKE) --no-print-directory bench-fourstate || status=1; \
 	$(if $(LAYOUT_CAPTURE_SDC),$(MAKE) --no-print-directory layout-capture || status=1;) \
+	$(MAKE) --no-print-directory pinout || status=1; \
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(LAYOUT_DIR)/final.v EQ_NAME=final || status=1; \
 	exit $$status
 
 # Release 1.0 from its own description, into build/r1_0
