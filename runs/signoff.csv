@@ -15,6 +15,22 @@ tmrx,setup_slack_ns,0.835281
 tmrx,synth_cells,40248
 tmrx,timed_endpoints,26069
 tmrx,wire_length_um,1.65627e+06
+tmrx_1_0,bench_bit_latency_us,49.26
+tmrx_1_0,bench_bit_rate_mbps,20
+tmrx_1_0,cell_area_um2,682826
+tmrx_1_0,core_area_um2,1.8195e+06
+tmrx_1_0,die_area_um2,4.1209e+06
+tmrx_1_0,excepted_endpoints,1422
+tmrx_1_0,exceptions,29
+tmrx_1_0,hold_slack_ns,0.066386
+tmrx_1_0,max_delays_ns,8
+tmrx_1_0,multicycles,8
+tmrx_1_0,period_ns,8.695
+tmrx_1_0,power_mw,44.1903
+tmrx_1_0,setup_slack_ns,0.835281
+tmrx_1_0,synth_cells,40248
+tmrx_1_0,timed_endpoints,26069
+tmrx_1_0,wire_length_um,1.65627e+06
 tmrx_eco,bench_bit_latency_us,49.32
 tmrx_eco,bench_bit_rate_mbps,20
 tmrx_eco,cell_area_um2,696733
