@@ -206,7 +206,8 @@ register, returns 0. Fields not listed read as 0.
      - ``BITSYNC_CTRL``
      - RW
      - ``0x00A5``
-     - [3:0] proportional shift, [7:4] integral shift
+     - [3:0] proportional shift, [7:4] integral shift. At the reset shifts the
+       bit synchronizer tracks a bit rate within +-1,000 ppm of 20 Mb/s
    * - ``0x09``
      - ``SNAP_CTRL``
      - RW

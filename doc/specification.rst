@@ -374,7 +374,8 @@ mu and strobe register that steers the interpolator:
      - their 12 x 12 product
    * - 4
      - ``proportional``, ``integral``
-     - error x 128 >> kp, saturated at 1/4; integrator, saturated at 1/16
+     - error x 128 >> kp, saturated at 1/4; integrator, saturated at
+       +-2\ :sup:`14` (see *Clock tolerance*)
    * - 5
      - ``nco_step``
      - 1/2 plus the sum, limited to +-1/8
@@ -395,6 +396,82 @@ at least 3 samples apart, which the trellis relies on.
 Samples arrive in bursts of up to one a cycle, so a correction reaches the NCO
 at most 9 samples after the point that caused it, under three symbols. The
 default gains are a proportional shift of 5 and an integral shift of 10.
+
+Clock tolerance
+~~~~~~~~~~~~~~~
+
+The chip must track a bit rate that is off 20 Mb/s by up to +-1,000 ppm
+against the ADC's sample clock. That is the largest offset the loop is
+designed for, and it covers a crystal of +-100 ppm at each end several times
+over.
+
+The integrator holds the rate offset. With the nominal step of 2\ :sup:`23`,
+1 ppm is 8.39 LSB, so +-1,000 ppm needs +-8,389. The integrator saturates at
++-2\ :sup:`14` (-16,384 to 16,383, +-1,953 ppm), about twice the tolerance.
+With release 1.0's limit the integrator's noise at 7.9 dB was about
+1,200 ppm rms. The margin keeps it off the new limit in about 95% of symbols
+at 0 ppm and 93% at +-1,000 ppm. The proportional term carries whatever offset the integrator
+cannot, as a small static timing error. Release 1.0 saturated the integrator
+at 2\ :sup:`20`, 12.5% of the bit rate, far beyond any clock.
+
+In the loop model at 7.9 dB (run record *Bit synchronizer loop model*) the
+limit costs nothing within the tolerance. At 0 and +-1,000 ppm the bit
+errors were the same as with release 1.0's limit. The loop tracked up to
++-5,000 ppm without a slip, slipped once in one of two runs of 3 ms at each of
++-7,000 ppm and lost the bits at +-10,000 ppm.
+
+Fades
+~~~~~
+
+In a fade the Gardner error carries noise alone and the integrator takes a
+random walk. With release 1.0's limit it could end a 5 ms fade near 12% of
+the bit rate, from which the loop could not pull in: the timing then slips
+through a whole symbol about every eight symbols and the mean Gardner error
+is near 0 (design review R21). The limit of +-1,953 ppm bounds the rate
+error after any fade at about 3,000 ppm with the bit rate at the edge of the
+tolerance, which the proportional term takes up, so the loop only has to find
+the symbol phase again. In the model the first or second bit frame that
+starts after the signal's return is already exact.
+
+After a fade of up to 5 ms to 10 dB below the detector threshold (-2.1 dB,
+the noise unchanged), at any timing of the fade, two exact bit frames in a
+row must have left the output port within 0.3 ms of the signal's return. The
+loop model sends the last bit of those two frames at most 45 us after the
+return, in 135 fades of 0.1 to 5 ms, 3 to 10 dB below the threshold, at
++-1,000 ppm and from 7.9 and 23 dB, at fade timings spread over 40 us and 12
+noise seeds. The trellis and the framer deliver a bit at most about 50 us
+after it is sent (49.3 us, the bench's bit latency in the sign-off run of
+release 1.0), so the frames leave the port within about 0.1 ms. The 0.3 ms
+leaves room for what the model leaves out: the equalizer adapts in the fade
+and the chip's trellis is not the model's. With release 1.0's limit the
+model's last bit came later than 0.15 ms in 8 of 20 fades, and not within
+2 ms in 2 of them.
+
+A hold of the integrator while a detector sees no signal (fewer than 40 of
+64 training errors within 2,048) was modelled too. It held the integrator at
+values up to 720,536 (8.6% of the bit rate) that it had reached early in the
+fade, and one of 20 fades took 371 us to return. The limit needs no detector
+and no new state, so the unit has none.
+
+Resets
+~~~~~~
+
+Every loop register is cleared by the unit's reset, which is the datapath
+reset. The other resets do not reach the unit, and while no samples arrive
+the loop holds its state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - loop state
+   * - ``rst_n``, ``SOFT_RESET[3]`` (datapath)
+     - integrator and proportional term 0, step 2\ :sup:`23`, NCO phase 0,
+       Farrow windows, held centre and midpoint and the pipeline cleared, so
+       the first sample after the reset starts a strobe
+   * - ``SOFT_RESET[0]``, ``[1]``, ``[2]``, ``[4]`` (lanes, host receiver,
+       output port), ``COMMAND[2]``
+     - unchanged
 
 Equalizer
 ---------
