@@ -322,23 +322,25 @@ module tmrx_bitsync (
     // nco_phase, then mu and strobe_valid. The multiply and the filter sum
     // therefore stay one register each.
     reg signed [22:0] proportional;        // saturated at 1/4
-    reg signed [20:0] integral;            // saturated at 1/16, far beyond any clock offset
+    reg signed [14:0] integral;            // saturated at +-2^14, +-1,953 ppm of the bit rate
 
     wire signed [31:0] error_scaled   = {timing_error[23], timing_error, 7'd0};
     wire signed [31:0] error_prop     = error_scaled >>> kp_shift;
     wire signed [31:0] integral_sum   = integral + (error_scaled >>> ki_shift);
     wire               prop_high      = ~error_prop[31] & (|error_prop[30:22]);
     wire               prop_low       = error_prop[31] & ~(&error_prop[30:22]);
-    wire               integral_high  = ~integral_sum[31] & (|integral_sum[30:20]);
-    wire               integral_low   = integral_sum[31] & ~(&integral_sum[30:20]);
+    // The integrator is limited near the clock tolerance of +-1,000 ppm rather than far
+    // beyond it. In a fade it sees noise alone, and from a wider limit the loop cannot pull in.
+    wire               integral_high  = ~integral_sum[31] & (|integral_sum[30:14]);
+    wire               integral_low   = integral_sum[31] & ~(&integral_sum[30:14]);
 
     always @(posedge terms_clk or negedge rst_n) begin
         if (!rst_n) begin
             proportional <= 23'sd0;
-            integral     <= 21'sd0;
+            integral     <= 15'sd0;
         end else begin
             proportional <= prop_high ? 23'sh3FFFFF : (prop_low ? 23'sh400000 : error_prop[22:0]);
-            integral     <= integral_high ? 21'shFFFFF : (integral_low ? 21'sh100000 : integral_sum[20:0]);
+            integral     <= integral_high ? 15'sh3FFF : (integral_low ? 15'sh4000 : integral_sum[14:0]);
         end
     end
 
