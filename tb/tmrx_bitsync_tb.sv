@@ -186,9 +186,11 @@ module tmrx_bitsync_tb;
     // mu differs, counted from the cycle of the moved interpolant, gives the
     // registers from interp to mu. mu shows the NCO phase only below one half,
     // so a trial moves a centre only where five samples at the present step
-    // leave the phase a quarter away from either end of that half. A trial can
-    // still see the change later than it arrives, never earlier, and the least
-    // count of the trials is the loop's.
+    // leave the phase a quarter away from either end of that half, and only
+    // where the proportional term and the step are well inside their limits,
+    // which would absorb the change. A trial can still see the change later
+    // than it arrives, never earlier, so the least count of the trials is the
+    // loop's, and a trial that sees no change fails.
     int  trial_interp [TRIALS];
     int  trial_mu [TRIALS];
 
@@ -235,7 +237,9 @@ module tmrx_bitsync_tb;
                 ahead = 24'(dut.nco_phase - 24'd5 * dut.nco_step);
                 if (trial_interp[k] < 0 && cycle >= TRIAL_START + k * TRIAL_SPACING && dut.interp_valid
                     && dut.interp_centre && (dut.midpoint_last > 12'sd63 || dut.midpoint_last < -12'sd63)
-                    && ahead >= 24'h400000 && ahead < 24'h400000 + 24'h400000) begin
+                    && ahead >= 24'h400000 && ahead < 24'h400000 + 24'h400000
+                    && dut.proportional < 23'sh100000 && dut.proportional > -23'sh100000
+                    && dut.nco_step > 24'h700000 && dut.nco_step < 24'h900000) begin
                     moved = dut.interp > 16'sd0 ? dut.interp - 16'sd8192 : dut.interp + 16'sd8192;
                     force shadow.interp = moved;
                     held = 1'b1;
@@ -261,6 +265,8 @@ module tmrx_bitsync_tb;
                 if (least == 0 || trial_mu[k] - trial_interp[k] + 1 < least) least = trial_mu[k] - trial_interp[k] + 1;
             end else begin
                 counts = {counts, " none"};
+                fail($sformatf("loop trial %0d: mu did not change within %0d cycles of the moved centre", k,
+                               TRIAL_WINDOW));
             end
         end
         $display("BITSYNC LOOP registers from interp to mu: %0d (trials:%s)", least, counts);
