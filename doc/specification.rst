@@ -408,11 +408,12 @@ over.
 The integrator holds the rate offset. With the nominal step of 2\ :sup:`23`,
 1 ppm is 8.39 LSB, so +-1,000 ppm needs +-8,389. The integrator saturates at
 +-2\ :sup:`14` (-16,384 to 16,383, +-1,953 ppm), about twice the tolerance.
-With release 1.0's limit the integrator's noise at 7.9 dB was about
-1,200 ppm rms. The margin keeps it off the new limit in about 95% of symbols
-at 0 ppm and 93% at +-1,000 ppm. The proportional term carries whatever offset the integrator
-cannot, as a small static timing error. Release 1.0 saturated the integrator
-at 2\ :sup:`20`, 12.5% of the bit rate, far beyond any clock.
+In the loop model at 7.9 dB release 1.0's integrator read 1,180 to
+1,340 ppm rms. With the new limit the integrator sat at a limit in 4 to 5% of
+symbols at 0 ppm and in 7% at +-1,000 ppm. The proportional term carries
+whatever offset the integrator cannot, as a small static timing error.
+Release 1.0 saturated the integrator at 2\ :sup:`20`, 12.5% of the bit rate,
+far beyond any clock.
 
 In the loop model at 7.9 dB (run record *Bit synchronizer loop model*) the
 limit costs nothing within the tolerance. At 0 and +-1,000 ppm the bit
@@ -433,19 +434,30 @@ tolerance, which the proportional term takes up, so the loop only has to find
 the symbol phase again. In the model the first or second bit frame that
 starts after the signal's return is already exact.
 
-After a fade of up to 5 ms to 10 dB below the detector threshold (-2.1 dB,
-the noise unchanged), at any timing of the fade, two exact bit frames in a
-row must have left the output port within 0.3 ms of the signal's return. The
-loop model sends the last bit of those two frames at most 45 us after the
-return, in 135 fades of 0.1 to 5 ms, 3 to 10 dB below the threshold, at
-+-1,000 ppm and from 7.9 and 23 dB, at fade timings spread over 40 us and 12
-noise seeds. The trellis and the framer deliver a bit at most about 50 us
-after it is sent (49.3 us, the bench's bit latency in the sign-off run of
-release 1.0), so the frames leave the port within about 0.1 ms. The 0.3 ms
-leaves room for what the model leaves out: the equalizer adapts in the fade
-and the chip's trellis is not the model's. With release 1.0's limit the
-model's last bit came later than 0.15 ms in 8 of 20 fades, and not within
-2 ms in 2 of them.
+After a fade of up to 5 ms to 10 dB below the detector threshold (-2.1 dB, the
+noise unchanged), at any timing of the fade, two exact bit frames in a row
+must have left the output port within 0.3 ms of the signal's return. The loop
+model sends the last bit of those two frames at most 45 us after the return,
+in 135 fades of 0.1 to 5 ms, 3 to 10 dB below the threshold, at +-1,000 ppm
+and from 7.9 and 23 dB, at fade timings spread over 40 us and 12 noise seeds.
+A bit leaves the output port at most about 69 us after it reaches the
+equalizer: up to 6.4 us for its block of 512 samples, 51.2 us for a survivor
+bank to fill and at most 1,302 cycles (11.3 us) from the bank's swap to the
+end of its frames (*Trellis detector*). So the model's frames leave the port
+within about 0.12 ms. The 0.3 ms leaves room for what the model leaves out:
+the equalizer adapts in the fade and the chip's trellis is not the model's. In
+the chip bench the new loop gave the second exact frame 40 to 87 us after the
+return, at 5 fade timings each from 7.9 and 23 dB. At the fade's end the
+equalizer's centre tap stood about 11% below its value before the fade in the
+23 dB runs (run record *Bit synchronizer loop model*, *Chip bench*). With
+release 1.0's limit the model's last bit came later than 0.15 ms in 8 of 20
+fades, and not within 2 ms in 2 of them.
+
+The same random walk happens before the pairing unit first locks, while
+pairs at a wrong offset give a noise-like signal. In the chip bench's
+registers run release 1.0's integrator stood between 838,112 and 1,040,106
+from 100 to 540 us after ``rst_n``, and the bench never saw two exact bit
+frames in a row. With the new limit it saw them from 166 us.
 
 A hold of the integrator while a detector sees no signal (fewer than 40 of
 64 training errors within 2,048) was modelled too. It held the integrator at
