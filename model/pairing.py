@@ -1,16 +1,19 @@
-"""Pairing unit's offset search as the hardware computes it, for the 1.0 rule and the new rule, with lock trials.
+"""Pairing unit's offset search as the hardware computes it, for the 1.0 rule and the new rules, with lock trials.
 
 Usage: python3 model/pairing.py SCENARIO [--rules 1.0,new,new_sum2] [--snr 7.9,23] [--skews -3..3]
-                                [--trials 4] [--processes 6] [--seed 1]
-SCENARIO is lock, settle, noise, carrier, fade, restart_fade, move1, move2, hold, quiet
-or check (integer ripple against the exact one).
+                                [--trials 4] [--processes 6] [--seed 1] [--common-noise]
+                                [--hold-us 100] [--jitter-us 0] [--after-us 5000] [--bound-us T]
+SCENARIO is lock, settle, noise, carrier, fade, restart_fade, move1, move2, hold, quiet, outside
+or check (integer ripple against the exact one). new_sum2 is the rule of release 1.1 and follow
+the rule of release 1.2.
 """
 
 import argparse
+import math
 import multiprocessing
 import os
 import sys
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 
 import numpy as np
 
@@ -20,10 +23,15 @@ import threshold  # noqa: E402
 
 SAMPLE_RATE = 80e6
 OFFSETS = range(-4, 5)
+MAX_DELAY = 5            # deepest alignment buffer sample a window can read, besides the older one of a sum
 GAP = 15                 # pairs not measured while a window's result is worked out
 SETTLE = 64              # pairs after a gain change in which a window may not start
 FLUSH = 4                # pairs drained after a restart
 THRESHOLD_DB = 7.9       # BER 1e-4 of the ideal detector, from threshold.py
+HOLD_US = 100            # lock held before a move, set by --hold-us
+JITTER_US = 0            # a move comes up to this much later again, at random, set by --jitter-us
+AFTER_US = 5000          # run after a move, set by --after-us
+COMMON_NOISE = False     # every rule draws the same noise, set by --common-noise
 FADE_DEPTH_DB = 10
 FADE_US = 5000
 EMPTY = (4095, 0)        # v, d of an empty ranking entry
@@ -50,6 +58,9 @@ class Rule:
     cycle: bool = False      # level 3 without a qualified pass goes back to level 0
     settle: int = GAP        # pairs before a window in which a gain change has it measured again
     check: bool = False      # locked offset and its neighbours measured by the pass rule, lock moved by one
+    span: int = 1            # offsets measured on each side of the locked one while checking
+    reach: int = 4           # furthest offset that a checking pass measures and a move reaches
+    follow: str = "search"   # levels of the checking passes, see Unit.next_level
 
 
 LENGTHS = (256, 1024, 4096, 16384)
@@ -61,6 +72,12 @@ RULES = {
     "new_sum2": Rule("new_sum2", 2, LENGTHS, (1, 2, 3, 4), (1, 2), True, 4, True, SETTLE, True),
     "new_sum2_g5": Rule("new_sum2_g5", 2, LENGTHS, (1, 2, 3, 4), (5, 4), True, 4, True, SETTLE),
 }
+# lock checks for skew following, each new_sum2's search
+for name, span, reach, follow in (("span2", 2, 4, "search"), ("span2_patient", 2, 4, "patient_any"),
+                                  ("span2_confirm", 2, 4, "confirm"), ("span1_follow", 1, 4, "follow_any"),
+                                  ("span2_follow", 2, 4, "follow_any"), ("span1_follow_r5", 1, 5, "follow_any"),
+                                  ("follow", 1, 5, "follow")):
+    RULES[name] = replace(RULES["new_sum2"], name=name, span=span, reach=reach, follow=follow)
 
 
 def power_shift(rule):
@@ -168,11 +185,11 @@ def window_sums(channel, rule, start, length, offset):
     """Sums of P and P^2 over the pairs of one window at an offset (positive delays I)."""
     delay_i = max(offset, 0)
     delay_q = max(-offset, 0)
-    first = start - 4
+    first = start - MAX_DELAY
     i, q = channel.lanes(first, start + length, rule.taps)
     shift = power_shift(rule)
-    i = i[4 - delay_i: 4 - delay_i + length]
-    q = q[4 - delay_q: 4 - delay_q + length]
+    i = i[MAX_DELAY - delay_i: MAX_DELAY - delay_i + length]
+    q = q[MAX_DELAY - delay_q: MAX_DELAY - delay_q + length]
     power = (i * i >> shift) + (q * q >> shift)
     return int(power.sum()), int((power * power).sum())
 
@@ -187,6 +204,7 @@ class Unit:
         self.locked_offset = OFFSETS[0]   # offset of the issued pairs while locked
         self.offset = OFFSETS[0]          # offset of the measured pairs
         self.lowest = np.inf     # lowest best ripple of any pass
+        self.passes = []         # level, qualified, best offset, checking and spread of every pass
         self.restart()
 
     def restart(self):
@@ -196,15 +214,16 @@ class Unit:
         self.previous_qualified = False
         self.previous_offset = OFFSETS[0]
         self.bad_windows = 0
+        self.strike = False      # a checking pass at this level did not qualify
 
     def checking(self):
         return self.locked and self.rule.check
 
     def first_offset(self):
-        return max(self.locked_offset - 1, OFFSETS[0]) if self.checking() else OFFSETS[0]
+        return max(self.locked_offset - self.rule.span, -self.rule.reach) if self.checking() else OFFSETS[0]
 
     def last_offset(self):
-        return min(self.locked_offset + 1, OFFSETS[-1]) if self.checking() else OFFSETS[-1]
+        return min(self.locked_offset + self.rule.span, self.rule.reach) if self.checking() else OFFSETS[-1]
 
     def issued(self):
         return self.locked_offset if self.locked else self.offset
@@ -243,7 +262,12 @@ class Unit:
         qualified = lower and guarded and floored
         if best_d:
             self.lowest = min(self.lowest, best_v / best_d)
+        checking = self.checking()
+        after_qualified = self.previous_qualified
         lock = qualified and self.previous_qualified and self.previous_offset == best_offset
+        # margin of the best over the second, as the factor by which the second exceeds it
+        spread = (product / held) if held else np.inf
+        self.passes.append((self.level, qualified, best_offset, checking, spread))
         self.previous_qualified = qualified
         self.previous_offset = best_offset
         outcome = None
@@ -259,14 +283,34 @@ class Unit:
                 self.offset = best_offset
                 return outcome
         if not self.legacy:
-            if not guarded:
-                self.level = 0
-            elif not qualified and self.rule.cycle:
-                self.level = (self.level + 1) % len(self.rule.lengths)
-            elif not qualified:
-                self.level = min(self.level + 1, len(self.rule.lengths) - 1)
+            self.level = self.next_level(guarded, qualified, checking, after_qualified,
+                                         best_offset == self.locked_offset)
         self.new_pass()
         return outcome
+
+    def next_level(self, guarded, qualified, checking, after_qualified, on_lock):
+        """Level of the next pass. While checking, "patient" raises it only after two passes in a row
+        at one level that did not qualify (the first sets a strike), "patient_any" after two in a row
+        at any level, and "confirm" goes back to level 0 after a qualified pass on the offset locked
+        after it, the lock itself included. "follow" does patient and confirm, "follow_any" patient_any
+        and confirm."""
+        policy = self.rule.follow if checking else "search"
+        strike, self.strike = self.strike, False
+        if not guarded:
+            return 0
+        # the pass that makes the lock counts as its first confirmation
+        if qualified and on_lock and self.locked and self.rule.follow in ("confirm", "follow", "follow_any"):
+            return 0
+        if qualified:
+            return self.level
+        if policy in ("patient", "follow") and not strike:
+            self.strike = True
+            return self.level
+        if policy in ("patient_any", "follow_any") and after_qualified:
+            return self.level
+        if self.rule.cycle:
+            return (self.level + 1) % len(self.rule.lengths)
+        return min(self.level + 1, len(self.rule.lengths) - 1)
 
     def window(self, v, d, gain_stepped):
         """One measured window; returns 'lock', 'move', 'unlock' or None."""
@@ -323,7 +367,10 @@ def run(channel, rule, stop, restarts=(), follow=False):
         stepped = channel.gain_step_in(time - rule.settle, end + GAP)
         if stepped and not unit.locked:
             events.append((end, "remeasure", unit.offset))
+        passes = len(unit.passes)
         outcome = unit.window(v, d, stepped)
+        if len(unit.passes) > passes:
+            events.append((end, "pass", unit.passes[-1]))
         if outcome:
             events.append((end, outcome, unit.issued()))
         time = end + GAP
@@ -367,7 +414,9 @@ def first_lock(events, after=0):
 def trial(task):
     scenario, rule_name, snr_db, skew, index, seed = task
     rule = RULES[rule_name]
-    rng = np.random.default_rng([seed, index, skew + 8, int(snr_db * 10) + 1000, list(RULES).index(rule_name)])
+    # each rule draws its own noise, unless --common-noise gives every rule the same
+    noise = 0 if COMMON_NOISE else list(RULES).index(rule_name)
+    rng = np.random.default_rng([seed, index, skew + 8, int(snr_db * 10) + 1000, noise])
     signal = baseband(seed)
     result = {"scenario": scenario, "rule": rule_name, "snr": snr_db, "skew": skew}
     limit = pairs_of(20000)
@@ -406,15 +455,24 @@ def trial(task):
         result.update(locked=False, right=False, us=None, held=False, moves=0, wrong_moves=0, move_us=None)
         return result
 
-    if scenario in ("move1", "move2", "hold", "quiet"):
-        change = lock_time + pairs_of(100)
+    if scenario in ("move1", "move2", "hold", "quiet", "outside"):
+        # the change comes a hold time after the lock and a random part of a level-2 pass later
+        delay = np.random.default_rng([seed, index, skew + 8, 11]).uniform(0, JITTER_US) if JITTER_US else 0
+        change = lock_time + pairs_of(HOLD_US + delay)
         step = {"move1": 1, "move2": 2}.get(scenario, 0)
         target = skew - step if skew > 0 else skew + step
         moves = ((change, target),) if step else ()
+        if scenario == "outside" and abs(skew) > OFFSETS[-1]:
+            # design review P2: the right offset lies outside the search's range from the start
+            change, target, moves = lock_time, skew, ()
+        elif scenario == "outside":
+            # the lock is made at +-4 and the right offset then moves one beyond
+            target = skew + (1 if skew > 0 else -1)
+            moves = ((change, target),)
         profile = (lambda n: 0.0 if n >= change else 1.0) if scenario == "quiet" else None
         channel = Channel(np.random.default_rng([seed, index, skew + 8, 7]), signal, snr_db, skew, profile,
                           moves=moves)
-        stop = change + pairs_of(FADE_US)
+        stop = change + pairs_of(AFTER_US)
         events = run(channel, rule, stop, follow=rule.check)
         locks = [e for e in events if e[1] == "lock"]
         moved = [e for e in events if e[1] == "move"]
@@ -426,11 +484,34 @@ def trial(task):
                 wrong += 1
             last = offset
         reached = [e for e in moved if e[0] >= change and e[2] == target]
-        held = len(locks) == 1 and locks[0][2] == skew and (not step or last == target)
+        after = [e for e in moved if e[0] >= change]
+        right = target if scenario != "hold" else skew
+        checks = [e[2] for e in events if e[1] == "pass" and e[2][3]]
+        before = [e[2] for e in events if e[1] == "pass" and e[2][3] and e[0] < change]
+        # qualified checking passes on another offset than the right one, before the change and once followed
+        settled = reached[0][0] if reached else (change if right == skew else stop)
+        wrong_passes = sum(1 for e in events if e[1] == "pass" and e[2][3] and e[2][1]
+                           and ((e[0] < change and e[2][2] != skew) or (e[0] > settled and e[2][2] != right)))
+        held = len(locks) == 1 and (locks[0][2] == skew or scenario == "outside") and last == right
+        # the closest that a checking pass came to qualifying on a wrong offset, as its spread over the margin
+        closest = max([e[2][4] / (1 + 2.0 ** -(e[2][0] + 1)) for e in events if e[1] == "pass" and e[2][3]
+                       and ((e[0] < change and e[2][2] != skew) or (e[0] > settled and e[2][2] != right))],
+                      default=0.0)
+        # x = ln(right ripple / lowest other ripple) of each checking pass while the lock is right; a pass
+        # qualifies on a wrong offset only when x exceeds ln(1 + margin)
+        spreads = [[] for _ in rule.lengths]
+        for time, kind, info in events:
+            if kind == "pass" and info[3] and (time < change or time > settled) and np.isfinite(info[4]):
+                on = skew if time < change else right
+                spreads[info[0]].append(np.log(info[4]) * (1 if info[2] != on else -1))
+        result.update(spreads=spreads)
         result.update(locked=bool(locks), right=bool(locks) and locks[0][2] == skew,
-                      us=microseconds(locks[0][0]) if locks else None, held=held, moves=len(moved),
+                      us=microseconds(locks[0][0]) if locks else None, held=held, moves=len(moved), closest=closest,
                       wrong_moves=wrong, move_us=microseconds(reached[0][0] - change) if reached else None,
-                      final=last)
+                      first_us=microseconds(after[0][0] - change) if after else None,
+                      final=last, level=before[-1][0] if before else None, checks=len(checks),
+                      wrong_passes=wrong_passes,
+                      check_levels=np.bincount([c[0] for c in checks], minlength=4) if checks else np.zeros(4))
         return result
 
     # fade: the signal drops to 10 dB below threshold for 5 ms
@@ -510,17 +591,58 @@ def summary(rows, tail=False):
     return line
 
 
+def follow_summary(rows, bound_us):
+    """Follow times after a move, levels of the checking passes and passes that named a wrong offset."""
+    line = ""
+    times = [r["move_us"] for r in rows if r["locked"]]
+    reached = sorted(t for t in times if t is not None)
+    if reached:
+        p99 = np.percentile(reached, 99, method="higher")
+        line += (f"followed {len(reached)}/{len(times)}: min {reached[0]:.1f}, median {reached[len(reached) // 2]:.1f},"
+                 f" 99% {p99:.1f}, max {reached[-1]:.1f} us; ")
+        first = sorted(r["first_us"] for r in rows if r.get("first_us") is not None)
+        line += f"first move median {first[len(first) // 2]:.1f}, max {first[-1]:.1f} us; "
+    if bound_us is not None:
+        late = sum(1 for t in times if t is None or t > bound_us)
+        line += f"not followed within {bound_us:.0f} us: {late}/{len(times)}; "
+    levels = [r["level"] for r in rows if r.get("level") is not None]
+    if levels:
+        line += f"check level before the change {np.bincount(levels, minlength=4).tolist()}; "
+    occupancy = sum(r["check_levels"] for r in rows)
+    line += (f"checking passes {int(occupancy.sum())} by level {occupancy.astype(int).tolist()}, "
+             f"qualified on a wrong offset {sum(r['wrong_passes'] for r in rows)}, closest "
+             f"{max(r.get('closest', 0.0) for r in rows):.3f} of its margin")
+    for level in range(4):
+        x = np.concatenate([r["spreads"][level] for r in rows if "spreads" in r] + [np.zeros(0)])
+        if len(x) < 100:
+            continue
+        need = np.log(1 + 2.0 ** -(level + 1))
+        z = (need - x.mean()) / x.std()
+        line += (f"\n    level {level}: {len(x)} passes on a right lock, x = ln(right / lowest other) mean "
+                 f"{x.mean():.3f} sd {x.std():.3f} max {x.max():.3f}; a wrong pass needs x > {need:.3f}, "
+                 f"{z:.1f} sd above the mean (normal tail {0.5 * math.erfc(z / math.sqrt(2)):.1e} a pass)")
+    return line
+
+
 def main():
+    global HOLD_US, JITTER_US, AFTER_US, COMMON_NOISE
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("scenario", choices=("lock", "settle", "noise", "carrier", "fade", "restart_fade",
-                                             "move1", "move2", "hold", "quiet", "check"))
+                                             "move1", "move2", "hold", "quiet", "outside", "check"))
     parser.add_argument("--rules", default="1.0,new,new_sum2")
     parser.add_argument("--snr", default=f"{THRESHOLD_DB},23")
     parser.add_argument("--skews", default="-3,-2,-1,0,1,2,3")
     parser.add_argument("--trials", type=int, default=4)
     parser.add_argument("--processes", type=int, default=6)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--hold-us", type=float, default=100, help="lock held before a move or a quiet")
+    parser.add_argument("--jitter-us", type=float, default=0, help="random extra hold, up to this")
+    parser.add_argument("--after-us", type=float, default=FADE_US, help="run after a move")
+    parser.add_argument("--bound-us", type=float, help="count the moves not followed within this time")
+    parser.add_argument("--common-noise", action="store_true", help="the same noise for every rule")
     args = parser.parse_args()
+    HOLD_US, JITTER_US, AFTER_US = args.hold_us, args.jitter_us, args.after_us
+    COMMON_NOISE = args.common_noise
 
     rules = args.rules.split(",")
     if args.scenario == "check":
@@ -540,7 +662,7 @@ def main():
             rows = [r for r in results if r["rule"] == rule and r["snr"] == snr]
             label = "noise" if args.scenario == "noise" else f"{snr:5.1f} dB"
             line = f"{rule:9s} {label:>8s}: {summary(rows, tail=True)}"
-            if args.scenario in ("fade", "move1", "move2", "hold", "quiet"):
+            if args.scenario in ("fade", "move1", "move2", "hold", "quiet", "outside"):
                 line += f", held {sum(1 for r in rows if r['held'])}/{len(rows)}"
             if "moves" in rows[0]:
                 line += (f", moves {sum(r['moves'] for r in rows)}, wrong moves {sum(r['wrong_moves'] for r in rows)}")
@@ -559,6 +681,8 @@ def main():
                 line += (f", final gain codes {sorted(set(r['code'] for r in rows))},"
                          f" lowest best ripple of a pass {min(r['lowest'] for r in rows):.3f}")
             print(line)
+            if "check_levels" in rows[0]:
+                print("    " + follow_summary(rows, args.bound_us))
             for skew in skews:
                 print(f"    skew {skew:+d}: {summary([r for r in rows if r['skew'] == skew])}")
 
