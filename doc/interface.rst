@@ -366,8 +366,13 @@ and within 71 us from 14 dB upward, as release 1.0 does.
 
 Once locked, the unit keeps checking its offset against the two neighbours
 by the same rule, and moves the lock by one sample when a neighbour wins two
-passes in a row, with ``STATUS[0]`` staying 1. A fade never moves or drops
-the lock. ``rst_n``, a lane reset, ``COMMAND[2]`` and a forced offset end
+passes in a row, with ``STATUS[0]`` staying 1. The check reaches -5 and +5,
+one sample beyond the search, so ``STATUS[4:1]`` can read -5 or +5 after a
+lane clock fault. A board skew that moves by one or two samples is followed
+within the times of the specification (*Skew following*). The bits sent
+meanwhile can be wrong, and after a move of two samples the bit stream can be
+shifted by a few bits, so the host aligns it again. A fade never moves or
+drops the lock. ``rst_n``, a lane reset, ``COMMAND[2]`` and a forced offset end
 the lock and start a new search. A restart
 during a fade searches again and locks once the signal is back.
 ``ALIGN_CTRL`` can force the offset, which then holds regardless of the

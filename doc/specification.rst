@@ -37,7 +37,7 @@ right.
    * - pairing
      - ``tmrx_iq_align``
      - ``core_clk``
-     - alignment buffer of 6 samples a lane (5 in release 1.0), offset search and lock
+     - alignment buffer of 7 samples a lane (5 in release 1.0, 6 in 1.1), offset search and lock
    * - AGC
      - ``tmrx_agc``
      - ``core_clk``
@@ -174,15 +174,17 @@ Pairing
 
 The lane FIFO read sides present one sample each. ``tmrx_iq_align`` pops both
 lanes together whenever both have a sample, writes them into its alignment
-buffers (6 samples a lane) and issues a pair delayed by the offset: for offset
+buffers (7 samples a lane) and issues a pair delayed by the offset: for offset
 *k* > 0 the pair is I(n) with Q(n + k), taken by delaying I by *k*; for
 *k* < 0, Q is delayed by -*k*. The offset is applied in these buffers, so it
 adds nothing to FIFO occupancy. The issued pairs are the raw samples.
 
-This section describes the unit of release 1.1. Release 1.0 locked on a
-ratio of 4 between the two lowest ripples of 256-pair windows with the best
-below 1/16, and needed about 20 dB to lock (design review R13). The ECO chip
-of release 1.1 replaces that unit alone.
+This section describes the unit of release 1.2. It searches as the unit of
+release 1.1 does and checks its lock by a changed rule, so that a board skew
+that moves is followed within a stated time (design review R22). Release 1.0
+locked on a ratio of 4 between the two lowest ripples of 256-pair windows with
+the best below 1/16, and needed about 20 dB to lock (design review R13). The
+ECO chip of release 1.1 replaced that unit alone.
 
 Detector threshold
 ~~~~~~~~~~~~~~~~~~
@@ -260,17 +262,38 @@ Lock, hold and restart
 
 Once locked, the unit keeps issuing pairs at its offset and checks the lock
 with the same pass rule over three offsets, the locked one and its two
-neighbours (two at the ends of the range), measured in turn through a
-measuring path of their own. When the same neighbour is best in two
-qualified passes in a row, the lock moves to it: ``STATUS[0]`` stays 1 and
-the offset changes by one sample. Each move drops or repeats one sample of
-one lane, so the bits around a move can be wrong. A skew that moves without a restart is
-followed one sample a move. A fade never moves the lock, because no pass
-qualifies while the best ripple is above 1/4, so the unit keeps its offset
-and ``STATUS[0]`` through a fade of any depth and length. The checking
-passes use the levels as the search does, and a window with a gain step is
-measured again. The 1.0 rule of a new search after four windows above 1/16
-is removed, because a fade set it off within about 35 us.
+neighbours, measured in turn through a measuring path of their own. The check
+reaches the offsets -5 to +5, one sample beyond the search, so a lock on -4
+or +4 is checked against both neighbours as well (two offsets at -5 and +5).
+When the same neighbour is best in two qualified passes in a row, the lock
+moves to it: ``STATUS[0]`` stays 1 and the offset changes by one sample. Each
+move drops or repeats one sample of one lane. A skew that moves without a
+restart is followed one sample a move, within the times of *Skew following*.
+
+The checking passes take their level as the search does, with two
+exceptions:
+
+- A qualified pass whose best offset is the locked one, after any move or
+  lock that it made, is followed by a pass at level 0. The pass that makes
+  the lock counts as such a pass.
+- A pass that does not qualify, with its best ripple below 1/4, raises the
+  level only when the strike is set. Otherwise it sets the strike and keeps
+  the level. Every other pass end and every restart clears the strike.
+
+The first exception keeps the check on the shortest windows that still
+confirm the lock, so that its level does not creep up while a lock is held
+for a long time. The second keeps the pass that straddles a skew move from
+lengthening the windows on its own. Release 1.1 raised the level after every
+pass that did not qualify and kept it after a qualified one, and in the model
+followed a move of two samples in up to 0.16 ms at 14 dB and 4.0 ms at
+7.9 dB.
+
+A pass whose best ripple is not below 1/4 is followed by level 0, as in the
+search. A fade never moves the lock, because no pass qualifies while the best
+ripple is above 1/4, so the unit keeps its offset and ``STATUS[0]`` through a
+fade of any depth and length. A checking window with a gain step is measured
+again. The 1.0 rule of a new search after four windows above 1/16 is removed,
+because a fade set it off within about 35 us.
 
 After ``rst_n`` or a lane restart the unit drains both lanes until each has
 run empty, which keeps the offset within one sample of the board skew, and
@@ -279,8 +302,29 @@ without draining. While ``ALIGN_CTRL[0]`` forces the offset, ``locked`` reads
 0 and nothing is measured, and clearing it starts a search at level 0. Every
 restart abandons the window in progress. While a lane is in reset (``hold``
 from its read side), the unit reads and discards the other lane's samples, so
-that FIFO does not fill. The lanes and their read sides keep running through
-a datapath reset.
+that FIFO does not fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - what the pairing unit does
+   * - ``rst_n``
+     - every register to its reset value: lock, offsets, level, strike, the
+       previous pass, the ranking and the alignment buffers (zeros). Then it
+       drains both lanes and searches at level 0
+   * - lane reset, at the restart pulse of the lane's read side
+     - ends the lock and clears the level, the strike and the previous pass,
+       drains both lanes and searches at level 0. The alignment buffers keep
+       their samples, which the drained lanes push out
+   * - ``COMMAND[2]``, clearing ``ALIGN_CTRL[0]``
+     - as a lane reset, without the drain
+   * - datapath reset
+     - nothing. The unit is not in the datapath domain and keeps its lock,
+       offset, level and strike, and the lanes and their read sides keep
+       running
+   * - host receiver or output port reset
+     - nothing
 
 Lock time
 ~~~~~~~~~
@@ -314,6 +358,64 @@ the AGC's settling on the returned signal. The bench measured 71.4 us after
 the signal's return at 7.9 dB (pair_fade_restart), and 70.2 to 71.2 us at
 23 dB in runs by hand, where 1.0 took 88.8 us.
 
+Skew following
+~~~~~~~~~~~~~~
+
+A board skew that moves by one or two samples without a restart, while the
+unit is locked, is followed by one or two moves of the lock. The time counts
+from the first lane sample at the new skew until the lock is on the offset
+that pairs I and Q of one instant, with the AGC settled and the lock held for
+any time before the move.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal-to-noise
+     - move
+     - limit
+     - typical
+     - bits that may be wrong
+   * - 14 dB and above
+     - one sample
+     - 40 us
+     - 21 us
+     - 1,200
+   * - 14 dB and above
+     - two samples
+     - 60 us
+     - 42 us
+     - 1,600
+   * - 7.9 dB and above
+     - one sample
+     - 0.3 ms
+     - 81 us
+     - 6,400
+   * - 7.9 dB and above
+     - two samples
+     - 0.5 ms
+     - 0.11 ms
+     - 10,400
+
+Every limit is below the lock time after a restart at the same
+signal-to-noise ratio, so following a move is never slower than a new search.
+At 14 dB a move of one sample is followed after at most the pass that
+straddles it and two passes of three 256-pair windows, about 31 us, and a
+move of two samples after two more passes, about 52 us. The limits at 7.9 dB
+and the typical times come from the pairing model (run record *Skew
+following*).
+
+Only bits sent from the first sample at the new skew until the limit plus
+20 us after it may be wrong, which gives the counts in the table at 20 Mb/s.
+Every bit sent before that span or after it is detected as it would be
+without the move, so without noise each is exact. A move of one sample drops
+or repeats a quarter of a bit, which the bit synchronizer takes up, and at
+14 dB and above it keeps the bit count. While the pairs are two samples off,
+the bit synchronizer can gain or lose bits. After a move of two samples at
+14 dB and above, the bits after the span are shifted
+by at most 8 bits against the bits before it (the probes of release 1.1
+saw -4 to +3 when the pairs were two off for about 20 us). At 7.9 dB the
+shift is not bounded, and the bits must be aligned again as after a restart.
+
 Size
 ~~~~
 
@@ -327,8 +429,16 @@ still the only multiplier besides the squarers.
 Known limits
 ~~~~~~~~~~~~
 
-- A lane clock fault before a restart (design review R14) can need offset 5.
-  The unit then may lock on +4, one sample off, where 1.0 did not lock.
+- A lane clock fault before a restart (design review R14) can need offset -5
+  or +5. The search then locks on -4 or +4, one sample off, and the check
+  moves the lock to -5 or +5 within the limit for a move of one sample. A
+  fault that needs offset 6 or more leaves the lock at -5 or +5, one sample
+  off or more, with ``STATUS[0]`` at 1. Forced offsets stay within -4 to +4.
+- A signal that drops for part of a pass can make that pass qualify on a
+  neighbour. A move needs a second qualified pass on the same neighbour, so
+  only a drop that repeats in the next pass, in a window of the locked
+  offset and not of the neighbour, moves the lock, and the check moves it
+  back.
 - The host cannot tell a wrong lock from a right one at the pins. A lock
   one sample off is corrected by the checking passes, one further off only
   through one-sample moves.

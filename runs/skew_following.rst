@@ -1,0 +1,423 @@
+Skew following
+==============
+
+These runs set the limits of the specification's *Skew following* and chose
+the lock check of release 1.2 (design review R22). They were made on the
+model as committed in 255fc8b (``model/pairing.py``) with 3 processes, and
+on a scratch copy of the chip bench that ran release 1.1's pairing unit. No
+RTL of release 1.2 was run for them.
+
+The failing case
+----------------
+
+Release 1.1's unit follows a board skew that moves without a restart one
+sample a move. The lane_reset run of the chip bench moved the skew by two
+samples at 12 timings and saw the two moves after 17.5 to 24.6 us and 37.9
+to 45.0 us, and at one timing the second after 161 us. The specification gave
+no limit, and the run's check of every bit across the move failed.
+
+The model's move trials of release 1.1 moved the skew exactly 100 us after
+the lock, so every move fell at the same point of a pass (42 us at 23 dB in
+every trial). With ``--jitter-us 250`` a move comes up to 250 us later again,
+at any point of a pass, and with ``--hold-us 5000`` the lock is held for 5 ms
+first. Then the model gives the chip's figures and their tail. The rule
+``new_sum2`` is release 1.1's, and each point has 150 trials at each skew -3
+to +3 (1,050 moves, toward zero):
+
+.. code-block:: none
+
+   python3 model/pairing.py move1 --rules new_sum2 --snr 7.9 --trials 150 --processes 3 --hold-us 5000 --jitter-us 250 --after-us 6000 --bound-us 1000
+   python3 model/pairing.py move1 --rules new_sum2 --snr 14 --trials 150 --processes 3 --hold-us 5000 --jitter-us 250 --after-us 1000 --bound-us 100
+
+and the same for ``move2``.
+
+.. list-table:: Release 1.1, time to follow a move
+   :header-rows: 1
+
+   * - SNR
+     - move
+     - median
+     - 99%
+     - longest
+     - followed later than
+   * - 14 dB
+     - one sample
+     - 21.3 us
+     - 86.0 us
+     - 86.7 us
+     -
+   * - 14 dB
+     - two samples
+     - 42.0 us
+     - 163.4 us
+     - 164.1 us
+     - 100 us: 259 of 1,050
+   * - 7.9 dB
+     - one sample
+     - 275 us
+     - 1,752 us
+     - 2,346 us
+     - 1 ms: 68 of 1,050
+   * - 7.9 dB
+     - two samples
+     - 471 us
+     - 3,151 us
+     - 3,970 us
+     - 1 ms: 75 of 1,050
+
+Three things make it slow:
+
+- The pass that straddles the move reads some windows before it and some
+  after it, and often does not qualify. That raises the level, so at 14 dB
+  the next passes use 1,024-pair windows and the move comes after about 80
+  or 160 us in place of 20 or 40.
+- The check keeps the level of the lock, raises it after every pass that
+  does not qualify and never lowers it. At 7.9 dB a lock held for 5 ms was
+  checked at level 2 in 349 of the 1,050 trials, where a pass of three
+  4,096-pair windows takes 154 us, and its level climbs further with time.
+- At 7.9 dB the first step of a two-sample move starts two samples off. The
+  neighbour one off then reads about 0.24, at the guard of 1/4, which often
+  sends the check back to level 0, where the margin of 1/2 is rarely met.
+
+Rules compared
+--------------
+
+Each rule below searches as ``new_sum2`` and checks its lock another way.
+``span2`` checks the locked offset and two neighbours on each side and can
+move by two samples at once. ``patient`` raises the level only after two
+passes in a row that did not qualify, and ``confirm`` goes back to level 0
+after a qualified pass on the locked offset. ``span1_follow`` is patient and
+confirm on three offsets, in the first form of patient (two failed passes in
+a row at any level). ``follow`` is the rule chosen: patient with a strike
+per level, confirm, three offsets, and a check that reaches -5 to +5. Each
+point has 6 trials at each skew (42 moves), after a hold of 10 ms:
+
+.. code-block:: none
+
+   python3 model/pairing.py move1 --rules new_sum2,span2,span2_patient,span2_confirm,span1_follow,span2_follow,follow --snr 14 --trials 6 --processes 3 --hold-us 10000 --jitter-us 250 --after-us 6000
+
+and the same for ``move2`` and for 7.9 dB.
+
+.. list-table:: Median and longest time to follow, 42 moves a cell (us)
+   :header-rows: 1
+
+   * - rule
+     - 14 dB, one sample
+     - 14 dB, two samples
+     - 7.9 dB, one sample
+     - 7.9 dB, two samples
+   * - ``new_sum2`` (1.1)
+     - 21.7, 85.6
+     - 42.9, 163.2
+     - 240, 1,764
+     - 586, 2,736
+   * - ``span2``
+     - 30.9, 140.3
+     - 33.7, 145.8
+     - 396, 2,771
+     - 284, 2,771
+   * - ``span2_patient``
+     - 30.9, 44.3
+     - 33.4, 49.8
+     - 130, 465
+     - 135, 465
+   * - ``span2_confirm``
+     - 30.9, 140.3
+     - 33.7, 145.8
+     - 143, 598
+     - 143, 598
+   * - ``span2_follow``
+     - 30.9, 44.3
+     - 33.4, 49.8
+     - 129, 548
+     - 132, 537
+   * - ``span1_follow``
+     - 21.7, 28.0
+     - 42.9, 48.0
+     - 85.1, 376
+     - 108, 468
+   * - ``follow`` (1.2)
+     - 21.7, 28.0
+     - 42.9, 48.0
+     - 83.6, 158
+     - 97.0, 209
+
+Checking five offsets helps a two-sample move at 7.9 dB, because the right
+offset is measured at once, but each pass takes 5/3 as long, and it gains
+nothing once the level stays low. Patient alone fixes the straddling pass
+and confirm alone the creeping level. Three offsets with both are the
+fastest at both SNRs and need no wider multiplexer, and were chosen.
+
+The strike
+----------
+
+The first form of patient counted two failed passes in a row at any level
+(``span1_follow_r5`` in the model, otherwise the rule ``follow``). In 1,050
+two-sample moves at 7.9 dB it followed within 1,646 us at the longest, with
+2 moves later than 1 ms. In the slowest trial a failed level-0 pass and a
+failed level-1 pass just before the move had raised the check to level 2,
+the level-2 pass that straddled the move failed as well, and the level-3
+passes that followed take 615 us each. With a strike per level, the rule
+``follow``, the same trials followed within 288 us:
+
+.. code-block:: none
+
+   python3 model/pairing.py move2 --rules span1_follow_r5 --snr 7.9 --trials 150 --processes 3 --hold-us 5000 --jitter-us 250 --after-us 6000 --bound-us 1000
+
+.. list-table:: Two-sample moves at 7.9 dB, 1,050 a rule
+   :header-rows: 1
+
+   * - rule
+     - median
+     - 99%
+     - longest
+     - later than 1 ms
+     - checking passes at level 2 and 3
+   * - ``span1_follow_r5`` (any level)
+     - 114.2 us
+     - 462.0 us
+     - 1,646 us
+     - 2
+     - 586 and 4
+   * - ``follow`` (strike per level)
+     - 110.6 us
+     - 243.1 us
+     - 288.0 us
+     - 0
+     - 1 and 0
+
+The rule of release 1.2
+-----------------------
+
+``follow`` in the model (specification, *Lock, hold and restart*):
+
+- a checking pass covers the locked offset and its two neighbours within
+  -5 to +5
+- two qualified passes in a row on one neighbour move the lock to it
+- a qualified pass whose best offset is locked after it, the lock itself
+  included, is followed by level 0
+- a pass that does not qualify with its best below 1/4 sets the strike and
+  keeps its level, or raises the level if the strike was set
+- a pass with its best at 1/4 or above goes to level 0, and every restart
+  clears the strike
+
+.. code-block:: none
+
+   python3 model/pairing.py move1 --rules follow --snr 7.9 --trials 150 --processes 3 --hold-us 5000 --jitter-us 250 --after-us 6000 --bound-us 1000
+   python3 model/pairing.py move2 --rules follow --snr 7.9 --trials 150 --processes 3 --hold-us 5000 --jitter-us 250 --after-us 6000 --bound-us 1000
+   python3 model/pairing.py move1 --rules follow --snr 14 --trials 150 --processes 3 --hold-us 5000 --jitter-us 250 --after-us 1000 --bound-us 100
+   python3 model/pairing.py move2 --rules follow --snr 14 --trials 150 --processes 3 --hold-us 5000 --jitter-us 250 --after-us 1000 --bound-us 100
+
+.. list-table:: Release 1.2, time to follow a move, 1,050 moves a point
+   :header-rows: 1
+
+   * - SNR
+     - move
+     - median
+     - 99%
+     - longest
+     - first move, longest
+     - limit
+   * - 14 dB
+     - one sample
+     - 21.3 us
+     - 28.4 us
+     - 29.1 us
+     -
+     - 40 us
+   * - 14 dB
+     - two samples
+     - 42.0 us
+     - 48.2 us
+     - 48.9 us
+     - 28.6 us
+     - 60 us
+   * - 7.9 dB
+     - one sample
+     - 80.5 us
+     - 144.9 us
+     - 203.6 us
+     -
+     - 0.3 ms
+   * - 7.9 dB
+     - two samples
+     - 110.6 us
+     - 243.1 us
+     - 288.0 us
+     - 160.9 us
+     - 0.5 ms
+
+No move went away from the new skew, and every trial ended on it. Before
+the move the check ran at level 0 in 946 of the 1,050 trials at 7.9 dB and
+at level 1 in the rest. Of 773,332 checking passes at 7.9 dB (one-sample
+runs) one was at level 2 and none at level 3.
+
+The limits of the specification are these figures rounded up with some
+margin: at 14 dB the structure gives at most the straddling pass and two
+passes of three windows of about 271 pairs (30.5 us in the model, 31.3 us
+with the longest gap of 22 pairs between windows) for one sample, and two
+passes more (52 us) for two. A window measured again after a gain step adds
+3.4 us. At 7.9 dB the limits of 0.3 and 0.5 ms are 1.5 and 1.7 times the
+longest of 1,050 trials. Each is below the lock time after a restart at the
+same SNR (71 us and 1.5 ms).
+
+The search did not change. The same lock trials with the same noise for
+both rules (``--common-noise``) gave equal lines for ``new_sum2`` and
+``follow`` at 7.9, 14 and 23 dB (140 trials each, 7.9 dB: median 270.9 us,
+longest 333.6 us, 191 windows measured again; 60.8 us at 14 and 23 dB):
+
+.. code-block:: none
+
+   python3 model/pairing.py lock --rules new_sum2,follow --snr 7.9,14,23 --trials 20 --seed 2 --processes 3 --common-noise
+
+Holds, fades and wrong moves
+----------------------------
+
+.. code-block:: none
+
+   python3 model/pairing.py hold --rules follow --snr 7.9,14 --trials 4 --processes 3 --hold-us 0 --after-us 100000
+   python3 model/pairing.py fade --rules follow --snr 7.9,23 --trials 10 --processes 3
+   python3 model/pairing.py restart_fade --rules follow --snr 7.9,23 --trials 6 --processes 3
+   python3 model/pairing.py quiet --rules follow --snr 7.9,23 --trials 6 --processes 3
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - trials
+     - result
+   * - lock held 100 ms, 7.9 dB
+     - 28
+     - no move; 186,119 checking passes, 155,431 at level 0 and 30,688 at
+       level 1, none qualified on a wrong offset
+   * - lock held 100 ms, 14 dB
+     - 28
+     - no move; 275,520 checking passes, all at level 0, none qualified on
+       a wrong offset
+   * - fade 10 dB below threshold for 5 ms, 7.9 and 23 dB
+     - 70 each
+     - every lock held through the fade and after it, no move
+   * - restart in the fade, 7.9 and 23 dB
+     - 42 each
+     - no lock in the fade; every lock after it right, 64.9 to 348.3 us
+       (7.9 dB) and 58.1 to 271.5 us (23 dB) from the fade's end
+   * - signal off after the lock, noise alone, 7.9 and 23 dB
+     - 42 each
+     - every lock held, no move. At 7.9 dB 8 passes qualified on a
+       neighbour, each the pass in which the signal went off
+
+Confirm puts most of the check at 7.9 dB on level 0, where the spread of a
+ripple is largest. For each checking pass on a right lock the model records
+x = ln(right ripple / lowest other ripple). A pass qualifies on a wrong
+offset only when x exceeds ln(1 + margin), 0.405 at level 0. In the 100 ms
+holds and the one-sample move runs together, 797,995 level-0 passes at
+7.9 dB gave x a mean of -0.386, a standard deviation of 0.136 and a largest
+value of 0.253, which puts a wrong pass 5.8 standard deviations out (a
+normal tail of 3e-9 a pass). The two-sample runs had one pass at 0.304. A
+move needs two such passes in a row on the same neighbour. At level 1 the
+distance is 9.4 standard deviations, and at 14 dB 12.4 at level 0. In
+release 1.1 the check ran at level 1 or 2 at 7.9 dB and the risk was lower,
+but no wrong pass was seen in either rule.
+
+A pass in which the signal drops can qualify on a neighbour whose window
+came before the drop (8 of 42 signal-off trials at 7.9 dB). The move needs a
+second such pass on the same neighbour, which a drop that ends cannot give.
+The specification lists it under *Known limits*.
+
+Design review P2
+----------------
+
+``outside`` locks first and then, for a skew of -4 or +4, moves the right
+offset one sample beyond, or starts with a skew of -5 or +5, where the
+search can lock only one sample off (the case of P2). 25 trials at each of
+the four skews, 100 a point:
+
+.. code-block:: none
+
+   python3 model/pairing.py outside --rules new_sum2,follow --skews=-5,-4,4,5 --snr 7.9,14 --trials 25 --processes 3 --hold-us 1000 --jitter-us 250 --after-us 3000
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - 7.9 dB
+     - 14 dB
+   * - ``new_sum2`` (1.1)
+     - 0 of 100 on the right offset; every lock stays on -4 or +4
+     - 0 of 100
+   * - ``follow`` (1.2)
+     - 100 of 100 on -5 or +5, within 17 to 169 us (median 41 us)
+     - 100 of 100, within 14 to 29 us (median 20 us)
+
+For a start at -5 or +5 the time counts from the lock. Before the pass
+that makes the lock counted as a confirmation, a search that locked at
+level 2 kept the check there and the move took up to 308 us at 14 dB and
+1.8 ms at 7.9 dB. That change touches only the passes after a lock.
+
+Bits around a move
+------------------
+
+The model has no receiver after the pairing unit, so the wrong bits were
+probed on the chip bench with release 1.1's unit, in a scratch copy of the
+bench (not committed). Its probe test locks at a board skew of +2, waits
+for two exact bit frames and 100 us more plus a delay of 0 to 44 us (12
+timings), moves the skew to 0 or +1 without a restart, and compares every
+bit frame for 800 us with the bits as aligned before the move. A frame with
+wrong bits is searched for an exact alignment, which gives the shift of the
+bit stream. Each wrong bit is placed by the time its first sample was sent,
+counted from the move. Both runs used the sign-off's Verilator options and
+the bench's default lane phases, without noise and at 14 dB.
+
+.. list-table:: Release 1.1, skew +2 to 0, 12 timings each
+   :header-rows: 1
+
+   * - noise
+     - lock moves after the skew moved
+     - wrong bits sent
+     - shift of the bit stream
+   * - none
+     - 16.1 to 24.8 us and 36.5 to 45.2 us at ten timings; 82.6 and 160.7
+       to 160.9 us at two
+     - from 0.6 us after the move to at most 3.6 us after the last lock
+       move (48.6 us at the latest)
+     - -4 to +3 bits where the pairs were two off for about 20 us, none at
+       four timings
+   * - 14 dB
+     - 16.6 to 22.1 us and 37.0 to 42.5 us at eight timings; 82.8 to 83.4 us
+       and 160.9 to 161.4 us at four
+     - from 0.1 us after the move; at the eight fast timings to at most
+       3.7 us after the last lock move
+     - -3 to +2 bits at the fast timings; -10, +1, -42 and +119 where the
+       pairs were two off for 83 us
+
+At the slow timings the frames after the first shift are counted wrong
+against the old alignment until one is exact, so the span of wrong bits
+there (up to 185.6 us) is an upper bound. Exact frames came back within one
+frame (12.8 us) of the last lock move at every timing, and often while the
+pairs were still one sample off. The same test with the skew moved from +2
+to +1 (one sample) gave no wrong bit and no shift at any of the 24 runs,
+without noise and at 14 dB, with the lock moved after 19.4 to 25.3 us or
+83.2 to 85.8 us.
+
+From these the specification allows wrong bits from the move to 20 us after
+the limit of its row, and a shift of at most 8 bits after a move of two
+samples at 14 dB and above, where the pairs are two off for at most the
+first move of the table (28.6 us). A move of one sample keeps the bit count.
+
+Not covered
+-----------
+
+- Every figure comes from the model or from probes of release 1.1's unit.
+  The unit of release 1.2 was not in any of these runs, so the bit span and
+  the shift must be measured again on it.
+- The model's gap between windows is 15 pairs, the unit's 9 to 22 pairs,
+  and the model's gain step acts at once. Lock and move times in the unit
+  differ from the model's by those amounts.
+- Wrong moves are bounded only by extrapolation: no wrong pass occurred in
+  about 1.7 million checking passes at 7.9 dB, and the tail of x was taken as
+  normal, which the largest values seen (4.7 and 5.1 standard deviations in
+  about 640,000 passes each) do not contradict.
+- The probes used one noise seed, one lane phase and a skew of +2. Moves
+  away from zero, at the ends of the range and at 7.9 dB were run in the
+  model only.
+- Moves of three samples or more, and moves during a search, were not run.
