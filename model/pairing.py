@@ -3,6 +3,7 @@
 Usage: python3 model/pairing.py SCENARIO [--rules 1.0,new,new_sum2] [--snr 7.9,23] [--skews -3..3]
                                 [--trials 4] [--processes 6] [--seed 1] [--common-noise]
                                 [--hold-us 100] [--jitter-us 0] [--after-us 5000] [--bound-us T]
+                                [--dip-db SNR] [--dip-us 2000] [--dip-gap-us 0]
 SCENARIO is lock, settle, noise, carrier, fade, restart_fade, move1, move2, hold, quiet, outside
 or check (integer ripple against the exact one). new_sum2 is the rule of release 1.1 and follow
 the rule of release 1.2.
@@ -31,6 +32,9 @@ THRESHOLD_DB = 7.9       # BER 1e-4 of the ideal detector, from threshold.py
 HOLD_US = 100            # lock held before a move, set by --hold-us
 JITTER_US = 0            # a move comes up to this much later again, at random, set by --jitter-us
 AFTER_US = 5000          # run after a move, set by --after-us
+DIP_DB = None            # signal lowered to this SNR for DIP_US, ending DIP_GAP_US before a move (--dip-*)
+DIP_US = 0
+DIP_GAP_US = 0
 COMMON_NOISE = False     # every rule draws the same noise, set by --common-noise
 FADE_DEPTH_DB = 10
 FADE_US = 5000
@@ -61,6 +65,7 @@ class Rule:
     span: int = 1            # offsets measured on each side of the locked one while checking
     reach: int = 4           # furthest offset that a checking pass measures and a move reaches
     follow: str = "search"   # levels of the checking passes, see Unit.next_level
+    top: int = 3             # highest level of a checking pass; a raise beyond it goes back to level 0
 
 
 LENGTHS = (256, 1024, 4096, 16384)
@@ -76,8 +81,9 @@ RULES = {
 for name, span, reach, follow in (("span2", 2, 4, "search"), ("span2_patient", 2, 4, "patient_any"),
                                   ("span2_confirm", 2, 4, "confirm"), ("span1_follow", 1, 4, "follow_any"),
                                   ("span2_follow", 2, 4, "follow_any"), ("span1_follow_r5", 1, 5, "follow_any"),
-                                  ("follow", 1, 5, "follow")):
+                                  ("follow_open", 1, 5, "follow")):
     RULES[name] = replace(RULES["new_sum2"], name=name, span=span, reach=reach, follow=follow)
+RULES["follow"] = replace(RULES["follow_open"], name="follow", top=1)
 
 
 def power_shift(rule):
@@ -293,7 +299,7 @@ class Unit:
         at one level that did not qualify (the first sets a strike), "patient_any" after two in a row
         at any level, and "confirm" goes back to level 0 after a qualified pass on the offset locked
         after it, the lock itself included. "follow" does patient and confirm, "follow_any" patient_any
-        and confirm."""
+        and confirm. A checking pass never goes above the rule's top level."""
         policy = self.rule.follow if checking else "search"
         strike, self.strike = self.strike, False
         if not guarded:
@@ -308,6 +314,8 @@ class Unit:
             return self.level
         if policy in ("patient_any", "follow_any") and after_qualified:
             return self.level
+        if checking and self.level >= self.rule.top:
+            return 0
         if self.rule.cycle:
             return (self.level + 1) % len(self.rule.lengths)
         return min(self.level + 1, len(self.rule.lengths) - 1)
@@ -470,6 +478,13 @@ def trial(task):
             target = skew + (1 if skew > 0 else -1)
             moves = ((change, target),)
         profile = (lambda n: 0.0 if n >= change else 1.0) if scenario == "quiet" else None
+        if DIP_DB is not None and scenario != "quiet":
+            dip = 10 ** ((DIP_DB - snr_db) / 20)
+            dip_end = change - pairs_of(DIP_GAP_US)
+            dip_start = dip_end - pairs_of(DIP_US)
+
+            def profile(n):
+                return dip if dip_start <= n < dip_end else 1.0
         channel = Channel(np.random.default_rng([seed, index, skew + 8, 7]), signal, snr_db, skew, profile,
                           moves=moves)
         stop = change + pairs_of(AFTER_US)
@@ -625,7 +640,7 @@ def follow_summary(rows, bound_us):
 
 
 def main():
-    global HOLD_US, JITTER_US, AFTER_US, COMMON_NOISE
+    global HOLD_US, JITTER_US, AFTER_US, COMMON_NOISE, DIP_DB, DIP_US, DIP_GAP_US
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("scenario", choices=("lock", "settle", "noise", "carrier", "fade", "restart_fade",
                                              "move1", "move2", "hold", "quiet", "outside", "check"))
@@ -640,9 +655,13 @@ def main():
     parser.add_argument("--after-us", type=float, default=FADE_US, help="run after a move")
     parser.add_argument("--bound-us", type=float, help="count the moves not followed within this time")
     parser.add_argument("--common-noise", action="store_true", help="the same noise for every rule")
+    parser.add_argument("--dip-db", type=float, help="SNR of a dip that ends where a move comes")
+    parser.add_argument("--dip-us", type=float, default=2000, help="length of that dip")
+    parser.add_argument("--dip-gap-us", type=float, default=0, help="signal back this long before the move")
     args = parser.parse_args()
     HOLD_US, JITTER_US, AFTER_US = args.hold_us, args.jitter_us, args.after_us
     COMMON_NOISE = args.common_noise
+    DIP_DB, DIP_US, DIP_GAP_US = args.dip_db, args.dip_us, args.dip_gap_us
 
     rules = args.rules.split(",")
     if args.scenario == "check":
