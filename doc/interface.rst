@@ -266,7 +266,8 @@ register, returns 0. Fields not listed read as 0.
      - bit frames sent, wrapping
 
 Status registers ``0x41`` to ``0x47`` are cleared by ``rst_n`` only. The
-forced pairing offsets -8 to -5 act as -4, and +5 to +7 as +4.
+forced pairing offsets -8 to -5 act as -4, and +5 to +7 as +4, also where
+``STATUS`` read -5 or +5 after the lock check moved the lock there.
 
 The reset values of the FIR coefficients and trellis levels suit the
 customer's signal: PCM/FM at 20 Mb/s, h = 0.7, a 4-pole Bessel premodulation
@@ -371,7 +372,7 @@ one sample beyond the search, so ``STATUS[4:1]`` can read -5 or +5 after a
 lane clock fault. A board skew that moves by one or two samples is followed
 within the times of the specification (*Skew following*). The bits sent
 meanwhile can be wrong, and after a move of two samples the bit stream can be
-shifted by a few bits, so the host aligns it again. A fade never moves or
+shifted by some bits, so the host aligns it again. A fade never moves or
 drops the lock. ``rst_n``, a lane reset, ``COMMAND[2]`` and a forced offset end
 the lock and start a new search. A restart
 during a fade searches again and locks once the signal is back.

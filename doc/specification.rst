@@ -270,7 +270,7 @@ moves to it: ``STATUS[0]`` stays 1 and the offset changes by one sample. Each
 move drops or repeats one sample of one lane. A skew that moves without a
 restart is followed one sample a move, within the times of *Skew following*.
 
-The checking passes take their level as the search does, with two
+The checking passes take their level as the search does, with three
 exceptions:
 
 - A qualified pass whose best offset is the locked one, after any move or
@@ -279,14 +279,17 @@ exceptions:
 - A pass that does not qualify, with its best ripple below 1/4, raises the
   level only when the strike is set. Otherwise it sets the strike and keeps
   the level. Every other pass end and every restart clears the strike.
+- The check uses levels 0 and 1 only. A raise from level 1 goes back to
+  level 0.
 
 The first exception keeps the check on the shortest windows that still
 confirm the lock, so that its level does not creep up while a lock is held
 for a long time. The second keeps the pass that straddles a skew move from
-lengthening the windows on its own. Release 1.1 raised the level after every
-pass that did not qualify and kept it after a qualified one, and in the model
-followed a move of two samples in up to 0.16 ms at 14 dB and 4.0 ms at
-7.9 dB.
+lengthening the windows on its own. The third bounds a checking pass to
+three windows of 1,024 pairs (39 us), also after a dip of the signal below
+the threshold. Release 1.1 raised the level after every pass that did not
+qualify and kept it after a qualified one, and in the model followed a move
+of two samples in up to 0.16 ms at 14 dB and 4.0 ms at 7.9 dB.
 
 A pass whose best ripple is not below 1/4 is followed by level 0, as in the
 search. A fade never moves the lock, because no pass qualifies while the best
@@ -364,8 +367,12 @@ Skew following
 A board skew that moves by one or two samples without a restart, while the
 unit is locked, is followed by one or two moves of the lock. The time counts
 from the first lane sample at the new skew until the lock is on the offset
-that pairs I and Q of one instant, with the AGC settled and the lock held for
-any time before the move.
+that pairs I and Q of one instant. The limits hold for any time that the lock
+was held before the move, with the AGC settled, the signal at the row's
+signal-to-noise ratio or above from the move until it is followed, and for
+the rows of 14 dB also for the 0.1 ms before the move. They hold for moves
+within the board skew of the interface (3 samples either way), where the
+right offset stays within -4 to +4.
 
 .. list-table::
    :header-rows: 1
@@ -397,24 +404,26 @@ any time before the move.
      - 10,400
 
 Every limit is below the lock time after a restart at the same
-signal-to-noise ratio, so following a move is never slower than a new search.
-At 14 dB a move of one sample is followed after at most the pass that
-straddles it and two passes of three 256-pair windows, about 31 us, and a
-move of two samples after two more passes, about 52 us. The limits at 7.9 dB
-and the typical times come from the pairing model (run record *Skew
-following*).
+signal-to-noise ratio. At 14 dB, after 0.1 ms of signal the check is at
+level 0, and a move of one sample is followed after at most the pass that
+straddles it and two passes of three 256-pair windows, 31.3 us with the
+longest gaps, and a move of two samples after two more passes, 52.1 us. A
+window measured again after a gain step adds 3.5 us. The limits at 7.9 dB and
+the typical times come from the pairing model (run record *Skew following*).
 
 Only bits sent from the first sample at the new skew until the limit plus
 20 us after it may be wrong, which gives the counts in the table at 20 Mb/s.
 Every bit sent before that span or after it is detected as it would be
 without the move, so without noise each is exact. A move of one sample drops
 or repeats a quarter of a bit, which the bit synchronizer takes up, and at
-14 dB and above it keeps the bit count. While the pairs are two samples off,
-the bit synchronizer can gain or lose bits. After a move of two samples at
-14 dB and above, the bits after the span are shifted
-by at most 8 bits against the bits before it (the probes of release 1.1
-saw -4 to +3 when the pairs were two off for about 20 us). At 7.9 dB the
-shift is not bounded, and the bits must be aligned again as after a restart.
+14 dB and above the bits after the span continue the count of the bits
+before the move. While the pairs are two samples off, the bit synchronizer
+can gain or lose bits. After a move of two samples, and after any move below
+14 dB, the bits after the span can be shifted against the bits before it by
+a number of bits that this specification does not bound, and the host must
+align them again as after a restart. Probes of release 1.1 saw shifts of -4
+to +3 bits when the pairs were two off for about 20 us, and up to 119 bits
+when they were two off for 83 us.
 
 Size
 ~~~~
@@ -433,12 +442,15 @@ Known limits
   or +5. The search then locks on -4 or +4, one sample off, and the check
   moves the lock to -5 or +5 within the limit for a move of one sample. A
   fault that needs offset 6 or more leaves the lock at -5 or +5, one sample
-  off or more, with ``STATUS[0]`` at 1. Forced offsets stay within -4 to +4.
-- A signal that drops for part of a pass can make that pass qualify on a
-  neighbour. A move needs a second qualified pass on the same neighbour, so
-  only a drop that repeats in the next pass, in a window of the locked
-  offset and not of the neighbour, moves the lock, and the check moves it
-  back.
+  off or more, with ``STATUS[0]`` at 1. So does a skew that moves outward
+  from a lock on -5 or +5, or by two samples from -4 or +4. Forced offsets
+  stay within -4 to +4, as in release 1.0, so a lock read back at -5 or +5
+  and forced gives -4 or +4.
+- A step of the signal level inside a pass, such as the edge of a fade or
+  of a dip, can make that pass qualify on a neighbour. A move needs a second
+  qualified pass on the same neighbour, so only a step that repeats in the
+  next pass, in a window of the locked offset and not of the neighbour,
+  moves the lock, and the check moves it back.
 - The host cannot tell a wrong lock from a right one at the pins. A lock
   one sample off is corrected by the checking passes, one further off only
   through one-sample moves.

@@ -3,9 +3,11 @@ Skew following
 
 These runs set the limits of the specification's *Skew following* and chose
 the lock check of release 1.2 (design review R22). They were made on the
-model as committed in 255fc8b (``model/pairing.py``) with 3 processes, and
-on a scratch copy of the chip bench that ran release 1.1's pairing unit. No
-RTL of release 1.2 was run for them.
+model as committed in f64e2c9 (``model/pairing.py``) with 3 processes, and
+on a scratch copy of the chip bench that ran release 1.1's pairing unit.
+The rule went to review as ``follow_open`` (commit 28767e1). Review finding
+S1 added the limit of the check to levels 0 and 1, which made the rule
+``follow``, and every figure below was run again on it.
 
 The failing case
 ----------------
@@ -89,12 +91,14 @@ passes in a row that did not qualify, and ``confirm`` goes back to level 0
 after a qualified pass on the locked offset. ``span1_follow`` is patient and
 confirm on three offsets, in the first form of patient (two failed passes in
 a row at any level). ``follow`` is the rule chosen: patient with a strike
-per level, confirm, three offsets, and a check that reaches -5 to +5. Each
-point has 6 trials at each skew (42 moves), after a hold of 10 ms:
+per level, confirm, three offsets, a check that reaches -5 to +5, and
+checking levels 0 and 1 only. ``follow_open`` is the same without the last
+limit. Each point has 6 trials at each skew (42 moves), after a hold of
+10 ms:
 
 .. code-block:: none
 
-   python3 model/pairing.py move1 --rules new_sum2,span2,span2_patient,span2_confirm,span1_follow,span2_follow,follow --snr 14 --trials 6 --processes 3 --hold-us 10000 --jitter-us 250 --after-us 6000
+   python3 model/pairing.py move1 --rules new_sum2,span2,span2_patient,span2_confirm,span1_follow,span2_follow,follow_open,follow --snr 14 --trials 6 --processes 3 --hold-us 10000 --jitter-us 250 --after-us 6000
 
 and the same for ``move2`` and for 7.9 dB.
 
@@ -136,6 +140,11 @@ and the same for ``move2`` and for 7.9 dB.
      - 42.9, 48.0
      - 85.1, 376
      - 108, 468
+   * - ``follow_open``
+     - 21.7, 28.0
+     - 42.9, 48.0
+     - 83.6, 158
+     - 97.0, 209
    * - ``follow`` (1.2)
      - 21.7, 28.0
      - 42.9, 48.0
@@ -152,7 +161,7 @@ The strike
 ----------
 
 The first form of patient counted two failed passes in a row at any level
-(``span1_follow_r5`` in the model, otherwise the rule ``follow``). In 1,050
+(``span1_follow_r5`` in the model, otherwise the rule ``follow_open``). In 1,050
 two-sample moves at 7.9 dB it followed within 1,646 us at the longest, with
 2 moves later than 1 ms. In the slowest trial a failed level-0 pass and a
 failed level-1 pass just before the move had raised the check to level 2,
@@ -198,6 +207,8 @@ The rule of release 1.2
   included, is followed by level 0
 - a pass that does not qualify with its best below 1/4 sets the strike and
   keeps its level, or raises the level if the strike was set
+- the check uses levels 0 and 1 only, and a raise from level 1 goes back to
+  level 0
 - a pass with its best at 1/4 or above goes to level 0, and every restart
   clears the strike
 
@@ -249,17 +260,72 @@ The rule of release 1.2
 
 No move went away from the new skew, and every trial ended on it. Before
 the move the check ran at level 0 in 946 of the 1,050 trials at 7.9 dB and
-at level 1 in the rest. Of 773,332 checking passes at 7.9 dB (one-sample
-runs) one was at level 2 and none at level 3.
+at level 1 in the rest, and none of its 773,320 checking passes at 7.9 dB
+(one-sample runs) was above level 1.
 
 The limits of the specification are these figures rounded up with some
-margin: at 14 dB the structure gives at most the straddling pass and two
-passes of three windows of about 271 pairs (30.5 us in the model, 31.3 us
-with the longest gap of 22 pairs between windows) for one sample, and two
-passes more (52 us) for two. A window measured again after a gain step adds
-3.4 us. At 7.9 dB the limits of 0.3 and 0.5 ms are 1.5 and 1.7 times the
-longest of 1,050 trials. Each is below the lock time after a restart at the
-same SNR (71 us and 1.5 ms).
+margin. At 14 dB, once the check is at level 0, the structure gives at most
+the straddling pass and two passes of three windows of 265 to 278 pairs
+(31.3 us with the longest gaps) for one sample, and two passes more
+(52.1 us) for two. A window measured again after a gain step adds 3.5 us.
+At 7.9 dB the limits of 0.3 and 0.5 ms are 1.5 and 1.7 times the longest of
+1,050 trials. Each is below the lock time after a restart at the same SNR
+(71 us and 1.5 ms).
+
+Dips before a move
+------------------
+
+Review finding S1: the rule as reviewed could raise the check to level 2
+and 3 after two failed passes at level 1, for example during a dip of the
+signal below the threshold with its best ripple still below 1/4, and then
+take far longer than the limits. ``--dip-db`` lowers the signal to that SNR
+for ``--dip-us`` and ends the dip ``--dip-gap-us`` before the move, 30
+trials at each skew (210 moves a point):
+
+.. code-block:: none
+
+   python3 model/pairing.py move1 --rules follow_open,follow --snr 7.9 --trials 30 --processes 3 --hold-us 3000 --jitter-us 250 --after-us 3000 --dip-db 6.5 --dip-us 3000
+   python3 model/pairing.py move1 --rules follow --snr 14 --trials 30 --processes 3 --hold-us 3000 --jitter-us 250 --after-us 1000 --dip-db 8 --dip-us 3000
+   python3 model/pairing.py move1 --rules follow --snr 14 --trials 30 --processes 3 --hold-us 3200 --jitter-us 250 --after-us 1000 --dip-db 8 --dip-us 3000 --dip-gap-us 100
+
+and the same for ``move2``.
+
+.. list-table:: Time to follow a move right after a 3 ms dip, 210 moves a cell
+   :header-rows: 1
+
+   * - SNR, dip
+     - rule
+     - check level at the move (0, 1, 2)
+     - one sample, median and longest
+     - two samples, median and longest
+   * - 7.9 dB, dip to 6.5 dB ending at the move
+     - ``follow_open``
+     - 158, 50, 2
+     - 94.4, 506.5 us
+     - 128.8, 604.8 us
+   * - 7.9 dB, dip to 6.5 dB ending at the move
+     - ``follow``
+     - 165, 45, 0
+     - 91.6, 178.3 us
+     - 133.1, 338.8 us
+   * - 14 dB, dip to 8 dB ending at the move
+     - ``follow``
+     - 188, 22, 0
+     - 37.0, 105.8 us
+     - 57.0, 136.9 us
+   * - 14 dB, dip to 8 dB ending 0.1 ms before the move
+     - ``follow``
+     - 210, 0, 0
+     - 21.4, 29.1 us
+     - 42.7, 48.3 us
+
+With checking levels 0 and 1 only, a dip leaves the 7.9 dB limits intact.
+At 14 dB a move that comes while the check is still at level 1 after a dip
+takes passes of 39 us, so the specification's 14 dB rows ask for 0.1 ms of
+signal at 14 dB before the move, after which the check is back at level 0.
+The edges of a dip are level steps inside a window. The passes that
+straddled them qualified on a neighbour 45 to 67 times per 210 trials at
+14 dB, never twice in a row, and no lock moved.
 
 The search did not change. The same lock trials with the same noise for
 both rules (``--common-noise``) gave equal lines for ``new_sum2`` and
@@ -276,6 +342,7 @@ Holds, fades and wrong moves
 .. code-block:: none
 
    python3 model/pairing.py hold --rules follow --snr 7.9,14 --trials 4 --processes 3 --hold-us 0 --after-us 100000
+   python3 model/pairing.py hold --rules follow_open,follow --snr 6,6.5 --trials 2 --processes 3 --hold-us 0 --after-us 50000
    python3 model/pairing.py fade --rules follow --snr 7.9,23 --trials 10 --processes 3
    python3 model/pairing.py restart_fade --rules follow --snr 7.9,23 --trials 6 --processes 3
    python3 model/pairing.py quiet --rules follow --snr 7.9,23 --trials 6 --processes 3
@@ -294,6 +361,12 @@ Holds, fades and wrong moves
      - 28
      - no move; 275,520 checking passes, all at level 0, none qualified on
        a wrong offset
+   * - lock held 50 ms, 6 and 6.5 dB, below the threshold
+     - 14 each
+     - no move, none qualified on a wrong offset. At level 0 a wrong pass
+       is 4.7 (6 dB) and 5.0 (6.5 dB) standard deviations out.
+       ``follow_open`` checked at level 2 in 448 and 138 passes, ``follow``
+       in none
    * - fade 10 dB below threshold for 5 ms, 7.9 and 23 dB
      - 70 each
      - every lock held through the fade and after it, no move
@@ -310,7 +383,7 @@ Confirm puts most of the check at 7.9 dB on level 0, where the spread of a
 ripple is largest. For each checking pass on a right lock the model records
 x = ln(right ripple / lowest other ripple). A pass qualifies on a wrong
 offset only when x exceeds ln(1 + margin), 0.405 at level 0. In the 100 ms
-holds and the one-sample move runs together, 797,995 level-0 passes at
+holds and the one-sample move runs together, 797,978 level-0 passes at
 7.9 dB gave x a mean of -0.386, a standard deviation of 0.136 and a largest
 value of 0.253, which puts a wrong pass 5.8 standard deviations out (a
 normal tail of 3e-9 a pass). The two-sample runs had one pass at 0.304. A
@@ -400,9 +473,13 @@ without noise and at 14 dB, with the lock moved after 19.4 to 25.3 us or
 83.2 to 85.8 us.
 
 From these the specification allows wrong bits from the move to 20 us after
-the limit of its row, and a shift of at most 8 bits after a move of two
-samples at 14 dB and above, where the pairs are two off for at most the
-first move of the table (28.6 us). A move of one sample keeps the bit count.
+the limit of its row, and keeps the bit count after a move of one sample at
+14 dB and above. The draft under review bounded the shift after a move of
+two samples at 14 dB to 8 bits. Review finding S2 pointed out that no probe
+had held the pairs two off for as long as the new rule may (28.6 us in the
+model, 31.3 us by its structure), and that the shift grew fast with that
+time. The specification therefore bounds no shift after a move of two
+samples, or after any move below 14 dB, and the host aligns the bits again.
 
 Not covered
 -----------
@@ -413,6 +490,9 @@ Not covered
 - The model's gap between windows is 15 pairs, the unit's 9 to 22 pairs,
   and the model's gain step acts at once. Lock and move times in the unit
   differ from the model's by those amounts.
+- Below the threshold the check still uses levels 0 and 1 only, so a move
+  at 6 dB or less may take long to follow, or not be followed. No limit is
+  given there, and it was not run.
 - Wrong moves are bounded only by extrapolation: no wrong pass occurred in
   about 1.7 million checking passes at 7.9 dB, and the tail of x was taken as
   normal, which the largest values seen (4.7 and 5.1 standard deviations in
