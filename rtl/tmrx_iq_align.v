@@ -1,4 +1,4 @@
-// I/Q pairing: alignment buffers, offset search by envelope ripple over growing windows, lock check and restart.
+// I/Q pairing: alignment buffers, offset search by envelope ripple over growing windows, skew-following lock check and restart.
 module tmrx_iq_align (
     input  wire       clk,
     input  wire       rst_n,           // chip reset only, pairing runs through a datapath reset
@@ -39,8 +39,10 @@ module tmrx_iq_align (
     localparam [1:0] NEW_SECOND = 2'd1;  // against the second best
     localparam [1:0] PASS       = 2'd2;  // best against the second with the level's margin
 
-    localparam [3:0] OFFSET_FIRST = 4'b1100;  // -4
+    localparam [3:0] OFFSET_FIRST = 4'b1100;  // -4, first offset of a search
     localparam [3:0] OFFSET_LAST  = 4'b0100;  // +4
+    localparam [3:0] REACH_FIRST  = 4'b1011;  // -5, furthest offset of a lock check
+    localparam [3:0] REACH_LAST   = 4'b0101;  // +5
 
     localparam [6:0] SETTLE_PAIRS = 7'd64;    // gain-to-sample latency allowed outside the chip
 
@@ -92,12 +94,14 @@ module tmrx_iq_align (
     reg  [9:0] i_delay2;
     reg  [9:0] i_delay3;
     reg  [9:0] i_delay4;
-    reg  [9:0] i_delay5;      // older sample of the sum of two at +4
+    reg  [9:0] i_delay5;
+    reg  [9:0] i_delay6;      // older sample of the sum of two at +5
     reg  [9:0] q_delay1;
     reg  [9:0] q_delay2;
     reg  [9:0] q_delay3;
     reg  [9:0] q_delay4;
     reg  [9:0] q_delay5;
+    reg  [9:0] q_delay6;
 
     tmrx_clock_gate u_pop_gate (
         .clk     (clk),
@@ -113,22 +117,26 @@ module tmrx_iq_align (
             i_delay3 <= 10'd0;
             i_delay4 <= 10'd0;
             i_delay5 <= 10'd0;
+            i_delay6 <= 10'd0;
             q_delay1 <= 10'd0;
             q_delay2 <= 10'd0;
             q_delay3 <= 10'd0;
             q_delay4 <= 10'd0;
             q_delay5 <= 10'd0;
+            q_delay6 <= 10'd0;
         end else begin
             i_delay1 <= i_data;
             i_delay2 <= i_delay1;
             i_delay3 <= i_delay2;
             i_delay4 <= i_delay3;
             i_delay5 <= i_delay4;
+            i_delay6 <= i_delay5;
             q_delay1 <= q_data;
             q_delay2 <= q_delay1;
             q_delay3 <= q_delay2;
             q_delay4 <= q_delay3;
             q_delay5 <= q_delay4;
+            q_delay6 <= q_delay5;
         end
     end
 
@@ -148,6 +156,7 @@ module tmrx_iq_align (
             4'd2:    i_issued = i_delay2;
             4'd3:    i_issued = i_delay3;
             4'd4:    i_issued = i_delay4;
+            4'd5:    i_issued = i_delay5;
             default: i_issued = i_data;
         endcase
         case (offset)
@@ -155,6 +164,7 @@ module tmrx_iq_align (
             4'b1110: q_issued = q_delay2;
             4'b1101: q_issued = q_delay3;
             4'b1100: q_issued = q_delay4;
+            4'b1011: q_issued = q_delay5;
             default: q_issued = q_data;
         endcase
         case (search_offset)
@@ -162,6 +172,7 @@ module tmrx_iq_align (
             4'd2:    {i_newer, i_older} = {i_delay2, i_delay3};
             4'd3:    {i_newer, i_older} = {i_delay3, i_delay4};
             4'd4:    {i_newer, i_older} = {i_delay4, i_delay5};
+            4'd5:    {i_newer, i_older} = {i_delay5, i_delay6};
             default: {i_newer, i_older} = {i_data, i_delay1};
         endcase
         case (search_offset)
@@ -169,6 +180,7 @@ module tmrx_iq_align (
             4'b1110: {q_newer, q_older} = {q_delay2, q_delay3};
             4'b1101: {q_newer, q_older} = {q_delay3, q_delay4};
             4'b1100: {q_newer, q_older} = {q_delay4, q_delay5};
+            4'b1011: {q_newer, q_older} = {q_delay5, q_delay6};
             default: {q_newer, q_older} = {q_data, q_delay1};
         endcase
     end
@@ -393,22 +405,30 @@ module tmrx_iq_align (
     // 1/16. The last test keeps an unmodulated carrier unlocked, whose tiny
     // ripples differ by single steps of v.
     // While locked a pass covers the locked offset and its neighbours inside
-    // -4 .. +4, and two qualified passes on one neighbour move the lock to
+    // -5 .. +5, and two qualified passes on one neighbour move the lock to
     // it. Two on the locked offset rewrite it with its own value.
+    // The checking passes stay on levels 0 and 1. A qualified pass on the
+    // offset locked after it, the lock itself included, returns to level 0.
+    // A failed pass with its best below 1/4 sets the strike and keeps the
+    // level, and raises it only if the strike was set already, so the pass
+    // that straddles a skew move does not lengthen the windows alone.
     wire        lower = held < {1'b0, product};
     wire        best_good = {best_v, 2'b00} < {2'b00, best_d};
     wire        second_good = {second_v, 4'd0} >= {4'd0, second_d};
     wire        qualified = lower & best_good & second_good;
     reg         previous_qualified;
     reg  [3:0]  previous_offset;
+    reg         strike;        // the last checking pass at this level did not qualify
     reg         gain_stepped;  // agc_gain changed in the window or just before it
     reg  [6:0]  settle;        // pairs left in which a gain change may still reach the samples
     wire        pass_end = (state == COMPARE) & (operation == PASS);
     wire        lock_now = qualified & previous_qualified & (previous_offset == best_offset);
     wire        new_pass = ((state == DECIDE) & restart_request) | pass_end;
-    wire        pass_last = (search_offset == OFFSET_LAST) | (locked & (search_offset == locked_offset + 4'd1));
-    wire [3:0]  best_first = (best_offset == OFFSET_FIRST) ? OFFSET_FIRST : best_offset - 4'd1;
-    wire [3:0]  locked_first = (locked_offset == OFFSET_FIRST) ? OFFSET_FIRST : locked_offset - 4'd1;
+    wire        pass_last = locked ? ((search_offset == locked_offset + 4'd1) | (search_offset == REACH_LAST))
+                                   : (search_offset == OFFSET_LAST);
+    wire [3:0]  best_first = (best_offset == REACH_FIRST) ? REACH_FIRST : best_offset - 4'd1;
+    wire [3:0]  locked_first = (locked_offset == REACH_FIRST) ? REACH_FIRST : locked_offset - 4'd1;
+    wire        confirmed = qualified & (lock_now | (locked & (best_offset == locked_offset)));
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -426,6 +446,7 @@ module tmrx_iq_align (
             second_d <= 12'd0;
             previous_qualified <= 1'b0;
             previous_offset <= OFFSET_FIRST;
+            strike <= 1'b0;
             restart_request <= 1'b0;
             gain_stepped <= 1'b0;
             settle <= 7'd0;
@@ -522,17 +543,19 @@ module tmrx_iq_align (
                 search_offset <= search_offset + 4'd1;
             end
 
-            // lock or move after two qualified passes on one offset, else the next level
+            // lock or move after two qualified passes on one offset
             if (pass_end) begin
                 previous_qualified <= qualified;
                 previous_offset <= best_offset;
+                strike <= locked & best_good & ~qualified & ~strike;
                 if (lock_now) begin
                     locked <= 1'b1;
                     locked_offset <= best_offset;
-                end else if (!best_good) begin
+                end
+                if (!best_good | confirmed) begin
                     level <= 2'd0;
-                end else if (!qualified) begin
-                    level <= level + 2'd1;
+                end else if (!qualified & (!locked | strike)) begin
+                    level <= (locked & (level != 2'd0)) ? 2'd0 : level + 2'd1;
                 end
             end
 
@@ -556,6 +579,7 @@ module tmrx_iq_align (
                 locked <= 1'b0;
                 level <= 2'd0;
                 previous_qualified <= 1'b0;
+                strike <= 1'b0;
             end
 
             // a restart unlocks at once, the search restarts once the window is abandoned
