@@ -1,7 +1,8 @@
-"""Vectors for the pairing unit's bench, and the check of its log against the model's new_sum2 rule.
+"""Vectors for the pairing unit's bench, and the check of its log against a rule of the model.
 
 Usage: python3 model/pairing_vectors.py write DIR [--scenarios NAME,...]
-       python3 model/pairing_vectors.py check DIR [--scenarios NAME,...] [--margins 1,2,3,4] [--hasty]
+       python3 model/pairing_vectors.py check DIR [--scenarios NAME,...] [--rule follow] [--margins 1,2,3,4] [--hasty]
+The rule is follow for the unit of release 1.2 and new_sum2 for the unit of release 1.1.
 """
 
 import argparse
@@ -29,7 +30,8 @@ def cycles_of(us):
 
 # SCENARIOS
 # name: (SNR dB, skew, options)
-# skew_move is (us, new skew) without a restart; a scenario with follows must end locked on the right offset
+# skew_move is (us, new skew) without a restart. A scenario with follows must end locked on the right
+# offset, or on the furthest offset that the rule's check reaches where the right one lies beyond it.
 
 SCENARIOS = {
     "lock_7.9_m3": (7.9, -3, {}),
@@ -58,10 +60,23 @@ SCENARIOS = {
     "edge_23": (23.0, -3, {"skew_move": (250.0, -4), "us": 1000, "locks": 0, "follows": True}),
     # the drain leaves lane I one sample behind here, so the right offset is +4
     "edge_hold_23": (23.0, 5, {"us": 1000, "locks": 0, "follows": True}),
-    # design review P2: the skew moves the right offset to +5, outside the range, and the lock stays on +4
-    "beyond_23": (23.0, 4, {"skew_move": (250.0, 5), "us": 1000, "locks": 0, "one_off": True}),
+    # design review P2: the skew moves the right offset to +5, outside the search's range
+    "beyond_23": (23.0, 4, {"skew_move": (250.0, 5), "us": 1000, "locks": 0, "follows": True}),
     "hold_fade_7.9": (7.9, 1, {"fade": (450.0, 1500.0), "us": 1800, "locks": 0, "follows": True}),
     "hold_quiet_23": (23.0, -2, {"profile": "quiet", "us": 1500, "locks": 0, "follows": True}),
+    "move1_14": (14.0, 2, {"skew_move": (250.0, 1), "us": 700, "locks": 0, "follows": True}),
+    "move2_14": (14.0, -2, {"skew_move": (250.0, 0), "us": 700, "locks": 0, "follows": True}),
+    "move1_14_up": (14.0, 0, {"skew_move": (300.0, 1), "us": 700, "locks": 0, "follows": True}),
+    "move2_14_up": (14.0, 1, {"skew_move": (230.0, 3), "us": 700, "locks": 0, "follows": True}),
+    "move2_7.9_late": (7.9, 1, {"skew_move": (1400.0, -1), "us": 2400, "locks": 0, "follows": True}),
+    # design review P2 from the restart: the right offset lies beyond -4 before the search
+    "outside_23": (23.0, -6, {"us": 1000, "locks": 0, "follows": True}),
+    # the signal at 6.5 dB for 1 ms before a move, which fails checking passes below the guard
+    "dip_7.9": (7.9, 1, {"dip": (500.0, 1500.0, 6.5), "skew_move": (1500.0, 0), "us": 2400, "locks": 0,
+                         "follows": True}),
+    # 5 ms at 6 dB, where checking passes at level 1 fail now and then, before a move
+    "low_6": (7.9, -1, {"dip": (400.0, 5400.0, 6.0), "skew_move": (5400.0, 0), "us": 6200, "locks": 0,
+                        "follows": True}),
 }
 
 
@@ -125,6 +140,12 @@ class Scenario:
         elif "fade" in self.options:
             start, end = self.options["fade"]
             depth = 10 ** ((pairing.THRESHOLD_DB - pairing.FADE_DEPTH_DB - self.snr) / 20)
+
+            def profile(n):
+                return depth if start <= us_of(n) < end else 1.0
+        elif "dip" in self.options:
+            start, end, dip_db = self.options["dip"]
+            depth = 10 ** ((dip_db - self.snr) / 20)
 
             def profile(n):
                 return depth if start <= us_of(n) < end else 1.0
@@ -364,10 +385,10 @@ def check(folder, rule, scenario):
         for change in made:
             change.append(right_offset(segments, change[0], skews))
     right = right_offset(segments, pairs - 1, skews)
-    if scenario.options.get("follows") and not (locked and offset == right):
-        raise Mismatch(f"the unit and the model end locked {locked} on {offset}, the right offset is {right:+d}")
-    if scenario.options.get("one_off") and not (locked and abs(offset - right) == 1):
-        raise Mismatch(f"the unit and the model end locked {locked} on {offset}, not one off {right:+d}")
+    reached = max(-rule.reach, min(rule.reach, right))
+    if scenario.options.get("follows") and not (locked and offset == reached):
+        raise Mismatch(f"the unit and the model end locked {locked} on {offset}, the right offset is {right:+d}"
+                       + (f", and the check reaches {reached:+d}" if reached != right else ""))
     return dict(windows=compared, again=measured_again, aborted=aborted, passes=passes, checks=checks,
                 levels="".join(str(level) for level in levels), locks=changes["L"], moves=changes["M"],
                 pairs=pairs, gains=len(gains))
@@ -388,6 +409,7 @@ def main():
     parser.add_argument("action", choices=("write", "check", "list"))
     parser.add_argument("folder", nargs="?")
     parser.add_argument("--scenarios", default=",".join(SCENARIOS))
+    parser.add_argument("--rule", default="follow", help="rule of the model that the unit must match")
     parser.add_argument("--margins", help="margin shifts of the check's rule, to see the check fail")
     parser.add_argument("--hasty", action="store_true", help="check against a model that moves after one pass")
     args = parser.parse_args()
@@ -400,7 +422,7 @@ def main():
             samples = Scenario(name).write(os.path.join(args.folder, name))
             print(f"{name}: {samples} samples a lane")
         return
-    rule = pairing.RULES["new_sum2"]
+    rule = pairing.RULES[args.rule]
     Unit.hasty = args.hasty
     if args.margins:
         rule = replace(rule, margins=tuple(int(m) for m in args.margins.split(",")))
