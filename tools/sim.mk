@@ -97,17 +97,24 @@ xcheck-bad:
 	$(call xcheck_bad_run,netlist,+no_reset)
 
 # PAIRING UNIT BENCH
-# The ECO chip's pairing unit against the model's rule: the script writes
-# each scenario's lane samples and events, the bench runs them and logs every
+# The pairing unit against the model's rule: the script writes each
+# scenario's lane samples and events, the bench runs them and logs every
 # window, and the script replays the logs through the model. Poppy runs the
 # bench with the kit's clock gate cell, Verilator with the bench's own model
-# of it. pairing-bench-bad replays the Poppy logs through a model whose
-# margins are one step too narrow, which must fail.
-PAIRING_DIR ?= build/rtl_eco/pairing_bench
+# of it. Release 1.2's unit in rtl/ follows the rule follow, and
+# pairing-bench-1-1 runs the four targets on release 1.1's unit in eco/rtl/
+# against its rule new_sum2. pairing-bench-bad replays the Poppy logs through
+# a model whose margins are one step too narrow and through the other
+# release's rule, and each replay must fail.
+PAIRING_UNIT ?= rtl/tmrx_iq_align.v
+PAIRING_RULE ?= follow
+PAIRING_BAD_RULE ?= new_sum2
+PAIRING_DIR ?= build/pairing_bench
 PAIRING_SEED ?= 1
 PAIRING_SCENARIOS ?= $(shell python3 model/pairing_vectors.py list)
-PAIRING_RTL := tb/tmrx_iq_align_tb.sv eco/rtl/tmrx_iq_align.v rtl/tmrx_clock_gate.v
+PAIRING_RTL = tb/tmrx_iq_align_tb.sv $(PAIRING_UNIT) rtl/tmrx_clock_gate.v
 PAIRING_CELLS := $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+pairing_check = python3 model/pairing_vectors.py check $(1) --rule $(PAIRING_RULE) --scenarios "$(PAIRING_SCENARIOS)"
 
 # A scenario passes its run on exit 0 with the bench's done line, and the
 # check then compares every logged window with the model.
@@ -122,11 +129,11 @@ define pairing_runs
 	    echo "$$scenario: exit $$status after $$(( $$(date +%s) - start )) s, $${verdict:-no verdict}"; \
 	    if [ $$status -ne 0 ] || ! echo "$$verdict" | grep -q '^UNIT DONE'; then failed=$$((failed + 1)); fi; \
 	done; \
-	python3 model/pairing_vectors.py check $(1) --scenarios "$(PAIRING_SCENARIOS)" || failed=$$((failed + 1)); \
+	$(call pairing_check,$(1)) || failed=$$((failed + 1)); \
 	[ $$failed -eq 0 ]
 endef
 
-.PHONY: pairing-bench pairing-bench-verilator pairing-bench-bad
+.PHONY: pairing-bench pairing-bench-verilator pairing-bench-bad pairing-bench-1-1
 
 pairing-bench:
 	@mkdir -p $(PAIRING_DIR)/poppy
@@ -145,24 +152,36 @@ pairing-bench-verilator:
 	$(call pairing_runs,$(PAIRING_DIR)/verilator,$(PAIRING_DIR)/verilator/obj/Vtmrx_iq_align_tb)
 
 pairing-bench-bad:
-	@python3 model/pairing_vectors.py check $(PAIRING_DIR)/poppy --scenarios "$(PAIRING_SCENARIOS)" --margins 2,3,4,5; \
-	status=$$?; if [ $$status -eq 1 ]; then echo "pairing-bench-bad: the check failed, as it must"; \
-	else echo "pairing-bench-bad: exit $$status, the check did not fail"; exit 1; fi
+	@status=0; \
+	for bad in "--margins 2,3,4,5" "--rule $(PAIRING_BAD_RULE)"; do \
+	    $(call pairing_check,$(PAIRING_DIR)/poppy) $$bad > $(PAIRING_DIR)/bad.log 2>&1; \
+	    result=$$?; tail -1 $(PAIRING_DIR)/bad.log; \
+	    if [ $$result -eq 1 ]; then echo "pairing-bench-bad: $$bad: the check failed, as it must"; \
+	    else echo "pairing-bench-bad: $$bad: exit $$result, the check did not fail"; status=1; fi; \
+	done; exit $$status
+
+pairing-bench-1-1:
+	$(MAKE) --no-print-directory pairing-bench pairing-bench-verilator pairing-bench-bad pairing-bench-mutants \
+	    PAIRING_UNIT=eco/rtl/tmrx_iq_align.v PAIRING_RULE=new_sum2 PAIRING_BAD_RULE=follow \
+	    PAIRING_DIR=build/rtl_eco/pairing_bench PAIRING_MUTANTS="$(PAIRING_MUTANTS_1_1)"
 
 # Each changed copy of the unit in tests/cases/pairing_mutants must fail the
-# unit bench in Verilator; the sed script must change the file.
-PAIRING_MUTANTS := $(wildcard tests/cases/pairing_mutants/*.sed)
+# unit bench in Verilator; the sed script must change the file. A script may
+# carry a line for each release's text of the unit, and release 1.1 takes the
+# three that act on its text.
+PAIRING_MUTANTS ?= $(wildcard tests/cases/pairing_mutants/*.sed)
+PAIRING_MUTANTS_1_1 := $(addprefix tests/cases/pairing_mutants/,count10_stuck.sed edge_first.sed margin_always.sed)
 
 .PHONY: pairing-bench-mutants
 pairing-bench-mutants:
 	@status=0; \
 	for script in $(PAIRING_MUTANTS); do \
 	    name=$$(basename $$script .sed); dir=$(PAIRING_DIR)/mutants/$$name; mkdir -p $$dir; \
-	    sed -f $$script eco/rtl/tmrx_iq_align.v > $$dir/tmrx_iq_align.v; \
-	    if cmp -s eco/rtl/tmrx_iq_align.v $$dir/tmrx_iq_align.v; then \
+	    sed -f $$script $(PAIRING_UNIT) > $$dir/tmrx_iq_align.v; \
+	    if cmp -s $(PAIRING_UNIT) $$dir/tmrx_iq_align.v; then \
 	        echo "pairing-bench-mutants: $$name changes nothing in the unit"; status=1; continue; fi; \
 	    if $(MAKE) --no-print-directory pairing-bench-verilator PAIRING_DIR=$$dir/bench \
-	        PAIRING_RTL="tb/tmrx_iq_align_tb.sv $$dir/tmrx_iq_align.v rtl/tmrx_clock_gate.v" > $$dir/run.log 2>&1; then \
+	        PAIRING_UNIT=$$dir/tmrx_iq_align.v PAIRING_RULE=$(PAIRING_RULE) > $$dir/run.log 2>&1; then \
 	        echo "pairing-bench-mutants: $$name passed the unit bench"; status=1; \
 	    else \
 	        count=$$(grep -c '^PAIRING FAIL [a-z]' $$dir/run.log); \
