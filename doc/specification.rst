@@ -428,12 +428,15 @@ when they were two off for 83 us.
 Size
 ~~~~
 
-The unit synthesizes to 4,034 cells with 459 flops in the ECO chip, against
-3,079 cells and 384 flops in release 1.0. The extra cells are the sixth
-buffer sample a lane, the sums of two samples, the wider sums and window
-counter, the level and its margins, the guards, the gain guard counter and
-the lock check's offset and pass control. The shared 12 x 12 multiplier is
-still the only multiplier besides the squarers.
+The unit synthesizes to 4,144 cells with 480 flops, against 4,034 cells
+with 459 flops for release 1.1's unit in the same synthesis (run record
+*Skew following*) and 3,079 cells with 384 flops in release 1.0. Release 1.1
+added the sixth buffer sample a lane, the sums of two samples, the wider sums
+and window counter, the level and its margins, the guards, the gain guard
+counter and the lock check's offset and pass control. Release 1.2 adds the
+seventh buffer sample a lane, the strike and the check's range of -5 to +5.
+The shared 12 x 12 multiplier is still the only multiplier besides the
+squarers.
 
 Known limits
 ~~~~~~~~~~~~

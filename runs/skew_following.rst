@@ -481,12 +481,139 @@ model, 31.3 us by its structure), and that the shift grew fast with that
 time. The specification therefore bounds no shift after a move of two
 samples, or after any move below 14 dB, and the host aligns the bits again.
 
+The unit of release 1.2
+-----------------------
+
+The RTL of a646a48 was run against the rule ``follow`` on the unit bench of
+f407f09, with the targets of e32d81f:
+
+.. code-block:: none
+
+   make pairing-bench pairing-bench-verilator pairing-bench-bad pairing-bench-mutants
+   make pairing-bench-1-1
+
+- Every window, ranking, pass and level of all 36 scenarios matched the
+  model, in Poppy and in Verilator.
+- The replays that must fail did: margins one step too narrow matched 19 of
+  36 scenarios, and release 1.1's rule ``new_sum2`` 16 of 36.
+- Each mutant in ``tests/cases/pairing_mutants`` failed the bench: level cap
+  removed (1 scenario, ``low_6``), confirmation keeping its level (14), strike
+  ignored (11), check ending at +4 (3), count[10] stuck at 1 (4), first offset
+  after a lock at -5 unclamped (1), margin in every compare (35).
+- Release 1.1's unit against ``new_sum2`` on the same 36 scenarios: equal in
+  both simulators, the bad replays (against ``follow`` for the second) fail,
+  and its three mutants are caught.
+
+Time to follow in the unit bench scenarios, from the skew change to the last
+move (model lanes, no AGC settling before the lock):
+
+.. list-table::
+   :header-rows: 1
+
+   * - scenario
+     - release 1.2
+     - release 1.1
+   * - ``move1_14``, ``move1_23``, ``edge_23``
+     - 24.9 to 25.0 us
+     - the same
+   * - ``move2_14``, ``move2_23``
+     - 45.0 and 45.3 us
+     - 160.4 and 160.7 us
+   * - ``move1_7.9``, ``move2_7.9``
+     - 45.4 and 49.5 us
+     - 80.1 and 158.2 us
+   * - ``move2_7.9_late`` (move 1.1 ms after the lock)
+     - 182.2 us
+     - 155.6 us
+   * - ``dip_7.9`` (1 ms at 6.5 dB ending at the move)
+     - 29.5 us
+     - 461.0 us
+   * - ``low_6`` (5 ms at 6 dB ending at the move)
+     - 81.7 us
+     - 322.0 us
+   * - ``beyond_23`` (the right offset moves from +4 to +5)
+     - 24.7 us, lock on +5
+     - no move, lock stays on +4
+   * - ``outside_23`` (right offset -5 from the restart)
+     - lock on -4, moved to -5 20 us later
+     - lock stays on -4
+
+The scratch copy of the chip bench was built again with the unit of
+release 1.2 (a646a48) and run with the same probe. The bit synchronizer and
+equalizer are still release 1.1's:
+
+.. list-table:: Release 1.2's unit, 12 timings each
+   :header-rows: 1
+
+   * - move, noise
+     - lock moves after the skew moved
+     - wrong bits sent
+     - shift of the bit stream
+   * - +2 to 0, none
+     - 16.1 to 25.1 us and 36.5 to 45.5 us
+     - from 0.6 us after the move to 48.6 us at the latest
+     - -4 to +6 bits at 8 timings, none at 4
+   * - +2 to 0, 14 dB
+     - 16.6 to 25.7 us and 37.0 to 46.1 us
+     - from 0.1 us to 49.2 us at the latest
+     - -3 to +2 bits at 8 timings, none at 4
+   * - +2 to +1, none and 14 dB
+     - 19.4 to 28.2 us
+     - none
+     - none
+
+Every two-sample move was followed within 46.1 us (limit 60 us), every
+one-sample move within 28.2 us (limit 40 us), and every wrong bit was sent
+within 49.2 us of the move (span 80 and 60 us). The four timings at which
+release 1.1 moved after 83 and 161 us now move after 45 us. The shift of
++6 bits is above the 8-bit bound's margin that the draft assumed, which
+review finding S2 had questioned. The lane_reset test, run unchanged on the
+scratch build, still fails its check of every bit across the move
+(``bit frame 29 has 46 wrong bits``) with both units, as the specification
+now allows wrong bits there.
+
+``make synth`` (4 threads) at a646a48, and the same with release 1.1's unit
+in place of release 1.2's (``SYNTH_RTL`` naming ``eco/rtl/tmrx_iq_align.v``,
+``SYNTH_DIR=build/synth_r11``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 unit
+     - release 1.1 unit
+   * - ``u_iq_align`` cells, registers, buffers
+     - 4,144, 480, 149
+     - 4,034, 459, 134
+   * - ``u_iq_align`` area
+     - 58,320 um2
+     - 55,982 um2
+   * - chip cells, registers
+     - 41,407, 4,845
+     - 41,401, 4,824
+   * - estimate at 8.69 ns (FLOW-040)
+     - met by 0.18 ns
+     - met by 0.18 ns
+   * - worst unit path estimate of ``u_iq_align``
+     - -0.680 ns (``sum_square``), -0.668 ns (``held`` from ``level``)
+     - -1.320 ns (``sum_square``), -1.296 ns (``held`` from ``level``)
+
+The 21 added registers are the seventh buffer sample of each lane and the
+strike. The other units' logic moved by a few tens of cells between the two
+runs, so the chip's total differs by 6 cells. The unit path estimates are
+the synthesis tool's per-unit figures, negative for other units as well (the
+AGC at -0.440 ns), while the chip's estimate is met. Neither is a timing
+sign-off.
+
 Not covered
 -----------
 
-- Every figure comes from the model or from probes of release 1.1's unit.
-  The unit of release 1.2 was not in any of these runs, so the bit span and
-  the shift must be measured again on it.
+- The chip probes ran release 1.1's bit synchronizer and equalizer. Release
+  1.2 changes both (design review R20, R21) on other branches, so the bit
+  span and the shifts must be measured again on the merged chip.
+- The probes used the bench's default lane phases and noise seed, skews +2
+  to 0 and +2 to +1, and 12 timings. No chip run followed a move at 7.9 dB or
+  past -4 or +4.
 - The model's gap between windows is 15 pairs, the unit's 9 to 22 pairs,
   and the model's gain step acts at once. Lock and move times in the unit
   differ from the model's by those amounts.
@@ -497,7 +624,4 @@ Not covered
   about 1.7 million checking passes at 7.9 dB, and the tail of x was taken as
   normal, which the largest values seen (4.7 and 5.1 standard deviations in
   about 640,000 passes each) do not contradict.
-- The probes used one noise seed, one lane phase and a skew of +2. Moves
-  away from zero, at the ends of the range and at 7.9 dB were run in the
-  model only.
 - Moves of three samples or more, and moves during a search, were not run.
