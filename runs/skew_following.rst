@@ -193,7 +193,7 @@ passes that followed take 615 us each. With a strike per level, the rule
      - 243.1 us
      - 288.0 us
      - 0
-     - 1 and 0
+     - 0 and 0
 
 The rule of release 1.2
 -----------------------
@@ -565,9 +565,9 @@ equalizer are still release 1.1's:
 Every two-sample move was followed within 46.1 us (limit 60 us), every
 one-sample move within 28.2 us (limit 40 us), and every wrong bit was sent
 within 49.2 us of the move (span 80 and 60 us). The four timings at which
-release 1.1 moved after 83 and 161 us now move after 45 us. The shift of
-+6 bits is above the 8-bit bound's margin that the draft assumed, which
-review finding S2 had questioned. The lane_reset test, run unchanged on the
+release 1.1 moved after 83 and 161 us now move after 45 us. The shift
+reached +6 bits, close to the 8-bit bound of the draft that review finding
+S2 questioned, with the pairs two off for 25 us. The lane_reset test, run unchanged on the
 scratch build, still fails its check of every bit across the move
 (``bit frame 29 has 46 wrong bits``) with both units, as the specification
 now allows wrong bits there.
