@@ -493,7 +493,7 @@ f407f09, with the targets of e32d81f:
    make pairing-bench-1-1
 
 - Every window, ranking, pass and level of all 36 scenarios matched the
-  model, in Poppy and in Verilator.
+  model, in the four-state simulator and in Verilator.
 - The replays that must fail did: margins one step too narrow matched 19 of
   36 scenarios, and release 1.1's rule ``new_sum2`` 16 of 36.
 - Each mutant in ``tests/cases/pairing_mutants`` failed the bench: level cap
@@ -591,7 +591,7 @@ in place of release 1.2's (``SYNTH_RTL`` naming ``eco/rtl/tmrx_iq_align.v``,
    * - chip cells, registers
      - 41,407, 4,845
      - 41,401, 4,824
-   * - estimate at 8.69 ns (FLOW-040)
+   * - synthesis estimate of the chip at 8.69 ns
      - met by 0.18 ns
      - met by 0.18 ns
    * - worst unit path estimate of ``u_iq_align``
