@@ -145,8 +145,8 @@ class Agc:
 # Bit-exact to the RTL block by block: outputs, matched errors, gradient sums and taps.
 
 RULES = {
-    "1.0": {"minimum_shift": 0, "leak": None},   # releases 1.0 and 1.1
-    "1.2": {"minimum_shift": 7, "leak": 4},
+    "1.0": {"minimum_shift": 0, "maximum_shift": 15, "leak": None},   # releases 1.0 and 1.1
+    "1.2": {"minimum_shift": 7, "maximum_shift": 11, "leak": 4},
 }
 QUEUE_DEPTH = 8
 
@@ -157,6 +157,7 @@ class Equalizer:
     def __init__(self, shift=10, adapt=True, bypass=False, rule="1.2", taps=TAPS):
         self.rule = rule
         self.minimum_shift = RULES[rule]["minimum_shift"]
+        self.maximum_shift = RULES[rule]["maximum_shift"]
         self.leak = RULES[rule]["leak"]
         self.count = taps
         self.centre = taps // 2
@@ -178,7 +179,7 @@ class Equalizer:
         self.matched = []
 
     def effective_shift(self):
-        return max(self.shift, self.minimum_shift)
+        return min(max(self.shift, self.minimum_shift), self.maximum_shift)
 
     def filter(self, block):
         """Outputs of one block with the current taps; the line takes the block."""
@@ -584,8 +585,14 @@ def derive(duration_us=1600.0):
     minimum = min(s for s, _, worst in table if worst < 1.0)
     leak = 2.0 ** (RULES["1.2"]["leak"] - 3)
     ratios = [leak / block_gain(centres, value, 0) for value in eigenvalues]
+    # A sum moves a tap only from 2^(shift + 3) on, and the leak puts 2^leak times the
+    # tap's distance from the identity into it, so the leak alone moves the taps the
+    # converged distance only while 2^(shift + 3 - leak) stays within it.
+    converged = converge(minimum, 8000.0)["converged"]
+    distance = max(abs(c - i) for c, i in zip(converged, Equalizer().identity))
+    maximum = max(s for s in range(16) if 2 ** (s + 3 - RULES["1.2"]["leak"]) <= distance)
     return {"power": power, "eigenvalues": eigenvalues, "centres": centres, "table": table,
-            "minimum": minimum, "leak_ratios": ratios}
+            "minimum": minimum, "maximum": maximum, "distance": distance, "leak_ratios": ratios}
 
 
 def report_derive(result):
@@ -600,6 +607,8 @@ def report_derive(result):
         note = "unstable" if worst >= 2.0 else ("overshoots" if worst >= 1.0 else "")
         print(f"{shift:5d}  {nominal:12.3f}  {worst:12.3f}  {note}")
     print(f"smallest shift with a bound below 1: {result['minimum']}")
+    print(f"converged taps at most {result['distance']} from the identity; largest shift at which the leak "
+          f"alone moves a tap that far: {result['maximum']}")
     print("leak against each mode's pull:", ", ".join(f"{r:.3g}" for r in result["leak_ratios"]))
 
 
@@ -629,7 +638,8 @@ SETTINGS = {"0x0011": 4, "0x0029": 10}
 
 
 def blocks_allowed(blocks, shift):
-    return blocks << (max(shift, RULES["1.2"]["minimum_shift"]) - RULES["1.2"]["minimum_shift"])
+    low, high = RULES["1.2"]["minimum_shift"], RULES["1.2"]["maximum_shift"]
+    return blocks << (min(max(shift, low), high) - low)
 
 
 def tracking_case(task):
@@ -838,19 +848,21 @@ def check(rule, processes):
     bound_6 = result["table"][6][2]
     verdict(result["minimum"] == RULES[rule]["minimum_shift"],
             f"low end of the range {result['minimum']}, the rule acts on shifts below {RULES[rule]['minimum_shift']}")
+    verdict(result["maximum"] == RULES[rule]["maximum_shift"],
+            f"top of the range {result['maximum']}, the rule acts on shifts above {RULES[rule]['maximum_shift']}")
     verdict(bound_6 >= 1.0 and result["table"][7][2] < 1.0, f"bound at shift 6 {bound_6:.3f} (>= 1), at 7 "
             f"{result['table'][7][2]:.3f} (< 1)")
 
     import multiprocessing
     with multiprocessing.Pool(processes) as pool:
-        runs = pool.starmap(converge, [(7, 8000.0, rule), (10, 20000.0, rule)])
+        runs = pool.starmap(converge, [(7, 8000.0, rule), (10, 20000.0, rule), (11, 30000.0, rule)])
     for run in runs:
         allowed = blocks_allowed(CONVERGE_BLOCKS, run["shift"])
-        verdict(run["blocks"] <= allowed and run["spread"] <= BOUND,
-                f"shift {run['shift']}: converged taps {run['converged']} within {BOUND} after {run['blocks']} blocks "
-                f"(at most {allowed}), spread {run['spread']} over the last quarter of {run['total']}")
-    verdict(max(abs(a - b) for a, b in zip(runs[0]["converged"], runs[1]["converged"])) <= BOUND,
-            "converged taps at shifts 7 and 10 within the bound of each other")
+        apart = max(abs(a - b) for a, b in zip(runs[0]["converged"], run["converged"]))
+        verdict(run["blocks"] <= allowed and run["spread"] <= BOUND and apart <= BOUND,
+                f"shift {run['shift']}: converged taps {run['converged']}, {apart} from those at shift 7, reached "
+                f"within {BOUND} after {run['blocks']} blocks (at most {allowed}), spread {run['spread']} over the "
+                f"last quarter of {run['total']}")
 
     for held in (False, True):
         results = run_tracking(list(SETTINGS), rule, held, processes)
