@@ -417,11 +417,181 @@ to 17 samples after their sample (19 at most). The gradient sum_k e_k
 x(n_k - j) is accumulated for each tap j over the block, only at symbol
 centres, as 6-bit error times the sample >> 4 in 26-bit sums. At the block end
 the taps are updated one a cycle through one shared shifter, tap minus
-sum >> (shift + 3) with the shift in ``EQ_CTRL[5:2]``, when ``EQ_CTRL[0]`` is
-set. The taps change about 523 cycles after a pass starts (``EQ_TAPS`` = 6),
-well inside the 736 cycles of a block. ``EQ_CTRL[1]`` makes the taps act as
-the identity and leaves the tap registers unchanged.
-The default shift is 10.
+sum >> (shift + 3), when ``EQ_CTRL[0]`` is set. The shift is ``EQ_CTRL[5:2]``
+limited to 7 to 11 (*Step range*). A tap's sum for the next block
+does not start at zero but at 16 times the tap's distance from the identity,
+taken from the tap before the update. The identity tap is 16,384 at the centre
+(tap ``EQ_TAPS`` / 2) and 0 elsewhere. This leak pulls every tap toward the
+identity by 1/2\ :sup:`shift - 1` of its distance a block (*Leak*). The taps
+change about 523 cycles after a pass starts (``EQ_TAPS`` = 6), well inside the
+736 cycles of a block. ``EQ_CTRL[1]`` makes the taps act as the identity and
+leaves the tap registers unchanged. The default shift is 10.
+
+Step range
+~~~~~~~~~~
+
+One block moves the taps w by -N R (w - w\ :sub:`o`) / 2\ :sup:`shift + 27`
+in tap units, where w\ :sub:`o` are the taps that the decisions ask for, N is
+the number of errors applied in the block and R is the correlation matrix of
+the ``EQ_TAPS`` line samples at the symbol centres, in FIR units. The 2\ :sup:`27`
+collects the error's >> 6, the sample's >> 4, the sum's >> 3 and the 2\ :sup:`14`
+of a unity tap. A mode of R with eigenvalue L converges when its gain a block,
+g = N L / 2\ :sup:`shift + 27`, lies between 0 and 2, and without overshoot
+when g is below 1.
+
+The limiter removes the amplitude, so with the AGC holding the ADC amplitude
+at its target the FIR output carries the power of the modulation itself. With
+the default FIR coefficients and the customer's signal the model gives a mean
+square of 2.42 x 10\ :sup:`7` on the line (FIR units squared). R then has the
+eigenvalues 8.57 x 10\ :sup:`7`, 1.03 x 10\ :sup:`7`, 9.36 x 10\ :sup:`5` and
+7.4 x 10\ :sup:`3` (``EQ_TAPS`` = 4). The bound takes the trace of R,
+9.69 x 10\ :sup:`7`, for the largest eigenvalue, because no spectrum can exceed
+it, and 171 errors a block, because the bit synchronizer's step limit keeps
+symbol centres at least 3 samples apart. The average is 128.
+
+.. list-table::
+   :header-rows: 1
+
+   * - shift
+     - g of the largest mode, 128 errors
+     - bound, trace and 171 errors
+   * - 4
+     - 5.11
+     - 7.72
+   * - 5
+     - 2.56
+     - 3.86
+   * - 6
+     - 1.28
+     - 1.93
+   * - 7
+     - 0.64
+     - 0.97
+   * - 10 (default)
+     - 0.080
+     - 0.12
+   * - 11
+     - 0.040
+     - 0.060
+
+The bound is below 1 from shift 7 on. At shift 6 the update converges with
+the average number of errors but overshoots, and the bound lies within 4% of
+instability. The bound holds for FIR coefficients whose output has up to 1.04
+times the default trace, and g stays below 2 up to twice it.
+
+The top of the range is set by the update's resolution. A sum moves a tap
+only from 2\ :sup:`shift + 3` on, and the leak puts 16 times the tap's
+distance d from the identity into it (*Leak*), so the leak alone moves a tap
+only while d is at least 2\ :sup:`shift - 1`. The converged taps lie up to
+1,163 from the identity, which the leak reaches up to shift 11. In the model the taps
+stop 135 from the converged taps at shift 12, are still 470 away after 70 ms at
+13, and stop about 870 away at 14 and 15.
+
+The update therefore converges for shifts 7 to 11. Shifts 0 to 6 act as 7 and
+12 to 15 as 11, and ``EQ_CTRL`` keeps the value written. Each step of the
+shift above 7 halves the speed of every mode and of the leak, so the numbers
+of blocks below double with it.
+
+Release 1.0 took the shift as written. At shift 4 (``EQ_CTRL`` = 0x0011) the
+largest mode is unstable. The taps swing until the signal lies far from every
+level, every error then exceeds 2,048 and is dropped, and the taps stop on a
+wrong set that no error can move again (design review R20).
+
+Leak
+~~~~
+
+The two weakest modes of R hold 1% of its trace. Along them the output hardly
+changes, so the decisions give them almost no pull, while the bit synchronizer
+follows any delay that the taps add. Without a leak the taps therefore drift
+along the delay at every shift: in the model at shift 7 the centre tap loses
+its lead to the last tap after 8.3 ms, and the drift goes on. The leak's
+pull is 2.2 and 280 times the decisions' pull on the two weak modes, and 0.21
+and 0.025 times on the two strong ones, so most of a correction where the
+signal has its power is kept.
+
+Convergence and tracking
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The converged taps are the taps that the model's update reaches and holds at
+one input level, with the AGC settled and the default FIR and levels. The
+distance between two tap sets is the largest difference of one tap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - model
+   * - converged taps at the AGC's target level
+     - 
+     - -670, -634, 16,225, 1,163 at shift 7; within 20 of them at shift 10 and
+       80 at shift 11; the taps stay within 49 of them over the last quarter
+       of each run
+   * - from a reset to within 128 of the converged taps
+     - 128 x 2\ :sup:`shift - 7` blocks
+     - 110 blocks at shift 7, 814 at 10, 1,655 at 11
+   * - after each level step of the tracking run (-28, -2, -40, +40 and
+       0 dB), at step timings 0 to 50 us after the pairing's lock: back within
+       128 of the converged taps for the new level
+     - 48 x 2\ :sup:`shift - 7` blocks
+     - at most 31 blocks at shift 7 (``EQ_CTRL`` = 0x0011), 8 at shift 10;
+       largest distance after a step 708 and 145
+   * - bits after the taps are back and the AGC has settled
+     - exact
+     - exact in every frame, at both settings and every timing
+
+The steps at +40 dB hold the AGC at code 0 with the ADC clipping, and those at
+-40 dB at code 63, so those levels have converged taps of their own. The
+model's tracking runs hold each level for 100 blocks to time each return, and
+also follow the bench's own schedule, in which the bits are exact after the
+last step. Release 1.0's rule fails the run at 4 of the 12 timings in the
+model. The equalizer model record gives the runs.
+
+Resets
+~~~~~~
+
+The rule adds one register, the update shift (5 bits), which holds the
+limited shift plus 3 and is loaded from ``EQ_CTRL[5:2]`` in every cycle. The
+leak is held in the gradient sums.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - taps
+     - gradient sums
+     - update shift
+     - ``EQ_CTRL``
+   * - datapath (``SOFT_RESET[3]``)
+     - identity
+     - 0
+     - 13 (shift 10), then loaded in the first cycle after the reset
+     - kept
+   * - ``rst_n``
+     - identity
+     - 0
+     - 13 (shift 10), then loaded in the first cycle after the reset
+     - 0x0029
+   * - lanes, host receiver, output port
+     - kept
+     - kept
+     - kept
+     - kept
+
+After a reset the first block's sums open at zero, since the taps are the
+identity. The first update comes when the first block is full, at least 736
+cycles after the reset, so a write of ``EQ_CTRL`` in the first cycle after a
+reset is always in use by then.
+
+Known limits
+~~~~~~~~~~~~
+
+- The leak holds back the part of a correction that lies in the weak modes.
+  With the FIR narrowed to 0.45 of the bit rate, the model's smallest symbol
+  values (0.1% point) after 3 ms at shift 7 are 2,766 with the leak and 3,846
+  without it, though the taps without it keep drifting. No bench run trains
+  on a distorted channel.
+- The range is derived for the default FIR coefficients (*Step range*).
 
 Trellis detector
 ----------------
