@@ -7,6 +7,7 @@ include tools/layout.mk
 include tools/sim.mk
 include tools/bench.mk
 include tools/eco.mk
+include tools/equalizer_bench.mk
 
 # CONTENT STAMPS
 # A stage depends on the stamps of its inputs, and a stamp is rewritten only
