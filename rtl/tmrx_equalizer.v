@@ -23,6 +23,12 @@ module tmrx_equalizer #(
     localparam LINE_LENGTH = TRAIN_DELAY + EQ_TAPS;
     localparam signed [15:0] UNITY = 16'sd16384;
 
+    // Step shift limits: the low end keeps the update's worst-case block gain below 1,
+    // the top is the last shift at which the leak still moves the converged taps. The
+    // trace of the line's correlation grows with the taps, so 5 to 8 taps need 8.
+    localparam [3:0] SHIFT_LOW  = (EQ_TAPS > 4) ? 4'd8 : 4'd7;
+    localparam [3:0] SHIFT_HIGH = 4'd11;
+
     // ------------------------------------------------------------------
     // CLOCK GATES
     // ------------------------------------------------------------------
@@ -177,6 +183,23 @@ module tmrx_equalizer #(
     end
 
     // ------------------------------------------------------------------
+    // UPDATE SHIFT
+    // ------------------------------------------------------------------
+
+    // limited step shift plus 3, registered so that the limit stays off the update path
+    reg  [4:0] update_shift;
+    wire [3:0] shift_limited = (step_shift < SHIFT_LOW) ? SHIFT_LOW :
+                               ((step_shift > SHIFT_HIGH) ? SHIFT_HIGH : step_shift);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            update_shift <= 5'd13;
+        end else begin
+            update_shift <= {1'b0, shift_limited} + 5'd3;
+        end
+    end
+
+    // ------------------------------------------------------------------
     // SAMPLE LINE
     // ------------------------------------------------------------------
 
@@ -319,8 +342,11 @@ module tmrx_equalizer #(
                 end
             end
 
-            // an error applied during the update opens the next block's sum
-            wire signed [25:0] gradient_base = update_this ? 26'sd0 : gradient;
+            // The next block's sum opens with 16 times the tap's distance from the identity,
+            // taken before this update: the leak. An error applied during the update adds to it.
+            wire signed [16:0] tap_distance  = tap - tap_identity;
+            wire signed [25:0] gradient_leak = {{5{tap_distance[16]}}, tap_distance, 4'd0};
+            wire signed [25:0] gradient_base = update_this ? gradient_leak : gradient;
             wire signed [17:0] gradient_step = gradient_valid ? gradient_product : 18'sd0;
 
             always @(posedge accumulate_clk or negedge rst_n) begin
@@ -391,7 +417,7 @@ module tmrx_equalizer #(
         end
     end
 
-    wire signed [26:0] tap_next          = tap_selected - (gradient_selected >>> ({1'b0, step_shift} + 5'd3));
+    wire signed [26:0] tap_next          = tap_selected - (gradient_selected >>> update_shift);
     wire               tap_high          = ~tap_next[26] & (|tap_next[25:15]);
     wire               tap_low           = tap_next[26] & ~(&tap_next[25:15]);
 
