@@ -18,7 +18,12 @@ LAYOUT_MODE_SDCS ?= constraints/tmrx_func.sdc constraints/tmrx_shift.sdc
 # are expanded a second time.
 .SECONDEXPANSION:
 
-layout_env = LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_BUILD=$(LAYOUT_DIR) LAYOUT_HOOKS=tools/layout_hooks.tcl
+# With LAYOUT_CAPTURE_HOLD set, the layout's constraints also hold the
+# crossings into core_clk to scan capture's hold.
+LAYOUT_CAPTURE_HOLD ?=
+
+layout_env = LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_BUILD=$(LAYOUT_DIR) LAYOUT_HOOKS=tools/layout_hooks.tcl \
+	$(if $(LAYOUT_CAPTURE_HOLD),LAYOUT_CAPTURE_HOLD=1)
 
 # A stage that fails leaves no database behind, so make starts it again.
 define layout_stage
@@ -53,16 +58,8 @@ $(LAYOUT_DIR)/repair.odb: $(LAYOUT_DIR)/global_place.odb $$(call content,flow/re
 $(LAYOUT_DIR)/detail_place.odb $(LAYOUT_DIR)/detail_place.v &: $(LAYOUT_DIR)/repair.odb $$(call content,flow/detail_place.tcl)
 	$(call layout_stage,detail_place)
 
-# With LAYOUT_CAPTURE_SDC set, a second session repairs the hold of scan
-# capture on the tree stage's database before it is used.
-LAYOUT_CAPTURE_SDC ?=
-
-$(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/detail_place.odb $$(call content,flow/cts.tcl $(if $(LAYOUT_CAPTURE_SDC),flow/capture_hold.tcl $(LAYOUT_CAPTURE_SDC)))
+$(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/detail_place.odb $$(call content,flow/cts.tcl)
 	$(call layout_stage,cts)
-	$(if $(LAYOUT_CAPTURE_SDC),LAYOUT_CAPTURE_SDC=$(LAYOUT_CAPTURE_SDC) $(layout_env) $(LAYPNR) -threads $(LAYOUT_THREADS) \
-	    -no_splash -exit -log $(LAYOUT_DIR)/capture_hold.log flow/capture_hold.tcl > /dev/null 2>&1 \
-	    || { tail -20 $(LAYOUT_DIR)/capture_hold.log; rm -f $(LAYOUT_DIR)/cts.odb $(LAYOUT_DIR)/cts.def; exit 1; })
-	$(if $(LAYOUT_CAPTURE_SDC),@grep -h -E '^worst slack|^Design area' $(LAYOUT_DIR)/capture_hold.log || true)
 
 $(LAYOUT_DIR)/global_route.odb: $(LAYOUT_DIR)/cts.odb $$(call content,flow/global_route.tcl)
 	$(call layout_stage,global_route)
