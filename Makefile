@@ -22,7 +22,7 @@ else ifeq ($(RELEASE),1.2)
 DESIGN_JSON := design.json
 BUILD_ROOT := build
 SIGNOFF_CONFIG := signoff/tmrx.toml
-LAYOUT_CAPTURE_SDC := constraints/tmrx_capture.sdc
+LAYOUT_CAPTURE_HOLD := 1
 else
 $(error RELEASE is 1.0 or 1.2, not $(RELEASE))
 endif
@@ -80,7 +80,7 @@ signoff:
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory xcheck-placed XCHECK_PLACED=$(LAYOUT_DIR)/final.v || status=1; \
 	$(MAKE) --no-print-directory bench-fourstate || status=1; \
-	$(if $(LAYOUT_CAPTURE_SDC),$(MAKE) --no-print-directory layout-capture || status=1;) \
+	$(if $(LAYOUT_CAPTURE_HOLD),$(MAKE) --no-print-directory layout-capture || status=1;) \
 	$(MAKE) --no-print-directory pinout || status=1; \
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(LAYOUT_DIR)/final.v EQ_NAME=final || status=1; \
 	exit $$status
