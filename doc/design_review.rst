@@ -6,8 +6,10 @@ Each finding below comes with a failing case worked step by step through the
 plan. The plan, now the specification, was fixed as shown. A second review of the fixed plan gave
 R1 to R5, R6 to R10 came up while the budgets of the specification were
 derived, R11 and R12 while the pairing unit was simulated, and R13 and R14 are
-weaknesses that the testbench's probes found and that stay open. R15 to R19
-came from reading the signed-off layout of route_05 as a hand-off.
+weaknesses that the testbench's probes found. R15 to R19 came from reading
+the signed-off layout of route_05 as a hand-off, P1 to P15 from the review of
+the release 1.1 pairing rule, R20 to R22 from the release 1.1 bench, and B, S
+and E from the review of the release 1.2 changes.
 
 The last column names the bench run (selected by name in the top-level
 testbench) or the sign-off check that covers each case. The results stand in
@@ -287,10 +289,13 @@ Second review and later cases
        an offset of 5, outside the search range, and the unit would not lock.
        With lane clock phases that move within tolerance, every restart in
        the bench lands within one sample of the skew.
-     - open
-     - None. The ADC's clock is specified within tolerance; a clock fault
-       needs ``rst_n`` or a lane reset after the clock is good.
-     - probe outside the bench; no run
+     - open in 1.0 and 1.1, closed in 1.2 for an offset of 5
+     - None in 1.0 and 1.1: the ADC's clock is specified within tolerance,
+       and a clock fault needs ``rst_n`` or a lane reset after the clock is
+       good. In 1.2 the lock check reaches -5 to +5, so a fault that needs
+       offset 5 locks on 4 and then moves to 5 (P2). A fault that needs 6
+       or more stays a known limit.
+     - pairing unit testbench (beyond_23, outside_23); no chip run
 
 Findings on the signed-off layout
 ---------------------------------
@@ -391,8 +396,10 @@ one after the fixes below. P2 is declined and stays open.
        seventh buffer sample a lane and lengthens every pass by 2/9, which
        1.0's lock time at 23 dB does not allow. R14 stays open, and the
        specification's *Known limits* of *Pairing* says what the host sees.
-     - scenario beyond_23 of the unit testbench, which shows the lock
-       staying on +4 when the skew moves the right offset to +5; open
+     - scenario beyond_23 of the unit testbench. Closed in release 1.2,
+       whose lock check reaches -5 to +5 with a seventh buffer sample a lane
+       and moves the lock from +4 to +5 (model, 100 of 100 trials), and whose
+       search is unchanged, so its lock times are 1.1's
    * - P3
      - A lock is never checked again, so a wrong lock (P1, P2, P10) lasts
        until the host restarts the search, and ``STATUS`` reads locked. The
@@ -518,9 +525,13 @@ them, and they stay open.
        give the same taps and both fail. Moving the level steps by 0 to 50 us
        fails 1.0 at 4 of 12 timings and 1.1 at 5 of 12.
      - serious
-     - None in release 1.1. The equalizer needs a bound on its step or a
-       leak toward the centre tap.
-     - bench run tracking (fails on 1.1; passes on 1.0 at its timing)
+     - None in release 1.1. Release 1.2 limits the step shift to 7 to 11
+       (8 to 11 above four taps), the range over which the block update is
+       stable at the power that the AGC holds, and adds a leak toward the
+       identity taps (specification, *Equalizer*). 1.0 and 1.1 keep the
+       fault (integration notes, *Release 1.0 errata*).
+     - bench run tracking at 12 step timings; equalizer unit testbench
+       against the model
    * - R21
      - In a 5 ms fade to 10 dB below the threshold the bit synchronizer's
        integrator wanders on noise and can end near its clamp (951,235 of
@@ -528,9 +539,13 @@ them, and they stay open.
        end, or within 6 ms. With the offset forced, 1.0 misses the 0.9 ms at
        2 of 5 fade timings.
      - serious
-     - None in release 1.1. The bit synchronizer needs to hold or bleed its
-       integrator without signal, or a clamp near the clock tolerance.
-     - bench run pair_fade
+     - None in release 1.1. Release 1.2 saturates the integrator at
+       +-2^14 (+-1,953 ppm), about twice the clock tolerance of +-1,000 ppm
+       that the specification now states, and bounds the return of exact
+       frames after a fade at 0.3 ms (specification, *Bit synchronizer
+       loop*). 1.0 and 1.1 keep the fault.
+     - bench runs pair_fade and pair_fade_restart at 5 fade timings each;
+       bit synchronizer unit testbench against the model
    * - R22
      - The lane_reset run checks every bit across a board skew that moves
        by two samples without a restart, though the bits are paired wrong
@@ -540,5 +555,143 @@ them, and they stay open.
        past the run's 150 us, and the specification gives no bound for
        following a skew.
      - minor
-     - None in release 1.1. The run stays as it is, as a listed miss.
+     - None in release 1.1. Release 1.2 bounds the time to follow a move of
+       one and two samples at 7.9 and 14 dB and the span of wrong bits
+       around it (specification, *Skew following*), with a lock check that
+       keeps to short windows while locked. The lane_reset run checks that
+       bound and every bit outside the span, because the specification says
+       that a move drops or repeats a sample. The old check, every bit
+       across the move, failed 1.0 at 8 of 12 move timings and 1.1 at 7 of
+       12, and is not kept.
+     - bench run lane_reset at 12 move timings, with moves of one and two
+       samples at 7.9 and 14 dB; pairing unit testbench against the model
+
+Review of the release 1.2 changes
+---------------------------------
+
+The changes for R20 to R22 went, each as its specification text and a
+description of the change, to an engineer who had no part in them, before
+their RTL was written. The findings and what became of them are below. S1
+changed the skew-following rule before its RTL. The rest changed the
+specification, the testbenches or the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or why none
+     - covered by
+   * - B1
+     - The fade target quoted the bench's 49.3 us bit latency as a bound.
+       The first symbol of a survivor bank takes about 60 us from the bit
+       synchronizer to its frame (bank fill, merge, traceback and a snapshot
+       frame ahead of it).
+     - minor
+     - The latency is derived from the trellis table (about 69 us from the
+       equalizer's input), and frames leave the port within about 0.12 ms
+       of the return in the model. The 0.3 ms target stands.
+     - specification, *Fades*; bench run pair_fade
+   * - B2
+     - The integrator's noise of 1,200 ppm rms and the time it spends off
+       the new limit (95%) do not agree for a Gaussian integrator.
+     - note
+     - The 1,200 ppm is release 1.0's integrator in the model. The time at
+       the limit is now given as measured with the new limit (4 to 5% of
+       symbols at 0 ppm, 7% at +-1,000 ppm).
+     - bit synchronizer model, tolerance runs
+   * - B3
+     - The 0.3 ms rested on a model whose equalizer keeps its reset taps.
+       A fade on noise can shrink the centre tap by about 23%.
+     - note
+     - Measured on the chip bench with the new loop: the second exact frame
+       came 40 to 87 us after the return, the centre tap about 11% low.
+     - bench run pair_fade at 5 timings
+   * - B4
+     - The loop register count could read nothing where the step or the
+       proportional term is clamped in both copies.
+     - note
+     - A trial moves a centre only inside both limits, and a trial that
+       sees no change fails the run.
+     - bit synchronizer unit testbench, loop count and its bad copy
+   * - S1
+     - With the check at level 2 or 3 a one-sample move took 308 us to
+       1.8 ms at 7.9 dB, over the limits.
+     - serious
+     - While locked the check keeps to levels 0 and 1 and a raise from level
+       1 goes back to level 0. The 14 dB limits ask for 0.1 ms of signal at
+       14 dB before the move. A dip to 6.5 dB ending at the move gave 178 and
+       339 us in the model, inside 0.3 and 0.5 ms.
+     - pairing unit testbench (low_6, dip_7.9), mutant check_top
+   * - S2
+     - The 8-bit bound on the bit shift after a two-sample move rested on
+       probes of release 1.1 with shorter spans of wrong pairs.
+     - minor
+     - The shift after a two-sample move, or any move below 14 dB, is not
+       bounded. The bits after the span must be exact at some alignment.
      - bench run lane_reset
+   * - S3
+     - No range was stated. A move outward from a lock on +-5 needs +-6 and
+       stays one sample off.
+     - minor
+     - The limits hold within the interface's board skew of three samples.
+       Moves beyond it are a known limit.
+     - pairing unit testbench (beyond_23, outside_23)
+   * - S4
+     - A move pass could keep its level if the lock signal meant only the
+       first lock.
+     - note
+     - None needed: every confirmation, a move included, returns the check
+       to level 0.
+     - pairing unit testbench, mutant confirm_kept
+   * - S5
+     - STATUS can read +-5 while a forced offset is clamped to +-4.
+     - note
+     - Documented in the interface note. The force range is release 1.0's.
+     - pairing unit testbench (force), bench run registers
+   * - S6
+     - The bit count after a one-sample move at 7.9 dB was not stated.
+     - note
+     - Below 14 dB the shift is not bounded, and the host aligns again.
+     - specification, *Skew following*
+   * - E1
+     - The step limit protects the default FIR coefficients with four taps
+       only. Coefficients with 2.25 times the output power, or six taps, can
+       make the strongest mode unstable at shift 7.
+     - minor
+     - The specification gives the host the rule (a shift of at least
+       7 + log2 P for P times the default power), and the unit's low end is
+       8 for five to eight taps.
+     - equalizer model, bound table. Other coefficients and tap counts were
+       not run.
+   * - E2
+     - With adapt and bypass both set it was not stated whether the update
+       and the leak run.
+     - note
+     - No update runs while bypass is set or adapt is clear. The
+       specification says so.
+     - equalizer unit testbench (settings)
+   * - E3
+     - The leak statement held only for taps above their identity value,
+       since the shift rounds toward minus infinity.
+     - note
+     - The specification is reworded. No rounding was added, and the model,
+       bit-exact to the RTL, carries the bias.
+     - equalizer unit testbench
+   * - E4
+     - The limits covered shifts 7 to 11 but were run at 7 and 10 only, and
+       not off the nominal bit rate.
+     - minor
+     - Runs added at shifts 8, 9 and 11 and at +-977 ppm, all inside the
+       limits, and with release 1.2's bit synchronizer.
+     - equalizer model runs
+   * - E5
+     - The taps keep training through a fade and while the pairs are wrong
+       after a move, and must come back.
+     - note
+     - Model runs at 7.9 dB: after a 5 ms fade the first exact frame came 8
+       to 18 us after the fade's end, and after a two-sample move 3 to 17 us
+       after the pairs were right again.
+     - equalizer model runs; bench runs pair_fade and lane_reset
