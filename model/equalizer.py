@@ -55,6 +55,14 @@ def signal_table(name="pcmfm_fast.hex"):
     return i, q
 
 
+def offset_table(ppm):
+    """The bench's bits sent ppm fast (positive) or slow against the ADC, a whole number of samples a period."""
+    import generate_cases
+    samples = int(round(len(bit_table()) * pcmfm.SAMPLES_PER_BIT / (1.0 + ppm * 1e-6)))
+    iq = generate_cases.resampled_signal(bit_table(), samples)
+    return (np.round(iq.real * FILE_AMPLITUDE).astype(np.int64), np.round(iq.imag * FILE_AMPLITUDE).astype(np.int64))
+
+
 def bit_table():
     return np.array([int(line, 16) for line in open(os.path.join(CASES, "pcmfm_bits.hex")) if line.strip()])
 
@@ -256,8 +264,13 @@ class Bitsync:
                  "gardner_difference gardner_midpoint train_error train_index timing_error "
                  "proportional integral").split()
 
+    # integrator width: release 1.0's saturates at 2^20, release 1.2's at 2^14
+    INTEGRAL_BITS = {"1.0": 21, "1.2": 15}
+    release = "1.0"
+
     def __init__(self, levels=DEFAULT_LEVELS, kp=5, ki=10):
         self.levels = list(levels)
+        self.integral_bits = self.INTEGRAL_BITS[Bitsync.release]
         self.kp = kp
         self.ki = ki
         self.reset()
@@ -351,7 +364,7 @@ class Bitsync:
             proportional = scaled >> self.kp
             integral = r["integral"] + (scaled >> self.ki)
             n["proportional"] = saturate(proportional, 23)
-            n["integral"] = saturate(integral, 21)
+            n["integral"] = saturate(integral, self.integral_bits)
 
         if r["terms_valid"]:
             correction = r["proportional"] + r["integral"]
@@ -375,9 +388,13 @@ class Receiver:
     input level, scaled by the gain code, and the pairing issues the search's
     offsets in turn until its lock."""
 
-    def __init__(self, shift, rule="1.2", level_db=0.0, lock_us=62.0, correct_offset=1):
-        self.table_i, self.table_q = signal_table()
+    def __init__(self, shift, rule="1.2", level_db=0.0, lock_us=62.0, correct_offset=1, ppm=0, snr_db=None, seed=1):
+        self.table_i, self.table_q = signal_table() if ppm == 0 else offset_table(ppm)
         self.period = len(self.table_i)
+        # noise at the amplifier input as the bench adds it, amplitude^2 / 2 sigma^2 at the target level
+        self.sigma = 0.0 if snr_db is None else TARGET_AMPLITUDE / np.sqrt(2.0 * 10.0 ** (snr_db / 10.0))
+        self.rng = np.random.default_rng(seed)
+        self.offset_schedule = [(0, 0)]      # (first pair, pairing error in samples) after the lock
         self.agc = Agc()
         self.fir = Fir()
         self.equalizer = Equalizer(shift=shift, rule=rule)
@@ -411,13 +428,22 @@ class Receiver:
         for first, amplitude in self.level_schedule:
             amplitudes[n >= first] = amplitude
         self.amplitude = amplitudes[-1]
-        scale = amplitudes / FILE_AMPLITUDE * 10.0 ** ((gains - 32) / 20.0)
         q_index = n
         if self.pairs < self.lock_pairs:
             offset = (self.pairs // AGC_WINDOW) % 9 - 4
             q_index = n - (offset - self.correct_offset)
-        i = adc(self.table_i[n % self.period], scale)
-        q = adc(self.table_q[q_index % self.period], scale)
+        else:
+            q_index = n.copy()
+            for first, error in self.offset_schedule:
+                q_index[n >= first] = n[n >= first] - error
+        gain_scale = 10.0 ** ((gains - 32) / 20.0)
+        i_in = self.table_i[n % self.period] * amplitudes / FILE_AMPLITUDE
+        q_in = self.table_q[q_index % self.period] * amplitudes / FILE_AMPLITUDE
+        if self.sigma > 0:
+            i_in = i_in + self.sigma * self.rng.standard_normal(AGC_WINDOW)
+            q_in = q_in + self.sigma * self.rng.standard_normal(AGC_WINDOW)
+        i = adc(i_in, gain_scale)
+        q = adc(q_in, gain_scale)
         if self.agc.window(i, q):
             self.gain_schedule.append((self.pairs + AGC_WINDOW + GAIN_LATENCY, self.agc.gain))
         angle = cordic(i, q)
@@ -478,12 +504,12 @@ HOLD_US = 640.0          # each level held 100 blocks in the held schedule
 TAIL_US = 300.0
 
 
-def tracking(shift, delay_us, rule="1.2", hold_us=None):
+def tracking(shift, delay_us, rule="1.2", hold_us=None, ppm=0):
     """The chip bench's tracking run: level steps from delay_us after the lock, the gain rule's probes, then bits.
 
     With hold_us each level is held that long after the AGC settles, so that the
     return of the taps after each step is timed on its own."""
-    rx = Receiver(shift, rule=rule)
+    rx = Receiver(shift, rule=rule, ppm=ppm)
     step = int((rx.lock_pairs / SAMPLE_RATE_MHZ + delay_us) * SAMPLE_RATE_MHZ)
     phase = step % AGC_WINDOW
     marks = []
@@ -512,9 +538,9 @@ def tracking(shift, delay_us, rule="1.2", hold_us=None):
     return rx, marks
 
 
-def reference(shift, rule, level_db, duration_us):
+def reference(shift, rule, level_db, duration_us, ppm=0):
     """The same receiver held at one level from the start: its taps are the converged taps for that level."""
-    rx = Receiver(shift, rule=rule, level_db=level_db)
+    rx = Receiver(shift, rule=rule, level_db=level_db, ppm=ppm)
     rx.run_us(duration_us)
     return np.array([t for _, t in rx.tap_history])
 
@@ -617,9 +643,9 @@ def report_derive(result):
 BOUND = 128              # tap distance from the converged taps, 1/128 of unity
 
 
-def converge(shift, duration_us, rule="1.2"):
+def converge(shift, duration_us, rule="1.2", ppm=0):
     """Taps from reset at the held level: the converged taps (mean of the last quarter) and the blocks to reach them."""
-    taps = reference(shift, rule, 0.0, duration_us)
+    taps = reference(shift, rule, 0.0, duration_us, ppm)
     converged = np.round(taps[-len(taps) // 4:].mean(axis=0)).astype(int)
     distance = np.abs(taps - converged).max(axis=1)
     outside = np.flatnonzero(distance > BOUND)
@@ -644,8 +670,8 @@ def blocks_allowed(blocks, shift):
 
 def tracking_case(task):
     """One tracking run and its verdicts: bits after the final step, and the return after each held step."""
-    shift, delay, rule, held, references = task
-    rx, marks = tracking(shift, delay, rule, HOLD_US if held else None)
+    shift, delay, rule, held, references, ppm = task
+    rx, marks = tracking(shift, delay, rule, HOLD_US if held else None, ppm)
     frames = frame_errors(rx, marks[-1][0])
     result = {"shift": shift, "delay": delay, "held": held, "taps": list(rx.equalizer.taps),
               "frames": len(frames), "bad_frames": sum(1 for _, wrong in frames if wrong),
@@ -671,20 +697,20 @@ def frame_errors_between(rx, start_us, end_us):
     return [(t, w) for t, w in frame_errors(rx, start_us) if t + 256 / 20.0 < end_us]
 
 
-def level_references(shift, rule, duration_us):
+def level_references(shift, rule, duration_us, ppm=0):
     levels = {level: None for level in STEPS_DB}
     for level in levels:
-        levels[level] = reference(shift, rule, level, duration_us)
+        levels[level] = reference(shift, rule, level, duration_us, ppm)
     return levels
 
 
-def run_tracking(settings, rule, held, processes):
+def run_tracking(settings, rule, held, processes, ppm=0):
     import multiprocessing
     duration = 5 * (HOLD_US + 150.0) + 1200.0 if held else 1400.0
     with multiprocessing.Pool(processes) as pool:
         shifts = [SETTINGS.get(s, None) if s in SETTINGS else int(s) for s in settings]
-        refs = pool.starmap(level_references, [(shift, rule, duration) for shift in shifts])
-        tasks = [(shift, delay, rule, held, refs[n]) for n, shift in enumerate(shifts) for delay in TIMINGS_US]
+        refs = pool.starmap(level_references, [(shift, rule, duration, ppm) for shift in shifts])
+        tasks = [(shift, delay, rule, held, refs[n], ppm) for n, shift in enumerate(shifts) for delay in TIMINGS_US]
         return pool.map(tracking_case, tasks)
 
 
@@ -828,6 +854,72 @@ def narrow(cutoff, rule, shift=7, duration_us=3000.0):
     return {"cutoff": cutoff, "rule": rule, "taps": list(rx.equalizer.taps), "eye": int(np.percentile(values, 0.1))}
 
 
+# FADES AND SKEW MOVES
+
+THRESHOLD_DB = 7.9
+FADE_DB = -10.0
+FADE_US = 5000.0
+MOVE_US = (150.0, 150.0)     # pairs two samples off, then one, before the lock has followed the move
+EVENT_TIMINGS_US = (0, 5, 10, 20, 40)
+
+
+def event_case(task):
+    """A fade or a two-sample skew move at the threshold, from 1.5 ms after reset plus the timing.
+
+    Returns the taps' largest distance from the same run without the event, the blocks
+    after the event's end until they stay within BOUND, and the first exact frame after it."""
+    shift, kind, timing, rule, seed = task
+    runs = {}
+    for with_event in (True, False):
+        rx = Receiver(shift, rule=rule, snr_db=THRESHOLD_DB, seed=seed)
+        start = int((1500.0 + timing) * SAMPLE_RATE_MHZ)
+        if kind == "fade":
+            end = start + int(FADE_US * SAMPLE_RATE_MHZ)
+            if with_event:
+                rx.set_level(FADE_DB, start)
+                rx.set_level(0.0, end)
+        else:
+            first = start + int(MOVE_US[0] * SAMPLE_RATE_MHZ)
+            end = first + int(MOVE_US[1] * SAMPLE_RATE_MHZ)
+            if with_event:
+                rx.offset_schedule = [(0, 0), (start, 2), (first, 1), (end, 0)]
+        rx.run_us(end / SAMPLE_RATE_MHZ + 1200.0)
+        runs[with_event] = rx
+    taps = np.array([t for _, t in runs[True].tap_history])
+    ref = np.array([t for _, t in runs[False].tap_history])
+    times = np.array([t for t, _ in runs[True].tap_history])
+    count = min(len(taps), len(ref))
+    distance = np.abs(taps[:count] - ref[:count]).max(axis=1)
+    end_us = end / SAMPLE_RATE_MHZ
+    during = distance[(times[:count] > start / SAMPLE_RATE_MHZ) & (times[:count] <= end_us)]
+    after = distance[times[:count] > end_us]
+    outside = np.flatnonzero(after > BOUND)
+    back = 0 if len(outside) == 0 else int(outside[-1]) + 1
+    frames = frame_errors(runs[True], end_us)
+    exact = [t for t, wrong in frames if wrong == 0]
+    reference_frames = frame_errors(runs[False], end_us)
+    return {"shift": shift, "kind": kind, "timing": timing, "peak": int(during.max()) if len(during) else 0,
+            "at_end": int(after[0]) if len(after) else None, "back": back if back < len(after) else None,
+            "first_exact_us": round(exact[0] - end_us, 1) if exact else None,
+            "wrong_frames": sum(1 for _, w in frames if w), "frames": len(frames),
+            "reference_wrong": sum(1 for _, w in reference_frames if w), "taps": list(runs[True].equalizer.taps)}
+
+
+def run_events(shifts, kinds, rule, processes):
+    import multiprocessing
+    tasks = [(shift, kind, timing, rule, 1) for shift in shifts for kind in kinds for timing in EVENT_TIMINGS_US]
+    with multiprocessing.Pool(processes) as pool:
+        return pool.map(event_case, tasks)
+
+
+def report_events(results):
+    for r in results:
+        print(f"shift {r['shift']:2d} {r['kind']:5s} +{r['timing']:2d} us: distance at most {r['peak']} during, "
+              f"{r['at_end']} at the end, back within {BOUND} after {r['back']} blocks; first exact frame "
+              f"{r['first_exact_us']} us after the end; frames with wrong bits {r['wrong_frames']} of {r['frames']} "
+              f"(without the event {r['reference_wrong']}); taps {r['taps']}")
+
+
 # COMMANDS
 
 def check(rule, processes):
@@ -881,7 +973,7 @@ def check(rule, processes):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("command", choices=["derive", "converge", "tracking", "check", "vectors", "narrow"])
+    parser.add_argument("command", choices=["derive", "converge", "tracking", "check", "vectors", "narrow", "events"])
     parser.add_argument("folder", nargs="?", help="vectors: output folder, one subfolder a scenario")
     parser.add_argument("--rule", default="1.2", choices=sorted(RULES))
     parser.add_argument("--settings", default=",".join(SETTINGS),
@@ -891,14 +983,22 @@ def main():
     parser.add_argument("--us", type=float, default=8000.0)
     parser.add_argument("--scenarios", default=",".join(SCENARIOS))
     parser.add_argument("--processes", type=int, default=3)
+    parser.add_argument("--ppm", type=int, default=0, help="converge, tracking: bits sent this much fast")
+    parser.add_argument("--kinds", default="fade,move", help="events: fade, move")
+    parser.add_argument("--bitsync", default="1.0", choices=sorted(Bitsync.INTEGRAL_BITS),
+                        help="the bit synchronizer's integrator of release 1.0 (and 1.1) or 1.2")
     args = parser.parse_args()
+    Bitsync.release = args.bitsync
 
     if args.command == "derive":
         report_derive(derive())
     elif args.command == "converge":
-        print(converge(args.shift, args.us, args.rule))
+        print(converge(args.shift, args.us, args.rule, args.ppm))
     elif args.command == "tracking":
-        report_tracking(run_tracking(args.settings.split(","), args.rule, args.held, args.processes))
+        report_tracking(run_tracking(args.settings.split(","), args.rule, args.held, args.processes, args.ppm))
+    elif args.command == "events":
+        shifts = [SETTINGS.get(s, None) if s in SETTINGS else int(s) for s in args.settings.split(",")]
+        report_events(run_events(shifts, args.kinds.split(","), args.rule, args.processes))
     elif args.command == "narrow":
         for cutoff in (0.7, 0.45):
             for rule in ("1.0", "1.2"):
