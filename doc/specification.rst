@@ -422,10 +422,12 @@ limited to 7 to 11 (*Step range*). A tap's sum for the next block
 does not start at zero but at 16 times the tap's distance from the identity,
 taken from the tap before the update. The identity tap is 16,384 at the centre
 (tap ``EQ_TAPS`` / 2) and 0 elsewhere. This leak pulls every tap toward the
-identity by 1/2\ :sup:`shift - 1` of its distance a block (*Leak*). The taps
-change about 523 cycles after a pass starts (``EQ_TAPS`` = 6), well inside the
-736 cycles of a block. ``EQ_CTRL[1]`` makes the taps act as the identity and
-leaves the tap registers unchanged. The default shift is 10.
+identity by 1/2\ :sup:`shift - 1` of its distance a block (*Leak*). Tap j is
+written 516 + j cycles after a pass starts, well inside the 736 cycles of a
+block. ``EQ_CTRL[1]`` makes the taps act as the identity. While ``EQ_CTRL[1]``
+is set or ``EQ_CTRL[0]`` is clear no update is applied, the leak included, and
+the tap registers keep their values. The sums are still formed and dropped at
+each block end. The default shift is 10.
 
 Step range
 ~~~~~~~~~~
@@ -476,14 +478,28 @@ symbol centres at least 3 samples apart. The average is 128.
 
 The bound is below 1 from shift 7 on. At shift 6 the update converges with
 the average number of errors but overshoots, and the bound lies within 4% of
-instability. The bound holds for FIR coefficients whose output has up to 1.04
-times the default trace, and g stays below 2 up to twice it.
+instability.
 
-The top of the range is set by the update's resolution. A sum moves a tap
-only from 2\ :sup:`shift + 3` on, and the leak puts 16 times the tap's
-distance d from the identity into it (*Leak*), so the leak alone moves a tap
-only while d is at least 2\ :sup:`shift - 1`. The converged taps lie up to
-1,163 from the identity, which the leak reaches up to shift 11. In the model the taps
+The bound scales with the power of the FIR output, so the limits hold for the
+default ``FIR_COEF`` values. At shift 7 the bound stays below 1 up to 1.04
+times the default trace, and g stays below 2 up to twice it. Noise at the
+detector's threshold adds about 4% to the mean square, which leaves the bound
+at about 1.0 at shift 7. Coefficients whose output has P times the default
+mean square need a shift of at least 7 + log\ :sub:`2` P, rounded up, which the
+host must set, because the unit's limit does not follow the coefficients.
+With 5 to 8 taps the trace grows with the taps, and the unit limits the low
+end to 8 (``EQ_TAPS`` = 6 gives 1.45 at shift 7 and 0.72 at 8). The chip has
+4 taps, and no other number was run.
+
+The top of the range is set by the update's resolution. The arithmetic shift
+rounds toward minus infinity, so a positive sum moves a tap down only from
+2\ :sup:`shift + 3` on, while any negative sum moves it up by at least 1. The
+leak puts 16 times the tap's distance d from the identity into the sum
+(*Leak*). For a tap above its identity value the leak alone therefore acts
+only while d is at least 2\ :sup:`shift - 1`, and a tap below it moves up by
+at least 1 a block. The rounding also gives every tap a bias of about half an
+LSB a block upward, which the decisions take back. The converged taps have a
+tap 1,163 above its identity value, which the leak reaches up to shift 11. In the model the taps
 stop 135 from the converged taps at shift 12, are still 470 away after 70 ms at
 13, and stop about 870 away at 14 and 15.
 
@@ -529,13 +545,14 @@ distance between two tap sets is the largest difference of one tap.
        of each run
    * - from a reset to within 128 of the converged taps
      - 128 x 2\ :sup:`shift - 7` blocks
-     - 110 blocks at shift 7, 814 at 10, 1,655 at 11
+     - 110 blocks at shift 7, 237 at 8, 430 at 9, 814 at 10, 1,655 at 11
    * - after each level step of the tracking run (-28, -2, -40, +40 and
        0 dB), at step timings 0 to 50 us after the pairing's lock: back within
        128 of the converged taps for the new level
      - 48 x 2\ :sup:`shift - 7` blocks
-     - at most 31 blocks at shift 7 (``EQ_CTRL`` = 0x0011), 8 at shift 10;
-       largest distance after a step 708 and 145
+     - at most 31 blocks at shift 7 (``EQ_CTRL`` = 0x0011), 35 at 8, 8 at 10
+       and 0 at 11; largest distance after a step 708, 468, 145 and 74. With
+       the bits 977 ppm fast or slow, 28 blocks at shift 7 and 0 at 10
    * - bits after the taps are back and the AGC has settled
      - exact
      - exact in every frame, at both settings and every timing
@@ -545,7 +562,14 @@ The steps at +40 dB hold the AGC at code 0 with the ADC clipping, and those at
 model's tracking runs hold each level for 100 blocks to time each return, and
 also follow the bench's own schedule, in which the bits are exact after the
 last step. Release 1.0's rule fails the run at 4 of the 12 timings in the
-model. The equalizer model record gives the runs.
+model. With the release 1.2 bit synchronizer, whose integrator saturates at
++-2\ :sup:`14`, every target is met as well.
+
+In the chip bench's tracking run, with the steps 0 to 50 us after the lock,
+every run passed at ``EQ_CTRL`` = 0x0011 and at the default, and the taps came
+back within 128 of those of the same run without level steps within 23 and 6
+blocks of the last step. Release 1.1 failed 7 of those 12 runs at 0x0011. The
+equalizer model record gives the runs.
 
 Resets
 ~~~~~~
@@ -591,7 +615,17 @@ Known limits
   values (0.1% point) after 3 ms at shift 7 are 2,766 with the leak and 3,846
   without it, though the taps without it keep drifting. No bench run trains
   on a distorted channel.
-- The range is derived for the default FIR coefficients (*Step range*).
+- The taps train through a fade. After 5 ms at -2.1 dB the model's taps lie
+  up to 2,580 from those of the same run without the fade at shift 7 and
+  1,620 at shift 10. They come back within 128 in 81 to 91 blocks at shift 7,
+  and at shift 10 not within the 1.2 ms that the runs follow, since the
+  leak's time constant there is 512 blocks. The distance lies in the weak
+  modes, and with the release 1.2 bit synchronizer the first exact frame left
+  8 to 18 us after the fade's end. Release 1.0's rule moved the taps 7,700 to
+  8,200 in the same fades, with no return.
+- After a skew move of two samples at the threshold, with the pairs wrong for
+  0.3 ms, the model's first exact frame left 3 to 17 us after the pairs were
+  right again, at shifts 7 and 10.
 
 Trellis detector
 ----------------
