@@ -441,6 +441,54 @@ and its skew and clock reports come from the same database (run record
 *Skew reports of release 1.0*). The chip is signed off only with SIGNOFF
 PASS.
 
+Release 1.0 and 1.1 errata
+--------------------------
+
+Release 1.2 fixes three weaknesses that releases 1.0 and 1.1 carry (design
+review, R20 to R22). A board built with a 1.0 or 1.1 chip must avoid the
+settings below or live with the events.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - setting or event that triggers it
+     - what is seen
+     - with a 1.0 or 1.1 chip
+   * - R20
+     - ``EQ_CTRL[5:2]`` (the step shift) below 7 with adaptation on, for
+       example 0x0011, and level steps at the ADC (the bench used -2, -40
+       and +40 dB)
+     - the equalizer can settle on wrong taps (about -5,600, -6,400,
+       10,000, -5,200) and never recover, so no exact bits follow. Release
+       1.0 failed at 4 of 12 step timings
+     - keep the shift at 7 to 11 (the reset value is 10). Release 1.2
+       limits it to that range by itself
+   * - R21
+     - a fade of a few milliseconds to well below the threshold (the bench
+       used 5 ms at -2.1 dB)
+     - the bit synchronizer's integrator wanders on noise up to +-12.5% of
+       the bit rate, and bits come back late or not at all. Release 1.0,
+       with the pairing forced, missed 0.9 ms at 2 of 5 fade timings
+     - a datapath soft reset clears the integrator (specification,
+       *Resets*). Whether it brings the bits back at once on 1.0 was not
+       run
+   * - R22
+     - the board skew between the lanes moves by one or two samples without
+       a restart
+     - both releases move their lock after the skew, with no bound in
+       their specification, and the bits paired wrong meanwhile are wrong.
+       Release 1.1 once took 161 us in the bench, and up to 4.0 ms at the
+       threshold in the model
+     - apply ``rst_n``, a lane reset or ``COMMAND[2]`` after the move, which
+       starts a new search
+   * - capture
+     - scan capture with every clock pin pulsed at once
+     - hold fails on 48 to 147 crossings from the lane and host domains
+       into ``core_clk`` (release 1.0's database, slow to fast)
+     - pulse ``core_clk`` apart from the other clocks in capture, or mask
+       those captures. Release 1.2's layout holds them
+
 Known limits and what was not checked
 -------------------------------------
 
