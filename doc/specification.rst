@@ -386,22 +386,22 @@ right offset stays within -4 to +4.
      - one sample
      - 40 us
      - 21 us
-     - 1,200
+     - 1,204
    * - 14 dB and above
      - two samples
      - 60 us
      - 42 us
-     - 1,600
+     - 1,604
    * - 7.9 dB and above
      - one sample
      - 0.3 ms
      - 81 us
-     - 6,400
+     - 6,404
    * - 7.9 dB and above
      - two samples
      - 0.5 ms
      - 0.11 ms
-     - 10,400
+     - 10,404
 
 Every limit is below the lock time after a restart at the same
 signal-to-noise ratio. At 14 dB, after 0.1 ms of signal the check is at
@@ -411,8 +411,12 @@ longest gaps, and a move of two samples after two more passes, 52.1 us. A
 window measured again after a gain step adds 3.5 us. The limits at 7.9 dB and
 the typical times come from the pairing model (run record *Skew following*).
 
-Only bits sent from the first sample at the new skew until the limit plus
-20 us after it may be wrong, which gives the counts in the table at 20 Mb/s.
+Only bits sent from four bit periods (0.2 us) before the first sample at the
+new skew until the limit plus 20 us after it may be wrong, which gives the
+counts in the table at 20 Mb/s. The four bits before the move are included
+because a bit is detected from samples on both sides of it: the interpolator
+takes four samples around each symbol centre, and the trellis decides over a
+three-symbol window.
 Every bit sent before that span or after it is detected as it would be
 without the move, so without noise each is exact. A move of one sample drops
 or repeats a quarter of a bit, which the bit synchronizer takes up, and at
