@@ -70,20 +70,20 @@
    "tests/cases/pcmfm_bits.hex",
    "tests/cases/host_packets.hex"
   ],
-  "seconds": 40,
+  "seconds": 47,
   "plusargs": [
    "+test=workload",
    "+test=registers",
    "+test=resets",
-   "+test=host_reset",
-   "+test=out_reset",
+   "+test=host_reset,out_reset",
    "+test=snapshot_load",
    "+test=align_restart",
    "+test=lane_reset",
-   "+test=fifo_skew",
-   "+test=noise_first",
+   "+test=fifo_skew,noise_first",
    "+test=agc_reset",
-   "+test=tracking"
+   "+test=tracking",
+   "+test=pair_threshold,pair_strong,pair_agc",
+   "+test=pair_fade,pair_fade_restart"
   ]
  },
  "spec": "doc/specification.rst",
