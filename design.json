@@ -70,20 +70,20 @@
    "tests/cases/pcmfm_bits.hex",
    "tests/cases/host_packets.hex"
   ],
-  "seconds": 47,
+  "seconds": 92,
   "plusargs": [
    "+test=workload",
-   "+test=registers",
-   "+test=resets",
-   "+test=host_reset,out_reset",
-   "+test=snapshot_load",
-   "+test=align_restart",
-   "+test=lane_reset",
-   "+test=fifo_skew,noise_first",
-   "+test=agc_reset",
-   "+test=tracking",
+   "+test=registers,resets,host_reset,out_reset",
+   "+test=snapshot_load,align_restart,fifo_skew,noise_first,agc_reset",
+   "+test=lane_reset,lane_reset@2,lane_reset@4,lane_reset@6,lane_reset@8,lane_reset@10,lane_reset@15,lane_reset@20,lane_reset@25,lane_reset@30,lane_reset@35,lane_reset@40",
+   "+test=tracking,tracking@2,tracking@5,tracking@10,tracking@15,tracking@20",
+   "+test=tracking@25,tracking@30,tracking@35,tracking@40,tracking@45,tracking@50",
    "+test=pair_threshold,pair_strong,pair_agc",
-   "+test=pair_fade,pair_fade_restart"
+   "+test=pair_fade,pair_fade@5",
+   "+test=pair_fade@10,pair_fade@20",
+   "+test=pair_fade@40,pair_fade_restart",
+   "+test=pair_fade_restart@5,pair_fade_restart@10",
+   "+test=pair_fade_restart@20,pair_fade_restart@40"
   ]
  },
  "spec": "doc/specification.rst",

@@ -66,8 +66,12 @@ module tmrx_tb;
     );
 
     // RUN CONTROL
-    // A run holds one test or several (+test=host_reset,out_reset), one after another.
+    // A run holds one test or several (+test=host_reset,out_reset), one after another. A test
+    // name may carry a timing, tracking@25, which moves the test's event that many microseconds
+    // later than in the test without it.
     string test_name = "workload";
+    real   event_delay_us = 0.0;
+    bit    event_delay_taken = 1'b0;  // the running test has applied its timing
     string test_names [$];
     int    test_errors [$];          // errors of each test, -1 while it has not run
     int    test_index = 0;
@@ -1169,6 +1173,8 @@ module tmrx_tb;
     initial begin
         real period;
         string list;
+        int errors_before;
+        bit timing_valid;
         $timeformat(-9, 1, " ns", 12);
         if ($value$plusargs("period_ns=%f", period)) core_period = period;
         list = test_name;
@@ -1195,7 +1201,15 @@ module tmrx_tb;
                 watchdog_end = $realtime + test_limit_us(test_name) * 1000.0;
             end
             if (test_names.size() > 1) note($sformatf("TEST %s begins", test_name));
-            run_test(test_name);
+            event_delay_us = 0.0;
+            event_delay_taken = 1'b0;
+            errors_before = errors;
+            timing_of(test_name, event_delay_us, timing_valid);
+            if (timing_valid) run_test(base_name(test_name));
+            // a test that failed before its event may not have reached it
+            if (event_delay_us > 0.0 && !event_delay_taken && errors == errors_before) begin
+                fail("the test has no event that a timing moves");
+            end
             end_test();
         end
         finish_run();
@@ -1211,6 +1225,35 @@ module tmrx_tb;
                 first = k + 1;
             end
         end
+    endtask
+
+    function automatic string base_name(input string name);
+        for (int k = 0; k < name.len(); k++) if (name[k] == "@") return name.substr(0, k - 1);
+        return name;
+    endfunction
+
+    // the timing after the @ of a test name, in microseconds; 0 if there is none
+    task automatic timing_of(input string name, output real delay_us, output bit valid);
+        string digits;
+        int at;
+        at = -1;
+        delay_us = 0.0;
+        valid = 1'b1;
+        for (int k = 0; k < name.len(); k++) if (name[k] == "@") at = k;
+        if (at < 0) return;
+        digits = name.substr(at + 1, name.len() - 1);
+        valid = digits.len() > 0;
+        for (int k = 0; k < digits.len(); k++) if ((digits[k] < "0" || digits[k] > "9") && digits[k] != ".") valid = 1'b0;
+        if (!valid) fail({"the timing of ", name, " is not a number of microseconds"});
+        else delay_us = digits.atoreal();
+    endtask
+
+    // Wait for the running test's timing, at the point where its event may move.
+    task automatic event_delay();
+        event_delay_taken = 1'b1;
+        if (event_delay_us <= 0.0) return;
+        note($sformatf("event moved %0.1f us later", event_delay_us));
+        wait_time(event_delay_us * 1000.0);
     endtask
 
     task automatic run_test(input string name);
@@ -1280,7 +1323,14 @@ module tmrx_tb;
 
     function automatic real test_limit_us(input string name);
         real limit;
+        real delay;
         if ($value$plusargs("limit_us=%f", limit)) return limit;
+        delay = 0.0;
+        for (int k = 0; k < name.len(); k++) if (name[k] == "@") delay = name.substr(k + 1, name.len() - 1).atoreal();
+        return test_limit_base(base_name(name)) + delay;
+    endfunction
+
+    function automatic real test_limit_base(input string name);
         case (name)
             "pair_threshold":    return 25000.0;
             "pair_strong":       return 9000.0;

@@ -325,6 +325,7 @@
         real back;
         fade_setup(2, offset);
         if (offset == 99) return;
+        event_delay();
         gains = agc_changes;
         fade_start();
         watch_status(pair_fade_us * 1000.0, offset, "in the fade");
@@ -351,6 +352,7 @@
         logic [15:0] status;
         fade_setup(-2, offset);
         if (offset == 99) return;
+        event_delay();
         fade_start();
         wait_time(500000.0);
         command_restart(start);

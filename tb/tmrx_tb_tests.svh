@@ -775,6 +775,7 @@
         end
 
         // a skew that moves without a restart: the ripple stays high and the unit searches again
+        event_delay();
         bits_resync(1'b0);
         set_skew(0);
         wait_relocked(offset - 2, 150000.0);
@@ -905,6 +906,7 @@
         // a faster equalizer step, so that adaptation in the wrong direction shows in the bits
         write_register(EQ_CTRL, 16'h0011);
         wait_locked(150000.0, offset);
+        event_delay();
         bits_strict = 1'b0;
         agc_check_steps = 1'b1;
         first = agc_change_times.size();
