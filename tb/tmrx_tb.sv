@@ -625,6 +625,8 @@ module tmrx_tb;
     // The first frame that matches the sent bits exactly fixes the alignment; from then on
     // every frame must continue it exactly, until a test calls bits_resync after a disruption.
     bit  bits_aligned = 1'b0;
+    int  bits_alignments = 0;           // alignments found since the run began
+    real bits_aligned_time = 0.0;       // when the last one was found
     int  bits_next = 0;                 // bit index of the next frame's first bit
     int  bits_sequence = 0;
     int  bits_good_frames = 0;          // exact frames since the last alignment
@@ -700,6 +702,8 @@ module tmrx_tb;
                 return;
             end
             bits_aligned = 1'b1;
+            bits_alignments++;
+            bits_aligned_time = $realtime;
             bits_candidate = -1;
             if (!bits_had_alignment) bits_first_time = drive_time[bit_sample(bits_candidate_start)];
             bits_had_alignment = 1'b1;
@@ -1408,6 +1412,8 @@ module tmrx_tb;
         bits_first_time = 0.0;
         bits_last_time = 0.0;
         bits_counted = 0;
+        bits_alignments = 0;
+        bits_aligned_time = 0.0;
         latency.delete();
 
         // snapshot checker

@@ -5,6 +5,7 @@
     real pair_fast_limit_us = 71.0;        // release 1.0's slowest lock in this bench
     real pair_fade_depth_db = 10.0;        // fade level below the threshold
     real pair_fade_us = 5000.0;
+    real pair_bits_back_us = 300.0;        // two exact bit frames in a row out of the port after a fade
 
     function automatic real lock_limit(input real snr_db);
         return snr_db >= pair_fast_db ? pair_fast_limit_us : pair_lock_limit_us;
@@ -318,10 +319,20 @@
         end
     endtask
 
+    // Two exact bit frames in a row align the bit checker, and the second has then left the port.
+    task automatic wait_bits_back(input real back, input int alignments);
+        while (bits_alignments == alignments && $realtime < back + pair_bits_back_us * 1000.0) @(posedge core_clk);
+        if (bits_alignments > alignments) note($sformatf("two exact bit frames in a row %0.1f us after the signal's return",
+                                                         (bits_aligned_time - back) / 1000.0));
+        else fail($sformatf("no two exact bit frames in a row within %0.0f us of the signal's return (%0d frames matched nothing)",
+                            pair_bits_back_us, bits_unmatched));
+    endtask
+
     // Lock and offset hold through the fade and after it, and exact bit frames come back.
     task automatic test_pair_fade();
         int  offset;
         int  gains;
+        int  alignments;
         real back;
         fade_setup(2, offset);
         if (offset == 99) return;
@@ -333,7 +344,9 @@
         fade_end();
         back = $realtime;
         bits_resync(1'b0);
+        alignments = bits_alignments;
         watch_status(100000.0, offset, "after the fade");
+        wait_bits_back(back, alignments);
         wait_good_frames(2, 900000.0);
         if (bits_good_frames >= 2) note($sformatf("two exact bit frames in a row %0.1f us after the fade",
                                                   ($realtime - back) / 1000.0));
