@@ -625,8 +625,6 @@ module tmrx_tb;
     // The first frame that matches the sent bits exactly fixes the alignment; from then on
     // every frame must continue it exactly, until a test calls bits_resync after a disruption.
     bit  bits_aligned = 1'b0;
-    int  bits_alignments = 0;           // alignments found since the run began
-    real bits_aligned_time = 0.0;       // when the last one was found
     int  bits_next = 0;                 // bit index of the next frame's first bit
     int  bits_sequence = 0;
     int  bits_good_frames = 0;          // exact frames since the last alignment
@@ -670,6 +668,25 @@ module tmrx_tb;
         bits_unmatched = 0;
     endtask
 
+    // RETURN OF THE BITS
+    // Exact frames in a row whose first bit was sent at bits_back_from or later, and when the
+    // second of them ended at the port; frames of earlier bits, however exact, do not count.
+    real bits_back_from = 1.0e18;
+    int  bits_back_run = 0;
+    int  bits_back_next = 0;
+    real bits_back_time = -1.0;
+
+    task automatic back_frame(input bit exact, input int first);
+        if (!exact || drive_time[bit_sample(first)] < bits_back_from) begin
+            bits_back_run = 0;
+            return;
+        end
+        if (bits_back_run > 0 && first != bits_back_next) bits_back_run = 0;
+        bits_back_run++;
+        bits_back_next = (first + 256) % PERIOD_BITS;
+        if (bits_back_run == 2 && bits_back_time < 0.0) bits_back_time = $realtime;
+    endtask
+
     task automatic bit_frame();
         int start;
         int wrong;
@@ -679,6 +696,7 @@ module tmrx_tb;
         for (int k = 0; k < 256; k++) frame_bits[k] = frame_bytes[2 + k / 8][7 - k % 8];
         if (!bits_aligned) begin
             start = find_alignment();
+            back_frame(start >= 0, start);
             if (start < 0) begin
                 bits_unmatched++;
                 bits_candidate = -1;
@@ -702,8 +720,6 @@ module tmrx_tb;
                 return;
             end
             bits_aligned = 1'b1;
-            bits_alignments++;
-            bits_aligned_time = $realtime;
             bits_candidate = -1;
             if (!bits_had_alignment) bits_first_time = drive_time[bit_sample(bits_candidate_start)];
             bits_had_alignment = 1'b1;
@@ -717,6 +733,7 @@ module tmrx_tb;
             end
             wrong = 0;
             for (int k = 0; k < 256; k++) if (frame_bits[k] != bit_table[(bits_next + k) % PERIOD_BITS]) wrong++;
+            back_frame(wrong == 0, bits_next);
             if (wrong > 0) begin
                 if (bits_strict) fail($sformatf("bit frame %0d has %0d wrong bits", sequence_number, wrong));
                 else note($sformatf("bit frame %0d has %0d wrong bits while the signal is disturbed", sequence_number, wrong));
@@ -1412,8 +1429,9 @@ module tmrx_tb;
         bits_first_time = 0.0;
         bits_last_time = 0.0;
         bits_counted = 0;
-        bits_alignments = 0;
-        bits_aligned_time = 0.0;
+        bits_back_from = 1.0e18;
+        bits_back_run = 0;
+        bits_back_time = -1.0;
         latency.delete();
 
         // snapshot checker

@@ -319,20 +319,19 @@
         end
     endtask
 
-    // Two exact bit frames in a row align the bit checker, and the second has then left the port.
-    task automatic wait_bits_back(input real back, input int alignments);
-        while (bits_alignments == alignments && $realtime < back + pair_bits_back_us * 1000.0) @(posedge core_clk);
-        if (bits_alignments > alignments) note($sformatf("two exact bit frames in a row %0.1f us after the signal's return",
-                                                         (bits_aligned_time - back) / 1000.0));
-        else fail($sformatf("no two exact bit frames in a row within %0.0f us of the signal's return (%0d frames matched nothing)",
-                            pair_bits_back_us, bits_unmatched));
+    // Two exact bit frames in a row of bits sent after the signal's return must have left the port
+    // within the bound.
+    task automatic wait_bits_back(input real back);
+        while (bits_back_time < 0.0 && $realtime < back + pair_bits_back_us * 1000.0) @(posedge core_clk);
+        if (bits_back_time >= 0.0) note($sformatf("two exact bit frames in a row %0.1f us after the signal's return",
+                                                  (bits_back_time - back) / 1000.0));
+        else fail($sformatf("no two exact bit frames in a row within %0.0f us of the signal's return", pair_bits_back_us));
     endtask
 
     // Lock and offset hold through the fade and after it, and exact bit frames come back.
     task automatic test_pair_fade();
         int  offset;
         int  gains;
-        int  alignments;
         real back;
         fade_setup(2, offset);
         if (offset == 99) return;
@@ -343,10 +342,12 @@
         note($sformatf("%0d gain changes in the fade, agc_gain %0d at its end", agc_changes - gains, agc_gain));
         fade_end();
         back = $realtime;
+        bits_back_from = back;
+        bits_back_run = 0;
+        bits_back_time = -1.0;
         bits_resync(1'b0);
-        alignments = bits_alignments;
         watch_status(100000.0, offset, "after the fade");
-        wait_bits_back(back, alignments);
+        wait_bits_back(back);
         wait_good_frames(2, 900000.0);
         if (bits_good_frames >= 2) note($sformatf("two exact bit frames in a row %0.1f us after the fade",
                                                   ($realtime - back) / 1000.0));
