@@ -185,6 +185,10 @@ module tmrx_tb;
     real lane_stretch [2] = '{0.0, 0.0};
     bit  lane_stopped [2] = '{1'b0, 1'b0};
     int  lane_edges [2] = '{0, 0};
+    int  lane_delay_driven [2] = '{0, 0};
+    bit  skew_moving [2] = '{1'b0, 1'b0};
+    real skew_moved_at = -1.0;          // edge of the first lane sample at the last new skew
+    int  skew_moves = 0;
     int  history [2][SIGNAL_LENGTH];
     real drive_time [SIGNAL_LENGTH];
 
@@ -234,12 +238,19 @@ module tmrx_tb;
         forever begin
             clock_pause(epoch, lane_start[lane]);
             index = lane_edges[lane] - lane_delay[lane];
+            if (lane_delay[lane] != lane_delay_driven[lane]) skew_moving[lane] = 1'b1;
+            lane_delay_driven[lane] = lane_delay[lane];
             value = adc_value(lane, index);
             history[lane][wrap(index, signal_length)] = value;
             set_lane(lane, 1'b0, value[9:0], 1'b1);
             #(LANE_WINDOW_NS);
             while (lane_stopped[lane]) #(lane_period);
             if (lane == 0) drive_time[wrap(index, signal_length)] = $realtime;
+            if (skew_moving[lane]) begin
+                skew_moved_at = $realtime;
+                skew_moves++;
+                skew_moving[lane] = 1'b0;
+            end
             set_lane(lane, 1'b1, '0, 1'b0);
             lane_edges[lane]++;
             #(LANE_WINDOW_NS);
@@ -687,10 +698,153 @@ module tmrx_tb;
         if (bits_back_run == 2 && bits_back_time < 0.0) bits_back_time = $realtime;
     endtask
 
+    // SPAN AROUND A SKEW MOVE
+    // Bits whose first sample was sent in [bits_span_from, bits_span_until) may be wrong. Bits sent
+    // before the span continue the alignment, and bits sent after it continue it shifted by at
+    // most bits_shift_limit bits, the same shift for all. The shift is found from the first frame
+    // with 64 or more bits after the span, and a frame before it that reaches past the span is
+    // held until then. Frames wholly after the span go through the usual check.
+    real  bits_span_from = 1.0e18;
+    real  bits_span_until = -1.0e18;
+    int   bits_shift_limit = 0;
+    bit   bits_shift_known = 1'b0;
+    bit   bits_shift_taken = 1'b0;     // the shift is in bits_next
+    int   bits_shift = 0;
+    int   bits_span_wrong = 0;          // bits found wrong inside the span
+    int   bits_after_span = 0;          // exact frames wholly late the span
+    bit   span_held = 1'b0;
+    logic span_held_bits [256];
+    int   span_held_first = 0;
+    int   span_held_sequence = 0;
+
+    function automatic real bit_time(input int index);
+        return drive_time[bit_sample(wrap(index, PERIOD_BITS))];
+    endfunction
+
+    task automatic bits_span(input real from, input real ending, input int shift_limit);
+        bits_span_from = from;
+        bits_span_until = ending;
+        bits_shift_limit = shift_limit;
+        bits_shift_known = 1'b0;
+        bits_shift_taken = 1'b0;
+        bits_shift = 0;
+        bits_span_wrong = 0;
+        bits_after_span = 0;
+        span_held = 1'b0;
+    endtask
+
+    task automatic bits_span_end();
+        bits_span_from = 1.0e18;
+        bits_span_until = -1.0e18;
+    endtask
+
+    // Wrong bits of a frame that starts at bit index first: sent before the span, and, at a
+    // shift, inside it and after it, with the number of bits after it.
+    real span_early_time = 0.0;          // when the last wrong bit before the span was sent
+
+    task automatic span_compare(input logic bits [256], input int first, input int shift, output int early,
+                                output int middle, output int late, output int late_count);
+        early = 0;
+        middle = 0;
+        late = 0;
+        late_count = 0;
+        for (int k = 0; k < 256; k++) begin
+            if (bit_time(first + k) < bits_span_from) begin
+                if (bits[k] != bit_table[wrap(first + k, PERIOD_BITS)]) begin
+                    early++;
+                    span_early_time = bit_time(first + k);
+                end
+            end else if (bit_time(first + shift + k) >= bits_span_until) begin
+                late_count++;
+                if (bits[k] != bit_table[wrap(first + shift + k, PERIOD_BITS)]) late++;
+            end else if (bits[k] != bit_table[wrap(first + shift + k, PERIOD_BITS)]) begin
+                middle++;
+            end
+        end
+    endtask
+
+    // A frame that starts at bits_next and touches the span is checked here (handled = 1).
+    task automatic span_frame(input logic [7:0] sequence_number, output bit handled);
+        int early;
+        int middle;
+        int late;
+        int late_count;
+        bit found;
+        handled = 1'b0;
+        if (bits_span_until <= bits_span_from || bit_time(bits_next + 255) < bits_span_from) return;
+        if (bits_shift_known && bit_time(bits_next + bits_shift) >= bits_span_until) begin
+            if (!bits_shift_taken) bits_next = wrap(bits_next + bits_shift, PERIOD_BITS);
+            bits_shift_taken = 1'b1;
+            return;
+        end
+        handled = 1'b1;
+        if (!bits_shift_known) begin
+            span_compare(frame_bits, bits_next, 0, early, middle, late, late_count);
+            if (late_count >= 64) begin
+                found = 1'b0;
+                for (int shift = -bits_shift_limit; shift <= bits_shift_limit; shift++) begin
+                    span_compare(frame_bits, bits_next, shift, early, middle, late, late_count);
+                    if (late == 0 && late_count >= 64 && (!found || shift == 0)) begin
+                        bits_shift = shift;
+                        found = 1'b1;
+                    end
+                end
+                if (!found) begin
+                    for (int shift = -256; shift <= 256 && !found; shift++) begin
+                        span_compare(frame_bits, bits_next, shift, early, middle, late, late_count);
+                        if (late == 0 && late_count >= 64) begin
+                            bits_shift = shift;
+                            found = 1'b1;
+                        end
+                    end
+                    fail($sformatf("bit frame %0d: the bits sent after the span match the sent bits at no shift within %0d (%s)",
+                                   sequence_number, bits_shift_limit, found ? $sformatf("they match at %0d", bits_shift)
+                                                                            : "nor within 256"));
+                    bits_span_end();
+                    bits_resync(1'b0);
+                    return;
+                end
+                bits_shift_known = 1'b1;
+                if (bits_shift != 0) note($sformatf("bits after the span are shifted by %0d", bits_shift));
+                if (span_held) span_release();
+            end
+        end
+        span_compare(frame_bits, bits_next, bits_shift, early, middle, late, late_count);
+        if (early > 0) fail($sformatf("bit frame %0d has %0d wrong bits sent before the move, the last %0.1f ns before it",
+                                      sequence_number, early, bits_span_from - span_early_time));
+        if (late > 0 && bits_shift_known) begin
+            fail($sformatf("bit frame %0d has %0d wrong bits sent after the span", sequence_number, late));
+        end
+        bits_span_wrong += middle;
+        if (!bits_shift_known && late_count > 0) begin
+            if (span_held) fail("two frames reach past the span before its shift is known");
+            span_held = 1'b1;
+            span_held_bits = frame_bits;
+            span_held_first = bits_next;
+            span_held_sequence = sequence_number;
+        end
+        if (sequence_number != 8'(bits_sequence + 1)) fail($sformatf("bit frame sequence %0d follows %0d", sequence_number,
+                                                                     bits_sequence));
+        bits_sequence = sequence_number;
+        bits_next = wrap(bits_next + 256, PERIOD_BITS);
+    endtask
+
+    // the frame held at the span's end, checked now that the shift is known
+    task automatic span_release();
+        int early;
+        int middle;
+        int late;
+        int late_count;
+        span_compare(span_held_bits, span_held_first, bits_shift, early, middle, late, late_count);
+        if (late > 0) fail($sformatf("bit frame %0d has %0d wrong bits sent after the span", span_held_sequence, late));
+        span_held = 1'b0;
+    endtask
+
     task automatic bit_frame();
         int start;
         int wrong;
         int skipped;
+        bit spanned;
         logic [7:0] sequence_number;
         sequence_number = frame_bytes[1];
         for (int k = 0; k < 256; k++) frame_bits[k] = frame_bytes[2 + k / 8][7 - k % 8];
@@ -728,6 +882,8 @@ module tmrx_tb;
             bits_next = start;
             note($sformatf("bits aligned at bit %0d, sequence %0d", bits_candidate_start, bits_candidate_sequence));
         end else begin
+            span_frame(sequence_number, spanned);
+            if (spanned) return;
             if (sequence_number != 8'(bits_sequence + 1) && bits_strict) begin
                 fail($sformatf("bit frame sequence %0d follows %0d", sequence_number, bits_sequence));
             end
@@ -741,6 +897,7 @@ module tmrx_tb;
                 return;
             end
         end
+        if (bits_shift_taken && bit_time(bits_next) >= bits_span_until) bits_after_span++;
         bits_sequence = sequence_number;
         bits_next = (bits_next + 256) % PERIOD_BITS;
         bits_good_frames++;
@@ -1296,6 +1453,8 @@ module tmrx_tb;
             "pair_fade":         test_pair_fade();
             "pair_fade_restart": test_pair_fade_restart();
             "pair_agc":          test_pair_agc();
+            "move_strong":       test_move_strong();
+            "move_threshold":    test_move_threshold();
             default:         fail({"unknown test ", name});
         endcase
     endtask
@@ -1358,6 +1517,7 @@ module tmrx_tb;
             "pair_fade":         return 10000.0;
             "pair_fade_restart": return 11000.0;
             "pair_agc":          return 5000.0;
+            "move_threshold":    return 6000.0;
             default:             return 3000.0;
         endcase
     endfunction
@@ -1432,6 +1592,8 @@ module tmrx_tb;
         bits_back_from = 1.0e18;
         bits_back_run = 0;
         bits_back_time = -1.0;
+        bits_span(1.0e18, -1.0e18, 0);
+        skew_moved_at = -1.0;
         latency.delete();
 
         // snapshot checker

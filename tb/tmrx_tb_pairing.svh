@@ -7,6 +7,11 @@
     real pair_fade_us = 5000.0;
     real pair_bits_back_us = 300.0;        // two exact bit frames in a row out of the port after a fade
 
+    // skew following: limit by signal level (14 dB up, 7.9 dB up) and move (one, two samples)
+    real move_limit_us [2][2] = '{'{40.0, 60.0}, '{300.0, 500.0}};
+    real move_span_extra_us = 20.0;        // bits may be wrong until this long after the limit
+    int  move_shift_limit = 8;             // bits gained or lost by a two-sample move from 14 dB up
+
     function automatic real lock_limit(input real snr_db);
         return snr_db >= pair_fast_db ? pair_fast_limit_us : pair_lock_limit_us;
     endfunction
@@ -202,6 +207,105 @@
             follow_level(pair_follow_rising ? 0.65 : 1.55);
         end
     end
+
+    // SKEW FOLLOWING
+    // The board skew moves by one or two samples while locked. From the first lane sample at the
+    // new skew, STATUS is read back to back: STATUS[0] must stay 1, the offset may only step from
+    // the old offset toward the new one, and it must reach the new one within the limit. The new
+    // offset must pair I and Q of one instant. From 14 dB up every bit sent outside the
+    // span of the limit plus 20 us after the move is checked exact, those after it at one shift
+    // within the limit of a two-sample move and at none after a one-sample move. At 7.9 dB the
+    // bits are aligned again after the span, as after a restart, and must give two exact frames
+    // in a row within the bench's 250 us of the span's end.
+    task automatic follow_skew(input int skew, input int offset, input bit strong_signal, output int followed);
+        logic [15:0] status;
+        int  samples;
+        int  target;
+        int  moves;
+        int  seen;
+        int  dropped;
+        int  astray;
+        bit  late;
+        bit  polling;
+        real limit;
+        real moved;
+        real asked;
+        real last_unlocked;
+        real ending;
+        string label;
+        samples = skew > lane_delay[1] ? skew - lane_delay[1] : lane_delay[1] - skew;
+        target = offset + skew - lane_delay[1];
+        limit = move_limit_us[strong_signal ? 0 : 1][samples == 2 ? 1 : 0];
+        label = $sformatf("skew %0d to %0d at %0.1f dB", lane_delay[1], skew, strong_signal ? pair_fast_db : pair_threshold_db);
+        if (noise_sigma == 0.0) label = $sformatf("skew %0d to %0d without noise", lane_delay[1], skew);
+        followed = 99;
+        if (samples < 1 || samples > 2) begin
+            fail($sformatf("%s: the specification bounds moves of one and two samples", label));
+            return;
+        end
+        moves = skew_moves;
+        set_skew(skew);
+        while (skew_moves == moves) @(posedge core_clk);
+        moved = skew_moved_at;
+        ending = moved + (limit + move_span_extra_us) * 1000.0;
+        if (strong_signal) bits_span(moved, ending, samples == 2 ? move_shift_limit : 0);
+
+        // lock on the way
+        last_unlocked = moved;
+        late = 1'b0;
+        seen = 0;
+        dropped = 0;
+        astray = 0;
+        polling = 1'b1;
+        while (polling) begin
+            asked = $realtime;
+            read_register(STATUS, status);
+            seen++;
+            if (status[0] !== 1'b1) begin
+                if (dropped == 0) fail($sformatf("%s: STATUS 0x%04x, the lock dropped while following", label, status));
+                dropped++;
+            end else if (int'($signed(status[4:1])) == target) begin
+                followed = target;
+                polling = 1'b0;
+                note($sformatf("%s: on offset %0d after %0.1f to %0.1f us (limit %0.0f us), %0d reads", label, target,
+                               (last_unlocked - moved) / 1000.0, ($realtime - moved) / 1000.0, limit, seen));
+            end else if ((int'($signed(status[4:1])) - offset) * (int'($signed(status[4:1])) - target) > 0) begin
+                if (astray == 0) fail($sformatf("%s: lock on offset %0d, outside %0d to %0d", label,
+                                                $signed(status[4:1]), offset, target));
+                astray++;
+            end
+            if (polling) begin
+                last_unlocked = asked;
+                if (!late && asked - moved > limit * 1000.0) begin
+                    late = 1'b1;
+                    fail($sformatf("%s: offset %0d %0.1f us after the move, %0d not reached within %0.0f us", label,
+                                   $signed(status[4:1]), (asked - moved) / 1000.0, target, limit));
+                end
+                if (asked - moved > 1.5 * limit * 1000.0) begin
+                    note($sformatf("%s: still not on offset %0d after %0.1f us", label, target, (asked - moved) / 1000.0));
+                    polling = 1'b0;
+                end
+            end
+        end
+        if (followed == 99) return;
+        check_pairs(followed, skew, 1'b1);
+
+        // bits after the span
+        if (strong_signal) begin
+            while (bits_after_span < 2 && bits_span_until > bits_span_from && $realtime < ending + 200000.0) @(posedge core_clk);
+            if (bits_after_span < 2) fail($sformatf("%s: %0d exact bit frames wholly after the span", label, bits_after_span));
+            else note($sformatf("%s: %0d bits wrong inside the span, every bit outside it exact", label, bits_span_wrong));
+            bits_span_end();
+        end else begin
+            while ($realtime < ending) @(posedge core_clk);
+            bits_back_from = ending;
+            bits_back_run = 0;
+            bits_back_time = -1.0;
+            bits_resync(1'b0);
+            while (bits_back_time < 0.0 && $realtime < ending + 250000.0) @(posedge core_clk);
+            if (bits_back_time < 0.0) fail($sformatf("%s: no two exact bit frames in a row of bits sent after the span", label));
+        end
+    endtask
 
     // TESTS
 
@@ -429,6 +533,42 @@
         measure_lock(settled, lock_limit(pair_follow_snr_db), $sformatf("%0.1f dB, from the AGC settled",
                                                                        pair_follow_snr_db), lock_us, offset);
         if (offset != 99) check_pairs(offset, -3, 1'b1);
+    endtask
+
+    // From 14 dB: a move of one sample, then one of two samples back past the start.
+    task automatic test_move_strong();
+        int  offset;
+        real lock_us;
+        set_skew(0);
+        set_snr(pair_fast_db);
+        chip_reset();
+        measure_lock(pair_reset_time, lock_limit(pair_fast_db), $sformatf("%0.1f dB, skew 0", pair_fast_db), lock_us, offset);
+        if (offset == 99) return;
+        check_pairs(offset, 0, 1'b1);
+        wait_good_frames(2, 250000.0);
+        event_delay();
+        follow_skew(1, offset, 1'b1, offset);
+        if (offset == 99) return;
+        follow_skew(-1, offset, 1'b1, offset);
+    endtask
+
+    // At the threshold: the same moves, with the bits aligned again after each span.
+    task automatic test_move_threshold();
+        int  offset;
+        real lock_us;
+        bits_strict = 1'b0;
+        set_skew(-1);
+        set_snr(pair_threshold_db);
+        chip_reset();
+        measure_lock(pair_reset_time, lock_limit(pair_threshold_db), $sformatf("%0.1f dB, skew -1", pair_threshold_db),
+                     lock_us, offset);
+        if (offset == 99) return;
+        check_pairs(offset, -1, 1'b1);
+        wait_good_frames(2, 250000.0);
+        event_delay();
+        follow_skew(-2, offset, 1'b0, offset);
+        if (offset == 99) return;
+        follow_skew(0, offset, 1'b0, offset);
     endtask
 
     // STATE BETWEEN TESTS
