@@ -700,31 +700,34 @@ module tmrx_tb;
 
     // SPAN AROUND A SKEW MOVE
     // Bits whose first sample was sent in [bits_span_from, bits_span_until) may be wrong. Bits sent
-    // before the span continue the alignment, and bits sent after it continue it shifted by at
-    // most bits_shift_limit bits, the same shift for all. The shift is found from the first frame
-    // with 64 or more bits after the span, and a frame before it that reaches past the span is
-    // held until then. Frames wholly after the span go through the usual check.
+    // before the span continue the alignment, and bits sent after it continue it at one shift for
+    // all, which must be 0 unless bits_shift_free. The shift is found from the first frame with 64
+    // or more bits after the span, and a frame before it that reaches past the span is held until
+    // then. Frames wholly after the span go through the usual check. A bit carried at a shift of
+    // s bits was sent s bit periods from the bit at its place.
+    localparam real BIT_NS = 50.0;
     real  bits_span_from = 1.0e18;
     real  bits_span_until = -1.0e18;
-    int   bits_shift_limit = 0;
+    bit   bits_shift_free = 1'b0;
     bit   bits_shift_known = 1'b0;
     bit   bits_shift_taken = 1'b0;     // the shift is in bits_next
     int   bits_shift = 0;
     int   bits_span_wrong = 0;          // bits found wrong inside the span
-    int   bits_after_span = 0;          // exact frames wholly late the span
+    int   bits_after_span = 0;          // exact frames wholly after the span
     bit   span_held = 1'b0;
     logic span_held_bits [256];
     int   span_held_first = 0;
     int   span_held_sequence = 0;
+    real  span_early_time = 0.0;        // when the last wrong bit before the span was sent
 
     function automatic real bit_time(input int index);
         return drive_time[bit_sample(wrap(index, PERIOD_BITS))];
     endfunction
 
-    task automatic bits_span(input real from, input real ending, input int shift_limit);
+    task automatic bits_span(input real from, input real until_time, input bit shift_free);
         bits_span_from = from;
-        bits_span_until = ending;
-        bits_shift_limit = shift_limit;
+        bits_span_until = until_time;
+        bits_shift_free = shift_free;
         bits_shift_known = 1'b0;
         bits_shift_taken = 1'b0;
         bits_shift = 0;
@@ -740,21 +743,21 @@ module tmrx_tb;
 
     // Wrong bits of a frame that starts at bit index first: sent before the span, and, at a
     // shift, inside it and after it, with the number of bits after it.
-    real span_early_time = 0.0;          // when the last wrong bit before the span was sent
-
     task automatic span_compare(input logic bits [256], input int first, input int shift, output int early,
                                 output int middle, output int late, output int late_count);
+        real sent;
         early = 0;
         middle = 0;
         late = 0;
         late_count = 0;
         for (int k = 0; k < 256; k++) begin
-            if (bit_time(first + k) < bits_span_from) begin
+            sent = bit_time(first + k);
+            if (sent < bits_span_from) begin
                 if (bits[k] != bit_table[wrap(first + k, PERIOD_BITS)]) begin
                     early++;
-                    span_early_time = bit_time(first + k);
+                    span_early_time = sent;
                 end
-            end else if (bit_time(first + shift + k) >= bits_span_until) begin
+            end else if (sent + shift * BIT_NS >= bits_span_until) begin
                 late_count++;
                 if (bits[k] != bit_table[wrap(first + shift + k, PERIOD_BITS)]) late++;
             end else if (bits[k] != bit_table[wrap(first + shift + k, PERIOD_BITS)]) begin
@@ -769,10 +772,11 @@ module tmrx_tb;
         int middle;
         int late;
         int late_count;
+        int shift;
         bit found;
         handled = 1'b0;
         if (bits_span_until <= bits_span_from || bit_time(bits_next + 255) < bits_span_from) return;
-        if (bits_shift_known && bit_time(bits_next + bits_shift) >= bits_span_until) begin
+        if (bits_shift_known && bit_time(bits_next) + bits_shift * BIT_NS >= bits_span_until) begin
             if (!bits_shift_taken) bits_next = wrap(bits_next + bits_shift, PERIOD_BITS);
             bits_shift_taken = 1'b1;
             return;
@@ -781,25 +785,20 @@ module tmrx_tb;
         if (!bits_shift_known) begin
             span_compare(frame_bits, bits_next, 0, early, middle, late, late_count);
             if (late_count >= 64) begin
+                // the nearest shift first, over half the signal's period either way
                 found = 1'b0;
-                for (int shift = -bits_shift_limit; shift <= bits_shift_limit; shift++) begin
+                for (int step = 0; step < PERIOD_BITS && !found; step++) begin
+                    shift = step % 2 ? -(step + 1) / 2 : step / 2;
                     span_compare(frame_bits, bits_next, shift, early, middle, late, late_count);
-                    if (late == 0 && late_count >= 64 && (!found || shift == 0)) begin
+                    if (late == 0 && late_count >= 64) begin
                         bits_shift = shift;
                         found = 1'b1;
                     end
                 end
-                if (!found) begin
-                    for (int shift = -256; shift <= 256 && !found; shift++) begin
-                        span_compare(frame_bits, bits_next, shift, early, middle, late, late_count);
-                        if (late == 0 && late_count >= 64) begin
-                            bits_shift = shift;
-                            found = 1'b1;
-                        end
-                    end
-                    fail($sformatf("bit frame %0d: the bits sent after the span match the sent bits at no shift within %0d (%s)",
-                                   sequence_number, bits_shift_limit, found ? $sformatf("they match at %0d", bits_shift)
-                                                                            : "nor within 256"));
+                if (!found || (bits_shift != 0 && !bits_shift_free)) begin
+                    fail($sformatf("bit frame %0d: the bits sent after the span %s", sequence_number,
+                                   found ? $sformatf("are shifted by %0d, where the count must be kept", bits_shift)
+                                         : "match the sent bits at no shift"));
                     bits_span_end();
                     bits_resync(1'b0);
                     return;

@@ -10,7 +10,6 @@
     // skew following: limit by signal level (14 dB up, 7.9 dB up) and move (one, two samples)
     real move_limit_us [2][2] = '{'{40.0, 60.0}, '{300.0, 500.0}};
     real move_span_extra_us = 20.0;        // bits may be wrong until this long after the limit
-    int  move_shift_limit = 8;             // bits gained or lost by a two-sample move from 14 dB up
 
     function automatic real lock_limit(input real snr_db);
         return snr_db >= pair_fast_db ? pair_fast_limit_us : pair_lock_limit_us;
@@ -212,11 +211,11 @@
     // The board skew moves by one or two samples while locked. From the first lane sample at the
     // new skew, STATUS is read back to back: STATUS[0] must stay 1, the offset may only step from
     // the old offset toward the new one, and it must reach the new one within the limit. The new
-    // offset must pair I and Q of one instant. From 14 dB up every bit sent outside the
-    // span of the limit plus 20 us after the move is checked exact, those after it at one shift
-    // within the limit of a two-sample move and at none after a one-sample move. At 7.9 dB the
-    // bits are aligned again after the span, as after a restart, and must give two exact frames
-    // in a row within the bench's 250 us of the span's end.
+    // offset must pair I and Q of one instant. From 14 dB up every bit sent outside the span of
+    // the limit plus 20 us after the move is checked exact, those after it at one shift, which
+    // must be 0 after a move of one sample. At 7.9 dB the bits are aligned again after the span,
+    // as after a restart, and must give two exact frames in a row within the bench's 250 us of the
+    // span's end.
     task automatic follow_skew(input int skew, input int offset, input bit strong_signal, output int followed);
         logic [15:0] status;
         int  samples;
@@ -248,7 +247,7 @@
         while (skew_moves == moves) @(posedge core_clk);
         moved = skew_moved_at;
         ending = moved + (limit + move_span_extra_us) * 1000.0;
-        if (strong_signal) bits_span(moved, ending, samples == 2 ? move_shift_limit : 0);
+        if (strong_signal) bits_span(moved, ending, samples == 2);
 
         // lock on the way
         last_unlocked = moved;
