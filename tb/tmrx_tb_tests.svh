@@ -169,6 +169,9 @@
         foreach (unused[k]) expect_register(unused[k], 16'h0000, 16'hFFFF);
 
         // distinct values everywhere, then all read back
+        // From here coefficients, levels, forced offsets and stopped lanes make wrong bits on
+        // purpose, so the bits are checked again only after the closing rst_n.
+        bits_strict = 1'b0;
         write_register(SCRATCH, 16'hA55A);
         write_register(ALIGN_CTRL, 16'h001E);
         write_register(AGC_CTRL, 16'h002A);
@@ -405,6 +408,8 @@
         if (value[4:0] >= 5'd16 || value[12:8] >= 5'd16) fail($sformatf("HIGH_WATER 0x%04x after rst_n", value));
         read_register(BIT_FRAMES, value);
         if (int'(value) > bit_frames_seen) fail($sformatf("BIT_FRAMES %0d after rst_n", value));
+        bits_strict = 1'b1;
+        wait_good_frames(2, 250000.0);
     endtask
 
     // Each reset alone in mid-traffic, then an access in the first cycle after it ends.
