@@ -764,6 +764,8 @@
         end
 
         // a skew that moves by two samples without a restart, followed by the lock check
+        // STATUS is read back to back from the move, so no snapshot frame may hold the reads up.
+        wait_snapshot_idle(200000.0);
         event_delay();
         follow_skew(0, offset, 1'b1, offset);
         expect_register(OVERFLOW_I, 16'h0000, 16'hFFFF);
