@@ -146,8 +146,11 @@ module tmrx_tb;
     // SIGNAL
     logic [31:0] signal_table [0:SIGNAL_LENGTH-1];
     logic [31:0] fast_table [0:SIGNAL_LENGTH-1];   // the same bits 122 ppm fast, in 16,382 samples
+    logic [31:0] margin_table [0:SIGNAL_LENGTH-1]; // a carrier whose ripple qualifies at level 2 only
+    localparam int MARGIN_PERIOD = 64;             // samples after which the margin carrier repeats
     int          signal_length = SIGNAL_LENGTH;
     bit          signal_fast = 1'b0;
+    bit          signal_margin = 1'b0;
     logic        bit_table [0:PERIOD_BITS-1];
     logic [43:0] packet_table [0:5];
 
@@ -165,6 +168,7 @@ module tmrx_tb;
         logic [31:0] word;
         real value;
         word = signal_fast ? fast_table[wrap(index, signal_length)] : signal_table[wrap(index, signal_length)];
+        if (signal_margin) word = margin_table[wrap(index, signal_length)];
         value = 0.0;
         if (signal_on) begin
             value = $itor($signed(lane == 0 ? word[31:16] : word[15:0])) * input_amplitude / FILE_AMPLITUDE;
@@ -1002,7 +1006,8 @@ module tmrx_tb;
             end else if (base_i != base_q) begin
                 fail($sformatf("raw snapshot frame %0d pairs I of sample %0d with Q of sample %0d", index, base_i, base_q));
             end else begin
-                if (snap_base >= 0 && wrap(snap_base + 64 * index, signal_length) != base_i) begin
+                // the margin carrier repeats, so only its phase shows where a frame lies
+                if (snap_base >= 0 && wrap(snap_base + 64 * index - base_i, signal_margin ? MARGIN_PERIOD : signal_length) != 0) begin
                     fail($sformatf("raw snapshot frame %0d is not consecutive with frame 0", index));
                 end
                 if (snap_base < 0) snap_base = wrap(base_i - 64 * index, signal_length);
@@ -1359,6 +1364,7 @@ module tmrx_tb;
         split_tests(list);
         $readmemh("tests/cases/pcmfm_signal.hex", signal_table);
         $readmemh("tests/cases/pcmfm_fast.hex", fast_table, 0, 16381);
+        $readmemh("tests/cases/margin_carrier.hex", margin_table);
         $readmemh("tests/cases/pcmfm_bits.hex", bit_table);
         $readmemh("tests/cases/host_packets.hex", packet_table);
         watchdog_end = $realtime + test_limit_us(test_names[0]) * 1000.0;
@@ -1454,6 +1460,7 @@ module tmrx_tb;
             "pair_agc":          test_pair_agc();
             "move_strong":       test_move_strong();
             "move_threshold":    test_move_threshold();
+            "pair_margin":       test_pair_margin();
             default:         fail({"unknown test ", name});
         endcase
     endtask
@@ -1517,6 +1524,7 @@ module tmrx_tb;
             "pair_fade_restart": return 11000.0;
             "pair_agc":          return 5000.0;
             "move_threshold":    return 6000.0;
+            "pair_margin":       return 5000.0;
             default:             return 3000.0;
         endcase
     endfunction
@@ -1549,6 +1557,7 @@ module tmrx_tb;
 
         // signal and noise
         signal_fast = 1'b0;
+        signal_margin = 1'b0;
         signal_length = SIGNAL_LENGTH;
         input_amplitude = TARGET_AMPLITUDE;
         noise_sigma = 0.0;

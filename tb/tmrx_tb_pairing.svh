@@ -570,6 +570,41 @@
         follow_skew(0, offset, 1'b0, offset);
     endtask
 
+    // The carrier of tests/cases/margin_carrier.hex: the second-best ripple lies 1.18 times above
+    // the best in every window, so no pass qualifies at level 0 or 1 (margins 1/2 and 1/4) and
+    // every pass at level 2 (1/8). After COMMAND[2] the search must therefore lock on the second
+    // pass at level 2, after nine windows at each of 256, 1,024 and twice 4,096 pairs with 9 to 22
+    // pairs between windows, and on the offset that pairs one instant. Two skews put the right
+    // offset at two places in the order in which a pass measures the offsets.
+    task automatic test_pair_margin();
+        int  offset;
+        int  changes;
+        int  skews [2] = '{-1, 3};
+        real start;
+        real lock_us;
+        real earliest_us;
+        real latest_us;
+        earliest_us = (9.0 * (256 + 1024 + 2 * 4096) + 35.0 * 9.0) * lane_period / 1000.0;
+        latest_us = (9.0 * (256 + 1024 + 2 * 4096) + 36.0 * 22.0) * lane_period / 1000.0 + 5.0;
+        bits_strict = 1'b0;
+        signal_margin = 1'b1;
+        foreach (skews[k]) begin
+            set_skew(skews[k]);
+            chip_reset();
+            wait_time(100000.0);
+            changes = agc_changes;
+            command_restart(start);
+            measure_lock(start, latest_us, $sformatf("amplitude-modulated carrier, skew %0d, COMMAND[2]", skews[k]), lock_us,
+                         offset);
+            if (agc_changes != changes) fail("agc_gain changed in the search, which measures windows again");
+            if (offset == 99) continue;
+            if (lock_us < earliest_us) fail($sformatf("locked after %0.1f us, before two passes at level 2 can end (%0.1f us)",
+                                                      lock_us, earliest_us));
+            check_pairs(offset, skews[k], 1'b1);
+            watch_status(100000.0, offset, "held on the carrier");
+        end
+    endtask
+
     // STATE BETWEEN TESTS
     task automatic restore_pairing();
         ber_counting = 1'b0;
