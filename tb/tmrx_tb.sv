@@ -66,8 +66,12 @@ module tmrx_tb;
     );
 
     // RUN CONTROL
-    // A run holds one test or several (+test=host_reset,out_reset), one after another.
+    // A run holds one test or several (+test=host_reset,out_reset), one after another. A test
+    // name may carry a timing, tracking@25, which moves the test's event that many microseconds
+    // later than in the test without it.
     string test_name = "workload";
+    real   event_delay_us = 0.0;
+    bit    event_delay_taken = 1'b0;  // the running test has applied its timing
     string test_names [$];
     int    test_errors [$];          // errors of each test, -1 while it has not run
     int    test_index = 0;
@@ -142,8 +146,11 @@ module tmrx_tb;
     // SIGNAL
     logic [31:0] signal_table [0:SIGNAL_LENGTH-1];
     logic [31:0] fast_table [0:SIGNAL_LENGTH-1];   // the same bits 122 ppm fast, in 16,382 samples
+    logic [31:0] margin_table [0:SIGNAL_LENGTH-1]; // a carrier whose ripple qualifies at level 2 only
+    localparam int MARGIN_PERIOD = 64;             // samples after which the margin carrier repeats
     int          signal_length = SIGNAL_LENGTH;
     bit          signal_fast = 1'b0;
+    bit          signal_margin = 1'b0;
     logic        bit_table [0:PERIOD_BITS-1];
     logic [43:0] packet_table [0:5];
 
@@ -161,6 +168,7 @@ module tmrx_tb;
         logic [31:0] word;
         real value;
         word = signal_fast ? fast_table[wrap(index, signal_length)] : signal_table[wrap(index, signal_length)];
+        if (signal_margin) word = margin_table[wrap(index, signal_length)];
         value = 0.0;
         if (signal_on) begin
             value = $itor($signed(lane == 0 ? word[31:16] : word[15:0])) * input_amplitude / FILE_AMPLITUDE;
@@ -181,6 +189,10 @@ module tmrx_tb;
     real lane_stretch [2] = '{0.0, 0.0};
     bit  lane_stopped [2] = '{1'b0, 1'b0};
     int  lane_edges [2] = '{0, 0};
+    int  lane_delay_driven [2] = '{0, 0};
+    bit  skew_moving [2] = '{1'b0, 1'b0};
+    real skew_moved_at = -1.0;          // edge of the first lane sample at the last new skew
+    int  skew_moves = 0;
     int  history [2][SIGNAL_LENGTH];
     real drive_time [SIGNAL_LENGTH];
 
@@ -230,12 +242,19 @@ module tmrx_tb;
         forever begin
             clock_pause(epoch, lane_start[lane]);
             index = lane_edges[lane] - lane_delay[lane];
+            if (lane_delay[lane] != lane_delay_driven[lane]) skew_moving[lane] = 1'b1;
+            lane_delay_driven[lane] = lane_delay[lane];
             value = adc_value(lane, index);
             history[lane][wrap(index, signal_length)] = value;
             set_lane(lane, 1'b0, value[9:0], 1'b1);
             #(LANE_WINDOW_NS);
             while (lane_stopped[lane]) #(lane_period);
             if (lane == 0) drive_time[wrap(index, signal_length)] = $realtime;
+            if (skew_moving[lane]) begin
+                skew_moved_at = $realtime;
+                skew_moves++;
+                skew_moving[lane] = 1'b0;
+            end
             set_lane(lane, 1'b1, '0, 1'b0);
             lane_edges[lane]++;
             #(LANE_WINDOW_NS);
@@ -664,15 +683,177 @@ module tmrx_tb;
         bits_unmatched = 0;
     endtask
 
+    // RETURN OF THE BITS
+    // Exact frames in a row whose first bit was sent at bits_back_from or later, and when the
+    // second of them ended at the port; frames of earlier bits, however exact, do not count.
+    real bits_back_from = 1.0e18;
+    int  bits_back_run = 0;
+    int  bits_back_next = 0;
+    real bits_back_time = -1.0;
+
+    task automatic back_frame(input bit exact, input int first);
+        if (!exact || drive_time[bit_sample(first)] < bits_back_from) begin
+            bits_back_run = 0;
+            return;
+        end
+        if (bits_back_run > 0 && first != bits_back_next) bits_back_run = 0;
+        bits_back_run++;
+        bits_back_next = (first + 256) % PERIOD_BITS;
+        if (bits_back_run == 2 && bits_back_time < 0.0) bits_back_time = $realtime;
+    endtask
+
+    // SPAN AROUND A SKEW MOVE
+    // Bits whose first sample was sent in [bits_span_from, bits_span_until) may be wrong. Bits sent
+    // before the span continue the alignment, and bits sent after it continue it at one shift for
+    // all, which must be 0 unless bits_shift_free. The shift is found from the first frame with 64
+    // or more bits after the span, and a frame before it that reaches past the span is held until
+    // then. Frames wholly after the span go through the usual check. A bit carried at a shift of
+    // s bits was sent s bit periods from the bit at its place.
+    localparam real BIT_NS = 50.0;
+    real  bits_span_from = 1.0e18;
+    real  bits_span_until = -1.0e18;
+    bit   bits_shift_free = 1'b0;
+    bit   bits_shift_known = 1'b0;
+    bit   bits_shift_taken = 1'b0;     // the shift is in bits_next
+    int   bits_shift = 0;
+    int   bits_span_wrong = 0;          // bits found wrong inside the span
+    int   bits_after_span = 0;          // exact frames wholly after the span
+    bit   span_held = 1'b0;
+    logic span_held_bits [256];
+    int   span_held_first = 0;
+    int   span_held_sequence = 0;
+    real  span_early_time = 0.0;        // when the last wrong bit before the span was sent
+
+    function automatic real bit_time(input int index);
+        return drive_time[bit_sample(wrap(index, PERIOD_BITS))];
+    endfunction
+
+    task automatic bits_span(input real from, input real until_time, input bit shift_free);
+        bits_span_from = from;
+        bits_span_until = until_time;
+        bits_shift_free = shift_free;
+        bits_shift_known = 1'b0;
+        bits_shift_taken = 1'b0;
+        bits_shift = 0;
+        bits_span_wrong = 0;
+        bits_after_span = 0;
+        span_held = 1'b0;
+    endtask
+
+    task automatic bits_span_end();
+        bits_span_from = 1.0e18;
+        bits_span_until = -1.0e18;
+    endtask
+
+    // Wrong bits of a frame that starts at bit index first: sent before the span, and, at a
+    // shift, inside it and after it, with the number of bits after it.
+    task automatic span_compare(input logic bits [256], input int first, input int shift, output int early,
+                                output int middle, output int late, output int late_count);
+        real sent;
+        early = 0;
+        middle = 0;
+        late = 0;
+        late_count = 0;
+        for (int k = 0; k < 256; k++) begin
+            sent = bit_time(first + k);
+            if (sent < bits_span_from) begin
+                if (bits[k] != bit_table[wrap(first + k, PERIOD_BITS)]) begin
+                    early++;
+                    span_early_time = sent;
+                end
+            end else if (sent + shift * BIT_NS >= bits_span_until) begin
+                late_count++;
+                if (bits[k] != bit_table[wrap(first + shift + k, PERIOD_BITS)]) late++;
+            end else if (bits[k] != bit_table[wrap(first + shift + k, PERIOD_BITS)]) begin
+                middle++;
+            end
+        end
+    endtask
+
+    // A frame that starts at bits_next and touches the span is checked here (handled = 1).
+    task automatic span_frame(input logic [7:0] sequence_number, output bit handled);
+        int early;
+        int middle;
+        int late;
+        int late_count;
+        int shift;
+        bit found;
+        handled = 1'b0;
+        if (bits_span_until <= bits_span_from || bit_time(bits_next + 255) < bits_span_from) return;
+        if (bits_shift_known && bit_time(bits_next) + bits_shift * BIT_NS >= bits_span_until) begin
+            if (!bits_shift_taken) bits_next = wrap(bits_next + bits_shift, PERIOD_BITS);
+            bits_shift_taken = 1'b1;
+            return;
+        end
+        handled = 1'b1;
+        if (!bits_shift_known) begin
+            span_compare(frame_bits, bits_next, 0, early, middle, late, late_count);
+            if (late_count >= 64) begin
+                // the nearest shift first, over half the signal's period either way
+                found = 1'b0;
+                for (int step = 0; step < PERIOD_BITS && !found; step++) begin
+                    shift = step % 2 ? -(step + 1) / 2 : step / 2;
+                    span_compare(frame_bits, bits_next, shift, early, middle, late, late_count);
+                    if (late == 0 && late_count >= 64) begin
+                        bits_shift = shift;
+                        found = 1'b1;
+                    end
+                end
+                if (!found || (bits_shift != 0 && !bits_shift_free)) begin
+                    fail($sformatf("bit frame %0d: the bits sent after the span %s", sequence_number,
+                                   found ? $sformatf("are shifted by %0d, where the count must be kept", bits_shift)
+                                         : "match the sent bits at no shift"));
+                    bits_span_end();
+                    bits_resync(1'b0);
+                    return;
+                end
+                bits_shift_known = 1'b1;
+                if (bits_shift != 0) note($sformatf("bits after the span are shifted by %0d", bits_shift));
+                if (span_held) span_release();
+            end
+        end
+        span_compare(frame_bits, bits_next, bits_shift, early, middle, late, late_count);
+        if (early > 0) fail($sformatf("bit frame %0d has %0d wrong bits sent before the move, the last %0.1f ns before it",
+                                      sequence_number, early, bits_span_from - span_early_time));
+        if (late > 0 && bits_shift_known) begin
+            fail($sformatf("bit frame %0d has %0d wrong bits sent after the span", sequence_number, late));
+        end
+        bits_span_wrong += middle;
+        if (!bits_shift_known && late_count > 0) begin
+            if (span_held) fail("two frames reach past the span before its shift is known");
+            span_held = 1'b1;
+            span_held_bits = frame_bits;
+            span_held_first = bits_next;
+            span_held_sequence = sequence_number;
+        end
+        if (sequence_number != 8'(bits_sequence + 1)) fail($sformatf("bit frame sequence %0d follows %0d", sequence_number,
+                                                                     bits_sequence));
+        bits_sequence = sequence_number;
+        bits_next = wrap(bits_next + 256, PERIOD_BITS);
+    endtask
+
+    // the frame held at the span's end, checked now that the shift is known
+    task automatic span_release();
+        int early;
+        int middle;
+        int late;
+        int late_count;
+        span_compare(span_held_bits, span_held_first, bits_shift, early, middle, late, late_count);
+        if (late > 0) fail($sformatf("bit frame %0d has %0d wrong bits sent after the span", span_held_sequence, late));
+        span_held = 1'b0;
+    endtask
+
     task automatic bit_frame();
         int start;
         int wrong;
         int skipped;
+        bit spanned;
         logic [7:0] sequence_number;
         sequence_number = frame_bytes[1];
         for (int k = 0; k < 256; k++) frame_bits[k] = frame_bytes[2 + k / 8][7 - k % 8];
         if (!bits_aligned) begin
             start = find_alignment();
+            back_frame(start >= 0, start);
             if (start < 0) begin
                 bits_unmatched++;
                 bits_candidate = -1;
@@ -704,11 +885,14 @@ module tmrx_tb;
             bits_next = start;
             note($sformatf("bits aligned at bit %0d, sequence %0d", bits_candidate_start, bits_candidate_sequence));
         end else begin
+            span_frame(sequence_number, spanned);
+            if (spanned) return;
             if (sequence_number != 8'(bits_sequence + 1) && bits_strict) begin
                 fail($sformatf("bit frame sequence %0d follows %0d", sequence_number, bits_sequence));
             end
             wrong = 0;
             for (int k = 0; k < 256; k++) if (frame_bits[k] != bit_table[(bits_next + k) % PERIOD_BITS]) wrong++;
+            back_frame(wrong == 0, bits_next);
             if (wrong > 0) begin
                 if (bits_strict) fail($sformatf("bit frame %0d has %0d wrong bits", sequence_number, wrong));
                 else note($sformatf("bit frame %0d has %0d wrong bits while the signal is disturbed", sequence_number, wrong));
@@ -716,6 +900,7 @@ module tmrx_tb;
                 return;
             end
         end
+        if (bits_shift_taken && bit_time(bits_next) >= bits_span_until) bits_after_span++;
         bits_sequence = sequence_number;
         bits_next = (bits_next + 256) % PERIOD_BITS;
         bits_good_frames++;
@@ -821,7 +1006,8 @@ module tmrx_tb;
             end else if (base_i != base_q) begin
                 fail($sformatf("raw snapshot frame %0d pairs I of sample %0d with Q of sample %0d", index, base_i, base_q));
             end else begin
-                if (snap_base >= 0 && wrap(snap_base + 64 * index, signal_length) != base_i) begin
+                // the margin carrier repeats, so only its phase shows where a frame lies
+                if (snap_base >= 0 && wrap(snap_base + 64 * index - base_i, signal_margin ? MARGIN_PERIOD : signal_length) != 0) begin
                     fail($sformatf("raw snapshot frame %0d is not consecutive with frame 0", index));
                 end
                 if (snap_base < 0) snap_base = wrap(base_i - 64 * index, signal_length);
@@ -1169,6 +1355,8 @@ module tmrx_tb;
     initial begin
         real period;
         string list;
+        int errors_before;
+        bit timing_valid;
         $timeformat(-9, 1, " ns", 12);
         if ($value$plusargs("period_ns=%f", period)) core_period = period;
         list = test_name;
@@ -1176,6 +1364,7 @@ module tmrx_tb;
         split_tests(list);
         $readmemh("tests/cases/pcmfm_signal.hex", signal_table);
         $readmemh("tests/cases/pcmfm_fast.hex", fast_table, 0, 16381);
+        $readmemh("tests/cases/margin_carrier.hex", margin_table);
         $readmemh("tests/cases/pcmfm_bits.hex", bit_table);
         $readmemh("tests/cases/host_packets.hex", packet_table);
         watchdog_end = $realtime + test_limit_us(test_names[0]) * 1000.0;
@@ -1195,7 +1384,15 @@ module tmrx_tb;
                 watchdog_end = $realtime + test_limit_us(test_name) * 1000.0;
             end
             if (test_names.size() > 1) note($sformatf("TEST %s begins", test_name));
-            run_test(test_name);
+            event_delay_us = 0.0;
+            event_delay_taken = 1'b0;
+            errors_before = errors;
+            timing_of(test_name, event_delay_us, timing_valid);
+            if (timing_valid) run_test(base_name(test_name));
+            // a test that failed before its event may not have reached it
+            if (event_delay_us > 0.0 && !event_delay_taken && errors == errors_before) begin
+                fail("the test has no event that a timing moves");
+            end
             end_test();
         end
         finish_run();
@@ -1211,6 +1408,35 @@ module tmrx_tb;
                 first = k + 1;
             end
         end
+    endtask
+
+    function automatic string base_name(input string name);
+        for (int k = 0; k < name.len(); k++) if (name[k] == "@") return name.substr(0, k - 1);
+        return name;
+    endfunction
+
+    // the timing after the @ of a test name, in microseconds; 0 if there is none
+    task automatic timing_of(input string name, output real delay_us, output bit valid);
+        string digits;
+        int at;
+        at = -1;
+        delay_us = 0.0;
+        valid = 1'b1;
+        for (int k = 0; k < name.len(); k++) if (name[k] == "@") at = k;
+        if (at < 0) return;
+        digits = name.substr(at + 1, name.len() - 1);
+        valid = digits.len() > 0;
+        for (int k = 0; k < digits.len(); k++) if ((digits[k] < "0" || digits[k] > "9") && digits[k] != ".") valid = 1'b0;
+        if (!valid) fail({"the timing of ", name, " is not a number of microseconds"});
+        else delay_us = digits.atoreal();
+    endtask
+
+    // Wait for the running test's timing, at the point where its event may move.
+    task automatic event_delay();
+        event_delay_taken = 1'b1;
+        if (event_delay_us <= 0.0) return;
+        note($sformatf("event moved %0.1f us later", event_delay_us));
+        wait_time(event_delay_us * 1000.0);
     endtask
 
     task automatic run_test(input string name);
@@ -1232,6 +1458,9 @@ module tmrx_tb;
             "pair_fade":         test_pair_fade();
             "pair_fade_restart": test_pair_fade_restart();
             "pair_agc":          test_pair_agc();
+            "move_strong":       test_move_strong();
+            "move_threshold":    test_move_threshold();
+            "pair_margin":       test_pair_margin();
             default:         fail({"unknown test ", name});
         endcase
     endtask
@@ -1280,13 +1509,22 @@ module tmrx_tb;
 
     function automatic real test_limit_us(input string name);
         real limit;
+        real delay;
         if ($value$plusargs("limit_us=%f", limit)) return limit;
+        delay = 0.0;
+        for (int k = 0; k < name.len(); k++) if (name[k] == "@") delay = name.substr(k + 1, name.len() - 1).atoreal();
+        return test_limit_base(base_name(name)) + delay;
+    endfunction
+
+    function automatic real test_limit_base(input string name);
         case (name)
             "pair_threshold":    return 25000.0;
             "pair_strong":       return 9000.0;
             "pair_fade":         return 10000.0;
             "pair_fade_restart": return 11000.0;
             "pair_agc":          return 5000.0;
+            "move_threshold":    return 6000.0;
+            "pair_margin":       return 5000.0;
             default:             return 3000.0;
         endcase
     endfunction
@@ -1319,6 +1557,7 @@ module tmrx_tb;
 
         // signal and noise
         signal_fast = 1'b0;
+        signal_margin = 1'b0;
         signal_length = SIGNAL_LENGTH;
         input_amplitude = TARGET_AMPLITUDE;
         noise_sigma = 0.0;
@@ -1358,6 +1597,11 @@ module tmrx_tb;
         bits_first_time = 0.0;
         bits_last_time = 0.0;
         bits_counted = 0;
+        bits_back_from = 1.0e18;
+        bits_back_run = 0;
+        bits_back_time = -1.0;
+        bits_span(1.0e18, -1.0e18, 0);
+        skew_moved_at = -1.0;
         latency.delete();
 
         // snapshot checker

@@ -5,6 +5,11 @@
     real pair_fast_limit_us = 71.0;        // release 1.0's slowest lock in this bench
     real pair_fade_depth_db = 10.0;        // fade level below the threshold
     real pair_fade_us = 5000.0;
+    real pair_bits_back_us = 300.0;        // two exact bit frames in a row out of the port after a fade
+
+    // skew following: limit by signal level (14 dB up, 7.9 dB up) and move (one, two samples)
+    real move_limit_us [2][2] = '{'{40.0, 60.0}, '{300.0, 500.0}};
+    real move_span_extra_us = 20.0;        // bits may be wrong until this long after the limit
 
     function automatic real lock_limit(input real snr_db);
         return snr_db >= pair_fast_db ? pair_fast_limit_us : pair_lock_limit_us;
@@ -202,6 +207,105 @@
         end
     end
 
+    // SKEW FOLLOWING
+    // The board skew moves by one or two samples while locked. From the first lane sample at the
+    // new skew, STATUS is read back to back: STATUS[0] must stay 1, the offset may only step from
+    // the old offset toward the new one, and it must reach the new one within the limit. The new
+    // offset must pair I and Q of one instant. From 14 dB up every bit sent outside the span of
+    // the limit plus 20 us after the move is checked exact, those after it at one shift, which
+    // must be 0 after a move of one sample. At 7.9 dB the bits are aligned again after the span,
+    // as after a restart, and must give two exact frames in a row within the bench's 250 us of the
+    // span's end.
+    task automatic follow_skew(input int skew, input int offset, input bit strong_signal, output int followed);
+        logic [15:0] status;
+        int  samples;
+        int  target;
+        int  moves;
+        int  seen;
+        int  dropped;
+        int  astray;
+        bit  late;
+        bit  polling;
+        real limit;
+        real moved;
+        real asked;
+        real last_unlocked;
+        real ending;
+        string label;
+        samples = skew > lane_delay[1] ? skew - lane_delay[1] : lane_delay[1] - skew;
+        target = offset + skew - lane_delay[1];
+        limit = move_limit_us[strong_signal ? 0 : 1][samples == 2 ? 1 : 0];
+        label = $sformatf("skew %0d to %0d at %0.1f dB", lane_delay[1], skew, strong_signal ? pair_fast_db : pair_threshold_db);
+        if (noise_sigma == 0.0) label = $sformatf("skew %0d to %0d without noise", lane_delay[1], skew);
+        followed = 99;
+        if (samples < 1 || samples > 2) begin
+            fail($sformatf("%s: the specification bounds moves of one and two samples", label));
+            return;
+        end
+        moves = skew_moves;
+        set_skew(skew);
+        while (skew_moves == moves) @(posedge core_clk);
+        moved = skew_moved_at;
+        ending = moved + (limit + move_span_extra_us) * 1000.0;
+        if (strong_signal) bits_span(moved, ending, samples == 2);
+
+        // lock on the way
+        last_unlocked = moved;
+        late = 1'b0;
+        seen = 0;
+        dropped = 0;
+        astray = 0;
+        polling = 1'b1;
+        while (polling) begin
+            asked = $realtime;
+            read_register(STATUS, status);
+            seen++;
+            if (status[0] !== 1'b1) begin
+                if (dropped == 0) fail($sformatf("%s: STATUS 0x%04x, the lock dropped while following", label, status));
+                dropped++;
+            end else if (int'($signed(status[4:1])) == target) begin
+                followed = target;
+                polling = 1'b0;
+                note($sformatf("%s: on offset %0d after %0.1f to %0.1f us (limit %0.0f us), %0d reads", label, target,
+                               (last_unlocked - moved) / 1000.0, ($realtime - moved) / 1000.0, limit, seen));
+            end else if ((int'($signed(status[4:1])) - offset) * (int'($signed(status[4:1])) - target) > 0) begin
+                if (astray == 0) fail($sformatf("%s: lock on offset %0d, outside %0d to %0d", label,
+                                                $signed(status[4:1]), offset, target));
+                astray++;
+            end
+            if (polling) begin
+                last_unlocked = asked;
+                if (!late && asked - moved > limit * 1000.0) begin
+                    late = 1'b1;
+                    fail($sformatf("%s: offset %0d %0.1f us after the move, %0d not reached within %0.0f us", label,
+                                   $signed(status[4:1]), (asked - moved) / 1000.0, target, limit));
+                end
+                if (asked - moved > 1.5 * limit * 1000.0) begin
+                    note($sformatf("%s: still not on offset %0d after %0.1f us", label, target, (asked - moved) / 1000.0));
+                    polling = 1'b0;
+                end
+            end
+        end
+        if (followed == 99) return;
+        check_pairs(followed, skew, 1'b1);
+
+        // bits after the span
+        if (strong_signal) begin
+            while (bits_after_span < 2 && bits_span_until > bits_span_from && $realtime < ending + 200000.0) @(posedge core_clk);
+            if (bits_after_span < 2) fail($sformatf("%s: %0d exact bit frames wholly after the span", label, bits_after_span));
+            else note($sformatf("%s: %0d bits wrong inside the span, every bit outside it exact", label, bits_span_wrong));
+            bits_span_end();
+        end else begin
+            while ($realtime < ending) @(posedge core_clk);
+            bits_back_from = ending;
+            bits_back_run = 0;
+            bits_back_time = -1.0;
+            bits_resync(1'b0);
+            while (bits_back_time < 0.0 && $realtime < ending + 250000.0) @(posedge core_clk);
+            if (bits_back_time < 0.0) fail($sformatf("%s: no two exact bit frames in a row of bits sent after the span", label));
+        end
+    endtask
+
     // TESTS
 
     // At the threshold: noise alone first, then a restart by rst_n at every board skew from -3 to
@@ -318,6 +422,15 @@
         end
     endtask
 
+    // Two exact bit frames in a row of bits sent after the signal's return must have left the port
+    // within the bound.
+    task automatic wait_bits_back(input real back);
+        while (bits_back_time < 0.0 && $realtime < back + pair_bits_back_us * 1000.0) @(posedge core_clk);
+        if (bits_back_time >= 0.0) note($sformatf("two exact bit frames in a row %0.1f us after the signal's return",
+                                                  (bits_back_time - back) / 1000.0));
+        else fail($sformatf("no two exact bit frames in a row within %0.0f us of the signal's return", pair_bits_back_us));
+    endtask
+
     // Lock and offset hold through the fade and after it, and exact bit frames come back.
     task automatic test_pair_fade();
         int  offset;
@@ -325,14 +438,19 @@
         real back;
         fade_setup(2, offset);
         if (offset == 99) return;
+        event_delay();
         gains = agc_changes;
         fade_start();
         watch_status(pair_fade_us * 1000.0, offset, "in the fade");
         note($sformatf("%0d gain changes in the fade, agc_gain %0d at its end", agc_changes - gains, agc_gain));
         fade_end();
         back = $realtime;
+        bits_back_from = back;
+        bits_back_run = 0;
+        bits_back_time = -1.0;
         bits_resync(1'b0);
         watch_status(100000.0, offset, "after the fade");
+        wait_bits_back(back);
         wait_good_frames(2, 900000.0);
         if (bits_good_frames >= 2) note($sformatf("two exact bit frames in a row %0.1f us after the fade",
                                                   ($realtime - back) / 1000.0));
@@ -351,6 +469,7 @@
         logic [15:0] status;
         fade_setup(-2, offset);
         if (offset == 99) return;
+        event_delay();
         fade_start();
         wait_time(500000.0);
         command_restart(start);
@@ -413,6 +532,77 @@
         measure_lock(settled, lock_limit(pair_follow_snr_db), $sformatf("%0.1f dB, from the AGC settled",
                                                                        pair_follow_snr_db), lock_us, offset);
         if (offset != 99) check_pairs(offset, -3, 1'b1);
+    endtask
+
+    // From 14 dB: a move of one sample, then one of two samples back past the start.
+    task automatic test_move_strong();
+        int  offset;
+        real lock_us;
+        set_skew(0);
+        set_snr(pair_fast_db);
+        chip_reset();
+        measure_lock(pair_reset_time, lock_limit(pair_fast_db), $sformatf("%0.1f dB, skew 0", pair_fast_db), lock_us, offset);
+        if (offset == 99) return;
+        check_pairs(offset, 0, 1'b1);
+        wait_good_frames(2, 250000.0);
+        event_delay();
+        follow_skew(1, offset, 1'b1, offset);
+        if (offset == 99) return;
+        follow_skew(-1, offset, 1'b1, offset);
+    endtask
+
+    // At the threshold: the same moves, with the bits aligned again after each span.
+    task automatic test_move_threshold();
+        int  offset;
+        real lock_us;
+        bits_strict = 1'b0;
+        set_skew(-1);
+        set_snr(pair_threshold_db);
+        chip_reset();
+        measure_lock(pair_reset_time, lock_limit(pair_threshold_db), $sformatf("%0.1f dB, skew -1", pair_threshold_db),
+                     lock_us, offset);
+        if (offset == 99) return;
+        check_pairs(offset, -1, 1'b1);
+        wait_good_frames(2, 250000.0);
+        event_delay();
+        follow_skew(-2, offset, 1'b0, offset);
+        if (offset == 99) return;
+        follow_skew(0, offset, 1'b0, offset);
+    endtask
+
+    // The carrier of tests/cases/margin_carrier.hex: the second-best ripple lies 1.18 times above
+    // the best in every window, so no pass qualifies at level 0 or 1 (margins 1/2 and 1/4) and
+    // every pass at level 2 (1/8). After COMMAND[2] the search must therefore lock on the second
+    // pass at level 2, after nine windows at each of 256, 1,024 and twice 4,096 pairs with 9 to 22
+    // pairs between windows, and on the offset that pairs one instant. Two skews put the right
+    // offset at two places in the order in which a pass measures the offsets.
+    task automatic test_pair_margin();
+        int  offset;
+        int  changes;
+        int  skews [2] = '{-1, 3};
+        real start;
+        real lock_us;
+        real earliest_us;
+        real latest_us;
+        earliest_us = (9.0 * (256 + 1024 + 2 * 4096) + 35.0 * 9.0) * lane_period / 1000.0;
+        latest_us = (9.0 * (256 + 1024 + 2 * 4096) + 36.0 * 22.0) * lane_period / 1000.0 + 5.0;
+        bits_strict = 1'b0;
+        signal_margin = 1'b1;
+        foreach (skews[k]) begin
+            set_skew(skews[k]);
+            chip_reset();
+            wait_time(100000.0);
+            changes = agc_changes;
+            command_restart(start);
+            measure_lock(start, latest_us, $sformatf("amplitude-modulated carrier, skew %0d, COMMAND[2]", skews[k]), lock_us,
+                         offset);
+            if (agc_changes != changes) fail("agc_gain changed in the search, which measures windows again");
+            if (offset == 99) continue;
+            if (lock_us < earliest_us) fail($sformatf("locked after %0.1f us, before two passes at level 2 can end (%0.1f us)",
+                                                      lock_us, earliest_us));
+            check_pairs(offset, skews[k], 1'b1);
+            watch_status(100000.0, offset, "held on the carrier");
+        end
     endtask
 
     // STATE BETWEEN TESTS

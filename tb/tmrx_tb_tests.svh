@@ -169,6 +169,9 @@
         foreach (unused[k]) expect_register(unused[k], 16'h0000, 16'hFFFF);
 
         // distinct values everywhere, then all read back
+        // From here coefficients, levels, forced offsets and stopped lanes make wrong bits on
+        // purpose, so the bits are checked again only after the closing rst_n.
+        bits_strict = 1'b0;
         write_register(SCRATCH, 16'hA55A);
         write_register(ALIGN_CTRL, 16'h001E);
         write_register(AGC_CTRL, 16'h002A);
@@ -405,6 +408,8 @@
         if (value[4:0] >= 5'd16 || value[12:8] >= 5'd16) fail($sformatf("HIGH_WATER 0x%04x after rst_n", value));
         read_register(BIT_FRAMES, value);
         if (int'(value) > bit_frames_seen) fail($sformatf("BIT_FRAMES %0d after rst_n", value));
+        bits_strict = 1'b1;
+        wait_good_frames(2, 250000.0);
     endtask
 
     // Each reset alone in mid-traffic, then an access in the first cycle after it ends.
@@ -741,22 +746,6 @@
         expect_register(OVERFLOW_Q, 16'h0000, 16'hFFFF);
     endtask
 
-    task automatic wait_relocked(input int offset, input real timeout);
-        logic [15:0] status;
-        real deadline;
-        deadline = $realtime + timeout;
-        forever begin
-            read_register(STATUS, status);
-            if (status[0] === 1'b1 && int'($signed(status[4:1])) == offset) return;
-            if ($realtime > deadline) begin
-                fail($sformatf("pairing not locked at offset %0d %0.1f us after the skew moved, STATUS 0x%04x", offset,
-                               timeout / 1000.0, status));
-                return;
-            end
-            wait_time(4000.0);
-        end
-    endtask
-
     // A lane reset in mid-traffic, with the FIFOs at arbitrary pointers.
     task automatic test_lane_reset();
         int offset;
@@ -774,12 +763,11 @@
             wait_good_frames(2, 250000.0);
         end
 
-        // a skew that moves without a restart: the ripple stays high and the unit searches again
-        bits_resync(1'b0);
-        set_skew(0);
-        wait_relocked(offset - 2, 150000.0);
-        snapshot_check(1, 120000.0);
-        wait_good_frames(2, 250000.0);
+        // a skew that moves by two samples without a restart, followed by the lock check
+        // STATUS is read back to back from the move, so no snapshot frame may hold the reads up.
+        wait_snapshot_idle(200000.0);
+        event_delay();
+        follow_skew(0, offset, 1'b1, offset);
         expect_register(OVERFLOW_I, 16'h0000, 16'hFFFF);
         expect_register(OVERFLOW_Q, 16'h0000, 16'hFFFF);
     endtask
@@ -905,6 +893,7 @@
         // a faster equalizer step, so that adaptation in the wrong direction shows in the bits
         write_register(EQ_CTRL, 16'h0011);
         wait_locked(150000.0, offset);
+        event_delay();
         bits_strict = 1'b0;
         agc_check_steps = 1'b1;
         first = agc_change_times.size();
