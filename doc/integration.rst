@@ -365,12 +365,27 @@ Modes
      - 1
      - 1
      - every clock pin at 25 MHz, in phase, from the tester
+   * - capture
+     - 1
+     - 0
+     - every clock pin at 25 MHz, in phase, from the tester
 
-In test mode the clock gates are open, the reset synchronizers pass ``rst_n``
-directly and the soft resets are off. The release 1.0 netlist has 4,749 flops,
-so each chain holds about 2,400 and a load takes about 95 us at 25 MHz. Only
-func and shift are timed, so the tester's capture cycles between loads are
-outside the sign-off.
+In test mode the reset synchronizers pass ``rst_n`` directly and the soft
+resets are off. The clock gates take their test enable from ``scan_en``, so
+they are open in shift and follow their enables in capture. The release 1.2
+netlist has about 4,850 flops, so each chain holds about 2,400 and a load
+takes about 97 us at 25 MHz.
+
+The sign-off times func and shift. Capture is timed by ``make
+layout-capture`` with the clocks and port budgets of shift, because the
+sign-off's limits have no capture mode. In capture every crossing between
+``core_clk`` and the lane and host clocks is a path of one cycle, and the
+lane and host trees reach their flops about 0.9 ns before the core tree at
+slow. Release 1.2's layout holds the hold of the crossings into ``core_clk``
+(specification, *Timing budgets*). On its final database capture meets setup
+by 7.2 ns or more and hold by +0.247, +0.136 and +0.067 ns at slow, typical
+and fast (run record *Release 1.2*). Releases 1.0 and 1.1 fail capture hold
+on those crossings (*Release 1.0 and 1.1 errata*).
 
 Reset sequence
 --------------
@@ -493,11 +508,16 @@ Known limits and what was not checked
 -------------------------------------
 
 - Release 1.0's pairing unit locks only above about 20 dB of
-  signal-to-noise in the ADC bandwidth (design review, R13). Release 1.1
-  replaces it and locks from the detector's threshold of 7.9 dB up, within
-  1.5 ms, and from 14 dB up within 71 us (specification, *Pairing*).
+  signal-to-noise in the ADC bandwidth (design review, R13). Releases 1.1
+  and 1.2 replace it and lock from the detector's threshold of 7.9 dB up,
+  within 1.5 ms, and from 14 dB up within 71 us (specification, *Pairing*).
+- After an unmodulated carrier, a strong signal can take up to 3.75 ms to
+  lock in releases 1.1 and 1.2 (pairing model, run record *Skew following*,
+  *Lock after an unmodulated carrier*).
 - A lane clock fault before a restart can leave the pairing one sample off
-  (design review, R14 and P2, open). One lane clock cycle of 24 ns in place
+  in releases 1.0 and 1.1 (design review, R14 and P2). Release 1.2 reaches
+  -5 to +5 while locked, so a fault that needs an offset of 5 ends on 5, and
+  only a fault that needs 6 or more stays one sample off. One lane clock cycle of 24 ns in place
   of 12.5 ns, two cycles before a lane Q restart, left the pairing 2 samples
   off the board skew (offset 4 at a skew of 2). At a skew of 3 that would
   need an offset of 5, outside -4 to +4: release 1.0 then does not lock, and
@@ -509,12 +529,13 @@ Known limits and what was not checked
   ``agc_gain`` changed within 64 pairs before it or during it. The gain must
   reach the samples within 0.8 us of the code's change (*AGC output* of the
   interface note), amplifier settling and ADC pipeline included.
-- The equalizer at a fast step (``EQ_CTRL`` 0x0011) can settle on wrong
-  taps after large level steps, and the bit synchronizer's integrator can
-  wind up in a fade of several milliseconds, so that bits return late or
-  not at all (design review, R20 and R21, open, in both releases). Whether a
-  datapath soft reset after a long fade brings the bits back at once was not
-  run.
+- Release 1.2's equalizer limits hold for the default FIR coefficients and
+  four taps. FIR coefficients with P times the default output power need a
+  step shift of at least 7 + log2 P, which the host must set (specification,
+  *Equalizer*). Other coefficients were not run.
+- Release 1.2's bit synchronizer tracks a bit rate within +-1,000 ppm of
+  20 Mb/s. The model followed +-5,000 ppm without a slip, and slipped at
+  +-7,000 ppm.
 - ``make views`` gives the views of release 1.0 and ``make eco-views`` those
   of the ECO chip of release 1.1, made the same way into
   ``build/eco/layout/views/``. The ECO chip's view sessions read setup
@@ -542,8 +563,10 @@ Known limits and what was not checked
   and 0.527 ns at slow). The limit lies at about 0.85 ns by interpolation,
   so the board's 0.5 ns edge (*Board assumptions*) leaves the lanes about
   0.3 ns of edge margin. Edges below 0.1 ns were not run.
-- Timing of scan capture is not signed off. Only func and shift are timed
-  (*Modes*).
+- Scan capture is timed by the project's own run and not by the sign-off
+  (*Modes*). The tester's skew between clock pins was not modelled beyond
+  the 50 ps hold uncertainty, and no capture patterns were generated or
+  simulated.
 - Package and board parasitics were not modelled. The outputs were timed into
   a lumped 8 pF at the die's pins and the inputs with 0.5 ns edges at the
   pins (*Board assumptions*), without bond wires, package leads or traces.

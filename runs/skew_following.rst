@@ -625,3 +625,16 @@ Not covered
   normal, which the largest values seen (4.7 and 5.1 standard deviations in
   about 640,000 passes each) do not contradict.
 - Moves of three samples or more, and moves during a search, were not run.
+
+Lock after an unmodulated carrier
+---------------------------------
+
+A search that sees an unmodulated carrier first cycles through its levels on
+it (a level-3 pass takes 1.84 ms), and the signal that follows waits for the
+pass under way. In the pairing model, with a carrier at 23 dB from the
+restart for 2.0, 2.5, 3.0 and 3.5 ms and then the modulated signal at the
+same level without a restart (skews -2, 0 and +2, 24 trials), the unit
+locked 515.6, 1,027, 3,754 and 1,470 us after the signal started. Releases
+1.1 and 1.2 share this, since the search is the same. The specification
+gives no lock time after a carrier without a restart, and it is listed as a
+known limit in the integration notes.
