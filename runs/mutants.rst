@@ -109,3 +109,48 @@ other survivors lie outside the pairing unit: an AGC margin bit, the
 snapshot fetch guard, a lane reset synchronizer stage never reset, an
 equalizer SRAM read register never reset, a clock gate's test pin, an
 equalizer gradient bit and the host receiver's soft reset launch.
+
+Release 1.2
+-----------
+
+The whole sign-off run of the release 1.2 build at ``ea471c4`` (run record
+*Release 1.2*) drew the default mutants on the release 1.2 bench, whose
+twelve runs all pass. The draw moved with the changed RTL of the equalizer,
+the bit synchronizer and the pairing unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - bench
+     - overall
+     - control
+     - verdict
+   * - default
+     - release 1.2 bench, twelve runs
+     - 23 of 30
+     - 19 of 20
+     - fail
+
+Survivors, each a listed miss in ``signoff/pending``:
+
+- ``tmrx_cordic.v:166``: bit 0 of the last iteration's angle constant
+  (3 becomes 2), a small bias of the phase
+- ``tmrx_equalizer.v:350``: bit 9 of the zero that an invalid gradient
+  adds, and ``tmrx_equalizer.v:247``: bit 4 of the training error stuck at 1
+- ``tmrx_equalizer.v:305`` (control): tap 3 never updated
+- ``tmrx_bitsync.v:167``: bit 8 of the cubic Farrow coefficient stuck at 1
+- ``tmrx_pd_fir.v:117``: bit 10 of the FIR's saturation value, reached only
+  when the FIR output leaves its range
+- ``tmrx_soft_reset.v:77``: the lane I soft reset's ``released`` stuck at 1,
+  and ``tmrx_sync.v:14``: the stage 2 of its done synchronizer never reset
+
+Every bench channel is clean enough that the detector decides every bit
+right with these errors in the equalizer, the Farrow filter or the
+discriminator, and no run overdrives the FIR or checks the lane soft reset
+handshake's timing. Tests that would catch them: a channel with an echo that
+only a training equalizer makes exact, a post-detection snapshot under FIR
+overdrive checked for exact full-scale samples, and the lane soft reset's
+handshake timed against the specification with ``rst_n`` in mid-handshake.
+None was written in this release. The second draw was not run on release
+1.2.
