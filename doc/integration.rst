@@ -12,8 +12,8 @@ The pins, registers and frames are specified in the interface note
 (*Vaxjo-TMRX interface*), and the floorplan, clocks and budgets in the
 specification (*Vaxjo-TMRX specification*). A figure here that does not come
 from those two is an estimate unless it names the run that measured it. The
-measured figures are those of release 1.0 (commit 5f7a701), and are listed
-at the end.
+measured figures are those of release 1.2 (commit ea471c4) unless a release
+is named, and are listed at the end.
 
 Views
 -----
@@ -448,13 +448,14 @@ Figures from the runs
 The measured figures (timing per mode and corner, clock insertion and skew,
 the lane and output skew reports, power, IR drop, DRC, LVS and the bit rate)
 stand in the README's table of targets, each with the run that made it, and
-the run records in ``runs/`` give the detail. They are those of release 1.0,
-built by ``make signoff`` from a clean checkout at commit 5f7a701. Its whole
-sign-off run ended SIGNOFF PASS, the release run of the same build ended
-SIGNOFF PASS (run record *Release 1.0: closure and release runs*),
-and its skew and clock reports come from the same database (run record
-*Skew reports of release 1.0*). The chip is signed off only with SIGNOFF
-PASS.
+the run records in ``runs/`` give the detail. They are those of release 1.2,
+built by ``make signoff`` from a clean checkout at commit ea471c4, and its
+skew, clock and capture reports come from the same database (run record
+*Release 1.2*). Its whole sign-off run ended SIGNOFF FAIL on the mutant
+draw alone, so release 1.2 is not signed off. Release 1.0, commit 5f7a701
+and rebuilt byte for byte under its own description, is signed off (run
+records *Release 1.0: closure and release runs* and *Release 1.2*). The
+chip is signed off only with SIGNOFF PASS.
 
 Release 1.0 and 1.1 errata
 --------------------------
@@ -536,8 +537,10 @@ Known limits and what was not checked
 - Release 1.2's bit synchronizer tracks a bit rate within +-1,000 ppm of
   20 Mb/s. The model followed +-5,000 ppm without a slip, and slipped at
   +-7,000 ppm.
-- ``make views`` gives the views of release 1.0 and ``make eco-views`` those
-  of the ECO chip of release 1.1, made the same way into
+- ``make views`` gives the views of release 1.2 (view sessions: setup
+  +0.621, +0.780 and +0.905 ns at slow, typical and fast, run record
+  *Release 1.2*), ``make RELEASE=1.0 views`` those of release 1.0, and
+  ``make eco-views`` those of the ECO chip of release 1.1, made the same way into
   ``build/eco/layout/views/``. The ECO chip's view sessions read setup
   +0.271, +0.788 and +0.907 ns and hold +0.277, +0.148 and +0.068 ns at slow,
   typical and fast, below the sign-off's +0.379 ns at slow for the reasons

@@ -15,3 +15,7 @@ release_1_0,40248 cells 4749 flops,signoff (make signoff from a clean checkout a
 eco_01,unit of 86ce297 (3814 cells 455 flops),ECO final (partial sign-off: frozen placement routing slack clocks electrical),0.129,0,0.058,0,not run,1348.3,2030,,,352,eco_1_1.rst
 eco_02,41383 cells; unit of 5bf9992 (4034 cells 459 flops),ECO final (partial sign-off: frozen placement routing slack clocks electrical equiv structure crossings),0.379,0,0.065,0,not run,1348.3,2030,,696730,331,eco_1_1.rst
 release_1_1,41383 cells 4824 registers,signoff (make eco-signoff-all from a clean checkout at ecb75d4; OPEN: bench coverage mutants gatesim),0.379,0,0.065,0,0,1348.3,2030,0.551,696733,1686,release_1_1.rst
+release_1_0_own,40248 cells 4749 flops,signoff (make signoff-1.0 from a clean checkout at a36d7d4; recording run SIGNOFF PASS),0.835,0,0.066,0,0,1348.3,2030,0.544,682826,2069,release_1_2.rst
+r12_trial_b,41372 cells,final (capture hold by a session after the tree; capture hold -0.110 ns),0.85,0,0.07,0,not run,1348.3,2030,,,415,release_1_2.rst
+r12_trial_c,41372 cells,signoff (whole run; FAIL: 1.0 bench; capture hold +0.247/+0.067 ns),0.824,0,0.064,0,0,1348.3,2030,0.555,704161,415,release_1_2.rst
+release_1_2,41372 cells,signoff (make signoff from a clean checkout at ea471c4; FAIL: mutants 23 of 30),0.824,0,0.064,0,0,1348.3,2030,0.555,704161,3848,release_1_2.rst
