@@ -8,85 +8,189 @@ synchronizer and a 4-state trellis detector, and returns detected bits at
 20 Mb/s, status, register values and I/Q snapshots as frames on an 8-bit
 output port. Configuration arrives as CRC-checked packets on a 4-bit host
 port. The core runs at 115 MHz, and the chip is one flat level of about
-40,000 standard cells and six SRAM macros inside a 64-pad ring.
+41,000 standard cells and six SRAM macros inside a 64-pad ring.
 
-Two chips build from this repository. Release 1.0 is the RTL in `rtl/`,
-described by `design.json` and signed off by `signoff/tmrx.toml`. Release
-1.1 is a functional ECO of it: the pairing unit alone is replaced on the
-routed database of release 1.0 by the unit in `eco/rtl/`, described by
-`eco/design.json` and judged by `signoff/tmrx_eco.toml`.
+Release 1.2 is the current design: the RTL in `rtl/`, described by
+`design.json`, built by `make signoff` into `build/` and signed off by
+`signoff/tmrx.toml`. It fixes the equalizer, the bit synchronizer and the
+following of a board skew (design review R20 to R22), carries the pairing
+unit of release 1.1, and was implemented again from the floorplan. Release
+1.0 keeps the units that 1.2 changed, and its bench, in `release_1_0/`, and
+builds from `release_1_0/design.json` into `build/r1_0/` with `make
+signoff-1.0` (`signoff/tmrx_1_0.toml`). Release 1.1 is a functional ECO of
+release 1.0 (`eco/`, `signoff/tmrx_eco.toml`) and is superseded.
 
-![Routed chip](doc/layout.png)
+![Routed chip, release 1.2](doc/layout.png)
 
 ## Targets and results
 
-The figures of release 1.1 stand beside these in *Release 1.1*. Figures of
-release 1.0, built by `make signoff` from a clean checkout at
-commit `5f7a701`: the whole sign-off run, which ended **SIGNOFF PASS**, the
-release run of the same build, which ended SIGNOFF PASS, and the
-layout's own skew and clock reports on that build
-(`runs/release_1_0.rst`, `runs/skew_reports_1_0.rst`). Timing is at the slow
-corner (1.08 V, 125 C) with 5% OCV and the specification's uncertainty, and
-hold at every corner (worst at the fast one, 1.32 V, -40 C).
+Release 1.2, built by `make signoff` from a clean checkout at commit
+`ea471c4` (`runs/release_1_2.rst`): the sign-off's whole run, its release
+run, and the layout's own clock, skew and capture reports on the same
+build. Release 1.0's figures, from its own clean-checkout run at `a36d7d4`,
+stand beside them. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV
+and the specification's uncertainty, and hold at every corner (worst at the
+fast one, 1.32 V, -40 C).
 
-| target | limit | measured | source |
-|---|---|---|---|
-| core_clk | 115 MHz (8.695 ns) | setup slack +0.835 ns at slow, func | sign-off slack |
-| hold, every corner and mode | >= 0 | +0.066 ns (fast) | sign-off slack |
-| shift mode | 25 MHz | setup +8.58 ns, hold +0.066 ns | sign-off slack |
-| adc_i_clk, adc_q_clk, host_clk, out_clk | 80, 80, 25, 57.5 MHz | met with their port budgets, func, three corners | sign-off slack, sdc |
-| lane data-to-clock skew at the capture flops, with OCV | 0.5 ns | I 0.317 / 0.283 ns, Q 0.319 / 0.276 ns (slow / fast) | skew report |
-| output data-to-clock skew at the pins, with OCV | 1.2 ns | 0.771 / 0.548 ns (slow / fast) | skew report |
-| core_clk insertion from the pad, pad included, with OCV | 3.5 ns | 1.87 / 0.89 ns (slow / fast) | clock report |
-| core_clk skew, registers and SRAM clock pins, with OCV | 0.6 ns | 0.480 / 0.220 ns (slow / fast) | clock report |
-| lane clock insertion, skew, with OCV | 3.5 ns, 0.5 ns | I 1.06, 0.148 ns; Q 1.07, 0.146 ns (slow) | clock report |
-| slew, capacitance, fanout | Liberty's limits | none over | sign-off electrical |
-| static IR drop per rail | 3% | 0.39% at 44.2 mW on the workload | sign-off ir, power |
-| signal layers, grid layers | Metal1-5, TopMetal1-2 | no signal wire above Metal5 | sign-off routing |
-| core outline | near-square, 52% start | 1,348.32 x 1,349.46 um at 52.0%, 54.4% placed | floorplan report, sign-off placement |
-| die, the outline goal | at most 4,121,000 um2 | 2,030 x 2,030 um, 4,120,900 um2 | sign-off goals |
-| throughput | 20 Mb/s | 20.0 Mb/s (bench_bit_rate_mbps, 2,048 bits exact) | bench run workload |
-| standard cells | about 32,000 planned | 40,248 synthesized (EQ_TAPS = 4) | sign-off size |
-| DRC, LVS | clean | 0 DRC markers (main and extra rules), LVS clean | sign-off drc, lvs |
-| fill density | the kit's rules | every layer in its target band; Activ 36.9% (35 to 55), GatPoly 16.2% (15) | fill, sign-off drc |
-| coverage | 90% lines and branches | 100% lines, 99.6% branches | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | sign-off mutants |
+| target | limit | release 1.2 | release 1.0 | source |
+|---|---|---|---|---|
+| core_clk | 115 MHz (8.695 ns) | setup +0.824 ns at slow, func | +0.835 ns | sign-off slack |
+| hold, every corner and mode | >= 0 | +0.064 ns (fast) | +0.066 ns | sign-off slack |
+| shift mode | 25 MHz | setup +8.56 ns, hold +0.064 ns | +8.58, +0.066 ns | sign-off slack |
+| capture mode (own run) | 25 MHz | setup +7.22 ns, hold +0.247 / +0.136 / +0.067 ns (slow / typ / fast) | hold fails, -0.42 ns | `make layout-capture` |
+| adc_i_clk, adc_q_clk, host_clk, out_clk | 80, 80, 25, 57.5 MHz | met with their port budgets, func, three corners | met | sign-off slack, sdc |
+| lane data-to-clock skew at the capture flops, with OCV | 0.5 ns | I 0.300 / 0.269 ns, Q 0.339 / 0.285 ns (slow / fast) | I 0.317 / 0.283, Q 0.319 / 0.276 ns | skew report |
+| output data-to-clock skew at the pins, with OCV | 1.2 ns | 0.785 / 0.555 ns (slow / fast) | 0.771 / 0.548 ns | skew report |
+| core_clk insertion from the pad, pad included, with OCV | 3.5 ns | 1.96 / 0.91 ns (slow / fast) | 1.87 / 0.89 ns | clock report |
+| core_clk skew, registers and SRAM clock pins, with OCV | 0.6 ns | 0.515 / 0.239 ns (slow / fast) | 0.480 / 0.220 ns | clock report |
+| lane clock insertion, skew, with OCV | 3.5 ns, 0.5 ns | I 1.13, 0.191 ns; Q 1.07, 0.143 ns (slow) | I 1.06, 0.148; Q 1.07, 0.146 ns | clock report |
+| slew, capacitance, fanout | Liberty's limits | none over | none over | sign-off electrical |
+| static IR drop per rail | 3% | 0.41% at 44.5 mW on the workload | 0.39% at 44.2 mW | sign-off ir, power |
+| signal layers, grid layers | Metal1-5, TopMetal1-2 | no signal wire above Metal5 | the same | sign-off routing |
+| core outline | near-square, 52% start | 1,348.32 x 1,349.46 um held from RTL freeze, 52.9% at start, 55.5% placed | 52.0%, 54.4% | floorplan report, utilization report |
+| die, the outline goal | at most 4,121,000 um2 | 2,030 x 2,030 um, 4,120,900 um2 | the same | sign-off goals |
+| throughput | 20 Mb/s | 20.0 Mb/s (bench_bit_rate_mbps) | 20.0 Mb/s | bench run workload |
+| standard cells | about 32,000 planned | 41,424 synthesized (EQ_TAPS = 4) | 40,248 | sign-off size |
+| DRC, LVS | clean | 0 DRC markers (main and extra rules), LVS clean | the same | sign-off drc, lvs |
+| fill density | the kit's rules | every layer in its target band; Activ 36.9% (35 to 55), GatPoly 16.0% (15) | 36.9%, 16.2% | fill, sign-off drc |
+| coverage | 90% lines and branches | 99.5% lines, 98.3% branches | 100%, 99.6% | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 | **23 of 30**, 19 of 20: missed, listed in `signoff/pending` | 29 of 30, 20 of 20 | sign-off mutants |
+| equalizer after level steps (R20) | taps back within 128 of the converged taps, bits exact | tracking at 12 step timings: passes at each | fails 4 of 12 | bench, `runs/bench_timings.rst` |
+| bits after a 5 ms fade to 10 dB below threshold (R21) | two exact frames within 0.3 ms | pair_fade at 5 timings and pair_fade_restart at 5: pass | misses 0.9 ms at 2 of 5 | bench |
+| following a skew move of one and two samples (R22) | 40 / 60 us at 14 dB, 0.3 / 0.5 ms at 7.9 dB | lane_reset at 12 move timings and move_threshold, move_strong: pass | no bound | bench, `runs/skew_following.rst` |
 
 ## Status
 
-- **Release 1.0 is signed off by the command.** Commit `5f7a701` passed the
-  whole sign-off and the release bars, with `signoff/pending` empty, and the
-  project's own checks passed on the same build: scan shift through both
-  chains, outputs known after reset in the RTL, synthesized and final
-  netlists, the bench in four states, the skew and clock reports with OCV,
-  utilization, the placement audit and the router's checker. The chip
-  rebuilds from this checkout to the same DEF and netlist, byte for byte,
-  and the same GDS.
-- **Release 1.1 is not signed off.** Its ECO chip meets every pairing
-  target and every layout and timing limit, but three bench runs fail for
-  causes outside the pairing unit (see *Release 1.1*), so its sign-off
-  cannot end SIGNOFF PASS; those runs stand in `signoff/pending`.
-- **RTL freeze** at commit `5c0be76` for `rtl/`, which is still release
-  1.0. Release 1.1 changes only `eco/rtl/tmrx_iq_align.v`.
-- **Outline**, held from RTL freeze and kept by the ECO: core 1,348.32 x
-  1,349.46 um (1.82 mm2), die 2,030 x 2,030 um (4.12 mm2), set by the core.
-- **Size.** The chip has about 40,000 standard cells, not the planned 32,000.
-  `EQ_TAPS` was set to 4, the value nearest 32,000 (43,300 cells at 6 taps,
-  39,900 at 4; `runs/synthesis_counts.rst`), and the planned size is
-  corrected to about 40,000. No unit was cut to reach a figure.
-- **Open weaknesses**, listed in `doc/design_review.rst` (R14, R20 to R22,
-  P2), `doc/integration.rst` (*Known limits and what was not checked*) and
-  `runs/mutants.rst`: the equalizer at a fast step can settle on wrong
-  taps, and the bit synchronizer's integrator winds up in a long fade, both
-  in release 1.0 as well, and the bench passed 1.0 at its timing only; a
-  lane clock fault before a restart can leave the pairing one sample off
-  (1.1) or unlocked (1.0); the second mutant draw misses the overall bar
-  (25 of 30 in 1.0, 21 of 30 in 1.1). Crosstalk was not analysed, and scan
-  capture is not timed. Activ and GatPoly fill keep 1.9 and 1.2 points
-  above their minimum, less than the 3 points aimed at, because the cells
-  leave no more room for device fill.
+- **Release 1.2 is not signed off.** Its whole sign-off run from a clean
+  checkout of `ea471c4` passed every check but one (29 passed): DRC, LVS,
+  timing in both modes at three corners, clocks, electrical, IR drop, the
+  bench with every run passing, coverage, gate-level simulation,
+  equivalence and the record. The default mutant draw caught 23 of 30
+  against a bar of 26, so the run ended SIGNOFF FAIL, and the miss now
+  stands in `signoff/pending` (`runs/mutants.rst`). The release run of the
+  same build failed on the same check alone. The project's own checks on
+  the same build all passed: scan shift through both chains, outputs known after reset in the RTL, synthesized and final
+  netlists, the bench in four states (12 runs), the clock and skew reports
+  with OCV, utilization, the placement audit, the router's checker, scan
+  capture timing at three corners, the pinout against `doc/pinout.rst` and
+  the equivalence of the final netlist.
+- **Release 1.0 is signed off.** Under its own description it rebuilt byte
+  for byte from a clean checkout of `a36d7d4`, and its recording run ended
+  SIGNOFF PASS (29 passed).
+  In the final release checkout (`ea471c4`) it rebuilt to the same DEF and
+  netlists again.
+- **Release 1.1 is superseded.** Its three failing bench runs are fixed in
+  release 1.2, and they stay listed in `signoff/pending` for the ECO chip,
+  whose description and bench are frozen.
+- **Outline**, held from RTL freeze: core 1,348.32 x 1,349.46 um (1.82 mm2),
+  die 2,030 x 2,030 um (4.12 mm2). Release 1.2's netlist would give a core
+  of 2,829 x 360 sites at 52%, and the held core runs at 52.9%.
+- **Size.** The chip has about 41,000 standard cells, not the planned
+  32,000, with `EQ_TAPS` at 4 (`runs/synthesis_counts.rst`). No unit was cut
+  to reach a figure.
+- **Open**, listed in `signoff/pending`, `doc/design_review.rst` and
+  `doc/integration.rst` (*Known limits and what was not checked*): the
+  default mutant draw (23 of 30); the second draw was not run on release
+  1.2; a lane clock fault that needs an offset of 6 or more; the equalizer's
+  limits hold for the default FIR coefficients only; crosstalk was not
+  analysed; Activ and GatPoly fill keep 1.9 and 1.0 points above their
+  minimum, less than the 3 points aimed at; `make check` takes about
+  60 minutes on a loaded machine (20 steps passed at `062f8b7`), over the
+  20 aimed at, most of it the mutant draw and the unit and four-state
+  benches.
+
+## Release 1.2
+
+Release 1.2 fixes three weaknesses that the release 1.1 bench found and
+that release 1.0 shares (design review R20 to R22). Each fix was modelled
+first, set down in the specification with the model's run, reviewed before
+its RTL was written (design review, B, S and E rows), and checked by a unit
+testbench against its model:
+
+- Equalizer (R20): the step shift acts only within 7 to 11, the range over
+  which the block update is stable at the power that the AGC holds, and a
+  leak pulls the taps toward the identity taps. After every level step of
+  the tracking run the taps come back within 128 of the model's converged
+  taps within 48 x 2^(shift - 7) blocks (`model/equalizer.py`,
+  `runs/equalizer_model.rst`).
+- Bit synchronizer (R21): the loop integrator saturates at +-2^14
+  (+-1,953 ppm), about twice the clock tolerance of +-1,000 ppm, so noise in
+  a fade can no longer leave it at a rate the loop cannot pull in from. Two
+  exact bit frames leave the port within 0.3 ms after a 5 ms fade to 10 dB
+  below threshold. The loop stays 7 registers from the interpolator output
+  to the NCO phase, which a unit testbench count checks
+  (`model/bitsync.py`, `runs/bitsync_model.rst`).
+- Skew following (R22): the lock check keeps to short windows while locked
+  and reaches -5 to +5. A move of one or two samples is followed within 40
+  and 60 us from 14 dB and 0.3 and 0.5 ms from 7.9 dB, and only bits sent
+  from four bit periods before the move until 20 us after the limit may be
+  wrong (`runs/skew_following.rst`). This also closes design review P2 and
+  R14 for an offset of 5.
+
+The chip bench runs tracking, lane_reset, pair_fade and pair_fade_restart at
+every event timing of the probes that found the weaknesses (12, 12, 5 and 5
+timings) or more, as runs of the sign-off's bench, and `make bench-timings`
+runs each timing alone on releases 1.0, 1.1 and 1.2 (`runs/bench_timings.rst`).
+Scan capture (test_mode 1, scan_en 0, 25 MHz) is timed at three corners on
+the final database by the project's own run, because the locked limits give
+the sign-off no capture mode, and the layout now holds its hold
+(`runs/scan_capture.rst`).
+
+The chip was implemented again from the floorplan by the project's flow,
+keeping the outline, the pinout, the macro placement, the power grid, the
+clock structure and the scan architecture. Cells per unit, synthesized:
+
+| unit | release 1.0 | release 1.1 | release 1.2 |
+|---|---|---|---|
+| pairing (`u_iq_align`) | 3,079 | 4,034 | 4,123 |
+| equalizer | 8,787 | 8,838 | 8,852 |
+| bit synchronizer | 6,582 | 6,669 | 6,528 |
+| registers | 2,136 | 2,127 | 2,177 |
+| post-detection FIR | 9,963 | 10,045 | 10,037 |
+| all standard cells (units.txt) | 40,196 | 41,331 | 41,372 |
+
+Slack per mode and corner from the sign-off (ns):
+
+| check | release 1.0 | release 1.1 | release 1.2 |
+|---|---|---|---|
+| setup, func, slow / typ / fast | 0.835 / 0.973 / 1.067 | 0.379 / 0.973 / 1.067 | 0.824 / 0.968 / 1.065 |
+| hold, func, slow / typ / fast | 0.272 / 0.147 / 0.066 | 0.268 / 0.145 / 0.065 | 0.246 / 0.130 / 0.064 |
+| setup, shift, slow / typ / fast | 8.582 / 12.843 / 15.078 | 8.578 / 12.841 / 15.077 | 8.560 / 12.778 / 15.008 |
+| hold, shift, slow / typ / fast | 0.272 / 0.147 / 0.066 | 0.268 / 0.145 / 0.065 | 0.246 / 0.130 / 0.064 |
+
+The worst setup path at slow in release 1.2 is, as in 1.0, the lane input
+`adc_q_data[8]` to its capture flop, a port budget path. The worst hold at
+fast is the FIR output register `fir_data[6]` into a snapshot SRAM's data
+pin (1.0: `fir_data[4]`). Release 1.1's worst setup path ran into its new
+pairing unit (`smooth_i[9]`), which the placement of release 1.2 relieves.
+
+From one clean checkout of `ea471c4` (`runs/release_1_2.rst`), `make
+signoff` rebuilt release 1.2 from the RTL to a filled GDS, the same DEF and
+netlist byte for byte as the trial build, and its whole sign-off run ended
+**SIGNOFF FAIL** with 29 checks passed and mutants failed. Every own check
+passed. The release run on the same build (`signoff run
+signoff/tmrx.toml --release`) ended SIGNOFF FAIL on the same check, with
+the release bar of 85% against 76.7%, and every other check passed. `make views` in the same checkout made
+every hand-off view. Its view sessions read setup +0.621, +0.780 and +0.905
+ns at slow, typical and fast, 0.20 ns below the sign-off's +0.824 ns at slow,
+about the gap that release 1.0's views showed (0.19 ns, explained in the
+integration notes, *Views*); it was not traced again on release 1.2. In the same checkout release 1.0's
+layout rebuilt to the DEF and netlists of `a36d7d4`, byte for byte, whose
+sign-off ended SIGNOFF PASS. Release 1.0's sign-off was not run again in
+that checkout.
+
+Closed in this release: R20, R21 and R22 (with the bench checking each at
+every event timing), P2, R14 for an offset of 5, the untimed scan capture,
+and review findings S1 to S6, B1 to B4 and E1 to E5 as the design review
+records them.
+
+Open: the default mutant draw (23 of 30), the second draw (not run on 1.2),
+and the limits listed under *Status*.
 
 ## Release 1.1
+
+Release 1.1 is superseded by release 1.2, which carries its pairing unit and
+fixes the three runs that it left open.
 
 Release 1.1 replaces the pairing unit (`tmrx_iq_align`), which needed about
 20 dB of signal-to-noise ratio in the ADC bandwidth to lock (design review
@@ -198,7 +302,8 @@ Open:
 
 ## Release 1.0
 
-Release 1.0 is commit `5f7a701`. From a clean checkout of it, `make signoff`
+Release 1.0 is commit `5f7a701`, and it now builds from its own
+description with `make signoff-1.0`. From a clean checkout of it, `make signoff`
 rebuilt the chip from the RTL to GDS in about 7 minutes and ended SIGNOFF
 PASS with every own check passing (46 minutes in all), and
 `signoff run signoff/tmrx.toml --release` on the same build ended
@@ -232,36 +337,41 @@ The test command, which CI runs on every landing:
 
     make check
 
-It runs the sign-off command's function checks (lock, design, bench, coverage,
-mutants) of release 1.0, the function checks of the ECO chip (lock, design,
-bench, and coverage and mutants on its passing runs), the pairing model's
-checks, the pairing unit testbench with its bad input and mutants, the bench
-in four states, the output check after reset, synthesis,
-the flow through detailed placement, the placement audit, equivalence of the
-placed netlist with the RTL, the early sign-off on the placed DEF, the scan
-shift through both chains, and the floorplan check with its bad input. Its
-last line counts the steps passed and failed.
+It runs the sign-off command's function checks (lock, design, bench,
+coverage, mutants) of release 1.2, the bench of release 1.0, the function
+checks of the ECO chip of release 1.1 (lock, design, bench, and coverage and
+mutants on its passing runs), the model checks of the pairing rule, the
+equalizer and the bit synchronizer, the unit testbenches of those three
+units with their bad inputs and mutants, the bit synchronizer's loop
+register count, the bench in four states, the output check after reset,
+synthesis, the flow through detailed placement, the placement audit,
+equivalence of the placed netlist with the RTL, the early sign-off on the
+placed DEF, the scan shift through both chains, and the floorplan check with
+its bad input. Its last line counts the steps passed and failed.
 
 Other targets:
 
 | target | result |
 |---|---|
 | `make synth` | synthesized netlist, cells per unit (`build/synth/`) |
-| `make layout` | floorplan, power grid, placement, scan stitching (`build/layout/`) |
+| `make layout` | floorplan with its region report, power grid, placement, scan stitching (`build/layout/`) |
 | `make layout-route` | clock trees, routing and the ECO stage |
 | `make layout-gds` | GDS with seal ring and fill, each layer's density against its rule |
 | `make views` | every hand-off view in `build/layout/views/`: GDS, final netlist, SDC per mode, LEF, Liberty and SPEF per corner |
 | `make pinout`, `make pinout-doc` | the pinout from the routed database, checked against the committed table or written to it |
 | `make layout-clocks REPORT_STAGE=final` | insertion and skew per clock, data-to-clock skew per lane and at the output pins, at slow and fast, with OCV and nominal |
-| `make signoff` | everything from a clean checkout to GDS, then the sign-off command and the project's own checks |
+| `make layout-capture`, `make layout-capture-bad` | scan capture timing at three corners on the final database, and the same run on bad inputs |
+| `make signoff` | release 1.2 from a clean checkout to GDS, then the sign-off command and the project's own checks |
+| `make signoff-1.0` | the same for release 1.0, from `release_1_0/design.json` into `build/r1_0/` (`RELEASE=1.0` gives any other target of release 1.0) |
+| `make bench-timings` | tracking, lane_reset, pair_fade and pair_fade_restart at every event timing, each alone, on releases 1.0, 1.1 and 1.2 |
 | `make defaults`, `make cases` | regenerate the RTL's reset defaults and the bench's inputs from the signal model |
-| `make eco-gds` | the ECO chip of release 1.1 from release 1.0's final database, to a filled GDS in `build/eco/layout/` |
-| `make eco-signoff-all` | the ECO chip's except list check, whole sign-off and own checks (scan shift, outputs known after reset, four-state bench, clock and skew reports, router's checker, pinout, equivalence) |
-| `make eco-views` | the ECO chip's hand-off views in `build/eco/layout/views/`, as `make views` gives them for release 1.0 |
+| `make eco-gds`, `make eco-signoff-all`, `make eco-views` | the ECO chip of release 1.1 on release 1.0's final database, its sign-off and own checks, and its views |
 | `make eco-bad`, `make eco-except-bad` | the ECO stages and the except list check fed spoiled inputs, on which they must fail |
 | `make eco-function-passing`, `make eco-mutants-seed2` | coverage and both mutant draws of the ECO chip on its passing runs |
-| `make pairing-bench`, `make pairing-bench-verilator` | the release 1.1 pairing unit against the model, window by window, in both simulators |
-| `python3 model/threshold.py`, `python3 model/pairing.py` | the detector's bit error rate against SNR, and the pairing rule's lock trials |
+| `make pairing-bench`, `make pairing-bench-1-1` | the pairing unit of release 1.2 (and of 1.1) against the model, window by window |
+| `make equalizer-bench`, `make equalizer-model-check` | the equalizer against its model block by block, and the model's targets |
+| `make bitsync-bench`, `make bitsync-model`, `make bitsync-loop-bad` | the bit synchronizer against its model, the model's targets, and the loop register count on a copy with one register more |
+| `python3 model/threshold.py`, `python3 model/pairing.py`, `python3 model/equalizer.py`, `python3 model/bitsync.py` | the detector's bit error rate, and the model runs of the three units |
 
 ## Tools
 
@@ -277,7 +387,7 @@ kit is read from `$PDK_ROOT`.
 
 - `doc/specification.rst`: units, pipeline, memories, clocks, resets, floorplan, clock tree, power grid and scan, with the budgets derived
 - `doc/interface.rst`: ports, host packets, registers, frames and what happens where requests meet
-- `doc/design_review.rst`: the review findings with their fixes and the runs that cover them
+- `doc/design_review.rst`: the review findings with their fixes and the runs that cover them, the review of each release's changes included
 - `doc/integration.rst`: notes for chip integration: views, supplies, board assumptions, simultaneous switching, reset, modes, known limits
 - `doc/pinout.rst`: the 64 pads with their bond pad centres, generated from the layout database
 - `runs/`: the table of runs and a record of each run that decided something
