@@ -139,7 +139,7 @@ branches. Every own check passed on the same build:
     route check: 0 markers in build/layout/final.def
     capture summary: 3 corners, 0 failing endpoints
     pinout: build/layout/final.def gives doc/pinout.rst
-    [eqcheck] Verdict: EQUIVALENT (exit 0) ... (final netlist against the synthesized one)
+    equivalence of the final netlist with the synthesized one: proved (exit 0)
 
 .. list-table:: Slack from the sign-off (ns)
    :header-rows: 1
