@@ -79,7 +79,7 @@
    "+test=lane_reset,lane_reset@2,lane_reset@4,lane_reset@6,lane_reset@8,lane_reset@10,lane_reset@15,lane_reset@20,lane_reset@25,lane_reset@30,lane_reset@35,lane_reset@40,move_strong",
    "+test=tracking,tracking@2,tracking@5,tracking@10,tracking@15,tracking@20",
    "+test=tracking@25,tracking@30,tracking@35,tracking@40,tracking@45,tracking@50",
-   "+test=pair_threshold,pair_strong,pair_agc",
+   "+test=pair_threshold,pair_strong,pair_agc,pair_edge",
    "+test=pair_fade,pair_fade@5",
    "+test=pair_fade@10,pair_fade@20",
    "+test=pair_fade@40,pair_fade_restart",

@@ -1461,6 +1461,7 @@ module tmrx_tb;
             "move_strong":       test_move_strong();
             "move_threshold":    test_move_threshold();
             "pair_margin":       test_pair_margin();
+            "pair_edge":         test_pair_edge();
             default:         fail({"unknown test ", name});
         endcase
     endtask
@@ -1525,6 +1526,7 @@ module tmrx_tb;
             "pair_agc":          return 5000.0;
             "move_threshold":    return 6000.0;
             "pair_margin":       return 5000.0;
+            "pair_edge":         return 4000.0;
             default:             return 3000.0;
         endcase
     endfunction

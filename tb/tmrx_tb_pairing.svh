@@ -605,6 +605,88 @@
         end
     endtask
 
+    // A board skew whose right offset may lie one beyond the search, as after a lane clock fault:
+    // the search then locks on the offset at its end, one sample off, and the check moves the lock
+    // to the right offset within the limit of a move of one sample, counted from the lock, with
+    // STATUS[0] at 1 all the while. Which offset is right after a restart hangs on the lanes'
+    // arrival, so the snapshot decides it.
+    task automatic edge_lock(input real start, input int edge_offset, input int skew, input string label);
+        logic [15:0] status;
+        real lock_us;
+        real locked_at;
+        real asked;
+        real last_edge;
+        int  offset;
+        int  beyond;
+        bit  dropped;
+        beyond = edge_offset + (edge_offset > 0 ? 1 : -1);
+        measure_lock(start, pair_lock_limit_us, label, lock_us, offset);
+        if (offset == 99) return;
+        if (offset != edge_offset && offset != beyond) fail($sformatf("%s: lock on %0d, not %0d or %0d", label, offset,
+                                                                   edge_offset, beyond));
+        locked_at = $realtime;
+        last_edge = locked_at;
+        dropped = 1'b0;
+        while ($realtime - locked_at < 1.5 * move_limit_us[0][0] * 1000.0) begin
+            asked = $realtime;
+            read_register(STATUS, status);
+            if (status[0] !== 1'b1 && !dropped) begin
+                fail($sformatf("%s: STATUS 0x%04x, the lock dropped", label, status));
+                dropped = 1'b1;
+            end
+            if (int'($signed(status[4:1])) == offset) last_edge = asked;
+            if (int'($signed(status[4:1])) != offset && offset == edge_offset) begin
+                offset = int'($signed(status[4:1]));
+                note($sformatf("%s: on offset %0d %0.1f to %0.1f us after the lock", label, offset,
+                               (last_edge - locked_at) / 1000.0, ($realtime - locked_at) / 1000.0));
+                if (offset != beyond) fail($sformatf("%s: the lock moved to %0d", label, offset));
+                if (last_edge - locked_at > move_limit_us[0][0] * 1000.0) begin
+                    fail($sformatf("%s: the lock moved to %0d later than %0.0f us after it was taken", label, offset,
+                                   move_limit_us[0][0]));
+                end
+            end
+        end
+        check_pairs(offset, skew, 1'b1);
+    endtask
+
+    // The check's reach beyond the search through each reset alone in mid-traffic, without noise:
+    // rst_n and COMMAND[2] end the lock and start the search again, and a datapath reset leaves
+    // the lock, its offset and its check as they are, seen by a read queued right behind the reset.
+    task automatic test_pair_edge();
+        int  skews [2] = '{-6, 5};
+        int  edges [2] = '{-4, 4};
+        int  offset;
+        real start;
+        logic [15:0] status;
+        bits_strict = 1'b0;
+        foreach (skews[k]) begin
+            set_skew(skews[k]);
+            set_clean();
+            chip_reset();
+            edge_lock(pair_reset_time, edges[k], skews[k], $sformatf("skew %0d, rst_n", skews[k]));
+
+            // datapath
+            read_register(STATUS, status);
+            offset = int'($signed(status[4:1]));
+            allow_cut($realtime, $realtime + 18 * host_period + 4 * core_period, 1'b0);
+            queue_write(SOFT_RESET, RESET_DATAPATH);
+            queue_read(STATUS);
+            wait_host_drained();
+            read_register_answer(STATUS, status);
+            if (status[0] !== 1'b1 || int'($signed(status[4:1])) != offset) begin
+                fail($sformatf("skew %0d: STATUS 0x%04x right after a datapath reset, locked on %0d before", skews[k], status,
+                               offset));
+            end
+            watch_status(30000.0, offset, $sformatf("skew %0d, after a datapath reset", skews[k]));
+
+            // COMMAND[2]
+            command_restart(start);
+            read_register(STATUS, status);
+            if (status[0] !== 1'b0) fail($sformatf("skew %0d: STATUS 0x%04x after COMMAND[2]", skews[k], status));
+            edge_lock(start, edges[k], skews[k], $sformatf("skew %0d, COMMAND[2]", skews[k]));
+        end
+    endtask
+
     // STATE BETWEEN TESTS
     task automatic restore_pairing();
         ber_counting = 1'b0;
