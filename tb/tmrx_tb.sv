@@ -1462,6 +1462,7 @@ module tmrx_tb;
             "move_threshold":    test_move_threshold();
             "pair_margin":       test_pair_margin();
             "pair_edge":         test_pair_edge();
+            "eq_resets":         test_eq_resets();
             default:         fail({"unknown test ", name});
         endcase
     endtask

@@ -922,6 +922,61 @@
         if (agc_large_steps > 0) fail("the AGC loop moved the gain by more than 6 codes");
     endtask
 
+    // The equalizer's update shift through each reset alone in mid-traffic. EQ_CTRL asks for
+    // shifts below 7, which act as 7, and the level steps then make the taps move at that step.
+    // A datapath reset restarts the taps from the identity with EQ_CTRL written right behind it,
+    // the lane, host receiver and output port resets keep EQ_CTRL, and rst_n sets it back to
+    // 0x0029 for the first read after it. The bits must be exact again after each.
+    task automatic test_eq_resets();
+        int offset;
+        set_skew(0);
+        chip_reset();
+        write_register(EQ_CTRL, 16'h0011);
+        wait_locked(150000.0, offset);
+        wait_good_frames(2, 250000.0);
+
+        note("datapath reset");
+        bits_resync(1'b0);
+        allow_cut($realtime, $realtime + 26 * host_period + 4 * core_period, 1'b0);
+        queue_write(SOFT_RESET, RESET_DATAPATH);
+        queue_write(EQ_CTRL, 16'h0005);
+        wait_host_drained();
+        expect_register(EQ_CTRL, 16'h0005, 16'hFFFF);
+        bits_strict = 1'b0;
+        input_amplitude = TARGET_AMPLITUDE * $pow(10.0, -28.0 / 20.0);
+        wait_agc_settled(120000.0);
+        input_amplitude = TARGET_AMPLITUDE;
+        wait_agc_settled(120000.0);
+        bits_strict = 1'b1;
+        bits_resync(1'b0);
+        wait_good_frames(2, 400000.0);
+
+        // the bits are wrong until the pairing has locked again
+        note("lane I reset");
+        bits_strict = 1'b0;
+        soft_reset(RESET_LANE_I);
+        expect_register(EQ_CTRL, 16'h0005, 16'hFFFF);
+        wait_locked(150000.0, offset);
+        wait_time(60000.0);
+        bits_strict = 1'b1;
+        bits_resync(1'b0);
+        wait_good_frames(2, 250000.0);
+
+        note("host receiver and output port resets");
+        soft_reset(RESET_HOST);
+        expect_register(EQ_CTRL, 16'h0005, 16'hFFFF);
+        bits_resync(1'b1);
+        soft_reset(RESET_OUTPUT);
+        expect_register(EQ_CTRL, 16'h0005, 16'hFFFF);
+        wait_good_frames(2, 250000.0);
+
+        note("rst_n");
+        chip_reset();
+        expect_register(EQ_CTRL, 16'h0029, 16'hFFFF);
+        wait_locked(150000.0, offset);
+        wait_good_frames(2, 250000.0);
+    endtask
+
     // Each threshold of the gain rule, probed 1% below and above by moving AGC_TARGET against the
     // measured window power.
     task automatic probe_agc_thresholds();
