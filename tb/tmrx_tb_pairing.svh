@@ -551,7 +551,8 @@
         follow_skew(-1, offset, 1'b1, offset);
     endtask
 
-    // At the threshold: the same moves, with the bits aligned again after each span.
+    // At the threshold: the same moves, the second as a datapath reset ends, with the bits aligned
+    // again after each span.
     task automatic test_move_threshold();
         int  offset;
         real lock_us;
@@ -567,6 +568,13 @@
         event_delay();
         follow_skew(-2, offset, 1'b0, offset);
         if (offset == 99) return;
+
+        // A datapath reset leaves the lock and its check as they are, so a move that comes as
+        // the reset ends is followed within the same limit.
+        allow_cut($realtime, $realtime + 18 * host_period + 4 * core_period, 1'b0);
+        queue_write(SOFT_RESET, RESET_DATAPATH);
+        wait_host_drained();
+        repeat (5) @(posedge host_clk);
         follow_skew(0, offset, 1'b0, offset);
     endtask
 
