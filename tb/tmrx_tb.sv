@@ -728,8 +728,12 @@ module tmrx_tb;
         return drive_time[bit_sample(wrap(index, PERIOD_BITS))];
     endfunction
 
+    // The span opens four bit periods before the move, since each bit is detected from samples on
+    // both sides of it.
+    localparam int SPAN_BITS_BEFORE = 4;
+
     task automatic bits_span(input real from, input real until_time, input bit shift_free);
-        bits_span_from = from;
+        bits_span_from = from - SPAN_BITS_BEFORE * BIT_NS;
         bits_span_until = until_time;
         bits_shift_free = shift_free;
         bits_shift_known = 1'b0;
@@ -1463,6 +1467,8 @@ module tmrx_tb;
             "pair_margin":       test_pair_margin();
             "pair_edge":         test_pair_edge();
             "eq_resets":         test_eq_resets();
+            "fir_overdrive":     test_fir_overdrive();
+            "lane_hold":         test_lane_hold();
             default:         fail({"unknown test ", name});
         endcase
     endtask

@@ -14,6 +14,7 @@
         agc_rising = 1'b1;
         agc_seen = 0;
         agc_previous_update = 0.0;
+        fir_coef = '{-5, -3, 8, 25, 13, -50, -106, -28, 241, 569, 720, 569, 241, -28, -106, -50, 13, 25, 8, -3, -5};
     endtask
 
     function automatic real window_ratio(input real ending);
@@ -975,6 +976,65 @@
         expect_register(EQ_CTRL, 16'h0029, 16'hFFFF);
         wait_locked(150000.0, offset);
         wait_good_frames(2, 250000.0);
+    endtask
+
+    // FIR coefficients at their largest drive the filter far past 16 bits, and a post-detection
+    // snapshot must show each clipped sample at exactly +32,767 or -32,768.
+    task automatic test_fir_overdrive();
+        int offset;
+        int clipped;
+        set_skew(0);
+        chip_reset();
+        wait_locked(150000.0, offset);
+        bits_strict = 1'b0;
+        for (int k = 0; k < 11; k++) begin
+            write_register(8'h10 + 8'(k), 16'h07FF);
+            fir_coef[k] = 2047;
+            fir_coef[20 - k] = 2047;
+        end
+        write_register(SNAP_CTRL, 16'h0001);
+        snapshot_check(16, 200000.0);
+        clipped = 0;
+        for (int n = 0; n < 1024; n++) if (snap_fir[n] == 32767 || snap_fir[n] == -32768) clipped++;
+        note($sformatf("%0d of 1024 FIR samples at full scale", clipped));
+        if (clipped < 100) fail($sformatf("only %0d FIR samples clipped, too few to check the saturation", clipped));
+    endtask
+
+    // Lane I's clock stops in the middle of its soft reset. The FIFO read side stays held until
+    // the lane's reset has ended, so STATUS[6] must read 1 for as long as the clock is stopped,
+    // and 0 once it runs again and the reset has ended.
+    task automatic test_lane_hold();
+        int offset;
+        int edges;
+        int edge_gap;
+        logic [15:0] status;
+        set_skew(0);
+        chip_reset();
+        wait_locked(150000.0, offset);
+        bits_strict = 1'b0;
+        queue_write(SOFT_RESET, RESET_LANE_I);
+        wait_host_drained();
+        // the request reaches the lane about five lane cycles after the last nibble's edge, and
+        // the lane is in reset for the 18 cycles after its synchronizer has taken it
+        edges = lane_edges[0];
+        while (lane_edges[0] < edges + 14) @(posedge adc_i_clk);
+        edge_gap = lane_edges[1] - lane_edges[0];
+        lane_stopped[0] = 1'b1;
+        wait_time(2000.0);
+        for (int k = 0; k < 4; k++) begin
+            read_register(STATUS, status);
+            if (status[6] !== 1'b1) fail($sformatf("STATUS 0x%04x with lane I stopped in its reset", status));
+        end
+        // lane I resumes at the index that lane Q has reached
+        @(posedge adc_q_clk);
+        wait_time(1.0);
+        lane_edges[0] = lane_edges[1] - edge_gap;
+        lane_stopped[0] = 1'b0;
+        wait_time(2000.0);
+        read_register(STATUS, status);
+        if (status[6] !== 1'b0) fail($sformatf("STATUS 0x%04x after lane I's reset has ended", status));
+        wait_locked(150000.0, offset);
+        expect_offset(offset, 0);
     endtask
 
     // Each threshold of the gain rule, probed 1% below and above by moving AGC_TARGET against the
