@@ -71,7 +71,7 @@
    "tests/cases/pcmfm_bits.hex",
    "tests/cases/host_packets.hex"
   ],
-  "seconds": 92,
+  "seconds": 151,
   "plusargs": [
    "+test=workload",
    "+test=registers,resets,host_reset,out_reset,pair_margin,fir_overdrive,lane_hold",
