@@ -109,3 +109,113 @@ other survivors lie outside the pairing unit: an AGC margin bit, the
 snapshot fetch guard, a lane reset synchronizer stage never reset, an
 equalizer SRAM read register never reset, a clock gate's test pin, an
 equalizer gradient bit and the host receiver's soft reset launch.
+
+Release 1.2
+-----------
+
+The draws were made by the sign-off on the twelve runs of the release 1.2
+bench (commit d65fd14) with the RTL of release 1.2 as integrated (every
+run passes, coverage 99.8% of lines and 99.2% of branches in the same
+configuration).
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - bench
+     - overall
+     - control
+     - verdict
+   * - default
+     - before ``fir_overdrive`` and ``lane_hold``
+     - 23 of 30
+     - 19 of 20
+     - fail
+   * - default
+     - d65fd14
+     - 25 of 30
+     - 19 of 20
+     - fail
+   * - seed 2
+     - d65fd14
+     - 21 of 30
+     - 16 of 20
+     - fail
+
+Both draws miss the overall bar. The first row is the clean-checkout run of
+release 1.2; the two tests below were written for its survivors:
+
+- ``fir_overdrive`` sets every FIR coefficient to 2,047, which drives the
+  filter far past 16 bits, and checks a post-detection snapshot sample by
+  sample against the FIR of its own discriminator column. 392 of the 1,024
+  samples are clipped and must read exactly +32,767 or -32,768. It catches
+  the saturation value's bit inverted (``tmrx_pd_fir.v``).
+- ``lane_hold`` stops lane I's clock in the middle of its soft reset. The
+  read side must stay held (``STATUS[6]``) until the lane's reset has ended,
+  and the pairing must lock within one sample of the skew once the clock
+  runs again. It catches the lane soft reset's answer taken before the
+  release (``released`` stuck at 1 in ``tmrx_soft_reset.v``).
+
+Survivors of the default draw, none of which a test at the pins was found
+for:
+
+- CORDIC, the angle of micro-rotation 10 off by one LSB (a constant bit):
+  the angle moves by one LSB of 2\ :sup:`14`, far inside the bench's
+  tolerance of 32 on the discriminator, and no bit changes.
+- Equalizer, a constant of 512 added to the centre tap's gradient outside the
+  symbol centres, and the head of the training queue with bit 4 stuck at 1:
+  both bias the taps, which the leak and the limited step hold near the
+  identity, and the default channel needs no equalization, so the bits stay
+  exact. No bench run trains on a distorted channel (specification,
+  *Equalizer*, *Known limits*).
+- Bit synchronizer, a Farrow coefficient bit stuck at 1: the bit error count
+  of ``pair_threshold`` at 7.9 dB is 3 in 30,208 bits with it and 4 without
+  it, so it does not show as a worse error rate either.
+- The core's synchronizer of lane I's reset answer, second stage never reset:
+  its first stage is reset, and the read side leaves reset two edges after
+  it, so the stale value never reaches a pin.
+- Control: the equalizer's last tap never updated. It stays at the identity
+  value 0, which the default channel needs.
+
+Survivors of the second draw, of which only those seen in earlier draws were
+looked at:
+
+- without an effect at the pins, as described for the earlier releases above:
+  the snapshot fetch guard, the lane Q domain reset synchronizer's first
+  stage, the read registers of an equalizer bank and a survivor bank,
+  ``pair_valid`` never reset, the CORDIC's first clock gate held open, and
+  in control logic the host receiver's launch guard (a request that the soft
+  reset clears in the same edge has no width in a simulation without
+  delays)
+- caught on release 1.1 and not on 1.2: the equalizer's gradient error bit 5
+  inverted (caught there by ``tracking``, with an equalizer that had no leak
+  and no step limit), the discriminator's previous angle never reset and the
+  trellis traceback window's step, the last two not analysed further
+- not analysed: the CORDIC's micro-rotation 6 with a bit stuck at 1, the
+  equalizer's bypass not closing the centre tap's gate, and the pairing
+  unit's confirmation of a lock that it already holds
+
+Three mutants of the release 1.1 pairing unit had survived the chip bench and
+were caught only by the unit testbench. Applied to release 1.2's unit
+(``tests/cases/pairing_mutants``) and run through the whole chip bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - chip bench of release 1.2
+   * - ``count10_stuck``
+     - caught by ``pair_margin``: no lock within 1,620 us at either skew
+   * - ``margin_always``
+     - caught by ``pair_margin``: locks after 61.6 and 61.8 us, before two
+       level-2 passes can end (1,069.5 us)
+   * - ``edge_first``
+     - not caught. It adds one window of 256 pairs (3.4 us) to a checking
+       pass after a lock or confirmation on -5 and moves no offset, lock or
+       status bit, so the times to follow stay inside their limits either
+       way. The unit testbench catches it.
+
+``pair_margin`` drives a carrier whose ripple qualifies a pass at level 2
+and at no lower level, so the search must lock on its second level-2 pass,
+after 1,069.5 to 1,080 us by the specification's windows and gaps; release
+1.2 locks after 1,073 us.
