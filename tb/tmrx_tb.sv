@@ -148,9 +148,11 @@ module tmrx_tb;
     logic [31:0] fast_table [0:SIGNAL_LENGTH-1];   // the same bits 122 ppm fast, in 16,382 samples
     logic [31:0] margin_table [0:SIGNAL_LENGTH-1]; // a carrier whose ripple qualifies at level 2 only
     localparam int MARGIN_PERIOD = 64;             // samples after which the margin carrier repeats
+    logic [31:0] wide_table [0:SIGNAL_LENGTH-1];   // the nominal signal at 1.3 times the deviation
     int          signal_length = SIGNAL_LENGTH;
     bit          signal_fast = 1'b0;
     bit          signal_margin = 1'b0;
+    bit          signal_wide = 1'b0;
     logic        bit_table [0:PERIOD_BITS-1];
     logic [43:0] packet_table [0:5];
 
@@ -169,6 +171,7 @@ module tmrx_tb;
         real value;
         word = signal_fast ? fast_table[wrap(index, signal_length)] : signal_table[wrap(index, signal_length)];
         if (signal_margin) word = margin_table[wrap(index, signal_length)];
+        if (signal_wide) word = wide_table[wrap(index, signal_length)];
         value = 0.0;
         if (signal_on) begin
             value = $itor($signed(lane == 0 ? word[31:16] : word[15:0])) * input_amplitude / FILE_AMPLITUDE;
@@ -1369,6 +1372,7 @@ module tmrx_tb;
         $readmemh("tests/cases/pcmfm_signal.hex", signal_table);
         $readmemh("tests/cases/pcmfm_fast.hex", fast_table, 0, 16381);
         $readmemh("tests/cases/margin_carrier.hex", margin_table);
+        $readmemh("tests/cases/wide_deviation.hex", wide_table);
         $readmemh("tests/cases/pcmfm_bits.hex", bit_table);
         $readmemh("tests/cases/host_packets.hex", packet_table);
         watchdog_end = $realtime + test_limit_us(test_names[0]) * 1000.0;
@@ -1469,6 +1473,7 @@ module tmrx_tb;
             "eq_resets":         test_eq_resets();
             "fir_overdrive":     test_fir_overdrive();
             "lane_hold":         test_lane_hold();
+            "eq_bypass":         test_eq_bypass();
             default:         fail({"unknown test ", name});
         endcase
     endtask
@@ -1567,6 +1572,7 @@ module tmrx_tb;
         // signal and noise
         signal_fast = 1'b0;
         signal_margin = 1'b0;
+        signal_wide = 1'b0;
         signal_length = SIGNAL_LENGTH;
         input_amplitude = TARGET_AMPLITUDE;
         noise_sigma = 0.0;

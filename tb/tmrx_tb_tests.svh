@@ -1037,6 +1037,31 @@
         expect_offset(offset, 0);
     endtask
 
+    // The signal at 1.3 times the deviation pulls the centre tap to about 0.9. A bypass with
+    // adaptation left on must keep every tap, so the bits stay exact through the bypass and once it
+    // is cleared. A centre tap that moved in the bypass would have followed the identity output
+    // downward in every block.
+    task automatic test_eq_bypass();
+        int offset;
+        int frames_before;
+        real start;
+        signal_wide = 1'b1;
+        set_skew(0);
+        chip_reset();
+        start = $realtime;
+        wait_locked(150000.0, offset);
+        wait_good_frames(2, 250000.0);
+        wait_time(start + 600000.0 - $realtime);
+
+        note("bypass with adaptation on");
+        write_register(EQ_CTRL, 16'h002B);
+        wait_time(1000000.0);
+        frames_before = bits_good_frames;
+        write_register(EQ_CTRL, 16'h0029);
+        note("bypass cleared");
+        wait_good_frames(frames_before + 16, 400000.0);
+    endtask
+
     // Each threshold of the gain rule, probed 1% below and above by moving AGC_TARGET against the
     // measured window power.
     task automatic probe_agc_thresholds();
