@@ -789,6 +789,15 @@ back within 128 of those of the same run without level steps within 23 and 6
 blocks of the last step. Release 1.1 failed 7 of those 12 runs at 0x0011. The
 equalizer model record gives the runs.
 
+With the customer's bits sent at 1.3 times the deviation (h = 0.91) and no
+noise, the symbol values at the identity taps lie about 1.3 times the levels.
+The bits are exact at the identity taps and while the taps train from a reset
+at the default ``EQ_CTRL``. In the model (``python3
+tests/cases/wide_deviation.py``) the taps stand at -667, -1,376, 14,913 and
+-760 0.6 ms after the reset, keep those values through a bypass of 1 ms with
+``EQ_CTRL[0]`` set, and every bit frame is exact before, during and after the
+bypass.
+
 Resets
 ~~~~~~
 
