@@ -48,7 +48,7 @@ $(STAMP_DIR)/%.sum: FORCE
 
 FORCE:
 
-.PHONY: all check bench signoff signoff-1.0 cases defaults pinout pinout-doc pinout-bad clean
+.PHONY: all check cordic-exhaustive bench signoff signoff-1.0 cases defaults pinout pinout-doc pinout-bad clean
 
 all: synth layout
 
@@ -65,6 +65,20 @@ bench:
 
 check:
 	scripts/check.sh
+
+# Every one of the 2^20 input pairs of the CORDIC against the specification's
+# integer reference, which the chip bench also uses.
+CORDIC_DIR ?= build/cordic
+CORDIC_UNIT ?= rtl/tmrx_cordic.v
+
+cordic-exhaustive:
+	@mkdir -p $(CORDIC_DIR)
+	verilator --binary --timing -O2 -j 2 -Wno-fatal -Wno-lint -Wno-style --Mdir $(CORDIC_DIR)/obj -Itb \
+	    --top-module tmrx_cordic_tb tb/tmrx_cordic_tb.sv $(CORDIC_UNIT) rtl/tmrx_clock_gate.v \
+	    tb/scan_cells/sg13g2_slgcp_1.v > $(CORDIC_DIR)/build.log 2>&1 || { tail -20 $(CORDIC_DIR)/build.log; exit 1; }
+	$(CORDIC_DIR)/obj/Vtmrx_cordic_tb > $(CORDIC_DIR)/run.log 2>&1
+	@grep -h '^CORDIC' $(CORDIC_DIR)/run.log | tail -3
+	@grep -q '^CORDIC PASS' $(CORDIC_DIR)/run.log
 
 # The sign-off command and the layout's own reports run on the routed chip,
 # then the checks that the command does not make: scan shift through the

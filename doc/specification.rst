@@ -158,9 +158,12 @@ Number formats
 - ADC samples: 10-bit two's complement, full scale +-511.
 - CORDIC: I and Q scaled by 4 (14 bits), pre-rotated into the right half
   plane, then 12 micro-rotations. The angle has 14 bits to a turn. The
-  magnitude is not used, so the unit is also the limiter.
+  magnitude is not used, so the unit is also the limiter. The angle is exactly
+  that of the integer vectoring CORDIC below.
 - Discriminator: the difference of successive angles, modulo 2\ :sup:`14`. At
   h = 0.7 and 4 samples a bit the peak deviation of 7 MHz gives 1,434 LSB.
+  ``rst_n`` and a datapath reset set the previous angle to 0, so the first
+  step after either is the first angle itself.
 - FIR: pre-add of the 10 tap pairs (15 bits), 11 products of 15 x 12 bits, an
   adder tree, then the shift of 9 with rounding and saturation to 16 bits.
 - Equalizer: taps are Q2.14 (16 bits, 16,384 is 1.0). After any reset every
@@ -168,6 +171,18 @@ Number formats
   output is (sum of tap times sample) >> 14, rounded and saturated to 16 bits.
 - Trellis levels and symbol values are in FIR output units. With the default
   coefficients a run of ones reads about +5,900.
+
+The CORDIC starts from x = 4I, y = 4Q and z = 0. A pair with I < 0 is first
+rotated by a quarter turn into the right half plane: to x = 4Q, y = -4I and
+z = 4,096 when Q >= 0, and to x = -4Q, y = 4I and z = -4,096 when Q < 0.
+Micro-rotations i = 0 to 11 follow, each in the direction given by the sign
+of y. For y >= 0 the new values are x + (y >> i), y - (x >> i) and
+z + a\ :sub:`i`, and for y < 0 they are x - (y >> i), y + (x >> i) and
+z - a\ :sub:`i`. The shift >> is arithmetic and rounds toward minus
+infinity. The constants a\ :sub:`i` = round(2\ :sup:`14` atan(2\ :sup:`-i`)
+/ 2 pi) are 2,048, 1,209, 639, 324, 163, 81, 41, 20, 10, 5, 3 and 1. The
+angle is z modulo 2\ :sup:`14`. It is always even, because eight of the
+constants are odd.
 
 Pairing
 -------
