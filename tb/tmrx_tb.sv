@@ -913,10 +913,13 @@ module tmrx_tb;
         latency.push_back(frame_start_time - bits_last_time);
     endtask
 
+    `include "tmrx_tb_cordic.svh"
+
     // SNAPSHOT CHECKER
     // Raw frames must hold what the lanes drove, with I and Q of the same instant.
-    // Post-detection frames are checked against an ideal discriminator of the
-    // driven pairs and against the FIR of their own discriminator column.
+    // Post-detection frames are placed by an ideal discriminator of the driven pairs,
+    // then checked exactly against the CORDIC reference of those pairs and against the
+    // FIR of their own discriminator column.
     int  snap_base = -1;                // signal index of sample 0 of the snapshot
     int  snap_next_index = 0;
     int  snap_disc [1024];
@@ -928,6 +931,8 @@ module tmrx_tb;
     int  fir_taps = 21;
     int  lag_range = 31;
     int  disc_tolerance = 32;          // CORDIC angle error of a 10-bit input, about 0.7 degrees
+    bit  snap_after_reset = 1'b0;      // sample 0 is the first pair after a reset, its previous angle 0
+    int  snap_q_lag = 0;               // Q of the pairs driven this many samples after I
     int  fir_coef [21] = '{-5, -3, 8, 25, 13, -50, -106, -28, 241, 569, 720, 569, 241, -28, -106, -50, 13, 25, 8, -3, -5};
 
     function automatic int word16(input int offset);
@@ -952,7 +957,7 @@ module tmrx_tb;
         int i;
         int q;
         i = history[0][wrap(index, signal_length)];
-        q = history[1][wrap(index, signal_length)];
+        q = history[1][wrap(index + snap_q_lag, signal_length)];
         angle = $atan2($itor(q), $itor(i)) / 6.283185307179586 * 16384.0;
         return round_real(angle);
     endfunction
@@ -961,10 +966,20 @@ module tmrx_tb;
         return wrap(phase_of(index) - phase_of(index - 1) + 8192, 16384) - 8192;
     endfunction
 
+    function automatic int driven_angle(input int index);
+        return cordic_angle(history[0][wrap(index, signal_length)], history[1][wrap(index + snap_q_lag, signal_length)]);
+    endfunction
+
+    // the step exactly as the discriminator forms it from the pairs driven at index - 1 and index
+    function automatic int exact_disc(input int index);
+        return disc_step(driven_angle(index), driven_angle(index - 1));
+    endfunction
+
     task automatic snapshot_start();
         snap_base = -1;
         snap_next_index = 0;
         snap_fir_lag = -99;
+        snap_q_lag = 0;
         for (int n = 0; n < 1024; n++) snap_have[n] = 1'b0;
     endtask
 
@@ -1051,13 +1066,19 @@ module tmrx_tb;
         if (snap_base >= 0) begin
             found = wrap(snap_base + first, signal_length);
         end else begin
-            for (int start = 0; start < signal_length && found < 0; start++) begin
-                int k;
-                k = 0;
-                while (k < frame_samples && (ideal_disc(start + k) - snap_disc[first + k] <= disc_tolerance)
-                                         && (snap_disc[first + k] - ideal_disc(start + k) <= disc_tolerance)) k++;
-                if (k == frame_samples) found = start;
+            // a restart of both lanes may pair I with the Q of one sample before or after it
+            for (int lag = 0; lag < (snap_after_reset ? 3 : 1) && found < 0; lag++) begin
+                snap_q_lag = lag == 2 ? -1 : lag;
+                for (int start = 0; start < signal_length && found < 0; start++) begin
+                    int k;
+                    k = snap_after_reset && index == 0 ? 1 : 0;
+                    while (k < frame_samples && (ideal_disc(start + k) - snap_disc[first + k] <= disc_tolerance)
+                                             && (snap_disc[first + k] - ideal_disc(start + k) <= disc_tolerance)) k++;
+                    if (k == frame_samples) found = start;
+                end
             end
+            if (found < 0) snap_q_lag = 0;
+            if (snap_q_lag != 0) note($sformatf("snapshot pairs I with the Q of %0d samples later", snap_q_lag));
             if (found < 0 && index == 0) begin
                 int best;
                 int best_error;
@@ -1086,9 +1107,11 @@ module tmrx_tb;
             snap_base = wrap(found - first, signal_length);
         end
         for (int k = 0; k < frame_samples; k++) begin
-            if (ideal_disc(found + k) - snap_disc[first + k] > disc_tolerance || snap_disc[first + k] - ideal_disc(found + k) > disc_tolerance) begin
-                fail($sformatf("post-detection sample %0d: discriminator %0d, the driven pairs give %0d", first + k,
-                               snap_disc[first + k], ideal_disc(found + k)));
+            expected = exact_disc(found + k);
+            if (snap_after_reset && first + k == 0) expected = disc_step(driven_angle(found), 0);
+            if (snap_disc[first + k] != expected) begin
+                fail($sformatf("post-detection sample %0d: discriminator %0d, the CORDIC of the driven pairs gives %0d",
+                               first + k, snap_disc[first + k], expected));
                 return;
             end
         end
@@ -1469,6 +1492,7 @@ module tmrx_tb;
             "eq_resets":         test_eq_resets();
             "fir_overdrive":     test_fir_overdrive();
             "lane_hold":         test_lane_hold();
+            "disc_reset":        test_disc_reset();
             default:         fail({"unknown test ", name});
         endcase
     endtask
@@ -1579,6 +1603,7 @@ module tmrx_tb;
         agc_manual = 1'b0;
         manual_changed_at = -1.0e9;
         snapshot_post_detection = 1'b0;
+        snap_after_reset = 1'b0;
         cut_from = 1.0e18;
         cut_ending = -1.0e18;
         cut_budget = 0;

@@ -1081,3 +1081,65 @@
         end
         fail("AGC does not settle");
     endtask
+
+    // The first discriminator sample after a datapath reset and after rst_n must be the first
+    // angle itself. Both lanes stop before the reset and run again only once a post-detection
+    // snapshot is capturing, so sample 0 of the snapshot is the first pair after the reset.
+    // The envelope is nearly constant, so each amplitude holds some bits of the CORDIC's x
+    // still. The test runs at half the usual amplitude, with the AGC target matched to it, to
+    // set those bits the other way.
+    localparam logic [15:0] HALF_TARGET = 16'd1406;
+
+    task automatic test_disc_reset();
+        int offset;
+        set_skew(0);
+        input_amplitude = TARGET_AMPLITUDE / 2.0;
+        chip_reset();
+        write_register(AGC_TARGET, HALF_TARGET);
+        wait_locked(150000.0, offset);
+        expect_offset(offset, 0);
+        bits_strict = 1'b0;
+        note("datapath reset");
+        first_after_reset(1'b0);
+        note("rst_n");
+        first_after_reset(1'b1);
+    endtask
+
+    task automatic first_after_reset(input bit chip);
+        int checked;
+        real deadline;
+        logic [15:0] status;
+
+        // both lanes stop at the same sample, and the pairing empties their FIFOs
+        @(posedge adc_q_clk);
+        wait_time(1.0);
+        lane_stopped[0] = 1'b1;
+        lane_stopped[1] = 1'b1;
+        wait_time(20.0 * lane_period);
+
+        // after rst_n the offset is forced, so that pairs leave at once and pair one instant
+        if (chip) begin
+            chip_reset();
+            write_register(AGC_TARGET, HALF_TARGET);
+            write_register(ALIGN_CTRL, 16'h0001);
+        end else begin
+            soft_reset(RESET_DATAPATH);
+        end
+        write_register(SNAP_CTRL, 16'h0001);
+        snap_after_reset = 1'b1;
+        checked = snap_checked_pairs;
+        snap_next_index = 0;
+        write_register(COMMAND, COMMAND_SNAPSHOT);
+        read_register(STATUS, status);
+        if (status[5] !== 1'b1) fail($sformatf("STATUS 0x%04x, no snapshot under way before the lanes run", status));
+        lane_stopped[0] = 1'b0;
+        lane_stopped[1] = 1'b0;
+
+        deadline = $realtime + 200000.0;
+        while (snap_checked_pairs - checked < 1024 && $realtime < deadline) @(posedge core_clk);
+        if (snap_checked_pairs - checked < 1024) begin
+            fail($sformatf("snapshot after the reset: %0d of 16 frames checked", (snap_checked_pairs - checked) / 64));
+        end
+        snap_after_reset = 1'b0;
+        wait_snapshot_idle(200000.0);
+    endtask
