@@ -71,7 +71,7 @@
    "tests/cases/pcmfm_bits.hex",
    "tests/cases/host_packets.hex"
   ],
-  "seconds": 151,
+  "seconds": 159,
   "plusargs": [
    "+test=workload",
    "+test=registers,resets,host_reset,out_reset,pair_margin,fir_overdrive,lane_hold",
