@@ -1078,7 +1078,7 @@ module tmrx_tb;
                 end
             end
             if (found < 0) snap_q_lag = 0;
-            if (snap_q_lag != 0) note($sformatf("snapshot pairs I with the Q of %0d samples later", snap_q_lag));
+            if (snap_q_lag != 0) note($sformatf("snapshot pairs I of sample n with Q of sample n %s 1", snap_q_lag > 0 ? "+" : "-"));
             if (found < 0 && index == 0) begin
                 int best;
                 int best_error;
