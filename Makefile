@@ -48,7 +48,7 @@ $(STAMP_DIR)/%.sum: FORCE
 
 FORCE:
 
-.PHONY: all check cordic-exhaustive bench signoff signoff-1.0 cases defaults pinout pinout-doc pinout-bad clean
+.PHONY: all check cordic-exhaustive cordic-exhaustive-bad bench signoff signoff-1.0 cases defaults pinout pinout-doc pinout-bad clean
 
 all: synth layout
 
@@ -79,6 +79,18 @@ cordic-exhaustive:
 	$(CORDIC_DIR)/obj/Vtmrx_cordic_tb > $(CORDIC_DIR)/run.log 2>&1
 	@grep -h '^CORDIC' $(CORDIC_DIR)/run.log | tail -3
 	@grep -q '^CORDIC PASS' $(CORDIC_DIR)/run.log
+
+# The same comparison must fail on a copy of the unit whose angle constant of
+# micro-rotation 10 reads -4 where it should read -3.
+cordic-exhaustive-bad:
+	@mkdir -p build/cordic_bad
+	sed -f tests/cases/cordic_bad_constant.sed rtl/tmrx_cordic.v > build/cordic_bad/tmrx_cordic.v
+	@! cmp -s rtl/tmrx_cordic.v build/cordic_bad/tmrx_cordic.v || { echo "cordic-exhaustive-bad: the edit did not apply"; exit 1; }
+	@if $(MAKE) --no-print-directory cordic-exhaustive CORDIC_DIR=build/cordic_bad \
+	        CORDIC_UNIT=build/cordic_bad/tmrx_cordic.v > build/cordic_bad/check.log 2>&1; then \
+	    echo "cordic-exhaustive-bad: the bad copy passed"; exit 1; fi
+	@grep -q '^CORDIC FAIL' build/cordic_bad/run.log || { echo "cordic-exhaustive-bad: no verdict"; tail -5 build/cordic_bad/check.log; exit 1; }
+	@grep -h '^CORDIC FAIL' build/cordic_bad/run.log | tail -1
 
 # The sign-off command and the layout's own reports run on the routed chip,
 # then the checks that the command does not make: scan shift through the

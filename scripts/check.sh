@@ -44,6 +44,7 @@ step eco-function-passing make eco-function-passing
 step pairing-model bash -c "python3 model/threshold.py --check && python3 model/pairing.py check"
 step pairing-unit-bench make pairing-bench pairing-bench-verilator pairing-bench-bad pairing-bench-mutants pairing-bench-1-1
 step equalizer-unit-bench make equalizer-model-check equalizer-bench equalizer-bench-verilator equalizer-bench-bad equalizer-bench-mutants
+step cordic-unit-bench make cordic-exhaustive cordic-exhaustive-bad
 step bitsync-unit-bench make bitsync-model bitsync-model-bad bitsync-bench bitsync-bench-verilator bitsync-bench-bad bitsync-loop-bad
 step synthesis make synth
 step four-state-outputs make xcheck
