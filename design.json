@@ -75,7 +75,7 @@
   "seconds": 165,
   "plusargs": [
    "+test=workload",
-   "+test=registers,resets,host_reset,out_reset,pair_margin,fir_overdrive,lane_hold",
+   "+test=registers,resets,host_reset,out_reset,pair_margin,fir_overdrive,lane_hold,lane_steps",
    "+test=snapshot_load,align_restart,fifo_skew,noise_first,agc_reset,move_threshold,eq_resets,disc_reset",
    "+test=lane_reset,lane_reset@2,lane_reset@4,lane_reset@6,lane_reset@8,lane_reset@10,lane_reset@15,lane_reset@20,lane_reset@25,lane_reset@30,lane_reset@35,lane_reset@40,move_strong",
    "+test=tracking,tracking@2,tracking@5,tracking@10,tracking@15,tracking@20",

@@ -300,8 +300,11 @@ combined in one write. The reset is a self-timed pulse of 16 cycles of the
 target domain's clock, and the domain's reset synchronizer adds 2 cycles at
 the release, so the domain is in reset for 18 cycles. It starts after the
 write's handshake has completed, so a reset of the host receiver cannot hold
-the host port off. A lane's FIFO read side is released about 8 core cycles
-after the lane itself. After ``rst_n`` every domain starts as after its own
+the host port off. Counted in edges of a lane's clock after the write has
+completed, the lane takes the request on the second edge, is in reset from the
+third edge to the 21st and answers on the 23rd. The lane's FIFO read side is
+released about 8 core cycles after that answer, so a lane whose clock stops
+keeps its read side held (``STATUS[6]`` or ``[7]``). After ``rst_n`` every domain starts as after its own
 soft reset has ended, so no read side is held (``STATUS[6]`` and ``[7]`` read
 0, even while a lane clock has not yet run), and the pairing search starts as
 after a lane reset.

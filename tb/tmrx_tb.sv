@@ -1498,6 +1498,7 @@ module tmrx_tb;
             "lane_hold":         test_lane_hold();
             "eq_bypass":         test_eq_bypass();
             "disc_reset":        test_disc_reset();
+            "lane_steps":        test_lane_steps();
             default:         fail({"unknown test ", name});
         endcase
     endtask

@@ -1064,6 +1064,49 @@
 
     // Each threshold of the gain rule, probed 1% below and above by moving AGC_TARGET against the
     // measured window power.
+    // Lane Q's reset stepped one lane clock edge at a time: the read side must stay held through
+    // the 22nd edge after the write and be released after the 23rd.
+    task automatic test_lane_steps();
+        int offset;
+        int edges;
+        int edge_gap;
+        int released;
+        logic [15:0] status;
+        set_skew(0);
+        chip_reset();
+        wait_locked(150000.0, offset);
+        bits_strict = 1'b0;
+        // both lanes stop, so that lane I's FIFO does not fill while lane Q steps
+        @(posedge adc_q_clk);
+        lane_stopped = '{1'b1, 1'b1};
+        wait_time(100.0);
+        edges = lane_edges[1];
+        edge_gap = lane_edges[0] - lane_edges[1];
+        queue_write(SOFT_RESET, RESET_LANE_Q);
+        wait_host_drained();
+        wait_time(2000.0);
+        if (lane_edges[1] != edges) fail("lane Q ran while stopped");
+        released = 0;
+        for (int step = 0; step <= 30 && released == 0; step++) begin
+            if (step > 0) begin
+                lane_stopped[1] = 1'b0;
+                @(posedge adc_q_clk);
+                lane_stopped[1] = 1'b1;
+            end
+            wait_time(1000.0);
+            read_register(STATUS, status);
+            if (status[7] === 1'b0) released = step;
+            else if (status[7] !== 1'b1) fail($sformatf("STATUS 0x%04x after %0d lane Q edges", status, step));
+        end
+        if (released != 23) fail($sformatf("lane Q's read side released after %0d lane clock edges, expected 23", released));
+        else note("lane Q's read side released after the 23rd lane clock edge");
+        // lane Q resumes at the index that lane I holds
+        lane_edges[1] = lane_edges[0] - edge_gap;
+        lane_stopped = '{1'b0, 1'b0};
+        wait_locked(150000.0, offset);
+        expect_offset(offset, 0);
+    endtask
+
     task automatic probe_agc_thresholds();
         real thresholds [6] = '{0.25, 0.5, 0.84, 1.19, 2.0, 4.0};
         real window;
