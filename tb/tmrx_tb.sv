@@ -151,6 +151,8 @@ module tmrx_tb;
     int          signal_length = SIGNAL_LENGTH;
     bit          signal_fast = 1'b0;
     bit          signal_margin = 1'b0;
+    bit          signal_tone = 1'b0;
+    localparam int TONE_STEPS [4] = '{0, 1, 0, -1};
     logic        bit_table [0:PERIOD_BITS-1];
     logic [43:0] packet_table [0:5];
 
@@ -173,6 +175,8 @@ module tmrx_tb;
         if (signal_on) begin
             value = $itor($signed(lane == 0 ? word[31:16] : word[15:0])) * input_amplitude / FILE_AMPLITUDE;
         end
+        // a quarter of the sample rate, on the axes only
+        if (signal_tone) value = input_amplitude * $itor(TONE_STEPS[wrap(index + (lane == 0 ? 1 : 0), 4)]);
         if (noise_sigma > 0.0) value = value + noise_sigma * gaussian();
         value = value * gain_linear(agc_gain);
         if (value > 511.0) value = 511.0;
@@ -847,6 +851,20 @@ module tmrx_tb;
         span_held = 1'b0;
     endtask
 
+    // UNIFORM BITS
+    // From bits_uniform_from on, every bit frame must hold zeros only; before it frames are ignored.
+    real bits_uniform_from = 1.0e18;
+    int  bits_uniform_frames = 0;
+
+    task automatic uniform_frame(input logic [7:0] sequence_number);
+        int ones;
+        if ($realtime < bits_uniform_from) return;
+        ones = 0;
+        for (int k = 0; k < 256; k++) if (frame_bits[k] !== 1'b0) ones++;
+        if (ones > 0) fail($sformatf("bit frame %0d has %0d ones where the symbol values must all decide 0", sequence_number, ones));
+        bits_uniform_frames++;
+    endtask
+
     task automatic bit_frame();
         int start;
         int wrong;
@@ -855,6 +873,10 @@ module tmrx_tb;
         logic [7:0] sequence_number;
         sequence_number = frame_bytes[1];
         for (int k = 0; k < 256; k++) frame_bits[k] = frame_bytes[2 + k / 8][7 - k % 8];
+        if (bits_uniform_from < 1.0e18) begin
+            uniform_frame(sequence_number);
+            return;
+        end
         if (!bits_aligned) begin
             start = find_alignment();
             back_frame(start >= 0, start);
@@ -1469,6 +1491,8 @@ module tmrx_tb;
             "eq_resets":         test_eq_resets();
             "fir_overdrive":     test_fir_overdrive();
             "lane_hold":         test_lane_hold();
+            "first_bank":        test_first_bank();
+            "farrow_tone":       test_farrow_tone();
             default:         fail({"unknown test ", name});
         endcase
     endtask
@@ -1567,6 +1591,7 @@ module tmrx_tb;
         // signal and noise
         signal_fast = 1'b0;
         signal_margin = 1'b0;
+        signal_tone = 1'b0;
         signal_length = SIGNAL_LENGTH;
         input_amplitude = TARGET_AMPLITUDE;
         noise_sigma = 0.0;
@@ -1609,6 +1634,8 @@ module tmrx_tb;
         bits_back_from = 1.0e18;
         bits_back_run = 0;
         bits_back_time = -1.0;
+        bits_uniform_from = 1.0e18;
+        bits_uniform_frames = 0;
         bits_span(1.0e18, -1.0e18, 0);
         skew_moved_at = -1.0;
         latency.delete();

@@ -1037,6 +1037,80 @@
         expect_offset(offset, 0);
     endtask
 
+    localparam real FIRST_BANK_US = 80.0;
+
+    // A datapath reset with the pairing locked on a clean signal. The first survivor bank after
+    // the reset is traced back in full, so two exact frames in a row must come from it.
+    task automatic test_first_bank();
+        int  offset;
+        real reset_time;
+        set_skew(0);
+        chip_reset();
+        wait_locked(150000.0, offset);
+        wait_good_frames(2, 250000.0);
+        bits_resync(1'b0);
+        allow_cut($realtime, $realtime + 18 * host_period + 4 * core_period, 1'b0);
+        queue_write(SOFT_RESET, RESET_DATAPATH);
+        wait_host_drained();
+        reset_time = $realtime;
+        bits_back_from = reset_time;
+        bits_back_run = 0;
+        bits_back_time = -1.0;
+        while (bits_back_time < 0.0 && $realtime < reset_time + 250000.0) @(posedge core_clk);
+        if (bits_back_time < 0.0) begin
+            fail("no two exact bit frames in a row within 250 us of a datapath reset");
+        end else begin
+            note($sformatf("two exact bit frames in a row %0.1f us after the datapath reset", (bits_back_time - reset_time) / 1000.0));
+            if (bits_back_time - reset_time > FIRST_BANK_US * 1000.0) begin
+                fail($sformatf("two exact bit frames in a row only %0.1f us after a datapath reset, not from the first survivor bank",
+                               (bits_back_time - reset_time) / 1000.0));
+            end
+        end
+        wait_good_frames(2, 250000.0);
+    endtask
+
+    // A tone at a quarter of the sample rate gives a discriminator sequence of period 4, which
+    // FIR taps of equal weight at -4 to -1 and +1 to +4 turn into the constant 64 x weight. The
+    // interpolator returns that constant at every mu, and the levels put the decision 40 above it,
+    // so every bit must be 0.
+    localparam int TONE_WEIGHT = 80;
+    localparam int TONE_MARGIN = 40;
+
+    task automatic test_farrow_tone();
+        int offset;
+        int constant;
+        int wrong;
+        signal_fast = 1'b1;
+        signal_length = 16382;
+        set_skew(0);
+        chip_reset();
+        write_register(EQ_CTRL, 16'h002A);
+        wait_locked(150000.0, offset);
+        wait_good_frames(2, 250000.0);
+
+        // frames of the change-over are not checked
+        bits_uniform_from = 1.0e17;
+        signal_tone = 1'b1;
+        constant = 64 * TONE_WEIGHT;
+        for (int k = 0; k < 11; k++) begin
+            fir_coef[k] = (k >= 6 && k <= 9) ? TONE_WEIGHT : 0;
+            fir_coef[20 - k] = fir_coef[k];
+            write_register(8'h10 + 8'(k), 16'(fir_coef[k]));
+        end
+        for (int n = 0; n < 8; n++) begin
+            write_register(8'h20 + 8'(n), 16'(n[1] ? constant + 3 * TONE_MARGIN : constant - TONE_MARGIN));
+        end
+        bits_uniform_from = $realtime + 120000.0;
+        write_register(SNAP_CTRL, 16'h0001);
+        snapshot_check(16, 200000.0);
+        wrong = 0;
+        for (int n = fir_taps; n < 1024; n++) if (snap_fir[n] != constant) wrong++;
+        if (wrong > 0) fail($sformatf("%0d FIR samples of the tone differ from %0d", wrong, constant));
+        wait_time(bits_uniform_from + 300000.0 - $realtime);
+        note($sformatf("%0d bit frames of the tone checked", bits_uniform_frames));
+        if (bits_uniform_frames < 12) fail($sformatf("only %0d bit frames of the tone", bits_uniform_frames));
+    endtask
+
     // Each threshold of the gain rule, probed 1% below and above by moving AGC_TARGET against the
     // measured window power.
     task automatic probe_agc_thresholds();
