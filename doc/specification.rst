@@ -519,7 +519,9 @@ The Gardner error is the midpoint times (current centre minus previous
 centre). The cubic Farrow branch filters run on the incoming samples ahead of
 the NCO, and the two product registers that apply mu lie between ``mu`` and
 ``interp``, so the whole loop is 9 registers around. The interpolant is 4
-samples behind the newest sample. The step limit of +-1/8 keeps symbol centres
+samples behind the newest sample. The coefficients c1 to c3 are differences
+of the samples, so a constant input gives exactly that constant as the
+interpolant at every mu. The step limit of +-1/8 keeps symbol centres
 at least 3 samples apart, which the trellis relies on.
 
 Samples arrive in bursts of up to one a cycle, so a correction reaches the NCO
@@ -869,7 +871,12 @@ again are dropped, which the framer's longest wait never causes. That takes unde
 against about 5,900 cycles to fill a bank.
 
 A bank fills in 1,024 symbols / 20 Mb/s = 51.2 us, 5,888 core cycles, and is
-written again only when the other bank is full. The worst case, counted from
+written again only when the other bank is full. The first bank after a
+datapath reset is traced back in full like every later one. With the pairing
+locked through the reset and a clean signal, two exact bit frames in a row
+therefore leave the output port within 80 us of the reset (51.2 us to fill the
+bank, 6.4 us for the equalizer's first block and at most 11.3 us from the swap
+to the end of its frames). The worst case, counted from
 the swap, is below. The forward reads are paced by the output port.
 
 .. list-table::
