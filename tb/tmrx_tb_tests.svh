@@ -1060,6 +1060,8 @@
         write_register(EQ_CTRL, 16'h0029);
         note("bypass cleared");
         wait_good_frames(frames_before + 16, 400000.0);
+    endtask
+
     localparam real FIRST_BANK_US = 80.0;
 
     // A datapath reset with the pairing locked on a clean signal. The first survivor bank after
