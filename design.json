@@ -72,7 +72,7 @@
    "tests/cases/pcmfm_bits.hex",
    "tests/cases/host_packets.hex"
   ],
-  "seconds": 170,
+  "seconds": 162,
   "plusargs": [
    "+test=workload",
    "+test=registers,resets,host_reset,out_reset,pair_margin,fir_overdrive,lane_hold,lane_steps",
