@@ -857,8 +857,16 @@ Known limits
 - The leak holds back the part of a correction that lies in the weak modes.
   With the FIR narrowed to 0.45 of the bit rate, the model's smallest symbol
   values (0.1% point) after 3 ms at shift 7 are 2,766 with the leak and 3,846
-  without it, though the taps without it keep drifting. No bench run trains
-  on a distorted channel.
+  without it, though the taps without it keep drifting. The bench trains the
+  taps only on the customer's bits at 1.3 times the deviation
+  (``eq_bypass``), a gain error and no distortion.
+- The four taps are one sample apart and span 3/4 of a bit, so they cannot
+  cancel inter-symbol interference from the neighbouring bits. With a 4-pole
+  low pass at 7.8 MHz on the complex baseband, a probe of the equalizer
+  model (its script is not kept in the repository) at shift 10 left
+  wrong bits in every frame through 4 ms with adaptation on, while with the
+  equalizer bypassed the bits were exact 0.24 ms after the start. On such a
+  channel adaptation makes the bits worse.
 - The taps train through a fade. After 5 ms at -2.1 dB the model's taps lie
   up to 2,580 from those of the same run without the fade at shift 7 and
   1,620 at shift 10. They come back within 128 in 81 to 91 blocks at shift 7,
