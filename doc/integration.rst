@@ -534,6 +534,11 @@ Known limits and what was not checked
   four taps. FIR coefficients with P times the default output power need a
   step shift of at least 7 + log2 P, which the host must set (specification,
   *Equalizer*). Other coefficients were not run.
+- The equalizer's four taps span 3/4 of a bit and mostly correct gain. On a
+  channel band-limited to about 7.8 MHz (4 poles) a probe of the model kept
+  wrong bits with adaptation on, where the bypass gave exact ones, so on such
+  a channel the host should set ``EQ_CTRL[1]`` (bypass). No bench run
+  trains on a distorted channel.
 - Release 1.2's bit synchronizer tracks a bit rate within +-1,000 ppm of
   20 Mb/s. The model followed +-5,000 ppm without a slip, and slipped at
   +-7,000 ppm.
