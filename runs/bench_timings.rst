@@ -59,8 +59,8 @@ Runs
 ----
 
 The twelve runs of ``design.json`` on release 1.2's RTL, in the sign-off's
-bench (``--only lock,design,bench,coverage``), all passing (18 of 18 items),
-with Verilator's wall time of each run at four runs at a time:
+bench (``--only lock,design,bench``, commit ``0abc862``), all passing (18 of
+18 items), with Verilator's wall time of each run at four runs at a time:
 
 .. list-table::
    :header-rows: 1
@@ -69,36 +69,36 @@ with Verilator's wall time of each run at four runs at a time:
      - wall time (s)
    * - ``workload``
      - 0.3
-   * - ``registers,resets,host_reset,out_reset,pair_margin,fir_overdrive,lane_hold``
-     - 6.8
-   * - ``snapshot_load,align_restart,fifo_skew,noise_first,agc_reset,move_threshold,eq_resets``
-     - 6.7
+   * - ``registers,resets,host_reset,out_reset,pair_margin,fir_overdrive,lane_hold,lane_steps``
+     - 8.0
+   * - ``snapshot_load,align_restart,fifo_skew,noise_first,agc_reset,move_threshold,eq_resets,disc_reset``
+     - 7.8
    * - ``lane_reset`` at its twelve timings, ``move_strong``
-     - 11.3
+     - 13.6
    * - ``tracking`` at 0 to 20 us
-     - 6.8
-   * - ``tracking`` at 25 to 50 us
-     - 6.7
+     - 7.3
+   * - ``tracking`` at 25 to 50 us, ``eq_bypass``, ``first_bank``, ``farrow_tone``
+     - 11.3
    * - ``pair_threshold,pair_strong,pair_agc,pair_edge``
-     - 13.9
+     - 15.8
    * - ``pair_fade`` at 0 and 5 us
-     - 17.4
+     - 18.4
    * - ``pair_fade`` at 10 and 20 us
-     - 17.5
+     - 18.5
    * - ``pair_fade@40,pair_fade_restart``
-     - 19.2
+     - 19.3
    * - ``pair_fade_restart`` at 5 and 10 us
-     - 22.0
+     - 20.8
    * - ``pair_fade_restart`` at 20 and 40 us
-     - 22.9
+     - 20.7
 
-The runs take 151 s in all, against the 40 s that the sign-off suggests and
-the 47 s of release 1.1's bench. The five runs with ten fades of 5 ms at
-7.9 dB take 99 s of it. Each fade is what its test checks, so none was
-shortened. Coverage in the
-same run: 99.8% of lines (1,252 of 1,255) and 99.2% of branches (589 of
-594). The four-state bench (``make bench-fourstate`` on the same RTL) passes
-all twelve runs, 561 s in all.
+The sign-off gives 162 s for the runs in all, against the 40 s that it
+suggests and the 47 s of release 1.1's bench. The five runs with ten fades
+of 5 ms at 7.9 dB take 98 s of it. Each fade is what its test checks, so
+none was shortened. At commit d65fd14, before the tests of the last mutant
+survivors, the bench took 151 s, with coverage of 99.8% of lines (1,252 of
+1,255) and 99.2% of branches (589 of 594) in the same run, and the
+four-state bench (``make bench-fourstate``) passed all twelve runs in 561 s.
 
 Verdicts at each timing
 -----------------------

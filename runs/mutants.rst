@@ -114,9 +114,7 @@ Release 1.2
 -----------
 
 The draws were made by the sign-off on the twelve runs of the release 1.2
-bench (commit d65fd14) with the RTL of release 1.2 as integrated (every
-run passes, coverage 99.8% of lines and 99.2% of branches in the same
-configuration).
+bench, with the RTL of release 1.2, which has not changed since ``ea471c4``.
 
 .. list-table::
    :header-rows: 1
@@ -127,7 +125,7 @@ configuration).
      - control
      - verdict
    * - default
-     - before ``fir_overdrive`` and ``lane_hold``
+     - ``ea471c4``, before ``fir_overdrive`` and ``lane_hold``
      - 23 of 30
      - 19 of 20
      - fail
@@ -141,59 +139,115 @@ configuration).
      - 21 of 30
      - 16 of 20
      - fail
+   * - default
+     - ``0abc862``, clean checkout
+     - 27 of 30
+     - 19 of 20
+     - pass
+   * - seed 2
+     - ``0abc862``, clean checkout
+     - 24 of 30
+     - 18 of 20
+     - fail
 
-Both draws miss the overall bar. The first row is the clean-checkout run of
-release 1.2; the two tests below were written for its survivors:
+The default draw now passes both bars. Its survivors are three in the
+equalizer and one synchronizer stage, all listed below. The second draw
+catches three more of its thirty than before (micro-rotation 6's x bit, the
+discriminator's previous angle and lane Q's domain reset synchronizer) and
+two more in control logic (the centre tap's gate in a bypass and the
+traceback window's step), and misses its overall bar by two. Its six
+survivors are listed below with the reason that no test at the pins was
+found for each.
 
-- ``fir_overdrive`` sets every FIR coefficient to 2,047, which drives the
-  filter far past 16 bits, and checks a post-detection snapshot sample by
-  sample against the FIR of its own discriminator column. 392 of the 1,024
-  samples are clipped and must read exactly +32,767 or -32,768. It catches
-  the saturation value's bit inverted (``tmrx_pd_fir.v``).
+Tests written for the survivors of the earlier draws, each seen to fail on the
+mutant named:
+
+- ``fir_overdrive`` sets every FIR coefficient to 2,047 and checks a
+  post-detection snapshot sample by sample against the FIR of its own
+  discriminator column. 392 of the 1,024 samples are clipped and must read
+  exactly +32,767 or -32,768. It catches the saturation value's bit inverted
+  (``tmrx_pd_fir.v``).
 - ``lane_hold`` stops lane I's clock in the middle of its soft reset. The
-  read side must stay held (``STATUS[6]``) until the lane's reset has ended,
-  and the pairing must lock within one sample of the skew once the clock
-  runs again. It catches the lane soft reset's answer taken before the
-  release (``released`` stuck at 1 in ``tmrx_soft_reset.v``).
+  read side must stay held (``STATUS[6]``) until the lane's reset has ended.
+  It catches the lane soft reset's answer taken before the release
+  (``released`` stuck at 1 in ``tmrx_soft_reset.v``).
+- Post-detection snapshots are now checked exactly. The specification states
+  the CORDIC as an integer vectoring CORDIC (*Number formats*), the bench
+  holds a reference written from that text, and every discriminator sample
+  must equal the reference's step between its two driven pairs. ``make
+  cordic-exhaustive`` shows the unit equal to the reference for all 2\ :sup:`20`
+  input pairs, and its bad copy (micro-rotation 10's constant -3 read as -4)
+  differs in 524,379. On the chip bench the same mutant fails
+  ``fir_overdrive`` and ``snapshot_load`` ("discriminator -942, the CORDIC of
+  the driven pairs gives -944").
+- ``disc_reset`` stops both lanes, resets the datapath and then the chip, and
+  starts a post-detection snapshot before the first pair arrives, at half
+  amplitude. Sample 0 must be the first angle itself. It catches the
+  discriminator's previous angle never reset ("discriminator -1424, the
+  CORDIC of the driven pairs gives 3022") and bit 5 of x stuck at 1 in
+  micro-rotation 6, which the usual amplitude never reaches.
+- ``farrow_tone`` drives a tone at a quarter of the sample rate with FIR taps
+  of equal weight, so the interpolator sees the constant 5,120 at every mu,
+  and sets the trellis levels 40 above it. Every bit must be 0. A Farrow
+  coefficient bit stuck at 1 gives 116 to 118 ones a frame.
+- ``first_bank`` resets the datapath with the lock held. Two exact frames in
+  a row must leave within 80 us, from the first survivor bank (63.9 us on
+  release 1.2). With the traceback window's step lost they came after
+  114.5 us.
+- ``eq_bypass`` trains the taps on the customer's bits at 1.3 times the
+  deviation (``tests/cases/wide_deviation.hex``), then holds a bypass of 1 ms
+  with adaptation on. Every frame must stay exact. With the centre tap's gate
+  ignoring the bypass, frame 124 had 94 wrong bits.
+- ``lane_steps`` stops both lanes, writes lane Q's soft reset and steps lane
+  Q one edge at a time. The read side must be held through the 22nd edge and
+  released after the 23rd (interface note, *Soft resets*). With the first
+  stage of lane Q's domain reset synchronizer kept through the reset it was
+  released after 22.
 
-Survivors of the default draw, none of which a test at the pins was found
-for:
+Survivors for which no test at the pins was found, with what each changes:
 
-- CORDIC, the angle of micro-rotation 10 off by one LSB (a constant bit):
-  the angle moves by one LSB of 2\ :sup:`14`, far inside the bench's
-  tolerance of 32 on the discriminator, and no bit changes.
-- Equalizer, a constant of 512 added to the centre tap's gradient outside the
-  symbol centres, and the head of the training queue with bit 4 stuck at 1:
-  both bias the taps, which the leak and the limited step hold near the
-  identity, and the default channel needs no equalization, so the bits stay
-  exact. No bench run trains on a distorted channel (specification,
-  *Equalizer*, *Known limits*).
-- Bit synchronizer, a Farrow coefficient bit stuck at 1: the bit error count
-  of ``pair_threshold`` at 7.9 dB is 3 in 30,208 bits with it and 4 without
-  it, so it does not show as a worse error rate either.
-- The core's synchronizer of lane I's reset answer, second stage never reset:
-  its first stage is reset, and the read side leaves reset two edges after
-  it, so the stale value never reaches a pin.
-- Control: the equalizer's last tap never updated. It stays at the identity
-  value 0, which the default channel needs.
-
-Survivors of the second draw, of which only those seen in earlier draws were
-looked at:
-
-- without an effect at the pins, as described for the earlier releases above:
-  the snapshot fetch guard, the lane Q domain reset synchronizer's first
-  stage, the read registers of an equalizer bank and a survivor bank,
-  ``pair_valid`` never reset, the CORDIC's first clock gate held open, and
-  in control logic the host receiver's launch guard (a request that the soft
-  reset clears in the same edge has no width in a simulation without
-  delays)
-- caught on release 1.1 and not on 1.2: the equalizer's gradient error bit 5
-  inverted (caught there by ``tracking``, with an equalizer that had no leak
-  and no step limit), the discriminator's previous angle never reset and the
-  trellis traceback window's step, the last two not analysed further
-- not analysed: the CORDIC's micro-rotation 6 with a bit stuck at 1, the
-  equalizer's bypass not closing the centre tap's gate, and the pairing
-  unit's confirmation of a lock that it already holds
+- Equalizer, 512 added to the centre tap's gradient sum outside the symbol
+  centres. It moves the tap by 1/16 LSB a block, and the leak holds it within
+  about 32 LSB. In the model the taps stayed within 17 LSB of the real
+  design's on every channel tried.
+- Equalizer, training error bit 4 stuck at 1, and tap 3 never updated
+  (control). The taps end 300 to 800 LSB from the real design's, or the
+  other taps make up for the last one, and the bits stay exact.
+- Equalizer, the training error's sign bit inverted (second draw). The taps
+  move away from the errors until these sit near the drop threshold of 2,048,
+  then hold, and the bits stay exact.
+- The channels tried in the model for these four were two-ray echoes of 0.3
+  and 0.5 at 1 and 2 samples and three phases, 4-pole low passes of 5 to
+  10 MHz on the complex baseband, low passes and echoes on the instantaneous
+  frequency, and a gain on the deviation. In each, the bits were exact at
+  the identity taps anyway, or the trained taps did not make them exact, or
+  the mutants reached exact bits too. The four taps are one sample apart and
+  span 3/4 of a bit, so the equalizer mostly corrects gain, which the
+  trellis tolerates.
+- The core's synchronizer of lane I's reset answer, second stage never reset.
+  The first stage is reset, so the second takes its 0 on the first core edge
+  in the reset, while every clock must run for 1 us with ``rst_n`` low.
+- The read registers of a survivor bank and an equalizer bank never reset.
+  Each is reloaded from the macro on every edge, and its value is used only
+  two cycles after a read, by flops that every reset clears.
+- The snapshot's fetch guard. Without it the cycle after a fetch reads the
+  same address again, and the macro and its read register hold that word
+  anyway. Only one redundant read a word remains.
+- ``pair_valid`` never reset. It is loaded on every core edge from a pop that
+  is 0 in reset, and the pairing unit leaves reset two core edges after
+  ``rst_n``. Only with the synchronizers bypassed (``test_mode`` 1) and the
+  core clock stopped across the release could it show.
+- The CORDIC's stage 1 clock gate held open. Stage 0 changes only on the edge
+  that sets ``valid[0]``, so the open gate reloads stage 1 from unchanged
+  inputs. It only costs power.
+- Control, the host receiver's launch guard. ``active`` rises on the edge of
+  ``launching`` and the domain reset follows at once, so the request that the
+  mutant lets through has no width in a simulation without delays.
+- Control, the pairing unit's confirmation of a lock it holds. It keeps the
+  check at its first level for one more checking pass, about 29 us. A trial
+  with the margin carrier ended at four points of its pass cycle and a
+  one-sample move followed in 18 to 24 us with the mutant and 20 to 26 us
+  without it, both inside the 40 us limit.
 
 Three mutants of the release 1.1 pairing unit had survived the chip bench and
 were caught only by the unit testbench. Applied to release 1.2's unit

@@ -243,9 +243,83 @@ The release run on the same build, ``signoff run signoff/tmrx.toml
             fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
     SIGNOFF FAIL tmrx (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
 
+Tests for the mutant survivors and the final run
+------------------------------------------------
+
+After that run the bench gained the tests of the run record *Mutants*
+(release 1.2): exact post-detection snapshots against the integer CORDIC
+that the specification now states, ``disc_reset``, ``farrow_tone``,
+``first_bank``, ``eq_bypass`` and ``lane_steps``. The specification and the
+interface note gained the sentences that these tests check (the CORDIC's
+arithmetic, the previous angle after a reset, the interpolant of a constant,
+the first survivor bank after a datapath reset, the equalizer at 1.3 times
+the deviation, the lane reset counted in lane clock edges). The RTL did not
+change. The bench takes 162 s in the sign-off.
+
+From one clean checkout of ``0abc862``, with an empty home folder, ``make
+signoff LAYOUT_THREADS=8`` rebuilt release 1.2 in 50 minutes, beside the
+landing checks of the same commit. The synthesized netlist, the final DEF
+and the final netlist were byte for byte those of the ``ea471c4`` run, so
+every layout, timing, clock and skew figure above stands.
+
+::
+
+    PASS  bench        18 of 18 items passed, 408 s
+    PASS  coverage     3 of 3 items passed, 607 s
+    PASS  gatesim      24 of 24 items passed, 1115 s
+    PASS  lvs          24 of 24 items passed, 1183 s
+    PASS  mutants      2 of 2 items passed, 1376 s
+    PASS  drc          3 of 3 items passed, 2107 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS tmrx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Coverage was 99.8% of lines (1,252 of 1,255) and 99.2% of branches (589 of
+594). The default draw caught 27 of 30 (90%) and 19 of 20 (95%). Every own
+check passed on the same build:
+
+::
+
+    SCAN chain 0: 2678 bits returned after 2422 cycles, inverted, as the chain file gives
+    XCHECK PASS
+    xcheck: placed: PASS
+    bench-fourstate: 0 runs failed
+    capture summary: 3 corners, 0 failing endpoints
+    pinout: build/layout/final.def gives doc/pinout.rst
+
+and the clock, skew, utilization, audit and route check reports, and the
+equivalence of the final netlist with the synthesized one, as at
+``ea471c4``.
+
+The release run on the same build, ``signoff run signoff/tmrx.toml
+--release``, took 19 minutes:
+
+::
+
+    PASS  drc          3 of 3 items passed, 1009 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  mutants      2 of 2 items passed, 1158 s
+    SIGNOFF PASS tmrx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The second draw, ``signoff run signoff/tmrx.toml --only lock,design,mutants
+--seed 2``, on the same checkout caught 24 of 30 (80%, bar 85%) and 18 of 20
+(bar 70%). Its six survivors are in the run record *Mutants*. ``make views``
+in the same checkout gave the view timing of the ``ea471c4`` run (setup
++0.621, +0.780 and +0.905 ns).
+
+Release 1.0's target was run from a clean checkout of ``667d325``, whose
+``release_1_0/``, ``signoff/tmrx_1_0.toml``, flow, constraints and scripts
+are those of ``0abc862`` (``Makefile`` differs only in the CORDIC targets).
+``make signoff-1.0`` rebuilt the synthesized netlist, the final DEF and the
+final netlist of ``a36d7d4`` byte for byte and ended SIGNOFF PASS (30
+passed) in 43 minutes. It was not run again in the ``0abc862`` checkout.
+
+The landing checks (``.ci/run`` on a clean clone of ``0abc862`` with an
+empty home folder) passed 21 steps of 21 in 52 minutes, beside the runs
+above.
+
 Not run or not finished
 -----------------------
 
-- The second mutant draw was not run on release 1.2.
-- Tests for the eight survivors of the default draw were not written in
-  this release (run record *Mutants*).
+- The second mutant draw misses its overall bar by two (24 of 30). No test
+  at the pins was found for its six survivors (run record *Mutants*).
+- Release 1.0's sign-off was not run in the ``0abc862`` checkout itself.

@@ -25,10 +25,11 @@ release 1.0 (`eco/`, `signoff/tmrx_eco.toml`) and is superseded.
 ## Targets and results
 
 Release 1.2, built by `make signoff` from a clean checkout at commit
-`ea471c4` (`runs/release_1_2.rst`): the sign-off's whole run, its release
+`0abc862` (`runs/release_1_2.rst`): the sign-off's whole run, its release
 run, and the layout's own clock, skew and capture reports on the same
-build. Release 1.0's figures, from its own clean-checkout run at `a36d7d4`,
-stand beside them. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV
+build, whose layout is byte for byte that of the first release 1.2 run at
+`ea471c4`. Release 1.0's figures, from its own clean-checkout run at
+`a36d7d4`, stand beside them. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV
 and the specification's uncertainty, and hold at every corner (worst at the
 fast one, 1.32 V, -40 C).
 
@@ -53,51 +54,51 @@ fast one, 1.32 V, -40 C).
 | standard cells | about 32,000 planned | 41,424 synthesized (EQ_TAPS = 4) | 40,248 | sign-off size |
 | DRC, LVS | clean | 0 DRC markers (main and extra rules), LVS clean | the same | sign-off drc, lvs |
 | fill density | the kit's rules | every layer in its target band; Activ 36.9% (35 to 55), GatPoly 16.0% (15) | 36.9%, 16.2% | fill, sign-off drc |
-| coverage | 90% lines and branches | 99.5% lines, 98.3% branches | 100%, 99.6% | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 | **23 of 30**, 19 of 20: missed, listed in `signoff/pending` | 29 of 30, 20 of 20 | sign-off mutants |
+| coverage | 90% lines and branches | 99.8% lines, 99.2% branches | 100%, 99.6% | sign-off coverage |
+| mutants, default draw | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | 29 of 30, 20 of 20 | sign-off mutants |
+| mutants, second draw | the same bars | **24 of 30**, 18 of 20: six survivors with no test at the pins, listed with their reasons | 25 of 30, 20 of 20 | sign-off mutants, `--seed 2` |
 | equalizer after level steps (R20) | taps back within 128 of the converged taps, bits exact | tracking at 12 step timings: passes at each | fails 4 of 12 | bench, `runs/bench_timings.rst` |
 | bits after a 5 ms fade to 10 dB below threshold (R21) | two exact frames within 0.3 ms | pair_fade at 5 timings and pair_fade_restart at 5: pass | misses 0.9 ms at 2 of 5 | bench |
 | following a skew move of one and two samples (R22) | 40 / 60 us at 14 dB, 0.3 / 0.5 ms at 7.9 dB | lane_reset at 12 move timings and move_threshold, move_strong: pass | no bound | bench, `runs/skew_following.rst` |
 
 ## Status
 
-- **Release 1.2 is not signed off.** Its whole sign-off run from a clean
-  checkout of `ea471c4` passed every check but one (29 passed): DRC, LVS,
-  timing in both modes at three corners, clocks, electrical, IR drop, the
-  bench with every run passing, coverage, gate-level simulation,
-  equivalence and the record. The default mutant draw caught 23 of 30
-  against a bar of 26, so the run ended SIGNOFF FAIL, and the miss now
-  stands in `signoff/pending` (`runs/mutants.rst`). The release run of the
-  same build failed on the same check alone. The project's own checks on
-  the same build all passed: scan shift through both chains, outputs known after reset in the RTL, synthesized and final
-  netlists, the bench in four states (12 runs), the clock and skew reports
-  with OCV, utilization, the placement audit, the router's checker, scan
-  capture timing at three corners, the pinout against `doc/pinout.rst` and
-  the equivalence of the final netlist.
+- **Release 1.2 is signed off.** From a clean checkout of `0abc862`, `make
+  signoff` rebuilt it from the RTL to GDS and its whole sign-off run ended
+  SIGNOFF PASS (30 passed), with `signoff/pending` holding no row of
+  release 1.2. The release run on the same build (`signoff run signoff/tmrx.toml
+  --release`) ended SIGNOFF PASS (30 passed) in 19 minutes. The project's own checks on the same build all passed: scan
+  shift through both chains, outputs known after reset in the RTL,
+  synthesized and final netlists, the bench in four states (12 runs), the
+  clock and skew reports with OCV, utilization, the placement audit, the
+  router's checker, scan capture timing at three corners, the pinout against
+  `doc/pinout.rst` and the equivalence of the final netlist.
 - **Release 1.0 is signed off.** Under its own description it rebuilt byte
   for byte from a clean checkout of `a36d7d4`, and its recording run ended
-  SIGNOFF PASS (29 passed).
-  In the final release checkout (`ea471c4`) it rebuilt to the same DEF and
-  netlists again.
+  SIGNOFF PASS (29 passed). From a clean checkout of `667d325`, whose
+  release 1.0 description, configuration, flow and constraints are those of
+  `0abc862`, `make signoff-1.0` rebuilt the same DEF and netlists and ended
+  SIGNOFF PASS (30 passed). It was not run again in the `0abc862` checkout.
 - **Release 1.1 is superseded.** Its three failing bench runs are fixed in
-  release 1.2, and they stay listed in `signoff/pending` for the ECO chip,
-  whose description and bench are frozen.
+  release 1.2. They stay listed in `signoff/pending` for the ECO chip, whose
+  description and bench are frozen, so that its targets still run; these
+  eight rows are the file's only rows.
 - **Outline**, held from RTL freeze: core 1,348.32 x 1,349.46 um (1.82 mm2),
   die 2,030 x 2,030 um (4.12 mm2). Release 1.2's netlist would give a core
   of 2,829 x 360 sites at 52%, and the held core runs at 52.9%.
 - **Size.** The chip has about 41,000 standard cells, not the planned
   32,000, with `EQ_TAPS` at 4 (`runs/synthesis_counts.rst`). No unit was cut
   to reach a figure.
-- **Open**, listed in `signoff/pending`, `doc/design_review.rst` and
-  `doc/integration.rst` (*Known limits and what was not checked*): the
-  default mutant draw (23 of 30); the second draw was not run on release
-  1.2; a lane clock fault that needs an offset of 6 or more; the equalizer's
-  limits hold for the default FIR coefficients only; crosstalk was not
-  analysed; Activ and GatPoly fill keep 1.9 and 1.0 points above their
-  minimum, less than the 3 points aimed at; `make check` takes about
-  60 minutes on a loaded machine (20 steps passed at `062f8b7`), over the
-  20 aimed at, most of it the mutant draw and the unit and four-state
-  benches.
+- **Open**, listed in `doc/design_review.rst`, `runs/mutants.rst` and
+  `doc/integration.rst` (*Known limits and what was not checked*): the second mutant draw catches 24 of 30 against its bar of 26 (18 of 20 in control logic); its six survivors change nothing that a pin shows in function mode or, for the equalizer's training error sign, nothing that a channel tried in the model showed;
+  a lane clock fault that needs an offset of 6 or more; the equalizer's
+  limits hold for the default FIR coefficients only, and on a channel
+  band-limited to about 7.8 MHz a probe of its model kept wrong bits with
+  adaptation on; crosstalk was not analysed; Activ and GatPoly fill keep 1.9
+  and 1.0 points above their minimum, less than the 3 points aimed at; the
+  bench takes 162 s against the 40 s that the sign-off suggests; `make
+  check` takes 52 (21 steps passed at `0abc862`, on a clean clone with an empty home folder, beside the release runs) minutes, over the 20 aimed at, most of it the
+  mutant draw and the unit and four-state benches.
 
 ## Release 1.2
 
@@ -164,7 +165,7 @@ fast is the FIR output register `fir_data[6]` into a snapshot SRAM's data
 pin (1.0: `fir_data[4]`). Release 1.1's worst setup path ran into its new
 pairing unit (`smooth_i[9]`), which the placement of release 1.2 relieves.
 
-From one clean checkout of `ea471c4` (`runs/release_1_2.rst`), `make
+The first clean checkout, at `ea471c4` (`runs/release_1_2.rst`), `make
 signoff` rebuilt release 1.2 from the RTL to a filled GDS, the same DEF and
 netlist byte for byte as the trial build, and its whole sign-off run ended
 **SIGNOFF FAIL** with 29 checks passed and mutants failed. Every own check
@@ -179,13 +180,26 @@ layout rebuilt to the DEF and netlists of `a36d7d4`, byte for byte, whose
 sign-off ended SIGNOFF PASS. Release 1.0's sign-off was not run again in
 that checkout.
 
+The bench then gained tests for the mutant survivors (`runs/mutants.rst`):
+post-detection snapshots checked exactly against an integer CORDIC that the
+specification now states (*Number formats*), with `make cordic-exhaustive`
+comparing the unit with it over all 2^20 input pairs; the first
+discriminator sample after a reset (`disc_reset`); the Farrow interpolator
+on a constant (`farrow_tone`); the first survivor bank after a datapath
+reset (`first_bank`); an equalizer bypass with adaptation on (`eq_bypass`);
+a lane reset stepped edge by edge (`lane_steps`); FIR overdrive and a lane
+held in reset. The RTL and the layout did not change. From a clean checkout
+of `0abc862`, `make signoff` rebuilt the same DEF and netlists as at
+`ea471c4` and ended **SIGNOFF PASS** (30 passed), default draw 27 of 30 and
+19 of 20, coverage 99.8% and 99.2%, every other figure as in the table
+above, and every own check passed. The release run on the same build ended **SIGNOFF PASS** (30 passed, mutants 90% against the release bar of 85%). `make views` gave the same view timing as at `ea471c4`. The second draw (`--seed 2`) on the same checkout caught 24 of 30 and 18 of 20.
+
 Closed in this release: R20, R21 and R22 (with the bench checking each at
 every event timing), P2, R14 for an offset of 5, the untimed scan capture,
-and review findings S1 to S6, B1 to B4 and E1 to E5 as the design review
-records them.
+the default mutant draw, and review findings S1 to S6, B1 to B4 and E1 to
+E5 as the design review records them.
 
-Open: the default mutant draw (23 of 30), the second draw (not run on 1.2),
-and the limits listed under *Status*.
+Open: the second mutant draw catches 24 of 30 against its bar of 26 (18 of 20 in control logic); its six survivors change nothing that a pin shows in function mode or, for the equalizer's training error sign, nothing that a channel tried in the model showed, and the limits listed under *Status*.
 
 ## Release 1.1
 
@@ -343,7 +357,8 @@ checks of the ECO chip of release 1.1 (lock, design, bench, and coverage and
 mutants on its passing runs), the model checks of the pairing rule, the
 equalizer and the bit synchronizer, the unit testbenches of those three
 units with their bad inputs and mutants, the bit synchronizer's loop
-register count, the bench in four states, the output check after reset,
+register count, the CORDIC against the specification's integer reference
+over every input pair and on a bad copy, the bench in four states, the output check after reset,
 synthesis, the flow through detailed placement, the placement audit,
 equivalence of the placed netlist with the RTL, the early sign-off on the
 placed DEF, the scan shift through both chains, and the floorplan check with
@@ -370,6 +385,7 @@ Other targets:
 | `make eco-function-passing`, `make eco-mutants-seed2` | coverage and both mutant draws of the ECO chip on its passing runs |
 | `make pairing-bench`, `make pairing-bench-1-1` | the pairing unit of release 1.2 (and of 1.1) against the model, window by window |
 | `make equalizer-bench`, `make equalizer-model-check` | the equalizer against its model block by block, and the model's targets |
+| `make cordic-exhaustive`, `make cordic-exhaustive-bad` | the CORDIC against the specification's integer reference for all 2^20 input pairs, and the same on a copy with one angle constant wrong |
 | `make bitsync-bench`, `make bitsync-model`, `make bitsync-loop-bad` | the bit synchronizer against its model, the model's targets, and the loop register count on a copy with one register more |
 | `python3 model/threshold.py`, `python3 model/pairing.py`, `python3 model/equalizer.py`, `python3 model/bitsync.py` | the detector's bit error rate, and the model runs of the three units |
 
