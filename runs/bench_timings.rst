@@ -108,7 +108,9 @@ Verdicts at each timing
 bench of commit d65fd14 on the RTL of release 1.0 (its own description),
 release 1.1 (the ECO chip's description) and release 1.2 (commit 09403ee),
 and writes the table in ``build/bench_timings``. It ran in 20 minutes with
-one run at a time.
+one run at a time. In the clean checkout of ``0abc862``, with that commit's
+bench, it ran in 8 minutes and gave the same verdict at every timing on each
+release (1.0: 26 of 34 fail, 1.1: 12, 1.2: 0).
 
 .. list-table::
    :header-rows: 1
