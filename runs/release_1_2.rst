@@ -306,12 +306,20 @@ The second draw, ``signoff run signoff/tmrx.toml --only lock,design,mutants
 in the same checkout gave the view timing of the ``ea471c4`` run (setup
 +0.621, +0.780 and +0.905 ns).
 
-Release 1.0's target was run from a clean checkout of ``667d325``, whose
-``release_1_0/``, ``signoff/tmrx_1_0.toml``, flow, constraints and scripts
-are those of ``0abc862`` (``Makefile`` differs only in the CORDIC targets).
-``make signoff-1.0`` rebuilt the synthesized netlist, the final DEF and the
-final netlist of ``a36d7d4`` byte for byte and ended SIGNOFF PASS (30
-passed) in 43 minutes. It was not run again in the ``0abc862`` checkout.
+Release 1.0's target ran first from a clean checkout of ``667d325`` (43
+minutes), then in the clean checkout of ``0abc862`` after the runs above (37
+minutes). Each time ``make signoff-1.0`` rebuilt the synthesized netlist,
+the final DEF and the final netlist of ``a36d7d4`` byte for byte, ended
+SIGNOFF PASS and passed its own checks:
+
+::
+
+    PASS  drc          3 of 3 items passed, 1705 s
+    SIGNOFF PASS tmrx_1_0: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SCAN chain 0: 2631 bits returned after 2375 cycles, inverted, as the chain file gives
+    SCAN chain 1: 2631 bits returned after 2374 cycles, inverted, as the chain file gives
+    bench-fourstate: 0 runs failed
+    pinout: build/r1_0/layout/final.def gives doc/pinout.rst
 
 The landing checks (``.ci/run`` on a clean clone of ``0abc862`` with an
 empty home folder) passed 21 steps of 21 in 52 minutes, beside the runs
@@ -322,4 +330,4 @@ Not run or not finished
 
 - The second mutant draw misses its overall bar by two (24 of 30). No test
   at the pins was found for its six survivors (run record *Mutants*).
-- Release 1.0's sign-off was not run in the ``0abc862`` checkout itself.
+- Release 1.0's views were not made again.

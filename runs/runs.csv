@@ -21,3 +21,4 @@ r12_trial_c,41372 cells,signoff (whole run; FAIL: 1.0 bench; capture hold +0.247
 release_1_2,41372 cells,signoff (make signoff from a clean checkout at ea471c4; FAIL: mutants 23 of 30),0.824,0,0.064,0,0,1348.3,2030,0.555,704161,3848,release_1_2.rst
 release_1_2_final,41372 cells,signoff (make signoff from a clean checkout at 0abc862; PASS 30 passed; release run PASS; seed 2 draw 24 of 30),0.824,0,0.064,0,0,1348.3,2030,0.555,704161,3008,release_1_2.rst
 release_1_0_own_b,40248 cells 4749 flops,signoff (make signoff-1.0 from a clean checkout at 667d325; PASS 30 passed),0.835,0,0.066,0,0,1348.3,2030,0.544,682826,2604,release_1_2.rst
+release_1_0_own_c,40248 cells 4749 flops,signoff (make signoff-1.0 in the clean checkout at 0abc862; PASS 30 passed),0.835,0,0.066,0,0,1348.3,2030,0.544,682826,2190,release_1_2.rst

@@ -75,10 +75,10 @@ fast one, 1.32 V, -40 C).
   `doc/pinout.rst` and the equivalence of the final netlist.
 - **Release 1.0 is signed off.** Under its own description it rebuilt byte
   for byte from a clean checkout of `a36d7d4`, and its recording run ended
-  SIGNOFF PASS (29 passed). From a clean checkout of `667d325`, whose
-  release 1.0 description, configuration, flow and constraints are those of
-  `0abc862`, `make signoff-1.0` rebuilt the same DEF and netlists and ended
-  SIGNOFF PASS (30 passed). It was not run again in the `0abc862` checkout.
+  SIGNOFF PASS (29 passed). In the clean checkout of `0abc862`, after
+  release 1.2's runs, `make signoff-1.0` rebuilt the same netlists and DEF
+  byte for byte, its sign-off ended SIGNOFF PASS (30 passed) and its own
+  checks passed (the same result as from a clean checkout of `667d325`).
 - **Release 1.1 is superseded.** Its three failing bench runs are fixed in
   release 1.2. They stay listed in `signoff/pending` for the ECO chip, whose
   description and bench are frozen, so that its targets still run; these
@@ -192,7 +192,7 @@ held in reset. The RTL and the layout did not change. From a clean checkout
 of `0abc862`, `make signoff` rebuilt the same DEF and netlists as at
 `ea471c4` and ended **SIGNOFF PASS** (30 passed), default draw 27 of 30 and
 19 of 20, coverage 99.8% and 99.2%, every other figure as in the table
-above, and every own check passed. The release run on the same build ended **SIGNOFF PASS** (30 passed, mutants 90% against the release bar of 85%). `make views` gave the same view timing as at `ea471c4`. The second draw (`--seed 2`) on the same checkout caught 24 of 30 and 18 of 20.
+above, and every own check passed. The release run on the same build ended **SIGNOFF PASS** (30 passed, mutants 90% against the release bar of 85%). `make views` gave the same view timing as at `ea471c4`. The second draw (`--seed 2`) on the same checkout caught 24 of 30 and 18 of 20, and release 1.0's target ended SIGNOFF PASS there too.
 
 Closed in this release: R20, R21 and R22 (with the bench checking each at
 every event timing), P2, R14 for an offset of 5, the untimed scan capture,
