@@ -153,8 +153,8 @@ class Agc:
 # Bit-exact to the RTL block by block: outputs, matched errors, gradient sums and taps.
 
 RULES = {
-    "1.0": {"minimum_shift": 0, "maximum_shift": 15, "leak": None},   # releases 1.0 and 1.1
-    "1.2": {"minimum_shift": 7, "maximum_shift": 11, "leak": 4},
+    "1.0": {"minimum_shift": 0, "maximum_shift": 15, "leak": None, "taps": 4, "spacing": 1},   # releases 1.0 and 1.1
+    "1.2": {"minimum_shift": 7, "maximum_shift": 11, "leak": 4, "taps": 4, "spacing": 1},
 }
 QUEUE_DEPTH = 8
 
@@ -162,14 +162,17 @@ QUEUE_DEPTH = 8
 class Equalizer:
     """Taps in Q2.14. An error is applied when its sample is TRAIN_DELAY samples down the line."""
 
-    def __init__(self, shift=10, adapt=True, bypass=False, rule="1.2", taps=TAPS):
+    def __init__(self, shift=10, adapt=True, bypass=False, rule="1.2", taps=None, spacing=None, centre=None):
         self.rule = rule
         self.minimum_shift = RULES[rule]["minimum_shift"]
         self.maximum_shift = RULES[rule]["maximum_shift"]
         self.leak = RULES[rule]["leak"]
-        self.count = taps
-        self.centre = taps // 2
-        self.identity = [UNITY if t == self.centre else 0 for t in range(taps)]
+        self.count = RULES[rule]["taps"] if taps is None else taps
+        self.spacing = RULES[rule]["spacing"] if spacing is None else spacing
+        self.centre = self.count // 2 if centre is None else centre
+        # samples from the newest filter input to the last tap's
+        self.span = (self.count - 1) * self.spacing
+        self.identity = [UNITY if t == self.centre else 0 for t in range(self.count)]
         self.shift = shift
         self.adapt = adapt
         self.bypass = bypass
@@ -179,7 +182,7 @@ class Equalizer:
 
     def reset(self):
         self.taps = list(self.identity)
-        self.line = np.zeros(TRAIN_DELAY + self.count, dtype=np.int64)
+        self.line = np.zeros(TRAIN_DELAY + self.span + 1, dtype=np.int64)
         self.samples = 0
         self.queue = []           # (arrival cycle, index, error)
         self.gradient = [0] * self.count
@@ -191,14 +194,16 @@ class Equalizer:
 
     def filter(self, block):
         """Outputs of one block with the current taps; the line takes the block."""
-        history = TRAIN_DELAY + self.count
+        history = TRAIN_DELAY + self.span + 1
         x = np.concatenate([self.line[-history:], np.asarray(block, dtype=np.int64)])
         self.line = x
         if self.bypass:
-            return x[history - self.centre: history - self.centre + len(block)].copy()
+            first = history - self.centre * self.spacing
+            return x[first: first + len(block)].copy()
         total = np.full(len(block), 8192, dtype=np.int64)
         for t in range(self.count):
-            total += self.taps[t] * x[history - t: history - t + len(block)]
+            first = history - t * self.spacing
+            total += self.taps[t] * x[first: first + len(block)]
         return np.clip(total >> 14, -32768, 32767)
 
     def sample(self, n):
@@ -230,7 +235,7 @@ class Equalizer:
                     self.queue.pop(0)
                 if age == TRAIN_DELAY:
                     e = wrap(error, 6)
-                    vector = [self.sample(count - TRAIN_DELAY - t) for t in range(self.count)]
+                    vector = [self.sample(count - TRAIN_DELAY - t * self.spacing) for t in range(self.count)]
                     for t in range(self.count):
                         gradient[t] += e * (vector[t] >> 4)
                     if self.collect:
