@@ -280,6 +280,7 @@ check passed on the same build:
 ::
 
     SCAN chain 0: 2678 bits returned after 2422 cycles, inverted, as the chain file gives
+    SCAN chain 1: 2678 bits returned after 2422 cycles, inverted, as the chain file gives
     XCHECK PASS
     xcheck: placed: PASS
     bench-fourstate: 0 runs failed
