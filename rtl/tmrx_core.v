@@ -1,6 +1,8 @@
 // Core of the demodulator: lanes, host port, datapath, snapshot and output port.
 module tmrx_core #(
-    parameter EQ_TAPS = 4
+    parameter EQ_TAPS    = 6,
+    parameter EQ_SPACING = 2,
+    parameter EQ_CENTRE  = 2
 ) (
     input  wire       core_clk,
     input  wire       rst_n,
@@ -350,7 +352,9 @@ module tmrx_core #(
     wire [5:0]  train_error;
 
     tmrx_equalizer #(
-        .EQ_TAPS (EQ_TAPS)
+        .EQ_TAPS    (EQ_TAPS),
+        .EQ_SPACING (EQ_SPACING),
+        .EQ_CENTRE  (EQ_CENTRE)
     ) u_equalizer (
         .clk         (core_clk),
         .rst_n       (datapath_rst_n),

@@ -1,6 +1,8 @@
 // Block LMS post-detection equalizer over two ping-pong blocks of 512 samples.
 module tmrx_equalizer #(
-    parameter EQ_TAPS = 6
+    parameter EQ_TAPS    = 6,
+    parameter EQ_SPACING = 2,    // input samples between taps
+    parameter EQ_CENTRE  = 2     // the identity tap
 ) (
     input  wire        clk,
     input  wire        rst_n,
@@ -17,10 +19,10 @@ module tmrx_equalizer #(
     output reg  [15:0] eq_data
 );
 
-    localparam CENTRE      = EQ_TAPS / 2;
     // a training error is applied when its sample is this many samples old
     localparam TRAIN_DELAY = 20;
-    localparam LINE_LENGTH = TRAIN_DELAY + EQ_TAPS;
+    localparam SPAN        = (EQ_TAPS - 1) * EQ_SPACING;
+    localparam LINE_LENGTH = TRAIN_DELAY + SPAN + 1;
     localparam signed [15:0] UNITY = 16'sd16384;
 
     // Step shift limits: the low end keeps the update's worst-case block gain below 1,
@@ -204,8 +206,8 @@ module tmrx_equalizer #(
     // ------------------------------------------------------------------
 
     // line_sample feeds the filter, line_coarse only the gradient
-    reg signed [15:0] line_sample [0:EQ_TAPS-1];
-    reg signed [11:0] line_coarse [EQ_TAPS:LINE_LENGTH-1];
+    reg signed [15:0] line_sample [0:SPAN];
+    reg signed [11:0] line_coarse [SPAN+1:LINE_LENGTH-1];
     reg        [4:0]  line_index;
 
     wire [15:0] read_data = read_bank2 ? bank1_data : bank0_data;
@@ -213,20 +215,20 @@ module tmrx_equalizer #(
     always @(posedge line_clk or negedge rst_n) begin : line_shift
         integer k;
         if (!rst_n) begin
-            for (k = 0; k < EQ_TAPS; k = k + 1) begin
+            for (k = 0; k <= SPAN; k = k + 1) begin
                 line_sample[k] <= 16'sd0;
             end
-            for (k = EQ_TAPS; k < LINE_LENGTH; k = k + 1) begin
+            for (k = SPAN + 1; k < LINE_LENGTH; k = k + 1) begin
                 line_coarse[k] <= 12'sd0;
             end
             line_index <= 5'd0;
         end else begin
             line_sample[0] <= read_data;
-            for (k = 1; k < EQ_TAPS; k = k + 1) begin
+            for (k = 1; k <= SPAN; k = k + 1) begin
                 line_sample[k] <= line_sample[k-1];
             end
-            line_coarse[EQ_TAPS] <= line_sample[EQ_TAPS-1][15:4];
-            for (k = EQ_TAPS + 1; k < LINE_LENGTH; k = k + 1) begin
+            line_coarse[SPAN+1] <= line_sample[SPAN][15:4];
+            for (k = SPAN + 2; k < LINE_LENGTH; k = k + 1) begin
                 line_coarse[k] <= line_coarse[k-1];
             end
             line_index <= line_index + 5'd1;
@@ -301,13 +303,21 @@ module tmrx_equalizer #(
             reg  signed [17:0] gradient_product;
             reg  signed [25:0] gradient;
 
-            wire signed [15:0] tap_identity = (t == CENTRE) ? UNITY : 16'sd0;
+            wire signed [15:0] tap_identity = (t == EQ_CENTRE) ? UNITY : 16'sd0;
+            wire signed [15:0] tap_sample   = line_sample[t*EQ_SPACING];
+            wire signed [11:0] train_sample;
             wire               update_this  = update_active & (update_tap == t);
 
             // Bypass picks the identity's product after the multiplier, so the select and
             // its fanout stay off the multiply path.
-            wire signed [31:0] tap_product      = tap * line_sample[t];
-            wire signed [31:0] identity_product = (t == CENTRE) ? {{2{line_sample[t][15]}}, line_sample[t], 14'd0} : 32'sd0;
+            wire signed [31:0] tap_product      = tap * tap_sample;
+            wire signed [31:0] identity_product = (t == EQ_CENTRE) ? {{2{tap_sample[15]}}, tap_sample, 14'd0} : 32'sd0;
+
+            if (TRAIN_DELAY + t * EQ_SPACING > SPAN) begin : g_train_coarse
+                assign train_sample = line_coarse[TRAIN_DELAY + t*EQ_SPACING];
+            end else begin : g_train_full
+                assign train_sample = line_sample[TRAIN_DELAY + t*EQ_SPACING][15:4];
+            end
 
             wire tap_clk;
             wire accumulate_clk;
@@ -338,7 +348,7 @@ module tmrx_equalizer #(
                 if (!rst_n) begin
                     gradient_product <= 18'sd0;
                 end else begin
-                    gradient_product <= gradient_error * line_coarse[TRAIN_DELAY + t];
+                    gradient_product <= gradient_error * train_sample;
                 end
             end
 

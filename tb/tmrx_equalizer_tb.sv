@@ -1,9 +1,12 @@
 `timescale 1ns/1ps
 
-module tmrx_equalizer_tb;
+module tmrx_equalizer_tb #(
+    parameter int TAPS    = 6,
+    parameter int SPACING = 2,
+    parameter int CENTRE  = 2
+);
 
     localparam real CORE_PERIOD_NS = 8.695;
-    localparam int  TAPS = 4;
     localparam int  BLOCK = 512;
     localparam int  MAX_BLOCKS = 512;
     localparam int  MAX_EVENTS = MAX_BLOCKS * 192;
@@ -28,7 +31,9 @@ module tmrx_equalizer_tb;
     wire  [15:0] eq_data;
 
     tmrx_equalizer #(
-        .EQ_TAPS (TAPS)
+        .EQ_TAPS    (TAPS),
+        .EQ_SPACING (SPACING),
+        .EQ_CENTRE  (CENTRE)
     ) dut (
         .clk         (clk),
         .rst_n       (rst_n),
@@ -78,10 +83,13 @@ module tmrx_equalizer_tb;
         output_first[0] = 0;
         event_first[0] = 0;
         while (!$feof(file) && blocks < MAX_BLOCKS) begin
-            count = $fscanf(file, "%d %d %d %d %d %d %d %d %d %d\n", block_shift[blocks], block_adapt[blocks],
-                            block_bypass[blocks], block_reset[blocks], outputs_in_block, events_in_block,
-                            block_taps[blocks][0], block_taps[blocks][1], block_taps[blocks][2], block_taps[blocks][3]);
-            if (count != 10) break;
+            count = $fscanf(file, "%d %d %d %d %d %d", block_shift[blocks], block_adapt[blocks],
+                            block_bypass[blocks], block_reset[blocks], outputs_in_block, events_in_block);
+            if (count != 6) break;
+            for (int t = 0; t < TAPS; t++) begin
+                count += $fscanf(file, "%d", block_taps[blocks][t]);
+            end
+            if (count != 6 + TAPS) break;
             output_first[blocks + 1] = output_first[blocks] + outputs_in_block;
             event_first[blocks + 1] = event_first[blocks] + events_in_block;
             blocks++;
@@ -189,13 +197,14 @@ module tmrx_equalizer_tb;
     endtask
 
     // CHECKS
+    int tap_now [TAPS];
+
+    for (genvar g = 0; g < TAPS; g++) begin : g_tap_copy
+        always_comb tap_now[g] = int'($signed(dut.g_tap[g].tap));
+    end
+
     function automatic int tap_value(int t);
-        case (t)
-            0: return int'($signed(dut.g_tap[0].tap));
-            1: return int'($signed(dut.g_tap[1].tap));
-            2: return int'($signed(dut.g_tap[2].tap));
-            default: return int'($signed(dut.g_tap[3].tap));
-        endcase
+        return tap_now[t];
     endfunction
 
     always @(posedge clk) begin
@@ -230,7 +239,7 @@ module tmrx_equalizer_tb;
         // in the first cycle after a reset the taps are the identity and the sums empty
         if (rst_n && released) begin
             for (int t = 0; t < TAPS; t++) begin
-                if (tap_value(t) != (t == TAPS / 2 ? 16384 : 0)) fail($sformatf("tap %0d is %0d after a reset", t, tap_value(t)));
+                if (tap_value(t) != (t == CENTRE ? 16384 : 0)) fail($sformatf("tap %0d is %0d after a reset", t, tap_value(t)));
             end
             if (dut.gradient_flat !== '0) fail("gradient sums not cleared by the reset");
             resets_checked++;
