@@ -103,7 +103,7 @@ xcheck-bad:
 # scenario's lane samples and events, the bench runs them and logs every
 # window, and the script replays the logs through the model. Poppy runs the
 # bench with the kit's clock gate cell, Verilator with the bench's own model
-# of it. Release 1.2's unit in rtl/ follows the rule follow, and
+# of it. The unit in rtl/ (release 1.2 on) follows the rule follow, and
 # pairing-bench-1-1 runs the four targets on release 1.1's unit in eco/rtl/
 # against its rule new_sum2. pairing-bench-bad replays the Poppy logs through
 # a model whose margins are one step too narrow and through the other
