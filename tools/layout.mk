@@ -35,7 +35,7 @@ define layout_stage
 	@grep -h -E '^(floorplan|region|power grid|scan|macro|lane bias|route|eco|patch):|^worst slack|^tns|^Design area' $(LAYOUT_DIR)/$(1).log || true
 endef
 
-.PHONY: layout layout-route layout-gds layout-views layout-audit layout-audit-bad layout-clocks layout-clocks-bad layout-utilization layout-route-check layout-signoff layout-report layout-picture layout-check layout-check-bad layout-early layout-clean
+.PHONY: layout layout-route layout-gds layout-views layout-audit layout-audit-bad layout-clocks layout-clocks-bad layout-utilization layout-route-check layout-signoff layout-report layout-picture layout-check layout-check-bad layout-early layout-clean layout-register-paths
 
 layout: $(LAYOUT_DIR)/detail_place.odb
 
@@ -320,3 +320,13 @@ layout-signoff: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/fi
 
 layout-clean:
 	rm -rf $(LAYOUT_DIR)
+
+# Worst flop-to-flop path in core_clk at the slow corner, extracted as the
+# other reports are.
+layout-register-paths: $(LAYOUT_DIR)/final.odb scripts/report_register_paths.tcl
+	@mkdir -p $(LAYOUT_DIR)/reports
+	@REPORT_CORNER=slow REPORT_PARASITICS=extract $(layout_env) $(LAYPNR) -threads $(LAYOUT_THREADS) -no_splash -exit \
+	    -log $(LAYOUT_DIR)/reports/register_paths.log scripts/report_register_paths.tcl > /dev/null 2>&1 \
+	    || { grep -h -E '^(FAIL|Error)' $(LAYOUT_DIR)/reports/register_paths.log; exit 1; }
+	@grep -h '^register path' $(LAYOUT_DIR)/reports/register_paths.log \
+	    || { echo "FAIL register paths: no result in $(LAYOUT_DIR)/reports/register_paths.log"; exit 1; }
