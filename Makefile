@@ -178,6 +178,85 @@ fill-bad:
 	done; \
 	[ $$status -eq 0 ] && echo "fill check failed on both bad inputs, as it must"; exit $$status
 
+# CROSSTALK BOUND
+# Setup at the slow corner with every coupling capacitor between two signal
+# nets put to ground twice, and hold at the fast corner with none, in both
+# modes and beside the nominal figures of the same session. The open timer
+# reads the routed DEF that the final stage writes beside the database, and
+# CROSSTALK_DEF points it at another build's. Like the pinout, it never
+# starts the layout flow.
+CROSSTALK_DEF ?= $(LAYOUT_DIR)/final.def
+CROSSTALK_DIR ?= $(BUILD_ROOT)/crosstalk
+CROSSTALK_BAD_DIR ?= $(CROSSTALK_DIR)/bad
+CROSSTALK_SESSIONS := setup_func setup_shift hold_func hold_shift
+crosstalk_session = rm -f $(2).txt; CROSSTALK_CHECK=$(1) CROSSTALK_MODE=$(3) CROSSTALK_DEF=$(CROSSTALK_DEF) \
+	CROSSTALK_DIR=$(CROSSTALK_DIR) REPORT_OUT=$(2).txt $(OPENROAD) -no_init -no_splash -threads 4 -exit \
+	scripts/crosstalk_timing.tcl > $(2).log 2>&1
+crosstalk_summary = CROSSTALK_REPORTS="$(1)" $(OPENROAD) -no_init -no_splash -exit scripts/crosstalk_timing.tcl
+
+.PHONY: crosstalk crosstalk-bad
+crosstalk:
+	@mkdir -p $(CROSSTALK_DIR)
+	@[ -f $(CROSSTALK_DEF) ] || { echo "FAIL crosstalk: no $(CROSSTALK_DEF)"; exit 1; }
+	@rm -f $(CROSSTALK_DIR)/*.spef
+	@CROSSTALK_DEF=$(CROSSTALK_DEF) CROSSTALK_DIR=$(CROSSTALK_DIR) $(OPENROAD) -no_init -no_splash -threads 4 -exit \
+	    scripts/crosstalk_extract.tcl > $(CROSSTALK_DIR)/extract.log 2>&1 \
+	    || { grep -h -E '^(FAIL|Error|\[ERROR)' $(CROSSTALK_DIR)/extract.log || tail -5 $(CROSSTALK_DIR)/extract.log; exit 1; }
+	@grep -h -E '^(scale_spef|crosstalk_spef|crosstalk extraction)' $(CROSSTALK_DIR)/extract.log
+	@status=0; \
+	for session in $(CROSSTALK_SESSIONS); do \
+	    $(call crosstalk_session,$${session%_*},$(CROSSTALK_DIR)/$$session,$${session#*_}) || status=1; \
+	    grep -h -E '^(crosstalk report|FAIL|Error|\[ERROR)' $(CROSSTALK_DIR)/$$session.log \
+	        || { echo "FAIL crosstalk $$session printed no result"; status=1; }; \
+	done; \
+	$(call crosstalk_summary,$(foreach session,$(CROSSTALK_SESSIONS),$(CROSSTALK_DIR)/$(session).txt)) || status=1; \
+	exit $$status
+
+# The filter must give the hand-counted capacitances of a two-net SPEF and
+# fail on copies without coupling and with a node of no net, and on the
+# pair given a routed net that it lacks. The summary must fail on a report
+# without its worst paths, made from the setup report of crosstalk.
+crosstalk-bad:
+	@mkdir -p $(CROSSTALK_BAD_DIR)
+	@[ -f $(CROSSTALK_DIR)/setup_func.txt ] \
+	    || { echo "crosstalk-bad needs the setup report of crosstalk: $(CROSSTALK_DIR)/setup_func.txt"; exit 1; }
+	@printf 'victim\naggressor\n' > $(CROSSTALK_BAD_DIR)/pair_nets.txt
+	@printf 'victim\naggressor\nshield\n' > $(CROSSTALK_BAD_DIR)/extra_net.txt
+	@status=0; \
+	for case in "2 *1 0.02 *2 0.016" "0 *1 0.01 *2 0.006"; do \
+	    set -f; set -- $$case; set +f; \
+	    python3 scripts/crosstalk_spef.py --factor $$1 --nets $(CROSSTALK_BAD_DIR)/pair_nets.txt \
+	        tests/cases/crosstalk_pair.spef $(CROSSTALK_BAD_DIR)/pair_$$1.spef > /dev/null || status=1; \
+	    for net in "$$2 $$3" "$$4 $$5"; do \
+	        grep -q -x -F "*D_NET $$net" $(CROSSTALK_BAD_DIR)/pair_$$1.spef \
+	            || { echo "crosstalk filter at $$1: no *D_NET $$net"; status=1; }; \
+	    done; \
+	done; \
+	sed -E '/^[0-9]+ [^ ]+ [^ ]+ 0\.[0-9]+$$/d' tests/cases/crosstalk_pair.spef > $(CROSSTALK_BAD_DIR)/no_coupling.spef; \
+	sed -e 's/^4 \*1:1 \*2:1 /4 *1:1 *7:1 /' tests/cases/crosstalk_pair.spef > $(CROSSTALK_BAD_DIR)/stray_node.spef; \
+	cp tests/cases/crosstalk_pair.spef $(CROSSTALK_BAD_DIR)/extra_net.spef; \
+	for case in "no_coupling pair_nets no coupling capacitor" "stray_node pair_nets \*7:1 belongs to no net" \
+	            "extra_net extra_net 1 routed nets have no \*D_NET, the first shield"; do \
+	    set -f; set -- $$case; set +f; name=$$1; nets=$$2; shift 2; reason="$$*"; \
+	    [ $$name = extra_net ] || ! cmp -s tests/cases/crosstalk_pair.spef $(CROSSTALK_BAD_DIR)/$$name.spef \
+	        || { echo "crosstalk-bad: the edit for $$name did not apply"; status=1; continue; }; \
+	    if python3 scripts/crosstalk_spef.py --factor 2 --nets $(CROSSTALK_BAD_DIR)/$$nets.txt \
+	        $(CROSSTALK_BAD_DIR)/$$name.spef $(CROSSTALK_BAD_DIR)/$$name.out > $(CROSSTALK_BAD_DIR)/$$name.log 2>&1; then \
+	        echo "crosstalk filter passed a bad SPEF: $$name"; status=1; \
+	    else cat $(CROSSTALK_BAD_DIR)/$$name.log; \
+	        grep -q "^crosstalk_spef: FAIL .*$$reason" $(CROSSTALK_BAD_DIR)/$$name.log \
+	            || { echo "crosstalk filter failed on $$name without saying why"; status=1; }; fi; \
+	done; \
+	awk '/^== worst paths/ {skip = 1} /^crosstalk report/ {skip = 0} !skip' $(CROSSTALK_DIR)/setup_func.txt \
+	    > $(CROSSTALK_BAD_DIR)/no_worst_paths.txt; \
+	if $(call crosstalk_summary,$(CROSSTALK_BAD_DIR)/no_worst_paths.txt) > $(CROSSTALK_BAD_DIR)/no_worst_paths.log 2>&1; then \
+	    echo "crosstalk summary passed a report without its worst paths"; status=1; \
+	else grep -h '^FAIL' $(CROSSTALK_BAD_DIR)/no_worst_paths.log; \
+	    grep -q "^FAIL crosstalk report .*: no section 'worst paths'" $(CROSSTALK_BAD_DIR)/no_worst_paths.log \
+	        || { echo "crosstalk summary failed without naming the section"; status=1; }; fi; \
+	[ $$status -eq 0 ] && echo "crosstalk filter gave the pair's capacitances and failed on the three bad inputs, and the summary on the cut report, as they must"; \
+	exit $$status
+
 # ECO CHIP
 # eco-except compares the ECO's removed cells and new clock leaves with the
 # except list of its sign-off configuration, and eco-except-bad drops one
