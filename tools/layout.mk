@@ -328,5 +328,5 @@ layout-register-paths: $(LAYOUT_DIR)/final.odb scripts/report_register_paths.tcl
 	@REPORT_CORNER=slow REPORT_PARASITICS=extract $(layout_env) $(LAYPNR) -threads $(LAYOUT_THREADS) -no_splash -exit \
 	    -log $(LAYOUT_DIR)/reports/register_paths.log scripts/report_register_paths.tcl > /dev/null 2>&1 \
 	    || { grep -h -E '^(FAIL|Error)' $(LAYOUT_DIR)/reports/register_paths.log; exit 1; }
-	@grep -h '^register path' $(LAYOUT_DIR)/reports/register_paths.log \
+	@grep -h -E "^(register|equalizer) path" $(LAYOUT_DIR)/reports/register_paths.log \
 	    || { echo "FAIL register paths: no result in $(LAYOUT_DIR)/reports/register_paths.log"; exit 1; }
