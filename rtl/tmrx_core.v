@@ -1,8 +1,8 @@
 // Core of the demodulator: lanes, host port, datapath, snapshot and output port.
 module tmrx_core #(
-    parameter EQ_TAPS    = 6,
+    parameter EQ_TAPS    = 4,
     parameter EQ_SPACING = 2,
-    parameter EQ_CENTRE  = 2
+    parameter EQ_CENTRE  = 1
 ) (
     input  wire       core_clk,
     input  wire       rst_n,

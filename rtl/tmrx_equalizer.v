@@ -1,8 +1,8 @@
 // Block LMS post-detection equalizer over two ping-pong blocks of 512 samples.
 module tmrx_equalizer #(
-    parameter EQ_TAPS    = 6,
+    parameter EQ_TAPS    = 4,
     parameter EQ_SPACING = 2,    // input samples between taps
-    parameter EQ_CENTRE  = 2     // the identity tap
+    parameter EQ_CENTRE  = 1     // the identity tap
 ) (
     input  wire        clk,
     input  wire        rst_n,
@@ -29,7 +29,7 @@ module tmrx_equalizer #(
     // the top is the last shift at which the leak still moves the converged taps. The
     // trace of the line's correlation grows with the taps, so 5 to 8 taps need 8.
     localparam [3:0] SHIFT_LOW  = (EQ_TAPS > 4) ? 4'd8 : 4'd7;
-    localparam [3:0] SHIFT_HIGH = 4'd11;
+    localparam [3:0] SHIFT_HIGH = 4'd10;
 
     // ------------------------------------------------------------------
     // CLOCK GATES

@@ -1,9 +1,9 @@
 `timescale 1ns/1ps
 
 module tmrx_equalizer_tb #(
-    parameter int TAPS    = 6,
+    parameter int TAPS    = 4,
     parameter int SPACING = 2,
-    parameter int CENTRE  = 2
+    parameter int CENTRE  = 1
 );
 
     localparam real CORE_PERIOD_NS = 8.695;
