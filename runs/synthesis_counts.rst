@@ -246,3 +246,100 @@ Left open
 - The sweep ran on the core alone, not on the chip with its pads.
 - The static timing above has no wires and no clock tree. Placed and routed
   timing is in the layout's records.
+
+Release 1.3
+-----------
+
+Release 1.3 changes the equalizer alone. The table compares the synthesized
+netlist of release 1.2 (``0abc862``, rebuilt from a clean checkout of that
+commit) with release 1.3's (``035ab72``, ``make synth``), and gives the
+equalizer of a first release 1.3 trial with six taps two samples apart
+(``e52f3ad``), which the channel model later showed to gain nothing over four
+(specification, *Equalizer*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instances
+     - 1.2, 4 taps one sample apart: cells (flops)
+     - 1.3, 4 taps two samples apart
+     - trial, 6 taps two samples apart
+   * - lanes
+     - ``u_lane_i_rx``, ``u_lane_q_rx``
+     - 1,327 (400)
+     - 1,322 (400)
+     - 
+   * - lane FIFO read side and pairing
+     - ``u_lane_i_fifo``, ``u_lane_q_fifo``, ``u_iq_align``
+     - 4,610 (534)
+     - 4,611 (534)
+     - 
+   * - AGC
+     - ``u_agc``
+     - 1,407 (105)
+     - 1,386 (105)
+     - 
+   * - limiter and discriminator
+     - ``u_cordic``, ``u_discriminator``
+     - 1,485 (209)
+     - 1,492 (209)
+     - 
+   * - post-detection FIR
+     - ``u_pd_fir``
+     - 10,037 (774)
+     - 9,981 (774)
+     - 
+   * - equalizer
+     - ``u_equalizer``
+     - 8,852 (871)
+     - 8,893 (919)
+     - 12,866 (1,167)
+   * - bit synchronizer
+     - ``u_bitsync``
+     - 6,528 (575)
+     - 6,497 (575)
+     - 
+   * - trellis detector
+     - ``u_trellis``
+     - 3,410 (596)
+     - 3,408 (596)
+     - 
+   * - snapshot
+     - ``u_snapshot``
+     - 388 (143)
+     - 386 (143)
+     - 
+   * - host receiver
+     - ``u_host_rx``
+     - 422 (118)
+     - 421 (118)
+     - 
+   * - registers
+     - ``u_regs``
+     - 2,177 (458)
+     - 2,147 (458)
+     - 
+   * - output framer and port
+     - ``u_out_framer``, ``u_out_port``
+     - 384 (55)
+     - 372 (55)
+     - 
+   * - outside the units
+     - 
+     - 345 (6)
+     - 362 (6)
+     - 
+   * - total
+     - 
+     - 41,372 (4,844)
+     - 41,278 (4,892)
+     - 45,443 (5,140)
+
+The equalizer of release 1.3 has 41 cells and 48 flops more than release
+1.2's: the 48 flops are the longer line of 27 samples. The six-tap trial cost 4,014
+cells more, about 2,000 a tap. The planned size stays as corrected at the
+first synthesis: about 41,000 cells with ``EQ_TAPS`` = 4. The floorplan's
+region report gives the right-hand column (equalizer, trellis and framer)
+182,594 um2 of cells in 347,095 um2 free of macros, a density of 0.53
+against 0.52 in release 1.2 and 0.66 with six taps.
