@@ -15,8 +15,6 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 CASES = os.path.join(HERE, "..", "tests", "cases")
 
 # EQUALIZER
-TAPS = 4                 # EQ_TAPS of the chip
-CENTRE = TAPS // 2
 BLOCK = 512
 TRAIN_DELAY = 20
 UNITY = 16384
@@ -153,8 +151,9 @@ class Agc:
 # Bit-exact to the RTL block by block: outputs, matched errors, gradient sums and taps.
 
 RULES = {
-    "1.0": {"minimum_shift": 0, "maximum_shift": 15, "leak": None, "taps": 4, "spacing": 1},   # releases 1.0 and 1.1
-    "1.2": {"minimum_shift": 7, "maximum_shift": 11, "leak": 4, "taps": 4, "spacing": 1},
+    "1.0": {"minimum_shift": 0, "maximum_shift": 15, "leak": None, "taps": 4, "spacing": 1, "centre": 2},   # 1.0, 1.1
+    "1.2": {"minimum_shift": 7, "maximum_shift": 11, "leak": 4, "taps": 4, "spacing": 1, "centre": 2},
+    "1.3": {"minimum_shift": 7, "maximum_shift": 10, "leak": 4, "taps": 4, "spacing": 2, "centre": 1},
 }
 QUEUE_DEPTH = 8
 
@@ -169,7 +168,7 @@ class Equalizer:
         self.leak = RULES[rule]["leak"]
         self.count = RULES[rule]["taps"] if taps is None else taps
         self.spacing = RULES[rule]["spacing"] if spacing is None else spacing
-        self.centre = self.count // 2 if centre is None else centre
+        self.centre = RULES[rule]["centre"] if centre is None else centre
         # samples from the newest filter input to the last tap's
         self.span = (self.count - 1) * self.spacing
         self.identity = [UNITY if t == self.centre else 0 for t in range(self.count)]
@@ -597,16 +596,17 @@ def block_gain(centres, eigenvalue, shift):
     return centres * eigenvalue / 2.0 ** (shift + 27)
 
 
-def derive(duration_us=1600.0):
+def derive(duration_us=1600.0, rule="1.2"):
     """Centre vectors at the held level, their correlation, and the block gain at each shift."""
-    rx = Receiver(15, rule="1.2")
+    rx = Receiver(15, rule=rule)
     rx.equalizer.collect = True
     rx.run_us(duration_us)
     settled = len(rx.equalizer.vectors) // 8
     vectors = np.array(rx.equalizer.vectors[settled:], dtype=float)
     correlation = vectors.T @ vectors / len(vectors)
     eigenvalues = np.sort(np.linalg.eigvalsh(correlation))[::-1]
-    power = correlation[CENTRE, CENTRE]
+    centre = rx.equalizer.centre
+    power = correlation[centre, centre]
     centres = float(np.mean(rx.equalizer.matched[len(rx.equalizer.matched) // 8:]))
     table = []
     for shift in range(16):
@@ -614,23 +614,24 @@ def derive(duration_us=1600.0):
         worst = block_gain(MOST_CENTRES, np.trace(correlation), shift)
         table.append((shift, nominal, worst))
     minimum = min(s for s, _, worst in table if worst < 1.0)
-    leak = 2.0 ** (RULES["1.2"]["leak"] - 3)
+    leak = 2.0 ** (RULES[rule]["leak"] - 3)
     ratios = [leak / block_gain(centres, value, 0) for value in eigenvalues]
     # A sum moves a tap only from 2^(shift + 3) on, and the leak puts 2^leak times the
     # tap's distance from the identity into it, so the leak alone moves the taps the
     # converged distance only while 2^(shift + 3 - leak) stays within it.
-    converged = converge(minimum, 8000.0)["converged"]
-    distance = max(abs(c - i) for c, i in zip(converged, Equalizer().identity))
-    maximum = max(s for s in range(16) if 2 ** (s + 3 - RULES["1.2"]["leak"]) <= distance)
+    converged = converge(minimum, 8000.0, rule)["converged"]
+    distance = max(abs(c - i) for c, i in zip(converged, Equalizer(rule=rule).identity))
+    maximum = max(s for s in range(16) if 2 ** (s + 3 - RULES[rule]["leak"]) <= distance)
     return {"power": power, "eigenvalues": eigenvalues, "centres": centres, "table": table,
             "minimum": minimum, "maximum": maximum, "distance": distance, "leak_ratios": ratios}
 
 
 def report_derive(result):
     trace = sum(result["eigenvalues"])
-    print(f"FIR output at the held level: mean square {trace / TAPS:.4g} over the line, "
+    taps = len(result["eigenvalues"])
+    print(f"FIR output at the held level: mean square {trace / taps:.4g} over the line, "
           f"{result['power']:.4g} at the sample nearest a centre (FIR units squared)")
-    print("eigenvalues of the 4-tap correlation:", ", ".join(f"{v:.4g}" for v in result["eigenvalues"]),
+    print(f"eigenvalues of the {taps}-tap correlation:", ", ".join(f"{v:.4g}" for v in result["eigenvalues"]),
           f"(largest {result['eigenvalues'][0] / trace:.2f} of the trace, {trace:.4g})")
     print(f"matched errors a block: {result['centres']:.1f} on average, {MOST_CENTRES} at most")
     print("shift  block gain (largest mode, average centres)  bound (trace, most centres)")
@@ -668,9 +669,11 @@ CONVERGE_BLOCKS = 128
 SETTINGS = {"0x0011": 4, "0x0029": 10}
 
 
-def blocks_allowed(blocks, shift):
-    low, high = RULES["1.2"]["minimum_shift"], RULES["1.2"]["maximum_shift"]
-    return blocks << (min(max(shift, low), high) - low)
+def blocks_allowed(blocks, shift, rule="1.2"):
+    """Blocks at the shift that the rule acts on within 7 to 11, doubling from 7 on."""
+    low = max(RULES[rule]["minimum_shift"], RULES["1.2"]["minimum_shift"])
+    high = min(RULES[rule]["maximum_shift"], RULES["1.2"]["maximum_shift"])
+    return blocks << (min(max(shift, low), high) - RULES["1.2"]["minimum_shift"])
 
 
 def tracking_case(task):
@@ -683,7 +686,7 @@ def tracking_case(task):
               "end": rx.now(), "marks": marks}
     if references is not None:
         returns = step_returns(rx, marks, references, BOUND)
-        allowed = blocks_allowed(RETURN_BLOCKS, shift)
+        allowed = blocks_allowed(RETURN_BLOCKS, shift, rule)
         result["returns"] = returns
         # in the bench's schedule only the last level lasts long enough to be timed
         timed = returns if held else returns[-1:]
@@ -940,21 +943,21 @@ def check(rule, processes):
         else:
             failures.append(text)
 
-    result = derive()
+    result = derive(rule=rule)
     report_derive(result)
-    bound_6 = result["table"][6][2]
+    low = RULES[rule]["minimum_shift"] or RULES["1.2"]["minimum_shift"]
     verdict(result["minimum"] == RULES[rule]["minimum_shift"],
             f"low end of the range {result['minimum']}, the rule acts on shifts below {RULES[rule]['minimum_shift']}")
     verdict(result["maximum"] == RULES[rule]["maximum_shift"],
             f"top of the range {result['maximum']}, the rule acts on shifts above {RULES[rule]['maximum_shift']}")
-    verdict(bound_6 >= 1.0 and result["table"][7][2] < 1.0, f"bound at shift 6 {bound_6:.3f} (>= 1), at 7 "
-            f"{result['table'][7][2]:.3f} (< 1)")
+    below, at = result["table"][low - 1][2], result["table"][low][2]
+    verdict(below >= 1.0 and at < 1.0, f"bound at shift {low - 1} {below:.3f} (>= 1), at {low} {at:.3f} (< 1)")
 
     import multiprocessing
     with multiprocessing.Pool(processes) as pool:
         runs = pool.starmap(converge, [(7, 8000.0, rule), (10, 20000.0, rule), (11, 30000.0, rule)])
     for run in runs:
-        allowed = blocks_allowed(CONVERGE_BLOCKS, run["shift"])
+        allowed = blocks_allowed(CONVERGE_BLOCKS, run["shift"], rule)
         apart = max(abs(a - b) for a, b in zip(runs[0]["converged"], run["converged"]))
         verdict(run["blocks"] <= allowed and run["spread"] <= BOUND and apart <= BOUND,
                 f"shift {run['shift']}: converged taps {run['converged']}, {apart} from those at shift 7, reached "
@@ -969,7 +972,7 @@ def check(rule, processes):
             bad = r["bad_frames"] + sum(x.get("bad_frames", 0) for x in r.get("returns", []))
             verdict(not r["late"] and bad == 0,
                     f"{schedule}, shift {r['shift']}, steps {r['delay']} us after the lock: taps back within "
-                    f"{BOUND} within {blocks_allowed(RETURN_BLOCKS, r['shift'])} blocks"
+                    f"{BOUND} within {blocks_allowed(RETURN_BLOCKS, r['shift'], rule)} blocks"
                     + (f" (late after {r['late']})" if r["late"] else "") + f", {bad} frames with wrong bits")
 
     print(f"{passed} passed, {len(failures)} failed")
@@ -996,7 +999,7 @@ def main():
     Bitsync.release = args.bitsync
 
     if args.command == "derive":
-        report_derive(derive())
+        report_derive(derive(rule=args.rule))
     elif args.command == "converge":
         print(converge(args.shift, args.us, args.rule, args.ppm))
     elif args.command == "tracking":
