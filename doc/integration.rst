@@ -479,7 +479,7 @@ settings below or live with the events.
        10,000, -5,200) and never recover, so no exact bits follow. Release
        1.0 failed at 4 of 12 step timings
      - keep the shift at 7 to 11 (the reset value is 10). Release 1.2
-       limits it to that range by itself
+       limits it to that range by itself, and release 1.3 to 7 to 10
    * - R21
      - a fade of a few milliseconds to well below the threshold (the bench
        used 5 ms at -2.1 dB)

@@ -201,8 +201,8 @@ register, returns 0. Fields not listed read as 0.
      - ``EQ_CTRL``
      - RW
      - ``0x0029``
-     - [0] adapt, [1] bypass, [5:2] step shift, 7 to 11 (0 to 6 act as 7 and
-       12 to 15 as 11, and read back as written). FIR coefficients with more
+     - [0] adapt, [1] bypass, [5:2] step shift, 7 to 10 (0 to 6 act as 7 and
+       11 to 15 as 10, and read back as written). FIR coefficients with more
        output power than the reset values need a larger shift (Vaxjo-TMRX
        specification, *Equalizer*)
    * - ``0x08``

@@ -53,8 +53,8 @@ right.
    * - equalizer
      - ``tmrx_equalizer``
      - ``core_clk``
-     - ``EQ_TAPS`` taps in parallel, block LMS on 512-sample blocks in two
-       ping-pong 512x16 SRAMs
+     - ``EQ_TAPS`` (4) taps in parallel, ``EQ_SPACING`` (2) samples apart,
+       block LMS on 512-sample blocks in two ping-pong 512x16 SRAMs
    * - bit synchronizer
      - ``tmrx_bitsync``
      - ``core_clk``
@@ -167,8 +167,10 @@ Number formats
 - FIR: pre-add of the 10 tap pairs (15 bits), 11 products of 15 x 12 bits, an
   adder tree, then the shift of 9 with rounding and saturation to 16 bits.
 - Equalizer: taps are Q2.14 (16 bits, 16,384 is 1.0). After any reset every
-  tap is 0 but the centre tap (index ``EQ_TAPS`` / 2), which is 1.0. The
-  output is (sum of tap times sample) >> 14, rounded and saturated to 16 bits.
+  tap is 0 but the centre tap (index ``EQ_CENTRE``, 1), which is 1.0. Tap t
+  multiplies the input sample t x ``EQ_SPACING`` samples older than the
+  newest. The output is (sum of tap times sample) >> 14, rounded and
+  saturated to 16 bits.
 - Trellis levels and symbol values are in FIR output units. With the default
   coefficients a run of ones reads about +5,900.
 
@@ -645,24 +647,174 @@ forms a tentative decision from the signs of three successive symbol values
 (b[k-1], b[k], b[k+1]), takes the trellis level that they select, and returns
 the error (symbol value minus level) >> 6 with the index of the equalizer
 output sample nearest the centre. Errors of 2,048 FIR units or more are not
-returned, so noise ahead of the signal does not pull the taps. Each error
-waits in an 8-entry queue and is applied when its input sample is exactly 20
-samples down a delay line of 20 + ``EQ_TAPS`` input samples. Errors arrive 8
-to 17 samples after their sample (19 at most). The gradient sum_k e_k
-x(n_k - j) is accumulated for each tap j over the block, only at symbol
-centres, as 6-bit error times the sample >> 4 in 26-bit sums. At the block end
-the taps are updated one a cycle through one shared shifter, tap minus
-sum >> (shift + 3), when ``EQ_CTRL[0]`` is set. The shift is ``EQ_CTRL[5:2]``
-limited to 7 to 11 (*Step range*). A tap's sum for the next block
-does not start at zero but at 16 times the tap's distance from the identity,
-taken from the tap before the update. The identity tap is 16,384 at the centre
-(tap ``EQ_TAPS`` / 2) and 0 elsewhere. This leak pulls every tap toward the
-identity by 1/2\ :sup:`shift - 1` of its distance a block (*Leak*). Tap j is
+returned, so noise ahead of the signal does not pull the taps.
+
+The ``EQ_TAPS`` (4) taps are ``EQ_SPACING`` (2) input samples apart, half a
+bit, so tap j multiplies the sample 2j samples older than the newest, and
+the filter spans 1.5 bits. Each error waits in an 8-entry queue and is
+applied when its input sample is exactly 20 samples down a delay line of
+20 + (``EQ_TAPS`` - 1) x ``EQ_SPACING`` + 1 = 27 input samples. Errors
+arrive 8 to 17 samples after their sample (19 at most). The gradient
+sum_k e_k x(n_k - 2j) is accumulated for each tap j over the block, only at
+symbol centres, as 6-bit error times the sample >> 4 in 26-bit sums. At the
+block end the taps are updated one a cycle through one shared shifter, tap
+minus sum >> (shift + 3), when ``EQ_CTRL[0]`` is set. The shift is
+``EQ_CTRL[5:2]`` limited to 7 to 10 (*Step range*). A tap's sum for the next
+block does not start at zero but at 16 times the tap's distance from the
+identity, taken from the tap before the update. This leak pulls every tap
+toward the identity by 1/2\ :sup:`shift - 1` of its distance a block
+(*Leak*). The identity tap is 16,384 at ``EQ_CENTRE`` (tap 1) and 0
+elsewhere, so the identity output is the sample 2 samples old. The other
+taps weigh the sample 2 samples after that centre and those 2 and 4 samples
+before it, which reach into the neighbouring bits. Tap j is
 written 516 + j cycles after a pass starts, well inside the 736 cycles of a
 block. ``EQ_CTRL[1]`` makes the taps act as the identity. While ``EQ_CTRL[1]``
 is set or ``EQ_CTRL[0]`` is clear no update is applied, the leak included, and
 the tap registers keep their values. The sums are still formed and dropped at
 each block end. The default shift is 10.
+
+Channel set
+~~~~~~~~~~~
+
+The equalizer is specified on the channels that an IF filter and a second
+propagation path give a ground receiver, and on a deviation error. Each is
+defined on the complex baseband ahead of the CORDIC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - reason
+     - definition
+     - values
+   * - IF band limit
+     - the receiver's IF filter, narrowed to reject a neighbour
+     - 4-pole Butterworth low pass, the analog prototype, -3 dB at
+       f\ :sub:`c` on each side of the carrier (IF bandwidth 2 f\ :sub:`c`)
+     - f\ :sub:`c` = 12, 10, 9, 8.4, 7.8, 7.4, 7.0, 6.8, 6.6, 6.3 and
+       6.0 MHz
+   * - two-ray echo
+     - a reflection from the ground or the airframe
+     - x(n) + a e\ :sup:`j phi` x(n - d)
+     - d = 2, 4, 6 and 8 samples (half a bit to two bits), a = 0.3, 0.5,
+       0.7 and 0.8, phi = 0, 90, 180 and 270 degrees
+   * - echo ahead of the IF filter
+     - both at once
+     - an echo, then the band limit
+     - (4 samples, 0.5, 180 degrees, 8.4 MHz), (8, 0.5, 180, 8.4),
+       (8, 0.3, 90, 7.4), (2, 0.5, 0, 7.4)
+   * - deviation error
+     - a transmitter off its nominal deviation
+     - the customer's bits at 1.3 times the deviation
+     - h = 0.91
+
+The band limit runs from a filter that leaves the signal untouched down to
+6.0 MHz, the first value at which the equalizer gives more wrong bits than
+the bypass at every signal-to-noise ratio. Thermal noise enters ahead of the
+IF filter and is filtered with the signal, while an echo leaves the noise
+white. The signal-to-noise ratio is that of *Detector threshold*, and every
+channel runs with no noise, at 14 dB and at 10.9 dB (3 dB above the
+threshold).
+
+Targets
+~~~~~~~
+
+Each figure comes from a run of the model from a reset at the default
+``EQ_CTRL``, with the bits counted from 1 ms after the reset for 5.2 ms
+(103,680 bits a point). ``python3 model/channels.py`` makes the runs, and the
+run record *Equalizer: channel set and the release 1.3 design* gives every
+point.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - model, release 1.3
+   * - never worse: on every channel of the set and at each SNR, no more
+       wrong bits than with the bypass, within the 95% bound of the
+       difference
+     - every point
+     - **missed on 20 of 246 points** (release 1.2's rule: 11): 6.0 MHz at
+       every SNR, echoes of 0.7 and 0.8 two samples late at 90 and 270
+       degrees with noise, and echoes four and six samples late at 0
+       degrees with noise (*Known limits*)
+   * - gain: where the bypass leaves wrong bits at no noise, exact bits at
+       no noise and at least ten times fewer wrong bits than the bypass at
+       14 dB, on at least one band limit and one echo
+     - met on a band limit and an echo
+     - band limits down to 6.8 MHz (exact from 0.95 ms; 701 wrong bits
+       against 8,922 at 14 dB); echo of 0.5 two bits late at 180 degrees
+       (exact from 0.77 ms; 36 against 549); echo of 0.5 half a bit late at
+       0 degrees ahead of 7.4 MHz (exact from 0.33 ms; 17 against 2,737)
+   * - release 1.2's behaviour: the step range and its rule outside it, every
+       target of *Convergence and tracking*, the bypass without update, the
+       reset table, 512 reads in the 736 cycles of a block
+     - as release 1.2
+     - met (``python3 model/equalizer.py check --rule 1.3``: 54 passed, 0
+       failed); the chip bench's runs of release 1.2 pass unchanged
+
+The narrowest band limit at which the gain target holds is 6.8 MHz. The
+strongest echo that meets it is 0.5 at eight samples (180 degrees). At two
+samples the bypass is exact at no noise on every echo of the set, so the
+target does not apply there. At four and six samples no echo of the set
+meets it: either the bits are not exact at no noise (0.7 and 0.8 at 90 and
+270 degrees), or the gain at 14 dB is below ten (0.5 six samples late at 90
+degrees: exact from 0.13 ms, 19 wrong bits against 37).
+
+The design is the smallest that meets the gain target. Release 1.2's four
+taps lay one sample apart, spanned 3/4 of a bit and could not reach the
+neighbouring bits, while a band limit or an echo puts its interference a
+half bit and a bit from the centre. Designs of five taps (two samples apart,
+identity at tap 2) and six taps (identity at tap 3, also with the errors
+saturated at a gate of 3,072) cost about 1,200 and 2,400 cells more, gave no
+more gain on the band limits with noise (6.8 MHz at 14 dB: 1,037 and 1,129
+wrong bits against 701) and missed the never-worse target on about as many
+points. On a 7.0 MHz band limit the trained taps of release 1.3 add about
+0.15 of the sample one bit older (-762, 14,756, 364, 2,381).
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel, SNR
+     - bypass
+     - release 1.2's rule
+     - release 1.3
+   * - band limit 7.0 MHz, 14 dB
+     - 3,844
+     - 3,877
+     - 36
+   * - band limit 6.8 MHz, 14 dB
+     - 8,922
+     - 8,435
+     - 701
+   * - echo 0.5, 8 samples, 180 degrees, 14 dB
+     - 549
+     - 210
+     - 36
+   * - echo 0.5, 2 samples, 0 degrees, ahead of 7.4 MHz, 14 dB
+     - 2,737
+     - 2,652
+     - 17
+   * - echo 0.8, 2 samples, 90 degrees, 14 dB
+     - 157
+     - 294
+     - 335
+   * - band limit 6.0 MHz, 14 dB
+     - 13,559
+     - 13,490
+     - 23,122
+
+No design of four to six taps, and no gate, error saturation or leak that was
+run, met the never-worse target on the whole set, release 1.2's rule
+included. A selector that outputs whichever path, filtered or identity, had
+the smaller training error over the last block, each path scored by a bit
+synchronizer of its own, kept the filtered path in 85 to 99.8% of the blocks
+on three channels where the equalizer is worse, and so kept the extra wrong
+bits (``python3 model/selection.py``: 6.0 MHz at 14 dB, 9,043 wrong bits
+against 5,208 with the bypass over 2 ms). The training error measures the
+distance from the trellis levels that the tentative decisions select, and on
+those channels the taps that shrink it give the trellis more wrong paths.
 
 Step range
 ~~~~~~~~~~
@@ -680,8 +832,11 @@ The limiter removes the amplitude, so with the AGC holding the ADC amplitude
 at its target the FIR output carries the power of the modulation itself. With
 the default FIR coefficients and the customer's signal the model gives a mean
 square of 2.42 x 10\ :sup:`7` on the line (FIR units squared). R then has the
-eigenvalues 8.57 x 10\ :sup:`7`, 1.03 x 10\ :sup:`7`, 9.36 x 10\ :sup:`5` and
-7.4 x 10\ :sup:`3` (``EQ_TAPS`` = 4). The bound takes the trace of R,
+eigenvalues 5.44 x 10\ :sup:`7`, 3.40 x 10\ :sup:`7`, 8.3 x 10\ :sup:`6` and
+2.5 x 10\ :sup:`5` (``EQ_TAPS`` = 4, two samples apart). Release 1.2's taps,
+one sample apart, gave 8.57 x 10\ :sup:`7`, 1.03 x 10\ :sup:`7`,
+9.36 x 10\ :sup:`5` and 7.4 x 10\ :sup:`3`. The trace is the same, since
+every tap sees the same power wherever it lies. The bound takes the trace of R,
 9.69 x 10\ :sup:`7`, for the largest eigenvalue, because no spectrum can exceed
 it, and 171 errors a block, because the bit synchronizer's step limit keeps
 symbol centres at least 3 samples apart. The average is 128.
@@ -724,7 +879,8 @@ mean square need a shift of at least 7 + log\ :sub:`2` P, rounded up, which the
 host must set, because the unit's limit does not follow the coefficients.
 With 5 to 8 taps the trace grows with the taps, and the unit limits the low
 end to 8 (``EQ_TAPS`` = 6 gives 1.45 at shift 7 and 0.72 at 8). The chip has
-4 taps, and no other number was run.
+4 taps. The five- and six-tap designs of *Targets* were run on the channel
+set only, not against these limits.
 
 The top of the range is set by the update's resolution. The arithmetic shift
 rounds toward minus infinity, so a positive sum moves a tap down only from
@@ -733,13 +889,14 @@ leak puts 16 times the tap's distance d from the identity into the sum
 (*Leak*). For a tap above its identity value the leak alone therefore acts
 only while d is at least 2\ :sup:`shift - 1`, and a tap below it moves up by
 at least 1 a block. The rounding also gives every tap a bias of about half an
-LSB a block upward, which the decisions take back. The converged taps have a
-tap 1,163 above its identity value, which the leak reaches up to shift 11. In the model the taps
-stop 135 from the converged taps at shift 12, are still 470 away after 70 ms at
-13, and stop about 870 away at 14 and 15.
+LSB a block upward, which the decisions take back. The converged taps lie at
+most 771 from the identity (release 1.2's: 1,163), which the leak alone
+reaches up to shift 10. Release 1.2's taps stopped 135 from its converged
+taps at shift 12 in its model, and release 1.3's range ends one step lower
+for the same reason.
 
-The update therefore converges for shifts 7 to 11. Shifts 0 to 6 act as 7 and
-12 to 15 as 11, and ``EQ_CTRL`` keeps the value written. Each step of the
+The update therefore converges for shifts 7 to 10. Shifts 0 to 6 act as 7 and
+11 to 15 as 10, and ``EQ_CTRL`` keeps the value written. Each step of the
 shift above 7 halves the speed of every mode and of the leak, so the numbers
 of blocks below double with it.
 
@@ -751,14 +908,15 @@ wrong set that no error can move again (design review R20).
 Leak
 ~~~~
 
-The two weakest modes of R hold 1% of its trace. Along them the output hardly
-changes, so the decisions give them almost no pull, while the bit synchronizer
-follows any delay that the taps add. Without a leak the taps therefore drift
-along the delay at every shift: in the model at shift 7 the centre tap loses
-its lead to the last tap after 8.3 ms, and the drift goes on. The leak's
-pull is 2.2 and 280 times the decisions' pull on the two weak modes, and 0.21
-and 0.025 times on the two strong ones, so most of a correction where the
-signal has its power is kept.
+The two weakest modes of R hold 8.8% of its trace (release 1.2: 1%). Along
+them the output hardly changes, so the decisions give them little pull,
+while the bit synchronizer follows any delay that the taps add. Without a
+leak the taps therefore drift along the delay: in release 1.2's model at
+shift 7 the centre tap lost its lead to the last tap after 8.3 ms. The
+leak's pull over the decisions' pull, 2\ :sup:`28` / (128 L) for a mode of
+eigenvalue L, is 8.4 and 0.25 on the two weak modes and 0.062 and 0.039 on
+the two strong ones (release 1.2: 280, 2.2, 0.21 and 0.025), so most of a
+correction where the signal has its power is kept.
 
 Convergence and tracking
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -775,19 +933,17 @@ distance between two tap sets is the largest difference of one tap.
      - model
    * - converged taps at the AGC's target level
      - 
-     - -670, -634, 16,225, 1,163 at shift 7; within 20 of them at shift 10 and
-       80 at shift 11; the taps stay within 49 of them over the last quarter
-       of each run
+     - -771, 16,492, 474, 313 at shift 7; within 31 of them at shift 10;
+       the taps stay within 26 of them over the last quarter of each run
    * - from a reset to within 128 of the converged taps
      - 128 x 2\ :sup:`shift - 7` blocks
-     - 110 blocks at shift 7, 237 at 8, 430 at 9, 814 at 10, 1,655 at 11
+     - 35 blocks at shift 7, 259 at 10
    * - after each level step of the tracking run (-28, -2, -40, +40 and
        0 dB), at step timings 0 to 50 us after the pairing's lock: back within
        128 of the converged taps for the new level
      - 48 x 2\ :sup:`shift - 7` blocks
-     - at most 31 blocks at shift 7 (``EQ_CTRL`` = 0x0011), 35 at 8, 8 at 10
-       and 0 at 11; largest distance after a step 708, 468, 145 and 74. With
-       the bits 977 ppm fast or slow, 28 blocks at shift 7 and 0 at 10
+     - at most 36 blocks at shift 7 (``EQ_CTRL`` = 0x0011) and 8 at 10;
+       largest distance after a step 861 and 136
    * - bits after the taps are back and the AGC has settled
      - exact
      - exact in every frame, at both settings and every timing
@@ -797,21 +953,20 @@ The steps at +40 dB hold the AGC at code 0 with the ADC clipping, and those at
 model's tracking runs hold each level for 100 blocks to time each return, and
 also follow the bench's own schedule, in which the bits are exact after the
 last step. Release 1.0's rule fails the run at 4 of the 12 timings in the
-model. With the release 1.2 bit synchronizer, whose integrator saturates at
-+-2\ :sup:`14`, every target is met as well.
+model. Release 1.2's figures at 977 ppm and at shifts 8, 9 and 11 were not
+run again for release 1.3.
 
 In the chip bench's tracking run, with the steps 0 to 50 us after the lock,
-every run passed at ``EQ_CTRL`` = 0x0011 and at the default, and the taps came
-back within 128 of those of the same run without level steps within 23 and 6
-blocks of the last step. Release 1.1 failed 7 of those 12 runs at 0x0011. The
-equalizer model record gives the runs.
+every run passes at ``EQ_CTRL`` = 0x0011 and at the default with release
+1.3 as with release 1.2. Release 1.1 failed 7 of those 12 runs at 0x0011.
+The equalizer model records give the runs.
 
 With the customer's bits sent at 1.3 times the deviation (h = 0.91) and no
 noise, the symbol values at the identity taps lie about 1.3 times the levels.
 The bits are exact at the identity taps and while the taps train from a reset
 at the default ``EQ_CTRL``. In the model (``python3
-tests/cases/wide_deviation.py``) the taps stand at -667, -1,376, 14,913 and
--760 0.6 ms after the reset, keep those values through a bypass of 1 ms with
+tests/cases/wide_deviation.py``) the taps stand at -1,131, 13,799, -813 and
+755 0.6 ms after the reset, keep those values through a bypass of 1 ms with
 ``EQ_CTRL[0]`` set, and every bit frame is exact before, during and after the
 bypass.
 
@@ -858,16 +1013,33 @@ Known limits
   With the FIR narrowed to 0.45 of the bit rate, the model's smallest symbol
   values (0.1% point) after 3 ms at shift 7 are 2,766 with the leak and 3,846
   without it, though the taps without it keep drifting. The bench trains the
-  taps only on the customer's bits at 1.3 times the deviation
-  (``eq_bypass``), a gain error and no distortion.
-- The four taps are one sample apart and span 3/4 of a bit, so they cannot
-  cancel inter-symbol interference from the neighbouring bits. With a 4-pole
-  low pass at 7.8 MHz on the complex baseband, a probe of the equalizer
-  model (its script is not kept in the repository) at shift 10 left
-  wrong bits in every frame through 4 ms with adaptation on, while with the
-  equalizer bypassed the bits were exact 0.24 ms after the start. On such a
-  channel adaptation makes the bits worse.
-- The taps train through a fade. After 5 ms at -2.1 dB the model's taps lie
+  taps on the customer's bits at 1.3 times the deviation (``eq_bypass``) and
+  on the channel tables of the equalizer runs.
+- The equalizer gives more wrong bits than the bypass on some channels of
+  the set (*Targets*). At 6.0 MHz the tentative decisions are wrong in about
+  13% of the symbols and the taps converge to a set that doubles the wrong
+  bits (23,122 against 13,559 at 14 dB). On strong echoes with noise the
+  taps remove interference that the trellis already handles and add noise
+  (echo of 0.8 two samples late at 90 degrees, 14 dB: 335 against 157). On
+  such a channel the host should set ``EQ_CTRL[1]``.
+- Below 6.8 MHz and on echoes of 0.7 and 0.8 the equalizer gives fewer wrong
+  bits than the bypass but not exact bits at no noise: 1,713 at 6.6 MHz
+  against 18,077, and 3,832 against 6,531 for an echo of 0.8 two bits late
+  at 180 degrees.
+- With the 4-pole Butterworth IF filter at 7.8 MHz the bits are exact from
+  the first frame at no noise with the bypass, with release 1.2's rule and
+  with release 1.3, and release 1.3 leaves no wrong bit at 14 and 10.9 dB,
+  where the bypass leaves 1 and 24. Release 1.2's specification quoted a
+  probe, whose script was not kept, that left wrong bits in every frame at
+  7.8 MHz with adaptation on. The kept runs did not reproduce it. With the
+  kept filter, release 1.2's rule gives more wrong bits than the bypass from
+  7.0 MHz down at no noise.
+- The channel runs used one noise seed, static channels and the default FIR,
+  levels and ``EQ_CTRL``.
+- The taps train through a fade. The figures of this item and the next are
+  from release 1.2's model and were not run again for release 1.3, whose
+  chip bench passes the same fade and skew-move runs. After 5 ms at -2.1 dB
+  the model's taps lie
   up to 2,580 from those of the same run without the fade at shift 7 and
   1,620 at shift 10. They come back within 128 in 81 to 91 blocks at shift 7,
   and at shift 10 not within the 1.2 ms that the runs follow, since the
