@@ -735,10 +735,12 @@ point.
        wrong bits than with the bypass, within the 95% bound of the
        difference
      - every point
-     - **missed on 20 of 246 points** (release 1.2's rule: 11): 6.0 MHz at
+     - **missed on 20 of 246 points** (release 1.2's rule: 16): 6.0 MHz at
        every SNR, echoes of 0.7 and 0.8 two samples late at 90 and 270
-       degrees with noise, and echoes four and six samples late at 0
-       degrees with noise (*Known limits*)
+       degrees with noise, echoes four and six samples late at 0 degrees
+       with noise, the echo of 0.8 six samples late at 0 degrees at no
+       noise (102 wrong bits against 0) and the echo of 0.8 four samples
+       late at 270 degrees at 14 dB (*Known limits*)
    * - gain: where the bypass leaves wrong bits at no noise, exact bits at
        no noise and at least ten times fewer wrong bits than the bypass at
        14 dB, on at least one band limit and one echo
