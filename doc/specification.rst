@@ -850,27 +850,28 @@ symbol centres at least 3 samples apart. The average is 128.
      - g of the largest mode, 128 errors
      - bound, trace and 171 errors
    * - 4
-     - 5.11
+     - 3.24
      - 7.72
    * - 5
-     - 2.56
+     - 1.62
      - 3.86
    * - 6
-     - 1.28
+     - 0.81
      - 1.93
    * - 7
-     - 0.64
+     - 0.41
      - 0.97
    * - 10 (default)
-     - 0.080
+     - 0.051
      - 0.12
    * - 11
-     - 0.040
+     - 0.025
      - 0.060
 
-The bound is below 1 from shift 7 on. At shift 6 the update converges with
-the average number of errors but overshoots, and the bound lies within 4% of
-instability.
+The bound is below 1 from shift 7 on. At shift 6 the largest mode converges
+without overshoot at the average number of errors, but the bound lies within
+4% of instability. Release 1.2's taps, whose largest mode was 1.58 times
+higher, overshot there.
 
 The bound scales with the power of the FIR output, so the limits hold for the
 default ``FIR_COEF`` values. At shift 7 the bound stays below 1 up to 1.04
@@ -916,7 +917,7 @@ while the bit synchronizer follows any delay that the taps add. Without a
 leak the taps therefore drift along the delay: in release 1.2's model at
 shift 7 the centre tap lost its lead to the last tap after 8.3 ms. The
 leak's pull over the decisions' pull, 2\ :sup:`28` / (128 L) for a mode of
-eigenvalue L, is 8.4 and 0.25 on the two weak modes and 0.062 and 0.039 on
+eigenvalue L, is 8.2 and 0.25 on the two weak modes and 0.062 and 0.039 on
 the two strong ones (release 1.2: 280, 2.2, 0.21 and 0.025), so most of a
 correction where the signal has its power is kept.
 
