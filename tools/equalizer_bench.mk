@@ -10,7 +10,7 @@ EQ_BENCH_DIR ?= build/equalizer_bench
 EQ_BENCH_SEED ?= 1
 EQ_BENCH_THREADS ?= 2
 EQ_BENCH_TIMEOUT ?= 600
-EQ_BENCH_RULE ?= 1.2
+EQ_BENCH_RULE ?= 1.3
 EQ_BENCH_SCENARIOS ?= fast default settings resets
 EQ_BENCH_UNIT ?= rtl/tmrx_equalizer.v
 EQ_BENCH_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -91,7 +91,7 @@ equalizer-bench-mutants:
 # The model's targets, and release 1.0's rule, which must miss them.
 equalizer-model-check:
 	@mkdir -p $(EQ_BENCH_DIR)
-	python3 model/equalizer.py check --processes $(EQ_BENCH_THREADS)
+	python3 model/equalizer.py check --rule $(EQ_BENCH_RULE) --processes $(EQ_BENCH_THREADS)
 	@python3 model/equalizer.py check --rule 1.0 --processes $(EQ_BENCH_THREADS) > $(EQ_BENCH_DIR)/model_1_0.txt 2>&1; \
 	status=$$?; tail -1 $(EQ_BENCH_DIR)/model_1_0.txt; \
 	if [ $$status -eq 1 ]; then echo "equalizer-model-check: release 1.0's rule misses the targets, as it must"; \
