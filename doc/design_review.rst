@@ -695,3 +695,116 @@ specification, the testbenches or the runs.
        to 18 us after the fade's end, and after a two-sample move 3 to 17 us
        after the pairs were right again.
      - equalizer model runs; bench runs pair_fade and lane_reset
+
+Review of the release 1.3 equalizer
+-----------------------------------
+
+The release 1.3 equalizer, as its specification text (*Equalizer*), its RTL
+change and the model's rule, went to an engineer who had no part in it. The
+review came after the model had chosen the design and the RTL had been
+written, so every finding changed the specification, a comment or a
+parameter range the chip does not use. The reviewer matched the unit, at the
+chip's parameters and at eight other parameter sets, with a model of its
+own written from the specification, and found no fault at the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or why none
+     - covered by
+   * - Q1
+     - The step range table still gave release 1.2's gain of the largest
+       mode (5.11 at shift 4 down to 0.040 at 11). With the new largest
+       eigenvalue it is 3.24 to 0.025, and shift 6 no longer overshoots at
+       the average number of errors.
+     - minor
+     - Column recomputed, and the shift-6 sentence reworded.
+     - ``python3 model/equalizer.py derive --rule 1.3``
+   * - Q2
+     - The top of 10 was argued from a tap 771 from the identity, but that
+       tap lies below its identity value, which the leak moves at every
+       shift. The taps above it lie at most 474 above, which the leak alone
+       moves only up to shift 9. From the converged taps, 60 blocks of leak
+       alone at shift 10 moved tap 0 only.
+     - minor
+     - The top is now argued from the convergence runs at shifts 10 and 11
+       (within 31 and 39 of the shift-7 taps), and set at the default
+       shift, since a slower update only lengthens the returns.
+     - ``check --rule 1.3`` (convergence at 7, 10 and 11)
+   * - Q3
+     - The targets called the step range "as release 1.2", but a written
+       shift of 11 acts as 10 in release 1.3.
+     - minor
+     - The target row and *Step range* say so.
+     - equalizer unit testbench, ``settings`` scenario (shifts 0 to 15)
+   * - Q4
+     - The channel set has 80 channels, so 240 points, not the 246 that the
+       targets quoted.
+     - minor
+     - Corrected to 240 in the specification and the run record. The
+       model's report now prints the count of points with each verdict.
+     - ``python3 model/channels.py report``
+   * - Q5
+     - "Within the 95% bound of the difference" was not defined.
+     - minor
+     - *Targets* states the statistic: a point is worse where the
+       equalizer's count a exceeds the bypass's b by more than
+       1.96 sqrt(a + b), on the same noise. Bursts make this count
+       pessimistic.
+     - ``model/channels.py`` (``no_worse``)
+   * - Q6
+     - At 1.3 times the deviation the mean square is about 1.69 times the
+       default, so the bound at shift 7 is 1.63, above 1.
+     - minor
+     - *Step range* now states that its limits hold at the customer's
+       deviation, and that a deviation of 1.3 times needs a shift of 8 or
+       more. The default of 10 covers it. No run at shift 7 on that channel
+       was made.
+     - ``eq_bypass`` at the default shift
+   * - Q7
+     - The low end was 8 for every tap count above 4, but the bound at
+       shift 8 is 1.08 for 9 taps and 1.20 for 10. A centre index at or
+       beyond the tap count elaborates without complaint.
+     - minor
+     - The low end is 9 for 9 and 10 taps. The synthesized netlist of the
+       chip (4 taps) is byte for byte the same. No elaboration check was
+       added for the centre index, since only the chip's parameters are
+       built and signed off.
+     - synthesized netlist compared; unit testbench
+   * - Q8
+     - The specification did not say from where an error's 8 to 19 samples
+       are counted. An error written 17 cycles after its output in a burst
+       is dropped without a trace.
+     - minor
+     - *Equalizer* now counts them in samples entering the line and states
+       when an error is applied. The model is bit-exact to the RTL and
+       drops the same errors, so the channel runs include any such drop.
+     - equalizer unit testbench against the model
+   * - Q9
+     - An error 33 samples late aliases onto a newer sample, and nine
+       pending errors overrun the 8-entry queue, while the RTL comment said
+       that overdue errors are dropped.
+     - note
+     - Outside the specified inputs (at most 19 late, centres at least 3
+       samples apart, so at most 7 pending). The comment is corrected.
+     - none; the unit testbench drives only specified inputs
+   * - Q10
+     - A write of ``EQ_CTRL`` during the four update cycles of a block end
+       gives a partial update: clearing adapt at tap 2's cycle left taps 2
+       and 3 unchanged.
+     - note
+     - *Equalizer* states that each tap reads the control bits in its own
+       update cycle and the shift one cycle later.
+     - equalizer unit testbench, ``settings`` scenario
+   * - Q11
+     - The 16 x 16 product is more than the plan's one 12 x 12 multiply a
+       stage, and a synthesis without placement gave -0.8 to -0.95 ns on
+       the product registers and -3.0 ns on two gradient sums.
+     - note
+     - The structure is release 1.2's. The signed-off timing of the routed
+       chip decides (*Implementation* in the release record).
+     - sign-off slack; ``make layout-register-paths``

@@ -530,15 +530,25 @@ Known limits and what was not checked
   ``agc_gain`` changed within 64 pairs before it or during it. The gain must
   reach the samples within 0.8 us of the code's change (*AGC output* of the
   interface note), amplifier settling and ADC pipeline included.
-- Release 1.2's equalizer limits hold for the default FIR coefficients and
-  four taps. FIR coefficients with P times the default output power need a
+- The equalizer's limits hold for the default FIR coefficients and
+  release 1.3's four taps two samples apart. FIR coefficients with P times the default output power need a
   step shift of at least 7 + log2 P, which the host must set (specification,
   *Equalizer*). Other coefficients were not run.
-- The equalizer's four taps span 3/4 of a bit and mostly correct gain. On a
-  channel band-limited to about 7.8 MHz (4 poles) a probe of the model kept
-  wrong bits with adaptation on, where the bypass gave exact ones, so on such
-  a channel the host should set ``EQ_CTRL[1]`` (bypass). No bench run
-  trains on a distorted channel.
+- Release 1.2 erratum. Release 1.2's four taps lie one sample apart and span
+  3/4 of a bit, so they cannot reach the neighbouring bits. With adaptation
+  on, as after reset, a release 1.2 chip gives more wrong bits than the
+  bypass on an IF band limit of 7.0 MHz or narrower (4-pole Butterworth, -3
+  dB at 7.0 MHz each side of the carrier): 2,606 against 2,114 in 103,680
+  bits at 7.0 MHz with no noise, in the model (specification, *Equalizer*,
+  *Targets*). On such a channel a host with a release 1.2 chip should set
+  ``EQ_CTRL[1]`` (bypass). Release 1.3 needs no bypass there: its bits are
+  exact at no noise on band limits down to 6.8 MHz, and the chip bench runs
+  a 7.0 MHz band limit and an echo on it.
+- Release 1.3's equalizer is still worse than the bypass on a few channels
+  of its set: a band limit of 6.0 MHz, where both leave over 10% of the bits
+  wrong, and echoes of 0.7 and 0.8 of the direct path with noise
+  (specification, *Equalizer*, *Known limits*). A host that knows it faces
+  such a channel should set ``EQ_CTRL[1]``.
 - Release 1.2's bit synchronizer tracks a bit rate within +-1,000 ppm of
   20 Mb/s. The model followed +-5,000 ppm without a slip, and slipped at
   +-7,000 ppm.

@@ -654,7 +654,10 @@ bit, so tap j multiplies the sample 2j samples older than the newest, and
 the filter spans 1.5 bits. Each error waits in an 8-entry queue and is
 applied when its input sample is exactly 20 samples down a delay line of
 20 + (``EQ_TAPS`` - 1) x ``EQ_SPACING`` + 1 = 27 input samples. Errors
-arrive 8 to 17 samples after their sample (19 at most). The gradient
+arrive 8 to 17 samples after their sample (19 at most), counted in samples
+that have entered the line since their sample did, and an error is applied
+only when it is written before the sample 20 after its own enters the line.
+The gradient
 sum_k e_k x(n_k - 2j) is accumulated for each tap j over the block, only at
 symbol centres, as 6-bit error times the sample >> 4 in 26-bit sums. At the
 block end the taps are updated one a cycle through one shared shifter, tap
@@ -672,6 +675,12 @@ block. ``EQ_CTRL[1]`` makes the taps act as the identity. While ``EQ_CTRL[1]``
 is set or ``EQ_CTRL[0]`` is clear no update is applied, the leak included, and
 the tap registers keep their values. The sums are still formed and dropped at
 each block end. The default shift is 10.
+
+The taps read ``EQ_CTRL[1:0]`` in the cycle in which each is written, and the
+shift one cycle later, through the update shift register. A write of
+``EQ_CTRL`` that lands in the four update cycles of a block end therefore
+applies to the taps written after it, and the taps written before it keep
+the update made under the old value.
 
 Channel set
 ~~~~~~~~~~~
@@ -721,7 +730,11 @@ Targets
 
 Each figure comes from a run of the model from a reset at the default
 ``EQ_CTRL``, with the bits counted from 1 ms after the reset for 5.2 ms
-(103,680 bits a point). ``python3 model/channels.py`` makes the runs, and the
+(103,680 bits a point), and the bypass run on the same noise. A point counts
+as worse than the bypass where the equalizer's wrong bits a exceed the
+bypass's b by more than 1.96 sqrt(a + b), the 95% bound of the difference of
+two Poisson counts. Wrong bits come in bursts, so the true bound is wider and
+this count marks more points worse, not fewer. ``python3 model/channels.py`` makes the runs, and the
 run record *Equalizer: channel set and the release 1.3 design* gives every
 point.
 
@@ -735,7 +748,7 @@ point.
        wrong bits than with the bypass, within the 95% bound of the
        difference
      - every point
-     - **missed on 20 of 246 points** (release 1.2's rule: 16): 6.0 MHz at
+     - **missed on 20 of 240 points** (release 1.2's rule: 16): 6.0 MHz at
        every SNR, echoes of 0.7 and 0.8 two samples late at 90 and 270
        degrees with noise, echoes four and six samples late at 0 degrees
        with noise, the echo of 0.8 six samples late at 0 degrees at no
@@ -752,7 +765,7 @@ point.
    * - release 1.2's behaviour: the step range and its rule outside it, every
        target of *Convergence and tracking*, the bypass without update, the
        reset table, 512 reads in the 736 cycles of a block
-     - as release 1.2
+     - as release 1.2, except that a written shift of 11 acts as 10
      - met (``python3 model/equalizer.py check --rule 1.3``: 54 passed, 0
        failed); the chip bench's runs of release 1.2 pass unchanged
 
@@ -874,12 +887,16 @@ without overshoot at the average number of errors, but the bound lies within
 higher, overshot there.
 
 The bound scales with the power of the FIR output, so the limits hold for the
-default ``FIR_COEF`` values. At shift 7 the bound stays below 1 up to 1.04
-times the default trace, and g stays below 2 up to twice it. Noise at the
+default ``FIR_COEF`` values and the customer's deviation. At shift 7 the
+bound stays below 1 up to 1.04 times the default trace, and g stays below 2 up to twice it. Noise at the
 detector's threshold adds about 4% to the mean square, which leaves the bound
 at about 1.0 at shift 7. Coefficients whose output has P times the default
 mean square need a shift of at least 7 + log\ :sub:`2` P, rounded up, which the
 host must set, because the unit's limit does not follow the coefficients.
+The same rule holds for a deviation above the customer's: at 1.3 times the
+deviation (the channel set's deviation error) the mean square is about 1.69
+times the default, so the bound at shift 7 is 1.63 and a shift of 8 or more
+is needed. The default shift of 10 covers it.
 With 5 to 8 taps the trace grows with the taps, and the unit limits the low
 end to 8 (``EQ_TAPS`` = 6 gives 1.45 at shift 7 and 0.72 at 8). The chip has
 4 taps. The five- and six-tap designs of *Targets* were run on the channel
@@ -892,14 +909,19 @@ leak puts 16 times the tap's distance d from the identity into the sum
 (*Leak*). For a tap above its identity value the leak alone therefore acts
 only while d is at least 2\ :sup:`shift - 1`, and a tap below it moves up by
 at least 1 a block. The rounding also gives every tap a bias of about half an
-LSB a block upward, which the decisions take back. The converged taps lie at
-most 771 from the identity (release 1.2's: 1,163), which the leak alone
-reaches up to shift 10. Release 1.2's taps stopped 135 from its converged
-taps at shift 12 in its model, and release 1.3's range ends one step lower
-for the same reason.
+LSB a block upward, which the decisions take back. Release 1.2's converged
+taps had a tap 1,163 above its identity value, which the leak alone reached
+up to shift 11, and its top was 11. Release 1.3's converged taps have tap 0
+771 below its identity value, which the leak moves at every shift, and the
+taps above their identity value lie at most 474 above it, which the leak
+alone moves only up to shift 9. At shifts 10 and 11 the decisions close the
+rest: in the model the taps reach within 31 and 39 of the shift-7 taps and
+hold there (*Convergence and tracking*). The top is the default shift, 10,
+since a slower update only lengthens every return after a level step.
 
 The update therefore converges for shifts 7 to 10. Shifts 0 to 6 act as 7 and
-11 to 15 as 10, and ``EQ_CTRL`` keeps the value written. Each step of the
+11 to 15 as 10, and ``EQ_CTRL`` keeps the value written. A shift of 11 that
+release 1.2 took as written acts as 10 in release 1.3. Each step of the
 shift above 7 halves the speed of every mode and of the leak, so the numbers
 of blocks below double with it.
 

@@ -299,7 +299,8 @@ def report(results, labels):
             exact = row[label]["errors"] == 0
             tenfold = label in noisy and 10 * noisy[label]["errors"] <= noisy["bypass"]["errors"]
             (gains if exact and tenfold else misses).append(name(channel))
-        print(f"{label}: never worse {'met' if not worse else 'MISSED on ' + str(len(worse))}"
+        points = sum(1 for row in rows.values() if label in row and "bypass" in row)
+        print(f"{label}: never worse {'met' if not worse else 'MISSED on ' + str(len(worse))} of {points} points"
               + ("" if not worse else ": " + "; ".join(worse)))
         print(f"{label}: gain met on {len(gains)} of {len(gains) + len(misses)} channels where the bypass "
               f"has wrong bits: {', '.join(gains) or 'none'}; missed on {', '.join(misses) or 'none'}")

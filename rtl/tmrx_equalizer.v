@@ -25,10 +25,10 @@ module tmrx_equalizer #(
     localparam LINE_LENGTH = TRAIN_DELAY + SPAN + 1;
     localparam signed [15:0] UNITY = 16'sd16384;
 
-    // Step shift limits: the low end keeps the update's worst-case block gain below 1,
-    // the top is the last shift at which the leak still moves the converged taps. The
-    // trace of the line's correlation grows with the taps, so 5 to 8 taps need 8.
-    localparam [3:0] SHIFT_LOW  = (EQ_TAPS > 4) ? 4'd8 : 4'd7;
+    // Step shift limits: the low end keeps the update's worst-case block gain below 1.
+    // The trace of the line's correlation grows with the taps, so 5 to 8 taps need 8
+    // and 9 or 10 need 9.
+    localparam [3:0] SHIFT_LOW  = (EQ_TAPS > 8) ? 4'd9 : ((EQ_TAPS > 4) ? 4'd8 : 4'd7);
     localparam [3:0] SHIFT_HIGH = 4'd10;
 
     // ------------------------------------------------------------------
@@ -249,7 +249,9 @@ module tmrx_equalizer #(
     wire [5:0] head_error = queue_error[queue_read[2:0]];
     wire [4:0] head_age   = line_index - head_index;
 
-    // an error that is already overdue (only the first after a reset) is dropped
+    // An error 21 to 31 samples old is dropped. Ages wrap at 32, so one older than that
+    // would be applied to the wrong sample; the bit synchronizer returns every error
+    // within 19 samples.
     wire queue_pop = read_valid2 & (queue_write != queue_read) & (head_age >= TRAIN_DELAY);
     assign train_match = queue_pop & (head_age == TRAIN_DELAY);
 

@@ -345,7 +345,7 @@ included.
    :header-rows: 1
 
    * - design
-     - points worse than the bypass, of 246
+     - points worse than the bypass, of 240
      - where
    * - ``1.2``
      - 16
