@@ -10,7 +10,7 @@ tmrx,hold_slack_ns,0.063762
 tmrx,max_delays_ns,8
 tmrx,multicycles,8
 tmrx,period_ns,8.695
-tmrx,power_mw,44.5401
+tmrx,power_mw,48.4696
 tmrx,setup_slack_ns,0.824106
 tmrx,synth_cells,41424
 tmrx,timed_endpoints,26567
