@@ -96,9 +96,10 @@ cordic-exhaustive-bad:
 # The sign-off command and the layout's own reports run on the routed chip,
 # then the checks that the command does not make: scan shift through the
 # final netlist, outputs known after reset in the RTL, the synthesized and
-# the final netlist, the bench in four states, for release 1.2 the timing of
-# scan capture, the pinout against doc/pinout.rst and the equivalence of the
-# final netlist with the synthesized one.
+# the final netlist, the bench in four states, from release 1.2 on the timing
+# of scan capture, the pinout against doc/pinout.rst, the equivalence of the
+# final netlist with the synthesized one, the crosstalk bound and the worst
+# register path.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory layout-signoff || status=1; \
@@ -110,6 +111,8 @@ signoff:
 	$(if $(LAYOUT_CAPTURE_HOLD),$(MAKE) --no-print-directory layout-capture || status=1;) \
 	$(MAKE) --no-print-directory pinout || status=1; \
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(LAYOUT_DIR)/final.v EQ_NAME=final || status=1; \
+	$(MAKE) --no-print-directory crosstalk || status=1; \
+	$(MAKE) --no-print-directory layout-register-paths || status=1; \
 	exit $$status
 
 # Release 1.0 from its own description, into build/r1_0
