@@ -176,3 +176,50 @@ Runs by hand, outside the target, on the same extraction:
   not flag a net removed from the bound's SPEF, so the check that every
   routed net is in each file sits in the filter instead. With that check the
   filter failed on the SPEF with the net removed and named it.
+
+Release 1.3
+-----------
+
+``make crosstalk`` on release 1.3's final DEF (the trial build of the
+release record, the DEF that ``make signoff`` rebuilds) found no failing
+endpoint. 695,950 coupling capacitors of 57.8 pF at the nominal corner were
+moved to ground.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - mode
+     - corner
+     - nominal (ns)
+     - bound (ns)
+     - failing endpoints
+   * - setup
+     - func
+     - slow_1p08V_125C
+     - +0.862
+     - +0.398
+     - 0
+   * - setup
+     - shift
+     - slow_1p08V_125C
+     - +8.772
+     - +8.689
+     - 0
+   * - hold
+     - func
+     - fast_1p32V_m40C
+     - +0.049
+     - +0.013
+     - 0
+   * - hold
+     - shift
+     - fast_1p32V_m40C
+     - +0.050
+     - +0.013
+     - 0
+
+The worst setup under the bound is ``u_host_rx.packet_address[4]`` into
+``u_regs.reg_frame_data[0]``, a host crossing held to 8 ns, and the worst
+hold ``u_trellis.store_address[6]`` into a survivor SRAM's address pin.
+What was not checked is as for release 1.2.
