@@ -83,8 +83,8 @@ Slack from the sign-off (ns), release 1.2 from its signed-off run at
      - 0.246 / 0.130 / 0.064
      - 0.164 / 0.099 / 0.049
    * - setup, shift, slow / typ / fast
-     - 17.755 / 18.379 / 18.740
-     - 17.973 / 18.492 / 18.802
+     - 8.560 / 12.778 / 15.008
+     - 8.772 / 12.899 / 15.093
    * - hold, shift, slow / typ / fast
      - 0.246 / 0.130 / 0.064
      - 0.164 / 0.099 / 0.050
