@@ -604,9 +604,18 @@ Known limits and what was not checked
   with 3.6 V at -40 C). A slow core with a fast IO supply, or the reverse,
   was not timed. The kit has no -40 C view of the SRAM macros, so the fast
   corner reads their -55 C Liberty (specification, *Memories*).
-- The equalizer adapts from reset (*First register writes*), but no bench run
-  trains it on a distorted channel, so adaptation itself is unchecked
-  (design review, R2). The workload's bits are right with it on.
+- The equalizer adapts from reset (*First register writes*). The chip bench
+  trains it on a 7.0 MHz band limit and an echo of 0.7 two bits late, from
+  the model's channel tables, and checks exact bits after the training and
+  wrong bits through the bypass. It runs no noise on those channels, and the
+  never-worse target rests on the model alone.
+- On those channel tables the pairing unit locked 0.27 to 1.2 ms after
+  ``rst_n``, or not within 1.4 ms, in trial runs of the chip bench, against
+  about 62 us on the clean signal: a band limit or an echo leaves envelope
+  ripple at the right offset too. The bench's channel runs therefore lock on
+  the clean signal first. A host that restarts the chip on such a channel
+  should expect a slow lock, or force the offset (``ALIGN_CTRL``) if it is
+  known.
 - The first host rule of *First register writes* rests on the failing case
   of design review R7, which no bench run repeats yet.
 - The bench run that drops the signal by 28 dB while the pairing is locked

@@ -1061,6 +1061,12 @@ Known limits
   7.0 MHz down at no noise.
 - The channel runs used one noise seed, static channels and the default FIR,
   levels and ``EQ_CTRL``.
+- The pairing search measures envelope ripple, which a band limit or an echo
+  raises at the right offset too. In trial runs of the chip bench from
+  ``rst_n`` on the 7.0 MHz band limit and the echo of 0.7 two bits late the
+  pairing locked after 0.27 to 1.2 ms, or not within 1.4 ms, against about
+  62 us on the clean signal (*Pairing*). No target covers the lock on the
+  channel set.
 - The taps train through a fade. The figures of this item and the next are
   from release 1.2's model and were not run again for release 1.3, whose
   chip bench passes the same fade and skew-move runs. After 5 ms at -2.1 dB

@@ -10,95 +10,119 @@ output port. Configuration arrives as CRC-checked packets on a 4-bit host
 port. The core runs at 115 MHz, and the chip is one flat level of about
 41,000 standard cells and six SRAM macros inside a 64-pad ring.
 
-Release 1.2 is the current design: the RTL in `rtl/`, described by
+Release 1.3 is the current design: the RTL in `rtl/`, described by
 `design.json`, built by `make signoff` into `build/` and signed off by
-`signoff/tmrx.toml`. It fixes the equalizer, the bit synchronizer and the
-following of a board skew (design review R20 to R22), carries the pairing
-unit of release 1.1, and was implemented again from the floorplan. Release
-1.0 keeps the units that 1.2 changed, and its bench, in `release_1_0/`, and
-builds from `release_1_0/design.json` into `build/r1_0/` with `make
-signoff-1.0` (`signoff/tmrx_1_0.toml`). Release 1.1 is a functional ECO of
-release 1.0 (`eco/`, `signoff/tmrx_eco.toml`) and is superseded.
+`signoff/tmrx.toml`. It changes the equalizer alone: four taps two samples
+apart, so the filter reaches the neighbouring bits that a narrow IF filter
+or an echo spoils, where release 1.2's taps, one sample apart, could not.
+Release 1.2 builds from its own commit, `0abc862` (`make signoff` in a
+checkout of it). Release 1.0 keeps the units that later releases changed,
+and its bench, in `release_1_0/`, and builds from `release_1_0/design.json`
+into `build/r1_0/` with `make signoff-1.0` (`signoff/tmrx_1_0.toml`).
+Release 1.1 is a functional ECO of release 1.0 (`eco/`,
+`signoff/tmrx_eco.toml`) and is superseded.
 
-![Routed chip, release 1.2](doc/layout.png)
+![Routed chip, release 1.3](doc/layout.png)
 
 ## Targets and results
 
-Release 1.2, built by `make signoff` from a clean checkout at commit
-`0abc862` (`runs/release_1_2.rst`): the sign-off's whole run, its release
-run, and the layout's own clock, skew and capture reports on the same
-build, whose layout is byte for byte that of the first release 1.2 run at
-`ea471c4`. Release 1.0's figures, from its own clean-checkout run at
-`a36d7d4`, stand beside them. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV
-and the specification's uncertainty, and hold at every corner (worst at the
-fast one, 1.32 V, -40 C).
+Release 1.3, built by `make signoff` from a clean checkout at commit
+`RELEASE13` (`runs/release_1_3.rst`): the sign-off's whole run, its release
+run, and the layout's own clock, skew, capture and crosstalk reports on the
+same build. Release 1.2's figures, from its clean-checkout run at `0abc862`
+(`runs/release_1_2.rst`), stand beside them. Timing is at the slow corner
+(1.08 V, 125 C) with 5% OCV and the specification's uncertainty, and hold at
+every corner (worst at the fast one, 1.32 V, -40 C).
 
-| target | limit | release 1.2 | release 1.0 | source |
+| target | limit | release 1.3 | release 1.2 | source |
 |---|---|---|---|---|
-| core_clk | 115 MHz (8.695 ns) | setup +0.824 ns at slow, func | +0.835 ns | sign-off slack |
-| hold, every corner and mode | >= 0 | +0.064 ns (fast) | +0.066 ns | sign-off slack |
-| shift mode | 25 MHz | setup +8.56 ns, hold +0.064 ns | +8.58, +0.066 ns | sign-off slack |
-| capture mode (own run) | 25 MHz | setup +7.22 ns, hold +0.247 / +0.136 / +0.067 ns (slow / typ / fast) | hold fails, -0.42 ns | `make layout-capture` |
+| core_clk | 115 MHz (8.695 ns) | setup +0.862 ns at slow, func | +0.824 ns | sign-off slack |
+| hold, every corner and mode | >= 0 | +0.049 ns (fast) | +0.064 ns | sign-off slack |
+| shift mode | 25 MHz | setup +8.77 ns, hold +0.050 ns | +8.56, +0.064 ns | sign-off slack |
+| capture mode (own run) | 25 MHz | setup +7.43 ns, hold +0.177 / +0.106 / +0.053 ns (slow / typ / fast) | +7.22, +0.247 / +0.136 / +0.067 ns | `make layout-capture` |
 | adc_i_clk, adc_q_clk, host_clk, out_clk | 80, 80, 25, 57.5 MHz | met with their port budgets, func, three corners | met | sign-off slack, sdc |
-| lane data-to-clock skew at the capture flops, with OCV | 0.5 ns | I 0.300 / 0.269 ns, Q 0.339 / 0.285 ns (slow / fast) | I 0.317 / 0.283, Q 0.319 / 0.276 ns | skew report |
-| output data-to-clock skew at the pins, with OCV | 1.2 ns | 0.785 / 0.555 ns (slow / fast) | 0.771 / 0.548 ns | skew report |
-| core_clk insertion from the pad, pad included, with OCV | 3.5 ns | 1.96 / 0.91 ns (slow / fast) | 1.87 / 0.89 ns | clock report |
-| core_clk skew, registers and SRAM clock pins, with OCV | 0.6 ns | 0.515 / 0.239 ns (slow / fast) | 0.480 / 0.220 ns | clock report |
-| lane clock insertion, skew, with OCV | 3.5 ns, 0.5 ns | I 1.13, 0.191 ns; Q 1.07, 0.143 ns (slow) | I 1.06, 0.148; Q 1.07, 0.146 ns | clock report |
+| lane data-to-clock skew at the capture flops, with OCV | 0.5 ns | I 0.294 / 0.274 ns, Q 0.269 / 0.260 ns (slow / fast) | I 0.300 / 0.269, Q 0.339 / 0.285 ns | skew report |
+| output data-to-clock skew at the pins, with OCV | 1.2 ns | 0.764 / 0.547 ns (slow / fast) | 0.785 / 0.555 ns | skew report |
+| core_clk insertion from the pad, pad included, with OCV | 3.5 ns | 1.99 / 0.93 ns (slow / fast) | 1.96 / 0.91 ns | clock report |
+| core_clk skew, registers and SRAM clock pins, with OCV | 0.6 ns | 0.479 / 0.233 ns (slow / fast) | 0.515 / 0.239 ns | clock report |
+| lane clock insertion, skew, with OCV | 3.5 ns, 0.5 ns | I 1.07, 0.135 ns; Q 1.18, 0.172 ns (slow) | I 1.13, 0.191; Q 1.07, 0.143 ns | clock report |
+| crosstalk bound (own run) | no failing endpoint | setup +0.398 ns with coupling counted twice (slow), hold +0.013 ns with none (fast) | +0.282, +0.012 ns | `make crosstalk` |
 | slew, capacitance, fanout | Liberty's limits | none over | none over | sign-off electrical |
-| static IR drop per rail | 3% | 0.41% at 44.5 mW on the workload | 0.39% at 44.2 mW | sign-off ir, power |
+| static IR drop per rail | 3% | 0.39% at 48.5 mW on the workload | 0.41% at 44.5 mW | sign-off ir, power |
 | signal layers, grid layers | Metal1-5, TopMetal1-2 | no signal wire above Metal5 | the same | sign-off routing |
-| core outline | near-square, 52% start | 1,348.32 x 1,349.46 um held from RTL freeze, 52.9% at start, 55.5% placed | 52.0%, 54.4% | floorplan report, utilization report |
+| core outline | near-square, 52% start | 1,348.32 x 1,349.46 um held from RTL freeze; **53.0% at start** (band 51 to 53%), 55.7% placed | 52.9%, 55.5% | floorplan report, utilization report |
 | die, the outline goal | at most 4,121,000 um2 | 2,030 x 2,030 um, 4,120,900 um2 | the same | sign-off goals |
 | throughput | 20 Mb/s | 20.0 Mb/s (bench_bit_rate_mbps) | 20.0 Mb/s | bench run workload |
-| standard cells | about 32,000 planned | 41,424 synthesized (EQ_TAPS = 4) | 40,248 | sign-off size |
-| DRC, LVS | clean | 0 DRC markers (main and extra rules), LVS clean | the same | sign-off drc, lvs |
-| fill density | the kit's rules | every layer in its target band; Activ 36.9% (35 to 55), GatPoly 16.0% (15) | 36.9%, 16.2% | fill, sign-off drc |
-| coverage | 90% lines and branches | 99.8% lines, 99.2% branches | 100%, 99.6% | sign-off coverage |
-| mutants, default draw | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | 29 of 30, 20 of 20 | sign-off mutants |
-| mutants, second draw | the same bars | **24 of 30**, 18 of 20: six survivors with no test at the pins, listed with their reasons | 25 of 30, 20 of 20 | sign-off mutants, `--seed 2` |
-| equalizer after level steps (R20) | taps back within 128 of the converged taps, bits exact | tracking at 12 step timings: passes at each | fails 4 of 12 | bench, `runs/bench_timings.rst` |
-| bits after a 5 ms fade to 10 dB below threshold (R21) | two exact frames within 0.3 ms | pair_fade at 5 timings and pair_fade_restart at 5: pass | misses 0.9 ms at 2 of 5 | bench |
-| following a skew move of one and two samples (R22) | 40 / 60 us at 14 dB, 0.3 / 0.5 ms at 7.9 dB | lane_reset at 12 move timings and move_threshold, move_strong: pass | no bound | bench, `runs/skew_following.rst` |
+| standard cells | about 32,000 planned | 41,330 synthesized (sign-off size) | 41,424 | sign-off size |
+| DRC, LVS | clean | 0 DRC markers (the deck's 863 rules and density), LVS clean | the same | sign-off drc, lvs |
+| fill density | the kit's rules | every layer in its target band; Activ 36.9% (35 to 55), GatPoly 16.0% (15) | 36.9%, 16.0% | fill, sign-off drc |
+| coverage | 90% lines and branches | COV13 | 99.8%, 99.2% | sign-off coverage |
+| mutants, default draw | 26 of 30, 14 of 20 | MUTD13 | 27 of 30, 19 of 20 | sign-off mutants |
+| mutants, second draw | the same bars | MUTS13 | 24 of 30, 18 of 20 | sign-off mutants, `--seed 2` |
+| equalizer gain: exact bits at no noise and ten times fewer wrong bits than the bypass at 14 dB | a band limit and an echo | band limits down to 6.8 MHz (701 against 8,922 wrong bits at 14 dB), echoes of 0.5 two bits late; bench runs eq_band and eq_echo pass | none (release 1.2's rule was worse than the bypass from 7.0 MHz down) | model, `runs/equalizer_channels.rst`; bench |
+| equalizer never worse than its bypass | every point of the channel set | **missed on 20 of 240 points**: 6.0 MHz and strong echoes with noise | missed on 16 | model |
+| equalizer after level steps (R20) | taps back within 128 of the converged taps, bits exact | tracking at 12 step timings: passes at each | the same | bench, model |
+| bits after a 5 ms fade to 10 dB below threshold (R21) | two exact frames within 0.3 ms | pair_fade at 5 timings and pair_fade_restart at 5: pass | the same | bench |
+| following a skew move of one and two samples (R22) | 40 / 60 us at 14 dB, 0.3 / 0.5 ms at 7.9 dB | lane_reset at 12 move timings and move_threshold, move_strong: pass | the same | bench |
 
 ## Status
 
-- **Release 1.2 is signed off.** From a clean checkout of `0abc862`, `make
-  signoff` rebuilt it from the RTL to GDS and its whole sign-off run ended
-  SIGNOFF PASS (30 passed), with `signoff/pending` holding no row of
-  release 1.2. The release run on the same build (`signoff run signoff/tmrx.toml
-  --release`) ended SIGNOFF PASS (30 passed) in 19 minutes. The project's own checks on the same build all passed: scan
-  shift through both chains, outputs known after reset in the RTL,
-  synthesized and final netlists, the bench in four states (12 runs), the
-  clock and skew reports with OCV, utilization, the placement audit, the
-  router's checker, scan capture timing at three corners, the pinout against
-  `doc/pinout.rst` and the equivalence of the final netlist.
-- **Release 1.0 is signed off.** Under its own description it rebuilt byte
-  for byte from a clean checkout of `a36d7d4`, and its recording run ended
-  SIGNOFF PASS (29 passed). In the clean checkout of `0abc862`, after
-  release 1.2's runs, `make signoff-1.0` rebuilt the same netlists and DEF
-  byte for byte, its sign-off ended SIGNOFF PASS (30 passed) and its own
-  checks passed (the same result as from a clean checkout of `667d325`).
-- **Release 1.1 is superseded.** Its three failing bench runs are fixed in
-  release 1.2. They stay listed in `signoff/pending` for the ECO chip, whose
-  description and bench are frozen, so that its targets still run; these
-  eight rows are the file's only rows.
-- **Outline**, held from RTL freeze: core 1,348.32 x 1,349.46 um (1.82 mm2),
-  die 2,030 x 2,030 um (4.12 mm2). Release 1.2's netlist would give a core
-  of 2,829 x 360 sites at 52%, and the held core runs at 52.9%.
-- **Size.** The chip has about 41,000 standard cells, not the planned
-  32,000, with `EQ_TAPS` at 4 (`runs/synthesis_counts.rst`). No unit was cut
-  to reach a figure.
-- **Open**, listed in `doc/design_review.rst`, `runs/mutants.rst` and
-  `doc/integration.rst` (*Known limits and what was not checked*): the second mutant draw catches 24 of 30 against its bar of 26 (18 of 20 in control logic); its six survivors change nothing that a pin shows in function mode or, for the equalizer's training error sign, nothing that a channel tried in the model showed;
-  a lane clock fault that needs an offset of 6 or more; the equalizer's
-  limits hold for the default FIR coefficients only, and on a channel
-  band-limited to about 7.8 MHz a probe of its model kept wrong bits with
-  adaptation on; crosstalk was not analysed; Activ and GatPoly fill keep 1.9
-  and 1.0 points above their minimum, less than the 3 points aimed at; the
-  bench takes 162 s against the 40 s that the sign-off suggests; `make
-  check` takes 52 (21 steps passed at `0abc862`, on a clean clone with an empty home folder, beside the release runs) minutes, over the 20 aimed at, most of it the
-  mutant draw and the unit and four-state benches.
+STATUS13
+
+## Release 1.3
+
+Release 1.3 makes the equalizer work on the channels that a ground
+receiver's user turns it on for: a narrow IF filter and multipath. Release
+1.2's four taps lay one sample apart and spanned 3/4 of a bit, so they could
+not cancel interference from the neighbouring bits, and with adaptation on
+(the reset value) a release 1.2 chip gives more wrong bits than its bypass
+on an IF band limit of 7.0 MHz or narrower (the erratum in
+`doc/integration.rst`). Release 1.3's four taps lie two samples apart with
+the identity at tap 1 and span 1.5 bits. The training rule, the leak and the
+block LMS are release 1.2's, and the step shift acts within 7 to 10.
+
+The specification now states the channel set (IF band limits from 12 down
+to 6.0 MHz, two-ray echoes of 0.3 to 0.8 at half a bit to two bits and four
+phases, the two together, and a deviation error), each with no noise, at
+14 dB and at 10.9 dB, noise filtered by the IF filter, and three targets
+with the model's figures (`python3 model/channels.py`,
+`runs/equalizer_channels.rst`):
+
+| channel, SNR | bypass | release 1.2's rule | release 1.3 |
+|---|---|---|---|
+| band limit 7.0 MHz, no noise | 2,114 | 2,606 | 0 (exact from 0.37 ms) |
+| band limit 7.0 MHz, 14 dB | 3,844 | 3,877 | 36 |
+| band limit 6.8 MHz, 14 dB | 8,922 | 8,435 | 701 |
+| echo 0.5 two bits late at 180 degrees, 14 dB | 549 | 210 | 36 |
+| echo 0.8 half a bit late at 90 degrees, 14 dB | 157 | 294 | 335 |
+| band limit 6.0 MHz, 14 dB | 13,559 | 13,490 | 23,122 |
+
+Wrong bits in 103,680 bits counted from 1 ms after a reset at the default
+`EQ_CTRL`. The gain target (exact at no noise, ten times fewer wrong bits
+at 14 dB) is met on band limits down to 6.8 MHz and on echoes of 0.5 two
+bits late. The never-worse target is missed on 20 of the 240 points (release
+1.2's rule: 16): at 6.0 MHz, where both leave over 10% of the bits wrong, and
+on strong echoes with noise. Designs of five and six taps, tighter gates,
+saturated errors, stronger leaks and a selector between the filtered and the
+identity path did not remove these misses (specification, *Equalizer*,
+*Targets*).
+
+The chip bench runs the model's 7.0 MHz band limit and echo of 0.7 two bits
+late, where the trained taps must give only exact frames and the bypass must
+not, the 7.8 MHz band limit, and a datapath reset in training
+(`eq_band`, `eq_echo`, `eq_narrow`, `eq_band_reset`). The equalizer unit
+matches the model bit for bit in its own testbench, which also fails on six
+mutants of the new update. The change was reviewed by an engineer who had no
+part in it (design review, Q1 to Q11).
+
+Cells per unit, synthesized (`runs/synthesis_counts.rst`): the equalizer has
+8,893 cells against release 1.2's 8,852, and the chip 41,278 against
+41,372. A trial with six taps two samples apart had 12,866 in the equalizer
+and placed and routed in the same outline, but gained nothing in the model.
+The worst flop-to-flop path in `core_clk` is a lane FIFO pointer into the
+pairing unit, +1.186 ns at slow with 28 cells (release 1.2: an equalizer tap
+product, +1.268 ns with 36 cells), and the worst path into the equalizer has
++1.371 ns (`make layout-register-paths`, `runs/release_1_3.rst`).
 
 ## Release 1.2
 
