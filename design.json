@@ -70,15 +70,18 @@
    "tests/cases/margin_carrier.hex",
    "tests/cases/wide_deviation.hex",
    "tests/cases/pcmfm_bits.hex",
-   "tests/cases/host_packets.hex"
+   "tests/cases/host_packets.hex",
+   "tests/cases/eq_band_7_0.hex",
+   "tests/cases/eq_echo_8.hex",
+   "tests/cases/eq_band_7_8.hex"
   ],
-  "seconds": 162,
+  "seconds": 146,
   "plusargs": [
    "+test=workload",
    "+test=registers,resets,host_reset,out_reset,pair_margin,fir_overdrive,lane_hold,lane_steps",
-   "+test=snapshot_load,align_restart,fifo_skew,noise_first,agc_reset,move_threshold,eq_resets,disc_reset",
+   "+test=snapshot_load,align_restart,fifo_skew,noise_first,agc_reset,move_threshold,eq_resets,disc_reset,eq_narrow,eq_band_reset",
    "+test=lane_reset,lane_reset@2,lane_reset@4,lane_reset@6,lane_reset@8,lane_reset@10,lane_reset@15,lane_reset@20,lane_reset@25,lane_reset@30,lane_reset@35,lane_reset@40,move_strong",
-   "+test=tracking,tracking@2,tracking@5,tracking@10,tracking@15,tracking@20",
+   "+test=tracking,tracking@2,tracking@5,tracking@10,tracking@15,tracking@20,eq_band,eq_echo",
    "+test=tracking@25,tracking@30,tracking@35,tracking@40,tracking@45,tracking@50,eq_bypass,first_bank,farrow_tone",
    "+test=pair_threshold,pair_strong,pair_agc,pair_edge",
    "+test=pair_fade,pair_fade@5",

@@ -149,10 +149,15 @@ module tmrx_tb;
     logic [31:0] margin_table [0:SIGNAL_LENGTH-1]; // a carrier whose ripple qualifies at level 2 only
     localparam int MARGIN_PERIOD = 64;             // samples after which the margin carrier repeats
     logic [31:0] wide_table [0:SIGNAL_LENGTH-1];   // the nominal signal at 1.3 times the deviation
+    logic [31:0] band_table [0:SIGNAL_LENGTH-1];   // the nominal signal through a 7.0 MHz IF band limit
+    logic [31:0] echo_table [0:SIGNAL_LENGTH-1];   // with an echo of 0.7 two bits late at 90 degrees
+    logic [31:0] narrow_table [0:SIGNAL_LENGTH-1]; // through a 7.8 MHz IF band limit
+    localparam int CHANNEL_NONE = 0, CHANNEL_BAND = 1, CHANNEL_ECHO = 2, CHANNEL_NARROW = 3;
     int          signal_length = SIGNAL_LENGTH;
     bit          signal_fast = 1'b0;
     bit          signal_margin = 1'b0;
     bit          signal_wide = 1'b0;
+    int          signal_channel = CHANNEL_NONE;
     bit          signal_tone = 1'b0;
     localparam int TONE_STEPS [4] = '{0, 1, 0, -1};
     logic        bit_table [0:PERIOD_BITS-1];
@@ -174,6 +179,12 @@ module tmrx_tb;
         word = signal_fast ? fast_table[wrap(index, signal_length)] : signal_table[wrap(index, signal_length)];
         if (signal_margin) word = margin_table[wrap(index, signal_length)];
         if (signal_wide) word = wide_table[wrap(index, signal_length)];
+        case (signal_channel)
+            CHANNEL_BAND:   word = band_table[wrap(index, signal_length)];
+            CHANNEL_ECHO:   word = echo_table[wrap(index, signal_length)];
+            CHANNEL_NARROW: word = narrow_table[wrap(index, signal_length)];
+            default: ;
+        endcase
         value = 0.0;
         if (signal_on) begin
             value = $itor($signed(lane == 0 ? word[31:16] : word[15:0])) * input_amplitude / FILE_AMPLITUDE;
@@ -868,6 +879,54 @@ module tmrx_tb;
         bits_uniform_frames++;
     endtask
 
+    // FRAME TALLY
+    // Bit frames that reach the port in [tally_from, tally_until) are counted whatever the bit
+    // checker makes of them. A frame is exact when it continues the last exact frame at its
+    // sequence number. A frame that matches the sent bits elsewhere, as after a slip, counts
+    // as wrong but sets the alignment for the frames after it.
+    real        tally_from = 1.0e18;
+    real        tally_until = -1.0e18;
+    int         tally_first = -1;          // bit index of the last aligned frame's first bit
+    logic [7:0] tally_sequence = '0;
+    int         tally_frames = 0;
+    int         tally_exact = 0;
+    int         tally_wrong_bits = 0;      // of wrong frames, against the alignment before them
+    int         tally_unaligned = 0;       // wrong frames with no alignment before them
+
+    task automatic tally_start(input real from, input real until_time);
+        tally_from = from;
+        tally_until = until_time;
+        tally_first = -1;
+        tally_frames = 0;
+        tally_exact = 0;
+        tally_wrong_bits = 0;
+        tally_unaligned = 0;
+    endtask
+
+    task automatic tally_frame(input logic [7:0] sequence_number);
+        int first;
+        int wrong;
+        if ($realtime >= tally_until) return;
+        first = -1;
+        wrong = 256;
+        if (tally_first >= 0) begin
+            first = wrap(tally_first + 256 * int'(8'(sequence_number - tally_sequence)), PERIOD_BITS);
+            wrong = 0;
+            for (int k = 0; k < 256; k++) if (frame_bits[k] != bit_table[(first + k) % PERIOD_BITS]) wrong++;
+        end
+        if ($realtime >= tally_from) begin
+            tally_frames++;
+            if (wrong == 0) tally_exact++;
+            else if (first >= 0) tally_wrong_bits += wrong;
+            else tally_unaligned++;
+        end
+        if (wrong > 0) first = find_alignment();
+        if (first >= 0) begin
+            tally_first = first;
+            tally_sequence = sequence_number;
+        end
+    endtask
+
     task automatic bit_frame();
         int start;
         int wrong;
@@ -876,6 +935,7 @@ module tmrx_tb;
         logic [7:0] sequence_number;
         sequence_number = frame_bytes[1];
         for (int k = 0; k < 256; k++) frame_bits[k] = frame_bytes[2 + k / 8][7 - k % 8];
+        tally_frame(sequence_number);
         if (bits_uniform_from < 1.0e18) begin
             uniform_frame(sequence_number);
             return;
@@ -1418,6 +1478,9 @@ module tmrx_tb;
         $readmemh("tests/cases/pcmfm_fast.hex", fast_table, 0, 16381);
         $readmemh("tests/cases/margin_carrier.hex", margin_table);
         $readmemh("tests/cases/wide_deviation.hex", wide_table);
+        $readmemh("tests/cases/eq_band_7_0.hex", band_table);
+        $readmemh("tests/cases/eq_echo_8.hex", echo_table);
+        $readmemh("tests/cases/eq_band_7_8.hex", narrow_table);
         $readmemh("tests/cases/pcmfm_bits.hex", bit_table);
         $readmemh("tests/cases/host_packets.hex", packet_table);
         watchdog_end = $realtime + test_limit_us(test_names[0]) * 1000.0;
@@ -1523,6 +1586,10 @@ module tmrx_tb;
             "lane_steps":        test_lane_steps();
             "first_bank":        test_first_bank();
             "farrow_tone":       test_farrow_tone();
+            "eq_band":           test_eq_band();
+            "eq_echo":           test_eq_echo();
+            "eq_narrow":         test_eq_narrow();
+            "eq_band_reset":     test_eq_band_reset();
             default:         fail({"unknown test ", name});
         endcase
     endtask
@@ -1588,6 +1655,10 @@ module tmrx_tb;
             "move_threshold":    return 6000.0;
             "pair_margin":       return 5000.0;
             "pair_edge":         return 4000.0;
+            "eq_band":           return 4000.0;
+            "eq_echo":           return 4000.0;
+            "eq_narrow":         return 4000.0;
+            "eq_band_reset":     return 5000.0;
             default:             return 3000.0;
         endcase
     endfunction
@@ -1622,6 +1693,7 @@ module tmrx_tb;
         signal_fast = 1'b0;
         signal_margin = 1'b0;
         signal_wide = 1'b0;
+        signal_channel = CHANNEL_NONE;
         signal_tone = 1'b0;
         signal_length = SIGNAL_LENGTH;
         input_amplitude = TARGET_AMPLITUDE;
@@ -1669,6 +1741,7 @@ module tmrx_tb;
         bits_uniform_from = 1.0e18;
         bits_uniform_frames = 0;
         bits_span(1.0e18, -1.0e18, 0);
+        tally_start(1.0e18, -1.0e18);
         skew_moved_at = -1.0;
         latency.delete();
 

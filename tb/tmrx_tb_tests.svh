@@ -1062,6 +1062,139 @@
         wait_good_frames(frames_before + 16, 400000.0);
     endtask
 
+    // EQUALIZER CHANNELS
+    // The channel tables of the equalizer's runs. Frames are tallied by the time they reach the
+    // port, from well after the model's training time (0.37 ms on the 7.0 MHz band limit,
+    // 0.22 ms on the echo) to 1.5 ms after the reset.
+    // The pairing does not lock on the band limit or the echo within 1.4 ms, since the channel
+    // leaves envelope ripple at the right offset too. Each run therefore starts on the clean
+    // signal and turns the channel on once the pairing has locked, about 65 us after the reset.
+    localparam real FRAME_NS = 256 * BIT_NS;
+    localparam real TRAINED_FROM_US = 800.0;
+    localparam real NARROW_FROM_US = 350.0;
+    localparam real WINDOW_UNTIL_US = 1500.0;
+    localparam real TRAINING_RESET_US = 250.0;
+
+    task automatic tally_wait(input string label, input real origin);
+        int expected;
+        wait_time(tally_until - $realtime);
+        expected = int'((tally_until - tally_from) / FRAME_NS) - 1;
+        note($sformatf("%s: %0d frames from %0.0f to %0.0f us, %0d exact, %0d wrong bits, %0d wrong frames with no alignment",
+                       label, tally_frames, (tally_from - origin) / 1000.0, (tally_until - origin) / 1000.0, tally_exact,
+                       tally_wrong_bits, tally_unaligned));
+        if (tally_frames < expected) fail($sformatf("%s: %0d bit frames in the window, expected %0d", label, tally_frames, expected));
+    endtask
+
+    // the lock must hold through the channel at the offset taken on the clean signal
+    task automatic expect_lock_kept(input string label, input int offset);
+        logic [15:0] status;
+        read_register(STATUS, status);
+        if (status[0] !== 1'b1 || int'($signed(status[4:1])) != offset) begin
+            fail($sformatf("%s: STATUS 0x%04x after the window, locked at %0d before it", label, status, offset));
+        end
+    endtask
+
+    // A run from rst_n, with EQ_CTRL written in the first host access unless it keeps its
+    // reset value; returns when the pairing has locked and the channel is on.
+    task automatic channel_start(input int channel, input logic [15:0] eq_ctrl, output real start, output int offset);
+        set_skew(0);
+        chip_reset();
+        start = $realtime;
+        if (eq_ctrl != 16'h0029) write_register(EQ_CTRL, eq_ctrl);
+        wait_locked(150000.0, offset);
+        expect_offset(offset, 0);
+        signal_channel = channel;
+        bits_strict = 1'b0;
+        note($sformatf("locked at offset %0d, channel on", offset));
+    endtask
+
+    task automatic channel_run(input int channel, input logic [15:0] eq_ctrl, input real from_us, input string label);
+        int offset;
+        real start;
+        channel_start(channel, eq_ctrl, start, offset);
+        tally_start(start + from_us * 1000.0, start + WINDOW_UNTIL_US * 1000.0);
+        tally_wait(label, start);
+        expect_lock_kept(label, offset);
+        signal_channel = CHANNEL_NONE;
+    endtask
+
+    // Trained at the default EQ_CTRL, every frame of the window must be exact. Through the
+    // bypass the same table must leave wrong frames there, or the channel would not show what
+    // the equalizer does.
+    task automatic channel_gain(input int channel);
+        channel_run(channel, 16'h0029, TRAINED_FROM_US, "trained");
+        if (tally_exact != tally_frames) begin
+            fail($sformatf("trained: %0d of %0d frames exact in the window", tally_exact, tally_frames));
+        end
+        channel_run(channel, 16'h002B, TRAINED_FROM_US, "bypass");
+        if (tally_frames > 0 && tally_exact == tally_frames) begin
+            fail("bypass: every frame of the window is exact, so the channel needs no equalizer");
+        end
+    endtask
+
+    task automatic test_eq_band();
+        channel_gain(CHANNEL_BAND);
+    endtask
+
+    task automatic test_eq_echo();
+        channel_gain(CHANNEL_ECHO);
+    endtask
+
+    // At the 7.8 MHz band limit the bits are exact from the first frame with the bypass and
+    // while the taps train, so neither run may have a wrong frame, and the trained run no more
+    // than the bypass.
+    task automatic test_eq_narrow();
+        int trained_wrong;
+        channel_run(CHANNEL_NARROW, 16'h0029, NARROW_FROM_US, "trained");
+        trained_wrong = tally_frames - tally_exact;
+        channel_run(CHANNEL_NARROW, 16'h002B, NARROW_FROM_US, "bypass");
+        if (trained_wrong > tally_frames - tally_exact) begin
+            fail($sformatf("trained: %0d wrong frames in the window, the bypass %0d", trained_wrong, tally_frames - tally_exact));
+        end
+        if (trained_wrong > 0) fail($sformatf("trained: %0d wrong frames in the window", trained_wrong));
+        if (tally_exact != tally_frames) fail($sformatf("bypass: %0d of %0d frames exact in the window", tally_exact, tally_frames));
+    endtask
+
+    // Datapath reset with EQ_CTRL written in the first host access after it; returns when the
+    // write has gone out.
+    task automatic datapath_reset_with(input logic [15:0] eq_ctrl, output real done);
+        allow_cut($realtime, $realtime + 26 * host_period + 4 * core_period, 1'b0);
+        queue_write(SOFT_RESET, RESET_DATAPATH);
+        queue_write(EQ_CTRL, eq_ctrl);
+        wait_host_drained();
+        done = $realtime;
+    endtask
+
+    // A datapath reset while the taps train on the 7.0 MHz band limit. The shift of 15 written
+    // after it acts as 10, so the taps train again as from rst_n and the window after the reset
+    // must be exact. A second datapath reset with adaptation off must then leave the identity
+    // taps, whose frames are those of the bypass and not exact. The bypass itself is not used
+    // there because it hides the taps.
+    task automatic test_eq_band_reset();
+        int offset;
+        real start;
+        channel_start(CHANNEL_BAND, 16'h0029, start, offset);
+        wait_time(start + TRAINING_RESET_US * 1000.0 - $realtime);
+
+        note("datapath reset in training, EQ_CTRL 0x003D");
+        datapath_reset_with(16'h003D, start);
+        tally_start(start + TRAINED_FROM_US * 1000.0, start + WINDOW_UNTIL_US * 1000.0);
+        tally_wait("trained after the reset", start);
+        if (tally_exact != tally_frames) begin
+            fail($sformatf("trained after the reset: %0d of %0d frames exact in the window", tally_exact, tally_frames));
+        end
+        expect_register(EQ_CTRL, 16'h003D, 16'hFFFF);
+
+        note("datapath reset, adaptation off");
+        datapath_reset_with(16'h0028, start);
+        tally_start(start + TRAINED_FROM_US * 1000.0, start + WINDOW_UNTIL_US * 1000.0);
+        tally_wait("identity taps after the reset", start);
+        if (tally_frames > 0 && tally_exact == tally_frames) begin
+            fail("adaptation off after a datapath reset: every frame of the window is exact, so the trained taps survived it");
+        end
+        expect_lock_kept("identity taps after the reset", offset);
+    endtask
+
     localparam real FIRST_BANK_US = 80.0;
 
     // A datapath reset with the pairing locked on a clean signal. The first survivor bank after
