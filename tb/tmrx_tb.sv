@@ -881,9 +881,9 @@ module tmrx_tb;
 
     // FRAME TALLY
     // Bit frames that reach the port in [tally_from, tally_until) are counted whatever the bit
-    // checker makes of them. A frame is exact when it continues the last exact frame at its
-    // sequence number. A frame that matches the sent bits elsewhere, as after a slip, counts
-    // as wrong but sets the alignment for the frames after it.
+    // checker makes of them. A frame is exact when it continues, by its sequence number, the
+    // frame that last set the alignment. A frame that matches the sent bits elsewhere, as after
+    // a slip, counts as wrong but sets the alignment for the frames after it.
     real        tally_from = 1.0e18;
     real        tally_until = -1.0e18;
     int         tally_first = -1;          // bit index of the last aligned frame's first bit

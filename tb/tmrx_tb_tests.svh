@@ -1066,9 +1066,9 @@
     // The channel tables of the equalizer's runs. Frames are tallied by the time they reach the
     // port, from well after the model's training time (0.37 ms on the 7.0 MHz band limit,
     // 0.22 ms on the echo) to 1.5 ms after the reset.
-    // The pairing does not lock on the band limit or the echo within 1.4 ms, since the channel
-    // leaves envelope ripple at the right offset too. Each run therefore starts on the clean
-    // signal and turns the channel on once the pairing has locked, about 65 us after the reset.
+    // From rst_n on a channel table the pairing locked after 0.27 to 1.2 ms, or not within
+    // 1.4 ms, where the model locks after 62 us. Each run therefore starts on the clean signal
+    // and turns the channel on once the pairing has locked, about 65 us after the reset.
     localparam real FRAME_NS = 256 * BIT_NS;
     localparam real TRAINED_FROM_US = 800.0;
     localparam real NARROW_FROM_US = 350.0;
