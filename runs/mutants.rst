@@ -273,3 +273,60 @@ were caught only by the unit testbench. Applied to release 1.2's unit
 and at no lower level, so the search must lock on its second level-2 pass,
 after 1,069.5 to 1,080 us by the specification's windows and gaps; release
 1.2 locks after 1,073 us.
+
+Release 1.3
+-----------
+
+Release 1.3 changes the equalizer, and the sign-off draws from the new RTL.
+The bench gained the equalizer's channel runs (``eq_band``, ``eq_echo``,
+``eq_narrow``, ``eq_band_reset``), which ride in two of the twelve runs,
+since the sign-off allows no more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - bench
+     - overall
+     - control
+     - verdict
+   * - default
+     - release 1.2's, on the trial build
+     - 27 of 30
+     - 19 of 20
+     - pass
+   * - seed 2
+     - release 1.2's
+     - 24 of 30
+     - 18 of 20
+     - fail
+   * - default
+     - with the channel runs (``7401bb7``)
+     - 27 of 30
+     - 20 of 20
+     - pass
+   * - seed 2
+     - with the channel runs (``7401bb7``)
+     - 25 of 30
+     - 18 of 20
+     - fail
+
+The channel runs catch two equalizer mutants that had survived since release
+1.2: tap 3 never updated (``eq_band`` with 38 of 56 frames exact in its
+window, ``eq_echo`` with 44) and the training error's sign inverted (both
+with none exact). Two stay, and the model explains why (run record
+*Equalizer: channel set and the release 1.3 design*, *Mutants*):
+
+- Bit 4 of the training error stuck at 1 adds 16 to about half of the errors.
+  The taps settle up to 1,865 from the right ones, but on every channel run
+  in the model the bits stay exact.
+- 512 added to tap 2's gradient sum whenever no error is applied enters the
+  update once a block, 1/16 of a tap LSB, and the leak holds the tap within
+  about 32 LSB. The model's taps moved by at most 15, with no wrong bit.
+
+The equalizer unit testbench compares every tap with the model and would see
+both, but the sign-off counts only the chip bench. The second draw's other
+survivors are release 1.2's (two SRAM read registers, the snapshot's fetch
+guard, a CORDIC stage gate held open, ``pair_valid``, and in control the host
+receiver's launch guard and the pairing unit's confirmation), for the reasons
+given above, and it misses its overall bar by one.
