@@ -324,8 +324,10 @@ with none exact). Two stay, and the model explains why (run record
   update once a block, 1/16 of a tap LSB, and the leak holds the tap within
   about 32 LSB. The model's taps moved by at most 15, with no wrong bit.
 
-The equalizer unit testbench compares every tap with the model and would see
-both, but the sign-off counts only the chip bench. The second draw's other
+The equalizer unit testbench compares every tap with the model, and ``make
+equalizer-bench-mutants`` fails each of the two in all four scenarios
+(``tests/cases/equalizer_mutants``), but the sign-off counts only the chip
+bench. The second draw's other
 survivors are release 1.2's (two SRAM read registers, the snapshot's fetch
 guard, a CORDIC stage gate held open, ``pair_valid``, and in control the host
 receiver's launch guard and the pairing unit's confirmation), for the reasons
