@@ -167,3 +167,83 @@ The worst setup under the bound is the host packet address into the frame
 register (a crossing bounded at 8 ns), and the worst hold the trellis's
 store address into a survivor SRAM, as without coupling. Release 1.2's DEF
 gave +0.282 ns and +0.012 ns.
+
+Review and bench
+----------------
+
+The change went to an engineer who had no part in it (design review, Q1 to
+Q11). The findings changed the specification's step range, targets and
+arrival rule, a comment and the low end for 9 and 10 taps, none of which
+moved the chip's netlist. The bench gained ``eq_band``, ``eq_echo``,
+``eq_narrow`` and ``eq_band_reset`` on the model's channel tables. On
+release 1.2's equalizer (a scratch copy of the RTL with its parameters)
+``eq_band``, ``eq_echo`` and ``eq_band_reset`` failed:
+
+::
+
+    eq_band: trained: 7 of 56 frames exact in the window
+    eq_echo: trained: 15 of 56 frames exact in the window
+    eq_band_reset: trained after the reset: 5 of 56 frames exact in the window
+
+and on release 1.3 every frame of each window is exact, while the bypass
+(or the identity taps after a reset with adaptation off) leaves 193, 70 and
+278 wrong bits there. The pairing locked 0.27 to 1.2 ms after ``rst_n`` on
+the channel tables, or not within 1.4 ms, so these runs lock on the clean
+signal first and turn the channel on after the lock (specification,
+*Equalizer*, *Known limits*).
+
+Release run
+-----------
+
+From one clean checkout of ``b9f121d``, with an empty home folder, ``make
+signoff LAYOUT_THREADS=8`` rebuilt release 1.3 in 54 minutes. The
+synthesized netlist, the final DEF and the final netlist were byte for byte
+those of the trial build, so every layout figure above stands.
+
+::
+
+    PASS  bench        18 of 18 items passed, 245 s
+    PASS  coverage     3 of 3 items passed, 455 s
+    PASS  lvs          24 of 24 items passed, 1022 s
+    PASS  mutants      2 of 2 items passed, 1127 s
+    PASS  drc          3 of 3 items passed, 1779 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS tmrx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Coverage was 99.8% of lines (1,251 of 1,254) and 99.2% of branches (589 of
+594). The default draw caught 27 of 30 (90%) and 20 of 20. The own checks on
+the same build:
+
+::
+
+    SCAN chain 0: 2702 bits returned after 2446 cycles, not inverted, as the chain file gives
+    SCAN chain 1: 2702 bits returned after 2446 cycles, not inverted, as the chain file gives
+    XCHECK PASS
+    xcheck: placed: PASS
+    capture summary: 3 corners, 0 failing endpoints
+    pinout: build/layout/final.def gives doc/pinout.rst
+    Verdict: EQUIVALENT (exit 0) ... (the final netlist against the synthesized one)
+    crosstalk summary: 4 sessions, 0 failing endpoints under the bound
+    register path slow_1p08V_125C: slack 1.186 ns, 28 cells
+    FAIL start utilization 0.530, not within 0.01 of 0.52
+
+The bench in four states passed its twelve runs, and the clock, skew, audit
+and route check reports passed as on the trial build. The utilization
+report failed on the starting utilization alone (above), so ``make
+signoff`` ended with an error. The miss stands in ``signoff/pending``.
+
+The release run on the same build, ``signoff run signoff/tmrx.toml
+--release``, took 27 minutes beside the runs below:
+
+::
+
+    PASS  drc          3 of 3 items passed, 1609 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  mutants      2 of 2 items passed, 1611 s
+    SIGNOFF PASS tmrx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The second draw, ``signoff run signoff/tmrx.toml --only lock,design,mutants
+--seed 2``, caught 25 of 30 (bar 26) and 18 of 20. ``make views`` made every
+hand-off view; its view sessions read setup +0.670, +0.803 and +0.915 ns and
+hold +0.177, +0.106 and +0.053 ns at slow, typical and fast (release 1.2:
++0.621, +0.780 and +0.905 ns of setup).

@@ -27,7 +27,7 @@ Release 1.1 is a functional ECO of release 1.0 (`eco/`,
 ## Targets and results
 
 Release 1.3, built by `make signoff` from a clean checkout at commit
-`RELEASE13` (`runs/release_1_3.rst`): the sign-off's whole run, its release
+`b9f121d` (`runs/release_1_3.rst`): the sign-off's whole run, its release
 run, and the layout's own clock, skew, capture and crosstalk reports on the
 same build. Release 1.2's figures, from its clean-checkout run at `0abc862`
 (`runs/release_1_2.rst`), stand beside them. Timing is at the slow corner
@@ -56,9 +56,9 @@ every corner (worst at the fast one, 1.32 V, -40 C).
 | standard cells | about 32,000 planned | 41,330 synthesized (sign-off size) | 41,424 | sign-off size |
 | DRC, LVS | clean | 0 DRC markers (the deck's 863 rules and density), LVS clean | the same | sign-off drc, lvs |
 | fill density | the kit's rules | every layer in its target band; Activ 36.9% (35 to 55), GatPoly 16.0% (15) | 36.9%, 16.0% | fill, sign-off drc |
-| coverage | 90% lines and branches | COV13 | 99.8%, 99.2% | sign-off coverage |
-| mutants, default draw | 26 of 30, 14 of 20 | MUTD13 | 27 of 30, 19 of 20 | sign-off mutants |
-| mutants, second draw | the same bars | MUTS13 | 24 of 30, 18 of 20 | sign-off mutants, `--seed 2` |
+| coverage | 90% lines and branches | 99.8% lines, 99.2% branches | 99.8%, 99.2% | sign-off coverage |
+| mutants, default draw | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | 27 of 30, 19 of 20 | sign-off mutants |
+| mutants, second draw | the same bars | **25 of 30**, 18 of 20: five survivors with no test at the pins, listed with their reasons | 24 of 30, 18 of 20 | sign-off mutants, `--seed 2` |
 | equalizer gain: exact bits at no noise and ten times fewer wrong bits than the bypass at 14 dB | a band limit and an echo | band limits down to 6.8 MHz (701 against 8,922 wrong bits at 14 dB), echoes of 0.5 two bits late; bench runs eq_band and eq_echo pass | none (release 1.2's rule was worse than the bypass from 7.0 MHz down) | model, `runs/equalizer_channels.rst`; bench |
 | equalizer never worse than its bypass | every point of the channel set | **missed on 20 of 240 points**: 6.0 MHz and strong echoes with noise | missed on 16 | model |
 | equalizer after level steps (R20) | taps back within 128 of the converged taps, bits exact | tracking at 12 step timings: passes at each | the same | bench, model |
@@ -67,7 +67,56 @@ every corner (worst at the fast one, 1.32 V, -40 C).
 
 ## Status
 
-STATUS13
+- **Release 1.3: the sign-off passes.** From a clean checkout of
+  `b9f121d`, `make signoff` rebuilt release 1.3 from the RTL to a filled GDS
+  (the synthesized netlist, final DEF and final netlist byte for byte those
+  of the trial build) and its whole sign-off run ended SIGNOFF PASS (30
+  passed) in 30 minutes. The release run on the same build (`signoff run
+  signoff/tmrx.toml --release`) ended SIGNOFF PASS (30 passed; mutants 90%
+  against the release bar of 85%) in 27 minutes, and `make views` made every
+  hand-off view (view timing +0.670 / +0.803 / +0.915 ns at slow, typical
+  and fast). The project's own checks on the
+  same build passed: scan shift through both chains, outputs known after
+  reset in the RTL, synthesized and final netlists, the bench in four
+  states (12 runs), the clock and skew reports with OCV, the placement
+  audit, the router's checker, scan capture timing at three corners, the
+  pinout against `doc/pinout.rst`, the equivalence of the final netlist, the
+  crosstalk bound and the register path report. One own check fails: the
+  utilization report's starting utilization is 0.5303 against 0.52 +- 0.01,
+  because the outline is held from RTL freeze and release 1.3 adds 48 flops
+  to the equalizer's line. It stands in `signoff/pending`, so `make signoff`
+  ends with an error and release 1.3 is not closed on that count.
+- **Release 1.2 is signed off** at `0abc862`, and builds from that commit.
+  Its erratum (the equalizer on a band limit) is in `doc/integration.rst`.
+- RELEASE10STATUS
+- **Release 1.1 is superseded.** Its three failing bench runs are fixed in
+  release 1.2. They stay listed in `signoff/pending` for the ECO chip, whose
+  description and bench are frozen, so that its targets still run.
+- **Outline**, held from RTL freeze: core 1,348.32 x 1,349.46 um (1.82 mm2),
+  die 2,030 x 2,030 um (4.12 mm2), placed at 55.7%.
+- **Size.** The chip has about 41,000 standard cells, not the planned
+  32,000, with `EQ_TAPS` at 4 (`runs/synthesis_counts.rst`). No unit was cut
+  to reach a figure.
+- **Open**, listed in the specification (*Equalizer*, *Known limits*),
+  `doc/design_review.rst`, `runs/mutants.rst` and `doc/integration.rst`
+  (*Known limits and what was not checked*):
+  - the equalizer's never-worse target, missed on 20 of the 240 points of
+    its channel set (6.0 MHz and strong echoes with noise);
+  - the pairing's lock on a band limit or an echo, 0.27 to 1.2 ms or none
+    within 1.4 ms in bench trials, against 62 us on the clean signal;
+  - the second mutant draw, 25 of 30 against its bar of 26 (18 of 20 in
+    control logic): its five overall survivors, two SRAM read registers, the
+    snapshot's fetch guard, a CORDIC stage gate held open and
+    `pair_valid`, change nothing that a pin shows in function mode
+    (`runs/mutants.rst`);
+  - the starting utilization above;
+  - a lane clock fault that needs an offset of 6 or more; the equalizer's
+    limits hold for the default FIR coefficients only; crosstalk is bounded
+    (`make crosstalk`), not analysed with timing windows, and glitches are
+    not checked; Activ and GatPoly fill keep 1.9 and 1.0 points above their
+    minimum, less than the 3 points aimed at; the bench takes about 200 s
+    against the 40 s that the sign-off suggests; `make check` takes about
+    CITIME minutes, over the 20 aimed at.
 
 ## Release 1.3
 
