@@ -324,11 +324,26 @@ Checks seen to fail
 - ``bench-timings`` fails on a run with no verdict (a 1 s time-out) and on a
   failing run of the last release.
 
+Release 1.3
+-----------
+
+``make bench-timings`` in the clean checkout of ``b9f121d`` ran the 34
+timed runs on releases 1.0, 1.1 and 1.3, whose equalizer changed. Release
+1.3 passed every timing, and the older releases gave their earlier
+verdicts:
+
+::
+
+    bench-timings: 1.0: 26 of 34 runs fail
+    bench-timings: 1.1: 12 of 34 runs fail
+    bench-timings: 1.3: 0 of 34 runs fail
+
 Open
 ----
 
-- The bench takes 151 s, over the 40 s that the sign-off suggests, and the
-  gate-level and mutant checks repeat it.
+- The bench takes 151 s (212 s in the release run of release 1.3, beside
+  other runs), over the 40 s that the sign-off suggests, and the gate-level
+  and mutant checks repeat it.
 - After a lane Q reset at a board skew of +5 (the right offset beyond the
   search) the search did not lock within 2.25 ms in a run by hand. The
   specification gives no lock time beyond skews of -3 to +3, and
