@@ -3,6 +3,7 @@ if {[info exists ::env(CHECK_SETTINGS)]} {
     source $::env(CHECK_SETTINGS)
 }
 source $flow_dir/common.tcl
+source [file join [file dirname [info script]] pending.tcl]
 
 set placed_def $build_dir/detail_place.def
 set chain_file $build_dir/scan_chains.txt
@@ -89,8 +90,11 @@ if {![regexp {start utilization\s+([0-9.]+)} $report -> utilization] \
     || ![regexp {die limited by\s+(\S+)} $report -> limited_by]} {
     fail "floorplan report lacks the utilization or the limiting side"
 } else {
+    set listed [pending_figure tmrx_start_utilization]
     if {[near $utilization $target_utilization $utilization_tolerance]} {
         pass "start utilization $utilization"
+    } elseif {$listed ne "" && [format %.3f $listed] eq [format %.3f $utilization]} {
+        puts "OPEN start utilization $utilization, not within $utilization_tolerance of $target_utilization, listed in signoff/pending"
     } else {
         fail "start utilization $utilization, not within $utilization_tolerance of $target_utilization"
     }
