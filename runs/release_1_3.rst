@@ -230,7 +230,12 @@ the same build:
 The bench in four states passed its twelve runs, and the clock, skew, audit
 and route check reports passed as on the trial build. The utilization
 report failed on the starting utilization alone (above), so ``make
-signoff`` ended with an error. The miss stands in ``signoff/pending``.
+signoff`` ended with an error, and the landing checks failed on the same
+figure in the floorplan check. Both reports now read ``signoff/pending``: a
+miss that stands there with the figure measured is printed as open, as the
+sign-off prints a listed miss, and any other figure still fails (a row with
+0.531 made both fail). In the same checkout, pulled to ``96a3392``, both
+printed ``OPEN start utilization 0.530`` with 0 failures.
 
 The release run on the same build, ``signoff run signoff/tmrx.toml
 --release``, took 27 minutes beside the runs below:
@@ -247,3 +252,28 @@ The second draw, ``signoff run signoff/tmrx.toml --only lock,design,mutants
 hand-off view; its view sessions read setup +0.670, +0.803 and +0.915 ns and
 hold +0.177, +0.106 and +0.053 ns at slow, typical and fast (release 1.2:
 +0.621, +0.780 and +0.905 ns of setup).
+
+Release 1.0 and release 1.2
+---------------------------
+
+In the same checkout, after the runs above, ``make signoff-1.0`` rebuilt
+release 1.0's synthesized netlist, final DEF and final netlist byte for byte
+as in release 1.2's checkout (those of ``a36d7d4``), ended SIGNOFF PASS and
+passed its own checks, in 43 minutes:
+
+::
+
+    PASS  drc          3 of 3 items passed, 1996 s
+    SIGNOFF PASS tmrx_1_0: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SCAN chain 0: 2631 bits returned after 2375 cycles, inverted, as the chain file gives
+    SCAN chain 1: 2631 bits returned after 2374 cycles, inverted, as the chain file gives
+    bench-fourstate: 0 runs failed
+    pinout: build/r1_0/layout/final.def gives doc/pinout.rst
+
+Release 1.2 was rebuilt from a clean checkout of ``0abc862`` for the
+comparisons above. Its final DEF has the SHA-256 of the DEF that its
+sign-off read (``6fad8c1f``), so it builds from its commit as the README
+says. Its sign-off was not run again.
+
+``make bench-timings`` in the release checkout passed every timing on
+release 1.3 (run record *Bench runs at every event timing*).

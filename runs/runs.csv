@@ -24,3 +24,5 @@ release_1_0_own_b,40248 cells 4749 flops,signoff (make signoff-1.0 from a clean 
 release_1_0_own_c,40248 cells 4749 flops,signoff (make signoff-1.0 in the clean checkout at 0abc862; PASS 30 passed),0.835,0,0.066,0,0,1348.3,2030,0.544,682826,2190,release_1_2.rst
 trial_1_3_six_taps,45443 cells 5140 flops,patch (six taps two samples apart at e52f3ad; global route without overflow),0.82,0,0.06,0,0,1348.3,2030,0.59,,509,release_1_3.rst
 trial_1_3,41278 cells 4892 flops,signoff (whole run at 035ab72 netlist; FAIL: record only),0.862,0,0.049,0,0,1348.3,2030,0.557,707592,2580,release_1_3.rst
+release_1_3,41278 cells 4892 flops,signoff (make signoff from a clean checkout at b9f121d; PASS 30 passed; release run PASS; seed 2 draw 25 of 30; utilization start 0.530 pending),0.862,0,0.049,0,0,1348.3,2030,0.557,707592,3249,release_1_3.rst
+release_1_0_own_d,40248 cells 4749 flops,signoff (make signoff-1.0 in the clean checkout at b9f121d; PASS 30 passed),0.835,0,0.066,0,0,1348.3,2030,0.544,682826,2559,release_1_3.rst

@@ -81,14 +81,21 @@ every corner (worst at the fast one, 1.32 V, -40 C).
   states (12 runs), the clock and skew reports with OCV, the placement
   audit, the router's checker, scan capture timing at three corners, the
   pinout against `doc/pinout.rst`, the equivalence of the final netlist, the
-  crosstalk bound and the register path report. One own check fails: the
-  utilization report's starting utilization is 0.5303 against 0.52 +- 0.01,
-  because the outline is held from RTL freeze and release 1.3 adds 48 flops
-  to the equalizer's line. It stands in `signoff/pending`, so `make signoff`
-  ends with an error and release 1.3 is not closed on that count.
-- **Release 1.2 is signed off** at `0abc862`, and builds from that commit.
+  crosstalk bound and the register path report. One own check misses: the
+  starting utilization is 0.530 against 0.52 +- 0.01, because the outline
+  is held from RTL freeze and release 1.3 adds 48 flops to the equalizer's
+  line. It stands in `signoff/pending`, as a row of release 1.3, and the
+  utilization report and the floorplan check print it as open. That run's
+  `make signoff` ended with an error on it, before the reports read the
+  pending list (`96a3392`). In the same checkout at `96a3392` both printed
+  it as open with 0 failures.
+- **Release 1.2 is signed off** at `0abc862`, and builds from that commit: a
+  clean checkout of it rebuilt the final DEF of its sign-off byte for byte.
   Its erratum (the equalizer on a band limit) is in `doc/integration.rst`.
-- RELEASE10STATUS
+- **Release 1.0 is signed off.** In the clean checkout of `b9f121d`,
+  after release 1.3's runs, `make signoff-1.0` rebuilt its netlists and DEF
+  byte for byte as before (those of `a36d7d4`), its sign-off ended SIGNOFF
+  PASS (30 passed) and its own checks passed, in 43 minutes.
 - **Release 1.1 is superseded.** Its three failing bench runs are fixed in
   release 1.2. They stay listed in `signoff/pending` for the ECO chip, whose
   description and bench are frozen, so that its targets still run.
@@ -425,7 +432,7 @@ The test command, which CI runs on every landing:
     make check
 
 It runs the sign-off command's function checks (lock, design, bench,
-coverage, mutants) of release 1.2, the bench of release 1.0, the function
+coverage, mutants) of release 1.3, the bench of release 1.0, the function
 checks of the ECO chip of release 1.1 (lock, design, bench, and coverage and
 mutants on its passing runs), the model checks of the pairing rule, the
 equalizer and the bit synchronizer, the unit testbenches of those three
@@ -449,15 +456,18 @@ Other targets:
 | `make pinout`, `make pinout-doc` | the pinout from the routed database, checked against the committed table or written to it |
 | `make layout-clocks REPORT_STAGE=final` | insertion and skew per clock, data-to-clock skew per lane and at the output pins, at slow and fast, with OCV and nominal |
 | `make layout-capture`, `make layout-capture-bad` | scan capture timing at three corners on the final database, and the same run on bad inputs |
-| `make signoff` | release 1.2 from a clean checkout to GDS, then the sign-off command and the project's own checks |
+| `make signoff` | release 1.3 from a clean checkout to GDS, then the sign-off command and the project's own checks, the crosstalk bound and the register path report among them |
 | `make signoff-1.0` | the same for release 1.0, from `release_1_0/design.json` into `build/r1_0/` (`RELEASE=1.0` gives any other target of release 1.0) |
-| `make bench-timings` | tracking, lane_reset, pair_fade and pair_fade_restart at every event timing, each alone, on releases 1.0, 1.1 and 1.2 |
+| `make bench-timings` | tracking, lane_reset, pair_fade and pair_fade_restart at every event timing, each alone, on releases 1.0, 1.1 and 1.3 |
+| `make crosstalk`, `make crosstalk-bad` | setup at slow with every coupling capacitance counted twice to ground and hold at fast with none, on the final DEF, and the filter and summary on bad inputs |
+| `make layout-register-paths` | the worst flop-to-flop path in core_clk and the worst into the equalizer, with their slack and depth |
 | `make defaults`, `make cases` | regenerate the RTL's reset defaults and the bench's inputs from the signal model |
 | `make eco-gds`, `make eco-signoff-all`, `make eco-views` | the ECO chip of release 1.1 on release 1.0's final database, its sign-off and own checks, and its views |
 | `make eco-bad`, `make eco-except-bad` | the ECO stages and the except list check fed spoiled inputs, on which they must fail |
 | `make eco-function-passing`, `make eco-mutants-seed2` | coverage and both mutant draws of the ECO chip on its passing runs |
 | `make pairing-bench`, `make pairing-bench-1-1` | the pairing unit of release 1.2 (and of 1.1) against the model, window by window |
 | `make equalizer-bench`, `make equalizer-model-check` | the equalizer against its model block by block, and the model's targets |
+| `python3 model/channels.py grid`, `python3 tests/cases/eq_channels.py` | the equalizer's channel set in the model, and the bench's channel tables with their model check |
 | `make cordic-exhaustive`, `make cordic-exhaustive-bad` | the CORDIC against the specification's integer reference for all 2^20 input pairs, and the same on a copy with one angle constant wrong |
 | `make bitsync-bench`, `make bitsync-model`, `make bitsync-loop-bad` | the bit synchronizer against its model, the model's targets, and the loop register count on a copy with one register more |
 | `python3 model/threshold.py`, `python3 model/pairing.py`, `python3 model/equalizer.py`, `python3 model/bitsync.py` | the detector's bit error rate, and the model runs of the three units |
