@@ -167,8 +167,8 @@ The chip bench runs the model's 7.0 MHz band limit and echo of 0.7 two bits
 late, where the trained taps must give only exact frames and the bypass must
 not, the 7.8 MHz band limit, and a datapath reset in training
 (`eq_band`, `eq_echo`, `eq_narrow`, `eq_band_reset`). The equalizer unit
-matches the model bit for bit in its own testbench, which also fails on six
-mutants of the new update. The change was reviewed by an engineer who had no
+matches the model bit for bit in its own testbench, which also fails on eight
+mutants of its update. The change was reviewed by an engineer who had no
 part in it (design review, Q1 to Q11).
 
 Cells per unit, synthesized (`runs/synthesis_counts.rst`): the equalizer has
