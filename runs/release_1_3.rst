@@ -277,3 +277,13 @@ says. Its sign-off was not run again.
 
 ``make bench-timings`` in the release checkout passed every timing on
 release 1.3 (run record *Bench runs at every event timing*).
+
+Landing checks
+--------------
+
+``.ci/run`` on a clean clone of ``96a3392`` with an empty home folder
+passed 21 steps of 21 in 31 minutes, the floorplan check printing the
+listed starting utilization as open. A first run at ``b9f121d`` had failed
+the floorplan check on that figure, and a run started with an emptied
+environment had failed the layout steps, which need the machine's flow
+variables.

@@ -122,8 +122,9 @@ every corner (worst at the fast one, 1.32 V, -40 C).
     (`make crosstalk`), not analysed with timing windows, and glitches are
     not checked; Activ and GatPoly fill keep 1.9 and 1.0 points above their
     minimum, less than the 3 points aimed at; the bench takes about 200 s
-    against the 40 s that the sign-off suggests; `make check` takes about
-    CITIME minutes, over the 20 aimed at.
+    against the 40 s that the sign-off suggests; `make check` took 31
+    minutes (21 steps passed at `96a3392`, on a clean clone with an empty
+    home folder), over the 20 aimed at.
 
 ## Release 1.3
 
