@@ -283,7 +283,7 @@ Landing checks
 
 ``.ci/run`` on a clean clone of ``96a3392`` with an empty home folder
 passed 21 steps of 21 in 31 minutes, the floorplan check printing the
-listed starting utilization as open. A first run at ``b9f121d`` had failed
+listed starting utilization as open. A run at ``a496899`` had failed
 the floorplan check on that figure, and a run started with an emptied
 environment had failed the layout steps, which need the machine's flow
 variables.
