@@ -1096,6 +1096,20 @@
 
     // A run from rst_n, with EQ_CTRL written in the first host access unless it keeps its
     // reset value; returns when the pairing has locked and the channel is on.
+    // The lock may lie one off the board skew after a restart, and on the clean signal a pairing
+    // one sample off still gives exact bits. A raw snapshot shows that every pair is I and Q of
+    // one sample before the channel is turned on.
+    task automatic channel_pairs_checked();
+        int checked_before;
+        checked_before = snap_checked_pairs;
+        write_register(SNAP_CTRL, 16'h0000);
+        snapshot_check(1, 40000.0);
+        wait_snapshot_idle(200000.0);
+        if (snap_checked_pairs - checked_before != 1024) begin
+            fail($sformatf("%0d raw snapshot pairs right of 1024 before the channel", snap_checked_pairs - checked_before));
+        end
+    endtask
+
     task automatic channel_start(input int channel, input logic [15:0] eq_ctrl, output real start, output int offset);
         set_skew(0);
         chip_reset();
@@ -1103,6 +1117,7 @@
         if (eq_ctrl != 16'h0029) write_register(EQ_CTRL, eq_ctrl);
         wait_locked(150000.0, offset);
         expect_offset(offset, 0);
+        channel_pairs_checked();
         signal_channel = channel;
         bits_strict = 1'b0;
         note($sformatf("locked at offset %0d, channel on", offset));
