@@ -287,3 +287,28 @@ listed starting utilization as open. A run at ``a496899`` had failed
 the floorplan check on that figure, and a run started with an emptied
 environment had failed the layout steps, which need the machine's flow
 variables.
+
+Pairing in the channel runs
+---------------------------
+
+A second bench trial forced the pairing offset to the board skew, 0, from
+``rst_n`` on the channel tables, and found the trained equalizer leaving
+wrong bits in every frame where the model is exact, with taps unlike the
+model's. The merged channel runs had locked at offset 1 in their trained
+runs and at 0 in their bypass runs, and ``expect_offset`` accepts one off.
+A lock may lie one off the board skew after a restart (design review DR1),
+and on the clean signal a pairing one sample off still gives exact bits, so
+neither showed which pairing was right. The channel runs now take a raw
+snapshot before the channel is turned on, and every pair must hold I and Q
+of one sample. It passed at each run's searched lock, offset 1 in the
+trained runs included, and failed on an offset forced one off:
+
+::
+
+    raw snapshot frame 0 pairs I of sample 6972 with Q of sample 6971
+
+So the trained runs were paired right, and the forced offset 0 of the
+second trial paired those restarts one sample off, where the model too
+leaves 917 to 1,322 wrong bits. The whole bench passed with the check (18
+items, 90 s of runs). The release runs at ``b9f121d`` ran the channel runs
+without it.
