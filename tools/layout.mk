@@ -22,8 +22,12 @@ LAYOUT_MODE_SDCS ?= constraints/tmrx_func.sdc constraints/tmrx_shift.sdc
 # crossings into core_clk to scan capture's hold.
 LAYOUT_CAPTURE_HOLD ?=
 
+# With LAYOUT_REMOVE_SYNTH_BUFFERS set, the floorplan takes synthesis's buffers out
+# before it counts the area, and the repair after placement buffers again.
+LAYOUT_REMOVE_SYNTH_BUFFERS ?=
+
 layout_env = LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_BUILD=$(LAYOUT_DIR) LAYOUT_HOOKS=tools/layout_hooks.tcl \
-	$(if $(LAYOUT_CAPTURE_HOLD),LAYOUT_CAPTURE_HOLD=1)
+	$(if $(LAYOUT_CAPTURE_HOLD),LAYOUT_CAPTURE_HOLD=1) $(if $(LAYOUT_REMOVE_SYNTH_BUFFERS),LAYOUT_REMOVE_SYNTH_BUFFERS=1)
 
 # A stage that fails leaves no database behind, so make starts it again.
 define layout_stage
