@@ -24,6 +24,7 @@ DESIGN_JSON := design.json
 BUILD_ROOT := build
 SIGNOFF_CONFIG := signoff/tmrx.toml
 LAYOUT_CAPTURE_HOLD := 1
+LAYOUT_REMOVE_SYNTH_BUFFERS := 1
 else
 $(error RELEASE is 1.0 or 1.3, not $(RELEASE))
 endif

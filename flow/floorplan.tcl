@@ -10,6 +10,34 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# SYNTHESIS BUFFERS
+# With LAYOUT_REMOVE_SYNTH_BUFFERS set, the buffers that synthesis added for its own
+# wire estimate go before the area is counted: the repair after global placement
+# buffers the nets again from their placed lengths. Held cells stay.
+if {[info exists ::env(LAYOUT_REMOVE_SYNTH_BUFFERS)] && $::env(LAYOUT_REMOVE_SYNTH_BUFFERS) ne ""} {
+    set synth_buffers {}
+    set synth_buffer_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[string match sg13g2_buf_* [$master getName]] && ![$inst isDoNotTouch]} {
+            lappend synth_buffers [$inst getName]
+            set synth_buffer_area [expr {$synth_buffer_area + [master_area $master]}]
+        }
+    }
+    if {[llength $synth_buffers] == 0} {
+        error "synthesis buffers: none found to remove"
+    }
+    remove_buffers {*}$synth_buffers
+    set left 0
+    foreach inst [$block getInsts] {
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            incr left
+        }
+    }
+    puts [format "floorplan: synthesis buffers removed %d of %d (%.0f um2), %d left" \
+        [expr {[llength $synth_buffers] - $left}] [llength $synth_buffers] $synth_buffer_area $left]
+}
+
 # AREA FROM THE NETLIST
 # Flops count at the area of their scan twin, since they are swapped below.
 set cell_area 0.0
