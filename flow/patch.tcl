@@ -30,11 +30,21 @@ foreach line [split [read [open $build_dir/eco_markers.rpt]] \n] {
         if {$net eq "NULL"} {
             error "patch: no net [lindex $nets 0]"
         }
-        # out to a 10 nm grid, so that the patch lies on the manufacturing grid
-        # and a special wire has an even width
+        # The ends stay on the marker's own 5 nm grid, since a patch that overhangs
+        # a pin edge by 5 nm leaves a sliver that the sign-off deck flags (M1.a,
+        # M1.b). The sides go out to a 10 nm grid, so that the special wire has an
+        # even width.
+        set fine [to_dbu 0.005]
         set step [to_dbu 0.01]
-        set box [list [expr {[to_dbu $x0] / $step * $step}] [expr {[to_dbu $y0] / $step * $step}] \
-                      [expr {-(-[to_dbu $x1] / $step) * $step}] [expr {-(-[to_dbu $y1] / $step) * $step}]]
+        set box [list [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]]
+        lassign $box bx0 by0 bx1 by1
+        if {$bx1 - $bx0 >= $by1 - $by0} {
+            set box [list [expr {$bx0 / $fine * $fine}] [expr {$by0 / $step * $step}] \
+                          [expr {-(-$bx1 / $fine) * $fine}] [expr {-(-$by1 / $step) * $step}]]
+        } else {
+            set box [list [expr {$bx0 / $step * $step}] [expr {$by0 / $fine * $fine}] \
+                          [expr {-(-$bx1 / $step) * $step}] [expr {-(-$by1 / $fine) * $fine}]]
+        }
         set wire [odb::dbSWire_create $net ROUTED]
         odb::dbSBox_create $wire [$tech findLayer $layer_name] {*}$box DRCFILL
         puts "patch: [$net getName] $kind on $layer_name at $x0 $y0 $x1 $y1"
