@@ -449,11 +449,10 @@ The measured figures (timing per mode and corner, clock insertion and skew,
 the lane and output skew reports, power, IR drop, DRC, LVS and the bit rate)
 stand in the README's table of targets, each with the run that made it, and
 the run records in ``runs/`` give the detail. They are those of release 1.3,
-built by ``make signoff`` from a clean checkout at commit b9f121d, whose
+built by ``make signoff`` from a clean checkout at commit 2a4e817, whose
 whole sign-off run and release run ended SIGNOFF PASS, and its skew, clock,
 capture and crosstalk reports come from the same database (run record
-*Release 1.3*). The starting utilization, 0.530 against 0.52 +- 0.01, stands
-in the sign-off's pending list. Release 1.2 (commit 0abc862) and release
+*Release 1.3*, *Second build*). Release 1.2 (commit 0abc862) and release
 1.0, rebuilt byte for byte under its own description, are signed off (run
 records *Release 1.2* and *Release 1.3*). The chip is signed off only with
 SIGNOFF PASS.

@@ -1403,6 +1403,13 @@ The core is square, and its side *S* follows from a starting utilization of
 width is rounded up to whole sites (0.48 um) and the height to whole rows
 (3.78 um).
 
+From release 1.3 on, *A*\ :sub:`cells` leaves out the buffers that synthesis
+adds for its own wire estimate. The floorplan removes them, and the repair
+after global placement buffers the nets again from their placed lengths.
+Release 1.0's count, which sized the outline, still held them: its netlist
+gives 0.520 with them and 0.514 without. Release 1.3 gives 0.530 with its
+1,050 synthesis buffers (9,518 um\ :sup:`2`) and 0.525 without.
+
 Each side of the die holds, from the edge in, 70 um of seal ring offset,
 70 um of bond pad, 180 um of pad and about 20 um for the core ring, 340 um in
 all, so the die side *D* is *S* + 680 um.

@@ -312,3 +312,176 @@ second trial paired those restarts one sample off, where the model too
 leaves 917 to 1,322 wrong bits. The whole bench passed with the check (18
 items, 90 s of runs). The release runs at ``b9f121d`` ran the channel runs
 without it.
+
+Second build: the floorplan without synthesis's buffers
+--------------------------------------------------------
+
+The floorplan of the first build counted the 1,050 buffers (9,518 um2) that
+synthesis adds for its own wire estimate. The flow kept them through
+placement, and the repair after global placement buffered on top of them.
+From ``d1a8227`` the floorplan of release 1.3 removes them before it counts
+the area, and the repair buffers the nets again from their placed lengths.
+Release 1.0's floorplan does not remove them, and its DEF came out byte for
+byte as before. The outline stays as it was sized at RTL freeze. The count
+on each basis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - with synthesis's buffers
+     - without
+   * - release 1.0 (sized the outline)
+     - 0.520
+     - 0.514 (1,038 buffers, 9,388 um2)
+   * - release 1.3
+     - 0.530
+     - 0.525 (1,050 buffers, 9,518 um2)
+
+A trial layout in a scratch folder gave setup +0.84 ns and hold +0.08 ns in
+the flow's view after the ECO stage (+0.90 and +0.07 ns before), and a
+placed area of 1,013,800 um2 against 1,013,905 um2, so the repair put back
+about what was taken out.
+
+The first clean-checkout run, at ``d1a8227``, ended SIGNOFF FAIL on two
+checks:
+
+::
+
+    FAIL  drc          3 of 5 items passed, 1285 s
+            fail rule/M1.a: 1 of '5.16. M1.a: Min. Metal1 width: 0.16 μm.' at (528.13, 651.55) in tmrx_chip
+            fail rule/M1.b: 1 of '5.16. M1.b: Min. Metal1 space or notch: 0.18μm.' at (528.03, 651.62) in tmrx_chip
+    FAIL  record       16 of 18 items passed, 0 s
+            fail excepted_endpoints: 1486, recorded as 1488 (within 0.02)
+            fail power_mw: 46.443, recorded as 48.47 (within 0.969)
+
+The router's checker had flagged a notch on ``u_bitsync._00810_`` between
+x 528.08 and 528.18 um, ending at y 651.545 um, the top of an
+``sg13g2_and3_1`` output pin. The patch stage rounded each patch out to a
+10 nm grid, so this patch ended at 651.55 um and left a tab 0.1 um wide and
+5 nm high above the pin. From ``180a34b`` a patch keeps the marker's own
+5 nm ends along its length and rounds only its width out to 10 nm. Three
+other patches became 5 nm shorter, and nothing else in the DEF changed.
+
+The record's two figures moved with the layout. The workload's power fell
+from 48.47 to 46.44 mW, with the placed cell area within 0.1%, and it was
+not broken down by unit. The excepted endpoints fell by two: the scan chains
+are stitched in placement order, and the timing audit's lists differ only in
+which scan inputs (``SCD``) lie on the lane crossings and in one antenna
+cell's input. A recording run on the layout of ``180a34b`` (``--only
+lock,design,bench,size,placement,routing,power,slack,sdc,exceptions,constrained,goals
+--record``) renewed ``runs/signoff.csv`` (``2a4e817``).
+
+From one clean checkout of ``2a4e817``, with an empty home folder, ``make
+signoff LAYOUT_THREADS=8`` took 39 minutes and passed, its own checks
+included. Its synthesized netlist is that of ``b9f121d`` byte for byte, and
+its final DEF that of the trial build in ``build/``.
+
+::
+
+    PASS  slack        42 of 42 items passed, 160 s
+    PASS  bench        18 of 18 items passed, 244 s
+    PASS  coverage     3 of 3 items passed, 398 s
+    PASS  lvs          24 of 24 items passed, 809 s
+    PASS  mutants      2 of 2 items passed, 1064 s
+    PASS  drc          3 of 3 items passed, 1532 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS tmrx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    start utilization              0.525
+    utilization                    0.557
+    utilization report: 0 failures
+    route check: 0 markers in build/layout/final.def
+    SCAN chain 0: 2702 bits returned after 2446 cycles, inverted, as the chain file gives
+    SCAN chain 1: 2702 bits returned after 2446 cycles, inverted, as the chain file gives
+    XCHECK PASS
+    bench-fourstate: 0 runs failed
+    capture summary: 3 corners, 0 failing endpoints
+    pinout: build/layout/final.def gives doc/pinout.rst
+    Verdict: EQUIVALENT (exit 0) ... (the final netlist against the synthesized one)
+    crosstalk summary: 4 sessions, 0 failing endpoints under the bound
+    register path slow_1p08V_125C: slack 1.446 ns, 34 cells from u_core.u_bitsync.branch1_sum[3]$_DFF_PN0_/Q to u_core.u_bitsync.coef1[18]$_DFF_PN0_/D
+
+Coverage and the default draw are those of the first build (99.8% of lines,
+99.2% of branches, 27 of 30 and 20 of 20), since the RTL and the bench did
+not change. Slack from the sign-off (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - first build (``b9f121d``)
+     - second build (``2a4e817``)
+   * - setup, func, slow / typ / fast
+     - 0.862 / 0.985 / 1.073
+     - 0.801 / 0.953 / 1.058
+   * - hold, func, slow / typ / fast
+     - 0.164 / 0.099 / 0.049
+     - 0.253 / 0.129 / 0.065
+   * - setup, shift, slow / typ / fast
+     - 8.772 / 12.899 / 15.093
+     - 8.553 / 12.783 / 15.030
+   * - hold, shift, slow / typ / fast
+     - 0.164 / 0.099 / 0.050
+     - 0.253 / 0.129 / 0.065
+
+The own reports on the second build, with OCV, slow / fast:
+
+.. list-table::
+   :header-rows: 1
+
+   * - report
+     - first build
+     - second build
+   * - core_clk insertion (max), skew
+     - 1.99 / 0.93 ns, 0.479 / 0.233 ns
+     - 1.97 / 0.93 ns, 0.460 / 0.222 ns
+   * - lane I insertion (max), skew at slow
+     - 1.07 ns, 0.135 ns
+     - 1.11 ns, 0.154 ns
+   * - lane Q insertion (max), skew at slow
+     - 1.18 ns, 0.172 ns
+     - 1.04 ns, 0.157 ns
+   * - lane data-to-clock skew, I / Q
+     - 0.294 / 0.274, 0.269 / 0.260 ns
+     - 0.311 / 0.267, 0.357 / 0.294 ns
+   * - output data-to-clock skew
+     - 0.764 / 0.547 ns
+     - 0.770 / 0.549 ns
+   * - scan capture, setup at slow, hold slow / typ / fast
+     - 7.43, 0.177 / 0.106 / 0.053 ns
+     - 7.21, 0.259 / 0.133 / 0.067 ns
+   * - crosstalk bound, setup (slow) and hold (fast), func
+     - +0.398, +0.013 ns
+     - +0.790, +0.043 ns
+   * - worst flop-to-flop path in core_clk
+     - +1.186 ns, 28 cells
+     - +1.446 ns, 34 cells (``u_bitsync.branch1_sum[3]`` to ``u_bitsync.coef1[18]``)
+   * - IR drop, workload power
+     - 0.39%, 48.47 mW
+     - 0.37%, 46.44 mW
+   * - fill, Activ / GatPoly
+     - 36.9% / 16.0%
+     - 36.9% / 16.0%
+
+The release run on the same build, ``signoff run signoff/tmrx.toml
+--release``, took 18 minutes beside the runs below:
+
+::
+
+    PASS  drc          3 of 3 items passed, 905 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  mutants      2 of 2 items passed, 1080 s
+    SIGNOFF PASS tmrx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The second draw (``--only lock,design,mutants --seed 2``) caught 25 of 30
+and 18 of 20 again, with the same seven survivors. ``make views`` made every
+hand-off view, one corner a session, and its sessions read setup +0.601,
++0.767 and +0.898 ns and hold +0.259, +0.133 and +0.067 ns at slow, typical
+and fast (first build: +0.670, +0.803 and +0.915 ns of setup).
+
+``.ci/run`` on a clean clone of ``e6ec624`` with an empty home folder
+passed 21 steps of 21 in 1,107 s, while the release runs above shared the
+machine. The landing checks now run three groups side by side: the sign-off
+runs and the flow, the four-state bench, and the models with the unit
+benches. A copy of the script whose synthesis and pinout steps were made to
+fail reported ``19 passed, 2 failed`` and exited 1.

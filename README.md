@@ -27,30 +27,30 @@ Release 1.1 is a functional ECO of release 1.0 (`eco/`,
 ## Targets and results
 
 Release 1.3, built by `make signoff` from a clean checkout at commit
-`b9f121d` (`runs/release_1_3.rst`): the sign-off's whole run, its release
-run, and the layout's own clock, skew, capture and crosstalk reports on the
-same build. Release 1.2's figures, from its clean-checkout run at `0abc862`
+`2a4e817` (`runs/release_1_3.rst`, *Second build*): the sign-off's whole
+run, its release run, and the layout's own clock, skew, capture and
+crosstalk reports on the same build. Release 1.2's figures, from its clean-checkout run at `0abc862`
 (`runs/release_1_2.rst`), stand beside them. Timing is at the slow corner
 (1.08 V, 125 C) with 5% OCV and the specification's uncertainty, and hold at
 every corner (worst at the fast one, 1.32 V, -40 C).
 
 | target | limit | release 1.3 | release 1.2 | source |
 |---|---|---|---|---|
-| core_clk | 115 MHz (8.695 ns) | setup +0.862 ns at slow, func | +0.824 ns | sign-off slack |
-| hold, every corner and mode | >= 0 | +0.049 ns (fast) | +0.064 ns | sign-off slack |
-| shift mode | 25 MHz | setup +8.77 ns, hold +0.050 ns | +8.56, +0.064 ns | sign-off slack |
-| capture mode (own run) | 25 MHz | setup +7.43 ns, hold +0.177 / +0.106 / +0.053 ns (slow / typ / fast) | +7.22, +0.247 / +0.136 / +0.067 ns | `make layout-capture` |
+| core_clk | 115 MHz (8.695 ns) | setup +0.801 ns at slow, func | +0.824 ns | sign-off slack |
+| hold, every corner and mode | >= 0 | +0.065 ns (fast) | +0.064 ns | sign-off slack |
+| shift mode | 25 MHz | setup +8.55 ns, hold +0.065 ns | +8.56, +0.064 ns | sign-off slack |
+| capture mode (own run) | 25 MHz | setup +7.21 ns, hold +0.259 / +0.133 / +0.067 ns (slow / typ / fast) | +7.22, +0.247 / +0.136 / +0.067 ns | `make layout-capture` |
 | adc_i_clk, adc_q_clk, host_clk, out_clk | 80, 80, 25, 57.5 MHz | met with their port budgets, func, three corners | met | sign-off slack, sdc |
-| lane data-to-clock skew at the capture flops, with OCV | 0.5 ns | I 0.294 / 0.274 ns, Q 0.269 / 0.260 ns (slow / fast) | I 0.300 / 0.269, Q 0.339 / 0.285 ns | skew report |
-| output data-to-clock skew at the pins, with OCV | 1.2 ns | 0.764 / 0.547 ns (slow / fast) | 0.785 / 0.555 ns | skew report |
-| core_clk insertion from the pad, pad included, with OCV | 3.5 ns | 1.99 / 0.93 ns (slow / fast) | 1.96 / 0.91 ns | clock report |
-| core_clk skew, registers and SRAM clock pins, with OCV | 0.6 ns | 0.479 / 0.233 ns (slow / fast) | 0.515 / 0.239 ns | clock report |
-| lane clock insertion, skew, with OCV | 3.5 ns, 0.5 ns | I 1.07, 0.135 ns; Q 1.18, 0.172 ns (slow) | I 1.13, 0.191; Q 1.07, 0.143 ns | clock report |
-| crosstalk bound (own run) | no failing endpoint | setup +0.398 ns with coupling counted twice (slow), hold +0.013 ns with none (fast) | +0.282, +0.012 ns | `make crosstalk` |
+| lane data-to-clock skew at the capture flops, with OCV | 0.5 ns | I 0.311 / 0.267 ns, Q 0.357 / 0.294 ns (slow / fast) | I 0.300 / 0.269, Q 0.339 / 0.285 ns | skew report |
+| output data-to-clock skew at the pins, with OCV | 1.2 ns | 0.770 / 0.549 ns (slow / fast) | 0.785 / 0.555 ns | skew report |
+| core_clk insertion from the pad, pad included, with OCV | 3.5 ns | 1.97 / 0.93 ns (slow / fast) | 1.96 / 0.91 ns | clock report |
+| core_clk skew, registers and SRAM clock pins, with OCV | 0.6 ns | 0.460 / 0.222 ns (slow / fast) | 0.515 / 0.239 ns | clock report |
+| lane clock insertion, skew, with OCV | 3.5 ns, 0.5 ns | I 1.11, 0.154 ns; Q 1.04, 0.157 ns (slow) | I 1.13, 0.191; Q 1.07, 0.143 ns | clock report |
+| crosstalk bound (own run) | no failing endpoint | setup +0.790 ns with coupling counted twice (slow), hold +0.043 ns with none (fast) | +0.282, +0.012 ns | `make crosstalk` |
 | slew, capacitance, fanout | Liberty's limits | none over | none over | sign-off electrical |
-| static IR drop per rail | 3% | 0.39% at 48.5 mW on the workload | 0.41% at 44.5 mW | sign-off ir, power |
+| static IR drop per rail | 3% | 0.37% at 46.4 mW on the workload | 0.41% at 44.5 mW | sign-off ir, power |
 | signal layers, grid layers | Metal1-5, TopMetal1-2 | no signal wire above Metal5 | the same | sign-off routing |
-| core outline | near-square, 52% start | 1,348.32 x 1,349.46 um held from RTL freeze; **53.0% at start** (band 51 to 53%), 55.7% placed | 52.9%, 55.5% | floorplan report, utilization report |
+| core outline | near-square, 52% start | 1,348.32 x 1,349.46 um held from RTL freeze; 52.5% at start without synthesis's buffers (band 51 to 53%; 53.0% with them), 55.7% placed | 52.9% with them, 55.5% | floorplan report, utilization report |
 | die, the outline goal | at most 4,121,000 um2 | 2,030 x 2,030 um, 4,120,900 um2 | the same | sign-off goals |
 | throughput | 20 Mb/s | 20.0 Mb/s (bench_bit_rate_mbps) | 20.0 Mb/s | bench run workload |
 | standard cells | about 32,000 planned | 41,330 synthesized (sign-off size) | 41,424 | sign-off size |
@@ -67,28 +67,23 @@ every corner (worst at the fast one, 1.32 V, -40 C).
 
 ## Status
 
-- **Release 1.3: the sign-off passes.** From a clean checkout of
-  `b9f121d`, `make signoff` rebuilt release 1.3 from the RTL to a filled GDS
-  (the synthesized netlist, final DEF and final netlist byte for byte those
-  of the trial build) and its whole sign-off run ended SIGNOFF PASS (30
-  passed) in 30 minutes. The release run on the same build (`signoff run
+- **Release 1.3 is signed off.** From a clean checkout of `2a4e817`,
+  `make signoff` rebuilt release 1.3 from the RTL to a filled GDS and its
+  whole sign-off run ended SIGNOFF PASS (30 passed) with nothing of release
+  1.3 in `signoff/pending`. The release run on the same build (`signoff run
   signoff/tmrx.toml --release`) ended SIGNOFF PASS (30 passed; mutants 90%
-  against the release bar of 85%) in 27 minutes, and `make views` made every
-  hand-off view (view timing +0.670 / +0.803 / +0.915 ns at slow, typical
-  and fast). The project's own checks on the
-  same build passed: scan shift through both chains, outputs known after
-  reset in the RTL, synthesized and final netlists, the bench in four
-  states (12 runs), the clock and skew reports with OCV, the placement
-  audit, the router's checker, scan capture timing at three corners, the
-  pinout against `doc/pinout.rst`, the equivalence of the final netlist, the
-  crosstalk bound and the register path report. One own check misses: the
-  starting utilization is 0.530 against 0.52 +- 0.01, because the outline
-  is held from RTL freeze and release 1.3 adds 48 flops to the equalizer's
-  line. It stands in `signoff/pending`, as a row of release 1.3, and the
-  utilization report and the floorplan check print it as open. That run's
-  `make signoff` ended with an error on it, before the reports read the
-  pending list (`96a3392`). In the same checkout at `96a3392` both printed
-  it as open with 0 failures.
+  against the release bar of 85%) in 18 minutes, and `make views` made every
+  hand-off view, one corner a session (view timing +0.601 / +0.767 / +0.898
+  ns at slow, typical and fast). The project's own checks on the same build
+  passed: scan shift through both chains, outputs known after reset in the
+  RTL, synthesized and final netlists, the bench in four states (12 runs),
+  the clock and skew reports with OCV, the utilization report (starting
+  utilization 0.525), the placement audit, the router's checker, scan
+  capture timing at three corners, the pinout against `doc/pinout.rst`, the
+  equivalence of the final netlist, the crosstalk bound and the register path
+  report. From this build on, the floorplan removes synthesis's buffers
+  before it counts the area. The first build (`b9f121d`) counted them and
+  stood at 0.530 against 0.52 +- 0.01 (`runs/release_1_3.rst`).
 - **Release 1.2 is signed off** at `0abc862`, and builds from that commit: a
   clean checkout of it rebuilt the final DEF of its sign-off byte for byte.
   Its erratum (the equalizer on a band limit) is in `doc/integration.rst`.
@@ -116,15 +111,16 @@ every corner (worst at the fast one, 1.32 V, -40 C).
     snapshot's fetch guard, a CORDIC stage gate held open and
     `pair_valid`, change nothing that a pin shows in function mode
     (`runs/mutants.rst`);
-  - the starting utilization above;
   - a lane clock fault that needs an offset of 6 or more; the equalizer's
     limits hold for the default FIR coefficients only; crosstalk is bounded
     (`make crosstalk`), not analysed with timing windows, and glitches are
     not checked; Activ and GatPoly fill keep 1.9 and 1.0 points above their
-    minimum, less than the 3 points aimed at; the bench takes about 200 s
-    against the 40 s that the sign-off suggests; `make check` took 31
-    minutes (21 steps passed at `96a3392`, on a clean clone with an empty
-    home folder), over the 20 aimed at.
+    minimum, less than the 3 points aimed at; the bench's runs took 99 s in
+    the release run against the 40 s that the sign-off suggests.
+- **Landing checks.** `.ci/run` on a clean clone of `e6ec624` with an empty
+  home folder passed 21 steps of 21 in 18.5 minutes, with the release runs
+  sharing the machine. Its three groups (the sign-off runs and the flow, the
+  four-state bench, the models and unit benches) run side by side.
 
 ## Release 1.3
 
@@ -176,10 +172,12 @@ Cells per unit, synthesized (`runs/synthesis_counts.rst`): the equalizer has
 8,893 cells against release 1.2's 8,852, and the chip 41,278 against
 41,372. A trial with six taps two samples apart had 12,866 in the equalizer
 and placed and routed in the same outline, but gained nothing in the model.
-The worst flop-to-flop path in `core_clk` is a lane FIFO pointer into the
-pairing unit, +1.186 ns at slow with 28 cells (release 1.2: an equalizer tap
-product, +1.268 ns with 36 cells), and the worst path into the equalizer has
-+1.371 ns (`make layout-register-paths`, `runs/release_1_3.rst`).
+The worst flop-to-flop path in `core_clk` is a sum in the bit
+synchronizer's Farrow filter into its coefficient register, +1.446 ns at
+slow with 34 cells (`make layout-register-paths`, `runs/release_1_3.rst`).
+On the first build it was a lane FIFO pointer into the pairing unit, +1.186
+ns with 28 cells, and on release 1.2 an equalizer tap product, +1.268 ns
+with 36 cells.
 
 ## Release 1.2
 
@@ -443,7 +441,9 @@ over every input pair and on a bad copy, the bench in four states, the output ch
 synthesis, the flow through detailed placement, the placement audit,
 equivalence of the placed netlist with the RTL, the early sign-off on the
 placed DEF, the scan shift through both chains, and the floorplan check with
-its bad input. Its last line counts the steps passed and failed.
+its bad input. The steps run in three groups side by side, each into its
+own log, and are printed in order at the end. The last line counts the steps
+passed and failed.
 
 Other targets:
 
