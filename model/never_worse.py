@@ -260,9 +260,10 @@ class LateDecision:
 # half a bit after the last centre sent, so a switch drops or repeats none.
 
 class Selector:
-    def __init__(self, rx, score, window, training=None):
+    def __init__(self, rx, score, window, training=None, framed=False):
         self.rx = rx
         self.window = window
+        self.framed = framed
         self.trainer = None if training is None else LateDecision(rx, *training)
         self.shadow = equalizer.Bitsync()
         self.scorers = {"filtered": Scorer(score), "identity": Scorer(score)}
@@ -271,6 +272,7 @@ class Selector:
         self.choices = []
         self.symbols = []
         self.last = -8
+        self.previous = {"filtered": [], "identity": []}
 
     def block(self, samples):
         rx, eq = self.rx, self.rx.equalizer
@@ -285,19 +287,59 @@ class Selector:
             for _, value in found:
                 self.scorers[path].add(value)
             self.history[path].append(self.scorers[path].take())
-        for sample, value in paths[self.chosen]:
+        # a path can send a block's last centre in the next pass, so the previous pass is looked at too
+        for sample, value in self.previous[self.chosen] + paths[self.chosen]:
             if sample > self.last + 2:
                 self.symbols.append((sample & 31, value))
                 self.last = sample
+        self.previous = paths
         self.choices.append(self.chosen == "identity")
         if self.trainer is None:
             eq.train([(start + c, i, e) for c, i, e in events], start)
         else:
             self.trainer.keep(samples)
             self.trainer.train(centres)
-        recent = {path: rate(h[-self.window:]) for path, h in self.history.items()}
-        self.chosen = "identity" if recent["identity"] < recent["filtered"] else "filtered"
+        # framed: one choice every window blocks, from two counters cleared after it
+        if not self.framed or len(self.choices) % self.window == 0:
+            recent = {path: rate(h[-self.window:]) for path, h in self.history.items()}
+            self.chosen = "identity" if recent["identity"] < recent["filtered"] else "filtered"
         close_block(rx, self.symbols)
+
+
+# The time-shared form has one synchronizer and one detector. Every period
+# blocks the path not in use is output for the probe blocks, and the output
+# moves to it when its score over its last window blocks is the better one.
+# The taps train only on blocks that are output through them.
+
+class SharedProbe:
+    def __init__(self, rx, score, period=64, probe=2, window=8):
+        self.rx = rx
+        self.scorer = Scorer(score)
+        self.period, self.probe, self.window = period, probe, window
+        self.history = {"filtered": [], "identity": []}
+        self.mode = "filtered"
+        self.count = 0
+        self.choices = []
+
+    def block(self, samples):
+        rx, eq = self.rx, self.rx.equalizer
+        self.count += 1
+        other = "identity" if self.mode == "filtered" else "filtered"
+        path = other if self.count % self.period >= self.period - self.probe else self.mode
+        eq.bypass = path == "identity"
+        start = rx.cycle
+        output = eq.filter(samples)
+        events, centres = feed(rx.bitsync, output, eq.samples)
+        for _, value in centres:
+            self.scorer.add(value)
+        self.history[path].append(self.scorer.take())
+        eq.train([(start + c, i, e) for c, i, e in events], start)
+        eq.bypass = False
+        self.choices.append(path == "identity")
+        if path == other and self.count % self.period == self.period - 1:
+            if rate(self.history[other][-self.window:]) < rate(self.history[self.mode][-self.window:]):
+                self.mode = other
+        close_block(rx)
 
 
 # DESIGN 3: GUARD
@@ -361,14 +403,25 @@ def parse_design(text):
         depth = fields[1] if fields[1] == "known" else int(fields[1])
         return {"kind": kind, "depth": depth, "gate": gate, "clip": len(fields) > 3 and fields[3] == "c"}
     if kind == "select":
-        training = None
+        training = tentative = None
         if len(fields) > 3:
-            # dDEPTH[c]: trained from the detector's decisions, c for every error kept and saturated
-            depth = fields[3][1:].rstrip("c")
+            # dDEPTH[c]: trained from the detector's decisions, c for every error kept and saturated;
+            # tGATE[c]: from the tentative decisions with that gate
+            value = int(fields[3][1:].rstrip("c"))
             clipped = fields[3].endswith("c")
-            training = (int(depth), 32768 if clipped else GATE, clipped)
-        return {"kind": kind, "score": parse_score(fields[1]), "window": int(fields[2]) if len(fields) > 2 else 1,
-                "training": training}
+            if fields[3].startswith("d"):
+                training = (value, 32768 if clipped else GATE, clipped)
+            else:
+                tentative = {"gate": value, "clip": clipped}
+        window = fields[2] if len(fields) > 2 else "1"
+        return {"kind": kind, "score": parse_score(fields[1]), "window": int(window.rstrip("f")),
+                "framed": window.endswith("f"), "training": training, "tentative": tentative}
+    if kind == "tentative":
+        return {"kind": kind, "gate": int(fields[1]), "clip": len(fields) > 2 and fields[2] == "c"}
+    if kind == "shared":
+        numbers = [int(v) for v in fields[2:]]
+        options = dict(zip(("period", "probe", "window"), numbers))
+        return {"kind": kind, "score": parse_score(fields[1]), "options": options}
     if kind == "guard":
         numbers = [float(v) for v in fields[2:]]
         names = ("reference", "window", "judge", "margin", "hold")
@@ -402,9 +455,15 @@ def run(task):
     if design["kind"] == "late":
         unit = LateDecision(rx, design["depth"], design["gate"], design["clip"])
     elif design["kind"] == "select":
-        unit = Selector(rx, design["score"], design["window"], design["training"])
+        unit = Selector(rx, design["score"], design["window"], design["training"], design["framed"])
+    elif design["kind"] == "shared":
+        unit = SharedProbe(rx, design["score"], **design["options"])
     elif design["kind"] == "guard":
         unit = Guard(rx, design["score"], **design["options"])
+    if design["kind"] == "tentative":
+        rx.bitsync = channels.make_bitsync(design)
+    if design["kind"] == "select" and design["tentative"]:
+        rx.bitsync = channels.make_bitsync(design["tentative"])
     if unit is not None:
         rx.block = unit.block
     rx.run_us(duration)
@@ -545,7 +604,7 @@ def main():
     parser.add_argument("--screen", action="store_true", help="the failing and gain points")
     parser.add_argument("--groups", help="the channel set's groups, at every SNR, instead of --points")
     parser.add_argument("--designs", default="bypass,1.3",
-                        help="bypass, 1.3, late:DEPTH[:GATE[:c]], select:SCORE[:WINDOW[:dDEPTH[c]]], "
+                        help="bypass, 1.3, late:DEPTH[:GATE[:c]], select:SCORE[:WINDOW[f][:dDEPTH[c]|tGATE[c]]], tentative:GATE[:c], shared:SCORE[:PERIOD:PROBE:WINDOW], "
                              "guard:SCORE[:REFERENCE:WINDOW:JUDGE:MARGIN:HOLD]; SCORE is growth or mLIMIT")
     parser.add_argument("--us", type=float, default=channels.COUNT_US, help="counted time after the training")
     parser.add_argument("--seed", type=int, default=channels.SEED)
