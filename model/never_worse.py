@@ -260,10 +260,12 @@ class LateDecision:
 # half a bit after the last centre sent, so a switch drops or repeats none.
 
 class Selector:
-    def __init__(self, rx, score, window, training=None, framed=False):
+    def __init__(self, rx, score, window, training=None, framed=False, leaky=False, bias=0):
         self.rx = rx
+        self.bias = bias
         self.window = window
         self.framed = framed
+        self.leaky = {"filtered": 0, "identity": 0} if leaky else None
         self.trainer = None if training is None else LateDecision(rx, *training)
         self.shadow = equalizer.Bitsync()
         self.scorers = {"filtered": Scorer(score), "identity": Scorer(score)}
@@ -299,11 +301,21 @@ class Selector:
         else:
             self.trainer.keep(samples)
             self.trainer.train(centres)
-        # framed: one choice every window blocks, from two counters cleared after it
-        if not self.framed or len(self.choices) % self.window == 0:
-            recent = {path: rate(h[-self.window:]) for path, h in self.history.items()}
-            self.chosen = "identity" if recent["identity"] < recent["filtered"] else "filtered"
+        # framed: one choice every window blocks, from two counters cleared after it;
+        # leaky: two counters that lose 1/window of their count a block
+        if self.leaky is not None:
+            for path, history in self.history.items():
+                self.leaky[path] += history[-1][0] - self.leaky[path] // self.window
+            self.chosen = self.choose(self.leaky)
+        elif not self.framed or len(self.choices) % self.window == 0:
+            self.chosen = self.choose({path: rate(h[-self.window:]) for path, h in self.history.items()})
         close_block(rx, self.symbols)
+
+    def choose(self, scores):
+        """The filtered path must score below the identity's by the bias, so a tie keeps the identity."""
+        if self.bias == 0:
+            return "identity" if scores["identity"] < scores["filtered"] else "filtered"
+        return "filtered" if 100 * scores["filtered"] < (100 - self.bias) * scores["identity"] else "identity"
 
 
 # The time-shared form has one synchronizer and one detector. Every period
@@ -404,18 +416,24 @@ def parse_design(text):
         return {"kind": kind, "depth": depth, "gate": gate, "clip": len(fields) > 3 and fields[3] == "c"}
     if kind == "select":
         training = tentative = None
-        if len(fields) > 3:
+        bias = 0
+        for option in fields[3:]:
             # dDEPTH[c]: trained from the detector's decisions, c for every error kept and saturated;
-            # tGATE[c]: from the tentative decisions with that gate
-            value = int(fields[3][1:].rstrip("c"))
-            clipped = fields[3].endswith("c")
-            if fields[3].startswith("d"):
+            # tGATE[c]: from the tentative decisions with that gate; bPERCENT: the bias toward the identity
+            value = int(option[1:].rstrip("c"))
+            clipped = option.endswith("c")
+            if option.startswith("d"):
                 training = (value, 32768 if clipped else GATE, clipped)
-            else:
+            elif option.startswith("t"):
                 tentative = {"gate": value, "clip": clipped}
+            elif option.startswith("b"):
+                bias = value
+            else:
+                raise SystemExit(f"never_worse: unknown selector option {option}")
         window = fields[2] if len(fields) > 2 else "1"
-        return {"kind": kind, "score": parse_score(fields[1]), "window": int(window.rstrip("f")),
-                "framed": window.endswith("f"), "training": training, "tentative": tentative}
+        return {"kind": kind, "score": parse_score(fields[1]), "window": int(window.rstrip("fe")),
+                "framed": window.endswith("f"), "leaky": window.endswith("e"), "training": training,
+                "tentative": tentative, "bias": bias}
     if kind == "tentative":
         return {"kind": kind, "gate": int(fields[1]), "clip": len(fields) > 2 and fields[2] == "c"}
     if kind == "shared":
@@ -455,7 +473,8 @@ def run(task):
     if design["kind"] == "late":
         unit = LateDecision(rx, design["depth"], design["gate"], design["clip"])
     elif design["kind"] == "select":
-        unit = Selector(rx, design["score"], design["window"], design["training"], design["framed"])
+        unit = Selector(rx, design["score"], design["window"], design["training"], design["framed"], design["leaky"],
+                        design["bias"])
     elif design["kind"] == "shared":
         unit = SharedProbe(rx, design["score"], **design["options"])
     elif design["kind"] == "guard":
@@ -604,7 +623,7 @@ def main():
     parser.add_argument("--screen", action="store_true", help="the failing and gain points")
     parser.add_argument("--groups", help="the channel set's groups, at every SNR, instead of --points")
     parser.add_argument("--designs", default="bypass,1.3",
-                        help="bypass, 1.3, late:DEPTH[:GATE[:c]], select:SCORE[:WINDOW[f][:dDEPTH[c]|tGATE[c]]], tentative:GATE[:c], shared:SCORE[:PERIOD:PROBE:WINDOW], "
+                        help="bypass, 1.3, late:DEPTH[:GATE[:c]], select:SCORE[:WINDOW[f|e][:dDEPTH[c]|tGATE[c]][:bPERCENT]], tentative:GATE[:c], shared:SCORE[:PERIOD:PROBE:WINDOW], "
                              "guard:SCORE[:REFERENCE:WINDOW:JUDGE:MARGIN:HOLD]; SCORE is growth or mLIMIT")
     parser.add_argument("--us", type=float, default=channels.COUNT_US, help="counted time after the training")
     parser.add_argument("--seed", type=int, default=channels.SEED)
