@@ -302,10 +302,11 @@ class Selector:
             self.trainer.keep(samples)
             self.trainer.train(centres)
         # framed: one choice every window blocks, from two counters cleared after it;
-        # leaky: two counters that lose 1/window of their count a block
+        # leaky: two counters that lose 1/window of their count a block. They carry 6
+        # fraction bits, since without them a count below the window never decays.
         if self.leaky is not None:
             for path, history in self.history.items():
-                self.leaky[path] += history[-1][0] - self.leaky[path] // self.window
+                self.leaky[path] += (history[-1][0] << 6) - self.leaky[path] // self.window
             self.chosen = self.choose(self.leaky)
         elif not self.framed or len(self.choices) % self.window == 0:
             self.chosen = self.choose({path: rate(h[-self.window:]) for path, h in self.history.items()})
