@@ -1,6 +1,5 @@
 import argparse
 import json
-import math
 import multiprocessing
 import os
 import sys
@@ -16,7 +15,6 @@ PROCESSES = 5
 LEVELS = list(equalizer.DEFAULT_LEVELS)
 BLOCK = equalizer.BLOCK
 GATE = 2048
-UNITY = equalizer.UNITY
 
 # SCREEN
 FAILING = ("band:6.0@none", "band:6.0@14", "band:6.0@10.9", "echo:2:0.8:90@14", "echo:2:0.7:270@10.9",
@@ -71,7 +69,7 @@ class Trellis:
 
 # SCORES
 # A block's score is counted over its symbol centres: the growth of the best
-# path metric, or the centres whose bit margin is below a limit.
+# path metric, or the centres whose margin is below a limit.
 
 def parse_score(text):
     """growth; mLIMIT[dDEPTH], centres whose bit margin depth symbols later is below the limit; aLIMIT, centres
@@ -169,6 +167,7 @@ def close_block(rx, symbols=None):
 # have been aligned with the bit table, and from a depth of 16 before.
 
 ALIGN_SYMBOLS = 2048
+ALIGN_FROM_US = 100.0
 
 
 class LateDecision:
@@ -228,7 +227,7 @@ class LateDecision:
 
     def sent_pattern(self, centre, decided):
         if self.alignment is None:
-            if centre >= channels.TRAIN_US * equalizer.SAMPLE_RATE_MHZ / 10:
+            if centre >= ALIGN_FROM_US * equalizer.SAMPLE_RATE_MHZ:
                 self.decided.append((centre, decided >> 1 & 1))
             if len(self.decided) >= ALIGN_SYMBOLS:
                 self.align()
