@@ -19,7 +19,9 @@ and a point counts as worse exactly as in the run record *Equalizer: channel
 set and the release 1.3 design*: more wrong bits than the bypass by over
 1.96 sqrt(a + b). Its bypass and ``1.3`` figures equal that record's on all
 240 points (150 listed rows compared, the other 90 points have no wrong bit
-in either).
+in either). The script adds no hook to ``model/equalizer.py`` or
+``model/channels.py``, and ``python3 model/equalizer.py check --rule 1.3``
+still ends ``54 passed, 0 failed``.
 
 The designs
 -----------
@@ -82,9 +84,10 @@ The selector sends the chosen path's centres from half a bit after the last
 centre sent, looking at that path's previous pass as well. A first version
 took only the chosen path's centres of the current pass, which dropped a
 centre that a path had sent at the end of the pass before. Each such switch
-slipped a frame (about 64 wrong bits), and on a whole-set run it added 9
-points worse than the bypass (18 against 9), for example the echo of 0.5 four samples late
-at 0 degrees and 14 dB (134 against 0). Those figures are not used here.
+slipped a frame (about 64 wrong bits), and on a whole-set run the selector
+was worse than the bypass on 18 points instead of 9, for example on the echo
+of 0.5 four samples late at 0 degrees at 14 dB (134 wrong bits against 0).
+Those figures are not used here.
 
 The screen
 ----------
