@@ -457,6 +457,7 @@ def point_name(channel, snr):
     return f"{channels.name(channel)}, {channels.snr_name(snr)}"
 
 
+# the selector's spliced centres, read as frame_errors reads a receiver
 class Output:
     def __init__(self, symbols, times):
         self.bitsync = type("Symbols", (), {"symbols": symbols})()

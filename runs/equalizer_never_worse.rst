@@ -287,67 +287,68 @@ The leaky counters of the third run had no fraction bits, so a count below
    python3 model/never_worse.py grid --groups band,echo,combined,deviation --designs select:a512:64,select:a512:64:t32768c,tentative:32768:c
    python3 model/never_worse.py grid --groups band,echo,combined,deviation --designs select:a512:64:t32768c:b25,select:a512:64e:t32768c:b25,select:a512:64:b50
    python3 model/never_worse.py grid --groups band,echo,combined,deviation --designs select:a512:64e:b50,select:a512:64e:t32768c:b25
+   python3 model/never_worse.py grid --groups band,echo,combined,deviation --designs select:a512:64e:t32768c:b50
 
 .. csv-table::
-   :header: "channel", "SNR", "bypass", "``1.3``", "``tentative:32768:c``", "``select:a512:64``", "``select:a512:64:b50``", "``select:a512:64e:b50``", "``select:a512:64:t32768c:b25``", "``select:a512:64e:t32768c:b25``"
+   :header: "channel", "SNR", "bypass", "``1.3``", "``tentative:32768:c``", "``select:a512:64``", "``select:a512:64:b50``", "``select:a512:64e:b50``", "``select:a512:64:t32768c:b25``", "``select:a512:64e:t32768c:b25``", "``select:a512:64e:t32768c:b50``"
 
-   "band 7 MHz", "none", "2,114", "0", "0", "0 (0.00)", "0 (0.00)", "0 (0.00)", "0 (0.00)", "0 (0.00)"
-   "band 7 MHz", "14 dB", "3,844", "36", "0", "36 (0.00)", "36 (0.00)", "36 (0.00)", "0 (0.00)", "0 (0.00)"
-   "band 7 MHz", "10.9 dB", "4,932", "381", "7", "381 (0.00)", "381 (0.00)", "381 (0.00)", "7 (0.00)", "7 (0.00)"
-   "band 6.8 MHz", "none", "7,302", "0", "0", "0 (0.00)", "0 (0.00)", "0 (0.00)", "0 (0.00)", "0 (0.00)"
-   "band 6.8 MHz", "14 dB", "8,922", "701", "0", "701 (0.00)", "701 (0.00)", "738 (0.01)", "0 (0.00)", "0 (0.00)"
-   "band 6.8 MHz", "10.9 dB", "10,040", "2,072", "50", "2,072 (0.00)", "2,681 (0.08)", "3,449 (0.17)", "50 (0.00)", "50 (0.00)"
-   "band 6.6 MHz", "none", "18,077", "1,713", "0", "1,713 (0.00)", "2,602 (0.06)", "3,387 (0.11)", "0 (0.00)", "0 (0.00)"
-   "band 6.6 MHz", "14 dB", "17,289", "4,631", "30", "4,631 (0.00)", "17,289 (1.00)", "17,289 (1.00)", "30 (0.00)", "30 (0.00)"
-   "band 6.6 MHz", "10.9 dB", "17,265", "6,484", "203", "6,484 (0.00)", "17,265 (1.00)", "17,265 (1.00)", "203 (0.00)", "203 (0.00)"
-   "band 6 MHz", "none", "13,388", "**23,049**", "4,554", "13,388 (1.00)", "13,388 (1.00)", "13,388 (1.00)", "13,388 (1.00)", "13,388 (1.00)"
-   "band 6 MHz", "14 dB", "13,559", "**23,122**", "4,893", "13,559 (1.00)", "13,559 (1.00)", "13,559 (1.00)", "5,405 (0.21)", "5,759 (0.25)"
-   "band 6 MHz", "10.9 dB", "14,601", "**22,747**", "5,048", "**16,148** (0.80)", "14,601 (1.00)", "14,601 (1.00)", "5,647 (0.18)", "5,892 (0.20)"
-   "echo 2 x 0.7 at 90", "10.9 dB", "1,331", "**1,493**", "**1,468**", "1,342 (0.76)", "1,331 (1.00)", "1,331 (1.00)", "1,336 (0.89)", "1,332 (1.00)"
-   "echo 2 x 0.7 at 270", "10.9 dB", "1,001", "**1,398**", "**1,108**", "1,021 (0.79)", "1,001 (1.00)", "1,001 (1.00)", "1,005 (0.88)", "1,001 (0.98)"
-   "echo 2 x 0.8 at 90", "14 dB", "157", "**335**", "**295**", "**199** (0.82)", "190 (0.98)", "157 (1.00)", "190 (0.85)", "190 (0.96)"
-   "echo 2 x 0.8 at 90", "10.9 dB", "2,194", "**3,167**", "**2,618**", "2,281 (0.93)", "2,194 (1.00)", "2,194 (1.00)", "2,198 (0.99)", "2,194 (1.00)"
-   "echo 2 x 0.8 at 270", "14 dB", "141", "**197**", "**184**", "**181** (0.80)", "174 (0.95)", "141 (0.99)", "174 (0.81)", "173 (0.93)"
-   "echo 2 x 0.8 at 270", "10.9 dB", "1,936", "**2,563**", "**2,184**", "**2,075** (0.86)", "1,936 (1.00)", "1,936 (1.00)", "1,936 (1.00)", "1,936 (1.00)"
-   "echo 4 x 0.7 at 0", "14 dB", "304", "**628**", "8", "304 (1.00)", "304 (1.00)", "304 (1.00)", "8 (0.00)", "8 (0.00)"
-   "echo 4 x 0.7 at 0", "10.9 dB", "2,098", "**3,486**", "362", "2,098 (1.00)", "2,098 (1.00)", "2,098 (1.00)", "362 (0.00)", "362 (0.00)"
-   "echo 4 x 0.7 at 90", "none", "6,871", "7,082", "**7,505**", "**7,113** (0.53)", "6,871 (1.00)", "6,871 (1.00)", "**7,556** (0.15)", "**7,569** (0.19)"
-   "echo 4 x 0.8 at 0", "14 dB", "2,342", "**3,472**", "323", "2,342 (1.00)", "2,342 (1.00)", "2,342 (1.00)", "323 (0.00)", "323 (0.00)"
-   "echo 4 x 0.8 at 0", "10.9 dB", "6,369", "**9,010**", "1,634", "6,369 (1.00)", "6,369 (1.00)", "6,369 (1.00)", "1,634 (0.00)", "1,634 (0.00)"
-   "echo 4 x 0.8 at 90", "none", "13,265", "13,507", "**13,899**", "13,371 (0.15)", "13,265 (1.00)", "13,265 (1.00)", "13,509 (0.23)", "13,519 (0.25)"
-   "echo 4 x 0.8 at 90", "10.9 dB", "24,964", "25,346", "**26,306**", "24,998 (0.95)", "24,964 (1.00)", "24,964 (1.00)", "24,964 (1.00)", "24,964 (1.00)"
-   "echo 4 x 0.8 at 270", "14 dB", "22,287", "**22,863**", "21,704", "22,280 (0.97)", "22,287 (1.00)", "22,287 (1.00)", "22,287 (1.00)", "22,287 (1.00)"
-   "echo 4 x 0.8 at 270", "10.9 dB", "24,030", "24,400", "**25,933**", "24,030 (1.00)", "24,030 (1.00)", "24,030 (1.00)", "24,030 (1.00)", "24,030 (1.00)"
-   "echo 6 x 0.5 at 0", "10.9 dB", "338", "**505**", "**448**", "364 (0.77)", "339 (0.99)", "338 (1.00)", "384 (0.84)", "350 (0.91)"
-   "echo 6 x 0.7 at 0", "14 dB", "1,722", "**3,273**", "**2,289**", "1,722 (1.00)", "1,722 (1.00)", "1,722 (1.00)", "1,722 (1.00)", "1,722 (1.00)"
-   "echo 6 x 0.7 at 0", "10.9 dB", "10,171", "**13,760**", "**11,448**", "**11,505** (0.69)", "10,171 (1.00)", "10,171 (1.00)", "10,171 (1.00)", "10,171 (1.00)"
-   "echo 6 x 0.7 at 90", "none", "683", "479", "**5,603**", "479 (0.00)", "572 (0.47)", "602 (0.61)", "683 (1.00)", "683 (1.00)"
-   "echo 6 x 0.7 at 90", "14 dB", "2,700", "2,145", "**5,882**", "2,185 (0.08)", "2,700 (1.00)", "2,700 (1.00)", "2,700 (1.00)", "2,700 (1.00)"
-   "echo 6 x 0.7 at 90", "10.9 dB", "5,328", "4,951", "**7,657**", "5,241 (0.72)", "5,328 (1.00)", "5,328 (1.00)", "5,328 (1.00)", "5,328 (1.00)"
-   "echo 6 x 0.7 at 270", "none", "986", "670", "**5,903**", "670 (0.00)", "986 (1.00)", "986 (1.00)", "986 (1.00)", "986 (1.00)"
-   "echo 6 x 0.7 at 270", "14 dB", "2,811", "2,230", "**6,008**", "2,325 (0.16)", "2,811 (1.00)", "2,811 (1.00)", "2,811 (1.00)", "2,811 (1.00)"
-   "echo 6 x 0.7 at 270", "10.9 dB", "5,322", "4,898", "**7,720**", "5,120 (0.46)", "5,322 (1.00)", "5,322 (1.00)", "5,322 (1.00)", "5,322 (1.00)"
-   "echo 6 x 0.8 at 0", "none", "0", "**102**", "**98**", "**76** (0.40)", "0 (1.00)", "0 (1.00)", "0 (1.00)", "0 (1.00)"
-   "echo 6 x 0.8 at 0", "14 dB", "13,390", "**18,007**", "**14,940**", "**16,622** (0.26)", "13,390 (1.00)", "13,390 (1.00)", "13,391 (1.00)", "13,390 (1.00)"
-   "echo 6 x 0.8 at 0", "10.9 dB", "24,266", "**27,582**", "**25,600**", "**27,487** (0.04)", "24,266 (1.00)", "24,266 (1.00)", "24,266 (1.00)", "24,266 (1.00)"
-   "echo 6 x 0.8 at 90", "none", "3,815", "2,481", "**10,956**", "3,815 (1.00)", "3,815 (1.00)", "3,815 (1.00)", "3,815 (1.00)", "3,815 (1.00)"
-   "echo 6 x 0.8 at 90", "14 dB", "7,754", "7,566", "**11,867**", "7,754 (1.00)", "7,754 (1.00)", "7,754 (1.00)", "7,754 (1.00)", "7,754 (1.00)"
-   "echo 6 x 0.8 at 90", "10.9 dB", "11,192", "11,252", "**13,899**", "11,192 (1.00)", "11,192 (1.00)", "11,192 (1.00)", "11,192 (1.00)", "11,192 (1.00)"
-   "echo 6 x 0.8 at 270", "none", "3,694", "2,805", "**11,550**", "3,694 (1.00)", "3,694 (1.00)", "3,694 (1.00)", "3,694 (1.00)", "3,694 (1.00)"
-   "echo 6 x 0.8 at 270", "14 dB", "7,974", "7,831", "**12,366**", "7,970 (0.97)", "7,974 (1.00)", "7,974 (1.00)", "7,974 (1.00)", "7,974 (1.00)"
-   "echo 6 x 0.8 at 270", "10.9 dB", "11,243", "11,208", "**14,220**", "11,269 (0.88)", "11,243 (1.00)", "11,243 (1.00)", "11,243 (1.00)", "11,243 (1.00)"
-   "echo 8 x 0.5 at 180", "none", "25", "0", "0", "0 (0.00)", "0 (0.00)", "0 (0.00)", "0 (0.00)", "0 (0.00)"
-   "echo 8 x 0.5 at 180", "14 dB", "549", "36", "18", "36 (0.00)", "36 (0.00)", "36 (0.00)", "18 (0.00)", "18 (0.00)"
-   "echo 8 x 0.5 at 180", "10.9 dB", "2,004", "885", "731", "885 (0.00)", "885 (0.00)", "885 (0.00)", "731 (0.00)", "731 (0.00)"
-   "echo 8 x 0.7 at 90", "none", "506", "0", "0", "0 (0.00)", "0 (0.00)", "0 (0.00)", "0 (0.00)", "0 (0.00)"
-   "echo 8 x 0.7 at 90", "14 dB", "2,590", "1,620", "1,204", "1,620 (0.00)", "2,590 (1.00)", "2,590 (1.00)", "1,206 (0.00)", "1,204 (0.00)"
-   "echo 8 x 0.7 at 90", "10.9 dB", "6,111", "4,941", "4,056", "4,968 (0.03)", "6,111 (1.00)", "6,111 (1.00)", "4,485 (0.19)", "4,454 (0.18)"
-   "echo 8 x 0.5 at 180, band 8.4 MHz", "none", "3,076", "1", "0", "1 (0.00)", "1 (0.00)", "1 (0.00)", "0 (0.00)", "0 (0.00)"
-   "echo 8 x 0.5 at 180, band 8.4 MHz", "14 dB", "4,610", "516", "290", "516 (0.00)", "516 (0.00)", "516 (0.00)", "290 (0.00)", "290 (0.00)"
-   "echo 8 x 0.5 at 180, band 8.4 MHz", "10.9 dB", "5,747", "1,894", "1,419", "1,894 (0.00)", "2,018 (0.03)", "2,113 (0.05)", "1,419 (0.00)", "1,419 (0.00)"
-   "echo 2 x 0.5 at 0, band 7.4 MHz", "none", "910", "0", "0", "0 (0.00)", "0 (0.00)", "0 (0.00)", "0 (0.00)", "0 (0.00)"
-   "echo 2 x 0.5 at 0, band 7.4 MHz", "14 dB", "2,737", "17", "0", "17 (0.00)", "17 (0.00)", "17 (0.00)", "0 (0.00)", "0 (0.00)"
-   "echo 2 x 0.5 at 0, band 7.4 MHz", "10.9 dB", "3,872", "306", "4", "306 (0.00)", "306 (0.00)", "306 (0.00)", "4 (0.00)", "4 (0.00)"
+   "band 7 MHz", "none", "2,114", "0", "0", "0 (0.00)", "0 (0.00)", "0 (0.00)", "0 (0.00)", "0 (0.00)", "0 (0.00)"
+   "band 7 MHz", "14 dB", "3,844", "36", "0", "36 (0.00)", "36 (0.00)", "36 (0.00)", "0 (0.00)", "0 (0.00)", "0 (0.00)"
+   "band 7 MHz", "10.9 dB", "4,932", "381", "7", "381 (0.00)", "381 (0.00)", "381 (0.00)", "7 (0.00)", "7 (0.00)", "7 (0.00)"
+   "band 6.8 MHz", "none", "7,302", "0", "0", "0 (0.00)", "0 (0.00)", "0 (0.00)", "0 (0.00)", "0 (0.00)", "0 (0.00)"
+   "band 6.8 MHz", "14 dB", "8,922", "701", "0", "701 (0.00)", "701 (0.00)", "738 (0.01)", "0 (0.00)", "0 (0.00)", "0 (0.00)"
+   "band 6.8 MHz", "10.9 dB", "10,040", "2,072", "50", "2,072 (0.00)", "2,681 (0.08)", "3,449 (0.17)", "50 (0.00)", "50 (0.00)", "50 (0.00)"
+   "band 6.6 MHz", "none", "18,077", "1,713", "0", "1,713 (0.00)", "2,602 (0.06)", "3,387 (0.11)", "0 (0.00)", "0 (0.00)", "0 (0.00)"
+   "band 6.6 MHz", "14 dB", "17,289", "4,631", "30", "4,631 (0.00)", "17,289 (1.00)", "17,289 (1.00)", "30 (0.00)", "30 (0.00)", "30 (0.00)"
+   "band 6.6 MHz", "10.9 dB", "17,265", "6,484", "203", "6,484 (0.00)", "17,265 (1.00)", "17,265 (1.00)", "203 (0.00)", "203 (0.00)", "203 (0.00)"
+   "band 6 MHz", "none", "13,388", "**23,049**", "4,554", "13,388 (1.00)", "13,388 (1.00)", "13,388 (1.00)", "13,388 (1.00)", "13,388 (1.00)", "13,388 (1.00)"
+   "band 6 MHz", "14 dB", "13,559", "**23,122**", "4,893", "13,559 (1.00)", "13,559 (1.00)", "13,559 (1.00)", "5,405 (0.21)", "5,759 (0.25)", "10,889 (0.73)"
+   "band 6 MHz", "10.9 dB", "14,601", "**22,747**", "5,048", "**16,148** (0.80)", "14,601 (1.00)", "14,601 (1.00)", "5,647 (0.18)", "5,892 (0.20)", "7,839 (0.39)"
+   "echo 2 x 0.7 at 90", "10.9 dB", "1,331", "**1,493**", "**1,468**", "1,342 (0.76)", "1,331 (1.00)", "1,331 (1.00)", "1,336 (0.89)", "1,332 (1.00)", "1,331 (1.00)"
+   "echo 2 x 0.7 at 270", "10.9 dB", "1,001", "**1,398**", "**1,108**", "1,021 (0.79)", "1,001 (1.00)", "1,001 (1.00)", "1,005 (0.88)", "1,001 (0.98)", "1,001 (1.00)"
+   "echo 2 x 0.8 at 90", "14 dB", "157", "**335**", "**295**", "**199** (0.82)", "190 (0.98)", "157 (1.00)", "190 (0.85)", "190 (0.96)", "158 (0.99)"
+   "echo 2 x 0.8 at 90", "10.9 dB", "2,194", "**3,167**", "**2,618**", "2,281 (0.93)", "2,194 (1.00)", "2,194 (1.00)", "2,198 (0.99)", "2,194 (1.00)", "2,194 (1.00)"
+   "echo 2 x 0.8 at 270", "14 dB", "141", "**197**", "**184**", "**181** (0.80)", "174 (0.95)", "141 (0.99)", "174 (0.81)", "173 (0.93)", "173 (0.95)"
+   "echo 2 x 0.8 at 270", "10.9 dB", "1,936", "**2,563**", "**2,184**", "**2,075** (0.86)", "1,936 (1.00)", "1,936 (1.00)", "1,936 (1.00)", "1,936 (1.00)", "1,936 (1.00)"
+   "echo 4 x 0.7 at 0", "14 dB", "304", "**628**", "8", "304 (1.00)", "304 (1.00)", "304 (1.00)", "8 (0.00)", "8 (0.00)", "8 (0.00)"
+   "echo 4 x 0.7 at 0", "10.9 dB", "2,098", "**3,486**", "362", "2,098 (1.00)", "2,098 (1.00)", "2,098 (1.00)", "362 (0.00)", "362 (0.00)", "362 (0.00)"
+   "echo 4 x 0.7 at 90", "none", "6,871", "7,082", "**7,505**", "**7,113** (0.53)", "6,871 (1.00)", "6,871 (1.00)", "**7,556** (0.15)", "**7,569** (0.19)", "6,869 (0.99)"
+   "echo 4 x 0.8 at 0", "14 dB", "2,342", "**3,472**", "323", "2,342 (1.00)", "2,342 (1.00)", "2,342 (1.00)", "323 (0.00)", "323 (0.00)", "323 (0.00)"
+   "echo 4 x 0.8 at 0", "10.9 dB", "6,369", "**9,010**", "1,634", "6,369 (1.00)", "6,369 (1.00)", "6,369 (1.00)", "1,634 (0.00)", "1,634 (0.00)", "1,634 (0.00)"
+   "echo 4 x 0.8 at 90", "none", "13,265", "13,507", "**13,899**", "13,371 (0.15)", "13,265 (1.00)", "13,265 (1.00)", "13,509 (0.23)", "13,519 (0.25)", "13,555 (0.30)"
+   "echo 4 x 0.8 at 90", "10.9 dB", "24,964", "25,346", "**26,306**", "24,998 (0.95)", "24,964 (1.00)", "24,964 (1.00)", "24,964 (1.00)", "24,964 (1.00)", "24,964 (1.00)"
+   "echo 4 x 0.8 at 270", "14 dB", "22,287", "**22,863**", "21,704", "22,280 (0.97)", "22,287 (1.00)", "22,287 (1.00)", "22,287 (1.00)", "22,287 (1.00)", "22,287 (1.00)"
+   "echo 4 x 0.8 at 270", "10.9 dB", "24,030", "24,400", "**25,933**", "24,030 (1.00)", "24,030 (1.00)", "24,030 (1.00)", "24,030 (1.00)", "24,030 (1.00)", "24,030 (1.00)"
+   "echo 6 x 0.5 at 0", "10.9 dB", "338", "**505**", "**448**", "364 (0.77)", "339 (0.99)", "338 (1.00)", "384 (0.84)", "350 (0.91)", "338 (1.00)"
+   "echo 6 x 0.7 at 0", "14 dB", "1,722", "**3,273**", "**2,289**", "1,722 (1.00)", "1,722 (1.00)", "1,722 (1.00)", "1,722 (1.00)", "1,722 (1.00)", "1,722 (1.00)"
+   "echo 6 x 0.7 at 0", "10.9 dB", "10,171", "**13,760**", "**11,448**", "**11,505** (0.69)", "10,171 (1.00)", "10,171 (1.00)", "10,171 (1.00)", "10,171 (1.00)", "10,171 (1.00)"
+   "echo 6 x 0.7 at 90", "none", "683", "479", "**5,603**", "479 (0.00)", "572 (0.47)", "602 (0.61)", "683 (1.00)", "683 (1.00)", "683 (1.00)"
+   "echo 6 x 0.7 at 90", "14 dB", "2,700", "2,145", "**5,882**", "2,185 (0.08)", "2,700 (1.00)", "2,700 (1.00)", "2,700 (1.00)", "2,700 (1.00)", "2,700 (1.00)"
+   "echo 6 x 0.7 at 90", "10.9 dB", "5,328", "4,951", "**7,657**", "5,241 (0.72)", "5,328 (1.00)", "5,328 (1.00)", "5,328 (1.00)", "5,328 (1.00)", "5,328 (1.00)"
+   "echo 6 x 0.7 at 270", "none", "986", "670", "**5,903**", "670 (0.00)", "986 (1.00)", "986 (1.00)", "986 (1.00)", "986 (1.00)", "986 (1.00)"
+   "echo 6 x 0.7 at 270", "14 dB", "2,811", "2,230", "**6,008**", "2,325 (0.16)", "2,811 (1.00)", "2,811 (1.00)", "2,811 (1.00)", "2,811 (1.00)", "2,811 (1.00)"
+   "echo 6 x 0.7 at 270", "10.9 dB", "5,322", "4,898", "**7,720**", "5,120 (0.46)", "5,322 (1.00)", "5,322 (1.00)", "5,322 (1.00)", "5,322 (1.00)", "5,322 (1.00)"
+   "echo 6 x 0.8 at 0", "none", "0", "**102**", "**98**", "**76** (0.40)", "0 (1.00)", "0 (1.00)", "0 (1.00)", "0 (1.00)", "0 (1.00)"
+   "echo 6 x 0.8 at 0", "14 dB", "13,390", "**18,007**", "**14,940**", "**16,622** (0.26)", "13,390 (1.00)", "13,390 (1.00)", "13,391 (1.00)", "13,390 (1.00)", "13,390 (1.00)"
+   "echo 6 x 0.8 at 0", "10.9 dB", "24,266", "**27,582**", "**25,600**", "**27,487** (0.04)", "24,266 (1.00)", "24,266 (1.00)", "24,266 (1.00)", "24,266 (1.00)", "24,266 (1.00)"
+   "echo 6 x 0.8 at 90", "none", "3,815", "2,481", "**10,956**", "3,815 (1.00)", "3,815 (1.00)", "3,815 (1.00)", "3,815 (1.00)", "3,815 (1.00)", "3,815 (1.00)"
+   "echo 6 x 0.8 at 90", "14 dB", "7,754", "7,566", "**11,867**", "7,754 (1.00)", "7,754 (1.00)", "7,754 (1.00)", "7,754 (1.00)", "7,754 (1.00)", "7,754 (1.00)"
+   "echo 6 x 0.8 at 90", "10.9 dB", "11,192", "11,252", "**13,899**", "11,192 (1.00)", "11,192 (1.00)", "11,192 (1.00)", "11,192 (1.00)", "11,192 (1.00)", "11,192 (1.00)"
+   "echo 6 x 0.8 at 270", "none", "3,694", "2,805", "**11,550**", "3,694 (1.00)", "3,694 (1.00)", "3,694 (1.00)", "3,694 (1.00)", "3,694 (1.00)", "3,694 (1.00)"
+   "echo 6 x 0.8 at 270", "14 dB", "7,974", "7,831", "**12,366**", "7,970 (0.97)", "7,974 (1.00)", "7,974 (1.00)", "7,974 (1.00)", "7,974 (1.00)", "7,974 (1.00)"
+   "echo 6 x 0.8 at 270", "10.9 dB", "11,243", "11,208", "**14,220**", "11,269 (0.88)", "11,243 (1.00)", "11,243 (1.00)", "11,243 (1.00)", "11,243 (1.00)", "11,243 (1.00)"
+   "echo 8 x 0.5 at 180", "none", "25", "0", "0", "0 (0.00)", "0 (0.00)", "0 (0.00)", "0 (0.00)", "0 (0.00)", "0 (0.00)"
+   "echo 8 x 0.5 at 180", "14 dB", "549", "36", "18", "36 (0.00)", "36 (0.00)", "36 (0.00)", "18 (0.00)", "18 (0.00)", "18 (0.00)"
+   "echo 8 x 0.5 at 180", "10.9 dB", "2,004", "885", "731", "885 (0.00)", "885 (0.00)", "885 (0.00)", "731 (0.00)", "731 (0.00)", "731 (0.00)"
+   "echo 8 x 0.7 at 90", "none", "506", "0", "0", "0 (0.00)", "0 (0.00)", "0 (0.00)", "0 (0.00)", "0 (0.00)", "0 (0.00)"
+   "echo 8 x 0.7 at 90", "14 dB", "2,590", "1,620", "1,204", "1,620 (0.00)", "2,590 (1.00)", "2,590 (1.00)", "1,206 (0.00)", "1,204 (0.00)", "2,420 (0.90)"
+   "echo 8 x 0.7 at 90", "10.9 dB", "6,111", "4,941", "4,056", "4,968 (0.03)", "6,111 (1.00)", "6,111 (1.00)", "4,485 (0.19)", "4,454 (0.18)", "6,111 (1.00)"
+   "echo 8 x 0.5 at 180, band 8.4 MHz", "none", "3,076", "1", "0", "1 (0.00)", "1 (0.00)", "1 (0.00)", "0 (0.00)", "0 (0.00)", "0 (0.00)"
+   "echo 8 x 0.5 at 180, band 8.4 MHz", "14 dB", "4,610", "516", "290", "516 (0.00)", "516 (0.00)", "516 (0.00)", "290 (0.00)", "290 (0.00)", "290 (0.00)"
+   "echo 8 x 0.5 at 180, band 8.4 MHz", "10.9 dB", "5,747", "1,894", "1,419", "1,894 (0.00)", "2,018 (0.03)", "2,113 (0.05)", "1,419 (0.00)", "1,419 (0.00)", "1,419 (0.00)"
+   "echo 2 x 0.5 at 0, band 7.4 MHz", "none", "910", "0", "0", "0 (0.00)", "0 (0.00)", "0 (0.00)", "0 (0.00)", "0 (0.00)", "0 (0.00)"
+   "echo 2 x 0.5 at 0, band 7.4 MHz", "14 dB", "2,737", "17", "0", "17 (0.00)", "17 (0.00)", "17 (0.00)", "0 (0.00)", "0 (0.00)", "0 (0.00)"
+   "echo 2 x 0.5 at 0, band 7.4 MHz", "10.9 dB", "3,872", "306", "4", "306 (0.00)", "306 (0.00)", "306 (0.00)", "4 (0.00)", "4 (0.00)", "4 (0.00)"
 
 Rows where no design is worse than the bypass are left out, except those of
 the channels that the text below cites for the gain.
@@ -403,6 +404,12 @@ Targets
      - **0**
      - met as ``1.3``, with the same figures except 6.8 MHz at 14 dB (771
        against 8,922)
+   * - ``select:a512:64e:t32768c:b50``
+     - **0**
+     - met as ``tentative:32768:c``: 7.0, 6.8 and 6.6 MHz, the echo of 0.5
+       eight samples late at 180 degrees (18 against 549 at 14 dB), the
+       echoes ahead of 7.4 MHz (0 against 2,737) and 8.4 MHz (exact, 290
+       against 4,610)
    * - ``select:a512:64:t32768c:b25``, ``select:a512:64e:t32768c:b25``
      - 1: the echo of 0.7 four samples late at 90 degrees at no noise
        (7,556 and 7,582 against 6,871)
@@ -412,7 +419,12 @@ Targets
 ``select:a512:64:b50`` and ``select:a512:64e:b50`` meet the never-worse
 target on the whole set and keep release 1.3's gain on the four channels
 where release 1.3 meets the gain target. The second needs only two counters
-for its window and is the one to build (*Hardware*). The bias costs gain where the filtered path is better but
+for its window (*Hardware*). ``select:a512:64e:t32768c:b50`` meets it too,
+with the gate removed from the filtered path's errors, and gains on six
+channels, among them 6.6 MHz (30 wrong bits against 17,289 at 14 dB) and
+6.0 MHz with noise (10,889 and 7,839 against 13,559 and 14,601). Its
+training error is not release 1.3's, so its convergence and tracking were
+not checked (*Not checked*). The bias costs gain where the filtered path is better but
 scores only a little better: at 6.6 MHz and 14 dB it keeps the identity and
 gives the bypass's 17,289 wrong bits (release 1.3: 4,631), and on the echoes
 of 0.7 six samples late at 90 and 270 degrees and eight samples late at 90
@@ -493,8 +505,9 @@ Not checked
   points of ``select:a512:64:b50`` at seed 1 lie just inside it, with 174
   wrong bits against 141 (the bound allows 175) and 190 against 157 (193) on
   the echoes of 0.8 two samples late at 270 and 90 degrees at 14 dB. With
-  the leaky counters the largest excess over the bypass is one wrong bit
-  (12 against 11).
+  the leaky counters and release 1.3's training the largest excess over the
+  bypass is one wrong bit (12 against 11). ``select:a512:64e:t32768c:b50``
+  ran at seed 1 only.
 - The guards and the shared probe ran on the screen only.
 - The selector's taps train as release 1.3's, so its rule's targets of
   *Convergence and tracking* are release 1.3's. With ``t32768c`` the
