@@ -553,8 +553,8 @@ Known limits and what was not checked
   20 Mb/s. The model followed +-5,000 ppm without a slip, and slipped at
   +-7,000 ppm.
 - ``make views`` gives the views of release 1.3 (view sessions: setup
-  +0.670, +0.803 and +0.915 ns at slow, typical and fast, run record
-  *Release 1.3*; release 1.2 gave +0.621, +0.780 and +0.905 ns), ``make RELEASE=1.0 views`` those of release 1.0, and
+  +0.601, +0.767 and +0.898 ns at slow, typical and fast on the second
+  build, run record *Release 1.3*; release 1.2 gave +0.621, +0.780 and +0.905 ns), ``make RELEASE=1.0 views`` those of release 1.0, and
   ``make eco-views`` those of the ECO chip of release 1.1, made the same way into
   ``build/eco/layout/views/``. The ECO chip's view sessions read setup
   +0.271, +0.788 and +0.907 ns and hold +0.277, +0.148 and +0.068 ns at slow,

@@ -822,14 +822,43 @@ points. On a 7.0 MHz band limit the trained taps of release 1.3 add about
 
 No design of four to six taps, and no gate, error saturation or leak that was
 run, met the never-worse target on the whole set, release 1.2's rule
-included. A selector that outputs whichever path, filtered or identity, had
-the smaller training error over the last block, each path scored by a bit
-synchronizer of its own, kept the filtered path in 85 to 99.8% of the blocks
-on three channels where the equalizer is worse, and so kept the extra wrong
-bits (``python3 model/selection.py``: 6.0 MHz at 14 dB, 9,043 wrong bits
-against 5,208 with the bypass over 2 ms). The training error measures the
-distance from the trellis levels that the tentative decisions select, and on
-those channels the taps that shrink it give the trellis more wrong paths.
+included. Three further kinds of design were run in the model (run record
+*Equalizer: designs for the never-worse target*, ``python3
+model/never_worse.py``):
+
+- Taps trained from the trellis detector's own decisions, 1 to 48 symbols
+  late, or even from the sent bits, left every failing point worse than the
+  bypass, within 4% of release 1.3's figures. On those channels the taps
+  that bring the symbol centres nearest the eight levels give the trellis
+  more wrong paths, whatever decisions pick the levels.
+- A guard that puts the identity taps back when the trellis scores the
+  trained taps worse than the identity's after reset, and a single path
+  that probes the other one for two blocks in every 64, stayed worse than
+  the bypass on several screen points.
+- A selector runs both paths, filtered and identity, each with a bit
+  synchronizer and a metric-only detector recursion of its own. It scores
+  each path by the symbol centres at which the best state's two entering
+  paths differ by less than 512, in two counters that lose 1/64 a block,
+  and outputs the filtered path only where its score is at most half the
+  identity's. It is never worse than the bypass on all 240 points and keeps
+  release 1.3's gain (6.8 MHz at 14 dB: 771 wrong bits against 8,922).
+
+The selector is not built. Its second bit synchronizer and two recursions
+come to about 8,700 cells (120,000 um2), which would raise the starting
+utilization of the outline held from RTL freeze from 0.525 to about 0.59,
+outside 0.52 +- 0.01, and the outline leaves room for about 650 cells. The
+guard, at about 1,200 cells, does not fit either and does not meet the
+target. So the never-worse target stays missed in the chip.
+
+An earlier selector (``python3 model/selection.py``) scored each path by
+its training error and kept the filtered path in 85 to 99.8% of the blocks
+on three channels where the equalizer is worse. The training error
+measures the distance from the trellis levels that the tentative decisions
+select, and on those channels the taps that shrink it give the trellis more
+wrong paths. That script counts the wrong bits over the whole run of the
+synchronizer that is output at the end instead of splicing the two paths'
+outputs, so its wrong-bit figures (6.0 MHz at 14 dB: 9,043 against 5,208
+with the bypass) are those of one path, not of the selector's output.
 
 Step range
 ~~~~~~~~~~

@@ -479,6 +479,18 @@ hand-off view, one corner a session, and its sessions read setup +0.601,
 +0.767 and +0.898 ns and hold +0.259, +0.133 and +0.067 ns at slow, typical
 and fast (first build: +0.670, +0.803 and +0.915 ns of setup).
 
+``make bench-timings`` in the same checkout passed every one of its 34
+timings on release 1.3 in 458 s, while the ECO chip of release 1.1 failed
+12 of them, as before (run record *Bench runs at every event timing*).
+After the release 1.3 runs, ``make signoff-1.0`` in the same checkout took
+about 30 minutes and ended SIGNOFF PASS (30 passed, DRC 1,390 s). Its
+synthesized netlist and final DEF have the SHA-256 sums of the first
+build's (``f79aef57`` and ``dd098eb4``), so release 1.0 still rebuilds byte
+for byte as at ``a36d7d4``. Its own checks passed: scan shift through both
+chains (2,631 bits each), the bench in four states, the pinout and the
+equivalence of the final netlist. Its worst flop-to-flop path in
+``core_clk`` is +0.899 ns with 37 cells.
+
 ``.ci/run`` on a clean clone of ``e6ec624`` with an empty home folder
 passed 21 steps of 21 in 1,107 s, while the release runs above shared the
 machine. The landing checks now run three groups side by side: the sign-off

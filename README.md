@@ -87,10 +87,12 @@ every corner (worst at the fast one, 1.32 V, -40 C).
 - **Release 1.2 is signed off** at `0abc862`, and builds from that commit: a
   clean checkout of it rebuilt the final DEF of its sign-off byte for byte.
   Its erratum (the equalizer on a band limit) is in `doc/integration.rst`.
-- **Release 1.0 is signed off.** In the clean checkout of `b9f121d`,
-  after release 1.3's runs, `make signoff-1.0` rebuilt its netlists and DEF
-  byte for byte as before (those of `a36d7d4`), its sign-off ended SIGNOFF
-  PASS (30 passed) and its own checks passed, in 43 minutes.
+- **Release 1.0 is signed off.** In the clean checkout of `2a4e817`,
+  after release 1.3's runs, `make signoff-1.0` rebuilt its synthesized
+  netlist and final DEF byte for byte as before (those of `a36d7d4`), its
+  sign-off ended SIGNOFF PASS (30 passed) and its own checks passed, in
+  about 30 minutes. `make bench-timings` in that checkout passed all 34
+  timings on release 1.3.
 - **Release 1.1 is superseded.** Its three failing bench runs are fixed in
   release 1.2. They stay listed in `signoff/pending` for the ECO chip, whose
   description and bench are frozen, so that its targets still run.
@@ -103,7 +105,9 @@ every corner (worst at the fast one, 1.32 V, -40 C).
   `doc/design_review.rst`, `runs/mutants.rst` and `doc/integration.rst`
   (*Known limits and what was not checked*):
   - the equalizer's never-worse target, missed on 20 of the 240 points of
-    its channel set (6.0 MHz and strong echoes with noise);
+    its channel set (6.0 MHz and strong echoes with noise); the model's
+    selector that meets it needs about 8,700 more cells, and the outline
+    has room for about 650;
   - the pairing's lock on a band limit or an echo, 0.27 to 1.2 ms or none
     within 1.4 ms in bench trials, against 62 us on the clean signal;
   - the second mutant draw, 25 of 30 against its bar of 26 (18 of 20 in
@@ -156,9 +160,14 @@ at 14 dB) is met on band limits down to 6.8 MHz and on echoes of 0.5 two
 bits late. The never-worse target is missed on 20 of the 240 points (release
 1.2's rule: 16): at 6.0 MHz, where both leave over 10% of the bits wrong, and
 on strong echoes with noise. Designs of five and six taps, tighter gates,
-saturated errors, stronger leaks and a selector between the filtered and the
-identity path did not remove these misses (specification, *Equalizer*,
-*Targets*).
+saturated errors, stronger leaks, training from the detector's decisions and
+a guard did not remove these misses. In the model, a selector that runs the
+identity path beside the filtered one, each with its own bit synchronizer,
+and outputs the filtered path only where the trellis scores it clearly
+better, is never worse on all 240 points and keeps the gain. It would add
+about 8,700 cells, which the outline held from RTL freeze cannot take at its
+starting utilization, so it is not built (specification, *Equalizer*,
+*Targets*; `runs/equalizer_never_worse.rst`).
 
 The chip bench runs the model's 7.0 MHz band limit and echo of 0.7 two bits
 late, where the trained taps must give only exact frames and the bypass must
