@@ -841,7 +841,9 @@ model/never_worse.py``):
   paths differ by less than 512, in two counters that lose 1/64 a block,
   and outputs the filtered path only where its score is at most half the
   identity's. It is never worse than the bypass on all 240 points and keeps
-  release 1.3's gain (6.8 MHz at 14 dB: 771 wrong bits against 8,922).
+  release 1.3's gain (6.8 MHz at 14 dB: 771 wrong bits against 8,922), at
+  noise seed 1 and again at seed 2, where release 1.3 is worse on 19 of the
+  240 points.
 
 The selector is not built. Its second bit synchronizer and two recursions
 come to about 8,700 cells (120,000 um2), which would raise the starting
@@ -1088,8 +1090,11 @@ Known limits
   7.8 MHz with adaptation on. The kept runs did not reproduce it. With the
   kept filter, release 1.2's rule gives more wrong bits than the bypass from
   7.0 MHz down at no noise.
-- The channel runs used one noise seed, static channels and the default FIR,
-  levels and ``EQ_CTRL``.
+- The channel runs used static channels and the default FIR, levels and
+  ``EQ_CTRL``. The figures above are at noise seed 1. At seed 2 release 1.3
+  is worse than the bypass on 19 of the 240 points, the same points without
+  the echo of 0.8 four samples late at 270 degrees at 14 dB (run record
+  *Equalizer: designs for the never-worse target*).
 - The pairing search measures envelope ripple, which a band limit or an echo
   raises at the right offset too. In trial runs of the chip bench from
   ``rst_n`` on the 7.0 MHz band limit and the echo of 0.7 two bits late the

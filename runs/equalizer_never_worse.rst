@@ -372,6 +372,29 @@ echo of 0.8 two samples late at 270 degrees at 14 dB, and they kept the gain
 of release 1.3 on the four channels (6.8 MHz at 14 dB: 588 and 631 against
 8,674).
 
+The selector with leaky counters then ran with seed 2 on the whole set, in
+two runs of 5 processes side by side (15 minutes):
+
+.. code-block:: text
+
+   python3 model/never_worse.py grid --groups echo --seed 2 --designs bypass,1.3,select:a512:64e:b50 --save seed2_echo.jsonl
+   python3 model/never_worse.py grid --groups band,combined,deviation --seed 2 --designs bypass,1.3,select:a512:64e:b50 --save seed2_band.jsonl
+   python3 model/never_worse.py report --load seed2_band.jsonl,seed2_echo.jsonl --designs bypass,1.3,select:a512:64e:b50
+
+::
+
+    1.3: worse than the bypass on 19 of 240 points: band 6 MHz, none; band 6 MHz, 14 dB; ...
+    select:a512:64e:b50: worse than the bypass on 0 of 240 points
+    1.3: gain target met on band 7 MHz, band 6.8 MHz, echo 2 x 0.5 at 0, band 7.4 MHz, echo 8 x 0.5 at 180
+    select:a512:64e:b50: gain target met on band 7 MHz, band 6.8 MHz, echo 2 x 0.5 at 0, band 7.4 MHz, echo 8 x 0.5 at 180
+
+Release 1.3's 19 points are those of seed 1 without the echo of 0.8 four
+samples late at 270 degrees at 14 dB, and no other point. The selector's
+count exceeds the bypass's on two points, by 7 (159 against 152, bound 35)
+on the echo of 0.8 two samples late at 270 degrees at 14 dB and by 1 (574
+against 573) on that echo at 180 degrees. At 6.8 MHz and 10.9 dB it gives
+3,066 wrong bits where release 1.3 gives 1,901 and the bypass 9,710.
+
 Targets
 -------
 
@@ -500,8 +523,9 @@ selector is still never worse on the whole set (*Whole set*).
 Not checked
 -----------
 
-- Only noise seed 1 was run on the whole set, and seed 2 on 29 points
-  (*Second noise seed*). The bound treats wrong bits as independent. Two
+- Noise seeds 1 and 2 were run on the whole set for ``select:a512:64e:b50``
+  and seed 2 on 29 points for ``select:a512:64:b50`` (*Second noise seed*).
+  The bound treats wrong bits as independent. Two
   points of ``select:a512:64:b50`` at seed 1 lie just inside it, with 174
   wrong bits against 141 (the bound allows 175) and 190 against 157 (193) on
   the echoes of 0.8 two samples late at 270 and 90 degrees at 14 dB. With
