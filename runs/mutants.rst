@@ -52,8 +52,10 @@ effect at the pins in function mode:
 - the CORDIC's first clock gate always open: the stage reloads the same
   result.
 
-The command's proof step timed out on these five, so they count as
-survivors. The second draw therefore misses the overall bar at 25 of 30. We
+The command's proof leaves these five undecided, so they count as
+survivors. Its bounded check finds no output that differs in 6 frames from
+a start of zeros and stops at its limit of 8 frames, which proves nothing
+(*Release 1.3* below). The second draw therefore misses the overall bar at 25 of 30. We
 list it as a weakness of the test set; no test at the pins can catch these
 mutants, and the design and the draw stay as they are.
 
@@ -332,3 +334,17 @@ survivors are release 1.2's (two SRAM read registers, the snapshot's fetch
 guard, a CORDIC stage gate held open, ``pair_valid``, and in control the host
 receiver's launch guard and the pairing unit's confirmation), for the reasons
 given above, and it misses its overall bar by one.
+
+A trial of the second draw with the sign-off's time-outs multiplied by four
+(``patience = 4`` in a scratch copy of ``signoff/tmrx.toml``, ``--only
+lock,design,mutants --seed 2``, 471 s) gave the same 25 of 30 and 18 of 20
+with the same seven survivors and no mutant proved equivalent. The proof of
+each survivor ends undecided, not out of time:
+
+::
+
+    No output failed in 6 frames.  Time =     0.08 sec
+    Reached limit on the number of timeframes (8).
+
+So more time does not decide them, and the configuration keeps the default
+time-outs.
