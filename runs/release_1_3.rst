@@ -496,4 +496,6 @@ passed 21 steps of 21 in 1,107 s, while the release runs above shared the
 machine. The landing checks now run three groups side by side: the sign-off
 runs and the flow, the four-state bench, and the models with the unit
 benches. A copy of the script whose synthesis and pinout steps were made to
-fail reported ``19 passed, 2 failed`` and exited 1.
+fail reported ``19 passed, 2 failed`` and exited 1. On a clean clone of
+``b478a84``, beside a model run of 10 processes, it passed 21 of 21 in
+798 s.

@@ -121,10 +121,10 @@ every corner (worst at the fast one, 1.32 V, -40 C).
     not checked; Activ and GatPoly fill keep 1.9 and 1.0 points above their
     minimum, less than the 3 points aimed at; the bench's runs took 99 s in
     the release run against the 40 s that the sign-off suggests.
-- **Landing checks.** `.ci/run` on a clean clone of `e6ec624` with an empty
-  home folder passed 21 steps of 21 in 18.5 minutes, with the release runs
-  sharing the machine. Its three groups (the sign-off runs and the flow, the
-  four-state bench, the models and unit benches) run side by side.
+- **Landing checks.** `.ci/run` on a clean clone of `b478a84` with an empty
+  home folder passed 21 steps of 21 in 13.3 minutes (798 s) beside a model
+  run. Its three groups (the sign-off runs and the flow, the four-state
+  bench, the models and unit benches) run side by side.
 
 ## Release 1.3
 
