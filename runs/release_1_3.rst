@@ -484,7 +484,7 @@ timings on release 1.3 in 458 s, while the ECO chip of release 1.1 failed
 12 of them, as before (run record *Bench runs at every event timing*).
 After the release 1.3 runs, ``make signoff-1.0`` in the same checkout took
 about 30 minutes and ended SIGNOFF PASS (30 passed, DRC 1,390 s). Its
-synthesized netlist and final DEF have the SHA-256 sums of the first
+synthesized netlist and final DEF have the SHA-1 sums of the first
 build's (``f79aef57`` and ``dd098eb4``), so release 1.0 still rebuilds byte
 for byte as at ``a36d7d4``. Its own checks passed: scan shift through both
 chains (2,631 bits each), the bench in four states, the pinout and the
@@ -499,3 +499,38 @@ benches. A copy of the script whose synthesis and pinout steps were made to
 fail reported ``19 passed, 2 failed`` and exited 1. On a clean clone of
 ``b478a84``, beside a model run of 10 processes, it passed 21 of 21 in
 798 s.
+
+Final checkout
+--------------
+
+The commits after ``2a4e817`` change documents, run records and the model
+alone. To show that the landed tree builds and signs off as it stands, a
+clean checkout of ``710d3eb`` with an empty home folder
+ran ``make signoff``, the release run and ``make signoff-1.0`` one after the
+other:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - time
+   * - ``make signoff`` (1.3), own checks included
+     - SIGNOFF PASS (29 passed), own checks pass
+     - 2,463 s
+   * - ``signoff run signoff/tmrx.toml --release``
+     - SIGNOFF PASS (29 passed)
+     - 919 s
+   * - ``make signoff-1.0``, own checks included
+     - SIGNOFF PASS (29 passed), own checks pass
+     - 1,913 s
+
+The lock check was not applicable in these runs, since the checkout had no
+locked copy of the limits beside it to compare with. ``signoff lock`` in
+the project's own folder passed on the same limits. Every other figure is the second build's: setup +0.801
+ns and hold +0.065 ns, 46.443 mW, 1,486 excepted endpoints, both scan chains
+of 2,702 bits, start utilization 0.525, crosstalk bound with no failing
+endpoint, register path +1.446 ns with 34 cells. The final DEFs of release
+1.3 and 1.0 and release 1.0's synthesized netlist have the SHA-1 sums of the
+earlier builds (``a67aa916``, ``dd098eb4``, ``f79aef57``), so both rebuild
+byte for byte.

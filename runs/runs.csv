@@ -29,3 +29,5 @@ release_1_0_own_d,40248 cells 4749 flops,signoff (make signoff-1.0 in the clean 
 release_1_3_d1a8227,41278 cells 4892 flops,signoff (make signoff from a clean checkout at d1a8227 with the floorplan's buffer removal; FAIL: drc 2 at a patch and record),0.801,0,0.065,0,2,1348.3,2030,0.557,707498,,release_1_3.rst
 release_1_3_2a4e817,41278 cells 4892 flops,signoff (make signoff from a clean checkout at 2a4e817; PASS 30 passed; own checks pass with start utilization 0.525; release run PASS; seed 2 draw 25 of 30),0.801,0,0.065,0,0,1348.3,2030,0.557,707498,2369,release_1_3.rst
 release_1_0_own_e,40248 cells 4749 flops,signoff (make signoff-1.0 in the clean checkout at 2a4e817; PASS 30 passed; DEF byte for byte as at a36d7d4),0.835,0,0.066,0,0,1348.3,2030,0.544,682826,,release_1_3.rst
+release_1_3_710d3eb,41278 cells 4892 flops,signoff (make signoff from a clean checkout at 710d3eb; PASS 29 passed with lock not applicable; own checks pass; release run PASS; DEF byte for byte as at 2a4e817),0.801,0,0.065,0,0,1348.3,2030,0.557,707498,2463,release_1_3.rst
+release_1_0_own_f,40248 cells 4749 flops,signoff (make signoff-1.0 in the clean checkout at 710d3eb; PASS 29 passed with lock not applicable; DEF byte for byte as at a36d7d4),0.835,0,0.066,0,0,1348.3,2030,0.544,682826,1913,release_1_3.rst

@@ -81,7 +81,10 @@ every corner (worst at the fast one, 1.32 V, -40 C).
   utilization 0.525), the placement audit, the router's checker, scan
   capture timing at three corners, the pinout against `doc/pinout.rst`, the
   equivalence of the final netlist, the crosstalk bound and the register path
-  report. From this build on, the floorplan removes synthesis's buffers
+  report. A clean checkout of `710d3eb` ran `make signoff`, the release
+  run and `make signoff-1.0` again, each SIGNOFF PASS with its own checks,
+  and rebuilt both releases' final DEFs byte for byte (`runs/release_1_3.rst`, *Final checkout*).
+  From the second build on, the floorplan removes synthesis's buffers
   before it counts the area. The first build (`b9f121d`) counted them and
   stood at 0.530 against 0.52 +- 0.01 (`runs/release_1_3.rst`).
 - **Release 1.2 is signed off** at `0abc862`, and builds from that commit: a
