@@ -13,18 +13,18 @@
   "eco/rtl/tmrx_iq_align.v",
   "rtl/tmrx_lane_fifo.v",
   "rtl/tmrx_lane_rx.v",
-  "rtl/tmrx_out_framer.v",
+  "release_1_0/rtl/tmrx_out_framer.v",
   "rtl/tmrx_out_port.v",
   "rtl/tmrx_pd_fir.v",
   "release_1_0/rtl/tmrx_regs.v",
   "rtl/tmrx_reset_sync.v",
-  "rtl/tmrx_snapshot.v",
+  "release_1_0/rtl/tmrx_snapshot.v",
   "rtl/tmrx_soft_reset.v",
   "rtl/tmrx_sram_256x16.v",
   "rtl/tmrx_sram_512x16.v",
   "rtl/tmrx_sram_512x32.v",
   "rtl/tmrx_sync.v",
-  "rtl/tmrx_trellis.v"
+  "release_1_0/rtl/tmrx_trellis.v"
  ],
  "inc": [
   "release_1_0/rtl",
