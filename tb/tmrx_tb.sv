@@ -68,7 +68,8 @@ module tmrx_tb;
     // RUN CONTROL
     // A run holds one test or several (+test=host_reset,out_reset), one after another. A test
     // name may carry a timing, tracking@25, which moves the test's event that many microseconds
-    // later than in the test without it.
+    // later than in the test without it. In out_cut_bits@2 the number is instead the frame of a
+    // burst that the test cuts.
     string test_name = "workload";
     real   event_delay_us = 0.0;
     bit    event_delay_taken = 1'b0;  // the running test has applied its timing
@@ -603,6 +604,7 @@ module tmrx_tb;
             end
             if (frame_length < 300) frame_bytes[frame_length] = data;
             frame_length++;
+            if (frame_length == 1) log_frame_start(data);
             if (frame_length == frame_type_length(frame_bytes[0]) + 1) begin
                 fail($sformatf("frame of type 0x%02x runs past its length", frame_bytes[0]));
             end
@@ -612,10 +614,56 @@ module tmrx_tb;
             if (in_frame) begin
                 in_frame = 1'b0;
                 idle_bytes = 0;
+                log_frame_end();
                 frame_done();
             end
             idle_bytes++;
         end
+    endtask
+
+    // FRAME LOG
+    // Start, end and length of every frame, and its second byte, for the tests that place a reset
+    // on a given byte. The end is the launch of the first idle byte after the frame.
+    logic [7:0] log_kind [$];
+    real        log_start [$];
+    real        log_end [$];
+    int         log_length [$];
+    logic [7:0] log_second [$];
+
+    real        bit_burst_start = -1.0;    // first bit frame after 10 us without one
+    int         bit_bursts = 0;
+    real        bit_frame_last_start = -1.0e9;
+
+    task automatic log_frame_start(input logic [7:0] kind);
+        if (kind == FRAME_BITS) begin
+            if ($realtime - bit_frame_last_start > 10000.0) begin
+                bit_burst_start = $realtime;
+                bit_bursts++;
+            end
+            bit_frame_last_start = $realtime;
+        end
+        log_kind.push_back(kind);
+        log_start.push_back($realtime);
+        log_end.push_back(-1.0);
+        log_length.push_back(0);
+        log_second.push_back(8'h00);
+    endtask
+
+    task automatic log_frame_end();
+        int last;
+        last = log_kind.size() - 1;
+        if (last < 0) return;
+        log_end[last] = $realtime;
+        log_length[last] = frame_length;
+        if (frame_length > 1) log_second[last] = frame_bytes[1];
+    endtask
+
+    task automatic log_clear();
+        log_kind.delete();
+        log_start.delete();
+        log_end.delete();
+        log_length.delete();
+        log_second.delete();
     endtask
 
     task automatic frame_done();
@@ -629,6 +677,7 @@ module tmrx_tb;
                 cuts_seen++;
                 last_cut_time = $realtime;
                 restart_pending = cut_by_output_reset && expect_queued;
+                if (frame_bytes[0] == FRAME_BITS) anchor_cut();
                 if (frame_bytes[0] == FRAME_BITS) bit_frames_seen++;
                 if (frame_bytes[0] == FRAME_SNAPSHOT) snapshot_frames_seen++;
             end else begin
@@ -927,6 +976,85 @@ module tmrx_tb;
         end
     endtask
 
+    // SEQUENCE ANCHOR
+    // While anchor_on, every whole bit frame must hold the sent bits at anchor_position plus 256
+    // times its sequence number, counted on without wrapping. The first exact frame fixes the
+    // anchor and nothing moves it later, so bits lost or repeated across a cut show. The number
+    // after a whole frame is the next one, or the one after that when a cut frame took the next
+    // number with it (its number byte left the port).
+    bit         anchor_on = 1'b0;
+    bit         anchor_alone = 1'b0;       // the anchor alone judges bit frames
+    bit         anchor_fixed = 1'b0;
+    int         anchor_position = 0;       // bit index of unwrapped number 0
+    int         anchor_number = 0;         // unwrapped number of the last whole frame
+    bit         anchor_lost = 1'b0;        // a cut frame took a number since the last whole frame
+    logic [7:0] anchor_lost_number = '0;
+    int         anchor_frames = 0;         // whole frames checked
+    int         anchor_wrong = 0;          // whole frames off the anchor
+    int         anchor_skips = 0;          // numbers skipped, each with a cut frame
+
+    task automatic anchor_start();
+        anchor_on = 1'b1;
+        anchor_fixed = 1'b0;
+        anchor_lost = 1'b0;
+        anchor_frames = 0;
+        anchor_wrong = 0;
+        anchor_skips = 0;
+    endtask
+
+    task automatic anchor_cut();
+        if (!anchor_on || !anchor_fixed || frame_length < 2) return;
+        if (frame_bytes[1] != 8'(anchor_number + 1) || anchor_lost) begin
+            fail($sformatf("cut bit frame carries sequence %0d after whole frame %0d", frame_bytes[1], 8'(anchor_number)));
+        end
+        anchor_lost = 1'b1;
+        anchor_lost_number = frame_bytes[1];
+    endtask
+
+    task automatic anchor_frame(input logic [7:0] sequence_number);
+        int step;
+        int expected_step;
+        int number;
+        int first;
+        int found;
+        int offset;
+        int wrong;
+        if (!anchor_on) return;
+        if (!anchor_fixed) begin
+            found = find_alignment();
+            if (found < 0) return;
+            anchor_fixed = 1'b1;
+            anchor_number = int'(sequence_number);
+            anchor_position = wrap(found - 256 * anchor_number, PERIOD_BITS);
+            anchor_frames++;
+            note($sformatf("sequence anchor at bit %0d, frame %0d", found, sequence_number));
+            return;
+        end
+        step = int'(8'(sequence_number - 8'(anchor_number)));
+        expected_step = anchor_lost ? 2 : 1;
+        if (step != expected_step) begin
+            fail($sformatf("bit frame sequence %0d follows whole frame %0d with %0s", sequence_number, 8'(anchor_number),
+                           anchor_lost ? $sformatf("frame %0d cut after its number", anchor_lost_number)
+                                       : "no frame cut after its number"));
+        end
+        if (step == 2) anchor_skips++;
+        number = anchor_number + step;
+        first = wrap(anchor_position + 256 * number, PERIOD_BITS);
+        wrong = 0;
+        for (int k = 0; k < 256; k++) if (frame_bits[k] != bit_table[(first + k) % PERIOD_BITS]) wrong++;
+        if (wrong > 0) begin
+            anchor_wrong++;
+            found = find_alignment();
+            offset = wrap(found - first + PERIOD_BITS / 2, PERIOD_BITS) - PERIOD_BITS / 2;
+            if (found < 0) fail($sformatf("bit frame %0d has %0d wrong bits and matches no sent bits", sequence_number, wrong));
+            else fail($sformatf("bit frame %0d holds the bits %0d %s the place its sequence number gives", sequence_number,
+                                offset < 0 ? -offset : offset, offset < 0 ? "before" : "after"));
+        end
+        anchor_number = number;
+        anchor_lost = 1'b0;
+        anchor_frames++;
+    endtask
+
     task automatic bit_frame();
         int start;
         int wrong;
@@ -936,6 +1064,8 @@ module tmrx_tb;
         sequence_number = frame_bytes[1];
         for (int k = 0; k < 256; k++) frame_bits[k] = frame_bytes[2 + k / 8][7 - k % 8];
         tally_frame(sequence_number);
+        anchor_frame(sequence_number);
+        if (anchor_alone) return;
         if (bits_uniform_from < 1.0e18) begin
             uniform_frame(sequence_number);
             return;
@@ -1012,6 +1142,8 @@ module tmrx_tb;
     bit  snap_have [1024];
     int  snap_checked_pairs = 0;
     int  snap_fir_lag = -99;
+    int  snap_whole [16];              // whole frames of each index, counted from snap_whole_clear
+    real snap_last_whole_time = -1.0;  // when the last whole frame 15 ended
     int  frame_samples = 64;           // variables, not constants, so that loops over them stay loops
     int  fir_taps = 21;
     int  lag_range = 31;
@@ -1060,6 +1192,11 @@ module tmrx_tb;
         return disc_step(driven_angle(index), driven_angle(index - 1));
     endfunction
 
+    task automatic snap_whole_clear();
+        for (int n = 0; n < 16; n++) snap_whole[n] = 0;
+        snap_last_whole_time = -1.0;
+    endtask
+
     task automatic snapshot_start();
         snap_base = -1;
         snap_next_index = 0;
@@ -1079,6 +1216,8 @@ module tmrx_tb;
             fail($sformatf("snapshot frame index %0d", index));
             return;
         end
+        if (index == 15) snap_last_whole_time = $realtime;
+        snap_whole[index]++;
         if (index == 0) snapshot_start();
         if (index != snap_next_index) begin
             fail($sformatf("snapshot frame %0d follows frame %0d", index, snap_next_index - 1));
@@ -1590,6 +1729,8 @@ module tmrx_tb;
             "eq_echo":           test_eq_echo();
             "eq_narrow":         test_eq_narrow();
             "eq_band_reset":     test_eq_band_reset();
+            "out_cut_bits":      test_out_cut_bits();
+            "out_cut_snapshot":  test_out_cut_snapshot();
             default:         fail({"unknown test ", name});
         endcase
     endtask
@@ -1659,6 +1800,7 @@ module tmrx_tb;
             "eq_echo":           return 4000.0;
             "eq_narrow":         return 4000.0;
             "eq_band_reset":     return 5000.0;
+            "out_cut_bits":      return 6000.0;
             default:             return 3000.0;
         endcase
     endfunction
@@ -1745,9 +1887,13 @@ module tmrx_tb;
         skew_moved_at = -1.0;
         latency.delete();
 
-        // snapshot checker
+        // snapshot checker, frame log and sequence anchor
         snapshot_start();
         snap_checked_pairs = 0;
+        snap_whole_clear();
+        log_clear();
+        anchor_on = 1'b0;
+        anchor_alone = 1'b0;
 
         // AGC records
         agc_changes = 0;

@@ -1433,3 +1433,337 @@
         snap_after_reset = 1'b0;
         wait_snapshot_idle(200000.0);
     endtask
+
+    // PLACED WRITES
+    // A write whose last nibble the host port takes at edge_time. The host clock's low phase is
+    // stretched once to put an edge there, so the host port must be idle and edge_time at least
+    // 13 host cycles ahead.
+    task automatic place_write(input logic [7:0] address, input logic [15:0] data, input real edge_time);
+        real now_edge;
+        real stretch;
+        @(posedge host_clk);
+        now_edge = $realtime;
+        if (host_queue.size() > 0 || host_calls.size() > 0 || edge_time - now_edge < 13.0 * host_period) begin
+            fail($sformatf("a write %0.1f ns ahead cannot be placed", edge_time - now_edge));
+            return;
+        end
+        stretch = edge_time - now_edge - host_period;
+        stretch = stretch - host_period * $floor(stretch / host_period);
+        host_stretch = stretch;
+        wait_time(edge_time - 10.0 * host_period - 25.0 - $realtime);
+        queue_write(address, data);
+    endtask
+
+    // RESET LANDING
+    // A placed output port reset is seen at the port as the first idle byte where a frame is cut,
+    // or, where no byte was cut, as a first frame that starts restart_delay after that slot.
+    // landing_mean is the mean time from the write's last nibble to that slot.
+    real landing_mean = 0.0;
+    int  landings = 0;
+    real restart_delay = -1.0;
+    real restart_delays [$];
+
+    task automatic landing_seen(input real write_edge, input real slot_time);
+        landing_mean = (landing_mean * landings + (slot_time - write_edge)) / (landings + 1);
+        landings++;
+    endtask
+
+    task automatic restart_seen(input real delay);
+        restart_delays.push_back(delay);
+        if (restart_delay < 0.0) restart_delay = delay;
+        if (delay - restart_delay > core_period || restart_delay - delay > core_period) begin
+            fail($sformatf("the first frame after an output port reset starts %0.1f ns after the cut, once %0.1f ns", delay,
+                           restart_delay));
+        end
+    endtask
+
+    // OUTPUT PORT RESET IN BIT FRAMES
+    // A reset placed on each byte 0 to 33 of frame F of a bank's burst of four, one bank at a
+    // time. Byte b is cut when bytes 0 to b - 1 left the port and byte b did not. The sequence
+    // anchor judges every whole frame across the cuts: a frame cut after its number byte takes its
+    // number with it, and one cut before is sent again whole under the same number.
+    // Byte 0 of frame 0 leaves no trace at the port, and the burst's start is predicted from an
+    // earlier one only to within a slot. A landing counts as byte 0 there only when it is too late
+    // for the slot before the frame by the latest start seen against the prediction, and the
+    // test aims it so.
+    task automatic test_out_cut_bits();
+        localparam int FRAME_SLOTS = 35;      // 34 bytes and an idle byte
+        int    target_frame;
+        int    offset;
+        real   slot;
+        real   bank_period;
+        real   reference;
+        real   predicted;
+        real   expected_start;
+        real   target_time;
+        real   write_edge;
+        real   landing;
+        real   residual_worst;
+        real   residual_late;              // latest burst start against its prediction
+        int    residuals;
+        int    hits [34];
+        int    missing;
+        int    target;
+        int    hit;
+        int    burst [$];
+        int    cut_entry;
+        int    whole;
+        string hit_list;
+        event_delay_taken = 1'b1;
+        target_frame = int'(event_delay_us);
+        if (target_frame < 0 || target_frame > 3 || $itor(target_frame) != event_delay_us) begin
+            fail($sformatf("out_cut_bits takes a frame of 0 to 3, not %0.1f", event_delay_us));
+            return;
+        end
+        set_skew(0);
+        chip_reset();
+        wait_locked(150000.0, offset);
+        wait_good_frames(4, 300000.0);
+        anchor_start();
+        anchor_alone = 1'b1;
+        slot = 2.0 * core_period;
+        bank_period = 4096.0 * lane_period;     // 1,024 bits of 4 samples
+        landing_mean = 250.0;
+        landings = 0;
+        restart_delay = -1.0;
+        restart_delays.delete();
+        residual_worst = 0.0;
+        residual_late = -1.0e9;
+        residuals = 0;
+        foreach (hits[k]) hits[k] = 0;
+        hit_list = "";
+        missing = 34;
+
+        // reference burst
+        begin
+            int bursts;
+            bursts = bit_bursts;
+            while (bit_bursts == bursts) @(posedge core_clk);
+            reference = bit_burst_start;
+        end
+
+        for (int attempt = 0; attempt < 80 && missing > 0; attempt++) begin
+            // lowest byte not yet cut, landing in the middle of its slot on average
+            // byte 0 last, once a cut at byte 1 has shown how long the restart takes
+            target = 1;
+            while (target < 34 && hits[target] > 0) target++;
+            if (target == 34) target = 0;
+            predicted = reference;
+            while (predicted - $realtime < 3000.0) predicted += bank_period;
+            expected_start = predicted + target_frame * FRAME_SLOTS * slot;
+            target_time = expected_start + target * slot;
+            if (target_frame == 0 && target == 0) target_time = expected_start + residual_late - slot / 2.0;
+            // the first landing in the middle of the frame
+            if (landings == 0) target_time = expected_start + 17 * slot;
+            write_edge = target_time - landing_mean;
+            log_clear();
+            allow_cut(target_time - 1000.0, target_time + 1000.0, 1'b1);
+            place_write(SOFT_RESET, RESET_OUTPUT, write_edge);
+            wait_time(predicted + 6 * FRAME_SLOTS * slot + 1000.0 - $realtime);
+
+            // the bit frames of this burst, in order
+            burst.delete();
+            foreach (log_kind[k]) if (log_kind[k] == FRAME_BITS && log_start[k] > predicted - 2000.0) burst.push_back(k);
+            if (burst.size() == 0) begin
+                fail("no bit frame in a burst with an output port reset");
+                continue;
+            end
+            cut_entry = -1;
+            whole = 0;
+            foreach (burst[n]) begin
+                if (log_length[burst[n]] < 34) cut_entry = n;
+                else whole++;
+            end
+
+            // where the reset landed
+            hit = -99;
+            landing = -1.0;
+            if (cut_entry >= 0) begin
+                landing = log_end[burst[cut_entry]];
+                if (cut_entry + 1 < burst.size()) restart_seen(log_start[burst[cut_entry + 1]] - landing);
+                if (cut_entry == target_frame) hit = log_length[burst[cut_entry]];
+                else hit = -cut_entry - 10;
+            end else if (restart_delay > 0.0 && burst.size() > target_frame) begin
+                if (target_frame > 0) expected_start = log_start[burst[target_frame - 1]] + FRAME_SLOTS * slot;
+                if (log_start[burst[target_frame]] - expected_start > 4.0 * slot) begin
+                    landing = log_start[burst[target_frame]] - restart_delay;
+                    hit = $rtoi((landing - expected_start) / slot + 100.5) - 100;
+                    if (target_frame == 0) hit = residuals >= 8 && landing > expected_start + residual_late - slot + 1.0 ? 0 : -1;
+                end
+            end
+            if (landing > 0.0) landing_seen(write_edge, landing);
+
+            // the burst's first frame sets the reference when the reset came after its start
+            if (landing > log_start[burst[0]] || (landing < 0.0 && log_start[burst[0]] - predicted < 2.0 * slot
+                                                                && predicted - log_start[burst[0]] < 2.0 * slot)) begin
+                if (log_start[burst[0]] - predicted > residual_worst) residual_worst = log_start[burst[0]] - predicted;
+                if (predicted - log_start[burst[0]] > residual_worst) residual_worst = predicted - log_start[burst[0]];
+                if (log_start[burst[0]] - predicted > residual_late) residual_late = log_start[burst[0]] - predicted;
+                residuals++;
+                reference = log_start[burst[0]];
+            end
+
+            // every frame of the bank arrives whole but the one cut after its number byte
+            if (whole != (cut_entry >= 0 && log_length[burst[cut_entry]] >= 2 ? 3 : 4)) begin
+                fail($sformatf("%0d whole bit frames in a burst whose frame %0d was cut at byte %0d", whole, cut_entry,
+                               cut_entry >= 0 ? log_length[burst[cut_entry]] : -1));
+            end
+            if (hit >= 0 && hit <= 33) begin
+                if (hits[hit] == 0) missing--;
+                hits[hit]++;
+            end
+            hit_list = {hit_list, $sformatf(" %0d", hit)};
+            note($sformatf("out_cut_bits: frame %0d, byte %0d aimed, %0s, landing mean %0.1f ns", target_frame, target,
+                           hit >= 0 ? $sformatf("byte %0d cut", hit) : hit == -99 ? "no landing seen"
+                                    : hit <= -10 ? $sformatf("frame %0d cut", -hit - 10) : $sformatf("slot %0d before the frame", -hit),
+                           landing_mean));
+        end
+        note($sformatf("out_cut_bits: frame %0d, bytes cut in order:%s", target_frame, hit_list));
+        note($sformatf("out_cut_bits: %0d burst starts within %0.1f ns of the prediction, at most %0.1f ns late; restart %0.1f ns after the cut",
+                       residuals, residual_worst, residual_late, restart_delay));
+        for (int k = 0; k < 34; k++) if (hits[k] == 0) fail($sformatf("byte %0d of bit frame %0d was never cut", k, target_frame));
+
+        // whole frames again after the last cut
+        whole = anchor_frames;
+        wait_time(2.0 * bank_period);
+        if (anchor_frames - whole < 4) fail($sformatf("%0d whole bit frames in two banks after the last cut", anchor_frames - whole));
+        if (anchor_frames < 40) fail($sformatf("only %0d whole bit frames checked against the sequence anchor", anchor_frames));
+        note($sformatf("%0d whole bit frames on the anchor, %0d numbers taken by cut frames", anchor_frames, anchor_skips));
+    endtask
+
+    // OUTPUT PORT RESET IN SNAPSHOT FRAMES
+    // Raw and post-detection snapshots with a reset placed on one of bytes 250 to 257 of every
+    // odd frame, frame 15 included, until each byte has been cut in both kinds and frame 15 in
+    // each of its last four. Every index must then arrive whole exactly once, and STATUS[5] must
+    // read 1 until frame 15 has been sent whole.
+    task automatic test_out_cut_snapshot();
+        int    offset;
+        real   slot;
+        real   start;
+        real   target_time;
+        real   write_edge;
+        real   landing;
+        real   previous_start;
+        int    index;
+        int    last_index;
+        int    target;
+        int    hit;
+        int    entry;
+        int    hits [2][8];
+        int    last_hits [4];
+        int    missing;
+        bit    post;
+        logic [15:0] status;
+        real   deadline;
+        string hit_list;
+        set_skew(0);
+        chip_reset();
+        wait_locked(150000.0, offset);
+        wait_good_frames(2, 200000.0);
+        anchor_start();
+        anchor_alone = 1'b1;
+        slot = 2.0 * core_period;
+        landing_mean = 250.0;
+        landings = 0;
+        restart_delay = -1.0;
+        restart_delays.delete();
+        foreach (hits[k, n]) hits[k][n] = 0;
+        foreach (last_hits[k]) last_hits[k] = 0;
+        missing = 20;
+        hit_list = "";
+
+        for (int pass = 0; pass < 8 && missing > 0; pass++) begin
+            post = pass % 2;
+            write_register(SNAP_CTRL, {15'h0000, post});
+            snap_whole_clear();
+            log_clear();
+            snap_next_index = 0;
+            write_register(COMMAND, COMMAND_SNAPSHOT);
+            last_index = -1;
+            previous_start = $realtime;
+            while (last_index < 15) begin
+                // the first start of the next index; a frame sent again is let through
+                deadline = $realtime + 40000.0;
+                while (!(in_frame && frame_bytes[0] == FRAME_SNAPSHOT && frame_length >= 2 && frame_start_time > previous_start)
+                       && $realtime < deadline) @(posedge core_clk);
+                if ($realtime >= deadline) begin
+                    fail($sformatf("no snapshot frame after frame %0d", last_index));
+                    break;
+                end
+                start = frame_start_time;
+                previous_start = start;
+                index = frame_bytes[1];
+                if (index <= last_index) continue;
+                last_index = index;
+                if (index % 2 == 0) continue;
+
+                // lowest byte not yet cut in this kind; frame 15 takes its last four first
+                target = 0;
+                while (target < 7 && hits[post][target] > 0) target++;
+                if (index == 15) begin
+                    for (int k = 7; k >= 4; k--) if (last_hits[k - 4] == 0) target = k;
+                end
+                target_time = start + (250 + target) * slot;
+                write_edge = target_time - landing_mean;
+                allow_cut(start - 1.0, target_time + 1000.0, 1'b1);
+                place_write(SOFT_RESET, RESET_OUTPUT, write_edge);
+                wait_time(target_time + 2000.0 - $realtime);
+
+                // the frame aimed at, and the first frame after it
+                entry = -1;
+                foreach (log_start[k]) if (log_start[k] == start) entry = k;
+                hit = -99;
+                landing = -1.0;
+                if (entry < 0) begin
+                    fail("the snapshot frame aimed at is not in the frame log");
+                end else if (log_length[entry] < 258) begin
+                    landing = log_end[entry];
+                    hit = log_length[entry];
+                    if (entry + 1 < log_start.size()) restart_seen(log_start[entry + 1] - landing);
+                end else if (restart_delay > 0.0 && entry + 1 < log_start.size()
+                             && log_start[entry + 1] - log_end[entry] > 4.0 * slot) begin
+                    landing = log_start[entry + 1] - restart_delay;
+                    hit = $rtoi((landing - start) / slot + 0.5);
+                end
+                if (landing > 0.0) landing_seen(write_edge, landing);
+                if (hit >= 250 && hit <= 257) begin
+                    if (hits[post][hit - 250] == 0) missing--;
+                    hits[post][hit - 250]++;
+                    if (index == 15 && hit >= 254) begin
+                        if (last_hits[hit - 254] == 0) missing--;
+                        last_hits[hit - 254]++;
+                    end
+                end
+                hit_list = {hit_list, $sformatf(" %0d:%0d", index, hit)};
+                note($sformatf("out_cut_snapshot: %0s frame %0d, byte %0d aimed, %0s, landing mean %0.1f ns",
+                               post ? "post-detection" : "raw", index, 250 + target,
+                               hit == -99 ? "no landing seen" : hit < 258 ? $sformatf("byte %0d cut", hit)
+                                          : $sformatf("reset %0d slots after the frame's start", hit), landing_mean));
+            end
+
+            // STATUS[5] falls only once frame 15 has been sent whole
+            deadline = $realtime + 40000.0;
+            status = 16'h0020;
+            while (status[5] === 1'b1 && $realtime < deadline) begin
+                read_register(STATUS, status);
+                if (status[5] === 1'b0 && snap_whole[15] == 0) begin
+                    fail("STATUS[5] reads 0 before snapshot frame 15 was sent whole");
+                end
+            end
+            if (status[5] !== 1'b0) fail("STATUS[5] still reads 1 after snapshot frame 15");
+            wait_time(2000.0);
+            for (int n = 0; n < 16; n++) begin
+                if (snap_whole[n] != 1) fail($sformatf("%0s snapshot frame %0d arrived whole %0d times",
+                                                       post ? "post-detection" : "raw", n, snap_whole[n]));
+            end
+        end
+        note($sformatf("out_cut_snapshot: frame:byte cut in order:%s", hit_list));
+        for (int k = 0; k < 2; k++) begin
+            for (int n = 0; n < 8; n++) begin
+                if (hits[k][n] == 0) fail($sformatf("byte %0d of %0s snapshot frames was never cut", 250 + n,
+                                                    k ? "post-detection" : "raw"));
+            end
+        end
+        for (int n = 0; n < 4; n++) if (last_hits[n] == 0) fail($sformatf("byte %0d of snapshot frame 15 was never cut", 254 + n));
+        if (snap_checked_pairs < 4096) fail($sformatf("only %0d snapshot samples checked", snap_checked_pairs));
+    endtask
