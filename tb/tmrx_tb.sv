@@ -1731,6 +1731,7 @@ module tmrx_tb;
             "eq_band_reset":     test_eq_band_reset();
             "out_cut_bits":      test_out_cut_bits();
             "out_cut_snapshot":  test_out_cut_snapshot();
+            "out_late_command":  test_out_late_command();
             default:         fail({"unknown test ", name});
         endcase
     endtask

@@ -1461,7 +1461,6 @@
     real landing_mean = 0.0;
     int  landings = 0;
     real restart_delay = -1.0;
-    real restart_delays [$];
 
     task automatic landing_seen(input real write_edge, input real slot_time);
         landing_mean = (landing_mean * landings + (slot_time - write_edge)) / (landings + 1);
@@ -1469,7 +1468,6 @@
     endtask
 
     task automatic restart_seen(input real delay);
-        restart_delays.push_back(delay);
         if (restart_delay < 0.0) restart_delay = delay;
         if (delay - restart_delay > core_period || restart_delay - delay > core_period) begin
             fail($sformatf("the first frame after an output port reset starts %0.1f ns after the cut, once %0.1f ns", delay,
@@ -1526,7 +1524,6 @@
         landing_mean = 250.0;
         landings = 0;
         restart_delay = -1.0;
-        restart_delays.delete();
         residual_worst = 0.0;
         residual_late = -1.0e9;
         residuals = 0;
@@ -1666,7 +1663,6 @@
         landing_mean = 250.0;
         landings = 0;
         restart_delay = -1.0;
-        restart_delays.delete();
         foreach (hits[k, n]) hits[k][n] = 0;
         foreach (last_hits[k]) last_hits[k] = 0;
         missing = 20;
@@ -1766,4 +1762,86 @@
         end
         for (int n = 0; n < 4; n++) if (last_hits[n] == 0) fail($sformatf("byte %0d of snapshot frame 15 was never cut", 254 + n));
         if (snap_checked_pairs < 4096) fail($sformatf("only %0d snapshot samples checked", snap_checked_pairs));
+    endtask
+
+    // A snapshot command that lands while bytes 254 to 256 of frame 15 are on the port is ignored.
+    // A command is placed by the time from its last nibble to the start of a status frame, which
+    // a status request starts one byte slot after the first launch edge that sees it while the port
+    // is idle. A snapshot command is seen at that edge too.
+    task automatic test_out_late_command();
+        int    offset;
+        real   slot;
+        real   command_mean;
+        real   write_edge;
+        real   start;
+        int    entry;
+        int    frames;
+        logic [15:0] status;
+        real   deadline;
+        set_skew(0);
+        chip_reset();
+        wait_locked(150000.0, offset);
+        wait_good_frames(2, 200000.0);
+        anchor_start();
+        anchor_alone = 1'b1;
+        slot = 2.0 * core_period;
+
+        // status requests on an idle port, between bursts of bit frames
+        command_mean = 0.0;
+        for (int trial = 0; trial < 4; trial++) begin
+            frames = bit_bursts;
+            while (bit_bursts == frames) @(posedge core_clk);
+            log_clear();
+            write_edge = bit_burst_start + 20000.0 + trial * 7.3;
+            place_write(COMMAND, COMMAND_STATUS, write_edge);
+            wait_time(write_edge + 3000.0 - $realtime);
+            entry = -1;
+            foreach (log_kind[k]) if (log_kind[k] == FRAME_STATUS && entry < 0) entry = k;
+            if (entry < 0) begin
+                fail("no status frame for a status request on an idle port");
+                return;
+            end
+            command_mean += (log_start[entry] - slot - write_edge) / 4.0;
+        end
+        status_frame_words.delete();
+        note($sformatf("snapshot command: a command is seen %0.1f ns after its last nibble", command_mean));
+
+        // and one after frame 15 has ended, which must start a snapshot
+        for (int target = 254; target <= 259; target++) begin
+            if (target == 257 || target == 258) continue;
+            write_register(SNAP_CTRL, 16'h0000);
+            snap_whole_clear();
+            log_clear();
+            snap_next_index = 0;
+            write_register(COMMAND, COMMAND_SNAPSHOT);
+            deadline = $realtime + 200000.0;
+            while (!(in_frame && frame_bytes[0] == FRAME_SNAPSHOT && frame_length >= 2 && frame_bytes[1] == 8'd15)
+                   && $realtime < deadline) @(posedge core_clk);
+            if ($realtime >= deadline) begin
+                fail("no snapshot frame 15");
+                return;
+            end
+            start = frame_start_time;
+            write_edge = start + target * slot - command_mean;
+            place_write(COMMAND, COMMAND_SNAPSHOT, write_edge);
+            wait_time(start + 258 * slot + 40000.0 - $realtime);
+            frames = 0;
+            entry = -1;
+            foreach (log_kind[k]) begin
+                if (log_kind[k] == FRAME_SNAPSHOT && log_start[k] == start) entry = k;
+                if (log_kind[k] == FRAME_SNAPSHOT && log_start[k] > start) frames++;
+            end
+            note($sformatf("snapshot command placed on %0s of frame 15: %0d snapshot frames in the next 40 us",
+                           target < 258 ? $sformatf("byte %0d", target) : "the slot after the end", frames));
+            if (entry < 0 || log_length[entry] != 258) begin
+                fail($sformatf("snapshot frame 15 with a command on byte %0d is not whole", target));
+            end
+            if (target < 258 && frames > 0) fail($sformatf("a snapshot command placed on byte %0d of frame 15 started a snapshot", target));
+            if (target > 258 && frames == 0) fail("a snapshot command placed after frame 15 started no snapshot");
+            read_register(STATUS, status);
+            if (status[5] !== 1'b0 && target < 258) begin
+                fail($sformatf("STATUS[5] reads 1 after a snapshot command placed on byte %0d of frame 15", target));
+            end
+            wait_snapshot_idle(200000.0);
+        end
     endtask
