@@ -1632,7 +1632,8 @@
     // Raw and post-detection snapshots with a reset placed on one of bytes 250 to 257 of every
     // odd frame, frame 15 included, until each byte has been cut in both kinds and frame 15 in
     // each of its last four. Every index must then arrive whole exactly once, and STATUS[5] must
-    // read 1 until frame 15 has been sent whole.
+    // read 1 until frame 15 has been sent whole. A reset placed on byte 258, the slot after the
+    // last byte, leaves the frame whole, and it must not be sent again.
     task automatic test_out_cut_snapshot();
         int    offset;
         real   slot;
@@ -1646,7 +1647,7 @@
         int    target;
         int    hit;
         int    entry;
-        int    hits [2][8];
+        int    hits [2][9];
         int    last_hits [4];
         int    missing;
         bit    post;
@@ -1665,7 +1666,7 @@
         restart_delay = -1.0;
         foreach (hits[k, n]) hits[k][n] = 0;
         foreach (last_hits[k]) last_hits[k] = 0;
-        missing = 20;
+        missing = 22;
         hit_list = "";
 
         for (int pass = 0; pass < 8 && missing > 0; pass++) begin
@@ -1695,7 +1696,7 @@
 
                 // lowest byte not yet cut in this kind; frame 15 takes its last four first
                 target = 0;
-                while (target < 7 && hits[post][target] > 0) target++;
+                while (target < 8 && hits[post][target] > 0) target++;
                 if (index == 15) begin
                     for (int k = 7; k >= 4; k--) if (last_hits[k - 4] == 0) target = k;
                 end
@@ -1722,10 +1723,10 @@
                     hit = $rtoi((landing - start) / slot + 0.5);
                 end
                 if (landing > 0.0) landing_seen(write_edge, landing);
-                if (hit >= 250 && hit <= 257) begin
+                if (hit >= 250 && hit <= 258) begin
                     if (hits[post][hit - 250] == 0) missing--;
                     hits[post][hit - 250]++;
-                    if (index == 15 && hit >= 254) begin
+                    if (index == 15 && hit >= 254 && hit <= 257) begin
                         if (last_hits[hit - 254] == 0) missing--;
                         last_hits[hit - 254]++;
                     end
@@ -1755,7 +1756,7 @@
         end
         note($sformatf("out_cut_snapshot: frame:byte cut in order:%s", hit_list));
         for (int k = 0; k < 2; k++) begin
-            for (int n = 0; n < 8; n++) begin
+            for (int n = 0; n < 9; n++) begin
                 if (hits[k][n] == 0) fail($sformatf("byte %0d of %0s snapshot frames was never cut", 250 + n,
                                                     k ? "post-detection" : "raw"));
             end
