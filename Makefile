@@ -3,13 +3,13 @@
 SHELL := /bin/bash
 
 # RELEASES
-# Release 1.3 is the design of design.json and rtl/, built in build/.
-# Release 1.2 builds from its own commit (0abc862). Release 1.0 keeps the
-# units that later releases changed, and its bench, in
+# Release 1.4 is the design of design.json and rtl/, built in build/.
+# Releases 1.2 and 1.3 build from their own commits (0abc862, 710d3eb).
+# Release 1.0 keeps the units that later releases changed, and its bench, in
 # release_1_0/ and builds from its own description into build/r1_0 with
 # RELEASE=1.0. The release 1.1 ECO is made on release 1.0's database, so
 # the ECO targets take release 1.0's folders.
-RELEASE ?= 1.3
+RELEASE ?= 1.4
 ifneq ($(filter eco-%,$(MAKECMDGOALS)),)
 RELEASE := 1.0
 endif
@@ -19,14 +19,14 @@ ifeq ($(RELEASE),1.0)
 DESIGN_JSON := release_1_0/design.json
 BUILD_ROOT := build/r1_0
 SIGNOFF_CONFIG := signoff/tmrx_1_0.toml
-else ifeq ($(RELEASE),1.3)
+else ifeq ($(RELEASE),1.4)
 DESIGN_JSON := design.json
 BUILD_ROOT := build
 SIGNOFF_CONFIG := signoff/tmrx.toml
 LAYOUT_CAPTURE_HOLD := 1
 LAYOUT_REMOVE_SYNTH_BUFFERS := 1
 else
-$(error RELEASE is 1.0 or 1.3, not $(RELEASE))
+$(error RELEASE is 1.0 or 1.4, not $(RELEASE))
 endif
 
 include tools/synth.mk

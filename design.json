@@ -88,7 +88,13 @@
    "+test=pair_fade@10,pair_fade@20",
    "+test=pair_fade@40,pair_fade_restart",
    "+test=pair_fade_restart@5,pair_fade_restart@10",
-   "+test=pair_fade_restart@20,pair_fade_restart@40"
+   "+test=pair_fade_restart@20,pair_fade_restart@40",
+   "+test=out_cut_bits@0",
+   "+test=out_cut_bits@1",
+   "+test=out_cut_bits@2",
+   "+test=out_cut_bits@3",
+   "+test=out_cut_snapshot",
+   "+test=out_late_command"
   ]
  },
  "spec": "doc/specification.rst",

@@ -403,13 +403,15 @@ module tmrx_core #(
         .bits_valid (bits_valid),
         .bits_word  (bits_word),
         .bits_ready (bits_ready),
-        .bits_frame (bits_frame)
+        .bits_frame (bits_frame),
+        .port_reset (port_reset)
     );
 
     // SNAPSHOT
     wire        snap_valid;
     wire [31:0] snap_word;
     wire        snap_ready;
+    wire        snap_sent;
     wire        snap_frame;
     wire [3:0]  snap_index;
 
@@ -429,6 +431,7 @@ module tmrx_core #(
         .snap_valid (snap_valid),
         .snap_word  (snap_word),
         .snap_ready (snap_ready),
+        .snap_sent  (snap_sent),
         .snap_frame (snap_frame),
         .snap_index (snap_index)
     );
@@ -461,6 +464,7 @@ module tmrx_core #(
         .snap_valid           (snap_valid),
         .snap_word            (snap_word),
         .snap_ready           (snap_ready),
+        .snap_sent            (snap_sent),
         .snap_frame           (snap_frame),
         .snap_index           (snap_index)
     );

@@ -26,6 +26,7 @@ module tmrx_out_framer (
     input  wire        snap_valid,
     input  wire [31:0] snap_word,
     output wire        snap_ready,
+    output wire        snap_sent,
     input  wire        snap_frame,
     input  wire [3:0]  snap_index
 );
@@ -90,6 +91,7 @@ module tmrx_out_framer (
     assign status_frame_taken = status_load && index == 9'd0;
     assign status_index       = index[3:1];
     assign bit_frame_sent     = phase && is_bit && index == 9'd1;
+    assign snap_sent          = phase && is_snap && index == 9'd257;
 
     // a stream that runs dry inside a frame has been reset, and the frame ends early
     assign starved = (bit_load && !bits_valid) || (snap_load && !snap_valid);

@@ -15,12 +15,14 @@ module tmrx_snapshot (
     output reg         snap_valid,
     output wire [31:0] snap_word,
     input  wire        snap_ready,
+    input  wire        snap_sent,      // the last byte of a snapshot frame is launched
     output wire        snap_frame,
     output wire [3:0]  snap_index
 );
 
     reg         capturing;
     reg         reading;
+    reg         sending;               // a frame's last word is taken and its bytes are on the port
     reg         post_detection;
     reg  [9:0]  address;               // next sample to write, then the word at the head
     reg         fetching;
@@ -36,7 +38,7 @@ module tmrx_snapshot (
     reg  [15:0] disc_delay2;
     reg  [15:0] disc_delay3;           // the FIR output's newest input
 
-    assign busy = capturing || reading;
+    assign busy = capturing || reading || sending;
 
     // CAPTURE
     always @(posedge clk or negedge rst_n) begin
@@ -96,11 +98,14 @@ module tmrx_snapshot (
     assign snap_frame = reading && address[5:0] == 6'd0;
 
     // STATE
-    // the address wraps to zero at the end of capture and of read-out, so a new snapshot starts there
+    // The address wraps to zero at the end of capture and of read-out, so a new snapshot starts there.
+    // A rewind while a frame's last word is still being sent goes back a whole frame, and to
+    // reading again after frame 15, so that the frame is sent again in full.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             capturing <= 1'b0;
             reading   <= 1'b0;
+            sending   <= 1'b0;
             address   <= 10'd0;
         end else begin
             if (start && !busy) begin
@@ -108,6 +113,8 @@ module tmrx_snapshot (
             end
             if (store || take) begin
                 address <= address + 10'd1;
+            end else if (rewind && sending) begin
+                address <= address - 10'd64;
             end else if (rewind && reading) begin
                 address[5:0] <= 6'd0;
             end
@@ -117,6 +124,13 @@ module tmrx_snapshot (
             end
             if (take && address == 10'd1023) begin
                 reading <= 1'b0;
+            end else if (rewind && sending) begin
+                reading <= 1'b1;
+            end
+            if (take && address[5:0] == 6'd63) begin
+                sending <= 1'b1;
+            end else if (snap_sent || rewind) begin
+                sending <= 1'b0;
             end
         end
     end

@@ -9,7 +9,8 @@ module tmrx_trellis (
     output reg          bits_valid,
     output reg  [15:0]  bits_word,
     input  wire         bits_ready,
-    output wire         bits_frame
+    output wire         bits_frame,
+    input  wire         port_reset
 );
 
     // ------------------------------------------------------------------
@@ -36,8 +37,10 @@ module tmrx_trellis (
     wire trace_start  = store_pending & trace_due & (store_address == 8'd7);
     wire trace_step   = trace_window | trace_read2;
     wire bank_swap    = store_pending & (&store_address);
+    reg  [5:0] output_index;
+    wire drop         = port_reset & (|output_index[3:0]);
     wire output_issue = (|words_left) & ~bits_valid & ~output_read1 & ~output_read2;
-    wire output_load  = output_read2 & (|words_left) & ~bank_swap;
+    wire output_load  = output_read2 & (|words_left) & ~bank_swap & ~drop;
 
     wire metric_clk;
     wire relative_clk;
@@ -190,7 +193,6 @@ module tmrx_trellis (
     reg  [7:0] trace_address1;
     reg  [7:0] trace_address2;
     reg  [5:0] decoded_word;
-    reg  [5:0] output_index;
 
     wire trace_issue = trace_bank & ~decoded_write;
     wire take        = bits_valid & bits_ready;
@@ -297,6 +299,10 @@ module tmrx_trellis (
     // OUTPUT
     // ------------------------------------------------------------------
 
+    // An output port reset that cuts a bit frame drops the rest of that
+    // frame's 16 words, and any word fetched for it, so that the next frame
+    // starts on a frame boundary of the bank. The framer has already counted
+    // the cut frame, so the loss shows as a gap in the sequence numbers.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             words_left   <= 7'd0;
@@ -309,17 +315,21 @@ module tmrx_trellis (
                 words_left <= 7'd0;
             end else if (decoded_write & (decoded_word == 6'd0)) begin
                 words_left <= 7'd64;
+            end else if (drop) begin
+                words_left <= {words_left[6:4], 4'd0};
             end else if (take) begin
                 words_left <= words_left - 7'd1;
             end
             if (decoded_write & (decoded_word == 6'd0)) begin
                 output_index <= 6'd0;
+            end else if (drop) begin
+                output_index <= {output_index[5:4] + 2'd1, 4'd0};
             end else if (take) begin
                 output_index <= output_index + 6'd1;
             end
-            output_read1 <= output_issue;
-            output_read2 <= output_read1;
-            bits_valid   <= (bits_valid & ~take & ~bank_swap) | output_load;
+            output_read1 <= output_issue & ~drop;
+            output_read2 <= output_read1 & ~drop;
+            bits_valid   <= (bits_valid & ~take & ~bank_swap & ~drop) | output_load;
         end
     end
 
