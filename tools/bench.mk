@@ -71,7 +71,7 @@ bench-fourstate:
 # release fails.
 BENCH_TIMINGS_DIR ?= build/bench_timings
 BENCH_TIMINGS_TESTS ?= tracking lane_reset pair_fade pair_fade_restart
-BENCH_TIMINGS_RELEASES ?= 1.0=release_1_0/design.json 1.1=eco/design.json 1.3=design.json
+BENCH_TIMINGS_RELEASES ?= 1.0=release_1_0/design.json 1.1=eco/design.json 1.4=design.json
 BENCH_TIMINGS_JOBS ?= 2
 
 define bench_timings_setup
