@@ -529,7 +529,7 @@ them, and they stay open.
        (8 to 11 above four taps), the range over which the block update is
        stable at the power that the AGC holds, and adds a leak toward the
        identity taps (specification, *Equalizer*). 1.0 and 1.1 keep the
-       fault (integration notes, *Release 1.0 errata*).
+       fault (integration notes, *Errata of earlier releases*).
      - bench run tracking at 12 step timings; equalizer unit testbench
        against the model
    * - R21

@@ -385,19 +385,22 @@ slow. Release 1.2's layout holds the hold of the crossings into ``core_clk``
 (specification, *Timing budgets*). On its final database capture meets setup
 by 7.2 ns or more and hold by +0.247, +0.136 and +0.067 ns at slow, typical
 and fast (run record *Release 1.2*). Releases 1.0 and 1.1 fail capture hold
-on those crossings (*Release 1.0 and 1.1 errata*).
+on those crossings (*Errata of earlier releases*).
 
 Reset sequence
 --------------
 
-1. Bring up both supplies with ``rst_n`` low and all four input clocks
-   running.
+1. Bring up both supplies with ``rst_n`` low and ``core_clk`` and
+   ``host_clk`` running. A lane clock may start after ``rst_n`` is released:
+   until that lane's first sample reaches the core, the other lane is read
+   and discarded, and the pairing search starts once both run (interface
+   note, *Soft resets*).
 2. Hold ``rst_n`` low for at least 1 us, well over the minimum reset pulse of
    the flops. It is taken asynchronously, so every register with a reset is
    reset at once.
 3. Release ``rst_n``. Each domain leaves reset on the second edge of its own
-   clock. ``out_clk`` starts on the first core cycle after the release, and
-   the output port sends idle bytes.
+   clock. ``out_clk`` first rises on the third ``core_clk`` edge after
+   ``rst_n`` rises, and the output port sends idle bytes.
 4. ``agc_gain`` starts at 32 and the AGC loop settles on the signal. The
    pairing locks once the signal is present with enough signal-to-noise
    (*Known limits and what was not checked*), after at least two passes of
@@ -407,8 +410,12 @@ Reset sequence
 5. The first bit frame leaves about 60 us after samples start to reach the
    trellis (a survivor bank of 1,024 symbols fills in 51 us, then its
    traceback and read-out follow, specification *Trellis detector*). Its bits
-   are right once the pairing has locked. Both times are estimates from the
-   specification.
+   are exact from the first survivor bank that fills after the pairing has
+   locked, so at most about 0.11 ms after the lock (two bank fills and the
+   read-out). Both times are estimates from the specification. In the
+   bench's runs workload, first_bank, noise_first, out_reset, snapshot_load
+   and eq_band, the second of two exact frames in a row left the port 26 to
+   56 us after the lock.
 
 A packet that starts in the first ``host_clk`` cycle after the host receiver
 has left reset is accepted.
@@ -457,12 +464,14 @@ capture and crosstalk reports come from the same database (run record
 records *Release 1.2* and *Release 1.3*). The chip is signed off only with
 SIGNOFF PASS.
 
-Release 1.0 and 1.1 errata
+Errata of earlier releases
 --------------------------
 
 Release 1.2 fixes three weaknesses that releases 1.0 and 1.1 carry (design
-review, R20 to R22). A board built with a 1.0 or 1.1 chip must avoid the
-settings below or live with the events.
+review, R20 to R22) and their capture hold. Release 1.4 fixes the output
+port reset, which releases 1.0 to 1.3 carry (rows port-bits and
+port-snapshot). A board built with an older chip must avoid the settings
+below or live with the events.
 
 .. list-table::
    :header-rows: 1
@@ -470,7 +479,7 @@ settings below or live with the events.
    * - id
      - setting or event that triggers it
      - what is seen
-     - with a 1.0 or 1.1 chip
+     - what the board or host must do
    * - R20
      - ``EQ_CTRL[5:2]`` (the step shift) below 7 with adaptation on, for
        example 0x0011, and level steps at the ADC (the bench used -2, -40
@@ -504,6 +513,26 @@ settings below or live with the events.
        into ``core_clk`` (release 1.0's database, slow to fast)
      - pulse ``core_clk`` apart from the other clocks in capture, or mask
        those captures. Release 1.2's layout holds them
+   * - port-bits
+     - releases 1.0 to 1.3: an output port reset (``SOFT_RESET[4]``) while a
+       bit frame is on the port, after its sequence number
+     - the words that the cut frame had taken are lost, and the frames that
+       follow in the same survivor bank start inside the cut frame's bits.
+       The bank's last words that no longer fill a frame (up to 15 words,
+       240 bits) are never sent. No gap shows in the sequence numbers
+     - apply the output port reset only while no bit frame flows, or align
+       the bit stream again after it, as after a restart. Bits cannot be
+       counted from the sequence numbers across the reset
+   * - port-snapshot
+     - releases 1.0 to 1.3: an output port reset while a snapshot frame is
+       in its last sample (bytes 254 to 257 of 258)
+     - that frame is not sent again, so its index is missing from the
+       snapshot. After frame 15, ``STATUS[5]`` falls about 4 bytes before
+       the frame ends, and a snapshot command in those bytes starts a new
+       capture
+     - after an output port reset during a snapshot, check that indices 0
+       to 15 all arrived, and request a new snapshot (``COMMAND[1]``) once
+       ``STATUS[5]`` reads 0 if one is missing
 
 Known limits and what was not checked
 -------------------------------------
@@ -512,9 +541,12 @@ Known limits and what was not checked
   signal-to-noise in the ADC bandwidth (design review, R13). Releases 1.1
   and 1.2 replace it and lock from the detector's threshold of 7.9 dB up,
   within 1.5 ms, and from 14 dB up within 71 us (specification, *Pairing*).
-- After an unmodulated carrier, a strong signal can take up to 3.75 ms to
-  lock in releases 1.1 and 1.2 (pairing model, run record *Skew following*,
-  *Lock after an unmodulated carrier*).
+- After an unmodulated carrier, a strong signal can take up to 4.15 ms to
+  lock in releases 1.1 to 1.4 (specification, *Pairing*, *Search and lock*).
+  A level-2 pass that the signal enters does not qualify with its best
+  ripple below 1/4, so the level rises to 3, and two qualified passes of
+  16,384-pair windows follow: the rest of the 4,096-pair pass (up to
+  0.46 ms) and two passes of 1.85 ms.
 - A lane clock fault before a restart can leave the pairing one sample off
   in releases 1.0 and 1.1 (design review, R14 and P2). Release 1.2 reaches
   -5 to +5 while locked, so a fault that needs an offset of 5 ends on 5, and

@@ -262,12 +262,14 @@ register, returns 0. Fields not listed read as 0.
      - ``PACKETS_OK``
      - RO
      - ``0x0000``
-     - accepted packets, wrapping
+     - accepted packets, wrapping. A read returns the count before that
+       read
    * - ``0x47``
      - ``BIT_FRAMES``
      - RO
      - ``0x0000``
-     - bit frames sent, wrapping
+     - every bit frame started, cut ones included, as the sequence number
+       counts them, wrapping
 
 Status registers ``0x41`` to ``0x47`` are cleared by ``rst_n`` only. The
 forced pairing offsets -8 to -5 act as -4, and +5 to +7 as +4, also where
@@ -300,14 +302,18 @@ combined in one write. The reset is a self-timed pulse of 16 cycles of the
 target domain's clock, and the domain's reset synchronizer adds 2 cycles at
 the release, so the domain is in reset for 18 cycles. It starts after the
 write's handshake has completed, so a reset of the host receiver cannot hold
-the host port off. Counted in edges of a lane's clock after the write has
-completed, the lane takes the request on the second edge, is in reset from the
-third edge to the 21st and answers on the 23rd. The lane's FIFO read side is
-released about 8 core cycles after that answer, so a lane whose clock stops
-keeps its read side held (``STATUS[6]`` or ``[7]``). After ``rst_n`` every domain starts as after its own
-soft reset has ended, so no read side is held (``STATUS[6]`` and ``[7]`` read
-0, even while a lane clock has not yet run), and the pairing search starts as
-after a lane reset.
+the host port off. A lane reset starts about 220 ns after the write packet's
+last nibble, as the core sees the write's handshake end. Counted in edges of
+the lane's clock from there, the lane takes the request on the second edge, is
+in reset from the third edge to the 21st and answers on the 23rd. The lane's
+FIFO read side is released 3 core cycles after that answer, about 530 ns after
+the packet's last nibble (520 to 530 ns in the bench's resets run), so a lane
+whose clock stops keeps its read side held (``STATUS[6]`` or ``[7]``). After
+``rst_n`` every domain starts as after its own soft reset has ended, so no
+read side is held (``STATUS[6]`` and ``[7]`` read 0), and the pairing search
+starts as after a lane reset. A lane clock may start after ``rst_n`` is
+released. Until that lane's first sample reaches the core, the other lane is
+read and discarded, and the search starts once both run.
 
 .. list-table::
    :header-rows: 1
@@ -332,16 +338,20 @@ after a lane reset.
        in the first cycle after the reset is accepted
    * - datapath
      - every core unit but the registers, the host handshake, the lane read
-       sides, the pairing unit and the ``agc_gain`` output register
-       (16 core cycles)
+       sides, the pairing unit, the output framer and the ``agc_gain`` output
+       register (16 core cycles)
      - pairs are discarded. Filters, equalizer taps, the bit synchronizer and
-       the trellis start again. ``agc_gain`` holds its word, and the AGC loop
-       starts again from it. A bit or snapshot frame being sent ends early
+       the trellis start again, and which pair gives the first discriminator
+       step after the reset is free. ``agc_gain`` holds its word, and the AGC
+       loop starts again from it. A bit or snapshot frame being sent ends
+       early, unless the framer has taken its last word. A datapath reset
+       ends a snapshot: ``STATUS[5]`` falls and no further snapshot frame is
+       sent
    * - output port
      - the framer and the output launch registers (16 core cycles)
      - ``out_data`` is 0 and ``out_frame`` low. ``out_clk`` keeps running.
        The frame being sent is abandoned, and ``out_frame`` stays low until a
-       new frame starts
+       new frame starts (*Where requests meet*)
    * - rst_n
      - every domain
      - as all of the above together, and every register to its reset value
@@ -399,10 +409,10 @@ Output port
 -----------
 
 The output port sends one byte per ``out_clk`` cycle. ``out_clk`` is
-``core_clk`` divided by 2. It runs from the first core cycle after ``rst_n``
-is released, and only ``rst_n`` stops it. ``out_data`` and ``out_frame``
-change only where ``out_clk`` falls, so they are stable around its rising
-edge. Between frames the port sends idle bytes: ``out_data`` = 0 with
+``core_clk`` divided by 2. It first rises on the third ``core_clk`` edge
+after ``rst_n`` rises, and only ``rst_n`` stops it. ``out_data`` and
+``out_frame`` change only where ``out_clk`` falls, so they are stable around
+its rising edge. Between frames the port sends idle bytes: ``out_data`` = 0 with
 ``out_frame`` low. ``out_frame`` is high for every byte of a frame, and at
 least one idle byte separates two frames.
 
@@ -427,7 +437,8 @@ The first byte of a frame gives its type.
    * - status
      - ``0x5A``
      - 17
-     - registers ``0x40`` to ``0x47``, each high byte first
+     - registers ``0x40`` to ``0x47``, each high byte first. Each register is
+       taken, both bytes at once, as the frame reaches it
    * - snapshot
      - ``0xC3``
      - 258
@@ -436,7 +447,7 @@ The first byte of a frame gives its type.
 A snapshot is sent as 16 frames of 64 samples in the order of capture. Each
 sample is 4 bytes, most significant first: for raw I/Q, I and then Q, each
 sign-extended to 16 bits; for post-detection, the discriminator output and
-then the FIR output, each 16 bits.
+then the FIR output whose newest input it is, each 16 bits.
 
 Frames wait for one another only at frame boundaries. At each boundary the
 framer sends, in order of priority, a waiting bit frame, a register frame, a
@@ -453,9 +464,9 @@ Snapshot
 ``COMMAND[1]`` starts a snapshot. The source in ``SNAP_CTRL`` is taken at that
 moment. The unit captures 1,024 consecutive samples of the source, then sends
 them as 16 snapshot frames. ``STATUS[5]`` is high from the command until the
-last frame has been handed to the framer. A snapshot command while
-``STATUS[5]`` is high is ignored. A write of ``SNAP_CTRL`` during a snapshot
-takes effect at the next one.
+last byte of frame 15 has been launched on the port. A snapshot command while
+``STATUS[5]`` is high is ignored, and one after it starts a new snapshot. A
+write of ``SNAP_CTRL`` during a snapshot takes effect at the next one.
 
 Where requests meet
 -------------------
@@ -486,7 +497,14 @@ Where requests meet
      - the frame ends early and its bits are lost
    * - output port reset during any frame
      - the frame is abandoned; a queued register or status frame stays
-       queued, and an abandoned snapshot frame is sent again in full
+       queued, and an abandoned snapshot frame is sent again in full, at any
+       byte of the cut, under its index. A bit frame cut after its sequence
+       number has been launched is lost with that number, and the next bit
+       frame carries the next number and the bits that follow the lost
+       frame's 256 bits. A bit frame cut in its type byte is sent again whole
+       under its number. A frame whose last byte is launched at the edge where
+       the reset starts is complete and is not sent again. A cut of snapshot
+       frame 15 keeps ``STATUS[5]`` high until frame 15 has been sent whole
    * - equalizer bank swap
      - a block of 512 samples is filtered in 512 cycles and arrives in 736,
        so a pass always ends before the next bank fills

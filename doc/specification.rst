@@ -126,12 +126,15 @@ back-pressure unless a ready is listed. Signed values are two's complement.
    * - ``tmrx_pd_fir``
      - equalizer, snapshot
      - ``fir_valid``, ``fir_data[15:0]``
-     - (sum of coefficient times sample) >> 9, rounded and saturated, so unity
-       DC gain (coefficients summing to 2,048) gives 4 LSB a phase LSB
+     - (sum of coefficient times sample) >> 9, rounded half up (2\ :sup:`8`
+       added before the shift of 9) and saturated, so unity DC gain
+       (coefficients summing to 2,048) gives 4 LSB a phase LSB
    * - ``tmrx_equalizer``
      - ``tmrx_bitsync``
      - ``eq_valid``, ``eq_data[15:0]``
-     - FIR units; in bursts of one a cycle
+     - FIR units, (sum of tap times sample) >> 14, rounded half up
+       (2\ :sup:`13` added before the shift of 14) and saturated; in bursts
+       of one a cycle
    * - ``tmrx_bitsync``
      - ``tmrx_trellis``
      - ``sym_valid``, ``sym_data[15:0]``
@@ -149,8 +152,11 @@ back-pressure unless a ready is listed. Signed values are two's complement.
        least 16 words are ready, a whole bit frame
    * - ``tmrx_snapshot``
      - ``tmrx_out_framer``
-     - ``snap_valid``, ``snap_word[31:0]``, ``snap_ready``, ``snap_frame``
-     - one sample; ``snap_frame`` as for bits, with 64 words
+     - ``snap_valid``, ``snap_word[31:0]``, ``snap_ready``, ``snap_frame``,
+       ``snap_sent``
+     - one sample; ``snap_frame`` as for bits, with 64 words. ``snap_sent``
+       comes from the framer and pulses as the last byte of a snapshot frame
+       is launched
 
 Number formats
 --------------
@@ -165,12 +171,13 @@ Number formats
   ``rst_n`` and a datapath reset set the previous angle to 0, so the first
   step after either is the first angle itself.
 - FIR: pre-add of the 10 tap pairs (15 bits), 11 products of 15 x 12 bits, an
-  adder tree, then the shift of 9 with rounding and saturation to 16 bits.
+  adder tree, then the shift of 9, rounded half up (2\ :sup:`8` added before
+  the shift of 9), and saturation to 16 bits.
 - Equalizer: taps are Q2.14 (16 bits, 16,384 is 1.0). After any reset every
   tap is 0 but the centre tap (index ``EQ_CENTRE``, 1), which is 1.0. Tap t
   multiplies the input sample t x ``EQ_SPACING`` samples older than the
-  newest. The output is (sum of tap times sample) >> 14, rounded and
-  saturated to 16 bits.
+  newest. The output is (sum of tap times sample) >> 14, rounded half up
+  (2\ :sup:`13` added before the shift of 14) and saturated to 16 bits.
 - Trellis levels and symbol values are in FIR output units. With the default
   coefficients a run of ones reads about +5,900.
 
@@ -242,7 +249,8 @@ Search and lock
 ~~~~~~~~~~~~~~~
 
 A pass measures the nine offsets -4 to +4 at one level and ranks them by
-cross multiplication, as 1.0 does. Between windows 9 to 22 pairs are not
+cross multiplication, as 1.0 does. While searching, the unit issues pairs at
+the offset that it measures. Between windows 9 to 22 pairs are not
 measured while the sums are scaled and the result is worked out (the scaling
 takes as many cycles as the larger of the S1 shift and 4 + level). A pass qualifies when all of these
 hold:
@@ -371,12 +379,19 @@ times and the share of searches that take longer than 0.5 ms stand in the
 pairing model record. A window measured again after a gain step adds its own
 length.
 
-A restart during a fade starts a search that does
-not lock while the signal is 10 dB below threshold (the best ripple is then
-above 1/4), and locks once the signal is back, within the times above plus
-the AGC's settling on the returned signal. The bench measured 71.4 us after
-the signal's return at 7.9 dB (pair_fade_restart), and 70.2 to 71.2 us at
-23 dB in runs by hand, where 1.0 took 88.8 us.
+A restart during a fade starts a search that does not lock while the signal
+is 10 dB below threshold (the best ripple is then above 1/4). Once the signal
+is back, the level-0 pass that straddles its return can fail to qualify with
+its best ripple below 1/4, and two passes of 1,024-pair windows follow. From
+14 dB up the lock therefore comes within 0.27 ms of the return (the rest of
+that pass, up to 31 us, and two passes of up to 118 us) plus 13 us for each
+step of the AGC on the returned signal, because a window in which the gain
+changed is measured again. A signal that follows noise without a restart
+locks within the same bound. At 14 dB the AGC takes back a fade of 16 dB
+(12 codes) in two or three steps and meets a signal after noise alone (14
+codes) in up to four, so the bounds are 0.31 ms and 0.32 ms. The bench
+measured 71.4 us after the signal's return at 7.9 dB (pair_fade_restart),
+and 70.2 to 71.2 us at 23 dB in runs by hand, where 1.0 took 88.8 us.
 
 Skew following
 ~~~~~~~~~~~~~~
@@ -485,7 +500,8 @@ AGC
 At the end of each window of 256 pairs, the mean of (I\ :sup:`2` + Q\ :sup:`2`)
 / 16 is compared with ``AGC_TARGET``. Below 1/4 of the target the code rises by
 6, below 1/2 by 3 and below 0.84 by 1. Above 4 times it falls by 6, above 2
-times by 3 and above 1.19 times by 1. It is clamped to 0 .. 63. The deadband
+times by 3 and above 1.19 times by 1. It is clamped to 0 .. 63. The mean is
+truncated, and 0.84 and 1.19 are compared exactly, as 21/25 and 119/100. The deadband
 of +-0.75 dB is wider than half a step, so the loop settles without a limit
 cycle. With windows of 256 pairs the code changes at most every 256 cycles,
 and the output register is loaded only at a window's end or from the manual
@@ -736,7 +752,10 @@ bypass's b by more than 1.96 sqrt(a + b), the 95% bound of the difference of
 two Poisson counts. Wrong bits come in bursts, so the true bound is wider and
 this count marks more points worse, not fewer. ``python3 model/channels.py`` makes the runs, and the
 run record *Equalizer: channel set and the release 1.3 design* gives every
-point.
+point. The figures hold from a reset. A channel that changes under trained
+taps was not modelled, and the time until the bits are exact again after such
+a change is not bounded. A datapath reset starts the training again, and the
+figures then hold from it.
 
 .. list-table::
    :header-rows: 1
@@ -1137,7 +1156,10 @@ Decoded bits are written back, 16 to a word, into words already read
 transmission for the framer (64 reads). Traceback takes 330 cycles and starts
 about 430 cycles after the swap. Words still untaken when their bank fills
 again are dropped, which the framer's longest wait never causes. That takes under 600 core cycles
-against about 5,900 cycles to fill a bank.
+against about 5,900 cycles to fill a bank. An output port reset that cuts a
+bit frame drops the rest of that frame's 16 words and any word already
+fetched for it, so that the next frame starts on a frame boundary of the bank
+and the cut frame is lost with its sequence number.
 
 A bank fills in 1,024 symbols / 20 Mb/s = 51.2 us, 5,888 core cycles, and is
 written again only when the other bank is full. The first bank after a
@@ -1172,6 +1194,11 @@ Output
 ------
 
 ``tmrx_out_framer`` chooses frames by the priority of the interface note.
+An output port reset puts the snapshot read-out back to the first word of
+the frame that it cuts. While the last sample of a frame is still on the
+port, that is 64 words back, and after frame 15 the unit returns to
+read-out. ``STATUS[5]`` therefore stays high until ``snap_sent`` of frame
+15.
 ``tmrx_out_port`` holds the ``out_clk`` register, which drives only its pad,
 a copy of it as the phase register, which drives the load enables, and the 9
 launch registers. Both registers toggle every core cycle and are reset by
@@ -1223,8 +1250,9 @@ acknowledge is seen after edge 5. The receiver holds one more good packet
 while an exchange is running, so packets sent with the one idle cycle that
 the interface note requires (8 cycles for the shortest packet) are never
 refused, as long as the core acknowledges at once. A read whose predecessor's
-register frame has not started is not acknowledged, and a packet that starts
-while another one waits is dropped and counted in ``PACKET_ERRORS``.
+register frame has not started is not acknowledged, and a packet that
+completes while one packet waits in the receiver and another is in its
+handshake is dropped and counted in ``PACKET_ERRORS``.
 
 Resets and modes
 ----------------
