@@ -78,23 +78,17 @@
   "seconds": 146,
   "plusargs": [
    "+test=workload",
-   "+test=registers,resets,host_reset,out_reset,pair_margin,fir_overdrive,lane_hold,lane_steps",
-   "+test=snapshot_load,align_restart,fifo_skew,noise_first,agc_reset,move_threshold,eq_resets,disc_reset,eq_narrow,eq_band_reset",
-   "+test=lane_reset,lane_reset@2,lane_reset@4,lane_reset@6,lane_reset@8,lane_reset@10,lane_reset@15,lane_reset@20,lane_reset@25,lane_reset@30,lane_reset@35,lane_reset@40,move_strong",
+   "+test=registers,resets,host_reset,out_reset,pair_margin,fir_overdrive,lane_hold,lane_steps,out_cut_snapshot,out_late_command",
+   "+test=snapshot_load,align_restart,fifo_skew,noise_first,agc_reset,move_threshold,eq_resets,disc_reset,eq_narrow,eq_band_reset,out_cut_bits@3",
+   "+test=lane_reset,lane_reset@2,lane_reset@4,lane_reset@6,lane_reset@8,lane_reset@10,lane_reset@15,lane_reset@20,lane_reset@25,lane_reset@30,lane_reset@35,lane_reset@40,move_strong,out_cut_bits@0",
    "+test=tracking,tracking@2,tracking@5,tracking@10,tracking@15,tracking@20,eq_band,eq_echo",
-   "+test=tracking@25,tracking@30,tracking@35,tracking@40,tracking@45,tracking@50,eq_bypass,first_bank,farrow_tone",
-   "+test=pair_threshold,pair_strong,pair_agc,pair_edge",
+   "+test=tracking@25,tracking@30,tracking@35,tracking@40,tracking@45,tracking@50,eq_bypass,first_bank,farrow_tone,out_cut_bits@1",
+   "+test=pair_threshold,pair_strong,pair_agc,pair_edge,out_cut_bits@2",
    "+test=pair_fade,pair_fade@5",
    "+test=pair_fade@10,pair_fade@20",
    "+test=pair_fade@40,pair_fade_restart",
    "+test=pair_fade_restart@5,pair_fade_restart@10",
-   "+test=pair_fade_restart@20,pair_fade_restart@40",
-   "+test=out_cut_bits@0",
-   "+test=out_cut_bits@1",
-   "+test=out_cut_bits@2",
-   "+test=out_cut_bits@3",
-   "+test=out_cut_snapshot",
-   "+test=out_late_command"
+   "+test=pair_fade_restart@20,pair_fade_restart@40"
   ]
  },
  "spec": "doc/specification.rst",
