@@ -1,20 +1,20 @@
 name,figure,value
 tmrx,bench_bit_latency_us,49.29
 tmrx,bench_bit_rate_mbps,20
-tmrx,cell_area_um2,707498
+tmrx,cell_area_um2,706417
 tmrx,core_area_um2,1.8195e+06
 tmrx,die_area_um2,4.1209e+06
-tmrx,excepted_endpoints,1486
+tmrx,excepted_endpoints,1484
 tmrx,exceptions,29
-tmrx,hold_slack_ns,0.064935
+tmrx,hold_slack_ns,0.052711
 tmrx,max_delays_ns,8
 tmrx,multicycles,8
 tmrx,period_ns,8.695
-tmrx,power_mw,46.4426
-tmrx,setup_slack_ns,0.801038
-tmrx,synth_cells,41330
-tmrx,timed_endpoints,26854
-tmrx,wire_length_um,1.71952e+06
+tmrx,power_mw,46.9704
+tmrx,setup_slack_ns,0.813363
+tmrx,synth_cells,41511
+tmrx,timed_endpoints,26859
+tmrx,wire_length_um,1.72214e+06
 tmrx_1_0,bench_bit_latency_us,49.26
 tmrx_1_0,bench_bit_rate_mbps,20
 tmrx_1_0,cell_area_um2,682826
