@@ -12,7 +12,7 @@ The pins, registers and frames are specified in the interface note
 (*Vaxjo-TMRX interface*), and the floorplan, clocks and budgets in the
 specification (*Vaxjo-TMRX specification*). A figure here that does not come
 from those two is an estimate unless it names the run that measured it. The
-measured figures are those of release 1.3 (commit b9f121d) unless a release
+measured figures are those of release 1.4 (commit f1d8c36) unless a release
 is named, and are listed at the end.
 
 Views
@@ -455,14 +455,14 @@ Figures from the runs
 The measured figures (timing per mode and corner, clock insertion and skew,
 the lane and output skew reports, power, IR drop, DRC, LVS and the bit rate)
 stand in the README's table of targets, each with the run that made it, and
-the run records in ``runs/`` give the detail. They are those of release 1.3,
-built by ``make signoff`` from a clean checkout at commit 2a4e817, whose
+the run records in ``runs/`` give the detail. They are those of release 1.4,
+built by ``make signoff`` from a clean checkout at commit f1d8c36, whose
 whole sign-off run and release run ended SIGNOFF PASS, and its skew, clock,
 capture and crosstalk reports come from the same database (run record
-*Release 1.3*, *Second build*). Release 1.2 (commit 0abc862) and release
-1.0, rebuilt byte for byte under its own description, are signed off (run
-records *Release 1.2* and *Release 1.3*). The chip is signed off only with
-SIGNOFF PASS.
+*Release 1.4*). Releases 1.2 (commit 0abc862) and 1.3 (commit 710d3eb), and
+release 1.0, rebuilt byte for byte under its own description, are signed
+off (run records *Release 1.2* and *Release 1.3*). The chip is signed off
+only with SIGNOFF PASS.
 
 Errata of earlier releases
 --------------------------
@@ -584,9 +584,10 @@ Known limits and what was not checked
 - Release 1.2's bit synchronizer tracks a bit rate within +-1,000 ppm of
   20 Mb/s. The model followed +-5,000 ppm without a slip, and slipped at
   +-7,000 ppm.
-- ``make views`` gives the views of release 1.3 (view sessions: setup
-  +0.601, +0.767 and +0.898 ns at slow, typical and fast on the second
-  build, run record *Release 1.3*; release 1.2 gave +0.621, +0.780 and +0.905 ns), ``make RELEASE=1.0 views`` those of release 1.0, and
+- ``make views`` gives the views of release 1.4 (view sessions: setup
+  +0.614, +0.771 and +0.897 ns and hold +0.276, +0.120 and +0.054 ns at
+  slow, typical and fast, run record *Release 1.4*; release 1.3 gave setup
+  +0.601, +0.767 and +0.898 ns), ``make RELEASE=1.0 views`` those of release 1.0, and
   ``make eco-views`` those of the ECO chip of release 1.1, made the same way into
   ``build/eco/layout/views/``. The ECO chip's view sessions read setup
   +0.271, +0.788 and +0.907 ns and hold +0.277, +0.148 and +0.068 ns at slow,

@@ -1470,7 +1470,8 @@ adds for its own wire estimate. The floorplan removes them, and the repair
 after global placement buffers the nets again from their placed lengths.
 Release 1.0's count, which sized the outline, still held them: its netlist
 gives 0.520 with them and 0.514 without. Release 1.3 gives 0.530 with its
-1,050 synthesis buffers (9,518 um\ :sup:`2`) and 0.525 without.
+1,050 synthesis buffers (9,518 um\ :sup:`2`) and 0.525 without, and release
+1.4 gives 0.524 without.
 
 Each side of the die holds, from the edge in, 70 um of seal ring offset,
 70 um of bond pad, 180 um of pad and about 20 um for the core ring, 340 um in

@@ -348,3 +348,40 @@ each survivor ends undecided, not out of time:
 
 So more time does not decide them, and the configuration keeps the default
 time-outs.
+
+Release 1.4
+-----------
+
+Release 1.4 changes the trellis read-out, the snapshot unit and the output
+framer, so both draws come from new RTL, and the bench carries the six
+output port reset runs in its twelve entries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - bench
+     - overall
+     - control
+     - verdict
+   * - default
+     - ``make signoff`` at ``f1d8c36``
+     - 27 of 30
+     - 20 of 20
+     - pass
+   * - seed 2
+     - ``--only mutants --seed 2`` on the same sources
+     - 26 of 30
+     - 18 of 20
+     - pass
+
+The default draw's survivors are release 1.3's three: the equalizer's
+gradient constant (512 added to tap 2's sum), bit 4 of its training error
+stuck at 1, and the lane I done synchronizer's second stage never reset. The
+second draw proved one mutant equivalent, which the bar does not count, and
+left four overall survivors of the kinds above (one SRAM read register, the
+snapshot's fetch guard, a CORDIC stage gate held open through its scan
+enable, ``pair_valid``) and the same two in control. The RTL changed, so
+the draw is not release 1.3's: it holds one SRAM read register where 1.3's
+held two, and it meets the overall bar of 26 for that reason, not because a
+test was added for a survivor.

@@ -10,83 +10,86 @@ output port. Configuration arrives as CRC-checked packets on a 4-bit host
 port. The core runs at 115 MHz, and the chip is one flat level of about
 41,000 standard cells and six SRAM macros inside a 64-pad ring.
 
-Release 1.3 is the current design: the RTL in `rtl/`, described by
+Release 1.4 is the current design: the RTL in `rtl/`, described by
 `design.json`, built by `make signoff` into `build/` and signed off by
-`signoff/tmrx.toml`. It changes the equalizer alone: four taps two samples
-apart, so the filter reaches the neighbouring bits that a narrow IF filter
-or an echo spoils, where release 1.2's taps, one sample apart, could not.
-Release 1.2 builds from its own commit, `0abc862` (`make signoff` in a
-checkout of it). Release 1.0 keeps the units that later releases changed,
-and its bench, in `release_1_0/`, and builds from `release_1_0/design.json`
-into `build/r1_0/` with `make signoff-1.0` (`signoff/tmrx_1_0.toml`).
-Release 1.1 is a functional ECO of release 1.0 (`eco/`,
-`signoff/tmrx_eco.toml`) and is superseded.
+`signoff/tmrx.toml`. It mends the output port reset alone: a bit frame cut
+by it is now lost with its sequence number, and a cut snapshot frame is
+sent again in full, as the interface note states. Releases 1.2 and 1.3
+build from their own commits, `0abc862` and `710d3eb` (`make signoff` in a
+checkout of either). Release 1.0 keeps the units that later releases
+changed, and its bench, in `release_1_0/`, and builds from
+`release_1_0/design.json` into `build/r1_0/` with `make signoff-1.0`
+(`signoff/tmrx_1_0.toml`). Release 1.1 is a functional ECO of release 1.0
+(`eco/`, `signoff/tmrx_eco.toml`) and is superseded.
 
-![Routed chip, release 1.3](doc/layout.png)
+![Routed chip, release 1.4](doc/layout.png)
 
 ## Targets and results
 
-Release 1.3, built by `make signoff` from a clean checkout at commit
-`2a4e817` (`runs/release_1_3.rst`, *Second build*): the sign-off's whole
-run, its release run, and the layout's own clock, skew, capture and
-crosstalk reports on the same build. Release 1.2's figures, from its clean-checkout run at `0abc862`
-(`runs/release_1_2.rst`), stand beside them. Timing is at the slow corner
+Release 1.4, built by `make signoff` from a clean checkout at commit
+`f1d8c36` (`runs/release_1_4.rst`): the sign-off's whole run, its release
+run, and the layout's own clock, skew, capture and crosstalk reports on the
+same build. Release 1.3's figures, from its clean-checkout run at `710d3eb`
+(`runs/release_1_3.rst`), stand beside them. Timing is at the slow corner
 (1.08 V, 125 C) with 5% OCV and the specification's uncertainty, and hold at
 every corner (worst at the fast one, 1.32 V, -40 C).
 
-| target | limit | release 1.3 | release 1.2 | source |
+| target | limit | release 1.4 | release 1.3 | source |
 |---|---|---|---|---|
-| core_clk | 115 MHz (8.695 ns) | setup +0.801 ns at slow, func | +0.824 ns | sign-off slack |
-| hold, every corner and mode | >= 0 | +0.065 ns (fast) | +0.064 ns | sign-off slack |
-| shift mode | 25 MHz | setup +8.55 ns, hold +0.065 ns | +8.56, +0.064 ns | sign-off slack |
-| capture mode (own run) | 25 MHz | setup +7.21 ns, hold +0.259 / +0.133 / +0.067 ns (slow / typ / fast) | +7.22, +0.247 / +0.136 / +0.067 ns | `make layout-capture` |
+| core_clk | 115 MHz (8.695 ns) | setup +0.813 ns at slow, func | +0.801 ns | sign-off slack |
+| hold, every corner and mode | >= 0 | +0.053 ns (fast) | +0.065 ns | sign-off slack |
+| shift mode | 25 MHz | setup +8.24 ns, hold +0.053 ns | +8.55, +0.065 ns | sign-off slack |
+| capture mode (own run) | 25 MHz | setup +6.87 ns, hold +0.276 / +0.120 / +0.054 ns (slow / typ / fast) | +7.21, +0.259 / +0.133 / +0.067 ns | `make layout-capture` |
 | adc_i_clk, adc_q_clk, host_clk, out_clk | 80, 80, 25, 57.5 MHz | met with their port budgets, func, three corners | met | sign-off slack, sdc |
-| lane data-to-clock skew at the capture flops, with OCV | 0.5 ns | I 0.311 / 0.267 ns, Q 0.357 / 0.294 ns (slow / fast) | I 0.300 / 0.269, Q 0.339 / 0.285 ns | skew report |
-| output data-to-clock skew at the pins, with OCV | 1.2 ns | 0.770 / 0.549 ns (slow / fast) | 0.785 / 0.555 ns | skew report |
-| core_clk insertion from the pad, pad included, with OCV | 3.5 ns | 1.97 / 0.93 ns (slow / fast) | 1.96 / 0.91 ns | clock report |
-| core_clk skew, registers and SRAM clock pins, with OCV | 0.6 ns | 0.460 / 0.222 ns (slow / fast) | 0.515 / 0.239 ns | clock report |
-| lane clock insertion, skew, with OCV | 3.5 ns, 0.5 ns | I 1.11, 0.154 ns; Q 1.04, 0.157 ns (slow) | I 1.13, 0.191; Q 1.07, 0.143 ns | clock report |
-| crosstalk bound (own run) | no failing endpoint | setup +0.790 ns with coupling counted twice (slow), hold +0.043 ns with none (fast) | +0.282, +0.012 ns | `make crosstalk` |
+| lane data-to-clock skew at the capture flops, with OCV | 0.5 ns | I 0.301 / 0.268 ns, Q 0.344 / 0.294 ns (slow / fast) | I 0.311 / 0.267, Q 0.357 / 0.294 ns | skew report |
+| output data-to-clock skew at the pins, with OCV | 1.2 ns | 0.786 / 0.555 ns (slow / fast) | 0.770 / 0.549 ns | skew report |
+| core_clk insertion from the pad, pad included, with OCV | 3.5 ns | 2.01 / 0.94 ns (slow / fast) | 1.97 / 0.93 ns | clock report |
+| core_clk skew, registers and SRAM clock pins, with OCV | 0.6 ns | 0.515 / 0.216 ns (slow / fast) | 0.460 / 0.222 ns | clock report |
+| lane clock insertion, skew, with OCV | 3.5 ns, 0.5 ns | I 1.12, 0.153 ns; Q 1.04, 0.163 ns (slow) | I 1.11, 0.154; Q 1.04, 0.157 ns | clock report |
+| crosstalk bound (own run) | no failing endpoint | setup +0.373 ns with coupling counted twice (slow), hold +0.033 ns with none (fast) | +0.790, +0.043 ns | `make crosstalk` |
 | slew, capacitance, fanout | Liberty's limits | none over | none over | sign-off electrical |
-| static IR drop per rail | 3% | 0.37% at 46.4 mW on the workload | 0.41% at 44.5 mW | sign-off ir, power |
+| static IR drop per rail | 3% | 0.39% at 47.0 mW on the workload | 0.37% at 46.4 mW | sign-off ir, power |
 | signal layers, grid layers | Metal1-5, TopMetal1-2 | no signal wire above Metal5 | the same | sign-off routing |
-| core outline | near-square, 52% start | 1,348.32 x 1,349.46 um held from RTL freeze; 52.5% at start without synthesis's buffers (band 51 to 53%; 53.0% with them), 55.7% placed | 52.9% with them, 55.5% | floorplan report, utilization report |
+| core outline | near-square, 52% start | 1,348.32 x 1,349.46 um held from RTL freeze; 52.4% at start without synthesis's buffers (band 51 to 53%), 55.7% placed | 52.5%, 55.7% | floorplan report, utilization report |
 | die, the outline goal | at most 4,121,000 um2 | 2,030 x 2,030 um, 4,120,900 um2 | the same | sign-off goals |
 | throughput | 20 Mb/s | 20.0 Mb/s (bench_bit_rate_mbps) | 20.0 Mb/s | bench run workload |
-| standard cells | about 32,000 planned | 41,330 synthesized (sign-off size) | 41,424 | sign-off size |
+| standard cells | about 32,000 planned | 41,511 synthesized (sign-off size) | 41,330 | sign-off size |
 | DRC, LVS | clean | 0 DRC markers (the deck's 863 rules and density), LVS clean | the same | sign-off drc, lvs |
 | fill density | the kit's rules | every layer in its target band; Activ 36.9% (35 to 55), GatPoly 16.0% (15) | 36.9%, 16.0% | fill, sign-off drc |
 | coverage | 90% lines and branches | 99.8% lines, 99.2% branches | 99.8%, 99.2% | sign-off coverage |
-| mutants, default draw | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | 27 of 30, 19 of 20 | sign-off mutants |
-| mutants, second draw | the same bars | **25 of 30**, 18 of 20: five survivors with no test at the pins, listed with their reasons | 24 of 30, 18 of 20 | sign-off mutants, `--seed 2` |
-| equalizer gain: exact bits at no noise and ten times fewer wrong bits than the bypass at 14 dB | a band limit and an echo | band limits down to 6.8 MHz (701 against 8,922 wrong bits at 14 dB), echoes of 0.5 two bits late; bench runs eq_band and eq_echo pass | none (release 1.2's rule was worse than the bypass from 7.0 MHz down) | model, `runs/equalizer_channels.rst`; bench |
-| equalizer never worse than its bypass | every point of the channel set | **missed on 20 of 240 points**: 6.0 MHz and strong echoes with noise | missed on 16 | model |
+| mutants, default draw | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | sign-off mutants |
+| mutants, second draw | the same bars | 26 of 30, 18 of 20 (four survivors with no test at the pins, listed with their reasons) | **25 of 30**, 18 of 20 | sign-off mutants, `--seed 2` |
+| equalizer gain: exact bits at no noise and ten times fewer wrong bits than the bypass at 14 dB | a band limit and an echo | band limits down to 6.8 MHz (701 against 8,922 wrong bits at 14 dB), echoes of 0.5 two bits late; bench runs eq_band and eq_echo pass | the same | model, `runs/equalizer_channels.rst`; bench |
+| equalizer never worse than its bypass | every point of the channel set | **missed on 20 of 240 points**: 6.0 MHz and strong echoes with noise | the same | model |
 | equalizer after level steps (R20) | taps back within 128 of the converged taps, bits exact | tracking at 12 step timings: passes at each | the same | bench, model |
 | bits after a 5 ms fade to 10 dB below threshold (R21) | two exact frames within 0.3 ms | pair_fade at 5 timings and pair_fade_restart at 5: pass | the same | bench |
 | following a skew move of one and two samples (R22) | 40 / 60 us at 14 dB, 0.3 / 0.5 ms at 7.9 dB | lane_reset at 12 move timings and move_threshold, move_strong: pass | the same | bench |
+| output port reset | a cut bit frame lost with its number, a cut snapshot frame sent again whole | out_cut_bits@0 to @3 at every byte, out_cut_snapshot at bytes 250 to 258, out_late_command: pass | **missed** (all but out_cut_bits@3 fail) | bench |
 
 ## Status
 
-- **Release 1.3 is signed off.** From a clean checkout of `2a4e817`,
-  `make signoff` rebuilt release 1.3 from the RTL to a filled GDS and its
-  whole sign-off run ended SIGNOFF PASS (30 passed) with nothing of release
-  1.3 in `signoff/pending`. The release run on the same build (`signoff run
-  signoff/tmrx.toml --release`) ended SIGNOFF PASS (30 passed; mutants 90%
-  against the release bar of 85%) in 18 minutes, and `make views` made every
-  hand-off view, one corner a session (view timing +0.601 / +0.767 / +0.898
-  ns at slow, typical and fast). The project's own checks on the same build
-  passed: scan shift through both chains, outputs known after reset in the
-  RTL, synthesized and final netlists, the bench in four states (12 runs),
-  the clock and skew reports with OCV, the utilization report (starting
-  utilization 0.525), the placement audit, the router's checker, scan
-  capture timing at three corners, the pinout against `doc/pinout.rst`, the
-  equivalence of the final netlist, the crosstalk bound and the register path
-  report. A clean checkout of `710d3eb` ran `make signoff`, the release
-  run and `make signoff-1.0` again, each SIGNOFF PASS with its own checks,
-  and rebuilt both releases' final DEFs byte for byte (`runs/release_1_3.rst`, *Final checkout*).
-  From the second build on, the floorplan removes synthesis's buffers
-  before it counts the area. The first build (`b9f121d`) counted them and
-  stood at 0.530 against 0.52 +- 0.01 (`runs/release_1_3.rst`).
+- **Release 1.4 is signed off.** From a clean checkout of `f1d8c36`,
+  `make signoff` rebuilt release 1.4 from the RTL to a filled GDS and its
+  whole sign-off run ended SIGNOFF PASS (29 passed; the lock check, which
+  needs the locked limits beside the checkout, passed in the project's own
+  folder) with nothing of release 1.4 in `signoff/pending`. The release run
+  on the same build (`signoff run signoff/tmrx.toml --release`) ended
+  SIGNOFF PASS (29 passed; mutants 90% against the release bar of 85%) in
+  38 minutes, and
+  `make views` made every hand-off view, one corner a session (view timing
+  +0.614 / +0.771 / +0.897 ns at slow, typical and fast). The project's own
+  checks on the same build passed: scan shift through both chains, outputs
+  known after reset in the RTL, synthesized and final netlists, the bench
+  in four states (12 runs), the clock and skew reports with OCV, the
+  utilization report (starting utilization 0.524), the placement audit, the
+  router's checker, scan capture timing at three corners, the pinout against
+  `doc/pinout.rst`, the equivalence of the final netlist, the crosstalk bound
+  and the register path report (`runs/release_1_4.rst`).
+- **Release 1.3 is signed off** at `710d3eb`, and builds from that commit: a
+  clean checkout of it ran `make signoff`, the release run and `make
+  signoff-1.0`, each SIGNOFF PASS with its own checks, and rebuilt both
+  releases' final DEFs byte for byte (`runs/release_1_3.rst`). Its errata
+  (the output port reset) are in `doc/integration.rst`.
 - **Release 1.2 is signed off** at `0abc862`, and builds from that commit: a
   clean checkout of it rebuilt the final DEF of its sign-off byte for byte.
   Its erratum (the equalizer on a band limit) is in `doc/integration.rst`.
@@ -113,21 +116,46 @@ every corner (worst at the fast one, 1.32 V, -40 C).
     has room for about 650;
   - the pairing's lock on a band limit or an echo, 0.27 to 1.2 ms or none
     within 1.4 ms in bench trials, against 62 us on the clean signal;
-  - the second mutant draw, 25 of 30 against its bar of 26 (18 of 20 in
-    control logic): its five overall survivors, two SRAM read registers, the
-    snapshot's fetch guard, a CORDIC stage gate held open and
-    `pair_valid`, change nothing that a pin shows in function mode
+  - the second mutant draw's survivors (26 of 30 and 18 of 20 on release
+    1.4, which meets its bars; release 1.3's draw missed at 25 of 30): one
+    SRAM read register, the snapshot's fetch guard, a CORDIC stage gate held
+    open and `pair_valid` change nothing that a pin shows in function mode
     (`runs/mutants.rst`);
+  - the output port reset tests cut snapshot frame 15 only at bytes 254 to
+    257, where releases 1.0 to 1.3 failed; bytes 250 to 253 and 258 are cut
+    on other odd frames only, and even frames are not cut;
   - a lane clock fault that needs an offset of 6 or more; the equalizer's
     limits hold for the default FIR coefficients only; crosstalk is bounded
     (`make crosstalk`), not analysed with timing windows, and glitches are
     not checked; Activ and GatPoly fill keep 1.9 and 1.0 points above their
-    minimum, less than the 3 points aimed at; the bench's runs took 99 s in
-    the release run against the 40 s that the sign-off suggests.
+    minimum, less than the 3 points aimed at; the bench's runs took 346 s in
+    all in the sign-off's bench check against the 40 s that it suggests.
 - **Landing checks.** `.ci/run` on a clean clone of `b478a84` with an empty
   home folder passed 21 steps of 21 in 13.3 minutes (798 s) beside a model
   run. Its three groups (the sign-off runs and the flow, the four-state
   bench, the models and unit benches) run side by side.
+
+## Release 1.4
+
+Releases 1.0 to 1.3 lost data across an output port reset (`SOFT_RESET[4]`).
+A cut bit frame left the rest of its words at the head of the trellis
+read-out, so the next frames of the survivor bank started inside its bits
+under consecutive sequence numbers, and the bank's last words were never
+sent. A snapshot frame cut in its last sample (bytes 254 to 257) was never
+sent again, and after frame 15 `STATUS[5]` fell about 4 bytes early. In
+release 1.4 the read-out drops the rest of a cut bit frame, so the loss
+shows as a gap in the sequence numbers, and the snapshot unit steps back a
+whole frame until the framer has launched the frame's last byte
+(specification, *Trellis detector* and *Output*; interface note, *Where
+requests meet*). The integration notes list both faults for older chips
+(*Errata of earlier releases*).
+
+The bench gained `out_cut_bits@0` to `@3`, which cut each frame of a bank's
+burst at each of its 34 bytes and check every whole frame against one bit
+position for the run, `out_cut_snapshot`, which cuts bytes 250 to 258 of
+snapshot frames, frame 15 included, and `out_late_command`. On release
+1.3's RTL all but `out_cut_bits@3` fail; on release 1.4 all pass
+(`runs/release_1_4.rst`). The fix adds 181 synthesized cells and one flop.
 
 ## Release 1.3
 
@@ -443,7 +471,7 @@ The test command, which CI runs on every landing:
     make check
 
 It runs the sign-off command's function checks (lock, design, bench,
-coverage, mutants) of release 1.3, the bench of release 1.0, the function
+coverage, mutants) of release 1.4, the bench of release 1.0, the function
 checks of the ECO chip of release 1.1 (lock, design, bench, and coverage and
 mutants on its passing runs), the model checks of the pairing rule, the
 equalizer and the bit synchronizer, the unit testbenches of those three
@@ -469,9 +497,9 @@ Other targets:
 | `make pinout`, `make pinout-doc` | the pinout from the routed database, checked against the committed table or written to it |
 | `make layout-clocks REPORT_STAGE=final` | insertion and skew per clock, data-to-clock skew per lane and at the output pins, at slow and fast, with OCV and nominal |
 | `make layout-capture`, `make layout-capture-bad` | scan capture timing at three corners on the final database, and the same run on bad inputs |
-| `make signoff` | release 1.3 from a clean checkout to GDS, then the sign-off command and the project's own checks, the crosstalk bound and the register path report among them |
+| `make signoff` | release 1.4 from a clean checkout to GDS, then the sign-off command and the project's own checks, the crosstalk bound and the register path report among them |
 | `make signoff-1.0` | the same for release 1.0, from `release_1_0/design.json` into `build/r1_0/` (`RELEASE=1.0` gives any other target of release 1.0) |
-| `make bench-timings` | tracking, lane_reset, pair_fade and pair_fade_restart at every event timing, each alone, on releases 1.0, 1.1 and 1.3 |
+| `make bench-timings` | tracking, lane_reset, pair_fade and pair_fade_restart at every event timing, each alone, on releases 1.0, 1.1 and 1.4 |
 | `make crosstalk`, `make crosstalk-bad` | setup at slow with every coupling capacitance counted twice to ground and hold at fast with none, on the final DEF, and the filter and summary on bad inputs |
 | `make layout-register-paths` | the worst flop-to-flop path in core_clk and the worst into the equalizer, with their slack and depth |
 | `make defaults`, `make cases` | regenerate the RTL's reset defaults and the bench's inputs from the signal model |
