@@ -238,3 +238,11 @@ session:
     views: slow_1p08V_125C worst slack setup 0.614 hold 0.276
     views: typ_1p20V_25C worst slack setup 0.771 hold 0.120
     views: fast_1p32V_m40C worst slack setup 0.897 hold 0.054
+
+Landing checks
+--------------
+
+``.ci/run`` on a clean clone of ``c923e42`` with an empty home folder passed
+21 steps of 21 in 1,911 s. The longest steps were the sign-off's function
+checks (1,054 s), the four-state bench (1,395 s), the pairing unit bench
+(818 s) and the equalizer unit bench (684 s).

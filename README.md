@@ -130,10 +130,13 @@ every corner (worst at the fast one, 1.32 V, -40 C).
     not checked; Activ and GatPoly fill keep 1.9 and 1.0 points above their
     minimum, less than the 3 points aimed at; the bench's runs took 346 s in
     all in the sign-off's bench check against the 40 s that it suggests.
-- **Landing checks.** `.ci/run` on a clean clone of `b478a84` with an empty
-  home folder passed 21 steps of 21 in 13.3 minutes (798 s) beside a model
-  run. Its three groups (the sign-off runs and the flow, the four-state
-  bench, the models and unit benches) run side by side.
+- **Landing checks.** `.ci/run` on a clean clone of `c923e42` with an empty
+  home folder passed 21 steps of 21 in 31.9 minutes (1,911 s). Its three
+  groups (the sign-off runs and the flow, 1,879 s; the four-state bench,
+  1,395 s; the models and unit benches, 1,910 s) run side by side and share
+  the machine's cores. The landing at `b478a84` took 798 s; the output port
+  reset tests lengthen the sign-off's bench and mutant runs and the
+  four-state bench.
 
 ## Release 1.4
 
