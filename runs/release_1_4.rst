@@ -246,3 +246,19 @@ Landing checks
 21 steps of 21 in 1,911 s. The longest steps were the sign-off's function
 checks (1,054 s), the four-state bench (1,395 s), the pairing unit bench
 (818 s) and the equalizer unit bench (684 s).
+
+Release 1.0 in the same checkout
+--------------------------------
+
+Release 1.0 and the release 1.1 ECO now read their own copies of the
+trellis, snapshot and output framer units (``release_1_0/rtl/``,
+``cd015d3``). After the runs above, ``make signoff-1.0`` in the same checkout
+took 4,801 s. Its synthesized netlist and final DEF have the SHA-1 sums of
+the earlier builds (``f79aef57`` and ``dd098eb4``), so release 1.0 still
+rebuilds byte for byte:
+
+::
+
+    SIGNOFF PASS tmrx_1_0: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    bench-fourstate: 0 runs failed
+    crosstalk summary: 4 sessions, 0 failing endpoints under the bound

@@ -33,3 +33,4 @@ release_1_3_710d3eb,41278 cells 4892 flops,signoff (make signoff from a clean ch
 release_1_0_own_f,40248 cells 4749 flops,signoff (make signoff-1.0 in the clean checkout at 710d3eb; PASS 29 passed with lock not applicable; DEF byte for byte as at a36d7d4),0.835,0,0.066,0,0,1348.3,2030,0.544,682826,1913,release_1_3.rst
 record_1_4,41511 cells 4893 flops,signoff (--record --only bench size placement routing power slack sdc exceptions constrained goals on the build of 02e41c6; 10 passed; figures written to signoff.csv),0.813,0,0.053,0,not run,1348.3,2030,0.557,706417,,release_1_4.rst
 release_1_4_f1d8c36,41511 cells 4893 flops,signoff (make signoff from a clean checkout at f1d8c36; PASS 29 passed with lock not applicable; own checks pass; release run PASS; seed 2 draw 26 of 30),0.813,0,0.053,0,0,1348.3,2030,0.557,706417,5580,release_1_4.rst
+release_1_0_own_g,40248 cells 4749 flops,signoff (make signoff-1.0 in the clean checkout at f1d8c36 with its own copies of three units; PASS 29 passed with lock not applicable; DEF byte for byte as at a36d7d4),0.835,0,0.066,0,0,1348.3,2030,0.544,682826,4801,release_1_4.rst

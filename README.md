@@ -93,12 +93,12 @@ every corner (worst at the fast one, 1.32 V, -40 C).
 - **Release 1.2 is signed off** at `0abc862`, and builds from that commit: a
   clean checkout of it rebuilt the final DEF of its sign-off byte for byte.
   Its erratum (the equalizer on a band limit) is in `doc/integration.rst`.
-- **Release 1.0 is signed off.** In the clean checkout of `2a4e817`,
-  after release 1.3's runs, `make signoff-1.0` rebuilt its synthesized
-  netlist and final DEF byte for byte as before (those of `a36d7d4`), its
-  sign-off ended SIGNOFF PASS (30 passed) and its own checks passed, in
-  about 30 minutes. `make bench-timings` in that checkout passed all 34
-  timings on release 1.3.
+- **Release 1.0 is signed off.** It keeps release 1.3's trellis, snapshot
+  and output framer as copies in `release_1_0/rtl/`. In the clean checkout
+  of `f1d8c36`, after release 1.4's runs, `make signoff-1.0` rebuilt its
+  synthesized netlist and final DEF byte for byte as before (those of
+  `a36d7d4`), its sign-off ended SIGNOFF PASS (29 passed, the lock check not
+  applicable there) and its own checks passed, in 80 minutes.
 - **Release 1.1 is superseded.** Its three failing bench runs are fixed in
   release 1.2. They stay listed in `signoff/pending` for the ECO chip, whose
   description and bench are frozen, so that its targets still run.
