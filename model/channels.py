@@ -13,6 +13,8 @@ sys.path.insert(0, HERE)
 sys.path.insert(0, os.path.join(HERE, "..", "tests", "cases"))
 
 import equalizer  # noqa: E402
+import pcmfm  # noqa: E402
+import reference_receiver  # noqa: E402
 import wide_deviation  # noqa: E402
 
 # the chip's bit synchronizer, integrator at +-2^14
@@ -63,6 +65,8 @@ def name(channel):
         return f"echo {channel[1]} x {channel[2]:g} at {channel[3]}"
     if kind == "echo_band":
         return f"echo {channel[1]} x {channel[2]:g} at {channel[3]}, band {channel[4]:g} MHz"
+    if kind == "clean":
+        return "no channel"
     return f"deviation x {channel[1]:g}"
 
 
@@ -108,6 +112,142 @@ def table(channel):
         iq = band(echo(iq, *channel[1:4]), channel[4])
     iq /= np.sqrt(np.mean(np.abs(iq) ** 2))
     return np.round(iq.real * scale).astype(np.int64), np.round(iq.imag * scale).astype(np.int64)
+
+
+# RANDOM BITS
+# A period of random bits long enough that no bit repeats within a run, so
+# the figures do not rest on the 4,096-bit table alone.
+
+RANDOM_BITS = 131072
+
+
+def random_bits(seed):
+    """Random bits with as many ones as zeros, so that the carrier phase closes over the period."""
+    rng = np.random.default_rng(seed)
+    bits = rng.integers(0, 2, RANDOM_BITS)
+    excess = int(bits.sum()) - RANDOM_BITS // 2
+    flip = rng.choice(np.flatnonzero(bits == (1 if excess > 0 else 0)), abs(excess), replace=False)
+    bits[flip] ^= 1
+    return bits
+
+
+@functools.lru_cache(maxsize=2)
+def random_signal(seed, ppm):
+    """Unit-amplitude baseband of the seed's bits, sent ppm fast against the ADC, a whole number of samples a period."""
+    bits = random_bits(seed)
+    steps = RANDOM_BITS * pcmfm.OVERSAMPLE
+    nrz = np.repeat(2.0 * np.tile(bits, 3) - 1.0, pcmfm.OVERSAMPLE)
+    shaped = pcmfm.premod_filter(nrz, pcmfm.BIT_RATE * pcmfm.OVERSAMPLE)
+    phase = np.cumsum(np.pi * pcmfm.MOD_INDEX / pcmfm.OVERSAMPLE * shaped)
+    samples = int(round(RANDOM_BITS * pcmfm.SAMPLES_PER_BIT / (1.0 + ppm * 1e-6)))
+    times = steps + np.arange(samples) * steps / samples
+    return bits, np.exp(1j * np.interp(times, np.arange(len(phase)), phase))
+
+
+def random_table(channel, seed, ppm):
+    bits, iq = random_signal(seed, ppm)
+    kind = channel[0]
+    if kind == "band":
+        iq = band(iq, channel[1])
+    elif kind == "echo":
+        iq = echo(iq, *channel[1:4])
+    elif kind == "echo_band":
+        iq = band(echo(iq, *channel[1:4]), channel[4])
+    elif kind != "clean":
+        raise SystemExit(f"channels: no random-bit table for {name(channel)}")
+    iq = iq / np.sqrt(np.mean(np.abs(iq) ** 2))
+    scale = equalizer.FILE_AMPLITUDE
+    return bits, np.round(iq.real * scale).astype(np.int64), np.round(iq.imag * scale).astype(np.int64)
+
+
+def random_frame_errors(rx, bits, start_us, frame=256, key=48):
+    """Wrong bits in each frame of detected bits from start_us, at the frame's best offset in the period.
+
+    The offsets tried are the previous frame's moved on by a frame, within 4
+    bits, and every place where one of the frame's 48-bit pieces occurs. A
+    frame with neither is tried at every offset."""
+    doubled = np.concatenate([bits, bits[:frame + 8]])
+    weights = np.uint64(1) << np.arange(key, dtype=np.uint64)
+    wrapped = np.concatenate([bits, bits[:key - 1]]).astype(np.uint64)
+    index = {}
+    for position, value in enumerate((np.lib.stride_tricks.sliding_window_view(wrapped, key) * weights).sum(axis=1)):
+        index.setdefault(int(value), []).append(position)
+    values = np.array([v for _, v in rx.bitsync.symbols])
+    decided = reference_receiver.viterbi(values)
+    times = rx.symbol_times[1:]
+    first = int(np.searchsorted(times, start_us))
+    result = []
+    previous = None
+    for k in range(first, len(decided) - frame, frame):
+        word = decided[k: k + frame]
+        candidates = set()
+        if previous is not None:
+            candidates.update((previous + frame + d) % len(bits) for d in range(-4, 5))
+        for piece in range(0, frame - key + 1, key):
+            value = int((word[piece: piece + key].astype(np.uint64) * weights).sum())
+            candidates.update((p - piece) % len(bits) for p in index.get(value, ()))
+        if candidates:
+            best = min(candidates, key=lambda p: int((doubled[p: p + frame] != word).sum()))
+        else:
+            windows = np.lib.stride_tricks.sliding_window_view(doubled, frame)[:len(bits)]
+            best = int((windows != word).sum(axis=1).argmin())
+        result.append((times[k], int((doubled[best: best + frame] != word).sum())))
+        previous = best
+    return result
+
+
+def random_run(task):
+    channel, snr_db, design, seed, ppm, count_us = task
+    duration = TRAIN_US + count_us + 2 * FRAME_US
+    bits, table_i, table_q = random_table(channel, seed, ppm)
+    rx = equalizer.Receiver(SHIFT, correct_offset=0)
+    rx.table_i, rx.table_q = table_i, table_q
+    rx.period = len(table_i)
+    if duration * equalizer.SAMPLE_RATE_MHZ > rx.period:
+        raise SystemExit("channels: the run is longer than the random-bit period")
+    rx.equalizer = make_equalizer(DESIGNS[design])
+    rx.bitsync = make_bitsync(DESIGNS[design])
+    if snr_db is not None:
+        rx.sigma = 1.0
+        rx.rng = RecordedNoise(rx, noise_record(snr_db, cutoff(channel), record_length(duration), seed))
+    rx.run_us(duration)
+    frames = [(t, w) for t, w in random_frame_errors(rx, bits, 100.0) if t + FRAME_US <= TRAIN_US + count_us]
+    wrong = [(round(t, 1), w) for t, w in frames if w and t >= TRAIN_US]
+    return {"channel": channel, "snr": snr_db, "design": design, "seed": seed, "ppm": ppm,
+            "errors": sum(w for _, w in wrong), "bits": 256 * sum(1 for t, _ in frames if t >= TRAIN_US),
+            "wrong_frames": wrong, "trained_us": training_time(frames)}
+
+
+def run_random(channels, snrs, labels, seeds, ppm, count_us, processes):
+    """Every run of one bit seed goes to one process, which modulates the seed's bits once."""
+    per_seed = [(c, snr, label) for c in channels for snr in snrs for label in labels]
+    tasks = [(c, snr, label, s, ppm, count_us) for s in seeds for c, snr, label in per_seed]
+    with multiprocessing.Pool(processes) as pool:
+        results = []
+        for result in pool.imap(random_run, tasks, chunksize=len(per_seed)):
+            results.append(result)
+            wrong = result["wrong_frames"]
+            print(f"{name(result['channel'])}; {snr_name(result['snr'])}; {result['design']}; bit seed "
+                  f"{result['seed']}: {result['errors']} wrong bits from 1 ms in {len(wrong)} frames"
+                  + (f", frames from {wrong[0][0]} to {wrong[-1][0]} us" if wrong else ""), flush=True)
+    return results
+
+
+def random_report(results):
+    """Per channel, SNR and design: the runs with wrong bits, and where they lie."""
+    print()
+    print("channel; SNR; design; runs; runs with wrong bits from 1 ms; wrong bits from 1 ms, all runs "
+          "(most in a run); runs with wrong bits from 2 ms; start of the latest wrong frame (us)")
+    groups = {}
+    for r in results:
+        groups.setdefault((tuple(r["channel"]), r["snr"], r["design"]), []).append(r)
+    for (channel, snr, design), runs in groups.items():
+        wrong = [r for r in runs if r["errors"]]
+        late = [r for r in runs if any(t >= 2000.0 for t, _ in r["wrong_frames"])]
+        latest = max((t for r in runs for t, _ in r["wrong_frames"]), default=None)
+        print(f"{name(channel)}; {snr_name(snr)}; {design}; {len(runs)}; {len(wrong)}; "
+              f"{sum(r['errors'] for r in runs)} ({max(r['errors'] for r in runs)}); {len(late)}; "
+              f"{latest if latest is not None else '-'}")
 
 
 # NOISE
@@ -395,7 +535,7 @@ def parse_channel(text):
 
 def main():
     parser = argparse.ArgumentParser(description="The equalizer's channel set: bit errors per design, channel and SNR.")
-    parser.add_argument("command", choices=["grid", "report", "mutants", "list"])
+    parser.add_argument("command", choices=["grid", "report", "mutants", "list", "random"])
     parser.add_argument("--groups", default="band,echo,combined,deviation")
     parser.add_argument("--channels", help="kind:value:... separated by commas, instead of --groups")
     parser.add_argument("--designs", default="bypass,1.2,1.3",
@@ -403,9 +543,11 @@ def main():
     parser.add_argument("--snr", default="none,14,10.9")
     parser.add_argument("--us", type=float, default=COUNT_US, help="counted time after the training")
     parser.add_argument("--seed", type=int, default=SEED)
+    parser.add_argument("--bit-seeds", default="1-81", help="random: the bit seeds, first-last")
+    parser.add_argument("--ppm", type=float, default=0.0, help="random: the bits sent this fast against the ADC")
     parser.add_argument("--processes", type=int, default=PROCESSES)
     parser.add_argument("--save", help="grid: write the results as JSON lines")
-    parser.add_argument("--load", help="report: results written by grid --save")
+    parser.add_argument("--load", help="report, random: results written by grid --save or random --save")
     args = parser.parse_args()
     if args.processes > PROCESSES:
         parser.error(f"at most {PROCESSES} processes")
@@ -424,6 +566,17 @@ def main():
             r["channel"] = tuple(r["channel"])
         wanted = set(channels)
         report([r for r in results if r["channel"] in wanted and r["snr"] in snrs], labels)
+    if args.command == "random":
+        first, _, last = args.bit_seeds.partition("-")
+        seeds = range(int(first), int(last or first) + 1)
+        if args.load:
+            results = [json.loads(line) for line in open(args.load)]
+        else:
+            results = run_random(channels, snrs, labels, seeds, args.ppm, args.us, args.processes)
+        if args.save:
+            with open(args.save, "w") as out:
+                out.writelines(json.dumps(r) + "\n" for r in results)
+        random_report(results)
     if args.command == "mutants":
         run_mutants(channels, args.us, args.processes)
     if args.command == "grid":
