@@ -386,12 +386,18 @@ its best ripple below 1/4, and two passes of 1,024-pair windows follow. From
 14 dB up the lock therefore comes within 0.27 ms of the return (the rest of
 that pass, up to 31 us, and two passes of up to 118 us) plus 13 us for each
 step of the AGC on the returned signal, because a window in which the gain
-changed is measured again. A signal that follows noise without a restart
-locks within the same bound. At 14 dB the AGC takes back a fade of 16 dB
-(12 codes) in two or three steps and meets a signal after noise alone (14
-codes) in up to four, so the bounds are 0.31 ms and 0.32 ms. The bench
-measured 71.4 us after the signal's return at 7.9 dB (pair_fade_restart),
-and 70.2 to 71.2 us at 23 dB in runs by hand, where 1.0 took 88.8 us.
+changed is measured again. From the threshold up to 14 dB a level-1 pass can
+also fail to confirm, and the passes after the straddling one are those of a
+restart's search, from level 0 or level 1. There the lock comes within
+1.53 ms of the return (the rest of the straddling pass and the 1.5 ms limit
+above) plus 13 us for each AGC step. A signal that follows noise without a
+restart locks within the same bounds. At 14 dB the AGC takes back a fade of
+16 dB (12 codes) in two or three steps and meets a signal after noise alone
+(14 codes) in up to four, so the bounds are 0.31 ms and 0.32 ms. The pairing
+model locked 51 us to 1.28 ms after the return in 231 restarts in a fade at
+7.9 dB (run record *Pairing rule: model runs*). The bench measured 71.4 us
+after the signal's return at 7.9 dB (pair_fade_restart), and 70.2 to 71.2 us
+at 23 dB in runs by hand, where 1.0 took 88.8 us.
 
 Skew following
 ~~~~~~~~~~~~~~

@@ -363,7 +363,7 @@ of commit `5bf9992`:
 | no lock on noise alone | never | no lock in 1 ms of noise (noise_first, pair_threshold); model: 0 in 203 searches, lowest best ripple 0.547 against the 1/4 guard |
 | no lock on a window in which the AGC moved | never | no lock while the gain changed in every window (pair_agc, 312 changes in 1 ms) |
 | hold through a 5 ms fade to 10 dB below threshold | lock and offset kept | kept in every one of 9,955 reads in the fade (pair_fade); model: 231 trials each at 7.9 and 23 dB |
-| restart in the fade | no lock in the fade, lock once the signal is back | no lock in the fade, lock 71.4 us after the signal's return (pair_fade_restart) |
+| restart in the fade | no lock in the fade, lock once the signal is back: within 0.27 ms of its return from 14 dB up and 1.53 ms from 7.9 dB, plus 13 us for each AGC step | no lock in the fade, lock 71.4 us after the signal's return (pair_fade_restart) |
 | skew that moves while locked | followed | two one-sample moves in 38 us (lane_reset) |
 
 ![ECO chip of release 1.1](doc/layout_1_1.png)
