@@ -574,8 +574,8 @@ Known limits and what was not checked
   bits at 7.0 MHz with no noise, in the model (specification, *Equalizer*,
   *Targets*). On such a channel a host with a release 1.2 chip should set
   ``EQ_CTRL[1]`` (bypass). Release 1.3 needs no bypass there: its bits are
-  exact at no noise on band limits down to 6.8 MHz, and the chip bench runs
-  a 7.0 MHz band limit and an echo on it.
+  exact at no noise at 7.0 MHz, also with random bits, and the chip bench
+  runs a 7.0 MHz band limit and an echo on it.
 - Release 1.3's equalizer is still worse than the bypass on a few channels
   of its set: a band limit of 6.0 MHz, where both leave over 10% of the bits
   wrong, and echoes of 0.7 and 0.8 of the direct path with noise

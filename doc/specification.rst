@@ -752,8 +752,13 @@ Targets
 
 Each figure comes from a run of the model from a reset at the default
 ``EQ_CTRL``, with the bits counted from 1 ms after the reset for 5.2 ms
-(103,680 bits a point), and the bypass run on the same noise. A point counts
-as worse than the bypass where the equalizer's wrong bits a exceed the
+(103,680 bits a point), and the bypass run on the same noise. The model's
+signal is one table of 4,096 bits repeated at exactly 4 samples a bit, so
+these figures cover that table's bit patterns alone. Where the gain row
+gives figures with random bits, they come from 81 runs a channel at 0 and
+at 122 ppm, each on its own 131,072 bits (run record *Equalizer: channel set and the release 1.3
+design*, *Random bits*). A point counts as worse than the bypass where the
+equalizer's wrong bits a exceed the
 bypass's b by more than 1.96 sqrt(a + b), the 95% bound of the difference of
 two Poisson counts. Wrong bits come in bursts, so the true bound is wider and
 this count marks more points worse, not fewer. ``python3 model/channels.py`` makes the runs, and the
@@ -783,10 +788,15 @@ figures then hold from it.
        no noise and at least ten times fewer wrong bits than the bypass at
        14 dB, on at least one band limit and one echo
      - met on a band limit and an echo
-     - band limits down to 6.8 MHz (exact from 0.95 ms; 701 wrong bits
-       against 8,922 at 14 dB); echo of 0.5 two bits late at 180 degrees
-       (exact from 0.77 ms; 36 against 549); echo of 0.5 half a bit late at
-       0 degrees ahead of 7.4 MHz (exact from 0.33 ms; 17 against 2,737)
+     - with random bits, met on the 7.0 MHz band limit and on the echo of
+       0.5 half a bit late at 0 degrees ahead of 7.4 MHz (exact from 1 ms;
+       63 to 116 times fewer wrong bits at 14 dB). With random bits
+       6.8 MHz keeps up to 53 wrong bits a run at no noise, and the echo of
+       0.5 two bits late at 180 degrees is exact from 2 ms, with up to 3
+       before. On the table alone: 6.8 MHz exact from 0.95 ms (701 wrong
+       bits against 8,922 at 14 dB), that echo from 0.77 ms (36 against
+       549), 7.0 MHz from 0.37 ms (36 against 3,844) and the echo ahead of
+       7.4 MHz from 0.33 ms (17 against 2,737)
    * - release 1.2's behaviour: the step range and its rule outside it, every
        target of *Convergence and tracking*, the bypass without update, the
        reset table, 512 reads in the 736 cycles of a block
@@ -794,7 +804,10 @@ figures then hold from it.
      - met (``python3 model/equalizer.py check --rule 1.3``: 54 passed, 0
        failed); the chip bench's runs of release 1.2 pass unchanged
 
-The narrowest band limit at which the gain target holds is 6.8 MHz. The
+With random bits the gain target holds at 7.0 MHz and not at 6.8 MHz, and
+of the two echoes run with them, only the echo of 0.5 half a bit late ahead
+of 7.4 MHz meets it. No other channel was run with random bits. On the table
+alone the narrowest band limit at which the target holds is 6.8 MHz, and the
 strongest echo that meets it is 0.5 at eight samples (180 degrees). At two
 samples the bypass is exact at no noise on every echo of the set, so the
 target does not apply there. At four and six samples no echo of the set
@@ -1103,10 +1116,10 @@ Known limits
   taps remove interference that the trellis already handles and add noise
   (echo of 0.8 two samples late at 90 degrees, 14 dB: 335 against 157). On
   such a channel the host should set ``EQ_CTRL[1]``.
-- Below 6.8 MHz and on echoes of 0.7 and 0.8 the equalizer gives fewer wrong
-  bits than the bypass but not exact bits at no noise: 1,713 at 6.6 MHz
-  against 18,077, and 3,832 against 6,531 for an echo of 0.8 two bits late
-  at 180 degrees.
+- Below 6.8 MHz (below 7.0 MHz with random bits) and on echoes of 0.7 and
+  0.8 the equalizer gives fewer wrong bits than the bypass but not exact bits
+  at no noise: 1,713 at 6.6 MHz against 18,077, and 3,832 against 6,531 for
+  an echo of 0.8 two bits late at 180 degrees.
 - With the 4-pole Butterworth IF filter at 7.8 MHz the bits are exact from
   the first frame at no noise with the bypass, with release 1.2's rule and
   with release 1.3, and release 1.3 leaves no wrong bit at 14 and 10.9 dB,

@@ -618,6 +618,71 @@ each at 14 dB. The probe's script was not kept, so its filter is not known.
 Release 1.2's rule is worse than the bypass at no noise at 7.0, 6.8 and
 6.6 MHz in these runs.
 
+Random bits
+-----------
+
+Every figure above comes from ``pcmfm_signal.hex``, one table of 4,096 bits
+repeated at exactly 4 samples a bit, so it covers that table's bit patterns
+alone. These runs put random bits through four channels of the set: a fresh
+balanced sequence of 131,072 bits for each bit seed, longer than a run, so
+no bit repeats. The channel, the noise and the counting are as above, with
+the noise seed equal to the bit seed. The frames are matched to the sent
+bits at their best offset near the previous frame's and wherever one of
+their 48-bit pieces occurs. Given the bits of another seed, the count gave
+at least 94 wrong bits in every frame, and with three bits flipped it found
+those three. The runs used the model at commit ``b51bcfe`` with 7 processes,
+at 0 ppm and with the bits sent 122 ppm fast against the ADC, as in the
+bench's signal:
+
+.. code-block:: text
+
+   python3 model/channels.py random --channels band:6.8,echo:8:0.5:180,band:7.0,echo_band:2:0.5:0:7.4 \
+       --designs bypass,1.3 --snr none,14 --bit-seeds 1-81 --ppm 0 --processes 7
+   python3 model/channels.py random --channels band:6.8,echo:8:0.5:180,band:7.0,echo_band:2:0.5:0:7.4 \
+       --designs bypass,1.3 --snr none,14 --bit-seeds 1-81 --ppm 122 --processes 7
+
+Wrong bits counted from 1 ms for 5.2 ms after a reset at 0x0029, 81 runs a
+cell, at 0 ppm and 122 ppm:
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - ``1.3`` at no noise: runs with wrong bits, most in a run
+     - latest wrong frame starts at
+     - 14 dB, all runs: bypass / ``1.3``
+     - table runs above
+   * - band 7.0 MHz
+     - 0 and 0
+     - none
+     - 303,493 / 3,870 and 293,604 / 4,663
+     - exact from 0.37 ms
+   * - band 6.8 MHz
+     - 80 and 68, 53 and 30
+     - 6.17 ms and 6.15 ms
+     - 703,632 / 54,816 and 706,783 / 53,702
+     - exact from 0.95 ms
+   * - echo of 0.5, 8 samples, 180 degrees
+     - 11 and 23, 3 and 2
+     - 1.72 ms and 1.94 ms
+     - 36,690 / 3,345 and 42,119 / 3,876
+     - exact from 0.77 ms
+   * - echo of 0.5, 2 samples, 0 degrees, ahead of 7.4 MHz
+     - 0 and 0
+     - none
+     - 219,018 / 2,240 and 221,386 / 1,909
+     - exact from 0.33 ms
+
+With random bits the gain target, counted by its own rule from 1 ms, is met
+on the 7.0 MHz band limit and on the echo ahead of 7.4 MHz, with 63 to 116
+times fewer wrong bits than the bypass at 14 dB. The echo of 0.5 two bits
+late is exact from 2 ms after the reset, with 1 to 3 wrong bits before it in
+up to 23 of 81 runs. At 6.8 MHz the wrong bits at no noise come 1 to 18 in
+a frame, in one to ten frames a run spread over the whole run. The bypass
+leaves about 7,200 a run there. The table runs were exact there from
+0.95 ms, so the table's bit patterns do not show these errors. Channels other
+than these four were not run with random bits.
+
 Not checked
 -----------
 
@@ -625,6 +690,8 @@ Not checked
   ``vectors --rule 1.3``.
 - Only seed 1 was run for the noise, and the bound above treats wrong bits
   as independent.
+- The chip bench runs the 4,096-bit tables only, so the random-bit figures
+  are the model's.
 - The channels are static. A channel that changes while the taps train was
   not run.
 - Only the default FIR, levels and ``EQ_CTRL`` were used on the channel set.
