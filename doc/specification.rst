@@ -791,7 +791,8 @@ figures then hold from it.
      - with random bits, met on the 7.0 MHz band limit and on the echo of
        0.5 half a bit late at 0 degrees ahead of 7.4 MHz (exact from 1 ms;
        63 to 116 times fewer wrong bits at 14 dB). With random bits
-       6.8 MHz keeps up to 53 wrong bits a run at no noise, and the echo of
+       6.8 MHz keeps up to 53 wrong bits a run at no noise in the model,
+       which is more pessimistic there than the chip, and the echo of
        0.5 two bits late at 180 degrees is exact from 2 ms, with up to 3
        before. On the table alone: 6.8 MHz exact from 0.95 ms (701 wrong
        bits against 8,922 at 14 dB), that echo from 0.77 ms (36 against

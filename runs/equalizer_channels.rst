@@ -683,6 +683,16 @@ leaves about 7,200 a run there. The table runs were exact there from
 0.95 ms, so the table's bit patterns do not show these errors. Channels other
 than these four were not run with random bits.
 
+The chip was probed once at 6.8 MHz, in a scratch copy that is not kept. A
+second 4,096-bit table (``generate_cases.py``'s functions at seed 25) went
+through the channel into the chip bench's ``eq_band`` run, with the counted
+window stretched to 0.8 to 6.2 ms. The chip left 1 and 2 wrong bits in the
+frames from 0.83 and 1.04 ms and was exact from there to 6.2 ms. The model on
+the same table left 1 to 3 wrong bits in frames from 0.81 to 2.68 ms and 2
+in the frame from 6.16 ms. The chip's two wrong frames are among the
+model's, so the model finds the chip's weak patterns, but at 6.8 MHz it is
+more pessimistic than the chip. The cause was not found.
+
 Not checked
 -----------
 
@@ -691,7 +701,8 @@ Not checked
 - Only seed 1 was run for the noise, and the bound above treats wrong bits
   as independent.
 - The chip bench runs the 4,096-bit tables only, so the random-bit figures
-  are the model's.
+  are the model's. At 6.8 MHz the model is more pessimistic than the chip
+  (the probe above), for a reason not found.
 - The channels are static. A channel that changes while the taps train was
   not run.
 - Only the default FIR, levels and ``EQ_CTRL`` were used on the channel set.

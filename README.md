@@ -194,7 +194,8 @@ no noise, ten times fewer wrong bits at 14 dB) is met on band limits down to
 6.8 MHz and on echoes of 0.5 two bits late. With random bits (81 runs a
 channel at 0 and at 122 ppm) it is met on the 7.0 MHz band limit and on the
 echo of 0.5 half a bit late ahead of 7.4 MHz. 6.8 MHz then keeps up to 53
-wrong bits a run (148 of 162 runs), and the echo of 0.5 two bits late is
+wrong bits a run (148 of 162 runs), though the model is more pessimistic
+there than the chip, and the echo of 0.5 two bits late is
 exact from 2 ms after the reset, with up to 3 wrong bits before. The
 never-worse target is missed on 20 of the 240 points (release 1.2's rule:
 16): at 6.0 MHz, where both leave over 10% of the bits wrong, and
