@@ -517,7 +517,7 @@ Other targets:
 | `make eco-function-passing`, `make eco-mutants-seed2` | coverage and both mutant draws of the ECO chip on its passing runs |
 | `make pairing-bench`, `make pairing-bench-1-1` | the pairing unit of release 1.2 (and of 1.1) against the model, window by window |
 | `make equalizer-bench`, `make equalizer-model-check` | the equalizer against its model block by block, and the model's targets |
-| `python3 model/channels.py grid`, `python3 tests/cases/eq_channels.py` | the equalizer's channel set in the model, and the bench's channel tables with their model check |
+| `python3 model/channels.py grid`, `python3 model/channels.py random`, `python3 tests/cases/eq_channels.py` | the equalizer's channel set in the model, the same on random bits, and the bench's channel tables with their model check |
 | `make cordic-exhaustive`, `make cordic-exhaustive-bad` | the CORDIC against the specification's integer reference for all 2^20 input pairs, and the same on a copy with one angle constant wrong |
 | `make bitsync-bench`, `make bitsync-model`, `make bitsync-loop-bad` | the bit synchronizer against its model, the model's targets, and the loop register count on a copy with one register more |
 | `python3 model/threshold.py`, `python3 model/pairing.py`, `python3 model/equalizer.py`, `python3 model/bitsync.py` | the detector's bit error rate, and the model runs of the three units |
