@@ -755,18 +755,18 @@ Each figure comes from a run of the model from a reset at the default
 (103,680 bits a point), and the bypass run on the same noise. The model's
 signal is one table of 4,096 bits repeated at exactly 4 samples a bit, so
 these figures cover that table's bit patterns alone. Where the gain row
-gives figures with random bits, they come from 81 runs a channel at 0 and
-at 122 ppm, each on its own 131,072 bits (run record *Equalizer: channel set and the release 1.3
-design*, *Random bits*). A point counts as worse than the bypass where the
-equalizer's wrong bits a exceed the
-bypass's b by more than 1.96 sqrt(a + b), the 95% bound of the difference of
-two Poisson counts. Wrong bits come in bursts, so the true bound is wider and
-this count marks more points worse, not fewer. ``python3 model/channels.py`` makes the runs, and the
-run record *Equalizer: channel set and the release 1.3 design* gives every
-point. The figures hold from a reset. A channel that changes under trained
-taps was not modelled, and the time until the bits are exact again after such
-a change is not bounded. A datapath reset starts the training again, and the
-figures then hold from it.
+gives figures with random bits, they come from 81 runs a channel at 0 and at
+122 ppm, each on its own 131,072 bits (run record *Equalizer: channel set
+and the release 1.3 design*, *Random bits*). A point counts as worse than
+the bypass where the equalizer's wrong bits a exceed the bypass's b by more
+than 1.96 sqrt(a + b), the 95% bound of the difference of two Poisson
+counts. Wrong bits come in bursts, so the true bound is wider and this count
+marks more points worse, not fewer. ``python3 model/channels.py`` makes the
+runs, and the run record *Equalizer: channel set and the release 1.3 design*
+gives every point. The figures hold from a reset. A channel that changes
+under trained taps was not modelled, and the time until the bits are exact
+again after such a change is not bounded. A datapath reset starts the
+training again, and the figures then hold from it.
 
 .. list-table::
    :header-rows: 1
@@ -805,8 +805,8 @@ figures then hold from it.
      - met (``python3 model/equalizer.py check --rule 1.3``: 54 passed, 0
        failed); the chip bench's runs of release 1.2 pass unchanged
 
-With random bits the gain target holds at 7.0 MHz and not at 6.8 MHz, and
-of the two echoes run with them, only the echo of 0.5 half a bit late ahead
+With random bits the model meets the gain target at 7.0 MHz and not at
+6.8 MHz, and of the two echoes run with them, only the echo of 0.5 half a bit late ahead
 of 7.4 MHz meets it. No other channel was run with random bits. On the table
 alone the narrowest band limit at which the target holds is 6.8 MHz, and the
 strongest echo that meets it is 0.5 at eight samples (180 degrees). At two

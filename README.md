@@ -59,7 +59,7 @@ every corner (worst at the fast one, 1.32 V, -40 C).
 | coverage | 90% lines and branches | 99.8% lines, 99.2% branches | 99.8%, 99.2% | sign-off coverage |
 | mutants, default draw | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | sign-off mutants |
 | mutants, second draw | the same bars | 26 of 30, 18 of 20 (four survivors with no test at the pins, listed with their reasons) | **25 of 30**, 18 of 20 | sign-off mutants, `--seed 2` |
-| equalizer gain: exact bits at no noise and ten times fewer wrong bits than the bypass at 14 dB | a band limit and an echo | with random bits, the 7.0 MHz band limit and the echo of 0.5 half a bit late ahead of 7.4 MHz (63 to 116 times fewer wrong bits at 14 dB); 6.8 MHz keeps up to 53 wrong bits a run, and the echo of 0.5 two bits late is exact from 2 ms after the reset; bench runs eq_band and eq_echo pass | the same | model, `runs/equalizer_channels.rst`; bench |
+| equalizer gain: exact bits at no noise and ten times fewer wrong bits than the bypass at 14 dB | a band limit and an echo | with random bits, the 7.0 MHz band limit and the echo of 0.5 half a bit late ahead of 7.4 MHz (63 to 116 times fewer wrong bits at 14 dB); 6.8 MHz keeps up to 53 wrong bits a run in the model, which is more pessimistic there than the chip, and the echo of 0.5 two bits late is exact from 2 ms after the reset; bench runs eq_band and eq_echo pass | the same | model, `runs/equalizer_channels.rst`; bench |
 | equalizer never worse than its bypass | every point of the channel set | **missed on 20 of 240 points**: 6.0 MHz and strong echoes with noise | the same | model |
 | equalizer after level steps (R20) | taps back within 128 of the converged taps, bits exact | tracking at 12 step timings: passes at each | the same | bench, model |
 | bits after a 5 ms fade to 10 dB below threshold (R21) | two exact frames within 0.3 ms | pair_fade at 5 timings and pair_fade_restart at 5: pass | the same | bench |
