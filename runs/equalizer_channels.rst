@@ -691,7 +691,10 @@ frames from 0.83 and 1.04 ms and was exact from there to 6.2 ms. The model on
 the same table left 1 to 3 wrong bits in frames from 0.81 to 2.68 ms and 2
 in the frame from 6.16 ms. The chip's two wrong frames are among the
 model's, so the model finds the chip's weak patterns, but at 6.8 MHz it is
-more pessimistic than the chip. The cause was not found.
+more pessimistic than the chip. The cause was not found. The model kept its
+late wrong frames with the trellis's metric of | y - level | >> 2 in integers
+instead of its floating-point one, and with the channel switched on 70 or
+120 us after the reset, as the bench switches it on after the lock.
 
 Not checked
 -----------
